@@ -1,0 +1,24 @@
+# channel-group partition, placed four times on VDD_SW
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 56000
+
+# 2% at 1.25x peak power is 1.6% at the workload's power, half of it at each level
+[limits]
+ir_drop_pct = 0.8
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func", "bist"]
+period_ns = 6.25
+uncertainty_ns = [0.05, 0.1875]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
