@@ -1,0 +1,22 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. WNS, TNS and hold
+are at the slow corner (hold at the fast corner) in ns, area is standard-cell
+area in um2. A record of each run that decided something stands beside this
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
