@@ -1,0 +1,149 @@
+# The mode comes from the wrapper of each sign-off mode. Without one, the
+# test inputs stay free and the functional periods apply, which is what the
+# layout flow needs so that shift paths get hold repair too.
+if {![info exists sdc_mode]} {
+  set sdc_mode layout
+}
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 0
+}
+
+# clocks
+if {$sdc_mode eq "shift"} {
+  set core_period 40.0
+  set hk_period 40.0
+} else {
+  set core_period 6.25
+  set hk_period 50.0
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_hk -period $hk_period [get_ports clk_hk]
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# setup uncertainty is 3% of the period
+set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core]
+set_clock_uncertainty -setup [expr {0.03 * $hk_period}] [get_clocks clk_hk]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_hk}]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# mode case analysis
+switch $sdc_mode {
+  func {
+    # functional operation with the groups powered
+    set_case_analysis 0 [get_ports {test_mode test_scan_en test_mbist}]
+  }
+  standby {
+    # groups off: the sequencer holds the clamps engaged
+    set_case_analysis 0 [get_ports {test_mode test_scan_en test_mbist}]
+    # the clamp enable is 1 while VDD_SW is down, so every group output is
+    # held at 0 by its clamp and no path from an unpowered group is timed
+    set_case_analysis 1 [get_pins u_power_seq.clamped*/Q]
+  }
+  shift {
+    # scan shift: reset synchronizers bypassed, clock gates open
+    set_case_analysis 1 [get_ports {test_mode test_scan_en}]
+  }
+  bist {
+    # memory BIST drives every SRAM's BIST port through logic from this pin
+    set_case_analysis 1 [get_ports test_mbist]
+  }
+}
+
+# port drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+set_load 0.020 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set hk_clock [at_mean_arrival clk_hk]
+
+# adc
+set_input_delay {*}$core_clock -max 2.5 [get_ports adc_data*]
+set_input_delay {*}$core_clock -min 0.0 [get_ports adc_data*]
+
+# trigger
+set_input_delay {*}$core_clock -max 3.1 [get_ports {trig_valid trig_time*}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {trig_valid trig_time*}]
+
+# readout link
+set_output_delay {*}$core_clock -max 2.8 [get_ports {ro_data* ro_valid ro_last}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {ro_data* ro_valid ro_last}]
+set_input_delay {*}$core_clock -max 2.8 [get_ports ro_ready]
+set_input_delay {*}$core_clock -min 0.0 [get_ports ro_ready]
+
+# register port
+set reg_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set reg_outputs [get_ports {reg_ack reg_rdata*}]
+set_input_delay {*}$hk_clock -max 22.0 $reg_inputs
+set_input_delay {*}$hk_clock -min 0.0 $reg_inputs
+set_output_delay {*}$hk_clock -max 22.0 $reg_outputs
+set_output_delay {*}$hk_clock -min 0.0 $reg_outputs
+
+# scan and bist ports
+# The tester gets 40% of the period on each side. Chains 0 to 27 shift on
+# clk_core (six in each group, then four in the top) and chain 28 on clk_hk.
+set test_delay [expr {0.4 * $core_period}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 28} {incr chain} {
+  lappend core_scan_in [get_ports "test_scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "test_scan_out\[$chain\]"]
+}
+set hk_scan_in [get_ports {test_scan_in[28]}]
+set hk_scan_out [get_ports {test_scan_out[28]}]
+set_input_delay {*}$core_clock -max $test_delay $core_scan_in
+set_input_delay {*}$core_clock -min 0.0 $core_scan_in
+set_output_delay {*}$core_clock -max $test_delay $core_scan_out
+set_output_delay {*}$core_clock -min 0.0 $core_scan_out
+set_input_delay {*}$hk_clock -max $test_delay $hk_scan_in
+set_input_delay {*}$hk_clock -min 0.0 $hk_scan_in
+set_output_delay {*}$hk_clock -max $test_delay $hk_scan_out
+set_output_delay {*}$hk_clock -min 0.0 $hk_scan_out
+set_output_delay {*}$core_clock -max $test_delay [get_ports {test_mbist_done test_mbist_fail}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {test_mbist_done test_mbist_fail}]
+
+# asynchronous and static ports
+# Every bound below is one clk_core period, measured without clock latency,
+# and the hold check is dropped because the source has no timing relation
+# to the destination clock.
+set async_bound $core_period
+
+# Resets assert at any time and release through reset_sync in their own
+# domain, or drive the domain directly in test mode.
+set_max_delay -ignore_clock_latency $async_bound -from [get_ports {rst_core_n rst_hk_n}]
+# reset release is resynchronized, so hold has no meaning here
+set_false_path -hold -from [get_ports {rst_core_n rst_hk_n}]
+
+# Test inputs are static while the tester runs a mode, and only settle
+# between modes.
+set_max_delay -ignore_clock_latency $async_bound -from [get_ports {test_mode test_scan_en test_mbist}]
+# static test inputs have no hold relation to either clock
+set_false_path -hold -from [get_ports {test_mode test_scan_en test_mbist}]
+
+# The load switch reacts in microseconds, so the bound only keeps the path
+# short and timed.
+set_max_delay -ignore_clock_latency $async_bound -to [get_ports pwr_sw_en]
+# pwr_sw_en has no receiving clock
+set_false_path -hold -to [get_ports pwr_sw_en]
+
+# clock domain crossings
+# clk_core and clk_hk are asynchronous. Every path between them ends in a
+# two-flop synchronizer or in data held stable and qualified by one (the
+# handshake pair and its address, data and read-data holds, the group-up
+# flag, the clamp enable and the group reset request). Each path is bounded
+# to one clk_core period so that the value settles within the first cycle
+# of the receiving synchronizer.
+set_max_delay -ignore_clock_latency $async_bound -from [get_clocks clk_hk] -to [get_clocks clk_core]
+# asynchronous clocks have no hold relation
+set_false_path -hold -from [get_clocks clk_hk] -to [get_clocks clk_core]
+# acknowledge and read data back into clk_hk
+set_max_delay -ignore_clock_latency $async_bound -from [get_clocks clk_core] -to [get_clocks clk_hk]
+# asynchronous clocks have no hold relation
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_hk]

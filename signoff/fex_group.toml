@@ -1,0 +1,59 @@
+include = "signoff/fex_group.limits.toml"
+design = "designs/fex_group.json"
+
+[files]
+synth = "build/synth/fex_group/synth.v"
+def = "build/layout/fex_group/placed.def"
+
+# port budgets, derived from the top's
+[[timing.port]]
+name = "clk_core"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "adc_data*"
+input_ns = [0.0, 2.8]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_scan_en"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "bist_en"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fex_group_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fex_group_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/fex_group_bist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { test_scan_en = 0 }
+ports = ["test_scan_in*", "test_scan_out*"]
+stage = "layout"
+reason = "the scan ports stand in the RTL with outputs tied low, and the chains are stitched during layout"
