@@ -1,0 +1,210 @@
+Noatak-FEX design review
+========================
+
+The plan was checked against the requirements before design work by
+working concrete cases through it. Findings R1 to R16 came from that
+review. Findings C1 to C6 were found afterwards by reading the plan and the
+requirements, and each of them held for the plan as written. Every fix
+below is in the specification. Bench runs are plusargs of the top-level
+testbench (``+test=NAME``), and layout runs are named by the report that
+covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Pedestal 200, shift 4, first pulse sample 1200. The freeze came from
+       the previous sample's comparison, so the baseline took in the first
+       pulse sample, rose by 62 and froze there, and every charge of the
+       pulse was 62 counts a sample low. An integer baseline also never
+       followed a drift of +10 at shift 4.
+     - serious
+     - The update lags one sample and uses that sample's registered
+       comparison. The baseline keeps as many fraction bits as the largest
+       shift.
+     - bench run ``baseline``
+   * - R2
+     - Raw blocks sent after the previous frame. A lone trigger with W = 32
+       on eight ring buffers lost its last blocks, and a second trigger 30
+       cycles later lost all of its raw data.
+     - serious
+     - Typed link words, raw blocks with priority and read as soon as the
+       window is written, W at most 16, a stated loss-free envelope, and a
+       check and flag on every raw word.
+     - bench run ``raw_envelope``
+   * - R3
+     - At one record per three cycles over 16 strips a strip sees a pulse
+       every 48 cycles, inside the 64-tap template. Removing only one other
+       pulse left a third pulse's peak in the charge window.
+     - serious
+     - Templates superpose in a correction line, each pulse is measured on
+       the residual plus its own template, records carry earlier and later
+       overlap flags, and a peak found with three templates active is
+       flagged.
+     - bench run ``pileup``
+   * - R4
+     - A sticky bit taken from whole digits under the guard digit, or from
+       the whole top dropped digit, rounds one of 0x1228 (to 0x122) and
+       0x1229 (to 0x123) wrongly.
+     - serious
+     - The guard is the top dropped bit and the sticky bit is the OR of the
+       three bits under it and of every lower dropped digit.
+     - bench run ``charge``
+   * - R5
+     - A 1,000-cycle window at the sustained rate needs 333 entries of the
+       256-entry hit buffer, and a queued trigger could be served after
+       its window was overwritten, with no flag.
+     - minor
+     - pre + post at most 512, a tail pointer, and a trailer flag when the
+       window starts before the oldest kept entry.
+     - bench run ``hit_buffer``
+   * - R6
+     - ``rst_hk_n`` alone sent the sequencer to OFF. Clamps and group reset
+       switched within 1 ns while the synchronized group-up flag read 1 for
+       two or three more ``clk_core`` edges, so a half-clamped record could
+       enter the hit buffer.
+     - serious
+     - ``rst_hk_n`` alone clears only the register port and its handshake.
+       The sequencer, ``pwr_sw_en`` and the clamps go to OFF only when both
+       resets are asserted.
+     - bench run ``reset_hk``
+   * - R7
+     - Power-down or power-on reset during a raw read left ``raw_collect``
+       waiting for words that never came, so the frame never ended and the
+       link stalled.
+     - serious
+     - While a group's up flag is low, its pending and new raw blocks close
+       empty and flagged, and ``hit_merge`` drops its partial input and
+       counts the lost hits.
+     - bench run ``power``
+   * - R8
+     - A hit stored at time 0x1234 in a quiet detector matched a trigger at
+       0x1240 one time-stamp wrap later, and after BIST or power-on the
+       buffer held March data that could match. A raw read stalled by
+       back-pressure was overtaken by the write address of the two-port
+       macro, which has no conflict handling.
+     - serious
+     - Entries older than 2^14 cycles retire, reset and the end of BIST
+       empty the buffer, raw words are checked one by one and a read never
+       meets the write address.
+     - bench runs ``hit_buffer`` and ``raw_envelope``
+   * - R9
+     - The sequencer's flops shift in the ``clk_hk`` chain, so during scan
+       shift ``pwr_sw_en`` and the group reset followed the pattern, wiped
+       the group chains and could cut VDD_SW with the clamps transparent.
+     - serious
+     - In ``test_mode`` ``pwr_sw_en`` is held high and group reset follows
+       ``rst_core_n`` alone.
+     - scan shift simulation (all ones, all zeros and alternating bits
+       through every chain) and bench run ``power``
+   * - R10
+     - With the groups off, clamped fail flags read 0, so BIST reported 24
+       of 26 memories good. After BIST the templates held March data and
+       stayed marked valid.
+     - serious
+     - Pass flags are active high, so a clamped group fails. Template-valid
+       is cleared on BIST entry and by group reset.
+     - bench run ``bist``
+   * - R11
+     - ``rst_core_n`` 5 ns after the acknowledge rose gave ``reg_ack`` with
+       reset read data, and ``rst_hk_n`` after the first synchronizer stage
+       turned a core write into a write to address 0.
+     - minor
+     - The address, write-data and read-data hold registers have no reset,
+       and the core side acts on a request only outside reset.
+     - bench runs ``reset_min`` and ``reset_core``
+   * - R12
+     - An unbiased 3-bit base-16 exponent cannot normalize magnitudes from 1
+       to 255.
+     - minor
+     - Exponent bias of 2, value m x 16^(e-2) with e from 0 to 6.
+     - bench run ``charge``
+   * - R13
+     - At 1,300 x 970 um the plan's 18 um2 per cell was exactly break-even,
+       while the kit's 63.5 um2 scan flops and 5,400 to 7,000 flops per
+       partition give 21 to 24 um2 per cell, and 24 um2 needs 7.45 mm2.
+     - serious
+     - 20 um2 per cell plus 8% for tree and repair, charge pre-window at
+       most 8 samples, outline 5,590 x 1,236 um, and an order of remedies
+       above 20.5 um2 per cell.
+     - first synthesis report (cells, flops and area per unit)
+   * - R14
+     - The top holds about 4,000 to 5,200 ``clk_core`` flops, far over two
+       chains of 1,500.
+     - serious
+     - 6 chains in each group and 5 in the top, 29 in all, each at most
+       1,300 flops.
+     - scan stage chain report and the floorplan check script
+   * - R15
+     - Above ``u_group1`` and ``u_group2`` the hub, two configuration banks
+       and the hit-buffer SRAMs came to 77% of the strip at 18 um2 per
+       cell.
+     - serious
+     - The hub is spread along the strip, and no 500 um window is planned
+       above 65%.
+     - top placement utilization in 500 um windows and the global-route
+       congestion map
+   * - R16
+     - With 0.5 ns of SRAM clock advance, data-input hold (1.03 ns slow,
+       0.40 ns fast) against a minimum flop clock-to-output of 0.30 and
+       0.14 ns missed by 0.28 ns slow and 0.06 ns fast.
+     - minor
+     - 0.8 ns of advance at the slow corner, and hold at the SRAM inputs
+       checked at both corners.
+     - routed hold report at every SRAM input at both corners
+   * - C1
+     - The hit search had no defined start. A hit at 1250 with a charge
+       post-window of 55 reaches the hit buffer after a search for the
+       window [1000, 1256) has already passed, and is lost without a flag.
+     - serious
+     - The search starts no earlier than T + post + L, with L = 128 cycles
+       bounding hit time to hit-buffer write with full merge queues.
+       Records older than L at the buffer are dropped and counted.
+     - bench run ``hit_buffer``
+   * - C2
+     - A level shift larger than the threshold, or a pedestal that moved
+       since configuration, froze the baseline tracker for good.
+     - serious
+     - A freeze limit on consecutive samples over the threshold, after
+       which updates resume until the sample is back under the threshold.
+     - bench run ``baseline``
+   * - C3
+     - In the six-cycle pile-up loop pulse A reads its template in cycles 1,
+       5 and 9, and pulse B decided in cycle 8 needs the port in cycle 9.
+     - serious
+     - A new peak's first read has absolute priority, and the following
+       words of active templates are prefetched.
+     - bench run ``pileup``
+   * - C4
+     - The raw-window check against the write address could not see a
+       sample one buffer wrap too new, nor one from before writing began.
+     - serious
+     - Requests carry the full 16-bit sample time. A word is accepted only
+       when it is younger than the buffer and was written since the last
+       group reset or BIST.
+     - bench run ``raw_envelope``
+   * - C5
+     - A search could read the oldest hit-buffer entry in the cycle that
+       overwrites it, which the two-port macro leaves undefined.
+     - serious
+     - The tail entry retires at least one cycle before its address is
+       written, and the matcher never reads the address being written.
+     - bench run ``hit_buffer``
+   * - C6
+     - Hits arrive out of time order, so the incomplete flag missed real
+       losses and marked complete frames, and after reset the first window
+       was flagged.
+     - minor
+     - The latest time of any removed or dropped hit is kept, with expiry,
+       and a frame is flagged exactly when its window starts at or before
+       it.
+     - bench run ``hit_buffer``
+
+The review also found the partition's clock and reset pins listed on the
+south edge. They are on the north edge.
