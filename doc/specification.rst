@@ -638,42 +638,34 @@ written reason in the constraint file.
      - mode
      - clocks (ns)
      - case analysis
-     - ports timed
    * - top
      - ``func``
      - 6.25, 50
      - ``test_mode`` 0, ``test_scan_en`` 0, ``test_mbist`` 0
-     - all functional ports
    * - top
      - ``standby``
      - 6.25, 50
      - as ``func``, clamps engaged, partitions left out
-     - all but ``adc_data``
    * - top
      - ``shift``
      - 40, 40
      - ``test_mode`` 1, ``test_scan_en`` 1
-     - scan ports
    * - top
      - ``bist``
      - 6.25, 50
      - ``test_mbist`` 1
-     - all functional ports
    * - partition
      - ``func``
      - 6.25
      - ``test_mode`` 0, ``test_scan_en`` 0, ``bist_en`` 0
-     - all ports
    * - partition
      - ``shift``
      - 40
      - ``test_mode`` 1, ``test_scan_en`` 1
-     - scan ports
    * - partition
      - ``bist``
      - 6.25
      - ``bist_en`` 1
-     - all ports
 
 In ``standby`` the clamp enable is set by case analysis so that every
 clamp output is a constant 0, and the unpowered partitions are neither
