@@ -298,8 +298,7 @@ pair, the two ring buffers the middle pair and the template memories of
 strips 2 and 3 the northern pair. In each pair the lower macro is MX and
 the upper one R0, so their pins, which all lie on the macro's south edge in
 the kit's abstract, face each other across a pin channel of at least 40 um.
-The read-data flops sit in that channel, at most one cell row from the
-pins.
+The read-data flops sit in that channel, next to the pins.
 
 .. list-table::
    :header-rows: 1
@@ -443,8 +442,8 @@ timing view carries, so the flops of both levels see aligned clocks.
 
 Leaf clusters hold at most 8 sinks, because the kit's Liberty sets a
 default fanout limit of 8 and that limit binds the tree. A partition with
-about 6,000 flops then needs 750 leaf buffers and five levels below the
-root.
+about 6,000 flops then needs 750 leaf buffers and four levels of buffers
+under the root.
 
 Each SRAM clock pin is clocked 0.8 ns ahead of the register clock pins at
 the slow corner. This covers the ``CLK`` and ``BIST_CLK`` pins of every
@@ -455,15 +454,15 @@ the read side and on the hold side.
    :header-rows: 1
 
    * - path (slow corner)
-     - without advance (ns)
-     - with 0.8 ns (ns)
-   * - read data: clock-to-output 5.15 to 5.4, derated 5.67, against 5.86
+     - slack without advance (ns)
+     - slack with 0.8 ns (ns)
+   * - read data (clock-to-output 5.15 to 5.4, derated 5.67, against 5.86)
      - 0.19
      - 0.99
-   * - address, data and enables: budget less 0.85 enable setup
+   * - address, data and enables (period less 0.85 enable setup)
      - 5.21
      - 4.41
-   * - data-input hold 1.03 against minimum flop clock-to-output 0.30
+   * - data-input hold (1.03 against a minimum flop clock-to-output of 0.30)
      - -0.78
      - 0.02
 
@@ -676,8 +675,9 @@ ports of every macro.
 Cell and area budget
 --------------------
 
-The budget stands for about 134,000 cells and 26 SRAMs as placed. The
-figures are planned. They will be compared with the first synthesis, which
+The budget counts synthesized cells, 134,000 in all with 26 SRAMs. The
+clock tree and repair add 8%, about 144,700 cells as placed. The figures
+are planned. They will be compared with the first synthesis, which
 reports cells, flops and area for each unit and has not yet been run.
 
 .. list-table::
