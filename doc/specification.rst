@@ -437,8 +437,8 @@ at the middle of its north edge (x = 725, 2,115, 3,505 and 4,895 um), so
 the branches to the partitions are 2,085, 695, 695 and 2,085 um long and
 the tree is symmetric about the root. The top's tree balances each
 partition's clock pin against the insertion delay that the partition's
-timing view carries, so the flops of both levels see aligned clocks.
-``clk_hk`` enters on the west edge and serves only the west end.
+timing view carries, so the flops of both levels see aligned clocks. A
+partition's own tree starts at its clock pin. ``clk_hk`` enters on the west edge and serves only the west end.
 
 Leaf clusters hold at most 8 sinks, because the kit's Liberty sets a
 default fanout limit of 8 and that limit binds the tree. A partition with
@@ -469,7 +469,7 @@ the read side and on the hold side.
 The read budget of 5.86 ns is the period less 0.19 ns uncertainty and
 0.2 ns setup of the read-data flop. The advance leaves 0.02 ns of hold
 margin at the slow corner. At the fast corner the advance shrinks with the
-cell delays to about 0.36 ns, against 0.40 ns data-input hold and 0.14 ns
+cell delays, which are about 0.45 of the slow corner's, to about 0.36 ns, against 0.40 ns data-input hold and 0.14 ns
 minimum clock-to-output, which leaves 0.05 ns. Hold at every SRAM input is
 therefore repaired with 0.1 ns of margin at both corners, and the input
 side's 4.4 ns pays for the delay cells.
