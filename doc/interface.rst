@@ -349,8 +349,9 @@ Every register resets to 0 unless stated.
 Partition ports
 ---------------
 
-``fex_group`` is placed four times. Its inputs are driven from flip-flops in
-the top and its outputs leave from flip-flops and pass the clamps.
+``fex_group`` is placed four times. Its inputs other than ``adc_data`` are
+driven from flip-flops in the top, and ``adc_data`` comes from the top's ports
+through port buffers. Its outputs leave from flip-flops and pass the clamps.
 
 .. list-table::
    :header-rows: 1
