@@ -1,0 +1,1089 @@
+`timescale 1ns / 1ps
+
+module noatak_fex_tb;
+  import noatak_pkg::*;
+
+  // housekeeping registers
+  localparam logic [11:0] PWR_CTRL = 12'hF00;
+  localparam logic [11:0] PWR_RAMP = 12'hF01;
+  localparam logic [11:0] PWR_STATUS = 12'hF02;
+
+  // core registers
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h001;
+  localparam logic [11:0] REG_STATUS = 12'h002;
+  localparam logic [11:0] TRIG_WINDOW = 12'h003;
+  localparam logic [11:0] RAW_CONFIG = 12'h004;
+  localparam logic [11:0] TPL_ADDR = 12'h005;
+  localparam logic [11:0] TPL_DATA_LOW = 12'h006;
+  localparam logic [11:0] TPL_DATA_HIGH = 12'h007;
+  localparam logic [11:0] TPL_VALID = 12'h008;
+  localparam logic [11:0] LOST_HITS = 12'h009;
+  localparam logic [11:0] DROPPED_TRIGGERS = 12'h00A;
+  localparam logic [11:0] HITS_WRITTEN = 12'h00B;
+  localparam logic [11:0] TRIGGERS = 12'h00C;
+  localparam logic [11:0] BIST_PASS = 12'h00D;
+  localparam logic [11:0] CH_BASELINE = 12'h100;
+  localparam logic [11:0] CH_HOLD = 12'h101;
+  localparam logic [11:0] CH_PEAK = 12'h102;
+  localparam logic [11:0] CH_FEATURE = 12'h103;
+
+  localparam logic [31:0] ID_VALUE = 32'h4E464558;
+
+  // link word kinds
+  localparam logic [1:0] TYPE_CONTROL = 2'b00;
+  localparam logic [1:0] TYPE_HIT_HIGH = 2'b01;
+  localparam logic [1:0] TYPE_HIT_LOW = 2'b10;
+  localparam logic [1:0] TYPE_RAW = 2'b11;
+  localparam logic [1:0] KIND_HEADER = 2'b00;
+  localparam logic [1:0] KIND_TRAILER = 2'b01;
+  localparam logic [1:0] KIND_RAW_HEADER = 2'b10;
+
+  function automatic logic [1:0] word_type(logic [31:0] word);
+    return word[31:30];
+  endfunction
+
+  function automatic logic [1:0] word_kind(logic [31:0] word);
+    return word[29:28];
+  endfunction
+
+  function automatic logic [7:0] word_trigger(logic [31:0] word);
+    return word[27:20];
+  endfunction
+
+  function automatic logic trailer_incomplete(logic [31:0] word);
+    return word[19];
+  endfunction
+
+  function automatic logic [7:0] trailer_dropped(logic [31:0] word);
+    return word[18:11];
+  endfunction
+
+  function automatic logic [8:0] trailer_count(logic [31:0] word);
+    return word[8:0];
+  endfunction
+
+  function automatic logic [2:0] raw_header_ring(logic [31:0] word);
+    return word[19:17];
+  endfunction
+
+  function automatic logic raw_header_cut(logic [31:0] word);
+    return word[16];
+  endfunction
+
+  function automatic logic [15:0] raw_header_time(logic [31:0] word);
+    return word[15:0];
+  endfunction
+
+  // a hit record as a 64-bit pair, high word in 63:32
+  function automatic logic [3:0] record_channel(logic [63:0] record);
+    return record[61:58];
+  endfunction
+
+  function automatic logic [15:0] record_time(logic [63:0] record);
+    return record[57:42];
+  endfunction
+
+  function automatic string describe_record(logic [63:0] record);
+    return $sformatf("ch %0d t %0d.%0d q %h a %0d flags %b%b%b%b%b%b",
+      record[61:58], record[57:42], record[41:36], record[29:14], record[13:2],
+      record[35], record[34], record[33], record[32], record[1], record[0]);
+  endfunction
+
+  localparam int MAX_SAMPLES = 32768;
+  localparam int MAX_TRIGGERS = 512;
+  localparam int MAX_FRAME_WORDS = 32768;
+  localparam int MAX_RAW_WORDS = 16384;
+  localparam int MAX_SETUP = 256;
+  localparam int MAX_TEMPLATE_WORDS = 1024;
+
+  // clocks
+  real period_ns;
+  real hk_phase_ns;
+  logic clk_core;
+  logic clk_hk;
+
+  initial begin
+    clk_core = 1'b0;
+    period_ns = 6.25;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  logic hk_start;
+
+  initial begin
+    clk_hk = 1'b0;
+    wait (hk_start === 1'b1);
+    #(hk_phase_ns);
+    forever #25 clk_hk = ~clk_hk;
+  end
+
+  // dut
+  logic rst_core_n;
+  logic rst_hk_n;
+  logic [SAMPLE_BITS*CHANNELS-1:0] adc_data;
+  logic trig_valid;
+  logic [TIME_BITS-1:0] trig_time;
+  logic [31:0] ro_data;
+  logic ro_valid;
+  logic ro_last;
+  logic ro_ready;
+  logic reg_req;
+  logic reg_write;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic pwr_sw_en;
+  logic test_mode;
+  logic test_scan_en;
+  logic test_mbist;
+  logic [SCAN_CHAINS-1:0] test_scan_in;
+  logic [SCAN_CHAINS-1:0] test_scan_out;
+  logic test_mbist_done;
+  logic test_mbist_fail;
+
+  noatak_fex dut (
+    .clk_core(clk_core),
+    .clk_hk(clk_hk),
+    .rst_core_n(rst_core_n),
+    .rst_hk_n(rst_hk_n),
+    .adc_data(adc_data),
+    .trig_valid(trig_valid),
+    .trig_time(trig_time),
+    .ro_data(ro_data),
+    .ro_valid(ro_valid),
+    .ro_last(ro_last),
+    .ro_ready(ro_ready),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .pwr_sw_en(pwr_sw_en),
+    .test_mode(test_mode),
+    .test_scan_en(test_scan_en),
+    .test_mbist(test_mbist),
+    .test_scan_in(test_scan_in),
+    .test_scan_out(test_scan_out),
+    .test_mbist_done(test_mbist_done),
+    .test_mbist_fail(test_mbist_fail)
+  );
+
+  // verdict
+  int errors;
+  string first_error;
+  string test_name;
+  int seed;
+  logic verbose;
+
+  initial begin
+    errors = 0;
+    first_error = "";
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    if (first_error == "")
+      first_error = message;
+    $display("BENCH FAIL %s (at %t)", message, $realtime);
+    $error("%s", message);
+  endfunction
+
+  function automatic void check(logic condition, string message);
+    if (condition !== 1'b1)
+      fail(message);
+  endfunction
+
+  function automatic void check_equal(logic [63:0] got, logic [63:0] expected, string what);
+    if (got !== expected)
+      fail($sformatf("%s: got %h, expected %h", what, got, expected));
+  endfunction
+
+  task automatic finish_run();
+    repeat (4) @(posedge clk_core);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
+    $finish;
+  endtask
+
+  // core cycle count and time base
+  longint core_cycle;
+  longint ts_zero_cycle;
+  int release_edges;
+  logic core_in_reset;
+  logic core_reset_seen;
+  logic hk_reset_seen;
+
+  initial begin
+    core_cycle = 0;
+    ts_zero_cycle = 0;
+    release_edges = 0;
+    core_reset_seen = 1'b0;
+    hk_reset_seen = 1'b0;
+    core_in_reset = 1'b1;
+  end
+
+  // The time stamp reads 0 in the cycle that follows the second clk_core
+  // edge after rst_core_n rises, when the reset synchronizer has released.
+  localparam int TS_ZERO_EDGE = 2;
+
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+    if (rst_core_n !== 1'b1) begin
+      release_edges <= 0;
+      core_in_reset <= 1'b1;
+    end else if (release_edges < TS_ZERO_EDGE) begin
+      release_edges <= release_edges + 1;
+      if (release_edges == TS_ZERO_EDGE - 1) begin
+        ts_zero_cycle <= core_cycle + 1;
+        core_in_reset <= 1'b0;
+      end
+    end
+  end
+
+  always @(negedge rst_core_n) core_reset_seen = 1'b1;
+  always @(negedge rst_hk_n) hk_reset_seen = 1'b1;
+
+  function automatic longint now_time();
+    return core_cycle - ts_zero_cycle;
+  endfunction
+
+  // case data
+  string case_name;
+  logic [31:0] case_info [0:15];
+  logic [SAMPLE_BITS*CHANNELS-1:0] sample_mem [0:MAX_SAMPLES-1];
+  logic [47:0] trigger_mem [0:MAX_TRIGGERS-1];
+  logic [35:0] frame_mem [0:MAX_FRAME_WORDS-1];
+  logic [35:0] raw_mem [0:MAX_RAW_WORDS-1];
+  logic [43:0] setup_mem [0:MAX_SETUP-1];
+  logic [73:0] template_mem [0:MAX_TEMPLATE_WORDS-1];
+
+  int sample_count;
+  int trigger_count;
+  int frame_word_count;
+  int raw_word_count;
+  int setup_count;
+  int template_count;
+
+  function automatic logic file_exists(string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic read_case_file(string name, string part, output logic ok);
+    string path;
+    path = {"tests/cases/", name, "/", part, ".hex"};
+    ok = file_exists(path);
+    if (!ok)
+      fail({"missing case file ", path});
+  endtask
+
+  task automatic load_case(string name);
+    logic ok;
+    case_name = name;
+    foreach (case_info[i])
+      case_info[i] = '0;
+    read_case_file(name, "case", ok);
+    if (ok)
+      $readmemh({"tests/cases/", name, "/case.hex"}, case_info);
+    sample_count = case_info[0];
+    trigger_count = case_info[1];
+    frame_word_count = case_info[2];
+    raw_word_count = case_info[3];
+    setup_count = case_info[4];
+    template_count = case_info[5];
+    if (sample_count > 0) begin
+      read_case_file(name, "adc", ok);
+      if (ok)
+        $readmemh({"tests/cases/", name, "/adc.hex"}, sample_mem);
+    end
+    if (trigger_count > 0) begin
+      read_case_file(name, "triggers", ok);
+      if (ok)
+        $readmemh({"tests/cases/", name, "/triggers.hex"}, trigger_mem);
+    end
+    if (frame_word_count > 0) begin
+      read_case_file(name, "frames", ok);
+      if (ok)
+        $readmemh({"tests/cases/", name, "/frames.hex"}, frame_mem);
+    end
+    if (raw_word_count > 0) begin
+      read_case_file(name, "raw", ok);
+      if (ok)
+        $readmemh({"tests/cases/", name, "/raw.hex"}, raw_mem);
+    end
+    if (setup_count > 0) begin
+      read_case_file(name, "setup", ok);
+      if (ok)
+        $readmemh({"tests/cases/", name, "/setup.hex"}, setup_mem);
+    end
+    if (template_count > 0) begin
+      read_case_file(name, "templates", ok);
+      if (ok)
+        $readmemh({"tests/cases/", name, "/templates.hex"}, template_mem);
+    end
+    if (sample_count == 0 || sample_count > MAX_SAMPLES || trigger_count > MAX_TRIGGERS)
+      fail($sformatf("case %s has an unusable size", name));
+  endtask
+
+  // stimulus state
+  logic case_playing;
+  longint case_origin;
+  int trigger_next;
+  logic [SAMPLE_BITS*CHANNELS-1:0] idle_samples;
+  int ready_percent;
+  logic ready_hold_low;
+
+  initial begin
+    case_playing = 1'b0;
+    case_origin = 0;
+    trigger_next = 0;
+    ready_percent = 100;
+    ready_hold_low = 1'b0;
+    idle_samples = {CHANNELS{12'd200}};
+  end
+
+  // inputs driven after each edge so that the dut samples them at the next
+  always @(posedge clk_core) begin
+    longint index;
+    logic [47:0] trigger;
+    index = core_cycle + 1 - ts_zero_cycle - case_origin;
+
+    if (!case_playing)
+      adc_data <= idle_samples;
+    else if (index < 0)
+      adc_data <= sample_mem[0];
+    else if (index < sample_count)
+      adc_data <= sample_mem[index];
+    else
+      adc_data <= sample_mem[sample_count-1];
+
+    trig_valid <= 1'b0;
+    if (case_playing && trigger_next < trigger_count) begin
+      trigger = trigger_mem[trigger_next];
+      if (index == longint'(trigger[47:16])) begin
+        trig_valid <= 1'b1;
+        trig_time <= trigger[15:0] + TIME_BITS'(case_origin);
+        trigger_next <= trigger_next + 1;
+      end
+    end
+
+    if (ready_hold_low)
+      ro_ready <= 1'b0;
+    else if (ready_percent >= 100)
+      ro_ready <= 1'b1;
+    else
+      ro_ready <= ($urandom_range(99) < ready_percent);
+  end
+
+  // resets
+  task automatic drive_idle_inputs();
+    trig_valid = 1'b0;
+    trig_time = '0;
+    ro_ready = 1'b1;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    test_mode = 1'b0;
+    test_scan_en = 1'b0;
+    test_mbist = 1'b0;
+    test_scan_in = '0;
+    adc_data = idle_samples;
+  endtask
+
+  // minimum lengths from the control specification
+  localparam int CORE_RESET_CYCLES = 4;
+  localparam int HK_RESET_CYCLES = 4;
+
+  task automatic power_on_reset();
+    rst_core_n = 1'b0;
+    rst_hk_n = 1'b0;
+    drive_idle_inputs();
+    repeat (HK_RESET_CYCLES + 2) @(posedge clk_hk);
+    #3;
+    rst_hk_n = 1'b1;
+    #7;
+    rst_core_n = 1'b1;
+    wait (core_in_reset == 1'b0);
+    repeat (3) @(posedge clk_hk);
+  endtask
+
+  // a reset pulse of an exact length, asserted at a random point of the cycle
+  function automatic real random_fraction(real span);
+    return $urandom_range(999) * span / 1000.0;
+  endfunction
+
+  task automatic stop_case();
+    case_playing = 1'b0;
+    scoring = 1'b0;
+    triggers_accepted = 0;
+  endtask
+
+  task automatic core_reset_pulse(input int cycles);
+    #(random_fraction(period_ns));
+    rst_core_n = 1'b0;
+    stop_case();
+    #(cycles * period_ns);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic hk_reset_pulse(input int cycles);
+    #(random_fraction(50.0));
+    rst_hk_n = 1'b0;
+    #(cycles * 50.0);
+    rst_hk_n = 1'b1;
+  endtask
+
+  // register port, four-phase
+  logic reg_busy;
+  logic access_aborted;
+  initial reg_busy = 1'b0;
+
+  task automatic reg_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, input int timeout_cycles = 400);
+    int waited;
+    while (reg_busy)
+      @(posedge clk_hk);
+    reg_busy = 1'b1;
+    rdata = '0;
+    reg_req <= 1'b1;
+    reg_write <= write;
+    reg_addr <= addr;
+    reg_wdata <= wdata;
+    access_aborted = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge clk_hk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < timeout_cycles && rst_hk_n === 1'b1);
+
+    // the master shares rst_hk_n, so a housekeeping reset ends its request
+    if (rst_hk_n !== 1'b1) begin
+      reg_req <= 1'b0;
+      access_aborted = 1'b1;
+      wait (rst_hk_n === 1'b1);
+      reg_busy = 1'b0;
+      return;
+    end
+    if (reg_ack !== 1'b1)
+      fail($sformatf("no reg_ack for %s of %h", write ? "write" : "read", addr));
+    rdata = reg_rdata;
+    reg_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge clk_hk);
+      waited++;
+    end while (reg_ack !== 1'b0 && waited < timeout_cycles && rst_hk_n === 1'b1);
+    if (rst_hk_n !== 1'b1) begin
+      access_aborted = 1'b1;
+      wait (rst_hk_n === 1'b1);
+    end else if (reg_ack !== 1'b0)
+      fail($sformatf("reg_ack stuck high after %h", addr));
+    if (verbose)
+      $display("%t reg %s %h %h", $realtime, write ? "write" : "read", addr, write ? wdata : rdata);
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic reg_write_word(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, data, unused);
+  endtask
+
+  task automatic reg_read_word(input logic [11:0] addr, output logic [31:0] data);
+    reg_access(1'b0, addr, '0, data);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read_word(addr, data);
+    check_equal(data, expected, what);
+  endtask
+
+  // register port protocol
+  logic hk_check_armed;
+  logic previous_ack;
+  logic previous_req;
+  logic [31:0] previous_rdata;
+  initial hk_check_armed = 1'b0;
+
+  always @(posedge clk_hk) begin
+    if (rst_hk_n === 1'b0 && hk_reset_seen)
+      hk_check_armed <= 1'b1;
+    if (hk_check_armed) begin
+      if ($isunknown(reg_ack) || $isunknown(pwr_sw_en))
+        fail("unknown value on reg_ack or pwr_sw_en");
+      if (reg_ack === 1'b1 && previous_ack === 1'b0 && previous_req !== 1'b1)
+        fail("reg_ack rose without a request");
+      if (reg_ack === 1'b0 && previous_ack === 1'b1 && previous_req === 1'b1 && rst_hk_n === 1'b1)
+        fail("reg_ack fell while reg_req was high");
+      if (reg_ack === 1'b1 && previous_ack === 1'b1 && reg_write === 1'b0 && reg_rdata !== previous_rdata)
+        fail("reg_rdata changed while reg_ack was high");
+      if (reg_ack === 1'b1 && previous_ack === 1'b0 && reg_addr < 12'hF00 && core_in_reset)
+        fail($sformatf("core register %h acknowledged during core reset", reg_addr));
+      if (reg_ack === 1'b1 && reg_write === 1'b0 && $isunknown(reg_rdata))
+        fail("unknown value on reg_rdata");
+    end
+    previous_ack <= reg_ack;
+    previous_req <= reg_req;
+    previous_rdata <= reg_rdata;
+  end
+
+  // link monitor
+  logic core_check_armed;
+  logic previous_valid;
+  logic previous_ready;
+  logic previous_last;
+  logic [31:0] previous_word;
+  logic frame_open;
+  logic block_open;
+  logic high_pending;
+  logic [31:0] frame_words [$];
+  logic [31:0] block_words [$];
+  int frames_seen;
+  int blocks_seen;
+  int records_seen;
+  longint trailer_cycle [$];
+  int trailer_records [$];
+
+  initial begin
+    core_check_armed = 1'b0;
+    frame_open = 1'b0;
+    block_open = 1'b0;
+    high_pending = 1'b0;
+    frames_seen = 0;
+    blocks_seen = 0;
+    records_seen = 0;
+  end
+
+  function automatic void clear_monitor();
+    frame_open = 1'b0;
+    block_open = 1'b0;
+    high_pending = 1'b0;
+    frame_words.delete();
+    block_words.delete();
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (rst_core_n === 1'b0 && core_reset_seen)
+      core_check_armed <= 1'b1;
+    if (rst_core_n === 1'b0)
+      clear_monitor();
+    else if (core_check_armed) begin
+      if ($isunknown(ro_valid))
+        fail("unknown value on ro_valid");
+      else if (ro_valid && ($isunknown(ro_data) || $isunknown(ro_last)))
+        fail("unknown value on ro_data or ro_last");
+      if ($isunknown({test_mbist_done, test_mbist_fail}))
+        fail("unknown value on a BIST output");
+      if (core_in_reset && ro_valid === 1'b1)
+        fail("ro_valid during core reset");
+      if (previous_valid === 1'b1 && previous_ready === 1'b0 && !core_in_reset)
+        if (ro_valid !== 1'b1 || ro_data !== previous_word || ro_last !== previous_last)
+          fail("link word changed before it was taken");
+      if (ro_valid === 1'b1 && ro_ready === 1'b1 && !core_in_reset)
+        take_word(ro_data, ro_last);
+    end
+    previous_valid <= ro_valid;
+    previous_ready <= ro_ready;
+    previous_last <= ro_last;
+    previous_word <= ro_data;
+  end
+
+  function automatic void take_word(logic [31:0] word, logic last);
+    logic [1:0] kind;
+    kind = word_kind(word);
+    case (word_type(word))
+      TYPE_CONTROL: begin
+        if (kind == KIND_HEADER) begin
+          if (frame_open)
+            fail("frame header inside a frame");
+          if (last)
+            fail("ro_last on a frame header");
+          frame_open = 1'b1;
+          frame_words.delete();
+          frame_words.push_back(word);
+        end else if (kind == KIND_TRAILER) begin
+          if (!frame_open)
+            fail("frame trailer outside a frame");
+          if (high_pending)
+            fail("frame trailer inside a hit record");
+          if (!last)
+            fail("frame trailer without ro_last");
+          frame_words.push_back(word);
+          frame_open = 1'b0;
+          frame_done();
+        end else if (kind == KIND_RAW_HEADER) begin
+          if (block_open)
+            fail("raw header inside a raw block");
+          if (high_pending)
+            fail("raw header inside a hit record");
+          block_open = 1'b1;
+          block_words.delete();
+          block_words.push_back(word);
+          if (last) begin
+            block_open = 1'b0;
+            block_done();
+          end
+        end else
+          fail($sformatf("control word of unknown kind %h", word));
+      end
+      TYPE_HIT_HIGH: begin
+        if (!frame_open || high_pending)
+          fail("hit high word out of place");
+        if (last)
+          fail("ro_last on a hit word");
+        high_pending = 1'b1;
+        frame_words.push_back(word);
+      end
+      TYPE_HIT_LOW: begin
+        if (!high_pending)
+          fail("hit low word without its high word");
+        if (last)
+          fail("ro_last on a hit word");
+        high_pending = 1'b0;
+        frame_words.push_back(word);
+        records_seen++;
+      end
+      TYPE_RAW: begin
+        if (!block_open || high_pending)
+          fail("raw word out of place");
+        block_words.push_back(word);
+        if (last) begin
+          block_open = 1'b0;
+          block_done();
+        end
+      end
+    endcase
+  endfunction
+
+  // scoreboard
+  logic scoring;
+  int frame_expect_next;
+  int frame_expect_word;
+  int raw_expect_word;
+  int frames_matched;
+  int blocks_matched;
+  longint score_time_offset;
+  int score_trigger_offset;
+  logic [7:0] next_trigger_number;
+  logic order_known;
+  int raw_length;
+  logic [7:0] raw_pre;
+  logic [7:0] raw_mask;
+  logic [CHANNELS-1:0] channel_enabled;
+  int cut_blocks;
+  int flagged_trailers;
+  int dropped_reported;
+
+  initial begin
+    scoring = 1'b0;
+    order_known = 1'b0;
+    cut_blocks = 0;
+    flagged_trailers = 0;
+    dropped_reported = 0;
+  end
+
+  function automatic logic [31:0] shift_frame_word(logic [31:0] word);
+    logic [31:0] result;
+    result = word;
+    if (word_type(word) == TYPE_CONTROL) begin
+      result[27:20] = word[27:20] + score_trigger_offset[7:0];
+      if (word_kind(word) == KIND_HEADER || word_kind(word) == KIND_RAW_HEADER)
+        result[15:0] = word[15:0] + score_time_offset[15:0];
+    end else if (word_type(word) == TYPE_HIT_HIGH)
+      result[25:10] = word[25:10] + score_time_offset[15:0];
+    return result;
+  endfunction
+
+  function automatic void begin_scoring(longint time_offset, int trigger_offset);
+    scoring = 1'b1;
+    frame_expect_word = 0;
+    raw_expect_word = 0;
+    frames_matched = 0;
+    blocks_matched = 0;
+    cut_blocks = 0;
+    flagged_trailers = 0;
+    dropped_reported = 0;
+    frames_seen = 0;
+    blocks_seen = 0;
+    records_seen = 0;
+    score_time_offset = time_offset;
+    score_trigger_offset = trigger_offset;
+    order_known = 1'b0;
+    trailer_cycle.delete();
+    trailer_records.delete();
+  endfunction
+
+  // Expected words carry a rule in bits 35:32. On a trailer: bit 0 lets the
+  // frame lose records if it is flagged incomplete, bit 1 frees the dropped
+  // count, bit 2 requires the incomplete flag. On a raw header: bit 0 lets the
+  // block be cut, bit 1 requires the cut.
+  localparam int RULE_MAY_LOSE = 0;
+  localparam int RULE_ANY_DROPPED = 1;
+  localparam int RULE_MUST_FLAG = 2;
+
+  function automatic void frame_done();
+    logic [31:0] header;
+    logic [31:0] trailer;
+    logic [35:0] expected_trailer;
+    logic [31:0] expected_header;
+    logic [63:0] got [$];
+    logic [63:0] wanted [$];
+    int records;
+    int position;
+    int missing;
+    int extra;
+    string label;
+
+    header = frame_words[0];
+    trailer = frame_words[$];
+    records = (frame_words.size() - 2) / 2;
+    frames_seen++;
+    records_seen += records;
+
+    if (word_trigger(trailer) != word_trigger(header))
+      fail($sformatf("trailer trigger %0d differs from header %0d", word_trigger(trailer), word_trigger(header)));
+    if (trailer_count(trailer) != records)
+      fail($sformatf("trailer counts %0d records, frame holds %0d", trailer_count(trailer), records));
+    if (order_known && word_trigger(header) != next_trigger_number)
+      fail($sformatf("frame for trigger %0d where %0d was due", word_trigger(header), next_trigger_number));
+    next_trigger_number = word_trigger(header) + 8'd1;
+    order_known = 1'b1;
+    if (trailer_incomplete(trailer))
+      flagged_trailers++;
+    dropped_reported += trailer_dropped(trailer);
+    trailer_cycle.push_back(core_cycle);
+    trailer_records.push_back(records);
+
+    if (!scoring)
+      return;
+    label = $sformatf("frame %0d (trigger %0d)", frames_matched, word_trigger(header));
+    if (frame_expect_word >= frame_word_count) begin
+      fail({label, " beyond the expected frames"});
+      return;
+    end
+
+    expected_header = shift_frame_word(frame_mem[frame_expect_word][31:0]);
+    position = frame_expect_word + 1;
+    while (position < frame_word_count && word_type(frame_mem[position][31:0]) != TYPE_CONTROL) begin
+      wanted.push_back({shift_frame_word(frame_mem[position][31:0]), frame_mem[position + 1][31:0]});
+      position += 2;
+    end
+    expected_trailer = frame_mem[position];
+    frame_expect_word = position + 1;
+    frames_matched++;
+
+    if (header !== expected_header)
+      fail($sformatf("%s header %h, expected %h", label, header, expected_header));
+
+    for (int i = 1; i + 1 < frame_words.size(); i += 2)
+      got.push_back({frame_words[i], frame_words[i + 1]});
+    got.sort();
+    wanted.sort();
+    missing = 0;
+    extra = 0;
+    begin
+      int i;
+      int j;
+      i = 0;
+      j = 0;
+      while (i < got.size() || j < wanted.size()) begin
+        if (j >= wanted.size() || (i < got.size() && got[i] < wanted[j])) begin
+          if (extra == 0)
+            fail($sformatf("%s holds an unexpected record %s", label, describe_record(got[i])));
+          extra++;
+          i++;
+        end else if (i >= got.size() || wanted[j] < got[i]) begin
+          if (missing == 0 && !(expected_trailer[32 + RULE_MAY_LOSE] && trailer_incomplete(trailer)))
+            fail($sformatf("%s lacks record %s", label, describe_record(wanted[j])));
+          missing++;
+          j++;
+        end else begin
+          i++;
+          j++;
+        end
+      end
+    end
+
+    if (expected_trailer[32 + RULE_MUST_FLAG] && !trailer_incomplete(trailer))
+      fail({label, " is not flagged incomplete"});
+    if (!expected_trailer[32 + RULE_MAY_LOSE] && !expected_trailer[32 + RULE_MUST_FLAG]
+        && trailer_incomplete(trailer) != trailer_incomplete(expected_trailer[31:0]))
+      fail($sformatf("%s incomplete flag %0d, expected %0d", label, trailer_incomplete(trailer),
+                     trailer_incomplete(expected_trailer[31:0])));
+    if (!expected_trailer[32 + RULE_ANY_DROPPED] && trailer_dropped(trailer) != trailer_dropped(expected_trailer[31:0]))
+      fail($sformatf("%s reports %0d dropped triggers, expected %0d", label, trailer_dropped(trailer),
+                     trailer_dropped(expected_trailer[31:0])));
+  endfunction
+
+  function automatic void block_done();
+    logic [31:0] header;
+    logic [35:0] expected_header;
+    int ring;
+    int length;
+    string label;
+
+    header = block_words[0];
+    ring = int'(raw_header_ring(header));
+    blocks_seen++;
+    if (raw_header_cut(header))
+      cut_blocks++;
+
+    if (!raw_mask[ring])
+      fail($sformatf("raw block from ring buffer %0d outside the mask", ring));
+    if (!raw_header_cut(header) && block_words.size() != raw_length + 1)
+      fail($sformatf("raw block of ring buffer %0d has %0d words without the cut flag", ring, block_words.size() - 1));
+    if (raw_header_cut(header) && block_words.size() > raw_length)
+      fail($sformatf("cut raw block of ring buffer %0d has all %0d words", ring, block_words.size() - 1));
+    check_raw_samples();
+
+    if (!scoring)
+      return;
+    label = $sformatf("raw block %0d (trigger %0d ring %0d)", blocks_matched, word_trigger(header), ring);
+    if (raw_expect_word >= raw_word_count) begin
+      fail({label, " beyond the expected blocks"});
+      return;
+    end
+    expected_header = raw_mem[raw_expect_word];
+    length = 1;
+    while (raw_expect_word + length < raw_word_count && word_type(raw_mem[raw_expect_word + length][31:0]) == TYPE_RAW)
+      length++;
+
+    if (header !== (shift_frame_word(expected_header[31:0]) | {15'd0, raw_header_cut(header), 16'd0}))
+      fail($sformatf("%s header %h, expected %h", label, header, shift_frame_word(expected_header[31:0])));
+    if (raw_header_cut(header) && !expected_header[32 + RULE_MAY_LOSE] && !expected_header[32 + RULE_MUST_FLAG])
+      fail({label, " is cut inside the loss-free envelope"});
+    if (!raw_header_cut(header) && expected_header[32 + RULE_MUST_FLAG])
+      fail({label, " is not flagged as cut"});
+    if (!raw_header_cut(header) && length != block_words.size())
+      fail($sformatf("%s has %0d words, expected %0d", label, block_words.size(), length));
+    for (int i = 1; i < block_words.size() && i < length; i++)
+      if (block_words[i] !== raw_mem[raw_expect_word + i][31:0]) begin
+        fail($sformatf("%s word %0d: got %h, expected %h", label, i, block_words[i], raw_mem[raw_expect_word + i][31:0]));
+        break;
+      end
+    raw_expect_word += length;
+    blocks_matched++;
+  endfunction
+
+  // raw samples against the driven ones, independent of the model
+  function automatic void check_raw_samples();
+    logic [31:0] header;
+    int ring;
+    longint index;
+    logic [11:0] even;
+    logic [11:0] odd;
+    header = block_words[0];
+    ring = int'(raw_header_ring(header));
+    for (int i = 1; i < block_words.size(); i++) begin
+      index = sample_index(raw_header_time(header) + TIME_BITS'(i - 1));
+      if (index < 0 || index >= sample_count)
+        continue;
+      even = sample_mem[index][24 * ring +: 12];
+      odd = sample_mem[index][24 * ring + 12 +: 12];
+      if (block_words[i][26:15] !== even || block_words[i][11:0] !== odd) begin
+        fail($sformatf("raw word %0d of ring %0d at time %0d holds %h %h, the pins had %h %h", i - 1, ring,
+                       raw_header_time(header) + TIME_BITS'(i - 1), block_words[i][26:15], block_words[i][11:0], even, odd));
+        break;
+      end
+    end
+  endfunction
+
+  // index into the case's samples of a time stamp near the case
+  function automatic longint sample_index(logic [15:0] stamp);
+    logic [15:0] offset;
+    if (!case_playing && !scoring)
+      return -1;
+    offset = stamp - TIME_BITS'(case_origin);
+    return longint'(offset);
+  endfunction
+
+  // power sequencer
+  localparam int RAMP_CYCLES = 16;
+
+  task automatic wait_power_status(input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read_word(PWR_STATUS, status);
+      polls++;
+    end while ((status & mask) != value && polls < 200);
+    if ((status & mask) != value)
+      fail($sformatf("power status %h never reached %s", status, what));
+  endtask
+
+  task automatic wait_groups(input logic up);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read_word(REG_STATUS, status);
+      polls++;
+    end while (status[0] !== up && polls < 200);
+    if (status[0] !== up)
+      fail($sformatf("STATUS groups up never reached %0d", up));
+  endtask
+
+  task automatic power_up_groups(input int ramp = RAMP_CYCLES);
+    reg_write_word(PWR_RAMP, ramp);
+    reg_write_word(PWR_CTRL, 32'd1);
+    wait_power_status(32'h38, 32'h08, "on");
+    check(pwr_sw_en === 1'b1, "pwr_sw_en low after power-up");
+    wait_groups(1'b1);
+  endtask
+
+  task automatic power_down_groups();
+    reg_write_word(PWR_CTRL, 32'd0);
+    wait_power_status(32'h38, 32'h30, "off");
+    check(pwr_sw_en === 1'b0, "pwr_sw_en high after power-down");
+    wait_groups(1'b0);
+  endtask
+
+  // configuration from the case
+  logic [CHANNELS-1:0] template_channels;
+
+  task automatic apply_setup();
+    for (int i = 0; i < setup_count; i++)
+      reg_write_word(setup_mem[i][43:32], setup_mem[i][31:0]);
+  endtask
+
+  task automatic load_templates(input logic [CHANNELS-1:0] channels);
+    logic [9:0] address;
+    for (int i = 0; i < template_count; i++) begin
+      address = template_mem[i][73:64];
+      if (channels[address[9:6]]) begin
+        reg_write_word(TPL_ADDR, {22'd0, address});
+        reg_write_word(TPL_DATA_LOW, template_mem[i][31:0]);
+        reg_write_word(TPL_DATA_HIGH, template_mem[i][63:32]);
+      end
+    end
+  endtask
+
+  function automatic logic [CHANNELS-1:0] case_template_channels();
+    logic [CHANNELS-1:0] channels;
+    channels = '0;
+    for (int i = 0; i < template_count; i++)
+      channels[template_mem[i][73:70]] = 1'b1;
+    return channels;
+  endfunction
+
+  // link settings that the monitor needs, read back from the dut
+  task automatic learn_link_settings();
+    logic [31:0] value;
+    reg_read_word(RAW_CONFIG, value);
+    raw_pre = value[7:0];
+    raw_length = value[12:8] > 16 ? 16 : value[12:8];
+    raw_mask = value[23:16];
+  endtask
+
+  // power-on reset, power-up and the whole configuration of a case
+  task automatic bring_up(input string name);
+    load_case(name);
+    idle_samples = sample_mem[0];
+    power_on_reset();
+    power_up_groups();
+    configure_case();
+  endtask
+
+  task automatic configure_case();
+    apply_setup();
+    template_channels = case_template_channels();
+    load_templates(template_channels);
+    reg_write_word(TPL_VALID, {16'd0, template_channels});
+    learn_link_settings();
+  endtask
+
+  // play the loaded case from a time stamp a little ahead
+  int triggers_accepted;
+  longint case_end_cycle;
+
+  task automatic play_case(input int lead = 32);
+    longint origin;
+    reg_write_word(REG_CTRL, 32'd1);
+    @(posedge clk_core);
+    origin = now_time() + lead;
+    case_origin = origin;
+    trigger_next = 0;
+    begin_scoring(origin, triggers_accepted);
+    case_playing = 1'b1;
+  endtask
+
+  task automatic wait_case_done(input int limit_cycles);
+    int waited;
+    waited = 0;
+    while ((frame_expect_word < frame_word_count || raw_expect_word < raw_word_count
+            || trigger_next < trigger_count) && waited < limit_cycles) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= limit_cycles)
+      fail($sformatf("case %s stalled: %0d of %0d frame words, %0d of %0d raw words, %0d of %0d triggers",
+                     case_name, frame_expect_word, frame_word_count, raw_expect_word, raw_word_count,
+                     trigger_next, trigger_count));
+    repeat (64) @(posedge clk_core);
+    triggers_accepted += frames_matched;
+    case_end_cycle = core_cycle;
+  endtask
+
+  task automatic end_case();
+    scoring = 1'b0;
+    if (frames_seen != frames_matched || blocks_seen != blocks_matched)
+      fail($sformatf("extra link output: %0d frames and %0d blocks seen, %0d and %0d expected",
+                     frames_seen, blocks_seen, frames_matched, blocks_matched));
+  endtask
+
+  task automatic expect_counter(input logic [11:0] addr, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    reg_read_word(addr, value);
+    if (value !== expected)
+      fail($sformatf("%s reads %0d, expected %0d", name, value, expected));
+  endtask
+
+  // runs
+  initial begin
+    seed = 1;
+    verbose = $test$plusargs("verbose");
+    $timeformat(-9, 1, " ns", 12);
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    hk_phase_ns = $urandom_range(49999) / 1000.0;
+    hk_start = 1'b1;
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    fork
+      run_test();
+      watchdog();
+    join_any
+    finish_run();
+  end
+
+  task automatic watchdog();
+    #(2ms);
+    fail("watchdog expired");
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "smoke": begin
+        power_on_reset();
+        reg_expect(REG_ID, ID_VALUE, "ID");
+        power_up_groups();
+        reg_expect(REG_STATUS, 32'h1, "STATUS");
+      end
+      default: fail({"unknown test ", test_name});
+    endcase
+  endtask
+
+endmodule
