@@ -40,9 +40,11 @@ switch $sdc_mode {
   standby {
     # groups off: the sequencer holds the clamps engaged
     set_case_analysis 0 [get_ports {test_mode test_scan_en test_mbist}]
-    # the clamp enable is 1 while VDD_SW is down, so every group output is
-    # held at 0 by its clamp and no path from an unpowered group is timed
-    set_case_analysis 1 [get_pins u_power_seq.clamped*/Q]
+    # The sequencer's clamped flag resets to 1, and the kit has no usable
+    # flip-flop with an asynchronous set, so its flop stores the complement.
+    # Q at 0 therefore means clamps engaged: every group output is held at 0
+    # by its clamp and no path from an unpowered group is timed.
+    set_case_analysis 0 [get_pins u_power_seq.clamped*/Q]
   }
   shift {
     # scan shift: reset synchronizers bypassed, clock gates open
