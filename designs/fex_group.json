@@ -69,7 +69,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/fex_group/config.mk",
+    "config": "flow/settings/fex_group.tcl",
     "sdc": [
       "constraints/fex_group.sdc"
     ]

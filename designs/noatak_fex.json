@@ -76,11 +76,12 @@
   "model": "model/top.py",
   "macros": [
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "fex_group"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/noatak_fex/config.mk",
+    "config": "flow/settings/noatak_fex.tcl",
     "sdc": [
       "constraints/noatak_fex.sdc"
     ]

@@ -57,3 +57,8 @@ hold = { test_scan_en = 0 }
 ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
 reason = "the scan ports stand in the RTL with outputs tied low, and the chains are stitched during layout"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "test_scan_en", "bist_en"]
+reason = "test inputs follow top-level pins that change only between test modes"

@@ -102,3 +102,63 @@ hold = { test_scan_en = 0 }
 ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
 reason = "the scan ports stand in the RTL with outputs tied low, and the chains are stitched during layout"
+
+# crossings between clk_hk and clk_core, and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_hk_n"]
+modes = ["func", "standby"]
+reason = "each reset asserts at once and releases through reset_sync in its own domain; the power state takes the AND of both"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_hk_n"]
+modes = ["shift", "bist"]
+reason = "test_mode bypasses the reset synchronizers and the tester holds both resets still while it shifts or runs BIST"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request"]
+reason = "four-phase handshake request from clk_hk into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.ack"]
+reason = "handshake acknowledge from clk_core back into clk_hk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_addr", "u_reg_port.hold_write", "u_reg_port.hold_wdata"]
+reason = "address and write data are held while the request is up and taken only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.rdata_hold"]
+reason = "read data are held from before the acknowledge rises and taken only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_power_seq.group_up"]
+reason = "group-up flag of the sequencer into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_power_seq.reset_request"]
+to = ["u_group_reset_sync.*"]
+reason = "group reset request read as a level in clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_power_seq.reset_request"]
+to = ["boundary*.u_group_reset.*"]
+reason = "group reset asserts at once and releases through the group's reset_sync in clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_power_seq.clamped"]
+reason = "the synchronized group-up flag falls before the clamps engage and rises after they release, so clk_core never uses a clamped word"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "test_scan_en", "test_mbist"]
+reason = "test inputs change only between test modes, with both clocks stopped"
