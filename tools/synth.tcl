@@ -20,8 +20,10 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 # times its pins at 0.4 and 0.6 of the period, as its port budgets give.
 if {$level eq "noatak_fex"} {
   read_rtl -top $level -blackbox fex_group $sources
+  set_reset_inputs {rst_core_n rst_hk_n}
 } else {
   read_rtl -top $level $sources
+  set_reset_inputs rst_n
 }
 
 # Registers keep their RTL names and polarity so that equivalence and the
