@@ -7,7 +7,18 @@
     "rtl/reset_sync.sv",
     "rtl/sram_1p_64x64.sv",
     "rtl/sram_2p_256x32.sv",
+    "rtl/baseline_tracker.sv",
+    "rtl/pole_zero_filter.sv",
+    "rtl/pulse_splitter.sv",
+    "rtl/peak_finder.sv",
+    "rtl/charge_float.sv",
+    "rtl/cf_timer.sv",
+    "rtl/feature_unit.sv",
     "rtl/fex_strip.sv",
+    "rtl/ring_buffer.sv",
+    "rtl/group_raw_port.sv",
+    "rtl/group_hit_merge.sv",
+    "rtl/group_bist.sv",
     "rtl/fex_group.sv"
   ],
   "inc": [],

@@ -20,3 +20,25 @@ table.
      - DRC
      - area
      - record
+   * - synth-1
+     - bf7b2a4 + working tree
+     - fex_group
+     - synthesis
+     - -4.19
+     - -5060
+     -
+     -
+     -
+     - 875775
+     - synth-1.rst
+   * - synth-1
+     - bf7b2a4 + working tree
+     - noatak_fex
+     - synthesis
+     - -0.30
+     - -1.08
+     -
+     -
+     -
+     - 553290
+     - synth-1.rst
