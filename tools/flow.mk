@@ -1,0 +1,5 @@
+# the router runs every layout stage; mk/flow.mk calls layout_tool with a stage script and a log
+LAYOUT_TOOL := laypnr
+
+# $(1) stage script, $(2) log
+layout_tool = $(LAYOUT_TOOL) -no_init -no_splash -exit $(1) > $(2) 2>&1 || (tail -n 40 $(2); exit 1)
