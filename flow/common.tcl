@@ -1,0 +1,66 @@
+source $::env(FLOW_SETTINGS)
+set_thread_count $::env(NUM_CORES)
+
+set stdcell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+proc read_libraries {corner} {
+  global stdcell_dir sram_dir
+  set names [dict create \
+    slow {stdcell slow_1p08V_125C sram slow_1p08V_125C} \
+    fast {stdcell fast_1p32V_m40C sram fast_1p32V_m55C} \
+    typ {stdcell typ_1p20V_25C sram typ_1p20V_25C}]
+  read_liberty $stdcell_dir/lib/sg13g2_stdcell_[dict get $names $corner stdcell].lib
+  foreach macro $::env(MACROS) {
+    read_liberty $sram_dir/lib/${macro}_[dict get $names $corner sram].lib
+  }
+  if {[info exists ::env(BLOCK_LIB)]} {
+    read_liberty [string map [list CORNER $corner] $::env(BLOCK_LIB)]
+  }
+}
+
+proc read_lefs {} {
+  global stdcell_dir sram_dir
+  read_lef $stdcell_dir/lef/sg13g2_tech.lef
+  read_lef $stdcell_dir/lef/sg13g2_stdcell.lef
+  foreach macro $::env(MACROS) {
+    read_lef $sram_dir/lef/$macro.lef
+  }
+  if {[info exists ::env(BLOCK_LEF)]} {
+    read_lef $::env(BLOCK_LEF)
+  }
+}
+
+# placement region with the instances that must stay inside it
+proc add_region {name box instances} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  foreach instance $instances {
+    $group addInst [$block findInst $instance]
+  }
+}
+
+proc write_stage {name} {
+  write_db $::env(FLOW_DIR)/$name.odb
+  write_def $::env(FLOW_DIR)/$name.def
+}
+
+proc report_stage {name} {
+  set report $::env(FLOW_DIR)/$name.timing.rpt
+  report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $report
+  report_checks -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0 -format end > $::env(FLOW_DIR)/$name.endpoints.rpt
+  report_checks -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0 -format summary > $::env(FLOW_DIR)/$name.paths.rpt
+  set metrics [open $::env(FLOW_DIR)/$name.metrics w]
+  puts $metrics "wns_ns [format %.3f [sta::worst_slack -max]]"
+  puts $metrics "tns_ns [format %.2f [sta::total_negative_slack -max]]"
+  close $metrics
+  report_wns
+  report_tns
+  report_design_area
+}

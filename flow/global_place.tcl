@@ -1,0 +1,11 @@
+source [file dirname [info script]]/common.tcl
+
+read_lefs
+read_libraries slow
+read_db $::env(FLOW_DIR)/floorplan.odb
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+global_placement -timing_driven -density $PLACE_DENSITY {*}$GLOBAL_PLACEMENT_ARGS
+
+write_stage global_place

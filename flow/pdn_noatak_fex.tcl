@@ -1,0 +1,41 @@
+add_global_connection -net $POWER_NET -pin_pattern {^VDD$} -power
+add_global_connection -net $POWER_NET -pin_pattern {^VDD!$}
+add_global_connection -net $POWER_NET -pin_pattern {^VDDARRAY!$}
+add_global_connection -net $GROUND_NET -pin_pattern {^VSS!?$} -ground
+add_global_connection -net $SWITCHED_NET -inst_pattern {^u_group[0-9]$} -pin_pattern "^$SWITCHED_NET\$" -power
+global_connect
+
+set_voltage_domain -name CORE -power $POWER_NET -ground $GROUND_NET -secondary_power $SWITCHED_NET
+
+# strip: rails and topmetal1 straps on the always-on supply
+define_pdn_grid -name core -voltage_domains CORE -pins $TOP_SUPPLY_LAYER
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $PDN_TOP_WIDTH -pitch $PDN_STRAP_PITCH -offset 13.6 -nets [list $POWER_NET $GROUND_NET]
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# topmetal2 along the length: switched supply over the partitions, always-on over the strip, ground over both
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set partition_box [[$block findInst [lindex $BLOCK_INSTANCES 0]] getBBox]
+set partition_low [expr {[$partition_box yMin] / double($dbu)}]
+set partition_high [expr {[$partition_box yMax] / double($dbu)}]
+set die_high [expr {[[$block getDieArea] yMax] / double($dbu)}]
+add_pdn_stripe -grid core -layer $TOP_SUPPLY_LAYER -width $PDN_TM2_WIDTH -pitch $PDN_TM2_PITCH \
+  -offset [expr {$partition_low + 20}] -number_of_straps [expr {int(($partition_high - $partition_low - 40) / $PDN_TM2_PITCH) + 1}] \
+  -nets [list $SWITCHED_NET $GROUND_NET]
+add_pdn_stripe -grid core -layer $TOP_SUPPLY_LAYER -width $PDN_TM2_WIDTH -pitch $PDN_TM2_PITCH \
+  -offset [expr {$partition_high + 15}] -number_of_straps [expr {int(($die_high - $partition_high - 30) / $PDN_TM2_PITCH) + 1}] \
+  -nets [list $POWER_NET $GROUND_NET]
+add_pdn_connect -grid core -layers [list TopMetal1 $TOP_SUPPLY_LAYER]
+
+# partitions: their topmetal1 pins meet the topmetal2 straps
+define_pdn_grid -name partition -macro -cells $BLOCK_MASTER -voltage_domains CORE -halo {0 0}
+add_pdn_connect -grid partition -layers [list TopMetal1 $TOP_SUPPLY_LAYER]
+
+# the stock grid misses the memories: their supply pins stand on metal4
+define_pdn_grid -name memory -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE -halo {0 0}
+add_pdn_stripe -grid memory -layer Metal5 -width $PDN_MEMORY_WIDTH -pitch $PDN_MEMORY_PITCH -offset 4.0
+add_pdn_connect -grid memory -layers {Metal4 Metal5}
+add_pdn_connect -grid memory -layers {Metal5 TopMetal1}
+
+pdngen

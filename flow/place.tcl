@@ -1,0 +1,22 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/scan.tcl
+
+read_lefs
+read_libraries slow
+read_db $::env(FLOW_DIR)/global_place.odb
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# chains by location, then placement again with them
+source $::env(FLOW_DIR)/scan_stitch.tcl
+global_placement -incremental -timing_driven -density $PLACE_DENSITY {*}$GLOBAL_PLACEMENT_ARGS
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage place
+write_stage placed

@@ -1,0 +1,52 @@
+set DESIGN_NAME fex_group
+
+# floorplan
+set PLACE_SITE CoreSite
+set DIE_HEIGHT 1036
+set CORE_MARGIN 10
+set CORE_UTILIZATION 62
+set CELL_GROWTH 8
+set MACRO_HALO {10 5}
+set MACRO_CHANNEL 80
+set MIN_PIN_CHANNEL 40
+set MACRO_COLUMN {
+  RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+
+# pins
+set PIN_LAYER_VERTICAL Metal4
+set PIN_LAYER_HORIZONTAL Metal3
+set PIN_NORTH_MIDDLE clk_core
+set PINS_NORTH {clk_core rst_n ts_time cfg_* tpl_* raw_* hit_* bist_* test_*}
+set PINS_SOUTH {adc_data}
+
+# scan
+set SCAN_FLOPS {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set SCAN_ENABLE test_scan_en
+set SCAN_IN test_scan_in
+set SCAN_OUT test_scan_out
+set SCAN_CHAINS {clk_core 6}
+set SCAN_MAX_LENGTH 1300
+set SCAN_NO_END {*stage1*}
+
+# power grid
+set POWER_NET VDD_SW
+set GROUND_NET VSS
+set PDN_STRAP_PITCH 75.6
+set PDN_TOP_WIDTH 2.2
+set PDN_MEMORY_WIDTH 2.0
+set PDN_MEMORY_PITCH 12.0
+
+# placement
+set PLACE_DENSITY 0.66
+set GLOBAL_PLACEMENT_ARGS {}
+set MIN_ROUTING_LAYER Metal2
+set MAX_ROUTING_LAYER Metal5
+set TOP_SUPPLY_LAYER TopMetal1

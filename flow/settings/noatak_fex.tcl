@@ -1,0 +1,76 @@
+set DESIGN_NAME noatak_fex
+
+# floorplan
+set PLACE_SITE CoreSite
+set BLOCK_MASTER fex_group
+set BLOCK_INSTANCES {u_group0 u_group1 u_group2 u_group3}
+set BLOCK_MARGIN_SOUTH 10
+set BLOCK_MARGIN_WEST 40
+set BLOCK_MARGIN_EAST 10
+set BLOCK_CHANNEL 20
+set BLOCK_ADC_BUS adc_data
+set STRIP_HEIGHT 190
+set STRIP_MACRO RM_IHPSG13_2P_256x32_c2_bm_bist
+set STRIP_MACRO_GAP 20
+set MACRO_HALO {10 5}
+set MAX_AREA_MM2 7.0
+
+# strip regions by unit, then the spans that the other units are held to after placement
+set WEST_WIDTH 300
+set TOP_REGIONS {
+  west u_reg_port u_power_seq u_mbist_ctrl u_hk_reset u_power_reset
+}
+set HUB_WIDTH 3500
+set TOP_GUIDES {
+  hub u_hit_buffer u_trigger_matcher u_raw_collect u_readout_framer ;
+  group0 u_cfg_regs.bank[0] boundary[0] ;
+  group1 u_cfg_regs.bank[1] boundary[1] ;
+  group2 u_cfg_regs.bank[2] boundary[2] ;
+  group3 u_cfg_regs.bank[3] boundary[3]
+}
+set STRIP_WINDOW 500
+set STRIP_WINDOW_UTILIZATION 65
+
+# pins
+set PIN_LAYER_VERTICAL Metal4
+set PIN_LAYER_HORIZONTAL Metal3
+set CLOCK_SOUTH clk_core
+set CLOCK_SOUTH_BETWEEN {1 2}
+set PINS_NORTH {trig_* ro_*}
+set PINS_WEST {clk_hk rst_* reg_* pwr_* test_*}
+set PINS_SOUTH {adc_data clk_core}
+
+# scan
+set SCAN_FLOPS {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set SCAN_ENABLE test_scan_en
+set SCAN_IN test_scan_in
+set SCAN_OUT test_scan_out
+set SCAN_FIRST 24
+set SCAN_CHAINS {clk_core 4 clk_hk 1}
+set SCAN_MAX_LENGTH 1300
+set SCAN_NO_END {*stage1*}
+
+# power grid
+set POWER_NET VDD_AON
+set SWITCHED_NET VDD_SW
+set GROUND_NET VSS
+set PDN_STRAP_PITCH 75.6
+set PDN_TOP_WIDTH 2.2
+set PDN_MEMORY_WIDTH 2.0
+set PDN_MEMORY_PITCH 12.0
+set PDN_TM2_WIDTH 6.0
+set PDN_TM2_PITCH 40.0
+
+# placement
+# The synthesized top fills 81% of the strip's rows before the tree, so the
+# placer may not add buffers of its own until repair.
+set PLACE_DENSITY 0.86
+set GLOBAL_PLACEMENT_ARGS {-keep_resize_below_overflow 0}
+set MIN_ROUTING_LAYER Metal2
+set MAX_ROUTING_LAYER TopMetal1
+set TOP_SUPPLY_LAYER TopMetal2

@@ -1,0 +1,125 @@
+# floorplan, scan and placement of the partition and the top
+LAYOUT_DIR := build/layout
+LAYOUT_THREADS := 6
+LAYOUT_LEVELS := fex_group noatak_fex
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+GROUP_NETLIST ?= build/synth/fex_group/synth.v
+TOP_NETLIST ?= build/synth/noatak_fex/synth.v
+GROUP_SDC ?= constraints/fex_group.sdc
+TOP_SDC ?= constraints/noatak_fex.sdc
+
+TARGETS += layout layout-group layout-top layout-abstract layout-check layout-check-bad layout-figures layout-early
+
+layout_kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+layout_macros := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+layout_lefs := $(layout_kit)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(layout_macros),$(layout_kit)/sg13g2_sram/lef/$(macro).lef)
+layout_scripts := scripts/readers.py flow/common.tcl
+group_dir := $(LAYOUT_DIR)/fex_group
+top_dir := $(LAYOUT_DIR)/noatak_fex
+group_views := $(group_dir)/fex_group.lef $(foreach corner,slow typ fast,$(group_dir)/fex_group_$(corner).lib)
+
+netlist_fex_group := $(GROUP_NETLIST)
+netlist_noatak_fex := $(TOP_NETLIST)
+sdc_fex_group := $(GROUP_SDC)
+sdc_noatak_fex := $(TOP_SDC)
+views_fex_group :=
+views_noatak_fex := $(group_dir)/fex_group.lef $(group_dir)/fex_group_slow.lib
+lefs_fex_group := $(layout_lefs)
+lefs_noatak_fex := $(layout_lefs) $(group_dir)/fex_group.lef
+block_env_noatak_fex := BLOCK_LEF=$(group_dir)/fex_group.lef BLOCK_LIB=$(group_dir)/fex_group_CORNER.lib
+
+layout_env = FLOW_SETTINGS=flow/settings/$(1).tcl FLOW_DIR=$(LAYOUT_DIR)/$(1) NUM_CORES=$(LAYOUT_THREADS) \
+  PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(layout_macros)" NETLIST=$(netlist_$(1)) SDC=$(sdc_$(1)) $(block_env_$(1))
+
+# A stage is redone when the content of its inputs changes. Each stage has a
+# checksum file that is rewritten only when a sum differs, so file dates alone
+# never start a stage.
+content_sum = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+.PHONY: layout layout-group layout-top layout-abstract layout-check layout-check-bad layout-figures layout-early layout-sums
+
+layout-sums:
+
+define layout_level
+$(LAYOUT_DIR)/$(1)/floorplan.sum: $(netlist_$(1)) $(views_$(1)) layout-sums
+	@$$(call content_sum,$$@,$(netlist_$(1)) $(sdc_$(1)) $(views_$(1)) flow/settings/$(1).tcl flow/floorplan.tcl \
+	  flow/scan.tcl flow/pdn_$(1).tcl scripts/floorplan.py scripts/scan.py $(layout_scripts))
+
+$(LAYOUT_DIR)/$(1)/floorplan.odb: $(LAYOUT_DIR)/$(1)/floorplan.sum
+	python3 scripts/floorplan.py --settings flow/settings/$(1).tcl --netlist $(netlist_$(1)) \
+	  $(foreach lef,$(lefs_$(1)),--lef $(lef)) --tcl $$(@D)/floorplan_objects.tcl \
+	  --pins $$(@D)/floorplan_pins.tcl --plan $$(@D)/floorplan.json
+	python3 scripts/scan.py swap --settings flow/settings/$(1).tcl --netlist $(netlist_$(1)) --tcl $$(@D)/scan_swap.tcl
+	$(call layout_env,$(1)) $$(call layout_tool,flow/floorplan.tcl,$$(@D)/floorplan.log)
+
+$(LAYOUT_DIR)/$(1)/global_place.sum: $(LAYOUT_DIR)/$(1)/floorplan.odb layout-sums
+	@$$(call content_sum,$$@,$(LAYOUT_DIR)/$(1)/floorplan.odb $(sdc_$(1)) flow/settings/$(1).tcl \
+	  flow/global_place.tcl $(layout_scripts))
+
+$(LAYOUT_DIR)/$(1)/global_place.odb: $(LAYOUT_DIR)/$(1)/global_place.sum
+	$(call layout_env,$(1)) $$(call layout_tool,flow/global_place.tcl,$$(@D)/global_place.log)
+
+$(LAYOUT_DIR)/$(1)/placed.sum: $(LAYOUT_DIR)/$(1)/global_place.odb layout-sums
+	@$$(call content_sum,$$@,$(LAYOUT_DIR)/$(1)/global_place.odb $(sdc_$(1)) flow/settings/$(1).tcl \
+	  flow/place.tcl flow/scan.tcl scripts/scan.py $(layout_scripts))
+
+$(LAYOUT_DIR)/$(1)/placed.odb: $(LAYOUT_DIR)/$(1)/placed.sum
+	python3 scripts/scan.py stitch --settings flow/settings/$(1).tcl --def $$(@D)/global_place.def \
+	  $(foreach lef,$(lefs_$(1)),--lef $(lef)) --tcl $$(@D)/scan_stitch.tcl --report $$(@D)/scan_chains.json
+	$(call layout_env,$(1)) $$(call layout_tool,flow/place.tcl,$$(@D)/place.log)
+	python3 scripts/paths_by_unit.py $$(@D)/place.paths.rpt > $$(@D)/place.units.txt
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
+
+layout-group: $(group_dir)/placed.odb
+layout-top: $(top_dir)/placed.odb
+layout-abstract: $(group_views)
+layout: layout-group layout-abstract layout-top
+
+# partition views, a session for each corner
+$(group_dir)/abstract.sum: $(group_dir)/placed.odb layout-sums
+	@$(call content_sum,$@,$(group_dir)/placed.odb $(GROUP_SDC) flow/abstract.tcl $(layout_scripts))
+
+$(group_dir)/abstract.sdc: $(GROUP_SDC)
+	grep -v set_driving_cell $< > $@
+
+$(group_dir)/fex_group_%.lib: $(group_dir)/abstract.sum $(group_dir)/abstract.sdc
+	$(call layout_env,fex_group) CORNER=$* SDC=$(group_dir)/abstract.sdc \
+	  $(call layout_tool,flow/abstract.tcl,$(group_dir)/abstract_$*.log)
+
+$(group_dir)/fex_group.lef: $(group_dir)/fex_group_slow.lib
+
+# the placed design against the floorplan and scan targets
+layout-check: $(group_dir)/placed.odb $(top_dir)/placed.odb
+	for level in $(LAYOUT_LEVELS); do \
+	  python3 scripts/check_floorplan.py --settings flow/settings/$$level.tcl --def $(LAYOUT_DIR)/$$level/placed.def \
+	    $(foreach lef,$(lefs_noatak_fex),--lef $(lef)) || exit 1; \
+	done
+
+# the same check must refuse a copy of the placed partition with its first memory turned upside down
+layout-check-bad: $(group_dir)/placed.odb
+	sed -E '0,/(RM_IHPSG13_\S+ \+ FIXED \( [0-9]+ [0-9]+ \)) FS ;/s//\1 S ;/' $(group_dir)/placed.def > $(group_dir)/turned.def
+	python3 scripts/check_floorplan.py --settings flow/settings/fex_group.tcl --def $(group_dir)/turned.def \
+	  $(foreach lef,$(layout_lefs),--lef $(lef)) > $(group_dir)/turned.log 2>&1; status=$$?; \
+	  grep FAIL $(group_dir)/turned.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "FAIL  macro .* fixed in R0 or MX" $(group_dir)/turned.log; then \
+	    echo "layout-check-bad: the turned memory was not refused"; exit 1; fi
+
+# pictures of the placed levels
+layout-figures: $(group_dir)/placed.odb $(top_dir)/placed.odb
+	mkdir -p doc/figures
+	for level in $(LAYOUT_LEVELS); do \
+	  QT_QPA_PLATFORM=offscreen MACROS="$(layout_macros)" BLOCK_LEF=$(group_dir)/fex_group.lef \
+	  IMAGE_DEF=$(LAYOUT_DIR)/$$level/placed.def IMAGE_PNG=doc/figures/$${level}_placed.png IMAGE_RESOLUTION=$$( \
+	    [ $$level = fex_group ] && echo 1.6 || echo 6.5) \
+	  openroad -no_init -exit flow/image.tcl > $(LAYOUT_DIR)/$$level/image.log 2>&1 || exit 1; \
+	done
+
+# constraints and taps of each placed level
+layout-early: $(group_dir)/placed.odb $(top_dir)/placed.odb
+	for level in $(LAYOUT_LEVELS); do \
+	  signoff run signoff/$$level.toml --early $(LAYOUT_DIR)/$$level/placed.def || exit 1; \
+	done

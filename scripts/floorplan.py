@@ -1,0 +1,358 @@
+#!/usr/bin/env python3
+"""Derive the outline, macro places, pins and placement regions of a level, and write them as layout commands."""
+
+import argparse
+import fnmatch
+import json
+import math
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import readers  # noqa: E402
+
+ROW_HEIGHT = 3.78
+SITE_WIDTH = 0.48
+GRID = 0.005
+
+
+def snap_up(value, step):
+    return math.ceil(value / step - 1e-9) * step
+
+
+def snap_down(value, step):
+    return math.floor(value / step + 1e-9) * step
+
+
+def snap(value, step=GRID):
+    return round(value / step) * step
+
+
+def union_area(boxes):
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered = 0.0
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
+
+
+def clip(box, bound):
+    return (max(box[0], bound[0]), max(box[1], bound[1]), min(box[2], bound[2]), min(box[3], bound[3]))
+
+
+def cell_area(netlist, lef, scan_map):
+    """Standard-cell area of the netlist with every flop counted as its scan twin."""
+    total = 0.0
+    for master in netlist.instances.values():
+        macro = lef.get(scan_map.get(master, master))
+        if macro is not None and macro.kind == "CORE":
+            total += macro.width * macro.height
+    return total
+
+
+def tcl_name(name):
+    return "{" + name + "}"
+
+
+def bus_ports(netlist, patterns):
+    names = []
+    for port, (_, msb, lsb) in netlist.ports.items():
+        if not any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
+            continue
+        if msb is None:
+            names.append(port)
+        else:
+            step = 1 if lsb <= msb else -1
+            names.extend(f"{port}[{bit}]" for bit in range(lsb, msb + step, step))
+    return names
+
+
+def read_data_flops(netlist, macro_name):
+    """Flops whose D pin is fed straight from a read-data pin of the macro."""
+    sinks = {}
+    for instance, pins in netlist.pins.items():
+        net = pins.get("D")
+        if net and net[0] is not None and netlist.instances[instance].startswith("sg13g2_") and "df" in netlist.instances[instance]:
+            sinks.setdefault(net[0], []).append(instance)
+    flops = []
+    for pin, nets in netlist.pins[macro_name].items():
+        if pin.endswith("DOUT"):
+            for net in nets:
+                flops.extend(sinks.get(net, []))
+    return sorted(flops, key=readers.natural_key)
+
+
+def plan_group(settings, netlist, lef):
+    scan_map = dict(zip(settings["SCAN_FLOPS"].split()[0::2], settings["SCAN_FLOPS"].split()[1::2]))
+    area = cell_area(netlist, lef, scan_map)
+    utilization = readers.setting_float(settings, "CORE_UTILIZATION") / 100.0
+    growth = readers.setting_float(settings, "CELL_GROWTH") / 100.0
+    halo_x, halo_y = (float(v) for v in settings["MACRO_HALO"].split())
+    channel = readers.setting_float(settings, "MACRO_CHANNEL")
+    die_height = readers.setting_float(settings, "DIE_HEIGHT")
+    margin = readers.setting_float(settings, "CORE_MARGIN")
+
+    core_lly = snap_up(margin, ROW_HEIGHT)
+    rows = int(snap_down(die_height - margin - core_lly, ROW_HEIGHT) / ROW_HEIGHT + 1e-6)
+    core_ury = core_lly + rows * ROW_HEIGHT
+    core_llx = snap_up(margin, SITE_WIDTH)
+
+    # macro column, south to north, in facing pairs: MX below its channel, R0 above
+    masters = settings["MACRO_COLUMN"].split()
+    pool = {}
+    for name, master in sorted(netlist.instances.items(), key=lambda item: readers.natural_key(item[0])):
+        if master in masters:
+            pool.setdefault(master, []).append(name)
+    slots = []
+    for master in masters:
+        if not pool.get(master):
+            raise SystemExit(f"floorplan: no instance left for {master} in the macro column")
+        slots.append((pool[master].pop(0), master))
+    leftover = [name for names in pool.values() for name in names]
+    if leftover:
+        raise SystemExit(f"floorplan: macros outside the column: {leftover}")
+    pairs = [slots[index:index + 2] for index in range(0, len(slots), 2)]
+    pair_heights = [lef[a[1]].height + channel + lef[b[1]].height for a, b in pairs]
+    gap = (core_ury - core_lly - sum(pair_heights)) / (len(pairs) - 1)
+    if gap < 2 * halo_y:
+        raise SystemExit(f"floorplan: the column does not fit, {gap:.1f} um between pairs")
+
+    # width from the cell area: free core at the target utilization, plus macros and halos
+    macro_area = sum(lef[master].width * lef[master].height for _, master in slots)
+    widest = max(lef[master].width for _, master in slots)
+    free = area * (1.0 + growth) / utilization
+    core_width = snap_up((free + macro_area) / (core_ury - core_lly) + 2 * halo_x, SITE_WIDTH)
+    for _ in range(50):
+        core_urx = core_llx + core_width
+        places = []
+        y = core_lly
+        for (lower, upper), height in zip(pairs, pair_heights):
+            lower_macro, upper_macro = lef[lower[1]], lef[upper[1]]
+            places.append((lower[0], lower[1], snap(core_urx - lower_macro.width), snap(y), "MX"))
+            places.append((upper[0], upper[1], snap(core_urx - upper_macro.width),
+                           snap(y + lower_macro.height + channel), "R0"))
+            y += height + gap
+        core = (core_llx, core_lly, core_urx, core_ury)
+        macro_boxes = [(x, y0, x + lef[m].width, y0 + lef[m].height) for _, m, x, y0, _ in places]
+        halo_boxes = [clip((b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y), core) for b in macro_boxes]
+        blocked = union_area(halo_boxes)
+        free_core = (core_urx - core_llx) * (core_ury - core_lly) - blocked
+        if free_core >= free:
+            break
+        core_width += 10 * SITE_WIDTH
+    die_width = snap_up(core_urx + margin, SITE_WIDTH)
+
+    plan = {
+        "level": "fex_group",
+        "die": [0.0, 0.0, round(die_width, 3), die_height],
+        "core": [round(v, 3) for v in core],
+        "cell_area_scan": round(area, 1),
+        "free_core_area": round(free_core, 1),
+        "macro_area": round(macro_area, 1),
+        "halo_area": round(blocked - macro_area, 1),
+        "synthesis_utilization_pct": round(100 * area / free_core, 2),
+        "planned_utilization_pct": round(100 * area * (1 + growth) / free_core, 2),
+        "logic_width": round(core_urx - widest - halo_x - core_llx, 1),
+        "pair_gap": round(gap, 2),
+        "macros": [{"name": n, "master": m, "x": round(x, 3), "y": round(y, 3), "orient": o}
+                   for n, m, x, y, o in places],
+    }
+
+    lines = [f"initialize_floorplan -site {settings['PLACE_SITE']} "
+             f"-die_area {{0 0 {die_width:.3f} {die_height:.3f}}} "
+             f"-core_area {{{core_llx:.3f} {core_lly:.3f} {core_urx:.3f} {core_ury:.3f}}}"]
+    lines.append("")
+    for name, _, x, y, orient in places:
+        lines.append(f"place_macro -macro_name {tcl_name(name)} -location {{{x:.3f} {y:.3f}}} -orientation {orient} -exact")
+    lines.append("")
+    lines.append(f"cut_rows -halo_width_x {halo_x} -halo_width_y {halo_y}")
+
+    # read-data flops sit in the pin channel, along the pins of their macro
+    regions = []
+    for name, master, x, y, orient in places:
+        macro = lef[master]
+        flops = read_data_flops(netlist, name)
+        if not flops:
+            continue
+        depth = channel / 2
+        if orient == "MX":
+            box = (x, y + macro.height, x + macro.width, y + macro.height + depth)
+        else:
+            box = (x, y - depth, x + macro.width, y)
+        box = (box[0], box[1] + halo_y if orient == "MX" else box[1], box[2], box[3] if orient == "MX" else box[3] - halo_y)
+        regions.append({"name": "read_data_" + str(len(regions)), "macro": name, "box": [round(v, 3) for v in box],
+                        "instances": flops})
+    plan["regions"] = [{k: v for k, v in region.items() if k != "instances"} | {"count": len(region["instances"])}
+                       for region in regions]
+    lines.append("")
+    for region in regions:
+        lines.append(f"add_region {region['name']} {{{' '.join(f'{v:.3f}' for v in region['box'])}}} "
+                     f"{{{' '.join(tcl_name(i) for i in region['instances'])}}}")
+
+    pins = pin_commands(settings, netlist, die_width, die_height, core_llx, core_urx - widest - halo_x)
+    return plan, lines, pins
+
+
+def pin_commands(settings, netlist, die_width, die_height, west, east):
+    lines = []
+    middle = settings.get("PIN_NORTH_MIDDLE")
+    layer_vertical = settings["PIN_LAYER_VERTICAL"]
+    if middle:
+        x = snap(die_width / 2, 0.42)
+        lines.append(f"place_pin -pin_name {middle} -layer {layer_vertical} -location {{{x:.3f} {die_height:.3f}}} "
+                     "-force_to_die_boundary")
+    north = [p for p in bus_ports(netlist, settings["PINS_NORTH"].split()) if p != middle]
+    south = bus_ports(netlist, settings["PINS_SOUTH"].split())
+    west_end, east_end = snap(west), snap(east)
+    lines.append(f"set_io_pin_constraint -region top:{west_end:.2f}-{east_end:.2f} -pin_names {{{' '.join(tcl_name(p) for p in north)}}}")
+    lines.append(f"set_io_pin_constraint -region bottom:{west_end:.2f}-{east_end:.2f} -pin_names {{{' '.join(tcl_name(p) for p in south)}}}")
+    missing = set(bus_ports(netlist, ["*"])) - set(north) - set(south) - {middle}
+    if missing:
+        raise SystemExit(f"floorplan: ports without a side: {sorted(missing)[:8]}")
+    return lines
+
+
+def plan_top(settings, netlist, lef, block_lef):
+    block = lef[settings["BLOCK_MASTER"]]
+    margin_south = readers.setting_float(settings, "BLOCK_MARGIN_SOUTH")
+    margin_west = readers.setting_float(settings, "BLOCK_MARGIN_WEST")
+    margin_east = readers.setting_float(settings, "BLOCK_MARGIN_EAST")
+    channel = readers.setting_float(settings, "BLOCK_CHANNEL")
+    strip = readers.setting_float(settings, "STRIP_HEIGHT")
+    halo_x, halo_y = (float(v) for v in settings["MACRO_HALO"].split())
+    instances = settings["BLOCK_INSTANCES"].split()
+
+    die_width = snap(margin_west + len(instances) * block.width + (len(instances) - 1) * channel + margin_east)
+    die_height = snap(margin_south + block.height + strip)
+    core = (0.0, 0.0, snap_down(die_width, SITE_WIDTH), snap_down(die_height, ROW_HEIGHT))
+
+    lines = [f"initialize_floorplan -site {settings['PLACE_SITE']} -die_area {{0 0 {die_width:.3f} {die_height:.3f}}} "
+             f"-core_area {{{core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}}}", ""]
+    blocks = []
+    for index, name in enumerate(instances):
+        if name not in netlist.instances:
+            raise SystemExit(f"floorplan: no partition instance {name}")
+        x = snap(margin_west + index * (block.width + channel))
+        blocks.append({"name": name, "master": block.name, "x": x, "y": margin_south, "orient": "R0"})
+        lines.append(f"place_macro -macro_name {name} -location {{{x:.3f} {margin_south:.3f}}} -orientation R0 -exact")
+
+    # hit-buffer memories side by side against the north edge, pins to the south
+    memories = sorted((n for n, m in netlist.instances.items() if m == settings["STRIP_MACRO"]), key=readers.natural_key)
+    memory = lef[settings["STRIP_MACRO"]]
+    gap = readers.setting_float(settings, "STRIP_MACRO_GAP")
+    middle = die_width / 2
+    macro_y = snap(core[3] - memory.height)
+    for index, name in enumerate(memories):
+        x = snap(middle - gap / 2 - memory.width if index == 0 else middle + gap / 2)
+        blocks.append({"name": name, "master": memory.name, "x": x, "y": macro_y, "orient": "R0"})
+        lines.append(f"place_macro -macro_name {tcl_name(name)} -location {{{x:.3f} {macro_y:.3f}}} -orientation R0 -exact")
+    lines.append("")
+    lines.append(f"cut_rows -halo_width_x {halo_x} -halo_width_y {halo_y}")
+
+    # strip regions from the netlist hierarchy; cells of a region keep out all others
+    strip_low = margin_south + block.height + halo_y
+    boxes = {"west": (core[0], strip_low, margin_west + readers.setting_float(settings, "WEST_WIDTH"), core[3])}
+    regions = []
+    lines.append("")
+    for entry in settings["TOP_REGIONS"].split(";"):
+        words = entry.split()
+        if not words:
+            continue
+        name, units = words[0], words[1:]
+        members = sorted((n for n, m in netlist.instances.items()
+                          if any(n.startswith(u + ".") for u in units) and m.startswith("sg13g2_")),
+                         key=readers.natural_key)
+        box = tuple(snap(v) for v in boxes[name])
+        regions.append({"name": name, "box": list(box), "units": units, "count": len(members)})
+        if members:
+            lines.append(f"add_region {name} {{{' '.join(f'{v:.3f}' for v in box)}}} "
+                         f"{{{' '.join(tcl_name(i) for i in members)}}}")
+    hub_width = readers.setting_float(settings, "HUB_WIDTH")
+    middle = die_width / 2
+
+    # pins
+    pins = []
+    layer_vertical = settings["PIN_LAYER_VERTICAL"]
+    adc_pins = block_pins(block_lef, settings["BLOCK_ADC_BUS"])
+    width = len(adc_pins)
+    for index, name in enumerate(instances):
+        x0 = margin_west + index * (block.width + channel)
+        for bit, (layer, x) in sorted(adc_pins.items()):
+            pins.append(f"place_pin -pin_name {{adc_data[{index * width + bit}]}} -layer {layer} "
+                         f"-location {{{x0 + x:.3f} 0}} -force_to_die_boundary")
+    clock = settings["CLOCK_SOUTH"]
+    between = [int(v) for v in settings["CLOCK_SOUTH_BETWEEN"].split()]
+    x_clock = margin_west + between[1] * (block.width + channel) - channel / 2
+    pins.append(f"place_pin -pin_name {clock} -layer {layer_vertical} -location {{{x_clock:.3f} 0}} -force_to_die_boundary")
+    north = bus_ports(netlist, settings["PINS_NORTH"].split())
+    west = bus_ports(netlist, settings["PINS_WEST"].split())
+    north_low, north_high = middle - hub_width / 2, middle + hub_width / 2
+    pins.append(f"set_io_pin_constraint -region top:{north_low:.2f}-{north_high:.2f} -pin_names {{{' '.join(tcl_name(p) for p in north)}}}")
+    pins.append(f"set_io_pin_constraint -region left:* -pin_names {{{' '.join(tcl_name(p) for p in west)}}}")
+    memory_low = min(b["x"] for b in blocks if b["master"] == memory.name)
+    memory_high = max(b["x"] for b in blocks if b["master"] == memory.name) + memory.width
+    pins.append(f"set PIN_EXCLUDE {{top:{memory_low:.2f}-{memory_high:.2f}}}")
+    placed = set(bus_ports(netlist, ["adc_data"])) | {clock}
+    missing = set(bus_ports(netlist, ["*"])) - set(north) - set(west) - placed
+    if missing:
+        raise SystemExit(f"floorplan: ports without a side: {sorted(missing)[:8]}")
+
+    plan = {
+        "level": "noatak_fex",
+        "die": [0.0, 0.0, die_width, die_height],
+        "core": list(core),
+        "blocks": blocks,
+        "regions": regions,
+    }
+    return plan, lines, pins
+
+
+def block_pins(block_lef, bus):
+    """x of each bit of a bus on the partition's south edge, from its abstract."""
+    pins = {}
+    for name, box in block_lef.pin_boxes.items():
+        if name.startswith(bus + "["):
+            bit = int(name[len(bus) + 1:-1])
+            pins[bit] = (box[0], (box[1] + box[3]) / 2)
+    return pins
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--pins", required=True)
+    parser.add_argument("--plan", required=True)
+    args = parser.parse_args()
+
+    settings = readers.read_settings(args.settings)
+    lef = readers.read_lef(args.lef)
+    netlist = readers.read_netlist(args.netlist, settings["DESIGN_NAME"])
+    if settings["DESIGN_NAME"] == "noatak_fex":
+        plan, lines, pins = plan_top(settings, netlist, lef, lef[settings["BLOCK_MASTER"]])
+    else:
+        plan, lines, pins = plan_group(settings, netlist, lef)
+    Path(args.tcl).write_text("\n".join(lines) + "\n")
+    Path(args.pins).write_text("\n".join(pins) + "\n")
+    Path(args.plan).write_text(json.dumps(plan, indent=1) + "\n")
+    for key in ("die", "core", "synthesis_utilization_pct", "planned_utilization_pct", "logic_width", "pair_gap"):
+        if key in plan:
+            print(f"floorplan: {key} {plan[key]}")
+    for region in plan.get("regions", []):
+        print(f"floorplan: region {region['name']} {region.get('count')} cells")
+
+
+if __name__ == "__main__":
+    main()
