@@ -35,4 +35,369 @@ module trigger_matcher
   input  logic item_ready
 );
 
+  localparam logic [1:0] ITEM_HEADER = 2'd0;
+  localparam logic [1:0] ITEM_RECORD = 2'd1;
+  localparam logic [1:0] ITEM_TRAILER = 2'd2;
+  localparam int ITEM_DEPTH = 16;
+  localparam int SETTLE_CYCLES = 8;
+
+  // window, with pre + post above 512 cut back to post = 512 - pre
+  logic [9:0] pre_value;
+  logic [10:0] window_sum;
+  logic [9:0] width;
+  logic [TIME_BITS-1:0] start_delay;
+
+  assign window_sum = {2'b00, trig_pre} + {1'b0, trig_post};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pre_value <= '0;
+      width <= '0;
+      start_delay <= '0;
+    end else begin
+      pre_value <= {1'b0, trig_pre};
+      if (window_sum > 11'd512) begin
+        width <= 10'd512;
+        start_delay <= TIME_BITS'(HIT_LATENCY) + TIME_BITS'(10'd512 - {1'b0, trig_pre});
+      end else begin
+        width <= window_sum[9:0];
+        start_delay <= TIME_BITS'(HIT_LATENCY) + TIME_BITS'(trig_post);
+      end
+    end
+  end
+
+  // trigger input registers
+  logic trigger_in;
+  logic [TIME_BITS-1:0] trigger_in_time;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trigger_in <= 1'b0;
+    end else begin
+      trigger_in <= trig_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    trigger_in_time <= trig_time;
+  end
+
+  // trigger fifo, read by the search and by raw collection
+  logic [TIME_BITS-1:0] trigger_fifo [8];
+  logic [3:0] fifo_write;
+  logic [3:0] search_read;
+  logic [3:0] raw_read;
+  logic [7:0] raw_number;
+  logic fifo_full;
+  logic accept;
+  logic search_take;
+
+  assign fifo_full = (fifo_write - search_read) == 4'd8 || (fifo_write - raw_read) == 4'd8;
+  assign accept = trigger_in && run && !fifo_full;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_write <= '0;
+      search_read <= '0;
+      raw_read <= '0;
+      raw_number <= '0;
+      trigger_accepted <= 1'b0;
+      trigger_dropped <= 1'b0;
+    end else begin
+      if (accept) begin
+        fifo_write <= fifo_write + 1'b1;
+      end
+      if (search_take) begin
+        search_read <= search_read + 1'b1;
+      end
+      if (raw_trigger_take && raw_trigger_valid) begin
+        raw_read <= raw_read + 1'b1;
+        raw_number <= raw_number + 1'b1;
+      end
+      trigger_accepted <= accept;
+      trigger_dropped <= trigger_in && !accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      trigger_fifo[fifo_write[2:0]] <= trigger_in_time;
+    end
+  end
+
+  assign raw_trigger_valid = raw_read != fifo_write;
+  assign raw_trigger_time = trigger_fifo[raw_read[2:0]];
+  assign raw_trigger_number = raw_number;
+
+  // head snapshots every 32 cycles over the last 1024
+  logic [11:0] snapshot_entry [32];
+  logic [5:0] snapshot_tag [32];
+  logic [31:0] snapshot_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot_valid <= '0;
+    end else if (now[4:0] == 5'd0) begin
+      snapshot_valid[now[9:5]] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (now[4:0] == 5'd0) begin
+      snapshot_entry[now[9:5]] <= head_count;
+      snapshot_tag[now[9:5]] <= now[15:10];
+    end
+  end
+
+  // item fifo towards the framer
+  logic [HIT_RECORD_BITS+1:0] item_fifo [ITEM_DEPTH];
+  logic [4:0] item_write;
+  logic [4:0] item_read;
+  logic [4:0] item_used;
+  logic [4:0] item_free;
+  logic item_push;
+  logic [1:0] push_kind;
+  logic [HIT_RECORD_BITS-1:0] push_data;
+
+  assign item_used = item_write - item_read;
+  assign item_free = 5'(ITEM_DEPTH) - item_used;
+  assign item_valid = item_used != 5'd0;
+  assign {item_kind, item_data} = item_fifo[item_read[3:0]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      item_write <= '0;
+      item_read <= '0;
+    end else begin
+      if (item_push) begin
+        item_write <= item_write + 1'b1;
+      end
+      if (item_valid && item_ready) begin
+        item_read <= item_read + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (item_push) begin
+      item_fifo[item_write[3:0]] <= {push_kind, push_data};
+    end
+  end
+
+  // search
+  typedef enum logic [2:0] {
+    SEARCH_IDLE,
+    SEARCH_LOOKUP,
+    SEARCH_WAIT,
+    SEARCH_READ,
+    SEARCH_SETTLE,
+    SEARCH_CLOSE
+  } search_state_t;
+
+  search_state_t state;
+  logic [TIME_BITS-1:0] trigger_time;
+  logic [TIME_BITS-1:0] window_start;
+  logic [7:0] search_number;
+  logic [11:0] pointer;
+  logic [11:0] search_end;
+  logic [11:0] remaining;
+  logic [3:0] settle;
+  logic [8:0] record_count;
+  logic [TIME_BITS-1:0] trigger_age;
+  logic due;
+  logic snapshot_hit;
+  logic [11:0] snapshot_start;
+  logic [TIME_BITS-1:5] window_close;
+  logic close_hit;
+  logic [11:0] snapshot_close;
+  logic close_before_head;
+  logic first_read;
+  logic miss_seen;
+  logic [3:0] search_age;
+  logic start_incomplete;
+  logic more;
+  logic [TIME_BITS-1:0] start_age;
+  logic [TIME_BITS-1:0] mark_offset;
+  logic incomplete;
+  logic incomplete_q;
+
+  assign trigger_age = now - trigger_time;
+  assign due = trigger_age >= start_delay;
+  assign remaining = search_end - pointer;
+  assign more = remaining != 12'd0 && !remaining[11];
+  assign read_entry = pointer;
+  assign read_request = state == SEARCH_READ && more && item_free != 5'd0;
+  assign search_take = state == SEARCH_IDLE && search_read != fifo_write;
+  assign start_age = now - window_start;
+  assign mark_offset = loss_time - window_start;
+  assign incomplete = start_age[TIME_BITS-1] || (loss_valid && !mark_offset[TIME_BITS-1]);
+
+  // the snapshot taken at the 32-cycle boundary at or before the window
+  // start counts only entries written before that boundary, and each of
+  // them holds a time below the window start, so none of them can match.
+  // entries from the first boundary at or after T + post + HIT_LATENCY on
+  // hold times at or after the window end, so the search stops there.
+  always_ff @(posedge clk) begin
+    snapshot_hit <= snapshot_valid[window_start[9:5]]
+                 && snapshot_tag[window_start[9:5]] == window_start[15:10];
+    snapshot_start <= snapshot_entry[window_start[9:5]];
+    close_hit <= snapshot_valid[window_close[9:5]]
+              && snapshot_tag[window_close[9:5]] == window_close[15:10];
+    snapshot_close <= snapshot_entry[window_close[9:5]];
+  end
+
+  assign close_before_head = close_hit && head_count - snapshot_close < 12'h800;
+
+  // reads in flight, in step with the buffer's three-cycle read
+  logic [2:0] flight_valid;
+  logic [11:0] flight_entry [3];
+  logic in_flight;
+  logic ours;
+
+  assign in_flight = |flight_valid;
+  assign ours = read_data_valid && flight_valid[2];
+
+  // match on the returned entry. a match that finds the item fifo full
+  // rewinds the search to that entry and drops the reads behind it, so
+  // that entries which do not match never wait for room in the fifo.
+  hit_record_t returned;
+  logic [TIME_BITS-1:0] window_offset;
+  logic match;
+  logic rewind;
+
+  assign returned = read_data;
+  assign window_offset = returned.hit.time_coarse - window_start;
+  assign match = ours && window_offset < {6'd0, width};
+  assign rewind = match && item_free == 5'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flight_valid <= '0;
+    end else if (rewind) begin
+      flight_valid <= '0;
+    end else begin
+      flight_valid <= {flight_valid[1:0], read_grant};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_entry[0] <= pointer;
+    flight_entry[1] <= flight_entry[0];
+    flight_entry[2] <= flight_entry[1];
+    incomplete_q <= incomplete;
+  end
+
+  always_comb begin
+    item_push = 1'b0;
+    push_kind = ITEM_RECORD;
+    push_data = read_data;
+    if (match) begin
+      item_push = !rewind;
+    end else if (state == SEARCH_WAIT && due && item_free != 5'd0) begin
+      item_push = 1'b1;
+      push_kind = ITEM_HEADER;
+      push_data = HIT_RECORD_BITS'({search_number, trigger_time});
+    end else if (state == SEARCH_CLOSE && item_free != 5'd0) begin
+      item_push = 1'b1;
+      push_kind = ITEM_TRAILER;
+      push_data = HIT_RECORD_BITS'({search_number, start_incomplete || (miss_seen && incomplete_q),
+                                    record_count});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= SEARCH_IDLE;
+      search_number <= '0;
+      pointer <= '0;
+      search_end <= '0;
+      settle <= '0;
+      first_read <= 1'b0;
+      miss_seen <= 1'b0;
+      search_age <= '0;
+      start_incomplete <= 1'b0;
+      record_count <= '0;
+    end else begin
+      if (match && !rewind) begin
+        record_count <= record_count + 1'b1;
+      end
+      if (read_grant || read_miss) begin
+        first_read <= 1'b0;
+      end
+      if (read_miss && !first_read) begin
+        miss_seen <= 1'b1;
+      end
+      if (search_age != 4'd15) begin
+        search_age <= search_age + 1'b1;
+      end
+      if (search_age == 4'(SETTLE_CYCLES)) begin
+        start_incomplete <= incomplete;
+      end
+
+      case (state)
+        SEARCH_IDLE: begin
+          if (search_take) begin
+            state <= SEARCH_LOOKUP;
+          end
+        end
+
+        SEARCH_LOOKUP: begin
+          state <= SEARCH_WAIT;
+        end
+
+        SEARCH_WAIT: begin
+          record_count <= '0;
+          if (due && item_free != 5'd0) begin
+            pointer <= snapshot_hit ? snapshot_start : tail_count;
+            search_end <= close_before_head ? snapshot_close : head_count;
+            first_read <= 1'b1;
+            miss_seen <= 1'b0;
+            search_age <= '0;
+            state <= SEARCH_READ;
+          end
+        end
+
+        SEARCH_READ: begin
+          if (rewind) begin
+            pointer <= flight_entry[2];
+          end else if (read_miss) begin
+            pointer <= tail_count;
+          end else if (read_grant) begin
+            pointer <= pointer + 1'b1;
+          end
+          if (!more && !in_flight) begin
+            settle <= 4'(SETTLE_CYCLES);
+            state <= SEARCH_SETTLE;
+          end
+        end
+
+        SEARCH_SETTLE: begin
+          settle <= settle - 1'b1;
+          if (settle == 4'd1) begin
+            state <= SEARCH_CLOSE;
+          end
+        end
+
+        SEARCH_CLOSE: begin
+          if (item_free != 5'd0) begin
+            search_number <= search_number + 1'b1;
+            state <= SEARCH_IDLE;
+          end
+        end
+
+        default: begin
+          state <= SEARCH_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (search_take) begin
+      trigger_time <= trigger_fifo[search_read[2:0]];
+      window_start <= trigger_fifo[search_read[2:0]] - {6'd0, pre_value};
+      window_close <= 11'((trigger_fifo[search_read[2:0]] + start_delay + 16'd31) >> 5);
+    end
+  end
+
 endmodule
