@@ -44,4 +44,269 @@ module fex_group
   output logic [SCAN_GROUP-1:0] test_scan_out
 );
 
+  logic [STRIPS-1:0][SAMPLE_BITS-1:0] sample;
+  logic [TIME_BITS-1:0] sample_time;
+  strip_cfg_t [STRIPS-1:0] cfg;
+
+  logic tpl_req_q;
+  logic [1:0] tpl_strip_q;
+  logic [5:0] tpl_addr_q;
+  logic [63:0] tpl_data_q;
+  logic tpl_done;
+  logic [STRIPS-1:0] strip_tpl_req;
+  logic [STRIPS-1:0] strip_tpl_ack;
+
+  logic [STRIPS-1:0] strip_hit_valid;
+  strip_hit_t [STRIPS-1:0] strip_hit;
+  logic [STRIPS-1:0][SAMPLE_BITS-1:0] raw_sample;
+  raw_flags_t [STRIPS-1:0] raw_flags;
+  // Every strip gives the same raw_time. Only strip 0's is used.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [STRIPS-1:0][TIME_BITS-1:0] raw_time;
+  // verilator lint_on UNUSEDSIGNAL
+
+  logic [RINGS-1:0] ring_read_enable;
+  logic [7:0] ring_read_addr;
+  logic [RINGS-1:0][29:0] ring_word;
+  logic [RINGS-1:0][31:0] ring_bist_rdata;
+
+  logic tpl_bist_enable;
+  logic tpl_bist_write;
+  logic [5:0] tpl_bist_addr;
+  logic [63:0] tpl_bist_wdata;
+  logic [STRIPS-1:0][63:0] tpl_bist_rdata;
+  logic ring_bist_enable;
+  logic ring_bist_port;
+  logic ring_bist_write;
+  logic [7:0] ring_bist_addr;
+  logic [31:0] ring_bist_wdata;
+
+  // input registers
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      sample <= '0;
+      sample_time <= '0;
+    end else begin
+      sample <= adc_data;
+      sample_time <= ts_time;
+    end
+  end
+
+  assign cfg = cfg_strip;
+
+  // template writes
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      tpl_req_q <= 1'b0;
+      tpl_strip_q <= '0;
+      tpl_addr_q <= '0;
+      tpl_done <= 1'b0;
+      tpl_ack <= 1'b0;
+    end else begin
+      tpl_req_q <= tpl_req;
+      tpl_strip_q <= tpl_strip;
+      tpl_addr_q <= tpl_addr;
+      tpl_done <= tpl_req_q && (tpl_done || strip_tpl_ack != '0);
+      tpl_ack <= strip_tpl_ack != '0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    tpl_data_q <= tpl_data;
+  end
+
+  // The top holds tpl_req until it sees tpl_ack, two cycles after the
+  // strip's acknowledge. The request is taken from the strip in the cycle of
+  // that acknowledge and kept away until tpl_req falls.
+  for (genvar s = 0; s < STRIPS; s++) begin : g_tpl_req
+    assign strip_tpl_req[s] = tpl_req_q && tpl_strip_q == 2'(s) && !tpl_done && !strip_tpl_ack[s];
+  end
+
+  // strips
+  fex_strip u_strip0 (
+    .clk(clk_core),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .sample(sample[0]),
+    .sample_time(sample_time),
+    .cfg(cfg[0]),
+    .tpl_req(strip_tpl_req[0]),
+    .tpl_addr(tpl_addr_q),
+    .tpl_data(tpl_data_q),
+    .tpl_ack(strip_tpl_ack[0]),
+    .hit_valid(strip_hit_valid[0]),
+    .hit(strip_hit[0]),
+    .raw_sample(raw_sample[0]),
+    .raw_flags(raw_flags[0]),
+    .raw_time(raw_time[0]),
+    .bist_en(bist_en),
+    .bist_enable(tpl_bist_enable),
+    .bist_write(tpl_bist_write),
+    .bist_addr(tpl_bist_addr),
+    .bist_wdata(tpl_bist_wdata),
+    .bist_rdata(tpl_bist_rdata[0])
+  );
+
+  fex_strip u_strip1 (
+    .clk(clk_core),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .sample(sample[1]),
+    .sample_time(sample_time),
+    .cfg(cfg[1]),
+    .tpl_req(strip_tpl_req[1]),
+    .tpl_addr(tpl_addr_q),
+    .tpl_data(tpl_data_q),
+    .tpl_ack(strip_tpl_ack[1]),
+    .hit_valid(strip_hit_valid[1]),
+    .hit(strip_hit[1]),
+    .raw_sample(raw_sample[1]),
+    .raw_flags(raw_flags[1]),
+    .raw_time(raw_time[1]),
+    .bist_en(bist_en),
+    .bist_enable(tpl_bist_enable),
+    .bist_write(tpl_bist_write),
+    .bist_addr(tpl_bist_addr),
+    .bist_wdata(tpl_bist_wdata),
+    .bist_rdata(tpl_bist_rdata[1])
+  );
+
+  fex_strip u_strip2 (
+    .clk(clk_core),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .sample(sample[2]),
+    .sample_time(sample_time),
+    .cfg(cfg[2]),
+    .tpl_req(strip_tpl_req[2]),
+    .tpl_addr(tpl_addr_q),
+    .tpl_data(tpl_data_q),
+    .tpl_ack(strip_tpl_ack[2]),
+    .hit_valid(strip_hit_valid[2]),
+    .hit(strip_hit[2]),
+    .raw_sample(raw_sample[2]),
+    .raw_flags(raw_flags[2]),
+    .raw_time(raw_time[2]),
+    .bist_en(bist_en),
+    .bist_enable(tpl_bist_enable),
+    .bist_write(tpl_bist_write),
+    .bist_addr(tpl_bist_addr),
+    .bist_wdata(tpl_bist_wdata),
+    .bist_rdata(tpl_bist_rdata[2])
+  );
+
+  fex_strip u_strip3 (
+    .clk(clk_core),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .sample(sample[3]),
+    .sample_time(sample_time),
+    .cfg(cfg[3]),
+    .tpl_req(strip_tpl_req[3]),
+    .tpl_addr(tpl_addr_q),
+    .tpl_data(tpl_data_q),
+    .tpl_ack(strip_tpl_ack[3]),
+    .hit_valid(strip_hit_valid[3]),
+    .hit(strip_hit[3]),
+    .raw_sample(raw_sample[3]),
+    .raw_flags(raw_flags[3]),
+    .raw_time(raw_time[3]),
+    .bist_en(bist_en),
+    .bist_enable(tpl_bist_enable),
+    .bist_write(tpl_bist_write),
+    .bist_addr(tpl_bist_addr),
+    .bist_wdata(tpl_bist_wdata),
+    .bist_rdata(tpl_bist_rdata[3])
+  );
+
+  // ring buffers, all addressed by the time of strip 0
+
+  ring_buffer u_ring0 (
+    .clk(clk_core),
+    .write_addr(raw_time[0][7:0]),
+    .write_word({raw_flags[0], raw_sample[0], raw_flags[1], raw_sample[1]}),
+    .read_enable(ring_read_enable[0]),
+    .read_addr(ring_read_addr),
+    .read_word(ring_word[0]),
+    .bist_en(bist_en),
+    .bist_port(ring_bist_port),
+    .bist_enable(ring_bist_enable),
+    .bist_write(ring_bist_write),
+    .bist_addr(ring_bist_addr),
+    .bist_wdata(ring_bist_wdata),
+    .bist_rdata(ring_bist_rdata[0])
+  );
+
+  ring_buffer u_ring1 (
+    .clk(clk_core),
+    .write_addr(raw_time[0][7:0]),
+    .write_word({raw_flags[2], raw_sample[2], raw_flags[3], raw_sample[3]}),
+    .read_enable(ring_read_enable[1]),
+    .read_addr(ring_read_addr),
+    .read_word(ring_word[1]),
+    .bist_en(bist_en),
+    .bist_port(ring_bist_port),
+    .bist_enable(ring_bist_enable),
+    .bist_write(ring_bist_write),
+    .bist_addr(ring_bist_addr),
+    .bist_wdata(ring_bist_wdata),
+    .bist_rdata(ring_bist_rdata[1])
+  );
+
+  group_raw_port u_raw_port (
+    .clk(clk_core),
+    .rst_n(rst_n),
+    .bist_en(bist_en),
+    .write_time(raw_time[0]),
+    .req_valid(raw_req_valid),
+    .req_ring(raw_req_ring),
+    .req_time(raw_req_time),
+    .req_len(raw_req_len),
+    .req_ready(raw_req_ready),
+    .read_enable(ring_read_enable),
+    .read_addr(ring_read_addr),
+    .read_data(ring_word),
+    .word_valid(raw_word_valid),
+    .word_data(raw_word_data),
+    .word_ok(raw_word_ok),
+    .word_last(raw_word_last)
+  );
+
+  group_hit_merge u_hit_merge (
+    .clk(clk_core),
+    .rst_n(rst_n),
+    .strip_valid(strip_hit_valid),
+    .strip_hit(strip_hit),
+    .hit_valid(hit_valid),
+    .hit_data(hit_data),
+    .hit_lost(hit_lost)
+  );
+
+  group_bist u_bist (
+    .clk(clk_core),
+    .rst_n(rst_n),
+    .bist_en(bist_en),
+    .bist_geom(bist_geom),
+    .bist_port(bist_port),
+    .bist_op(bist_op),
+    .bist_addr(bist_addr),
+    .bist_data(bist_data),
+    .bist_clear(bist_clear),
+    .bist_pass(bist_pass),
+    .tpl_enable(tpl_bist_enable),
+    .tpl_write(tpl_bist_write),
+    .tpl_addr(tpl_bist_addr),
+    .tpl_wdata(tpl_bist_wdata),
+    .tpl_rdata(tpl_bist_rdata),
+    .ring_enable(ring_bist_enable),
+    .ring_port(ring_bist_port),
+    .ring_write(ring_bist_write),
+    .ring_addr(ring_bist_addr),
+    .ring_wdata(ring_bist_wdata),
+    .ring_rdata(ring_bist_rdata)
+  );
+
+  // scan chains are stitched during layout
+  assign test_scan_out = '0;
+
 endmodule
