@@ -1,0 +1,367 @@
+Channel group
+=============
+
+The channel group ``fex_group`` is the partition that is placed four times.
+It holds four strips, two ring buffers that keep the strips' raw samples,
+a raw port that reads a requested window back, a merge of the strips' hit
+records into one stream and the BIST logic of its six memories. Everything
+runs on ``clk_core``. The ports are listed in "Noatak-FEX interface",
+section Partition ports. This section gives the behaviour behind them.
+
+Cycle n below is a cycle at the group's ports. A request or operation is
+"taken in cycle n" when it stands on the ports in cycle n and is registered
+at the clock edge that ends it.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - instance
+     - module
+     - function
+     - memory
+   * - ``u_strip0`` to ``u_strip3``
+     - ``fex_strip``
+     - strip s takes ``adc_data`` bits 12s + 11 to 12s and the s-th
+       ``strip_cfg_t`` of ``cfg_strip``
+     - template, ``sram_1p_64x64``
+   * - ``u_ring0``, ``u_ring1``
+     - ``ring_buffer``
+     - raw samples of strips 2r and 2r + 1
+     - ``sram_2p_256x32``
+   * - ``u_raw_port``
+     - ``group_raw_port``
+     - reads a window of one ring buffer and checks every word
+     -
+   * - ``u_hit_merge``
+     - ``group_hit_merge``
+     - round-robin merge of the strip records
+     -
+   * - ``u_bist``
+     - ``group_bist``
+     - applies the broadcast BIST operation and compares read data
+     -
+
+The group is written for ``STRIPS`` = 4 with the instance names above. A
+smaller ``STRIPS`` needs the instances of the missing strips and ring buffer
+taken out of ``fex_group``. The raw port, the merge and the BIST logic
+follow ``STRIPS`` and ``RINGS`` from the package.
+
+Samples and time
+----------------
+
+``adc_data`` and ``ts_time`` are registered once at the group's inputs, so
+the sample on ``adc_data`` in cycle n and its time reach every strip in
+cycle n + 1. ``cfg_strip`` goes to the strips unregistered, because the top
+drives it from its configuration registers.
+
+Ring buffers
+------------
+
+Ring buffer r writes one word in every cycle through port A of its macro,
+at address ``raw_time[7:0]`` of strip 0. The word holds the raw outputs of
+strips 2r and 2r + 1 in the layout of the raw link word ("Noatak-FEX
+interface", section Link words), with bits 31 and 30 written 0. Every strip
+gives the same ``raw_time``, so strip 0's time stands for all of them.
+
+Port B is read only by the raw port. Its data goes straight into 30 flops at
+the macro pins. A second set of 32 flops takes the wrapper's BIST read data
+for the compare, so the functional read has no multiplexer in front of its
+flops.
+
+With the strip's raw latency L (cycles from its ``sample`` input to its raw
+outputs, 1 in section Strip), the sample on ``adc_data`` in cycle n is
+written at the clock edge that ends cycle n + L + 1.
+
+Raw port
+--------
+
+The raw port takes a request when ``raw_req_valid`` and ``raw_req_ready``
+are both high. A request names the ring buffer, the time S of the first
+sample and the length W. It returns W words, one a cycle in time order, each
+with ``raw_word_ok``, and ``raw_word_last`` on the last.
+
+.. list-table:: Raw request taken in cycle n
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - word i (time S + i) read at the macro
+     - n + 1 + i
+   * - word i on ``raw_word_valid``, ``raw_word_data``, ``raw_word_ok``
+     - n + 4 + i
+   * - ``raw_req_ready`` low
+     - n + 1 to n + W
+   * - last word, with ``raw_word_last``
+     - n + W + 3
+
+The latency from the request to its first word is therefore 4 cycles, and
+the next request can be taken in cycle n + W + 1.
+
+A request with W = 0 is taken and returns nothing, and ``raw_req_ready``
+stays high. A length above 16 is read as 16.
+
+Word check
+~~~~~~~~~~
+
+The ring buffer keeps 256 samples, so a word is read only if it is still in
+the buffer and was written since the last group reset or BIST. The raw port
+keeps two registers for this:
+
+* w, the time of the newest word in the ring buffers, which is the word
+  written at the clock edge before the read;
+* the run count c. It is cleared by reset, while ``bist_en`` is high and in
+  every cycle in which ``raw_time`` of strip 0 is not w + 1. Otherwise it
+  grows by one a cycle and stops at 254.
+
+The word of time t is taken when (w - t) mod 2^16 < c at the cycle of its
+read. A word that fails is not read from the macro and is returned with
+``raw_word_ok`` low and data 0. Once a word has failed, every later word of
+the same request fails too. The check catches the cases below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - example
+     - why it fails
+   * - too old
+     - t more than 253 cycles behind w
+     - c stops at 254
+   * - one buffer wrap too new
+     - S = 1000 requested in the cycle with ``ts_time`` = 1300. Address 232
+       then holds sample 1256, which the write address alone would accept.
+     - w - t is 297
+   * - not yet written
+     - t later than w
+     - w - t is a large number mod 2^16
+   * - before writing began
+     - t before the reset or the end of BIST. The macro still holds older
+       samples or March data at that address.
+     - w - t is at least c
+
+The first word written after c is cleared does not count, because after a
+reset the strip's ``raw_time`` can hold its reset value for a cycle or two.
+
+The limit of 254, two short of the buffer, keeps a read off the write
+address. A word read at a clock edge has w - t at most 253. The words
+written at that edge and at the next one have times w + 1 and w + 2, at
+most 255 samples after t, so neither lands on its address. The next edge is
+kept clear as well because the macro's clock leads the flops by 0.8 ns, and
+that edge comes before the read data has been captured at the pins.
+
+Words of one request are read one a cycle while the ring buffer is written
+one a cycle, so every word of a request has the same age. In steady writing
+a request taken in the cycle with ``ts_time`` = T is read in full when
+
+  L + 1 <= T - S <= L + 254
+
+that is 2 <= T - S <= 255 with the strip's L = 1. The request may
+therefore be made as soon as its first sample has been written, and the
+later words are written in time. Outside this window every word fails.
+
+Hit merge
+---------
+
+Each strip has a queue of two records. A record is written into its strip's
+queue in the cycle after its ``hit_valid`` strobe. One record a cycle leaves
+on ``hit_valid`` and ``hit_data`` from flops, with the strip number added.
+The merge serves the non-empty queues in round-robin order, starting with
+the strip after the one served last, so a waiting queue is served at least
+once in every four cycles. There is no back-pressure into the strips.
+
+A record that finds its queue full (two records waiting) is dropped, and
+``hit_lost`` pulses once for it. Drops of several strips in one cycle are
+counted and leave as one pulse a cycle.
+
+.. list-table:: Merge timing, strip strobe in cycle a
+   :header-rows: 1
+
+   * - case
+     - ``hit_valid`` in cycle
+   * - queue empty and the strip next in turn
+     - a + 2
+   * - one record ahead in the queue, three other queues busy
+     - a + 9 at the latest
+
+The worst case follows from the queue depth. The record ahead is served
+within four cycles from cycle a + 1 and the record itself within four
+cycles after that, so it is granted by cycle a + 8. The bound holds at any
+rate of records, because a record that would wait longer is dropped
+instead. The strip takes at most 82 cycles from its peak sample to its
+strobe (section Strip, Records), and the input register adds one, so a hit
+leaves the group at most 92 cycles after its peak sample stood on
+``adc_data``. That leaves 36 cycles of ``HIT_LATENCY`` (128) for the
+clamps, the top's flops and its merge.
+
+Loss depends on the rate. The merge is sized for a strip rate of at most
+one record per 2 cycles, well above the strip's average of one per 6
+cycles, and for two records in adjacent cycles, which a strip gives when
+two become ready together. A strip loses a record only when the record
+finds two of its own still waiting. This cannot happen to a strip whose
+records are at least four cycles apart, whatever the other strips do, and
+an adjacent pair is held when the strip's record before it came four or
+more cycles earlier. Four strips at one record per 2 cycles give two
+records a cycle, twice what the merge can send, and the surplus is lost and
+counted. Each further queue entry would cost 224 flops and four cycles of
+the bound.
+
+Template writes
+---------------
+
+``tpl_req``, ``tpl_strip``, ``tpl_addr`` and ``tpl_data`` are registered
+once. The request goes to the strip that ``tpl_strip`` names, together with
+the registered word address and data. The strip's one-cycle ``tpl_ack`` is
+registered and leaves on ``tpl_ack`` one cycle later. The group takes the
+request away from the strip in the cycle of the strip's acknowledge and
+keeps it away until ``tpl_req`` has been low for a cycle, since the top
+holds ``tpl_req`` until it sees ``tpl_ack``. A new request must therefore
+follow a cycle with ``tpl_req`` low.
+
+.. list-table:: Template write taken in cycle n
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - request at the strip
+     - n + 1
+   * - strip's ``tpl_ack``
+     - k, as the strip's schedule allows (section Strip)
+   * - ``tpl_ack``
+     - k + 1
+
+BIST
+----
+
+``bist_en`` goes unregistered to the BIST enable of all six macros, so
+that case analysis on the port selects the BIST or the functional paths.
+While it is high the macros take only their BIST ports. The other broadcast
+inputs (``bist_geom``, ``bist_port``, ``bist_op``, ``bist_addr``,
+``bist_data`` and ``bist_clear``) are registered once and applied in the
+next cycle.
+
+.. list-table:: Operation applied
+   :header-rows: 1
+
+   * - ``bist_geom``
+     - memories
+     - address
+     - data written and expected
+   * - 0
+     - the ``STRIPS`` template memories
+     - ``bist_addr[5:0]``
+     - every bit equal to ``bist_data``
+   * - 1
+     - the ``RINGS`` ring buffers, port A (``bist_port`` = 0) or port B
+       (``bist_port`` = 1)
+     - ``bist_addr``
+     - every bit equal to ``bist_data``
+
+``bist_op`` is IDLE, WRITE or READ. The value 3 does nothing. The read data
+is taken into flops at the macro pins, and compared one cycle later with
+the background that came with the read.
+
+.. list-table:: BIST timing, operation taken in cycle k
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - operation at the macros, read or written at the end of the cycle
+     - k + 1
+   * - read data in the flops at the macro pins
+     - k + 3
+   * - ``bist_pass`` shows the compare
+     - k + 4
+   * - ``bist_pass`` all 1 after ``bist_clear``
+     - k + 2
+
+``bist_pass`` holds one flag per memory, the templates 0 to ``STRIPS`` - 1
+in bits 0 up, then the ring buffers. A flag is set by ``bist_clear``, cleared
+by a read that differs in any bit, and otherwise held. Reset clears every
+flag, so a group reads failing until BIST has passed.
+
+The wrapper of the two-port macro selects its BIST read data by
+``bist_port``. ``bist_port`` must therefore not change in the cycle after a
+ring buffer read, or that read is compared with the data of the other port.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - raw read and ring buffer write of one address
+     - cannot happen: a word is read only at w - t <= 253, and a failing
+       word is not read
+   * - raw request during reset
+     - not taken: ``raw_req_ready`` is low in reset and high from the first
+       cycle after it
+   * - raw request while ``bist_en`` is high
+     - taken, every word fails (c is 0)
+   * - BIST operation and functional access
+     - the BIST port has the macro while ``bist_en`` is high. Ring buffer
+       writes are lost and the run count starts again after BIST.
+   * - template write and template read
+     - ordered by the strip (section Strip, Template read schedule)
+   * - strip record and full queue
+     - the record is dropped and counted on ``hit_lost``
+
+Reset and scan
+--------------
+
+``rst_n`` asserts asynchronously and is released in step with
+``clk_core`` by the top. One cycle of reset clears the group's own logic:
+the input registers, the raw port (idle, run count 0), the queues and their
+loss count, the template handshake and the BIST flags. The queue entries,
+the registered template data and the read-data flops at the macro pins have
+no reset, because each is qualified by a control flop.
+
+``test_scan_out`` is tied low and ``test_scan_in`` and ``test_scan_en``
+are not used until the scan chains are stitched during layout.
+
+Strip contract
+--------------
+
+The group relies on these properties of ``fex_strip``:
+
+* ``raw_time`` is the same in every strip and, once the strip's pipeline is
+  full, advances by one every cycle;
+* ``bist_en`` and ``bist_*`` reach the template macro unregistered, and
+  ``bist_rdata`` comes from flops that take the macro's read data at the
+  pins in every cycle of BIST mode, so a read placed on ``bist_*`` in a
+  cycle is on ``bist_rdata`` two cycles later;
+* ``tpl_ack`` and ``hit_valid`` are one-cycle pulses from flops.
+
+Size
+----
+
+The trial synthesis of ``make trial-group`` (slow corner, one 6.25 ns
+period for every path, strips kept as boxes, before scan replacement) gives
+the figures below for the group without its strips. The plan allows 4,000
+cells for the ring buffers, merges, BIST and boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells
+     - 3,268
+   * - flops
+     - 907, of which 528 in the merge and 90 in the raw port
+   * - standard-cell area
+     - 65,900 um2
+
+Unit bench
+----------
+
+``make unit-group`` runs the bench in ``tests/unit/group`` with a stand-in
+strip and the kit's SRAM models. It checks raw reads (good, too old by one,
+newest and oldest kept, not yet written, one wrap too new, before writing
+began after reset and after BIST, a window across the start of writing,
+lengths 0 and 20, the 4-cycle latency), that no read meets a write at its
+own or the next clock edge, the merge order, its delay bound, loss and
+``hit_lost``, template writes to two strips, BIST passing, a stuck output
+bit and a flipped cell each failing exactly their own flag, and that no
+port takes or gives a transfer in reset.
