@@ -284,15 +284,13 @@ module hit_buffer
 
   // read data straight into flops at the macro pins
   logic [HIT_RECORD_BITS-1:0] returned;
-  hit_record_t returned_record;
   logic [TIME_BITS-1:0] returned_time;
 
   always_ff @(posedge clk) begin
     returned <= {rdata_high[HIT_RECORD_BITS-33:0], rdata_low};
   end
 
-  assign returned_record = returned;
-  assign returned_time = returned_record.hit.time_coarse;
+  assign returned_time = returned[STRIP_HIT_BITS-1 -: TIME_BITS];
   assign read_data_valid = kind_returned == READ_SEARCH;
   assign read_data = returned;
 

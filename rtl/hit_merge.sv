@@ -21,7 +21,7 @@ module hit_merge
   output logic hit_written
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 2;
 
   typedef struct packed {
     logic valid;
@@ -62,8 +62,8 @@ module hit_merge
 
   // group fifos
   group_hit_t fifo_data [GROUPS][DEPTH];
-  logic [2:0] fifo_write [GROUPS];
-  logic [2:0] fifo_read [GROUPS];
+  logic [1:0] fifo_write [GROUPS];
+  logic [1:0] fifo_read [GROUPS];
   logic [GROUPS-1:0] fifo_full;
   logic [GROUPS-1:0] fifo_empty;
   logic [GROUPS-1:0] push;
@@ -72,7 +72,7 @@ module hit_merge
   logic [GROUPS-1:0] drop_down;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_fifo
-    assign fifo_full[g] = (fifo_write[g] - fifo_read[g]) == 3'(DEPTH);
+    assign fifo_full[g] = (fifo_write[g] - fifo_read[g]) == 2'(DEPTH);
     assign fifo_empty[g] = fifo_write[g] == fifo_read[g];
     assign push[g] = in_valid[g] && group_up[g] && !fifo_full[g];
     assign drop_full[g] = in_valid[g] && group_up[g] && fifo_full[g];
@@ -94,7 +94,7 @@ module hit_merge
 
     always_ff @(posedge clk) begin
       if (push[g]) begin
-        fifo_data[g][fifo_write[g][1:0]] <= in_data[g];
+        fifo_data[g][fifo_write[g][0]] <= in_data[g];
       end
     end
   end
@@ -126,22 +126,15 @@ module hit_merge
   logic merged_valid;
   hit_record_t merged;
 
+  assign merged_valid = any_ready;
+  assign merged.channel = {chosen, fifo_data[chosen][fifo_read[chosen][0]].strip};
+  assign merged.hit = fifo_data[chosen][fifo_read[chosen][0]].hit;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_served <= 2'(GROUPS - 1);
-      merged_valid <= 1'b0;
-    end else begin
-      if (any_ready) begin
-        last_served <= chosen;
-      end
-      merged_valid <= any_ready;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (any_ready) begin
-      merged.channel <= {chosen, fifo_data[chosen][fifo_read[chosen][1:0]].strip};
-      merged.hit <= fifo_data[chosen][fifo_read[chosen][1:0]].hit;
+    end else if (any_ready) begin
+      last_served <= chosen;
     end
   end
 

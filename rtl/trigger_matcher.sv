@@ -38,7 +38,7 @@ module trigger_matcher
   localparam logic [1:0] ITEM_HEADER = 2'd0;
   localparam logic [1:0] ITEM_RECORD = 2'd1;
   localparam logic [1:0] ITEM_TRAILER = 2'd2;
-  localparam int ITEM_DEPTH = 16;
+  localparam int ITEM_DEPTH = 8;
   localparam int SETTLE_CYCLES = 8;
 
   // window, with pre + post above 512 cut back to post = 512 - pre
@@ -131,7 +131,6 @@ module trigger_matcher
 
   // head snapshots every 32 cycles over the last 1024
   logic [11:0] snapshot_entry [32];
-  logic [5:0] snapshot_tag [32];
   logic [31:0] snapshot_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -145,24 +144,23 @@ module trigger_matcher
   always_ff @(posedge clk) begin
     if (now[4:0] == 5'd0) begin
       snapshot_entry[now[9:5]] <= head_count;
-      snapshot_tag[now[9:5]] <= now[15:10];
     end
   end
 
   // item fifo towards the framer
   logic [HIT_RECORD_BITS+1:0] item_fifo [ITEM_DEPTH];
-  logic [4:0] item_write;
-  logic [4:0] item_read;
-  logic [4:0] item_used;
-  logic [4:0] item_free;
+  logic [3:0] item_write;
+  logic [3:0] item_read;
+  logic [3:0] item_used;
+  logic [3:0] item_free;
   logic item_push;
   logic [1:0] push_kind;
   logic [HIT_RECORD_BITS-1:0] push_data;
 
   assign item_used = item_write - item_read;
-  assign item_free = 5'(ITEM_DEPTH) - item_used;
-  assign item_valid = item_used != 5'd0;
-  assign {item_kind, item_data} = item_fifo[item_read[3:0]];
+  assign item_free = 4'(ITEM_DEPTH) - item_used;
+  assign item_valid = item_used != 4'd0;
+  assign {item_kind, item_data} = item_fifo[item_read[2:0]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -180,7 +178,7 @@ module trigger_matcher
 
   always_ff @(posedge clk) begin
     if (item_push) begin
-      item_fifo[item_write[3:0]] <= {push_kind, push_data};
+      item_fifo[item_write[2:0]] <= {push_kind, push_data};
     end
   end
 
@@ -199,8 +197,11 @@ module trigger_matcher
   logic [TIME_BITS-1:0] window_start;
   logic [7:0] search_number;
   logic [11:0] pointer;
+  logic [11:0] split;
+  logic [11:0] late_pointer;
   logic [11:0] search_end;
   logic [11:0] remaining;
+  logic [11:0] late_remaining;
   logic [3:0] settle;
   logic [8:0] record_count;
   logic [TIME_BITS-1:0] trigger_age;
@@ -208,14 +209,20 @@ module trigger_matcher
   logic snapshot_hit;
   logic [11:0] snapshot_start;
   logic [TIME_BITS-1:5] window_close;
+  logic [TIME_BITS-1:5] window_split;
   logic close_hit;
   logic [11:0] snapshot_close;
   logic close_before_head;
+  logic split_hit;
+  logic [11:0] snapshot_split;
   logic first_read;
   logic miss_seen;
   logic [3:0] search_age;
   logic start_incomplete;
   logic more;
+  logic late_more;
+  logic use_main;
+  logic use_late;
   logic [TIME_BITS-1:0] start_age;
   logic [TIME_BITS-1:0] mark_offset;
   logic incomplete;
@@ -223,10 +230,18 @@ module trigger_matcher
 
   assign trigger_age = now - trigger_time;
   assign due = trigger_age >= start_delay;
-  assign remaining = search_end - pointer;
+  assign remaining = split - pointer;
   assign more = remaining != 12'd0 && !remaining[11];
-  assign read_entry = pointer;
-  assign read_request = state == SEARCH_READ && more && item_free != 5'd0;
+  assign late_remaining = search_end - late_pointer;
+  assign late_more = late_remaining != 12'd0 && !late_remaining[11];
+
+  // the main part of the window goes first while the item fifo has room;
+  // entries written after the window end hold only late hits and are read
+  // while the fifo is full, so that they cost no link time
+  assign use_main = more && item_free != 4'd0;
+  assign use_late = !use_main && late_more;
+  assign read_entry = use_main ? pointer : late_pointer;
+  assign read_request = state == SEARCH_READ && (use_main || use_late);
   assign search_take = state == SEARCH_IDLE && search_read != fifo_write;
   assign start_age = now - window_start;
   assign mark_offset = loss_time - window_start;
@@ -235,21 +250,36 @@ module trigger_matcher
   // the snapshot taken at the 32-cycle boundary at or before the window
   // start counts only entries written before that boundary, and each of
   // them holds a time below the window start, so none of them can match.
-  // entries from the first boundary at or after T + post + HIT_LATENCY on
-  // hold times at or after the window end, so the search stops there.
+  // entries from the first boundary at or after T + post on were written
+  // after the window end, and those from the first boundary at or after
+  // T + post + HIT_LATENCY on hold times at or after the window end, so the
+  // search splits and stops there. a slot holds the boundary's snapshot
+  // until it is written again 1024 cycles later.
+  logic [TIME_BITS-1:0] start_slot_age;
+  logic [TIME_BITS-1:0] split_slot_age;
+  logic [TIME_BITS-1:0] close_slot_age;
+
+  assign start_slot_age = now - {window_start[15:5], 5'd0};
+  assign split_slot_age = now - {window_split, 5'd0};
+  assign close_slot_age = now - {window_close, 5'd0};
+
   always_ff @(posedge clk) begin
-    snapshot_hit <= snapshot_valid[window_start[9:5]]
-                 && snapshot_tag[window_start[9:5]] == window_start[15:10];
+    snapshot_hit <= snapshot_valid[window_start[9:5]] && start_slot_age < 16'd1024;
     snapshot_start <= snapshot_entry[window_start[9:5]];
-    close_hit <= snapshot_valid[window_close[9:5]]
-              && snapshot_tag[window_close[9:5]] == window_close[15:10];
+    split_hit <= snapshot_valid[window_split[9:5]] && split_slot_age < 16'd1024;
+    snapshot_split <= snapshot_entry[window_split[9:5]];
+    close_hit <= snapshot_valid[window_close[9:5]] && close_slot_age < 16'd1024;
     snapshot_close <= snapshot_entry[window_close[9:5]];
   end
 
+  logic [11:0] search_limit;
+
   assign close_before_head = close_hit && head_count - snapshot_close < 12'h800;
+  assign search_limit = close_before_head ? snapshot_close : head_count;
 
   // reads in flight, in step with the buffer's three-cycle read
   logic [2:0] flight_valid;
+  logic [2:0] flight_late;
   logic [11:0] flight_entry [3];
   logic in_flight;
   logic ours;
@@ -260,15 +290,35 @@ module trigger_matcher
   // match on the returned entry. a match that finds the item fifo full
   // rewinds the search to that entry and drops the reads behind it, so
   // that entries which do not match never wait for room in the fifo.
-  hit_record_t returned;
   logic [TIME_BITS-1:0] window_offset;
   logic match;
   logic rewind;
+  logic main_back;
+  logic late_back;
+  logic [11:0] main_back_entry;
+  logic [11:0] late_back_entry;
 
-  assign returned = read_data;
-  assign window_offset = returned.hit.time_coarse - window_start;
+  assign window_offset = read_data[STRIP_HIT_BITS-1 -: TIME_BITS] - window_start;
   assign match = ours && window_offset < {6'd0, width};
-  assign rewind = match && item_free == 5'd0;
+  assign rewind = match && item_free == 4'd0;
+
+  // oldest dropped read of each part
+  always_comb begin
+    main_back = 1'b0;
+    late_back = 1'b0;
+    main_back_entry = pointer;
+    late_back_entry = late_pointer;
+    for (int stage = 0; stage < 3; stage++) begin
+      if (flight_valid[stage] && !flight_late[stage]) begin
+        main_back = 1'b1;
+        main_back_entry = flight_entry[stage];
+      end
+      if (flight_valid[stage] && flight_late[stage]) begin
+        late_back = 1'b1;
+        late_back_entry = flight_entry[stage];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -281,9 +331,10 @@ module trigger_matcher
   end
 
   always_ff @(posedge clk) begin
-    flight_entry[0] <= pointer;
+    flight_entry[0] <= read_entry;
     flight_entry[1] <= flight_entry[0];
     flight_entry[2] <= flight_entry[1];
+    flight_late <= {flight_late[1:0], use_late};
     incomplete_q <= incomplete;
   end
 
@@ -293,11 +344,11 @@ module trigger_matcher
     push_data = read_data;
     if (match) begin
       item_push = !rewind;
-    end else if (state == SEARCH_WAIT && due && item_free != 5'd0) begin
+    end else if (state == SEARCH_WAIT && due && item_free != 4'd0) begin
       item_push = 1'b1;
       push_kind = ITEM_HEADER;
       push_data = HIT_RECORD_BITS'({search_number, trigger_time});
-    end else if (state == SEARCH_CLOSE && item_free != 5'd0) begin
+    end else if (state == SEARCH_CLOSE && item_free != 4'd0) begin
       item_push = 1'b1;
       push_kind = ITEM_TRAILER;
       push_data = HIT_RECORD_BITS'({search_number, start_incomplete || (miss_seen && incomplete_q),
@@ -310,6 +361,8 @@ module trigger_matcher
       state <= SEARCH_IDLE;
       search_number <= '0;
       pointer <= '0;
+      split <= '0;
+      late_pointer <= '0;
       search_end <= '0;
       settle <= '0;
       first_read <= 1'b0;
@@ -347,9 +400,11 @@ module trigger_matcher
 
         SEARCH_WAIT: begin
           record_count <= '0;
-          if (due && item_free != 5'd0) begin
+          if (due && item_free != 4'd0) begin
             pointer <= snapshot_hit ? snapshot_start : tail_count;
-            search_end <= close_before_head ? snapshot_close : head_count;
+            split <= split_hit ? snapshot_split : search_limit;
+            late_pointer <= split_hit ? snapshot_split : search_limit;
+            search_end <= search_limit;
             first_read <= 1'b1;
             miss_seen <= 1'b0;
             search_age <= '0;
@@ -359,13 +414,22 @@ module trigger_matcher
 
         SEARCH_READ: begin
           if (rewind) begin
-            pointer <= flight_entry[2];
-          end else if (read_miss) begin
+            if (main_back) begin
+              pointer <= main_back_entry;
+            end
+            if (late_back) begin
+              late_pointer <= late_back_entry;
+            end
+          end else if (read_miss && use_main) begin
             pointer <= tail_count;
-          end else if (read_grant) begin
+          end else if (read_miss) begin
+            late_pointer <= tail_count;
+          end else if (read_grant && use_main) begin
             pointer <= pointer + 1'b1;
+          end else if (read_grant) begin
+            late_pointer <= late_pointer + 1'b1;
           end
-          if (!more && !in_flight) begin
+          if (!more && !late_more && !in_flight) begin
             settle <= 4'(SETTLE_CYCLES);
             state <= SEARCH_SETTLE;
           end
@@ -379,7 +443,7 @@ module trigger_matcher
         end
 
         SEARCH_CLOSE: begin
-          if (item_free != 5'd0) begin
+          if (item_free != 4'd0) begin
             search_number <= search_number + 1'b1;
             state <= SEARCH_IDLE;
           end
@@ -397,6 +461,7 @@ module trigger_matcher
       trigger_time <= trigger_fifo[search_read[2:0]];
       window_start <= trigger_fifo[search_read[2:0]] - {6'd0, pre_value};
       window_close <= 11'((trigger_fifo[search_read[2:0]] + start_delay + 16'd31) >> 5);
+      window_split <= 11'((trigger_fifo[search_read[2:0]] + start_delay - TIME_BITS'(HIT_LATENCY) + 16'd31) >> 5);
     end
   end
 
