@@ -34,4 +34,209 @@ module fex_strip
   output logic [63:0] bist_rdata
 );
 
+  localparam int LINE_SLOTS = 18;
+  localparam int PEAK_DELAY = 11;
+  localparam logic [6:0] DRAIN_CYCLES = 7'd127;
+
+  // sample stage
+  logic [SAMPLE_BITS-1:0] sample_held;
+  logic [TIME_BITS-1:0] time_held;
+  logic enable_held;
+  logic valid_held;
+  logic saturated_held;
+  logic over_held;
+
+  // corrected stage
+  logic signed [12:0] corrected;
+  logic corrected_running;
+  logic corrected_valid;
+  logic corrected_saturated;
+
+  // pulse path clock
+  logic [6:0] drain;
+  logic pulse_clock_enable;
+  logic pulse_clk;
+
+  logic signed [14:0] deconvolved;
+  logic deconvolved_running;
+  logic deconvolved_valid;
+  logic deconvolved_saturated;
+  logic signed [2:0][15:0] window_residual;
+  logic [2:0] window_running;
+  logic signed [8:0][15:0] edge_residual;
+  logic [8:1] edge_running;
+  logic tail_valid;
+  logic tail_saturated;
+  logic [2:0] slot_active;
+  logic decision_valid;
+  logic decision_subtract;
+  logic [1:0] decision_slot;
+  logic [11:0] decision_amplitude;
+  logic [1:0] decision_phase;
+  logic [6:0] decision_distance;
+  logic own_valid;
+  logic [1:0] own_slot;
+  logic signed [15:0] own_value;
+  logic [3:0] pre;
+  logic [5:0] post;
+
+  assign pre = cfg.charge_pre > 4'd8 ? 4'd8 : cfg.charge_pre;
+  assign post = cfg.charge_post > 6'd55 ? 6'd55 : cfg.charge_post;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_held <= '0;
+      time_held <= '0;
+      enable_held <= 1'b0;
+      valid_held <= 1'b0;
+      saturated_held <= 1'b0;
+      corrected_running <= 1'b0;
+      corrected_valid <= 1'b0;
+      corrected_saturated <= 1'b0;
+    end else begin
+      sample_held <= sample;
+      time_held <= sample_time;
+      enable_held <= cfg.enable;
+      valid_held <= cfg.template_valid;
+      saturated_held <= sample == 12'hFFF;
+      corrected_running <= enable_held && valid_held;
+      corrected_valid <= valid_held;
+      corrected_saturated <= saturated_held;
+    end
+  end
+
+  assign raw_sample = sample_held;
+  assign raw_time = time_held;
+  assign raw_flags.enabled = enable_held && valid_held;
+  assign raw_flags.over_threshold = over_held;
+  assign raw_flags.saturated = saturated_held;
+
+  baseline_tracker u_baseline (
+    .clk(clk),
+    .rst_n(rst_n),
+    .sample(sample),
+    .sample_held(sample_held),
+    .enable_held(enable_held),
+    .pedestal(cfg.pedestal),
+    .baseline_shift(cfg.baseline_shift),
+    .baseline_threshold(cfg.baseline_threshold),
+    .holdoff(cfg.holdoff),
+    .freeze_limit(cfg.freeze_limit),
+    .over_held(over_held),
+    .corrected(corrected)
+  );
+
+  // The pulse path stops while no running sample is in it. The drain covers
+  // the longest record and template after the last running sample.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain <= '0;
+    end else if (corrected_running) begin
+      drain <= DRAIN_CYCLES;
+    end else if (drain != 7'd0) begin
+      drain <= drain - 7'd1;
+    end
+  end
+
+  assign pulse_clock_enable = corrected_running || drain != 7'd0;
+
+  clock_gate u_pulse_gate (
+    .clk(clk),
+    .enable(pulse_clock_enable),
+    .test_enable(test_mode),
+    .gated_clk(pulse_clk)
+  );
+
+  pole_zero_filter u_pole_zero (
+    .clk(pulse_clk),
+    .rst_n(rst_n),
+    .corrected(corrected),
+    .corrected_running(corrected_running),
+    .corrected_valid(corrected_valid),
+    .corrected_saturated(corrected_saturated),
+    .pz_k(cfg.pz_k),
+    .deconvolved(deconvolved),
+    .deconvolved_running(deconvolved_running),
+    .deconvolved_valid(deconvolved_valid),
+    .deconvolved_saturated(deconvolved_saturated)
+  );
+
+  pulse_splitter #(
+    .SLOTS(LINE_SLOTS)
+  ) u_splitter (
+    .clk(pulse_clk),
+    .clk_free(clk),
+    .rst_n(rst_n),
+    .deconvolved(deconvolved),
+    .deconvolved_running(deconvolved_running),
+    .deconvolved_valid(deconvolved_valid),
+    .deconvolved_saturated(deconvolved_saturated),
+    .decision_valid(decision_valid),
+    .decision_subtract(decision_subtract),
+    .decision_slot(decision_slot),
+    .decision_amplitude(decision_amplitude),
+    .decision_phase(decision_phase),
+    .slot_active(slot_active),
+    .post(post),
+    .window_residual(window_residual),
+    .window_running(window_running),
+    .edge_residual(edge_residual),
+    .edge_running(edge_running),
+    .tail_valid(tail_valid),
+    .tail_saturated(tail_saturated),
+    .own_valid(own_valid),
+    .own_slot(own_slot),
+    .own_value(own_value),
+    .tpl_req(tpl_req),
+    .tpl_addr(tpl_addr),
+    .tpl_data(tpl_data),
+    .tpl_ack(tpl_ack),
+    .bist_en(bist_en),
+    .bist_enable(bist_enable),
+    .bist_write(bist_write),
+    .bist_addr(bist_addr),
+    .bist_wdata(bist_wdata),
+    .bist_rdata(bist_rdata)
+  );
+
+  peak_finder u_peak_finder (
+    .clk(pulse_clk),
+    .rst_n(rst_n),
+    .left(window_residual[2]),
+    .centre(window_residual[1]),
+    .right(window_residual[0]),
+    .running(window_running),
+    .peak_threshold(cfg.peak_threshold),
+    .slot_active(slot_active),
+    .decision_valid(decision_valid),
+    .decision_subtract(decision_subtract),
+    .decision_slot(decision_slot),
+    .decision_amplitude(decision_amplitude),
+    .decision_phase(decision_phase),
+    .decision_distance(decision_distance)
+  );
+
+  feature_unit u_feature (
+    .clk(pulse_clk),
+    .rst_n(rst_n),
+    .decision_valid(decision_valid),
+    .decision_subtract(decision_subtract),
+    .decision_slot(decision_slot),
+    .decision_amplitude(decision_amplitude),
+    .decision_distance(decision_distance),
+    .peak_time(time_held - TIME_BITS'(PEAK_DELAY)),
+    .pre(pre),
+    .post(post),
+    .cf_fraction(cfg.cf_fraction),
+    .edge_residual(edge_residual),
+    .edge_running(edge_running),
+    .tail_valid(tail_valid),
+    .tail_saturated(tail_saturated),
+    .own_valid(own_valid),
+    .own_slot(own_slot),
+    .own_value(own_value),
+    .hit_valid(hit_valid),
+    .hit(hit)
+  );
+
 endmodule

@@ -1,0 +1,349 @@
+module pulse_splitter
+  import noatak_pkg::*;
+#(
+  parameter int SLOTS = 18,
+  parameter int TOP_SLOT = 6,
+  parameter int TEMPLATE_HOLD = 67
+) (
+  input  logic clk,
+  input  logic clk_free,
+  input  logic rst_n,
+
+  input  logic signed [14:0] deconvolved,
+  input  logic deconvolved_running,
+  input  logic deconvolved_valid,
+  input  logic deconvolved_saturated,
+
+  input  logic decision_valid,
+  input  logic decision_subtract,
+  input  logic [1:0] decision_slot,
+  input  logic [11:0] decision_amplitude,
+  input  logic [1:0] decision_phase,
+  output logic [2:0] slot_active,
+
+  input  logic [5:0] post,
+
+  output logic signed [2:0][15:0] window_residual,
+  output logic [2:0] window_running,
+  output logic signed [8:0][15:0] edge_residual,
+  output logic [8:1] edge_running,
+  output logic tail_valid,
+  output logic tail_saturated,
+
+  output logic own_valid,
+  output logic [1:0] own_slot,
+  output logic signed [15:0] own_value,
+
+  input  logic tpl_req,
+  input  logic [5:0] tpl_addr,
+  input  logic [63:0] tpl_data,
+  output logic tpl_ack,
+
+  input  logic bist_en,
+  input  logic bist_enable,
+  input  logic bist_write,
+  input  logic [5:0] bist_addr,
+  input  logic [63:0] bist_wdata,
+  output logic [63:0] bist_rdata
+);
+
+  // template slots
+  logic [2:0] allocated;
+  logic [2:0][6:0] age;
+  logic [2:0][11:0] amplitude;
+  logic [2:0][1:0] phase;
+  logic [2:0][4:0] word;
+  logic [2:0][2:0] due;
+
+  // read port
+  logic first_read;
+  logic [2:0] eligible;
+  logic trailing_read;
+  logic trailing_go;
+  logic [1:0] trailing_slot;
+  logic read_valid;
+  logic [1:0] read_slot;
+  logic [3:0] read_word;
+  logic [1:0] read_phase;
+  logic [11:0] read_amplitude;
+  logic signed [2:0] read_base;
+  logic write_go;
+  logic memory_enable;
+  logic [5:0] memory_addr;
+  logic [63:0] memory_rdata;
+
+  // read pipeline tags
+  logic fetch_valid;
+  logic [1:0] fetch_slot;
+  logic [3:0] fetch_word;
+  logic [11:0] fetch_amplitude;
+  logic signed [2:0] fetch_base;
+  logic [63:0] read_data;
+  logic data_valid;
+  logic [1:0] data_slot;
+  logic [3:0] data_word;
+  logic [11:0] data_amplitude;
+  logic signed [2:0] data_base;
+  logic product_valid;
+  logic [1:0] product_slot;
+  logic [3:0] product_word;
+  logic signed [2:0] product_base;
+  logic signed [28:0] product [4];
+  logic signed [14:0] product_high [4];
+  logic land_valid;
+  logic [1:0] land_slot;
+  logic [3:0] land_word;
+  logic signed [2:0] land_base;
+  logic signed [13:0] correction [4];
+
+  // line
+  logic signed [SLOTS-1:0][15:0] residual;
+  logic [SLOTS-1:0] residual_running;
+  logic [SLOTS-1:0] residual_valid;
+  logic [SLOTS-1:0] residual_saturated;
+  logic signed [SLOTS-1:0][15:0] landing;
+  logic signed [15:0] own_sum;
+
+  for (genvar i = 0; i < 3; i++) begin : g_active
+    assign slot_active[i] = allocated[i] && age[i] < 7'(TEMPLATE_HOLD);
+  end
+
+  // read choice
+  assign first_read = decision_valid && decision_subtract;
+
+  for (genvar i = 0; i < 3; i++) begin : g_eligible
+    assign eligible[i] = allocated[i] && word[i] != 5'd0 && word[i] != 5'd16 && due[i] <= 3'd3;
+  end
+
+  always_comb begin
+    trailing_slot = 2'd0;
+    trailing_read = 1'b0;
+    for (int i = 2; i >= 0; i--) begin
+      if (eligible[i] && (!trailing_read || due[i] <= due[trailing_slot])) begin
+        trailing_slot = 2'(i);
+        trailing_read = 1'b1;
+      end
+    end
+  end
+
+  assign trailing_go = trailing_read && !first_read;
+
+  always_comb begin
+    read_valid = first_read || trailing_read;
+    if (first_read) begin
+      read_slot = decision_slot;
+      read_word = 4'd0;
+      read_phase = decision_phase;
+      read_amplitude = decision_amplitude;
+      read_base = -3'sd2;
+    end else begin
+      read_slot = trailing_slot;
+      read_word = word[trailing_slot][3:0];
+      read_phase = phase[trailing_slot];
+      read_amplitude = amplitude[trailing_slot];
+      read_base = $signed({1'b0, due[trailing_slot][1:0]});
+    end
+  end
+
+  // template writes take cycles without a read
+  assign write_go = tpl_req && !read_valid && !tpl_ack;
+  assign memory_enable = read_valid || write_go;
+  assign memory_addr = read_valid ? {read_phase, read_word} : tpl_addr;
+
+  always_ff @(posedge clk_free or negedge rst_n) begin
+    if (!rst_n) begin
+      tpl_ack <= 1'b0;
+    end else begin
+      tpl_ack <= write_go;
+    end
+  end
+
+  sram_1p_64x64 u_memory (
+    .clk(clk_free),
+    .enable(memory_enable),
+    .write(write_go),
+    .addr(memory_addr),
+    .wdata(tpl_data),
+    .rdata(memory_rdata),
+    .bist_en(bist_en),
+    .bist_enable(bist_enable),
+    .bist_write(bist_write),
+    .bist_addr(bist_addr),
+    .bist_wdata(bist_wdata)
+  );
+
+  assign bist_rdata = memory_rdata;
+
+  // slot state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      allocated <= '0;
+      age <= '0;
+      amplitude <= '0;
+      phase <= '0;
+      word <= '0;
+      due <= '0;
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        if (first_read && decision_slot == 2'(i)) begin
+          allocated[i] <= 1'b1;
+          age[i] <= 7'd2;
+          amplitude[i] <= decision_amplitude;
+          phase[i] <= decision_phase;
+          word[i] <= 5'd1;
+          due[i] <= 3'd1;
+        end else if (allocated[i]) begin
+          if (age[i] == 7'(TEMPLATE_HOLD)) begin
+            allocated[i] <= 1'b0;
+          end else begin
+            age[i] <= age[i] + 7'd1;
+          end
+          if (trailing_go && trailing_slot == 2'(i)) begin
+            word[i] <= word[i] + 5'd1;
+            due[i] <= due[i] + 3'd3;
+          end else if (due[i] != 3'd0) begin
+            due[i] <= due[i] - 3'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // read data straight into flops at the macro pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+      fetch_slot <= '0;
+      fetch_word <= '0;
+      fetch_amplitude <= '0;
+      fetch_base <= '0;
+      read_data <= '0;
+      data_valid <= 1'b0;
+      data_slot <= '0;
+      data_word <= '0;
+      data_amplitude <= '0;
+      data_base <= '0;
+    end else begin
+      fetch_valid <= read_valid;
+      fetch_slot <= read_slot;
+      fetch_word <= read_word;
+      fetch_amplitude <= read_amplitude;
+      fetch_base <= read_base;
+      read_data <= memory_rdata;
+      data_valid <= fetch_valid;
+      data_slot <= fetch_slot;
+      data_word <= fetch_word;
+      data_amplitude <= fetch_amplitude;
+      data_base <= fetch_base;
+    end
+  end
+
+  // amplitude times four taps
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      product[lane] = $signed({1'b0, data_amplitude}) * $signed(read_data[16*lane +: 16]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_slot <= '0;
+      product_word <= '0;
+      product_base <= '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        product_high[lane] <= '0;
+      end
+      land_valid <= 1'b0;
+      land_slot <= '0;
+      land_word <= '0;
+      land_base <= '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        correction[lane] <= '0;
+      end
+    end else begin
+      product_valid <= data_valid;
+      product_slot <= data_slot;
+      product_word <= data_word;
+      product_base <= data_base;
+      for (int lane = 0; lane < 4; lane++) begin
+        product_high[lane] <= product[lane][27:13];
+      end
+      land_valid <= product_valid;
+      land_slot <= product_slot;
+      land_word <= product_word;
+      land_base <= product_base;
+      for (int lane = 0; lane < 4; lane++) begin
+        correction[lane] <= 14'((product_high[lane] + 15'sd1) >>> 1);
+      end
+    end
+  end
+
+  // subtraction into the line
+  always_comb begin
+    landing = '0;
+    for (int index = 0; index <= TOP_SLOT + 2; index++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (land_valid && int'(land_base) + lane == TOP_SLOT - index) begin
+          landing[index] = 16'(correction[lane]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      residual <= '0;
+      residual_running <= '0;
+      residual_valid <= '0;
+      residual_saturated <= '0;
+    end else begin
+      residual[0] <= 16'(deconvolved) - landing[0];
+      residual_running[0] <= deconvolved_running;
+      residual_valid[0] <= deconvolved_valid;
+      residual_saturated[0] <= deconvolved_saturated;
+      for (int index = 1; index < SLOTS; index++) begin
+        residual[index] <= residual[index-1] - landing[index];
+        residual_running[index] <= residual_running[index-1];
+        residual_valid[index] <= residual_valid[index-1];
+        residual_saturated[index] <= residual_saturated[index-1];
+      end
+    end
+  end
+
+  // decision window in slots -2 to 0, leading edge and measured sums from slot -3 down
+  assign window_residual = residual[TOP_SLOT+2:TOP_SLOT];
+  assign window_running = residual_running[TOP_SLOT+2:TOP_SLOT];
+  assign edge_residual = residual[SLOTS-1:TOP_SLOT+3];
+  assign edge_running = residual_running[SLOTS-1:TOP_SLOT+4];
+  assign tail_valid = residual_valid[SLOTS-1];
+  assign tail_saturated = residual_saturated[SLOTS-1];
+
+  // own corrections inside the charge window
+  always_comb begin
+    own_sum = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (7'({land_word, 2'(lane)}) + 7'd5 <= 7'(post)) begin
+        own_sum = own_sum + 16'(correction[lane]);
+      end
+    end
+  end
+
+  assign own_valid = land_valid;
+  assign own_slot = land_slot;
+  assign own_value = own_sum;
+
+`ifndef SYNTHESIS
+  // a trailing word may never pass its deadline
+  for (genvar i = 0; i < 3; i++) begin : g_deadline
+    assert property (@(posedge clk) disable iff (!rst_n)
+      allocated[i] && word[i] != 5'd0 && word[i] != 5'd16 && due[i] == 3'd0 |-> trailing_go && trailing_slot == 2'(i))
+      else $error("template slot %0d missed the deadline of word %0d", i, word[i]);
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    first_read |-> !(allocated[decision_slot] && age[decision_slot] < 7'(TEMPLATE_HOLD)))
+    else $error("template slot %0d allocated while active", decision_slot);
+`endif
+
+endmodule

@@ -1,0 +1,228 @@
+`timescale 1ns/1ps
+
+module tb_strip;
+  import noatak_pkg::*;
+
+  localparam int WRITE_WAIT_MAX = 11;
+  localparam int MAX_CYCLES = 8192;
+  localparam int MAX_HITS = 1024;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic test_mode = 1'b0;
+  logic [SAMPLE_BITS-1:0] sample = '0;
+  logic [TIME_BITS-1:0] sample_time = '0;
+  strip_cfg_t cfg;
+  logic tpl_req = 1'b0;
+  logic [5:0] tpl_addr = '0;
+  logic [63:0] tpl_data = '0;
+  logic tpl_ack;
+  logic hit_valid;
+  strip_hit_t hit;
+  logic [SAMPLE_BITS-1:0] raw_sample;
+  raw_flags_t raw_flags;
+  logic [TIME_BITS-1:0] raw_time;
+  logic [63:0] bist_rdata;
+
+  always #3.125 clk = ~clk;
+
+  fex_strip dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .sample(sample),
+    .sample_time(sample_time),
+    .cfg(cfg),
+    .tpl_req(tpl_req),
+    .tpl_addr(tpl_addr),
+    .tpl_data(tpl_data),
+    .tpl_ack(tpl_ack),
+    .hit_valid(hit_valid),
+    .hit(hit),
+    .raw_sample(raw_sample),
+    .raw_flags(raw_flags),
+    .raw_time(raw_time),
+    .bist_en(1'b0),
+    .bist_enable(1'b0),
+    .bist_write(1'b0),
+    .bist_addr(6'd0),
+    .bist_wdata(64'd0),
+    .bist_rdata(bist_rdata)
+  );
+
+  // vectors
+  logic [STRIP_CFG_BITS-1:0] config_word;
+  int cycles;
+  int hit_count;
+  logic [TIME_BITS-1:0] first_time;
+  logic [63:0] template_word [64];
+  logic [13:0] stimulus [MAX_CYCLES];
+  logic [2:0] raw_expected [MAX_CYCLES];
+  int hit_cycle [MAX_HITS];
+  logic [STRIP_HIT_BITS-1:0] hit_expected [MAX_HITS];
+
+  int errors = 0;
+  int hits_seen = 0;
+  int write_wait_worst = 0;
+  bit rewrite = 1'b0;
+  bit streaming = 1'b0;
+
+  task automatic load(input string path);
+    int fd;
+    string line;
+    int index;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $display("cannot open %s", path);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    index = 0;
+    while (!$feof(fd) && index < 1 + 64 + MAX_CYCLES + MAX_HITS) begin
+      if ($fgets(line, fd) == 0) begin
+        break;
+      end
+      if (line.len() < 2 || line.substr(0, 1) == "//") begin
+        continue;
+      end
+      if (index == 0) begin
+        void'($sscanf(line, "%h %h %h %h", config_word, cycles, hit_count, first_time));
+      end else if (index <= 64) begin
+        void'($sscanf(line, "%h", template_word[index-1]));
+      end else if (index <= 64 + cycles) begin
+        void'($sscanf(line, "%h %h", stimulus[index-65], raw_expected[index-65]));
+      end else begin
+        void'($sscanf(line, "%h %h", hit_cycle[index-65-cycles], hit_expected[index-65-cycles]));
+      end
+      index++;
+    end
+    $fclose(fd);
+    if (index != 1 + 64 + cycles + hit_count || cycles > MAX_CYCLES || hit_count > MAX_HITS) begin
+      $display("vector file %s is incomplete", path);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  task automatic write_word(input int address);
+    int wait_cycles;
+    tpl_addr = 6'(address);
+    tpl_data = template_word[address];
+    tpl_req = 1'b1;
+    wait_cycles = 0;
+    do begin
+      @(negedge clk);
+      wait_cycles++;
+    end while (!tpl_ack);
+    tpl_req = 1'b0;
+    if (wait_cycles > write_wait_worst) begin
+      write_wait_worst = wait_cycles;
+    end
+    if (wait_cycles > WRITE_WAIT_MAX) begin
+      $display("template write waited %0d cycles", wait_cycles);
+      errors++;
+    end
+  endtask
+
+  // time runs on while the templates are written
+  always @(negedge clk) begin
+    if (!streaming) begin
+      sample_time <= sample_time + 16'd1;
+    end
+  end
+
+  // same words again while pulses are read, to load the port
+  initial begin
+    wait (streaming);
+    if (rewrite) begin
+      for (int address = 0; streaming; address = (address + 1) % 64) begin
+        write_word(address);
+        @(negedge clk);
+      end
+    end
+  end
+
+  initial begin
+    string path;
+    int n;
+    int next_hit;
+    logic [13:0] stimulus_now;
+
+    if (!$value$plusargs("vectors=%s", path)) begin
+      $display("no +vectors=FILE");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    rewrite = $test$plusargs("rewrite");
+    test_mode = $test$plusargs("test_mode");
+    load(path);
+    cfg = config_word;
+    cfg.enable = 1'b0;
+    cfg.template_valid = 1'b0;
+    sample_time = first_time - 16'd400;
+
+    // a falling edge, so that flops without a clock are reset too
+    #1 rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+
+    // templates go in while the strip is disabled
+    for (int address = 0; address < 64; address++) begin
+      write_word(address);
+    end
+    repeat (8) @(negedge clk);
+
+    // stream, cycle n starts at the posedge that takes sample n
+    next_hit = 0;
+    streaming = 1'b1;
+    for (n = 0; n <= cycles; n++) begin
+      @(negedge clk);
+      sample_time = first_time + 16'(n);
+      if (n < cycles) begin
+        stimulus_now = stimulus[n];
+        sample = stimulus_now[11:0];
+        cfg.enable = stimulus_now[12];
+        cfg.template_valid = stimulus_now[13];
+      end
+      if (n > 0 && n <= cycles) begin
+        if (raw_sample != stimulus[n-1][11:0] || raw_flags != raw_expected[n-1] || raw_time != first_time + 16'(n - 1)) begin
+          if (errors < 20) begin
+            $display("cycle %0d: raw %03h %b %04h, expected %03h %b %04h", n, raw_sample, raw_flags, raw_time,
+                     stimulus[n-1][11:0], raw_expected[n-1], first_time + 16'(n - 1));
+          end
+          errors++;
+        end
+      end
+      if (hit_valid) begin
+        if (next_hit >= hit_count || hit_cycle[next_hit] != n || hit != hit_expected[next_hit]) begin
+          if (errors < 20) begin
+            $display("cycle %0d: hit %016h", n, hit);
+            if (next_hit < hit_count) begin
+              $display("  expected in cycle %0d: %016h", hit_cycle[next_hit], hit_expected[next_hit]);
+            end
+          end
+          errors++;
+        end
+        next_hit++;
+        hits_seen++;
+      end else if (next_hit < hit_count && hit_cycle[next_hit] == n) begin
+        if (errors < 20) begin
+          $display("cycle %0d: missing hit %016h", n, hit_expected[next_hit]);
+        end
+        errors++;
+        next_hit++;
+      end
+    end
+    streaming = 1'b0;
+
+    $display("%0d cycles, %0d of %0d hits, %0d errors, worst template write wait %0d cycles", cycles, hits_seen,
+             hit_count, errors, write_wait_worst);
+    if (errors == 0 && next_hit == hit_count) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
