@@ -1,0 +1,14 @@
+# simulator and synthesis commands behind the fex_strip targets of mk/strip.mk
+
+STRIP_SIM_BUILD = poppy verilate --binary --timing --assert -j 2 --timescale 1ns/1ps \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -DFUNCTIONAL --top-module tb_strip \
+  -Mdir $(STRIP_BUILD)/unit -o tb_strip $(STRIP_TWO_STATE_SOURCES)
+
+STRIP_FOURSTATE = poppy sim -f $(STRIP_BUILD)/fourstate.f --top tb_strip --seed $(STRIP_SEED)
+
+# one strip alone, one period for every path, two threads
+STRIP_TRIAL_SYNTH = gatesyn --top fex_strip --threads 2 --period 6250 \
+  $(addprefix --lib ,$(STRIP_LIBERTY)) --lef $(STRIP_TECH_LEF) --same-polarity \
+  -o $(STRIP_BUILD)/trial/fex_strip.v $(STRIP_RTL) > $(STRIP_BUILD)/trial/synth.log 2>&1 \
+  || (tail -n 30 $(STRIP_BUILD)/trial/synth.log; exit 1); \
+  grep -E 'FLOW-04[046]' $(STRIP_BUILD)/trial/synth.log
