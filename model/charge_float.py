@@ -7,17 +7,14 @@ MANTISSA_DIGITS = 3
 EXPONENT_BIAS = 2
 
 
-def saturate_charge(value):
-    return max(CHARGE_MIN, min(CHARGE_MAX, value))
-
-
 def hex_digit(value, index):
     return (value >> (4 * index)) & 0xF
 
 
 def to_short_float(charge):
     """Sign, exponent and mantissa packed as s[15] e[14:12] m[11:0]."""
-    charge = saturate_charge(charge)
+    if not CHARGE_MIN <= charge <= CHARGE_MAX:
+        raise ValueError(f"charge {charge} is not a 24-bit value")
     sign = 1 if charge < 0 else 0
     magnitude = -charge if sign else charge
     if magnitude == 0:

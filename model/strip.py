@@ -7,7 +7,7 @@ cycles.
 
 from dataclasses import dataclass, field, fields
 
-from model.charge_float import saturate_charge, to_short_float
+from model.charge_float import to_short_float
 
 TIME_MOD = 1 << 16
 SAMPLE_MAX = 4095
@@ -36,7 +36,7 @@ CF_REACH = 8
 
 # record timing
 READY_DELAY = 23
-OUTPUT_DELAY = 3
+OUTPUT_DELAY = 2
 RAW_DELAY = 1
 
 
@@ -323,7 +323,7 @@ class StripModel:
             own = 0
             if peak.subtracted:
                 own = sum(peak.own[tap] for tap in range(post - TEMPLATE_OFFSET + 1))
-            charge_sum = saturate_charge(measured + own)
+            charge_sum = measured + own
 
             # constant-fraction time on the leading edge
             level = config.cf_fraction * peak.amplitude

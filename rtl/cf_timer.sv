@@ -33,17 +33,22 @@ module cf_timer (
   logic signed [15:0] above;
   logic signed [21:0] excess;
 
-  // divider
+  // divider, three quotient bits a stage
   logic divide;
   logic [21:0] numerator;
   logic [16:0] denominator;
   logic halfway;
-  logic [21:0] remainder_high;
+  logic [16:0] remainder_high;
+  logic [2:0] low_bits;
   logic [16:0] denominator_high;
   logic [2:0] quotient_high;
-  logic [21:0] step_high [4];
+  logic [16:0] step_high [4];
+  logic [16:0] shifted_high [3];
+  logic [17:0] trial_high [3];
   logic [2:0] bits_high;
-  logic [21:0] step_low [4];
+  logic [16:0] step_low [4];
+  logic [16:0] shifted_low [3];
+  logic [17:0] trial_low [3];
   logic [2:0] bits_low;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -61,7 +66,7 @@ module cf_timer (
 
   // latest sample at or below the level, every later one running
   for (genvar i = 0; i < 8; i++) begin : g_candidate
-    assign candidate[i] = 4'(i) >= lowest && $signed({edge_residual[8-i][15], edge_residual[8-i], 4'd0}) <= $signed({5'd0, level});
+    assign candidate[i] = 4'(i) >= lowest && $signed(edge_residual[8-i]) <= $signed({4'd0, level[15:4]});
     assign chain[i] = &edge_running[8-i:1];
   end
 
@@ -109,16 +114,15 @@ module cf_timer (
     end
   end
 
+  // The numerator is below 64 times the denominator, so the partial
+  // remainder stays below the denominator and every step is 17 bits wide.
   always_comb begin
-    step_high[0] = numerator;
+    step_high[0] = {1'b0, numerator[21:6]};
     for (int b = 0; b < 3; b++) begin
-      if (step_high[b] >= 22'(denominator) << (5 - b)) begin
-        step_high[b+1] = step_high[b] - (22'(denominator) << (5 - b));
-        bits_high[2-b] = 1'b1;
-      end else begin
-        step_high[b+1] = step_high[b];
-        bits_high[2-b] = 1'b0;
-      end
+      shifted_high[b] = {step_high[b][15:0], numerator[5-b]};
+      trial_high[b] = {1'b0, shifted_high[b]} - {1'b0, denominator};
+      bits_high[2-b] = !trial_high[b][17];
+      step_high[b+1] = bits_high[2-b] ? trial_high[b][16:0] : shifted_high[b];
     end
   end
 
@@ -126,11 +130,13 @@ module cf_timer (
     if (!rst_n) begin
       halfway <= 1'b0;
       remainder_high <= '0;
+      low_bits <= '0;
       denominator_high <= '0;
       quotient_high <= '0;
     end else begin
       halfway <= divide;
       remainder_high <= step_high[3];
+      low_bits <= numerator[2:0];
       denominator_high <= denominator;
       quotient_high <= bits_high;
     end
@@ -139,13 +145,10 @@ module cf_timer (
   always_comb begin
     step_low[0] = remainder_high;
     for (int b = 0; b < 3; b++) begin
-      if (step_low[b] >= 22'(denominator_high) << (2 - b)) begin
-        step_low[b+1] = step_low[b] - (22'(denominator_high) << (2 - b));
-        bits_low[2-b] = 1'b1;
-      end else begin
-        step_low[b+1] = step_low[b];
-        bits_low[2-b] = 1'b0;
-      end
+      shifted_low[b] = {step_low[b][15:0], low_bits[2-b]};
+      trial_low[b] = {1'b0, shifted_low[b]} - {1'b0, denominator_high};
+      bits_low[2-b] = !trial_low[b][17];
+      step_low[b+1] = bits_low[2-b] ? trial_low[b][16:0] : shifted_low[b];
     end
   end
 

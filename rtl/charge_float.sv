@@ -1,7 +1,4 @@
 module charge_float (
-  input  logic clk,
-  input  logic rst_n,
-
   input  logic signed [23:0] charge,
   output logic [15:0] packed_float
 );
@@ -13,9 +10,6 @@ module charge_float (
   logic [11:0] mantissa;
   logic guard;
   logic sticky;
-  logic held_sign;
-  logic [2:0] held_exponent;
-  logic [11:0] held_mantissa;
   logic round_up;
   logic [12:0] rounded;
 
@@ -63,30 +57,15 @@ module charge_float (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_sign <= 1'b0;
-      held_exponent <= '0;
-      held_mantissa <= '0;
-      round_up <= 1'b0;
-    end else begin
-      held_sign <= sign;
-      held_exponent <= leading;
-      held_mantissa <= mantissa;
-      round_up <= guard && (sticky || mantissa[0]);
-    end
-  end
-
   // round to nearest even, a carry renormalizes by one digit
-  assign rounded = {1'b0, held_mantissa} + 13'(round_up);
+  assign round_up = guard && (sticky || mantissa[0]);
+  assign rounded = {1'b0, mantissa} + 13'(round_up);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      packed_float <= '0;
-    end else if (rounded[12]) begin
-      packed_float <= {held_sign, held_exponent + 3'd1, 12'h100};
+  always_comb begin
+    if (rounded[12]) begin
+      packed_float = {sign, leading + 3'd1, 12'h100};
     end else begin
-      packed_float <= {held_sign, held_exponent, rounded[11:0]};
+      packed_float = {sign, leading, rounded[11:0]};
     end
   end
 

@@ -9,7 +9,8 @@ module feature_unit
   input  logic [1:0] decision_slot,
   input  logic [11:0] decision_amplitude,
   input  logic [6:0] decision_distance,
-  input  logic [TIME_BITS-1:0] peak_time,
+  input  logic [TIME_BITS-1:0] time_now,
+  input  logic [2:0][6:0] slot_age,
 
   input  logic [3:0] pre,
   input  logic [5:0] post,
@@ -38,7 +39,6 @@ module feature_unit
   logic [5:0] context_end [2];
   logic signed [22:0] context_sum [2];
   logic [11:0] context_amplitude [2];
-  logic [TIME_BITS-1:0] context_time [2];
   logic [5:0] context_fine [2];
   logic [1:0] context_early;
   logic [1:0] context_late;
@@ -52,10 +52,9 @@ module feature_unit
 
   // records of subtracted pulses, one per template slot
   logic [2:0] record_busy;
-  logic [6:0] record_age [3];
-  logic signed [23:0] record_sum [3];
+  logic signed [22:0] record_span [3];
+  logic signed [19:0] record_own [3];
   logic [11:0] record_amplitude [3];
-  logic [TIME_BITS-1:0] record_time [3];
   logic [5:0] record_fine [3];
   logic [2:0] record_early;
   logic [2:0] record_late;
@@ -79,15 +78,15 @@ module feature_unit
   logic [1:0] leaving;
   logic new_context;
   logic [6:0] cut_end;
-  logic signed [23:0] added [3];
+  logic signed [19:0] own_next;
+  logic [6:0] take_offset;
+  logic signed [22:0] span_taken;
+  logic signed [19:0] own_taken;
 
-  // output pipeline
+  // output
   logic final_valid;
   logic signed [23:0] final_sum;
   strip_hit_t final_hit;
-  logic float_valid;
-  strip_hit_t float_hit;
-  strip_hit_t hit_fields;
   logic [15:0] charge_word;
 
   cf_timer u_cf_timer (
@@ -117,7 +116,7 @@ module feature_unit
   end
 
   for (genvar r = 0; r < 3; r++) begin : g_record_ready
-    assign subtracted_ready[r] = record_busy[r] && record_age[r] == 7'(post) + 7'd12;
+    assign subtracted_ready[r] = record_busy[r] && slot_age[r] == 7'(post) + 7'd12;
   end
 
   // one record a cycle, a subtracted one first
@@ -141,7 +140,6 @@ module feature_unit
         context_end[c] <= '0;
         context_sum[c] <= '0;
         context_amplitude[c] <= '0;
-        context_time[c] <= '0;
         context_fine[c] <= '0;
         context_slot[c] <= '0;
       end
@@ -162,7 +160,6 @@ module feature_unit
           context_end[c] <= post;
           context_sum[c] <= '0;
           context_amplitude[c] <= decision_amplitude;
-          context_time[c] <= peak_time;
           context_fine[c] <= '0;
           context_early[c] <= decision_distance <= OVERLAP_SPAN;
           context_late[c] <= 1'b0;
@@ -206,29 +203,16 @@ module feature_unit
     end
   end
 
-  // own corrections and the measured sum meet in the record
-  always_comb begin
-    for (int r = 0; r < 3; r++) begin
-      added[r] = record_sum[r];
-      if (own_valid && own_slot == 2'(r)) begin
-        added[r] = added[r] + 24'($signed(own_value));
-      end
-      for (int c = 0; c < 2; c++) begin
-        if (transfer[c] && context_slot[c] == 2'(r)) begin
-          added[r] = added[r] + 24'($signed(context_sum[c]));
-        end
-      end
-    end
-  end
+  // own corrections add up in the record, the measured sum joins them at the end
+  assign own_next = record_own[own_slot] + 20'(own_value);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_busy <= '0;
       for (int r = 0; r < 3; r++) begin
-        record_age[r] <= '0;
-        record_sum[r] <= '0;
+        record_span[r] <= '0;
+        record_own[r] <= '0;
         record_amplitude[r] <= '0;
-        record_time[r] <= '0;
         record_fine[r] <= '0;
       end
       record_early <= '0;
@@ -240,19 +224,19 @@ module feature_unit
       for (int r = 0; r < 3; r++) begin
         if (decision_valid && decision_subtract && decision_slot == 2'(r)) begin
           record_busy[r] <= 1'b1;
-          record_age[r] <= 7'd2;
-          record_sum[r] <= '0;
-        end else if (record_busy[r]) begin
-          record_age[r] <= record_age[r] + 7'd1;
-          record_sum[r] <= added[r];
+          record_own[r] <= '0;
+        end else begin
           if (take_record && record_index == 2'(r)) begin
             record_busy[r] <= 1'b0;
+          end
+          if (own_valid && own_slot == 2'(r)) begin
+            record_own[r] <= own_next;
           end
         end
         for (int c = 0; c < 2; c++) begin
           if (transfer[c] && context_slot[c] == 2'(r)) begin
+            record_span[r] <= context_sum[c];
             record_amplitude[r] <= context_amplitude[c];
-            record_time[r] <= context_time[c];
             record_fine[r] <= context_fine[c];
             record_early[r] <= context_early[c];
             record_late[r] <= context_late[c];
@@ -265,7 +249,14 @@ module feature_unit
     end
   end
 
-  // record to the short float
+  // The peak's time is not kept: a record leaves a fixed number of cycles
+  // after its peak, post + 22 after it for a subtracted one and end + 22 for
+  // another, one more when it was held back.
+  assign take_offset = take_record ? 7'(post) + 7'd22 : 7'(context_end[context_index]) + 7'd22 + 7'(context_held[context_index]);
+
+  assign span_taken = take_record ? record_span[record_index] : context_sum[context_index];
+  assign own_taken = take_record ? record_own[record_index] : 20'sd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       final_valid <= 1'b0;
@@ -273,11 +264,11 @@ module feature_unit
       final_hit <= '0;
     end else begin
       final_valid <= take_record || take_context;
+      final_hit.time_coarse <= time_now - TIME_BITS'(take_offset);
+      final_hit.charge <= '0;
+      final_sum <= 24'(span_taken) + 24'(own_taken);
       if (take_record) begin
-        final_sum <= record_sum[record_index];
-        final_hit.time_coarse <= record_time[record_index];
         final_hit.time_fine <= record_fine[record_index];
-        final_hit.charge <= '0;
         final_hit.amplitude <= record_amplitude[record_index];
         final_hit.overlap_early <= record_early[record_index];
         final_hit.overlap_late <= record_late[record_index];
@@ -286,10 +277,7 @@ module feature_unit
         final_hit.flag_window_truncated <= record_truncated[record_index];
         final_hit.flag_template_invalid <= record_invalid[record_index];
       end else begin
-        final_sum <= 24'($signed(context_sum[context_index]));
-        final_hit.time_coarse <= context_time[context_index];
         final_hit.time_fine <= context_fine[context_index];
-        final_hit.charge <= '0;
         final_hit.amplitude <= context_amplitude[context_index];
         final_hit.overlap_early <= context_early[context_index];
         final_hit.overlap_late <= context_late[context_index];
@@ -302,29 +290,19 @@ module feature_unit
   end
 
   charge_float u_charge_float (
-    .clk(clk),
-    .rst_n(rst_n),
     .charge(final_sum),
     .packed_float(charge_word)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      float_valid <= 1'b0;
-      float_hit <= '0;
       hit_valid <= 1'b0;
-      hit_fields <= '0;
+      hit <= '0;
     end else begin
-      float_valid <= final_valid;
-      float_hit <= final_hit;
-      hit_valid <= float_valid;
-      hit_fields <= float_hit;
+      hit_valid <= final_valid;
+      hit <= final_hit;
+      hit.charge <= charge_word;
     end
-  end
-
-  always_comb begin
-    hit = hit_fields;
-    hit.charge = charge_word;
   end
 
 `ifndef SYNTHESIS

@@ -35,7 +35,6 @@ module fex_strip
 );
 
   localparam int LINE_SLOTS = 18;
-  localparam int PEAK_DELAY = 11;
   localparam logic [6:0] DRAIN_CYCLES = 7'd127;
 
   // sample stage
@@ -68,6 +67,7 @@ module fex_strip
   logic tail_valid;
   logic tail_saturated;
   logic [2:0] slot_active;
+  logic [2:0][6:0] slot_age;
   logic decision_valid;
   logic decision_subtract;
   logic [1:0] decision_slot;
@@ -177,6 +177,7 @@ module fex_strip
     .decision_amplitude(decision_amplitude),
     .decision_phase(decision_phase),
     .slot_active(slot_active),
+    .slot_age(slot_age),
     .post(post),
     .window_residual(window_residual),
     .window_running(window_running),
@@ -224,7 +225,8 @@ module fex_strip
     .decision_slot(decision_slot),
     .decision_amplitude(decision_amplitude),
     .decision_distance(decision_distance),
-    .peak_time(time_held - TIME_BITS'(PEAK_DELAY)),
+    .time_now(time_held),
+    .slot_age(slot_age),
     .pre(pre),
     .post(post),
     .cf_fraction(cfg.cf_fraction),

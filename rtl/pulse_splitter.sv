@@ -20,6 +20,7 @@ module pulse_splitter
   input  logic [11:0] decision_amplitude,
   input  logic [1:0] decision_phase,
   output logic [2:0] slot_active,
+  output logic [2:0][6:0] slot_age,
 
   input  logic [5:0] post,
 
@@ -106,6 +107,7 @@ module pulse_splitter
 
   for (genvar i = 0; i < 3; i++) begin : g_active
     assign slot_active[i] = allocated[i] && age[i] < 7'(TEMPLATE_HOLD);
+    assign slot_age[i] = age[i];
   end
 
   // read choice

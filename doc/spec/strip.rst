@@ -47,6 +47,7 @@ Ports
    * - ``bist_*``
      - in, out
      - BIST port of the template memory, ``bist_rdata`` is its read data
+       without a register, so its reader captures it at the macro pins
    * - ``test_mode``
      - in
      - holds the clock gate open
@@ -229,7 +230,8 @@ every pattern of four peaks 6 to 30 samples apart and 300 random trains of
 read. With a prefetch of 2 cycles words were late. A template write is
 therefore done in the first cycle without a read, at most 10 cycles after
 ``tpl_req`` rises, and ``tpl_ack`` follows in the next cycle, at most 11
-cycles after the request. A write to a template in use
+cycles after the request. The strip bench repeats every case with template
+writes running throughout and checks this bound. A write to a template in use
 changes the remaining corrections of that peak, so software clears
 ``template_valid`` before it rewrites a template.
 
@@ -253,9 +255,9 @@ is
 
 The second sum is zero for a peak that was not subtracted. Inside [s, e] it
 adds back what the peak's template took from the residual. After a cut end
-it stands in for the part of the pulse that the next pulse hides. Q is a
-24-bit signed sum, saturated to -2^23 and 2^23 - 1, which 64 samples of
-16-bit residuals never reach.
+it stands in for the part of the pulse that the next pulse hides. Q is held
+as a 24-bit signed sum. At most 64 residuals of 16 bits and 51 corrections of
+14 bits are added, so |Q| stays below 2^22 and no saturation is needed.
 
 The measured sum is taken at slot -11, which sample n leaves at the end of
 cycle n + 21. The peak is decided before sample p - 8 gets there.
@@ -270,7 +272,7 @@ zeros. The conversion follows the normalization and rounding of "A Chip-Set
 for a High-Speed Low-Cost Floating-Point Unit" (Gosling, Zurawski and
 Edwards), sections 3.2 and 3.4.
 
-#. s is the sign of Q and M = |Q|, at most 2^23, is taken as six hex digits.
+#. s is the sign of Q and M = |Q| is taken as six hex digits.
 #. Each digit is ORed as a group of four, and the highest nonzero digit i
    gives e = i.
 #. For i <= 2, m = M x 16^(2 - i), which is exact.
@@ -309,11 +311,12 @@ Edwards), sections 3.2 and 3.4.
      - 0x500
      - 0x8500
 
-Exponents 0 to 5 hold every magnitude of six hex digits. Exponent 6 is
-reached only by a round-up carry from a magnitude of 0xFFF800 or more, that
-is 2^24 after rounding, which no saturated Q reaches. The format's largest
-value, 0xFFF x 16^4, is never exceeded, so the float needs no saturation of
-its own.
+Exponents 0 to 5 hold every magnitude of six hex digits, that is every
+24-bit value. Exponent 6 is reached only when a magnitude from 0xFFF800 to
+0xFFFFFF rounds up to 2^24. The format's largest value, 0xFFF x 16^4, lies
+above every rounded 24-bit magnitude, so the conversion never saturates. The
+charge sum stays below 2^22, so records carry exponents 0 to 5. The
+conversion takes one cycle.
 
 Constant-fraction time
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -376,14 +379,14 @@ Records
      - ``template_valid`` was low with a sample in [s, e]
 
 A record is ready in cycle R = p + post + 23 when the peak was subtracted,
-and R = e + 23 when it was not. ``hit_valid`` is high for the one cycle R + 3.
+and R = e + 23 when it was not. ``hit_valid`` is high for the one cycle R + 2.
 When two records are ready in one cycle, the one with the earlier peak goes
 first and the other follows one cycle later. Records of subtracted peaks are
 at least 6 cycles apart, and so are records of other peaks, so no record
 waits longer than one cycle.
 
-The latency from the peak sample to ``hit_valid`` is at least 26 cycles
-(e = p) and at most post + 27 cycles, 82 cycles for the longest window.
+The latency from the peak sample to ``hit_valid`` is at least 25 cycles
+(e = p) and at most post + 26 cycles, 81 cycles for the longest window.
 
 Peaks are at least 6 samples apart, so a strip sustains at most one record
 per 6 cycles. Because the two kinds of record are timed from different
@@ -418,8 +421,8 @@ The gate is enabled while the sample entering the filter is running and for
 127 cycles after the last such sample, which covers every record and
 template still in progress. ``test_mode`` holds it open.
 
-A strip that is disabled or waits for its templates clocks only about 80 of
-its flops. When it starts again, the line still holds samples from before the
+A strip that is disabled or waits for its templates clocks 91 of its 1,443
+flops (trial synthesis of ``make synth-strip``). When it starts again, the line still holds samples from before the
 stop, all with run' = 0, so none of them is taken as a peak or counted.
 
 Raw outputs
@@ -452,4 +455,4 @@ Latencies
    * - record ready
      - R, as above
    * - ``hit_valid``
-     - R + 3
+     - R + 2
