@@ -219,11 +219,11 @@ module trigger_matcher
   logic miss_seen;
   logic [3:0] search_age;
   logic start_incomplete;
+  logic stale;
   logic more;
   logic late_more;
   logic use_main;
   logic use_late;
-  logic [TIME_BITS-1:0] start_age;
   logic [TIME_BITS-1:0] mark_offset;
   logic incomplete;
   logic incomplete_q;
@@ -243,9 +243,8 @@ module trigger_matcher
   assign read_entry = use_main ? pointer : late_pointer;
   assign read_request = state == SEARCH_READ && (use_main || use_late);
   assign search_take = state == SEARCH_IDLE && search_read != fifo_write;
-  assign start_age = now - window_start;
   assign mark_offset = loss_time - window_start;
-  assign incomplete = start_age[TIME_BITS-1] || (loss_valid && !mark_offset[TIME_BITS-1]);
+  assign incomplete = loss_valid && !mark_offset[TIME_BITS-1];
 
   // the snapshot taken at the 32-cycle boundary at or before the window
   // start counts only entries written before that boundary, and each of
@@ -351,7 +350,7 @@ module trigger_matcher
     end else if (state == SEARCH_CLOSE && item_free != 4'd0) begin
       item_push = 1'b1;
       push_kind = ITEM_TRAILER;
-      push_data = HIT_RECORD_BITS'({search_number, start_incomplete || (miss_seen && incomplete_q),
+      push_data = HIT_RECORD_BITS'({search_number, stale || start_incomplete || (miss_seen && incomplete_q),
                                     record_count});
     end
   end
@@ -369,6 +368,7 @@ module trigger_matcher
       miss_seen <= 1'b0;
       search_age <= '0;
       start_incomplete <= 1'b0;
+      stale <= 1'b0;
       record_count <= '0;
     end else begin
       if (match && !rewind) begin
@@ -407,6 +407,7 @@ module trigger_matcher
             search_end <= search_limit;
             first_read <= 1'b1;
             miss_seen <= 1'b0;
+            stale <= trigger_age[TIME_BITS-1];
             search_age <= '0;
             state <= SEARCH_READ;
           end
