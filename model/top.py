@@ -202,8 +202,8 @@ def in_window(hit_time, trigger_time, config):
 
 
 def absolute_trigger_time(trigger_time, arrival):
-    """The cycle of trigger time T, taken as the latest one at or before its arrival."""
-    return arrival - time_wrap(arrival - trigger_time)
+    """The cycle of trigger time T, taken as the one nearest to its arrival."""
+    return arrival - (time_wrap(arrival - trigger_time + TIME_MOD // 2) - TIME_MOD // 2)
 
 
 def expected_frame(number, trigger_time, hits, config, arrival=None):
