@@ -232,6 +232,16 @@ def case_bist(seed):
     return case
 
 
+def case_future(seed):
+    rng = random.Random(seed)
+    config = top.Config(pre=100, post=100)
+    case = Case("future", config, 3000, expect_complete=False, expect_flagged=True)
+    steady_hits(case, rng, 100, 2500, 5)
+    case.trigger(1990, 2000)
+    case.trigger(2400, 2000)
+    return case
+
+
 def raw_edge(name, latency, spacing, expect_cut):
     def make(seed):
         rng = random.Random(seed)
@@ -255,6 +265,7 @@ CASES = [
     case_ready_low,
     case_group_down,
     case_bist,
+    case_future,
     raw_edge("raw_envelope", 100, 83, False),
     raw_edge("raw_late", 101, 84, True),
     raw_edge("raw_close", 100, 82, True),
@@ -284,7 +295,7 @@ def trailer_lag(case, words, cycles, accepted):
     """Largest delay from the earliest search start to the trailer on the link."""
     pre, post = case.config.window()
     trailers = [cycle for (data, _), cycle in zip(words, cycles) if data >> 28 == 1]
-    lags = [cycle - (arrival - top.time_wrap(arrival - trigger_time) + post + top.HIT_LATENCY)
+    lags = [cycle - (top.absolute_trigger_time(trigger_time, arrival) + post + top.HIT_LATENCY)
             for cycle, (trigger_time, arrival) in zip(trailers, accepted)]
     return max(lags) if lags else 0
 
