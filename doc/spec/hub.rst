@@ -1,0 +1,409 @@
+Readout hub
+===========
+
+The readout hub is the part of the top that turns the groups' hit streams
+and the triggers into link words. It runs on ``clk_core`` and is reset by
+the synchronized core reset. Link word formats and registers are given in
+"Noatak-FEX interface". In this section a cycle is named by the value of
+``now`` in it, so the sample on ``adc_data`` in cycle t has time t.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - module
+     - function
+     - storage
+   * - ``timestamp``
+     - ``now`` and one ``ts_time`` counter per group
+     - 5 x 16 flops
+   * - ``hit_merge``
+     - two-entry queue per group, round robin, channel number, age check,
+       drop counting
+     - 4 x 2 records
+   * - ``hit_buffer``
+     - 255 entries in arrival order, removal, read guard, loss mark
+     - two ``sram_2p_256x32``
+   * - ``trigger_matcher``
+     - trigger FIFO, window search, frame items
+     - 8 triggers, 32 snapshots, 8 items
+   * - ``raw_collect``
+     - raw requests to the groups, block assembly
+     - 32 raw words, 4 block headers
+   * - ``readout_framer``
+     - link words, raw priority, skid buffer
+     - 2 words
+
+Time stamp
+----------
+
+``now`` counts ``clk_core`` cycles from 0 after reset and wraps at 2^16.
+Each group's ``ts_time`` comes from its own counter, which is reset and
+counted with ``now`` and is placed above its group. ``ts_time`` therefore
+leaves a flop and equals ``now`` in every cycle, so it is the time of the
+sample that the group receives on ``adc_data`` in the same cycle.
+
+Hit merge
+---------
+
+The group streams arrive from the top's registers behind the clamps. A
+record that stands there in cycle c is pushed into its group's queue at the
+end of cycle c. Each cycle the merge pops one record, taking the next
+non-empty queue after the group it served last, and forms the channel as
+group x 4 + strip. The age of the popped record, ``now`` less its coarse
+time modulo 2^16, is checked in the same cycle. A record with an age below
+``HIT_LATENCY`` (128) is written into the hit buffer in the next cycle.
+
+Every entry is therefore written no more than 128 cycles after its coarse
+time, and a record whose time lies in the future has a large age and is
+dropped. A record waits at most 7 cycles in its queue, so the merge uses
+at most 10 of the 36 cycles that the group leaves of ``HIT_LATENCY``
+(section Channel group, Hit merge).
+
+.. list-table:: Drops
+   :header-rows: 1
+
+   * - cause
+     - counted in LOST_HITS
+     - time given to the loss mark
+   * - record with its group's queue full
+     - yes
+     - its coarse time
+   * - record while its group's synchronized up flag is low
+     - yes
+     - the cycle of the drop
+   * - ``hit_lost`` pulse
+     - yes
+     - the cycle of the pulse
+   * - age of 128 or more at the pop
+     - yes
+     - its coarse time
+   * - CTRL.run low at the pop
+     - no
+     - its coarse time
+
+``lost_count`` gives the number of drops of a cycle, up to 9, and
+``hit_written`` marks each write. The latest loss time of a cycle reaches
+the hit buffer's loss mark 7 cycles after the drop.
+
+Hit buffer
+----------
+
+Entries carry a 12-bit entry number that counts writes, and entry e is
+held at address e mod 256 of both macros (record bits 31:0 in the first,
+bits 59:32 in the second). The entries from the tail to the head, in
+arrival order, are the contents. Entry numbers let the matcher tell a
+current entry from one that has been overwritten.
+
+An entry whose write is announced by the merge in cycle c gets the head
+number in cycle c and is written into the macros at the end of cycle
+c + 1. A read is granted in the cycle when it is requested and reaches the
+macros with the next edge, so an entry can be read from cycle c + 1 on.
+Read data reaches the matcher three cycles after the grant, straight from
+the flops at the macro pins.
+
+Entries leave at the tail only:
+
+* Overwrite. A write into a buffer that holds 255 entries removes the
+  tail entry in the same cycle. The removed address is written again at
+  the earliest with the next write, one cycle after its removal.
+* Retirement. The tail entry is removed once its hit time is 2^14 cycles
+  (``RETIRE_AGE``) old.
+* Reset and BIST. While BIST runs the tail is set to the head, so the
+  buffer is empty when BIST ends. Reset empties it as well.
+
+A read is granted only for an entry between the tail and the head in the
+cycle of the request. The address being written in that cycle belongs to
+the head, so a read never meets the write of its own address. A request
+for an entry below the tail returns a miss instead, and the matcher goes
+on from the tail.
+
+Retirement needs the tail entry's time. The buffer reads it with a probe
+on the read port when the tail changes, but only while the buffer holds
+fewer than 255 entries or has had no write for 64 cycles. The search has
+priority over the probe, and a probe waits at most 8 cycles. A full buffer
+that keeps receiving writes at least every 64 cycles turns over within
+255 x 64 = 16,320 cycles, which is less than ``RETIRE_AGE``, so no entry
+reaches an age at which its time stamp could repeat.
+
+Incomplete flag
+---------------
+
+The loss mark M is the latest hit time among the hits that the hub has
+lost. Its sources are the drops of the merge (table Drops), every entry
+removed from the buffer, and BIST, which sets M to the current cycle while
+it runs. For a removed entry whose time the buffer has read, M takes that
+time. The buffer does not read the time of every overwritten entry, since
+at one record per three cycles that would take a third of the read port
+from the search. For such an entry M takes a bound instead: the cycle
+before the first 64-cycle boundary at which the head had passed the entry,
+which is at or after its hit time. The buffer keeps 16 such boundaries. If
+the list is full, a boundary is skipped, and the bound of the entries
+before it moves to the next boundary kept.
+
+Times are compared as ages, ``now`` less the time modulo 2^16. Losses
+whose age is 2^15 - 256 or more are ignored, and M expires when it is
+2^15 cycles old. After reset M is empty.
+
+A frame is flagged incomplete when any of these holds:
+
+* (now - T) mod 2^16 is 2^15 or more when the search starts, that is, T is
+  far in the past or lies in the future;
+* S is at or before M in the 8th cycle after the search starts;
+* the search found an entry removed under it after its first read, and S
+  is at or before M when the search ends.
+
+Every loss that happens before the search starts reaches M within 7
+cycles, so the second rule covers every hit of the window that the hub
+lost before its search. The third covers entries overwritten while the
+search runs. A hit lost after the end of its frame's search (a record
+dropped for its age after the search) is counted in LOST_HITS and does not
+flag the frame. A frame without the flag holds every hit of its window
+that the merge received within ``HIT_LATENCY``. A flagged frame holds a
+subset of them. Because M is the latest loss and the bound of an
+overwritten entry can be up to 64 + 128 cycles after its hit time, a
+window that starts shortly before such a bound is flagged although it may
+be complete.
+
+Trigger matching
+----------------
+
+``trig_valid`` and ``trig_time`` are registered on entry. A trigger is
+accepted when CTRL.run is high and the trigger FIFO has room, and is
+numbered by the count of accepted triggers modulo 256. Otherwise it is
+dropped, counted in DROPPED_TRIGGERS and in the dropped field of the next
+trailer sent on the link. The FIFO holds 8 triggers and is read by both the
+search and raw collection. An entry is free once both have taken it.
+
+The window of trigger T is [T - pre, T + post) modulo 2^16, and a hit
+matches when (t - (T - pre)) mod 2^16 < pre + post. With pre + post above
+512 the hub uses post = 512 - pre.
+
+Search start and range
+~~~~~~~~~~~~~~~~~~~~~~
+
+The search of a trigger starts in the first cycle in which it is at the
+head of the FIFO, the previous search has ended and (now - T) mod 2^16 is
+at least post + ``HIT_LATENCY``. A hit with t < T + post is written by cycle
+T + post - 1 + 128, so every hit of the window is in the buffer by then,
+and the search reads up to the head of its start cycle. A trigger whose
+time lies in the future is searched at once and its frame is flagged.
+
+Every 32 cycles the matcher stores the head number in a table of 32 slots,
+which covers 1,024 cycles. The search uses three of them:
+
+* start: the snapshot at the last boundary at or before S. Entries below
+  it were written before that boundary, and since no entry is written
+  before its hit time, each holds a time below S. Skipping them therefore
+  never skips a matching entry.
+* split: the snapshot at the first boundary at or after T + post. Entries
+  from it on were written at or after the window end and match only when
+  they are late hits.
+* end: the snapshot at the first boundary at or after T + post + 128, or
+  the head if that boundary has not passed. Entries from it on hold times
+  at or after T + post and cannot match.
+
+A snapshot is used only while its slot has not been written again. Without
+the start snapshot the search starts at the tail, and without the split or
+end snapshot the split and the end are the head.
+
+The entries below the split are read while the item FIFO has room, and the
+entries from the split up to the end are read in the other cycles. A match
+that finds the item FIFO full rewinds the search to that entry and drops
+the reads still in flight, so entries that do not match never wait for the
+link. A hit may match two triggers and then appears in both frames. Records
+appear in the frame in the order the search finds them.
+
+Search performance
+~~~~~~~~~~~~~~~~~~
+
+The peak workload has a trigger every 256 cycles, pre = post = 128, one
+record per three cycles on random groups with hit latencies of 4 to 60
+cycles, and raw blocks of W = 4 from all eight ring buffers, so about 85
+records match each trigger and the link carries about 212 of every 256
+words. The figures below are from ``make unit-hub``, case peak, seeds 1 to
+8 (40 triggers each). Reads count the reads repeated after a rewind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - reads per trigger, mean over a run
+     - 215 to 223
+   * - search, longest from start to trailer
+     - 256 to 271 cycles
+   * - trailer on the link, latest after the earliest search start
+     - 259 to 283 cycles
+   * - flagged frames, cut raw blocks, lost hits
+     - 0
+
+The lag does not grow over a run.
+
+Raw blocks
+----------
+
+For each accepted trigger with W > 0 (RAW_CONFIG, W above 16 is read as
+16), raw collection sends one block for each ring buffer r set in the
+mask, in the order r = 0 to 7. Ring buffer r is ring r mod 2 of group r / 2.
+The block starts at S = T - raw_pre and holds W words.
+
+A group writes the sample of time t into its ring buffer at the end of
+cycle t + 2 (section Channel group, Ring buffers). Raw collection sets up
+the first request when now - S reaches W, so the request stands on the
+group's ports in cycle S + W + 2, the first cycle in which the whole window
+is in the ring buffer. When the trigger arrives later, the request goes out
+in cycle a + 5, where a is the cycle of ``trig_valid``. Requests go out one
+at a time, and the next one follows W + 6 cycles after the previous: the
+group returns word i in cycle q + 4 + i for a request in cycle q, the top
+registers it, and the block is closed with its last word. A block of ring
+buffer r starts as soon as its group is ready and the word FIFO has room
+for W words.
+
+Words are written into the word FIFO up to the first word whose
+``raw_word_ok`` is low. The block is then marked cut, and the rest of its
+words are discarded. The header, with the cut flag, is sent ahead of the
+words once the last word has arrived. A block whose group's up flag is low
+when it would be requested, or falls while its words arrive, is closed at
+once as a header alone, marked cut, and words already collected for it are
+discarded.
+
+The group reads word i in cycle q + 1 + i and takes it while it is at most
+253 cycles older than the newest word written. The first word of a block
+is therefore good when its request stands on the ports by cycle S + 255.
+For the first block of a trigger that leaves 253 - W cycles when the
+trigger comes early enough. For n enabled ring buffers, trigger latency
+λ = a - T and a link that takes every word, no word is lost when
+
+* λ + raw_pre + (n - 1)(W + 6) ≤ 250, and
+* each trigger arrives at least n(W + 6) + 3 cycles after the previous one.
+
+At W = 4 with all eight ring buffers, a trigger may come up to 180 cycles
+after its time less raw_pre, and triggers may follow each other every 83
+cycles. The unit bench runs the envelope's edges: at λ + raw_pre = 180 and
+83 cycles apart no block is cut (case raw_envelope), one cycle later on the
+latency cuts the last block of every trigger (raw_late), and triggers 82
+cycles apart cut blocks (raw_close).
+
+Framing
+-------
+
+The framer sends one word a cycle on ``ro_data``, ``ro_valid`` and
+``ro_last``, all from flops. A hit frame is a header, two words for each
+matched record (high, then low) and a trailer, and frames follow in trigger
+order. A raw block, once complete, takes the link at the next record
+boundary, that is, between any two words of a frame except the two words of
+one record, and is sent whole. Raw blocks therefore have priority over
+records. ``ro_last`` marks the trailer of every frame and the last word of
+every raw block (the header of an empty block).
+
+The trailer carries the number of records of the frame, the incomplete
+flag and the count of triggers dropped since the previous trailer was
+sent, which stops at 255. ``ro_ready`` only enables the output and skid
+flops, because it arrives with 3.4 ns of the cycle left. The framer takes a
+new word only while the skid register is empty, so the link runs at one
+word a cycle without a gap after ``ro_ready`` returns.
+
+Latencies
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - cycles
+   * - record on a group's ports
+     - entry readable by the search
+     - 4, plus up to 7 in its queue
+   * - ``trig_valid``
+     - frame header on ``ro_data``, search already due
+     - 6
+   * - search due (T + post + 128)
+     - frame header on ``ro_data``, idle hub
+     - 2
+   * - ``trig_valid``
+     - first raw request on the group's ports, window already written
+     - 5
+   * - raw request
+     - block header on ``ro_data``, idle link
+     - W + 6
+   * - drop or removal
+     - loss mark
+     - 7 (merge), 3 (buffer)
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - search read and write of one hit-buffer address
+     - cannot happen: a read is granted only below the head, and an
+       address is written again at the earliest one cycle after its entry
+       left the tail
+   * - search read of an entry removed in the same cycle
+     - granted, the data is intact because its address is written at the
+       earliest in the next cycle
+   * - search read of an entry already removed
+     - miss, the search goes on from the tail, and the frame is flagged by
+       the third rule when S is at or before M
+   * - one hit in two triggers' windows
+     - the hit appears in both frames
+   * - trigger with the FIFO full or CTRL.run low
+     - dropped, counted in DROPPED_TRIGGERS and in the next trailer sent
+   * - raw block and hit frame ready together
+     - the raw block goes first at the next record boundary
+   * - probe and search read in one cycle
+     - the search read, unless the probe has waited 8 cycles
+   * - BIST during a search
+     - reads miss, the buffer empties, and the frame is flagged through M
+   * - group up flag falls during a raw block
+     - the block closes as a cut header alone, words collected are dropped
+
+Size
+----
+
+Trial synthesis of each module alone at the slow corner against a
+6.25 ns clock (``make trial-hub``) gives the figures below. They are
+estimates before layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - cells
+     - flops
+     - slack
+   * - ``timestamp``
+     - 111
+     - 16
+     - 2.38 ns
+   * - ``hit_merge``
+     - 3,010
+     - 734
+     - 0.08 ns
+   * - ``hit_buffer``
+     - 2,885
+     - 646
+     - -0.23 ns at the BIST read-data port
+   * - ``trigger_matcher``
+     - 6,746
+     - 1,325
+     - 0.002 ns
+   * - ``raw_collect``
+     - 5,869
+     - 1,262
+     - 0.16 ns
+   * - ``readout_framer``
+     - 516
+     - 108
+     - 0.15 ns
+
+The hub comes to about 19,100 cells against the 9,500 of the plan. Most of
+it is storage: the raw word FIFO (960 flops), which must hold a whole block
+before its header can be sent, the merge queues (464), the item FIFO
+(496), the snapshot table (416) and the write-epoch list (352). The
+negative slack of ``hit_buffer`` is the macro's read data on its way out
+to the BIST controller, which has no flop in this module.
