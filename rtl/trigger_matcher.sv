@@ -229,7 +229,16 @@ module trigger_matcher
   logic incomplete_q;
 
   assign trigger_age = now - trigger_time;
-  assign due = trigger_age >= start_delay;
+
+  // registered, since the time compare feeds the item fifo write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      due <= 1'b0;
+    end else begin
+      due <= trigger_age >= start_delay;
+    end
+  end
+
   assign remaining = split - pointer;
   assign more = remaining != 12'd0 && !remaining[11];
   assign late_remaining = search_end - late_pointer;
@@ -252,8 +261,9 @@ module trigger_matcher
   // entries from the first boundary at or after T + post on were written
   // after the window end, and those from the first boundary at or after
   // T + post + HIT_LATENCY on hold times at or after the window end, so the
-  // search splits and stops there. a slot holds the boundary's snapshot
-  // until it is written again 1024 cycles later.
+  // search splits and stops there. a slot is written at the end of its
+  // boundary cycle, so it holds that boundary's snapshot from the next
+  // cycle until it is written again 1024 cycles later.
   logic [TIME_BITS-1:0] start_slot_age;
   logic [TIME_BITS-1:0] split_slot_age;
   logic [TIME_BITS-1:0] close_slot_age;
@@ -263,11 +273,14 @@ module trigger_matcher
   assign close_slot_age = now - {window_close, 5'd0};
 
   always_ff @(posedge clk) begin
-    snapshot_hit <= snapshot_valid[window_start[9:5]] && start_slot_age < 16'd1024;
+    snapshot_hit <= snapshot_valid[window_start[9:5]]
+                    && start_slot_age != 16'd0 && start_slot_age < 16'd1024;
     snapshot_start <= snapshot_entry[window_start[9:5]];
-    split_hit <= snapshot_valid[window_split[9:5]] && split_slot_age < 16'd1024;
+    split_hit <= snapshot_valid[window_split[9:5]]
+                 && split_slot_age != 16'd0 && split_slot_age < 16'd1024;
     snapshot_split <= snapshot_entry[window_split[9:5]];
-    close_hit <= snapshot_valid[window_close[9:5]] && close_slot_age < 16'd1024;
+    close_hit <= snapshot_valid[window_close[9:5]]
+                 && close_slot_age != 16'd0 && close_slot_age < 16'd1024;
     snapshot_close <= snapshot_entry[window_close[9:5]];
   end
 
