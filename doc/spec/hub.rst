@@ -181,8 +181,8 @@ matches when (t - (T - pre)) mod 2^16 < pre + post. With pre + post above
 Search start and range
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The search of a trigger starts in the first cycle in which it is at the
-head of the FIFO, the previous search has ended and (now - T) mod 2^16 is
+The search of a trigger starts when it is at the head of the FIFO, the
+previous search has ended and, one cycle earlier, (now - T) mod 2^16 was
 at least post + ``HIT_LATENCY``. A hit with t < T + post is written by cycle
 T + post - 1 + 128, so every hit of the window is in the buffer by then,
 and the search reads up to the head of its start cycle. A trigger whose
@@ -202,7 +202,8 @@ which covers 1,024 cycles. The search uses three of them:
   the head if that boundary has not passed. Entries from it on hold times
   at or after T + post and cannot match.
 
-A snapshot is used only while its slot has not been written again. Without
+A slot is written at the end of its boundary cycle, and a snapshot is used
+from the next cycle until its slot is written again. Without
 the start snapshot the search starts at the tail, and without the split or
 end snapshot the split and the end are the head.
 
@@ -233,7 +234,7 @@ words. The figures below are from ``make unit-hub``, case peak, seeds 1 to
    * - search, longest from start to trailer
      - 256 to 271 cycles
    * - trailer on the link, latest after the earliest search start
-     - 259 to 283 cycles
+     - 260 to 298 cycles
    * - flagged frames, cut raw blocks, lost hits
      - 0
 
@@ -320,7 +321,7 @@ Latencies
      - 6
    * - search due (T + post + 128)
      - frame header on ``ro_data``, idle hub
-     - 2
+     - 3
    * - ``trig_valid``
      - first raw request on the group's ports, window already written
      - 5
@@ -389,9 +390,9 @@ estimates before layout.
      - 646
      - -0.23 ns at the BIST read-data port
    * - ``trigger_matcher``
-     - 6,746
-     - 1,325
-     - 0.002 ns
+     - 6,868
+     - 1,326
+     - 0.05 ns
    * - ``raw_collect``
      - 5,869
      - 1,262
@@ -401,7 +402,7 @@ estimates before layout.
      - 108
      - 0.15 ns
 
-The hub comes to about 19,100 cells against the 9,500 of the plan. Most of
+The hub comes to about 19,300 cells against the 9,500 of the plan. Most of
 it is storage: the raw word FIFO (960 flops), which must hold a whole block
 before its header can be sent, the merge queues (464), the item FIFO
 (496), the snapshot table (416) and the write-epoch list (352). The
