@@ -242,6 +242,18 @@ def case_future(seed):
     return case
 
 
+def case_snapshot_edge(seed):
+    """Searches that start on either side of a 32-cycle snapshot boundary."""
+    rng = random.Random(seed)
+    config = top.Config(pre=64, post=64)
+    case = Case("snapshot_edge", config, 6000)
+    steady_hits(case, rng, 100, 5500, 3, latency_low=60, latency_high=120)
+    for index, offset in enumerate((-2, -1, 0, 1, 2, 31)):
+        trigger_cycle = 1024 + 512 * index + offset - 64 - top.HIT_LATENCY
+        case.trigger(trigger_cycle + 20, trigger_cycle)
+    return case
+
+
 def raw_edge(name, latency, spacing, expect_cut):
     def make(seed):
         rng = random.Random(seed)
@@ -266,6 +278,7 @@ CASES = [
     case_group_down,
     case_bist,
     case_future,
+    case_snapshot_edge,
     raw_edge("raw_envelope", 100, 83, False),
     raw_edge("raw_late", 101, 84, True),
     raw_edge("raw_close", 100, 82, True),
