@@ -243,7 +243,8 @@ class StripModel:
                 frozen = not recovering and (previous_over or hold > 0)
                 hold = config.holdoff if previous_over else max(hold - 1, 0)
                 if not frozen:
-                    baseline += ((samples[n - 1] << BASELINE_FRACTION) - baseline) >> config.baseline_shift
+                    scaled = (samples[n - 1] << BASELINE_FRACTION) >> config.baseline_shift
+                    baseline = baseline - (baseline >> config.baseline_shift) + scaled
             else:
                 baseline = pedestal
                 hold = 0
@@ -339,8 +340,7 @@ class StripModel:
                     break
 
             truncated = start > p - pre or any(not running(n) for n in span)
-            invalid = any(not (0 <= n < count and template_valid[n]) for n in span)
-            saturated = any(0 <= n < count and samples[n] == SAMPLE_MAX for n in span)
+            saturated = any(running(n) and samples[n] == SAMPLE_MAX for n in span)
             hit = StripHit(
                 time_coarse=(first_time + p) % TIME_MOD,
                 time_fine=fine,
@@ -351,7 +351,7 @@ class StripModel:
                 flag_saturated=int(saturated),
                 flag_third_template=int(not peak.subtracted),
                 flag_window_truncated=int(truncated),
-                flag_template_invalid=int(invalid),
+                flag_template_invalid=0,
                 peak=p,
                 charge_sum=charge_sum,
             )
@@ -366,5 +366,8 @@ class StripModel:
             cycle = ready if last is None else max(ready, last + 1)
             last = cycle
             hit.valid_cycle = cycle + OUTPUT_DELAY
+            # template_valid while the peak's template and record are in use
+            in_use = range(p + DECISION_DELAY - 1, min(cycle, count))
+            hit.flag_template_invalid = int(any(not template_valid[n] for n in in_use))
             hits.append(hit)
         return hits

@@ -30,7 +30,8 @@ module baseline_tracker
   logic [9:0] run_next;
   logic recovering;
   logic frozen;
-  logic signed [19:0] step;
+  logic [18:0] scaled_sample;
+  logic [18:0] leak;
   logic [12:0] rounded;
 
   assign pedestal_scaled = {pedestal, 7'd0};
@@ -44,7 +45,9 @@ module baseline_tracker
   assign run_next = !over_held ? 10'd0 : run_count == COUNT_MAX ? COUNT_MAX : run_count + 10'd1;
   assign recovering = over_held && run_next > freeze_limit;
   assign frozen = !recovering && (over_held || hold != 6'd0);
-  assign step = ($signed({1'b0, sample_held, 7'd0}) - $signed({1'b0, baseline})) >>> baseline_shift;
+  // B - (B >> shift) + (s x 128 >> shift), the sample term exact for shifts up to 7
+  assign scaled_sample = {sample_held, 7'd0} >> baseline_shift;
+  assign leak = baseline >> baseline_shift;
 
   assign rounded = 13'((20'(baseline) + 20'd64) >> 7);
 
@@ -66,7 +69,7 @@ module baseline_tracker
         run_count <= run_next;
         hold <= over_held ? holdoff : hold != 6'd0 ? hold - 6'd1 : 6'd0;
         if (!frozen) begin
-          baseline <= 19'($signed({1'b0, baseline}) + step);
+          baseline <= baseline - leak + scaled_sample;
         end
       end
     end

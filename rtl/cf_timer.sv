@@ -79,8 +79,8 @@ module cf_timer (
         index = 3'(i);
       end
     end
-    below_next = $signed(edge_residual[8-index]);
-    above_next = $signed(edge_residual[7-index]);
+    below_next = $signed(edge_residual[4'd8 - 4'(index)]);
+    above_next = $signed(edge_residual[4'd7 - 4'(index)]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -18,8 +18,8 @@ module feature_unit
 
   input  logic signed [8:0][15:0] edge_residual,
   input  logic [8:1] edge_running,
-  input  logic tail_valid,
   input  logic tail_saturated,
+  input  logic valid_now,
 
   input  logic own_valid,
   input  logic [1:0] own_slot,
@@ -165,7 +165,7 @@ module feature_unit
           context_late[c] <= 1'b0;
           context_saturated[c] <= 1'b0;
           context_truncated[c] <= after_previous > before_peak;
-          context_invalid[c] <= 1'b0;
+          context_invalid[c] <= !valid_now;
           context_subtract[c] <= decision_subtract;
           context_slot[c] <= decision_slot;
           context_held[c] <= 1'b0;
@@ -175,13 +175,13 @@ module feature_unit
           end
           context_held[c] <= unsubtracted_ready[c] && take_record;
           context_position[c] <= context_position[c] + 8'sd1;
+          context_invalid[c] <= context_invalid[c] || !valid_now;
           if (in_span[c]) begin
             if (edge_running[8]) begin
               context_sum[c] <= context_sum[c] + 23'($signed(edge_residual[8]));
             end
             context_truncated[c] <= context_truncated[c] || !edge_running[8];
-            context_invalid[c] <= context_invalid[c] || !tail_valid;
-            context_saturated[c] <= context_saturated[c] || tail_saturated;
+            context_saturated[c] <= context_saturated[c] || (edge_running[8] && tail_saturated);
           end
           // the next peak cuts the window before its rise
           if (decision_valid && latest == 1'(c) && decision_distance != DISTANCE_NONE) begin
@@ -225,10 +225,12 @@ module feature_unit
         if (decision_valid && decision_subtract && decision_slot == 2'(r)) begin
           record_busy[r] <= 1'b1;
           record_own[r] <= '0;
+          record_invalid[r] <= !valid_now;
         end else begin
           if (take_record && record_index == 2'(r)) begin
             record_busy[r] <= 1'b0;
           end
+          record_invalid[r] <= record_invalid[r] || !valid_now;
           if (own_valid && own_slot == 2'(r)) begin
             record_own[r] <= own_next;
           end
@@ -242,7 +244,7 @@ module feature_unit
             record_late[r] <= context_late[c];
             record_saturated[r] <= context_saturated[c];
             record_truncated[r] <= context_truncated[c];
-            record_invalid[r] <= context_invalid[c];
+            record_invalid[r] <= record_invalid[r] || context_invalid[c] || !valid_now;
           end
         end
       end
@@ -275,7 +277,7 @@ module feature_unit
         final_hit.flag_saturated <= record_saturated[record_index];
         final_hit.flag_third_template <= 1'b0;
         final_hit.flag_window_truncated <= record_truncated[record_index];
-        final_hit.flag_template_invalid <= record_invalid[record_index];
+        final_hit.flag_template_invalid <= record_invalid[record_index] || !valid_now;
       end else begin
         final_hit.time_fine <= context_fine[context_index];
         final_hit.amplitude <= context_amplitude[context_index];
@@ -284,7 +286,7 @@ module feature_unit
         final_hit.flag_saturated <= context_saturated[context_index];
         final_hit.flag_third_template <= 1'b1;
         final_hit.flag_window_truncated <= context_truncated[context_index];
-        final_hit.flag_template_invalid <= context_invalid[context_index];
+        final_hit.flag_template_invalid <= context_invalid[context_index] || !valid_now;
       end
     end
   end

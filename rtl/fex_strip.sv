@@ -48,7 +48,6 @@ module fex_strip
   // corrected stage
   logic signed [12:0] corrected;
   logic corrected_running;
-  logic corrected_valid;
   logic corrected_saturated;
 
   // pulse path clock
@@ -58,13 +57,11 @@ module fex_strip
 
   logic signed [14:0] deconvolved;
   logic deconvolved_running;
-  logic deconvolved_valid;
   logic deconvolved_saturated;
   logic signed [2:0][15:0] window_residual;
   logic [2:0] window_running;
   logic signed [8:0][15:0] edge_residual;
   logic [8:1] edge_running;
-  logic tail_valid;
   logic tail_saturated;
   logic [2:0] slot_active;
   logic [2:0][6:0] slot_age;
@@ -80,8 +77,49 @@ module fex_strip
   logic [3:0] pre;
   logic [5:0] post;
 
-  assign pre = cfg.charge_pre > 4'd8 ? 4'd8 : cfg.charge_pre;
-  assign post = cfg.charge_post > 6'd55 ? 6'd55 : cfg.charge_post;
+  // The configuration is static while the strip runs. It is registered here
+  // so that no path from the partition's input pins reaches the datapath.
+  logic [11:0] pedestal;
+  logic [2:0] baseline_shift;
+  logic [11:0] baseline_threshold;
+  logic [5:0] holdoff;
+  logic [9:0] freeze_limit;
+  logic [7:0] pz_k;
+  logic [11:0] peak_threshold;
+  logic [3:0] cf_fraction;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pedestal <= '0;
+      baseline_shift <= '0;
+      baseline_threshold <= '0;
+      holdoff <= '0;
+      freeze_limit <= '0;
+    end else begin
+      pedestal <= cfg.pedestal;
+      baseline_shift <= cfg.baseline_shift;
+      baseline_threshold <= cfg.baseline_threshold;
+      holdoff <= cfg.holdoff;
+      freeze_limit <= cfg.freeze_limit;
+    end
+  end
+
+  // the first sample after the gate opens has run' = 0, so a stale value here is never used
+  always_ff @(posedge pulse_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pz_k <= '0;
+      peak_threshold <= '0;
+      cf_fraction <= '0;
+      pre <= '0;
+      post <= '0;
+    end else begin
+      pz_k <= cfg.pz_k;
+      peak_threshold <= cfg.peak_threshold;
+      cf_fraction <= cfg.cf_fraction;
+      pre <= cfg.charge_pre > 4'd8 ? 4'd8 : cfg.charge_pre;
+      post <= cfg.charge_post > 6'd55 ? 6'd55 : cfg.charge_post;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -91,7 +129,6 @@ module fex_strip
       valid_held <= 1'b0;
       saturated_held <= 1'b0;
       corrected_running <= 1'b0;
-      corrected_valid <= 1'b0;
       corrected_saturated <= 1'b0;
     end else begin
       sample_held <= sample;
@@ -100,7 +137,6 @@ module fex_strip
       valid_held <= cfg.template_valid;
       saturated_held <= sample == 12'hFFF;
       corrected_running <= enable_held && valid_held;
-      corrected_valid <= valid_held;
       corrected_saturated <= saturated_held;
     end
   end
@@ -117,11 +153,11 @@ module fex_strip
     .sample(sample),
     .sample_held(sample_held),
     .enable_held(enable_held),
-    .pedestal(cfg.pedestal),
-    .baseline_shift(cfg.baseline_shift),
-    .baseline_threshold(cfg.baseline_threshold),
-    .holdoff(cfg.holdoff),
-    .freeze_limit(cfg.freeze_limit),
+    .pedestal(pedestal),
+    .baseline_shift(baseline_shift),
+    .baseline_threshold(baseline_threshold),
+    .holdoff(holdoff),
+    .freeze_limit(freeze_limit),
     .over_held(over_held),
     .corrected(corrected)
   );
@@ -152,12 +188,10 @@ module fex_strip
     .rst_n(rst_n),
     .corrected(corrected),
     .corrected_running(corrected_running),
-    .corrected_valid(corrected_valid),
     .corrected_saturated(corrected_saturated),
-    .pz_k(cfg.pz_k),
+    .pz_k(pz_k),
     .deconvolved(deconvolved),
     .deconvolved_running(deconvolved_running),
-    .deconvolved_valid(deconvolved_valid),
     .deconvolved_saturated(deconvolved_saturated)
   );
 
@@ -169,7 +203,6 @@ module fex_strip
     .rst_n(rst_n),
     .deconvolved(deconvolved),
     .deconvolved_running(deconvolved_running),
-    .deconvolved_valid(deconvolved_valid),
     .deconvolved_saturated(deconvolved_saturated),
     .decision_valid(decision_valid),
     .decision_subtract(decision_subtract),
@@ -183,7 +216,6 @@ module fex_strip
     .window_running(window_running),
     .edge_residual(edge_residual),
     .edge_running(edge_running),
-    .tail_valid(tail_valid),
     .tail_saturated(tail_saturated),
     .own_valid(own_valid),
     .own_slot(own_slot),
@@ -207,7 +239,7 @@ module fex_strip
     .centre(window_residual[1]),
     .right(window_residual[0]),
     .running(window_running),
-    .peak_threshold(cfg.peak_threshold),
+    .peak_threshold(peak_threshold),
     .slot_active(slot_active),
     .decision_valid(decision_valid),
     .decision_subtract(decision_subtract),
@@ -229,11 +261,11 @@ module fex_strip
     .slot_age(slot_age),
     .pre(pre),
     .post(post),
-    .cf_fraction(cfg.cf_fraction),
+    .cf_fraction(cf_fraction),
     .edge_residual(edge_residual),
     .edge_running(edge_running),
-    .tail_valid(tail_valid),
     .tail_saturated(tail_saturated),
+    .valid_now(valid_held),
     .own_valid(own_valid),
     .own_slot(own_slot),
     .own_value(own_value),

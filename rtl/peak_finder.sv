@@ -26,8 +26,6 @@ module peak_finder
   logic is_peak;
   logic [1:0] active_count;
   logic [1:0] free_slot;
-  logic signed [16:0] difference;
-  logic signed [17:0] curvature;
   logic signed [18:0] low_test;
   logic signed [18:0] high_test;
   logic [1:0] phase;
@@ -51,16 +49,15 @@ module peak_finder
     end
   end
 
-  // phase from the neighbours
-  assign difference = 17'(right) - 17'(left);
-  assign curvature = 18'(centre) + 18'(centre) - 18'(left) - 18'(right);
-  assign low_test = 19'(difference) + 19'(difference) + 19'(curvature);
-  assign high_test = 19'(difference) + 19'(difference) - 19'(curvature);
+  // phase from the neighbours: 2D + C and 2D - C written out, so that each
+  // test is one carry-save sum and one compare
+  assign low_test = 19'(right) + 19'(centre) + 19'(centre) - 19'(left) - 19'(left) - 19'(left);
+  assign high_test = 19'(right) + 19'(right) + 19'(right) - 19'(left) - 19'(centre) - 19'(centre);
 
   always_comb begin
     if (low_test < 0) begin
       phase = 2'd0;
-    end else if (difference < 0) begin
+    end else if (right < left) begin
       phase = 2'd1;
     end else if (high_test < 0) begin
       phase = 2'd2;

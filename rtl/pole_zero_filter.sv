@@ -4,13 +4,11 @@ module pole_zero_filter (
 
   input  logic signed [12:0] corrected,
   input  logic corrected_running,
-  input  logic corrected_valid,
   input  logic corrected_saturated,
   input  logic [7:0] pz_k,
 
   output logic signed [14:0] deconvolved,
   output logic deconvolved_running,
-  output logic deconvolved_valid,
   output logic deconvolved_saturated
 );
 
@@ -27,14 +25,12 @@ module pole_zero_filter (
       current_running <= 1'b0;
       scaled <= '0;
       deconvolved_running <= 1'b0;
-      deconvolved_valid <= 1'b0;
       deconvolved_saturated <= 1'b0;
     end else begin
       current <= corrected;
       current_running <= corrected_running;
       scaled <= 13'(product >>> 8);
       deconvolved_running <= corrected_running && current_running;
-      deconvolved_valid <= corrected_valid;
       deconvolved_saturated <= corrected_saturated;
     end
   end

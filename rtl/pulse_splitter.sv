@@ -11,7 +11,6 @@ module pulse_splitter
 
   input  logic signed [14:0] deconvolved,
   input  logic deconvolved_running,
-  input  logic deconvolved_valid,
   input  logic deconvolved_saturated,
 
   input  logic decision_valid,
@@ -28,7 +27,6 @@ module pulse_splitter
   output logic [2:0] window_running,
   output logic signed [8:0][15:0] edge_residual,
   output logic [8:1] edge_running,
-  output logic tail_valid,
   output logic tail_saturated,
 
   output logic own_valid,
@@ -93,14 +91,15 @@ module pulse_splitter
   logic signed [14:0] product_high [4];
   logic land_valid;
   logic [1:0] land_slot;
-  logic [3:0] land_word;
-  logic signed [2:0] land_base;
+  logic [4:0] land_base;
+  logic [3:0] land_own;
+  logic [4:0] base_decoded;
+  logic [3:0] own_lanes;
   logic signed [13:0] correction [4];
 
   // line
   logic signed [SLOTS-1:0][15:0] residual;
   logic [SLOTS-1:0] residual_running;
-  logic [SLOTS-1:0] residual_valid;
   logic [SLOTS-1:0] residual_saturated;
   logic signed [SLOTS-1:0][15:0] landing;
   logic signed [15:0] own_sum;
@@ -240,6 +239,20 @@ module pulse_splitter
     end
   end
 
+  // landing slots decoded one stage early: bit 0 for the first word in
+  // slots -2 to 1, bit 1 + j for a word read j cycles early
+  always_comb begin
+    base_decoded = '0;
+    if (product_base == -3'sd2) begin
+      base_decoded[0] = 1'b1;
+    end else begin
+      base_decoded[1 + int'(product_base[1:0])] = 1'b1;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      own_lanes[lane] = 7'({product_word, 2'(lane)}) + 7'd5 <= 7'(post);
+    end
+  end
+
   // amplitude times four taps
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -258,8 +271,8 @@ module pulse_splitter
       end
       land_valid <= 1'b0;
       land_slot <= '0;
-      land_word <= '0;
       land_base <= '0;
+      land_own <= '0;
       for (int lane = 0; lane < 4; lane++) begin
         correction[lane] <= '0;
       end
@@ -273,8 +286,8 @@ module pulse_splitter
       end
       land_valid <= product_valid;
       land_slot <= product_slot;
-      land_word <= product_word;
-      land_base <= product_base;
+      land_base <= product_valid ? base_decoded : 5'd0;
+      land_own <= product_valid ? own_lanes : 4'd0;
       for (int lane = 0; lane < 4; lane++) begin
         correction[lane] <= 14'((product_high[lane] + 15'sd1) >>> 1);
       end
@@ -286,8 +299,13 @@ module pulse_splitter
     landing = '0;
     for (int index = 0; index <= TOP_SLOT + 2; index++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        if (land_valid && int'(land_base) + lane == TOP_SLOT - index) begin
-          landing[index] = 16'(correction[lane]);
+        if (land_base[0] && TOP_SLOT - index == lane - 2) begin
+          landing[index] = landing[index] | 16'(correction[lane]);
+        end
+        for (int early = 0; early < 4; early++) begin
+          if (land_base[1 + early] && TOP_SLOT - index == lane + early) begin
+            landing[index] = landing[index] | 16'(correction[lane]);
+          end
         end
       end
     end
@@ -297,17 +315,14 @@ module pulse_splitter
     if (!rst_n) begin
       residual <= '0;
       residual_running <= '0;
-      residual_valid <= '0;
       residual_saturated <= '0;
     end else begin
       residual[0] <= 16'(deconvolved) - landing[0];
       residual_running[0] <= deconvolved_running;
-      residual_valid[0] <= deconvolved_valid;
       residual_saturated[0] <= deconvolved_saturated;
       for (int index = 1; index < SLOTS; index++) begin
         residual[index] <= residual[index-1] - landing[index];
         residual_running[index] <= residual_running[index-1];
-        residual_valid[index] <= residual_valid[index-1];
         residual_saturated[index] <= residual_saturated[index-1];
       end
     end
@@ -318,14 +333,13 @@ module pulse_splitter
   assign window_running = residual_running[TOP_SLOT+2:TOP_SLOT];
   assign edge_residual = residual[SLOTS-1:TOP_SLOT+3];
   assign edge_running = residual_running[SLOTS-1:TOP_SLOT+4];
-  assign tail_valid = residual_valid[SLOTS-1];
   assign tail_saturated = residual_saturated[SLOTS-1];
 
   // own corrections inside the charge window
   always_comb begin
     own_sum = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      if (7'({land_word, 2'(lane)}) + 7'd5 <= 7'(post)) begin
+      if (land_own[lane]) begin
         own_sum = own_sum + 16'(correction[lane]);
       end
     end

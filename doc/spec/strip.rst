@@ -87,11 +87,13 @@ both counters are cleared. Otherwise, in this order:
 #. frozen = not recovering, and over(n) or hold-off counter > 0;
 #. the hold-off counter becomes ``holdoff`` if over(n), else it counts down
    to 0;
-#. if not frozen, B becomes B + ((s(n) x 128 - B) >> ``baseline_shift``),
-   with an arithmetic shift that rounds towards minus infinity.
+#. if not frozen, B becomes B - floor(B / 2^k) + s(n) x 2^(7 - k), with
+   k = ``baseline_shift``. This adds (s(n) - B / 128) / 2^k in counts, and
+   keeps the loop to one three-input addition after the shift.
 
-The hold-off thus freezes ``holdoff`` samples after the last over-threshold
-sample. Freeze recovery lets the tracker follow a level shift larger than the
+Settled on a flat input s, B lies from s x 128 to s x 128 + 2^k - 1, less
+than one count above it. The hold-off freezes ``holdoff`` samples after the
+last over-threshold sample. Freeze recovery lets the tracker follow a level shift larger than the
 threshold. After ``freeze_limit`` consecutive over-threshold samples, which
 must be longer than any pulse or pile-up train, every further over-threshold
 sample updates B until a sample falls back under the threshold. With
@@ -367,7 +369,7 @@ Records
      - p_next - 6 < p + post, so the next pulse cut the window
    * - ``flag_saturated``
      - 1
-     - an ADC sample in [s, e] was 4095
+     - an ADC sample in [s, e] with run' = 1 was 4095
    * - ``flag_third_template``
      - 1
      - not subtracted, three templates were active
@@ -376,7 +378,8 @@ Records
      - s > p - pre, or a sample in [s, e] had run' = 0 and counted as zero
    * - ``flag_template_invalid``
      - 1
-     - ``template_valid`` was low with a sample in [s, e]
+     - ``template_valid`` was low with a sample from p + 11 to R - 1, while
+       the peak's template and record were in use
 
 A record is ready in cycle R = p + post + 23 when the peak was subtracted,
 and R = e + 23 when it was not. ``hit_valid`` is high for the one cycle R + 2.
@@ -400,9 +403,9 @@ are decided on running samples only. When either flag falls in the middle of
 a pulse, no further peak is decided. Peaks already decided keep reading and
 subtracting their templates and produce their records. Samples with run' = 0
 count as zero in a charge and set the window-truncated flag. The template-
-invalid flag marks a record whose measured part was taken while the template
-memory was not marked valid. Its corrections, and its neighbours', may then
-come from a template that software was rewriting.
+invalid flag marks a record during whose decision, template reads and
+measurement the template memory was not marked valid. Its corrections, and
+its neighbours', may then come from a template that software was rewriting.
 
 While ``enable`` is low the tracker holds the pedestal. While ``enable`` is
 high and ``template_valid`` low, for example while templates are loaded after
@@ -421,9 +424,11 @@ The gate is enabled while the sample entering the filter is running and for
 127 cycles after the last such sample, which covers every record and
 template still in progress. ``test_mode`` holds it open.
 
-A strip that is disabled or waits for its templates clocks 91 of its 1,443
-flops (trial synthesis of ``make synth-strip``). When it starts again, the line still holds samples from before the
-stop, all with run' = 0, so none of them is taken as a peak or counted.
+A strip that is disabled or waits for its templates clocks 133 of its 1,502
+flops (trial synthesis of ``make synth-strip``). The gate closes only after 127 cycles without a running sample, so
+when it opens again the line still holds samples from before the stop. All
+of them have run' = 0, so none is taken as a peak, counted or searched, and
+their tags are not used for the saturated flag.
 
 Raw outputs
 -----------

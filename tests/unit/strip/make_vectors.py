@@ -229,7 +229,7 @@ def case_random(seed):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--seeds", type=int, default=6)
+    parser.add_argument("--seeds", type=int, default=16)
     args = parser.parse_args()
     OUTPUT.mkdir(parents=True, exist_ok=True)
     case_isolated()
