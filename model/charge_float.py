@@ -1,5 +1,3 @@
-"""Charge sum to the 16-bit short float of the strip records."""
-
 CHARGE_BITS = 24
 CHARGE_MAX = (1 << (CHARGE_BITS - 1)) - 1
 CHARGE_MIN = -(1 << (CHARGE_BITS - 1))
@@ -12,7 +10,7 @@ def hex_digit(value, index):
 
 
 def to_short_float(charge):
-    """Sign, exponent and mantissa packed as s[15] e[14:12] m[11:0]."""
+    # sign, exponent and mantissa as s[15] e[14:12] m[11:0]
     if not CHARGE_MIN <= charge <= CHARGE_MAX:
         raise ValueError(f"charge {charge} is not a 24-bit value")
     sign = 1 if charge < 0 else 0
@@ -45,7 +43,6 @@ def to_short_float(charge):
 
 
 def from_short_float(word):
-    """Value of a short float, as a float."""
     sign = -1 if word >> 15 else 1
     exponent = (word >> 12) & 7
     mantissa = word & 0xFFF

@@ -1,9 +1,5 @@
-"""Bit-exact reference model of one strip (fex_strip).
-
-The model works on sample indices. Index n is the cycle in which sample n
-stands on the strip's `sample` input; every latency below is counted in those
-cycles.
-"""
+# Index n is the cycle in which sample n stands on the strip's sample input,
+# and every latency here is counted in those cycles.
 
 from dataclasses import dataclass, field, fields
 
@@ -71,7 +67,6 @@ class StripConfig:
     )
 
     def pack(self):
-        """strip_cfg_t as an integer, first field in the top bits."""
         value = 0
         for name, width in self.WIDTHS:
             value = (value << width) | (getattr(self, name) & ((1 << width) - 1))
@@ -118,7 +113,6 @@ class StripHit:
     )
 
     def pack(self):
-        """strip_hit_t as an integer, first field in the top bits."""
         value = 0
         for name, width in self.WIDTHS:
             value = (value << width) | (getattr(self, name) & ((1 << width) - 1))
@@ -134,7 +128,6 @@ def signed(value, bits):
 
 
 def words_to_taps(words):
-    """Four phases of 64 signed taps from the 64 template words."""
     taps = [[0] * TEMPLATE_TAPS for _ in range(4)]
     for phase in range(4):
         for tap in range(TEMPLATE_TAPS):
@@ -144,7 +137,6 @@ def words_to_taps(words):
 
 
 def taps_to_words(taps):
-    """The 64 template words from four phases of 64 signed taps."""
     words = [0] * (4 * TEMPLATE_WORDS)
     for phase in range(4):
         for tap in range(TEMPLATE_TAPS):
@@ -187,14 +179,7 @@ class StripModel:
             self.taps = [list(phase) for phase in templates]
 
     def run(self, samples, first_time, enable=None, template_valid=None):
-        """Hits and raw outputs for a run of samples from reset.
-
-        enable and template_valid give cfg.enable and cfg.template_valid per
-        sample; by default they follow the configuration. hits holds the
-        records whose hit_valid cycle lies inside the run, in output order.
-        raw holds (sample, flags) of every sample; it leaves RAW_DELAY
-        cycles after the sample, with raw_time equal to the sample's time.
-        """
+        # hits inside the run in output order, raw (sample, flags) per sample
         config = self.config
         count = len(samples)
         if enable is None:

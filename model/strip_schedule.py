@@ -1,9 +1,6 @@
-"""Template read schedule of a strip, checked for late words.
-
-Replays the read port's priorities cycle by cycle for a list of peak
-decisions and reports late words and the longest run of read cycles, which
-bounds the wait of a template write.
-"""
+# Replays the strip's read port cycle by cycle for lists of peak decisions,
+# and reports late template words and the longest run of read cycles, which
+# bounds the wait of a template write.
 
 import argparse
 import itertools
@@ -21,7 +18,6 @@ def deadline(decision, word):
 
 
 def replay(decisions, prefetch=PREFETCH):
-    """(late words, longest run of read cycles) for decision cycles in order."""
     slots = [None] * SLOTS
     held = []
     late = 0
@@ -71,7 +67,7 @@ def replay(decisions, prefetch=PREFETCH):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="template read schedule check of a strip")
     parser.add_argument("--prefetch", type=int, default=PREFETCH)
     parser.add_argument("--trains", type=int, default=300)
     parser.add_argument("--longest", type=int, default=10, help="longest read run that the specification states")
