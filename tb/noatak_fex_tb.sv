@@ -216,15 +216,11 @@ module noatak_fex_tb;
   longint ts_zero_cycle;
   int release_edges;
   logic core_in_reset;
-  logic core_reset_seen;
-  logic hk_reset_seen;
 
   initial begin
     core_cycle = 0;
     ts_zero_cycle = 0;
     release_edges = 0;
-    core_reset_seen = 1'b0;
-    hk_reset_seen = 1'b0;
     core_in_reset = 1'b1;
   end
 
@@ -246,8 +242,6 @@ module noatak_fex_tb;
     end
   end
 
-  always @(negedge rst_core_n) core_reset_seen = 1'b1;
-  always @(negedge rst_hk_n) hk_reset_seen = 1'b1;
 
   function automatic longint now_time();
     return core_cycle - ts_zero_cycle;
@@ -261,7 +255,7 @@ module noatak_fex_tb;
   logic [35:0] frame_mem [0:MAX_FRAME_WORDS-1];
   logic [35:0] raw_mem [0:MAX_RAW_WORDS-1];
   logic [43:0] setup_mem [0:MAX_SETUP-1];
-  logic [73:0] template_mem [0:MAX_TEMPLATE_WORDS-1];
+  logic [75:0] template_mem [0:MAX_TEMPLATE_WORDS-1];
 
   int sample_count;
   int trigger_count;
@@ -281,7 +275,7 @@ module noatak_fex_tb;
 
   task automatic read_case_file(string name, string part, output logic ok);
     string path;
-    path = {"tests/cases/", name, "/", part, ".hex"};
+    path = {"tests/cases/top/", name, "/", part, ".hex"};
     ok = file_exists(path);
     if (!ok)
       fail({"missing case file ", path});
@@ -294,7 +288,7 @@ module noatak_fex_tb;
       case_info[i] = '0;
     read_case_file(name, "case", ok);
     if (ok)
-      $readmemh({"tests/cases/", name, "/case.hex"}, case_info);
+      $readmemh({"tests/cases/top/", name, "/case.hex"}, case_info);
     sample_count = case_info[0];
     trigger_count = case_info[1];
     frame_word_count = case_info[2];
@@ -304,32 +298,32 @@ module noatak_fex_tb;
     if (sample_count > 0) begin
       read_case_file(name, "adc", ok);
       if (ok)
-        $readmemh({"tests/cases/", name, "/adc.hex"}, sample_mem);
+        $readmemh({"tests/cases/top/", name, "/adc.hex"}, sample_mem);
     end
     if (trigger_count > 0) begin
       read_case_file(name, "triggers", ok);
       if (ok)
-        $readmemh({"tests/cases/", name, "/triggers.hex"}, trigger_mem);
+        $readmemh({"tests/cases/top/", name, "/triggers.hex"}, trigger_mem);
     end
     if (frame_word_count > 0) begin
       read_case_file(name, "frames", ok);
       if (ok)
-        $readmemh({"tests/cases/", name, "/frames.hex"}, frame_mem);
+        $readmemh({"tests/cases/top/", name, "/frames.hex"}, frame_mem);
     end
     if (raw_word_count > 0) begin
       read_case_file(name, "raw", ok);
       if (ok)
-        $readmemh({"tests/cases/", name, "/raw.hex"}, raw_mem);
+        $readmemh({"tests/cases/top/", name, "/raw.hex"}, raw_mem);
     end
     if (setup_count > 0) begin
       read_case_file(name, "setup", ok);
       if (ok)
-        $readmemh({"tests/cases/", name, "/setup.hex"}, setup_mem);
+        $readmemh({"tests/cases/top/", name, "/setup.hex"}, setup_mem);
     end
     if (template_count > 0) begin
       read_case_file(name, "templates", ok);
       if (ok)
-        $readmemh({"tests/cases/", name, "/templates.hex"}, template_mem);
+        $readmemh({"tests/cases/top/", name, "/templates.hex"}, template_mem);
     end
     if (sample_count == 0 || sample_count > MAX_SAMPLES || trigger_count > MAX_TRIGGERS)
       fail($sformatf("case %s has an unusable size", name));
@@ -344,6 +338,7 @@ module noatak_fex_tb;
   logic ready_hold_low;
 
   initial begin
+    triggers_accepted = 0;
     case_playing = 1'b0;
     case_origin = 0;
     trigger_next = 0;
@@ -371,6 +366,8 @@ module noatak_fex_tb;
     if (case_playing && trigger_next < trigger_count) begin
       trigger = trigger_mem[trigger_next];
       if (index == longint'(trigger[47:16])) begin
+        if (verbose)
+          $display("%t trigger %0d at time %0d", $realtime, trigger_next, trigger[15:0] + TIME_BITS'(case_origin));
         trig_valid <= 1'b1;
         trig_time <= trigger[15:0] + TIME_BITS'(case_origin);
         trigger_next <= trigger_next + 1;
@@ -402,14 +399,17 @@ module noatak_fex_tb;
   endtask
 
   // minimum lengths from the control specification
-  localparam int CORE_RESET_CYCLES = 4;
-  localparam int HK_RESET_CYCLES = 4;
+  localparam real CORE_RESET_NS = 100.0;
+  localparam real HK_RESET_NS = 50.0;
+  localparam real BOTH_RESET_NS = 100.0;
+  localparam logic [31:0] POWER_ON = 32'h0C;
+  localparam logic [31:0] POWER_OFF = 32'h30;
 
   task automatic power_on_reset();
     rst_core_n = 1'b0;
     rst_hk_n = 1'b0;
     drive_idle_inputs();
-    repeat (HK_RESET_CYCLES + 2) @(posedge clk_hk);
+    repeat (4) @(posedge clk_hk);
     #3;
     rst_hk_n = 1'b1;
     #7;
@@ -429,18 +429,16 @@ module noatak_fex_tb;
     triggers_accepted = 0;
   endtask
 
-  task automatic core_reset_pulse(input int cycles);
-    #(random_fraction(period_ns));
+  task automatic core_reset_pulse(input real length_ns);
     rst_core_n = 1'b0;
     stop_case();
-    #(cycles * period_ns);
+    #(length_ns);
     rst_core_n = 1'b1;
   endtask
 
-  task automatic hk_reset_pulse(input int cycles);
-    #(random_fraction(50.0));
+  task automatic hk_reset_pulse(input real length_ns);
     rst_hk_n = 1'b0;
-    #(cycles * 50.0);
+    #(length_ns);
     rst_hk_n = 1'b1;
   endtask
 
@@ -448,6 +446,12 @@ module noatak_fex_tb;
   logic reg_busy;
   logic access_aborted;
   initial reg_busy = 1'b0;
+
+  // A housekeeping reset either withdraws the request, as a master in the
+  // same reset would, or leaves it high to be taken again after the release.
+  logic hold_through_hk_reset;
+  int last_latency;
+  initial hold_through_hk_reset = 1'b0;
 
   task automatic reg_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, input int timeout_cycles = 400);
@@ -461,36 +465,35 @@ module noatak_fex_tb;
     reg_addr <= addr;
     reg_wdata <= wdata;
     access_aborted = 1'b0;
+
     waited = 0;
     do begin
       @(posedge clk_hk);
       waited++;
-    end while (reg_ack !== 1'b1 && waited < timeout_cycles && rst_hk_n === 1'b1);
-
-    // the master shares rst_hk_n, so a housekeeping reset ends its request
-    if (rst_hk_n !== 1'b1) begin
-      reg_req <= 1'b0;
-      access_aborted = 1'b1;
-      wait (rst_hk_n === 1'b1);
-      reg_busy = 1'b0;
-      return;
-    end
+      if (rst_hk_n !== 1'b1 && !hold_through_hk_reset) begin
+        reg_req <= 1'b0;
+        access_aborted = 1'b1;
+        wait (rst_hk_n === 1'b1);
+        reg_busy = 1'b0;
+        return;
+      end
+    end while (reg_ack !== 1'b1 && waited < timeout_cycles);
+    last_latency = waited;
     if (reg_ack !== 1'b1)
       fail($sformatf("no reg_ack for %s of %h", write ? "write" : "read", addr));
     rdata = reg_rdata;
     reg_req <= 1'b0;
+
     waited = 0;
     do begin
       @(posedge clk_hk);
       waited++;
-    end while (reg_ack !== 1'b0 && waited < timeout_cycles && rst_hk_n === 1'b1);
-    if (rst_hk_n !== 1'b1) begin
-      access_aborted = 1'b1;
-      wait (rst_hk_n === 1'b1);
-    end else if (reg_ack !== 1'b0)
+    end while (reg_ack !== 1'b0 && waited < timeout_cycles);
+    if (reg_ack !== 1'b0)
       fail($sformatf("reg_ack stuck high after %h", addr));
     if (verbose)
-      $display("%t reg %s %h %h", $realtime, write ? "write" : "read", addr, write ? wdata : rdata);
+      $display("%t reg %s %h %h after %0d edges", $realtime, write ? "write" : " read", addr,
+               write ? wdata : rdata, last_latency);
     reg_busy = 1'b0;
   endtask
 
@@ -513,28 +516,43 @@ module noatak_fex_tb;
   logic hk_check_armed;
   logic previous_ack;
   logic previous_req;
+  logic previous_write;
   logic [31:0] previous_rdata;
-  initial hk_check_armed = 1'b0;
+  logic hk_reset_recent;
+  int core_reset_hk_edges;
+  initial begin
+    hk_check_armed = 1'b0;
+    hk_reset_recent = 1'b0;
+    core_reset_hk_edges = 0;
+  end
+
+  always @(negedge rst_hk_n) hk_reset_recent = 1'b1;
 
   always @(posedge clk_hk) begin
-    if (rst_hk_n === 1'b0 && hk_reset_seen)
+    if (rst_hk_n === 1'b0)
       hk_check_armed <= 1'b1;
     if (hk_check_armed) begin
       if ($isunknown(reg_ack) || $isunknown(pwr_sw_en))
         fail("unknown value on reg_ack or pwr_sw_en");
       if (reg_ack === 1'b1 && previous_ack === 1'b0 && previous_req !== 1'b1)
         fail("reg_ack rose without a request");
-      if (reg_ack === 1'b0 && previous_ack === 1'b1 && previous_req === 1'b1 && rst_hk_n === 1'b1)
+      if (reg_ack === 1'b0 && previous_ack === 1'b1 && previous_req === 1'b1 && !hk_reset_recent)
         fail("reg_ack fell while reg_req was high");
-      if (reg_ack === 1'b1 && previous_ack === 1'b1 && reg_write === 1'b0 && reg_rdata !== previous_rdata)
-        fail("reg_rdata changed while reg_ack was high");
-      if (reg_ack === 1'b1 && previous_ack === 1'b0 && reg_addr < 12'hF00 && core_in_reset)
+      if (reg_rdata !== previous_rdata && !hk_reset_recent
+          && !(reg_ack === 1'b1 && previous_ack === 1'b0 && previous_write === 1'b0))
+        fail("reg_rdata changed outside the acknowledge of a read");
+
+      // an acknowledge raised just before a core reset may still arrive
+      if (reg_ack === 1'b1 && previous_ack === 1'b0 && reg_addr < 12'hF00 && core_in_reset && core_reset_hk_edges > 3)
         fail($sformatf("core register %h acknowledged during core reset", reg_addr));
       if (reg_ack === 1'b1 && reg_write === 1'b0 && $isunknown(reg_rdata))
         fail("unknown value on reg_rdata");
     end
+    core_reset_hk_edges <= core_in_reset ? core_reset_hk_edges + 1 : 0;
+    hk_reset_recent <= (rst_hk_n !== 1'b1);
     previous_ack <= reg_ack;
     previous_req <= reg_req;
+    previous_write <= reg_write;
     previous_rdata <= reg_rdata;
   end
 
@@ -574,7 +592,7 @@ module noatak_fex_tb;
   endfunction
 
   always @(posedge clk_core) begin
-    if (rst_core_n === 1'b0 && core_reset_seen)
+    if (rst_core_n === 1'b0)
       core_check_armed <= 1'b1;
     if (rst_core_n === 1'b0)
       clear_monitor();
@@ -602,6 +620,8 @@ module noatak_fex_tb;
   function automatic void take_word(logic [31:0] word, logic last);
     logic [1:0] kind;
     kind = word_kind(word);
+    if (verbose)
+      $display("%t link %h%s", $realtime, word, last ? " last" : "");
     case (word_type(word))
       TYPE_CONTROL: begin
         if (kind == KIND_HEADER) begin
@@ -938,14 +958,14 @@ module noatak_fex_tb;
   task automatic power_up_groups(input int ramp = RAMP_CYCLES);
     reg_write_word(PWR_RAMP, ramp);
     reg_write_word(PWR_CTRL, 32'd1);
-    wait_power_status(32'h38, 32'h08, "on");
+    wait_power_status(32'h3F, POWER_ON, "on");
     check(pwr_sw_en === 1'b1, "pwr_sw_en low after power-up");
     wait_groups(1'b1);
   endtask
 
   task automatic power_down_groups();
     reg_write_word(PWR_CTRL, 32'd0);
-    wait_power_status(32'h38, 32'h30, "off");
+    wait_power_status(32'h3F, POWER_OFF, "off");
     check(pwr_sw_en === 1'b0, "pwr_sw_en high after power-down");
     wait_groups(1'b0);
   endtask
@@ -1050,6 +1070,333 @@ module noatak_fex_tb;
       fail($sformatf("%s reads %0d, expected %0d", name, value, expected));
   endtask
 
+  // case info fields beyond the sizes
+  localparam int INFO_RECORDS = 6;
+  localparam int INFO_FIGURE_FIRST = 7;
+  localparam int INFO_FIGURE_LAST = 8;
+  localparam int INFO_LIMIT = 9;
+  localparam int INFO_HITS = 10;
+  localparam int INFO_EVENT = 11;
+  localparam int INFO_EVENT_LENGTH = 12;
+
+  task automatic run_case(input int ready = 100);
+    ready_percent = ready;
+    play_case();
+    wait_case_done(case_info[INFO_LIMIT]);
+    end_case();
+  endtask
+
+  task automatic expect_no_losses();
+    expect_counter(LOST_HITS, 0, "LOST_HITS");
+    expect_counter(DROPPED_TRIGGERS, 0, "DROPPED_TRIGGERS");
+  endtask
+
+  // sustained workload
+  task automatic test_workload();
+    int first;
+    int last;
+    longint cycles;
+    longint records;
+    longint figure;
+
+    bring_up("workload");
+    expect_counter(HITS_WRITTEN, 0, "HITS_WRITTEN before the run");
+    run_case();
+    check(flagged_trailers == 0, "a workload frame is flagged incomplete");
+    check(cut_blocks == 0, "a workload raw block is cut");
+    check(records_seen == case_info[INFO_RECORDS],
+          $sformatf("%0d records framed, %0d hits offered in the windows", records_seen, case_info[INFO_RECORDS]));
+    expect_no_losses();
+    expect_counter(HITS_WRITTEN, case_info[INFO_HITS], "HITS_WRITTEN");
+    expect_counter(TRIGGERS, trigger_count, "TRIGGERS");
+
+    first = case_info[INFO_FIGURE_FIRST];
+    last = case_info[INFO_FIGURE_LAST];
+    if (last >= trailer_cycle.size() || first >= last) begin
+      fail("measured window has no frames");
+      return;
+    end
+    cycles = trailer_cycle[last] - trailer_cycle[first];
+    records = 0;
+    for (int i = first + 1; i <= last; i++)
+      records += trailer_records[i];
+    figure = records * 1000 / cycles;
+    $display("FIGURE hit_records_per_kcycle %0d", figure);
+    check(figure >= 333, $sformatf("%0d records per 1000 cycles, below 333", figure));
+  endtask
+
+  // core registers that a core reset returns to 0
+  task automatic expect_core_reset_values();
+    expect_counter(REG_CTRL, 0, "CTRL after reset");
+    expect_counter(TRIG_WINDOW, 0, "TRIG_WINDOW after reset");
+    expect_counter(RAW_CONFIG, 0, "RAW_CONFIG after reset");
+    expect_counter(TPL_ADDR, 0, "TPL_ADDR after reset");
+    expect_counter(TPL_VALID, 0, "TPL_VALID after reset");
+    expect_counter(HITS_WRITTEN, 0, "HITS_WRITTEN after reset");
+    expect_counter(TRIGGERS, 0, "TRIGGERS after reset");
+    expect_counter(BIST_PASS, 0, "BIST_PASS after reset");
+    expect_counter(CH_BASELINE, 0, "CH_BASELINE of channel 0 after reset");
+    expect_counter(CH_HOLD + 12'h3C, 0, "CH_HOLD of channel 15 after reset");
+  endtask
+
+  task automatic wait_core_cycles(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic restart_case();
+    apply_setup();
+    reg_write_word(TPL_VALID, {16'd0, template_channels});
+    learn_link_settings();
+  endtask
+
+  // the core register read that starts as the reset ends
+  task automatic read_at_release(input logic core, input int limit);
+    logic [31:0] value;
+    longint edges;
+    if (core)
+      wait (rst_core_n === 1'b1);
+    else
+      wait (rst_hk_n === 1'b1);
+    reg_read_word(REG_ID, value);
+    check_equal(value, ID_VALUE, $sformatf("ID read as %s ends", core ? "rst_core_n" : "rst_hk_n"));
+    if (last_latency > limit)
+      fail($sformatf("read at the end of %s acknowledged after %0d edges", core ? "rst_core_n" : "rst_hk_n", last_latency));
+  endtask
+
+  // rst_core_n alone in mid-traffic, twice
+  task automatic test_reset_core();
+    logic [31:0] value;
+    watchdog_us = 1500.0;
+    bring_up("traffic");
+    play_case();
+    ready_percent = 80;
+    watch_power = 1'b1;
+    wait_core_cycles(case_info[INFO_EVENT] + $urandom_range(case_info[INFO_EVENT_LENGTH]));
+    check(frames_matched > 0, "no frame before the first core reset");
+
+    // an hk access runs normally in the reset, a core read waits for the release
+    fork
+      begin
+        #(random_fraction(period_ns));
+        core_reset_pulse(400.0 + random_fraction(400.0));
+      end
+      begin
+        wait (rst_core_n === 1'b0);
+        reg_expect(PWR_STATUS, POWER_ON, "PWR_STATUS during the core reset");
+        check(rst_core_n === 1'b0, "hk read outlasted the core reset");
+        reg_read_word(REG_CTRL, value);
+        check_equal(value, 32'd0, "CTRL read waiting across the core reset");
+      end
+    join
+    expect_core_reset_values();
+    wait_groups(1'b1);
+
+    // the templates stay in the memories, only their valid flags are cleared
+    restart_case();
+    play_case();
+    wait_core_cycles(case_info[INFO_EVENT] + $urandom_range(case_info[INFO_EVENT_LENGTH]));
+    check(frames_matched > 0, "no frame before the second core reset");
+    fork
+      begin
+        #(random_fraction(period_ns));
+        core_reset_pulse(CORE_RESET_NS + random_fraction(300.0));
+      end
+      read_at_release(1'b1, 8);
+    join
+    expect_core_reset_values();
+
+    restart_case();
+    run_case(80);
+    watch_power = 1'b0;
+    expect_no_losses();
+    expect_counter(TRIGGERS, trigger_count, "TRIGGERS");
+  endtask
+
+  // rst_hk_n alone in mid-traffic
+  logic watch_power;
+  initial watch_power = 1'b0;
+
+  always @(posedge clk_core)
+    if (watch_power && pwr_sw_en !== 1'b1)
+      fail("pwr_sw_en fell");
+
+  task automatic test_reset_hk();
+    logic [31:0] value;
+    watchdog_us = 1000.0;
+    bring_up("traffic");
+    play_case();
+    ready_percent = 80;
+    watch_power = 1'b1;
+    wait_core_cycles(case_info[INFO_EVENT] + $urandom_range(case_info[INFO_EVENT_LENGTH]));
+
+    // a read in flight keeps its request through the reset and is taken again
+    hold_through_hk_reset = 1'b1;
+    fork
+      reg_read_word(REG_CTRL, value);
+      begin
+        #(random_fraction(150.0));
+        hk_reset_pulse(HK_RESET_NS + random_fraction(200.0));
+      end
+    join
+    hold_through_hk_reset = 1'b0;
+    check_equal(value, 32'd1, "CTRL read across the housekeeping reset");
+    check(frames_matched > 0, "no frame before the housekeeping reset");
+
+    // a read that starts as the reset ends
+    fork
+      begin
+        @(posedge clk_hk);
+        #(random_fraction(50.0));
+        hk_reset_pulse(HK_RESET_NS + random_fraction(100.0));
+      end
+      read_at_release(1'b0, 8);
+    join
+    reg_expect(PWR_STATUS, POWER_ON, "PWR_STATUS after the housekeeping reset");
+    reg_expect(PWR_CTRL, 32'd1, "PWR_CTRL after the housekeeping reset");
+    reg_expect(PWR_RAMP, RAMP_CYCLES, "PWR_RAMP after the housekeeping reset");
+    reg_expect(REG_CTRL, 32'd1, "CTRL after the housekeeping reset");
+
+    wait_case_done(case_info[INFO_LIMIT]);
+    end_case();
+    watch_power = 1'b0;
+    expect_no_losses();
+    expect_counter(TRIGGERS, trigger_count, "TRIGGERS");
+  endtask
+
+  // random configuration, traffic phase and ready pattern before a reset
+  task automatic scramble_state();
+    reg_write_word(TRIG_WINDOW, $urandom());
+    reg_write_word(RAW_CONFIG, $urandom());
+    reg_write_word(TPL_ADDR, $urandom());
+    reg_write_word(CH_PEAK + 12'h10, $urandom());
+    reg_write_word(REG_CTRL, 32'd1);
+    ready_percent = $urandom_range(100, 30);
+    case_origin = now_time() - $urandom_range(2000);
+    trigger_next = 0;
+    case_playing = 1'b1;
+    wait_core_cycles($urandom_range(600, 50));
+  endtask
+
+  task automatic test_reset_min();
+    logic [31:0] value;
+    logic [31:0] window;
+    logic acked;
+    watchdog_us = 1500.0;
+    bring_up("traffic");
+
+    // core reset alone, a core write in progress from a random phase is done again
+    scramble_state();
+    window = $urandom() & 32'h03FF_01FF;
+    fork
+      reg_write_word(TRIG_WINDOW, window);
+      begin
+        #(50.0 + random_fraction(150.0));
+        core_reset_pulse(CORE_RESET_NS);
+      end
+    join
+    wait (core_in_reset === 1'b0);
+    reg_read_word(TRIG_WINDOW, value);
+    if (value !== window && value !== 32'd0)
+      fail($sformatf("TRIG_WINDOW reads %h after a short core reset during its write", value));
+    expect_core_reset_values();
+    wait_groups(1'b1);
+
+    // housekeeping reset alone, a write held through it is taken again
+    scramble_state();
+    watch_power = 1'b1;
+    window = $urandom() & 32'h03FF_01FF;
+    hold_through_hk_reset = 1'b1;
+    fork
+      reg_write_word(TRIG_WINDOW, window);
+      begin
+        #(random_fraction(250.0));
+        hk_reset_pulse(HK_RESET_NS);
+      end
+    join
+    hold_through_hk_reset = 1'b0;
+    reg_expect(TRIG_WINDOW, window, "TRIG_WINDOW written across a short housekeeping reset");
+    reg_expect(REG_CTRL, 32'd1, "CTRL across a short housekeeping reset");
+    watch_power = 1'b0;
+
+    // both together, as at power-on
+    scramble_state();
+    fork
+      begin
+        #(random_fraction(20.0));
+        core_reset_pulse(BOTH_RESET_NS + 10.0);
+      end
+      begin
+        #(random_fraction(10.0));
+        hk_reset_pulse(BOTH_RESET_NS + 20.0);
+      end
+    join
+    wait (core_in_reset === 1'b0);
+    check(pwr_sw_en === 1'b0, "pwr_sw_en high after both resets");
+    reg_expect(PWR_STATUS, POWER_OFF, "PWR_STATUS after both resets");
+    reg_expect(PWR_CTRL, 32'd0, "PWR_CTRL after both resets");
+    reg_expect(PWR_RAMP, 32'd200, "PWR_RAMP after both resets");
+    expect_core_reset_values();
+
+    // a core reset in every clk_core cycle of a core write
+    power_up_groups();
+    for (int offset = 0; offset < 72; offset++) begin
+      reg_write_word(TRIG_WINDOW, 32'd0);
+      reg_write_word(REG_CTRL, 32'd1);
+      window = {6'd0, 10'(offset + 1), 7'd0, 9'(offset)};
+      acked = 1'b0;
+      fork
+        reg_write_word(TRIG_WINDOW, window);
+        begin
+          @(posedge reg_req);
+          #(offset * period_ns);
+          acked = reg_ack;
+          core_reset_pulse(CORE_RESET_NS);
+        end
+      join
+      wait (core_in_reset === 1'b0);
+      reg_read_word(TRIG_WINDOW, value);
+      if (value !== window && !(acked && value === 32'd0))
+        fail($sformatf("TRIG_WINDOW reads %h after a core reset %0d cycles into its write", value, offset));
+      reg_expect(REG_CTRL, 32'd0, "CTRL after a core reset in a write");
+    end
+
+    // a housekeeping reset in every clk_hk cycle of a core write
+    for (int offset = 0; offset < 12; offset++) begin
+      reg_write_word(TRIG_WINDOW, 32'd0);
+      window = {6'd0, 10'(offset + 3), 7'd0, 9'(offset + 2)};
+      hold_through_hk_reset = offset[0];
+      fork
+        reg_write_word(TRIG_WINDOW, window);
+        begin
+          @(posedge reg_req);
+          #(offset * 50.0 + random_fraction(50.0));
+          hk_reset_pulse(HK_RESET_NS);
+        end
+      join
+      hold_through_hk_reset = 1'b0;
+      reg_read_word(TRIG_WINDOW, value);
+      if (value !== window && !(access_aborted && value === 32'd0))
+        fail($sformatf("TRIG_WINDOW reads %h after a housekeeping reset %0d cycles into its write", value, offset));
+      reg_expect(REG_ID, ID_VALUE, "ID after a housekeeping reset in a write");
+    end
+    check(pwr_sw_en === 1'b1, "pwr_sw_en fell in the transfer sweep");
+
+    // traffic is still right afterwards
+    stop_case();
+    core_reset_pulse(CORE_RESET_NS);
+    wait (core_in_reset === 1'b0);
+    restart_case();
+    run_case(70);
+  endtask
+
+  // cases played once against the model
+  task automatic test_model_case(input string name, input int ready);
+    bring_up(name);
+    run_case(ready);
+    expect_no_losses();
+    expect_counter(HITS_WRITTEN, case_info[INFO_HITS], "HITS_WRITTEN");
+  endtask
+
   // runs
   initial begin
     seed = 1;
@@ -1059,29 +1406,33 @@ module noatak_fex_tb;
     void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    watchdog_us = 2000.0;
     hk_phase_ns = $urandom_range(49999) / 1000.0;
     hk_start = 1'b1;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
-    fork
-      run_test();
-      watchdog();
-    join_any
+    run_test();
     finish_run();
   end
 
-  task automatic watchdog();
-    #(2ms);
+  // watchdog, set per run at time 0
+  real watchdog_us;
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
     fail("watchdog expired");
-  endtask
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
 
   task automatic run_test();
     case (test_name)
-      "smoke": begin
-        power_on_reset();
-        reg_expect(REG_ID, ID_VALUE, "ID");
-        power_up_groups();
-        reg_expect(REG_STATUS, 32'h1, "STATUS");
-      end
+      "workload": test_workload();
+      "reset_core": test_reset_core();
+      "reset_hk": test_reset_hk();
+      "reset_min": test_reset_min();
+      "baseline": test_model_case("baseline", 100);
+      "pileup": test_model_case("pileup", 100);
+      "charge": test_model_case("charge", 60);
       default: fail({"unknown test ", test_name});
     endcase
   endtask
