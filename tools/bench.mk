@@ -17,6 +17,7 @@ bench-files:
 	printf '%s\n' -DFUNCTIONAL $(BENCH_SOURCES) $(BENCH_MODELS) > $(BENCH_BUILD)/files.f
 
 bench-build: bench-files
+	rm -rf $(BENCH_BUILD)/verilator
 	verilator --binary --timing -Wno-fatal -j 2 --top-module noatak_fex_tb \
 	  -Mdir $(BENCH_BUILD)/verilator -f $(BENCH_BUILD)/files.f > $(BENCH_BUILD)/verilator.log 2>&1 \
 	  || (tail -n 30 $(BENCH_BUILD)/verilator.log; exit 1)
