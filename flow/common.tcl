@@ -1,18 +1,26 @@
 source $::env(FLOW_SETTINGS)
 set_thread_count $::env(NUM_CORES)
 
-set stdcell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+# kit views as the platform gives them, which sign-off reads too; memories it lacks come from the PDK
+set platform_dir $::env(PLATFORM_DIR)
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
+proc kit_view {folder name} {
+  global platform_dir sram_dir
+  if {[file exists $platform_dir/$folder/$name]} {
+    return $platform_dir/$folder/$name
+  }
+  return $sram_dir/$folder/$name
+}
+
 proc read_libraries {corner} {
-  global stdcell_dir sram_dir
   set names [dict create \
     slow {stdcell slow_1p08V_125C sram slow_1p08V_125C} \
     fast {stdcell fast_1p32V_m40C sram fast_1p32V_m55C} \
     typ {stdcell typ_1p20V_25C sram typ_1p20V_25C}]
-  read_liberty $stdcell_dir/lib/sg13g2_stdcell_[dict get $names $corner stdcell].lib
+  read_liberty [kit_view lib sg13g2_stdcell_[dict get $names $corner stdcell].lib]
   foreach macro $::env(MACROS) {
-    read_liberty $sram_dir/lib/${macro}_[dict get $names $corner sram].lib
+    read_liberty [kit_view lib ${macro}_[dict get $names $corner sram].lib]
   }
   if {[info exists ::env(BLOCK_LIB)]} {
     read_liberty [string map [list CORNER $corner] $::env(BLOCK_LIB)]
@@ -20,11 +28,10 @@ proc read_libraries {corner} {
 }
 
 proc read_lefs {} {
-  global stdcell_dir sram_dir
-  read_lef $stdcell_dir/lef/sg13g2_tech.lef
-  read_lef $stdcell_dir/lef/sg13g2_stdcell.lef
+  read_lef [kit_view lef sg13g2_tech.lef]
+  read_lef [kit_view lef sg13g2_stdcell.lef]
   foreach macro $::env(MACROS) {
-    read_lef $sram_dir/lef/$macro.lef
+    read_lef [kit_view lef $macro.lef]
   }
   if {[info exists ::env(BLOCK_LEF)]} {
     read_lef $::env(BLOCK_LEF)

@@ -1,8 +1,5 @@
-set stdcell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
-read_lef $stdcell_dir/lef/sg13g2_tech.lef
-read_lef $stdcell_dir/lef/sg13g2_stdcell.lef
-foreach macro $::env(MACROS) {
-  read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$macro.lef
+foreach lef $::env(IMAGE_LEFS) {
+  read_lef $lef
 }
 if {[info exists ::env(BLOCK_LEF)]} {
   read_lef $::env(BLOCK_LEF)
@@ -18,4 +15,6 @@ gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Misc/Regions" visible true
 gui::set_display_controls "Shape Types/Pins" visible true
 gui::set_display_controls "Rows" visible false
-save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_PNG)
+set die [[ord::get_db_block] getDieArea]
+set microns [expr {([$die xMax] - [$die xMin]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+save_image -resolution [expr {$microns / $::env(IMAGE_WIDTH)}] $::env(IMAGE_PNG)

@@ -13,6 +13,7 @@ global_placement -incremental -timing_driven -density $PLACE_DENSITY {*}$GLOBAL_
 
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 improve_placement
 check_placement

@@ -11,10 +11,10 @@ TOP_SDC ?= constraints/noatak_fex.sdc
 
 TARGETS += layout layout-group layout-top layout-abstract layout-check layout-check-bad layout-figures layout-early
 
-layout_kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 layout_macros := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-layout_lefs := $(layout_kit)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  $(foreach macro,$(layout_macros),$(layout_kit)/sg13g2_sram/lef/$(macro).lef)
+kit_view = $(firstword $(wildcard $(PLATFORM_DIR)/lef/$(1)) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(1))
+layout_lefs := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(layout_macros),$(call kit_view,$(macro).lef))
 layout_scripts := scripts/readers.py flow/common.tcl
 group_dir := $(LAYOUT_DIR)/fex_group
 top_dir := $(LAYOUT_DIR)/noatak_fex
@@ -112,9 +112,8 @@ layout-check-bad: $(group_dir)/placed.odb
 layout-figures: $(group_dir)/placed.odb $(top_dir)/placed.odb
 	mkdir -p doc/figures
 	for level in $(LAYOUT_LEVELS); do \
-	  QT_QPA_PLATFORM=offscreen MACROS="$(layout_macros)" BLOCK_LEF=$(group_dir)/fex_group.lef \
-	  IMAGE_DEF=$(LAYOUT_DIR)/$$level/placed.def IMAGE_PNG=doc/figures/$${level}_placed.png IMAGE_RESOLUTION=$$( \
-	    [ $$level = fex_group ] && echo 1.6 || echo 6.5) \
+	  QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(lefs_noatak_fex)" \
+	  IMAGE_DEF=$(LAYOUT_DIR)/$$level/placed.def IMAGE_PNG=doc/figures/$${level}_placed.png IMAGE_WIDTH=640 \
 	  openroad -no_init -exit flow/image.tcl > $(LAYOUT_DIR)/$$level/image.log 2>&1 || exit 1; \
 	done
 

@@ -58,7 +58,7 @@ def port_bits(design, patterns):
     return names
 
 
-def check_common(check, settings, design, lef, limits):
+def check_common(check, settings, design, lef, limits, tech):
     unplaced = [c.name for c in design.components.values() if c.status == "UNPLACED"]
     check.item(not unplaced, f"every instance placed ({len(design.components)} instances, {len(unplaced)} unplaced)")
 
@@ -90,7 +90,7 @@ def check_common(check, settings, design, lef, limits):
                f"signal routing up to {settings['MAX_ROUTING_LAYER']} (limit {routing.get('top_layer')})")
     check.item(settings["TOP_SUPPLY_LAYER"] == routing.get("top_supply_layer"),
                f"supply up to {settings['TOP_SUPPLY_LAYER']} (limit {routing.get('top_supply_layer')})")
-    layers = [name for name, _ in readers.read_lef_layers(lef_tech_path())]
+    layers = [name for name, _ in readers.read_lef_layers(tech)]
     top_signal = layers.index(settings["MAX_ROUTING_LAYER"])
     high_pins = [p.name for p in design.pins.values() if p.layer in layers and layers.index(p.layer) > top_signal
                  and p.net not in (settings["POWER_NET"], settings["GROUND_NET"], settings.get("SWITCHED_NET"))]
@@ -102,11 +102,6 @@ def check_common(check, settings, design, lef, limits):
     check.item(bool(supply_pins) and all(p.layer == settings["TOP_SUPPLY_LAYER"] for p in supply_pins),
                f"supply pins on {settings['TOP_SUPPLY_LAYER']} ({len(supply_pins)} pins)")
     return macros
-
-
-def lef_tech_path():
-    import os
-    return os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef")
 
 
 def free_area(core, macros, lef, settings):
@@ -242,9 +237,8 @@ def check_top(check, settings, design, lef, macros):
                f" (worst {worst[0]:.0f}% from {worst[1]:.0f} um)")
 
     # units held to their spans
-    hub = float(settings["HUB_WIDTH"])
-    middle = width / 2
-    spans = {"hub": (middle - hub / 2, middle + hub / 2)}
+    hub = (float(settings["HUB_WEST"]), width - float(settings["HUB_EAST"]))
+    spans = {"hub": hub}
     for index in range(len(settings["BLOCK_INSTANCES"].split())):
         x0 = west + index * (block.width + channel)
         spans[f"group{index}"] = (x0, x0 + block.width)
@@ -281,7 +275,7 @@ def check_top(check, settings, design, lef, macros):
     check.item(clock.y < EDGE and channel_low <= clock.x <= channel_low + channel,
                f"{settings['CLOCK_SOUTH']} on the south edge between u_group{low_group} and u_group{high_group} ({clock.x:.1f} um)")
     check_pins_on_edge(check, design, port_bits(design, settings["PINS_NORTH"].split()), "top",
-                       middle - hub / 2, middle + hub / 2, label="of " + settings["PINS_NORTH"])
+                       hub[0], hub[1], label="of " + settings["PINS_NORTH"])
     check_pins_on_edge(check, design, port_bits(design, settings["PINS_WEST"].split()), "left",
                        label="of " + settings["PINS_WEST"])
 
@@ -325,7 +319,7 @@ def check_scan(check, settings, design, lef):
                     ports.append(pin)
                 elif pin == "SCD" and instance in flops:
                     found.append(instance)
-                elif pin == "A" and re.match(r"sg13g2_(buf|inv)_", design.components[instance].master):
+                elif pin == "A" and re.match(r"sg13g2_(buf|inv|dlygate)", design.components[instance].master):
                     output = net_of.get((instance, "X")) or net_of.get((instance, "Y"))
                     if output:
                         todo.append(output)
@@ -379,7 +373,11 @@ def main():
     check.item(not missing, "every master has a LEF view" + (f" ({', '.join(missing[:4])} have none)" if missing else ""))
     if missing:
         return 1
-    macros = check_common(check, settings, design, lef, limits)
+    tech = next((path for path in args.lef if path.endswith("tech.lef")), None)
+    check.item(tech is not None, f"technology LEF {tech}")
+    if tech is None:
+        return 1
+    macros = check_common(check, settings, design, lef, limits, tech)
     if settings["DESIGN_NAME"] == "noatak_fex":
         check_top(check, settings, design, lef, macros)
     else:

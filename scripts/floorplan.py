@@ -123,7 +123,8 @@ def plan_group(settings, netlist, lef):
         raise SystemExit(f"floorplan: macros outside the column: {leftover}")
     pairs = [slots[index:index + 2] for index in range(0, len(slots), 2)]
     pair_heights = [lef[a[1]].height + channel + lef[b[1]].height for a, b in pairs]
-    gap = (core_ury - core_lly - sum(pair_heights)) / (len(pairs) - 1)
+    # equal gaps at both ends and between the pairs
+    gap = (core_ury - core_lly - sum(pair_heights)) / (len(pairs) + 1)
     if gap < 2 * halo_y:
         raise SystemExit(f"floorplan: the column does not fit, {gap:.1f} um between pairs")
 
@@ -135,12 +136,14 @@ def plan_group(settings, netlist, lef):
     for _ in range(50):
         core_urx = core_llx + core_width
         places = []
-        y = core_lly
+        y = core_lly + gap
         for (lower, upper), height in zip(pairs, pair_heights):
             lower_macro, upper_macro = lef[lower[1]], lef[upper[1]]
-            places.append((lower[0], lower[1], snap(core_urx - lower_macro.width), snap(y), "MX"))
-            places.append((upper[0], upper[1], snap(core_urx - upper_macro.width),
-                           snap(y + lower_macro.height + channel), "R0"))
+            # macros start on a row edge so that the rows are cut cleanly
+            lower_y = core_lly + round((y - core_lly) / ROW_HEIGHT) * ROW_HEIGHT
+            upper_y = core_lly + snap_up(lower_y + lower_macro.height + channel - core_lly, ROW_HEIGHT)
+            places.append((lower[0], lower[1], snap(core_urx - lower_macro.width), snap(lower_y), "MX"))
+            places.append((upper[0], upper[1], snap(core_urx - upper_macro.width), snap(upper_y), "R0"))
             y += height + gap
         core = (core_llx, core_lly, core_urx, core_ury)
         macro_boxes = [(x, y0, x + lef[m].width, y0 + lef[m].height) for _, m, x, y0, _ in places]
@@ -228,12 +231,23 @@ def plan_top(settings, netlist, lef, block_lef):
     margin_west = readers.setting_float(settings, "BLOCK_MARGIN_WEST")
     margin_east = readers.setting_float(settings, "BLOCK_MARGIN_EAST")
     channel = readers.setting_float(settings, "BLOCK_CHANNEL")
-    strip = readers.setting_float(settings, "STRIP_HEIGHT")
+    strip = readers.setting_float(settings, "STRIP_MIN_HEIGHT")
     halo_x, halo_y = (float(v) for v in settings["MACRO_HALO"].split())
     instances = settings["BLOCK_INSTANCES"].split()
 
     die_width = snap(margin_west + len(instances) * block.width + (len(instances) - 1) * channel + margin_east)
-    die_height = snap(margin_south + block.height + strip)
+
+    # strip height from the top's cell area, never below the plan's
+    scan = dict(zip(settings["SCAN_FLOPS"].split()[0::2], settings["SCAN_FLOPS"].split()[1::2]))
+    area = cell_area(netlist, lef, scan)
+    utilization = readers.setting_float(settings, "CORE_UTILIZATION") / 100.0
+    growth = readers.setting_float(settings, "CELL_GROWTH") / 100.0
+    memory = lef[settings["STRIP_MACRO"]]
+    memory_count = sum(1 for m in netlist.instances.values() if m == settings["STRIP_MACRO"])
+    blocked = memory_count * (memory.width + 2 * halo_x) * (memory.height + halo_y)
+    needed = (area * (1.0 + growth) / utilization + blocked) / die_width + halo_y
+    strip = max(strip, snap_up(needed, ROW_HEIGHT))
+    die_height = snap_up(margin_south + block.height + strip, 2 * GRID)
     core = (0.0, 0.0, snap_down(die_width, SITE_WIDTH), snap_down(die_height, ROW_HEIGHT))
 
     lines = [f"initialize_floorplan -site {settings['PLACE_SITE']} -die_area {{0 0 {die_width:.3f} {die_height:.3f}}} "
@@ -248,9 +262,9 @@ def plan_top(settings, netlist, lef, block_lef):
 
     # hit-buffer memories side by side against the north edge, pins to the south
     memories = sorted((n for n, m in netlist.instances.items() if m == settings["STRIP_MACRO"]), key=readers.natural_key)
-    memory = lef[settings["STRIP_MACRO"]]
     gap = readers.setting_float(settings, "STRIP_MACRO_GAP")
-    middle = die_width / 2
+    clock_between = [int(v) for v in settings["CLOCK_SOUTH_BETWEEN"].split()]
+    middle = margin_west + clock_between[1] * (block.width + channel) - channel / 2
     macro_y = snap(core[3] - memory.height)
     for index, name in enumerate(memories):
         x = snap(middle - gap / 2 - memory.width if index == 0 else middle + gap / 2)
@@ -259,9 +273,10 @@ def plan_top(settings, netlist, lef, block_lef):
     lines.append("")
     lines.append(f"cut_rows -halo_width_x {halo_x} -halo_width_y {halo_y}")
 
-    # strip regions from the netlist hierarchy; cells of a region keep out all others
+    # strip regions from the netlist hierarchy, each as large as its cells need at the region
+    # density, because cells of a region keep out all others
     strip_low = margin_south + block.height + halo_y
-    boxes = {"west": (core[0], strip_low, margin_west + readers.setting_float(settings, "WEST_WIDTH"), core[3])}
+    density = readers.setting_float(settings, "REGION_DENSITY")
     regions = []
     lines.append("")
     for entry in settings["TOP_REGIONS"].split(";"):
@@ -272,13 +287,22 @@ def plan_top(settings, netlist, lef, block_lef):
         members = sorted((n for n, m in netlist.instances.items()
                           if any(n.startswith(u + ".") for u in units) and m.startswith("sg13g2_")),
                          key=readers.natural_key)
-        box = tuple(snap(v) for v in boxes[name])
-        regions.append({"name": name, "box": list(box), "units": units, "count": len(members)})
+        area = sum(lef[scan.get(netlist.instances[n], netlist.instances[n])].width
+                   * lef[scan.get(netlist.instances[n], netlist.instances[n])].height for n in members)
+        if name == "west":
+            box = (core[0], strip_low, snap_up(area / density / (core[3] - strip_low), SITE_WIDTH), core[3])
+        else:
+            index = int(name[len("group"):])
+            x = margin_west + index * (block.width + channel)
+            height = snap_up(area / density / block.width, ROW_HEIGHT)
+            box = (x, strip_low, x + block.width, strip_low + height)
+        box = tuple(snap(v) for v in box)
+        regions.append({"name": name, "box": list(box), "units": units, "count": len(members), "area": round(area)})
         if members:
             lines.append(f"add_region {name} {{{' '.join(f'{v:.3f}' for v in box)}}} "
                          f"{{{' '.join(tcl_name(i) for i in members)}}}")
-    hub_width = readers.setting_float(settings, "HUB_WIDTH")
-    middle = die_width / 2
+    hub_low = readers.setting_float(settings, "HUB_WEST")
+    hub_high = die_width - readers.setting_float(settings, "HUB_EAST")
 
     # pins
     pins = []
@@ -291,12 +315,11 @@ def plan_top(settings, netlist, lef, block_lef):
             pins.append(f"place_pin -pin_name {{adc_data[{index * width + bit}]}} -layer {layer} "
                          f"-location {{{x0 + x:.3f} 0}} -force_to_die_boundary")
     clock = settings["CLOCK_SOUTH"]
-    between = [int(v) for v in settings["CLOCK_SOUTH_BETWEEN"].split()]
-    x_clock = margin_west + between[1] * (block.width + channel) - channel / 2
+    x_clock = middle
     pins.append(f"place_pin -pin_name {clock} -layer {layer_vertical} -location {{{x_clock:.3f} 0}} -force_to_die_boundary")
     north = bus_ports(netlist, settings["PINS_NORTH"].split())
     west = bus_ports(netlist, settings["PINS_WEST"].split())
-    north_low, north_high = middle - hub_width / 2, middle + hub_width / 2
+    north_low, north_high = hub_low, hub_high
     pins.append(f"set_io_pin_constraint -region top:{north_low:.2f}-{north_high:.2f} -pin_names {{{' '.join(tcl_name(p) for p in north)}}}")
     pins.append(f"set_io_pin_constraint -region left:* -pin_names {{{' '.join(tcl_name(p) for p in west)}}}")
     memory_low = min(b["x"] for b in blocks if b["master"] == memory.name)
@@ -311,6 +334,9 @@ def plan_top(settings, netlist, lef, block_lef):
         "level": "noatak_fex",
         "die": [0.0, 0.0, die_width, die_height],
         "core": list(core),
+        "strip_height": strip,
+        "cell_area_scan": round(area, 1),
+        "area_mm2": round(die_width * die_height / 1e6, 3),
         "blocks": blocks,
         "regions": regions,
     }
@@ -347,7 +373,8 @@ def main():
     Path(args.tcl).write_text("\n".join(lines) + "\n")
     Path(args.pins).write_text("\n".join(pins) + "\n")
     Path(args.plan).write_text(json.dumps(plan, indent=1) + "\n")
-    for key in ("die", "core", "synthesis_utilization_pct", "planned_utilization_pct", "logic_width", "pair_gap"):
+    for key in ("die", "core", "synthesis_utilization_pct", "planned_utilization_pct", "logic_width", "pair_gap",
+                "strip_height", "area_mm2"):
         if key in plan:
             print(f"floorplan: {key} {plan[key]}")
     for region in plan.get("regions", []):

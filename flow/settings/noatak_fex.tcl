@@ -9,24 +9,28 @@ set BLOCK_MARGIN_WEST 40
 set BLOCK_MARGIN_EAST 10
 set BLOCK_CHANNEL 20
 set BLOCK_ADC_BUS adc_data
-set STRIP_HEIGHT 190
+set STRIP_MIN_HEIGHT 190
+set CORE_UTILIZATION 65
+set CELL_GROWTH 8
 set STRIP_MACRO RM_IHPSG13_2P_256x32_c2_bm_bist
 set STRIP_MACRO_GAP 20
 set MACRO_HALO {10 5}
 set MAX_AREA_MM2 7.0
 
-# strip regions by unit, then the spans that the other units are held to after placement
-set WEST_WIDTH 300
+# strip regions by unit, then the span that the hub is held to after placement
+set REGION_DENSITY 0.6
 set TOP_REGIONS {
-  west u_reg_port u_power_seq u_mbist_ctrl u_hk_reset u_power_reset
-}
-set HUB_WIDTH 3500
-set TOP_GUIDES {
-  hub u_hit_buffer u_trigger_matcher u_raw_collect u_readout_framer ;
+  west u_reg_port u_power_seq u_mbist_ctrl u_hk_reset u_power_reset ;
   group0 u_cfg_regs.bank[0] boundary[0] ;
   group1 u_cfg_regs.bank[1] boundary[1] ;
   group2 u_cfg_regs.bank[2] boundary[2] ;
   group3 u_cfg_regs.bank[3] boundary[3]
+}
+# the hub stands between these distances from the west and east edges, beside the memories
+set HUB_WEST 1045
+set HUB_EAST 545
+set TOP_GUIDES {
+  hub u_hit_buffer u_trigger_matcher u_raw_collect u_readout_framer
 }
 set STRIP_WINDOW 500
 set STRIP_WINDOW_UTILIZATION 65
