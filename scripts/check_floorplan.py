@@ -125,6 +125,33 @@ def cell_area(design, lef, region=None):
     return total
 
 
+def net_tables(design):
+    loads, net_of = {}, {}
+    for net, pins in design.nets.items():
+        for instance, pin in pins:
+            net_of[(instance, pin)] = net
+            loads.setdefault(net, []).append((instance, pin))
+    return loads, net_of
+
+
+def reached(design, loads, net_of, net):
+    """Pins that a net reaches, through buffers, inverters and delay cells."""
+    found, todo, visited = [], [net], set()
+    while todo:
+        current = todo.pop()
+        if current in visited:
+            continue
+        visited.add(current)
+        for instance, pin in loads.get(current, []):
+            if instance != "PIN" and pin == "A" and re.match(r"sg13g2_(buf|inv|dlygate)", design.components[instance].master):
+                output = net_of.get((instance, "X")) or net_of.get((instance, "Y"))
+                if output:
+                    todo.append(output)
+            else:
+                found.append((instance, pin))
+    return found
+
+
 def check_pins_on_edge(check, design, names, edge, low=None, high=None, label=""):
     die = design.die
     wrong = []
@@ -166,21 +193,21 @@ def check_group(check, settings, design, lef, macros):
     check.item(cells / free * 100 <= target, f"utilization {cells / free * 100:.1f}% of {free:.0f} um2 free core"
                f" (cells {cells:.0f} um2, target {target:.0f}%)")
 
-    # read-data flops in the pin channel of their macro
+    # read-data flops in the pin channel of their macro, through any buffers that repair added
     scan_masters = set(settings["SCAN_FLOPS"].split()[1::2])
+    loads, net_of = net_tables(design)
     far = []
     count = 0
     for macro in macros:
         box = box_of(macro, lef)
         pin_edge = box[3] if macro.orient == "FS" else box[1]
-        for net, pins in design.nets.items():
-            if not any(instance == macro.name and "DOUT" in pin for instance, pin in pins):
-                continue
-            for instance, pin in pins:
+        outputs = {net_of[(macro.name, pin)] for pin in lef[macro.master].pins
+                   if "DOUT" in pin and (macro.name, pin) in net_of}
+        for net in outputs:
+            for instance, pin in reached(design, loads, net_of, net):
                 if pin == "D" and design.components[instance].master in scan_masters:
                     count += 1
-                    flop = design.components[instance]
-                    if abs(flop.y - pin_edge) > float(settings["MACRO_CHANNEL"]) / 2:
+                    if abs(design.components[instance].y - pin_edge) > float(settings["MACRO_CHANNEL"]) / 2:
                         far.append(instance)
     check.item(count > 0 and not far, f"{count} read-data flops within half a channel of their macro's pins"
                + (f" ({len(far)} farther, such as {far[0]})" if far else ""))
@@ -287,12 +314,7 @@ def check_scan(check, settings, design, lef):
     flops = {c.name for c in design.components.values() if c.master in scan}
     check.item(not left and flops, f"{len(flops)} scan flops, {len(left)} plain flops left")
 
-    net_of = {}
-    loads = {}
-    for net, pins in design.nets.items():
-        for instance, pin in pins:
-            net_of[(instance, pin)] = net
-            loads.setdefault(net, []).append((instance, pin))
+    loads, net_of = net_tables(design)
     tracer = Tracer(design, lef)
 
     # scan enable reaches every scan flop from its port
@@ -307,23 +329,9 @@ def check_scan(check, settings, design, lef):
     limit = int(settings["SCAN_MAX_LENGTH"])
     no_end = settings.get("SCAN_NO_END", "").split()
     def following(net):
-        """Scan flops whose SCD the net reaches, through buffers and inverters that repair added."""
-        found, ports, todo, visited = [], [], [net], set()
-        while todo:
-            current = todo.pop()
-            if current in visited:
-                continue
-            visited.add(current)
-            for instance, pin in loads.get(current, []):
-                if instance == "PIN":
-                    ports.append(pin)
-                elif pin == "SCD" and instance in flops:
-                    found.append(instance)
-                elif pin == "A" and re.match(r"sg13g2_(buf|inv|dlygate)", design.components[instance].master):
-                    output = net_of.get((instance, "X")) or net_of.get((instance, "Y"))
-                    if output:
-                        todo.append(output)
-        return found, ports
+        """Scan flops whose SCD the net reaches, and ports, through buffers and inverters that repair added."""
+        ends = reached(design, loads, net_of, net)
+        return ([i for i, p in ends if p == "SCD" and i in flops], [p for i, p in ends if i == "PIN"])
 
     seen = set()
     for offset, clock in enumerate(clocks):
