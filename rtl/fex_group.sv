@@ -123,135 +123,62 @@ module fex_group
   end
 
   // strips
-  fex_strip u_strip0 (
-    .clk(clk_core),
-    .rst_n(rst_n),
-    .test_mode(test_mode),
-    .sample(sample[0]),
-    .sample_time(sample_time),
-    .cfg(cfg[0]),
-    .tpl_req(strip_tpl_req[0]),
-    .tpl_addr(tpl_addr_q),
-    .tpl_data(tpl_data_q),
-    .tpl_ack(strip_tpl_ack[0]),
-    .hit_valid(strip_hit_valid[0]),
-    .hit(strip_hit[0]),
-    .raw_sample(raw_sample[0]),
-    .raw_flags(raw_flags[0]),
-    .raw_time(raw_time[0]),
-    .bist_en(bist_en),
-    .bist_enable(tpl_bist_enable),
-    .bist_write(tpl_bist_write),
-    .bist_addr(tpl_bist_addr),
-    .bist_wdata(tpl_bist_wdata),
-    .bist_rdata(tpl_bist_rdata[0])
-  );
+  for (genvar s = 0; s < STRIPS; s++) begin : strip
+    fex_strip u_strip (
+      .clk(clk_core),
+      .rst_n(rst_n),
+      .test_mode(test_mode),
+      .sample(sample[s]),
+      .sample_time(sample_time),
+      .cfg(cfg[s]),
+      .tpl_req(strip_tpl_req[s]),
+      .tpl_addr(tpl_addr_q),
+      .tpl_data(tpl_data_q),
+      .tpl_ack(strip_tpl_ack[s]),
+      .hit_valid(strip_hit_valid[s]),
+      .hit(strip_hit[s]),
+      .raw_sample(raw_sample[s]),
+      .raw_flags(raw_flags[s]),
+      .raw_time(raw_time[s]),
+      .bist_en(bist_en),
+      .bist_enable(tpl_bist_enable),
+      .bist_write(tpl_bist_write),
+      .bist_addr(tpl_bist_addr),
+      .bist_wdata(tpl_bist_wdata),
+      .bist_rdata(tpl_bist_rdata[s])
+    );
+  end
 
-  fex_strip u_strip1 (
-    .clk(clk_core),
-    .rst_n(rst_n),
-    .test_mode(test_mode),
-    .sample(sample[1]),
-    .sample_time(sample_time),
-    .cfg(cfg[1]),
-    .tpl_req(strip_tpl_req[1]),
-    .tpl_addr(tpl_addr_q),
-    .tpl_data(tpl_data_q),
-    .tpl_ack(strip_tpl_ack[1]),
-    .hit_valid(strip_hit_valid[1]),
-    .hit(strip_hit[1]),
-    .raw_sample(raw_sample[1]),
-    .raw_flags(raw_flags[1]),
-    .raw_time(raw_time[1]),
-    .bist_en(bist_en),
-    .bist_enable(tpl_bist_enable),
-    .bist_write(tpl_bist_write),
-    .bist_addr(tpl_bist_addr),
-    .bist_wdata(tpl_bist_wdata),
-    .bist_rdata(tpl_bist_rdata[1])
-  );
+  // ring buffers, one per strip pair, all addressed by the time of strip 0
+  for (genvar r = 0; r < RINGS; r++) begin : ring
+    localparam int EVEN = 2 * r;
+    localparam int ODD = 2 * r + 1;
 
-  fex_strip u_strip2 (
-    .clk(clk_core),
-    .rst_n(rst_n),
-    .test_mode(test_mode),
-    .sample(sample[2]),
-    .sample_time(sample_time),
-    .cfg(cfg[2]),
-    .tpl_req(strip_tpl_req[2]),
-    .tpl_addr(tpl_addr_q),
-    .tpl_data(tpl_data_q),
-    .tpl_ack(strip_tpl_ack[2]),
-    .hit_valid(strip_hit_valid[2]),
-    .hit(strip_hit[2]),
-    .raw_sample(raw_sample[2]),
-    .raw_flags(raw_flags[2]),
-    .raw_time(raw_time[2]),
-    .bist_en(bist_en),
-    .bist_enable(tpl_bist_enable),
-    .bist_write(tpl_bist_write),
-    .bist_addr(tpl_bist_addr),
-    .bist_wdata(tpl_bist_wdata),
-    .bist_rdata(tpl_bist_rdata[2])
-  );
+    logic [14:0] odd_half;
 
-  fex_strip u_strip3 (
-    .clk(clk_core),
-    .rst_n(rst_n),
-    .test_mode(test_mode),
-    .sample(sample[3]),
-    .sample_time(sample_time),
-    .cfg(cfg[3]),
-    .tpl_req(strip_tpl_req[3]),
-    .tpl_addr(tpl_addr_q),
-    .tpl_data(tpl_data_q),
-    .tpl_ack(strip_tpl_ack[3]),
-    .hit_valid(strip_hit_valid[3]),
-    .hit(strip_hit[3]),
-    .raw_sample(raw_sample[3]),
-    .raw_flags(raw_flags[3]),
-    .raw_time(raw_time[3]),
-    .bist_en(bist_en),
-    .bist_enable(tpl_bist_enable),
-    .bist_write(tpl_bist_write),
-    .bist_addr(tpl_bist_addr),
-    .bist_wdata(tpl_bist_wdata),
-    .bist_rdata(tpl_bist_rdata[3])
-  );
+    // with an odd strip count the last ring has no odd strip and stores zeros
+    if (ODD < STRIPS) begin : pair
+      assign odd_half = {raw_flags[ODD], raw_sample[ODD]};
+    end else begin : single
+      assign odd_half = '0;
+    end
 
-  // ring buffers, all addressed by the time of strip 0
-
-  ring_buffer u_ring0 (
-    .clk(clk_core),
-    .write_addr(raw_time[0][7:0]),
-    .write_word({raw_flags[0], raw_sample[0], raw_flags[1], raw_sample[1]}),
-    .read_enable(ring_read_enable[0]),
-    .read_addr(ring_read_addr),
-    .read_word(ring_word[0]),
-    .bist_en(bist_en),
-    .bist_port(ring_bist_port),
-    .bist_enable(ring_bist_enable),
-    .bist_write(ring_bist_write),
-    .bist_addr(ring_bist_addr),
-    .bist_wdata(ring_bist_wdata),
-    .bist_rdata(ring_bist_rdata[0])
-  );
-
-  ring_buffer u_ring1 (
-    .clk(clk_core),
-    .write_addr(raw_time[0][7:0]),
-    .write_word({raw_flags[2], raw_sample[2], raw_flags[3], raw_sample[3]}),
-    .read_enable(ring_read_enable[1]),
-    .read_addr(ring_read_addr),
-    .read_word(ring_word[1]),
-    .bist_en(bist_en),
-    .bist_port(ring_bist_port),
-    .bist_enable(ring_bist_enable),
-    .bist_write(ring_bist_write),
-    .bist_addr(ring_bist_addr),
-    .bist_wdata(ring_bist_wdata),
-    .bist_rdata(ring_bist_rdata[1])
-  );
+    ring_buffer u_ring (
+      .clk(clk_core),
+      .write_addr(raw_time[0][7:0]),
+      .write_word({raw_flags[EVEN], raw_sample[EVEN], odd_half}),
+      .read_enable(ring_read_enable[r]),
+      .read_addr(ring_read_addr),
+      .read_word(ring_word[r]),
+      .bist_en(bist_en),
+      .bist_port(ring_bist_port),
+      .bist_enable(ring_bist_enable),
+      .bist_write(ring_bist_write),
+      .bist_addr(ring_bist_addr),
+      .bist_wdata(ring_bist_wdata),
+      .bist_rdata(ring_bist_rdata[r])
+    );
+  end
 
   group_raw_port u_raw_port (
     .clk(clk_core),

@@ -24,6 +24,7 @@ module group_hit_merge
   logic [STRIPS-1:0] drop;
   logic [1:0] grant;
   logic granted;
+  strip_hit_t granted_hit;
 
   logic [3:0] lost;
   logic [2:0] drops;
@@ -34,12 +35,14 @@ module group_hit_merge
   always_comb begin
     granted = 1'b0;
     grant = hit_data.strip;
+    granted_hit = entry[0][read_slot[0]];
     for (int i = 1; i <= STRIPS; i++) begin
-      logic [1:0] s;
-      s = 2'((int'(hit_data.strip) + i) % STRIPS);
+      int s;
+      s = (int'(hit_data.strip) + i) % STRIPS;
       if (!granted && pending[s]) begin
         granted = 1'b1;
-        grant = s;
+        grant = 2'(s);
+        granted_hit = entry[s][read_slot[s]];
       end
     end
   end
@@ -51,7 +54,7 @@ module group_hit_merge
     end else begin
       hit_valid <= granted;
       if (granted) begin
-        hit_data <= {grant, entry[grant][read_slot[grant]]};
+        hit_data <= {grant, granted_hit};
       end
     end
   end

@@ -41,6 +41,7 @@ module group_raw_port
   logic [TIME_BITS-1:0] age;
   logic good;
   logic accept;
+  logic ring_requested;
 
   logic read_valid;
   logic read_ok;
@@ -50,6 +51,7 @@ module group_raw_port
   logic data_ok;
   logic data_last;
   logic data_ring;
+  logic [29:0] ring_data;
 
   // newest word and unbroken run length
   always_ff @(posedge clk or negedge rst_n) begin
@@ -75,8 +77,9 @@ module group_raw_port
     assign read_enable[r] = active && good && ring == 1'(r);
   end
 
-  // request state
+  // request state, the ring select is ignored in a group with one ring
   assign accept = req_valid && req_ready && req_len != '0;
+  assign ring_requested = RINGS > 1 ? req_ring : 1'b0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,7 +92,7 @@ module group_raw_port
     end else if (accept) begin
       req_ready <= 1'b0;
       active <= 1'b1;
-      ring <= req_ring;
+      ring <= ring_requested;
       word_time <= req_time;
       remaining <= req_len[4] ? 5'd16 : req_len;
       failed <= 1'b0;
@@ -127,6 +130,15 @@ module group_raw_port
     end
   end
 
+  always_comb begin
+    ring_data = read_data[0];
+    for (int r = 1; r < RINGS; r++) begin
+      if (data_ring == 1'(r)) begin
+        ring_data = read_data[r];
+      end
+    end
+  end
+
   // output word
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -136,7 +148,7 @@ module group_raw_port
       word_last <= 1'b0;
     end else begin
       word_valid <= data_valid;
-      word_data <= data_ok ? read_data[data_ring] : '0;
+      word_data <= data_ok ? ring_data : '0;
       word_ok <= data_ok;
       word_last <= data_last;
     end

@@ -1,10 +1,11 @@
 package noatak_pkg;
 
   // sizing
-  localparam int STRIPS = 4;
+  localparam int STRIPS = 2;
   localparam int GROUPS = 4;
   localparam int CHANNELS = GROUPS * STRIPS;
   localparam int RINGS = (STRIPS + 1) / 2;
+  localparam int RING_BUFFERS = GROUPS * RINGS;
   localparam int GROUP_MEMS = STRIPS + RINGS;
   localparam int TOP_MEMS = 2;
   localparam int SCAN_GROUP = 6;

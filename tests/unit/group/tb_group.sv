@@ -16,6 +16,15 @@ module tb_group;
 
   localparam logic [11:0] PEAK_THRESHOLD = 12'h400;
 
+  localparam int LAST_STRIP = STRIPS - 1;
+  localparam int LAST_RING = RINGS - 1;
+
+  // strips 0 and STRIPS / 2 together stay within the merge rate
+  localparam logic [STRIPS-1:0] TWO_STRIPS = STRIPS'(1) | STRIPS'(1) << (STRIPS / 2);
+
+  // hits on every strip every OVERLOAD_PERIOD cycles exceed the merge rate
+  localparam int OVERLOAD_PERIOD = STRIPS > 2 ? 2 : 1;
+
   logic clk_core = 1'b0;
   logic rst_n = 1'b0;
   logic [SAMPLE_BITS*STRIPS-1:0] adc_data = '0;
@@ -251,13 +260,13 @@ module tb_group;
     run(400);
 
     raw_case("raw ok ring 0", 0, NEWEST + 40, 16, 1);
-    raw_case("raw ok ring 1", 1, NEWEST + 100, 7, 1);
+    raw_case("raw ok last ring", LAST_RING, NEWEST + 100, 7, 1);
     raw_case("raw newest sample", 0, NEWEST, 4, 1);
-    raw_case("raw oldest kept sample", 1, NEWEST + 253, 16, 1);
+    raw_case("raw oldest kept sample", LAST_RING, NEWEST + 253, 16, 1);
     raw_case("raw too old by one", 0, NEWEST + 254, 16, 0);
-    raw_case("raw too old", 1, NEWEST + 600, 5, 0);
+    raw_case("raw too old", LAST_RING, NEWEST + 600, 5, 0);
     raw_case("raw future by one", 0, NEWEST - 1, 3, 0);
-    raw_case("raw length above 16", 1, NEWEST + 20, 20, 1);
+    raw_case("raw length above 16", LAST_RING, NEWEST + 20, 20, 1);
 
     // trigger at 1000 read at 1300, one buffer wrap too new
     while (int'(ts_time) != 1299 - 300) step();
@@ -279,8 +288,8 @@ module tb_group;
     first = int'(dut.raw_time[0]);
     run(4);
     raw_case_at("raw before writing began", 0, first - 30, 8, 0);
-    raw_case_at("raw first word after reset", 1, first, 1, 0);
-    raw_case_at("raw second word after reset", 1, first + 1, 1, 1);
+    raw_case_at("raw first word after reset", LAST_RING, first, 1, 0);
+    raw_case_at("raw second word after reset", LAST_RING, first + 1, 1, 1);
 
     // a window that starts before writing began fails whole
     group_reset();
@@ -352,8 +361,9 @@ module tb_group;
     int total;
     bit rotation;
 
-    // after strip 2 is served, a hit on every strip leaves in the order 3, 0, 1, 2
-    hit_next = 4'b0100;
+    // after the second last strip is served, a hit on every strip leaves
+    // from the last strip on, in strip order
+    hit_next = STRIPS'(1) << (STRIPS - 2);
     step();
     hit_drain();
     hit_reset_log();
@@ -364,7 +374,7 @@ module tb_group;
     if (rotation) begin
       group_hit_t first_out;
       first_out = hit_seen[0].data;
-      rotation = first_out.strip == 2'd3;
+      rotation = first_out.strip == 2'(LAST_STRIP);
     end
     for (int i = 1; i < hit_seen.size(); i++) begin
       group_hit_t a;
@@ -375,27 +385,27 @@ module tb_group;
       rotation &= hit_seen[i].cycle == hit_seen[i - 1].cycle + 1;
     end
     check(rotation, "merge round robin");
-    check(hits_match(STRIPS, min_delay, max_delay) && lost_seen == 0, "merge all four kept");
+    check(hits_match(STRIPS, min_delay, max_delay) && lost_seen == 0, "merge every strip kept");
     check(min_delay == MERGE_MIN, "merge minimum delay");
 
     // two strips at the full strip rate lose nothing
     hit_reset_log();
     for (int i = 0; i < 200; i++) begin
-      if (i % 2 == 0) hit_next = 4'b0101;
+      if (i % 2 == 0) hit_next = TWO_STRIPS;
       step();
     end
     hit_drain();
     check(hits_match(200, min_delay, max_delay) && lost_seen == 0, "merge two strips at full rate");
 
-    // four strips every four cycles lose nothing
+    // every strip once in STRIPS cycles loses nothing
     hit_reset_log();
     for (int i = 0; i < 200; i++) begin
-      if (i % 4 == 0) hit_next = '1;
+      if (i % STRIPS == 0) hit_next = '1;
       step();
     end
     hit_drain();
-    check(hits_match(200, min_delay, max_delay) && lost_seen == 0, "merge four strips every four cycles");
-    check(max_delay <= MERGE_MAX, "merge delay bound, four strips");
+    check(hits_match(200, min_delay, max_delay) && lost_seen == 0, "merge every strip once in STRIPS cycles");
+    check(max_delay <= MERGE_MAX, "merge delay bound, every strip");
 
     // a record pair in adjacent cycles on every strip is held
     hit_reset_log();
@@ -404,7 +414,7 @@ module tb_group;
       step();
     end
     hit_drain();
-    check(hits_match(80, min_delay, max_delay) && lost_seen == 0, "merge adjacent pairs on all strips");
+    check(hits_match(20 * STRIPS, min_delay, max_delay) && lost_seen == 0, "merge adjacent pairs on all strips");
 
     // strip 0 every four cycles loses nothing while the others overload
     hit_reset_log();
@@ -412,7 +422,7 @@ module tb_group;
     for (int i = 0; i < 200; i++) begin
       hit_next = '0;
       if (i % 4 == 0) hit_next[0] = 1'b1;
-      if (i % 2 == 0) hit_next[STRIPS-1:1] = '1;
+      if (i % OVERLOAD_PERIOD == 0) hit_next[STRIPS-1:1] = '1;
       total += $countones(hit_next);
       step();
     end
@@ -420,11 +430,11 @@ module tb_group;
     check(hits_match(total, min_delay, max_delay) && lost_seen > 0 && kept_count(0) == 50,
           "merge strip four cycles apart kept under overload");
 
-    // four strips at the full strip rate overload the merge
+    // every strip at the overload rate
     hit_reset_log();
     total = 0;
     for (int i = 0; i < 100; i++) begin
-      if (i % 2 == 0) begin
+      if (i % OVERLOAD_PERIOD == 0) begin
         hit_next = '1;
         total += STRIPS;
       end
@@ -460,12 +470,12 @@ module tb_group;
   task automatic test_templates();
     bit good;
     template_write(1, 5, 64'h0123_4567_89ab_cdef, good);
-    check(good && dut.u_strip1.u_template.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[5] == 64'h0123_4567_89ab_cdef,
+    check(good && dut.strip[1].u_strip.u_template.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[5] == 64'h0123_4567_89ab_cdef,
           "template write strip 1");
-    template_write(3, 63, 64'hfedc_ba98_7654_3210, good);
-    check(good && dut.u_strip3.u_template.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[63] == 64'hfedc_ba98_7654_3210,
-          "template write strip 3");
-    check(dut.u_strip0.u_template.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[5] !== 64'h0123_4567_89ab_cdef,
+    template_write(0, 63, 64'hfedc_ba98_7654_3210, good);
+    check(good && dut.strip[0].u_strip.u_template.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[63] == 64'hfedc_ba98_7654_3210,
+          "template write strip 0");
+    check(dut.strip[0].u_strip.u_template.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[5] !== 64'h0123_4567_89ab_cdef,
           "template write reaches one strip");
   endtask
 
@@ -498,7 +508,7 @@ module tb_group;
         bist_port = 1'(p);
         for (int a = 0; a < 256; a++) bist_do(BIST_WRITE, a, 1'(b));
         if (corrupt_ring_addr >= 0) begin
-          dut.u_ring1.u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[corrupt_ring_addr][9] = ~1'(b);
+          dut.ring[LAST_RING].u_ring.u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[corrupt_ring_addr][9] = ~1'(b);
         end
         for (int a = 0; a < 256; a++) bist_do(BIST_READ, a, 1'(b));
         bist_do(BIST_IDLE, 0, 1'b0);
@@ -515,15 +525,15 @@ module tb_group;
     bist_run(-1);
     check(bist_pass == '1, "bist all memories pass");
 
-    // stuck bit on template 2's output
-    force dut.u_strip2.u_template.u_macro.A_DOUT[17] = 1'b1;
+    // stuck bit on the last template's output
+    force dut.strip[LAST_STRIP].u_strip.u_template.u_macro.A_DOUT[17] = 1'b1;
     bist_run(-1);
-    release dut.u_strip2.u_template.u_macro.A_DOUT[17];
-    check(bist_pass == GROUP_MEMS'(~(1 << 2)), "bist template 2 stuck bit fails");
+    release dut.strip[LAST_STRIP].u_strip.u_template.u_macro.A_DOUT[17];
+    check(bist_pass == GROUP_MEMS'(~(1 << LAST_STRIP)), "bist last template stuck bit fails");
 
-    // flipped cell in ring buffer 1
+    // flipped cell in the last ring buffer
     bist_run(77);
-    check(bist_pass == GROUP_MEMS'(~(1 << (STRIPS + 1))), "bist ring 1 corrupted word fails");
+    check(bist_pass == GROUP_MEMS'(~(1 << (STRIPS + LAST_RING))), "bist last ring corrupted word fails");
 
     bist_clear = 1'b1;
     step();
@@ -538,7 +548,7 @@ module tb_group;
     run(20);
     raw_case_at("raw before bist end", 0, first - 10, 4, 0);
     run(300);
-    raw_case("raw after bist refill", 1, NEWEST + 50, 16, 1);
+    raw_case("raw after bist refill", LAST_RING, NEWEST + 50, 16, 1);
   endtask
 
   initial begin
