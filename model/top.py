@@ -6,13 +6,31 @@ content of every frame and raw block is bit-exact. What depends on timing
 that a received frame or block must satisfy.
 """
 
+import re
 from dataclasses import dataclass, field, fields
+from pathlib import Path
+
+
+def package_value(name):
+    """An integer parameter of the RTL package, so that the model follows its sizing."""
+    text = (Path(__file__).resolve().parents[1] / "rtl" / "noatak_pkg.sv").read_text()
+    match = re.search(r"localparam\s+int\s+%s\s*=\s*(\d+)\s*;" % name, text)
+    if match is None:
+        raise ValueError(f"{name} is not a plain number in the RTL package")
+    return int(match.group(1))
+
 
 TIME_MOD = 1 << 16
 HIT_LATENCY = 128
 WINDOW_LIMIT = 512
 RAW_LENGTH_LIMIT = 16
-RINGS = 8
+
+# channel = group x STRIPS + strip; ring buffer r holds channels 2r and 2r + 1
+GROUPS = package_value("GROUPS")
+STRIPS = package_value("STRIPS")
+CHANNELS = GROUPS * STRIPS
+RINGS_PER_GROUP = (STRIPS + 1) // 2
+RINGS = GROUPS * RINGS_PER_GROUP
 
 WORD_CONTROL = 0
 WORD_HIT_HIGH = 1
@@ -209,7 +227,7 @@ def absolute_trigger_time(trigger_time, arrival):
 def expected_frame(number, trigger_time, hits, config, arrival=None):
     """The frame of accepted trigger `number` at time `trigger_time`.
 
-    hits maps each channel (0 to 15) to its strip hits. A hit is a StripHit,
+    hits maps each channel (0 to CHANNELS - 1) to its strip hits. A hit is a StripHit,
     or a pair (cycle, StripHit) that also gives the absolute cycle of its
     coarse time. With pairs and the trigger's arrival cycle, a hit matches
     only in its own turn of the time stamp, as the hit buffer retires

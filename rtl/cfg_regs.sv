@@ -24,7 +24,7 @@ module cfg_regs
   output logic [9:0] trig_post,
   output logic [7:0] raw_pre,
   output logic [4:0] raw_len,
-  output logic [7:0] raw_mask,
+  output logic [RING_BUFFERS-1:0] raw_mask,
 
   output logic [CHANNELS*STRIP_CFG_BITS-1:0] cfg_strip,
   output logic [GROUPS-1:0] tpl_req,
@@ -40,6 +40,10 @@ module cfg_regs
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4E464558;
+
+  // TPL_ADDR keeps the word in 5:0, the strip from bit 6 and the group in 9:8
+  localparam int STRIP_FIELD = STRIPS > 2 ? 2 : 1;
+  localparam logic [9:0] TPL_ADDR_KEPT = 10'h33F | 10'(((1 << STRIP_FIELD) - 1) << 6);
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h001;
@@ -124,7 +128,7 @@ module cfg_regs
       trig_post <= 10'd0;
       raw_pre <= 8'd0;
       raw_len <= 5'd0;
-      raw_mask <= 8'd0;
+      raw_mask <= '0;
       tpl_address <= 10'd0;
       tpl_data_low <= 32'd0;
       tpl_data_high <= 32'd0;
@@ -140,10 +144,10 @@ module cfg_regs
         ADDR_RAW_CONFIG: begin
           raw_pre <= access_wdata[7:0];
           raw_len <= access_wdata[12:8];
-          raw_mask <= access_wdata[23:16];
+          raw_mask <= access_wdata[16 +: RING_BUFFERS];
         end
         ADDR_TPL_ADDR: begin
-          tpl_address <= access_wdata[9:0];
+          tpl_address <= access_wdata[9:0] & TPL_ADDR_KEPT;
         end
         ADDR_TPL_DATA_LOW: begin
           tpl_data_low <= access_wdata;
@@ -160,7 +164,7 @@ module cfg_regs
   assign tpl_data = {tpl_data_high, tpl_data_low};
 
   // template write requests
-  assign tpl_start = write_enable && (access_addr == ADDR_TPL_DATA_HIGH);
+  assign tpl_start = write_enable && (access_addr == ADDR_TPL_DATA_HIGH) && int'(tpl_strip) < STRIPS;
   assign tpl_cancel = group_reset || bist_mode;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -219,7 +223,7 @@ module cfg_regs
       ADDR_CTRL: misc_rdata = {31'd0, run};
       ADDR_STATUS: misc_rdata = {28'd0, bist_fail, bist_done, tpl_busy, groups_up};
       ADDR_TRIG_WINDOW: misc_rdata = {6'd0, trig_post, 7'd0, trig_pre};
-      ADDR_RAW_CONFIG: misc_rdata = {8'd0, raw_mask, 3'd0, raw_len, raw_pre};
+      ADDR_RAW_CONFIG: misc_rdata = {8'd0, 8'(raw_mask), 3'd0, raw_len, raw_pre};
       ADDR_TPL_ADDR: misc_rdata = {22'd0, tpl_address};
       ADDR_TPL_DATA_LOW: misc_rdata = tpl_data_low;
       ADDR_TPL_DATA_HIGH: misc_rdata = tpl_data_high;

@@ -127,7 +127,7 @@ module hit_merge
   hit_record_t merged;
 
   assign merged_valid = any_ready;
-  assign merged.channel = {chosen, fifo_data[chosen][fifo_read[chosen][0]].strip};
+  assign merged.channel = 4'(int'(chosen) * STRIPS + int'(fifo_data[chosen][fifo_read[chosen][0]].strip));
   assign merged.hit = fifo_data[chosen][fifo_read[chosen][0]].hit;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -165,11 +165,13 @@ module hit_merge
     write_record <= merged;
   end
 
-  // lost-hit count of the cycle
+  // lost-hit count of the cycle; a late drop is counted one cycle later to
+  // keep the age compare off the counter path
   logic [3:0] lost_sum;
+  logic drop_late_q;
 
   always_comb begin
-    lost_sum = {3'b000, drop_late};
+    lost_sum = {3'b000, drop_late_q};
     for (int g = 0; g < GROUPS; g++) begin
       lost_sum = lost_sum + {3'b000, drop_full[g]} + {3'b000, drop_down[g]} + {3'b000, in_lost[g]};
     end
@@ -177,8 +179,10 @@ module hit_merge
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      drop_late_q <= 1'b0;
       lost_count <= '0;
     end else begin
+      drop_late_q <= drop_late;
       lost_count <= lost_sum;
     end
   end

@@ -66,7 +66,7 @@ module noatak_fex
   logic [9:0] trig_post;
   logic [7:0] raw_pre;
   logic [4:0] raw_len;
-  logic [7:0] raw_mask;
+  logic [RING_BUFFERS-1:0] raw_mask;
   logic [CHANNELS*STRIP_CFG_BITS-1:0] cfg_strip;
   logic [GROUPS-1:0] tpl_req;
   logic [1:0] tpl_strip;

@@ -5,7 +5,7 @@ module raw_collect
   input  logic rst_n,
   input  logic [7:0] raw_pre,
   input  logic [4:0] raw_len,
-  input  logic [7:0] raw_mask,
+  input  logic [RING_BUFFERS-1:0] raw_mask,
   input  logic [TIME_BITS-1:0] now,
   input  logic [GROUPS-1:0] group_up,
 
@@ -40,6 +40,15 @@ module raw_collect
     logic [TIME_BITS-1:0] first_time;
     logic [4:0] words;
   } block_t;
+
+  // ring buffer r is ring r mod RINGS of group r / RINGS
+  function automatic logic [1:0] ring_group(logic [2:0] number);
+    return 2'(int'(number) / RINGS);
+  endfunction
+
+  function automatic logic ring_select(logic [2:0] number);
+    return 1'(int'(number) % RINGS);
+  endfunction
 
   // configuration
   logic [4:0] length;
@@ -102,9 +111,10 @@ module raw_collect
   collect_state_t state;
   logic [TIME_BITS-1:0] first_time;
   logic [7:0] number;
-  logic [7:0] pending;
+  logic [RING_BUFFERS-1:0] pending;
   logic [2:0] ring;
   logic [1:0] group;
+  logic [1:0] next_group;
   logic [4:0] collected;
   logic cut;
   logic [TIME_BITS-1:0] window_age;
@@ -116,12 +126,13 @@ module raw_collect
   // the first cycle with the whole window in the ring
   assign window_age = now - first_time;
   assign written = window_age >= TIME_BITS'(length) || window_age[TIME_BITS-1];
-  assign group = ring[2:1];
+  assign group = ring_group(ring);
+  assign next_group = ring_group(next_ring);
   assign trigger_take = state == COLLECT_IDLE && trigger_valid;
 
   always_comb begin
     next_ring = 3'd0;
-    for (int r = 7; r >= 0; r--) begin
+    for (int r = RING_BUFFERS - 1; r >= 0; r--) begin
       if (pending[r]) begin
         next_ring = 3'(r);
       end
@@ -135,7 +146,7 @@ module raw_collect
     block_new = '{number: number, ring: ring, cut: 1'b1, first_time: first_time, words: 5'd0};
     case (state)
       COLLECT_NEXT: begin
-        if (pending != 8'd0 && !group_up[next_ring[2:1]] && block_space) begin
+        if (pending != '0 && !group_up[next_group] && block_space) begin
           block_push = 1'b1;
           block_new.ring = next_ring;
         end
@@ -172,7 +183,7 @@ module raw_collect
       raw_req_valid <= '0;
       case (state)
         COLLECT_IDLE: begin
-          if (trigger_valid && length != 5'd0 && raw_mask != 8'd0) begin
+          if (trigger_valid && length != 5'd0 && raw_mask != '0) begin
             pending <= raw_mask;
             state <= COLLECT_WAIT;
           end
@@ -185,14 +196,14 @@ module raw_collect
         end
 
         COLLECT_NEXT: begin
-          if (pending == 8'd0) begin
+          if (pending == '0) begin
             state <= COLLECT_IDLE;
-          end else if (!group_up[next_ring[2:1]]) begin
+          end else if (!group_up[next_group]) begin
             if (block_space) begin
-              pending[next_ring] <= 1'b0;
+              pending <= pending & ~(RING_BUFFERS'(1) << next_ring);
             end
-          end else if (ready_in[next_ring[2:1]] && block_space && word_free >= {1'b0, length}) begin
-            raw_req_valid[next_ring[2:1]] <= 1'b1;
+          end else if (ready_in[next_group] && block_space && word_free >= {1'b0, length}) begin
+            raw_req_valid[next_group] <= 1'b1;
             ring <= next_ring;
             collected <= '0;
             cut <= 1'b0;
@@ -208,7 +219,7 @@ module raw_collect
             cut <= 1'b1;
           end
           if (block_push) begin
-            pending[ring] <= 1'b0;
+            pending <= pending & ~(RING_BUFFERS'(1) << ring);
             state <= COLLECT_NEXT;
           end
         end
@@ -233,8 +244,8 @@ module raw_collect
   // request registers, one set beside each group
   for (genvar g = 0; g < GROUPS; g++) begin : g_request
     always_ff @(posedge clk) begin
-      if (state == COLLECT_NEXT && next_ring[2:1] == 2'(g)) begin
-        raw_req_ring[g] <= next_ring[0];
+      if (state == COLLECT_NEXT && next_group == 2'(g)) begin
+        raw_req_ring[g] <= ring_select(next_ring);
         raw_req_time[g*TIME_BITS +: TIME_BITS] <= first_time;
         raw_req_len[g*5 +: 5] <= length;
       end

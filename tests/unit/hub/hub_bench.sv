@@ -20,7 +20,7 @@ module hub_bench;
   logic [9:0] trig_post;
   logic [7:0] raw_pre;
   logic [4:0] raw_len;
-  logic [7:0] raw_mask;
+  logic [RING_BUFFERS-1:0] raw_mask;
 
   // top registers behind the clamps, left open so that the hub sees what
   // a group sends while its up flag is low
@@ -297,7 +297,7 @@ module hub_bench;
           3'd1: trig_post = second[9:0];
           3'd2: raw_pre = second[7:0];
           3'd3: raw_len = second[4:0];
-          default: raw_mask = second[7:0];
+          default: raw_mask = second[RING_BUFFERS-1:0];
         endcase
       end
       "E": end_cycle = event_cycle;

@@ -52,7 +52,8 @@ module raw_port_stub
   logic [TIME_BITS-1:0] read_time;
   int even_channel;
 
-  assign even_channel = GROUP * 4 + (read_ring ? 2 : 0);
+  // ring buffer r = GROUP x RINGS + ring holds channels 2r and 2r + 1
+  assign even_channel = 2 * (GROUP * RINGS + (RINGS > 1 && read_ring ? 1 : 0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -12,8 +12,9 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import top  # noqa: E402
 
-GROUPS = 4
-STRIPS = 4
+GROUPS = top.GROUPS
+STRIPS = top.STRIPS
+ALL_RINGS = (1 << top.RINGS) - 1
 
 
 def stub_sample(channel, sample_time):
@@ -118,7 +119,7 @@ def steady_hits(case, rng, start, stop, spacing, latency_low=4, latency_high=60)
 
 def case_peak(seed):
     rng = random.Random(seed)
-    config = top.Config(pre=128, post=128, raw_pre=16, raw_length=4, raw_mask=0xFF)
+    config = top.Config(pre=128, post=128, raw_pre=16, raw_length=4, raw_mask=ALL_RINGS)
     case = Case("peak", config, 12000, figure=True)
     steady_hits(case, rng, 200, 11000, 3)
     for index in range(40):
@@ -180,9 +181,9 @@ def case_late(seed):
     rng = random.Random(seed)
     config = top.Config(pre=0, post=256)
     case = Case("late", config, 4000, expect_lost=True)
-    case.hit(rng, 1250 + 124, 0, 124, strip=3)
+    case.hit(rng, 1250 + 124, 0, 124, strip=STRIPS - 1)
     case.hit(rng, 1255 + 118, 1, 118, strip=0)
-    case.hit(rng, 900 + 140, 2, 140, strip=2)
+    case.hit(rng, 900 + 140, 2, 140, strip=STRIPS - 1)
     steady_hits(case, rng, 900, 1300, 8)
     case.lost_hits = 1
     case.trigger(1010, 1000)
@@ -191,7 +192,7 @@ def case_late(seed):
 
 def case_ready_low(seed):
     rng = random.Random(seed)
-    config = top.Config(pre=100, post=100, raw_pre=8, raw_length=16, raw_mask=0xFF)
+    config = top.Config(pre=100, post=100, raw_pre=8, raw_length=16, raw_mask=ALL_RINGS)
     case = Case("ready_low", config, 9000, expect_complete=False, expect_uncut=False, expect_cut=True)
     steady_hits(case, rng, 100, 8000, 3)
     for index in range(10):
@@ -207,7 +208,7 @@ def case_ready_low(seed):
 
 def case_group_down(seed):
     rng = random.Random(seed)
-    config = top.Config(pre=100, post=100, raw_pre=4, raw_length=4, raw_mask=0xFF)
+    config = top.Config(pre=100, post=100, raw_pre=4, raw_length=4, raw_mask=ALL_RINGS)
     case = Case("group_down", config, 5000, expect_complete=False, expect_flagged=True,
                 expect_uncut=False, expect_cut=True, expect_lost=True)
     steady_hits(case, rng, 100, 4500, 4)
@@ -254,10 +255,15 @@ def case_snapshot_edge(seed):
     return case
 
 
-def raw_edge(name, latency, spacing, expect_cut):
+def raw_edge(name, latency_over, spacing_over, expect_cut):
+    """Triggers on the edge of the raw envelope, or one cycle beyond it."""
     def make(seed):
         rng = random.Random(seed)
-        config = top.Config(pre=40, post=40, raw_pre=80, raw_length=4, raw_mask=0xFF)
+        config = top.Config(pre=40, post=40, raw_pre=80, raw_length=4, raw_mask=ALL_RINGS)
+        blocks = len(config.rings())
+        period = config.length() + top.RAW_BLOCK_PERIOD_EXTRA
+        latency = top.RAW_ENVELOPE_LIMIT - config.raw_pre - (blocks - 1) * period + latency_over
+        spacing = blocks * period + top.RAW_SPACING_EXTRA + spacing_over
         case = Case(name, config, 3000, expect_uncut=not expect_cut, expect_cut=expect_cut)
         steady_hits(case, rng, 100, 2500, 10)
         for index in range(6):
@@ -279,9 +285,9 @@ CASES = [
     case_bist,
     case_future,
     case_snapshot_edge,
-    raw_edge("raw_envelope", 100, 83, False),
-    raw_edge("raw_late", 101, 84, True),
-    raw_edge("raw_close", 100, 82, True),
+    raw_edge("raw_envelope", 0, 0, False),
+    raw_edge("raw_late", 1, 1, True),
+    raw_edge("raw_close", 0, -1, True),
 ]
 
 
