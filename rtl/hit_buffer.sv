@@ -79,13 +79,12 @@ module hit_buffer
   // time of the tail entry, read by a probe while the buffer is not full
   // or has been quiet for 64 cycles
   logic [TIME_BITS-1:0] tail_time;
-  logic [TIME_BITS-1:0] tail_age;
+  logic tail_aged;
+  logic tail_settled;
   logic tail_known;
   logic probe_busy;
   logic probe_current;
   logic [5:0] quiet;
-
-  assign tail_age = now - tail_time;
 
   // removal: overwrite when full, retirement by age
   logic overwrite;
@@ -93,7 +92,7 @@ module hit_buffer
   logic remove;
 
   assign overwrite = writing && full;
-  assign retire = !overwrite && tail_known && tail_age >= TIME_BITS'(RETIRE_AGE);
+  assign retire = !overwrite && tail_known && tail_settled && tail_aged;
   assign remove = overwrite || retire;
 
   // port b: search first, a probe waits at most eight cycles
@@ -111,7 +110,7 @@ module hit_buffer
   assign probe_forced = probe_wanted && probe_wait == 3'd7;
   assign read_miss = read_request && (!in_range || bist_active);
   assign read_grant = read_request && in_range && !bist_active && !probe_forced;
-  assign probe_go = probe_wanted && !read_grant;
+  assign probe_go = probe_wanted && (!read_request || probe_forced);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -280,14 +279,13 @@ module hit_buffer
     .bist_rdata(bist_rdata_high)
   );
 
-  assign bist_rdata = {bist_rdata_high, bist_rdata_low};
-
   // read data straight into flops at the macro pins
   logic [HIT_RECORD_BITS-1:0] returned;
   logic [TIME_BITS-1:0] returned_time;
 
   always_ff @(posedge clk) begin
     returned <= {rdata_high[HIT_RECORD_BITS-33:0], rdata_low};
+    bist_rdata <= {bist_rdata_high, bist_rdata_low};
   end
 
   assign returned_time = returned[STRIP_HIT_BITS-1 -: TIME_BITS];
@@ -330,6 +328,18 @@ module hit_buffer
   always_ff @(posedge clk) begin
     if (probe_back && probe_current && !remove) begin
       tail_time <= returned_time;
+    end
+  end
+
+  // The age compare is registered one cycle early, so it is ignored in the
+  // cycle after a new tail time is loaded.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_aged <= 1'b0;
+      tail_settled <= 1'b0;
+    end else begin
+      tail_aged <= now - tail_time >= TIME_BITS'(RETIRE_AGE - 1);
+      tail_settled <= !(probe_back && probe_current && !remove);
     end
   end
 

@@ -29,6 +29,7 @@ module mbist_ctrl
     IDLE,
     CLEAR,
     RUN,
+    GAP,
     DRAIN,
     FINISHED
   } state_t;
@@ -57,7 +58,6 @@ module mbist_ctrl
   logic read_compare;
   logic data_delayed;
   logic data_compare;
-  logic [32*TOP_MEMS-1:0] rdata_captured;
   logic [TOP_MEMS-1:0] top_pass;
 
   sync_2ff u_mode_sync (
@@ -132,6 +132,8 @@ module mbist_ctrl
               end else if (element != LAST_ELEMENT) begin
                 element <= element + 3'd1;
                 address <= ((element == 3'd2) || (element == 3'd3)) ? last_address : 8'd0;
+              end else if (phase == 2'd1) begin
+                state <= GAP;
               end else if (phase != LAST_PHASE) begin
                 phase <= phase + 2'd1;
                 element <= 3'd0;
@@ -141,6 +143,15 @@ module mbist_ctrl
                 state <= DRAIN;
               end
             end
+          end
+          // The two-port wrapper selects its BIST read data by bist_port, so
+          // port a is kept for one idle cycle after its last read until that
+          // read's data is captured.
+          GAP: begin
+            phase <= LAST_PHASE;
+            element <= 3'd0;
+            address <= 8'd0;
+            state <= RUN;
           end
           DRAIN: begin
             drain <= drain - 5'd1;
@@ -184,7 +195,7 @@ module mbist_ctrl
 
   assign top_wdata = {32{bist_data}};
 
-  // hit-buffer compare: the read data is taken straight into flops at the macro pins
+  // hit-buffer compare on the read data registered at the macro pins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_delayed <= 1'b0;
@@ -199,10 +210,6 @@ module mbist_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    rdata_captured <= top_rdata;
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       top_pass <= '0;
@@ -210,7 +217,7 @@ module mbist_ctrl
       top_pass <= '1;
     end else if (read_compare) begin
       for (int memory = 0; memory < TOP_MEMS; memory++) begin
-        if (rdata_captured[32*memory +: 32] != {32{data_compare}}) begin
+        if (top_rdata[32*memory +: 32] != {32{data_compare}}) begin
           top_pass[memory] <= 1'b0;
         end
       end

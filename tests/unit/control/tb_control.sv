@@ -220,6 +220,7 @@ module tb_control;
   // hit-buffer memories
   for (genvar memory = 0; memory < TOP_MEMS; memory++) begin : hit_memory
     logic [31:0] unused_rdata;
+    logic [31:0] pin_rdata;
 
     sram_2p_256x32 u_memory (
       .clk(clk_core),
@@ -235,8 +236,13 @@ module tb_control;
       .bist_write(top_bist_write),
       .bist_addr(bist_addr),
       .bist_wdata(top_bist_wdata),
-      .bist_rdata(top_bist_rdata[32*memory +: 32])
+      .bist_rdata(pin_rdata)
     );
+
+    // read data registered at the macro pins, as in the hit buffer
+    always_ff @(posedge clk_core) begin
+      top_bist_rdata[32*memory +: 32] <= pin_rdata;
+    end
   end
 
   // group stand-ins behind their clamps
@@ -366,6 +372,15 @@ module tb_control;
         for (int phase = 0; phase < 3; phase++) begin
           int last;
           last = (phase == 0) ? 63 : 255;
+          // one idle cycle on port a before port b starts
+          if (phase == 2) begin
+            @(posedge clk_core);
+            #1;
+            if ((bist_op !== BIST_IDLE) || (bist_port !== 1'b0)) begin
+              $error("march: no idle cycle on port a before port b, op %0d port %0d", bist_op, bist_port);
+              errors++;
+            end
+          end
           for (int element = 0; element < 6; element++) begin
             for (int step = 0; step <= last; step++) begin
               int address;
@@ -543,9 +558,9 @@ module tb_control;
     write_register(TRIG_WINDOW, 32'hFFFF_FFFF);
     expect_register(TRIG_WINDOW, 32'h03FF_01FF);
     write_register(RAW_CONFIG, 32'hFFFF_FFFF);
-    expect_register(RAW_CONFIG, 32'h00FF_1FFF);
+    expect_register(RAW_CONFIG, {8'd0, 8'((1 << RING_BUFFERS) - 1), 16'h1FFF});
     write_register(TPL_ADDR, 32'hFFFF_FFFF);
-    expect_register(TPL_ADDR, 32'h0000_03FF);
+    expect_register(TPL_ADDR, 32'h0000_033F | 32'((STRIPS > 2 ? 3 : 1) << 6));
     for (int channel = 0; channel < CHANNELS; channel++) begin
       write_register(12'h100 + 12'(4 * channel), 32'hFFFF_FFFF);
       write_register(12'h101 + 12'(4 * channel), 32'hFFFF_FFFF);
@@ -561,7 +576,7 @@ module tb_control;
     write_register(12'h104, 32'h0000_0ABC);
     expect_register(12'h104, 32'h0000_0ABC);
     expect_register(12'h101, 32'h83FF_003F);
-    expect_register(12'h140, 32'd0);
+    expect_register(12'h100 + 12'(4 * CHANNELS), 32'd0);
     expect_register(12'h0FF, 32'd0);
     expect_register(12'hF05, 32'd0);
     write_register(12'hF03, 32'hFFFF_FFFF);
@@ -667,7 +682,7 @@ module tb_control;
 
     // template writes
     write_register(TPL_VALID, 32'hA5A5);
-    expect_register(TPL_VALID, 32'hA5A5);
+    expect_register(TPL_VALID, 32'hA5A5 & 32'((1 << CHANNELS) - 1));
     write_register(TPL_ADDR, 32'h0000_0247);
     write_register(TPL_DATA_LOW, 32'h1111_2222);
     tpl_writes = 0;
