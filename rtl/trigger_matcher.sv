@@ -46,6 +46,8 @@ module trigger_matcher
   logic [10:0] window_sum;
   logic [9:0] width;
   logic [TIME_BITS-1:0] start_delay;
+  logic [TIME_BITS-1:0] close_offset;
+  logic [TIME_BITS-1:0] split_offset;
 
   assign window_sum = {2'b00, trig_pre} + {1'b0, trig_post};
 
@@ -54,7 +56,11 @@ module trigger_matcher
       pre_value <= '0;
       width <= '0;
       start_delay <= '0;
+      close_offset <= '0;
+      split_offset <= '0;
     end else begin
+      close_offset <= start_delay + 16'd31;
+      split_offset <= start_delay - TIME_BITS'(HIT_LATENCY) + 16'd31;
       pre_value <= {1'b0, trig_pre};
       if (window_sum > 11'd512) begin
         width <= 10'd512;
@@ -125,8 +131,24 @@ module trigger_matcher
     end
   end
 
+  // The entries at both read pointers are kept in registers, loaded from the
+  // fifo or from the trigger being written, so that no fifo read mux lies in
+  // front of the time arithmetic behind them.
+  logic [3:0] raw_next;
+  logic [3:0] search_next;
+  logic [TIME_BITS-1:0] raw_head;
+  logic [TIME_BITS-1:0] search_head;
+
+  assign raw_next = raw_read + 4'(raw_trigger_take && raw_trigger_valid);
+  assign search_next = search_read + 4'(search_take);
+
+  always_ff @(posedge clk) begin
+    raw_head <= raw_next == fifo_write ? trigger_in_time : trigger_fifo[raw_next[2:0]];
+    search_head <= search_next == fifo_write ? trigger_in_time : trigger_fifo[search_next[2:0]];
+  end
+
   assign raw_trigger_valid = raw_read != fifo_write;
-  assign raw_trigger_time = trigger_fifo[raw_read[2:0]];
+  assign raw_trigger_time = raw_head;
   assign raw_trigger_number = raw_number;
 
   // head snapshots every 32 cycles over the last 1024
@@ -228,16 +250,16 @@ module trigger_matcher
   logic incomplete;
   logic incomplete_q;
 
-  assign trigger_age = now - trigger_time;
-
-  // registered, since the time compare feeds the item fifo write
+  // the age is registered, so due and stale see the age of the cycle before
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      due <= 1'b0;
+      trigger_age <= '0;
     end else begin
-      due <= trigger_age >= start_delay;
+      trigger_age <= now - trigger_time;
     end
   end
+
+  assign due = trigger_age >= start_delay;
 
   assign remaining = split - pointer;
   assign more = remaining != 12'd0 && !remaining[11];
@@ -285,9 +307,13 @@ module trigger_matcher
   end
 
   logic [11:0] search_limit;
+  logic [11:0] start_entry;
+  logic [11:0] split_entry;
 
   assign close_before_head = close_hit && head_count - snapshot_close < 12'h800;
   assign search_limit = close_before_head ? snapshot_close : head_count;
+  assign start_entry = snapshot_hit ? snapshot_start : tail_count;
+  assign split_entry = split_hit ? snapshot_split : search_limit;
 
   // reads in flight, in step with the buffer's three-cycle read
   logic [2:0] flight_valid;
@@ -414,9 +440,9 @@ module trigger_matcher
         SEARCH_WAIT: begin
           record_count <= '0;
           if (due && item_free != 4'd0) begin
-            pointer <= snapshot_hit ? snapshot_start : tail_count;
-            split <= split_hit ? snapshot_split : search_limit;
-            late_pointer <= split_hit ? snapshot_split : search_limit;
+            pointer <= start_entry;
+            split <= split_entry;
+            late_pointer <= split_entry;
             search_end <= search_limit;
             first_read <= 1'b1;
             miss_seen <= 1'b0;
@@ -472,10 +498,10 @@ module trigger_matcher
 
   always_ff @(posedge clk) begin
     if (search_take) begin
-      trigger_time <= trigger_fifo[search_read[2:0]];
-      window_start <= trigger_fifo[search_read[2:0]] - {6'd0, pre_value};
-      window_close <= 11'((trigger_fifo[search_read[2:0]] + start_delay + 16'd31) >> 5);
-      window_split <= 11'((trigger_fifo[search_read[2:0]] + start_delay - TIME_BITS'(HIT_LATENCY) + 16'd31) >> 5);
+      trigger_time <= search_head;
+      window_start <= search_head - {6'd0, pre_value};
+      window_close <= 11'((search_head + close_offset) >> 5);
+      window_split <= 11'((search_head + split_offset) >> 5);
     end
   end
 
