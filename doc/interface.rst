@@ -40,9 +40,9 @@ Top-level ports
      - reset of the ``clk_hk`` domain, active low
    * - ``adc_data``
      - in
-     - 192
+     - 96
      - clk_core
-     - 16 samples, channel c in bits 12c+11 to 12c, unsigned
+     - 8 samples, channel c in bits 12c+11 to 12c, unsigned
    * - ``trig_valid``
      - in
      - 1
@@ -171,7 +171,7 @@ Every word carries its type in bits 31 and 30.
      - field
    * - high
      - 29:26
-     - channel (group x 4 + strip)
+     - channel c = group x STRIPS + strip (0 to 7)
    * - high
      - 25:10
      - coarse time
@@ -217,7 +217,7 @@ Every word carries its type in bits 31 and 30.
      - 27:20 trigger number, 19 incomplete, 18:11 dropped triggers since the previous trailer (saturating), 8:0 record count
    * - 10
      - raw block header
-     - 27:20 trigger number, 19:17 ring buffer, 16 cut short, 15:0 time of the first sample
+     - 27:20 trigger number, 19:17 ring buffer (0 to 3), 16 cut short, 15:0 time of the first sample
 
 The trigger number counts accepted triggers modulo 256 from 0 after reset.
 
@@ -235,8 +235,9 @@ The trigger number counts accepted triggers modulo 256 from 0 after reset.
    * - 11:0
      - sample of the odd strip
 
-Ring buffer r (0 to 7) holds strips 2(r mod 2) and 2(r mod 2) + 1 of group
-r / 2, that is channels 2r and 2r + 1.
+With ``STRIPS`` = 2 each group has one ring buffer (``RINGS`` = 1). Ring
+buffer r (0 to 3) is ring r mod ``RINGS`` of group r / ``RINGS`` and holds
+strips 0 and 1 of group r, that is channels 2r and 2r + 1.
 
 Registers
 ---------
@@ -290,11 +291,11 @@ gives 0 and writing one has no effect. Fields not listed read 0.
    * - 0x004
      - RAW_CONFIG
      - RW
-     - 7:0 raw pre, 12:8 length W (values above 16 act as 16), 23:16 ring buffer mask
+     - 7:0 raw pre, 12:8 length W (values above 16 act as 16), 19:16 ring buffer mask, bit 16 + r for ring buffer r (bits 23:20 read 0 and are ignored)
    * - 0x005
      - TPL_ADDR
      - RW
-     - 5:0 word, 7:6 strip, 9:8 group
+     - 5:0 word, 6 strip, 9:8 group (bit 7 reads 0 and is ignored)
    * - 0x006
      - TPL_DATA_LOW
      - RW
@@ -306,7 +307,7 @@ gives 0 and writing one has no effect. Fields not listed read 0.
    * - 0x008
      - TPL_VALID
      - RW
-     - 15:0 template valid, one bit per channel
+     - 7:0 template valid, bit c for channel c
    * - 0x009
      - LOST_HITS
      - RO
@@ -326,7 +327,7 @@ gives 0 and writing one has no effect. Fields not listed read 0.
    * - 0x00D
      - BIST_PASS
      - RO
-     - 5:0 group 0 (templates 0 to 3, ring buffers 0 and 1), 11:6 group 1, 17:12 group 2, 23:18 group 3, 24 and 25 hit buffer
+     - 3g + 2 to 3g for group g (templates of strips 0 and 1 in 3g and 3g + 1, its ring buffer in 3g + 2), 12 and 13 hit buffer (bits 31 to 0, then 63 to 32)
    * - 0x100 + 4c
      - CH_BASELINE
      - RW
@@ -344,7 +345,8 @@ gives 0 and writing one has no effect. Fields not listed read 0.
      - RW
      - 3:0 charge pre, 13:8 charge post, 19:16 constant fraction in 1/16
 
-Every register resets to 0 unless stated.
+The channel registers exist for c = 0 to 7 (0x100 to 0x11F). Every register
+resets to 0 unless stated.
 
 Partition ports
 ---------------
@@ -370,7 +372,7 @@ through port buffers. Its outputs leave from flip-flops and pass the clamps.
      - group reset, asynchronous assertion, released in step with ``clk_core``
    * - ``adc_data``
      - in
-     - 12 x STRIPS
+     - 24
      - the group's samples, strip s in bits 12s+11 to 12s
    * - ``ts_time``
      - in
@@ -391,7 +393,7 @@ through port buffers. Its outputs leave from flip-flops and pass the clamps.
    * - ``raw_req_valid``, ``raw_req_ring``, ``raw_req_time``, ``raw_req_len``
      - in
      - 1, 1, 16, 5
-     - raw window request, taken when ``raw_req_ready`` is high
+     - raw window request, taken when ``raw_req_ready`` is high (``raw_req_ring`` is ignored with one ring buffer)
    * - ``raw_req_ready``
      - out
      - 1
@@ -414,8 +416,8 @@ through port buffers. Its outputs leave from flip-flops and pass the clamps.
      - broadcast BIST operation
    * - ``bist_pass``
      - out
-     - STRIPS + RINGS
-     - per-memory pass flags, active high
+     - 3
+     - per-memory pass flags, active high (templates in bits 0 and 1, ring buffer in bit 2)
    * - ``test_mode``, ``test_scan_en``
      - in
      - 1, 1

@@ -42,7 +42,8 @@ Clocks and domains
 The channel registers of each group and the general configuration
 registers (``CTRL`` run, ``TRIG_WINDOW``, ``RAW_CONFIG`` and the three
 template registers) sit on five clock gates that open only for a register
-write, because these 1,360 flops are idle in operation. The counters,
+write, because these flops (about 740 with eight channels) are idle in
+operation. The counters,
 ``TPL_VALID``, the gated channel enables and the read registers stay on the
 free-running clock. In ``test_mode`` every gate is open.
 
@@ -407,13 +408,13 @@ memories of one geometry at once.
      - addresses
      - operations
    * - 1
-     - 16 template memories (64x64)
+     - 8 template memories (64x64)
      - 0
      - 0
      - 64
      - 640
    * - 2
-     - 8 ring buffers and 2 hit-buffer memories (256x32), port A
+     - 4 ring buffers and 2 hit-buffer memories (256x32), port A
      - 1
      - 0
      - 256
@@ -426,13 +427,16 @@ memories of one geometry at once.
      - 2,560
 
 One operation is broadcast in each cycle on ``bist_op``, ``bist_addr`` and
-``bist_data`` (the data background, the same in every bit). A read expects
+``bist_data`` (the data background, the same in every bit). Between phases
+2 and 3 one idle cycle is inserted with ``bist_port`` still 0, because the
+two-port wrapper selects its BIST read data by ``bist_port`` and the last
+port A read must be captured before the port changes. A read expects
 every bit equal to ``bist_data`` of the same operation. Each group compares
 its own memories and clears the pass flag of a memory that differs. The
 controller compares the two hit-buffer memories itself, with their read
 data taken into flops at the macro pins and compared one cycle later. After
 the last operation it waits 16 cycles for the last comparison to pass the
-group pipelines, the clamps and the top's flops, then stores the 26 flags
+group pipelines, the clamps and the top's flops, then stores the 14 flags
 in ``BIST_PASS``, sets ``test_mbist_done`` and sets ``test_mbist_fail``
 unless every flag is 1. A run takes 5,760 operations and about 5,780
 ``clk_core`` cycles (36.1 us) from the rise of ``test_mbist`` to

@@ -2,9 +2,11 @@ Channel group
 =============
 
 The channel group ``fex_group`` is the partition that is placed four times.
-It holds four strips, two ring buffers that keep the strips' raw samples,
-a raw port that reads a requested window back, a merge of the strips' hit
-records into one stream and the BIST logic of its six memories. Everything
+It holds ``STRIPS`` strips, ``RINGS`` ring buffers that keep the strips' raw
+samples, a raw port that reads a requested window back, a merge of the
+strips' hit records into one stream and the BIST logic of its
+``GROUP_MEMS`` memories. The design uses ``STRIPS`` = 2, so a group has two
+strips, one ring buffer and three memories. Everything
 runs on ``clk_core``. The ports are listed in "Noatak-FEX interface",
 section Partition ports. This section gives the behaviour behind them.
 
@@ -19,12 +21,12 @@ at the clock edge that ends it.
      - module
      - function
      - memory
-   * - ``u_strip0`` to ``u_strip3``
+   * - ``strip[s].u_strip``, s = 0 to ``STRIPS`` - 1
      - ``fex_strip``
      - strip s takes ``adc_data`` bits 12s + 11 to 12s and the s-th
        ``strip_cfg_t`` of ``cfg_strip``
      - template, ``sram_1p_64x64``
-   * - ``u_ring0``, ``u_ring1``
+   * - ``ring[r].u_ring``, r = 0 to ``RINGS`` - 1
      - ``ring_buffer``
      - raw samples of strips 2r and 2r + 1
      - ``sram_2p_256x32``
@@ -41,10 +43,11 @@ at the clock edge that ends it.
      - applies the broadcast BIST operation and compares read data
      -
 
-The group is written for ``STRIPS`` = 4 with the instance names above. A
-smaller ``STRIPS`` needs the instances of the missing strips and ring buffer
-taken out of ``fex_group``. The raw port, the merge and the BIST logic
-follow ``STRIPS`` and ``RINGS`` from the package.
+Strips and ring buffers are built by generate loops from ``STRIPS`` and
+``RINGS`` of the package, and the raw port, the merge and the BIST logic
+follow the same parameters. With an odd ``STRIPS`` the last ring buffer has
+no odd strip and stores zeros in its place. With one ring buffer the raw
+port ignores ``raw_req_ring``.
 
 Samples and time
 ----------------
@@ -167,7 +170,7 @@ queue in the cycle after its ``hit_valid`` strobe. One record a cycle leaves
 on ``hit_valid`` and ``hit_data`` from flops, with the strip number added.
 The merge serves the non-empty queues in round-robin order, starting with
 the strip after the one served last, so a waiting queue is served at least
-once in every four cycles. There is no back-pressure into the strips.
+once in every ``STRIPS`` cycles. There is no back-pressure into the strips.
 
 A record that finds its queue full (two records waiting) is dropped, and
 ``hit_lost`` pulses once for it. Drops of several strips in one cycle are
@@ -180,30 +183,30 @@ counted and leave as one pulse a cycle.
      - ``hit_valid`` in cycle
    * - queue empty and the strip next in turn
      - a + 2
-   * - one record ahead in the queue, three other queues busy
-     - a + 9 at the latest
+   * - one record ahead in the queue, every other queue busy
+     - a + 1 + 2 x ``STRIPS`` at the latest (a + 5)
 
 The worst case follows from the queue depth. The record ahead is served
-within four cycles from cycle a + 1 and the record itself within four
-cycles after that, so it is granted by cycle a + 8. The bound holds at any
-rate of records, because a record that would wait longer is dropped
-instead. The strip takes at most 82 cycles from its peak sample to its
-strobe (section Strip, Records), and the input register adds one, so a hit
-leaves the group at most 92 cycles after its peak sample stood on
-``adc_data``. That leaves 36 cycles of ``HIT_LATENCY`` (128) for the
-clamps, the top's flops and its merge.
+within ``STRIPS`` cycles from cycle a + 1 and the record itself within
+``STRIPS`` cycles after that, so it is granted by cycle a + 4 and leaves in
+cycle a + 5. The bound holds at any rate of records, because a record that
+would wait longer is dropped instead. The strip takes at most 82 cycles
+from its peak sample to its strobe (section Strip, Records), and the input
+register adds one, so a hit leaves the group at most 88 cycles after its
+peak sample stood on ``adc_data``. That leaves 40 cycles of
+``HIT_LATENCY`` (128) for the clamps, the top's flops and its merge.
 
 Loss depends on the rate. The merge is sized for a strip rate of at most
 one record per 2 cycles, well above the strip's average of one per 6
 cycles, and for two records in adjacent cycles, which a strip gives when
 two become ready together. A strip loses a record only when the record
 finds two of its own still waiting. This cannot happen to a strip whose
-records are at least four cycles apart, whatever the other strips do, and
-an adjacent pair is held when the strip's record before it came four or
-more cycles earlier. Four strips at one record per 2 cycles give two
-records a cycle, twice what the merge can send, and the surplus is lost and
-counted. Each further queue entry would cost 224 flops and four cycles of
-the bound.
+records are at least ``STRIPS`` cycles apart, whatever the other strips do,
+and an adjacent pair is held when the strip's record before it came
+``STRIPS`` or more cycles earlier. Two strips at one record per 2 cycles
+give one record a cycle, which the merge sends, so records are lost only
+above the strip rate (the unit bench drives both strips in every cycle to
+reach the drop path).
 
 Template writes
 ---------------
@@ -232,7 +235,7 @@ follow a cycle with ``tpl_req`` low.
 BIST
 ----
 
-``bist_en`` goes unregistered to the BIST enable of all six macros, so
+``bist_en`` goes unregistered to the BIST enable of every macro, so
 that case analysis on the port selects the BIST or the functional paths.
 While it is high the macros take only their BIST ports. The other broadcast
 inputs (``bist_geom``, ``bist_port``, ``bist_op``, ``bist_addr``,
@@ -257,8 +260,10 @@ next cycle.
      - every bit equal to ``bist_data``
 
 ``bist_op`` is IDLE, WRITE or READ. The value 3 does nothing. The read data
-is taken into flops at the macro pins, and compared one cycle later with
-the background that came with the read.
+of every memory is registered at the macro pins (inside the strip for the
+templates, in ``ring_buffer`` for the ring buffers), and ``group_bist``
+compares it in the next cycle with the background that came with the read,
+two cycles after the operation was applied.
 
 .. list-table:: BIST timing, operation taken in cycle k
    :header-rows: 1
@@ -282,6 +287,7 @@ flag, so a group reads failing until BIST has passed.
 The wrapper of the two-port macro selects its BIST read data by
 ``bist_port``. ``bist_port`` must therefore not change in the cycle after a
 ring buffer read, or that read is compared with the data of the other port.
+The BIST controller leaves one idle cycle on port A before port B starts.
 
 Where requests meet
 -------------------
@@ -336,22 +342,41 @@ The group relies on these properties of ``fex_strip``:
 Size
 ----
 
-The trial synthesis of ``make trial-group`` (slow corner, one 6.25 ns
-period for every path, strips kept as boxes, before scan replacement) gives
-the figures below for the group without its strips. The plan allows 4,000
-cells for the ring buffers, merges, BIST and boundary.
+Synthesis of the partition with ``make synth`` (slow corner, before scan
+replacement, ``STRIPS`` = 2) gives the figures below, from the cell report
+of that run. The plan allows 24,000 cells for the strips and 4,000 for the
+ring buffers, merges, BIST and boundary.
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - value
-   * - standard cells
-     - 3,268
-   * - flops
-     - 907, of which 528 in the merge and 90 in the raw port
-   * - standard-cell area
-     - 65,900 um2
+   * - unit
+     - cells
+     - flops
+   * - ``strip[0].u_strip``, ``strip[1].u_strip``
+     - 11,826 and 11,763
+     - 1,507 each
+   * - ``u_hit_merge``
+     - 1,154
+     - 296
+   * - ``u_raw_port``
+     - 302
+     - 88
+   * - ``ring[0].u_ring``
+     - 210
+     - 62
+   * - ``u_bist``
+     - 191
+     - 23
+   * - glue
+     - 232
+     - 115
+   * - partition
+     - 25,678
+     - 3,598
+
+The standard-cell area is 386,800 um2 (15.1 um2 per cell) beside
+197,200 um2 of SRAM. These are estimates before layout.
 
 Unit bench
 ----------

@@ -49,7 +49,7 @@ The group streams arrive from the top's registers behind the clamps. A
 record that stands there in cycle c is pushed into its group's queue at the
 end of cycle c. Each cycle the merge pops one record, taking the next
 non-empty queue after the group it served last, and forms the channel as
-group x 4 + strip. The age of the popped record, ``now`` less its coarse
+group x ``STRIPS`` + strip. The age of the popped record, ``now`` less its coarse
 time modulo 2^16, is checked in the same cycle. A record with an age below
 ``HIT_LATENCY`` (128) is written into the hit buffer in the next cycle.
 
@@ -219,8 +219,8 @@ Search performance
 
 The peak workload has a trigger every 256 cycles, pre = post = 128, one
 record per three cycles on random groups with hit latencies of 4 to 60
-cycles, and raw blocks of W = 4 from all eight ring buffers, so about 85
-records match each trigger and the link carries about 212 of every 256
+cycles, and raw blocks of W = 4 from all four ring buffers, so about 85
+records match each trigger and the link carries about 193 of every 256
 words. The figures below are from ``make unit-hub``, case peak, seeds 1 to
 8 (40 triggers each). Reads count the reads repeated after a rewind.
 
@@ -245,7 +245,9 @@ Raw blocks
 
 For each accepted trigger with W > 0 (RAW_CONFIG, W above 16 is read as
 16), raw collection sends one block for each ring buffer r set in the
-mask, in the order r = 0 to 7. Ring buffer r is ring r mod 2 of group r / 2.
+mask, in the order r = 0 to 3. Ring buffer r is ring r mod ``RINGS`` of
+group r / ``RINGS``, which with one ring buffer a group is group r. Mask bits
+at and above the ring buffer count are not stored.
 The block starts at S = T - raw_pre and holds W words.
 
 A group writes the sample of time t into its ring buffer at the end of
@@ -278,12 +280,12 @@ trigger comes early enough. For n enabled ring buffers, trigger latency
 * λ + raw_pre + (n - 1)(W + 6) ≤ 250, and
 * each trigger arrives at least n(W + 6) + 3 cycles after the previous one.
 
-At W = 4 with all eight ring buffers, a trigger may come up to 180 cycles
-after its time less raw_pre, and triggers may follow each other every 83
-cycles. The unit bench runs the envelope's edges: at λ + raw_pre = 180 and
-83 cycles apart no block is cut (case raw_envelope), one cycle later on the
-latency cuts the last block of every trigger (raw_late), and triggers 82
-cycles apart cut blocks (raw_close).
+At W = 4 with all four ring buffers, a trigger may come up to 220 cycles
+after its time less raw_pre, and triggers may follow each other every 43
+cycles. The unit bench derives the envelope's edges from the ring buffer
+count and runs them: at λ + raw_pre = 220 and 43 cycles apart no block is
+cut (case raw_envelope), one cycle later on both cuts blocks (raw_late),
+and triggers 42 cycles apart cut blocks (raw_close).
 
 Framing
 -------
@@ -406,5 +408,6 @@ The hub comes to about 19,300 cells against the 9,500 of the plan. Most of
 it is storage: the raw word FIFO (960 flops), which must hold a whole block
 before its header can be sent, the merge queues (464), the item FIFO
 (496), the snapshot table (416) and the write-epoch list (352). The
-negative slack of ``hit_buffer`` is the macro's read data on its way out
-to the BIST controller, which has no flop in this module.
+negative slack of ``hit_buffer`` was the macro's read data on its way out
+to the BIST controller. That data is now registered at the macro pins in
+``hit_buffer``, and the controller compares the registered word.
