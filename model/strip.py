@@ -32,7 +32,7 @@ CF_REACH = 8
 
 # record timing
 READY_DELAY = 23
-OUTPUT_DELAY = 2
+OUTPUT_DELAY = 3
 RAW_DELAY = 1
 
 

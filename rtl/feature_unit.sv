@@ -11,6 +11,7 @@ module feature_unit
   input  logic [6:0] decision_distance,
   input  logic [TIME_BITS-1:0] time_now,
   input  logic [2:0][6:0] slot_age,
+  input  logic [2:0][11:0] slot_amplitude,
 
   input  logic [3:0] pre,
   input  logic [5:0] post,
@@ -31,6 +32,7 @@ module feature_unit
 
   localparam logic [6:0] DISTANCE_NONE = 7'd127;
   localparam logic [6:0] OVERLAP_SPAN = 7'd68;
+  localparam int OUTPUT_AGE = 24;
 
   // measured spans, one per pulse, two at a time
   logic [1:0] context_busy;
@@ -48,13 +50,13 @@ module feature_unit
   logic [1:0] context_subtract;
   logic [1:0] context_slot [2];
   logic [1:0] context_held;
+  logic [1:0] context_closing;
+  logic [1:0] context_closed;
   logic latest;
 
   // records of subtracted pulses, one per template slot
   logic [2:0] record_busy;
-  logic signed [22:0] record_span [3];
-  logic signed [19:0] record_own [3];
-  logic [11:0] record_amplitude [3];
+  logic signed [23:0] record_sum [3];
   logic [5:0] record_fine [3];
   logic [2:0] record_early;
   logic [2:0] record_late;
@@ -78,15 +80,32 @@ module feature_unit
   logic [1:0] leaving;
   logic new_context;
   logic [6:0] cut_end;
-  logic signed [19:0] own_next;
-  logic [6:0] take_offset;
-  logic signed [22:0] span_taken;
-  logic signed [19:0] own_taken;
 
-  // output
+  logic signed [23:0] own_add [3];
+  logic signed [23:0] span_add [3];
+
+  // record taken, then charge rounded, then output
+  typedef struct packed {
+    logic [5:0] time_fine;
+    logic [11:0] amplitude;
+    logic overlap_early;
+    logic overlap_late;
+    logic flag_saturated;
+    logic flag_third_template;
+    logic flag_window_truncated;
+    logic flag_template_invalid;
+  } record_fields_t;
+
+  logic signed [23:0] taken_sum;
+  logic [6:0] taken_delay;
+  record_fields_t taken_fields;
   logic final_valid;
   logic signed [23:0] final_sum;
-  strip_hit_t final_hit;
+  logic [6:0] final_delay;
+  record_fields_t final_fields;
+  logic round_valid;
+  logic [6:0] round_delay;
+  record_fields_t round_fields;
   logic [15:0] charge_word;
 
   cf_timer u_cf_timer (
@@ -110,9 +129,8 @@ module feature_unit
 
   for (genvar c = 0; c < 2; c++) begin : g_context_state
     assign in_span[c] = context_position[c] >= 8'(context_start[c]) && context_position[c] <= $signed({2'b00, context_end[c]});
-    assign transfer[c] = context_busy[c] && context_subtract[c] && context_position[c] == $signed({2'b00, context_end[c]}) + 8'sd1;
-    assign unsubtracted_ready[c] = context_busy[c] && !context_subtract[c]
-                                && (context_held[c] || context_position[c] == $signed({2'b00, context_end[c]}) + 8'sd2);
+    assign transfer[c] = context_busy[c] && context_subtract[c] && context_closing[c];
+    assign unsubtracted_ready[c] = context_busy[c] && !context_subtract[c] && (context_held[c] || context_closed[c]);
   end
 
   for (genvar r = 0; r < 3; r++) begin : g_record_ready
@@ -150,6 +168,8 @@ module feature_unit
       context_invalid <= '0;
       context_subtract <= '0;
       context_held <= '0;
+      context_closing <= '0;
+      context_closed <= '0;
       latest <= 1'b0;
     end else begin
       for (int c = 0; c < 2; c++) begin
@@ -169,11 +189,17 @@ module feature_unit
           context_subtract[c] <= decision_subtract;
           context_slot[c] <= decision_slot;
           context_held[c] <= 1'b0;
+          context_closing[c] <= 1'b0;
+          context_closed[c] <= 1'b0;
         end else if (context_busy[c]) begin
           if (leaving[c]) begin
             context_busy[c] <= 1'b0;
           end
           context_held[c] <= unsubtracted_ready[c] && take_record;
+          // A cut end lies at least three samples ahead of the position, so
+          // these flags can be taken a cycle early from the end as it stands.
+          context_closing[c] <= context_position[c] == $signed({2'b00, context_end[c]});
+          context_closed[c] <= context_closing[c];
           context_position[c] <= context_position[c] + 8'sd1;
           context_invalid[c] <= context_invalid[c] || !valid_now;
           if (in_span[c]) begin
@@ -203,16 +229,24 @@ module feature_unit
     end
   end
 
-  // own corrections add up in the record, the measured sum joins them at the end
-  assign own_next = record_own[own_slot] + 20'(own_value);
+  // own corrections and the measured sum add up in the record
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      own_add[r] = own_valid && own_slot == 2'(r) ? 24'(own_value) : 24'sd0;
+      span_add[r] = 24'sd0;
+      for (int c = 0; c < 2; c++) begin
+        if (transfer[c] && context_slot[c] == 2'(r)) begin
+          span_add[r] = 24'(context_sum[c]);
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_busy <= '0;
       for (int r = 0; r < 3; r++) begin
-        record_span[r] <= '0;
-        record_own[r] <= '0;
-        record_amplitude[r] <= '0;
+        record_sum[r] <= '0;
         record_fine[r] <= '0;
       end
       record_early <= '0;
@@ -224,21 +258,17 @@ module feature_unit
       for (int r = 0; r < 3; r++) begin
         if (decision_valid && decision_subtract && decision_slot == 2'(r)) begin
           record_busy[r] <= 1'b1;
-          record_own[r] <= '0;
+          record_sum[r] <= '0;
           record_invalid[r] <= !valid_now;
         end else begin
           if (take_record && record_index == 2'(r)) begin
             record_busy[r] <= 1'b0;
           end
+          record_sum[r] <= record_sum[r] + own_add[r] + span_add[r];
           record_invalid[r] <= record_invalid[r] || !valid_now;
-          if (own_valid && own_slot == 2'(r)) begin
-            record_own[r] <= own_next;
-          end
         end
         for (int c = 0; c < 2; c++) begin
           if (transfer[c] && context_slot[c] == 2'(r)) begin
-            record_span[r] <= context_sum[c];
-            record_amplitude[r] <= context_amplitude[c];
             record_fine[r] <= context_fine[c];
             record_early[r] <= context_early[c];
             record_late[r] <= context_late[c];
@@ -251,59 +281,80 @@ module feature_unit
     end
   end
 
-  // The peak's time is not kept: a record leaves a fixed number of cycles
-  // after its peak, post + 22 after it for a subtracted one and end + 22 for
-  // another, one more when it was held back.
-  assign take_offset = take_record ? 7'(post) + 7'd22 : 7'(context_end[context_index]) + 7'd22 + 7'(context_held[context_index]);
-
-  assign span_taken = take_record ? record_span[record_index] : context_sum[context_index];
-  assign own_taken = take_record ? record_own[record_index] : 20'sd0;
+  // record taken this cycle
+  always_comb begin
+    taken_sum = 24'(context_sum[context_index]);
+    taken_delay = 7'(context_end[context_index]) + 7'(context_held[context_index]);
+    taken_fields.time_fine = context_fine[context_index];
+    taken_fields.amplitude = context_amplitude[context_index];
+    taken_fields.overlap_early = context_early[context_index];
+    taken_fields.overlap_late = context_late[context_index];
+    taken_fields.flag_saturated = context_saturated[context_index];
+    taken_fields.flag_third_template = 1'b1;
+    taken_fields.flag_window_truncated = context_truncated[context_index];
+    taken_fields.flag_template_invalid = context_invalid[context_index] || !valid_now;
+    for (int r = 0; r < 3; r++) begin
+      if (take_record && record_index == 2'(r)) begin
+        taken_sum = record_sum[r];
+        taken_delay = 7'(post);
+        taken_fields.time_fine = record_fine[r];
+        taken_fields.amplitude = slot_amplitude[r];
+        taken_fields.overlap_early = record_early[r];
+        taken_fields.overlap_late = record_late[r];
+        taken_fields.flag_saturated = record_saturated[r];
+        taken_fields.flag_third_template = 1'b0;
+        taken_fields.flag_window_truncated = record_truncated[r];
+        taken_fields.flag_template_invalid = record_invalid[r] || !valid_now;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       final_valid <= 1'b0;
       final_sum <= '0;
-      final_hit <= '0;
+      final_delay <= '0;
+      final_fields <= '0;
+      round_valid <= 1'b0;
+      round_delay <= '0;
+      round_fields <= '0;
     end else begin
       final_valid <= take_record || take_context;
-      final_hit.time_coarse <= time_now - TIME_BITS'(take_offset);
-      final_hit.charge <= '0;
-      final_sum <= 24'(span_taken) + 24'(own_taken);
-      if (take_record) begin
-        final_hit.time_fine <= record_fine[record_index];
-        final_hit.amplitude <= record_amplitude[record_index];
-        final_hit.overlap_early <= record_early[record_index];
-        final_hit.overlap_late <= record_late[record_index];
-        final_hit.flag_saturated <= record_saturated[record_index];
-        final_hit.flag_third_template <= 1'b0;
-        final_hit.flag_window_truncated <= record_truncated[record_index];
-        final_hit.flag_template_invalid <= record_invalid[record_index] || !valid_now;
-      end else begin
-        final_hit.time_fine <= context_fine[context_index];
-        final_hit.amplitude <= context_amplitude[context_index];
-        final_hit.overlap_early <= context_early[context_index];
-        final_hit.overlap_late <= context_late[context_index];
-        final_hit.flag_saturated <= context_saturated[context_index];
-        final_hit.flag_third_template <= 1'b1;
-        final_hit.flag_window_truncated <= context_truncated[context_index];
-        final_hit.flag_template_invalid <= context_invalid[context_index] || !valid_now;
-      end
+      final_sum <= taken_sum;
+      final_delay <= taken_delay;
+      final_fields <= taken_fields;
+      round_valid <= final_valid;
+      round_delay <= final_delay;
+      round_fields <= final_fields;
     end
   end
 
   charge_float u_charge_float (
+    .clk(clk),
+    .rst_n(rst_n),
     .charge(final_sum),
     .packed_float(charge_word)
   );
 
+  // The peak's time is not kept. A record leaves the output stage post + 24
+  // cycles after a subtracted peak and end + 24 after another, one more when
+  // it was held back.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit_valid <= 1'b0;
       hit <= '0;
     end else begin
-      hit_valid <= final_valid;
-      hit <= final_hit;
+      hit_valid <= round_valid;
+      hit.time_coarse <= time_now - TIME_BITS'(round_delay) - TIME_BITS'(OUTPUT_AGE);
+      hit.time_fine <= round_fields.time_fine;
       hit.charge <= charge_word;
+      hit.amplitude <= round_fields.amplitude;
+      hit.overlap_early <= round_fields.overlap_early;
+      hit.overlap_late <= round_fields.overlap_late;
+      hit.flag_saturated <= round_fields.flag_saturated;
+      hit.flag_third_template <= round_fields.flag_third_template;
+      hit.flag_window_truncated <= round_fields.flag_window_truncated;
+      hit.flag_template_invalid <= round_fields.flag_template_invalid;
     end
   end
 

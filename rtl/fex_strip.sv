@@ -65,6 +65,7 @@ module fex_strip
   logic tail_saturated;
   logic [2:0] slot_active;
   logic [2:0][6:0] slot_age;
+  logic [2:0][11:0] slot_amplitude;
   logic decision_valid;
   logic decision_subtract;
   logic [1:0] decision_slot;
@@ -163,7 +164,8 @@ module fex_strip
   );
 
   // The pulse path stops while no running sample is in it. The drain covers
-  // the longest record and template after the last running sample.
+  // the longest record and template after the last running sample. BIST
+  // keeps it running for the read-data flops at the template memory.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain <= '0;
@@ -174,7 +176,7 @@ module fex_strip
     end
   end
 
-  assign pulse_clock_enable = corrected_running || drain != 7'd0;
+  assign pulse_clock_enable = corrected_running || drain != 7'd0 || bist_en;
 
   clock_gate u_pulse_gate (
     .clk(clk),
@@ -211,6 +213,7 @@ module fex_strip
     .decision_phase(decision_phase),
     .slot_active(slot_active),
     .slot_age(slot_age),
+    .slot_amplitude(slot_amplitude),
     .post(post),
     .window_residual(window_residual),
     .window_running(window_running),
@@ -259,6 +262,7 @@ module fex_strip
     .decision_distance(decision_distance),
     .time_now(time_held),
     .slot_age(slot_age),
+    .slot_amplitude(slot_amplitude),
     .pre(pre),
     .post(post),
     .cf_fraction(cf_fraction),

@@ -20,6 +20,7 @@ module pulse_splitter
   input  logic [1:0] decision_phase,
   output logic [2:0] slot_active,
   output logic [2:0][6:0] slot_age,
+  output logic [2:0][11:0] slot_amplitude,
 
   input  logic [5:0] post,
 
@@ -64,7 +65,6 @@ module pulse_splitter
   logic [1:0] read_slot;
   logic [3:0] read_word;
   logic [1:0] read_phase;
-  logic [11:0] read_amplitude;
   logic signed [2:0] read_base;
   logic write_go;
   logic memory_enable;
@@ -107,6 +107,7 @@ module pulse_splitter
   for (genvar i = 0; i < 3; i++) begin : g_active
     assign slot_active[i] = allocated[i] && age[i] < 7'(TEMPLATE_HOLD);
     assign slot_age[i] = age[i];
+    assign slot_amplitude[i] = amplitude[i];
   end
 
   // read choice
@@ -135,13 +136,11 @@ module pulse_splitter
       read_slot = decision_slot;
       read_word = 4'd0;
       read_phase = decision_phase;
-      read_amplitude = decision_amplitude;
       read_base = -3'sd2;
     end else begin
       read_slot = trailing_slot;
       read_word = word[trailing_slot][3:0];
       read_phase = phase[trailing_slot];
-      read_amplitude = amplitude[trailing_slot];
       read_base = $signed({1'b0, due[trailing_slot][1:0]});
     end
   end
@@ -172,8 +171,6 @@ module pulse_splitter
     .bist_addr(bist_addr),
     .bist_wdata(bist_wdata)
   );
-
-  assign bist_rdata = memory_rdata;
 
   // slot state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -210,13 +207,23 @@ module pulse_splitter
     end
   end
 
+  // The slot holds its amplitude from the first read to the last, so the
+  // amplitude is picked up behind the read instead of travelling with it.
+  always_comb begin
+    fetch_amplitude = amplitude[0];
+    for (int i = 1; i < 3; i++) begin
+      if (fetch_slot == 2'(i)) begin
+        fetch_amplitude = amplitude[i];
+      end
+    end
+  end
+
   // read data straight into flops at the macro pins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_valid <= 1'b0;
       fetch_slot <= '0;
       fetch_word <= '0;
-      fetch_amplitude <= '0;
       fetch_base <= '0;
       read_data <= '0;
       data_valid <= 1'b0;
@@ -228,7 +235,6 @@ module pulse_splitter
       fetch_valid <= read_valid;
       fetch_slot <= read_slot;
       fetch_word <= read_word;
-      fetch_amplitude <= read_amplitude;
       fetch_base <= read_base;
       read_data <= memory_rdata;
       data_valid <= fetch_valid;
@@ -238,6 +244,9 @@ module pulse_splitter
       data_base <= fetch_base;
     end
   end
+
+  // The pulse clock runs throughout BIST, so these flops take every BIST read.
+  assign bist_rdata = read_data;
 
   // landing slots decoded one stage early: bit 0 for the first word in
   // slots -2 to 1, bit 1 + j for a word read j cycles early

@@ -46,8 +46,7 @@ Ports
      - s(n), its flags and t(n) in cycle n + 1
    * - ``bist_*``
      - in, out
-     - BIST port of the template memory, ``bist_rdata`` is its read data
-       without a register, so its reader captures it at the macro pins
+     - BIST port of the template memory (section BIST)
    * - ``test_mode``
      - in
      - holds the clock gate open
@@ -318,7 +317,8 @@ Exponents 0 to 5 hold every magnitude of six hex digits, that is every
 0xFFFFFF rounds up to 2^24. The format's largest value, 0xFFF x 16^4, lies
 above every rounded 24-bit magnitude, so the conversion never saturates. The
 charge sum stays below 2^22, so records carry exponents 0 to 5. The
-conversion takes one cycle.
+conversion takes two cycles. The magnitude and its leading digit are
+registered at the end of the first, and the rounding is done in the second.
 
 Constant-fraction time
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -382,14 +382,16 @@ Records
        the peak's template and record were in use
 
 A record is ready in cycle R = p + post + 23 when the peak was subtracted,
-and R = e + 23 when it was not. ``hit_valid`` is high for the one cycle R + 2.
+and R = e + 23 when it was not. ``hit_valid`` is high for the one cycle R + 3.
 When two records are ready in one cycle, the one with the earlier peak goes
 first and the other follows one cycle later. Records of subtracted peaks are
 at least 6 cycles apart, and so are records of other peaks, so no record
 waits longer than one cycle.
 
-The latency from the peak sample to ``hit_valid`` is at least 25 cycles
-(e = p) and at most post + 26 cycles, 81 cycles for the longest window.
+The latency from the peak sample to ``hit_valid`` is at least 26 cycles
+(e = p) and at most post + 27 cycles, 82 cycles for the longest window. Of the
+128 cycles of ``HIT_LATENCY``, the group merge takes up to 9 and the top 10.
+That leaves 109 for the strip, 27 more than the bound.
 
 Peaks are at least 6 samples apart, so a strip sustains at most one record
 per 6 cycles. Because the two kinds of record are timed from different
@@ -422,13 +424,30 @@ The sample and comparison registers, the baseline tracker, the raw outputs,
 the template memory and the write handshake stay on the free-running clock.
 The gate is enabled while the sample entering the filter is running and for
 127 cycles after the last such sample, which covers every record and
-template still in progress. ``test_mode`` holds it open.
+template still in progress. ``test_mode`` and ``bist_en`` hold it open.
 
-A strip that is disabled or waits for its templates clocks 133 of its 1,502
-flops (trial synthesis of ``make synth-strip``). The gate closes only after 127 cycles without a running sample, so
-when it opens again the line still holds samples from before the stop. All
-of them have run' = 0, so none is taken as a peak, counted or searched, and
-their tags are not used for the saturated flag.
+A strip that is disabled or waits for its templates clocks 133 of its 1,452
+flops (trial synthesis of ``make synth-strip``). The gate closes only after
+127 cycles without a running sample, so when it opens again the line still
+holds samples from before the stop. All of them have run' = 0, so none is
+taken as a peak, counted or searched, and their tags are not used for the
+saturated flag.
+
+BIST
+----
+
+``bist_en`` and the other ``bist_*`` inputs go to the template memory's BIST
+port without a register. ``bist_rdata`` comes from the 64 read-data flops at
+the macro pins, the same flops that take template words for the multiplier.
+They load in every cycle of BIST, because ``bist_en`` holds the pulse clock
+open. The macro's read data arrives 5.2 to 5.4 ns after its clock edge, so no
+logic is placed between its pins and these flops.
+
+A read presented on the ``bist_*`` ports in cycle k is done at the clock edge
+that ends cycle k. Its word is on the macro's output in cycle k + 1 and on
+``bist_rdata`` in cycle k + 2. The strip bench writes every word through the
+BIST port and reads them back in consecutive cycles, so a word that arrives a
+cycle early or late is seen.
 
 Raw outputs
 -----------
@@ -460,4 +479,4 @@ Latencies
    * - record ready
      - R, as above
    * - ``hit_valid``
-     - R + 2
+     - R + 3

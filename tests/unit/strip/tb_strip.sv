@@ -22,6 +22,11 @@ module tb_strip;
   logic [SAMPLE_BITS-1:0] raw_sample;
   raw_flags_t raw_flags;
   logic [TIME_BITS-1:0] raw_time;
+  logic bist_en = 1'b0;
+  logic bist_enable = 1'b0;
+  logic bist_write = 1'b0;
+  logic [5:0] bist_addr = '0;
+  logic [63:0] bist_wdata = '0;
   logic [63:0] bist_rdata;
 
   always #3.125 clk = ~clk;
@@ -42,11 +47,11 @@ module tb_strip;
     .raw_sample(raw_sample),
     .raw_flags(raw_flags),
     .raw_time(raw_time),
-    .bist_en(1'b0),
-    .bist_enable(1'b0),
-    .bist_write(1'b0),
-    .bist_addr(6'd0),
-    .bist_wdata(64'd0),
+    .bist_en(bist_en),
+    .bist_enable(bist_enable),
+    .bist_write(bist_write),
+    .bist_addr(bist_addr),
+    .bist_wdata(bist_wdata),
     .bist_rdata(bist_rdata)
   );
 
@@ -124,6 +129,37 @@ module tb_strip;
     end
   endtask
 
+  function automatic logic [63:0] bist_pattern(input int address);
+    return {4{10'(address), 6'(~address)}};
+  endfunction
+
+  // Reads go back to back with different words, so data that comes a cycle
+  // early or late is seen.
+  task automatic bist_check();
+    bist_en = 1'b1;
+    for (int address = 0; address < 64; address++) begin
+      @(negedge clk);
+      bist_enable = 1'b1;
+      bist_write = 1'b1;
+      bist_addr = 6'(address);
+      bist_wdata = bist_pattern(address);
+    end
+    for (int step = 0; step < 66; step++) begin
+      @(negedge clk);
+      bist_enable = step < 64;
+      bist_write = 1'b0;
+      bist_addr = 6'(step);
+      if (step >= 2 && bist_rdata !== bist_pattern(step - 2)) begin
+        if (errors < 20) begin
+          $display("bist read of word %0d: %016h, expected %016h", step - 2, bist_rdata, bist_pattern(step - 2));
+        end
+        errors++;
+      end
+    end
+    bist_enable = 1'b0;
+    bist_en = 1'b0;
+  endtask
+
   // time runs on while the templates are written
   always @(negedge clk) begin
     if (!streaming) begin
@@ -166,7 +202,8 @@ module tb_strip;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
 
-    // templates go in while the strip is disabled
+    // memory bist, then the templates, while the strip is disabled
+    bist_check();
     for (int address = 0; address < 64; address++) begin
       write_word(address);
     end
