@@ -53,6 +53,22 @@ proc add_region {name box instances} {
   }
 }
 
+proc place_near_pin {name x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set instance [$block findInst $name]
+  $instance setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $instance setPlacementStatus PLACED
+}
+
+proc advance_memory_clocks {} {
+  global MEMORY_CLOCK_ADVANCE
+  set pins [get_pins -quiet {*u_macro/*CLK}]
+  if {[llength $pins]} {
+    set_clock_latency [expr {-$MEMORY_CLOCK_ADVANCE}] $pins
+  }
+}
+
 proc write_stage {name} {
   write_db $::env(FLOW_DIR)/$name.odb
   write_def $::env(FLOW_DIR)/$name.def

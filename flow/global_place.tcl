@@ -4,6 +4,7 @@ read_lefs
 read_libraries slow
 read_db $::env(FLOW_DIR)/floorplan.odb
 read_sdc $::env(SDC)
+advance_memory_clocks
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 global_placement -timing_driven -density $PLACE_DENSITY {*}$GLOBAL_PLACEMENT_ARGS

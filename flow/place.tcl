@@ -5,11 +5,15 @@ read_lefs
 read_libraries slow
 read_db $::env(FLOW_DIR)/global_place.odb
 read_sdc $::env(SDC)
+advance_memory_clocks
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # chains by location, then placement again with them
 source $::env(FLOW_DIR)/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $PLACE_DENSITY {*}$GLOBAL_PLACEMENT_ARGS
+
+# read-data flops beside their pins, since the read leaves no time for wire
+source $::env(FLOW_DIR)/read_flops.tcl
 
 estimate_parasitics -placement
 repair_design

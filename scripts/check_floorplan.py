@@ -125,33 +125,6 @@ def cell_area(design, lef, region=None):
     return total
 
 
-def net_tables(design):
-    loads, net_of = {}, {}
-    for net, pins in design.nets.items():
-        for instance, pin in pins:
-            net_of[(instance, pin)] = net
-            loads.setdefault(net, []).append((instance, pin))
-    return loads, net_of
-
-
-def reached(design, loads, net_of, net):
-    """Pins that a net reaches, through buffers, inverters and delay cells."""
-    found, todo, visited = [], [net], set()
-    while todo:
-        current = todo.pop()
-        if current in visited:
-            continue
-        visited.add(current)
-        for instance, pin in loads.get(current, []):
-            if instance != "PIN" and pin == "A" and re.match(r"sg13g2_(buf|inv|dlygate)", design.components[instance].master):
-                output = net_of.get((instance, "X")) or net_of.get((instance, "Y"))
-                if output:
-                    todo.append(output)
-            else:
-                found.append((instance, pin))
-    return found
-
-
 def check_pins_on_edge(check, design, names, edge, low=None, high=None, label=""):
     die = design.die
     wrong = []
@@ -195,7 +168,7 @@ def check_group(check, settings, design, lef, macros):
 
     # read-data flops in the pin channel of their macro, through any buffers that repair added
     scan_masters = set(settings["SCAN_FLOPS"].split()[1::2])
-    loads, net_of = net_tables(design)
+    loads, net_of = readers.net_tables(design)
     far = []
     count = 0
     for macro in macros:
@@ -204,7 +177,7 @@ def check_group(check, settings, design, lef, macros):
         outputs = {net_of[(macro.name, pin)] for pin in lef[macro.master].pins
                    if "DOUT" in pin and (macro.name, pin) in net_of}
         for net in outputs:
-            for instance, pin in reached(design, loads, net_of, net):
+            for instance, pin in readers.reached(design, loads, net_of, net):
                 if pin == "D" and design.components[instance].master in scan_masters:
                     count += 1
                     if abs(design.components[instance].y - pin_edge) > float(settings["MACRO_CHANNEL"]) / 2:
@@ -314,7 +287,7 @@ def check_scan(check, settings, design, lef):
     flops = {c.name for c in design.components.values() if c.master in scan}
     check.item(not left and flops, f"{len(flops)} scan flops, {len(left)} plain flops left")
 
-    loads, net_of = net_tables(design)
+    loads, net_of = readers.net_tables(design)
     tracer = Tracer(design, lef)
 
     # scan enable reaches every scan flop from its port
@@ -330,7 +303,7 @@ def check_scan(check, settings, design, lef):
     no_end = settings.get("SCAN_NO_END", "").split()
     def following(net):
         """Scan flops whose SCD the net reaches, and ports, through buffers and inverters that repair added."""
-        ends = reached(design, loads, net_of, net)
+        ends = readers.reached(design, loads, net_of, net)
         return ([i for i, p in ends if p == "SCD" and i in flops], [p for i, p in ends if i == "PIN"])
 
     seen = set()

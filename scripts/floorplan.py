@@ -287,17 +287,17 @@ def plan_top(settings, netlist, lef, block_lef):
         members = sorted((n for n, m in netlist.instances.items()
                           if any(n.startswith(u + ".") for u in units) and m.startswith("sg13g2_")),
                          key=readers.natural_key)
-        area = sum(lef[scan.get(netlist.instances[n], netlist.instances[n])].width
-                   * lef[scan.get(netlist.instances[n], netlist.instances[n])].height for n in members)
+        unit_area = sum(lef[scan.get(netlist.instances[n], netlist.instances[n])].width
+                        * lef[scan.get(netlist.instances[n], netlist.instances[n])].height for n in members)
         if name == "west":
-            box = (core[0], strip_low, snap_up(area / density / (core[3] - strip_low), SITE_WIDTH), core[3])
+            box = (core[0], strip_low, snap_up(unit_area / density / (core[3] - strip_low), SITE_WIDTH), core[3])
         else:
             index = int(name[len("group"):])
             x = margin_west + index * (block.width + channel)
-            height = snap_up(area / density / block.width, ROW_HEIGHT)
+            height = snap_up(unit_area / density / block.width, ROW_HEIGHT)
             box = (x, strip_low, x + block.width, strip_low + height)
         box = tuple(snap(v) for v in box)
-        regions.append({"name": name, "box": list(box), "units": units, "count": len(members), "area": round(area)})
+        regions.append({"name": name, "box": list(box), "units": units, "count": len(members), "area": round(unit_area)})
         if members:
             lines.append(f"add_region {name} {{{' '.join(f'{v:.3f}' for v in box)}}} "
                          f"{{{' '.join(tcl_name(i) for i in members)}}}")

@@ -287,3 +287,30 @@ def read_def(path):
             blockages.append((kind.group(1), tuple(int(v) * scale for v in box.groups())))
 
     return Design(name, units, die, components, pins, nets, rows, regions, groups, blockages)
+
+
+def net_tables(design):
+    loads, net_of = {}, {}
+    for net, pins in design.nets.items():
+        for instance, pin in pins:
+            net_of[(instance, pin)] = net
+            loads.setdefault(net, []).append((instance, pin))
+    return loads, net_of
+
+
+def reached(design, loads, net_of, net):
+    """Pins that a net reaches, through buffers, inverters and delay cells."""
+    found, todo, visited = [], [net], set()
+    while todo:
+        current = todo.pop()
+        if current in visited:
+            continue
+        visited.add(current)
+        for instance, pin in loads.get(current, []):
+            if instance != "PIN" and pin == "A" and re.match(r"sg13g2_(buf|inv|dlygate)", design.components[instance].master):
+                output = net_of.get((instance, "X")) or net_of.get((instance, "Y"))
+                if output:
+                    todo.append(output)
+            else:
+                found.append((instance, pin))
+    return found

@@ -45,6 +45,9 @@ set PDN_MEMORY_WIDTH 2.0
 set PDN_MEMORY_PITCH 12.0
 
 # placement
+# The clock tree will clock every memory this much ahead of the flops, so
+# placement times the memory pins with that advance.
+set MEMORY_CLOCK_ADVANCE 0.8
 set PLACE_DENSITY 0.66
 set GLOBAL_PLACEMENT_ARGS {}
 set MIN_ROUTING_LAYER Metal2

@@ -71,6 +71,9 @@ set PDN_TM2_WIDTH 6.0
 set PDN_TM2_PITCH 40.0
 
 # placement
+# The clock tree will clock every memory this much ahead of the flops, so
+# placement times the memory pins with that advance.
+set MEMORY_CLOCK_ADVANCE 0.8
 # The synthesized top fills 81% of the strip's rows before the tree, so the
 # placer may not add buffers of its own until repair.
 set PLACE_DENSITY 0.86
