@@ -42,3 +42,47 @@ table.
      -
      - 553290
      - synth-1.rst
+   * - place-1
+     - 9a73e5d + working tree
+     - fex_group
+     - placement
+     - -7.06
+     - -914
+     -
+     -
+     -
+     - 902385
+     - place-1.rst
+   * - place-1
+     - 9a73e5d + working tree
+     - noatak_fex
+     - placement
+     - -15.28
+     - -1427
+     -
+     -
+     -
+     - 719107
+     - place-1.rst
+   * - place-2
+     - 0cad676 + working tree
+     - fex_group
+     - placement
+     - -4.60
+     - -643
+     -
+     -
+     -
+     - 900195
+     - place-2.rst
+   * - place-2
+     - 0cad676 + working tree
+     - noatak_fex
+     - placement
+     - -16.13
+     - -1527
+     -
+     -
+     -
+     - 720845
+     - place-2.rst
