@@ -15,12 +15,11 @@ module charge_float (
   logic [23:0] magnitude;
   logic [2:0] leading;
 
-  logic [1:0] low_nonzero;
-  logic [11:0] mantissa;
-  logic guard;
-  logic sticky;
-  logic round_up;
-  logic [12:0] rounded;
+  logic [2:0] guard;
+  logic [2:0] sticky;
+  logic [2:0] round_up;
+  logic [2:0][12:0] rounded;
+  logic [2:0] above;
 
   // magnitude and leading nonzero hex digit
   assign sign_next = charge < 0;
@@ -51,46 +50,28 @@ module charge_float (
     end
   end
 
-  // three digits from the leading one, guard and sticky below them
-  assign low_nonzero[0] = |magnitude[3:0];
-  assign low_nonzero[1] = |magnitude[7:4];
-
-  always_comb begin
-    mantissa = magnitude[11:0];
-    guard = 1'b0;
-    sticky = 1'b0;
-    case (leading)
-      3'd0: mantissa = {magnitude[3:0], 8'd0};
-      3'd1: mantissa = {magnitude[7:0], 4'd0};
-      3'd2: mantissa = magnitude[11:0];
-      3'd3: begin
-        mantissa = magnitude[15:4];
-        guard = magnitude[3];
-        sticky = |magnitude[2:0];
-      end
-      3'd4: begin
-        mantissa = magnitude[19:8];
-        guard = magnitude[7];
-        sticky = |magnitude[6:4] || low_nonzero[0];
-      end
-      default: begin
-        mantissa = magnitude[23:12];
-        guard = magnitude[11];
-        sticky = |magnitude[10:8] || low_nonzero[1] || low_nonzero[0];
-      end
-    endcase
+  // Each of the three positions that drop digits is rounded before the
+  // leading digit picks one, which keeps the rounding carry off the select.
+  for (genvar i = 0; i < 3; i++) begin : g_round
+    localparam int LOW = 4 * (i + 1);
+    assign guard[i] = magnitude[LOW-1];
+    assign sticky[i] = |magnitude[LOW-2:0];
+    assign round_up[i] = guard[i] && (sticky[i] || magnitude[LOW]);
+    assign rounded[i] = {1'b0, magnitude[LOW+11:LOW]} + 13'(round_up[i]);
   end
 
-  // round to nearest even, a carry renormalizes by one digit
-  assign round_up = guard && (sticky || mantissa[0]);
-  assign rounded = {1'b0, mantissa} + 13'(round_up);
+  // a carry out of the mantissa renormalizes by one digit
+  assign above = leading + 3'd1;
 
   always_comb begin
-    if (rounded[12]) begin
-      packed_float = {sign, leading + 3'd1, 12'h100};
-    end else begin
-      packed_float = {sign, leading, rounded[11:0]};
-    end
+    case (leading)
+      3'd0: packed_float = {sign, leading, magnitude[3:0], 8'd0};
+      3'd1: packed_float = {sign, leading, magnitude[7:0], 4'd0};
+      3'd2: packed_float = {sign, leading, magnitude[11:0]};
+      3'd3: packed_float = rounded[0][12] ? {sign, above, 12'h100} : {sign, leading, rounded[0][11:0]};
+      3'd4: packed_float = rounded[1][12] ? {sign, above, 12'h100} : {sign, leading, rounded[1][11:0]};
+      default: packed_float = rounded[2][12] ? {sign, above, 12'h100} : {sign, leading, rounded[2][11:0]};
+    endcase
   end
 
 endmodule
