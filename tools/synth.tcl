@@ -48,6 +48,8 @@ if {[llength $clamps]} {
 }
 
 read_sdc -read_dir /opt/signoff constraints/$level.sdc
+# aim at 85% of the period, with the 5% on-chip variation of sign-off
+set_layout_estimate -figures {aim 0.85 derate 0.05}
 synthesize
 
 write_netlist -flat -paths $out/synth.v
