@@ -64,12 +64,20 @@ set_input_delay {*}$core_clock -min 0.0 [get_ports adc_data*]
 # for outputs. The top's flop, wires and clamp take 60% of the period
 # (3.75 ns at 6.25 ns), so the group keeps 40% on its own side.
 set outside [expr {0.6 * $core_period}]
-set top_inputs [get_ports {rst_n ts_time* cfg_strip* tpl_req tpl_strip* tpl_addr* tpl_data* raw_req_valid raw_req_ring raw_req_time* raw_req_len* bist_geom bist_port bist_op* bist_addr* bist_data bist_clear test_scan_in*}]
+set top_inputs [get_ports {ts_time* cfg_strip* tpl_req tpl_strip* tpl_addr* tpl_data* raw_req_valid raw_req_ring raw_req_time* raw_req_len* bist_geom bist_port bist_op* bist_addr* bist_data bist_clear test_scan_in*}]
 set top_outputs [all_outputs]
 set_input_delay {*}$core_clock -max $outside $top_inputs
 set_input_delay {*}$core_clock -min 0.0 $top_inputs
 set_output_delay {*}$core_clock -max $outside $top_outputs
 set_output_delay {*}$core_clock -min 0.0 $top_outputs
+
+# group reset
+# The top's reset synchronizer for a group stands at the group's rst_n pin,
+# so the release reaches the pin 25% of the period after the clock edge and
+# the group keeps 75% for its reset tree.
+set reset_outside [expr {0.25 * $core_period}]
+set_input_delay {*}$core_clock -max $reset_outside [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
 
 # static ports
 # test_mode, test_scan_en and bist_en come from top-level pins that hold
