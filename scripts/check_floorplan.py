@@ -147,17 +147,20 @@ def check_group(check, settings, design, lef, macros):
     check.item(abs(design.die[3] - design.die[1] - float(settings["DIE_HEIGHT"])) < 0.01,
                f"die height {design.die[3] - design.die[1]:.2f} um (plan {settings['DIE_HEIGHT']})")
 
-    # east column in facing pairs
+    # east column in facing pairs, an odd last macro in R0
     column = sorted(macros, key=lambda m: m.y)
     east = [abs(box_of(m, lef)[2] - core[2]) < 0.01 for m in column]
     check.item(all(east), f"{len(column)} macros flush with the east core edge at {core[2]:.2f} um")
-    expected = settings["MACRO_COLUMN"].split()
-    check.item([m.master for m in column] == expected, "macro column holds " + " ".join(m.master for m in column))
     minimum = float(settings["MIN_PIN_CHANNEL"])
     for lower, upper in zip(column[0::2], column[1::2]):
         channel = box_of(upper, lef)[1] - box_of(lower, lef)[3]
         check.item(lower.orient == "FS" and upper.orient == "N" and channel >= minimum,
                    f"pair {lower.name} (MX) and {upper.name} (R0) share a pin channel of {channel:.1f} um (at least {minimum:.0f})")
+    if len(column) % 2:
+        last = column[-1]
+        room = box_of(last, lef)[1] - box_of(column[-2], lef)[3] if len(column) > 1 else box_of(last, lef)[1] - core[1]
+        check.item(last.orient == "N" and room >= minimum,
+                   f"{last.name} in R0 with {room:.1f} um for its pins below it (at least {minimum:.0f})")
 
     # utilization as the specification counts it
     free = free_area(core, macros, lef, settings)
@@ -202,6 +205,8 @@ def check_top(check, settings, design, lef, macros):
     width, height = design.die[2] - design.die[0], design.die[3] - design.die[1]
     limit = float(settings["MAX_AREA_MM2"])
     check.item(width * height / 1e6 <= limit, f"outline {width:.0f} x {height:.0f} um, {width * height / 1e6:.2f} mm2 (at most {limit})")
+    aspect, tolerance = (float(v) for v in settings["ASPECT_RATIO"].split())
+    check.item(abs(width / height - aspect) <= tolerance, f"aspect ratio {width / height:.2f}:1 ({aspect}:1 within {tolerance})")
 
     block = lef[settings["BLOCK_MASTER"]]
     south = float(settings["BLOCK_MARGIN_SOUTH"])

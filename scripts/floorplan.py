@@ -107,27 +107,23 @@ def plan_group(settings, netlist, lef):
     core_ury = core_lly + rows * ROW_HEIGHT
     core_llx = snap_up(margin, SITE_WIDTH)
 
-    # macro column, south to north, in facing pairs: MX below its channel, R0 above
-    masters = settings["MACRO_COLUMN"].split()
-    pool = {}
-    for name, master in sorted(netlist.instances.items(), key=lambda item: readers.natural_key(item[0])):
-        if master in masters:
-            pool.setdefault(master, []).append(name)
-    slots = []
-    for master in masters:
-        if not pool.get(master):
-            raise SystemExit(f"floorplan: no instance left for {master} in the macro column")
-        slots.append((pool[master].pop(0), master))
-    leftover = [name for names in pool.values() for name in names]
-    if leftover:
-        raise SystemExit(f"floorplan: macros outside the column: {leftover}")
+    # macro column, south to north: the first two template memories, the ring buffers, the other
+    # templates; each pair faces across its channel (MX below, R0 above) and an odd last one is R0
+    def named(master):
+        return sorted((n for n, m in netlist.instances.items() if m == master), key=readers.natural_key)
+    templates, rings = named(settings["MACRO_TEMPLATE"]), named(settings["MACRO_RING"])
+    slots = [(n, settings["MACRO_TEMPLATE"]) for n in templates[:2]] + \
+        [(n, settings["MACRO_RING"]) for n in rings] + [(n, settings["MACRO_TEMPLATE"]) for n in templates[2:]]
+    other = [n for n, m in netlist.instances.items() if m in lef and lef[m].kind == "BLOCK" and n not in dict(slots)]
+    if other or not slots:
+        raise SystemExit(f"floorplan: macros outside the column: {other}")
     pairs = [slots[index:index + 2] for index in range(0, len(slots), 2)]
-    pair_heights = [lef[a[1]].height + channel + lef[b[1]].height for a, b in pairs]
+    pair_heights = [sum(lef[m].height for _, m in pair) + channel * (len(pair) - 1) for pair in pairs]
+
     # equal gaps at both ends and between the pairs
     gap = (core_ury - core_lly - sum(pair_heights)) / (len(pairs) + 1)
     if gap < 2 * halo_y:
         raise SystemExit(f"floorplan: the column does not fit, {gap:.1f} um between pairs")
-
     # width from the cell area: free core at the target utilization, plus macros and halos
     macro_area = sum(lef[master].width * lef[master].height for _, master in slots)
     widest = max(lef[master].width for _, master in slots)
@@ -137,13 +133,17 @@ def plan_group(settings, netlist, lef):
         core_urx = core_llx + core_width
         places = []
         y = core_lly + gap
-        for (lower, upper), height in zip(pairs, pair_heights):
-            lower_macro, upper_macro = lef[lower[1]], lef[upper[1]]
+        for pair, height in zip(pairs, pair_heights):
             # macros start on a row edge so that the rows are cut cleanly
             lower_y = core_lly + round((y - core_lly) / ROW_HEIGHT) * ROW_HEIGHT
-            upper_y = core_lly + snap_up(lower_y + lower_macro.height + channel - core_lly, ROW_HEIGHT)
-            places.append((lower[0], lower[1], snap(core_urx - lower_macro.width), snap(lower_y), "MX"))
-            places.append((upper[0], upper[1], snap(core_urx - upper_macro.width), snap(upper_y), "R0"))
+            lower_name, lower_master = pair[0]
+            if len(pair) == 1:
+                places.append((lower_name, lower_master, snap(core_urx - lef[lower_master].width), snap(lower_y), "R0"))
+            else:
+                upper_name, upper_master = pair[1]
+                upper_y = core_lly + snap_up(lower_y + lef[lower_master].height + channel - core_lly, ROW_HEIGHT)
+                places.append((lower_name, lower_master, snap(core_urx - lef[lower_master].width), snap(lower_y), "MX"))
+                places.append((upper_name, upper_master, snap(core_urx - lef[upper_master].width), snap(upper_y), "R0"))
             y += height + gap
         core = (core_llx, core_lly, core_urx, core_ury)
         macro_boxes = [(x, y0, x + lef[m].width, y0 + lef[m].height) for _, m, x, y0, _ in places]

@@ -16,6 +16,7 @@ set STRIP_MACRO RM_IHPSG13_2P_256x32_c2_bm_bist
 set STRIP_MACRO_GAP 20
 set MACRO_HALO {10 5}
 set MAX_AREA_MM2 7.0
+set ASPECT_RATIO {4.5 0.2}
 
 # strip regions by unit, then the span that the hub is held to after placement
 set REGION_DENSITY 0.6
