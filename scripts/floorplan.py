@@ -216,9 +216,12 @@ def pin_commands(settings, netlist, die_width, die_height, west, east):
                      "-force_to_die_boundary")
     north = [p for p in bus_ports(netlist, settings["PINS_NORTH"].split()) if p != middle]
     south = bus_ports(netlist, settings["PINS_SOUTH"].split())
-    west_end, east_end = snap(west), snap(east)
-    lines.append(f"set_io_pin_constraint -region top:{west_end:.2f}-{east_end:.2f} -pin_names {{{' '.join(tcl_name(p) for p in north)}}}")
-    lines.append(f"set_io_pin_constraint -region bottom:{west_end:.2f}-{east_end:.2f} -pin_names {{{' '.join(tcl_name(p) for p in south)}}}")
+    # pins stand over the logic west of the column, and further east only where they need the room
+    pitch = readers.setting_float(settings, "PIN_PITCH")
+    for edge, names in (("top", north), ("bottom", south)):
+        end = min(max(east, west + len(names) * pitch), die_width - west)
+        lines.append(f"set_io_pin_constraint -region {edge}:{snap(west):.2f}-{snap(end):.2f} "
+                     f"-pin_names {{{' '.join(tcl_name(p) for p in names)}}}")
     missing = set(bus_ports(netlist, ["*"])) - set(north) - set(south) - {middle}
     if missing:
         raise SystemExit(f"floorplan: ports without a side: {sorted(missing)[:8]}")

@@ -16,6 +16,7 @@ set MACRO_RING RM_IHPSG13_2P_256x32_c2_bm_bist
 set PIN_LAYER_VERTICAL Metal4
 set PIN_LAYER_HORIZONTAL Metal3
 set PIN_NORTH_MIDDLE clk_core
+set PIN_PITCH 1.68
 set PINS_NORTH {clk_core rst_n ts_time cfg_* tpl_* raw_* hit_* bist_* test_*}
 set PINS_SOUTH {adc_data}
 
