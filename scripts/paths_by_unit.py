@@ -14,9 +14,9 @@ def unit_of(point):
     parts = name.split(".")
     if len(parts) == 1:
         return "(top)"
-    unit = parts[0]
-    if len(parts) > 2 and re.match(r"(u_strip|g_strip|strip|u_ring|g_ring|bank|boundary)", unit):
-        unit = parts[0] + "." + parts[1]
+    # a generate loop's copies count as one unit, named down to the unit inside the copy
+    depth = 3 if "[" in parts[0] else 1
+    unit = ".".join(parts[:min(depth, len(parts) - 1)])
     return re.sub(r"\[\d+\]", "[*]", unit)
 
 
