@@ -21,6 +21,10 @@ module ring_buffer (
   // verilator lint_off UNUSEDSIGNAL
   logic [31:0] port_data;
   // verilator lint_on UNUSEDSIGNAL
+  // the write port reads only in the hit buffer
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0] write_port_data;
+  // verilator lint_on UNUSEDSIGNAL
   logic [31:0] bist_port_data;
 
   sram_2p_256x32 u_sram (
@@ -31,6 +35,8 @@ module ring_buffer (
     .read_enable(read_enable),
     .read_addr(read_addr),
     .rdata(port_data),
+    .write_port_read(1'b0),
+    .write_port_rdata(write_port_data),
     .bist_en(bist_en),
     .bist_port(bist_port),
     .bist_enable(bist_enable),

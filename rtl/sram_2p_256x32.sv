@@ -6,6 +6,8 @@ module sram_2p_256x32 (
   input  logic read_enable,
   input  logic [7:0] read_addr,
   output logic [31:0] rdata,
+  input  logic write_port_read = 1'b0,
+  output logic [31:0] write_port_rdata,
   input  logic bist_en,
   input  logic bist_port,
   input  logic bist_enable,
@@ -20,17 +22,19 @@ module sram_2p_256x32 (
   logic bist_a;
   logic bist_b;
 
-  // port a writes, port b reads; bist works one port at a time
+  // port a writes, or reads write_addr in a cycle without a write; port b
+  // reads; bist works one port at a time
   assign bist_a = bist_enable & ~bist_port;
   assign bist_b = bist_enable & bist_port;
   assign rdata = dout_b;
+  assign write_port_rdata = dout_a;
   assign bist_rdata = bist_port ? dout_b : dout_a;
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK(clk),
-    .A_MEN(write_enable),
+    .A_MEN(write_enable | write_port_read),
     .A_WEN(write_enable),
-    .A_REN(1'b0),
+    .A_REN(write_port_read & ~write_enable),
     .A_ADDR(write_addr),
     .A_DIN(wdata),
     .A_DLY(1'b1),
