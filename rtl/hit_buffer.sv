@@ -33,16 +33,12 @@ module hit_buffer
   output logic [63:0] bist_rdata
 );
 
+  localparam int AHEAD = 8;
+
   typedef struct packed {
     logic valid;
     logic [TIME_BITS-1:0] time_value;
   } loss_t;
-
-  typedef enum logic [1:0] {
-    READ_NONE = 2'd0,
-    READ_SEARCH = 2'd1,
-    READ_PROBE = 2'd2
-  } read_kind_t;
 
   function automatic loss_t later(loss_t a, loss_t b);
     logic [TIME_BITS-1:0] difference;
@@ -68,67 +64,21 @@ module hit_buffer
   logic [7:0] count;
   logic writing;
   logic full;
-  logic empty;
 
   assign head_count = head;
   assign tail_count = tail;
   assign writing = write_valid && !bist_active;
   assign full = count == 8'd255;
-  assign empty = count == 8'd0;
-
-  // time of the tail entry, read by a probe while the buffer is not full
-  // or has been quiet for 64 cycles
-  logic [TIME_BITS-1:0] tail_time;
-  logic tail_aged;
-  logic tail_settled;
-  logic tail_known;
-  logic probe_busy;
-  logic probe_current;
-  logic [5:0] quiet;
 
   // removal: overwrite when full, retirement by age
   logic overwrite;
   logic retire;
   logic remove;
+  logic tail_aged;
 
   assign overwrite = writing && full;
-  assign retire = !overwrite && tail_known && tail_settled && tail_aged;
+  assign retire = !overwrite && tail_aged && !bist_active;
   assign remove = overwrite || retire;
-
-  // port b: search first, a probe waits at most eight cycles
-  logic [11:0] offset;
-  logic in_range;
-  logic probe_wanted;
-  logic probe_forced;
-  logic probe_go;
-  logic [2:0] probe_wait;
-
-  assign offset = read_entry - tail;
-  assign in_range = offset < {4'b0000, count};
-  assign probe_wanted = !tail_known && !probe_busy && !empty && !remove && !bist_active
-                     && (!full || quiet == 6'd63);
-  assign probe_forced = probe_wanted && probe_wait == 3'd7;
-  assign read_miss = read_request && (!in_range || bist_active);
-  assign read_grant = read_request && in_range && !bist_active && !probe_forced;
-  assign probe_go = probe_wanted && (!read_request || probe_forced);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      probe_wait <= '0;
-      quiet <= '0;
-    end else begin
-      if (probe_wanted && !probe_go) begin
-        probe_wait <= probe_wait + 1'b1;
-      end else begin
-        probe_wait <= '0;
-      end
-      if (writing) begin
-        quiet <= '0;
-      end else if (quiet != 6'd63) begin
-        quiet <= quiet + 1'b1;
-      end
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,6 +95,197 @@ module hit_buffer
     end
   end
 
+  // port b serves the search alone
+  logic [11:0] offset;
+  logic in_range;
+
+  assign offset = read_entry - tail;
+  assign in_range = offset < {4'b0000, count};
+  assign read_miss = read_request && (!in_range || bist_active);
+  assign read_grant = read_request && in_range && !bist_active;
+
+  // Port a reads ahead the times of the entries at the tail in cycles
+  // without a write, so that a removed entry's time is known when it leaves.
+  // Slot e mod 8 holds entry e while e is within 8 entries of the tail.
+  logic [TIME_BITS-1:0] ahead_time [AHEAD];
+  logic [AHEAD-1:0] ahead_valid;
+  logic [11:0] fetch;
+  logic [11:0] fetch_offset;
+  logic fetch_go;
+  logic fetch_skip;
+
+  assign fetch_offset = fetch - tail;
+  assign fetch_go = !writing && !bist_active && fetch_offset < 12'(AHEAD) && fetch_offset < {4'b0000, count};
+  assign fetch_skip = remove && fetch_offset == 12'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch <= '0;
+    end else if (bist_active) begin
+      fetch <= head;
+    end else if (fetch_go || fetch_skip) begin
+      fetch <= fetch + 1'b1;
+    end
+  end
+
+  // macro inputs from flops
+  logic write_enable_q;
+  logic fetch_enable_q;
+  logic [7:0] write_addr_q;
+  logic [HIT_RECORD_BITS-1:0] write_data_q;
+  logic read_enable_q;
+  logic [7:0] read_addr_q;
+  logic [2:0] search_stage;
+  logic [2:0] fetch_stage;
+  logic [11:0] fetch_entry [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_enable_q <= 1'b0;
+      fetch_enable_q <= 1'b0;
+      read_enable_q <= 1'b0;
+      search_stage <= '0;
+      fetch_stage <= '0;
+    end else begin
+      write_enable_q <= writing;
+      fetch_enable_q <= fetch_go;
+      read_enable_q <= read_grant;
+      if (bist_active) begin
+        search_stage <= '0;
+        fetch_stage <= '0;
+      end else begin
+        search_stage <= {search_stage[1:0], read_grant};
+        fetch_stage <= {fetch_stage[1:0], fetch_go};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_addr_q <= writing ? head[7:0] : fetch[7:0];
+    write_data_q <= write_record;
+    read_addr_q <= read_entry[7:0];
+    fetch_entry[0] <= fetch;
+    fetch_entry[1] <= fetch_entry[0];
+    fetch_entry[2] <= fetch_entry[1];
+  end
+
+  logic [31:0] rdata_low;
+  logic [31:0] rdata_high;
+  logic [31:0] fetch_rdata_low;
+  logic [31:0] fetch_rdata_high;
+
+  // bist read data is taken from the port outputs below, after their flops
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0] bist_mux_low;
+  logic [31:0] bist_mux_high;
+  // verilator lint_on UNUSEDSIGNAL
+
+  sram_2p_256x32 u_low (
+    .clk(clk),
+    .write_enable(write_enable_q),
+    .write_addr(write_addr_q),
+    .wdata(write_data_q[31:0]),
+    .read_enable(read_enable_q),
+    .read_addr(read_addr_q),
+    .rdata(rdata_low),
+    .write_port_read(fetch_enable_q),
+    .write_port_rdata(fetch_rdata_low),
+    .bist_en(bist_en),
+    .bist_port(bist_port),
+    .bist_enable(bist_enable),
+    .bist_write(bist_write),
+    .bist_addr(bist_addr),
+    .bist_wdata(bist_wdata),
+    .bist_rdata(bist_mux_low)
+  );
+
+  sram_2p_256x32 u_high (
+    .clk(clk),
+    .write_enable(write_enable_q),
+    .write_addr(write_addr_q),
+    .wdata({4'b0000, write_data_q[HIT_RECORD_BITS-1:32]}),
+    .read_enable(read_enable_q),
+    .read_addr(read_addr_q),
+    .rdata(rdata_high),
+    .write_port_read(fetch_enable_q),
+    .write_port_rdata(fetch_rdata_high),
+    .bist_en(bist_en),
+    .bist_port(bist_port),
+    .bist_enable(bist_enable),
+    .bist_write(bist_write),
+    .bist_addr(bist_addr),
+    .bist_wdata(bist_wdata),
+    .bist_rdata(bist_mux_high)
+  );
+
+  // Read data of both ports goes straight into flops at the macro pins. The
+  // bist port select follows the flops, because the wrapper's own select
+  // left too little of the cycle after the macro's read delay.
+  logic [63:0] port_b_data;
+  logic [63:0] port_a_data;
+  logic bist_port_q;
+
+  always_ff @(posedge clk) begin
+    port_b_data <= {rdata_high, rdata_low};
+    port_a_data <= {fetch_rdata_high, fetch_rdata_low};
+    bist_port_q <= bist_port;
+  end
+
+  assign bist_rdata = bist_port_q ? port_b_data : port_a_data;
+  assign read_data_valid = search_stage[2];
+  assign read_data = port_b_data[HIT_RECORD_BITS-1:0];
+
+  // look-ahead slots
+  logic [TIME_BITS-1:0] fetched_time;
+  logic [11:0] fetched_offset;
+  logic fetched_keep;
+
+  assign fetched_time = port_a_data[STRIP_HIT_BITS-1 -: TIME_BITS];
+  assign fetched_offset = fetch_entry[2] - tail;
+  assign fetched_keep = fetch_stage[2] && fetched_offset < 12'(AHEAD) && !(remove && fetched_offset == 12'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_valid <= '0;
+    end else if (bist_active) begin
+      ahead_valid <= '0;
+    end else begin
+      for (int slot = 0; slot < AHEAD; slot++) begin
+        if (fetched_keep && fetch_entry[2][2:0] == 3'(slot)) begin
+          ahead_valid[slot] <= 1'b1;
+        end else if (remove && tail[2:0] == 3'(slot)) begin
+          ahead_valid[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetched_keep) begin
+      ahead_time[fetch_entry[2][2:0]] <= fetched_time;
+    end
+  end
+
+  // Retirement takes the tail's time from its slot over two registered
+  // steps, so it waits until the tail has stood still for two cycles.
+  logic front_valid;
+  logic [TIME_BITS-1:0] front_time;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front_valid <= 1'b0;
+      tail_aged <= 1'b0;
+    end else begin
+      front_valid <= ahead_valid[tail[2:0]] && !remove && !bist_active;
+      tail_aged <= front_valid && !remove && !bist_active
+                   && now - front_time >= TIME_BITS'(RETIRE_AGE - 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    front_time <= ahead_time[tail[2:0]];
+  end
+
   // write epochs: the head at each 64-cycle boundary since which entries
   // were written. an entry below a boundary's head was written before that
   // boundary, so its hit time lies before it. a full list skips boundaries,
@@ -157,23 +298,26 @@ module hit_buffer
   logic epoch_empty;
   logic epoch_push;
   logic epoch_pop;
+  logic epoch_front_valid;
+  logic [11:0] epoch_front_head;
+  logic [TIME_BITS-1:6] epoch_front_time;
   logic [11:0] epoch_left;
-  logic [TIME_BITS-1:0] tail_bound;
 
   assign epoch_empty = epoch_write == epoch_read;
   assign epoch_push = now[5:0] == 6'd0 && head != epoch_last && (epoch_write - epoch_read) != 5'd16;
-  assign epoch_left = epoch_head[epoch_read[3:0]] - tail;
-  assign epoch_pop = !epoch_empty && (epoch_left == 12'd0 || epoch_left[11]);
-  assign tail_bound = epoch_empty ? now : {epoch_time[epoch_read[3:0]], 6'd0} - 1'b1;
+  assign epoch_left = epoch_front_head - tail;
+  assign epoch_pop = epoch_front_valid && (epoch_left == 12'd0 || epoch_left[11]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       epoch_write <= '0;
       epoch_read <= '0;
       epoch_last <= '0;
+      epoch_front_valid <= 1'b0;
     end else if (bist_active) begin
       epoch_read <= epoch_write;
       epoch_last <= head;
+      epoch_front_valid <= 1'b0;
     end else begin
       if (epoch_push) begin
         epoch_write <= epoch_write + 1'b1;
@@ -182,6 +326,7 @@ module hit_buffer
       if (epoch_pop) begin
         epoch_read <= epoch_read + 1'b1;
       end
+      epoch_front_valid <= !epoch_empty && !epoch_pop;
     end
   end
 
@@ -190,170 +335,70 @@ module hit_buffer
       epoch_head[epoch_write[3:0]] <= head;
       epoch_time[epoch_write[3:0]] <= now[TIME_BITS-1:6];
     end
+    epoch_front_head <= epoch_head[epoch_read[3:0]];
+    epoch_front_time <= epoch_time[epoch_read[3:0]];
   end
 
-  // macro inputs from flops
-  logic write_enable_q;
-  logic [7:0] write_addr_q;
-  logic [HIT_RECORD_BITS-1:0] write_data_q;
-  logic read_enable_q;
-  logic [7:0] read_addr_q;
-  read_kind_t kind_issued;
-  read_kind_t kind_macro;
-  read_kind_t kind_returned;
+  // Removed entry's time: its slot when the look-ahead holds it, else the
+  // bound of the first epoch above it. When the epoch front still lags
+  // behind the entry, now stands in, which is also a bound.
+  logic removed_valid;
+  logic removed_known;
+  logic [11:0] removed_entry;
+  logic [TIME_BITS-1:0] removed_slot_time;
+  logic bound_valid;
+  logic bound_known;
+  logic [11:0] bound_entry;
+  logic [TIME_BITS-1:0] bound_slot_time;
+  logic [11:0] bound_head;
+  logic [TIME_BITS-1:6] bound_epoch;
+  logic bound_epoch_valid;
+  logic [TIME_BITS-1:0] bound_now;
+  logic [11:0] bound_left;
+  logic [TIME_BITS-1:0] bound_time;
+  loss_t removed_choice;
+
+  assign bound_left = bound_head - bound_entry;
+  assign bound_time = bound_epoch_valid && bound_left != 12'd0 && !bound_left[11]
+                      ? {bound_epoch, 6'd0} - 1'b1 : bound_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_enable_q <= 1'b0;
-      read_enable_q <= 1'b0;
-      kind_issued <= READ_NONE;
-      kind_macro <= READ_NONE;
-      kind_returned <= READ_NONE;
-    end else begin
-      write_enable_q <= writing;
-      read_enable_q <= probe_go || read_grant;
-      if (bist_active) begin
-        kind_issued <= READ_NONE;
-        kind_macro <= READ_NONE;
-        kind_returned <= READ_NONE;
-      end else begin
-        if (probe_go) begin
-          kind_issued <= READ_PROBE;
-        end else if (read_grant) begin
-          kind_issued <= READ_SEARCH;
-        end else begin
-          kind_issued <= READ_NONE;
-        end
-        kind_macro <= kind_issued;
-        kind_returned <= kind_macro;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    write_addr_q <= head[7:0];
-    write_data_q <= write_record;
-    if (probe_go) begin
-      read_addr_q <= tail[7:0];
-    end else begin
-      read_addr_q <= read_entry[7:0];
-    end
-  end
-
-  logic [31:0] rdata_low;
-  logic [31:0] rdata_high;
-  logic [31:0] bist_rdata_low;
-  logic [31:0] bist_rdata_high;
-
-  sram_2p_256x32 u_low (
-    .clk(clk),
-    .write_enable(write_enable_q),
-    .write_addr(write_addr_q),
-    .wdata(write_data_q[31:0]),
-    .read_enable(read_enable_q),
-    .read_addr(read_addr_q),
-    .rdata(rdata_low),
-    .bist_en(bist_en),
-    .bist_port(bist_port),
-    .bist_enable(bist_enable),
-    .bist_write(bist_write),
-    .bist_addr(bist_addr),
-    .bist_wdata(bist_wdata),
-    .bist_rdata(bist_rdata_low)
-  );
-
-  sram_2p_256x32 u_high (
-    .clk(clk),
-    .write_enable(write_enable_q),
-    .write_addr(write_addr_q),
-    .wdata({4'b0000, write_data_q[HIT_RECORD_BITS-1:32]}),
-    .read_enable(read_enable_q),
-    .read_addr(read_addr_q),
-    .rdata(rdata_high),
-    .bist_en(bist_en),
-    .bist_port(bist_port),
-    .bist_enable(bist_enable),
-    .bist_write(bist_write),
-    .bist_addr(bist_addr),
-    .bist_wdata(bist_wdata),
-    .bist_rdata(bist_rdata_high)
-  );
-
-  // read data straight into flops at the macro pins
-  logic [HIT_RECORD_BITS-1:0] returned;
-  logic [TIME_BITS-1:0] returned_time;
-
-  always_ff @(posedge clk) begin
-    returned <= {rdata_high[HIT_RECORD_BITS-33:0], rdata_low};
-    bist_rdata <= {bist_rdata_high, bist_rdata_low};
-  end
-
-  assign returned_time = returned[STRIP_HIT_BITS-1 -: TIME_BITS];
-  assign read_data_valid = kind_returned == READ_SEARCH;
-  assign read_data = returned;
-
-  // probe bookkeeping
-  logic probe_back;
-
-  assign probe_back = kind_returned == READ_PROBE;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tail_known <= 1'b0;
-      probe_busy <= 1'b0;
-      probe_current <= 1'b0;
+      removed_valid <= 1'b0;
+      bound_valid <= 1'b0;
+      removed_choice <= '0;
     end else if (bist_active) begin
-      tail_known <= 1'b0;
-      probe_busy <= 1'b0;
-      probe_current <= 1'b0;
+      removed_valid <= 1'b0;
+      bound_valid <= 1'b0;
+      removed_choice <= '0;
     end else begin
-      if (probe_go) begin
-        probe_busy <= 1'b1;
-        probe_current <= 1'b1;
-      end else if (probe_back) begin
-        probe_busy <= 1'b0;
-        probe_current <= 1'b0;
-      end else if (remove) begin
-        probe_current <= 1'b0;
-      end
-
-      if (remove) begin
-        tail_known <= 1'b0;
-      end else if (probe_back && probe_current) begin
-        tail_known <= 1'b1;
-      end
+      removed_valid <= remove;
+      bound_valid <= removed_valid;
+      removed_choice <= '{valid: bound_valid, time_value: bound_known ? bound_slot_time : bound_time};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (probe_back && probe_current && !remove) begin
-      tail_time <= returned_time;
-    end
+    removed_known <= ahead_valid[tail[2:0]];
+    removed_slot_time <= ahead_time[tail[2:0]];
+    removed_entry <= tail;
+    bound_known <= removed_known;
+    bound_slot_time <= removed_slot_time;
+    bound_entry <= removed_entry;
+    bound_head <= epoch_front_head;
+    bound_epoch <= epoch_front_time;
+    bound_epoch_valid <= epoch_front_valid;
+    bound_now <= now;
   end
 
-  // The age compare is registered one cycle early, so it is ignored in the
-  // cycle after a new tail time is loaded.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tail_aged <= 1'b0;
-      tail_settled <= 1'b0;
-    end else begin
-      tail_aged <= now - tail_time >= TIME_BITS'(RETIRE_AGE - 1);
-      tail_settled <= !(probe_back && probe_current && !remove);
-    end
-  end
-
-  // incomplete mark: latest time among removed entries and merge drops,
-  // with the write-epoch bound for an entry whose time was not read
+  // incomplete mark: latest time among removed entries and merge drops
   loss_t removed;
   loss_t merge_loss;
   loss_t candidate;
   loss_t mark;
   loss_t mark_kept;
-  logic [TIME_BITS-1:0] removed_time;
   logic [TIME_BITS-1:0] mark_age;
 
-  assign removed_time = tail_known ? tail_time : tail_bound;
   assign mark_age = now - mark.time_value;
   assign mark_kept = '{valid: mark.valid && !mark_age[TIME_BITS-1], time_value: mark.time_value};
 
@@ -364,7 +409,8 @@ module hit_buffer
       candidate <= '0;
       mark <= '0;
     end else begin
-      removed <= '{valid: remove && recent(removed_time, now), time_value: removed_time};
+      removed <= '{valid: removed_choice.valid && recent(removed_choice.time_value, now),
+                   time_value: removed_choice.time_value};
       merge_loss <= '{valid: merge_loss_valid, time_value: merge_loss_time};
       candidate <= later(removed, merge_loss);
       if (bist_active) begin

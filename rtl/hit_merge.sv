@@ -138,18 +138,34 @@ module hit_merge
     end
   end
 
+  // popped record registered ahead of the age check
+  logic popped_valid;
+  hit_record_t popped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      popped_valid <= 1'b0;
+    end else begin
+      popped_valid <= merged_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    popped <= merged;
+  end
+
   // age check before the buffer write
-  logic [TIME_BITS-1:0] merged_age;
+  logic [TIME_BITS-1:0] popped_age;
   logic in_time;
   logic keep;
   logic drop_late;
   logic drop_stopped;
 
-  assign merged_age = now - merged.hit.time_coarse;
-  assign in_time = merged_age < TIME_BITS'(HIT_LATENCY);
-  assign keep = merged_valid && in_time && run;
-  assign drop_late = merged_valid && !in_time;
-  assign drop_stopped = merged_valid && in_time && !run;
+  assign popped_age = now - popped.hit.time_coarse;
+  assign in_time = popped_age < TIME_BITS'(HIT_LATENCY);
+  assign keep = popped_valid && in_time && run;
+  assign drop_late = popped_valid && !in_time;
+  assign drop_stopped = popped_valid && in_time && !run;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -162,7 +178,7 @@ module hit_merge
   end
 
   always_ff @(posedge clk) begin
-    write_record <= merged;
+    write_record <= popped;
   end
 
   // lost-hit count of the cycle; a late drop is counted one cycle later to
@@ -213,8 +229,8 @@ module hit_merge
                             time_value: in_data[g].hit.time_coarse};
         end
       end
-      candidate[GROUPS] <= '{valid: (drop_late || drop_stopped) && recent(merged.hit.time_coarse, now),
-                             time_value: merged.hit.time_coarse};
+      candidate[GROUPS] <= '{valid: (drop_late || drop_stopped) && recent(popped.hit.time_coarse, now),
+                             time_value: popped.hit.time_coarse};
       pair[0] <= later(candidate[0], candidate[1]);
       pair[1] <= later(candidate[2], candidate[3]);
       pair[2] <= candidate[GROUPS];

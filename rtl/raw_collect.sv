@@ -124,7 +124,6 @@ module raw_collect
   // the group writes sample t into its ring at the end of cycle t + 2, so a
   // request set up when now = S + W reaches the group in cycle S + W + 2,
   // the first cycle with the whole window in the ring
-  assign window_age = now - first_time;
   assign written = window_age >= TIME_BITS'(length) || window_age[TIME_BITS-1];
   assign group = ring_group(ring);
   assign next_group = ring_group(next_ring);
@@ -231,10 +230,15 @@ module raw_collect
     end
   end
 
+  // now - S is counted in a register to keep the subtraction off the
+  // state path
   always_ff @(posedge clk) begin
     if (trigger_take) begin
       first_time <= trigger_time - {8'd0, raw_pre};
+      window_age <= now + 1'b1 + {8'd0, raw_pre} - trigger_time;
       number <= trigger_number;
+    end else begin
+      window_age <= window_age + 1'b1;
     end
     if (state == COLLECT_NEXT) begin
       block_base <= word_write;

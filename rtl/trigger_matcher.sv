@@ -222,8 +222,9 @@ module trigger_matcher
   logic [11:0] split;
   logic [11:0] late_pointer;
   logic [11:0] search_end;
-  logic [11:0] remaining;
-  logic [11:0] late_remaining;
+  logic [11:0] main_left;
+  logic [11:0] late_left;
+  logic reload;
   logic [3:0] settle;
   logic [8:0] record_count;
   logic [TIME_BITS-1:0] trigger_age;
@@ -261,10 +262,11 @@ module trigger_matcher
 
   assign due = trigger_age >= start_delay;
 
-  assign remaining = split - pointer;
-  assign more = remaining != 12'd0 && !remaining[11];
-  assign late_remaining = search_end - late_pointer;
-  assign late_more = late_remaining != 12'd0 && !late_remaining[11];
+  // The entries left in each part are counted in registers, so that no
+  // subtraction lies in front of the request. A jump of either pointer
+  // (search start, miss, rewind) recounts them in a cycle without a request.
+  assign more = main_left != 12'd0 && !main_left[11];
+  assign late_more = late_left != 12'd0 && !late_left[11];
 
   // the main part of the window goes first while the item fifo has room;
   // entries written after the window end hold only late hits and are read
@@ -272,7 +274,7 @@ module trigger_matcher
   assign use_main = more && item_free != 4'd0;
   assign use_late = !use_main && late_more;
   assign read_entry = use_main ? pointer : late_pointer;
-  assign read_request = state == SEARCH_READ && (use_main || use_late);
+  assign read_request = state == SEARCH_READ && !reload && (use_main || use_late);
   assign search_take = state == SEARCH_IDLE && search_read != fifo_write;
   assign mark_offset = loss_time - window_start;
   assign incomplete = loss_valid && !mark_offset[TIME_BITS-1];
@@ -402,6 +404,9 @@ module trigger_matcher
       split <= '0;
       late_pointer <= '0;
       search_end <= '0;
+      main_left <= '0;
+      late_left <= '0;
+      reload <= 1'b0;
       settle <= '0;
       first_read <= 1'b0;
       miss_seen <= 1'b0;
@@ -444,6 +449,7 @@ module trigger_matcher
             split <= split_entry;
             late_pointer <= split_entry;
             search_end <= search_limit;
+            reload <= 1'b1;
             first_read <= 1'b1;
             miss_seen <= 1'b0;
             stale <= trigger_age[TIME_BITS-1];
@@ -460,16 +466,25 @@ module trigger_matcher
             if (late_back) begin
               late_pointer <= late_back_entry;
             end
+            reload <= 1'b1;
+          end else if (reload) begin
+            main_left <= split - pointer;
+            late_left <= search_end - late_pointer;
+            reload <= 1'b0;
           end else if (read_miss && use_main) begin
             pointer <= tail_count;
+            reload <= 1'b1;
           end else if (read_miss) begin
             late_pointer <= tail_count;
+            reload <= 1'b1;
           end else if (read_grant && use_main) begin
             pointer <= pointer + 1'b1;
+            main_left <= main_left - 1'b1;
           end else if (read_grant) begin
             late_pointer <= late_pointer + 1'b1;
+            late_left <= late_left - 1'b1;
           end
-          if (!more && !late_more && !in_flight) begin
+          if (!more && !late_more && !in_flight && !reload) begin
             settle <= 4'(SETTLE_CYCLES);
             state <= SEARCH_SETTLE;
           end
