@@ -19,16 +19,37 @@ MACRO_ORIENTS = {"N": "R0", "FS": "MX"}
 
 
 class Check:
-    def __init__(self):
-        self.failures = 0
+    """Items pass or fail; a failing item whose key stands in the pending list is reported open."""
 
-    def item(self, ok, text):
-        print(("pass  " if ok else "FAIL  ") + text)
-        if not ok:
+    def __init__(self, level, pending):
+        self.prefix = f"floorplan_{level}_"
+        self.pending = {key for key in pending if key.startswith(self.prefix)}
+        self.failures = 0
+        self.open = set()
+
+    def item(self, ok, text, key=None):
+        name = self.prefix + key if key else None
+        if ok:
+            print("pass  " + text)
+        elif name in self.pending:
+            print(f"open  {text} ({name})")
+            self.open.add(name)
+        else:
+            print("FAIL  " + text)
             self.failures += 1
 
-    def note(self, text):
-        print("note  " + text)
+    def finish(self):
+        for name in sorted(self.pending - self.open):
+            self.item(False, f"pending row {name} covers nothing that fails, so it must go")
+
+
+def read_pending(path):
+    keys = set()
+    if Path(path).exists():
+        for line in Path(path).read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
 
 
 def box_of(component, lef):
@@ -166,7 +187,7 @@ def check_group(check, settings, design, lef, macros):
     free = free_area(core, macros, lef, settings)
     cells = cell_area(design, lef)
     target = float(settings["CORE_UTILIZATION"])
-    check.item(cells / free * 100 <= target, f"utilization {cells / free * 100:.1f}% of {free:.0f} um2 free core"
+    check.item(cells / free * 100 <= target, key="utilization", text=f"utilization {cells / free * 100:.1f}% of {free:.0f} um2 free core"
                f" (cells {cells:.0f} um2, target {target:.0f}%)")
 
     # read-data flops in the pin channel of their macro, through any buffers that repair added
@@ -204,9 +225,9 @@ def check_top(check, settings, design, lef, macros):
     core = core_of(design)
     width, height = design.die[2] - design.die[0], design.die[3] - design.die[1]
     limit = float(settings["MAX_AREA_MM2"])
-    check.item(width * height / 1e6 <= limit, f"outline {width:.0f} x {height:.0f} um, {width * height / 1e6:.2f} mm2 (at most {limit})")
+    check.item(width * height / 1e6 <= limit, key="outline", text=f"outline {width:.0f} x {height:.0f} um, {width * height / 1e6:.2f} mm2 (at most {limit})")
     aspect, tolerance = (float(v) for v in settings["ASPECT_RATIO"].split())
-    check.item(abs(width / height - aspect) <= tolerance, f"aspect ratio {width / height:.2f}:1 ({aspect}:1 within {tolerance})")
+    check.item(abs(width / height - aspect) <= tolerance, key="aspect", text=f"aspect ratio {width / height:.2f}:1 ({aspect}:1 within {tolerance})")
 
     block = lef[settings["BLOCK_MASTER"]]
     south = float(settings["BLOCK_MARGIN_SOUTH"])
@@ -237,7 +258,7 @@ def check_top(check, settings, design, lef, macros):
         worst = max(worst, (used / free * 100 if free > 0 else 0.0, x))
         x += window
     print("note  strip utilization by window: " + ", ".join(f"{int(x)}: {u:.0f}%" for x, u in free_boxes))
-    check.item(worst[0] <= float(settings["STRIP_WINDOW_UTILIZATION"]),
+    check.item(worst[0] <= float(settings["STRIP_WINDOW_UTILIZATION"]), key="strip", text=
                f"no {window:.0f} um window of the strip above {settings['STRIP_WINDOW_UTILIZATION']}%"
                f" (worst {worst[0]:.0f}% from {worst[1]:.0f} um)")
 
@@ -258,7 +279,7 @@ def check_top(check, settings, design, lef, macros):
             continue
         low, high = spans[span]
         inside = sum(1 for c in members if low <= c.x <= high and c.y >= strip_low)
-        check.item(inside >= 0.9 * len(members), f"{inside} of {len(members)} cells of {' '.join(units)} in the {span} span"
+        check.item(inside >= 0.9 * len(members), key=span, text=f"{inside} of {len(members)} cells of {' '.join(units)} in the {span} span"
                    f" of the strip ({low:.0f} to {high:.0f} um)")
 
     # pins
@@ -330,6 +351,7 @@ def check_scan(check, settings, design, lef):
         domains = {tracer.clock_of(name) for name in chain}
         ends_badly = chain and any(fnmatch.fnmatchcase(chain[-1], p) for p in no_end)
         check.item(closed and len(chain) <= limit and domains == {clock} and not ends_badly,
+                   key="chains" if closed and domains == {clock} and not ends_badly else None, text=
                    f"chain {index}: {len(chain)} flops on {','.join(sorted(str(d) for d in domains))} from {scan_in} to "
                    f"{scan_out if closed else 'nowhere'} (at most {limit} on {clock})"
                    + (f", ends on {chain[-1]}" if ends_badly else ""))
@@ -345,6 +367,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--limits", help="the level's locked limits; default from the design's name")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
     settings = readers.read_settings(args.settings)
@@ -352,7 +375,7 @@ def main():
     lef = readers.read_lef(args.lef)
     limits_path = args.limits or f"signoff/{settings['DESIGN_NAME']}.limits.toml"
     limits = tomllib.loads(Path(limits_path).read_text())
-    check = Check()
+    check = Check(settings["DESIGN_NAME"], read_pending(args.pending))
     print(f"{settings['DESIGN_NAME']}: {args.def_file}")
     check.item(design.name == settings["DESIGN_NAME"], f"design {design.name}")
     missing = sorted({c.master for c in design.components.values() if c.master not in lef})
@@ -369,7 +392,8 @@ def main():
     else:
         check_group(check, settings, design, lef, macros)
     check_scan(check, settings, design, lef)
-    print(f"{settings['DESIGN_NAME']}: {check.failures} failed")
+    check.finish()
+    print(f"{settings['DESIGN_NAME']}: {check.failures} failed, {len(check.open)} open")
     return 1 if check.failures else 0
 
 
