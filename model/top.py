@@ -252,6 +252,30 @@ def expected_frame(number, trigger_time, hits, config, arrival=None):
     return ExpectedFrame(number & 0xFF, trigger_time & 0xFFFF, frame_header(number, trigger_time), records)
 
 
+def absolute_time(time_value, cycle):
+    """The latest cycle at or before `cycle` whose time stamp is `time_value`."""
+    return cycle - time_wrap(cycle - time_value)
+
+
+def flag_bounds(trigger_time, arrival, config, losses, search_start, search_end):
+    """Whether the frame of a trigger must carry the incomplete flag, and whether it may.
+
+    losses is a list of (time, cycle) of every hit the hub lost, with the
+    hit's own 16-bit time and the cycle of the loss. A hit lost by the start
+    of the frame's search with a time at or after the window start S must
+    set the flag. One lost after the start and by the end of the search may
+    set it, as may a hit lost after the window end, since the hub keeps only
+    the latest loss. A trigger dated in the future must be flagged.
+    """
+    pre, _ = config.window()
+    trigger = absolute_trigger_time(trigger_time, arrival)
+    if trigger > arrival:
+        return True, True
+    start = trigger - pre
+    late_enough = [cycle for time_value, cycle in losses if absolute_time(time_value, cycle) >= start]
+    return any(cycle <= search_start for cycle in late_enough), any(cycle <= search_end for cycle in late_enough)
+
+
 def expected_raw_blocks(number, trigger_time, raw, config):
     """Header and words of each raw block of one trigger, uncut.
 

@@ -257,6 +257,40 @@ module hub_bench;
     end
   end
 
+  // Every lost hit is reported with its own time: merge drops, entries
+  // removed from the hit buffer (their times kept here by entry number) and
+  // BIST, which loses the whole buffer.
+  logic [TIME_BITS-1:0] entry_time [4096];
+  logic [11:0] tail_seen;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (write_valid && !bist_active) begin
+        entry_time[head_count] = write_record[STRIP_HIT_BITS-1 -: TIME_BITS];
+      end
+      if (bist_active) begin
+        $fwrite(output_file, "X %0d %0d\n", now, cycle);
+      end else if (tail_count != tail_seen) begin
+        $fwrite(output_file, "X %0d %0d\n", entry_time[tail_seen], cycle);
+        if (!u_hit_buffer.removed_known) begin
+          $fwrite(output_file, "F %0d\n", cycle);
+        end
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        if (u_hit_merge.drop_full[g]) begin
+          $fwrite(output_file, "X %0d %0d\n", u_hit_merge.in_data[g].hit.time_coarse, cycle);
+        end
+        if (u_hit_merge.drop_down[g] || u_hit_merge.in_lost[g]) begin
+          $fwrite(output_file, "X %0d %0d\n", now, cycle);
+        end
+      end
+      if (u_hit_merge.drop_late || u_hit_merge.drop_stopped) begin
+        $fwrite(output_file, "X %0d %0d\n", u_hit_merge.popped.hit.time_coarse, cycle);
+      end
+    end
+    tail_seen = tail_count;
+  end
+
   // event file
   int stimulus;
   int output_file;
@@ -324,7 +358,8 @@ module hub_bench;
         search_reads++;
       end
       if (u_trigger_matcher.state == u_trigger_matcher.SEARCH_CLOSE && u_trigger_matcher.item_free != 0) begin
-        $fwrite(output_file, "S %0d %0d %0d\n", u_trigger_matcher.search_number, cycle - search_start, search_reads);
+        $fwrite(output_file, "S %0d %0d %0d %0d %0d\n", u_trigger_matcher.search_number, cycle - search_start,
+                search_reads, search_start, cycle);
       end
       lost_total += int'(lost_count);
       dropped_total += int'(trigger_dropped);

@@ -58,6 +58,8 @@ class Case:
     expect_cut: bool = False
     expect_drops: bool = False
     expect_lost: bool = False
+    exact_flag: bool = True
+    expect_removed: bool = False
     figure: bool = False
     busy: set = field(default_factory=set)
 
@@ -154,7 +156,8 @@ def case_trigger_full(seed):
 def case_overflow(seed):
     rng = random.Random(seed)
     config = top.Config(pre=300, post=200)
-    case = Case("overflow", config, 5000, expect_complete=False, expect_flagged=True, expect_lost=True)
+    case = Case("overflow", config, 5000, expect_complete=False, expect_flagged=True, expect_lost=True,
+                exact_flag=False)
     for cycle in range(500, 1100):
         for group in range(GROUPS):
             if rng.random() < 0.45:
@@ -255,6 +258,26 @@ def case_snapshot_edge(seed):
     return case
 
 
+def case_overwrite_exact(seed):
+    """A full buffer overwrites entries just older than a window that stays whole.
+
+    Writes every other cycle keep the buffer full without starving the
+    look-ahead. The last overwritten entries lie a few cycles before S, and
+    the 64-cycle boundary after their writes lies after S, so a bound
+    instead of their own times would flag the complete frame.
+    """
+    rng = random.Random(seed)
+    config = top.Config(pre=256, post=200)
+    case = Case("overwrite_exact", config, 2600, expect_removed=True)
+    window_start = 64 * 20 + 40
+    older = [window_start - 30 - 2 * index for index in range(120)]
+    newer = [window_start + 2 * index for index in range(255)]
+    for index, hit_time in enumerate(sorted(older) + newer):
+        case.hit(rng, hit_time + 4, index % GROUPS, 4)
+    case.trigger(window_start + config.pre + 20, window_start + config.pre)
+    return case
+
+
 def raw_edge(name, latency_over, spacing_over, expect_cut):
     """Triggers on the edge of the raw envelope, or one cycle beyond it."""
     def make(seed):
@@ -285,6 +308,7 @@ CASES = [
     case_bist,
     case_future,
     case_snapshot_edge,
+    case_overwrite_exact,
     raw_edge("raw_envelope", 0, 0, False),
     raw_edge("raw_late", 1, 1, True),
     raw_edge("raw_close", 0, -1, True),
@@ -298,15 +322,21 @@ def read_output(path):
     cycles = []
     searches = []
     counters = {}
+    losses = []
     for line in path.read_text().splitlines():
         parts = line.split()
         if parts[0] == "W":
             words.append((int(parts[1], 16), int(parts[2])))
             cycles.append(int(parts[3]))
         elif parts[0] == "S":
-            searches.append((int(parts[1]), int(parts[2]), int(parts[3])))
+            searches.append(tuple(int(part) for part in parts[1:6]))
         elif parts[0] == "C":
             counters[parts[1]] = int(parts[2])
+        elif parts[0] == "X":
+            losses.append((int(parts[1]), int(parts[2])))
+        elif parts[0] == "F":
+            counters["bounds"] = counters.get("bounds", 0) + 1
+    counters["losses"] = losses
     return words, cycles, searches, counters
 
 
@@ -343,6 +373,17 @@ def check(case, words, searches, counters, cycles=None):
     for number, (frame, (trigger_time, arrival)) in enumerate(zip(frames, accepted)):
         expected = top.expected_frame(number, trigger_time, case.hits, case.config, arrival)
         errors += [f"frame {number}: {message}" for message in expected.check(frame)]
+
+    # the flag follows the lost hits, except where a burst outran the
+    # hit buffer's look-ahead and a removal took a bound
+    if case.exact_flag:
+        for number, (frame, (trigger_time, arrival), search) in enumerate(zip(frames, accepted, searches)):
+            required, allowed = top.flag_bounds(trigger_time, arrival, case.config, counters["losses"],
+                                                search[3], search[4])
+            if required and not frame.incomplete:
+                errors.append(f"frame {number}: not flagged, though a hit at or after its window start was lost")
+            if frame.incomplete and not allowed:
+                errors.append(f"frame {number}: flagged, though no hit at or after its window start was lost")
 
     flagged = sum(frame.incomplete for frame in frames)
     if case.expect_complete and flagged:
@@ -384,9 +425,9 @@ def check(case, words, searches, counters, cycles=None):
 
     figures = {}
     if searches:
-        figures["search_cycles_max"] = max(cycles for _, cycles, _ in searches)
-        figures["search_reads_max"] = max(reads for _, _, reads in searches)
-        figures["search_reads_mean"] = round(sum(reads for _, _, reads in searches) / len(searches), 1)
+        figures["search_cycles_max"] = max(search[1] for search in searches)
+        figures["search_reads_max"] = max(search[2] for search in searches)
+        figures["search_reads_mean"] = round(sum(search[2] for search in searches) / len(searches), 1)
     if cycles and accepted:
         figures["trailer_lag_max"] = trailer_lag(case, words, cycles, accepted)
     if words:
@@ -395,6 +436,10 @@ def check(case, words, searches, counters, cycles=None):
         figures["cut_blocks"] = cut
         figures["lost"] = lost
         figures["dropped"] = dropped
+        figures["bounds"] = counters.get("bounds", 0)
+        figures["losses"] = len(counters["losses"])
+    if case.expect_removed and not counters["losses"]:
+        errors.append("no hit removed from the hit buffer")
     return errors, figures
 
 
