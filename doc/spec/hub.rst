@@ -21,8 +21,9 @@ the synchronized core reset. Link word formats and registers are given in
        drop counting
      - 4 x 2 records
    * - ``hit_buffer``
-     - 255 entries in arrival order, removal, read guard, loss mark
-     - two ``sram_2p_256x32``
+     - 255 entries in arrival order, removal, read guard, look-ahead of
+       tail times, loss mark
+     - two ``sram_2p_256x32``, 8 times
    * - ``trigger_matcher``
      - trigger FIFO, window search, frame items
      - 8 triggers, 32 snapshots, 8 items
@@ -49,14 +50,15 @@ The group streams arrive from the top's registers behind the clamps. A
 record that stands there in cycle c is pushed into its group's queue at the
 end of cycle c. Each cycle the merge pops one record, taking the next
 non-empty queue after the group it served last, and forms the channel as
-group x ``STRIPS`` + strip. The age of the popped record, ``now`` less its coarse
-time modulo 2^16, is checked in the same cycle. A record with an age below
-``HIT_LATENCY`` (128) is written into the hit buffer in the next cycle.
+group x ``STRIPS`` + strip. The popped record is registered, and its age,
+``now`` less its coarse time modulo 2^16, is checked in the next cycle. A
+record with an age below ``HIT_LATENCY`` (128) is announced to the hit
+buffer in the cycle after the check.
 
-Every entry is therefore written no more than 128 cycles after its coarse
+Every entry is therefore announced no more than 128 cycles after its coarse
 time, and a record whose time lies in the future has a large age and is
 dropped. A record waits at most 7 cycles in its queue, so the merge uses
-at most 10 of the 36 cycles that the group leaves of ``HIT_LATENCY``
+at most 11 of the 40 cycles that the group leaves of ``HIT_LATENCY``
 (section Channel group, Hit merge).
 
 .. list-table:: Drops
@@ -74,10 +76,10 @@ at most 10 of the 36 cycles that the group leaves of ``HIT_LATENCY``
    * - ``hit_lost`` pulse
      - yes
      - the cycle of the pulse
-   * - age of 128 or more at the pop
+   * - age of 128 or more at the check
      - yes
      - its coarse time
-   * - CTRL.run low at the pop
+   * - CTRL.run low at the check
      - no
      - its coarse time
 
@@ -117,13 +119,30 @@ the head, so a read never meets the write of its own address. A request
 for an entry below the tail returns a miss instead, and the matcher goes
 on from the tail.
 
-Retirement needs the tail entry's time. The buffer reads it with a probe
-on the read port when the tail changes, but only while the buffer holds
-fewer than 255 entries or has had no write for 64 cycles. The search has
-priority over the probe, and a probe waits at most 8 cycles. A full buffer
-that keeps receiving writes at least every 64 cycles turns over within
-255 x 64 = 16,320 cycles, which is less than ``RETIRE_AGE``, so no entry
-reaches an age at which its time stamp could repeat.
+Port b of both macros serves the search alone. Port a writes, and in a
+cycle without a write it reads ahead the hit times of the entries at the
+tail. This look-ahead holds the times of up to 8 entries from the tail in
+flops, entry e in slot e mod 8. A read is requested for the next entry in
+every cycle in which no write is announced, while fewer than 8 entries from
+the tail are held or being read. The time arrives three cycles after the
+request, in the same way as a search read, and is dropped if its entry has
+left the buffer meanwhile.
+
+A removed entry's time is therefore known, unless the writes into a full
+buffer have outnumbered the cycles without a write by more than 8 over some
+stretch of cycles, for example in a run of 9 writes in consecutive cycles.
+The merge writes at most one record a cycle, but it can do so for as long
+as the groups deliver a record a cycle, which the eight strips at their
+peak rate can sustain (section Strip, Records). Such a run cannot be
+excluded, and the loss mark then takes a bound (section Incomplete flag).
+
+Retirement takes the tail entry's time from the look-ahead. The age
+compare is registered, so an entry is retired only after the tail has
+stood still for two cycles, and at most one entry leaves by retirement
+every three cycles. A tail entry's time is missing only while writes into
+a full buffer outrun the look-ahead, and those writes remove entries
+themselves, so no entry reaches an age at which its time stamp could
+repeat.
 
 Incomplete flag
 ---------------
@@ -131,14 +150,14 @@ Incomplete flag
 The loss mark M is the latest hit time among the hits that the hub has
 lost. Its sources are the drops of the merge (table Drops), every entry
 removed from the buffer, and BIST, which sets M to the current cycle while
-it runs. For a removed entry whose time the buffer has read, M takes that
-time. The buffer does not read the time of every overwritten entry, since
-at one record per three cycles that would take a third of the read port
-from the search. For such an entry M takes a bound instead: the cycle
-before the first 64-cycle boundary at which the head had passed the entry,
-which is at or after its hit time. The buffer keeps 16 such boundaries. If
-the list is full, a boundary is skipped, and the bound of the entries
-before it moves to the next boundary kept.
+it runs. A removed entry gives M its own hit time from the look-ahead.
+Only for an entry whose time the look-ahead did not hold does M take a
+bound: the cycle before the first 64-cycle boundary at which the head had
+passed the entry, which is at or after its hit time. The buffer keeps 16
+such boundaries. If the list is full, a boundary is skipped, and the bound
+of the entries before it moves to the next boundary kept. While the list
+still holds a boundary that the tail has passed, the current cycle stands
+in for the bound.
 
 Times are compared as ages, ``now`` less the time modulo 2^16. Losses
 whose age is 2^15 - 256 or more are ignored, and M expires when it is
@@ -153,16 +172,23 @@ A frame is flagged incomplete when any of these holds:
   is at or before M when the search ends.
 
 Every loss that happens before the search starts reaches M within 7
-cycles, so the second rule covers every hit of the window that the hub
-lost before its search. The third covers entries overwritten while the
-search runs. A hit lost after the end of its frame's search (a record
-dropped for its age after the search) is counted in LOST_HITS and does not
-flag the frame. A frame without the flag holds every hit of its window
-that the merge received within ``HIT_LATENCY``. A flagged frame holds a
-subset of them. Because M is the latest loss and the bound of an
-overwritten entry can be up to 64 + 128 cycles after its hit time, a
-window that starts shortly before such a bound is flagged although it may
-be complete.
+cycles. The second rule therefore flags a frame exactly when a hit with a
+time at or after S was lost before its search started. The third covers
+entries overwritten while the search runs. A hit lost after the end of its
+frame's search (a record dropped for its age after the search) is counted
+in LOST_HITS and does not flag the frame. A frame without the flag holds
+every hit of its window that the merge received within ``HIT_LATENCY``. A
+flagged frame holds a subset of them.
+
+A complete frame is flagged in two cases only. Because M holds the latest
+loss, a hit lost after the window end and before the search flags the
+frame, which happens only while the hub loses hits without a break (unit
+bench case overflow). A removal that took a bound can flag a frame whose
+window starts at or before the bound. The unit bench checks every frame
+against the lost hits: a frame must be flagged when a hit with a time at or
+after S was lost by the start of its search, and may be flagged only when
+one was lost by the end of its search (case overwrite_exact overwrites
+entries just older than a complete window, which the bound flagged).
 
 Trigger matching
 ----------------
@@ -207,6 +233,10 @@ from the next cycle until its slot is written again. Without
 the start snapshot the search starts at the tail, and without the split or
 end snapshot the split and the end are the head.
 
+The entries left in each part are counted in registers. A jump of a
+search pointer (the search start, a miss and a rewind) costs one cycle
+without a read, in which both counts are taken again.
+
 The entries below the split are read while the item FIFO has room, and the
 entries from the split up to the end are read in the other cycles. A match
 that finds the item FIFO full rewinds the search to that entry and drops
@@ -220,9 +250,10 @@ Search performance
 The peak workload has a trigger every 256 cycles, pre = post = 128, one
 record per three cycles on random groups with hit latencies of 4 to 60
 cycles, and raw blocks of W = 4 from all four ring buffers, so about 85
-records match each trigger and the link carries about 193 of every 256
-words. The figures below are from ``make unit-hub``, case peak, seeds 1 to
-8 (40 triggers each). Reads count the reads repeated after a rewind.
+records match each trigger and the link carries about 190 of every 256
+words. The figures below are from ``make unit-hub`` with ``STRIPS`` = 2,
+case peak, seeds 1 to 8 (40 triggers each). Reads count the reads repeated
+after a rewind.
 
 .. list-table::
    :header-rows: 1
@@ -230,13 +261,15 @@ words. The figures below are from ``make unit-hub``, case peak, seeds 1 to
    * - figure
      - value
    * - reads per trigger, mean over a run
-     - 215 to 223
+     - 191 to 197
    * - search, longest from start to trailer
-     - 256 to 271 cycles
+     - 238 to 261 cycles
    * - trailer on the link, latest after the earliest search start
-     - 260 to 298 cycles
+     - 242 to 265 cycles
    * - flagged frames, cut raw blocks, lost hits
      - 0
+   * - entries overwritten, of them with a bound for M
+     - 26,742, 1 (seed 3)
 
 The lag does not grow over a run.
 
@@ -317,7 +350,7 @@ Latencies
      - cycles
    * - record on a group's ports
      - entry readable by the search
-     - 4, plus up to 7 in its queue
+     - 5, plus up to 7 in its queue
    * - ``trig_valid``
      - frame header on ``ro_data``, search already due
      - 6
@@ -332,7 +365,7 @@ Latencies
      - W + 6
    * - drop or removal
      - loss mark
-     - 7 (merge), 3 (buffer)
+     - 7 (merge), 6 (buffer)
 
 Where requests meet
 -------------------
@@ -358,8 +391,10 @@ Where requests meet
      - dropped, counted in DROPPED_TRIGGERS and in the next trailer sent
    * - raw block and hit frame ready together
      - the raw block goes first at the next record boundary
-   * - probe and search read in one cycle
-     - the search read, unless the probe has waited 8 cycles
+   * - look-ahead read and write of one hit-buffer address
+     - cannot happen: port a reads only in a cycle without a write
+   * - look-ahead time of an entry removed while it is read
+     - dropped, and the removal gave M the bound
    * - BIST during a search
      - reads miss, the buffer empties, and the frame is flagged through M
    * - group up flag falls during a raw block
@@ -378,36 +413,34 @@ estimates before layout.
    * - module
      - cells
      - flops
-     - slack
    * - ``timestamp``
      - 111
      - 16
-     - 2.38 ns
    * - ``hit_merge``
-     - 3,010
-     - 734
-     - 0.08 ns
+     - 3,063
+     - 796
    * - ``hit_buffer``
-     - 2,885
-     - 646
-     - -0.23 ns at the BIST read-data port
+     - 3,910
+     - 1,011
    * - ``trigger_matcher``
-     - 6,868
-     - 1,326
-     - 0.05 ns
+     - 7,282
+     - 1,414
    * - ``raw_collect``
-     - 5,869
-     - 1,262
-     - 0.16 ns
+     - 5,958
+     - 1,269
    * - ``readout_framer``
      - 516
      - 108
-     - 0.15 ns
 
-The hub comes to about 19,300 cells against the 9,500 of the plan. Most of
+The hub comes to about 20,800 cells against the 9,500 of the plan. Most of
 it is storage: the raw word FIFO (960 flops), which must hold a whole block
 before its header can be sent, the merge queues (464), the item FIFO
-(496), the snapshot table (416) and the write-epoch list (352). The
-negative slack of ``hit_buffer`` was the macro's read data on its way out
-to the BIST controller. That data is now registered at the macro pins in
-``hit_buffer``, and the controller compares the registered word.
+(496), the snapshot table (416), the write-epoch list (352) and the
+look-ahead (136). Each module meets the period alone with 0.02 to 2.38 ns
+to spare, which says little, since the trial trades spare time for area.
+
+In the synthesis of the whole top against its constraints (``make synth``)
+the hub's latest path is the macros' read data into the flops at their
+pins, with 0.32 ns to spare. Every path between flops of the hub has 0.83
+ns or more. The select between the two ports' read data for BIST follows
+those flops, because in front of them it left only 0.12 ns.
