@@ -49,7 +49,10 @@ proc add_region {name box instances} {
   $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region $name]
   foreach instance $instances {
-    $group addInst [$block findInst $instance]
+    set member [$block findInst $instance]
+    if {$member ne "NULL"} {
+      $group addInst $member
+    }
   }
 }
 

@@ -8,6 +8,10 @@ link_design $DESIGN_NAME
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Buffer trees from synthesis know nothing of the floorplan: the clamp enable's
+# tree zigzagged between the groups' clamps. They go, and repair builds new ones.
+remove_buffers
+
 # outline, macros, regions and pin sides
 source $::env(FLOW_DIR)/floorplan_objects.tcl
 source $::env(PLATFORM_DIR)/make_tracks.tcl

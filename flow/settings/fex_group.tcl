@@ -2,7 +2,7 @@ set DESIGN_NAME fex_group
 
 # floorplan
 set PLACE_SITE CoreSite
-set DIE_HEIGHT 1036
+set DIE_HEIGHT 870
 set CORE_MARGIN 10
 set CORE_UTILIZATION 62
 set CELL_GROWTH 8

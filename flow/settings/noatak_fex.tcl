@@ -10,7 +10,7 @@ set BLOCK_MARGIN_EAST 10
 set BLOCK_CHANNEL 20
 set BLOCK_ADC_BUS adc_data
 set STRIP_MIN_HEIGHT 190
-set CORE_UTILIZATION 65
+set CORE_UTILIZATION 58
 set CELL_GROWTH 8
 set STRIP_MACRO RM_IHPSG13_2P_256x32_c2_bm_bist
 set STRIP_MACRO_GAP 20
@@ -75,9 +75,9 @@ set PDN_TM2_PITCH 40.0
 # The clock tree will clock every memory this much ahead of the flops, so
 # placement times the memory pins with that advance.
 set MEMORY_CLOCK_ADVANCE 0.8
-# The synthesized top fills 81% of the strip's rows before the tree, so the
-# placer may not add buffers of its own until repair.
-set PLACE_DENSITY 0.86
+# The placer may not add buffers of its own until repair, because they join no
+# region and the regions leave the rest of the strip little room.
+set PLACE_DENSITY 0.72
 set GLOBAL_PLACEMENT_ARGS {-keep_resize_below_overflow 0}
 set MIN_ROUTING_LAYER Metal2
 set MAX_ROUTING_LAYER TopMetal1
