@@ -294,12 +294,6 @@ def plan_top(settings, netlist, lef, block_lef):
                         * lef[scan.get(netlist.instances[n], netlist.instances[n])].height for n in members)
         if name == "west":
             box = (core[0], strip_low, snap_up(unit_area / density / (core[3] - strip_low), SITE_WIDTH), core[3])
-        elif name == "hub":
-            # above the groups' bands, centred on the memories, which it holds
-            low = max([r["box"][3] for r in regions if r["name"].startswith("group")] + [strip_low])
-            half = (unit_area / density + blocked) / (core[3] - low) / 2
-            box = (max(middle - half, readers.setting_float(settings, "HUB_WEST")), low,
-                   min(middle + half, die_width - readers.setting_float(settings, "HUB_EAST")), core[3])
         else:
             index = int(name[len("group"):])
             x = margin_west + index * (block.width + channel)
