@@ -115,7 +115,8 @@ layout-figures: $(group_dir)/placed.odb $(top_dir)/placed.odb
 	mkdir -p doc/figures
 	for level in $(LAYOUT_LEVELS); do \
 	  QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(lefs_noatak_fex)" \
-	  IMAGE_DEF=$(LAYOUT_DIR)/$$level/placed.def IMAGE_PNG=doc/figures/$${level}_placed.png IMAGE_WIDTH=640 \
+	  IMAGE_DEF=$(LAYOUT_DIR)/$$level/placed.def IMAGE_PNG=doc/figures/$${level}_placed.png \
+	  IMAGE_WIDTH=$$([ $$level = fex_group ] && echo 480 || echo 640) \
 	  openroad -no_init -exit flow/image.tcl > $(LAYOUT_DIR)/$$level/image.log 2>&1 || exit 1; \
 	done
 
