@@ -86,3 +86,47 @@ table.
      -
      - 720845
      - place-2.rst
+   * - synth-2
+     - db6a8b2
+     - fex_group
+     - synthesis
+     - +0.14
+     - 0
+     -
+     -
+     -
+     - 404889
+     - synth-2.rst
+   * - synth-2
+     - db6a8b2
+     - noatak_fex
+     - synthesis
+     - +0.14
+     - 0
+     -
+     -
+     -
+     - 487257
+     - synth-2.rst
+   * - place-3
+     - 7c2bd21
+     - fex_group
+     - placement
+     - -2.70
+     - -145
+     -
+     -
+     -
+     - 468144
+     - place-3.rst
+   * - place-3
+     - 7c2bd21
+     - noatak_fex
+     - placement
+     - -8.06
+     - -248
+     -
+     -
+     -
+     - 683575
+     - place-3.rst
