@@ -1,4 +1,4 @@
-# the router runs every layout stage; mk/flow.mk calls layout_tool with a stage script and a log
+# the router runs every layout stage, called from mk/flow.mk with a stage script and a log
 LAYOUT_TOOL := laypnr
 
 # $(1) stage script, $(2) log
