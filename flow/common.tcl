@@ -1,7 +1,7 @@
 source $::env(FLOW_SETTINGS)
 set_thread_count $::env(NUM_CORES)
 
-# kit views as the platform gives them, which sign-off reads too; memories it lacks come from the PDK
+# kit views from the platform, which sign-off reads, and from the PDK for memories the platform lacks
 set platform_dir $::env(PLATFORM_DIR)
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 

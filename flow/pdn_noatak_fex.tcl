@@ -7,13 +7,13 @@ global_connect
 
 set_voltage_domain -name CORE -power $POWER_NET -ground $GROUND_NET -secondary_power $SWITCHED_NET
 
-# strip: rails and topmetal1 straps on the always-on supply
+# rails and topmetal1 straps of the strip
 define_pdn_grid -name core -voltage_domains CORE -pins $TOP_SUPPLY_LAYER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $PDN_TOP_WIDTH -pitch $PDN_STRAP_PITCH -offset 13.6 -nets [list $POWER_NET $GROUND_NET]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# topmetal2 along the length: switched supply over the partitions, always-on over the strip, ground over both
+# topmetal2 straps along the length, switched supply over the partitions and always-on over the strip
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set partition_box [[$block findInst [lindex $BLOCK_INSTANCES 0]] getBBox]
@@ -28,11 +28,11 @@ add_pdn_stripe -grid core -layer $TOP_SUPPLY_LAYER -width $PDN_TM2_WIDTH -pitch 
   -nets [list $POWER_NET $GROUND_NET]
 add_pdn_connect -grid core -layers [list TopMetal1 $TOP_SUPPLY_LAYER]
 
-# partitions: their topmetal1 pins meet the topmetal2 straps
+# partition pins on topmetal1 under the topmetal2 straps
 define_pdn_grid -name partition -macro -cells $BLOCK_MASTER -voltage_domains CORE -halo {0 0}
 add_pdn_connect -grid partition -layers [list TopMetal1 $TOP_SUPPLY_LAYER]
 
-# the stock grid misses the memories: their supply pins stand on metal4
+# metal5 straps over the memories, whose supply pins stand on metal4
 define_pdn_grid -name memory -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE -halo {0 0}
 add_pdn_stripe -grid memory -layer Metal5 -width $PDN_MEMORY_WIDTH -pitch $PDN_MEMORY_PITCH -offset 4.0
 add_pdn_connect -grid memory -layers {Metal4 Metal5}

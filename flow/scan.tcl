@@ -1,4 +1,4 @@
-# scan flop in place of a flop, same name and nets; the scan pins stay open until stitching
+# scan flop in place of a flop, with its name and nets, and its scan pins open until stitching
 proc swap_flop {name master_name scan_enable} {
   set block [ord::get_db_block]
   set old [$block findInst $name]
@@ -44,7 +44,7 @@ proc output_net {instance pin} {
   return $net
 }
 
-# the scan outputs are tied low in the netlist: free the port and drop what drove it
+# the netlist ties the scan outputs low, so the port is freed and its drivers removed
 proc free_port {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -79,7 +79,7 @@ proc free_port {name} {
   }
 }
 
-# one chain: scan input port, flops in order, scan output port
+# one chain from its scan input port through the flops to its scan output port
 proc link_chain {scan_in scan_out flops} {
   set block [ord::get_db_block]
   set previous [port_net $scan_in]

@@ -107,8 +107,9 @@ def plan_group(settings, netlist, lef):
     core_ury = core_lly + rows * ROW_HEIGHT
     core_llx = snap_up(margin, SITE_WIDTH)
 
-    # macro column, south to north: the first two template memories, the ring buffers, the other
-    # templates; each pair faces across its channel (MX below, R0 above) and an odd last one is R0
+    # The column runs from south to north through the first two template memories, the ring
+    # buffers and the other templates. Each pair faces across its channel (MX below, R0 above),
+    # and an odd last memory is R0.
     def named(master):
         return sorted((n for n, m in netlist.instances.items() if m == master), key=readers.natural_key)
     templates, rings = named(settings["MACRO_TEMPLATE"]), named(settings["MACRO_RING"])
@@ -124,7 +125,7 @@ def plan_group(settings, netlist, lef):
     gap = (core_ury - core_lly - sum(pair_heights)) / (len(pairs) + 1)
     if gap < 2 * halo_y:
         raise SystemExit(f"floorplan: the column does not fit, {gap:.1f} um between pairs")
-    # width from the cell area: free core at the target utilization, plus macros and halos
+    # width from the cell area at the target utilization, plus macros and halos
     macro_area = sum(lef[master].width * lef[master].height for _, master in slots)
     widest = max(lef[master].width for _, master in slots)
     free = area * (1.0 + growth) / utilization

@@ -46,7 +46,7 @@ def main():
                 x = round((pin_x - width / 2) / SITE_WIDTH) * SITE_WIDTH
                 level = stacked.get(round(x / 20), 0)
                 stacked[round(x / 20)] = level + 1
-                # the pins face the channel: below an R0 macro, above an MX one
+                # the channel lies below an R0 macro and above an MX one
                 if macro.orient == "N":
                     y = macro.y - halo - (level + 1) * ROW_HEIGHT
                 else:
