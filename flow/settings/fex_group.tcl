@@ -47,7 +47,9 @@ set PDN_MEMORY_PITCH 12.0
 # placement times the memory pins with that advance.
 set MEMORY_CLOCK_ADVANCE 0.8
 set PLACE_DENSITY 0.66
-set GLOBAL_PLACEMENT_ARGS {}
+# The placer adds no buffers. Those it added strung the BIST data net of all
+# memories through nine small buffers, which repair then kept.
+set GLOBAL_PLACEMENT_ARGS {-keep_resize_below_overflow 0}
 set MIN_ROUTING_LAYER Metal2
 set MAX_ROUTING_LAYER Metal5
 set TOP_SUPPLY_LAYER TopMetal1
