@@ -130,3 +130,25 @@ table.
      -
      - 683575
      - place-3.rst
+   * - place-4
+     - a23a061
+     - fex_group
+     - placement
+     - -2.09
+     - -51
+     -
+     -
+     -
+     - 470142
+     - place-4.rst
+   * - place-4
+     - a23a061
+     - noatak_fex
+     - placement
+     - -5.67
+     - -197
+     -
+     -
+     -
+     - 681400
+     - place-4.rst
