@@ -68,10 +68,16 @@ module pulse_splitter
   logic signed [2:0] read_base;
   logic write_go;
   logic memory_enable;
+  logic memory_write;
   logic [5:0] memory_addr;
+  logic [63:0] memory_wdata;
   logic [63:0] memory_rdata;
 
   // read pipeline tags
+  logic request_valid;
+  logic [1:0] request_slot;
+  logic [3:0] request_word;
+  logic signed [2:0] request_base;
   logic fetch_valid;
   logic [1:0] fetch_slot;
   logic [3:0] fetch_word;
@@ -83,12 +89,7 @@ module pulse_splitter
   logic [3:0] data_word;
   logic [11:0] data_amplitude;
   logic signed [2:0] data_base;
-  logic product_valid;
-  logic [1:0] product_slot;
-  logic [3:0] product_word;
-  logic signed [2:0] product_base;
   logic signed [28:0] product [4];
-  logic signed [14:0] product_high [4];
   logic land_valid;
   logic [1:0] land_slot;
   logic [4:0] land_base;
@@ -147,23 +148,34 @@ module pulse_splitter
 
   // template writes take cycles without a read
   assign write_go = tpl_req && !read_valid && !tpl_ack;
-  assign memory_enable = read_valid || write_go;
-  assign memory_addr = read_valid ? {read_phase, read_word} : tpl_addr;
 
+  // The macro is clocked 0.8 ns ahead of these flops, so its inputs come
+  // straight from them. They run on the free clock, which the macro shares,
+  // so a template write is taken while the pulse clock is stopped.
   always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       tpl_ack <= 1'b0;
+      memory_enable <= 1'b0;
+      memory_write <= 1'b0;
+      memory_addr <= '0;
+      memory_wdata <= '0;
     end else begin
       tpl_ack <= write_go;
+      memory_enable <= read_valid || write_go;
+      memory_write <= write_go;
+      memory_addr <= read_valid ? {read_phase, read_word} : tpl_addr;
+      if (write_go) begin
+        memory_wdata <= tpl_data;
+      end
     end
   end
 
   sram_1p_64x64 u_memory (
     .clk(clk_free),
     .enable(memory_enable),
-    .write(write_go),
+    .write(memory_write),
     .addr(memory_addr),
-    .wdata(tpl_data),
+    .wdata(memory_wdata),
     .rdata(memory_rdata),
     .bist_en(bist_en),
     .bist_enable(bist_enable),
@@ -221,6 +233,10 @@ module pulse_splitter
   // read data straight into flops at the macro pins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      request_valid <= 1'b0;
+      request_slot <= '0;
+      request_word <= '0;
+      request_base <= '0;
       fetch_valid <= 1'b0;
       fetch_slot <= '0;
       fetch_word <= '0;
@@ -232,10 +248,14 @@ module pulse_splitter
       data_amplitude <= '0;
       data_base <= '0;
     end else begin
-      fetch_valid <= read_valid;
-      fetch_slot <= read_slot;
-      fetch_word <= read_word;
-      fetch_base <= read_base;
+      request_valid <= read_valid;
+      request_slot <= read_slot;
+      request_word <= read_word;
+      request_base <= read_base;
+      fetch_valid <= request_valid;
+      fetch_slot <= request_slot;
+      fetch_word <= request_word;
+      fetch_base <= request_base;
       read_data <= memory_rdata;
       data_valid <= fetch_valid;
       data_slot <= fetch_slot;
@@ -248,36 +268,30 @@ module pulse_splitter
   // The pulse clock runs throughout BIST, so these flops take every BIST read.
   assign bist_rdata = read_data;
 
-  // landing slots decoded one stage early: bit 0 for the first word in
+  // landing slots decoded beside the multiply: bit 0 for the first word in
   // slots -2 to 1, bit 1 + j for a word read j cycles early
   always_comb begin
     base_decoded = '0;
-    if (product_base == -3'sd2) begin
+    if (data_base == -3'sd2) begin
       base_decoded[0] = 1'b1;
     end else begin
-      base_decoded[1 + int'(product_base[1:0])] = 1'b1;
+      base_decoded[1 + int'(data_base[1:0])] = 1'b1;
     end
     for (int lane = 0; lane < 4; lane++) begin
-      own_lanes[lane] = 7'({product_word, 2'(lane)}) + 7'd5 <= 7'(post);
+      own_lanes[lane] = 7'({data_word, 2'(lane)}) + 7'd5 <= 7'(post);
     end
   end
 
-  // amplitude times four taps
+  // Amplitude times four taps, rounded in the same stage. Adding 2^13 before
+  // taking bits 27 to 14 gives exactly (p[27:13] + 1) >>> 1.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      product[lane] = $signed({1'b0, data_amplitude}) * $signed(read_data[16*lane +: 16]);
+      product[lane] = $signed({1'b0, data_amplitude}) * $signed(read_data[16*lane +: 16]) + 29'sd8192;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_valid <= 1'b0;
-      product_slot <= '0;
-      product_word <= '0;
-      product_base <= '0;
-      for (int lane = 0; lane < 4; lane++) begin
-        product_high[lane] <= '0;
-      end
       land_valid <= 1'b0;
       land_slot <= '0;
       land_base <= '0;
@@ -286,19 +300,12 @@ module pulse_splitter
         correction[lane] <= '0;
       end
     end else begin
-      product_valid <= data_valid;
-      product_slot <= data_slot;
-      product_word <= data_word;
-      product_base <= data_base;
+      land_valid <= data_valid;
+      land_slot <= data_slot;
+      land_base <= data_valid ? base_decoded : 5'd0;
+      land_own <= data_valid ? own_lanes : 4'd0;
       for (int lane = 0; lane < 4; lane++) begin
-        product_high[lane] <= product[lane][27:13];
-      end
-      land_valid <= product_valid;
-      land_slot <= product_slot;
-      land_base <= product_valid ? base_decoded : 5'd0;
-      land_own <= product_valid ? own_lanes : 4'd0;
-      for (int lane = 0; lane < 4; lane++) begin
-        correction[lane] <= 14'((product_high[lane] + 15'sd1) >>> 1);
+        correction[lane] <= product[lane][27:14];
       end
     end
   end

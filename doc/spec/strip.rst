@@ -194,17 +194,24 @@ dead time allows. Loop cycle 0 is cycle p + 11.
    * - 0
      - peak decision registered (A, phase, slot)
    * - 1
-     - word address at the macro, latched by the macro's clock edge
+     - word address and read enable registered in flops at the macro pins
    * - 2
-     - read data in flops at the macro pins
+     - address latched by the macro's clock edge
    * - 3
-     - A x four taps, first stage (product bits 27 to 13)
+     - read data in flops at the macro pins
    * - 4
-     - second stage, rounded corrections
+     - A x four taps, rounded (bits 27 to 14 of A x tap + 2^13)
    * - 5
      - subtraction into slots -2 to 1 (samples p + 5 to p + 8)
    * - 6
      - decision on sample p + 6 sees the corrected residual
+
+The template macro is clocked 0.8 ns ahead of the strip's flops, so its
+address, enable, write and data pins are driven straight from flops, with no
+logic after them. These flops run on the strip's free-running clock, as the
+macro does, so that a template write is taken while the pulse clock is
+stopped. The rounding of each correction is done in the multiply stage, which
+leaves the loop at six cycles.
 
 Template read schedule
 ----------------------
@@ -229,8 +236,10 @@ A replay of this schedule (the schedule check of ``make model-strip``) over
 every pattern of four peaks 6 to 30 samples apart and 300 random trains of
 3,000 cycles found no late word and at most 10 consecutive cycles with a
 read. With a prefetch of 2 cycles words were late. A template write is
-therefore done in the first cycle without a read, at most 10 cycles after
-``tpl_req`` rises, and ``tpl_ack`` follows in the next cycle, at most 11
+therefore issued in the first cycle without a read, at most 10 cycles after
+``tpl_req`` rises. Its address, data and write enable are registered at the
+macro pins at the end of that cycle, the macro writes the word at its next
+clock edge, and ``tpl_ack`` is high in the cycle after the issue, at most 11
 cycles after the request. The strip bench repeats every case with template
 writes running throughout and checks this bound. A write to a template in use
 changes the remaining corrections of that peak, so software clears
