@@ -39,6 +39,36 @@ splitters (-2.09 ns, 25 paths), then ``test_scan_en`` (-1.35 ns) and the
 splitter's address logic (-1.14 ns). The top changed through the new
 partition views only, and its failing checks are those of place-3.
 
+The gain is smaller than the spread between placement seeds. With the
+same setting, seeds 1 to 3 of global placement gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - WNS (ns)
+     - TNS (ns)
+     - worst units
+   * - 1
+     - -2.09
+     - -51
+     - ``rst_n`` to the splitters
+   * - 2
+     - -3.26
+     - -125
+     - ``u_bist`` to the memories
+   * - 3
+     - -1.87
+     - -47
+     - ``test_scan_en`` to the splitters
+
+A slew margin of 40% in repair gave -1.44 to -2.62 ns over the same seeds
+and was not kept. The three nets that set the worst slack (``u_bist.data``,
+``rst_n`` and ``test_scan_en``) each drive hundreds of pins across the
+partition, and repair builds their trees differently from seed to seed.
+``u_bist`` needs a data flip-flop beside each memory, and the bound on
+``test_scan_en`` (one period) is the constraints' to revisit.
+
 Not checked
 -----------
 
