@@ -62,7 +62,7 @@ same setting, seeds 1 to 3 of global placement gave:
      - -47
      - ``test_scan_en`` to the splitters
 
-A slew margin of 40% in repair gave -1.44 to -2.62 ns over the same seeds
+Slew and load margins of 40% in repair gave -1.44 to -2.62 ns over the same seeds
 and was not kept. The three nets that set the worst slack (``u_bist.data``,
 ``rst_n`` and ``test_scan_en``) each drive hundreds of pins across the
 partition, and repair builds their trees differently from seed to seed.
