@@ -70,16 +70,16 @@ module fex_group
   logic [RINGS-1:0][29:0] ring_word;
   logic [RINGS-1:0][31:0] ring_bist_rdata;
 
-  logic tpl_bist_enable;
-  logic tpl_bist_write;
-  logic [5:0] tpl_bist_addr;
-  logic [63:0] tpl_bist_wdata;
+  logic [STRIPS-1:0] tpl_bist_enable;
+  logic [STRIPS-1:0] tpl_bist_write;
+  logic [STRIPS-1:0][5:0] tpl_bist_addr;
+  logic [STRIPS-1:0][63:0] tpl_bist_wdata;
   logic [STRIPS-1:0][63:0] tpl_bist_rdata;
-  logic ring_bist_enable;
-  logic ring_bist_port;
-  logic ring_bist_write;
-  logic [7:0] ring_bist_addr;
-  logic [31:0] ring_bist_wdata;
+  logic [RINGS-1:0] ring_bist_enable;
+  logic [RINGS-1:0] ring_bist_port;
+  logic [RINGS-1:0] ring_bist_write;
+  logic [RINGS-1:0][7:0] ring_bist_addr;
+  logic [RINGS-1:0][31:0] ring_bist_wdata;
 
   // input registers
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -141,10 +141,10 @@ module fex_group
       .raw_flags(raw_flags[s]),
       .raw_time(raw_time[s]),
       .bist_en(bist_en),
-      .bist_enable(tpl_bist_enable),
-      .bist_write(tpl_bist_write),
-      .bist_addr(tpl_bist_addr),
-      .bist_wdata(tpl_bist_wdata),
+      .bist_enable(tpl_bist_enable[s]),
+      .bist_write(tpl_bist_write[s]),
+      .bist_addr(tpl_bist_addr[s]),
+      .bist_wdata(tpl_bist_wdata[s]),
       .bist_rdata(tpl_bist_rdata[s])
     );
   end
@@ -171,11 +171,11 @@ module fex_group
       .read_addr(ring_read_addr),
       .read_word(ring_word[r]),
       .bist_en(bist_en),
-      .bist_port(ring_bist_port),
-      .bist_enable(ring_bist_enable),
-      .bist_write(ring_bist_write),
-      .bist_addr(ring_bist_addr),
-      .bist_wdata(ring_bist_wdata),
+      .bist_port(ring_bist_port[r]),
+      .bist_enable(ring_bist_enable[r]),
+      .bist_write(ring_bist_write[r]),
+      .bist_addr(ring_bist_addr[r]),
+      .bist_wdata(ring_bist_wdata[r]),
       .bist_rdata(ring_bist_rdata[r])
     );
   end

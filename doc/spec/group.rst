@@ -239,8 +239,11 @@ BIST
 that case analysis on the port selects the BIST or the functional paths.
 While it is high the macros take only their BIST ports. The other broadcast
 inputs (``bist_geom``, ``bist_port``, ``bist_op``, ``bist_addr``,
-``bist_data`` and ``bist_clear``) are registered once and applied in the
-next cycle.
+``bist_data`` and ``bist_clear``) are registered once at the group's pins.
+Every memory then takes the enable, port, write, address and background from
+flops of its own, which are placed at its BIST pins, because one flop cannot
+reach the pins of every macro in the column within a cycle. An operation is
+therefore applied in the second cycle after it was taken.
 
 .. list-table:: Operation applied
    :header-rows: 1
@@ -261,9 +264,10 @@ next cycle.
 
 ``bist_op`` is IDLE, WRITE or READ. The value 3 does nothing. The read data
 of every memory is registered at the macro pins (inside the strip for the
-templates, in ``ring_buffer`` for the ring buffers), and ``group_bist``
-compares it in the next cycle with the background that came with the read,
-two cycles after the operation was applied.
+templates, in ``ring_buffer`` for the ring buffers). ``group_bist``
+compares it in the next cycle with the background that came with the read
+and registers the result of each memory beside it, and ``bist_pass`` takes
+that result one cycle later.
 
 .. list-table:: BIST timing, operation taken in cycle k
    :header-rows: 1
@@ -271,11 +275,11 @@ two cycles after the operation was applied.
    * - event
      - cycle
    * - operation at the macros, read or written at the end of the cycle
-     - k + 1
+     - k + 2
    * - read data in the flops at the macro pins
-     - k + 3
-   * - ``bist_pass`` shows the compare
      - k + 4
+   * - ``bist_pass`` shows the compare
+     - k + 6
    * - ``bist_pass`` all 1 after ``bist_clear``
      - k + 2
 

@@ -514,7 +514,7 @@ module tb_group;
         bist_do(BIST_IDLE, 0, 1'b0);
       end
     end
-    run(4);
+    run(8);
   endtask
 
   task automatic test_bist();
