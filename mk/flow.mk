@@ -96,10 +96,10 @@ $(group_dir)/fex_group.lef: $(group_dir)/fex_group_slow.lib
 
 # the placed design against the floorplan and scan targets
 layout-check: $(group_dir)/placed.odb $(top_dir)/placed.odb
-	for level in $(LAYOUT_LEVELS); do \
+	status=0; for level in $(LAYOUT_LEVELS); do \
 	  python3 scripts/check_floorplan.py --settings flow/settings/$$level.tcl --def $(LAYOUT_DIR)/$$level/placed.def \
-	    $(foreach lef,$(lefs_noatak_fex),--lef $(lef)) || exit 1; \
-	done
+	    $(foreach lef,$(lefs_noatak_fex),--lef $(lef)) || status=1; \
+	done; exit $$status
 
 # the same check must refuse a copy of the placed partition with its first memory turned upside down
 layout-check-bad: $(group_dir)/placed.odb
@@ -122,6 +122,6 @@ layout-figures: $(group_dir)/placed.odb $(top_dir)/placed.odb
 
 # constraints and taps of each placed level
 layout-early: $(group_dir)/placed.odb $(top_dir)/placed.odb
-	for level in $(LAYOUT_LEVELS); do \
-	  signoff run signoff/$$level.toml --early $(LAYOUT_DIR)/$$level/placed.def || exit 1; \
-	done
+	status=0; for level in $(LAYOUT_LEVELS); do \
+	  signoff run signoff/$$level.toml --early $(LAYOUT_DIR)/$$level/placed.def || status=1; \
+	done; exit $$status
