@@ -322,6 +322,20 @@ def check_scan(check, settings, design, lef):
     check.item(not stray, f"{settings['SCAN_ENABLE']} drives SCE of every scan flop"
                + (f" ({len(stray)} not, such as {sorted(stray)[0]})" if stray else ""))
 
+    # the enable has a buffer tree of its own, within the fanout limit
+    nets, todo, fanout = set(), [design.pins[enable].net], 0
+    while todo:
+        net = todo.pop()
+        if net is None or net in nets:
+            continue
+        nets.add(net)
+        sinks = [(i, p) for i, p in loads.get(net, []) if i != "PIN" and p not in ("X", "Y")]
+        fanout = max(fanout, len(sinks))
+        todo.extend(net_of.get((i, "X")) or net_of.get((i, "Y")) for i, p in sinks
+                    if p == "A" and re.match(r"sg13g2_(buf|inv)", design.components[i].master))
+    limit_fanout = int(settings["MAX_FANOUT"])
+    check.item(fanout <= limit_fanout, f"{enable} tree of {len(nets) - 1} buffers, largest fanout {fanout} (at most {limit_fanout})")
+
     plan = settings["SCAN_CHAINS"].split()
     clocks = [clock for clock, count in zip(plan[0::2], plan[1::2]) for _ in range(int(count))]
     first = int(settings.get("SCAN_FIRST", 0))

@@ -32,6 +32,7 @@ set SCAN_IN test_scan_in
 set SCAN_OUT test_scan_out
 set SCAN_CHAINS {clk_core 6}
 set SCAN_MAX_LENGTH 1300
+set MAX_FANOUT 8
 set SCAN_NO_END {*stage1*}
 
 # power grid

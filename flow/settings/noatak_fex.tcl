@@ -58,6 +58,7 @@ set SCAN_OUT test_scan_out
 set SCAN_FIRST 24
 set SCAN_CHAINS {clk_core 4 clk_hk 1}
 set SCAN_MAX_LENGTH 1300
+set MAX_FANOUT 8
 set SCAN_NO_END {*stage1*}
 
 # power grid
