@@ -61,6 +61,7 @@ module cfg_regs
   localparam logic [11:0] ADDR_BIST_PASS = 12'h00D;
 
   logic waiting;
+  logic settling;
   logic requested;
   logic blocked;
   logic perform;
@@ -83,6 +84,9 @@ module cfg_regs
   logic [31:0] triggers;
   logic [31:0] misc_rdata;
   logic [31:0] misc_read;
+  logic bank_read_enable;
+  logic bank_write_enable;
+  logic [CHANNELS-1:0] channel_hit;
   logic [GROUPS-1:0][31:0] bank_read;
   logic [31:0] bank_rdata;
 
@@ -101,13 +105,17 @@ module cfg_regs
   assign write_enable = perform && access_write;
   assign read_enable = perform && !access_write;
 
+  // Banks take an access one cycle late and their read data crosses back in
+  // the next, so the access is done two cycles after it is performed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting <= 1'b0;
+      settling <= 1'b0;
       access_done <= 1'b0;
     end else begin
       waiting <= requested && blocked;
-      access_done <= perform;
+      settling <= perform;
+      access_done <= settling;
     end
   end
 
@@ -243,13 +251,57 @@ module cfg_regs
     end
   end
 
-  // one configuration bank per group, above its group
+  // Bank addresses are never held back by a template write, so the bank
+  // strobes come from access_valid directly and keep logic off the wires to
+  // the banks.
+  assign bank_write_enable = access_valid && access_write;
+  assign bank_read_enable = access_valid && !access_write;
+
+  for (genvar index = 0; index < CHANNELS; index++) begin : g_channel_hit
+    assign channel_hit[index] = (access_addr[11:8] == 4'h1) && (access_addr[7:2] == 6'(index));
+  end
+
+  // One configuration bank per group, above its group. The access is
+  // registered in the bank and its read data leaves from a register there,
+  // since the far banks are over 4 mm from the register port.
   for (genvar group = 0; group < GROUPS; group++) begin : bank
-    logic bank_write;
+    logic write_q;
+    logic read_q;
+    logic [STRIPS-1:0] select_q;
+    logic [1:0] word_q;
+    logic wdata_top_q;
+    logic [27:16] wdata_high_q;
+    logic [14:0] wdata_low_q;
+    // bits 30 to 28 and 15 hold no setting and are not registered
+    // verilator lint_off UNUSEDSIGNAL
+    logic [31:0] wdata_q;
+    // verilator lint_on UNUSEDSIGNAL
     logic bank_clk;
-    logic [STRIPS-1:0] channel_select;
     logic [STRIPS-1:0][31:0] channel_rdata;
     logic [31:0] bank_rdata_next;
+    logic [31:0] read_data;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_q <= 1'b0;
+        read_q <= 1'b0;
+        select_q <= '0;
+        word_q <= '0;
+        wdata_top_q <= 1'b0;
+        wdata_high_q <= '0;
+        wdata_low_q <= '0;
+      end else begin
+        write_q <= bank_write_enable && |channel_hit[group*STRIPS +: STRIPS];
+        read_q <= bank_read_enable;
+        select_q <= channel_hit[group*STRIPS +: STRIPS];
+        word_q <= access_addr[1:0];
+        wdata_top_q <= access_wdata[31];
+        wdata_high_q <= access_wdata[27:16];
+        wdata_low_q <= access_wdata[14:0];
+      end
+    end
+
+    assign wdata_q = {wdata_top_q, 3'd0, wdata_high_q, 1'b0, wdata_low_q};
 
     for (genvar strip = 0; strip < STRIPS; strip++) begin : channel
       localparam int INDEX = group * STRIPS + strip;
@@ -261,14 +313,13 @@ module cfg_regs
       logic [9:0] freeze_limit;
       logic enable;
       logic enable_gated;
+      logic template_valid;
       logic [11:0] peak_threshold;
       logic [7:0] pz_k;
       logic [3:0] charge_pre;
       logic [5:0] charge_post;
       logic [3:0] cf_fraction;
       strip_cfg_t settings;
-
-      assign channel_select[strip] = (access_addr[11:8] == 4'h1) && (access_addr[7:2] == INDEX[5:0]);
 
       always_ff @(posedge bank_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -283,42 +334,45 @@ module cfg_regs
           charge_pre <= 4'd0;
           charge_post <= 6'd0;
           cf_fraction <= 4'd0;
-        end else if (write_enable && channel_select[strip]) begin
-          case (access_addr[1:0])
+        end else if (write_q && select_q[strip]) begin
+          case (word_q)
             2'd0: begin
-              pedestal <= access_wdata[11:0];
-              baseline_shift <= access_wdata[14:12];
-              baseline_threshold <= access_wdata[27:16];
+              pedestal <= wdata_q[11:0];
+              baseline_shift <= wdata_q[14:12];
+              baseline_threshold <= wdata_q[27:16];
             end
             2'd1: begin
-              holdoff <= access_wdata[5:0];
-              freeze_limit <= access_wdata[25:16];
-              enable <= access_wdata[31];
+              holdoff <= wdata_q[5:0];
+              freeze_limit <= wdata_q[25:16];
+              enable <= wdata_q[31];
             end
             2'd2: begin
-              peak_threshold <= access_wdata[11:0];
-              pz_k <= access_wdata[23:16];
+              peak_threshold <= wdata_q[11:0];
+              pz_k <= wdata_q[23:16];
             end
             default: begin
-              charge_pre <= access_wdata[3:0];
-              charge_post <= access_wdata[13:8];
-              cf_fraction <= access_wdata[19:16];
+              charge_pre <= wdata_q[3:0];
+              charge_post <= wdata_q[13:8];
+              cf_fraction <= wdata_q[19:16];
             end
           endcase
         end
       end
 
-      // channels run only while the groups are up
+      // channels run only while the groups are up; the valid flag is
+      // copied here from TPL_VALID, one cycle behind it
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           enable_gated <= 1'b0;
+          template_valid <= 1'b0;
         end else begin
           enable_gated <= enable && groups_up;
+          template_valid <= tpl_valid[INDEX];
         end
       end
 
       always_comb begin
-        case (access_addr[1:0])
+        case (word_q)
           2'd0: channel_rdata[strip] = {4'd0, baseline_threshold, 1'b0, baseline_shift, pedestal};
           2'd1: channel_rdata[strip] = {enable, 5'd0, freeze_limit, 10'd0, holdoff};
           2'd2: channel_rdata[strip] = {8'd0, pz_k, 4'd0, peak_threshold};
@@ -327,7 +381,7 @@ module cfg_regs
       end
 
       assign settings.enable = enable_gated;
-      assign settings.template_valid = tpl_valid[INDEX];
+      assign settings.template_valid = template_valid;
       assign settings.pedestal = pedestal;
       assign settings.baseline_shift = baseline_shift;
       assign settings.baseline_threshold = baseline_threshold;
@@ -341,11 +395,9 @@ module cfg_regs
       assign cfg_strip[INDEX*STRIP_CFG_BITS +: STRIP_CFG_BITS] = settings;
     end
 
-    assign bank_write = write_enable && (|channel_select);
-
     clock_gate u_bank_gate (
       .clk(clk),
-      .enable(bank_write),
+      .enable(write_q),
       .test_enable(test_mode),
       .gated_clk(bank_clk)
     );
@@ -354,17 +406,19 @@ module cfg_regs
     always_comb begin
       bank_rdata_next = 32'd0;
       for (int strip = 0; strip < STRIPS; strip++) begin
-        if (channel_select[strip]) begin
+        if (select_q[strip]) begin
           bank_rdata_next = bank_rdata_next | channel_rdata[strip];
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (read_enable) begin
-        bank_read[group] <= bank_rdata_next;
+      if (read_q) begin
+        read_data <= bank_rdata_next;
       end
     end
+
+    assign bank_read[group] = read_data;
   end
 
   always_comb begin

@@ -59,6 +59,7 @@ module mbist_ctrl
   logic data_delayed;
   logic data_compare;
   logic [TOP_MEMS-1:0] top_pass;
+  logic [GROUPS*GROUP_MEMS-1:0] group_pass_held;
 
   sync_2ff u_mode_sync (
     .clk(clk),
@@ -224,6 +225,16 @@ module mbist_ctrl
     end
   end
 
+  // The group flags come from flops above each group, up to 4.5 mm away, so
+  // they are registered here before the result logic.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_pass_held <= '0;
+    end else begin
+      group_pass_held <= group_pass;
+    end
+  end
+
   // results stay until the next bist entry or reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -236,8 +247,8 @@ module mbist_ctrl
       pass <= '0;
     end else if ((state == DRAIN) && (drain == 5'd1)) begin
       done <= 1'b1;
-      fail <= !(&{top_pass, group_pass});
-      pass <= {top_pass, group_pass};
+      fail <= !(&{top_pass, group_pass_held});
+      pass <= {top_pass, group_pass_held};
     end
   end
 

@@ -141,6 +141,18 @@ module noatak_fex
   logic [GROUPS*GROUP_MEMS-1:0] group_bist_pass;
   logic [GROUPS*SCAN_GROUP-1:0] group_scan_out;
 
+  // group inputs from flops above each group
+  logic [GROUPS-1:0] group_tpl_req;
+  logic [GROUPS-1:0][1:0] group_tpl_strip;
+  logic [GROUPS-1:0][5:0] group_tpl_addr;
+  logic [GROUPS-1:0][63:0] group_tpl_data;
+  logic [GROUPS-1:0] group_bist_geom;
+  logic [GROUPS-1:0] group_bist_port;
+  logic [GROUPS-1:0][1:0] group_bist_op;
+  logic [GROUPS-1:0][7:0] group_bist_addr;
+  logic [GROUPS-1:0] group_bist_data;
+  logic [GROUPS-1:0] group_bist_clear;
+
   // group outputs after the clamps and the top's flops
   logic [GROUPS-1:0] tpl_ack_q;
   logic [GROUPS-1:0] raw_req_ready_q;
@@ -425,10 +437,10 @@ module noatak_fex
     .adc_data(adc_data[0*SAMPLE_BITS*STRIPS +: SAMPLE_BITS*STRIPS]),
     .ts_time(group_time[0*TIME_BITS +: TIME_BITS]),
     .cfg_strip(cfg_strip[0*STRIPS*STRIP_CFG_BITS +: STRIPS*STRIP_CFG_BITS]),
-    .tpl_req(tpl_req[0]),
-    .tpl_strip(tpl_strip),
-    .tpl_addr(tpl_addr),
-    .tpl_data(tpl_data),
+    .tpl_req(group_tpl_req[0]),
+    .tpl_strip(group_tpl_strip[0]),
+    .tpl_addr(group_tpl_addr[0]),
+    .tpl_data(group_tpl_data[0]),
     .tpl_ack(group_tpl_ack[0]),
     .raw_req_valid(raw_req_valid[0]),
     .raw_req_ring(raw_req_ring[0]),
@@ -443,12 +455,12 @@ module noatak_fex
     .hit_data(group_hit_data[0*GROUP_HIT_BITS +: GROUP_HIT_BITS]),
     .hit_lost(group_hit_lost[0]),
     .bist_en(test_mbist),
-    .bist_geom(bist_geom),
-    .bist_port(bist_port),
-    .bist_op(bist_op),
-    .bist_addr(bist_addr),
-    .bist_data(bist_data),
-    .bist_clear(bist_clear),
+    .bist_geom(group_bist_geom[0]),
+    .bist_port(group_bist_port[0]),
+    .bist_op(group_bist_op[0]),
+    .bist_addr(group_bist_addr[0]),
+    .bist_data(group_bist_data[0]),
+    .bist_clear(group_bist_clear[0]),
     .bist_pass(group_bist_pass[0*GROUP_MEMS +: GROUP_MEMS]),
     .test_mode(test_mode),
     .test_scan_en(test_scan_en),
@@ -462,10 +474,10 @@ module noatak_fex
     .adc_data(adc_data[1*SAMPLE_BITS*STRIPS +: SAMPLE_BITS*STRIPS]),
     .ts_time(group_time[1*TIME_BITS +: TIME_BITS]),
     .cfg_strip(cfg_strip[1*STRIPS*STRIP_CFG_BITS +: STRIPS*STRIP_CFG_BITS]),
-    .tpl_req(tpl_req[1]),
-    .tpl_strip(tpl_strip),
-    .tpl_addr(tpl_addr),
-    .tpl_data(tpl_data),
+    .tpl_req(group_tpl_req[1]),
+    .tpl_strip(group_tpl_strip[1]),
+    .tpl_addr(group_tpl_addr[1]),
+    .tpl_data(group_tpl_data[1]),
     .tpl_ack(group_tpl_ack[1]),
     .raw_req_valid(raw_req_valid[1]),
     .raw_req_ring(raw_req_ring[1]),
@@ -480,12 +492,12 @@ module noatak_fex
     .hit_data(group_hit_data[1*GROUP_HIT_BITS +: GROUP_HIT_BITS]),
     .hit_lost(group_hit_lost[1]),
     .bist_en(test_mbist),
-    .bist_geom(bist_geom),
-    .bist_port(bist_port),
-    .bist_op(bist_op),
-    .bist_addr(bist_addr),
-    .bist_data(bist_data),
-    .bist_clear(bist_clear),
+    .bist_geom(group_bist_geom[1]),
+    .bist_port(group_bist_port[1]),
+    .bist_op(group_bist_op[1]),
+    .bist_addr(group_bist_addr[1]),
+    .bist_data(group_bist_data[1]),
+    .bist_clear(group_bist_clear[1]),
     .bist_pass(group_bist_pass[1*GROUP_MEMS +: GROUP_MEMS]),
     .test_mode(test_mode),
     .test_scan_en(test_scan_en),
@@ -499,10 +511,10 @@ module noatak_fex
     .adc_data(adc_data[2*SAMPLE_BITS*STRIPS +: SAMPLE_BITS*STRIPS]),
     .ts_time(group_time[2*TIME_BITS +: TIME_BITS]),
     .cfg_strip(cfg_strip[2*STRIPS*STRIP_CFG_BITS +: STRIPS*STRIP_CFG_BITS]),
-    .tpl_req(tpl_req[2]),
-    .tpl_strip(tpl_strip),
-    .tpl_addr(tpl_addr),
-    .tpl_data(tpl_data),
+    .tpl_req(group_tpl_req[2]),
+    .tpl_strip(group_tpl_strip[2]),
+    .tpl_addr(group_tpl_addr[2]),
+    .tpl_data(group_tpl_data[2]),
     .tpl_ack(group_tpl_ack[2]),
     .raw_req_valid(raw_req_valid[2]),
     .raw_req_ring(raw_req_ring[2]),
@@ -517,12 +529,12 @@ module noatak_fex
     .hit_data(group_hit_data[2*GROUP_HIT_BITS +: GROUP_HIT_BITS]),
     .hit_lost(group_hit_lost[2]),
     .bist_en(test_mbist),
-    .bist_geom(bist_geom),
-    .bist_port(bist_port),
-    .bist_op(bist_op),
-    .bist_addr(bist_addr),
-    .bist_data(bist_data),
-    .bist_clear(bist_clear),
+    .bist_geom(group_bist_geom[2]),
+    .bist_port(group_bist_port[2]),
+    .bist_op(group_bist_op[2]),
+    .bist_addr(group_bist_addr[2]),
+    .bist_data(group_bist_data[2]),
+    .bist_clear(group_bist_clear[2]),
     .bist_pass(group_bist_pass[2*GROUP_MEMS +: GROUP_MEMS]),
     .test_mode(test_mode),
     .test_scan_en(test_scan_en),
@@ -536,10 +548,10 @@ module noatak_fex
     .adc_data(adc_data[3*SAMPLE_BITS*STRIPS +: SAMPLE_BITS*STRIPS]),
     .ts_time(group_time[3*TIME_BITS +: TIME_BITS]),
     .cfg_strip(cfg_strip[3*STRIPS*STRIP_CFG_BITS +: STRIPS*STRIP_CFG_BITS]),
-    .tpl_req(tpl_req[3]),
-    .tpl_strip(tpl_strip),
-    .tpl_addr(tpl_addr),
-    .tpl_data(tpl_data),
+    .tpl_req(group_tpl_req[3]),
+    .tpl_strip(group_tpl_strip[3]),
+    .tpl_addr(group_tpl_addr[3]),
+    .tpl_data(group_tpl_data[3]),
     .tpl_ack(group_tpl_ack[3]),
     .raw_req_valid(raw_req_valid[3]),
     .raw_req_ring(raw_req_ring[3]),
@@ -554,12 +566,12 @@ module noatak_fex
     .hit_data(group_hit_data[3*GROUP_HIT_BITS +: GROUP_HIT_BITS]),
     .hit_lost(group_hit_lost[3]),
     .bist_en(test_mbist),
-    .bist_geom(bist_geom),
-    .bist_port(bist_port),
-    .bist_op(bist_op),
-    .bist_addr(bist_addr),
-    .bist_data(bist_data),
-    .bist_clear(bist_clear),
+    .bist_geom(group_bist_geom[3]),
+    .bist_port(group_bist_port[3]),
+    .bist_op(group_bist_op[3]),
+    .bist_addr(group_bist_addr[3]),
+    .bist_data(group_bist_data[3]),
+    .bist_clear(group_bist_clear[3]),
     .bist_pass(group_bist_pass[3*GROUP_MEMS +: GROUP_MEMS]),
     .test_mode(test_mode),
     .test_scan_en(test_scan_en),
@@ -579,6 +591,18 @@ module noatak_fex
     logic [GROUP_HIT_BITS-1:0] hit_data;
     logic hit_lost;
     logic [GROUP_MEMS-1:0] pass_clamped;
+    logic tpl_req_reg;
+    logic [1:0] tpl_strip_reg;
+    logic [5:0] tpl_addr_reg;
+    logic [63:0] tpl_data_reg;
+    logic bist_geom_reg;
+    logic bist_port_reg;
+    logic [1:0] bist_op_reg;
+    logic [7:0] bist_addr_reg;
+    logic bist_data_reg;
+    logic bist_clear_reg;
+    logic tpl_ack_reg;
+    logic [GROUP_MEMS-1:0] bist_pass_reg;
 
     reset_sync u_group_reset (
       .clk(clk_core),
@@ -586,6 +610,46 @@ module noatak_fex
       .test_mode(test_mode),
       .rst_out_n(group_rst_n[group])
     );
+
+    // Template writes and the BIST operation are registered once more above
+    // the group, because the group's input budget leaves no room for the wire
+    // from the west end or from the configuration registers.
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        tpl_req_reg <= 1'b0;
+        tpl_strip_reg <= '0;
+        tpl_addr_reg <= '0;
+        tpl_data_reg <= '0;
+        bist_geom_reg <= 1'b0;
+        bist_port_reg <= 1'b0;
+        bist_op_reg <= BIST_IDLE;
+        bist_addr_reg <= '0;
+        bist_data_reg <= 1'b0;
+        bist_clear_reg <= 1'b0;
+      end else begin
+        tpl_req_reg <= tpl_req[group];
+        tpl_strip_reg <= tpl_strip;
+        tpl_addr_reg <= tpl_addr;
+        tpl_data_reg <= tpl_data;
+        bist_geom_reg <= bist_geom;
+        bist_port_reg <= bist_port;
+        bist_op_reg <= bist_op;
+        bist_addr_reg <= bist_addr;
+        bist_data_reg <= bist_data;
+        bist_clear_reg <= bist_clear;
+      end
+    end
+
+    assign group_tpl_req[group] = tpl_req_reg;
+    assign group_tpl_strip[group] = tpl_strip_reg;
+    assign group_tpl_addr[group] = tpl_addr_reg;
+    assign group_tpl_data[group] = tpl_data_reg;
+    assign group_bist_geom[group] = bist_geom_reg;
+    assign group_bist_port[group] = bist_port_reg;
+    assign group_bist_op[group] = bist_op_reg;
+    assign group_bist_addr[group] = bist_addr_reg;
+    assign group_bist_data[group] = bist_data_reg;
+    assign group_bist_clear[group] = bist_clear_reg;
 
     iso_clamp u_iso_clamp (
       .clamp_n(clamp_n),
@@ -615,23 +679,32 @@ module noatak_fex
 
     always_ff @(posedge clk_core or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        tpl_ack_q[group] <= 1'b0;
+        tpl_ack_reg <= 1'b0;
+        bist_pass_reg <= '0;
+      end else begin
+        tpl_ack_reg <= tpl_ack;
+        bist_pass_reg <= pass_clamped;
+      end
+    end
+
+    assign tpl_ack_q[group] = tpl_ack_reg;
+    assign group_pass_q[group*GROUP_MEMS +: GROUP_MEMS] = bist_pass_reg;
+
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+      if (!core_rst_n) begin
         raw_req_ready_q[group] <= 1'b0;
         raw_word_valid_q[group] <= 1'b0;
         raw_word_ok_q[group] <= 1'b0;
         raw_word_last_q[group] <= 1'b0;
         hit_valid_q[group] <= 1'b0;
         hit_lost_q[group] <= 1'b0;
-        group_pass_q[group*GROUP_MEMS +: GROUP_MEMS] <= '0;
       end else begin
-        tpl_ack_q[group] <= tpl_ack;
         raw_req_ready_q[group] <= raw_req_ready;
         raw_word_valid_q[group] <= raw_word_valid;
         raw_word_ok_q[group] <= raw_word_ok;
         raw_word_last_q[group] <= raw_word_last;
         hit_valid_q[group] <= hit_valid;
         hit_lost_q[group] <= hit_lost;
-        group_pass_q[group*GROUP_MEMS +: GROUP_MEMS] <= pass_clamped;
       end
     end
 

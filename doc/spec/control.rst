@@ -51,8 +51,13 @@ Every group input is driven from a flop in the top except ``adc_data``,
 which goes straight from the ports to the groups. The channel registers
 themselves drive ``cfg_strip``, so each group's bank is placed above its
 group. ``enable`` is the register bit ANDed with the synchronized group-up
-flag and registered, and ``template_valid`` is the ``TPL_VALID`` bit. Every
-group output passes its clamp and then a flop in the top.
+flag and registered, and ``template_valid`` is the ``TPL_VALID`` bit
+registered in the bank, one cycle behind it. The template write
+(``tpl_req``, ``tpl_strip``, ``tpl_addr``, ``tpl_data``) and the BIST
+operation are registered once more above each group, because their sources
+are up to 4.5 mm away and the group's input budget leaves no time for that
+wire. The group pins therefore follow them by one cycle. Every group output
+passes its clamp and then a flop above the group.
 
 Resets
 ------
@@ -205,8 +210,9 @@ cycle in which the synchronized request is high, performs the access in
    * - first core read after ``rst_hk_n`` rises, acknowledged
      - 7
 
-In clk_core a read or a write takes three cycles after the synchronized
-request is seen (capture, access, acknowledge). A write to
+In clk_core a read or a write takes four cycles after the synchronized
+request is seen: capture, access, the banks' register stage and
+acknowledge. A write to
 ``TPL_ADDR``, ``TPL_DATA_LOW`` or ``TPL_DATA_HIGH`` waits in clk_core while
 a template write is pending and is acknowledged after it completes.
 
@@ -222,10 +228,12 @@ next request only after seeing the request low.
 Configuration registers
 -----------------------
 
-Reads sample the register in the cycle in which the access is performed.
-Each group's bank registers its own read word in the cycle of the access,
-and the read data is the OR of the four bank words and the general word in
-the next cycle, when the access is acknowledged. Read-only registers ignore writes.
+General registers are read and written in the cycle in which the access
+is performed. Each group's bank registers the strobe, channel, word and
+write data once, above its group, and is read or written in the next
+cycle. It registers its read word there, and the read data is the OR of the
+four bank words and the general word one cycle later, when the access is
+acknowledged. Read-only registers ignore writes.
 
 A write to ``TPL_DATA_HIGH`` stores the word and raises ``tpl_req`` of the
 group in ``TPL_ADDR`` bits 9:8, with ``tpl_strip``, ``tpl_addr`` and
@@ -436,7 +444,9 @@ its own memories and clears the pass flag of a memory that differs. The
 controller compares the two hit-buffer memories itself, with their read
 data taken into flops at the macro pins and compared one cycle later. After
 the last operation it waits 16 cycles for the last comparison to pass the
-group pipelines, the clamps and the top's flops, then stores the 14 flags
+flops above the group, the group pipeline, the clamps, the flops above the
+group again and its own input flops, which takes 9 cycles. It then stores
+the 14 flags
 in ``BIST_PASS``, sets ``test_mbist_done`` and sets ``test_mbist_fail``
 unless every flag is 1. A run takes 5,760 operations and about 5,780
 ``clk_core`` cycles (36.1 us) from the rise of ``test_mbist`` to

@@ -260,16 +260,44 @@ module tb_control;
     logic unused_lost;
     int count;
     logic answered;
+    logic tpl_req_reg;
+    logic bist_geom_reg;
+    logic bist_port_reg;
+    logic [1:0] bist_op_reg;
+    logic [7:0] bist_addr_reg;
+    logic bist_data_reg;
+    logic bist_clear_reg;
+
+    // the top's flops above the group
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        tpl_req_reg <= 1'b0;
+        bist_geom_reg <= 1'b0;
+        bist_port_reg <= 1'b0;
+        bist_op_reg <= BIST_IDLE;
+        bist_addr_reg <= '0;
+        bist_data_reg <= 1'b0;
+        bist_clear_reg <= 1'b0;
+      end else begin
+        tpl_req_reg <= tpl_req[group];
+        bist_geom_reg <= bist_geom;
+        bist_port_reg <= bist_port;
+        bist_op_reg <= bist_op;
+        bist_addr_reg <= bist_addr;
+        bist_data_reg <= bist_data;
+        bist_clear_reg <= bist_clear;
+      end
+    end
 
     bist_standin u_bist (
       .clk(clk_core),
       .bist_en(test_mbist),
-      .bist_geom(bist_geom),
-      .bist_port(bist_port),
-      .bist_op(bist_op),
-      .bist_addr(bist_addr),
-      .bist_data(bist_data),
-      .bist_clear(bist_clear),
+      .bist_geom(bist_geom_reg),
+      .bist_port(bist_port_reg),
+      .bist_op(bist_op_reg),
+      .bist_addr(bist_addr_reg),
+      .bist_data(bist_data_reg),
+      .bist_clear(bist_clear_reg),
       .fault(fault[group*GROUP_MEMS +: GROUP_MEMS]),
       .bist_pass(group_pass_raw[group*GROUP_MEMS +: GROUP_MEMS])
     );
@@ -318,7 +346,7 @@ module tb_control;
         tpl_ack_raw[group] <= 1'b0;
       end else begin
         tpl_ack_raw[group] <= 1'b0;
-        if (!tpl_req[group]) begin
+        if (!tpl_req_reg) begin
           count = 0;
           answered = 1'b0;
         end else if (!answered) begin
