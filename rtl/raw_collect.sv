@@ -30,8 +30,8 @@ module raw_collect
   input  logic block_ready
 );
 
-  localparam int WORD_DEPTH = 32;
-  localparam int BLOCK_DEPTH = 4;
+  localparam int WORD_DEPTH = 16;
+  localparam int BLOCK_DEPTH = 2;
 
   typedef struct packed {
     logic [7:0] number;
@@ -79,26 +79,26 @@ module raw_collect
 
   // word and block fifos
   logic [29:0] word_fifo [WORD_DEPTH];
-  logic [5:0] word_write;
-  logic [5:0] word_read;
-  logic [5:0] word_free;
+  logic [4:0] word_write;
+  logic [4:0] word_read;
+  logic word_room;
   logic word_push;
   logic word_pop;
   logic word_rewind;
-  logic [5:0] block_base;
+  logic [4:0] block_base;
 
   block_t block_fifo [BLOCK_DEPTH];
-  logic [2:0] block_write;
-  logic [2:0] block_read;
+  logic [1:0] block_write;
+  logic [1:0] block_read;
   logic block_push;
   logic block_pop;
   block_t block_new;
   block_t block_head;
   logic block_space;
 
-  assign word_free = 6'(WORD_DEPTH) - (word_write - word_read);
-  assign block_space = (block_write - block_read) != 3'(BLOCK_DEPTH);
-  assign block_head = block_fifo[block_read[1:0]];
+  assign word_room = (word_write - word_read) != 5'(WORD_DEPTH);
+  assign block_space = (block_write - block_read) != 2'(BLOCK_DEPTH);
+  assign block_head = block_fifo[block_read[0]];
 
   // collection
   typedef enum logic [1:0] {
@@ -156,10 +156,10 @@ module raw_collect
           word_rewind = 1'b1;
           block_push = 1'b1;
         end else if (word_in[group]) begin
-          word_push = ok_in[group] && !cut;
+          word_push = ok_in[group] && !cut && word_room;
           if (last_in[group]) begin
             block_push = 1'b1;
-            block_new.cut = cut || !ok_in[group];
+            block_new.cut = cut || !ok_in[group] || !word_room;
             block_new.words = collected + {4'd0, word_push};
           end
         end
@@ -201,7 +201,7 @@ module raw_collect
             if (block_space) begin
               pending <= pending & ~(RING_BUFFERS'(1) << next_ring);
             end
-          end else if (ready_in[next_group] && block_space && word_free >= {1'b0, length}) begin
+          end else if (ready_in[next_group] && block_space) begin
             raw_req_valid[next_group] <= 1'b1;
             ring <= next_ring;
             collected <= '0;
@@ -214,7 +214,7 @@ module raw_collect
           if (word_push) begin
             collected <= collected + 1'b1;
           end
-          if (word_in[group] && !ok_in[group]) begin
+          if (word_in[group] && (!ok_in[group] || !word_room)) begin
             cut <= 1'b1;
           end
           if (block_push) begin
@@ -282,10 +282,10 @@ module raw_collect
 
   always_ff @(posedge clk) begin
     if (word_push) begin
-      word_fifo[word_write[4:0]] <= data_in[group];
+      word_fifo[word_write[3:0]] <= data_in[group];
     end
     if (block_push) begin
-      block_fifo[block_write[1:0]] <= block_new;
+      block_fifo[block_write[0]] <= block_new;
     end
   end
 
@@ -300,7 +300,7 @@ module raw_collect
 
   always_comb begin
     if (sending_words) begin
-      block_data = {WORD_RAW, word_fifo[word_read[4:0]]};
+      block_data = {WORD_RAW, word_fifo[word_read[3:0]]};
     end else begin
       block_data = {WORD_CONTROL, CTRL_RAW_HEADER, block_head.number, block_head.ring, block_head.cut,
                     block_head.first_time};
