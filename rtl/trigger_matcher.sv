@@ -38,8 +38,11 @@ module trigger_matcher
   localparam logic [1:0] ITEM_HEADER = 2'd0;
   localparam logic [1:0] ITEM_RECORD = 2'd1;
   localparam logic [1:0] ITEM_TRAILER = 2'd2;
-  localparam int ITEM_DEPTH = 8;
+  localparam int ITEM_DEPTH = 4;
+  localparam int ITEM_BITS = $clog2(ITEM_DEPTH) + 1;
   localparam int SETTLE_CYCLES = 8;
+  localparam int SNAPSHOT_SHIFT = 6;
+  localparam int SNAPSHOT_SLOTS = 1024 >> SNAPSHOT_SHIFT;
 
   // window, with pre + post above 512 cut back to post = 512 - pre
   logic [9:0] pre_value;
@@ -59,8 +62,8 @@ module trigger_matcher
       close_offset <= '0;
       split_offset <= '0;
     end else begin
-      close_offset <= start_delay + 16'd31;
-      split_offset <= start_delay - TIME_BITS'(HIT_LATENCY) + 16'd31;
+      close_offset <= start_delay + TIME_BITS'((1 << SNAPSHOT_SHIFT) - 1);
+      split_offset <= start_delay - TIME_BITS'(HIT_LATENCY) + TIME_BITS'((1 << SNAPSHOT_SHIFT) - 1);
       pre_value <= {1'b0, trig_pre};
       if (window_sum > 11'd512) begin
         width <= 10'd512;
@@ -151,38 +154,38 @@ module trigger_matcher
   assign raw_trigger_time = raw_head;
   assign raw_trigger_number = raw_number;
 
-  // head snapshots every 32 cycles over the last 1024
-  logic [11:0] snapshot_entry [32];
-  logic [31:0] snapshot_valid;
+  // head snapshots at every boundary over the last 1024 cycles
+  logic [11:0] snapshot_entry [SNAPSHOT_SLOTS];
+  logic [SNAPSHOT_SLOTS-1:0] snapshot_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_valid <= '0;
-    end else if (now[4:0] == 5'd0) begin
-      snapshot_valid[now[9:5]] <= 1'b1;
+    end else if (now[SNAPSHOT_SHIFT-1:0] == '0) begin
+      snapshot_valid[now[9:SNAPSHOT_SHIFT]] <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (now[4:0] == 5'd0) begin
-      snapshot_entry[now[9:5]] <= head_count;
+    if (now[SNAPSHOT_SHIFT-1:0] == '0) begin
+      snapshot_entry[now[9:SNAPSHOT_SHIFT]] <= head_count;
     end
   end
 
   // item fifo towards the framer
   logic [HIT_RECORD_BITS+1:0] item_fifo [ITEM_DEPTH];
-  logic [3:0] item_write;
-  logic [3:0] item_read;
-  logic [3:0] item_used;
-  logic [3:0] item_free;
+  logic [ITEM_BITS-1:0] item_write;
+  logic [ITEM_BITS-1:0] item_read;
+  logic [ITEM_BITS-1:0] item_used;
+  logic [ITEM_BITS-1:0] item_free;
   logic item_push;
   logic [1:0] push_kind;
   logic [HIT_RECORD_BITS-1:0] push_data;
 
   assign item_used = item_write - item_read;
-  assign item_free = 4'(ITEM_DEPTH) - item_used;
-  assign item_valid = item_used != 4'd0;
-  assign {item_kind, item_data} = item_fifo[item_read[2:0]];
+  assign item_free = ITEM_BITS'(ITEM_DEPTH) - item_used;
+  assign item_valid = item_used != '0;
+  assign {item_kind, item_data} = item_fifo[item_read[ITEM_BITS-2:0]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -200,7 +203,7 @@ module trigger_matcher
 
   always_ff @(posedge clk) begin
     if (item_push) begin
-      item_fifo[item_write[2:0]] <= {push_kind, push_data};
+      item_fifo[item_write[ITEM_BITS-2:0]] <= {push_kind, push_data};
     end
   end
 
@@ -231,8 +234,8 @@ module trigger_matcher
   logic due;
   logic snapshot_hit;
   logic [11:0] snapshot_start;
-  logic [TIME_BITS-1:5] window_close;
-  logic [TIME_BITS-1:5] window_split;
+  logic [TIME_BITS-1:SNAPSHOT_SHIFT] window_close;
+  logic [TIME_BITS-1:SNAPSHOT_SHIFT] window_split;
   logic close_hit;
   logic [11:0] snapshot_close;
   logic close_before_head;
@@ -268,10 +271,29 @@ module trigger_matcher
   assign more = main_left != 12'd0 && !main_left[11];
   assign late_more = late_left != 12'd0 && !late_left[11];
 
-  // the main part of the window goes first while the item fifo has room;
-  // entries written after the window end hold only late hits and are read
-  // while the fifo is full, so that they cost no link time
-  assign use_main = more && item_free != 4'd0;
+  // reads in flight, in step with the buffer's three-cycle read
+  logic [2:0] flight_valid;
+  logic [2:0] flight_late;
+  logic [11:0] flight_entry [3];
+  logic in_flight;
+  logic ours;
+  logic [ITEM_BITS-1:0] main_reserved;
+
+  assign in_flight = |flight_valid;
+  assign ours = read_data_valid && flight_valid[2];
+
+  always_comb begin
+    main_reserved = '0;
+    for (int stage = 0; stage < 3; stage++) begin
+      main_reserved = main_reserved + ITEM_BITS'(flight_valid[stage] && !flight_late[stage]);
+    end
+  end
+
+  // A read of the main part is issued only while the item fifo has room for
+  // it and for every main read still in flight, since nearly all of them
+  // match. Entries written after the window end hold only late hits and are
+  // read in the other cycles, so that they cost no link time.
+  assign use_main = more && item_free > main_reserved;
   assign use_late = !use_main && late_more;
   assign read_entry = use_main ? pointer : late_pointer;
   assign read_request = state == SEARCH_READ && !reload && (use_main || use_late);
@@ -279,7 +301,7 @@ module trigger_matcher
   assign mark_offset = loss_time - window_start;
   assign incomplete = loss_valid && !mark_offset[TIME_BITS-1];
 
-  // the snapshot taken at the 32-cycle boundary at or before the window
+  // the snapshot taken at the boundary at or before the window
   // start counts only entries written before that boundary, and each of
   // them holds a time below the window start, so none of them can match.
   // entries from the first boundary at or after T + post on were written
@@ -292,20 +314,20 @@ module trigger_matcher
   logic [TIME_BITS-1:0] split_slot_age;
   logic [TIME_BITS-1:0] close_slot_age;
 
-  assign start_slot_age = now - {window_start[15:5], 5'd0};
-  assign split_slot_age = now - {window_split, 5'd0};
-  assign close_slot_age = now - {window_close, 5'd0};
+  assign start_slot_age = now - {window_start[TIME_BITS-1:SNAPSHOT_SHIFT], SNAPSHOT_SHIFT'(0)};
+  assign split_slot_age = now - {window_split, SNAPSHOT_SHIFT'(0)};
+  assign close_slot_age = now - {window_close, SNAPSHOT_SHIFT'(0)};
 
   always_ff @(posedge clk) begin
-    snapshot_hit <= snapshot_valid[window_start[9:5]]
+    snapshot_hit <= snapshot_valid[window_start[9:SNAPSHOT_SHIFT]]
                     && start_slot_age != 16'd0 && start_slot_age < 16'd1024;
-    snapshot_start <= snapshot_entry[window_start[9:5]];
-    split_hit <= snapshot_valid[window_split[9:5]]
+    snapshot_start <= snapshot_entry[window_start[9:SNAPSHOT_SHIFT]];
+    split_hit <= snapshot_valid[window_split[9:SNAPSHOT_SHIFT]]
                  && split_slot_age != 16'd0 && split_slot_age < 16'd1024;
-    snapshot_split <= snapshot_entry[window_split[9:5]];
-    close_hit <= snapshot_valid[window_close[9:5]]
+    snapshot_split <= snapshot_entry[window_split[9:SNAPSHOT_SHIFT]];
+    close_hit <= snapshot_valid[window_close[9:SNAPSHOT_SHIFT]]
                  && close_slot_age != 16'd0 && close_slot_age < 16'd1024;
-    snapshot_close <= snapshot_entry[window_close[9:5]];
+    snapshot_close <= snapshot_entry[window_close[9:SNAPSHOT_SHIFT]];
   end
 
   logic [11:0] search_limit;
@@ -316,16 +338,6 @@ module trigger_matcher
   assign search_limit = close_before_head ? snapshot_close : head_count;
   assign start_entry = snapshot_hit ? snapshot_start : tail_count;
   assign split_entry = split_hit ? snapshot_split : search_limit;
-
-  // reads in flight, in step with the buffer's three-cycle read
-  logic [2:0] flight_valid;
-  logic [2:0] flight_late;
-  logic [11:0] flight_entry [3];
-  logic in_flight;
-  logic ours;
-
-  assign in_flight = |flight_valid;
-  assign ours = read_data_valid && flight_valid[2];
 
   // match on the returned entry. a match that finds the item fifo full
   // rewinds the search to that entry and drops the reads behind it, so
@@ -340,7 +352,7 @@ module trigger_matcher
 
   assign window_offset = read_data[STRIP_HIT_BITS-1 -: TIME_BITS] - window_start;
   assign match = ours && window_offset < {6'd0, width};
-  assign rewind = match && item_free == 4'd0;
+  assign rewind = match && item_free == '0;
 
   // oldest dropped read of each part
   always_comb begin
@@ -384,11 +396,11 @@ module trigger_matcher
     push_data = read_data;
     if (match) begin
       item_push = !rewind;
-    end else if (state == SEARCH_WAIT && due && item_free != 4'd0) begin
+    end else if (state == SEARCH_WAIT && due && item_free != '0) begin
       item_push = 1'b1;
       push_kind = ITEM_HEADER;
       push_data = HIT_RECORD_BITS'({search_number, trigger_time});
-    end else if (state == SEARCH_CLOSE && item_free != 4'd0) begin
+    end else if (state == SEARCH_CLOSE && item_free != '0) begin
       item_push = 1'b1;
       push_kind = ITEM_TRAILER;
       push_data = HIT_RECORD_BITS'({search_number, stale || start_incomplete || (miss_seen && incomplete_q),
@@ -444,7 +456,7 @@ module trigger_matcher
 
         SEARCH_WAIT: begin
           record_count <= '0;
-          if (due && item_free != 4'd0) begin
+          if (due && item_free != '0) begin
             pointer <= start_entry;
             split <= split_entry;
             late_pointer <= split_entry;
@@ -498,7 +510,7 @@ module trigger_matcher
         end
 
         SEARCH_CLOSE: begin
-          if (item_free != 4'd0) begin
+          if (item_free != '0) begin
             search_number <= search_number + 1'b1;
             state <= SEARCH_IDLE;
           end
@@ -515,8 +527,8 @@ module trigger_matcher
     if (search_take) begin
       trigger_time <= search_head;
       window_start <= search_head - {6'd0, pre_value};
-      window_close <= 11'((search_head + close_offset) >> 5);
-      window_split <= 11'((search_head + split_offset) >> 5);
+      window_close <= (TIME_BITS - SNAPSHOT_SHIFT)'((search_head + close_offset) >> SNAPSHOT_SHIFT);
+      window_split <= (TIME_BITS - SNAPSHOT_SHIFT)'((search_head + split_offset) >> SNAPSHOT_SHIFT);
     end
   end
 
