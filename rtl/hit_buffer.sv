@@ -34,6 +34,9 @@ module hit_buffer
 );
 
   localparam int AHEAD = 8;
+  localparam int EPOCHS = 8;
+  localparam int EPOCH_BITS = $clog2(EPOCHS) + 1;
+  localparam int EPOCH_SHIFT = 7;
 
   typedef struct packed {
     logic valid;
@@ -286,25 +289,25 @@ module hit_buffer
     front_time <= ahead_time[tail[2:0]];
   end
 
-  // write epochs: the head at each 64-cycle boundary since which entries
+  // write epochs: the head at each 128-cycle boundary since which entries
   // were written. an entry below a boundary's head was written before that
   // boundary, so its hit time lies before it. a full list skips boundaries,
   // which only moves the bound later.
-  logic [11:0] epoch_head [16];
-  logic [TIME_BITS-1:6] epoch_time [16];
-  logic [4:0] epoch_write;
-  logic [4:0] epoch_read;
+  logic [11:0] epoch_head [EPOCHS];
+  logic [TIME_BITS-1:EPOCH_SHIFT] epoch_time [EPOCHS];
+  logic [EPOCH_BITS-1:0] epoch_write;
+  logic [EPOCH_BITS-1:0] epoch_read;
   logic [11:0] epoch_last;
   logic epoch_empty;
   logic epoch_push;
   logic epoch_pop;
   logic epoch_front_valid;
   logic [11:0] epoch_front_head;
-  logic [TIME_BITS-1:6] epoch_front_time;
+  logic [TIME_BITS-1:EPOCH_SHIFT] epoch_front_time;
   logic [11:0] epoch_left;
 
   assign epoch_empty = epoch_write == epoch_read;
-  assign epoch_push = now[5:0] == 6'd0 && head != epoch_last && (epoch_write - epoch_read) != 5'd16;
+  assign epoch_push = now[EPOCH_SHIFT-1:0] == '0 && head != epoch_last && (epoch_write - epoch_read) != EPOCH_BITS'(EPOCHS);
   assign epoch_left = epoch_front_head - tail;
   assign epoch_pop = epoch_front_valid && (epoch_left == 12'd0 || epoch_left[11]);
 
@@ -332,11 +335,11 @@ module hit_buffer
 
   always_ff @(posedge clk) begin
     if (epoch_push) begin
-      epoch_head[epoch_write[3:0]] <= head;
-      epoch_time[epoch_write[3:0]] <= now[TIME_BITS-1:6];
+      epoch_head[epoch_write[EPOCH_BITS-2:0]] <= head;
+      epoch_time[epoch_write[EPOCH_BITS-2:0]] <= now[TIME_BITS-1:EPOCH_SHIFT];
     end
-    epoch_front_head <= epoch_head[epoch_read[3:0]];
-    epoch_front_time <= epoch_time[epoch_read[3:0]];
+    epoch_front_head <= epoch_head[epoch_read[EPOCH_BITS-2:0]];
+    epoch_front_time <= epoch_time[epoch_read[EPOCH_BITS-2:0]];
   end
 
   // Removed entry's time: its slot when the look-ahead holds it, else the
@@ -351,7 +354,7 @@ module hit_buffer
   logic [11:0] bound_entry;
   logic [TIME_BITS-1:0] bound_slot_time;
   logic [11:0] bound_head;
-  logic [TIME_BITS-1:6] bound_epoch;
+  logic [TIME_BITS-1:EPOCH_SHIFT] bound_epoch;
   logic bound_epoch_valid;
   logic [TIME_BITS-1:0] bound_now;
   logic [11:0] bound_left;
@@ -360,7 +363,7 @@ module hit_buffer
 
   assign bound_left = bound_head - bound_entry;
   assign bound_time = bound_epoch_valid && bound_left != 12'd0 && !bound_left[11]
-                      ? {bound_epoch, 6'd0} - 1'b1 : bound_now;
+                      ? {bound_epoch, EPOCH_SHIFT'(0)} - 1'b1 : bound_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
