@@ -34,9 +34,9 @@ module hit_buffer
 );
 
   localparam int AHEAD = 8;
-  localparam int EPOCHS = 8;
+  localparam int EPOCHS = 4;
   localparam int EPOCH_BITS = $clog2(EPOCHS) + 1;
-  localparam int EPOCH_SHIFT = 7;
+  localparam int EPOCH_SHIFT = 8;
 
   typedef struct packed {
     logic valid;
@@ -140,7 +140,7 @@ module hit_buffer
   logic [7:0] read_addr_q;
   logic [2:0] search_stage;
   logic [2:0] fetch_stage;
-  logic [11:0] fetch_entry [3];
+  logic [4:0] fetch_entry [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -167,7 +167,9 @@ module hit_buffer
     write_addr_q <= writing ? head[7:0] : fetch[7:0];
     write_data_q <= write_record;
     read_addr_q <= read_entry[7:0];
-    fetch_entry[0] <= fetch;
+    // a fetched entry returns at most 3 below the tail or 7 above it, so 5
+    // bits of its number tell where it lies
+    fetch_entry[0] <= fetch[4:0];
     fetch_entry[1] <= fetch_entry[0];
     fetch_entry[2] <= fetch_entry[1];
   end
@@ -240,12 +242,12 @@ module hit_buffer
 
   // look-ahead slots
   logic [TIME_BITS-1:0] fetched_time;
-  logic [11:0] fetched_offset;
+  logic [4:0] fetched_offset;
   logic fetched_keep;
 
   assign fetched_time = port_a_data[STRIP_HIT_BITS-1 -: TIME_BITS];
-  assign fetched_offset = fetch_entry[2] - tail;
-  assign fetched_keep = fetch_stage[2] && fetched_offset < 12'(AHEAD) && !(remove && fetched_offset == 12'd0);
+  assign fetched_offset = fetch_entry[2] - tail[4:0];
+  assign fetched_keep = fetch_stage[2] && fetched_offset < 5'(AHEAD) && !(remove && fetched_offset == 5'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -349,35 +351,24 @@ module hit_buffer
   logic removed_known;
   logic [11:0] removed_entry;
   logic [TIME_BITS-1:0] removed_slot_time;
-  logic bound_valid;
-  logic bound_known;
-  logic [11:0] bound_entry;
-  logic [TIME_BITS-1:0] bound_slot_time;
-  logic [11:0] bound_head;
-  logic [TIME_BITS-1:EPOCH_SHIFT] bound_epoch;
-  logic bound_epoch_valid;
-  logic [TIME_BITS-1:0] bound_now;
   logic [11:0] bound_left;
   logic [TIME_BITS-1:0] bound_time;
   loss_t removed_choice;
 
-  assign bound_left = bound_head - bound_entry;
-  assign bound_time = bound_epoch_valid && bound_left != 12'd0 && !bound_left[11]
-                      ? {bound_epoch, EPOCH_SHIFT'(0)} - 1'b1 : bound_now;
+  assign bound_left = epoch_front_head - removed_entry;
+  assign bound_time = epoch_front_valid && bound_left != 12'd0 && !bound_left[11]
+                      ? {epoch_front_time, EPOCH_SHIFT'(0)} - 1'b1 : now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       removed_valid <= 1'b0;
-      bound_valid <= 1'b0;
       removed_choice <= '0;
     end else if (bist_active) begin
       removed_valid <= 1'b0;
-      bound_valid <= 1'b0;
       removed_choice <= '0;
     end else begin
       removed_valid <= remove;
-      bound_valid <= removed_valid;
-      removed_choice <= '{valid: bound_valid, time_value: bound_known ? bound_slot_time : bound_time};
+      removed_choice <= '{valid: removed_valid, time_value: removed_known ? removed_slot_time : bound_time};
     end
   end
 
@@ -385,13 +376,6 @@ module hit_buffer
     removed_known <= ahead_valid[tail[2:0]];
     removed_slot_time <= ahead_time[tail[2:0]];
     removed_entry <= tail;
-    bound_known <= removed_known;
-    bound_slot_time <= removed_slot_time;
-    bound_entry <= removed_entry;
-    bound_head <= epoch_front_head;
-    bound_epoch <= epoch_front_time;
-    bound_epoch_valid <= epoch_front_valid;
-    bound_now <= now;
   end
 
   // incomplete mark: latest time among removed entries and merge drops
