@@ -123,13 +123,6 @@ module hit_merge
   assign chosen = last_served + 2'd1 + offset;
   assign pop = any_ready ? GROUPS'(1) << chosen : '0;
 
-  logic merged_valid;
-  hit_record_t merged;
-
-  assign merged_valid = any_ready;
-  assign merged.channel = 4'(int'(chosen) * STRIPS + int'(fifo_data[chosen][fifo_read[chosen][0]].strip));
-  assign merged.hit = fifo_data[chosen][fifo_read[chosen][0]].hit;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_served <= 2'(GROUPS - 1);
@@ -138,21 +131,34 @@ module hit_merge
     end
   end
 
-  // popped record registered ahead of the age check
+  // Only the popped record's place and time are registered ahead of the age
+  // check. The record itself is read from its queue in the next cycle, which
+  // is safe because a freed slot is written again at the end of that cycle
+  // at the earliest.
   logic popped_valid;
+  logic [1:0] popped_group;
+  logic popped_slot;
+  logic [TIME_BITS-1:0] popped_time;
+  group_hit_t popped_entry;
   hit_record_t popped;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       popped_valid <= 1'b0;
     end else begin
-      popped_valid <= merged_valid;
+      popped_valid <= any_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    popped <= merged;
+    popped_group <= chosen;
+    popped_slot <= fifo_read[chosen][0];
+    popped_time <= fifo_data[chosen][fifo_read[chosen][0]].hit.time_coarse;
   end
+
+  assign popped_entry = fifo_data[popped_group][popped_slot];
+  assign popped.channel = 4'(int'(popped_group) * STRIPS + int'(popped_entry.strip));
+  assign popped.hit = popped_entry.hit;
 
   // age check before the buffer write
   logic [TIME_BITS-1:0] popped_age;
@@ -161,7 +167,7 @@ module hit_merge
   logic drop_late;
   logic drop_stopped;
 
-  assign popped_age = now - popped.hit.time_coarse;
+  assign popped_age = now - popped_time;
   assign in_time = popped_age < TIME_BITS'(HIT_LATENCY);
   assign keep = popped_valid && in_time && run;
   assign drop_late = popped_valid && !in_time;
@@ -229,8 +235,8 @@ module hit_merge
                             time_value: in_data[g].hit.time_coarse};
         end
       end
-      candidate[GROUPS] <= '{valid: (drop_late || drop_stopped) && recent(popped.hit.time_coarse, now),
-                             time_value: popped.hit.time_coarse};
+      candidate[GROUPS] <= '{valid: (drop_late || drop_stopped) && recent(popped_time, now),
+                             time_value: popped_time};
       pair[0] <= later(candidate[0], candidate[1]);
       pair[1] <= later(candidate[2], candidate[3]);
       pair[2] <= candidate[GROUPS];

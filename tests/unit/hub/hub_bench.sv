@@ -285,7 +285,7 @@ module hub_bench;
         end
       end
       if (u_hit_merge.drop_late || u_hit_merge.drop_stopped) begin
-        $fwrite(output_file, "X %0d %0d\n", u_hit_merge.popped.hit.time_coarse, cycle);
+        $fwrite(output_file, "X %0d %0d\n", u_hit_merge.popped_time, cycle);
       end
     end
     tail_seen = tail_count;
