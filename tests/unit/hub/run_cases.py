@@ -278,11 +278,11 @@ def case_overwrite_exact(seed):
     return case
 
 
-def raw_edge(name, latency_over, spacing_over, expect_cut):
+def raw_edge(name, latency_over, spacing_over, expect_cut, length=4):
     """Triggers on the edge of the raw envelope, or one cycle beyond it."""
     def make(seed):
         rng = random.Random(seed)
-        config = top.Config(pre=40, post=40, raw_pre=80, raw_length=4, raw_mask=ALL_RINGS)
+        config = top.Config(pre=40, post=40, raw_pre=80, raw_length=length, raw_mask=ALL_RINGS)
         blocks = len(config.rings())
         period = config.length() + top.RAW_BLOCK_PERIOD_EXTRA
         latency = top.RAW_ENVELOPE_LIMIT - config.raw_pre - (blocks - 1) * period + latency_over
@@ -312,6 +312,7 @@ CASES = [
     raw_edge("raw_envelope", 0, 0, False),
     raw_edge("raw_late", 1, 1, True),
     raw_edge("raw_close", 0, -1, True),
+    raw_edge("raw_envelope_long", 0, 0, False, length=16),
 ]
 
 
