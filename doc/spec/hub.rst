@@ -23,13 +23,13 @@ the synchronized core reset. Link word formats and registers are given in
    * - ``hit_buffer``
      - 255 entries in arrival order, removal, read guard, look-ahead of
        tail times, loss mark
-     - two ``sram_2p_256x32``, 8 times
+     - two ``sram_2p_256x32``, 8 times, 4 epochs
    * - ``trigger_matcher``
      - trigger FIFO, window search, frame items
-     - 8 triggers, 32 snapshots, 8 items
+     - 8 triggers, 16 snapshots, 4 items
    * - ``raw_collect``
      - raw requests to the groups, block assembly
-     - 32 raw words, 4 block headers
+     - 16 raw words, 2 block headers
    * - ``readout_framer``
      - link words, raw priority, skid buffer
      - 2 words
@@ -50,10 +50,12 @@ The group streams arrive from the top's registers behind the clamps. A
 record that stands there in cycle c is pushed into its group's queue at the
 end of cycle c. Each cycle the merge pops one record, taking the next
 non-empty queue after the group it served last, and forms the channel as
-group x ``STRIPS`` + strip. The popped record is registered, and its age,
-``now`` less its coarse time modulo 2^16, is checked in the next cycle. A
-record with an age below ``HIT_LATENCY`` (128) is announced to the hit
-buffer in the cycle after the check.
+group x ``STRIPS`` + strip. The popped record's group, queue slot and
+coarse time are registered, and its age, ``now`` less its coarse time
+modulo 2^16, is checked in the next cycle, in which the record itself is
+read from its slot. A freed slot is written again at the end of that cycle
+at the earliest. A record with an age below ``HIT_LATENCY`` (128) is
+announced to the hit buffer in the cycle after the check.
 
 Every entry is therefore announced no more than 128 cycles after its coarse
 time, and a record whose time lies in the future has a large age and is
@@ -152,9 +154,9 @@ lost. Its sources are the drops of the merge (table Drops), every entry
 removed from the buffer, and BIST, which sets M to the current cycle while
 it runs. A removed entry gives M its own hit time from the look-ahead.
 Only for an entry whose time the look-ahead did not hold does M take a
-bound: the cycle before the first 64-cycle boundary at which the head had
-passed the entry, which is at or after its hit time. The buffer keeps 16
-such boundaries. If the list is full, a boundary is skipped, and the bound
+bound: the cycle before the first 256-cycle boundary at which the head had
+passed the entry, which is at or after its hit time. The buffer keeps 4
+such boundaries, which span 1,024 cycles. If the list is full, a boundary is skipped, and the bound
 of the entries before it moves to the next boundary kept. While the list
 still holds a boundary that the tail has passed, the current cycle stands
 in for the bound.
@@ -214,7 +216,7 @@ T + post - 1 + 128, so every hit of the window is in the buffer by then,
 and the search reads up to the head of its start cycle. A trigger whose
 time lies in the future is searched at once and its frame is flagged.
 
-Every 32 cycles the matcher stores the head number in a table of 32 slots,
+Every 64 cycles the matcher stores the head number in a table of 16 slots,
 which covers 1,024 cycles. The search uses three of them:
 
 * start: the snapshot at the last boundary at or before S. Entries below
@@ -237,11 +239,12 @@ The entries left in each part are counted in registers. A jump of a
 search pointer (the search start, a miss and a rewind) costs one cycle
 without a read, in which both counts are taken again.
 
-The entries below the split are read while the item FIFO has room, and the
-entries from the split up to the end are read in the other cycles. A match
-that finds the item FIFO full rewinds the search to that entry and drops
-the reads still in flight, so entries that do not match never wait for the
-link. A hit may match two triggers and then appears in both frames. Records
+The item FIFO holds 4 items. An entry below the split is read only while
+the FIFO has room for it and for every read of this part still in flight,
+because nearly all of these entries match. The entries from the split up
+to the end are read in the other cycles, so entries that do not match never
+wait for the link. A late hit that finds the item FIFO full rewinds the
+search to that entry and drops the reads still in flight. A hit may match two triggers and then appears in both frames. Records
 appear in the frame in the order the search finds them.
 
 Search performance
@@ -253,7 +256,7 @@ cycles, and raw blocks of W = 4 from all four ring buffers, so about 85
 records match each trigger and the link carries about 190 of every 256
 words. The figures below are from ``make unit-hub`` with ``STRIPS`` = 2,
 case peak, seeds 1 to 8 (40 triggers each). Reads count the reads repeated
-after a rewind.
+after a rewind, of which this case has none.
 
 .. list-table::
    :header-rows: 1
@@ -261,11 +264,11 @@ after a rewind.
    * - figure
      - value
    * - reads per trigger, mean over a run
-     - 191 to 197
+     - 140.0 to 144.4
    * - search, longest from start to trailer
-     - 238 to 261 cycles
+     - 235 to 249 cycles
    * - trailer on the link, latest after the earliest search start
-     - 242 to 265 cycles
+     - 239 to 253 cycles
    * - flagged frames, cut raw blocks, lost hits
      - 0
    * - entries overwritten, of them with a bound for M
@@ -292,12 +295,17 @@ in cycle a + 5, where a is the cycle of ``trig_valid``. Requests go out one
 at a time, and the next one follows W + 6 cycles after the previous: the
 group returns word i in cycle q + 4 + i for a request in cycle q, the top
 registers it, and the block is closed with its last word. A block of ring
-buffer r starts as soon as its group is ready and the word FIFO has room
-for W words.
+buffer r starts as soon as its group is ready and a block header is free.
+
+The word FIFO holds 16 words, one block of the largest W. A request does
+not wait for room in it. A link that takes every word frees a word of the
+previous block for each word that arrives, and at most W - 4 words are
+held while the next block is collected.
 
 Words are written into the word FIFO up to the first word whose
-``raw_word_ok`` is low. The block is then marked cut, and the rest of its
-words are discarded. The header, with the cut flag, is sent ahead of the
+``raw_word_ok`` is low, or that finds the FIFO full. The block is then
+marked cut, and the rest of its words are discarded. The FIFO fills only
+while ``ro_ready`` holds the link. The header, with the cut flag, is sent ahead of the
 words once the last word has arrived. A block whose group's up flag is low
 when it would be requested, or falls while its words arrive, is closed at
 once as a header alone, marked cut, and words already collected for it are
@@ -318,7 +326,9 @@ after its time less raw_pre, and triggers may follow each other every 43
 cycles. The unit bench derives the envelope's edges from the ring buffer
 count and runs them: at λ + raw_pre = 220 and 43 cycles apart no block is
 cut (case raw_envelope), one cycle later on both cuts blocks (raw_late),
-and triggers 42 cycles apart cut blocks (raw_close).
+and triggers 42 cycles apart cut blocks (raw_close). Case
+raw_envelope_long runs the edge at W = 16 (λ + raw_pre = 184, triggers
+91 cycles apart) without a cut.
 
 Framing
 -------
@@ -365,7 +375,7 @@ Latencies
      - W + 6
    * - drop or removal
      - loss mark
-     - 7 (merge), 6 (buffer)
+     - 7 (merge), 5 (buffer)
 
 Where requests meet
 -------------------
@@ -417,30 +427,37 @@ estimates before layout.
      - 111
      - 16
    * - ``hit_merge``
-     - 3,063
-     - 796
+     - 3,148
+     - 755
    * - ``hit_buffer``
-     - 3,910
-     - 1,011
+     - 2,494
+     - 643
    * - ``trigger_matcher``
-     - 7,282
-     - 1,414
+     - 5,209
+     - 955
    * - ``raw_collect``
-     - 5,958
-     - 1,269
+     - 3,433
+     - 720
    * - ``readout_framer``
      - 516
      - 108
 
-The hub comes to about 20,800 cells against the 9,500 of the plan. Most of
-it is storage: the raw word FIFO (960 flops), which must hold a whole block
-before its header can be sent, the merge queues (464), the item FIFO
-(496), the snapshot table (416), the write-epoch list (352) and the
-look-ahead (136). Each module meets the period alone with 0.02 to 2.38 ns
-to spare, which says little, since the trial trades spare time for area.
+The hub comes to about 14,900 cells against the 9,500 of the plan. Most of
+its flops are storage: the raw word FIFO (480 flops), which must hold a
+whole block before its header can be sent, the merge queues (464), the
+item FIFO (248), the snapshot table (208), the look-ahead (136) and the
+write-epoch list (80). Each module meets the period alone with 0.002 to
+2.38 ns to spare, which says little, since the trial trades spare time for
+area.
 
-In the synthesis of the whole top against its constraints (``make synth``)
+The top's scan chains set these sizes. Four ``clk_core`` chains of at most
+1,300 flops leave no room for the 6,962 flops of the top's synthesis with
+the earlier sizes (a raw FIFO of two blocks, an item FIFO of 8, snapshots
+every 32 cycles and 16 epochs). With the sizes above the top's synthesis
+holds 5,542 flops, of which about 210 are on ``clk_hk``.
+
+In that synthesis of the whole top against its constraints (``make synth``)
 the hub's latest path is the macros' read data into the flops at their
-pins, with 0.32 ns to spare. Every path between flops of the hub has 0.83
-ns or more. The select between the two ports' read data for BIST follows
-those flops, because in front of them it left only 0.12 ns.
+pins, with 0.32 ns to spare. The select between the two ports' read data
+for BIST follows those flops, because in front of them it left only
+0.12 ns.

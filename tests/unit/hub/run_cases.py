@@ -263,7 +263,7 @@ def case_overwrite_exact(seed):
 
     Writes every other cycle keep the buffer full without starving the
     look-ahead. The last overwritten entries lie a few cycles before S, and
-    the 64-cycle boundary after their writes lies after S, so a bound
+    the epoch boundary after their writes lies after S, so a bound
     instead of their own times would flag the complete frame.
     """
     rng = random.Random(seed)
