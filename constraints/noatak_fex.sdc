@@ -89,9 +89,10 @@ set_output_delay {*}$hk_clock -max 22.0 $reg_outputs
 set_output_delay {*}$hk_clock -min 0.0 $reg_outputs
 
 # scan and bist ports
-# The tester gets 40% of the period on each side. Chains 0 to 27 shift on
+# The tester gets 40% of the chain clock's period on each side. Chains 0 to 27 shift on
 # clk_core (six in each group, then four in the top) and chain 28 on clk_hk.
 set test_delay [expr {0.4 * $core_period}]
+set hk_test_delay [expr {0.4 * $hk_period}]
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 28} {incr chain} {
@@ -104,9 +105,9 @@ set_input_delay {*}$core_clock -max $test_delay $core_scan_in
 set_input_delay {*}$core_clock -min 0.0 $core_scan_in
 set_output_delay {*}$core_clock -max $test_delay $core_scan_out
 set_output_delay {*}$core_clock -min 0.0 $core_scan_out
-set_input_delay {*}$hk_clock -max $test_delay $hk_scan_in
+set_input_delay {*}$hk_clock -max $hk_test_delay $hk_scan_in
 set_input_delay {*}$hk_clock -min 0.0 $hk_scan_in
-set_output_delay {*}$hk_clock -max $test_delay $hk_scan_out
+set_output_delay {*}$hk_clock -max $hk_test_delay $hk_scan_out
 set_output_delay {*}$hk_clock -min 0.0 $hk_scan_out
 set_output_delay {*}$core_clock -max $test_delay [get_ports {test_mbist_done test_mbist_fail}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {test_mbist_done test_mbist_fail}]
@@ -125,7 +126,12 @@ set_false_path -hold -from [get_ports {rst_core_n rst_hk_n}]
 
 # Test inputs are static while the tester runs a mode, and only settle
 # between modes.
-set_max_delay -ignore_clock_latency $async_bound -from [get_ports {test_mode test_scan_en test_mbist}]
+set_max_delay -ignore_clock_latency $async_bound -from [get_ports {test_mode test_mbist}]
+# The scan enable switches only while the clocks run at the shift period, so
+# it is bounded to that period in every mode that leaves it free, as in the
+# partition.
+set shift_period 40.0
+set_max_delay -ignore_clock_latency $shift_period -from [get_ports test_scan_en]
 # static test inputs have no hold relation to either clock
 set_false_path -hold -from [get_ports {test_mode test_scan_en test_mbist}]
 
