@@ -27,6 +27,14 @@ driver = "sg13g2_buf_4"
 name = "bist_en"
 driver = "sg13g2_buf_4"
 
+# The top's reset synchronizer for the group stands at the group's rst_n pin,
+# so the release reaches the pin a quarter of the period after the clock edge
+# and the group's reset tree keeps the rest.
+[[timing.port]]
+name = "rst_n"
+input_pct = [0.0, 25.0]
+driver = "sg13g2_buf_4"
+
 [[timing.port]]
 name = "*"
 input_pct = [0.0, 60.0]
