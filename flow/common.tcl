@@ -56,12 +56,40 @@ proc add_region {name box instances} {
   }
 }
 
-proc place_near_pin {name x y} {
+# a flop at a memory pin, held there through global placement and repair
+proc place_at_pin {name x y orient} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set instance [$block findInst $name]
+  $instance setOrient $orient
   $instance setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $instance setPlacementStatus PLACED
+  $instance setPlacementStatus FIRM
+}
+
+# regions that guide global placement only, so that repair may put buffers in them
+proc release_regions {patterns} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    set name [$region getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        foreach group [$region getGroups] {
+          odb::dbGroup_destroy $group
+        }
+        odb::dbRegion_destroy $region
+        break
+      }
+    }
+  }
+}
+
+# the flops at memory pins go back to detailed placement
+proc release_pin_flops {} {
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {[$instance getPlacementStatus] eq "FIRM"} {
+      $instance setPlacementStatus PLACED
+    }
+  }
 }
 
 proc advance_memory_clocks {} {

@@ -12,12 +12,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $PLACE_DENSITY {*}$GLOBAL_PLACEMENT_ARGS
 
-# read-data flops beside their pins, since the read leaves no time for wire
-source $::env(FLOW_DIR)/read_flops.tcl
+if {[info exists PLACEMENT_ONLY_REGIONS]} {
+  release_regions $PLACEMENT_ONLY_REGIONS
+}
 
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+release_pin_flops
 detailed_placement
 improve_placement
 check_placement

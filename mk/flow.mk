@@ -57,20 +57,20 @@ $(LAYOUT_DIR)/$(1)/floorplan.odb: $(LAYOUT_DIR)/$(1)/floorplan.sum
 
 $(LAYOUT_DIR)/$(1)/global_place.sum: $(LAYOUT_DIR)/$(1)/floorplan.odb layout-sums
 	@$$(call content_sum,$$@,$(LAYOUT_DIR)/$(1)/floorplan.odb $(sdc_$(1)) flow/settings/$(1).tcl \
-	  flow/global_place.tcl $(layout_scripts))
+	  flow/global_place.tcl scripts/macro_flops.py $(layout_scripts))
 
 $(LAYOUT_DIR)/$(1)/global_place.odb: $(LAYOUT_DIR)/$(1)/global_place.sum
+	python3 scripts/macro_flops.py --settings flow/settings/$(1).tcl --def $$(@D)/floorplan.def \
+	  $(foreach lef,$(lefs_$(1)),--lef $(lef)) --tcl $$(@D)/macro_flops.tcl
 	$(call layout_env,$(1)) $$(call layout_tool,flow/global_place.tcl,$$(@D)/global_place.log)
 
 $(LAYOUT_DIR)/$(1)/placed.sum: $(LAYOUT_DIR)/$(1)/global_place.odb layout-sums
 	@$$(call content_sum,$$@,$(LAYOUT_DIR)/$(1)/global_place.odb $(sdc_$(1)) flow/settings/$(1).tcl \
-	  flow/place.tcl flow/scan.tcl scripts/scan.py scripts/read_flops.py $(layout_scripts))
+	  flow/place.tcl flow/scan.tcl scripts/scan.py $(layout_scripts))
 
 $(LAYOUT_DIR)/$(1)/placed.odb: $(LAYOUT_DIR)/$(1)/placed.sum
 	python3 scripts/scan.py stitch --settings flow/settings/$(1).tcl --def $$(@D)/global_place.def \
 	  $(foreach lef,$(lefs_$(1)),--lef $(lef)) --tcl $$(@D)/scan_stitch.tcl --report $$(@D)/scan_chains.json
-	python3 scripts/read_flops.py --settings flow/settings/$(1).tcl --def $$(@D)/global_place.def \
-	  $(foreach lef,$(lefs_$(1)),--lef $(lef)) --tcl $$(@D)/read_flops.tcl
 	$(call layout_env,$(1)) $$(call layout_tool,flow/place.tcl,$$(@D)/place.log)
 	python3 scripts/paths_by_unit.py $$(@D)/place.paths.rpt > $$(@D)/place.units.txt
 endef

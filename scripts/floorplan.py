@@ -77,19 +77,48 @@ def bus_ports(netlist, patterns):
     return names
 
 
-def read_data_flops(netlist, macro_name):
-    """Flops whose D pin is fed straight from a read-data pin of the macro."""
-    sinks = {}
+def read_data_cone(netlist, lef, macro_name):
+    """Read-data flops of a macro, and the logic they feed with the flops at its end."""
+    loads, drivers = {}, {}
     for instance, pins in netlist.pins.items():
-        net = pins.get("D")
-        if net and net[0] is not None and netlist.instances[instance].startswith("sg13g2_") and "df" in netlist.instances[instance]:
-            sinks.setdefault(net[0], []).append(instance)
-    flops = []
-    for pin, nets in netlist.pins[macro_name].items():
-        if pin.endswith("DOUT"):
+        master = lef.get(netlist.instances[instance])
+        for pin, nets in pins.items():
             for net in nets:
-                flops.extend(sinks.get(net, []))
-    return sorted(flops, key=readers.natural_key)
+                if net is None:
+                    continue
+                if master is not None and master.pins.get(pin) == "OUTPUT":
+                    drivers[net] = instance
+                else:
+                    loads.setdefault(net, []).append((instance, pin))
+
+    def is_flop(instance):
+        return "_df" in netlist.instances[instance]
+
+    flops = [instance for pin, nets in netlist.pins[macro_name].items() if "DOUT" in pin
+             for net in nets for instance, load_pin in loads.get(net, []) if load_pin == "D" and is_flop(instance)]
+    logic, ends, todo = set(), set(), list(flops)
+    while todo:
+        instance = todo.pop()
+        for pin, nets in netlist.pins[instance].items():
+            if lef[netlist.instances[instance]].pins.get(pin) != "OUTPUT":
+                continue
+            for net in nets:
+                for load, _ in loads.get(net, []):
+                    master = lef.get(netlist.instances[load])
+                    if load in logic or master is None or master.kind != "CORE":
+                        continue
+                    if is_flop(load):
+                        ends.add(load)
+                    else:
+                        logic.add(load)
+                        todo.append(load)
+    logic |= ends - set(flops)
+    return sorted(flops, key=readers.natural_key), sorted(logic, key=readers.natural_key)
+
+
+def cell_area_of(names, netlist, lef, scan_map):
+    return sum(lef[scan_map.get(netlist.instances[n], netlist.instances[n])].width
+               * lef[scan_map.get(netlist.instances[n], netlist.instances[n])].height for n in names)
 
 
 def plan_group(settings, netlist, lef):
@@ -119,6 +148,18 @@ def plan_group(settings, netlist, lef):
     if other or not slots:
         raise SystemExit(f"floorplan: macros outside the column: {other}")
     pairs = [slots[index:index + 2] for index in range(0, len(slots), 2)]
+
+    # A facing pair's channel holds the read-data flops of both memories and the logic that
+    # they feed, so that this logic stays on the pin side of the memories and its wires need
+    # not go round them. The channel is made tall enough for them at the channel density.
+    density = readers.setting_float(settings, "CHANNEL_DENSITY")
+    cones = {name: read_data_cone(netlist, lef, name) for name, _ in slots}
+    for pair in pairs:
+        if len(pair) == 2:
+            needed = sum(cell_area_of(flops + logic, netlist, lef, scan_map)
+                         for flops, logic in (cones[name] for name, _ in pair))
+            width = min(lef[master].width for _, master in pair)
+            channel = max(channel, snap_up(needed / density / width + 2 * halo_y, ROW_HEIGHT))
     pair_heights = [sum(lef[m].height for _, m in pair) + channel * (len(pair) - 1) for pair in pairs]
 
     # equal gaps at both ends and between the pairs
@@ -181,27 +222,24 @@ def plan_group(settings, netlist, lef):
     lines.append("")
     lines.append(f"cut_rows -halo_width_x {halo_x} -halo_width_y {halo_y}")
 
-    # read-data flops sit in the pin channel, along the pins of their macro
+    # read-data logic of each facing pair in its channel
     regions = []
-    for name, master, x, y, orient in places:
-        macro = lef[master]
-        flops = read_data_flops(netlist, name)
-        if not flops:
+    by_name = {name: (master, x, y, orient) for name, master, x, y, orient in places}
+    for pair in pairs:
+        if len(pair) != 2:
             continue
-        depth = channel / 2
-        if orient == "MX":
-            box = (x, y + macro.height, x + macro.width, y + macro.height + depth)
-        else:
-            box = (x, y - depth, x + macro.width, y)
-        box = (box[0], box[1] + halo_y if orient == "MX" else box[1], box[2], box[3] if orient == "MX" else box[3] - halo_y)
-        regions.append({"name": "read_data_" + str(len(regions)), "macro": name, "box": [round(v, 3) for v in box],
-                        "instances": flops})
-    plan["regions"] = [{k: v for k, v in region.items() if k != "instances"} | {"count": len(region["instances"])}
-                       for region in regions]
-    lines.append("")
-    for region in regions:
-        lines.append(f"add_region {region['name']} {{{' '.join(f'{v:.3f}' for v in region['box'])}}} "
-                     f"{{{' '.join(tcl_name(i) for i in region['instances'])}}}")
+        (lower, lower_master), (upper, upper_master) = pair
+        low_y = by_name[lower][2] + lef[lower_master].height + halo_y
+        high_y = by_name[upper][2] - halo_y
+        west = min(by_name[lower][1], by_name[upper][1]) - halo_x
+        members = [n for name, _ in pair for n in cones[name][1]]
+        box = (snap(west), snap(low_y), snap(core_urx), snap(high_y))
+        regions.append({"name": f"read_data_{len(regions)}", "macros": [lower, upper], "box": list(box),
+                        "count": len(members), "area": round(cell_area_of(members, netlist, lef, scan_map))})
+        lines.append(f"add_region {regions[-1]['name']} {{{' '.join(f'{v:.3f}' for v in box)}}} "
+                     f"{{{' '.join(tcl_name(i) for i in members)}}}")
+    plan["channel"] = channel
+    plan["regions"] = regions
 
     pins = pin_commands(settings, netlist, die_width, die_height, core_llx, core_urx - widest - halo_x)
     return plan, lines, pins

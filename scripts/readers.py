@@ -259,7 +259,7 @@ def read_def(path):
     rows = []
     for match in re.finditer(r"^ROW (\S+) (\S+) (-?\d+) (-?\d+) (\w+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         rows.append((match.group(2), int(match.group(3)) * scale, int(match.group(4)) * scale,
-                     int(match.group(6)), int(match.group(7)), int(match.group(8)) * scale))
+                     int(match.group(6)), int(match.group(7)), int(match.group(8)) * scale, match.group(5)))
 
     regions = {}
     section = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.M | re.S)

@@ -8,6 +8,7 @@ set CORE_UTILIZATION 62
 set CELL_GROWTH 8
 set MACRO_HALO {5 5}
 set MACRO_CHANNEL 80
+set CHANNEL_DENSITY 0.6
 set MIN_PIN_CHANNEL 40
 set MACRO_TEMPLATE RM_IHPSG13_1P_64x64_c2_bm_bist
 set MACRO_RING RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -51,6 +52,10 @@ set PLACE_DENSITY 0.66
 # The placer adds no buffers. Those it added strung the BIST data net of all
 # memories through nine small buffers, which repair then kept.
 set GLOBAL_PLACEMENT_ARGS {-keep_resize_below_overflow 0}
+# Repair may not put a cell into a region that the cell is not a member of, so
+# the read-data regions end with global placement. Held through repair, they
+# sent the buffers of the multiply logic round the memories.
+set PLACEMENT_ONLY_REGIONS {read_data_*}
 set MIN_ROUTING_LAYER Metal2
 set MAX_ROUTING_LAYER Metal5
 set TOP_SUPPLY_LAYER TopMetal1
