@@ -61,6 +61,10 @@ proc place_at_pin {name x y orient} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set instance [$block findInst $name]
+  set group [$instance getGroup]
+  if {$group ne "NULL"} {
+    $group removeInst $instance
+  }
   $instance setOrient $orient
   $instance setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $instance setPlacementStatus FIRM

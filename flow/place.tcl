@@ -17,7 +17,7 @@ if {[info exists PLACEMENT_ONLY_REGIONS]} {
 }
 
 estimate_parasitics -placement
-repair_design
+repair_design {*}$REPAIR_DESIGN_ARGS
 repair_timing -setup
 release_pin_flops
 detailed_placement

@@ -346,6 +346,28 @@ def plan_top(settings, netlist, lef, block_lef):
     hub_low = readers.setting_float(settings, "HUB_WEST")
     hub_high = die_width - readers.setting_float(settings, "HUB_EAST")
 
+    # The hub takes a band along the north edge of its span, around the hit-buffer memories,
+    # as deep as its cells need at the region density. The rest of the strip below the band
+    # stays open to the merge, the clamps and the glue of the top.
+    spans = {"hub": (hub_low, hub_high)}
+    memory_width = sum(memory.width + 2 * halo_x for _ in memories)
+    for entry in settings["TOP_GUIDES"].split(";"):
+        words = entry.split()
+        if not words:
+            continue
+        name, units = words[0], words[1:]
+        members = sorted((n for n, m in netlist.instances.items()
+                          if any(n.startswith(u + ".") for u in units) and m.startswith("sg13g2_")),
+                         key=readers.natural_key)
+        unit_area = sum(lef[scan.get(netlist.instances[n], netlist.instances[n])].width
+                        * lef[scan.get(netlist.instances[n], netlist.instances[n])].height for n in members)
+        low, high = spans[name]
+        depth = (unit_area / density + memory_width * (memory.height + halo_y)) / (high - low)
+        box = tuple(snap(v) for v in (low, core[3] - snap_up(depth, ROW_HEIGHT), high, core[3]))
+        regions.append({"name": name, "box": list(box), "units": units, "count": len(members), "area": round(unit_area)})
+        lines.append(f"add_region {name} {{{' '.join(f'{v:.3f}' for v in box)}}} "
+                     f"{{{' '.join(tcl_name(i) for i in members)}}}")
+
     # pins
     pins = []
     layer_vertical = settings["PIN_LAYER_VERTICAL"]
@@ -361,11 +383,20 @@ def plan_top(settings, netlist, lef, block_lef):
     pins.append(f"place_pin -pin_name {clock} -layer {layer_vertical} -location {{{x_clock:.3f} 0}} -force_to_die_boundary")
     north = bus_ports(netlist, settings["PINS_NORTH"].split())
     west = bus_ports(netlist, settings["PINS_WEST"].split())
-    north_low, north_high = hub_low, hub_high
-    pins.append(f"set_io_pin_constraint -region top:{north_low:.2f}-{north_high:.2f} -pin_names {{{' '.join(tcl_name(p) for p in north)}}}")
-    pins.append(f"set_io_pin_constraint -region left:* -pin_names {{{' '.join(tcl_name(p) for p in west)}}}")
     memory_low = min(b["x"] for b in blocks if b["master"] == memory.name)
     memory_high = max(b["x"] for b in blocks if b["master"] == memory.name) + memory.width
+
+    # The memories stand against the north edge in the middle, so the pins of the north
+    # edge take a stretch beside one end of them, where the hub meets them.
+    span = readers.setting_float(settings, "NORTH_PIN_SPAN")
+    sides = {"west": (memory_low - halo_x - span, memory_low - halo_x),
+             "east": (memory_high + halo_x, memory_high + halo_x + span)}
+    for side, (low, high) in sides.items():
+        names = bus_ports(netlist, settings.get(f"PINS_NORTH_{side.upper()}", "").split())
+        if not names:
+            continue
+        pins.append(f"set_io_pin_constraint -region top:{low:.2f}-{high:.2f} -pin_names {{{' '.join(tcl_name(p) for p in names)}}}")
+    pins.append(f"set_io_pin_constraint -region left:* -pin_names {{{' '.join(tcl_name(p) for p in west)}}}")
     pins.append(f"set PIN_EXCLUDE {{top:{memory_low:.2f}-{memory_high:.2f}}}")
     placed = set(bus_ports(netlist, ["adc_data"])) | {clock}
     missing = set(bus_ports(netlist, ["*"])) - set(north) - set(west) - placed

@@ -52,6 +52,7 @@ set PLACE_DENSITY 0.66
 # The placer adds no buffers. Those it added strung the BIST data net of all
 # memories through nine small buffers, which repair then kept.
 set GLOBAL_PLACEMENT_ARGS {-keep_resize_below_overflow 0}
+set REPAIR_DESIGN_ARGS {}
 # Repair may not put a cell into a region that the cell is not a member of, so
 # the read-data regions end with global placement. Held through repair, they
 # sent the buffers of the multiply logic round the memories.

@@ -11,14 +11,16 @@ set BLOCK_CHANNEL 20
 set BLOCK_ADC_BUS adc_data
 set STRIP_MIN_HEIGHT 190
 set CORE_UTILIZATION 58
-set CELL_GROWTH 8
+# Repair grows the strip's cells by about 18%, mostly slew buffers on the nets
+# that run along it, so the strip is sized for that growth.
+set CELL_GROWTH 18
 set STRIP_MACRO RM_IHPSG13_2P_256x32_c2_bm_bist
 set STRIP_MACRO_GAP 20
 set MACRO_HALO {10 5}
 set MAX_AREA_MM2 7.0
 set ASPECT_RATIO {4.5 0.2}
 
-# strip regions by unit, then the span that the hub is held to after placement
+# strip regions by unit, and a band along the north edge for the hub
 set REGION_DENSITY 0.6
 set TOP_REGIONS {
   west u_reg_port u_power_seq u_mbist_ctrl u_hk_reset u_power_reset ;
@@ -42,6 +44,12 @@ set PIN_LAYER_HORIZONTAL Metal3
 set CLOCK_SOUTH clk_core
 set CLOCK_SOUTH_BETWEEN {1 2}
 set PINS_NORTH {trig_* ro_*}
+# Trigger pins stand at the west end of the memories and readout pins at the
+# east end. Left to the pin placer, all of them went to the west end of the
+# span and drew the hub after them.
+set PINS_NORTH_WEST {trig_*}
+set PINS_NORTH_EAST {ro_*}
+set NORTH_PIN_SPAN 200
 set PINS_WEST {clk_hk rst_* reg_* pwr_* test_*}
 set PINS_SOUTH {adc_data clk_core}
 
@@ -76,10 +84,19 @@ set PDN_TM2_PITCH 40.0
 # The clock tree will clock every memory this much ahead of the flops, so
 # placement times the memory pins with that advance.
 set MEMORY_CLOCK_ADVANCE 0.8
+# Global placement spreads the strip to 60%, which leaves room in every 500 um
+# window for the buffers that repair adds.
+set PLACE_DENSITY 0.6
 # The placer may not add buffers of its own until repair, because they join no
 # region and the regions leave the rest of the strip little room.
-set PLACE_DENSITY 0.72
 set GLOBAL_PLACEMENT_ARGS {-keep_resize_below_overflow 0}
+# Long nets across the strip are cut every 400 um. Without a limit repair strung
+# the register and BIST broadcasts through small buffers that ran back and forth
+# along the strip (6.7 ns of buffers against 0.6 ns of ideal wire).
+set REPAIR_DESIGN_ARGS {-max_wire_length 400}
+# The regions guide global placement only. Held through repair, they pushed the
+# buffers of the broadcasts out of the group stripes and far along the strip.
+set PLACEMENT_ONLY_REGIONS {west group* hub}
 set MIN_ROUTING_LAYER Metal2
 set MAX_ROUTING_LAYER TopMetal1
 set TOP_SUPPLY_LAYER TopMetal2
