@@ -152,3 +152,36 @@ table.
      -
      - 681400
      - place-4.rst
+   * - place-5
+     - a29d15b
+     - fex_group
+     - placement
+     - +0.32
+     - 0
+     -
+     -
+     -
+     - 473326
+     - place-5.rst
+   * - place-6
+     - d7cb078
+     - fex_group
+     - placement
+     - +0.32
+     - 0
+     -
+     -
+     -
+     - 473326
+     - place-6.rst
+   * - place-6
+     - d7cb078
+     - noatak_fex
+     - placement
+     - -0.74
+     - -38.6
+     -
+     -
+     -
+     - 583774
+     - place-6.rst
