@@ -120,8 +120,8 @@ layout-figures: $(group_dir)/placed.odb $(top_dir)/placed.odb
 	  openroad -no_init -exit flow/image.tcl > $(LAYOUT_DIR)/$$level/image.log 2>&1 || exit 1; \
 	done
 
-# constraints and taps of each placed level
-layout-early: $(group_dir)/placed.odb $(top_dir)/placed.odb
+# constraints and taps of each placed level, the top with the partition's views at every corner
+layout-early: $(group_dir)/placed.odb $(top_dir)/placed.odb $(group_views)
 	status=0; for level in $(LAYOUT_LEVELS); do \
 	  signoff run signoff/$$level.toml --early $(LAYOUT_DIR)/$$level/placed.def || status=1; \
 	done; exit $$status
