@@ -267,7 +267,7 @@ The second sum is zero for a peak that was not subtracted. Inside [s, e] it
 adds back what the peak's template took from the residual. After a cut end
 it stands in for the part of the pulse that the next pulse hides. Q is held
 as a 24-bit signed sum. At most 64 residuals of 16 bits and 51 corrections of
-14 bits are added, so |Q| stays below 2^22 and no saturation is needed.
+14 bits are added, so the magnitude of Q stays below 2^22 and no saturation is needed.
 
 The measured sum is taken at slot -11, which sample n leaves at the end of
 cycle n + 21. The peak is decided before sample p - 8 gets there.
@@ -282,7 +282,7 @@ zeros. The conversion follows the normalization and rounding of "A Chip-Set
 for a High-Speed Low-Cost Floating-Point Unit" (Gosling, Zurawski and
 Edwards), sections 3.2 and 3.4.
 
-#. s is the sign of Q and M = |Q| is taken as six hex digits.
+#. s is the sign of Q and M, the magnitude of Q, is taken as six hex digits.
 #. Each digit is ORed as a group of four, and the highest nonzero digit i
    gives e = i.
 #. For i <= 2, m = M x 16^(2 - i), which is exact.
