@@ -2,7 +2,7 @@ Noatak-FEX specification
 ========================
 
 Noatak-FEX is the waveform feature extractor of the readout ASIC for the
-scintillator-strip muon detector. It takes 16 SiPM strip waveforms, sampled
+scintillator-strip muon detector. It takes 8 SiPM strip waveforms, sampled
 by an external ADC bank at 160 MHz, and reduces every pulse to a 64-bit hit
 record with its time, charge, amplitude and flags. Hits are kept in a hit
 buffer, matched against external triggers and sent in frames on a 32-bit
@@ -15,10 +15,12 @@ The block has two levels. The always-on top ``noatak_fex`` on VDD_AON holds
 the readout hub, configuration, power sequencing and BIST control. Four
 copies of the hardened channel-group partition ``fex_group`` (``u_group0``
 to ``u_group3``, from west to east) hold the channel logic on the switched
-supply VDD_SW. Each partition serves ``STRIPS`` = 4 strips, so channel c
-belongs to group c / 4 and strip c mod 4. An off-chip load switch drops
-VDD_SW between runs, while the top keeps its configuration, counters and
-link.
+supply VDD_SW. Each partition serves ``STRIPS`` = 2 strips, and channel c =
+group x ``STRIPS`` + strip, so channel c belongs to group c / 2 and strip
+c mod 2. The requirements plan four strips per group and accept 2 to 4, and
+the section Cell and area budget gives the reason for two. An off-chip load
+switch drops VDD_SW between runs, while the top keeps its configuration,
+counters and link.
 
 Samples enter each partition on its south edge, one 12-bit sample per
 strip and cycle, and are never stalled. In each strip the baseline is
@@ -57,13 +59,13 @@ close at 6.25 ns.
      - memories
      - cycle budget
    * - fex_group
-     - ``fex_strip`` (x4)
+     - ``fex_strip`` (x2)
      - baseline tracker, pole-zero filter, pulse splitter, feature unit
      - one ``RM_IHPSG13_1P_64x64_c2_bm_bist``
      - one sample a cycle, baseline loop 1 cycle, pile-up loop 6 cycles
    * - fex_group
-     - ``ring_buffer`` (x2)
-     - raw samples of a strip pair
+     - ``ring_buffer`` (x1)
+     - raw samples of both strips
      - one ``RM_IHPSG13_2P_256x32_c2_bm_bist``
      - one write and one read a cycle
    * - fex_group
@@ -133,7 +135,7 @@ close at 6.25 ns.
      - inside the group output budget
    * - top
      - ``mbist_ctrl``
-     - March C- over all 26 memories through their BIST ports
+     - March C- over all 14 memories through their BIST ports
      -
      - one operation a cycle
 
@@ -233,9 +235,9 @@ buffer keeps only 256 samples.
 
 The link moves one word a cycle. At the sustained rate of one hit record
 per three cycles, hits take 2/3 of it. The peak workload has a trigger
-every 256 cycles, windows that tile time and W = 4 on all eight ring
-buffers, which gives 171 hit words, 2 frame words and 8 x (1 + 4) = 40 raw
-words in 256 cycles. The link is then 213/256 = 83% busy.
+every 256 cycles, windows that tile time and W = 4 on all four ring
+buffers, which gives 171 hit words, 2 frame words and 4 x (1 + 4) = 20 raw
+words in 256 cycles. The link is then 193/256 = 75% busy.
 
 .. include:: spec/strip.rst
 
@@ -248,9 +250,11 @@ words in 256 cycles. The link is then 213/256 = 83% busy.
 Floorplan
 ---------
 
-The figures in this section are planned. They rest on the plan's cell
-counts and on the kit's macro sizes, and the first synthesis replaces the
-cell figures (see Cell and area budget).
+The floorplan follows from the measured cell areas. The floorplan stage of
+the layout flow derives every size below from the synthesized netlist, the
+kit's macro sizes and the layout settings, so the sizes move with the
+netlist. The figures are those of run place-5 for the partition and place-6
+for the top, which placed against the partition views of place-5.
 
 Outline
 ~~~~~~~
@@ -268,37 +272,37 @@ the north edge.
      - um
      - made of
    * - width
-     - 5,590
-     - 40 west margin, 4 x 1,370 partitions, 3 x 20 channels, 10 east margin
+     - 4,998.32
+     - 40 west margin, 4 x 1,222.08 partitions, 3 x 20 channels, 10 east margin
    * - height
-     - 1,236
-     - 10 south margin, 1,036 partition, 190 top strip
+     - 1,133.26
+     - 10 south margin, 870 partition, 253.26 top strip
 
-The outline is 6.91 mm2 at 4.52:1, within the 7 mm2 ceiling. The 40 um
-west margin carries the control and test port buffers, the 10 um south
-margin the ADC port buffers, and the 20 um channels
-the repeaters and the ``clk_core`` entry. The partitions' lower left
-corners are at x = 40, 1,430, 2,820 and 4,210 um, y = 10 um, and all four
+The outline is 5.66 mm2 at 4.41:1 (place-6), within the 7 mm2 ceiling and
+within 0.2 of the 4.5:1 target, which is the tolerance that the placed-design
+check applies. The 40 um west margin carries the control and test port
+buffers, the 10 um south margin the ADC port buffers, and the 20 um channels
+the repeaters and the ``clk_core`` entry. The partitions' lower left corners
+are at x = 40, 1,282.08, 2,524.16 and 3,766.24 um, y = 10 um, and all four
 copies are placed R0.
 
-At 7 mm2 and 4.5:1 the outline would be 5,612 x 1,247 um. Keeping the
-margins, channels and top strip, the partition could grow to
-1,376 x 1,047 um, which gives 997,700 um2 of free core, which at
-62% holds 20.5 um2 per cell (with the 8% for tree and repair). Above that
-figure the ceiling is at risk, and the remedies are taken in this order:
-trim flop-heavy structures, raise the top's utilization, then lower
-``STRIPS``.
+The partition's width follows from its cell area and its height is a
+setting. At 870 um the width that the area gives brings the outline to
+4.41:1. The planned height of 1,036 um gave 3.16:1 with two strips
+(place-3), because a taller partition of the same area is narrower. The plan
+put the outline at 5,590 x 1,236 um (6.91 mm2) for four strips per group and
+20 um2 per synthesized cell.
 
 Partition
 ~~~~~~~~~
 
-The partition is 1,370 x 1,036 um. Its six SRAMs form a column flush with
-the east edge. The template memories of strips 0 and 1 form the southern
-pair, the two ring buffers the middle pair and the template memories of
-strips 2 and 3 the northern pair. In each pair the lower macro is MX and
-the upper one R0, so their pins, which all lie on the macro's south edge in
-the kit's abstract, face each other across a pin channel of at least 40 um.
-The read-data flops sit in that channel, next to the pins.
+The partition is 1,222.08 x 870 um (place-5). Its three SRAMs form a column
+flush with the east edge of the core. The template memories of strips 0 and
+1 form a facing pair at the south end, and the ring buffer stands alone
+above them. In the pair the lower macro is MX and the upper one R0, so their
+pins, which all lie on the macro's south edge in the kit's abstract, face
+each other across a channel. The ring buffer is R0. Every macro starts on a
+row edge and has a 5 um halo.
 
 .. list-table::
    :header-rows: 1
@@ -309,145 +313,195 @@ The read-data flops sit in that channel, next to the pins.
      - area (um2)
    * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
      - 784.48 x 64.36
-     - 4
-     - 201,956
+     - 2
+     - 100,978
    * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
      - 702.83 x 136.97
-     - 2
-     - 192,533
+     - 1
+     - 96,267
    * - total
      -
-     - 6
-     - 394,490
+     - 3
+     - 197,245
 
-The column is 784.48 um wide and at least 4 x 64.36 + 2 x 136.97 + 3 x 40 =
-651.4 um tall. The remaining 384.6 um of height is split into four equal
-gaps of 96.2 um, at the south end, between the pairs and at the north end,
-which hold logic. The strip logic fills the west 585.5 um (1,370 less the
-column width) and reaches into the gaps, the channels and the 81.65 um
-notch that the narrower two-port macros leave west of the middle pair.
+The channel of the template pair holds the read-data flops of both memories
+and the logic that they feed, up to the next flops, so that these wires
+never go round a memory. It is as tall as that logic needs at 60% density
+over the 784.48 um width, plus the two 5 um halos, rounded up to whole rows.
+In place-5 the logic came to 62,500 um2 besides the 128 read-data flops, and
+the channel to 162.54 um. The flops that take a memory's read data, or drive
+only its pins, are placed beside its pins before global placement.
 
-Every macro has a 5 um halo on each side that does not lie on the
-partition edge, 48,390 um2 in all. The free core is therefore
-1,419,320 - 394,490 - 48,390 = 976,440 um2.
+The core is 846.72 um tall (224 rows of 3.78 um inside the 10 um margins).
+The column holds 2 x 64.36 + 162.54 + 136.97 = 428.23 um of it. The other
+418.49 um is split into three equal gaps of 139.5 um, at the south end,
+between the pair and the ring buffer and at the north end, which hold
+logic.
+
+The core width is found from the cell area. The synthesized netlist of
+place-5, with every flop counted as its scan flop, has 456,775 um2 of cells.
+With 8% for the clock tree and repair at the 62% target this needs 795,674
+um2 of free core. The macros take 197,245 um2 and their halos 24,196 um2, so
+over 846.72 um the core must be 1,201.2 um wide. The flow widens it in steps
+of ten sites (4.8 um) to 1,201.92 um, and the 10 um margins give 1,222.08
+um. The strip logic fills the 412.4 um west of the column's halo, the gaps,
+the channel and the 81.65 um notch that the narrower ring buffer leaves west
+of it.
+
+Repair grew the cell area to 473,326 um2 (place-5), 3.6% over the netlist
+and within the 8% allowed, so the partition is placed at 59.4% of its
+796,248 um2 of free core. The signal pins stand on the north edge over the
+logic west of the column, and ``adc_data`` on the south edge. ``clk_core``
+is in the middle of the north edge.
 
 Top strip
 ~~~~~~~~~
 
-The top strip is 5,590 x 190 um above the partitions (y = 1,046 to
-1,236 um). Its west end holds the ``clk_hk`` logic, ``reg_port``,
-``power_seq`` and ``mbist_ctrl``, next to the control and test pins. The
-hub (``hit_buffer``, ``trigger_matcher``, ``raw_collect``,
-``readout_framer``) lies under the trigger and readout pins. The merge
-stages, the clamps and each group's configuration bank sit above their
-group. The merge and raw paths run along the strip, never over a
-partition, and are registered at least every 1 mm.
+The top strip is 4,998.32 x 253.26 um above the partitions (y = 880 to
+1,133.26 um). Its height follows from the top's cells. In place-6 the top's
+netlist holds 504,839 um2 of cells with scan flops. Repair grew the strip's
+cells by 18% in place-6, against the 8% allowed before, so the strip is
+sized for 18% at 58%, which needs 1,027,086 um2. The two hit-buffer memories
+with their halos block 205,240 um2 more. Spread over the block's width, and
+with the 5 um halo over the partitions, this gives 251.5 um, and 253.26 um
+in whole rows. The strip is never made lower than the planned 190 um.
 
-The two hit-buffer SRAMs stand side by side against the north edge in R0,
-so that their pins face south into the hub logic. The pair is 1,405.7 um
-wide and centred on x = 2,810 um, above the clock root. They
-leave 48 um of rows below their halo, which is 24,000 um2 in each 500 um
-window and holds 720 cells at 65%. The configuration banks of ``u_group1``
-and ``u_group2`` take most of that, so the hub logic stands beside the
-SRAMs.
+The west end holds the ``clk_hk`` logic, ``reg_port``, ``power_seq`` and
+``mbist_ctrl``, next to the control and test pins. Each group's
+configuration bank and clamps lie in a stripe above that group. The merge
+and raw paths run along the strip, never over a partition, and are
+registered at least every 1 mm. Repair cuts every net into pieces of at
+most 400 um, so the register, template and BIST broadcasts get repeaters
+along the strip.
 
-The strip has 1,062,100 um2, less 192,533 um2 of SRAM and 9,870 um2 of
-halo, leaving 859,700 um2 free. The top's 22,000 cells need 475,200 um2 at
-21.6 um2 each, which is 55% of it. No 500 um window of the strip is planned
-above 65%. The table spreads the top's budget (see Cell and area budget)
-over the strip. It assumes that each group's bank (1,500 cells) and clamps
-(375 cells) lie above its group, the shared registers (1,000 cells) at the
-west end and the time stamp and miscellaneous logic in the hub.
+The two hit-buffer memories stand side by side against the north edge in
+R0, 20 um apart and centred on the clock entry at x = 2,514.16 um, so they
+span 1,801.33 to 3,226.99 um and their pins face south. Their halos are
+10 um at the sides and 5 um below. They leave 111 um of rows below them
+(place-6). The hub (``hit_buffer``, ``trigger_matcher``, ``raw_collect``,
+``readout_framer``) takes a band along the north edge from 1,045 um to
+545 um short of the east edge, around the memories. The trigger pins stand
+in the 200 um west of the memories' halo and the readout pins in the 200 um
+east of it, which keeps the hub at both ends of the memories.
+
+The units are guided by regions, each as large as its cells need at 60%.
+The regions hold only during global placement, because repair may not put
+a buffer into a region that the buffer is not a member of. The figures are
+from the floorplan stage of place-6.
 
 .. list-table::
    :header-rows: 1
 
    * - region
      - x (um)
-     - free area (um2)
-     - cells at 65%
-     - planned cells
-     - utilization
+     - depth (um)
+     - cells
+     - cell area (um2)
    * - west end
-     - 0 to 1,045
-     - 198,550
-     - 5,975
-     - 5,380
-     - 59%
-   * - hub
-     - 1,045 to 5,045
-     - 557,600
-     - 16,780
-     - 15,890
-     - 62%
-   * - east end
-     - 5,045 to 5,590
-     - 103,550
-     - 3,116
-     - 730
-     - 15%
+     - 0 to 186.72
+     - the strip
+     - 1,308
+     - 27,436
+   * - each group's stripe
+     - over its group
+     - 30.24
+     - 439 to 441
+     - 21,350 to 21,368
+   * - hub band
+     - 1,045 to 4,453.32
+     - 177.66
+     - 11,505
+     - 237,737
 
-The hub reaches east to x = 5,045 um rather than covering only the middle
-3.5 mm (1,045 to 4,545 um). With the hub in the middle 3.5 mm, that
-stretch would hold 15,210 cells on 462,600 um2, which is 71%, while the
-east end stayed at 15%.
+The band's depth covers the hub's cells at 60% and the memories with their
+halos, over the band's length. In place-6, 11,585 of the 11,600 hub cells
+were placed inside the hub's span, where at least 90% are required.
+
+No 500 um window of the strip may be above 65% utilization. In place-6 the
+windows under the hit-buffer memories miss it. This is an open item of
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window from x (um)
+     - utilization (place-6)
+   * - 0
+     - 37%
+   * - 500
+     - 59%
+   * - 1,000
+     - 65%
+   * - 1,500
+     - 68%
+   * - 2,000
+     - 72%
+   * - 2,500
+     - 73%
+   * - 3,000
+     - 72%
+   * - 3,500
+     - 60%
+   * - 4,000
+     - 62%
+   * - 4,500
+     - 16%
 
 Utilization
 ~~~~~~~~~~~
 
 Utilization is the standard-cell area over the core area less the macros
-and their halos. The target is 62% in the partition. Cell areas are
-planned at 20 um2 per synthesized cell, plus 8% more cells for the clock
-tree and repair, so 21.6 um2 per cell.
+and their halos. The target is 62% in the partition. The top strip is
+sized at 58% and spread to 60% by global placement, to leave room in every
+window for the buffers of repair.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - cells
      - cell area (um2)
+     - growth
      - free core (um2)
      - utilization
-   * - partition
-     - 28,000
-     - 604,800
-     - 976,440
-     - 61.9%
-   * - top strip
-     - 22,000
-     - 475,200
-     - 859,700
-     - 55.3%
+   * - partition, planned at floorplan
+     - 456,775
+     - 8% allowed
+     - 796,248
+     - 62.0%
+   * - partition, placed (place-5)
+     - 473,326
+     - 3.6%
+     - 796,248
+     - 59.4%
 
-The 20 um2 basis is lower than the flop budget implies. The kit's scan
-flop (``sg13g2_sdfbbp_1``) is 63.5 um2. With the partition's 6,000 flops and
-22,000 other cells at an average of 11 um2, the partition comes to
-22.3 um2 per cell, and the top with 4,500 flops to 21.7 um2. A fifth of
-the cells as flops gives 21.5 um2. All three are above the 20.5 um2 at
-which the ceiling is at risk, so the first synthesis decides between the
-basis and the remedies.
+The plan counted 20 um2 per synthesized cell. Synthesis gave 14.6 um2 in
+the partition and 17.6 um2 in the top (synth-2), before scan replacement,
+which adds about 15 um2 for each flop. This is why the outline comes to
+5.66 mm2 rather than the planned 6.91 mm2.
 
 Clocks
 ------
 
-``clk_core`` enters on the south edge at x = 2,810 um, in the channel
-between ``u_group1`` and ``u_group2``, and rises 1,141 um up the channel
-to the tree root in the middle of the strip. Each partition's clock pin is
-at the middle of its north edge (x = 725, 2,115, 3,505 and 4,895 um), so
-the branches to the partitions are 2,085, 695, 695 and 2,085 um long and
-the tree is symmetric about the root. The top's tree balances each
-partition's clock pin against the insertion delay that the partition's
-timing view carries, so the flops of both levels see aligned clocks. A
-partition's own tree starts at its clock pin. ``clk_hk`` enters on the west edge and serves only the west end.
+``clk_core`` enters on the south edge at x = 2,514.16 um, in the middle of
+the channel between ``u_group1`` and ``u_group2``, and rises up the channel
+past the 880 um of margin and partition to the tree root in the strip. Each
+partition's clock pin is at the middle of its north edge, 611.1 um from its
+west side (x = 651.1, 1,893.18, 3,135.26 and 4,377.34 um), so the branches
+to the partitions are about 1,863, 621, 621 and 1,863 um long and the tree
+is symmetric about the root. The top's tree balances each partition's clock
+pin against the insertion delay that the partition's timing view carries,
+so the flops of both levels see aligned clocks. A partition's own tree
+starts at its clock pin. ``clk_hk`` enters on the west edge and serves only
+the west end. No clock tree has been built yet at either level.
 
 Leaf clusters hold at most 8 sinks, because the kit's Liberty sets a
 default fanout limit of 8 and that limit binds the tree. A partition with
-about 6,000 flops then needs 750 leaf buffers and four levels of buffers
-under the root.
+its 3,498 flops (synth-2) then needs about 440 leaf buffers and three
+levels of buffers under the root.
 
 Each SRAM clock pin is clocked 0.8 ns ahead of the register clock pins at
 the slow corner. This covers the ``CLK`` and ``BIST_CLK`` pins of every
-port, 16 pins in each partition and 8 in the top. The advance is needed on
+port, 8 pins in each partition and 8 in the top. The advance is needed on
 the read side and on the hold side.
 
 .. list-table::
@@ -466,13 +520,14 @@ the read side and on the hold side.
      - -0.78
      - 0.02
 
-The read budget of 5.86 ns is the period less 0.19 ns uncertainty and
-0.2 ns setup of the read-data flop. The advance leaves 0.02 ns of hold
-margin at the slow corner. At the fast corner the advance shrinks with the
-cell delays, which are about 0.45 of the slow corner's, to about 0.36 ns, against 0.40 ns data-input hold and 0.14 ns
-minimum clock-to-output, which leaves 0.05 ns. Hold at every SRAM input is
-therefore repaired with 0.1 ns of margin at both corners, and the input
-side's 4.4 ns pays for the delay cells.
+The read budget of 5.86 ns is the period less 0.19 ns uncertainty and 0.2 ns
+setup of the read-data flop. The advance leaves 0.02 ns of hold margin at
+the slow corner. At the fast corner the advance shrinks with the cell
+delays, which are about 0.45 of the slow corner's, to about 0.36 ns, against
+0.40 ns data-input hold and 0.14 ns minimum clock-to-output, which leaves
+0.05 ns. Hold at every SRAM input is therefore repaired with 0.1 ns of
+margin at both corners, and the input side's 4.4 ns pays for the delay
+cells.
 
 Power grid and IR drop
 ----------------------
@@ -485,7 +540,8 @@ run along the length (VDD_SW over the partitions, VDD_AON over the strip,
 VSS over both). It grids its own area like a partition.
 
 The chip's TopMetal2 taps are evenly spaced along the length and are the
-top's IR-drop sources.
+top's IR-drop sources. Their positions below follow from the 4,998.32 um
+width of place-6.
 
 .. list-table::
    :header-rows: 1
@@ -495,13 +551,13 @@ top's IR-drop sources.
      - x at tap centres (um)
    * - VDD_SW
      - 6
-     - 466, 1,398, 2,329, 3,261, 4,192, 5,124
+     - 417, 1,250, 2,083, 2,916, 3,749, 4,582
    * - VSS
      - 6
-     - 466, 1,398, 2,329, 3,261, 4,192, 5,124
+     - 417, 1,250, 2,083, 2,916, 3,749, 4,582
    * - VDD_AON
      - 4
-     - 699, 2,096, 3,494, 4,891
+     - 625, 1,874, 3,124, 4,374
 
 The static drop may be 2% per rail at 1.25 times the peak workload's
 power. The drop scales with current, so this is 1.6% at the workload's
@@ -537,13 +593,32 @@ flops, which is 52 us of shift at 25 MHz.
      - ``test_scan_in[28]``
 
 The 29 chains use ``test_scan_in[28:0]`` and ``test_scan_out[28:0]``
-with the same index. With about 6,000 flops a group chain holds about
-1,000, and the top's clk_core chains hold about 1,050. No chain ends on a
+with the same index. No chain ends on a
 synchronizer's first stage, because that flop's captured value can be
 metastable and the scan output would pass it straight to the tester.
 ``test_scan_en`` has its own buffer tree, built like a clock tree to the
 fanout limit of 8. Group scan outputs pass the clamps, which are
 transparent in ``test_mode``.
+
+The chain lengths measured on the placed netlists are given below. The
+top's 5,415 scan flops on ``clk_core`` need 215 fewer to fit four chains of
+1,300, and until then the limit is an open item of sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops in each
+     - run
+   * - ``fex_group``, 6 on ``clk_core``
+     - 583
+     - place-3
+   * - ``noatak_fex``, 4 on ``clk_core``
+     - 1,353 to 1,354, over the limit
+     - place-6
+   * - ``noatak_fex``, 1 on ``clk_hk``
+     - 127
+     - place-3
 
 Port budgets
 ------------
@@ -599,6 +674,9 @@ The partition's budgets follow from the top's.
    * - ``adc_data``
      - input 2.8
      - 3.26
+   * - ``rst_n``
+     - input 1.56
+     - 4.5
    * - every other input
      - input 3.75
      - 2.31
@@ -617,7 +695,9 @@ partition keeps the other 2.5 ns less uncertainty. Group outputs leave
 from flops, pass the clamps and end at the top's flops. They get the same
 split, so the clamp gate, the route to the bank or merge stage and the top
 flop's setup share 3.75 ns, and the partition's clock-to-output and pin
-buffer share the rest.
+buffer share the rest. The top's reset synchronizer for a group stands at
+the group's ``rst_n`` pin, so the release gets 25% of the period outside
+and the partition keeps 75% for its reset tree.
 
 Constraints by mode
 -------------------
@@ -627,7 +707,9 @@ between them ends in a two-flop synchronizer or in data held stable and
 qualified by one. Such paths, and those from the resets and the static test
 inputs and to ``pwr_sw_en``, are bounded to one ``clk_core`` period without
 clock latency and have no hold check, so a value settles within the first
-cycle of the receiving synchronizer. Every timing exception carries a
+cycle of the receiving synchronizer. ``test_scan_en`` switches only while
+the clocks run at the shift period, so it is bounded to 40 ns at both
+levels in every mode that leaves it free. Every timing exception carries a
 written reason in the constraint file.
 
 .. list-table::
@@ -675,18 +757,17 @@ ports of every macro.
 Cell and area budget
 --------------------
 
-The budget counts synthesized cells, 134,000 in all with 26 SRAMs. The
-clock tree and repair add 8%, about 144,700 cells as placed. The figures
-are planned. They will be compared with the first synthesis, which
-reports cells, flops and area for each unit and has not yet been run.
+The plan budgets synthesized cells for four strips per group, 134,000 in
+all with 26 SRAMs, at 20 um2 each, and adds 8% for the clock tree and
+repair, so 21.6 um2 per cell as placed.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - unit
-     - cells
-     - flops
+     - planned cells
+     - planned flops
      - cell area at 21.6 um2 (um2)
    * - fex_group
      - ``fex_strip`` (4 x 6,000)
@@ -743,3 +824,67 @@ reports cells, flops and area for each unit and has not yet been run.
      - 134,000
      - 28,500
      - 2,894,400
+
+With four strips the partition came to 62,539 cells in synth-1 and, with
+the strip's later RTL, to 50,815 cells with strips of 11,825 (synth-2). The
+strip's flops were on budget at about 1,500, and the excess was arithmetic:
+four 12 x 16 template multipliers, the residual line, the feature unit's
+sums and the constant-fraction divider. Trimming flop-heavy structures, the
+first of the plan's remedies, therefore could not close the gap, and the
+second, a higher utilization in the top, does not shrink a partition.
+``STRIPS`` is then set to the value in the accepted range of 2 to 4 that
+brings the partition nearest 28,000 cells. At about 11,800 cells a strip and
+3,500 for the rest, two strips give about 27,000 cells and three about
+39,000, so ``STRIPS`` = 2. The design then has 8 channels and 14 SRAMs:
+two template memories and one ring buffer in each partition, and the two
+hit-buffer memories in the top.
+
+The table compares synth-2 with the plan's budgets at 20 um2 per cell.
+Areas are before scan replacement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - budget
+     - flops
+     - budget
+     - area (um2)
+     - budget (um2)
+   * - ``fex_group``, four strips
+     - 50,815
+     - 28,000
+     - 6,935
+     - 6,000
+     - 752,918
+     - 560,000
+   * - ``fex_group``, ``STRIPS`` = 2
+     - 27,813
+     - 28,000
+     - 3,498
+     - 6,000
+     - 404,889
+     - 560,000
+   * - ``noatak_fex``
+     - 27,611
+     - 22,000
+     - 6,038
+     - 4,500
+     - 487,257
+     - 440,000
+   * - block, 4 partitions and top
+     - 138,863
+     - 134,000
+     - 20,030
+     - 28,500
+     - 2,106,813
+     - 2,680,000
+
+The block's cells are 4% over the plan's total, but their area is 21%
+under it, because a cell averages 14.6 um2 in the partition and 17.6 um2
+in the top. The hub holds 19,889 of the top's cells against its 9,500
+(synth-2), since its FIFOs hold whole raw blocks and search items. After
+the hub was trimmed the top's synthesis came to 22,738 cells and 5,542
+flops (place-6), still over both budgets. This is an open item of
+sign-off. The section Readout hub gives the sizes of the hub's units.
