@@ -6,8 +6,9 @@ working concrete cases through it. Findings R1 to R16 came from that
 review. Findings C1 to C6 were found afterwards by reading the plan and the
 requirements, and each of them held for the plan as written. Every fix
 below is in the specification. Bench runs are plusargs of the top-level
-testbench (``+test=NAME``), and layout runs are named by the report that
-covers the finding.
+testbench (``+test=NAME``). Synthesis and layout runs are named by their run
+record (synth-2, place-6), and the placed-design check is the floorplan and
+scan check that runs on every placed level.
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +102,9 @@ covers the finding.
      - serious
      - In ``test_mode`` ``pwr_sw_en`` is held high and group reset follows
        ``rst_core_n`` alone.
-     - scan shift simulation (all ones, all zeros and alternating bits
-       through every chain) and bench run ``power``
+     - bench run ``power``, and a scan shift simulation (all ones, all
+       zeros and alternating bits through every chain) that is not yet
+       written
    * - R10
      - With the groups off, clamped fail flags read 0, so BIST reported 24
        of 26 memories good. After BIST the templates held March data and
@@ -131,25 +133,36 @@ covers the finding.
        partition give 21 to 24 um2 per cell, and 24 um2 needs 7.45 mm2.
      - serious
      - 20 um2 per cell plus 8% for tree and repair, charge pre-window at
-       most 8 samples, outline 5,590 x 1,236 um, and an order of remedies
-       above 20.5 um2 per cell.
-     - first synthesis report (cells, flops and area per unit)
+       most 8 samples, an order of remedies above 20.5 um2 per cell, and
+       ``STRIPS`` set after the first synthesis to bring the partition
+       nearest 28,000 cells. Result: cells averaged 14.6 um2, but four
+       strips held 50,815 cells, the excess in arithmetic rather than
+       flops, so trimming could not close the gap and ``STRIPS`` = 2
+       (27,813 cells, synth-2). The partition is 1,222.08 x 870 um at
+       59.4% (place-5) and the outline 5.66 mm2 (place-6).
+     - runs synth-1, synth-2, place-5 and place-6
    * - R14
      - The top holds about 4,000 to 5,200 ``clk_core`` flops, far over two
        chains of 1,500.
      - serious
      - 6 chains in each group and 5 in the top, 29 in all, each at most
-       1,300 flops.
-     - scan stage chain report and the floorplan check script
+       1,300 flops. Measured: 583 flops a group chain and 127 on
+       ``clk_hk`` (place-3), but 1,353 to 1,354 on each of the top's four
+       ``clk_core`` chains (place-6), which stays open until the top
+       sheds 215 ``clk_core`` flops.
+     - placed-design check, runs place-3 and place-6
    * - R15
      - Above ``u_group1`` and ``u_group2`` the hub, two configuration banks
        and the hit-buffer SRAMs came to 77% of the strip at 18 um2 per
        cell.
      - serious
-     - The hub is spread along the strip, and no 500 um window is planned
-       above 65%.
-     - top placement utilization in 500 um windows and the global-route
-       congestion map
+     - The hub is spread along the strip in a band along its north edge,
+       and no 500 um window may be above 65%. Measured: 99.9% of the hub's
+       cells in its span, but windows of 68% to 73% from 1,500 to
+       3,500 um, under the hit-buffer memories (place-6), which stays
+       open.
+     - placed-design check of the 500 um windows, run place-6. The
+       global-route congestion map is not yet run.
    * - R16
      - With 0.5 ns of SRAM clock advance, data-input hold (1.03 ns slow,
        0.40 ns fast) against a minimum flop clock-to-output of 0.30 and
@@ -157,7 +170,8 @@ covers the finding.
      - minor
      - 0.8 ns of advance at the slow corner, and hold at the SRAM inputs
        checked at both corners.
-     - routed hold report at every SRAM input at both corners
+     - routed hold report at every SRAM input at both corners, not yet
+       run because neither level is routed
    * - C1
      - The hit search had no defined start. A hit at 1250 with a charge
        post-window of 55 reaches the hit buffer after a search for the
