@@ -1,14 +1,16 @@
 Noatak-FEX integration notes
 ============================
 
-``noatak_fex`` is a hard block of 5,590 x 1,236 um for the chip top, placed
-between the ADC bank to the south and the serializer to the north. Every
-signal port belongs to the always-on top on VDD_AON. The four channel-group
-partitions inside it run on VDD_SW, which an off-chip load switch drops
-between runs, and the block isolates them itself with clamps on VDD_AON, so
-the chip top adds no isolation or level shifting. The design, floorplan
-and budgets are in "Noatak-FEX specification", and the ports and registers
-in "Noatak-FEX interface".
+``noatak_fex`` is a hard block of 4,998.32 x 1,133.26 um (5.66 mm2, run
+place-6) for the chip top, placed between the ADC bank to the south and the
+serializer to the north. The outline follows the measured cell area and will
+move with the netlist until sign-off. It serves 8 channels, two in each of
+four channel-group partitions. Every signal port belongs to the always-on
+top on VDD_AON. The partitions run on VDD_SW, which an off-chip load switch
+drops between runs, and the block isolates them itself with clamps on
+VDD_AON, so the chip top adds no isolation or level shifting. The design,
+floorplan and budgets are in "Noatak-FEX specification", and the ports and
+registers in "Noatak-FEX interface".
 
 Views
 -----
@@ -93,22 +95,23 @@ Pins
    * - edge
      - ports
    * - south
-     - ``adc_data[191:0]``, each group's 48 bits below that group, and
-       ``clk_core`` at x = 2,810 um
+     - ``adc_data[95:0]``, each group's 24 bits below that group, and
+       ``clk_core`` at x = 2,514.16 um
    * - north
-     - ``trig_valid``, ``trig_time[15:0]``, ``ro_data[31:0]``,
-       ``ro_valid``, ``ro_last``, ``ro_ready``, over the hub
+     - ``trig_valid`` and ``trig_time[15:0]`` from x = 1,591.33 to
+       1,791.33 um, ``ro_data[31:0]``, ``ro_valid``, ``ro_last`` and
+       ``ro_ready`` from x = 3,236.99 to 3,436.99 um
    * - west
      - ``clk_hk``, ``reg_*``, ``pwr_sw_en``, ``rst_core_n``, ``rst_hk_n``,
        ``test_*``
    * - east
      - none
 
-Port timing is given in the specification's section Port budgets. Every
-port delay counts from the mean arrival of its clock at the block's
-registers. The chip top therefore adds the block's clock insertion delay,
-which the Liberty view carries, when it aligns the ADC data and the link
-with their clocks.
+Pin positions are those of place-6. Port timing is given in the
+specification's section Port budgets. Every port delay counts from the mean
+arrival of its clock at the block's registers. The chip top therefore adds
+the block's clock insertion delay, which the Liberty view carries, when it
+aligns the ADC data and the link with their clocks.
 
 Clocks and resets
 -----------------
