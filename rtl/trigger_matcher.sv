@@ -271,10 +271,10 @@ module trigger_matcher
   assign more = main_left != 12'd0 && !main_left[11];
   assign late_more = late_left != 12'd0 && !late_left[11];
 
-  // reads in flight, in step with the buffer's three-cycle read
-  logic [2:0] flight_valid;
-  logic [2:0] flight_late;
-  logic [11:0] flight_entry [3];
+  // reads in flight: three cycles of the buffer's read and the match stage
+  logic [3:0] flight_valid;
+  logic [3:0] flight_late;
+  logic [11:0] flight_entry [4];
   logic in_flight;
   logic ours;
   logic [ITEM_BITS-1:0] main_reserved;
@@ -284,7 +284,7 @@ module trigger_matcher
 
   always_comb begin
     main_reserved = '0;
-    for (int stage = 0; stage < 3; stage++) begin
+    for (int stage = 0; stage < 4; stage++) begin
       main_reserved = main_reserved + ITEM_BITS'(flight_valid[stage] && !flight_late[stage]);
     end
   end
@@ -349,10 +349,25 @@ module trigger_matcher
   logic late_back;
   logic [11:0] main_back_entry;
   logic [11:0] late_back_entry;
+  logic [HIT_RECORD_BITS-1:0] match_record;
 
   assign window_offset = read_data[STRIP_HIT_BITS-1 -: TIME_BITS] - window_start;
-  assign match = ours && window_offset < {6'd0, width};
   assign rewind = match && item_free == '0;
+
+  // The compare stands beside the buffer's read flops at the west end of
+  // the memories and the item fifo at their east end, so the match and its
+  // record are registered before the wire.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match <= 1'b0;
+    end else begin
+      match <= ours && window_offset < {6'd0, width} && !rewind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    match_record <= read_data;
+  end
 
   // oldest dropped read of each part
   always_comb begin
@@ -360,7 +375,7 @@ module trigger_matcher
     late_back = 1'b0;
     main_back_entry = pointer;
     late_back_entry = late_pointer;
-    for (int stage = 0; stage < 3; stage++) begin
+    for (int stage = 0; stage < 4; stage++) begin
       if (flight_valid[stage] && !flight_late[stage]) begin
         main_back = 1'b1;
         main_back_entry = flight_entry[stage];
@@ -378,7 +393,7 @@ module trigger_matcher
     end else if (rewind) begin
       flight_valid <= '0;
     end else begin
-      flight_valid <= {flight_valid[1:0], read_grant};
+      flight_valid <= {flight_valid[2:0], read_grant};
     end
   end
 
@@ -386,14 +401,15 @@ module trigger_matcher
     flight_entry[0] <= read_entry;
     flight_entry[1] <= flight_entry[0];
     flight_entry[2] <= flight_entry[1];
-    flight_late <= {flight_late[1:0], use_late};
+    flight_entry[3] <= flight_entry[2];
+    flight_late <= {flight_late[2:0], use_late};
     incomplete_q <= incomplete;
   end
 
   always_comb begin
     item_push = 1'b0;
     push_kind = ITEM_RECORD;
-    push_data = read_data;
+    push_data = match_record;
     if (match) begin
       item_push = !rewind;
     end else if (state == SEARCH_WAIT && due && item_free != '0) begin

@@ -103,7 +103,10 @@ number in cycle c and is written into the macros at the end of cycle
 c + 1. A read is granted in the cycle when it is requested and reaches the
 macros with the next edge, so an entry can be read from cycle c + 1 on.
 Read data reaches the matcher three cycles after the grant, straight from
-the flops at the macro pins.
+the flops at the macro pins. The matcher compares it in that cycle and
+registers the match and the record before they travel to the item FIFO at
+the east end of the memories, so a matching record is pushed into the item
+FIFO four cycles after the grant.
 
 Entries leave at the tail only:
 
@@ -240,8 +243,9 @@ search pointer (the search start, a miss and a rewind) costs one cycle
 without a read, in which both counts are taken again.
 
 The item FIFO holds 4 items. An entry below the split is read only while
-the FIFO has room for it and for every read of this part still in flight,
-because nearly all of these entries match. The entries from the split up
+the FIFO has room for it and for every read of this part still in flight
+(four cycles from the grant to the push), because nearly all of these
+entries match. The entries from the split up
 to the end are read in the other cycles, so entries that do not match never
 wait for the link. A late hit that finds the item FIFO full rewinds the
 search to that entry and drops the reads still in flight. A hit may match two triggers and then appears in both frames. Records
@@ -264,11 +268,11 @@ after a rewind, of which this case has none.
    * - figure
      - value
    * - reads per trigger, mean over a run
-     - 140.0 to 144.4
+     - 137.1 to 141.4
    * - search, longest from start to trailer
-     - 235 to 249 cycles
+     - 237 to 250 cycles
    * - trailer on the link, latest after the earliest search start
-     - 239 to 253 cycles
+     - 241 to 254 cycles
    * - flagged frames, cut raw blocks, lost hits
      - 0
    * - entries overwritten, of them with a bound for M
