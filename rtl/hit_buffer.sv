@@ -29,8 +29,8 @@ module hit_buffer
   input  logic bist_enable,
   input  logic bist_write,
   input  logic [7:0] bist_addr,
-  input  logic [31:0] bist_wdata,
-  output logic [63:0] bist_rdata
+  input  logic bist_data,
+  output logic [1:0] bist_mismatch
 );
 
   localparam int AHEAD = 8;
@@ -185,6 +185,30 @@ module hit_buffer
   logic [31:0] bist_mux_high;
   // verilator lint_on UNUSEDSIGNAL
 
+  // The BIST controller stands at the west end, so its operation is
+  // registered here beside the macros and reaches their pins a cycle later.
+  logic bist_port_q;
+  logic bist_enable_q;
+  logic bist_write_q;
+  logic [7:0] bist_addr_q;
+  logic bist_data_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_port_q <= 1'b0;
+      bist_enable_q <= 1'b0;
+      bist_write_q <= 1'b0;
+      bist_addr_q <= '0;
+      bist_data_q <= 1'b0;
+    end else begin
+      bist_port_q <= bist_port;
+      bist_enable_q <= bist_enable;
+      bist_write_q <= bist_write;
+      bist_addr_q <= bist_addr;
+      bist_data_q <= bist_data;
+    end
+  end
+
   sram_2p_256x32 u_low (
     .clk(clk),
     .write_enable(write_enable_q),
@@ -196,11 +220,11 @@ module hit_buffer
     .write_port_read(fetch_enable_q),
     .write_port_rdata(fetch_rdata_low),
     .bist_en(bist_en),
-    .bist_port(bist_port),
-    .bist_enable(bist_enable),
-    .bist_write(bist_write),
-    .bist_addr(bist_addr),
-    .bist_wdata(bist_wdata),
+    .bist_port(bist_port_q),
+    .bist_enable(bist_enable_q),
+    .bist_write(bist_write_q),
+    .bist_addr(bist_addr_q),
+    .bist_wdata({32{bist_data_q}}),
     .bist_rdata(bist_mux_low)
   );
 
@@ -215,11 +239,11 @@ module hit_buffer
     .write_port_read(fetch_enable_q),
     .write_port_rdata(fetch_rdata_high),
     .bist_en(bist_en),
-    .bist_port(bist_port),
-    .bist_enable(bist_enable),
-    .bist_write(bist_write),
-    .bist_addr(bist_addr),
-    .bist_wdata(bist_wdata),
+    .bist_port(bist_port_q),
+    .bist_enable(bist_enable_q),
+    .bist_write(bist_write_q),
+    .bist_addr(bist_addr_q),
+    .bist_wdata({32{bist_data_q}}),
     .bist_rdata(bist_mux_high)
   );
 
@@ -228,15 +252,31 @@ module hit_buffer
   // left too little of the cycle after the macro's read delay.
   logic [63:0] port_b_data;
   logic [63:0] port_a_data;
-  logic bist_port_q;
 
   always_ff @(posedge clk) begin
     port_b_data <= {rdata_high, rdata_low};
     port_a_data <= {fetch_rdata_high, fetch_rdata_low};
-    bist_port_q <= bist_port;
   end
 
-  assign bist_rdata = bist_port_q ? port_b_data : port_a_data;
+  // bist compare beside the macros, two cycles after the operation
+  logic [1:0] bist_port_delayed;
+  logic [1:0] bist_data_delayed;
+  logic [63:0] bist_rdata;
+
+  assign bist_rdata = bist_port_delayed[1] ? port_b_data : port_a_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_port_delayed <= '0;
+      bist_data_delayed <= '0;
+      bist_mismatch <= '0;
+    end else begin
+      bist_port_delayed <= {bist_port_delayed[0], bist_port_q};
+      bist_data_delayed <= {bist_data_delayed[0], bist_data_q};
+      bist_mismatch[0] <= bist_rdata[31:0] != {32{bist_data_delayed[1]}};
+      bist_mismatch[1] <= bist_rdata[63:32] != {32{bist_data_delayed[1]}};
+    end
+  end
   assign read_data_valid = search_stage[2];
   assign read_data = port_b_data[HIT_RECORD_BITS-1:0];
 

@@ -17,8 +17,7 @@ module mbist_ctrl
 
   output logic top_enable,
   output logic top_write,
-  output logic [31:0] top_wdata,
-  input  logic [32*TOP_MEMS-1:0] top_rdata,
+  input  logic [TOP_MEMS-1:0] top_mismatch,
 
   output logic done,
   output logic fail,
@@ -54,10 +53,7 @@ module mbist_ctrl
   logic write_now;
   logic data_now;
 
-  logic read_delayed;
-  logic read_compare;
-  logic data_delayed;
-  logic data_compare;
+  logic [3:0] read_delayed;
   logic [TOP_MEMS-1:0] top_pass;
   logic [GROUPS*GROUP_MEMS-1:0] group_pass_held;
 
@@ -194,20 +190,14 @@ module mbist_ctrl
     end
   end
 
-  assign top_wdata = {32{bist_data}};
-
-  // hit-buffer compare on the read data registered at the macro pins
+  // The hit buffer registers the operation beside its macros and the
+  // compare of the read data there, so a read's result arrives 4 cycles
+  // after the operation leaves these flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_delayed <= 1'b0;
-      read_compare <= 1'b0;
-      data_delayed <= 1'b0;
-      data_compare <= 1'b0;
+      read_delayed <= '0;
     end else begin
-      read_delayed <= top_enable && !top_write;
-      read_compare <= read_delayed;
-      data_delayed <= bist_data;
-      data_compare <= data_delayed;
+      read_delayed <= {read_delayed[2:0], top_enable && !top_write};
     end
   end
 
@@ -216,12 +206,8 @@ module mbist_ctrl
       top_pass <= '0;
     end else if (state == CLEAR) begin
       top_pass <= '1;
-    end else if (read_compare) begin
-      for (int memory = 0; memory < TOP_MEMS; memory++) begin
-        if (top_rdata[32*memory +: 32] != {32{data_compare}}) begin
-          top_pass[memory] <= 1'b0;
-        end
-      end
+    end else if (read_delayed[3]) begin
+      top_pass <= top_pass & ~top_mismatch;
     end
   end
 

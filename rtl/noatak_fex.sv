@@ -82,8 +82,7 @@ module noatak_fex
   logic bist_clear;
   logic top_bist_enable;
   logic top_bist_write;
-  logic [31:0] top_bist_wdata;
-  logic [63:0] top_bist_rdata;
+  logic [TOP_MEMS-1:0] top_bist_mismatch;
   logic [BIST_FLAGS-1:0] bist_pass;
 
   logic [TIME_BITS-1:0] now;
@@ -294,8 +293,7 @@ module noatak_fex
     .group_pass(group_pass_q),
     .top_enable(top_bist_enable),
     .top_write(top_bist_write),
-    .top_wdata(top_bist_wdata),
-    .top_rdata(top_bist_rdata),
+    .top_mismatch(top_bist_mismatch),
     .done(test_mbist_done),
     .fail(test_mbist_fail),
     .pass(bist_pass)
@@ -350,8 +348,8 @@ module noatak_fex
     .bist_enable(top_bist_enable),
     .bist_write(top_bist_write),
     .bist_addr(bist_addr),
-    .bist_wdata(top_bist_wdata),
-    .bist_rdata(top_bist_rdata)
+    .bist_data(bist_data),
+    .bist_mismatch(top_bist_mismatch)
   );
 
   trigger_matcher u_trigger_matcher (

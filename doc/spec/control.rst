@@ -441,8 +441,11 @@ two-port wrapper selects its BIST read data by ``bist_port`` and the last
 port A read must be captured before the port changes. A read expects
 every bit equal to ``bist_data`` of the same operation. Each group compares
 its own memories and clears the pass flag of a memory that differs. The
-controller compares the two hit-buffer memories itself, with their read
-data taken into flops at the macro pins and compared one cycle later. After
+hit buffer registers the operation beside its two memories, takes their
+read data into flops at the macro pins and registers the compare of each
+memory there, so the controller receives one mismatch bit per memory four
+cycles after the operation left its flops and clears that memory's pass
+flag. After
 the last operation it waits 16 cycles for the last comparison to pass the
 flops above the group, the group pipeline, the clamps, the flops above the
 group again and its own input flops, which takes 9 cycles. It then stores

@@ -88,8 +88,7 @@ module tb_control;
   logic bist_clear;
   logic top_bist_enable;
   logic top_bist_write;
-  logic [31:0] top_bist_wdata;
-  logic [63:0] top_bist_rdata;
+  logic [TOP_MEMS-1:0] top_bist_mismatch;
   logic bist_done;
   logic bist_fail;
   logic [BIST_FLAGS-1:0] bist_pass;
@@ -210,17 +209,34 @@ module tb_control;
     .group_pass(group_pass_q),
     .top_enable(top_bist_enable),
     .top_write(top_bist_write),
-    .top_wdata(top_bist_wdata),
-    .top_rdata(top_bist_rdata),
+    .top_mismatch(top_bist_mismatch),
     .done(bist_done),
     .fail(bist_fail),
     .pass(bist_pass)
   );
 
-  // hit-buffer memories
+  // hit-buffer memories with the hit buffer's flops beside them: the
+  // operation in, the read data at the pins and its compare
+  logic bist_port_q;
+  logic bist_enable_q;
+  logic bist_write_q;
+  logic [7:0] bist_addr_q;
+  logic bist_data_q;
+  logic [1:0] bist_data_delayed;
+
+  always_ff @(posedge clk_core) begin
+    bist_port_q <= bist_port;
+    bist_enable_q <= top_bist_enable;
+    bist_write_q <= top_bist_write;
+    bist_addr_q <= bist_addr;
+    bist_data_q <= bist_data;
+    bist_data_delayed <= {bist_data_delayed[0], bist_data_q};
+  end
+
   for (genvar memory = 0; memory < TOP_MEMS; memory++) begin : hit_memory
     logic [31:0] unused_rdata;
     logic [31:0] pin_rdata;
+    logic [31:0] read_data;
 
     sram_2p_256x32 u_memory (
       .clk(clk_core),
@@ -231,17 +247,17 @@ module tb_control;
       .read_addr(8'd0),
       .rdata(unused_rdata),
       .bist_en(test_mbist),
-      .bist_port(bist_port),
-      .bist_enable(top_bist_enable),
-      .bist_write(top_bist_write),
-      .bist_addr(bist_addr),
-      .bist_wdata(top_bist_wdata),
+      .bist_port(bist_port_q),
+      .bist_enable(bist_enable_q),
+      .bist_write(bist_write_q),
+      .bist_addr(bist_addr_q),
+      .bist_wdata({32{bist_data_q}}),
       .bist_rdata(pin_rdata)
     );
 
-    // read data registered at the macro pins, as in the hit buffer
     always_ff @(posedge clk_core) begin
-      top_bist_rdata[32*memory +: 32] <= pin_rdata;
+      read_data <= pin_rdata;
+      top_bist_mismatch[memory] <= read_data != {32{bist_data_delayed[1]}};
     end
   end
 
@@ -856,12 +872,12 @@ module tb_control;
 
     // a failing bit in ring buffer 0 of group 2 and in the second hit-buffer memory
     fault[2 * GROUP_MEMS + STRIPS] = 1'b1;
-    force top_bist_rdata[40] = 1'b1;
+    force hit_memory[1].read_data[8] = 1'b1;
     run_bist(cycles);
     if (!bist_fail) fail("BIST passed a failing memory");
     if (bist_pass !== (all & ~(BIST_FLAGS'(1) << (2 * GROUP_MEMS + STRIPS)) & ~(BIST_FLAGS'(1) << (BIST_FLAGS - 1)))) fail($sformatf("BIST_PASS %07h", bist_pass));
     test_mbist = 1'b0;
-    release top_bist_rdata[40];
+    release hit_memory[1].read_data[8];
     fault = '0;
     repeat (4) @(posedge clk_core);
 

@@ -80,7 +80,7 @@ module hub_bench;
   logic [11:0] tail_count;
   logic loss_valid;
   logic [TIME_BITS-1:0] loss_time;
-  logic [63:0] bist_rdata;
+  logic [1:0] bist_mismatch;
   logic trigger_accepted;
   logic trigger_dropped;
   logic raw_trigger_valid;
@@ -151,8 +151,8 @@ module hub_bench;
     .bist_enable(1'b0),
     .bist_write(1'b0),
     .bist_addr(8'd0),
-    .bist_wdata(32'd0),
-    .bist_rdata(bist_rdata)
+    .bist_data(1'b0),
+    .bist_mismatch(bist_mismatch)
   );
 
   trigger_matcher u_trigger_matcher (
