@@ -123,9 +123,9 @@ module noatak_fex
   logic block_ready;
 
   logic [GROUPS-1:0] raw_req_valid;
-  logic [GROUPS-1:0] raw_req_ring;
-  logic [GROUPS*TIME_BITS-1:0] raw_req_time;
-  logic [GROUPS*5-1:0] raw_req_len;
+  logic raw_req_ring;
+  logic [TIME_BITS-1:0] raw_req_time;
+  logic [4:0] raw_req_len;
 
   // group outputs before the clamps
   logic [GROUPS-1:0] group_tpl_ack;
@@ -151,6 +151,10 @@ module noatak_fex
   logic [GROUPS-1:0][7:0] group_bist_addr;
   logic [GROUPS-1:0] group_bist_data;
   logic [GROUPS-1:0] group_bist_clear;
+  logic [GROUPS-1:0] group_raw_req_valid;
+  logic [GROUPS-1:0] group_raw_req_ring;
+  logic [GROUPS-1:0][TIME_BITS-1:0] group_raw_req_time;
+  logic [GROUPS-1:0][4:0] group_raw_req_len;
 
   // group outputs after the clamps and the top's flops
   logic [GROUPS-1:0] tpl_ack_q;
@@ -440,10 +444,10 @@ module noatak_fex
     .tpl_addr(group_tpl_addr[0]),
     .tpl_data(group_tpl_data[0]),
     .tpl_ack(group_tpl_ack[0]),
-    .raw_req_valid(raw_req_valid[0]),
-    .raw_req_ring(raw_req_ring[0]),
-    .raw_req_time(raw_req_time[0*TIME_BITS +: TIME_BITS]),
-    .raw_req_len(raw_req_len[0*5 +: 5]),
+    .raw_req_valid(group_raw_req_valid[0]),
+    .raw_req_ring(group_raw_req_ring[0]),
+    .raw_req_time(group_raw_req_time[0]),
+    .raw_req_len(group_raw_req_len[0]),
     .raw_req_ready(group_raw_req_ready[0]),
     .raw_word_valid(group_raw_word_valid[0]),
     .raw_word_data(group_raw_word_data[0*30 +: 30]),
@@ -477,10 +481,10 @@ module noatak_fex
     .tpl_addr(group_tpl_addr[1]),
     .tpl_data(group_tpl_data[1]),
     .tpl_ack(group_tpl_ack[1]),
-    .raw_req_valid(raw_req_valid[1]),
-    .raw_req_ring(raw_req_ring[1]),
-    .raw_req_time(raw_req_time[1*TIME_BITS +: TIME_BITS]),
-    .raw_req_len(raw_req_len[1*5 +: 5]),
+    .raw_req_valid(group_raw_req_valid[1]),
+    .raw_req_ring(group_raw_req_ring[1]),
+    .raw_req_time(group_raw_req_time[1]),
+    .raw_req_len(group_raw_req_len[1]),
     .raw_req_ready(group_raw_req_ready[1]),
     .raw_word_valid(group_raw_word_valid[1]),
     .raw_word_data(group_raw_word_data[1*30 +: 30]),
@@ -514,10 +518,10 @@ module noatak_fex
     .tpl_addr(group_tpl_addr[2]),
     .tpl_data(group_tpl_data[2]),
     .tpl_ack(group_tpl_ack[2]),
-    .raw_req_valid(raw_req_valid[2]),
-    .raw_req_ring(raw_req_ring[2]),
-    .raw_req_time(raw_req_time[2*TIME_BITS +: TIME_BITS]),
-    .raw_req_len(raw_req_len[2*5 +: 5]),
+    .raw_req_valid(group_raw_req_valid[2]),
+    .raw_req_ring(group_raw_req_ring[2]),
+    .raw_req_time(group_raw_req_time[2]),
+    .raw_req_len(group_raw_req_len[2]),
     .raw_req_ready(group_raw_req_ready[2]),
     .raw_word_valid(group_raw_word_valid[2]),
     .raw_word_data(group_raw_word_data[2*30 +: 30]),
@@ -551,10 +555,10 @@ module noatak_fex
     .tpl_addr(group_tpl_addr[3]),
     .tpl_data(group_tpl_data[3]),
     .tpl_ack(group_tpl_ack[3]),
-    .raw_req_valid(raw_req_valid[3]),
-    .raw_req_ring(raw_req_ring[3]),
-    .raw_req_time(raw_req_time[3*TIME_BITS +: TIME_BITS]),
-    .raw_req_len(raw_req_len[3*5 +: 5]),
+    .raw_req_valid(group_raw_req_valid[3]),
+    .raw_req_ring(group_raw_req_ring[3]),
+    .raw_req_time(group_raw_req_time[3]),
+    .raw_req_len(group_raw_req_len[3]),
     .raw_req_ready(group_raw_req_ready[3]),
     .raw_word_valid(group_raw_word_valid[3]),
     .raw_word_data(group_raw_word_data[3*30 +: 30]),
@@ -599,6 +603,10 @@ module noatak_fex
     logic [7:0] bist_addr_reg;
     logic bist_data_reg;
     logic bist_clear_reg;
+    logic raw_req_valid_reg;
+    logic raw_req_ring_reg;
+    logic [TIME_BITS-1:0] raw_req_time_reg;
+    logic [4:0] raw_req_len_reg;
     logic tpl_ack_reg;
     logic [GROUP_MEMS-1:0] bist_pass_reg;
 
@@ -648,6 +656,30 @@ module noatak_fex
     assign group_bist_addr[group] = bist_addr_reg;
     assign group_bist_data[group] = bist_data_reg;
     assign group_bist_clear[group] = bist_clear_reg;
+
+    // Raw requests are registered above the group as well. The hub sends one
+    // request word to every group, and each group's flops load it with their
+    // own valid.
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        raw_req_valid_reg <= 1'b0;
+      end else begin
+        raw_req_valid_reg <= raw_req_valid[group];
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (raw_req_valid[group]) begin
+        raw_req_ring_reg <= raw_req_ring;
+        raw_req_time_reg <= raw_req_time;
+        raw_req_len_reg <= raw_req_len;
+      end
+    end
+
+    assign group_raw_req_valid[group] = raw_req_valid_reg;
+    assign group_raw_req_ring[group] = raw_req_ring_reg;
+    assign group_raw_req_time[group] = raw_req_time_reg;
+    assign group_raw_req_len[group] = raw_req_len_reg;
 
     iso_clamp u_iso_clamp (
       .clamp_n(clamp_n),

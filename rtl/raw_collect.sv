@@ -15,9 +15,9 @@ module raw_collect
   output logic trigger_take,
 
   output logic [GROUPS-1:0] raw_req_valid,
-  output logic [GROUPS-1:0] raw_req_ring,
-  output logic [GROUPS*TIME_BITS-1:0] raw_req_time,
-  output logic [GROUPS*5-1:0] raw_req_len,
+  output logic raw_req_ring,
+  output logic [TIME_BITS-1:0] raw_req_time,
+  output logic [4:0] raw_req_len,
   input  logic [GROUPS-1:0] raw_req_ready,
   input  logic [GROUPS-1:0] raw_word_valid,
   input  logic [GROUPS*30-1:0] raw_word_data,
@@ -61,20 +61,28 @@ module raw_collect
     end
   end
 
-  // group outputs arrive from the top's registers behind the clamps
-  logic [GROUPS-1:0] ready_in;
-  logic [GROUPS-1:0] word_in;
-  logic [GROUPS-1:0] ok_in;
-  logic [GROUPS-1:0] last_in;
-  logic [29:0] data_in [GROUPS];
+  // Words come from the top's registers above each group, over up to
+  // 2.5 mm, so the collected group's word is registered here before use.
+  logic word_valid;
+  logic word_ok;
+  logic word_last;
+  logic [29:0] word_data;
+  logic [1:0] group;
 
-  assign ready_in = raw_req_ready;
-  assign word_in = raw_word_valid;
-  assign ok_in = raw_word_ok;
-  assign last_in = raw_word_last;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_ok <= 1'b0;
+      word_last <= 1'b0;
+    end else begin
+      word_valid <= raw_word_valid[group];
+      word_ok <= raw_word_ok[group];
+      word_last <= raw_word_last[group];
+    end
+  end
 
-  for (genvar g = 0; g < GROUPS; g++) begin : g_input
-    assign data_in[g] = raw_word_data[g*30 +: 30];
+  always_ff @(posedge clk) begin
+    word_data <= raw_word_data[group*30 +: 30];
   end
 
   // word and block fifos
@@ -90,44 +98,53 @@ module raw_collect
   block_t block_fifo [BLOCK_DEPTH];
   logic [1:0] block_write;
   logic [1:0] block_read;
+  logic [1:0] block_used;
   logic block_push;
   logic block_pop;
   block_t block_new;
   block_t block_head;
-  logic block_space;
 
   assign word_room = (word_write - word_read) != 5'(WORD_DEPTH);
-  assign block_space = (block_write - block_read) != 2'(BLOCK_DEPTH);
+  assign block_used = block_write - block_read;
   assign block_head = block_fifo[block_read[0]];
 
-  // collection
-  typedef enum logic [1:0] {
-    COLLECT_IDLE,
-    COLLECT_WAIT,
-    COLLECT_NEXT,
-    COLLECT_WORDS
-  } collect_state_t;
-
-  collect_state_t state;
-  logic [TIME_BITS-1:0] first_time;
-  logic [7:0] number;
+  // A trigger is busy from its take until its last block is closed. Pending
+  // ring buffers have not been requested yet. The block being collected
+  // takes the returning words, and one more block may be requested before
+  // it closes.
+  logic busy;
   logic [RING_BUFFERS-1:0] pending;
+  logic collecting;
   logic [2:0] ring;
-  logic [1:0] group;
-  logic [1:0] next_group;
+  logic queued;
+  logic [2:0] queued_ring;
   logic [4:0] collected;
   logic cut;
+  logic [4:0] spacing;
+  logic [2:0] request_ring;
+  logic [TIME_BITS-1:0] first_time;
+  logic [7:0] number;
   logic [TIME_BITS-1:0] window_age;
   logic written;
   logic [2:0] next_ring;
+  logic [1:0] next_group;
+  logic request_due;
+  logic request;
+  logic skip;
+  logic close;
+  logic start;
+  logic [RING_BUFFERS-1:0] pending_next;
+  logic collecting_next;
+  logic queued_next;
 
-  // the group writes sample t into its ring at the end of cycle t + 2, so a
-  // request set up when now = S + W reaches the group in cycle S + W + 2,
-  // the first cycle with the whole window in the ring
+  // The group writes sample t into its ring at the end of cycle t + 2. A
+  // request decided when now = S + W passes the flops here and above the
+  // group and stands on its ports in cycle S + W + 2, the first cycle with
+  // the whole window in the ring.
   assign written = window_age >= TIME_BITS'(length) || window_age[TIME_BITS-1];
   assign group = ring_group(ring);
   assign next_group = ring_group(next_ring);
-  assign trigger_take = state == COLLECT_IDLE && trigger_valid;
+  assign trigger_take = !busy && trigger_valid;
 
   always_comb begin
     next_ring = 3'd0;
@@ -138,100 +155,105 @@ module raw_collect
     end
   end
 
+  // The group returns word i of a request 6 + i cycles after the request
+  // was decided here, every word in turn. The next request is decided
+  // W + 6 cycles after the previous, one cycle before the last word of the
+  // previous block is taken, so it needs a free header for both blocks.
+  assign request_due = busy && written && pending != '0 && !queued && spacing == 5'd0;
+  assign request = request_due && group_up[next_group] && raw_req_ready[next_group]
+                   && block_used + 2'(collecting) < 2'(BLOCK_DEPTH);
+  assign skip = request_due && !group_up[next_group] && !collecting && block_used != 2'(BLOCK_DEPTH);
+
   always_comb begin
     word_push = 1'b0;
     word_rewind = 1'b0;
     block_push = 1'b0;
+    close = 1'b0;
     block_new = '{number: number, ring: ring, cut: 1'b1, first_time: first_time, words: 5'd0};
-    case (state)
-      COLLECT_NEXT: begin
-        if (pending != '0 && !group_up[next_group] && block_space) begin
+    if (skip) begin
+      block_push = 1'b1;
+      block_new.ring = next_ring;
+    end else if (collecting) begin
+      if (!group_up[group]) begin
+        word_rewind = 1'b1;
+        block_push = 1'b1;
+        close = 1'b1;
+      end else if (word_valid) begin
+        word_push = word_ok && !cut && word_room;
+        if (word_last) begin
           block_push = 1'b1;
-          block_new.ring = next_ring;
+          close = 1'b1;
+          block_new.cut = cut || !word_ok || !word_room;
+          block_new.words = collected + {4'd0, word_push};
         end
       end
-
-      COLLECT_WORDS: begin
-        if (!group_up[group]) begin
-          word_rewind = 1'b1;
-          block_push = 1'b1;
-        end else if (word_in[group]) begin
-          word_push = ok_in[group] && !cut && word_room;
-          if (last_in[group]) begin
-            block_push = 1'b1;
-            block_new.cut = cut || !ok_in[group] || !word_room;
-            block_new.words = collected + {4'd0, word_push};
-          end
-        end
-      end
-
-      default: begin
-      end
-    endcase
+    end
   end
+
+  // a new block starts collecting at once unless another is still open
+  assign start = request && (!collecting || close);
+  assign pending_next = request || skip ? pending & ~(RING_BUFFERS'(1) << next_ring) : pending;
+  assign collecting_next = start || (collecting && (!close || queued));
+  assign queued_next = request && !start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= COLLECT_IDLE;
+      busy <= 1'b0;
       pending <= '0;
+      collecting <= 1'b0;
+      queued <= 1'b0;
       ring <= '0;
+      queued_ring <= '0;
       collected <= '0;
       cut <= 1'b0;
+      spacing <= '0;
+      request_ring <= '0;
       raw_req_valid <= '0;
     end else begin
       raw_req_valid <= '0;
-      case (state)
-        COLLECT_IDLE: begin
-          if (trigger_valid && length != 5'd0 && raw_mask != '0) begin
-            pending <= raw_mask;
-            state <= COLLECT_WAIT;
-          end
-        end
+      if (spacing != 5'd0) begin
+        spacing <= spacing - 1'b1;
+      end
 
-        COLLECT_WAIT: begin
-          if (written) begin
-            state <= COLLECT_NEXT;
-          end
-        end
+      if (trigger_take) begin
+        busy <= length != 5'd0 && raw_mask != '0;
+        pending <= length != 5'd0 ? raw_mask : '0;
+      end else begin
+        busy <= pending_next != '0 || collecting_next || queued_next;
+        pending <= pending_next;
+      end
+      collecting <= collecting_next;
+      queued <= queued_next;
 
-        COLLECT_NEXT: begin
-          if (pending == '0) begin
-            state <= COLLECT_IDLE;
-          end else if (!group_up[next_group]) begin
-            if (block_space) begin
-              pending <= pending & ~(RING_BUFFERS'(1) << next_ring);
-            end
-          end else if (ready_in[next_group] && block_space) begin
-            raw_req_valid[next_group] <= 1'b1;
-            ring <= next_ring;
-            collected <= '0;
-            cut <= 1'b0;
-            state <= COLLECT_WORDS;
-          end
-        end
+      if (request) begin
+        raw_req_valid[next_group] <= 1'b1;
+        request_ring <= next_ring;
+        spacing <= length + 5'd5;
+        queued_ring <= next_ring;
+      end
 
-        COLLECT_WORDS: begin
-          if (word_push) begin
-            collected <= collected + 1'b1;
-          end
-          if (word_in[group] && (!ok_in[group] || !word_room)) begin
-            cut <= 1'b1;
-          end
-          if (block_push) begin
-            pending <= pending & ~(RING_BUFFERS'(1) << ring);
-            state <= COLLECT_NEXT;
-          end
-        end
+      if (start) begin
+        ring <= next_ring;
+      end else if (close && queued) begin
+        ring <= queued_ring;
+      end
 
-        default: begin
-          state <= COLLECT_IDLE;
+      if (start || close) begin
+        collected <= '0;
+        cut <= 1'b0;
+      end else begin
+        if (word_push) begin
+          collected <= collected + 1'b1;
         end
-      endcase
+        if (collecting && word_valid && (!word_ok || !word_room)) begin
+          cut <= 1'b1;
+        end
+      end
     end
   end
 
   // now - S is counted in a register to keep the subtraction off the
-  // state path
+  // request path
   always_ff @(posedge clk) begin
     if (trigger_take) begin
       first_time <= trigger_time - {8'd0, raw_pre};
@@ -240,21 +262,15 @@ module raw_collect
     end else begin
       window_age <= window_age + 1'b1;
     end
-    if (state == COLLECT_NEXT) begin
-      block_base <= word_write;
+    if (start || close) begin
+      block_base <= word_rewind ? block_base : word_write + {4'd0, word_push};
     end
   end
 
-  // request registers, one set beside each group
-  for (genvar g = 0; g < GROUPS; g++) begin : g_request
-    always_ff @(posedge clk) begin
-      if (state == COLLECT_NEXT && next_group == 2'(g)) begin
-        raw_req_ring[g] <= ring_select(next_ring);
-        raw_req_time[g*TIME_BITS +: TIME_BITS] <= first_time;
-        raw_req_len[g*5 +: 5] <= length;
-      end
-    end
-  end
+  // one request word for every group, loaded above the group with its valid
+  assign raw_req_ring = ring_select(request_ring);
+  assign raw_req_time = first_time;
+  assign raw_req_len = length;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -282,7 +298,7 @@ module raw_collect
 
   always_ff @(posedge clk) begin
     if (word_push) begin
-      word_fifo[word_write[3:0]] <= data_in[group];
+      word_fifo[word_write[3:0]] <= word_data;
     end
     if (block_push) begin
       block_fifo[block_write[0]] <= block_new;

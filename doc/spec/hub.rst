@@ -291,15 +291,23 @@ at and above the ring buffer count are not stored.
 The block starts at S = T - raw_pre and holds W words.
 
 A group writes the sample of time t into its ring buffer at the end of
-cycle t + 2 (section Channel group, Ring buffers). Raw collection sets up
-the first request when now - S reaches W, so the request stands on the
-group's ports in cycle S + W + 2, the first cycle in which the whole window
-is in the ring buffer. When the trigger arrives later, the request goes out
-in cycle a + 5, where a is the cycle of ``trig_valid``. Requests go out one
-at a time, and the next one follows W + 6 cycles after the previous: the
-group returns word i in cycle q + 4 + i for a request in cycle q, the top
-registers it, and the block is closed with its last word. A block of ring
-buffer r starts as soon as its group is ready and a block header is free.
+cycle t + 2 (section Channel group, Ring buffers). Raw collection decides
+the first request when now - S reaches W. The request is registered in the
+hub and again above its group, so it stands on the group's ports in cycle
+S + W + 2, the first cycle in which the whole window is in the ring buffer.
+When the trigger arrives later, the request goes out in cycle a + 5, where
+a is the cycle of ``trig_valid``. The hub sends one request word to all
+groups with a valid for each, and the flops above a group load the word
+with their own valid.
+
+Requests go out one at a time, and the next one follows W + 6 cycles after
+the previous. The group returns word i in cycle q + 4 + i for a request in
+cycle q, the top registers it above the group and again in the hub, and raw
+collection takes it in cycle q + 6 + i. The next request is therefore
+decided one cycle before the last word of the previous block is taken, and
+it needs a free block header for both blocks. A block is closed with its
+last word. A block of ring buffer r starts as soon as its group is ready
+and the headers are free.
 
 The word FIFO holds 16 words, one block of the largest W. A request does
 not wait for room in it. A link that takes every word frees a word of the
@@ -458,7 +466,10 @@ The top's scan chains set these sizes. Four ``clk_core`` chains of at most
 1,300 flops leave no room for the 6,962 flops of the top's synthesis with
 the earlier sizes (a raw FIFO of two blocks, an item FIFO of 8, snapshots
 every 32 cycles and 16 epochs). With the sizes above the top's synthesis
-holds 5,542 flops, of which about 210 are on ``clk_hk``.
+held 5,542 flops, of which about 210 are on ``clk_hk``. The register
+stages for the matcher's compare (75 flops), the hit-buffer BIST (17) and
+the raw requests and words (46 net, since the hub now keeps one request
+word for all groups) bring it to 5,680.
 
 In that synthesis of the whole top against its constraints (``make synth``)
 the hub's latest path is the macros' read data into the flops at their

@@ -92,9 +92,9 @@ module hub_bench;
   logic [HIT_RECORD_BITS-1:0] item_data;
   logic item_ready;
   logic [GROUPS-1:0] raw_req_valid;
-  logic [GROUPS-1:0] raw_req_ring;
-  logic [GROUPS*TIME_BITS-1:0] raw_req_time;
-  logic [GROUPS*5-1:0] raw_req_len;
+  logic raw_req_ring;
+  logic [TIME_BITS-1:0] raw_req_time;
+  logic [4:0] raw_req_len;
   logic block_valid;
   logic [31:0] block_data;
   logic block_last;
@@ -231,15 +231,37 @@ module hub_bench;
     .ro_ready(ro_ready)
   );
 
+  // the top's request flops above each group
   for (genvar g = 0; g < GROUPS; g++) begin : g_stub
+    logic req_valid;
+    logic req_ring;
+    logic [TIME_BITS-1:0] req_time;
+    logic [4:0] req_len;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        req_valid <= 1'b0;
+      end else begin
+        req_valid <= raw_req_valid[g];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (raw_req_valid[g]) begin
+        req_ring <= raw_req_ring;
+        req_time <= raw_req_time;
+        req_len <= raw_req_len;
+      end
+    end
+
     raw_port_stub #(.GROUP(g)) u_stub (
       .clk(clk),
       .rst_n(rst_n),
       .now(group_time[g*TIME_BITS +: TIME_BITS]),
-      .req_valid(raw_req_valid[g]),
-      .req_ring(raw_req_ring[g]),
-      .req_time(raw_req_time[g*TIME_BITS +: TIME_BITS]),
-      .req_len(raw_req_len[g*5 +: 5]),
+      .req_valid(req_valid),
+      .req_ring(req_ring),
+      .req_time(req_time),
+      .req_len(req_len),
       .req_ready(raw_req_ready[g]),
       .word_valid(raw_word_valid[g]),
       .word_data(raw_word_data[g*30 +: 30]),
