@@ -81,14 +81,15 @@ set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
 
 # static ports
 # test_mode, test_scan_en and bist_en come from top-level pins that hold
-# still within a mode. They are bounded to one period without clock latency
-# and have no hold check.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports {test_mode bist_en}]
-# The scan enable switches only while the clock runs at the shift period, so
-# it is bounded to that period in every mode that leaves it free. A bound of
-# one functional period would have repair chase 6.25 ns over the whole
-# partition, where the enable needs a tree for its fanout only.
+# still within a mode. They are bounded without clock latency and have no
+# hold check. bist_en keeps one period.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports bist_en]
+# The scan enable switches only while the clock runs at the shift period, and
+# test_mode only between modes with the clocks stopped, so both are bounded
+# to the shift period in every mode that leaves them free. A bound of one
+# functional period would have repair chase 6.25 ns over the whole partition,
+# where the enable needs a tree for its fanout only.
 set shift_period 40.0
-set_max_delay -ignore_clock_latency $shift_period -from [get_ports test_scan_en]
+set_max_delay -ignore_clock_latency $shift_period -from [get_ports {test_mode test_scan_en}]
 # static inputs have no hold relation to clk_core
 set_false_path -hold -from [get_ports {test_mode test_scan_en bist_en}]

@@ -125,13 +125,16 @@ set_max_delay -ignore_clock_latency $async_bound -from [get_ports {rst_core_n rs
 set_false_path -hold -from [get_ports {rst_core_n rst_hk_n}]
 
 # Test inputs are static while the tester runs a mode, and only settle
-# between modes.
-set_max_delay -ignore_clock_latency $async_bound -from [get_ports {test_mode test_mbist}]
-# The scan enable switches only while the clocks run at the shift period, so
-# it is bounded to that period in every mode that leaves it free, as in the
-# partition.
+# between modes. test_mbist is also read through a synchronizer and keeps one
+# clk_core period.
+set_max_delay -ignore_clock_latency $async_bound -from [get_ports test_mbist]
+# The scan enable switches only while the clocks run at the shift period, and
+# test_mode only between modes with both clocks stopped, so both are bounded
+# to the shift period in every mode that leaves them free, as in the
+# partition. One functional period would ask test_mode to cross the strip to
+# the far group's reset pin within 2 ns.
 set shift_period 40.0
-set_max_delay -ignore_clock_latency $shift_period -from [get_ports test_scan_en]
+set_max_delay -ignore_clock_latency $shift_period -from [get_ports {test_mode test_scan_en}]
 # static test inputs have no hold relation to either clock
 set_false_path -hold -from [get_ports {test_mode test_scan_en test_mbist}]
 
