@@ -19,10 +19,10 @@ if {[info exists PLACEMENT_ONLY_REGIONS]} {
 estimate_parasitics -placement
 repair_design {*}$REPAIR_DESIGN_ARGS
 repair_timing -setup
-release_pin_flops
 detailed_placement
 improve_placement
 check_placement
+release_pin_flops
 
 estimate_parasitics -placement
 report_stage place

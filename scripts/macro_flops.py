@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Put the flops at each memory's pins beside those pins before global placement: read-data flops, and flops that drive only the memory."""
+"""Put the flops at each macro's pins beside those pins before global placement: read-data flops of memories, and flops that drive only the macro."""
 
 import argparse
 import sys
@@ -11,6 +11,8 @@ import readers  # noqa: E402
 # most a flop may move along its row before it goes to the next row
 SHIFT_LIMIT = 24.0
 MAX_LEVELS = 8
+# free sites after each flop, so that repair can size one up without moving it
+GAP_SITES = 2
 
 
 def pin_point(macro, master, pin):
@@ -36,15 +38,15 @@ def read_data_flops(design, lef, flops, macro, loads, net_of):
     for pin in sorted(master.pins, key=readers.natural_key):
         if master.pins[pin] != "OUTPUT" or (macro.name, pin) not in net_of:
             continue
-        x, _ = pin_point(macro, master, pin)
+        x, y = pin_point(macro, master, pin)
         for instance, load_pin in readers.reached(design, loads, net_of, net_of[(macro.name, pin)]):
             if load_pin == "D" and design.components[instance].master in flops:
-                found.append((instance, x))
+                found.append((instance, x, y))
     return found
 
 
 def input_flops(design, lef, flops, macro, loads, net_of, driver, inputs):
-    """Flops whose output reaches this memory alone, directly or through one gate, at the mean x of the pins reached."""
+    """Flops whose output reaches this macro alone, directly or through one gate, at the mean place of the pins reached."""
     master = lef[macro.master]
     candidates = set()
     for pin in master.pins:
@@ -73,9 +75,9 @@ def input_flops(design, lef, flops, macro, loads, net_of, driver, inputs):
                 alone = False
                 break
             pins_reached.extend(p for _, p in ends)
-        if alone and pins_reached:
-            xs = [pin_point(macro, master, p)[0] for p in pins_reached if p in master.pin_boxes]
-            found.append((flop, sum(xs) / len(xs)))
+        points = [pin_point(macro, master, p) for p in pins_reached if p in master.pin_boxes]
+        if alone and points:
+            found.append((flop, sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)))
     return found
 
 
@@ -83,7 +85,7 @@ def pack(targets, rows, widths, site):
     """Rows of flops along the pin edge, each as near its target x as the ones before it allow."""
     ends = [row[0] for row in rows]
     places = []
-    for instance, x in sorted(targets, key=lambda item: item[1]):
+    for instance, x, _ in sorted(targets, key=lambda item: item[1]):
         width = widths[instance]
         best = None
         for level, (low, high, row_y, orient) in enumerate(rows):
@@ -99,7 +101,7 @@ def pack(targets, rows, widths, site):
         if best is None:
             raise SystemExit(f"macro_flops: no room for {instance} in {len(rows)} rows")
         _, level, start = best
-        ends[level] = start + width
+        ends[level] = start + width + GAP_SITES * site
         places.append((instance, start, rows[level][2], "MX" if rows[level][3] == "FS" else "R0"))
     return places
 
@@ -129,17 +131,18 @@ def main():
     lines = []
     for macro in sorted(design.components.values(), key=lambda c: readers.natural_key(c.name)):
         master = lef.get(macro.master)
-        if master is None or master.kind != "BLOCK" or macro.orient not in ("N", "FS") \
-                or macro.master == settings.get("BLOCK_MASTER"):
+        if master is None or master.kind != "BLOCK" or macro.orient not in ("N", "FS"):
             continue
-        targets = read_data_flops(design, lef, flops, macro, loads, net_of)
-        targets += input_flops(design, lef, flops, macro, loads, net_of, driver, inputs)
+        # a partition's outputs reach the top's flops through clamps, so only its inputs count
+        targets = input_flops(design, lef, flops, macro, loads, net_of, driver, inputs)
+        if macro.master != settings.get("BLOCK_MASTER"):
+            targets += read_data_flops(design, lef, flops, macro, loads, net_of)
         if not targets:
             continue
 
-        # rows of the pin channel, below an R0 memory and above an MX one, over the memory's width
+        # rows on the side of the macro where its pins are, over the macro's width
         low, high = macro.x - halo_x, macro.x + master.width + halo_x
-        if macro.orient == "N":
+        if sum(y for _, _, y in targets) / len(targets) < macro.y + master.height / 2:
             edge = macro.y - halo_y
             near = [r for r in design.rows if r[2] + row_height <= edge + 1e-6]
         else:
@@ -152,7 +155,7 @@ def main():
                 rows.append((row[1] + -(-(start - row[1]) // row[5]) * row[5], end, row[2], row[6]))
             if len(rows) == MAX_LEVELS:
                 break
-        widths = {name: lef[design.components[name].master].width for name, _ in targets}
+        widths = {name: lef[design.components[name].master].width for name, _, _ in targets}
         for name, x, y, orient in pack(targets, rows, widths, design.rows[0][5]):
             lines.append(f"place_at_pin {{{name}}} {x:.3f} {y:.3f} {orient}")
         print(f"macro_flops: {macro.name} {len(targets)} flops")
