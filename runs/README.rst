@@ -185,3 +185,25 @@ table.
      -
      - 583774
      - place-6.rst
+   * - place-7
+     - dd05430
+     - fex_group
+     - placement
+     - +0.21
+     - 0
+     -
+     -
+     -
+     - 475017
+     - place-7.rst
+   * - place-7
+     - dd05430
+     - noatak_fex
+     - placement
+     - -0.62
+     - -6.6
+     -
+     -
+     -
+     - 595169
+     - place-7.rst

@@ -121,9 +121,6 @@ The partition passes every item. The top has two items open in
 the memories leave 111 um of rows below them, and four ``clk_core`` chains
 of 1,353 to 1,354 flops (5,415 scan flops, 1,300 a chain at most).
 
-``doc/figures/fex_group_placed.png`` and ``doc/figures/noatak_fex_placed.png``
-were drawn from this run by ``make layout-figures``.
-
 Not checked
 -----------
 
