@@ -56,7 +56,7 @@ proc add_region {name box instances} {
   }
 }
 
-# a flop at a memory pin, held there until placement is done
+# a flop at a macro pin, held there until placement is done
 proc place_at_pin {name x y orient} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -87,7 +87,7 @@ proc release_regions {patterns} {
   }
 }
 
-# the flops at memory pins may move again in later stages
+# the flops at macro pins may move again in later stages
 proc release_pin_flops {} {
   foreach instance [[ord::get_db_block] getInsts] {
     if {[$instance getPlacementStatus] eq "FIRM"} {

@@ -7,7 +7,7 @@ read_sdc $::env(SDC)
 advance_memory_clocks
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# flops at the memory pins first, so that their logic is placed against them
+# flops at the macro pins first, so that their logic is placed against them
 source $::env(FLOW_DIR)/macro_flops.tcl
 
 global_placement -timing_driven -density $PLACE_DENSITY {*}$GLOBAL_PLACEMENT_ARGS
