@@ -71,6 +71,48 @@ leaves ``test_mode`` free and the scan ports keep 40% of 6.25 ns outside
 the ``shift`` mode. In ``func`` and ``standby`` the bypass is closed, and
 in ``shift`` the period is 40 ns.
 
+Seeds
+-----
+
+The partition's spread over seeds of global placement came back with this
+netlist (the ``test_mode`` bound changed synthesis too):
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - WNS (ns)
+     - TNS (ns)
+     - worst units
+   * - 1
+     - +0.21
+     - 0
+     -
+   * - 2
+     - -0.28
+     - -13.4
+     - ``rst_n`` to the splitters (recovery)
+   * - 3
+     - +0.45
+     - 0
+     -
+   * - 4
+     - -0.79
+     - -36.9
+     - ``rst_n`` to the splitters (recovery)
+   * - 5
+     - -0.88
+     - -32.2
+     - ``correction`` to the feature unit
+
+The read-data paths no longer fail on any seed. On seed 4 the reset of the
+memory input flops at the east end of the channel runs through 47 buffers
+(4.9 ns, 2,273 um of wire for 1,320 um of distance), because repair builds
+the tree of ``rst_n`` for 3,558 flops from one pin. Both units that fail are
+RTL paths that cross the partition in one cycle: the release of ``rst_n``
+to flops 1.3 mm from the pin, and the 3.3 ns after ``correction`` to
+``record_sum``, whose last lane stands 800 um east of the strip logic.
+
 Checks
 ------
 
@@ -87,5 +129,4 @@ were drawn from this run by ``make layout-figures``.
 Not checked
 -----------
 
-No clock tree, hold or routing. The partition's seeds were compared in
-place-5 only, and the top was placed on seed 1 only.
+No clock tree, hold or routing. The top was placed on seed 1 only.
