@@ -1,5 +1,5 @@
 # The mode comes from the wrapper of each sign-off mode. Without one, the
-# test inputs stay free and the functional periods apply, which is what the
+# functional periods apply with the scan enable free, which is what the
 # layout flow needs so that shift paths get hold repair too.
 if {![info exists sdc_mode]} {
   set sdc_mode layout
@@ -53,6 +53,15 @@ switch $sdc_mode {
   bist {
     # memory BIST drives every SRAM's BIST port through logic from this pin
     set_case_analysis 1 [get_ports test_mbist]
+    # BIST runs on the functional clocks with scan off, so the reset
+    # synchronizers, clamps and clock gates work as in func
+    set_case_analysis 0 [get_ports {test_mode test_scan_en}]
+  }
+  layout {
+    # The layout flow closes every mode at once with the scan enable free, so
+    # that scan paths get hold repair. test_mode is held at 0 because its
+    # bypass paths (resets, clamps, clock gates) matter only in shift, at 40 ns.
+    set_case_analysis 0 [get_ports test_mode]
   }
 }
 
@@ -89,10 +98,18 @@ set_output_delay {*}$hk_clock -max 22.0 $reg_outputs
 set_output_delay {*}$hk_clock -min 0.0 $reg_outputs
 
 # scan and bist ports
-# The tester gets 40% of the chain clock's period on each side. Chains 0 to 27 shift on
+# The tester gets 40% of the shift period on each side. Chains 0 to 27 shift on
 # clk_core (six in each group, then four in the top) and chain 28 on clk_hk.
-set test_delay [expr {0.4 * $core_period}]
-set hk_test_delay [expr {0.4 * $hk_period}]
+# The scan ports carry data only in shift. The other modes keep them timed
+# with no outside delay, because the chains' ends stand in the groups up to
+# 4 mm from the west pins and a tester ignores the ports outside shift.
+if {$sdc_mode eq "shift"} {
+  set test_delay [expr {0.4 * $core_period}]
+  set hk_test_delay [expr {0.4 * $hk_period}]
+} else {
+  set test_delay 0.0
+  set hk_test_delay 0.0
+}
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 28} {incr chain} {
@@ -109,7 +126,8 @@ set_input_delay {*}$hk_clock -max $hk_test_delay $hk_scan_in
 set_input_delay {*}$hk_clock -min 0.0 $hk_scan_in
 set_output_delay {*}$hk_clock -max $hk_test_delay $hk_scan_out
 set_output_delay {*}$hk_clock -min 0.0 $hk_scan_out
-set_output_delay {*}$core_clock -max $test_delay [get_ports {test_mbist_done test_mbist_fail}]
+# bist results are read in bist mode, at 40% of the period like the scan ports
+set_output_delay {*}$core_clock -max [expr {0.4 * $core_period}] [get_ports {test_mbist_done test_mbist_fail}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {test_mbist_done test_mbist_fail}]
 
 # asynchronous and static ports
@@ -158,3 +176,9 @@ set_false_path -hold -from [get_clocks clk_hk] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency $async_bound -from [get_clocks clk_core] -to [get_clocks clk_hk]
 # asynchronous clocks have no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_hk]
+
+# The group reset request asserts the groups' reset synchronizers from the
+# sequencer's clk_hk flop at the west end, up to 4 mm from the east group.
+# The sequencer holds each step for at least one clk_hk cycle (50 ns) and the
+# release is synchronized again in clk_core, so two clk_core periods bound it.
+set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_pins u_power_seq.reset_request*/Q]
