@@ -62,6 +62,7 @@ module cfg_regs
 
   logic waiting;
   logic settling;
+  logic relaying;
   logic requested;
   logic blocked;
   logic perform;
@@ -106,16 +107,18 @@ module cfg_regs
   assign read_enable = perform && !access_write;
 
   // Banks take an access one cycle late and their read data crosses back in
-  // the next, so the access is done two cycles after it is performed.
+  // two more, so the access is done three cycles after it is performed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting <= 1'b0;
       settling <= 1'b0;
+      relaying <= 1'b0;
       access_done <= 1'b0;
     end else begin
       waiting <= requested && blocked;
       settling <= perform;
-      access_done <= settling;
+      relaying <= settling;
+      access_done <= relaying;
     end
   end
 
@@ -418,7 +421,15 @@ module cfg_regs
       end
     end
 
-    assign bank_read[group] = read_data;
+    // Bank read data is registered once more on its way west, because the
+    // east bank stands about 4 mm from the register port.
+    logic [31:0] read_relay;
+
+    always_ff @(posedge clk) begin
+      read_relay <= read_data;
+    end
+
+    assign bank_read[group] = read_relay;
   end
 
   always_comb begin

@@ -94,7 +94,7 @@ acknowledge is seen. That happens no later than two ``clk_hk`` periods
 (100 ns) after ``rst_core_n`` asserts, even for an acknowledge raised just
 before the reset. An access that the reset interrupts is performed again after the
 release (see Register port). It cannot rewrite the hold register earlier
-than five ``clk_core`` cycles (31 ns) after the release, which is 131 ns
+than six ``clk_core`` cycles (38 ns) after the release, which is 138 ns
 after the reset asserted for a 100 ns reset, so the hk side never takes a
 hold register that is being written. The group reset then lasts at least
 100 ns as well, plus the two ``clk_core`` edges of its synchronizer.
@@ -210,9 +210,9 @@ cycle in which the synchronized request is high, performs the access in
    * - first core read after ``rst_hk_n`` rises, acknowledged
      - 7
 
-In clk_core a read or a write takes four cycles after the synchronized
-request is seen: capture, access, the banks' register stage and
-acknowledge. A write to
+In clk_core a read or a write takes five cycles after the synchronized
+request is seen: capture, access, the banks' register stage, the relay of
+the banks' read data toward the port and acknowledge. A write to
 ``TPL_ADDR``, ``TPL_DATA_LOW`` or ``TPL_DATA_HIGH`` waits in clk_core while
 a template write is pending and is acknowledged after it completes.
 
