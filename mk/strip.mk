@@ -5,6 +5,7 @@ STRIP_BUILD := build/strip
 STRIP_RTL := \
   rtl/noatak_pkg.sv \
   rtl/clock_gate.sv \
+  rtl/reset_sync.sv \
   rtl/sram_1p_64x64.sv \
   rtl/baseline_tracker.sv \
   rtl/pole_zero_filter.sv \

@@ -37,6 +37,17 @@ module fex_strip
   localparam int LINE_SLOTS = 18;
   localparam logic [6:0] DRAIN_CYCLES = 7'd127;
 
+  logic strip_rst_n;
+
+  // The group's rst_n loads only this synchronizer. The strip's own reset
+  // tree then has a full cycle for release, which comes two cycles later.
+  reset_sync u_reset (
+    .clk(clk),
+    .rst_in_n(rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(strip_rst_n)
+  );
+
   // sample stage
   logic [SAMPLE_BITS-1:0] sample_held;
   logic [TIME_BITS-1:0] time_held;
@@ -89,8 +100,8 @@ module fex_strip
   logic [11:0] peak_threshold;
   logic [3:0] cf_fraction;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge strip_rst_n) begin
+    if (!strip_rst_n) begin
       pedestal <= '0;
       baseline_shift <= '0;
       baseline_threshold <= '0;
@@ -106,8 +117,8 @@ module fex_strip
   end
 
   // the first sample after the gate opens has run' = 0, so a stale value here is never used
-  always_ff @(posedge pulse_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge pulse_clk or negedge strip_rst_n) begin
+    if (!strip_rst_n) begin
       pz_k <= '0;
       peak_threshold <= '0;
       cf_fraction <= '0;
@@ -122,8 +133,8 @@ module fex_strip
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge strip_rst_n) begin
+    if (!strip_rst_n) begin
       sample_held <= '0;
       time_held <= '0;
       enable_held <= 1'b0;
@@ -150,7 +161,7 @@ module fex_strip
 
   baseline_tracker u_baseline (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(strip_rst_n),
     .sample(sample),
     .sample_held(sample_held),
     .enable_held(enable_held),
@@ -166,8 +177,8 @@ module fex_strip
   // The pulse path stops while no running sample is in it. The drain covers
   // the longest record and template after the last running sample. BIST
   // keeps it running for the read-data flops at the template memory.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge strip_rst_n) begin
+    if (!strip_rst_n) begin
       drain <= '0;
     end else if (corrected_running) begin
       drain <= DRAIN_CYCLES;
@@ -187,7 +198,7 @@ module fex_strip
 
   pole_zero_filter u_pole_zero (
     .clk(pulse_clk),
-    .rst_n(rst_n),
+    .rst_n(strip_rst_n),
     .corrected(corrected),
     .corrected_running(corrected_running),
     .corrected_saturated(corrected_saturated),
@@ -202,7 +213,7 @@ module fex_strip
   ) u_splitter (
     .clk(pulse_clk),
     .clk_free(clk),
-    .rst_n(rst_n),
+    .rst_n(strip_rst_n),
     .deconvolved(deconvolved),
     .deconvolved_running(deconvolved_running),
     .deconvolved_saturated(deconvolved_saturated),
@@ -237,7 +248,7 @@ module fex_strip
 
   peak_finder u_peak_finder (
     .clk(pulse_clk),
-    .rst_n(rst_n),
+    .rst_n(strip_rst_n),
     .left(window_residual[2]),
     .centre(window_residual[1]),
     .right(window_residual[0]),
@@ -254,7 +265,7 @@ module fex_strip
 
   feature_unit u_feature (
     .clk(pulse_clk),
-    .rst_n(rst_n),
+    .rst_n(strip_rst_n),
     .decision_valid(decision_valid),
     .decision_subtract(decision_subtract),
     .decision_slot(decision_slot),

@@ -241,7 +241,6 @@ module pulse_splitter
       fetch_slot <= '0;
       fetch_word <= '0;
       fetch_base <= '0;
-      read_data <= '0;
       data_valid <= 1'b0;
       data_slot <= '0;
       data_word <= '0;
@@ -256,13 +255,18 @@ module pulse_splitter
       fetch_slot <= request_slot;
       fetch_word <= request_word;
       fetch_base <= request_base;
-      read_data <= memory_rdata;
       data_valid <= fetch_valid;
       data_slot <= fetch_slot;
       data_word <= fetch_word;
       data_amplitude <= fetch_amplitude;
       data_base <= fetch_base;
     end
+  end
+
+  // These flops stand at the macro pins and take no reset, which keeps the
+  // reset tree out of the memory channel. data_valid qualifies them.
+  always_ff @(posedge clk) begin
+    read_data <= memory_rdata;
   end
 
   // The pulse clock runs throughout BIST, so these flops take every BIST read.
@@ -361,9 +365,19 @@ module pulse_splitter
     end
   end
 
-  assign own_valid = land_valid;
-  assign own_slot = land_slot;
-  assign own_value = own_sum;
+  // The sum is registered before it leaves for the record adder, because the
+  // last lane's flops stand beside the memory, far from the feature unit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_valid <= 1'b0;
+      own_slot <= '0;
+      own_value <= '0;
+    end else begin
+      own_valid <= land_valid;
+      own_slot <= land_slot;
+      own_value <= own_sum;
+    end
+  end
 
 `ifndef SYNTHESIS
   // a trailing word may never pass its deadline
