@@ -143,7 +143,7 @@ the same request fails too. The check catches the cases below.
      - w - t is at least c
 
 The first word written after c is cleared does not count, because after a
-reset the strip's ``raw_time`` can hold its reset value for a cycle or two.
+reset the strip's ``raw_time`` holds its reset value for three cycles.
 
 The limit of 254, two short of the buffer, keeps a read off the write
 address. A word read at a clock edge has w - t at most 253. The words
@@ -321,7 +321,9 @@ Reset and scan
 --------------
 
 ``rst_n`` asserts asynchronously and is released in step with
-``clk_core`` by the top. One cycle of reset clears the group's own logic:
+``clk_core`` by the top. It reaches the group's own flops and the
+synchronizer of each strip, which releases the strip two cycles later
+(section Strip, Reset). One cycle of reset clears the group's own logic:
 the input registers, the raw port (idle, run count 0), the queues and their
 loss count, the template handshake and the BIST flags. The queue entries,
 the registered template data and the read-data flops at the macro pins have
@@ -341,7 +343,9 @@ The group relies on these properties of ``fex_strip``:
   ``bist_rdata`` comes from flops that take the macro's read data at the
   pins in every cycle of BIST mode, so a read placed on ``bist_*`` in a
   cycle is on ``bist_rdata`` two cycles later;
-* ``tpl_ack`` and ``hit_valid`` are one-cycle pulses from flops.
+* ``tpl_ack`` and ``hit_valid`` are one-cycle pulses from flops;
+* its logic is released two cycles after ``rst_n``, and until then it gives
+  no ``tpl_ack`` or ``hit_valid``.
 
 Size
 ----
@@ -358,28 +362,28 @@ ring buffers, merges, BIST and boundary.
      - cells
      - flops
    * - ``strip[0].u_strip``, ``strip[1].u_strip``
-     - 11,826 and 11,763
-     - 1,507 each
+     - 12,564 and 12,582
+     - 1,490 each
    * - ``u_hit_merge``
-     - 1,154
+     - 1,207
      - 296
    * - ``u_raw_port``
-     - 302
+     - 303
      - 88
    * - ``ring[0].u_ring``
-     - 210
+     - 212
      - 62
    * - ``u_bist``
-     - 191
-     - 23
+     - 188
+     - 59
    * - glue
-     - 232
+     - 401
      - 115
    * - partition
-     - 25,678
-     - 3,598
+     - 27,457
+     - 3,600
 
-The standard-cell area is 386,800 um2 (15.1 um2 per cell) beside
+The standard-cell area is 403,100 um2 (14.7 um2 per cell) beside
 197,200 um2 of SRAM. These are estimates before layout.
 
 Unit bench

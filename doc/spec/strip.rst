@@ -269,6 +269,14 @@ it stands in for the part of the pulse that the next pulse hides. Q is held
 as a 24-bit signed sum. At most 64 residuals of 16 bits and 51 corrections of
 14 bits are added, so the magnitude of Q stays below 2^22 and no saturation is needed.
 
+The own corrections of a word are summed beside the subtraction in loop
+cycle 5 and registered there, and they enter Q at the end of loop cycle 6.
+The extra stage is needed because the multiplier of the last lane stands at
+the template memory, far from the feature unit. Word w (4w + 5 <= post) is
+read by loop cycle 4w - 1, so every own correction of the window is in Q by
+the end of loop cycle post + 1, ten cycles before the record is taken in
+loop cycle post + 11 (cycle R). The stage therefore moves no record.
+
 The measured sum is taken at slot -11, which sample n leaves at the end of
 cycle n + 21. The peak is decided before sample p - 8 gets there.
 
@@ -435,12 +443,31 @@ The gate is enabled while the sample entering the filter is running and for
 127 cycles after the last such sample, which covers every record and
 template still in progress. ``test_mode`` and ``bist_en`` hold it open.
 
-A strip that is disabled or waits for its templates clocks 133 of its 1,452
+A strip that is disabled or waits for its templates clocks 206 of its 1,484
 flops (trial synthesis of ``make synth-strip``). The gate closes only after
 127 cycles without a running sample, so when it opens again the line still
 holds samples from before the stop. All of them have run' = 0, so none is
 taken as a peak, counted or searched, and their tags are not used for the
 saturated flag.
+
+Reset
+-----
+
+``rst_n`` asserts asynchronously and loads only the strip's own
+``reset_sync``. The strip's logic is released at the second clock edge after
+``rst_n`` rises, two cycles later than the group's own logic, so its reset
+tree is timed as an ordinary path inside the strip. In ``test_mode`` the
+synchronizer is bypassed and ``rst_n`` reaches the flops directly.
+
+The late release is not seen in records. After a group reset
+``template_valid`` stays low until software has reloaded the templates, which
+needs ``tpl_ack`` from the released strip, so no running sample arrives in
+the two cycles. A template write requested in them waits for the release.
+``raw_time`` holds its reset value for those cycles, which the group's word
+check treats as a break in writing.
+
+The template read-data flops have no reset. They are qualified by the read
+tags, and ``bist_rdata`` is unknown until the first read after power-up.
 
 BIST
 ----
