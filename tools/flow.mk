@@ -1,5 +1,9 @@
 # the router runs every layout stage, called from mk/flow.mk with a stage script and a log
 LAYOUT_TOOL := laypnr
 
+# seed of global placement, pinned so that a run repeats
+LAYOUT_SEED ?= 1
+placer_args := -random_seed $(LAYOUT_SEED)
+
 # $(1) stage script, $(2) log
 layout_tool = $(LAYOUT_TOOL) -no_init -no_splash -exit $(1) > $(2) 2>&1 || (tail -n 40 $(2); exit 1)
