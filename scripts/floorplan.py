@@ -113,6 +113,33 @@ def read_data_cone(netlist, lef, macro_name):
                         logic.add(load)
                         todo.append(load)
     logic |= ends - set(flops)
+
+    # A region keeps out every cell that is not a member, so the cells and flops that feed only
+    # this logic from the side (the amplitude into the multiply) join it. Left out, the amplitude
+    # flops were placed outside the channel, below the lower memory or above the upper one.
+    outputs = {}
+    for net, source in drivers.items():
+        outputs.setdefault(source, []).append(net)
+
+    def feeds_logic(load, pin):
+        return load in logic and (pin == "D" or not is_flop(load))
+
+    feeders = set()
+    grown = True
+    while grown:
+        grown = False
+        for source, nets in outputs.items():
+            if source in logic or source in feeders or source in flops or lef[netlist.instances[source]].kind != "CORE":
+                continue
+            sinks = [sink for net in nets for sink in loads.get(net, [])]
+            if not sinks or not all(feeds_logic(load, pin) for load, pin in sinks):
+                continue
+            if is_flop(source):
+                feeders.add(source)
+            else:
+                logic.add(source)
+                grown = True
+    logic |= feeders
     return sorted(flops, key=readers.natural_key), sorted(logic, key=readers.natural_key)
 
 
