@@ -1,6 +1,9 @@
 source $::env(FLOW_SETTINGS)
 set_thread_count $::env(NUM_CORES)
 
+# placer options from make, the seed among them, so that every run draws the same
+set PLACER_ARGS [expr {[info exists ::env(PLACER_ARGS)] ? $::env(PLACER_ARGS) : ""}]
+
 # kit views from the platform, which sign-off reads, and from the PDK for memories the platform lacks
 set platform_dir $::env(PLATFORM_DIR)
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -10,6 +10,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # flops at the macro pins first, so that their logic is placed against them
 source $::env(FLOW_DIR)/macro_flops.tcl
 
-global_placement -timing_driven -density $PLACE_DENSITY {*}$GLOBAL_PLACEMENT_ARGS
+global_placement -timing_driven -density $PLACE_DENSITY {*}$GLOBAL_PLACEMENT_ARGS {*}$PLACER_ARGS
 
 write_stage global_place

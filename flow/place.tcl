@@ -10,7 +10,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # chains by location, then placement again with them
 source $::env(FLOW_DIR)/scan_stitch.tcl
-global_placement -incremental -timing_driven -density $PLACE_DENSITY {*}$GLOBAL_PLACEMENT_ARGS
+global_placement -incremental -timing_driven -density $PLACE_DENSITY {*}$GLOBAL_PLACEMENT_ARGS {*}$PLACER_ARGS
 
 if {[info exists PLACEMENT_ONLY_REGIONS]} {
   release_regions $PLACEMENT_ONLY_REGIONS
@@ -21,6 +21,13 @@ repair_design {*}$REPAIR_DESIGN_ARGS
 repair_timing -setup
 detailed_placement
 improve_placement
+
+# Legalization and the wire-length pass undid the buffering of a few long
+# wires (a memory address input went from +0.81 to -0.28 ns), so timing is
+# repaired once more on the legal places.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement
 release_pin_flops
 

@@ -31,12 +31,13 @@ lefs_noatak_fex := $(layout_lefs) $(group_dir)/fex_group.lef
 block_env_noatak_fex := BLOCK_LEF=$(group_dir)/fex_group.lef BLOCK_LIB=$(group_dir)/fex_group_CORNER.lib
 
 layout_env = FLOW_SETTINGS=flow/settings/$(1).tcl FLOW_DIR=$(LAYOUT_DIR)/$(1) NUM_CORES=$(LAYOUT_THREADS) \
-  PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(layout_macros)" NETLIST=$(netlist_$(1)) SDC=$(sdc_$(1)) $(block_env_$(1))
+  PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(layout_macros)" NETLIST=$(netlist_$(1)) SDC=$(sdc_$(1)) $(block_env_$(1)) \
+  PLACER_ARGS="$(placer_args)"
 
 # A stage is redone when the content of its inputs changes. Each stage has a
 # checksum file that is rewritten only when a sum differs, so file dates alone
-# never start a stage.
-content_sum = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && \
+# never start a stage. Placer options, such as the seed, count as content.
+content_sum = mkdir -p $(dir $(1)) && { sha256sum $(2); echo "placer $(placer_args)"; } > $(1).new && \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
 .PHONY: layout layout-group layout-top layout-abstract layout-check layout-check-bad layout-figures layout-early layout-sums
