@@ -207,3 +207,25 @@ table.
      -
      - 595169
      - place-7.rst
+   * - place-8
+     - 88346af
+     - fex_group
+     - placement
+     - +0.66
+     - 0
+     -
+     -
+     -
+     - 471564
+     - place-8.rst
+   * - place-8
+     - 88346af
+     - noatak_fex
+     - placement
+     - +0.76
+     - 0
+     -
+     -
+     -
+     - 596661
+     - place-8.rst
