@@ -100,15 +100,15 @@ set_output_delay {*}$hk_clock -min 0.0 $reg_outputs
 # scan and bist ports
 # The tester gets 40% of the shift period on each side. Chains 0 to 27 shift on
 # clk_core (six in each group, then four in the top) and chain 28 on clk_hk.
-# The scan ports carry data only in shift. The other modes keep them timed
-# with no outside delay, because the chains' ends stand in the groups up to
+# The scan ports carry data only in shift. The other modes give the tester
+# 10% of the period, because the chains' ends stand in the groups up to
 # 4 mm from the west pins and a tester ignores the ports outside shift.
 if {$sdc_mode eq "shift"} {
   set test_delay [expr {0.4 * $core_period}]
   set hk_test_delay [expr {0.4 * $hk_period}]
 } else {
-  set test_delay 0.0
-  set hk_test_delay 0.0
+  set test_delay [expr {0.1 * $core_period}]
+  set hk_test_delay [expr {0.1 * $hk_period}]
 }
 set core_scan_in {}
 set core_scan_out {}
@@ -146,13 +146,13 @@ set_false_path -hold -from [get_ports {rst_core_n rst_hk_n}]
 # between modes. test_mbist is also read through a synchronizer and keeps one
 # clk_core period.
 set_max_delay -ignore_clock_latency $async_bound -from [get_ports test_mbist]
-# The scan enable switches only while the clocks run at the shift period, and
-# test_mode only between modes with both clocks stopped, so both are bounded
-# to the shift period in every mode that leaves them free, as in the
-# partition. One functional period would ask test_mode to cross the strip to
-# the far group's reset pin within 2 ns.
-set shift_period 40.0
-set_max_delay -ignore_clock_latency $shift_period -from [get_ports {test_mode test_scan_en}]
+# The scan enable switches only while the clocks run at the shift period, so
+# the layout flow, which leaves it free, bounds it to that period. Every
+# sign-off mode holds it by case analysis or runs at the shift period.
+if {$sdc_mode eq "layout"} {
+  set shift_period 40.0
+  set_max_delay -ignore_clock_latency $shift_period -from [get_ports test_scan_en]
+}
 # static test inputs have no hold relation to either clock
 set_false_path -hold -from [get_ports {test_mode test_scan_en test_mbist}]
 
@@ -181,4 +181,4 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_hk]
 # sequencer's clk_hk flop at the west end, up to 4 mm from the east group.
 # The sequencer holds each step for at least one clk_hk cycle (50 ns) and the
 # release is synchronized again in clk_core, so two clk_core periods bound it.
-set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_pins u_power_seq.reset_request*/Q]
+set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_cells u_power_seq.reset_request*]

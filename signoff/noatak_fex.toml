@@ -52,12 +52,27 @@ load_ff = 20
 # the tester gets 40% of the period on each side of the test ports
 [[timing.port]]
 name = "test_scan_in*"
+modes = ["shift"]
 input_pct = [0.0, 40.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "test_scan_out*"
+modes = ["shift"]
 output_pct = [0.0, 40.0]
+load_ff = 20
+
+# outside shift the scan ports carry nothing, so the tester keeps 10%
+[[timing.port]]
+name = "test_scan_in*"
+modes = ["func", "standby", "bist"]
+input_pct = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_scan_out*"
+modes = ["func", "standby", "bist"]
+output_pct = [0.0, 10.0]
 load_ff = 20
 
 [[timing.port]]
