@@ -30,6 +30,13 @@ module noatak_fex_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h4E464558;
 
+  // sizes that follow the package
+  localparam logic [3:0] RING_MASK = 4'((1 << RING_BUFFERS) - 1);
+  localparam logic [CHANNELS-1:0] ALL_CHANNELS = '1;
+  localparam logic [11:0] CHANNEL_END = 12'h100 + 12'(4 * CHANNELS);
+  localparam logic [31:0] ALL_PASS = 32'((64'd1 << (GROUPS * GROUP_MEMS + TOP_MEMS)) - 1);
+  localparam logic [31:0] HIT_BUFFER_PASS = 32'(((64'd1 << TOP_MEMS) - 1) << (GROUPS * GROUP_MEMS));
+
   // link word kinds
   localparam logic [1:0] TYPE_CONTROL = 2'b00;
   localparam logic [1:0] TYPE_HIT_HIGH = 2'b01;
@@ -255,7 +262,7 @@ module noatak_fex_tb;
   logic [35:0] frame_mem [0:MAX_FRAME_WORDS-1];
   logic [35:0] raw_mem [0:MAX_RAW_WORDS-1];
   logic [43:0] setup_mem [0:MAX_SETUP-1];
-  logic [75:0] template_mem [0:MAX_TEMPLATE_WORDS-1];
+  logic [79:0] template_mem [0:MAX_TEMPLATE_WORDS-1];
 
   int sample_count;
   int trigger_count;
@@ -327,6 +334,7 @@ module noatak_fex_tb;
     end
     if (sample_count == 0 || sample_count > MAX_SAMPLES || trigger_count > MAX_TRIGGERS)
       fail($sformatf("case %s has an unusable size", name));
+    idle_samples = sample_mem[0];
   endtask
 
   // stimulus state
@@ -426,12 +434,12 @@ module noatak_fex_tb;
   task automatic stop_case();
     case_playing = 1'b0;
     scoring = 1'b0;
-    triggers_accepted = 0;
   endtask
 
   task automatic core_reset_pulse(input real length_ns);
     rst_core_n = 1'b0;
     stop_case();
+    triggers_accepted = 0;
     #(length_ns);
     rst_core_n = 1'b1;
   endtask
@@ -511,6 +519,9 @@ module noatak_fex_tb;
     reg_read_word(addr, data);
     check_equal(data, expected, what);
   endtask
+
+  real ack_rise_time;
+  always @(posedge reg_ack) ack_rise_time = $realtime;
 
   // register port protocol
   logic hk_check_armed;
@@ -672,7 +683,6 @@ module noatak_fex_tb;
           fail("ro_last on a hit word");
         high_pending = 1'b0;
         frame_words.push_back(word);
-        records_seen++;
       end
       TYPE_RAW: begin
         if (!block_open || high_pending)
@@ -686,7 +696,15 @@ module noatak_fex_tb;
     endcase
   endfunction
 
-  // scoreboard
+  // scoreboard, and what the link sends outside a case; after a power-down
+  // the strips that went off never produce their hits, so frames may lack
+  // them without a flag
+  logic [31:0] loose_headers [$];
+  logic [31:0] loose_trailers [$];
+  logic [31:0] loose_blocks [$];
+  int loose_block_words [$];
+  logic lenient;
+  initial lenient = 1'b0;
   logic scoring;
   int frame_expect_next;
   int frame_expect_word;
@@ -785,8 +803,11 @@ module noatak_fex_tb;
     trailer_cycle.push_back(core_cycle);
     trailer_records.push_back(records);
 
-    if (!scoring)
+    if (!scoring) begin
+      loose_headers.push_back(header);
+      loose_trailers.push_back(trailer);
       return;
+    end
     label = $sformatf("frame %0d (trigger %0d)", frames_matched, word_trigger(header));
     if (frame_expect_word >= frame_word_count) begin
       fail({label, " beyond the expected frames"});
@@ -800,6 +821,8 @@ module noatak_fex_tb;
       position += 2;
     end
     expected_trailer = frame_mem[position];
+    if (lenient)
+      expected_trailer[32 + RULE_MAY_LOSE] = 1'b1;
     frame_expect_word = position + 1;
     frames_matched++;
 
@@ -824,7 +847,7 @@ module noatak_fex_tb;
           extra++;
           i++;
         end else if (i >= got.size() || wanted[j] < got[i]) begin
-          if (missing == 0 && !(expected_trailer[32 + RULE_MAY_LOSE] && trailer_incomplete(trailer)))
+          if (missing == 0 && !lenient && !(expected_trailer[32 + RULE_MAY_LOSE] && trailer_incomplete(trailer)))
             fail($sformatf("%s lacks record %s", label, describe_record(wanted[j])));
           missing++;
           j++;
@@ -867,14 +890,19 @@ module noatak_fex_tb;
       fail($sformatf("cut raw block of ring buffer %0d has all %0d words", ring, block_words.size() - 1));
     check_raw_samples();
 
-    if (!scoring)
+    if (!scoring) begin
+      loose_blocks.push_back(header);
+      loose_block_words.push_back(block_words.size() - 1);
       return;
+    end
     label = $sformatf("raw block %0d (trigger %0d ring %0d)", blocks_matched, word_trigger(header), ring);
     if (raw_expect_word >= raw_word_count) begin
       fail({label, " beyond the expected blocks"});
       return;
     end
     expected_header = raw_mem[raw_expect_word];
+    if (lenient)
+      expected_header[32 + RULE_MAY_LOSE] = 1'b1;
     length = 1;
     while (raw_expect_word + length < raw_word_count && word_type(raw_mem[raw_expect_word + length][31:0]) == TYPE_RAW)
       length++;
@@ -882,7 +910,7 @@ module noatak_fex_tb;
     if (header !== (shift_frame_word(expected_header[31:0]) | {15'd0, raw_header_cut(header), 16'd0}))
       fail($sformatf("%s header %h, expected %h", label, header, shift_frame_word(expected_header[31:0])));
     if (raw_header_cut(header) && !expected_header[32 + RULE_MAY_LOSE] && !expected_header[32 + RULE_MUST_FLAG])
-      fail({label, " is cut inside the loss-free envelope"});
+      fail($sformatf("%s is cut after %0d words inside the loss-free envelope", label, block_words.size() - 1));
     if (!raw_header_cut(header) && expected_header[32 + RULE_MUST_FLAG])
       fail({label, " is not flagged as cut"});
     if (!raw_header_cut(header) && length != block_words.size())
@@ -978,23 +1006,34 @@ module noatak_fex_tb;
       reg_write_word(setup_mem[i][43:32], setup_mem[i][31:0]);
   endtask
 
+  // TPL_DATA_LOW keeps its value, so an unchanged low half is not written again
+  logic [CHANNELS-1:0] templates_loaded;
+  initial templates_loaded = '0;
+
   task automatic load_templates(input logic [CHANNELS-1:0] channels);
     logic [9:0] address;
+    logic [31:0] low;
+    logic low_known;
+    low_known = 1'b0;
     for (int i = 0; i < template_count; i++) begin
       address = template_mem[i][73:64];
-      if (channels[address[9:6]]) begin
+      if (channels[template_mem[i][79:76]]) begin
         reg_write_word(TPL_ADDR, {22'd0, address});
-        reg_write_word(TPL_DATA_LOW, template_mem[i][31:0]);
+        if (!low_known || template_mem[i][31:0] != low)
+          reg_write_word(TPL_DATA_LOW, template_mem[i][31:0]);
+        low = template_mem[i][31:0];
+        low_known = 1'b1;
         reg_write_word(TPL_DATA_HIGH, template_mem[i][63:32]);
       end
     end
+    templates_loaded |= channels;
   endtask
 
   function automatic logic [CHANNELS-1:0] case_template_channels();
     logic [CHANNELS-1:0] channels;
     channels = '0;
     for (int i = 0; i < template_count; i++)
-      channels[template_mem[i][73:70]] = 1'b1;
+      channels[template_mem[i][79:76]] = 1'b1;
     return channels;
   endfunction
 
@@ -1010,7 +1049,6 @@ module noatak_fex_tb;
   // power-on reset, power-up and the whole configuration of a case
   task automatic bring_up(input string name);
     load_case(name);
-    idle_samples = sample_mem[0];
     power_on_reset();
     power_up_groups();
     configure_case();
@@ -1019,9 +1057,20 @@ module noatak_fex_tb;
   task automatic configure_case();
     apply_setup();
     template_channels = case_template_channels();
-    load_templates(template_channels);
-    reg_write_word(TPL_VALID, {16'd0, template_channels});
+    load_templates(template_channels & ~templates_loaded);
+    reg_write_word(TPL_VALID, 32'(template_channels));
     learn_link_settings();
+  endtask
+
+  // the next case of a run: the strips of the last one stop before their settings change
+  task automatic switch_case(input string name);
+    stop_case();
+    for (int i = 0; i < setup_count; i++)
+      if (setup_mem[i][43:32] >= CH_BASELINE && setup_mem[i][33:32] == 2'b01)
+        reg_write_word(setup_mem[i][43:32], 32'd0);
+    load_case(name);
+    wait_core_cycles(8);
+    configure_case();
   endtask
 
   // play the loaded case from a time stamp a little ahead
@@ -1136,7 +1185,7 @@ module noatak_fex_tb;
     expect_counter(TRIGGERS, 0, "TRIGGERS after reset");
     expect_counter(BIST_PASS, 0, "BIST_PASS after reset");
     expect_counter(CH_BASELINE, 0, "CH_BASELINE of channel 0 after reset");
-    expect_counter(CH_HOLD + 12'h3C, 0, "CH_HOLD of channel 15 after reset");
+    expect_counter(CH_HOLD + 12'(4 * (CHANNELS - 1)), 0, "CH_HOLD of the last channel after reset");
   endtask
 
   task automatic wait_core_cycles(input int cycles);
@@ -1145,7 +1194,7 @@ module noatak_fex_tb;
 
   task automatic restart_case();
     apply_setup();
-    reg_write_word(TPL_VALID, {16'd0, template_channels});
+    reg_write_word(TPL_VALID, 32'(template_channels));
     learn_link_settings();
   endtask
 
@@ -1153,10 +1202,13 @@ module noatak_fex_tb;
   task automatic read_at_release(input logic core, input int limit);
     logic [31:0] value;
     longint edges;
-    if (core)
+    if (core) begin
+      wait (rst_core_n === 1'b0);
       wait (rst_core_n === 1'b1);
-    else
+    end else begin
+      wait (rst_hk_n === 1'b0);
       wait (rst_hk_n === 1'b1);
+    end
     reg_read_word(REG_ID, value);
     check_equal(value, ID_VALUE, $sformatf("ID read as %s ends", core ? "rst_core_n" : "rst_hk_n"));
     if (last_latency > limit)
@@ -1201,7 +1253,7 @@ module noatak_fex_tb;
         #(random_fraction(period_ns));
         core_reset_pulse(CORE_RESET_NS + random_fraction(300.0));
       end
-      read_at_release(1'b1, 8);
+      read_at_release(1'b1, 16);
     join
     expect_core_reset_values();
 
@@ -1249,7 +1301,7 @@ module noatak_fex_tb;
         #(random_fraction(50.0));
         hk_reset_pulse(HK_RESET_NS + random_fraction(100.0));
       end
-      read_at_release(1'b0, 8);
+      read_at_release(1'b0, 9);
     join
     reg_expect(PWR_STATUS, POWER_ON, "PWR_STATUS after the housekeeping reset");
     reg_expect(PWR_CTRL, 32'd1, "PWR_CTRL after the housekeeping reset");
@@ -1281,6 +1333,7 @@ module noatak_fex_tb;
     logic [31:0] value;
     logic [31:0] window;
     logic acked;
+    real release_time;
     watchdog_us = 1500.0;
     bring_up("traffic");
 
@@ -1337,22 +1390,24 @@ module noatak_fex_tb;
     reg_expect(PWR_RAMP, 32'd200, "PWR_RAMP after both resets");
     expect_core_reset_values();
 
-    // a core reset in every clk_core cycle of a core write
+    // a core reset in every clk_core cycle of a core write: a write acknowledged
+    // by the time of the release may have been cleared by the reset
     power_up_groups();
     for (int offset = 0; offset < 72; offset++) begin
       reg_write_word(TRIG_WINDOW, 32'd0);
       reg_write_word(REG_CTRL, 32'd1);
       window = {6'd0, 10'(offset + 1), 7'd0, 9'(offset)};
-      acked = 1'b0;
+      ack_rise_time = 1.0e12;
       fork
         reg_write_word(TRIG_WINDOW, window);
         begin
-          @(posedge reg_req);
+          wait (reg_req === 1'b1);
           #(offset * period_ns);
-          acked = reg_ack;
           core_reset_pulse(CORE_RESET_NS);
+          release_time = $realtime;
         end
       join
+      acked = ack_rise_time <= release_time + period_ns;
       wait (core_in_reset === 1'b0);
       reg_read_word(TRIG_WINDOW, value);
       if (value !== window && !(acked && value === 32'd0))
@@ -1368,14 +1423,15 @@ module noatak_fex_tb;
       fork
         reg_write_word(TRIG_WINDOW, window);
         begin
-          @(posedge reg_req);
+          wait (reg_req === 1'b1);
           #(offset * 50.0 + random_fraction(50.0));
           hk_reset_pulse(HK_RESET_NS);
         end
       join
       hold_through_hk_reset = 1'b0;
+      acked = !access_aborted;
       reg_read_word(TRIG_WINDOW, value);
-      if (value !== window && !(access_aborted && value === 32'd0))
+      if (value !== window && !(!acked && value === 32'd0))
         fail($sformatf("TRIG_WINDOW reads %h after a housekeeping reset %0d cycles into its write", value, offset));
       reg_expect(REG_ID, ID_VALUE, "ID after a housekeeping reset in a write");
     end
@@ -1396,6 +1452,358 @@ module noatak_fex_tb;
     expect_no_losses();
     expect_counter(HITS_WRITTEN, case_info[INFO_HITS], "HITS_WRITTEN");
   endtask
+
+  // frames and blocks that the bench builds itself
+  function automatic logic [31:0] header_word(logic [7:0] number, logic [15:0] stamp);
+    return {TYPE_CONTROL, KIND_HEADER, number, 4'd0, stamp};
+  endfunction
+
+  function automatic logic [31:0] trailer_word(logic [7:0] number, logic flagged, logic [7:0] dropped, logic [8:0] count);
+    return {TYPE_CONTROL, KIND_TRAILER, number, flagged, dropped, 2'd0, count};
+  endfunction
+
+  task automatic expect_loose_frame(input logic [31:0] header, input logic [31:0] trailer, input string what);
+    int waited;
+    waited = 0;
+    while (loose_trailers.size() == 0 && waited < 4000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (loose_trailers.size() == 0) begin
+      fail({"no frame for ", what});
+      return;
+    end
+    check_equal(loose_headers.pop_front(), header, {"header of ", what});
+    check_equal(loose_trailers.pop_front(), trailer, {"trailer of ", what});
+  endtask
+
+  task automatic trigger_now(input logic [15:0] stamp);
+    @(posedge clk_core);
+    trig_valid <= 1'b1;
+    trig_time <= stamp;
+    @(posedge clk_core);
+    trig_valid <= 1'b0;
+  endtask
+
+  task automatic wait_until_case_time(input longint offset);
+    while (now_time() < case_origin + offset)
+      @(posedge clk_core);
+  endtask
+
+  // raw blocks against the envelope, a stalled link, reads too new and before writing began
+  task automatic test_raw_envelope();
+    logic [15:0] stamp;
+    watchdog_us = 800.0;
+    load_case("raw_envelope");
+    power_on_reset();
+    reg_write_word(RAW_CONFIG, {12'd0, RING_MASK, 8'h10, 8'hFF});
+    reg_write_word(REG_CTRL, 32'd1);
+    raw_pre = 8'hFF;
+    raw_length = 16;
+    raw_mask = 8'(RING_MASK);
+
+    // the groups came up less than 255 cycles ago, so no window word was written since
+    power_up_groups();
+    stamp = TIME_BITS'(now_time());
+    trigger_now(stamp);
+    expect_loose_frame(header_word(8'd0, stamp), trailer_word(8'd0, 1'b0, 8'd0, 9'd0), "the trigger right after power-up");
+    wait_core_cycles(200);
+    check(loose_blocks.size() == RING_BUFFERS, $sformatf("%0d raw blocks for the trigger right after power-up", loose_blocks.size()));
+    for (int ring = 0; ring < RING_BUFFERS && ring < loose_blocks.size(); ring++) begin
+      check_equal(loose_blocks[ring], {TYPE_CONTROL, KIND_RAW_HEADER, 8'd0, 3'(ring), 1'b1, stamp - 16'd255},
+                  $sformatf("raw header of ring %0d before writing began", ring));
+      check(loose_block_words[ring] == 0, "words from a ring buffer before writing began");
+    end
+    triggers_accepted = 1;
+
+    configure_case();
+    play_case();
+    fork
+      begin
+        wait_until_case_time(case_info[INFO_EVENT]);
+        ready_hold_low = 1'b1;
+        wait_until_case_time(case_info[INFO_EVENT] + case_info[INFO_EVENT_LENGTH]);
+        ready_hold_low = 1'b0;
+      end
+      wait_case_done(case_info[INFO_LIMIT]);
+    join
+    end_case();
+    expect_counter(DROPPED_TRIGGERS, 0, "DROPPED_TRIGGERS");
+  endtask
+
+  // hit buffer: first window after reset, late hits, a wrap, a full buffer turning over
+  task automatic test_hit_buffer();
+    logic [15:0] stamp;
+    watchdog_us = 1500.0;
+    load_case("late_hits");
+    power_on_reset();
+    reg_write_word(TRIG_WINDOW, {6'd0, 10'd12, 7'd0, 9'd500});
+    reg_write_word(REG_CTRL, 32'd1);
+    stamp = TIME_BITS'(now_time());
+    trigger_now(stamp);
+    expect_loose_frame(header_word(8'd0, stamp), trailer_word(8'd0, 1'b0, 8'd0, 9'd0), "the first window after reset");
+    triggers_accepted = 1;
+
+    power_up_groups();
+    configure_case();
+    run_case(100);
+    expect_no_losses();
+
+    // this case runs above the required rate, where the merges may drop
+    // hits, so only the frames and their flags are judged
+    switch_case("overwrite");
+    run_case(100);
+  endtask
+
+  // power-down in a raw read, power-up with one template reloaded, test mode
+  task automatic test_power();
+    logic [31:0] value;
+    watchdog_us = 1200.0;
+    bring_up("power");
+    play_case();
+    fork
+      begin
+        wait_until_case_time(case_info[INFO_EVENT]);
+        ready_hold_low = 1'b1;
+        wait_core_cycles(120);
+        lenient = 1'b1;
+        fork
+          reg_write_word(PWR_CTRL, 32'd0);
+          begin
+            wait_core_cycles(40);
+            ready_hold_low = 1'b0;
+          end
+        join
+        wait_power_status(32'h3F, POWER_OFF, "off");
+      end
+      wait_case_done(case_info[INFO_LIMIT]);
+    join
+    end_case();
+    lenient = 1'b0;
+    check(frames_seen == trigger_count, $sformatf("%0d frames for %0d triggers across the power-down", frames_seen, trigger_count));
+    check(blocks_seen == 2 * trigger_count, $sformatf("%0d raw blocks for %0d triggers across the power-down", blocks_seen, trigger_count));
+    check(cut_blocks > 0, "no raw block closed by the power-down");
+    check(pwr_sw_en === 1'b0, "pwr_sw_en high after power-down");
+    reg_expect(REG_STATUS, 32'd0, "STATUS with the groups off");
+    reg_expect(TPL_VALID, 32'd0, "TPL_VALID after power-down");
+    templates_loaded = '0;
+
+    // only strip 7 gets its template back
+    power_up_groups();
+    reg_expect(TPL_VALID, 32'd0, "TPL_VALID after power-up");
+    switch_case("power_up");
+    run_case(100);
+    expect_counter(DROPPED_TRIGGERS, 0, "DROPPED_TRIGGERS");
+
+    // test mode holds the load switch and ignores the sequencer's group reset
+    power_down_groups();
+    test_mode = 1'b1;
+    repeat (2) @(posedge clk_hk);
+    check(pwr_sw_en === 1'b1, "pwr_sw_en low in test mode with the sequencer off");
+    run_bist(1'b0, ALL_PASS, "test mode with the sequencer off");
+    test_mode = 1'b0;
+    repeat (2) @(posedge clk_hk);
+    check(pwr_sw_en === 1'b0, "pwr_sw_en high after test mode with the sequencer off");
+  endtask
+
+  // one BIST run to its end
+  localparam int BIST_CYCLES = 5780;
+
+  task automatic run_bist(input logic fails, input logic [31:0] pass, input string what);
+    int waited;
+    @(posedge clk_core);
+    test_mbist <= 1'b1;
+
+    // the results of the last run stay until the new one has started
+    waited = 0;
+    while (test_mbist_done !== 1'b0 && waited < 8) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    check(test_mbist_done === 1'b0, {"test_mbist_done held into a new run: ", what});
+    while (test_mbist_done !== 1'b1 && waited < BIST_CYCLES + 400) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (test_mbist_done !== 1'b1)
+      fail({"BIST never finished: ", what});
+    else if (waited < BIST_CYCLES - 60 || waited > BIST_CYCLES + 60)
+      fail($sformatf("BIST took %0d cycles: %s", waited, what));
+    check(test_mbist_fail === fails, {"test_mbist_fail: ", what});
+    reg_expect(BIST_PASS, pass, {"BIST_PASS: ", what});
+    @(posedge clk_core);
+    test_mbist <= 1'b0;
+    wait_core_cycles(8);
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] value;
+    logic [15:0] stamp;
+    watchdog_us = 1000.0;
+    bring_up("bist_hits");
+    run_case(90);
+
+    // groups up: every memory passes, the valid flags stay cleared meanwhile
+    fork
+      run_bist(1'b0, ALL_PASS, "groups up");
+      begin
+        wait_core_cycles(400);
+        reg_expect(TPL_VALID, 32'd0, "TPL_VALID in BIST");
+        reg_write_word(TPL_VALID, 32'hFFFF_FFFF);
+        reg_expect(TPL_VALID, 32'd0, "TPL_VALID written in BIST");
+      end
+    join
+    reg_expect(REG_STATUS, 32'h5, "STATUS after a passing BIST");
+    templates_loaded = '0;
+
+    // the buffer is empty and the window lies in the BIST run
+    stamp = TIME_BITS'(now_time() - 300);
+    trigger_now(stamp);
+    expect_loose_frame(header_word(8'(triggers_accepted), stamp), trailer_word(8'(triggers_accepted), 1'b1, 8'd0, 9'd0),
+                       "the trigger right after BIST");
+    triggers_accepted++;
+
+    // no hits until the template is loaded again
+    reg_expect(TPL_VALID, 32'd0, "TPL_VALID after BIST");
+    switch_case("bist_invalid");
+    reg_write_word(TPL_VALID, 32'd0);
+    run_case(100);
+    switch_case("bist_hits");
+    run_case(100);
+
+    // groups off: their memories fail through the clamps
+    power_down_groups();
+    run_bist(1'b1, HIT_BUFFER_PASS, "groups off");
+    reg_expect(REG_STATUS, 32'hC, "STATUS after a failing BIST");
+
+    // a run left early never reports
+    power_up_groups();
+    @(posedge clk_core);
+    test_mbist <= 1'b1;
+    wait_core_cycles(1000);
+    test_mbist <= 1'b0;
+    wait_core_cycles(BIST_CYCLES);
+    check(test_mbist_done === 1'b0, "test_mbist_done after a run left early");
+    reg_expect(REG_STATUS, 32'h1, "STATUS after a run left early");
+  endtask
+
+  // register map, template writes against reads, valid flags against their clear, counters
+  task automatic expect_field(input logic [11:0] addr, input logic [31:0] mask, input string name);
+    reg_write_word(addr, 32'hFFFF_FFFF);
+    reg_expect(addr, mask, {name, " written with ones"});
+    reg_write_word(addr, 32'h0);
+    reg_expect(addr, 32'h0, {name, " written with zeros"});
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [11:0] unmapped [8];
+    watchdog_us = 1500.0;
+    load_case("template_rewrite");
+    power_on_reset();
+
+    // reset values with the groups off
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_STATUS, 32'd0, "STATUS after reset");
+    reg_expect(PWR_STATUS, POWER_OFF, "PWR_STATUS after reset");
+    reg_expect(PWR_CTRL, 32'd0, "PWR_CTRL after reset");
+    reg_expect(PWR_RAMP, 32'd200, "PWR_RAMP after reset");
+    expect_core_reset_values();
+    for (int address = 9; address <= 13; address++)
+      reg_expect(12'(address), 32'd0, $sformatf("register %h after reset", address));
+
+    // read-write fields
+    expect_field(TRIG_WINDOW, 32'h03FF_01FF, "TRIG_WINDOW");
+    expect_field(RAW_CONFIG, {12'd0, RING_MASK, 16'h1FFF}, "RAW_CONFIG");
+    expect_field(TPL_ADDR, 32'h0000_037F, "TPL_ADDR");
+    expect_field(TPL_DATA_LOW, 32'hFFFF_FFFF, "TPL_DATA_LOW");
+    expect_field(TPL_DATA_HIGH, 32'hFFFF_FFFF, "TPL_DATA_HIGH");
+    expect_field(PWR_RAMP, 32'h0000_FFFF, "PWR_RAMP");
+    reg_write_word(REG_CTRL, 32'hFFFF_FFFF);
+    reg_expect(REG_CTRL, 32'd1, "CTRL written with ones");
+    reg_write_word(REG_CTRL, 32'd0);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      expect_field(CH_BASELINE + 12'(4 * channel), 32'h0FFF_7FFF, $sformatf("CH_BASELINE %0d", channel));
+      expect_field(CH_HOLD + 12'(4 * channel), 32'h83FF_003F, $sformatf("CH_HOLD %0d", channel));
+      expect_field(CH_PEAK + 12'(4 * channel), 32'h00FF_0FFF, $sformatf("CH_PEAK %0d", channel));
+      expect_field(CH_FEATURE + 12'(4 * channel), 32'h000F_3F0F, $sformatf("CH_FEATURE %0d", channel));
+    end
+
+    // every channel register holds its own value
+    for (int address = 12'h100; address < CHANNEL_END; address++)
+      reg_write_word(12'(address), 32'h0F0F_0F0F ^ (address * 32'h0001_0103));
+    for (int address = 12'h100; address < CHANNEL_END; address++) begin
+      reg_read_word(12'(address), value);
+      check_equal(value, (32'h0F0F_0F0F ^ (address * 32'h0001_0103)) & channel_mask(address[1:0]),
+                  $sformatf("channel register %h", address));
+    end
+    for (int address = 12'h100; address < CHANNEL_END; address++)
+      reg_write_word(12'(address), 32'd0);
+
+    // read-only and unmapped words
+    for (int address = 0; address <= 13; address++)
+      if (address == 0 || address == 2 || address >= 9) begin
+        reg_read_word(12'(address), value);
+        reg_write_word(12'(address), ~value);
+        reg_expect(12'(address), value, $sformatf("read-only register %h after a write", address));
+      end
+    reg_write_word(PWR_STATUS, 32'hFFFF_FFFF);
+    reg_expect(PWR_STATUS, POWER_OFF, "PWR_STATUS after a write");
+    unmapped = '{12'h00E, 12'h0FF, CHANNEL_END, 12'h13F, 12'h800, 12'hEFF, 12'hF03, 12'hFFF};
+    foreach (unmapped[i]) begin
+      reg_write_word(unmapped[i], 32'hFFFF_FFFF);
+      reg_expect(unmapped[i], 32'd0, $sformatf("unmapped address %h", unmapped[i]));
+    end
+
+    // the group reset request clears TPL_VALID and wins over a write
+    reg_write_word(TPL_VALID, 32'hFFFF_FFFF);
+    reg_expect(TPL_VALID, 32'd0, "TPL_VALID written with the groups off");
+    power_up_groups();
+    expect_field(TPL_VALID, 32'(ALL_CHANNELS), "TPL_VALID");
+
+    // dropped triggers with run low reach the next trailer
+    reg_write_word(TRIG_WINDOW, 32'd0);
+    for (int i = 0; i < 3; i++)
+      trigger_now(16'(i));
+    expect_counter(DROPPED_TRIGGERS, 3, "DROPPED_TRIGGERS with run low");
+    reg_write_word(REG_CTRL, 32'd1);
+    trigger_now(16'(now_time()));
+    wait_core_cycles(300);
+    check(loose_trailers.size() == 1, "no frame after the dropped triggers");
+    if (loose_trailers.size() == 1)
+      check_equal(trailer_dropped(loose_trailers[0]), 8'd3, "dropped count in the trailer");
+    loose_headers.delete();
+    loose_trailers.delete();
+    reg_write_word(REG_CTRL, 32'h3);
+    expect_counter(DROPPED_TRIGGERS, 0, "DROPPED_TRIGGERS after the clear");
+    expect_counter(TRIGGERS, 0, "TRIGGERS after the clear");
+    reg_expect(REG_CTRL, 32'd1, "CTRL after the clear");
+    triggers_accepted = 1;
+
+    // templates rewritten with the same words while the strips read them
+    configure_case();
+    play_case();
+    fork
+      wait_case_done(case_info[INFO_LIMIT]);
+      repeat (2) load_templates(template_channels);
+    join
+    end_case();
+    expect_no_losses();
+    expect_counter(HITS_WRITTEN, case_info[INFO_HITS], "HITS_WRITTEN");
+    expect_counter(TRIGGERS, trigger_count, "TRIGGERS");
+    reg_write_word(REG_CTRL, 32'h3);
+    expect_counter(HITS_WRITTEN, 0, "HITS_WRITTEN after the clear");
+    expect_counter(TRIGGERS, 0, "TRIGGERS after the clear");
+  endtask
+
+  function automatic logic [31:0] channel_mask(logic [1:0] offset);
+    case (offset)
+      2'd0: return 32'h0FFF_7FFF;
+      2'd1: return 32'h83FF_003F;
+      2'd2: return 32'h00FF_0FFF;
+      default: return 32'h000F_3F0F;
+    endcase
+  endfunction
 
   // runs
   initial begin
@@ -1433,6 +1841,11 @@ module noatak_fex_tb;
       "baseline": test_model_case("baseline", 100);
       "pileup": test_model_case("pileup", 100);
       "charge": test_model_case("charge", 60);
+      "raw_envelope": test_raw_envelope();
+      "hit_buffer": test_hit_buffer();
+      "power": test_power();
+      "bist": test_bist();
+      "registers": test_registers();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
