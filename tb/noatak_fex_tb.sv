@@ -255,6 +255,9 @@ module noatak_fex_tb;
   endfunction
 
   // case data
+  logic [SAMPLE_BITS*CHANNELS-1:0] idle_samples;
+  logic scoring;
+  int triggers_accepted;
   string case_name;
   logic [31:0] case_info [0:15];
   logic [SAMPLE_BITS*CHANNELS-1:0] sample_mem [0:MAX_SAMPLES-1];
@@ -338,15 +341,17 @@ module noatak_fex_tb;
   endtask
 
   // stimulus state
+  logic manual_trigger;
+  logic [15:0] manual_time;
   logic case_playing;
   longint case_origin;
   int trigger_next;
-  logic [SAMPLE_BITS*CHANNELS-1:0] idle_samples;
   int ready_percent;
   logic ready_hold_low;
 
   initial begin
     triggers_accepted = 0;
+    manual_trigger = 1'b0;
     case_playing = 1'b0;
     case_origin = 0;
     trigger_next = 0;
@@ -371,7 +376,11 @@ module noatak_fex_tb;
       adc_data <= sample_mem[sample_count-1];
 
     trig_valid <= 1'b0;
-    if (case_playing && trigger_next < trigger_count) begin
+    if (manual_trigger) begin
+      trig_valid <= 1'b1;
+      trig_time <= manual_time;
+      manual_trigger = 1'b0;
+    end else if (case_playing && trigger_next < trigger_count) begin
       trigger = trigger_mem[trigger_next];
       if (index == longint'(trigger[47:16])) begin
         if (verbose)
@@ -705,7 +714,6 @@ module noatak_fex_tb;
   int loose_block_words [$];
   logic lenient;
   initial lenient = 1'b0;
-  logic scoring;
   int frame_expect_next;
   int frame_expect_word;
   int raw_expect_word;
@@ -1074,7 +1082,6 @@ module noatak_fex_tb;
   endtask
 
   // play the loaded case from a time stamp a little ahead
-  int triggers_accepted;
   longint case_end_cycle;
 
   task automatic play_case(input int lead = 32);
@@ -1478,11 +1485,10 @@ module noatak_fex_tb;
   endtask
 
   task automatic trigger_now(input logic [15:0] stamp);
+    manual_time = stamp;
+    manual_trigger = 1'b1;
+    wait (manual_trigger === 1'b0);
     @(posedge clk_core);
-    trig_valid <= 1'b1;
-    trig_time <= stamp;
-    @(posedge clk_core);
-    trig_valid <= 1'b0;
   endtask
 
   task automatic wait_until_case_time(input longint offset);
