@@ -42,9 +42,9 @@ bench-poppy: bench-files
 	  poppy sim -f $(BENCH_BUILD)/files.f --top noatak_fex_tb --seed $(BENCH_SEED) \
 	    $$(echo +$$run | sed 's/,/ +/g') +period_ns=6.25 > $$log 2>&1; \
 	  code=$$?; \
-	  last=$$(tail -n 1 $$log); \
+	  last=$$(grep '^BENCH' $$log | tail -n 1); \
 	  printf '%-28s exit %d  %s\n' $$run $$code "$$last"; \
-	  [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] || status=1; \
+	  [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log || status=1; \
 	done; \
 	exit $$status
 
