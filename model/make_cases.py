@@ -361,8 +361,10 @@ def baseline():
     for start in range(3200, 6000, 400):
         case.pulse(5, start + 0.7, 450)
 
-    # level shift larger than the threshold, then pulses after recovery
-    case.level(7, 1500, length, 250 + 120)
+    # level shift larger than the threshold, then pulses after recovery; the
+    # shift starts at 1420 so that the first recovering update falls in the
+    # raw window at 1536, where it shows in one over-threshold flag
+    case.level(7, 1420, length, 250 + 120)
     for start in (700.2, 1900.5, 2300.1, 2900.8, 4000.0, 5200.6):
         case.pulse(7, start, 700)
 
