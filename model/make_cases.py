@@ -538,8 +538,12 @@ def late_hits():
     place_peak(case, 7, 1256, 650)
     place_peak(case, 7, 1511, 750)
     case.pre, case.post = 0, 256
-    # the trigger comes at its own time, so the search waits for the late hit
-    case.triggers = [(1000, 1000), (1256, 1256), (1000 + 65536 + 40, 1000 + 65536)]
+    # The first triggers come at their own time, so the search waits for the
+    # late hit. The third comes after every hit of its window has been
+    # retired and has no snapshot left, so its frame must be flagged. The
+    # last one is a time-stamp wrap later and matches nothing.
+    case.triggers = [(1000, 1000), (1256, 1256), (1000 + 17000, 1000), (1000 + 65536 + 40, 1000 + 65536)]
+    case.frame_rules[2] = MUST_FLAG | MAY_LOSE
     return case
 
 
