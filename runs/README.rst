@@ -229,3 +229,25 @@ table.
      -
      - 596661
      - place-8.rst
+   * - ci-1
+     - 5046e51
+     - fex_group
+     - placement
+     - +0.66
+     - 0
+     -
+     -
+     -
+     - 471564
+     - ci-1.rst
+   * - ci-1
+     - 5046e51
+     - noatak_fex
+     - placement
+     - +0.80
+     - 0
+     -
+     -
+     -
+     - 
+     - ci-1.rst
