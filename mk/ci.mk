@@ -25,6 +25,8 @@ ci-doc:
 	python3 -m docutils --halt=warning doc/specification.rst /dev/null
 	python3 -m docutils --halt=warning doc/interface.rst /dev/null
 	python3 -m docutils --halt=warning doc/design_review.rst /dev/null
+	python3 -m docutils --halt=warning doc/integration.rst /dev/null
+	python3 -m docutils --halt=warning README.rst /dev/null
 
 ci-units: unit-strip unit-group unit-hub unit-control
 
