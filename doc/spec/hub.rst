@@ -324,23 +324,43 @@ once as a header alone, marked cut, and words already collected for it are
 discarded.
 
 The group reads word i in cycle q + 1 + i and takes it while it is at most
-253 cycles older than the newest word written. The first word of a block
-is therefore good when its request stands on the ports by cycle S + 255.
-For the first block of a trigger that leaves 253 - W cycles when the
-trigger comes early enough. For n enabled ring buffers, trigger latency
-λ = a - T and a link that takes every word, no word is lost when
+253 cycles older than the newest word written. A block is therefore whole
+when its request stands on the ports by cycle S + 255.
+
+Raw collection takes a trigger 2 cycles after ``trig_valid``, but only once
+the previous trigger has closed its last block. For n enabled ring buffers
+and a link that takes every word, the requests of a trigger stand on the
+ports in cycles f + k(W + 6) for k = 0 to n - 1, where
+
+    f = max(a + 5, S + W + 2, f' + n(W + 6) + 3)
+
+and f' is the first request of the previous trigger with raw blocks. The
+last term is the cycle in which the previous trigger's last block closes,
+f' + (n - 1)(W + 6) + W + 5, plus one cycle to take the trigger, one to
+decide the request and two to reach the ports. Block k is whole when
+f + k(W + 6) ≤ S + 255 and may be cut otherwise.
+
+When every window is written by a + 5 (trigger latency λ = a - T with
+λ + raw_pre ≥ W - 3), this reduces to two conditions on each trigger:
 
 * λ + raw_pre + (n - 1)(W + 6) ≤ 250, and
-* each trigger arrives at least n(W + 6) + 3 cycles after the previous one.
+* the trigger arrives at least n(W + 6) + 3 cycles after the previous one.
 
-At W = 4 with all four ring buffers, a trigger may come up to 220 cycles
-after its time less raw_pre, and triggers may follow each other every 43
-cycles. The unit bench derives the envelope's edges from the ring buffer
-count and runs them: at λ + raw_pre = 220 and 43 cycles apart no block is
-cut (case raw_envelope), one cycle later on both cuts blocks (raw_late),
-and triggers 42 cycles apart cut blocks (raw_close). Case
-raw_envelope_long runs the edge at W = 16 (λ + raw_pre = 184, triggers
-91 cycles apart) without a cut.
+A trigger with a smaller λ + raw_pre starts its requests W - 3 - λ - raw_pre
+cycles after a + 5, and the next trigger must arrive that much later. At
+W = 16, raw_pre = 10 and four ring buffers, a trigger with λ = 174 comes
+whole 91 cycles after a trigger of its own latency but needs 94 cycles
+after a trigger of latency 0. With 93 cycles its last block is requested
+in cycle S + 256 and is cut.
+
+At W = 4 with all four ring buffers and λ + raw_pre ≥ 1, a trigger may
+come up to 220 cycles after its time less raw_pre, and triggers may follow
+each other every 43 cycles. The unit bench derives the envelope's edges
+from the ring buffer count and runs them: at λ + raw_pre = 220 and 43
+cycles apart no block is cut (case raw_envelope), one cycle later on both
+cuts blocks (raw_late), and triggers 42 cycles apart cut blocks
+(raw_close). Case raw_envelope_long runs the edge at W = 16
+(λ + raw_pre = 184, triggers 91 cycles apart) without a cut.
 
 Framing
 -------
