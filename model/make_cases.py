@@ -200,10 +200,11 @@ class Case:
             words.append(top.frame_trailer(number, 0, 0, len(frame.records)))
             frames += [(0, word) for word in words[:-1]] + [(rule, words[-1])]
             records += len(frame.records)
-            for block in top.expected_raw_blocks(number, time, lambda c, t: self.raw_at(c, t), config):
+            raw_blocks = top.expected_raw_blocks(number, time, lambda c, t: self.raw_at(c, t), config)
+            for block, whole in zip(raw_blocks, inside[number]):
                 rule = self.raw_rules.get((number, block.ring), self.raw_rules.get(number))
                 if rule is None:
-                    rule = 0 if inside[number] else MAY_LOSE
+                    rule = 0 if whole else MAY_LOSE
                 blocks.append((rule, block.header))
                 blocks += [(0, word) for word in block.words]
         self.frames = frames
@@ -626,25 +627,31 @@ def raw_envelope():
             start += case.random.randint(90, 200)
     case.pre, case.post = 0, 64
     case.raw_pre, case.raw_length, case.raw_mask = 10, 16, ALL_RINGS
-    spacing = RINGS * (16 + 6) + 3
-    latency = 250 - 10 - (RINGS - 1) * (16 + 6)
+    period = 16 + 6
+    spacing = RINGS * period + 3
+    latency = 250 - 10 - (RINGS - 1) * period
 
-    # back to back at the edge of the envelope
+    # A trigger of latency 0 requests its first block only once its window
+    # is written, 3 cycles after a + 5, so the next trigger needs 3 more
+    # cycles. The last late trigger comes one cycle too early for its last block.
+    written = 16 + 2 - 10 - 5
     arrival = 400
-    for k in range(5):
-        case.triggers.append((arrival, arrival - (latency if k % 2 == 0 else 0)))
-        arrival += spacing
+    for gap, late in ((0, latency), (spacing, 0), (spacing + written, latency), (spacing, 0),
+                      (spacing + written - 1, latency)):
+        arrival += gap
+        case.triggers.append((arrival, arrival - late))
 
     # ro_ready held low from the event for 1,000 cycles: the word FIFO holds
-    # the first two blocks, every later window is overwritten before it drains
+    # the first block, every later window is overwritten before it drains
     stall = 1700
     case.info[INFO_EVENT] = stall
     case.info[INFO_EVENT_LENGTH] = 1000
+    held = 16 // case.raw_length
     for offset in (100, 300, 500, 700):
         number = len(case.triggers)
         case.triggers.append((stall + offset, stall + offset - 20))
         for ring in range(RINGS):
-            case.raw_rules[(number, ring)] = 0 if (offset == 100 and ring < 2) else MUST_FLAG | MAY_LOSE
+            case.raw_rules[(number, ring)] = 0 if (offset == 100 and ring < held) else MUST_FLAG | MAY_LOSE
 
     # after the stall the link catches up, then windows one buffer wrap too new
     for arrival, late in ((3300, 0), (3600, 300), (3900, 260), (4200, 0)):

@@ -41,11 +41,14 @@ CTRL_FRAME_HEADER = 0
 CTRL_FRAME_TRAILER = 1
 CTRL_RAW_HEADER = 2
 
-# raw block timing: a block takes W + 6 cycles, and the first word of a
-# trigger's last block must be read within 250 cycles of the trigger's
-# arrival less its latency and raw pre-window
+# raw block timing in cycles: requests stand on the group's ports W + 6
+# apart, the first one at a + 5 or at S + W + 2, whichever is later, and
+# a block is whole when its request stands there by S + 255
 RAW_BLOCK_PERIOD_EXTRA = 6
-RAW_ENVELOPE_LIMIT = 250
+RAW_TRIGGER_DELAY = 5
+RAW_WRITE_DELAY = 2
+RAW_AGE_LIMIT = 255
+RAW_ENVELOPE_LIMIT = RAW_AGE_LIMIT - RAW_TRIGGER_DELAY
 RAW_SPACING_EXTRA = 3
 
 
@@ -310,24 +313,27 @@ def check_raw_block(expected, block):
 
 
 def raw_envelope(triggers, config):
-    """Whether each trigger's raw blocks are inside the loss-free envelope.
+    """Whether each raw block is inside the loss-free envelope.
 
-    triggers is a list of (T, arrival cycle) in arrival order. A trigger is
-    inside when its latency and raw pre-window leave room for all its blocks,
-    and the previous trigger arrived early enough for its blocks to be done.
+    triggers is a list of (T, arrival cycle) in arrival order. Returns one
+    list for each trigger with a flag for each of its blocks, in ring order.
+    A trigger waits until the previous one has closed its last block, and
+    its requests then start no earlier than its window is written.
     """
     blocks = len(config.rings())
-    length = config.length()
-    period = length + RAW_BLOCK_PERIOD_EXTRA
+    period = config.length() + RAW_BLOCK_PERIOD_EXTRA
     result = []
-    previous = None
+    free = None
     for trigger_time, arrival in triggers:
-        latency = arrival - trigger_time
-        inside = blocks == 0 or latency + config.raw_pre + (blocks - 1) * period <= RAW_ENVELOPE_LIMIT
-        if previous is not None and blocks and arrival - previous < blocks * period + RAW_SPACING_EXTRA:
-            inside = False
-        result.append(inside)
-        previous = arrival
+        if blocks == 0:
+            result.append([])
+            continue
+        start = trigger_time - config.raw_pre
+        first = max(arrival + RAW_TRIGGER_DELAY, start + config.length() + RAW_WRITE_DELAY)
+        if free is not None:
+            first = max(first, free)
+        result.append([first + index * period <= start + RAW_AGE_LIMIT for index in range(blocks)])
+        free = first + blocks * period + RAW_SPACING_EXTRA
     return result
 
 
