@@ -31,10 +31,10 @@ ci-doc:
 ci-units: unit-strip unit-group unit-hub unit-control
 
 ci-function-group:
-	signoff run signoff/fex_group.toml --only lock,design,bench --out build/signoff/ci-fex_group
+	signoff run signoff/fex_group.toml --only lock,design,bench,mutants -j 12 --out build/signoff/ci-fex_group
 
 ci-function-top:
-	signoff run signoff/noatak_fex.toml --only lock,design,bench --out build/signoff/ci-noatak_fex
+	signoff run signoff/noatak_fex.toml --only lock,design,bench,mutants -j 12 --out build/signoff/ci-noatak_fex
 
 ci-synth: synth cell-report
 
