@@ -1,4 +1,4 @@
-include = "signoff/fex_group.limits.toml"
+include = ["signoff/fex_group.limits.toml", "signoff/fex_group_coverage.toml"]
 design = "designs/fex_group.json"
 
 [files]

@@ -1,0 +1,1 @@
+# supply feed points at the top-level taps
