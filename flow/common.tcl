@@ -110,6 +110,7 @@ proc advance_memory_clocks {} {
 proc write_stage {name} {
   write_db $::env(FLOW_DIR)/$name.odb
   write_def $::env(FLOW_DIR)/$name.def
+  write_verilog $::env(FLOW_DIR)/$name.v
 }
 
 proc report_stage {name} {
