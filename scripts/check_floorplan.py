@@ -9,13 +9,16 @@ import tomllib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import check_items  # noqa: E402
+import check_strip  # noqa: E402
+import check_utilization  # noqa: E402
 import readers  # noqa: E402
-from floorplan import union_area, clip  # noqa: E402
 from scan import Tracer  # noqa: E402
 
 ROW_HEIGHT = 3.78
 EDGE = 2.0
 MACRO_ORIENTS = {"N": "R0", "FS": "MX"}
+STRIP_STEP = 100.0
 
 
 class Check:
@@ -125,27 +128,6 @@ def check_common(check, settings, design, lef, limits, tech):
     return macros
 
 
-def free_area(core, macros, lef, settings):
-    halo_x, halo_y = (float(v) for v in settings["MACRO_HALO"].split())
-    boxes = []
-    for macro in macros:
-        box = box_of(macro, lef)
-        boxes.append(clip((box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y), core))
-    return (core[2] - core[0]) * (core[3] - core[1]) - union_area(boxes)
-
-
-def cell_area(design, lef, region=None):
-    total = 0.0
-    for component in design.components.values():
-        macro = lef.get(component.master)
-        if macro is None or macro.kind != "CORE":
-            continue
-        if region and not (region[0] <= component.x < region[2] and region[1] <= component.y < region[3]):
-            continue
-        total += macro.width * macro.height
-    return total
-
-
 def check_pins_on_edge(check, design, names, edge, low=None, high=None, label=""):
     die = design.die
     wrong = []
@@ -163,7 +145,7 @@ def check_pins_on_edge(check, design, names, edge, low=None, high=None, label=""
                + (f" ({len(wrong)} elsewhere, such as {wrong[0]})" if wrong else ""))
 
 
-def check_group(check, settings, design, lef, macros):
+def check_group(check, settings, design, lef, macros, classes):
     core = core_of(design)
     check.item(abs(design.die[3] - design.die[1] - float(settings["DIE_HEIGHT"])) < 0.01,
                f"die height {design.die[3] - design.die[1]:.2f} um (plan {settings['DIE_HEIGHT']})")
@@ -183,9 +165,9 @@ def check_group(check, settings, design, lef, macros):
         check.item(last.orient == "N" and room >= minimum,
                    f"{last.name} in R0 with {room:.1f} um for its pins below it (at least {minimum:.0f})")
 
-    # utilization as the specification counts it
-    free = free_area(core, macros, lef, settings)
-    cells = cell_area(design, lef)
+    # utilization as the specification counts it, without fill and decap cells
+    halo = tuple(float(v) for v in settings["MACRO_HALO"].split())
+    _, _, free, cells = check_utilization.measure(design, lef, classes, halo)
     target = float(settings["CORE_UTILIZATION"])
     check.item(cells / free * 100 <= target, key="utilization", text=f"utilization {cells / free * 100:.1f}% of {free:.0f} um2 free core"
                f" (cells {cells:.0f} um2, target {target:.0f}%)")
@@ -221,7 +203,7 @@ def check_group(check, settings, design, lef, macros):
     check_pins_on_edge(check, design, south, "bottom", label="of " + settings["PINS_SOUTH"])
 
 
-def check_top(check, settings, design, lef, macros):
+def check_top(check, settings, design, lef, macros, classes):
     core = core_of(design)
     width, height = design.die[2] - design.die[0], design.die[3] - design.die[1]
     limit = float(settings["MAX_AREA_MM2"])
@@ -243,24 +225,17 @@ def check_top(check, settings, design, lef, macros):
     check.item(len(memories) == 2 and all(m.orient == "N" and abs(box_of(m, lef)[3] - core[3]) < 0.01 for m in memories),
                f"{len(memories)} hit-buffer memories against the north edge, pins to the south")
 
-    # strip windows
+    # strip windows, stepped along the strip
     strip_low = south + block.height
-    free_boxes = []
     window = float(settings["STRIP_WINDOW"])
-    worst = (0.0, 0.0)
-    x = 0.0
-    strip_macros = [m for m in macros if m.master != settings["BLOCK_MASTER"]]
-    while x < core[2] - 1:
-        region = (x, strip_low, min(x + window, core[2]), core[3])
-        free = free_area(region, [m for m in strip_macros if overlap(box_of(m, lef), region)], lef, settings)
-        used = cell_area(design, lef, region)
-        free_boxes.append((x, used / free * 100 if free > 0 else 0.0))
-        worst = max(worst, (used / free * 100 if free > 0 else 0.0, x))
-        x += window
-    print("note  strip utilization by window: " + ", ".join(f"{int(x)}: {u:.0f}%" for x, u in free_boxes))
+    halo = tuple(float(v) for v in settings["MACRO_HALO"].split())
+    found = check_strip.windows(design, lef, classes, halo, settings["BLOCK_MASTER"], window, STRIP_STEP)
+    print("note  strip utilization by window: " + ", ".join(f"{int(left)}: {percent:.0f}%"
+                                                            for left, _, percent, _, _ in found if left % window < 1))
+    worst = max((percent, left) for left, _, percent, _, _ in found)
     check.item(worst[0] <= float(settings["STRIP_WINDOW_UTILIZATION"]), key="strip", text=
                f"no {window:.0f} um window of the strip above {settings['STRIP_WINDOW_UTILIZATION']}%"
-               f" (worst {worst[0]:.0f}% from {worst[1]:.0f} um)")
+               f" (worst {worst[0]:.0f}% from {worst[1]:.0f} um, windows every {STRIP_STEP:.0f} um)")
 
     # units held to their spans
     hub = (float(settings["HUB_WEST"]), width - float(settings["HUB_EAST"]))
@@ -401,10 +376,11 @@ def main():
     if tech is None:
         return 1
     macros = check_common(check, settings, design, lef, limits, tech)
+    classes = check_items.read_classes(args.lef)
     if settings["DESIGN_NAME"] == "noatak_fex":
-        check_top(check, settings, design, lef, macros)
+        check_top(check, settings, design, lef, macros, classes)
     else:
-        check_group(check, settings, design, lef, macros)
+        check_group(check, settings, design, lef, macros, classes)
     check_scan(check, settings, design, lef)
     check.finish()
     print(f"{settings['DESIGN_NAME']}: {check.failures} failed, {len(check.open)} open")
