@@ -30,6 +30,24 @@ proc read_libraries {corner} {
   }
 }
 
+# slow and fast views together, so that repairs see setup and hold at once
+proc read_corner_libraries {corners} {
+  define_corners {*}$corners
+  set names [dict create \
+    slow {stdcell slow_1p08V_125C sram slow_1p08V_125C} \
+    fast {stdcell fast_1p32V_m40C sram fast_1p32V_m55C} \
+    typ {stdcell typ_1p20V_25C sram typ_1p20V_25C}]
+  foreach corner $corners {
+    read_liberty -corner $corner [kit_view lib sg13g2_stdcell_[dict get $names $corner stdcell].lib]
+    foreach macro $::env(MACROS) {
+      read_liberty -corner $corner [kit_view lib ${macro}_[dict get $names $corner sram].lib]
+    }
+    if {[info exists ::env(BLOCK_LIB)]} {
+      read_liberty -corner $corner [string map [list CORNER $corner] $::env(BLOCK_LIB)]
+    }
+  }
+}
+
 proc read_lefs {} {
   read_lef [kit_view lef sg13g2_tech.lef]
   read_lef [kit_view lef sg13g2_stdcell.lef]
@@ -116,11 +134,14 @@ proc write_stage {name} {
 proc report_stage {name} {
   set report $::env(FLOW_DIR)/$name.timing.rpt
   report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $report
+  report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $::env(FLOW_DIR)/$name.hold.rpt
   report_checks -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0 -format end > $::env(FLOW_DIR)/$name.endpoints.rpt
   report_checks -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0 -format summary > $::env(FLOW_DIR)/$name.paths.rpt
   set metrics [open $::env(FLOW_DIR)/$name.metrics w]
   puts $metrics "wns_ns [format %.3f [sta::worst_slack -max]]"
   puts $metrics "tns_ns [format %.2f [sta::total_negative_slack -max]]"
+  puts $metrics "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
+  puts $metrics "hold_tns_ns [format %.2f [sta::total_negative_slack -min]]"
   close $metrics
   report_wns
   report_tns

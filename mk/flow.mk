@@ -30,7 +30,7 @@ lefs_fex_group := $(layout_lefs)
 lefs_noatak_fex := $(layout_lefs) $(group_dir)/fex_group.lef
 block_env_noatak_fex := BLOCK_LEF=$(group_dir)/fex_group.lef BLOCK_LIB=$(group_dir)/fex_group_CORNER.lib
 
-layout_env = FLOW_SETTINGS=flow/settings/$(1).tcl FLOW_DIR=$(LAYOUT_DIR)/$(1) NUM_CORES=$(LAYOUT_THREADS) \
+layout_env = ROUTE_HOOK=$(ROUTE_HOOK) ECO_HOOK=$(ECO_HOOK) FLOW_SETTINGS=flow/settings/$(1).tcl FLOW_DIR=$(LAYOUT_DIR)/$(1) NUM_CORES=$(LAYOUT_THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(layout_macros)" NETLIST=$(netlist_$(1)) SDC=$(sdc_$(1)) $(block_env_$(1)) \
   PLACER_ARGS="$(placer_args)"
 
@@ -74,17 +74,53 @@ $(LAYOUT_DIR)/$(1)/placed.odb: $(LAYOUT_DIR)/$(1)/placed.sum
 	  $(foreach lef,$(lefs_$(1)),--lef $(lef)) --tcl $$(@D)/scan_stitch.tcl --report $$(@D)/scan_chains.json
 	$(call layout_env,$(1)) $$(call layout_tool,flow/place.tcl,$$(@D)/place.log)
 	python3 scripts/paths_by_unit.py $$(@D)/place.paths.rpt > $$(@D)/place.units.txt
+
+$(LAYOUT_DIR)/$(1)/cts.sum: $(LAYOUT_DIR)/$(1)/placed.odb $(views_$(1)) layout-sums
+	@$$(call content_sum,$$@,$(LAYOUT_DIR)/$(1)/placed.odb $(sdc_$(1)) $(views_$(1)) flow/settings/$(1).tcl \
+	  flow/cts.tcl $(layout_scripts))
+
+$(LAYOUT_DIR)/$(1)/cts.odb: $(LAYOUT_DIR)/$(1)/cts.sum
+	$(call layout_env,$(1)) $$(call layout_tool,flow/cts.tcl,$$(@D)/cts.log)
+
+$(LAYOUT_DIR)/$(1)/routed.sum: $(LAYOUT_DIR)/$(1)/cts.odb layout-sums
+	@$$(call content_sum,$$@,$(LAYOUT_DIR)/$(1)/cts.odb $(sdc_$(1)) flow/settings/$(1).tcl \
+	  flow/route.tcl $(ROUTE_HOOK) $(layout_scripts))
+
+$(LAYOUT_DIR)/$(1)/routed.odb: $(LAYOUT_DIR)/$(1)/routed.sum
+	$(call layout_env,$(1)) $$(call layout_tool,flow/route.tcl,$$(@D)/route.log)
+
+$(LAYOUT_DIR)/$(1)/final.sum: $(LAYOUT_DIR)/$(1)/routed.odb layout-sums
+	@$$(call content_sum,$$@,$(LAYOUT_DIR)/$(1)/routed.odb $(sdc_$(1)) flow/settings/$(1).tcl \
+	  flow/final.tcl $(ECO_HOOK) $(layout_scripts))
+
+$(LAYOUT_DIR)/$(1)/final.odb: $(LAYOUT_DIR)/$(1)/final.sum
+	$(call layout_env,$(1)) $$(call layout_tool,flow/final.tcl,$$(@D)/final.log)
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
-layout-group: $(group_dir)/placed.odb
-layout-top: $(top_dir)/placed.odb
+# the GDS of each level, the cells' and blocks' own layouts in place of their abstracts
+gds_lefs_fex_group := $(layout_lefs)
+gds_lefs_noatak_fex := $(layout_lefs) $(group_dir)/fex_group.lef
+kit_gds = $(firstword $(wildcard $(PLATFORM_DIR)/gds/$(1)) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(1))
+gds_cells := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(layout_macros),$(call kit_gds,$(macro).gds))
+gds_blocks_fex_group :=
+gds_blocks_noatak_fex := $(group_dir)/fex_group.gds
+
+$(group_dir)/fex_group.gds: $(group_dir)/final.odb scripts/gds_merge.py
+$(top_dir)/noatak_fex.gds: $(top_dir)/final.odb $(group_dir)/fex_group.gds scripts/gds_merge.py
+
+$(LAYOUT_DIR)/%.gds:
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(@D)/final.def $(foreach lef,$(gds_lefs_$(*F)),--lef $(lef)) \
+	  --map $(PLATFORM_DIR)/sg13g2.map $(foreach gds,$(gds_cells) $(gds_blocks_$(*F)),--gds $(gds)) --out $@
+
+layout-group: $(group_dir)/fex_group.gds
+layout-top: $(top_dir)/noatak_fex.gds
 layout-abstract: $(group_views)
 layout: layout-group layout-abstract layout-top
 
 # partition views, a session for each corner
-$(group_dir)/abstract.sum: $(group_dir)/placed.odb layout-sums
-	@$(call content_sum,$@,$(group_dir)/placed.odb $(GROUP_SDC) flow/abstract.tcl $(layout_scripts))
+$(group_dir)/abstract.sum: $(group_dir)/final.odb layout-sums
+	@$(call content_sum,$@,$(group_dir)/final.odb $(GROUP_SDC) flow/abstract.tcl $(layout_scripts))
 
 $(group_dir)/abstract.sdc: $(GROUP_SDC)
 	grep -v set_driving_cell $< > $@
@@ -124,5 +160,5 @@ layout-figures: $(group_dir)/placed.odb $(top_dir)/placed.odb
 # constraints and taps of each placed level, the top with the partition's views at every corner
 layout-early: $(group_dir)/placed.odb $(top_dir)/placed.odb $(group_views)
 	status=0; for level in $(LAYOUT_LEVELS); do \
-	  signoff run signoff/$$level.toml --early $(LAYOUT_DIR)/$$level/placed.def || status=1; \
+	  signoff run signoff/$$level.toml --early $(LAYOUT_DIR)/$$level/placed.def --out build/signoff/early-$$level || status=1; \
 	done; exit $$status

@@ -3,7 +3,8 @@ design = "designs/fex_group.json"
 
 [files]
 synth = "build/synth/fex_group/synth.v"
-def = "build/layout/fex_group/placed.def"
+def = "build/layout/fex_group/final.def"
+gds = "build/layout/fex_group/fex_group.gds"
 
 # port budgets, derived from the top's
 [[timing.port]]

@@ -3,7 +3,8 @@ design = "designs/noatak_fex.json"
 
 [files]
 synth = "build/synth/noatak_fex/synth.v"
-def = "build/layout/noatak_fex/placed.def"
+def = "build/layout/noatak_fex/final.def"
+gds = "build/layout/noatak_fex/noatak_fex.gds"
 
 # ports and modes that the locked budgets leave out
 [[timing.port]]

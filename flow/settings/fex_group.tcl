@@ -60,3 +60,25 @@ set PLACEMENT_ONLY_REGIONS {read_data_*}
 set MIN_ROUTING_LAYER Metal2
 set MAX_ROUTING_LAYER Metal5
 set TOP_SUPPLY_LAYER TopMetal1
+
+# clock tree
+set CTS_CLUSTER_SIZE 8
+set CTS_ARGS {}
+# Data-input hold at the memories is 1.03 ns at the slow corner, so hold is
+# repaired with a margin there as everywhere.
+set HOLD_MARGIN 0.1
+
+# routing
+# Metal2 carries most pin access and slows the detailed router when crowded,
+# so global routing leaves room on it. Metal3 keeps more: the template write
+# bus crosses the strips to the memory column on it, and at 0.5 that band
+# overflowed by 1,943 tracks.
+set ROUTING_ADJUSTMENTS {Metal2 0.55 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set ANTENNA_DIODE sg13g2_antennanp
+set ANTENNA_MARGIN 10
+# fillers only: decap cells break the Metal1 spacing rule M1.b
+set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# routed repair
+set ECO_SETUP_MARGIN 0.02
+set ECO_HOLD_MARGIN 0.05

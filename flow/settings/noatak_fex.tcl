@@ -100,3 +100,18 @@ set PLACEMENT_ONLY_REGIONS {west group* hub}
 set MIN_ROUTING_LAYER Metal2
 set MAX_ROUTING_LAYER TopMetal1
 set TOP_SUPPLY_LAYER TopMetal2
+
+# clock tree
+set CTS_CLUSTER_SIZE 8
+set CTS_ARGS {}
+set HOLD_MARGIN 0.1
+
+# routing
+set ROUTING_ADJUSTMENTS {Metal2 0.55 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set ANTENNA_DIODE sg13g2_antennanp
+set ANTENNA_MARGIN 10
+set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# routed repair
+set ECO_SETUP_MARGIN 0.02
+set ECO_HOLD_MARGIN 0.05
