@@ -7,3 +7,9 @@ placer_args := -random_seed $(LAYOUT_SEED)
 
 # $(1) stage script, $(2) log
 layout_tool = $(LAYOUT_TOOL) -no_init -no_splash -exit $(1) > $(2) 2>&1 || (tail -n 40 $(2); exit 1)
+
+# the router's own finishing pass after detailed routing
+ROUTE_HOOK := tools/hooks/route.tcl
+
+# the router's repair on the routed design, ahead of the final netlist
+ECO_HOOK := tools/hooks/eco.tcl
