@@ -160,3 +160,154 @@ engages the clamps, asserts the group reset and drops ``pwr_sw_en``. The
 templates are lost with VDD_SW and must be loaded again after the next
 power-up. Memory BIST needs the groups powered, and it leaves every
 template invalid.
+
+Own checks
+----------
+
+Sign-off does not measure the floorplan and scan targets below, so the
+project checks them with scripts of its own, and a testbench shifts
+patterns through every scan chain. Each script prints one line for each
+item, beginning with PASS or FAIL and giving its figure, and exits with a
+non-zero status when an item fails or when a file, section or object that
+it needs cannot be read.
+
+``make checks`` runs all of them on the final layout of both levels.
+``CHECK_STAGE`` selects another stage (``placed``, for instance) and
+``CHECK_LAYOUT_DIR`` another layout build, and each bound is a make
+variable. ``make checks-bad`` gives every check a spoiled copy of its input
+and passes only when the check fails on it with the expected line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - level and input
+     - rule
+     - make variable
+   * - ``check-utilization``
+     - ``fex_group`` DEF
+     - 62% within 2 points
+     - ``PARTITION_UTILIZATION``, ``PARTITION_UTILIZATION_TOLERANCE``
+   * - ``check-channels``
+     - ``noatak_fex`` DEF
+     - every channel at most 40 um
+     - ``CHANNEL_LIMIT``
+   * - ``check-strip``
+     - ``noatak_fex`` DEF
+     - every 500 um window of the strip at most 65%
+     - ``STRIP_WINDOW``, ``STRIP_STEP``, ``STRIP_LIMIT``
+   * - ``check-scan``
+     - netlists of both levels
+     - 6 and 29 chains, each at most 1,300 flops, fanout of the scan
+       enable tree at most 8
+     - ``SCAN_LENGTH_LIMIT``, ``SCAN_FANOUT_LIMIT``
+   * - ``scan-sim-group``, ``scan-sim-top``
+     - netlists of both levels
+     - every pattern leaves each chain after exactly its length
+     -
+
+Partition utilization
+~~~~~~~~~~~~~~~~~~~~~
+
+Utilization is counted as the specification's section Utilization defines
+it. The standard-cell area leaves out fill and decap cells, and the core is
+the extent of the rows less the three SRAMs grown by the partition's macro
+halo. The check also requires exactly three SRAMs. A placed layout reads
+below the target, because the clock tree and the repairs after placement
+still add cells.
+
+Channels
+~~~~~~~~
+
+The four ``fex_group`` instances must stand in one row. The gap between
+each pair of neighbours, the gaps from the outer instances to the west and
+east core edges, and the gap from each instance to the south core edge must
+not exceed 40 um. The north side of the row faces the top strip and is not
+a channel.
+
+Strip windows
+~~~~~~~~~~~~~
+
+The strip is the core above the top edge of the partitions. Windows of
+500 um are stepped by 100 um along it, and the last window ends at the
+east core edge. In each window the standard-cell area, clipped to the
+window, is divided by the window's area less the hit-buffer SRAMs grown by
+the top's macro halo. The placed-design check in continuous integration
+takes its utilization and strip figures from the same code.
+
+Scan chains
+~~~~~~~~~~~
+
+Chains are traced in the netlist, not taken from the layout flow's report.
+Each chain starts at ``test_scan_in[i]`` and follows scan data from each
+flop's ``Q`` to the next flop's ``SCD`` through buffers and inverters until
+it reaches ``test_scan_out[i]``. At the top a group chain is followed
+through its ``fex_group`` instance, with the flops that the partition
+netlist gives for that chain, and through the isolation clamp, which is
+the only gate that a chain may pass. The rules are as follows.
+
+* The partition has 6 chains and the top 29, in the order of the
+  specification's section Scan, and each chain ends at the output port of
+  its own index.
+* Each chain holds at most 1,300 flops, and every flop on it is clocked
+  from the chain's planned clock port, traced back through buffers,
+  inverters and clock gates.
+* No chain ends on a synchronizer's first stage, which is the flop named
+  ``stage1`` in ``sync_2ff`` and ``reset_sync``. The check fails when it
+  finds no such flop at a level, since the rule could not then be applied.
+* Every scan flop is on a chain, and no flop without scan remains.
+* ``test_scan_en`` reaches the ``SCE`` pin of every scan flop through
+  buffers only, and no net of that tree drives more than 8 loads, which is
+  the library's fanout limit.
+
+The check writes the traced length and polarity of every chain for the
+shift simulation.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+The testbench ``tb/scan/scan_tb.sv`` runs a netlist in the four-state
+simulator with the kit's cell and SRAM models and no timing. The partition
+run loads the partition netlist. The top run loads the top netlist with the
+partition netlist for its four instances, so that all 29 chains shift at
+once. ``test_mode`` and ``test_scan_en`` are held at 1, both clocks run
+together at 40 ns, the resets are released and every other input is low.
+The flops start unknown.
+
+Each chain receives all ones, then all zeros, then alternating bits, each
+for its length plus 16 cycles, and then ones until the last alternating bit
+has left. Just before each rising edge, from the cycle that equals the
+chain's length on, the output must equal the input bit applied that many
+cycles earlier. An unknown output, or a chain one flop shorter or longer,
+therefore fails. The run prints one line for each chain and ends with
+``SCAN PASS`` or ``SCAN FAIL``.
+
+Bad copies
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - spoiled copy
+     - expected line
+   * - ``check-utilization-bad``
+     - partition DEF without every second standard cell
+     - ``FAIL  fex_group: utilization`` below 40%
+   * - ``check-channels-bad``
+     - top DEF with ``u_group3`` moved 25 um east
+     - ``FAIL  channel u_group2 to u_group3:`` 25 um wider than placed
+   * - ``check-strip-bad``
+     - top DEF with 4,000 cells from east of x = 1,000 um moved into the
+       west end of the strip
+     - ``FAIL  window 0 to 500 um``
+   * - ``check-scan-bad``
+     - partition netlist with chains 0 to 2 spliced into chain 0
+     - ``FAIL  chain 0:`` with more than 1,300 flops
+   * - ``check-scan-bad``
+     - partition netlist with a reset synchronizer's first stage moved to
+       the end of its chain
+     - ``FAIL  chain`` ending ``on the synchronizer stage``
+   * - ``scan-sim-bad``
+     - partition chain lengths one flop longer than traced
+     - ``FAIL  chain 0:`` with one flop more expected than traced
