@@ -311,3 +311,128 @@ Bad copies
    * - ``scan-sim-bad``
      - partition chain lengths one flop longer than traced
      - ``FAIL  chain 0:`` with one flop more expected than traced
+
+Netlist simulations
+-------------------
+
+The testbenches in ``tb/netlist`` run the layout netlists in the four-state
+simulator with the kit's cell and SRAM models and no timing. The top's
+netlist is loaded with the partition netlist for its four instances. The
+runs take the final netlist of each level from the layout build, and the
+placed one until routing has written it (``NETSIM_TOP_NETLIST`` and
+``NETSIM_GROUP_NETLIST`` select others). A missing netlist fails the run.
+``test_mode``, ``test_scan_en`` and ``test_scan_in`` are held low
+throughout, and every flop and memory starts unknown.
+
+``make netsim`` runs the three checks below, ``make netsim-bad`` gives each
+a deliberate fault and passes only when the check fails with the expected
+line, and ``make netsim-rtl`` runs the top-level bench on the RTL, where it
+must pass as well.
+
+Outputs that must be known
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Outputs are checked at both edges of every ``clk_core`` cycle. A data bus
+is exempt while its valid is low. The scan outputs count as data of the
+shift mode, because they show the last flop of each chain and several
+chains end on a data flop without reset. While ``pwr_sw_en`` is low the
+clamps must still hold the group bits of ``test_scan_out`` at 0, so those
+are checked then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - known at every edge
+     - known while
+   * - ``noatak_fex``
+     - ``ro_valid``, ``ro_last``, ``reg_ack``, ``pwr_sw_en``,
+       ``test_mbist_done``, ``test_mbist_fail``
+     - ``ro_data`` with ``ro_valid`` high, ``reg_rdata`` with ``reg_ack``
+       high after a read, ``test_scan_out[23:0]`` with ``pwr_sw_en`` low
+   * - ``fex_group``
+     - ``tpl_ack``, ``raw_req_ready``, ``raw_word_valid``, ``raw_word_ok``,
+       ``raw_word_last``, ``hit_valid``, ``hit_lost``, ``bist_pass``
+     - ``raw_word_data`` with ``raw_word_valid`` high, ``hit_data`` with
+       ``hit_valid`` high
+
+Checks
+~~~~~~
+
+Reset (``netsim-reset``). At the top both resets are asserted at time 0
+while ``adc_data``, ``trig_time``, ``ro_ready`` and the register inputs are
+unknown. Checking starts two ``clk_hk`` edges later, the resets are
+released two edges after that (about 190 ns), and the run continues for
+600 ``clk_core`` cycles with reads of ``ID`` and ``PWR_STATUS`` (OFF). The partition is held in
+``rst_n`` for 16 cycles with its configuration inputs at their reset values
+and ``adc_data`` unknown. Checking starts at the second edge of the reset
+and lasts 500 cycles after the release.
+
+Power-down and power-up (``netsim-power``). Every output port of the four
+``fex_group`` instances is forced unknown whenever VDD_SW is off: from
+power-on, and in a power-down from the ``clk_hk`` edge that engages the
+clamps, until ``PWR_RAMP`` cycles after ``pwr_sw_en`` rises. The groups
+share VDD_SW, so all four are forced together. While they are off every
+word of their memories is made unknown, since the templates and ring
+buffers are lost with the supply. The run powers the groups up, loads the
+template of channel 3 and plays case ``power_up`` of the top-level
+testbench, in which channel 3 pulses and channel 5 is enabled without a
+template. It then powers the groups down, sends four triggers, which must
+give four frames and eight raw blocks, powers up, loads the
+template again and plays the case once more. Both plays must give the
+case's 12 frames, 27 records and 24 raw blocks word for word.
+
+The outputs are forced from the clamps' engagement rather than from the
+fall of the up flag, because the group is still powered until
+``pwr_sw_en`` falls. The hit merge counts the hits and lost-hit pulses of
+a group whose flag is low as lost hits until the clamps engage, so outputs
+forced four ``clk_hk`` cycles earlier reach the trailers' incomplete flag.
+
+Memory BIST (``netsim-bist``). After power-on and power-up, ``test_mbist``
+is raised. ``test_mbist_done`` must rise within 6,180 cycles with
+``test_mbist_fail`` low, and ``BIST_PASS`` must read 0x3FFF. A failing run
+names each memory whose flag is clear.
+
+.. list-table:: Faults
+   :header-rows: 1
+
+   * - target
+     - fault
+     - expected line
+   * - ``netsim-reset-bad``
+     - reset of the flop behind ``bist_pass[0]`` of the partition, and
+       behind ``test_mbist_done`` of the top, tied inactive in a copy of
+       the netlist
+     - ``bist_pass ... is unknown``, ``test_mbist_done is unknown``
+   * - ``netsim-power-bad``
+     - the sequencer's clamp flop held at released
+     - ``test_scan_out ... with the groups off is unknown``
+   * - ``netsim-bist-bad``
+     - the template memory of strip 1 in ``u_group2`` replaced by a model
+       with bit 21 of word 37 stuck at 0
+     - ``failing memories: u_group2 template of strip 1``
+
+Results
+~~~~~~~
+
+.. list-table:: Placed netlists of both levels (layout seed 1), two threads
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - reset, partition and top
+     - pass
+     - 1 s each
+   * - power-down and power-up
+     - pass, 24 frames and 48 raw blocks compared
+     - 12 s
+   * - BIST
+     - pass, done after 5,782 cycles
+     - 4 s
+   * - each fault
+     - caught with the expected line
+     - 1 to 17 s
+
+The routed netlists have not been simulated yet, and no run includes
+timing.
