@@ -14,6 +14,7 @@ import readers  # noqa: E402
 BUFFER = re.compile(r"sg13g2_(buf|dlygate|dlyb)")
 INVERTER = re.compile(r"sg13g2_inv")
 CLOCK_GATE = re.compile(r"sg13g2_(s?lgcp)")
+ANTENNA = re.compile(r"sg13g2_antenna")
 
 
 class Netlist:
@@ -97,6 +98,8 @@ class Netlist:
             ports.extend((port, inverted) for port in self.port_of.get(current, []) if self.ports[port] == "output")
             for instance, pin in self.loads.get(current, []):
                 master = self.masters[instance]
+                if ANTENNA.match(master):
+                    continue
                 if pin == "A" and (BUFFER.match(master) or INVERTER.match(master)):
                     output = self.pin_net.get((instance, "X")) or self.pin_net.get((instance, "Y"))
                     if output:
@@ -217,7 +220,7 @@ def scan_enable_tree(netlist, lef, port):
         net, inverted = todo.pop()
         if net in nets:
             continue
-        loads = netlist.loads.get(net, [])
+        loads = [(i, p) for i, p in netlist.loads.get(net, []) if not ANTENNA.match(netlist.masters[i])]
         nets[net] = len(loads)
         for instance, pin in loads:
             master = netlist.masters[instance]
