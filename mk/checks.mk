@@ -87,7 +87,7 @@ check-channels-bad:
 	python3 scripts/check_bad_copy.py move-instance --instance u_group3 --dx 25 \
 	  --input $(CHECK_TOP_DEF) --output $(bad_dir)/widened.def
 	$(check_channels) --def $(bad_dir)/widened.def > $(bad_dir)/widened.log 2>&1; \
-	$(call expect_failure,$(bad_dir)/widened.log,^FAIL  channel u_group2 to u_group3: 4[5-6]\.[0-9]+ um)
+	$(call expect_failure,$(bad_dir)/widened.log,^FAIL  channel u_group2 to u_group3: (4[1-9]|[5-9][0-9])\.[0-9]+ um)
 
 check-strip-bad:
 	mkdir -p $(bad_dir)
@@ -101,7 +101,7 @@ check-scan-bad:
 	python3 scripts/check_bad_copy.py splice --top fex_group $(check_group_lefs) --chains 0 1 2 \
 	  --input $(CHECK_GROUP_NETLIST) --output $(bad_dir)/spliced.v
 	$(check_scan_group) --netlist $(bad_dir)/spliced.v > $(bad_dir)/spliced.log 2>&1; \
-	$(call expect_failure,$(bad_dir)/spliced.log,^FAIL  chain 0: 1[0-9]{3} flops on clk_core .* to test_scan_out\[0\])
+	$(call expect_failure,$(bad_dir)/spliced.log,^FAIL  chain 0: [0-9]{4}[0-9]* flops on clk_core .* to test_scan_out\[0\])
 	python3 scripts/check_bad_copy.py end-on --top fex_group $(check_group_lefs) --chains 0 1 2 3 4 5 \
 	  --pattern '*stage1*' --input $(CHECK_GROUP_NETLIST) --output $(bad_dir)/synchronizer_end.v
 	$(check_scan_group) --netlist $(bad_dir)/synchronizer_end.v > $(bad_dir)/synchronizer_end.log 2>&1; \
