@@ -173,10 +173,11 @@ def trace(netlist, lef, scan_in, scan_out, block_chains):
             chain.inverted ^= outs[0][1]
             return chain
         if not nexts:
-            # a gate with one load on the chain, such as an isolation clamp that test_mode holds open
+            # one gate behind a partition, the isolation clamp that test_mode holds open
             gates = [(i, p, inv) for i, p, inv in loads if lef.get(netlist.masters[i]) is not None
                      and lef[netlist.masters[i]].kind == "CORE" and not is_scan_flop(lef, netlist.masters[i])]
-            outputs = netlist.output_of(gates[0][0]) if len(gates) == 1 and len(loads) == 1 else []
+            single = len(gates) == 1 and len(loads) == 1 and chain.inner and not chain.gates
+            outputs = netlist.output_of(gates[0][0]) if single else []
             if len(outputs) != 1:
                 chain.problem = f"stops at {', '.join(f'{i}/{p}' for i, p, _ in loads[:3]) or 'an open net'}"
                 return chain
