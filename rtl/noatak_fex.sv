@@ -142,9 +142,6 @@ module noatak_fex
 
   // group inputs from flops above each group
   logic [GROUPS-1:0] group_tpl_req;
-  logic [GROUPS-1:0][1:0] group_tpl_strip;
-  logic [GROUPS-1:0][5:0] group_tpl_addr;
-  logic [GROUPS-1:0][63:0] group_tpl_data;
   logic [GROUPS-1:0] group_bist_geom;
   logic [GROUPS-1:0] group_bist_port;
   logic [GROUPS-1:0][1:0] group_bist_op;
@@ -440,9 +437,9 @@ module noatak_fex
     .ts_time(group_time[0*TIME_BITS +: TIME_BITS]),
     .cfg_strip(cfg_strip[0*STRIPS*STRIP_CFG_BITS +: STRIPS*STRIP_CFG_BITS]),
     .tpl_req(group_tpl_req[0]),
-    .tpl_strip(group_tpl_strip[0]),
-    .tpl_addr(group_tpl_addr[0]),
-    .tpl_data(group_tpl_data[0]),
+    .tpl_strip(tpl_strip),
+    .tpl_addr(tpl_addr),
+    .tpl_data(tpl_data),
     .tpl_ack(group_tpl_ack[0]),
     .raw_req_valid(group_raw_req_valid[0]),
     .raw_req_ring(group_raw_req_ring[0]),
@@ -477,9 +474,9 @@ module noatak_fex
     .ts_time(group_time[1*TIME_BITS +: TIME_BITS]),
     .cfg_strip(cfg_strip[1*STRIPS*STRIP_CFG_BITS +: STRIPS*STRIP_CFG_BITS]),
     .tpl_req(group_tpl_req[1]),
-    .tpl_strip(group_tpl_strip[1]),
-    .tpl_addr(group_tpl_addr[1]),
-    .tpl_data(group_tpl_data[1]),
+    .tpl_strip(tpl_strip),
+    .tpl_addr(tpl_addr),
+    .tpl_data(tpl_data),
     .tpl_ack(group_tpl_ack[1]),
     .raw_req_valid(group_raw_req_valid[1]),
     .raw_req_ring(group_raw_req_ring[1]),
@@ -514,9 +511,9 @@ module noatak_fex
     .ts_time(group_time[2*TIME_BITS +: TIME_BITS]),
     .cfg_strip(cfg_strip[2*STRIPS*STRIP_CFG_BITS +: STRIPS*STRIP_CFG_BITS]),
     .tpl_req(group_tpl_req[2]),
-    .tpl_strip(group_tpl_strip[2]),
-    .tpl_addr(group_tpl_addr[2]),
-    .tpl_data(group_tpl_data[2]),
+    .tpl_strip(tpl_strip),
+    .tpl_addr(tpl_addr),
+    .tpl_data(tpl_data),
     .tpl_ack(group_tpl_ack[2]),
     .raw_req_valid(group_raw_req_valid[2]),
     .raw_req_ring(group_raw_req_ring[2]),
@@ -551,9 +548,9 @@ module noatak_fex
     .ts_time(group_time[3*TIME_BITS +: TIME_BITS]),
     .cfg_strip(cfg_strip[3*STRIPS*STRIP_CFG_BITS +: STRIPS*STRIP_CFG_BITS]),
     .tpl_req(group_tpl_req[3]),
-    .tpl_strip(group_tpl_strip[3]),
-    .tpl_addr(group_tpl_addr[3]),
-    .tpl_data(group_tpl_data[3]),
+    .tpl_strip(tpl_strip),
+    .tpl_addr(tpl_addr),
+    .tpl_data(tpl_data),
     .tpl_ack(group_tpl_ack[3]),
     .raw_req_valid(group_raw_req_valid[3]),
     .raw_req_ring(group_raw_req_ring[3]),
@@ -594,9 +591,6 @@ module noatak_fex
     logic hit_lost;
     logic [GROUP_MEMS-1:0] pass_clamped;
     logic tpl_req_reg;
-    logic [1:0] tpl_strip_reg;
-    logic [5:0] tpl_addr_reg;
-    logic [63:0] tpl_data_reg;
     logic bist_geom_reg;
     logic bist_port_reg;
     logic [1:0] bist_op_reg;
@@ -617,15 +611,14 @@ module noatak_fex
       .rst_out_n(group_rst_n[group])
     );
 
-    // Template writes and the BIST operation are registered once more above
-    // the group, because the group's input budget leaves no room for the wire
-    // from the west end or from the configuration registers.
+    // The template request and the BIST operation are registered once more
+    // above the group, because the group's input budget leaves no room for
+    // the wire from the west end. Template strip, address and data come
+    // straight from the template registers, which hold still while a request
+    // is pending.
     always_ff @(posedge clk_core or negedge core_rst_n) begin
       if (!core_rst_n) begin
         tpl_req_reg <= 1'b0;
-        tpl_strip_reg <= '0;
-        tpl_addr_reg <= '0;
-        tpl_data_reg <= '0;
         bist_geom_reg <= 1'b0;
         bist_port_reg <= 1'b0;
         bist_op_reg <= BIST_IDLE;
@@ -634,9 +627,6 @@ module noatak_fex
         bist_clear_reg <= 1'b0;
       end else begin
         tpl_req_reg <= tpl_req[group];
-        tpl_strip_reg <= tpl_strip;
-        tpl_addr_reg <= tpl_addr;
-        tpl_data_reg <= tpl_data;
         bist_geom_reg <= bist_geom;
         bist_port_reg <= bist_port;
         bist_op_reg <= bist_op;
@@ -647,9 +637,6 @@ module noatak_fex
     end
 
     assign group_tpl_req[group] = tpl_req_reg;
-    assign group_tpl_strip[group] = tpl_strip_reg;
-    assign group_tpl_addr[group] = tpl_addr_reg;
-    assign group_tpl_data[group] = tpl_data_reg;
     assign group_bist_geom[group] = bist_geom_reg;
     assign group_bist_port[group] = bist_port_reg;
     assign group_bist_op[group] = bist_op_reg;
