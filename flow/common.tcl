@@ -147,3 +147,53 @@ proc report_stage {name} {
   report_tns
   report_design_area
 }
+
+# The partition's abstract states no antenna figures, so a net that crosses
+# its edge can break the rule in the GDS while the router's check passes.
+# Each input pin of a partition, and each gate that a partition drives, gets
+# a diode beside it before global routing.
+proc protect_block_pins {instances diode} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $diode]
+  set core [$block getCoreArea]
+  set count 0
+  set places {}
+  foreach name $instances {
+    set instance [$block findInst $name]
+    foreach iterm [$instance getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        lappend places $net [$iterm getBBox]
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && [[$load getInst] getMaster] ne [$instance getMaster]} {
+            lappend places $net [$load getBBox]
+          }
+        }
+      }
+    }
+  }
+  foreach {net box} $places {
+    set x [expr {max([$core xMin], min([$core xMax] - 2000, ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - 4000, ([$box yMin] + [$box yMax]) / 2))}]
+    set cell [odb::dbInst_create $block $master "block_antenna_$count"]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    incr count
+  }
+  puts "block pin diodes: $count"
+}
+
+# a box in which placement keeps at most this share of the area
+proc add_partial_blockage {box density} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $box x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setMaxDensity $density
+}

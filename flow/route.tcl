@@ -7,6 +7,12 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+if {[info exists BLOCK_INSTANCES]} {
+  protect_block_pins $BLOCK_INSTANCES $ANTENNA_DIODE
+  global_connect
+  detailed_placement
+}
+
 # global route
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 foreach {layer share} $ROUTING_ADJUSTMENTS {

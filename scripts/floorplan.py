@@ -268,6 +268,24 @@ def plan_group(settings, netlist, lef):
     plan["channel"] = channel
     plan["regions"] = regions
 
+    # Wires into the memory pins enter each pin-side gap from its west mouth,
+    # where global routing overflowed under full rows. The placer keeps the
+    # cells there thinner.
+    depth, mouth_density = (float(v) for v in settings["MOUTH_BLOCKAGE"].split())
+    column = sorted(places, key=lambda place: place[3])
+    mouths = []
+    for below, above in zip(column, column[1:]):
+        if above[4] != "R0":
+            continue
+        low = below[3] + lef[below[1]].height
+        high = above[3]
+        west = min(below[2], above[2]) - halo_x
+        east = max(below[2], above[2]) - halo_x
+        box = (snap(max(core_llx, west - depth)), snap(low), snap(east), snap(high))
+        mouths.append(list(box))
+        lines.append(f"add_partial_blockage {{{' '.join(f'{v:.3f}' for v in box)}}} {mouth_density:g}")
+    plan["mouths"] = mouths
+
     pins = pin_commands(settings, netlist, die_width, die_height, core_llx, core_urx - widest - halo_x)
     return plan, lines, pins
 

@@ -11,6 +11,8 @@ set MACRO_CHANNEL 80
 set CHANNEL_DENSITY 0.6
 set MIN_PIN_CHANNEL 40
 set MACRO_TEMPLATE RM_IHPSG13_1P_64x64_c2_bm_bist
+# depth west of the column and the share of it that cells may fill
+set MOUTH_BLOCKAGE {120 50}
 set MACRO_RING RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # pins

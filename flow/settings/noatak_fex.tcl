@@ -84,12 +84,14 @@ set PDN_TM2_PITCH 40.0
 # The clock tree will clock every memory this much ahead of the flops, so
 # placement times the memory pins with that advance.
 set MEMORY_CLOCK_ADVANCE 0.8
-# Global placement spreads the strip to 60%, which leaves room in every 500 um
+# Global placement spreads the strip to 55%, which leaves room in every 500 um
 # window for the buffers that repair adds.
-set PLACE_DENSITY 0.6
+set PLACE_DENSITY 0.55
 # The placer may not add buffers of its own until repair, because they join no
-# region and the regions leave the rest of the strip little room.
-set GLOBAL_PLACEMENT_ARGS {-keep_resize_below_overflow 0}
+# region and the regions leave the rest of the strip little room. It swells
+# cells where routes crowd: placed for wire length alone, the hub packed under
+# the hit-buffer memories and global routing overflowed by 88,000 tracks there.
+set GLOBAL_PLACEMENT_ARGS {-keep_resize_below_overflow 0 -routability_driven}
 # Long nets across the strip are cut every 400 um. Without a limit repair strung
 # the register and BIST broadcasts through small buffers that ran back and forth
 # along the strip (6.7 ns of buffers against 0.6 ns of ideal wire).

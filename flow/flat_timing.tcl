@@ -1,0 +1,34 @@
+# Timing across both levels: the top's final netlist with each partition
+# instance read from the partition's own netlist and parasitics.
+set platform_dir $::env(PLATFORM_DIR)
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set names [dict create slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C} typ {typ_1p20V_25C typ_1p20V_25C}]
+lassign [dict get $names $corner] cell_corner memory_corner
+
+read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
+foreach macro $::env(MACROS) {
+  set view $platform_dir/lib/${macro}_$memory_corner.lib
+  if {![file exists $view]} {
+    set view $sram_dir/lib/${macro}_$memory_corner.lib
+  }
+  read_liberty $view
+}
+read_verilog $::env(GROUP_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design noatak_fex
+
+read_sdc constraints/noatak_fex_$mode.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(TOP_SPEF)
+foreach instance {u_group0 u_group1 u_group2 u_group3} {
+  read_spef -path $instance $::env(GROUP_SPEF)
+}
+
+set report $::env(REPORT)
+report_checks -path_delay max -group_path_count 3 -digits 3 > $report.setup.rpt
+report_checks -path_delay min -group_path_count 3 -digits 3 > $report.hold.rpt
+set summary [open $report.txt w]
+puts $summary "$mode $corner setup_wns_ns [format %.3f [sta::worst_slack -max]] setup_tns_ns [format %.2f [sta::total_negative_slack -max]] hold_wns_ns [format %.3f [sta::worst_slack -min]] hold_tns_ns [format %.2f [sta::total_negative_slack -min]]"
+close $summary
