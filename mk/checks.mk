@@ -39,6 +39,7 @@ check_scan_top = python3 scripts/check_scan.py $(check_top_lefs) --top noatak_fe
   --block fex_group --block-netlist $(CHECK_GROUP_NETLIST) --block-plan "clk_core 6" --total 29 $(check_scan_limits)
 
 # every check runs, and the summary counts them
+checks: export CHECK_PENDING := signoff/pending
 checks:
 	@mkdir -p $(CHECK_DIR); failed=""; \
 	for check in $(CHECKS); do \

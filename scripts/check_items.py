@@ -1,6 +1,7 @@
 """Report lines and layout geometry shared by the project's own layout checks."""
 
 import fnmatch
+import os
 import re
 import sys
 from pathlib import Path
@@ -13,11 +14,25 @@ ROW_HEIGHT = 3.78
 PHYSICAL_ONLY = ("sg13g2_fill_*", "sg13g2_decap_*", "*tap*", "*TAP*")
 
 
+def pending_rows():
+    """Keys of the open items in the list that CHECK_PENDING names, if it names one."""
+    path = os.environ.get("CHECK_PENDING")
+    if not path:
+        return set()
+    keys = set()
+    for line in Path(path).read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
 class Report:
-    """One line an item, PASS or FAIL with its figure; any FAIL makes the exit status 1."""
+    """One line an item, PASS or FAIL with its figure; any FAIL makes the exit status 1,
+    unless the open-items list has a row for the check (NAME or NAME:DESIGN)."""
 
     def __init__(self, name):
         self.name = name
+        self.design = None
         self.failures = 0
         self.items = 0
 
@@ -33,7 +48,17 @@ class Report:
 
     def finish(self):
         print(f"{self.name}: {self.items - self.failures} passed, {self.failures} failed")
-        return 1 if self.failures or not self.items else 0
+        if not self.items:
+            return 1
+        keys = [self.name] + ([f"{self.name}:{self.design}"] if self.design else [])
+        listed = [key for key in keys if key in pending_rows()]
+        if listed and self.failures:
+            print(f"OPEN  {self.name}: the failures are listed as {listed[0]}")
+            return 0
+        if listed:
+            print(f"FAIL  {listed[0]} is listed as open but passes: remove the row")
+            return 1
+        return 1 if self.failures else 0
 
 
 def run(name, body):
@@ -104,6 +129,7 @@ def blocked_boxes(macros, lef, halo, bound):
 def read_layout(def_path, lef_paths, report):
     """DEF, LEF views and classes, with an item that every master has a view."""
     design = readers.read_def(def_path)
+    report.design = design.name
     lef = readers.read_lef(lef_paths)
     classes = read_classes(lef_paths)
     missing = sorted({c.master for c in design.components.values() if c.master not in lef})

@@ -255,6 +255,7 @@ def main():
     args = parser.parse_args()
 
     def body(report):
+        report.design = args.top
         lef = readers.read_lef(args.lef)
         blocks, block_chains, inner_chains = {}, {}, {}
         if args.block:
