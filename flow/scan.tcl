@@ -53,6 +53,9 @@ proc free_port {name} {
     return
   }
   $bterm disconnect
+  # A tie net that also feeds other pins keeps its cells, but not the port's
+  # name, which would make it read as the port's net in a DEF.
+  $net rename "[string map {[ _ ] {}} $name]_tie"
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
     set drivers {}
     set loads 0

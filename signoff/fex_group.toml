@@ -71,3 +71,8 @@ reason = "the scan ports stand in the RTL with outputs tied low, and the chains 
 scheme = "static"
 from = ["test_mode", "test_scan_en", "bist_en"]
 reason = "test inputs follow top-level pins that change only between test modes"
+
+[[allow]]
+what = "unread_input"
+names = ["raw_req_ring"]
+reason = "the ring select of a raw request picks one of STRIPS / 2 ring buffers; with STRIPS = 2 a group has one ring, and the port stays so that the top's interface is the same for every STRIPS"
