@@ -335,14 +335,17 @@ three ``clk_core`` cycles after it rises, so at least 4 ``clk_hk`` cycles
 (200 ns) after the clamps released. The channel enables follow one
 ``clk_core`` cycle later.
 
-Power-down follows a write of 0. The up flag falls one cycle after the
-edge that took the write. Counted from the fall of the up flag, the clamps
+Power-down follows a write of 0. The up flag falls on the second
+``clk_hk`` edge after the edge that took the write, one edge after
+``reg_ack`` rises. Counted from the fall of the up flag, the clamps
 engage after 4 cycles, the group reset is asserted after 5 and
 ``pwr_sw_en`` falls after 6. clk_core sees the flag fall within three
 ``clk_core`` cycles (19 ns), which is at least 181 ns before the clamps
-engage, and the channel enables fall in the next cycle. Hit merge and raw
-collection stop reading a group while its synchronized flag is low, so no
-value that a clamp cuts is taken.
+engage, and the channel enables fall in the next cycle. While a group's
+synchronized flag is low, hit merge writes none of its records into the
+merge buffer and counts each record it offers and each lost-hit pulse as a
+lost hit, and raw collection closes the group's blocks as empty flagged
+blocks, so no value that a clamp cuts reaches a frame.
 
 These margins hold while the ``clk_hk`` period is longer than three
 ``clk_core`` periods.
