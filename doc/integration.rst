@@ -436,3 +436,63 @@ Results
 
 The routed netlists have not been simulated yet, and no run includes
 timing.
+
+Equivalence
+-----------
+
+The synthesis netlist and the final layout netlist of each level are
+proven equal to the RTL. The partition is proven on its own, with its three
+SRAMs compared at their pins. At the top the four ``fex_group`` instances
+and the two hit-buffer SRAMs are black boxes compared at their pins, so the
+top's proof covers its own logic and the signals to and from each partition,
+and the partition's proof covers the rest. A proof passes only when it
+closes. A difference, a proof left open when its time runs out, or an input
+that cannot be read fails.
+
+``make equiv`` runs the four proofs, and ``make equiv-group`` and
+``make equiv-top`` run those of one level. ``EQUIV_STAGE`` selects another
+layout stage (``placed``, for instance) and ``EQUIV_LAYOUT_DIR`` another
+layout build. ``make equiv-bad`` turns one NAND gate of the partition's
+layout netlist into a NOR gate and passes only when the proof reports a
+difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - synthesis netlist
+     - layout netlist
+   * - ``test_scan_en``
+     - free
+     - held at 0
+   * - ``test_mode``, ``test_scan_in`` and the functional inputs
+     - free
+     - free
+   * - ``test_scan_out`` bits that end a stitched chain (all six in the
+       partition, bits 28 to 24 at the top)
+     - compared (low in both)
+     - tied low in a copy of the netlist, as the RTL drives them
+
+Bits 23 to 0 of the top's ``test_scan_out`` come from the partitions
+through the clamps, so they are compared at both stages. Registers are
+matched by what they store rather than one to one, and every power-up state
+of the netlist must act as some power-up state of the RTL. The RTL leaves a
+value unknown only where an index can pass the end of an array
+(``group_hit_merge`` and ``cf_timer``), and the netlist must agree whatever
+that value is. Fill and decap cells are dropped, and antenna diodes, which
+only load a net, are let off.
+
+The following are not covered by the proofs:
+
+* Glitches on clocks, clears and resets. The check for them is off at
+  both levels, because the peak finders' ``since_last`` counters, which reset to all
+  ones, are built as flops that reset to zero and hold the complement,
+  which the rule cannot match to the RTL, and because the top has two
+  clocks. The ``test_mode`` selection in ``reset_sync`` and the strips'
+  clock gates are therefore not checked for pulses here.
+* Crossings between ``clk_core`` and ``clk_hk``. Clock edges are taken as
+  ideal, so the synchronizers are proven as logic, not for
+  metastability or for the order of the two clocks' edges.
+* Scan shift and the order of the chains, which the sections Scan chains
+  and Scan shift simulation cover.
+* Timing, and the SRAMs beyond their pins.
