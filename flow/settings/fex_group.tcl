@@ -2,10 +2,13 @@ set DESIGN_NAME fex_group
 
 # floorplan
 set PLACE_SITE CoreSite
-set DIE_HEIGHT 870
+# Lower than the plan's 1,036 um and wider, so that the top's strip can be
+# taller within the 4.5:1 outline.
+set DIE_HEIGHT 820
 set CORE_MARGIN 10
 set CORE_UTILIZATION 62
-set CELL_GROWTH 8
+# measured from synthesis to the routed partition (57.4% to 64.1% in route-1)
+set CELL_GROWTH 12
 set MACRO_HALO {5 5}
 set MACRO_CHANNEL 80
 set CHANNEL_DENSITY 0.6
