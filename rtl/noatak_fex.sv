@@ -140,14 +140,14 @@ module noatak_fex
   logic [GROUPS*GROUP_MEMS-1:0] group_bist_pass;
   logic [GROUPS*SCAN_GROUP-1:0] group_scan_out;
 
-  // group inputs from flops above each group
+  // group inputs from the top's flops
   logic [GROUPS-1:0] group_tpl_req;
-  logic [GROUPS-1:0] group_bist_geom;
-  logic [GROUPS-1:0] group_bist_port;
-  logic [GROUPS-1:0][1:0] group_bist_op;
-  logic [GROUPS-1:0][7:0] group_bist_addr;
-  logic [GROUPS-1:0] group_bist_data;
-  logic [GROUPS-1:0] group_bist_clear;
+  logic group_bist_geom;
+  logic group_bist_port;
+  logic [1:0] group_bist_op;
+  logic [7:0] group_bist_addr;
+  logic group_bist_data;
+  logic group_bist_clear;
   logic [GROUPS-1:0] group_raw_req_valid;
   logic [GROUPS-1:0] group_raw_req_ring;
   logic [GROUPS-1:0][TIME_BITS-1:0] group_raw_req_time;
@@ -429,6 +429,26 @@ module noatak_fex
     .ro_ready(ro_ready)
   );
 
+  // The BIST operation is registered once more on its way from the west end,
+  // and this one stage drives all four groups.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      group_bist_geom <= 1'b0;
+      group_bist_port <= 1'b0;
+      group_bist_op <= BIST_IDLE;
+      group_bist_addr <= '0;
+      group_bist_data <= 1'b0;
+      group_bist_clear <= 1'b0;
+    end else begin
+      group_bist_geom <= bist_geom;
+      group_bist_port <= bist_port;
+      group_bist_op <= bist_op;
+      group_bist_addr <= bist_addr;
+      group_bist_data <= bist_data;
+      group_bist_clear <= bist_clear;
+    end
+  end
+
   // channel groups, west to east
   fex_group u_group0 (
     .clk_core(clk_core),
@@ -454,12 +474,12 @@ module noatak_fex
     .hit_data(group_hit_data[0*GROUP_HIT_BITS +: GROUP_HIT_BITS]),
     .hit_lost(group_hit_lost[0]),
     .bist_en(test_mbist),
-    .bist_geom(group_bist_geom[0]),
-    .bist_port(group_bist_port[0]),
-    .bist_op(group_bist_op[0]),
-    .bist_addr(group_bist_addr[0]),
-    .bist_data(group_bist_data[0]),
-    .bist_clear(group_bist_clear[0]),
+    .bist_geom(group_bist_geom),
+    .bist_port(group_bist_port),
+    .bist_op(group_bist_op),
+    .bist_addr(group_bist_addr),
+    .bist_data(group_bist_data),
+    .bist_clear(group_bist_clear),
     .bist_pass(group_bist_pass[0*GROUP_MEMS +: GROUP_MEMS]),
     .test_mode(test_mode),
     .test_scan_en(test_scan_en),
@@ -491,12 +511,12 @@ module noatak_fex
     .hit_data(group_hit_data[1*GROUP_HIT_BITS +: GROUP_HIT_BITS]),
     .hit_lost(group_hit_lost[1]),
     .bist_en(test_mbist),
-    .bist_geom(group_bist_geom[1]),
-    .bist_port(group_bist_port[1]),
-    .bist_op(group_bist_op[1]),
-    .bist_addr(group_bist_addr[1]),
-    .bist_data(group_bist_data[1]),
-    .bist_clear(group_bist_clear[1]),
+    .bist_geom(group_bist_geom),
+    .bist_port(group_bist_port),
+    .bist_op(group_bist_op),
+    .bist_addr(group_bist_addr),
+    .bist_data(group_bist_data),
+    .bist_clear(group_bist_clear),
     .bist_pass(group_bist_pass[1*GROUP_MEMS +: GROUP_MEMS]),
     .test_mode(test_mode),
     .test_scan_en(test_scan_en),
@@ -528,12 +548,12 @@ module noatak_fex
     .hit_data(group_hit_data[2*GROUP_HIT_BITS +: GROUP_HIT_BITS]),
     .hit_lost(group_hit_lost[2]),
     .bist_en(test_mbist),
-    .bist_geom(group_bist_geom[2]),
-    .bist_port(group_bist_port[2]),
-    .bist_op(group_bist_op[2]),
-    .bist_addr(group_bist_addr[2]),
-    .bist_data(group_bist_data[2]),
-    .bist_clear(group_bist_clear[2]),
+    .bist_geom(group_bist_geom),
+    .bist_port(group_bist_port),
+    .bist_op(group_bist_op),
+    .bist_addr(group_bist_addr),
+    .bist_data(group_bist_data),
+    .bist_clear(group_bist_clear),
     .bist_pass(group_bist_pass[2*GROUP_MEMS +: GROUP_MEMS]),
     .test_mode(test_mode),
     .test_scan_en(test_scan_en),
@@ -565,12 +585,12 @@ module noatak_fex
     .hit_data(group_hit_data[3*GROUP_HIT_BITS +: GROUP_HIT_BITS]),
     .hit_lost(group_hit_lost[3]),
     .bist_en(test_mbist),
-    .bist_geom(group_bist_geom[3]),
-    .bist_port(group_bist_port[3]),
-    .bist_op(group_bist_op[3]),
-    .bist_addr(group_bist_addr[3]),
-    .bist_data(group_bist_data[3]),
-    .bist_clear(group_bist_clear[3]),
+    .bist_geom(group_bist_geom),
+    .bist_port(group_bist_port),
+    .bist_op(group_bist_op),
+    .bist_addr(group_bist_addr),
+    .bist_data(group_bist_data),
+    .bist_clear(group_bist_clear),
     .bist_pass(group_bist_pass[3*GROUP_MEMS +: GROUP_MEMS]),
     .test_mode(test_mode),
     .test_scan_en(test_scan_en),
@@ -591,12 +611,6 @@ module noatak_fex
     logic hit_lost;
     logic [GROUP_MEMS-1:0] pass_clamped;
     logic tpl_req_reg;
-    logic bist_geom_reg;
-    logic bist_port_reg;
-    logic [1:0] bist_op_reg;
-    logic [7:0] bist_addr_reg;
-    logic bist_data_reg;
-    logic bist_clear_reg;
     logic raw_req_valid_reg;
     logic raw_req_ring_reg;
     logic [TIME_BITS-1:0] raw_req_time_reg;
@@ -611,38 +625,20 @@ module noatak_fex
       .rst_out_n(group_rst_n[group])
     );
 
-    // The template request and the BIST operation are registered once more
-    // above the group, because the group's input budget leaves no room for
-    // the wire from the west end. Template strip, address and data come
-    // straight from the template registers, which hold still while a request
-    // is pending.
+    // The template request is registered once more above the group, because
+    // the group's input budget leaves no room for the wire from the
+    // configuration registers. Template strip, address and data come straight
+    // from the template registers, which hold still while a request is
+    // pending.
     always_ff @(posedge clk_core or negedge core_rst_n) begin
       if (!core_rst_n) begin
         tpl_req_reg <= 1'b0;
-        bist_geom_reg <= 1'b0;
-        bist_port_reg <= 1'b0;
-        bist_op_reg <= BIST_IDLE;
-        bist_addr_reg <= '0;
-        bist_data_reg <= 1'b0;
-        bist_clear_reg <= 1'b0;
       end else begin
         tpl_req_reg <= tpl_req[group];
-        bist_geom_reg <= bist_geom;
-        bist_port_reg <= bist_port;
-        bist_op_reg <= bist_op;
-        bist_addr_reg <= bist_addr;
-        bist_data_reg <= bist_data;
-        bist_clear_reg <= bist_clear;
       end
     end
 
     assign group_tpl_req[group] = tpl_req_reg;
-    assign group_bist_geom[group] = bist_geom_reg;
-    assign group_bist_port[group] = bist_port_reg;
-    assign group_bist_op[group] = bist_op_reg;
-    assign group_bist_addr[group] = bist_addr_reg;
-    assign group_bist_data[group] = bist_data_reg;
-    assign group_bist_clear[group] = bist_clear_reg;
 
     // Raw requests are registered above the group as well. The hub sends one
     // request word to every group, and each group's flops load it with their
