@@ -374,6 +374,15 @@ def baseline():
     for start in (1000.5, 2000.25, 3100.0, 3700.75):
         case.pulse(1, start, 800)
 
+    # strips left disabled compare each sample with their pedestal, shown in
+    # the over-threshold flags of a staircase through the threshold
+    for channel, pedestal in ((0, 200), (3, 230), (4, 410), (6, 200)):
+        case.channel(channel, realistic(pedestal, enable=0, template_valid=0, baseline_threshold=30), templates,
+                     load=False)
+        for window in (3, 11):
+            for step in range(16):
+                case.set_sample(channel, 256 * window + step, pedestal - 10 + 5 * step)
+
     case.pre, case.post = 0, 256
     case.raw_pre, case.raw_length, case.raw_mask = 0, 16, ALL_RINGS
     tiling_triggers(case, 256, 23, 30)
@@ -467,7 +476,12 @@ def charge():
                  ZERO_TEMPLATES)
     case.channel(4, realistic(3000, charge_pre=8, charge_post=55, holdoff=63, peak_threshold=50, **flat),
                  ZERO_TEMPLATES)
-    case.channel(6, realistic(100, pz_k=0, charge_pre=4, charge_post=40), pulse_templates(0))
+    case.channel(7, realistic(100, pz_k=0, charge_pre=4, charge_post=40), pulse_templates(0))
+    # windows one short of the longest, and the longest reached by clamping
+    case.channel(0, realistic(100, charge_pre=8, charge_post=54, holdoff=4, peak_threshold=50, **flat),
+                 RAISING_TEMPLATES)
+    case.channel(6, realistic(100, charge_pre=15, charge_post=63, holdoff=4, peak_threshold=50, **flat),
+                 RAISING_TEMPLATES)
 
     # positive sums: the peak sample and a flat tail, every sample over the threshold
     positive = [1, 15, 16, 0xFF, 0x100, 0x7FF, 0xFFF, 0x1000, 0x1227, 0x1228, 0x1229, 0x1237, 0x1238,
@@ -500,11 +514,51 @@ def charge():
 
     # a real template, so that the own corrections enter the sum
     for k, start in enumerate(range(300, 5000, 230)):
-        case.pulse(6, start + 0.3 * (k % 4), 300 + 180 * k)
+        case.pulse(7, start + 0.3 * (k % 4), 300 + 180 * k)
+
+    # exponent 5 and the carry out of exponent 4, measured over three raising templates
+    for channel in (0, 6):
+        first = 300
+        for gap, target in ((25, 0x140800), (25, 0x141800), (25, 0x1407FF), (25, 0x141801), (25, 0x13FFFF),
+                            (37, 0xFFF80), (37, 0xFFF7F)):
+            large_sum(case, channel, first, gap, target)
+            first += 200
 
     case.pre, case.post = 0, 256
     tiling_triggers(case, 256, 21, 20)
     return case
+
+
+# Every tap is -2, so each subtracted peak raises the residual by twice its
+# amplitude for 64 samples. Three of them lift a fourth peak's sum above 2^20.
+RAISING_TEMPLATES = taps_to_words([[-32768] * TEMPLATE_TAPS for _ in range(4)])
+
+
+def large_sum(case, channel, first, gap, target):
+    """Single-sample peaks at first, first + 6 and first + 12, and one at first + gap whose sum is target.
+
+    The fourth finds three templates active, so it is measured on the raised
+    residual alone. The first peak's height sets the coarse sum and the
+    fourth one's the last few counts.
+    """
+    pedestal = case.configs[channel].pedestal
+    for offset in (6, 12):
+        case.set_sample(channel, first + offset, pedestal + 3000)
+    lead = pedestal + 3000
+    for _ in range(8):
+        case.set_sample(channel, first, lead)
+        case.set_sample(channel, first + gap, pedestal + 2000)
+        hits, _ = StripModel(case.configs[channel], case.templates[channel]).run(case.samples(channel), 0)
+        mine = [hit for hit in hits if hit.peak == first + gap]
+        if len(mine) != 1 or not mine[0].flag_third_template:
+            raise ValueError(f"charge case: no third-template peak at {first + gap}")
+        error = target - mine[0].charge_sum
+        if abs(error) < 1500:
+            break
+        lead += round(error / 104)
+        if not pedestal + 100 <= lead <= SAMPLE_MAX:
+            raise ValueError(f"charge case: {target:#x} out of reach at {first + gap}")
+    exact_charge(case, channel, first + gap, target, [], [])
 
 
 def place_peak(case, channel, peak, amplitude):
