@@ -25,7 +25,7 @@ netlist_noatak_fex := $(TOP_NETLIST)
 sdc_fex_group := $(GROUP_SDC)
 sdc_noatak_fex := $(TOP_SDC)
 views_fex_group :=
-views_noatak_fex := $(group_dir)/fex_group.lef $(group_dir)/fex_group_slow.lib
+views_noatak_fex := $(group_views)
 lefs_fex_group := $(layout_lefs)
 lefs_noatak_fex := $(layout_lefs) $(group_dir)/fex_group.lef
 block_env_noatak_fex := BLOCK_LEF=$(group_dir)/fex_group.lef BLOCK_LIB=$(group_dir)/fex_group_CORNER.lib
