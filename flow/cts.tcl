@@ -15,6 +15,13 @@ clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE -latency_as_skew {*
 set_propagated_clock [all_clocks]
 report_clock_latency -include_internal_latency > $::env(FLOW_DIR)/cts.latency.rpt
 
+# Port budgets count from the mean clock arrival at the registers, which only
+# the built tree gives, so the constraints are read again. Before this the
+# ports were timed from an ideal edge and hold repair padded every input.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
 estimate_parasitics -placement
 repair_design {*}$REPAIR_DESIGN_ARGS
 repair_timing -setup

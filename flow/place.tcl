@@ -16,6 +16,8 @@ if {[info exists PLACEMENT_ONLY_REGIONS]} {
   release_regions $PLACEMENT_ONLY_REGIONS
 }
 
+# a buffer at every port, as sign-off asks of each port that switches
+buffer_ports
 estimate_parasitics -placement
 repair_design {*}$REPAIR_DESIGN_ARGS
 repair_timing -setup

@@ -3,6 +3,7 @@ source [file dirname [info script]]/common.tcl
 read_lefs
 read_corner_libraries {slow fast}
 read_db $::env(FLOW_DIR)/cts.odb
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
