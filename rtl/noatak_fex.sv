@@ -149,9 +149,9 @@ module noatak_fex
   logic group_bist_data;
   logic group_bist_clear;
   logic [GROUPS-1:0] group_raw_req_valid;
-  logic [GROUPS-1:0] group_raw_req_ring;
-  logic [GROUPS-1:0][TIME_BITS-1:0] group_raw_req_time;
-  logic [GROUPS-1:0][4:0] group_raw_req_len;
+  logic group_raw_req_ring;
+  logic [TIME_BITS-1:0] group_raw_req_time;
+  logic [4:0] group_raw_req_len;
 
   // group outputs after the clamps and the top's flops
   logic [GROUPS-1:0] tpl_ack_q;
@@ -449,6 +449,16 @@ module noatak_fex
     end
   end
 
+  // The hub sends one raw request word to every group. It is registered once
+  // with any group's valid, and a group reads it only with its own.
+  always_ff @(posedge clk_core) begin
+    if (|raw_req_valid) begin
+      group_raw_req_ring <= raw_req_ring;
+      group_raw_req_time <= raw_req_time;
+      group_raw_req_len <= raw_req_len;
+    end
+  end
+
   // channel groups, west to east
   fex_group u_group0 (
     .clk_core(clk_core),
@@ -462,9 +472,9 @@ module noatak_fex
     .tpl_data(tpl_data),
     .tpl_ack(group_tpl_ack[0]),
     .raw_req_valid(group_raw_req_valid[0]),
-    .raw_req_ring(group_raw_req_ring[0]),
-    .raw_req_time(group_raw_req_time[0]),
-    .raw_req_len(group_raw_req_len[0]),
+    .raw_req_ring(group_raw_req_ring),
+    .raw_req_time(group_raw_req_time),
+    .raw_req_len(group_raw_req_len),
     .raw_req_ready(group_raw_req_ready[0]),
     .raw_word_valid(group_raw_word_valid[0]),
     .raw_word_data(group_raw_word_data[0*30 +: 30]),
@@ -499,9 +509,9 @@ module noatak_fex
     .tpl_data(tpl_data),
     .tpl_ack(group_tpl_ack[1]),
     .raw_req_valid(group_raw_req_valid[1]),
-    .raw_req_ring(group_raw_req_ring[1]),
-    .raw_req_time(group_raw_req_time[1]),
-    .raw_req_len(group_raw_req_len[1]),
+    .raw_req_ring(group_raw_req_ring),
+    .raw_req_time(group_raw_req_time),
+    .raw_req_len(group_raw_req_len),
     .raw_req_ready(group_raw_req_ready[1]),
     .raw_word_valid(group_raw_word_valid[1]),
     .raw_word_data(group_raw_word_data[1*30 +: 30]),
@@ -536,9 +546,9 @@ module noatak_fex
     .tpl_data(tpl_data),
     .tpl_ack(group_tpl_ack[2]),
     .raw_req_valid(group_raw_req_valid[2]),
-    .raw_req_ring(group_raw_req_ring[2]),
-    .raw_req_time(group_raw_req_time[2]),
-    .raw_req_len(group_raw_req_len[2]),
+    .raw_req_ring(group_raw_req_ring),
+    .raw_req_time(group_raw_req_time),
+    .raw_req_len(group_raw_req_len),
     .raw_req_ready(group_raw_req_ready[2]),
     .raw_word_valid(group_raw_word_valid[2]),
     .raw_word_data(group_raw_word_data[2*30 +: 30]),
@@ -573,9 +583,9 @@ module noatak_fex
     .tpl_data(tpl_data),
     .tpl_ack(group_tpl_ack[3]),
     .raw_req_valid(group_raw_req_valid[3]),
-    .raw_req_ring(group_raw_req_ring[3]),
-    .raw_req_time(group_raw_req_time[3]),
-    .raw_req_len(group_raw_req_len[3]),
+    .raw_req_ring(group_raw_req_ring),
+    .raw_req_time(group_raw_req_time),
+    .raw_req_len(group_raw_req_len),
     .raw_req_ready(group_raw_req_ready[3]),
     .raw_word_valid(group_raw_word_valid[3]),
     .raw_word_data(group_raw_word_data[3*30 +: 30]),
@@ -612,9 +622,6 @@ module noatak_fex
     logic [GROUP_MEMS-1:0] pass_clamped;
     logic tpl_req_reg;
     logic raw_req_valid_reg;
-    logic raw_req_ring_reg;
-    logic [TIME_BITS-1:0] raw_req_time_reg;
-    logic [4:0] raw_req_len_reg;
     logic tpl_ack_reg;
     logic [GROUP_MEMS-1:0] bist_pass_reg;
 
@@ -640,9 +647,7 @@ module noatak_fex
 
     assign group_tpl_req[group] = tpl_req_reg;
 
-    // Raw requests are registered above the group as well. The hub sends one
-    // request word to every group, and each group's flops load it with their
-    // own valid.
+    // raw request valid, above the group
     always_ff @(posedge clk_core or negedge core_rst_n) begin
       if (!core_rst_n) begin
         raw_req_valid_reg <= 1'b0;
@@ -651,18 +656,7 @@ module noatak_fex
       end
     end
 
-    always_ff @(posedge clk_core) begin
-      if (raw_req_valid[group]) begin
-        raw_req_ring_reg <= raw_req_ring;
-        raw_req_time_reg <= raw_req_time;
-        raw_req_len_reg <= raw_req_len;
-      end
-    end
-
     assign group_raw_req_valid[group] = raw_req_valid_reg;
-    assign group_raw_req_ring[group] = raw_req_ring_reg;
-    assign group_raw_req_time[group] = raw_req_time_reg;
-    assign group_raw_req_len[group] = raw_req_len_reg;
 
     iso_clamp u_iso_clamp (
       .clamp_n(clamp_n),
