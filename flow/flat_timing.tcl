@@ -19,6 +19,7 @@ read_verilog $::env(GROUP_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design noatak_fex
 
+set ::clock_tree_built 1
 read_sdc constraints/noatak_fex_$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(TOP_SPEF)
