@@ -312,6 +312,164 @@ Bad copies
      - partition chain lengths one flop longer than traced
      - ``FAIL  chain 0:`` with one flop more expected than traced
 
+Layout gate
+-----------
+
+Continuous integration holds the final layout of each level to the rules
+below. The gate reads ``final.odb`` of the level in sessions of the router
+on two threads. One session reads the constraints that the layout flow
+uses (``constraints/LEVEL.sdc``) and measures every item. One more session
+for each sign-off mode (``func``, ``shift`` and ``bist``, and ``standby``
+at the top) reads that mode's constraints for the two constraint items.
+Every session counts port budgets from the mean clock arrival at the
+registers, as the flow does once the clock tree stands. Each item prints
+one line that begins with PASS, FAIL or OPEN and gives its figure, and the
+gate exits with a non-zero status when any line is FAIL. An item that was
+not measured, because the layout is missing or a session stopped, fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - ``macros``
+     - every SRAM and partition instance lies inside the core with all four
+       edges on the 0.005 um manufacturing grid, is fixed, overlaps no
+       other, and stands in R0 or MX (SRAM) or R0 (partition)
+   * - ``supply``
+     - every power pin is on VDD_SW in the partition and on VDD_AON at the
+       top, except those of the partition instances, which are on VDD_SW,
+       and every ground pin is on VSS
+   * - ``unrouted``
+     - every net other than a supply net with two or more pins has a wire
+   * - ``drc``
+     - the router's own design-rule check of the layout leaves no marker
+   * - ``unmatched``
+     - no object query in the constraints of any mode finds nothing
+   * - ``unconstrained``
+     - no endpoint in any mode is left without a timing check
+   * - ``setup``, ``hold``
+     - worst slack at least 0 at the slow and at the fast corner, with the
+       layout's constraints and parasitics extracted from the layout
+
+Queries are counted while the constraints are read, so a query with
+``-quiet`` is never counted and constraints should not use one. The timer
+lists an endpoint whose hold check is cut, such as a scan enable pin, even
+when a ``set_max_delay`` bounds it for setup. Such an endpoint is counted
+as bounded, not as unconstrained. An input that loads nothing
+(``raw_req_ring`` with one ring buffer in the partition) has no path to
+time and is named without being counted.
+
+A failing item is reported OPEN when the open-items list
+``signoff/pending`` has a row ``flow_check:LEVEL`` for the whole level or
+``flow_check:LEVEL:ITEM`` for the item. A row over an item that passes
+fails, and so does a level row when no item of the level fails, so that a
+row is removed once its item is met.
+
+``make flow-check`` runs both levels, and ``make flow-check-fex_group`` and
+``make flow-check-noatak_fex`` run one. ``FLOW_CHECK_STAGE`` selects
+another stage (``placed``, for instance), ``FLOW_CHECK_LAYOUT_DIR`` another
+layout build and ``FLOW_CHECK_PENDING`` another open-items list. The
+figures, the session logs, the DRC report and the worst paths of each
+corner are written to ``build/flowcheck/LEVEL``.
+
+Results
+~~~~~~~
+
+The partition's final layout of run route-1 took 10 s for the four
+sessions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - result
+   * - ``macros``
+     - 3 SRAMs in R0 and MX
+     - PASS
+   * - ``supply``
+     - 125,545 pins
+     - PASS
+   * - ``unrouted``
+     - 0 of 33,317 nets
+     - PASS
+   * - ``drc``
+     - 0 markers
+     - PASS
+   * - ``unmatched``
+     - 0 in 4 modes
+     - PASS
+   * - ``unconstrained``
+     - 0 in 4 modes, 3,602 scan enable pins bounded for setup alone in
+       the layout's constraints and ``bist``
+     - PASS
+   * - ``setup``
+     - -1.329 ns slow (total -856.99 ns), +0.784 ns fast
+     - FAIL
+   * - ``hold``
+     - +0.224 ns slow, +0.062 ns fast
+     - PASS
+
+Route-1 was built while the flow still timed the ports from an ideal clock
+edge, so hold repair padded the inputs with delay cells. Counted from the
+mean arrival (about 1.36 ns at the slow corner), the path from ``raw_req_len[0]``
+to ``u_raw_port.remaining[2]`` misses setup by 1.33 ns. The flow now reads
+the constraints again after the clock tree, and this item passes only on a
+layout routed since.
+
+The top has not been routed, so its gate has not been run on a final
+layout. On the placed top of run ci-1 (``FLOW_CHECK_STAGE=placed``),
+``macros`` (two SRAMs and four partitions), ``supply`` (61,846 pins) and
+both constraint items in all five sessions passed. The wire, DRC and slack
+items mean nothing before routing and were not judged there.
+
+Bad copies
+~~~~~~~~~~
+
+``make flow-check-bad`` spoils copies of the partition's final layout, and
+of the top's placed layout for the partition's orientation, in
+``build/flowcheck/bad``. It runs only the item concerned on each and passes
+only when that item fails with the expected line. No open-items list is
+read except in the last two cases. The whole run takes about 25 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spoiled copy
+     - expected line
+   * - an SRAM moved 0.002 um west
+     - ``FAIL  fex_group macros:`` off the 0.005 um grid
+   * - an SRAM moved 10 um up onto another
+     - ``FAIL  fex_group macros:`` overlaps
+   * - an SRAM moved to the west edge of the die
+     - ``FAIL  fex_group macros:`` outside the core
+   * - an SRAM placed instead of fixed
+     - ``FAIL  fex_group macros:`` placed, not fixed
+   * - an SRAM turned to R180
+     - ``FAIL  fex_group macros:`` in R180, not R0 or MX
+   * - ``u_group1`` of the placed top turned to MX
+     - ``FAIL  noatak_fex macros:`` in MX, not R0
+   * - the SRAMs' ``VDDARRAY!`` pins taken off VDD_SW
+     - ``FAIL  fex_group supply: 3 of`` with the pins on no net
+   * - the SRAMs' ``VDD!`` pins moved to VSS
+     - ``FAIL  fex_group supply: 3 of`` with the pins on VSS
+   * - the wires of one net dropped
+     - ``FAIL  fex_group unrouted: 1 of``
+   * - a Metal2 wire across the middle of the partition added to one net
+     - ``FAIL  fex_group drc:`` with markers (258)
+   * - constraints with a false path from a missing port
+     - ``FAIL  fex_group unmatched: 1 query``
+   * - constraints without output delays
+     - ``FAIL  fex_group unconstrained:`` (104 endpoints)
+   * - constraints with the ADC inputs at 9 ns late and -3 ns early
+     - ``FAIL  fex_group setup:`` and ``FAIL  fex_group hold:`` at the slow
+       corner
+   * - the layout as built, with a row over its passing ``supply`` item
+     - ``FAIL  fex_group supply:`` asking to remove the row
+   * - the unpowered copy above, with a row for the level
+     - ``OPEN  fex_group supply:``, and the gate passes
+
 Netlist simulations
 -------------------
 
