@@ -197,3 +197,22 @@ proc add_partial_blockage {box density} {
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
   $blockage setMaxDensity $density
 }
+
+# buffers that buffer_ports put on ports which only reach a partition's pins
+proc unbuffer_ports {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    set net [[ord::get_db_block] findNet [get_full_name $port]]
+    foreach iterm [$net getITerms] {
+      set instance [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$instance getMaster] getName] eq $::PORT_BUFFER_CELL} {
+        lappend names [$instance getName]
+      }
+    }
+  }
+  # remove_buffers with no names would strip every buffer of the design
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  puts "port buffers removed: [llength $names]"
+}

@@ -9,7 +9,10 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
+# the timer reads extracted parasitics only through a SPEF
 extract_parasitics -ext_model_file $rules
+write_spef $::env(FLOW_DIR)/routed.spef
+read_spef $::env(FLOW_DIR)/routed.spef
 report_stage routed
 
 # The last setup and hold misses are mended on the routed design: resized and
@@ -21,6 +24,8 @@ if {[info exists ::env(ECO_HOOK)]} {
 check_placement
 global_connect
 extract_parasitics -ext_model_file $rules
+write_spef $::env(FLOW_DIR)/final.spef
+read_spef $::env(FLOW_DIR)/final.spef
 report_stage final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_DIR)/final.electrical.rpt
 write_stage final

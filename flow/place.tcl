@@ -18,6 +18,9 @@ if {[info exists PLACEMENT_ONLY_REGIONS]} {
 
 # a buffer at every port, as sign-off asks of each port that switches
 buffer_ports
+if {[info exists UNBUFFERED_PORTS]} {
+  unbuffer_ports $UNBUFFERED_PORTS
+}
 estimate_parasitics -placement
 repair_design {*}$REPAIR_DESIGN_ARGS
 repair_timing -setup

@@ -98,6 +98,11 @@ set GLOBAL_PLACEMENT_ARGS {-keep_resize_below_overflow 0}
 # the register and BIST broadcasts through small buffers that ran back and forth
 # along the strip (6.7 ns of buffers against 0.6 ns of ideal wire).
 set REPAIR_DESIGN_ARGS {-max_wire_length 400}
+# The ADC inputs go straight to the partitions' pins, which have buffers of
+# their own. Their port buffers filled the 10 um south margin and overflowed
+# its few horizontal tracks in global routing.
+set UNBUFFERED_PORTS {adc_data*}
+set PORT_BUFFER_CELL sg13g2_buf_1
 # The regions guide global placement only. Held through repair, they pushed the
 # buffers of the broadcasts out of the group stripes and far along the strip.
 set PLACEMENT_ONLY_REGIONS {west group* hub}
@@ -111,7 +116,10 @@ set CTS_ARGS {}
 set HOLD_MARGIN 0.1
 
 # routing
-set ROUTING_ADJUSTMENTS {Metal2 0.55 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The strip's vertical layers stay under a third used, and its horizontal
+# overflow lies where the traffic passes under the hit-buffer memories, so
+# Metal3 keeps more of its tracks than in the partition.
+set ROUTING_ADJUSTMENTS {Metal2 0.4 Metal3 0.15 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set ANTENNA_DIODE sg13g2_antennanp
 set ANTENNA_MARGIN 10
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
