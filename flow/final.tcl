@@ -23,9 +23,11 @@ if {[info exists ::env(ECO_HOOK)]} {
 
 check_placement
 global_connect
+
+# written before the extraction, which drops the router's patches
+write_stage final
 extract_parasitics -ext_model_file $rules
 write_spef $::env(FLOW_DIR)/final.spef
 read_spef $::env(FLOW_DIR)/final.spef
 report_stage final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_DIR)/final.electrical.rpt
-write_stage final
