@@ -1,6 +1,6 @@
 # the continuous-integration run: each step is counted, and all must pass
 CI_STEPS := ci-doc ci-units ci-function-group ci-function-top ci-synth ci-layout-group ci-layout-top \
-  ci-early ci-floorplan-check
+  ci-flow-check ci-equiv ci-early ci-floorplan-check ci-checks ci-netsim
 CI_LOG := build/ci
 
 TARGETS += ci
@@ -31,10 +31,10 @@ ci-doc:
 ci-units: unit-strip unit-group unit-hub unit-control
 
 ci-function-group:
-	signoff run signoff/fex_group.toml --only lock,design,bench,mutants -j 12 --out build/signoff/ci-fex_group
+	signoff run signoff/fex_group.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci-fex_group
 
 ci-function-top:
-	signoff run signoff/noatak_fex.toml --only lock,design,bench,mutants -j 12 --out build/signoff/ci-noatak_fex
+	signoff run signoff/noatak_fex.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci-noatak_fex
 
 ci-synth: synth cell-report
 
@@ -45,3 +45,19 @@ ci-layout-top: layout-top
 ci-early: layout-early
 
 ci-floorplan-check: layout-check layout-check-bad
+
+# the routed levels against the gate: constraints, macros, supplies, routes, DRC and slack
+ci-flow-check:
+	$(MAKE) --no-print-directory flow-check-bad
+	$(MAKE) --no-print-directory flow-check
+
+# the last netlist of the flow at each level against the RTL
+ci-equiv: equiv equiv-bad
+
+ci-checks:
+	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory checks-bad
+
+ci-netsim:
+	$(MAKE) --no-print-directory netsim
+	$(MAKE) --no-print-directory netsim-bad

@@ -110,7 +110,7 @@ $(group_dir)/fex_group.gds: $(group_dir)/final.odb scripts/gds_merge.py
 $(top_dir)/noatak_fex.gds: $(top_dir)/final.odb $(group_dir)/fex_group.gds scripts/gds_merge.py
 
 $(LAYOUT_DIR)/%.gds:
-	$(PYTHON_EXE) scripts/gds_merge.py --def $(@D)/final.def $(foreach lef,$(gds_lefs_$(*F)),--lef $(lef)) \
+	python3 scripts/gds_merge.py --def $(@D)/final.def $(foreach lef,$(gds_lefs_$(*F)),--lef $(lef)) \
 	  --map $(PLATFORM_DIR)/sg13g2.map $(foreach gds,$(gds_cells) $(gds_blocks_$(*F)),--gds $(gds)) --out $@
 
 layout-group: $(group_dir)/fex_group.gds
