@@ -86,7 +86,6 @@ module noatak_fex
   logic [BIST_FLAGS-1:0] bist_pass;
 
   logic [TIME_BITS-1:0] now;
-  logic [GROUPS*TIME_BITS-1:0] group_time;
 
   logic merge_write_valid;
   logic [HIT_RECORD_BITS-1:0] merge_write_record;
@@ -304,8 +303,7 @@ module noatak_fex
   timestamp u_timestamp (
     .clk(clk_core),
     .rst_n(core_rst_n),
-    .now(now),
-    .group_time(group_time)
+    .now(now)
   );
 
   hit_merge u_hit_merge (
@@ -464,7 +462,7 @@ module noatak_fex
     .clk_core(clk_core),
     .rst_n(group_rst_n[0]),
     .adc_data(adc_data[0*SAMPLE_BITS*STRIPS +: SAMPLE_BITS*STRIPS]),
-    .ts_time(group_time[0*TIME_BITS +: TIME_BITS]),
+    .ts_time(now),
     .cfg_strip(cfg_strip[0*STRIPS*STRIP_CFG_BITS +: STRIPS*STRIP_CFG_BITS]),
     .tpl_req(group_tpl_req[0]),
     .tpl_strip(tpl_strip),
@@ -501,7 +499,7 @@ module noatak_fex
     .clk_core(clk_core),
     .rst_n(group_rst_n[1]),
     .adc_data(adc_data[1*SAMPLE_BITS*STRIPS +: SAMPLE_BITS*STRIPS]),
-    .ts_time(group_time[1*TIME_BITS +: TIME_BITS]),
+    .ts_time(now),
     .cfg_strip(cfg_strip[1*STRIPS*STRIP_CFG_BITS +: STRIPS*STRIP_CFG_BITS]),
     .tpl_req(group_tpl_req[1]),
     .tpl_strip(tpl_strip),
@@ -538,7 +536,7 @@ module noatak_fex
     .clk_core(clk_core),
     .rst_n(group_rst_n[2]),
     .adc_data(adc_data[2*SAMPLE_BITS*STRIPS +: SAMPLE_BITS*STRIPS]),
-    .ts_time(group_time[2*TIME_BITS +: TIME_BITS]),
+    .ts_time(now),
     .cfg_strip(cfg_strip[2*STRIPS*STRIP_CFG_BITS +: STRIPS*STRIP_CFG_BITS]),
     .tpl_req(group_tpl_req[2]),
     .tpl_strip(tpl_strip),
@@ -575,7 +573,7 @@ module noatak_fex
     .clk_core(clk_core),
     .rst_n(group_rst_n[3]),
     .adc_data(adc_data[3*SAMPLE_BITS*STRIPS +: SAMPLE_BITS*STRIPS]),
-    .ts_time(group_time[3*TIME_BITS +: TIME_BITS]),
+    .ts_time(now),
     .cfg_strip(cfg_strip[3*STRIPS*STRIP_CFG_BITS +: STRIPS*STRIP_CFG_BITS]),
     .tpl_req(group_tpl_req[3]),
     .tpl_strip(tpl_strip),

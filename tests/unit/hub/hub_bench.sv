@@ -63,7 +63,6 @@ module hub_bench;
 
   // hub
   logic [TIME_BITS-1:0] now;
-  logic [GROUPS*TIME_BITS-1:0] group_time;
   logic write_valid;
   logic [HIT_RECORD_BITS-1:0] write_record;
   logic merge_loss_valid;
@@ -106,8 +105,7 @@ module hub_bench;
   timestamp u_timestamp (
     .clk(clk),
     .rst_n(rst_n),
-    .now(now),
-    .group_time(group_time)
+    .now(now)
   );
 
   hit_merge u_hit_merge (
@@ -257,7 +255,7 @@ module hub_bench;
     raw_port_stub #(.GROUP(g)) u_stub (
       .clk(clk),
       .rst_n(rst_n),
-      .now(group_time[g*TIME_BITS +: TIME_BITS]),
+      .now(now),
       .req_valid(req_valid),
       .req_ring(req_ring),
       .req_time(req_time),
