@@ -19,7 +19,7 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_ROU
 foreach {layer share} $ROUTING_ADJUSTMENTS {
   set_global_routing_layer_adjustment $layer $share
 }
-global_route -congestion_report_file $::env(FLOW_DIR)/congestion.rpt -verbose
+global_route -congestion_report_file $::env(FLOW_DIR)/congestion.rpt -verbose {*}$GLOBAL_ROUTE_ARGS
 
 # repair on the routes' parasitics, then the guides again for what moved
 estimate_parasitics -global_routing
@@ -28,7 +28,7 @@ repair_timing -setup
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement
 check_placement
-global_route -congestion_report_file $::env(FLOW_DIR)/congestion.rpt -verbose
+global_route -congestion_report_file $::env(FLOW_DIR)/congestion.rpt -verbose {*}$GLOBAL_ROUTE_ARGS
 estimate_parasitics -global_routing
 report_stage global_route
 write_stage global_route

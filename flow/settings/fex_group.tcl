@@ -79,6 +79,9 @@ set HOLD_MARGIN 0.1
 # bus crosses the strips to the memory column on it, and at 0.5 that band
 # overflowed by 1,943 tracks.
 set ROUTING_ADJUSTMENTS {Metal2 0.55 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+# Global routing ends with overflow at the memory gaps' mouths, which the
+# detailed router has closed without a violation in every run so far.
+set GLOBAL_ROUTE_ARGS {-allow_congestion}
 set ANTENNA_DIODE sg13g2_antennanp
 set ANTENNA_MARGIN 10
 # fillers only: decap cells break the Metal1 spacing rule M1.b

@@ -4,7 +4,10 @@ set DESIGN_NAME noatak_fex
 set PLACE_SITE CoreSite
 set BLOCK_MASTER fex_group
 set BLOCK_INSTANCES {u_group0 u_group1 u_group2 u_group3}
-set BLOCK_MARGIN_SOUTH 10
+# The ADC inputs run from the south edge to the partitions' pins through
+# this margin, with their hold buffers. At 10 um its few horizontal tracks
+# overflowed in global routing (route-5).
+set BLOCK_MARGIN_SOUTH 20
 set BLOCK_MARGIN_WEST 40
 set BLOCK_MARGIN_EAST 10
 set BLOCK_CHANNEL 20
@@ -120,6 +123,9 @@ set HOLD_MARGIN 0.1
 # overflow lies where the traffic passes under the hit-buffer memories, so
 # Metal3 keeps more of its tracks than in the partition.
 set ROUTING_ADJUSTMENTS {Metal2 0.4 Metal3 0.15 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Global routing ends with overflow where the strip's traffic passes under
+# the hit-buffer memories (route-5), which is left to the detailed router.
+set GLOBAL_ROUTE_ARGS {-allow_congestion}
 set ANTENNA_DIODE sg13g2_antennanp
 set ANTENNA_MARGIN 10
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
