@@ -106,8 +106,8 @@ module cfg_regs
   assign write_enable = perform && access_write;
   assign read_enable = perform && !access_write;
 
-  // Banks take an access one cycle late and their read data crosses back in
-  // two more, so the access is done three cycles after it is performed.
+  // Banks take an access one cycle late and register their read word in the
+  // next, and the access is done one cycle after that.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting <= 1'b0;
@@ -421,15 +421,7 @@ module cfg_regs
       end
     end
 
-    // Bank read data is registered once more on its way west, because the
-    // east bank stands about 4 mm from the register port.
-    logic [31:0] read_relay;
-
-    always_ff @(posedge clk) begin
-      read_relay <= read_data;
-    end
-
-    assign bank_read[group] = read_relay;
+    assign bank_read[group] = read_data;
   end
 
   always_comb begin
