@@ -23,8 +23,38 @@ set die_high [expr {[[$block getDieArea] yMax] / double($dbu)}]
 add_pdn_stripe -grid core -layer $TOP_SUPPLY_LAYER -width $PDN_TM2_WIDTH -pitch $PDN_TM2_PITCH \
   -offset [expr {$partition_low + 20}] -number_of_straps [expr {int(($partition_high - $partition_low - 40) / $PDN_TM2_PITCH) + 1}] \
   -nets [list $SWITCHED_NET $GROUND_NET]
+
+# The partitions' ground pins end about 12 um below their north edge and the
+# strip's rows, which carry its topmetal1 straps, start above the halo. This
+# wide ground strap overlaps both, so that the strip's ground reaches the taps
+# over the partitions along the whole length rather than through the margins.
+set pin_top 0
+foreach pin [[[ord::get_db] findMaster $BLOCK_MASTER] getMTerms] {
+  if {[$pin getSigType] eq "GROUND"} {
+    foreach port [$pin getMPins] {
+      foreach box [$port getGeometry] {
+        set pin_top [expr {max($pin_top, [$box yMax])}]
+      }
+    }
+  }
+}
+set pin_top [expr {([$partition_box yMin] + $pin_top) / double($dbu)}]
+set row_bottom $die_high
+foreach row [$block getRows] {
+  set row_low [expr {[[$row getBBox] yMin] / double($dbu)}]
+  if {$row_low >= $partition_high} {
+    set row_bottom [expr {min($row_bottom, $row_low)}]
+  }
+}
+set bridge_low [expr {$pin_top - $PDN_BRIDGE_OVERLAP}]
+set bridge_high [expr {$row_bottom + $PDN_BRIDGE_OVERLAP}]
+add_pdn_stripe -grid core -layer $TOP_SUPPLY_LAYER -width [expr {$bridge_high - $bridge_low}] -pitch $die_high \
+  -offset [expr {($bridge_low + $bridge_high) / 2}] -number_of_straps 1 -nets [list $GROUND_NET]
+
+# strip straps from the next whole 5 um above the bridge, where the taps stand
+set strip_low [expr {ceil(($bridge_high + $PDN_TM2_WIDTH) / 5.0) * 5.0}]
 add_pdn_stripe -grid core -layer $TOP_SUPPLY_LAYER -width $PDN_TM2_WIDTH -pitch $PDN_TM2_PITCH \
-  -offset [expr {$partition_high + 15}] -number_of_straps [expr {int(($die_high - $partition_high - 30) / $PDN_TM2_PITCH) + 1}] \
+  -offset $strip_low -number_of_straps [expr {int(($die_high - $strip_low - 15) / $PDN_TM2_PITCH) + 1}] \
   -nets [list $POWER_NET $GROUND_NET]
 add_pdn_connect -grid core -layers [list TopMetal1 $TOP_SUPPLY_LAYER]
 

@@ -86,6 +86,7 @@ set PDN_MEMORY_WIDTH 2.0
 set PDN_MEMORY_PITCH 12.0
 set PDN_TM2_WIDTH 6.0
 set PDN_TM2_PITCH 40.0
+set PDN_BRIDGE_OVERLAP 6.5
 
 # placement
 # The clock tree will clock every memory this much ahead of the flops, so
