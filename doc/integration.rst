@@ -161,6 +161,97 @@ templates are lost with VDD_SW and must be loaded again after the next
 power-up. Memory BIST needs the groups powered, and it leaves every
 template invalid.
 
+Power
+-----
+
+The power intent is ``upf/noatak_fex.upf``. It names two domains: PD_AON,
+the top on VDD_AON, and PD_SW, the four ``fex_group`` instances on VDD_SW.
+Both run at 1.2 V with the shared VSS. VDD_SW has no switch cell in the
+block, because the load switch is off chip, and the intent states PD_SW as
+on while ``pwr_sw_en`` is high. The isolation strategy covers every output
+of PD_SW with a clamp value of 0, located in the parent and supplied from
+VDD_AON. It describes the clamps that already stand in the RTL (the AND
+gates of ``iso_clamp`` above each group, enabled by ``clamp_n`` from
+``power_seq``, active low), so no isolation cell is to be inserted. No
+state is retained.
+
+``make upf-check`` reads the intent with the router's ``read_upf`` on the
+placed top and compares it with the layout and the RTL: the two domains,
+the instances in PD_SW against every ``fex_group`` instance, the supply
+nets against the layout's, no switch, and the isolation signal against the
+enable of every ``iso_clamp``, whose outputs must all be ANDed with it.
+The names inside the RTL (``u_power_seq/clamp_n``) are not in the flat
+netlist, so they are checked against the RTL text only. The intent is not
+simulated, and no tool here inserts or verifies cells from it.
+``make upf-check-bad`` must see the check refuse a copy that leaves
+``u_group3`` out of PD_SW.
+
+Grid
+~~~~
+
+Each partition has Metal1 rails, Metal5 straps across its SRAMs' Metal4
+supply pins, and TopMetal1 straps of 2.2 um every 75.6 um that are its
+supply pins. The top has the same rails and TopMetal1 straps in its own
+rows, and TopMetal2 straps of 6 um every 40 um along the length: VDD_SW and
+VSS over the partitions, joined to the partitions' pins by vias, and
+VDD_AON and VSS over the strip. The partitions' TopMetal1 pins end about
+11 um below their north edge, and the strip's TopMetal1 straps start above
+the halo, so a ground strap of about 25 um on TopMetal2 runs along the
+partitions' north edge and overlaps both ends by 6.5 um
+(``PDN_BRIDGE_OVERLAP``). Without it the strip's ground would reach the
+taps only through the margins and the channels.
+
+Taps
+~~~~
+
+The chip feeds the block at points on its TopMetal2 straps, evenly spaced
+along the length. VDD_SW and VSS taps stand on the straps nearest the
+middle of the partitions, and VDD_AON taps on the strap nearest the middle
+of the strip. ``make ir-taps`` writes them from the top's layout into
+``signoff/noatak_fex_power.toml``, whose sources sign-off's IR check and
+the project's own check both use, and ``make ir-check`` fails when the
+file no longer matches the layout. The positions below are those of the
+top's layout on a die of 5,443.76 x 1,191.54 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - taps
+     - x (um)
+     - y (um)
+   * - VDD_SW
+     - 6
+     - 453.65, 1,360.94, 2,268.23, 3,175.53, 4,082.82, 4,990.11
+     - 440.00
+   * - VSS
+     - 6
+     - 453.65, 1,360.94, 2,268.23, 3,175.53, 4,082.82, 4,990.11
+     - 413.33
+   * - VDD_AON
+     - 4
+     - 680.47, 2,041.41, 3,402.35, 4,763.29
+     - 1,020.00
+
+IR drop
+~~~~~~~
+
+The specification allows 2% of 1.2 V per rail at 1.25 times the workload's
+power, with the drops of both levels added. Sign-off's IR check holds each
+level to 0.8% at the workload's power. ``make ir-check`` computes the sum.
+For each level, the router builds the supply networks of the final layout
+with every instance's power from that level's sign-off power run
+(``power/instances.tsv``) times 1.25. The top is fed at its taps and the
+partition over its TopMetal1 pins. The networks are written out and solved
+again by ``scripts/check_ir.py``, whose worst drop must agree with the
+router's within 5%. At each point of the partition the partition's drop is
+added to the top's drop at the nearest node of the same rail under that
+point, for every copy, and the worst sum of each rail must not exceed 2%.
+Every line of the output begins with PASS or FAIL, and a file that cannot
+be read, a macro without power or a network that draws no current fails the
+check. ``make ir-check-bad`` must see it fail with the top fed from the
+first VDD_SW and VSS taps alone.
+
 Own checks
 ----------
 
