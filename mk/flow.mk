@@ -148,11 +148,11 @@ layout-check-bad: $(group_dir)/placed.odb
 	    echo "layout-check-bad: the turned memory was not refused"; exit 1; fi
 
 # pictures of the placed levels
-layout-figures: $(group_dir)/placed.odb $(top_dir)/placed.odb
+layout-figures: $(group_dir)/final.odb $(top_dir)/final.odb
 	mkdir -p doc/figures
 	for level in $(LAYOUT_LEVELS); do \
 	  QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(lefs_noatak_fex)" \
-	  IMAGE_DEF=$(LAYOUT_DIR)/$$level/placed.def IMAGE_PNG=doc/figures/$${level}_placed.png \
+	  IMAGE_DEF=$(LAYOUT_DIR)/$$level/final.def IMAGE_PNG=doc/figures/$${level}_final.png \
 	  IMAGE_WIDTH=$$([ $$level = fex_group ] && echo 480 || echo 640) \
 	  openroad -no_init -exit flow/image.tcl > $(LAYOUT_DIR)/$$level/image.log 2>&1 || exit 1; \
 	done
