@@ -92,6 +92,34 @@ foreach isolation $isolations {
     "$anded of [llength $outputs] iso_clamp outputs are ANDed with clamp_n"
   verdict {[$isolation getClampValue] eq "0" && [$isolation getIsolationSense] eq "low"} \
     "[$isolation getName] clamps to [$isolation getClampValue] while its signal is [$isolation getIsolationSense], as an AND with clamp_n does"
+
+  # every output of the switched partition reaches the top through a clamp
+  set group [read [set handle [open rtl/$BLOCK_MASTER.sv]]]
+  close $handle
+  set group_outputs [regexp -all -inline {output\s+logic\s+(?:\[[^]]*\]\s*)?(\w+)} $group]
+  set group_outputs [lmap {line name} $group_outputs {set name}]
+  set clamp_inputs [regexp -all -inline {input\s+logic\s+(?:\[[^]]*\]\s*)?(\w+)} $clamp]
+  set clamp_inputs [lmap {line name} $clamp_inputs {set name}]
+  set clamped_nets {}
+  regexp {iso_clamp\s+\w+\s*\(([^;]*)\);} $top -> clamp_connections
+  foreach input $clamp_inputs {
+    if {[info exists clamp_connections] && [regexp "\\.$input\\((\\w+)" $clamp_connections -> net]} {
+      lappend clamped_nets $net
+    }
+  }
+  set first [lindex $partitions 0]
+  set unclamped {}
+  if {[regexp "$BLOCK_MASTER\\s+$first\\s*\\((\[^;\]*)\\);" $top -> group_connections]} {
+    foreach output $group_outputs {
+      if {![regexp "\\.$output\\((\\w+)" $group_connections -> net] || $net ni $clamped_nets} {
+        lappend unclamped $output
+      }
+    }
+  } else {
+    set unclamped "(no instance $first of $BLOCK_MASTER in the RTL)"
+  }
+  verdict {[llength $group_outputs] > 0 && [llength $unclamped] == 0} \
+    "every one of the [llength $group_outputs] outputs of $BLOCK_MASTER passes an iso_clamp input in the RTL, unclamped: $unclamped"
 }
 
 if {$failures > 0} {
