@@ -180,6 +180,8 @@ placed top and compares it with the layout and the RTL: the two domains,
 the instances in PD_SW against every ``fex_group`` instance, the supply
 nets against the layout's, no switch, and the isolation signal against the
 enable of every ``iso_clamp``, whose outputs must all be ANDed with it.
+Every output port of ``fex_group`` must reach the top through an
+``iso_clamp`` input.
 The names inside the RTL (``u_power_seq/clamp_n``) are not in the flat
 netlist, so they are checked against the RTL text only. The intent is not
 simulated, and no tool here inserts or verifies cells from it.
