@@ -15,9 +15,12 @@ proc swap_flop {name master_name scan_enable} {
     $new setOrient [$old getOrient]
     $new setPlacementStatus PLACED
   }
+  # the stored name keeps the database's escapes, which the name from the
+  # netlist lacks; without them the SPEF named registers that nothing found
+  set stored [$old getName]
   set group [$old getGroup]
   odb::dbInst_destroy $old
-  $new rename $name
+  $new rename $stored
   if {$group ne "NULL"} {
     $group addInst $new
   }
@@ -38,7 +41,7 @@ proc output_net {instance pin} {
   set iterm [[[ord::get_db_block] findInst $instance] findITerm $pin]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "${instance}.scan_q"]
+    set net [odb::dbNet_create [ord::get_db_block] "[[$iterm getInst] getName]_scan_q"]
     $iterm connect $net
   }
   return $net

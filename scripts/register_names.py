@@ -1,9 +1,9 @@
 """Takes the dollar sign out of instance names in a flat netlist, in place.
 
-Register instances are named like u_merge.count[3]$_DFF_PN0_. The router's
-SPEF writer escapes the dollar sign and its SPEF reader then finds no such
-instance, so every net on a register read as unannotated in timing. The
-names keep their text with an underscore in its place.
+Register instances are named like u_merge.count[3]$_DFF_PN0_, and the
+router's SPEF writer escapes the dollar sign, so that such a name reads
+differently in Verilog, DEF and SPEF. The names keep their text with an
+underscore in its place.
 """
 
 import re
