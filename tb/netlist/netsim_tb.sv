@@ -817,7 +817,7 @@ module netsim_tb;
   // released.
   task automatic apply_fault();
 `ifdef FAULT_CLAMP
-    force dut.\u_power_seq.clamped_DFF_PN1_ .Q = 1'b1;
+    force dut.\u_power_seq.clamped$_DFF_PN1_ .Q = 1'b1;
     $display("fault: clamps held off");
 `endif
   endtask
