@@ -7,9 +7,8 @@ TARGETS += synth
 .PHONY: synth
 synth: $(foreach level,$(SYNTH_LEVELS),build/synth/$(level)/synth.v)
 
-build/synth/%/synth.v: designs/%.json tools/synth.tcl scripts/register_names.py constraints/%.sdc $(wildcard rtl/*.sv)
+build/synth/%/synth.v: designs/%.json tools/synth.tcl constraints/%.sdc $(wildcard rtl/*.sv)
 	mkdir -p $(@D)
 	gatesyn tools/synth.tcl $* $(call design_files,$*) > $(@D)/synth.log 2>&1 \
 	  || (tail -n 30 $(@D)/synth.log; exit 1)
-	python3 scripts/register_names.py $@
 	grep -E 'FLOW-04[06]' $(@D)/synth.log || true
