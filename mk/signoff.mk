@@ -1,7 +1,7 @@
 # the whole sign-off from a clean checkout: both levels to GDS, the sign-off
 # command at each level, and the project's own checks on the final layout
 SIGNOFF_STEPS := signoff-group signoff-top checks checks-bad flow-check flow-check-bad netsim netsim-bad \
-  equiv equiv-bad flat-timing ir-check ir-check-bad
+  equiv equiv-bad flat-timing upf-check upf-check-bad ir-check ir-check-bad
 SIGNOFF_LOG := build/signoff/steps
 HANDOFF_DIR := build/handoff
 
