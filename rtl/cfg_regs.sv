@@ -264,21 +264,16 @@ module cfg_regs
     assign channel_hit[index] = (access_addr[11:8] == 4'h1) && (access_addr[7:2] == 6'(index));
   end
 
-  // One configuration bank per group, above its group. The access is
-  // registered in the bank and its read data leaves from a register there,
-  // since the far banks are over 4 mm from the register port.
+  // One configuration bank per group, above its group. The strobe, channel
+  // and word are registered in the bank and its read data leaves from a
+  // register there, since the far banks are over 4 mm from the register port.
+  // Write data comes straight from the port, which holds it for the whole
+  // access.
   for (genvar group = 0; group < GROUPS; group++) begin : bank
     logic write_q;
     logic read_q;
     logic [STRIPS-1:0] select_q;
     logic [1:0] word_q;
-    logic wdata_top_q;
-    logic [27:16] wdata_high_q;
-    logic [14:0] wdata_low_q;
-    // bits 30 to 28 and 15 hold no setting and are not registered
-    // verilator lint_off UNUSEDSIGNAL
-    logic [31:0] wdata_q;
-    // verilator lint_on UNUSEDSIGNAL
     logic bank_clk;
     logic [STRIPS-1:0][31:0] channel_rdata;
     logic [31:0] bank_rdata_next;
@@ -290,21 +285,13 @@ module cfg_regs
         read_q <= 1'b0;
         select_q <= '0;
         word_q <= '0;
-        wdata_top_q <= 1'b0;
-        wdata_high_q <= '0;
-        wdata_low_q <= '0;
       end else begin
         write_q <= bank_write_enable && |channel_hit[group*STRIPS +: STRIPS];
         read_q <= bank_read_enable;
         select_q <= channel_hit[group*STRIPS +: STRIPS];
         word_q <= access_addr[1:0];
-        wdata_top_q <= access_wdata[31];
-        wdata_high_q <= access_wdata[27:16];
-        wdata_low_q <= access_wdata[14:0];
       end
     end
-
-    assign wdata_q = {wdata_top_q, 3'd0, wdata_high_q, 1'b0, wdata_low_q};
 
     for (genvar strip = 0; strip < STRIPS; strip++) begin : channel
       localparam int INDEX = group * STRIPS + strip;
@@ -340,23 +327,23 @@ module cfg_regs
         end else if (write_q && select_q[strip]) begin
           case (word_q)
             2'd0: begin
-              pedestal <= wdata_q[11:0];
-              baseline_shift <= wdata_q[14:12];
-              baseline_threshold <= wdata_q[27:16];
+              pedestal <= access_wdata[11:0];
+              baseline_shift <= access_wdata[14:12];
+              baseline_threshold <= access_wdata[27:16];
             end
             2'd1: begin
-              holdoff <= wdata_q[5:0];
-              freeze_limit <= wdata_q[25:16];
-              enable <= wdata_q[31];
+              holdoff <= access_wdata[5:0];
+              freeze_limit <= access_wdata[25:16];
+              enable <= access_wdata[31];
             end
             2'd2: begin
-              peak_threshold <= wdata_q[11:0];
-              pz_k <= wdata_q[23:16];
+              peak_threshold <= access_wdata[11:0];
+              pz_k <= access_wdata[23:16];
             end
             default: begin
-              charge_pre <= wdata_q[3:0];
-              charge_post <= wdata_q[13:8];
-              cf_fraction <= wdata_q[19:16];
+              charge_pre <= access_wdata[3:0];
+              charge_post <= access_wdata[13:8];
+              cf_fraction <= access_wdata[19:16];
             end
           endcase
         end
