@@ -52,12 +52,15 @@ which goes straight from the ports to the groups. The channel registers
 themselves drive ``cfg_strip``, so each group's bank is placed above its
 group. ``enable`` is the register bit ANDed with the synchronized group-up
 flag and registered, and ``template_valid`` is the ``TPL_VALID`` bit
-registered in the bank, one cycle behind it. The template write
-(``tpl_req``, ``tpl_strip``, ``tpl_addr``, ``tpl_data``) and the BIST
-operation are registered once more above each group, because their sources
-are up to 4.5 mm away and the group's input budget leaves no time for that
-wire. The group pins therefore follow them by one cycle. Every group output
-passes its clamp and then a flop above the group.
+registered in the bank, one cycle behind it. ``tpl_req`` is registered
+once more above each group, and the BIST operation once more in a single
+stage that drives all four groups, because their sources are up to 4.5 mm
+away and the group's input budget leaves no time for that wire. The group
+pins therefore follow them by one cycle. ``tpl_strip``, ``tpl_addr`` and
+``tpl_data`` come straight from the template registers, which cannot change
+while a template write is pending, so they are steady at the group pins
+from the cycle before ``tpl_req`` rises there until it falls. Every group
+output passes its clamp and then a flop above the group.
 
 Resets
 ------
@@ -211,8 +214,8 @@ cycle in which the synchronized request is high, performs the access in
      - 7
 
 In clk_core a read or a write takes five cycles after the synchronized
-request is seen: capture, access, the banks' register stage, the relay of
-the banks' read data toward the port and acknowledge. A write to
+request is seen: capture, access, the banks' strobe, the banks' read word
+and acknowledge. A write to
 ``TPL_ADDR``, ``TPL_DATA_LOW`` or ``TPL_DATA_HIGH`` waits in clk_core while
 a template write is pending and is acknowledged after it completes.
 
@@ -229,11 +232,12 @@ Configuration registers
 -----------------------
 
 General registers are read and written in the cycle in which the access
-is performed. Each group's bank registers the strobe, channel, word and
-write data once, above its group, and is read or written in the next
-cycle. It registers its read word there, and the read data is the OR of the
-four bank words and the general word one cycle later, when the access is
-acknowledged. Read-only registers ignore writes.
+is performed. Each group's bank registers the strobe, channel and word
+once, above its group, and is read or written in the next cycle, with the
+write data that the register port holds for the whole access. It registers
+its read word there, and the read data is the OR of the four bank words and
+the general word, which stand until the access is acknowledged. Read-only
+registers ignore writes.
 
 A write to ``TPL_DATA_HIGH`` stores the word and raises ``tpl_req`` of the
 group in ``TPL_ADDR`` bits 9:8, with ``tpl_strip``, ``tpl_addr`` and
@@ -450,8 +454,8 @@ memory there, so the controller receives one mismatch bit per memory four
 cycles after the operation left its flops and clears that memory's pass
 flag. After
 the last operation it waits 16 cycles for the last comparison to pass the
-flops above the group, the group pipeline, the clamps, the flops above the
-group again and its own input flops, which takes 9 cycles. It then stores
+stage that drives the groups, the group pipeline, the clamps, the flops
+above the group and its own input flops, which takes 9 cycles. It then stores
 the 14 flags
 in ``BIST_PASS``, sets ``test_mbist_done`` and sets ``test_mbist_fail``
 unless every flag is 1. A run takes 5,760 operations and about 5,780
