@@ -14,8 +14,8 @@ the synchronized core reset. Link word formats and registers are given in
      - function
      - storage
    * - ``timestamp``
-     - ``now`` and one ``ts_time`` counter per group
-     - 5 x 16 flops
+     - ``now``, which is also every group's ``ts_time``
+     - 16 flops
    * - ``hit_merge``
      - two-entry queue per group, round robin, channel number, age check,
        drop counting
@@ -38,10 +38,8 @@ Time stamp
 ----------
 
 ``now`` counts ``clk_core`` cycles from 0 after reset and wraps at 2^16.
-Each group's ``ts_time`` comes from its own counter, which is reset and
-counted with ``now`` and is placed above its group. ``ts_time`` therefore
-leaves a flop and equals ``now`` in every cycle, so it is the time of the
-sample that the group receives on ``adc_data`` in the same cycle.
+Every group's ``ts_time`` is ``now``, so it is the time of the sample that
+the group receives on ``adc_data`` in the same cycle.
 
 Hit merge
 ---------
@@ -293,12 +291,13 @@ The block starts at S = T - raw_pre and holds W words.
 A group writes the sample of time t into its ring buffer at the end of
 cycle t + 2 (section Channel group, Ring buffers). Raw collection decides
 the first request when now - S reaches W. The request is registered in the
-hub and again above its group, so it stands on the group's ports in cycle
-S + W + 2, the first cycle in which the whole window is in the ring buffer.
-When the trigger arrives later, the request goes out in cycle a + 5, where
-a is the cycle of ``trig_valid``. The hub sends one request word to all
-groups with a valid for each, and the flops above a group load the word
-with their own valid.
+hub and once more on its way to the group, so it stands on the group's
+ports in cycle S + W + 2, the first cycle in which the whole window is in
+the ring buffer. When the trigger arrives later, the request goes out in
+cycle a + 5, where a is the cycle of ``trig_valid``. The hub sends one
+request word to all groups with a valid for each. Each valid is registered
+above its group, and a single stage for all groups loads the word with any
+valid. A group reads the word only with its own valid.
 
 Requests go out one at a time, and the next one follows W + 6 cycles after
 the previous. The group returns word i in cycle q + 4 + i for a request in
@@ -496,3 +495,11 @@ the hub's latest path is the macros' read data into the flops at their
 pins, with 0.32 ns to spare. The select between the two ports' read data
 for BIST follows those flops, because in front of them it left only
 0.12 ns.
+
+The four ``clk_core`` chains of that synthesis still held 1,419 to 1,421
+flops each, so the stages at the group boundary were thinned. The template
+fields and ``ts_time`` come straight from their sources, one stage carries
+the BIST operation and the raw request word to all four groups, and the
+configuration banks keep neither a relay of their read words nor a copy of
+the write data. The top's synthesis then holds 5,109 flops, 4,982 of them
+on ``clk_core``.
