@@ -385,7 +385,7 @@ through port buffers. Its outputs leave from flip-flops and pass the clamps.
    * - ``tpl_req``, ``tpl_strip``, ``tpl_addr``, ``tpl_data``
      - in
      - 1, 2, 6, 64
-     - template write request, held until ``tpl_ack``
+     - template write request, held until ``tpl_ack``; strip, address and data are read only while ``tpl_req`` is high, and the top may change them while it is low
    * - ``tpl_ack``
      - out
      - 1
@@ -393,7 +393,7 @@ through port buffers. Its outputs leave from flip-flops and pass the clamps.
    * - ``raw_req_valid``, ``raw_req_ring``, ``raw_req_time``, ``raw_req_len``
      - in
      - 1, 1, 16, 5
-     - raw window request, taken when ``raw_req_ready`` is high (``raw_req_ring`` is ignored with one ring buffer)
+     - raw window request, taken when ``raw_req_ready`` is high (``raw_req_ring`` is ignored with one ring buffer); ring, time and length are read only with ``raw_req_valid``, since the top loads one request word for all four groups
    * - ``raw_req_ready``
      - out
      - 1
