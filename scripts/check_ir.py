@@ -22,10 +22,11 @@ class Unreadable(Exception):
     pass
 
 
-def plan_taps(def_path, lef_path, block, layer, counts, switched):
+def plan_taps(def_path, lef_path, block, layer, counts, switched, shared):
     """Taps evenly along the length, each on the strap of its net nearest the middle of what it feeds.
 
-    The switched rail and ground feed the partitions, the other rails the strip above them.
+    Switched rails feed the partitions and the others the strip above them. A
+    shared rail is fed at the partitions' north edge, between the two.
     """
     sys.path.insert(0, str(Path(__file__).parent))
     from readers import read_def, read_lef
@@ -54,7 +55,12 @@ def plan_taps(def_path, lef_path, block, layer, counts, switched):
     for net, count in counts.items():
         if net not in straps:
             raise Unreadable(f"{def_path} has no {layer} strap of {net} along the length")
-        middle = (low + high) / 2 if net in switched else (high + y1) / 2
+        if net in shared:
+            middle = high
+        elif net in switched:
+            middle = (low + high) / 2
+        else:
+            middle = (high + y1) / 2
         y = min(straps[net], key=lambda strap: abs(strap - middle))
         plan[net] = [[layer, round(x0 + (x1 - x0) * (2 * i + 1) / (2 * count), 2), round(y, 2)] for i in range(count)]
     return plan
@@ -359,6 +365,12 @@ def judge(arguments):
                     top_part = under[worst]
                 total = np.maximum(total, summed)
             block_part = total.max() - top_part
+            # the top's own cells, outside the partitions, may see more
+            outside = int(np.argmax(solution["drop"]))
+            if solution["drop"][outside] > total.max():
+                top_part, block_part = solution["drop"][outside], 0.0
+                where = f"({solution['x'][outside]:.2f}, {solution['y'][outside]:.2f})"
+                total = np.append(total, top_part)
         else:
             worst = int(np.argmax(solution["drop"]))
             total = solution["drop"]
@@ -385,6 +397,8 @@ def main():
         command.add_argument("--count", nargs="+", required=True, metavar="NET=TAPS")
         command.add_argument("--switched", nargs="+", required=True, metavar="NET",
                              help="rails that feed the partitions")
+        command.add_argument("--shared", nargs="+", required=True, metavar="NET",
+                             help="rails that feed both the partitions and the strip")
 
     place = commands.add_parser("place", help="write the taps of the layout into a configuration")
     layout_arguments(place)
@@ -411,7 +425,7 @@ def main():
         if arguments.command in ("place", "taps"):
             counts = {net: int(count) for net, count in (item.split("=") for item in arguments.count)}
             plan = plan_taps(arguments.def_path, arguments.lef, arguments.block, arguments.layer, counts,
-                             arguments.switched)
+                             arguments.switched, arguments.shared)
             if arguments.command == "place":
                 write_config(plan, arguments.output, arguments.def_path)
                 return 0

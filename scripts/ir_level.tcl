@@ -33,11 +33,40 @@ while {[gets $power_file line] >= 0} {
     continue
   }
   set_pdnsim_inst_power -inst $name -power $watts
-  dict set powered [$block findInst $name] 1
+  dict set powered [$block findInst $name] $watts
   set total [expr {$total + $watts}]
   incr read
 }
 close $power_file
+# Each copy of a hardened partition draws its own run's power, which the
+# partition's power file gives and the top's lists as zero.
+if {[info exists ::env(IR_BLOCK_POWER)] && $::env(IR_BLOCK_POWER) ne ""} {
+  lassign $::env(IR_BLOCK_POWER) block_master block_file
+  set block_handle [open $block_file]
+  set block_header [split [gets $block_handle] "\t"]
+  set block_column [lsearch -exact $block_header total_w]
+  set block_watts 0.0
+  while {[gets $block_handle line] >= 0} {
+    set block_watts [expr {$block_watts + [lindex [split $line "\t"] $block_column]}]
+  }
+  close $block_handle
+  if {$block_column < 0 || $block_watts <= 0} {
+    puts "ERROR: $block_file gives no power for $block_master"
+    exit 1
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $block_master} {
+      set watts [expr {$block_watts * $scale}]
+      if {[dict exists $powered $inst]} {
+        set total [expr {$total - [dict get $powered $inst]}]
+      }
+      set_pdnsim_inst_power -inst [$inst getName] -power $watts
+      dict set powered $inst $watts
+      set total [expr {$total + $watts}]
+    }
+  }
+}
+
 set unpowered {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK" && ![dict exists $powered $inst]} {
@@ -50,7 +79,7 @@ if {$read == 0 || $missing > 0 || [llength $unpowered] > 0} {
   exit 1
 }
 
-# taps: net, layer, x and y in microns, each on a wire of its own net
+# taps: net, layer, x and y in microns, each on a wire of its own net and at most IR_TAP_SIZE across
 set sources [dict create]
 if {[info exists ::env(IR_TAPS)] && $::env(IR_TAPS) ne ""} {
   set taps_file [open $::env(IR_TAPS)]
@@ -67,7 +96,7 @@ if {[info exists ::env(IR_TAPS)] && $::env(IR_TAPS) ne ""} {
             continue
           }
           if {$px >= [$box xMin] && $px <= [$box xMax] && $py >= [$box yMin] && $py <= [$box yMax]} {
-            set width [expr {min([$box getDX], [$box getDY]) / double($dbu)}]
+            set width [expr {min([$box getDX], [$box getDY], $::env(IR_TAP_SIZE) * $dbu) / double($dbu)}]
             set found 1
             break
           }
