@@ -207,9 +207,12 @@ Taps
 ~~~~
 
 The chip feeds the block at points on its TopMetal2 straps, evenly spaced
-along the length. VDD_SW and VSS taps stand on the straps nearest the
-middle of the partitions, and VDD_AON taps on the strap nearest the middle
-of the strip. ``make ir-taps`` writes them from the top's layout into
+along the length. VDD_SW taps stand on the strap nearest the middle of the
+partitions and VDD_AON taps on the strap nearest the middle of the strip.
+VSS taps stand on the wide ground strap along the partitions' north edge,
+which both levels' grounds join, because the strip's ground current would
+otherwise cross the partitions to reach them. Each tap is taken as 6 um
+across. ``make ir-taps`` writes them from the top's layout into
 ``signoff/noatak_fex_power.toml``, whose sources sign-off's IR check and
 the project's own check both use, and ``make ir-check`` fails when the
 file no longer matches the layout. The positions below are those of the
@@ -229,7 +232,7 @@ top's layout on a die of 5,443.76 x 1,191.54 um.
    * - VSS
      - 6
      - 453.65, 1,360.94, 2,268.23, 3,175.53, 4,082.82, 4,990.11
-     - 413.33
+     - 836.04
    * - VDD_AON
      - 4
      - 680.47, 2,041.41, 3,402.35, 4,763.29
