@@ -246,12 +246,14 @@ power, with the drops of both levels added. Sign-off's IR check holds each
 level to 0.8% at the workload's power. ``make ir-check`` computes the sum.
 For each level, the router builds the supply networks of the final layout
 with every instance's power from that level's sign-off power run
-(``power/instances.tsv``) times 1.25. The top is fed at its taps and the
+(``power/instances.tsv``) times 1.25, and each copy of the partition draws
+the total of the partition's run. The top is fed at its taps and the
 partition over its TopMetal1 pins. The networks are written out and solved
 again by ``scripts/check_ir.py``, whose worst drop must agree with the
 router's within 5%. At each point of the partition the partition's drop is
 added to the top's drop at the nearest node of the same rail under that
-point, for every copy, and the worst sum of each rail must not exceed 2%.
+point, for every copy. The worst of these sums and of the top's own drop
+outside the partitions must not exceed 2% on any rail.
 Every line of the output begins with PASS or FAIL, and a file that cannot
 be read, a macro without power or a network that draws no current fails the
 check. ``make ir-check-bad`` must see it fail with the top fed from the
