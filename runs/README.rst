@@ -251,3 +251,80 @@ table.
      -
      - 
      - ci-1.rst
+   * - route-1
+     - 8667065
+     - fex_group
+     - final (routed repair)
+     - +0.031
+     - 0
+     - +0.105
+     - 1,703
+     - 0
+     - 508656
+     - route-1.rst
+   * - route-2
+     - 7f95673
+     - noatak_fex
+     - global route (stopped)
+     -
+     -
+     -
+     - 88,220
+     -
+     -
+     - route-2.rst
+   * - route-3
+     - 15b5d3a
+     - noatak_fex
+     - global route (stopped)
+     -
+     -
+     -
+     - 12,724
+     -
+     -
+     - route-3.rst
+   * - route-4
+     - 6b99120
+     - noatak_fex
+     - global route (stopped)
+     -
+     -
+     -
+     - 6,068
+     -
+     -
+     - route-3.rst
+   * - route-5
+     - ef87414
+     - noatak_fex
+     - global route (stopped)
+     -
+     -
+     -
+     - 4,920
+     -
+     -
+     - route-3.rst
+   * - route-7
+     - c3f4e21
+     - fex_group
+     - final (routed repair)
+     - +0.064
+     - 0
+     - +0.107
+     - 1,335
+     - 0
+     - 497643
+     - route-7.rst
+   * - route-7
+     - c3f4e21
+     - noatak_fex
+     - final (routed repair)
+     - +0.060
+     - 0
+     - +0.080
+     - 4,476
+     - 0
+     -
+     - route-7.rst
