@@ -253,8 +253,8 @@ Floorplan
 The floorplan follows from the measured cell areas. The floorplan stage of
 the layout flow derives every size below from the synthesized netlist, the
 kit's macro sizes and the layout settings, so the sizes move with the
-netlist. The figures are those of run place-5 for the partition and place-6
-for the top, which placed against the partition views of place-5.
+netlist. The figures are those of run route-7, which took both levels
+through detailed routing at commit c3f4e21.
 
 Outline
 ~~~~~~~
@@ -272,37 +272,45 @@ the north edge.
      - um
      - made of
    * - width
-     - 4,998.32
-     - 40 west margin, 4 x 1,222.08 partitions, 3 x 20 channels, 10 east margin
+     - 5,443.76
+     - 40 west margin, 4 x 1,333.44 partitions, 3 x 20 channels, 10 east margin
    * - height
-     - 1,133.26
-     - 10 south margin, 870 partition, 253.26 top strip
+     - 1,191.54
+     - 20 south margin, 820 partition, 351.54 top strip
 
-The outline is 5.66 mm2 at 4.41:1 (place-6), within the 7 mm2 ceiling and
-within 0.2 of the 4.5:1 target, which is the tolerance that the placed-design
-check applies. The 40 um west margin carries the control and test port
-buffers, the 10 um south margin the ADC port buffers, and the 20 um channels
-the repeaters and the ``clk_core`` entry. The partitions' lower left corners
-are at x = 40, 1,282.08, 2,524.16 and 3,766.24 um, y = 10 um, and all four
-copies are placed R0.
+The outline is 6.49 mm2 at 4.57:1 (route-7), within the 7 mm2 ceiling and
+within 0.2 of the 4.5:1 target, which is the tolerance that the
+placed-design check applies. The partitions' lower left corners are at
+x = 40, 1,393.44, 2,746.88 and 4,100.32 um, y = 20 um, and all four copies
+are placed R0.
 
-The partition's width follows from its cell area and its height is a
-setting. At 870 um the width that the area gives brings the outline to
-4.41:1. The planned height of 1,036 um gave 3.16:1 with two strips
-(place-3), because a taller partition of the same area is narrower. The plan
-put the outline at 5,590 x 1,236 um (6.91 mm2) for four strips per group and
-20 um2 per synthesized cell.
+The 40 um west margin carries the control and test port buffers, and the
+20 um channels carry repeaters and the ``clk_core`` entry. The ADC inputs
+have no port buffer at the top, because each partition buffers them at its
+own pins. Their wires cross the 20 um south margin to the partitions' pins,
+together with the hold buffers that repair puts on them. A 10 um margin
+overflowed its few horizontal tracks in global routing under these wires
+and buffers (route-5).
+
+The partition's height is a setting and its width follows from its cell
+area. At 820 um the partition is lower and wider than the plan's 1,036 um,
+which leaves the top's strip room to be taller within the 4.5:1 outline.
+The strip needs that height for its wiring (section Top strip). The plan
+put the outline at 5,590 x 1,236 um (6.91 mm2) for four strips per group
+and 20 um2 per synthesized cell.
 
 Partition
 ~~~~~~~~~
 
-The partition is 1,222.08 x 870 um (place-5). Its three SRAMs form a column
-flush with the east edge of the core. The template memories of strips 0 and
-1 form a facing pair at the south end, and the ring buffer stands alone
-above them. In the pair the lower macro is MX and the upper one R0, so their
-pins, which all lie on the macro's south edge in the kit's abstract, face
-each other across a channel. The ring buffer is R0. Every macro starts on a
-row edge and has a 5 um halo.
+The partition is 1,333.44 x 820 um (route-7), and its core runs from
+(10.08, 11.34) to (1,323.36, 808.92) um. Its three SRAMs form a column
+flush with the east edge of the core. The template memories of strips 0
+and 1 form a facing pair at the south end, and the ring buffer stands alone
+above them. In the pair the lower macro is MX and the upper one R0, so
+their pins, which all lie on the macro's south edge in the kit's abstract,
+face each other across a channel. The ring buffer is R0, with its pins
+facing the gap below it. Every macro starts on a row edge and has a 5 um
+halo.
 
 .. list-table::
    :header-rows: 1
@@ -324,47 +332,77 @@ row edge and has a 5 um halo.
      - 3
      - 197,245
 
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - lower left corner (um)
+   * - ``strip[0].u_strip.u_splitter.u_memory.u_macro``
+     - MX
+     - 538.88, 124.74
+   * - ``strip[1].u_strip.u_splitter.u_memory.u_macro``
+     - R0
+     - 538.88, 381.78
+   * - ``ring[0].u_ring.u_sram.u_macro``
+     - R0
+     - 620.53, 559.44
+
 The channel of the template pair holds the read-data flops of both memories
 and the logic that they feed, up to the next flops, so that these wires
 never go round a memory. It is as tall as that logic needs at 60% density
 over the 784.48 um width, plus the two 5 um halos, rounded up to whole rows.
-In place-5 the logic came to 62,500 um2 besides the 128 read-data flops, and
-the channel to 162.54 um. The flops that take a memory's read data, or drive
-only its pins, are placed beside its pins before global placement.
+In route-7 the logic came to 75,740 um2 besides the 128 read-data flops,
+and the channel to 189 um. The upper memory then starts on the next row
+edge, so the two memories stand 192.68 um apart. The flops that take a
+memory's read data, or drive only its pins, are placed beside its pins
+before global placement.
 
-The core is 846.72 um tall (224 rows of 3.78 um inside the 10 um margins).
-The column holds 2 x 64.36 + 162.54 + 136.97 = 428.23 um of it. The other
-418.49 um is split into three equal gaps of 139.5 um, at the south end,
+The core is 797.58 um tall (211 rows of 3.78 um inside margins of at least
+10 um). The column holds 2 x 64.36 + 189 + 136.97 = 454.69 um of it. The
+other 342.89 um is split into three gaps of 114.3 um, at the south end,
 between the pair and the ring buffer and at the north end, which hold
-logic.
+logic. With the macros on row edges the gaps come to 113.40, 113.30 and
+112.51 um.
 
 The core width is found from the cell area. The synthesized netlist of
-place-5, with every flop counted as its scan flop, has 456,775 um2 of cells.
-With 8% for the clock tree and repair at the 62% target this needs 795,674
-um2 of free core. The macros take 197,245 um2 and their halos 24,196 um2, so
-over 846.72 um the core must be 1,201.2 um wide. The flow widens it in steps
-of ten sites (4.8 um) to 1,201.92 um, and the 10 um margins give 1,222.08
-um. The strip logic fills the 412.4 um west of the column's halo, the gaps,
-the channel and the 81.65 um notch that the narrower ring buffer leaves west
-of it.
+route-7, with every flop counted as its scan flop, has 455,471 um2 of
+cells. With 12% for the clock tree and repair (``CELL_GROWTH``) at the 62%
+target this needs 822,785 um2 of free core. The macros take 197,245 um2 and
+their halos 24,196 um2, so over 797.58 um the core must be 1,309.2 um
+wide. The flow widens it in steps of ten sites (4.8 um) to 1,313.28 um, and
+the margins give 1,333.44 um. The planned utilization is then 61.8% of
+826,005 um2 of free core. The strip logic fills the 523.8 um west of the
+column's halo, the gaps, the channel and the 81.65 um notch that the
+narrower ring buffer leaves west of it.
 
-Repair grew the cell area to 473,326 um2 (place-5), 3.6% over the netlist
-and within the 8% allowed, so the partition is placed at 59.4% of its
-796,248 um2 of free core. The signal pins stand on the north edge over the
-logic west of the column, and ``adc_data`` on the south edge. ``clk_core``
-is in the middle of the north edge.
+The wires into the memories' pins enter the channel and the gap below the
+ring buffer from the west. Global routing overflowed at these two mouths
+while the rows there were full, so a placement blockage 120 um deep, west
+of the memories' halo, holds cells in each mouth to half density
+(``MOUTH_BLOCKAGE``). The blockages span x = 413.88 to 533.88 um across the
+channel and 413.88 to 615.53 um below the ring buffer.
+
+The signal pins stand on the north edge over the logic west of the column,
+and ``adc_data`` on the south edge. ``clk_core`` is in the middle of the
+north edge, at x = 666.54 um.
 
 Top strip
 ~~~~~~~~~
 
-The top strip is 4,998.32 x 253.26 um above the partitions (y = 880 to
-1,133.26 um). Its height follows from the top's cells. In place-6 the top's
-netlist holds 504,839 um2 of cells with scan flops. Repair grew the strip's
-cells by 18% in place-6, against the 8% allowed before, so the strip is
-sized for 18% at 58%, which needs 1,027,086 um2. The two hit-buffer memories
-with their halos block 205,240 um2 more. Spread over the block's width, and
-with the 5 um halo over the partitions, this gives 251.5 um, and 253.26 um
-in whole rows. The strip is never made lower than the planned 190 um.
+The top strip is 5,443.76 x 351.54 um above the partitions (y = 840 to
+1,191.54 um). The strip carries every wire between the partitions and the
+hub, so it is sized to about a third utilization (``CORE_UTILIZATION`` 34).
+Sized to 58% (260 um), it left global routing 88,000 tracks short, with
+Metal3 and Metal5 at 82% of their capacity (route-2).
+
+In route-7 the top's netlist holds 482,355 um2 of cells with scan flops.
+Repair grows the strip's cells by about 18%, mostly with slew buffers on
+the nets that run along it, so at 34% they need 1,674,054 um2. The two
+hit-buffer memories with their halos block 205,240 um2 more. Spread over
+the block's width, and with the 5 um halo over the partitions, this gives
+350.2 um, and 351.54 um in whole rows. The strip is never made lower than
+the planned 190 um.
 
 The west end holds the ``clk_hk`` logic, ``reg_port``, ``power_seq`` and
 ``mbist_ctrl``, next to the control and test pins. Each group's
@@ -375,19 +413,20 @@ most 400 um, so the register, template and BIST broadcasts get repeaters
 along the strip.
 
 The two hit-buffer memories stand side by side against the north edge in
-R0, 20 um apart and centred on the clock entry at x = 2,514.16 um, so they
-span 1,801.33 to 3,226.99 um and their pins face south. Their halos are
-10 um at the sides and 5 um below. They leave 111 um of rows below them
-(place-6). The hub (``hit_buffer``, ``trigger_matcher``, ``raw_collect``,
-``readout_framer``) takes a band along the north edge from 1,045 um to
-545 um short of the east edge, around the memories. The trigger pins stand
-in the 200 um west of the memories' halo and the readout pins in the 200 um
-east of it, which keeps the hub at both ends of the memories.
+R0, 20 um apart and centred on the channel below at x = 2,736.88 um, so they
+span 2,024.05 to 3,449.71 um at y = 1,053.73 um, and their pins face south.
+Their halos are 10 um at the sides and 5 um below. They leave 53 rows
+(200.34 um) below them. The hub (``hit_buffer``, ``trigger_matcher``,
+``raw_collect``, ``readout_framer``) takes a band along the north edge from
+1,045 um to 545 um short of the east edge, around the memories. The trigger
+pins stand in the 200 um west of the memories' halo (x = 1,814.05 to
+2,014.05 um) and the readout pins in the 200 um east of it (3,459.71 to
+3,659.71 um), which keeps the hub at both ends of the memories.
 
 The units are guided by regions, each as large as its cells need at 60%.
 The regions hold only during global placement, because repair may not put
 a buffer into a region that the buffer is not a member of. The figures are
-from the floorplan stage of place-6.
+from the floorplan stage of route-7.
 
 .. list-table::
    :header-rows: 1
@@ -398,62 +437,69 @@ from the floorplan stage of place-6.
      - cells
      - cell area (um2)
    * - west end
-     - 0 to 186.72
+     - 0 to 123.36
      - the strip
-     - 1,308
-     - 27,436
+     - 1,125
+     - 25,492
    * - each group's stripe
      - over its group
-     - 30.24
-     - 439 to 441
-     - 21,350 to 21,368
+     - 22.68
+     - 354 to 359
+     - 15,967 to 15,976
    * - hub band
-     - 1,045 to 4,453.32
-     - 177.66
-     - 11,505
-     - 237,737
+     - 1,045 to 4,898.76
+     - 158.76
+     - 11,613
+     - 241,382
 
 The band's depth covers the hub's cells at 60% and the memories with their
-halos, over the band's length. In place-6, 11,585 of the 11,600 hub cells
+halos, over the band's length. In route-7, 11,610 of the 11,614 hub cells
 were placed inside the hub's span, where at least 90% are required.
 
-No 500 um window of the strip may be above 65% utilization. In place-6 the
-windows under the hit-buffer memories miss it. This is an open item of
-sign-off.
+No 500 um window of the strip may be above 65% utilization. Windows are
+stepped by 100 um, and the table gives every fifth. In route-7 every window
+of the routed strip meets the limit. The fullest, from 2,600 to 3,100 um
+under the hit-buffer memories, holds 64.6%.
 
 .. list-table::
    :header-rows: 1
 
    * - window from x (um)
-     - utilization (place-6)
+     - utilization (route-7)
    * - 0
-     - 37%
+     - 23.3%
    * - 500
-     - 59%
+     - 23.6%
    * - 1,000
-     - 65%
+     - 39.6%
    * - 1,500
-     - 68%
+     - 45.0%
    * - 2,000
-     - 72%
+     - 56.6%
    * - 2,500
-     - 73%
+     - 63.6%
+   * - 2,600 (fullest)
+     - 64.6%
    * - 3,000
-     - 72%
+     - 47.9%
    * - 3,500
-     - 60%
+     - 42.0%
    * - 4,000
-     - 62%
+     - 37.2%
    * - 4,500
-     - 16%
+     - 29.8%
+   * - 4,944 (last)
+     - 4.7%
 
 Utilization
 ~~~~~~~~~~~
 
 Utilization is the standard-cell area over the core area less the macros
-and their halos. The target is 62% in the partition. The top strip is
-sized at 58% and spread to 60% by global placement, to leave room in every
-window for the buffers of repair.
+and their halos. The target is 62% within 2 points in the partition. The
+top strip is sized at 34% for its wiring, and global placement spreads its
+cells to a density of 45%, which leaves room in every window for the
+buffers of repair. The figures of the strip count only the core above the
+partitions.
 
 .. list-table::
    :header-rows: 1
@@ -464,45 +510,115 @@ window for the buffers of repair.
      - free core (um2)
      - utilization
    * - partition, planned at floorplan
-     - 456,775
-     - 8% allowed
-     - 796,248
-     - 62.0%
-   * - partition, placed (place-5)
-     - 473,326
-     - 3.6%
-     - 796,248
-     - 59.4%
+     - 455,471
+     - 12% allowed
+     - 826,005
+     - 61.8%
+   * - partition, routed (route-7)
+     - 497,643
+     - 9.3%
+     - 826,005
+     - 60.2%
+   * - top strip, planned at floorplan
+     - 482,355
+     - 18% allowed
+     - 1,703,858
+     - 33.4%
+   * - top strip, routed (route-7)
+     - 608,318
+     - 26.1%
+     - 1,703,858
+     - 35.7%
+
+The partition's growth of 12% was measured from synthesis to a routed
+partition (57.4% to 64.1% in route-1). In the top, repair grew the cells by
+more than the 18% allowed for, and the strip still stands near a third.
 
 The plan counted 20 um2 per synthesized cell. Synthesis gave 14.6 um2 in
 the partition and 17.6 um2 in the top (synth-2), before scan replacement,
-which adds about 15 um2 for each flop. This is why the outline comes to
-5.66 mm2 rather than the planned 6.91 mm2.
+which adds about 15 um2 for each flop. The outline therefore comes to
+6.49 mm2 rather than the planned 6.91 mm2, even with the strip sized to a
+third.
+
+Routing
+~~~~~~~
+
+The partition routes signals on Metal2 to Metal5, and Metal1 carries only
+the rails and the cells' own pins. The top routes signals on Metal2 to
+TopMetal1. The partition's supply pins are on TopMetal1 and the top's on
+TopMetal2.
+
+Global routing still ends with overflow at both levels, and the detailed
+router then finishes without a violation. The overflow is an open item of
+sign-off. In the partition it lies at the mouths of the memory gaps, and at
+the top where the strip's traffic between the west groups and the hub
+passes the hit-buffer memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level (route-7)
+     - global routing overflow (tracks)
+     - tightest area (um)
+     - detailed routing violations
+   * - ``fex_group``
+     - 1,218
+     - 617 to 643, 466 to 491, in the gap below the ring buffer at its
+       west end
+     - 0
+   * - ``noatak_fex``
+     - 7,313
+     - 2,155 to 2,180, 1,058 to 1,084, over the west hit-buffer memory
+     - 0
 
 Clocks
 ------
 
-``clk_core`` enters on the south edge at x = 2,514.16 um, in the middle of
+``clk_core`` enters on the south edge at x = 2,736.72 um, in the middle of
 the channel between ``u_group1`` and ``u_group2``, and rises up the channel
-past the 880 um of margin and partition to the tree root in the strip. Each
-partition's clock pin is at the middle of its north edge, 611.1 um from its
-west side (x = 651.1, 1,893.18, 3,135.26 and 4,377.34 um), so the branches
-to the partitions are about 1,863, 621, 621 and 1,863 um long and the tree
-is symmetric about the root. The top's tree balances each partition's clock
-pin against the insertion delay that the partition's timing view carries,
-so the flops of both levels see aligned clocks. A partition's own tree
-starts at its clock pin. ``clk_hk`` enters on the west edge and serves only
-the west end. No clock tree has been built yet at either level.
+past the 840 um of margin and partition to the tree root in the strip. Each
+partition's clock pin is at the middle of its north edge, 666.54 um from
+its west side (x = 706.54, 2,059.98, 3,413.42 and 4,766.86 um), so the
+branches to the partitions run about 2,030, 677, 677 and 2,030 um along the
+strip and the tree is symmetric about the root. A partition's own tree
+starts at its clock pin. The top's tree counts each partition's clock pin
+as a sink with the insertion delay that the partition's Liberty view gives
+(``max_clock_tree_path``, 0.93 to 1.24 ns at the slow corner over the
+view's range of input slews, route-7), and balances it against the top's
+own flops. ``clk_hk`` enters on the west edge and serves only the west end.
 
 Leaf clusters hold at most 8 sinks, because the kit's Liberty sets a
-default fanout limit of 8 and that limit binds the tree. A partition with
-its 3,498 flops (synth-2) then needs about 440 leaf buffers and three
-levels of buffers under the root.
+default fanout limit of 8 and that limit binds the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and clock (route-7)
+     - sinks
+     - tree buffers
+     - leaf buffers
+   * - ``fex_group``, ``clk_core``
+     - 3,608
+     - 655
+     - 511
+   * - ``noatak_fex``, ``clk_core``
+     - 5,106
+     - 844
+     - 654
+   * - ``noatak_fex``, ``clk_hk``
+     - 127
+     - 21
+     - 16
+
+The sinks are the flops, the 8 SRAM clock pins of each level and, at the
+top, the four partition clock pins.
 
 Each SRAM clock pin is clocked 0.8 ns ahead of the register clock pins at
 the slow corner. This covers the ``CLK`` and ``BIST_CLK`` pins of every
 port, 8 pins in each partition and 8 in the top. The advance is needed on
-the read side and on the hold side.
+the read side and on the hold side. The layout flow sets a clock latency of
+-0.8 ns on these pins before the tree is built, and the tree builds it as
+skew, so the memories are reached that much earlier than the flops.
 
 .. list-table::
    :header-rows: 1
@@ -529,19 +645,32 @@ delays, which are about 0.45 of the slow corner's, to about 0.36 ns, against
 margin at both corners, and the input side's 4.4 ns pays for the delay
 cells.
 
+On the routed partition of route-7, with its extracted parasitics at the
+slow corner and without derate, the tree reaches the memory clock pins
+after 0.56 to 0.62 ns and the flops after 1.37 ns on average (1.61 ns at
+the latest), so the memories lead the average flop by 0.76 to 0.81 ns. The
+worst hold slack at an SRAM input is +0.179 ns slow and +0.116 ns fast in
+the partition, and +0.129 ns slow and +0.080 ns fast at the top.
+
 Power grid and IR drop
 ----------------------
 
-The partitions have Metal1 rails, Metal5 straps (also across the SRAMs'
+Each partition has Metal1 rails, Metal5 straps (also across the SRAMs'
 Metal4 supply pins) and TopMetal1 straps, which carry the partition's
-supply pins. The partitions route on Metal1 to Metal5. The top routes
-signals up to TopMetal1 and joins the partitions from TopMetal2 straps that
-run along the length (VDD_SW over the partitions, VDD_AON over the strip,
-VSS over both). It grids its own area like a partition.
+supply pins. The top has the same rails and TopMetal1 straps in its own
+rows, and joins the partitions from TopMetal2 straps that run along the
+length (VDD_SW over the partitions, VDD_AON over the strip, VSS over both).
+A wide ground strap on TopMetal2 along the partitions' north edge joins
+the ground of both levels. Strap sizes are given in "Noatak-FEX integration
+notes", section Power.
 
 The chip's TopMetal2 taps are evenly spaced along the length and are the
-top's IR-drop sources. Their positions below follow from the 4,998.32 um
-width of place-6.
+top's IR-drop sources. The VDD_SW and VSS taps stand in the middle of six
+equal parts of the width (907.29 um each) and the VDD_AON taps in the
+middle of four (1,360.94 um each). VDD_SW taps are on the strap nearest the
+middle of the partitions, VDD_AON taps on the strap nearest the middle of
+the strip, and VSS taps on the ground strap along the partitions' north
+edge. The positions below are those of the 5,443.76 um width (route-7).
 
 .. list-table::
    :header-rows: 1
@@ -549,15 +678,19 @@ width of place-6.
    * - rail
      - taps
      - x at tap centres (um)
+     - y (um)
    * - VDD_SW
      - 6
-     - 417, 1,250, 2,083, 2,916, 3,749, 4,582
+     - 453.65, 1,360.94, 2,268.23, 3,175.53, 4,082.82, 4,990.11
+     - 440.00
    * - VSS
      - 6
-     - 417, 1,250, 2,083, 2,916, 3,749, 4,582
+     - 453.65, 1,360.94, 2,268.23, 3,175.53, 4,082.82, 4,990.11
+     - 836.04
    * - VDD_AON
      - 4
-     - 625, 1,874, 3,124, 4,374
+     - 680.47, 2,041.41, 3,402.35, 4,763.29
+     - 1,020.00
 
 The static drop may be 2% per rail at 1.25 times the peak workload's
 power. The drop scales with current, so this is 1.6% at the workload's
@@ -600,9 +733,10 @@ metastable and the scan output would pass it straight to the tester.
 fanout limit of 8. Group scan outputs pass the clamps, which are
 transparent in ``test_mode``.
 
-The chain lengths measured on the placed netlists are given below. The
-top's 5,415 scan flops on ``clk_core`` need 215 fewer to fit four chains of
-1,300, and until then the limit is an open item of sign-off.
+The chain lengths of route-7 are given below, and every chain meets the
+limit. The top's netlist after the last trim of the configuration banks
+(commit 2cd27c4) has 4,982 scan flops on ``clk_core``, which its placement
+stitches into chains of 1,244 to 1,246 flops.
 
 .. list-table::
    :header-rows: 1
@@ -611,14 +745,14 @@ top's 5,415 scan flops on ``clk_core`` need 215 fewer to fit four chains of
      - flops in each
      - run
    * - ``fex_group``, 6 on ``clk_core``
-     - 583
-     - place-3
+     - 600
+     - route-7
    * - ``noatak_fex``, 4 on ``clk_core``
-     - 1,353 to 1,354, over the limit
-     - place-6
+     - 1,272 to 1,274
+     - route-7
    * - ``noatak_fex``, 1 on ``clk_hk``
      - 127
-     - place-3
+     - route-7
 
 Port budgets
 ------------
@@ -684,9 +818,10 @@ The partition's budgets follow from the top's.
      - output 3.75
      - 2.31
 
-The ADC samples are not registered in the top. They pass a port buffer in
-the 10 um south margin straight into the partition, so the partition's
-2.8 ns is the top's 2.5 ns plus 0.3 ns for that buffer and its wire.
+The ADC samples are neither registered nor buffered at the top. Their
+wires cross the 20 um south margin straight to the partition's pins, so the
+partition's 2.8 ns is the top's 2.5 ns plus 0.3 ns for that wire and the
+hold buffers that repair may put on it.
 
 Every other partition input comes from a flop in the top. Paths from the
 top into a group get 60% of the period outside the partition (3.75 ns, for
@@ -885,6 +1020,8 @@ The block's cells are 4% over the plan's total, but their area is 21%
 under it, because a cell averages 14.6 um2 in the partition and 17.6 um2
 in the top. The hub holds 19,889 of the top's cells against its 9,500
 (synth-2), since its FIFOs hold whole raw blocks and search items. After
-the hub was trimmed the top's synthesis came to 22,738 cells and 5,542
-flops (place-6), still over both budgets. This is an open item of
+the hub, the group boundary stages and the configuration banks were
+trimmed, the top's synthesis at commit 2cd27c4 came to 22,206 cells and
+5,109 flops, 4,982 of them on ``clk_core``. The cells are 1% over the
+budget and the flops 14%, and the cell count stays an open item of
 sign-off. The section Readout hub gives the sizes of the hub's units.
