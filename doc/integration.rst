@@ -1,9 +1,9 @@
 Noatak-FEX integration notes
 ============================
 
-``noatak_fex`` is a hard block of 4,998.32 x 1,133.26 um (5.66 mm2, run
-place-6) for the chip top, placed between the ADC bank to the south and the
-serializer to the north. The outline follows the measured cell area and will
+``noatak_fex`` is a hard block of 5,443.76 x 1,191.54 um (6.49 mm2, run
+route-7) for the chip top, placed between the ADC bank to the south and the
+serializer to the north. The outline follows the measured cell area and can
 move with the netlist until sign-off. It serves 8 channels, two in each of
 four channel-group partitions. Every signal port belongs to the always-on
 top on VDD_AON. The partitions run on VDD_SW, which an off-chip load switch
@@ -95,19 +95,21 @@ Pins
    * - edge
      - ports
    * - south
-     - ``adc_data[95:0]``, each group's 24 bits below that group, and
-       ``clk_core`` at x = 2,514.16 um
+     - ``adc_data[95:0]``, each group's 24 bits below that group's own
+       ``adc_data`` pins, and ``clk_core`` at x = 2,736.72 um
    * - north
-     - ``trig_valid`` and ``trig_time[15:0]`` from x = 1,591.33 to
-       1,791.33 um, ``ro_data[31:0]``, ``ro_valid``, ``ro_last`` and
-       ``ro_ready`` from x = 3,236.99 to 3,436.99 um
+     - ``trig_valid`` and ``trig_time[15:0]`` from x = 1,814.40 to
+       1,830.36 um, ``ro_data[31:0]``, ``ro_valid``, ``ro_last`` and
+       ``ro_ready`` from x = 3,627.96 to 3,659.04 um
    * - west
      - ``clk_hk``, ``reg_*``, ``pwr_sw_en``, ``rst_core_n``, ``rst_hk_n``,
        ``test_*``
    * - east
      - none
 
-Pin positions are those of place-6. Port timing is given in the
+Pin positions are those of route-7. Signal pins are on Metal3 (west edge)
+and Metal4 (north and south edges). The ADC inputs have no buffer at the
+top and run straight to the partitions' pins. Port timing is given in the
 specification's section Port budgets. Every port delay counts from the mean
 arrival of its clock at the block's registers. The chip top therefore adds
 the block's clock insertion delay, which the Liberty view carries, when it
