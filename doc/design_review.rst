@@ -7,7 +7,7 @@ review. Findings C1 to C6 were found afterwards by reading the plan and the
 requirements, and each of them held for the plan as written. Every fix
 below is in the specification. Bench runs are plusargs of the top-level
 testbench (``+test=NAME``). Synthesis and layout runs are named by their run
-record (synth-2, place-6), and the placed-design check is the floorplan and
+record (synth-2, route-7), and the placed-design check is the floorplan and
 scan check that runs on every placed level.
 
 .. list-table::
@@ -138,31 +138,36 @@ scan check that runs on every placed level.
        nearest 28,000 cells. Result: cells averaged 14.6 um2, but four
        strips held 50,815 cells, the excess in arithmetic rather than
        flops, so trimming could not close the gap and ``STRIPS`` = 2
-       (27,813 cells, synth-2). The partition is 1,222.08 x 870 um at
-       59.4% (place-5) and the outline 5.66 mm2 (place-6).
-     - runs synth-1, synth-2, place-5 and place-6
+       (27,813 cells, synth-2). The partition is 1,333.44 x 820 um at
+       60.2% and the outline 6.49 mm2 (route-7).
+     - runs synth-1, synth-2 and route-7
    * - R14
      - The top holds about 4,000 to 5,200 ``clk_core`` flops, far over two
        chains of 1,500.
      - serious
      - 6 chains in each group and 5 in the top, 29 in all, each at most
-       1,300 flops. Measured: 583 flops a group chain and 127 on
-       ``clk_hk`` (place-3), but 1,353 to 1,354 on each of the top's four
-       ``clk_core`` chains (place-6), which stays open until the top
-       sheds 215 ``clk_core`` flops.
-     - placed-design check, runs place-3 and place-6
+       1,300 flops. The top's ``clk_core`` flops were brought from 5,682
+       down to 4,982 by removing register copies and relays in the top.
+       Measured: 600 flops on
+       each group chain, 1,272 to 1,274 on the top's ``clk_core`` chains
+       and 127 on ``clk_hk`` (route-7), so every chain meets the limit.
+       The top's netlist of commit 2cd27c4 gives chains of 1,244 to 1,246.
+     - placed-design check and ``make check-scan``, run route-7
    * - R15
      - Above ``u_group1`` and ``u_group2`` the hub, two configuration banks
        and the hit-buffer SRAMs came to 77% of the strip at 18 um2 per
        cell.
      - serious
      - The hub is spread along the strip in a band along its north edge,
-       and no 500 um window may be above 65%. Measured: 99.9% of the hub's
-       cells in its span, but windows of 68% to 73% from 1,500 to
-       3,500 um, under the hit-buffer memories (place-6), which stays
-       open.
-     - placed-design check of the 500 um windows, run place-6. The
-       global-route congestion map is not yet run.
+       no 500 um window may be above 65%, and the strip is sized to about
+       a third utilization (351.54 um) for its wiring. Measured: 11,610 of
+       the 11,614 hub cells in its span, and every window of the routed
+       strip at most 64.6% (2,600 to 3,100 um, under the hit-buffer
+       memories, route-7).
+     - placed-design check and ``make check-strip`` on the routed layout,
+       run route-7. Global routing still ends with 7,313 tracks of
+       overflow over the west hit-buffer memory (route-7), which the
+       detailed router closes without a violation. This stays open.
    * - R16
      - With 0.5 ns of SRAM clock advance, data-input hold (1.03 ns slow,
        0.40 ns fast) against a minimum flop clock-to-output of 0.30 and
@@ -170,8 +175,9 @@ scan check that runs on every placed level.
      - minor
      - 0.8 ns of advance at the slow corner, and hold at the SRAM inputs
        checked at both corners.
-     - routed hold report at every SRAM input at both corners, not yet
-       run because neither level is routed
+     - hold at every SRAM input of the routed layouts of route-7: worst
+       slack +0.179 ns slow and +0.116 ns fast in the partition, +0.129 ns
+       slow and +0.080 ns fast at the top
    * - C1
      - The hit search had no defined start. A hit at 1250 with a charge
        post-window of 55 reaches the hit buffer after a search for the
