@@ -148,10 +148,10 @@ scan check that runs on every placed level.
      - 6 chains in each group and 5 in the top, 29 in all, each at most
        1,300 flops. The top's ``clk_core`` flops were brought from 5,682
        down to 4,982 by removing register copies and relays in the top.
-       Measured: 600 flops on
-       each group chain, 1,272 to 1,274 on the top's ``clk_core`` chains
-       and 127 on ``clk_hk`` (route-7), so every chain meets the limit.
-       The top's netlist of commit 2cd27c4 gives chains of 1,244 to 1,246.
+       Measured: 600 flops on each group chain, 1,272 to 1,274 on the
+       top's ``clk_core`` chains and 127 on ``clk_hk`` (route-7), so every
+       chain meets the limit. The top's netlist of commit 2cd27c4 gives
+       chains of 1,244 to 1,246.
      - placed-design check and ``make check-scan``, run route-7
    * - R15
      - Above ``u_group1`` and ``u_group2`` the hub, two configuration banks
