@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+kit_cut_resistances
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
 write_timing_model -library_name fex_group_$::env(CORNER) -cell_name fex_group $::env(FLOW_DIR)/fex_group_$::env(CORNER).lib

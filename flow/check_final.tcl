@@ -206,6 +206,7 @@ if {"unconstrained" in $items} {
 # setup and hold on the extracted layout
 if {"setup" in $items || "hold" in $items} {
   source $::env(PLATFORM_DIR)/setRC.tcl
+  kit_cut_resistances
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
   write_spef $out/$mode.spef
   read_spef $out/$mode.spef

@@ -216,3 +216,30 @@ proc unbuffer_ports {patterns} {
   }
   puts "port buffers removed: [llength $names]"
 }
+
+# The platform's RC script gives vias a tenth of the kit's resistance, which
+# suits estimates but not extraction: sign-off extracts with the technology
+# LEF's cut resistances, and the routed top read up to 0.9 ns faster with
+# the platform's values. Extraction therefore runs with the LEF's.
+proc kit_cut_resistances {} {
+  set lef [open [kit_view lef sg13g2_tech.lef]]
+  set tech [ord::get_db_tech]
+  set count 0
+  set layer ""
+  set cut 0
+  foreach line [split [read $lef] \n] {
+    if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+      set cut 0
+    } elseif {[regexp {^\s+TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      [$tech findLayer $layer] setResistance $ohms
+      incr count
+      set cut 0
+    }
+  }
+  close $lef
+  if {$count == 0} {
+    error "no cut resistance found in the technology LEF"
+  }
+}

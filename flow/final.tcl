@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+kit_cut_resistances
 set rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
 # the timer reads extracted parasitics only through a SPEF

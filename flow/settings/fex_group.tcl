@@ -88,5 +88,9 @@ set ANTENNA_MARGIN 10
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # routed repair
-set ECO_SETUP_MARGIN 0.02
+# Sign-off reads wire capacitance 1.12 times the extraction at the slow
+# corner, which cost the partition 0.17 ns on its worst path (signoff run
+# of route-7), so the routed repair aims that much above zero.
+set ECO_SETUP_MARGIN 0.2
 set ECO_HOLD_MARGIN 0.05
+set ECO_LIMIT_MARGIN 15
