@@ -1,3 +1,4 @@
 # the router's own repair on extracted parasitics, rerouting what it changes
 repair_routed_timing -setup_margin $ECO_SETUP_MARGIN -hold_margin $ECO_HOLD_MARGIN \
-  -extract_args [list -ext_model_file $rules] -route_args {-verbose 0} -design_args {-cap_margin 5 -slew_margin 5}
+  -extract_args [list -ext_model_file $rules] -route_args {-verbose 0} \
+  -design_args [list -cap_margin $ECO_LIMIT_MARGIN -slew_margin $ECO_LIMIT_MARGIN]
