@@ -313,7 +313,7 @@ table.
      - +0.064
      - 0
      - +0.107
-     - 1,335
+     - 1,218
      - 0
      - 497643
      - route-7.rst
@@ -324,7 +324,7 @@ table.
      - +0.060
      - 0
      - +0.080
-     - 4,476
+     - 7,313
      - 0
      -
      - route-7.rst

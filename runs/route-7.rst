@@ -66,10 +66,10 @@ figures are those of route-6 within a few picoseconds at the partition.
      - 0
      - +0.080
 
-Global routing of the top ended with 4,476 tracks of overflow (6% of the
-die over what the detailed router can fill, worst near (2142, 1058) um, at
-the west end of the hit-buffer memories), and that of the partition with
-about 1,300 at its memory gaps' mouths. The detailed router finished both
+Global routing of the top ended with 7,313 tracks of overflow after the
+repairs (5,580 before them; route-6 had 4,476, worst near (2142, 1058) um
+at the west end of the hit-buffer memories), and that of the partition with
+1,218 at its memory gaps' mouths. The detailed router finished both
 levels with no violation, and the finishing pass found no marker. The
 figures above are the flow's own, on its extraction; sign-off's follow in
 its run records.
