@@ -15,9 +15,11 @@ set BLOCK_ADC_BUS adc_data
 set STRIP_MIN_HEIGHT 190
 # The strip carries every wire between the partitions and the hub. Sized to
 # 58% (260 um) it left global routing 88,000 tracks short, with Metal3 and
-# Metal5 at 82% of their capacity, so it is sized to about a third. With the
-# partitions at 820 um this also brings the outline to 4.5:1.
-set CORE_UTILIZATION 34
+# Metal5 at 82% of their capacity. At 34% (352 um) the detailed router once
+# closed the top and once left 44 violations over the west hit-buffer memory
+# (route-8), where the hub's traffic passes under the memories, so it is
+# sized to 30%. With the partitions at 820 um the outline stays near 4.5:1.
+set CORE_UTILIZATION 30
 # Repair grows the strip's cells by about 18%, mostly slew buffers on the nets
 # that run along it, so the strip is sized for that growth.
 set CELL_GROWTH 18
