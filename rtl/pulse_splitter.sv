@@ -380,14 +380,26 @@ module pulse_splitter
   end
 
 `ifndef SYNTHESIS
+  // The slots start at random, so nothing is judged until reset has acted
+  // once. rst_n itself may start high before the group reset reaches it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a trailing word may never pass its deadline
   for (genvar i = 0; i < 3; i++) begin : g_deadline
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       allocated[i] && word[i] != 5'd0 && word[i] != 5'd16 && due[i] == 3'd0 |-> trailing_go && trailing_slot == 2'(i))
       else $error("template slot %0d missed the deadline of word %0d", i, word[i]);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     first_read |-> !(allocated[decision_slot] && age[decision_slot] < 7'(TEMPLATE_HOLD)))
     else $error("template slot %0d allocated while active", decision_slot);
 `endif
