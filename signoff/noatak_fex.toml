@@ -178,3 +178,8 @@ reason = "the synchronized group-up flag falls before the clamps engage and rise
 scheme = "static"
 from = ["test_mode", "test_scan_en", "test_mbist"]
 reason = "test inputs change only between test modes, with both clocks stopped"
+
+# The kit's extra rules run on one core each and took most of a top-level
+# run; a release leaves them out at this size, as here.
+[decks]
+extra_rules = false
