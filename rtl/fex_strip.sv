@@ -176,7 +176,9 @@ module fex_strip
 
   // The pulse path stops while no running sample is in it. The drain covers
   // the longest record and template after the last running sample. BIST
-  // keeps it running for the read-data flops at the template memory.
+  // keeps it running for the read-data flops at the template memory. The
+  // gate also opens in reset, because a reset that starts low in simulation
+  // never falls and would otherwise leave the pulse path at its random start.
   always_ff @(posedge clk or negedge strip_rst_n) begin
     if (!strip_rst_n) begin
       drain <= '0;
@@ -187,7 +189,7 @@ module fex_strip
     end
   end
 
-  assign pulse_clock_enable = corrected_running || drain != 7'd0 || bist_en;
+  assign pulse_clock_enable = corrected_running || drain != 7'd0 || bist_en || !strip_rst_n;
 
   clock_gate u_pulse_gate (
     .clk(clk),
