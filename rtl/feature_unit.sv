@@ -359,10 +359,22 @@ module feature_unit
   end
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // The contexts start at random, so nothing is judged until reset has acted
+  // once. rst_n itself may start high before the group reset reaches it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     decision_valid |-> !context_busy[new_context] || leaving[new_context])
     else $error("no free measuring context for a new peak");
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(unsubtracted_ready[0] && unsubtracted_ready[1]))
     else $error("two unsubtracted records ready in one cycle");
 `endif
