@@ -122,12 +122,14 @@ module cfg_regs
     end
   end
 
-  // general configuration on a gated clock
+  // General configuration on a gated clock. The gate also opens in reset,
+  // because a reset that starts low in simulation never falls and would
+  // otherwise leave these flops at their random start.
   assign misc_write = write_enable && ((access_addr == ADDR_CTRL) || (access_addr == ADDR_TRIG_WINDOW) || (access_addr == ADDR_RAW_CONFIG) || tpl_select);
 
   clock_gate u_misc_gate (
     .clk(clk),
-    .enable(misc_write),
+    .enable(misc_write || !rst_n),
     .test_enable(test_mode),
     .gated_clk(misc_clk)
   );
@@ -385,9 +387,10 @@ module cfg_regs
       assign cfg_strip[INDEX*STRIP_CFG_BITS +: STRIP_CFG_BITS] = settings;
     end
 
+    // open in reset as well, as for the general configuration
     clock_gate u_bank_gate (
       .clk(clk),
-      .enable(write_q),
+      .enable(write_q || !rst_n),
       .test_enable(test_mode),
       .gated_clk(bank_clk)
     );
