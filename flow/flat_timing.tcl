@@ -22,6 +22,12 @@ link_design noatak_fex
 set ::clock_tree_built 1
 read_sdc constraints/noatak_fex_$mode.sdc
 set_propagated_clock [all_clocks]
+
+# Scan is stitched in layout and the mode files leave its enable free, so
+# outside shift it is held off here, as sign-off holds it.
+if {$mode ne "shift"} {
+  set_case_analysis 0 [get_ports test_scan_en]
+}
 read_spef $::env(TOP_SPEF)
 foreach instance {u_group0 u_group1 u_group2 u_group3} {
   read_spef -path $instance $::env(GROUP_SPEF)
@@ -30,6 +36,8 @@ foreach instance {u_group0 u_group1 u_group2 u_group3} {
 set report $::env(REPORT)
 report_checks -path_delay max -group_path_count 3 -digits 3 > $report.setup.rpt
 report_checks -path_delay min -group_path_count 3 -digits 3 > $report.hold.rpt
+report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 -format end > $report.setup.end.rpt
+report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 -format end > $report.hold.end.rpt
 set summary [open $report.txt w]
 puts $summary "$mode $corner setup_wns_ns [format %.3f [sta::worst_slack -max]] setup_tns_ns [format %.2f [sta::total_negative_slack -max]] hold_wns_ns [format %.3f [sta::worst_slack -min]] hold_tns_ns [format %.2f [sta::total_negative_slack -min]]"
 close $summary

@@ -89,8 +89,8 @@ set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # routed repair
 # Sign-off reads wire capacitance 1.12 times the extraction at the slow
-# corner, which cost the partition 0.17 ns on its worst path (signoff run
-# of route-7), so the routed repair aims that much above zero.
-set ECO_SETUP_MARGIN 0.2
+# corner, and read the partition's worst path 0.23 ns worse than the flow
+# (signoff-5 on route-8), so the routed repair aims 0.35 ns above zero.
+set ECO_SETUP_MARGIN 0.35
 set ECO_HOLD_MARGIN 0.05
 set ECO_LIMIT_MARGIN 15

@@ -133,7 +133,8 @@ set ANTENNA_DIODE sg13g2_antennanp
 set ANTENNA_MARGIN 10
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# routed repair, with the partition's margins for sign-off's reading
-set ECO_SETUP_MARGIN 0.2
+# Sign-off read the top's long broadcast paths up to 0.47 ns worse than the
+# flow (route-9), so the routed repair aims 0.5 ns above zero.
+set ECO_SETUP_MARGIN 0.5
 set ECO_HOLD_MARGIN 0.05
 set ECO_LIMIT_MARGIN 15
