@@ -42,8 +42,10 @@ Clocks and domains
 The channel registers of each group and the general configuration
 registers (``CTRL`` run, ``TRIG_WINDOW``, ``RAW_CONFIG`` and the three
 template registers) sit on five clock gates that open only for a register
-write, because these flops (about 740 with eight channels) are idle in
-operation. The counters,
+write and during reset, because these flops (about 740 with eight channels)
+are idle in operation. The gates open in reset so that a reset whose
+synchronizer starts asserted still sees clock edges at these flops in
+simulation from a random start. The counters,
 ``TPL_VALID``, the gated channel enables and the read registers stay on the
 free-running clock. In ``test_mode`` every gate is open.
 

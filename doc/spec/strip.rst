@@ -441,7 +441,8 @@ The sample and comparison registers, the baseline tracker, the raw outputs,
 the template memory and the write handshake stay on the free-running clock.
 The gate is enabled while the sample entering the filter is running and for
 127 cycles after the last such sample, which covers every record and
-template still in progress. ``test_mode`` and ``bist_en`` hold it open.
+template still in progress. ``test_mode``, ``bist_en`` and the strip's reset
+hold it open, the reset so that the pulse path sees clock edges in reset.
 
 A strip that is disabled or waits for its templates clocks 206 of its 1,484
 flops (trial synthesis of ``make synth-strip``). The gate closes only after
