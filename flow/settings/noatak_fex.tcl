@@ -104,11 +104,9 @@ set GLOBAL_PLACEMENT_ARGS {-keep_resize_below_overflow 0}
 # the register and BIST broadcasts through small buffers that ran back and forth
 # along the strip (6.7 ns of buffers against 0.6 ns of ideal wire).
 set REPAIR_DESIGN_ARGS {-max_wire_length 400}
-# The ADC inputs go straight to the partitions' pins, which have buffers of
-# their own. Their port buffers filled the 10 um south margin and overflowed
-# its few horizontal tracks in global routing.
-set UNBUFFERED_PORTS {adc_data*}
-set PORT_BUFFER_CELL sg13g2_buf_1
+# Every input keeps its port buffer, ADC inputs too: without one, hold
+# repair put delay cells straight behind 42 of them, which sign-off counts
+# as ports meeting logic (route-10). The 20 um south margin holds them.
 # The regions guide global placement only. Held through repair, they pushed the
 # buffers of the broadcasts out of the group stripes and far along the strip.
 set PLACEMENT_ONLY_REGIONS {west group* hub}
