@@ -374,9 +374,15 @@ def baseline():
     for start in (1000.5, 2000.25, 3100.0, 3700.75):
         case.pulse(1, start, 800)
 
+    # a strip without template held over its threshold until the run count
+    # saturates, which is the only count above this freeze limit
+    case.channel(4, realistic(410, template_valid=0, baseline_threshold=30, freeze_limit=1022), templates,
+                 load=False)
+    case.level(4, 1780, 3000, 410 + 60)
+
     # strips left disabled compare each sample with their pedestal, shown in
     # the over-threshold flags of a staircase through the threshold
-    for channel, pedestal in ((0, 200), (3, 230), (4, 410), (6, 200)):
+    for channel, pedestal in ((0, 200), (3, 230), (6, 200)):
         case.channel(channel, realistic(pedestal, enable=0, template_valid=0, baseline_threshold=30), templates,
                      load=False)
         for window in (3, 11):
@@ -755,6 +761,9 @@ def bist_hits():
     while start < length - 200:
         case.pulse(0, start + case.random.random(), case.random.uniform(300, 2000))
         start += case.random.randint(60, 140)
+
+    # an odd number of hits leaves the head of the hit buffer on an odd entry when BIST starts
+    case.pulse(0, 60.4, 900)
     case.pre, case.post = 0, 256
     case.raw_pre, case.raw_length, case.raw_mask = 0, 4, 0x01
     tiling_triggers(case, 256, count, 30)
