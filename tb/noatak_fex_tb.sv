@@ -470,6 +470,10 @@ module noatak_fex_tb;
   int last_latency;
   initial hold_through_hk_reset = 1'b0;
 
+  // clk_hk edges that the request stays high after the acknowledge was seen
+  int request_linger;
+  initial request_linger = 0;
+
   task automatic reg_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, input int timeout_cycles = 400);
     int waited;
@@ -499,6 +503,8 @@ module noatak_fex_tb;
     if (reg_ack !== 1'b1)
       fail($sformatf("no reg_ack for %s of %h", write ? "write" : "read", addr));
     rdata = reg_rdata;
+    repeat (request_linger)
+      @(posedge clk_hk);
     reg_req <= 1'b0;
 
     waited = 0;
@@ -635,6 +641,19 @@ module noatak_fex_tb;
     previous_ready <= ro_ready;
     previous_last <= ro_last;
     previous_word <= ro_data;
+  end
+
+  // after a core reset the link stays idle until a trigger comes
+  logic link_idle;
+  initial link_idle = 1'b0;
+
+  always @(negedge rst_core_n) link_idle = 1'b1;
+
+  always @(posedge clk_core) begin
+    if (link_idle && ro_valid === 1'b1)
+      fail("link word after a core reset before any trigger");
+    if (trig_valid === 1'b1 && !core_in_reset)
+      link_idle <= 1'b0;
   end
 
   function automatic void take_word(logic [31:0] word, logic last);
@@ -1233,6 +1252,11 @@ module noatak_fex_tb;
     wait_core_cycles(case_info[INFO_EVENT] + $urandom_range(case_info[INFO_EVENT_LENGTH]));
     check(frames_matched > 0, "no frame before the first core reset");
 
+    // a held link leaves words in the framer's output and skid registers
+    ready_hold_low = 1'b1;
+    wait_core_cycles(400);
+    check(ro_valid === 1'b1, "no link word waiting before the first core reset");
+
     // an hk access runs normally in the reset, a core read waits for the release
     fork
       begin
@@ -1247,6 +1271,7 @@ module noatak_fex_tb;
         check_equal(value, 32'd0, "CTRL read waiting across the core reset");
       end
     join
+    ready_hold_low = 1'b0;
     expect_core_reset_values();
     wait_groups(1'b1);
 
@@ -1484,6 +1509,13 @@ module noatak_fex_tb;
     check_equal(loose_trailers.pop_front(), trailer, {"trailer of ", what});
   endtask
 
+  function automatic void clear_loose();
+    loose_headers.delete();
+    loose_trailers.delete();
+    loose_blocks.delete();
+    loose_block_words.delete();
+  endfunction
+
   task automatic trigger_now(input logic [15:0] stamp);
     manual_time = stamp;
     manual_trigger = 1'b1;
@@ -1494,6 +1526,67 @@ module noatak_fex_tb;
   task automatic wait_until_case_time(input longint offset);
     while (now_time() < case_origin + offset)
       @(posedge clk_core);
+  endtask
+
+  // Counted from the first clk_core edge after the group reset request falls,
+  // the groups leave reset at the second edge, the strips two edges later, and
+  // the first word that counts is written some four cycles after that. One
+  // trigger for each window start from that edge's time stamp on reads ring
+  // buffers 0 and 1 with W = 1, and the two must agree on every window. The
+  // triggers wait until the up flag has reached clk_core (8 clk_hk cycles
+  // after the request fell) and come one raw read of both rings apart.
+  localparam int SWEEP_COUNT = 9;
+  logic [15:0] sweep_base;
+
+  task automatic sweep_writing_start(input int ramp);
+    @(posedge pwr_sw_en);
+    #(ramp * 50.0);
+    @(posedge clk_core);
+    sweep_base = TIME_BITS'(now_time());
+    wait_core_cycles(72);
+    for (int k = 0; k < SWEEP_COUNT; k++) begin
+      trigger_now(sweep_base + 16'(k));
+      wait_core_cycles(15);
+    end
+  endtask
+
+  task automatic check_writing_start();
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [15:0] start;
+    int whole;
+    int cut;
+    wait_core_cycles(300);
+    check(loose_trailers.size() == SWEEP_COUNT, $sformatf("%0d frames for %0d triggers around the start of writing",
+                                                          loose_trailers.size(), SWEEP_COUNT));
+    check(loose_blocks.size() == 2 * SWEEP_COUNT, $sformatf("%0d raw blocks for %0d triggers around the start of writing",
+                                                            loose_blocks.size(), SWEEP_COUNT));
+    whole = 0;
+    cut = 0;
+    for (int k = 0; k < SWEEP_COUNT && 2 * k + 1 < loose_blocks.size(); k++) begin
+      start = sweep_base + 16'(k);
+      first = loose_blocks[2 * k];
+      second = loose_blocks[2 * k + 1];
+      if (verbose)
+        $display("window at base + %0d: %h %0d, %h %0d", k, first, loose_block_words[2 * k],
+                 second, loose_block_words[2 * k + 1]);
+      check_equal(first & 32'hFFFE_FFFF, {TYPE_CONTROL, KIND_RAW_HEADER, 8'(triggers_accepted + k), 3'd0, 1'b0, start},
+                  $sformatf("raw header of ring 0 at base + %0d", k));
+      check_equal(second & 32'hFFFE_FFFF, {TYPE_CONTROL, KIND_RAW_HEADER, 8'(triggers_accepted + k), 3'd1, 1'b0, start},
+                  $sformatf("raw header of ring 1 at base + %0d", k));
+      if (raw_header_cut(first) != raw_header_cut(second) || loose_block_words[2 * k] != loose_block_words[2 * k + 1])
+        fail($sformatf("ring buffers 0 and 1 disagree on the window at base + %0d", k));
+      else if (!raw_header_cut(first))
+        whole++;
+      else if (whole > 0)
+        fail($sformatf("window at base + %0d cut after a whole one", k));
+      else
+        cut++;
+    end
+    check(whole > 0 && cut > 0, $sformatf("windows from base to base + %0d do not span the start of writing",
+                                          SWEEP_COUNT - 1));
+    triggers_accepted += SWEEP_COUNT;
+    clear_loose();
   endtask
 
   // raw blocks against the envelope, a stalled link, reads too new and before writing began
@@ -1521,6 +1614,19 @@ module noatak_fex_tb;
       check(loose_block_words[ring] == 0, "words from a ring buffer before writing began");
     end
     triggers_accepted = 1;
+    clear_loose();
+
+    // the next power-up, with one-word windows around the start of writing
+    power_down_groups();
+    reg_write_word(RAW_CONFIG, {16'h0003, 8'h01, 8'h00});
+    raw_pre = 8'h00;
+    raw_length = 1;
+    raw_mask = 8'h03;
+    fork
+      power_up_groups();
+      sweep_writing_start(RAMP_CYCLES);
+    join
+    check_writing_start();
 
     configure_case();
     play_case();
@@ -1594,15 +1700,40 @@ module noatak_fex_tb;
     reg_expect(TPL_VALID, 32'd0, "TPL_VALID after power-down");
     templates_loaded = '0;
 
-    // only strip 7 gets its template back
-    power_up_groups();
+    // only strip 3 gets its template back, after a power-up without ramp wait
+    power_up_groups(0);
     reg_expect(TPL_VALID, 32'd0, "TPL_VALID after power-up");
     switch_case("power_up");
     run_case(100);
     expect_counter(DROPPED_TRIGGERS, 0, "DROPPED_TRIGGERS");
 
+    // power-down while raw reads of every ring run back to back
+    stop_case();
+    reg_write_word(TRIG_WINDOW, 32'd0);
+    reg_write_word(RAW_CONFIG, {12'd0, RING_MASK, 8'h10, 8'h00});
+    raw_pre = 8'h00;
+    raw_length = 16;
+    raw_mask = 8'(RING_MASK);
+    clear_loose();
+    cut_blocks = 0;
+    fork
+      for (int k = 0; k < 8; k++) begin
+        trigger_now(TIME_BITS'(now_time()));
+        wait_core_cycles(40);
+      end
+      begin
+        wait_core_cycles(140);
+        power_down_groups();
+      end
+    join
+    wait_core_cycles(1000);
+    check(loose_trailers.size() == 8, $sformatf("%0d frames for 8 triggers in a power-down", loose_trailers.size()));
+    check(loose_blocks.size() == 8 * RING_BUFFERS,
+          $sformatf("%0d raw blocks for 8 triggers in a power-down", loose_blocks.size()));
+    check(cut_blocks > 0 && cut_blocks < 8 * RING_BUFFERS, $sformatf("%0d raw blocks cut in a power-down", cut_blocks));
+    clear_loose();
+
     // test mode holds the load switch and ignores the sequencer's group reset
-    power_down_groups();
     test_mode = 1'b1;
     repeat (2) @(posedge clk_hk);
     check(pwr_sw_en === 1'b1, "pwr_sw_en low in test mode with the sequencer off");
@@ -1735,18 +1866,20 @@ module noatak_fex_tb;
       expect_field(CH_FEATURE + 12'(4 * channel), 32'h000F_3F0F, $sformatf("CH_FEATURE %0d", channel));
     end
 
-    // every channel register holds its own value
+    // every channel register holds its own value, and reading it changes nothing
     for (int address = 12'h100; address < CHANNEL_END; address++)
       reg_write_word(12'(address), 32'h0F0F_0F0F ^ (address * 32'h0001_0103));
-    for (int address = 12'h100; address < CHANNEL_END; address++) begin
-      reg_read_word(12'(address), value);
-      check_equal(value, (32'h0F0F_0F0F ^ (address * 32'h0001_0103)) & channel_mask(address[1:0]),
-                  $sformatf("channel register %h", address));
-    end
+    repeat (2)
+      for (int address = 12'h100; address < CHANNEL_END; address++) begin
+        reg_read_word(12'(address), value);
+        check_equal(value, (32'h0F0F_0F0F ^ (address * 32'h0001_0103)) & channel_mask(address[1:0]),
+                    $sformatf("channel register %h", address));
+      end
     for (int address = 12'h100; address < CHANNEL_END; address++)
       reg_write_word(12'(address), 32'd0);
 
-    // read-only and unmapped words
+    // read-only and unmapped words, from a master that lowers its request late
+    request_linger = 3;
     for (int address = 0; address <= 13; address++)
       if (address == 0 || address == 2 || address >= 9) begin
         reg_read_word(12'(address), value);
@@ -1760,6 +1893,7 @@ module noatak_fex_tb;
       reg_write_word(unmapped[i], 32'hFFFF_FFFF);
       reg_expect(unmapped[i], 32'd0, $sformatf("unmapped address %h", unmapped[i]));
     end
+    request_linger = 0;
 
     // the group reset request clears TPL_VALID and wins over a write
     reg_write_word(TPL_VALID, 32'hFFFF_FFFF);
