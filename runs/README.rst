@@ -328,3 +328,102 @@ table.
      - 0
      -
      - route-7.rst
+   * - route-8
+     - 3f81b23
+     - fex_group
+     - final (routed repair)
+     - +0.211
+     - 0
+     - +0.100
+     - 1,218
+     - 0
+     -
+     - route-9.rst
+   * - route-8
+     - 3f81b23
+     - noatak_fex
+     - routed (44 violations left)
+     -
+     -
+     -
+     - 11,860
+     - 44
+     -
+     - route-9.rst
+   * - route-9
+     - 2854e40
+     - noatak_fex
+     - final (routed repair)
+     - +0.252
+     - 0
+     - +0.103
+     - 3,924
+     - 0
+     -
+     - route-9.rst
+   * - route-10
+     - e5452b9
+     - fex_group
+     - final (routed repair)
+     - +0.380
+     - 0
+     - +0.073
+     - 2,104
+     - 0
+     - 487774
+     - signoff-6.rst
+   * - route-10
+     - e5452b9
+     - noatak_fex
+     - final (routed repair)
+     - +0.510
+     - 0
+     - +0.101
+     - 2,741
+     - 0
+     -
+     - signoff-6.rst
+   * - route-11
+     - ac72868
+     - noatak_fex
+     - final (routed repair)
+     - +0.508
+     - 0
+     - +0.111
+     - 2,508
+     - 0
+     - 597359
+     - signoff-6.rst
+   * - signoff-6
+     - e5452b9
+     - fex_group
+     - sign-off, PASS
+     - +0.161
+     - 0
+     - +0.082
+     -
+     - 0
+     - 487774
+     - signoff-6.rst
+   * - signoff-7
+     - ac72868
+     - noatak_fex
+     - sign-off, OPEN (mutants)
+     - +0.105
+     - 0
+     - +0.094
+     -
+     - 0
+     - 597359
+     - signoff-6.rst
+   * - flat-1
+     - ac72868
+     - both
+     - flat timing
+     - -1.343
+     - -15.74
+     - -0.072
+     -
+     -
+     -
+     - signoff-6.rst
