@@ -92,7 +92,7 @@ check-channels-bad:
 
 check-strip-bad:
 	mkdir -p $(bad_dir)
-	python3 scripts/check_bad_copy.py crowd --count 4000 --from-x 1000 --box 60 885 440 1130 \
+	python3 scripts/check_bad_copy.py crowd --count 12000 --from-x 1000 --box 60 850 440 1220 \
 	  --input $(CHECK_TOP_DEF) --output $(bad_dir)/crowded.def
 	$(check_strip) --def $(bad_dir)/crowded.def > $(bad_dir)/crowded.log 2>&1; \
 	$(call expect_failure,$(bad_dir)/crowded.log,^FAIL  window 0 to 500 um)

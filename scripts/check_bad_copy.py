@@ -101,11 +101,20 @@ def set_pin(text, instance, pin, net):
 
 
 def set_output(text, port, net):
+    value = net if net.startswith("1'b") else verilog_name(net, text)
     pattern = r"^(\s*assign\s+" + re.escape(port) + r"\s*=\s*)(.*?)(\s*;)"
-    if not re.search(pattern, text, re.M):
-        raise SystemExit(f"{port} is not driven by an assign")
-    return re.sub(pattern, lambda m: m.group(1) + (net if net.startswith("1'b") else verilog_name(net, text)) + m.group(3),
-                  text, count=1, flags=re.M)
+    if re.search(pattern, text, re.M):
+        return re.sub(pattern, lambda m: m.group(1) + value + m.group(3), text, count=1, flags=re.M)
+
+    # A port that a cell drives directly: its pins move to a spare wire and
+    # the port is assigned the new value.
+    connection = re.compile(r"\(\s*" + re.escape(port) + r"\s*\)")
+    if not connection.search(text):
+        raise SystemExit(f"{port} is driven neither by an assign nor by a cell")
+    spare = re.sub(r"\W", "_", port) + "_cut"
+    text = connection.sub(f"({spare})", text)
+    end = text.rindex("endmodule")
+    return text[:end] + f" wire {spare};\n assign {port} = {value};\n" + text[end:]
 
 
 def chains_of(args):
