@@ -427,3 +427,25 @@ table.
      -
      -
      - signoff-6.rst
+   * - ci-2
+     - 64484ff
+     - both
+     - integration run, 12 of 13 steps
+     -
+     -
+     -
+     -
+     -
+     -
+     - ci-2.rst
+   * - signoff-8
+     - 64484ff
+     - both
+     - make signoff, PASS and OPEN
+     - +0.161 / +0.105
+     - 0
+     - +0.082 / +0.094
+     -
+     - 0
+     -
+     - ci-2.rst
