@@ -1773,6 +1773,9 @@ module noatak_fex_tb;
     wait_core_cycles(8);
   endtask
 
+  localparam int RESTART_OFFSET = 1925;
+  int restart_offset;
+
   task automatic test_bist();
     logic [31:0] value;
     logic [15:0] stamp;
@@ -1822,6 +1825,15 @@ module noatak_fex_tb;
     wait_core_cycles(BIST_CYCLES);
     check(test_mbist_done === 1'b0, "test_mbist_done after a run left early");
     reg_expect(REG_STATUS, 32'h1, "STATUS after a run left early");
+
+    // a run left for one cycle and entered again passes
+    restart_offset = RESTART_OFFSET;
+    void'($value$plusargs("restart_offset=%d", restart_offset));
+    @(posedge clk_core);
+    test_mbist <= 1'b1;
+    wait_core_cycles(restart_offset);
+    test_mbist <= 1'b0;
+    run_bist(1'b0, ALL_PASS, "a run entered again one cycle after it was left");
   endtask
 
   // register map, template writes against reads, valid flags against their clear, counters
