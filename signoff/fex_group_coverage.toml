@@ -1,1 +1,11 @@
 # coverage exclusions, each with the reason it holds
+
+[[coverage.exclude]]
+module = "charge_float"
+text = ["default: packed_float = rounded[2][12]"]
+reason = "a charge sum stays below 2^22, and exponent 5 rounds up out of its mantissa only from a magnitude of 0xFFF800"
+
+[[coverage.exclude]]
+module = "group_hit_merge"
+text = ["lost <= lost_next[4]"]
+reason = "a strip gives two records in adjacent cycles at most, so with two strips no queue ever overflows and the loss count never passes 15"
