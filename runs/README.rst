@@ -449,3 +449,14 @@ table.
      - 0
      -
      - ci-2.rst
+   * - signoff-9
+     - 6f93812
+     - noatak_fex
+     - sign-off, PASS
+     - +0.105
+     - 0
+     - +0.094
+     -
+     - 0
+     - 597359
+     - signoff-9.rst
