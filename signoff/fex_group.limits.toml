@@ -22,3 +22,8 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# outline at 62% partition utilization, a point of tolerance below it
+[[goal]]
+figure = "die_area_um2"
+max = 1070000

@@ -59,3 +59,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_hit_records_per_kcycle"
 min = 333
+
+# outline with the partitions at 62% utilization, at 4.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 6580000
