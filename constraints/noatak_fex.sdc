@@ -70,10 +70,31 @@ set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# partition inputs
+# The template, configuration and BIST broadcasts run up to 4 mm along the
+# strip into the partitions. With slews of 0.65 to 1.16 ns on them, flat timing
+# read the template data 1.45 ns later than the partition's view did (flat-1).
+# The views are tabled against input slew, and the boundary comparison of flat
+# timing holds them to it at this bound, so every data net of the top is held
+# to 0.4 ns and the long ones get repeaters. An SDC cannot name a partition's
+# pins, so the bound covers the whole design.
+set_max_transition -data_path 0.4 [current_design]
+
 # budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 set hk_clock [at_mean_arrival clk_hk]
+
+# The mean arrival of flat timing counts the partitions' registers, which the
+# top's own run sees only through their views. At the fast corner they are
+# clocked about 0.25 ns after the top's, so flat timing missed the output hold
+# that the top met by 0.17 ns (flat-1). The layout therefore repairs the hold
+# of the clk_core outputs against a reference 0.3 ns later.
+if {$sdc_mode eq "layout"} {
+  set output_hold -0.3
+} else {
+  set output_hold 0.0
+}
 
 # adc
 set_input_delay {*}$core_clock -max 2.5 [get_ports adc_data*]
@@ -85,7 +106,7 @@ set_input_delay {*}$core_clock -min 0.0 [get_ports {trig_valid trig_time*}]
 
 # readout link
 set_output_delay {*}$core_clock -max 2.8 [get_ports {ro_data* ro_valid ro_last}]
-set_output_delay {*}$core_clock -min 0.0 [get_ports {ro_data* ro_valid ro_last}]
+set_output_delay {*}$core_clock -min $output_hold [get_ports {ro_data* ro_valid ro_last}]
 set_input_delay {*}$core_clock -max 2.8 [get_ports ro_ready]
 set_input_delay {*}$core_clock -min 0.0 [get_ports ro_ready]
 
@@ -121,14 +142,14 @@ set hk_scan_out [get_ports {test_scan_out[28]}]
 set_input_delay {*}$core_clock -max $test_delay $core_scan_in
 set_input_delay {*}$core_clock -min 0.0 $core_scan_in
 set_output_delay {*}$core_clock -max $test_delay $core_scan_out
-set_output_delay {*}$core_clock -min 0.0 $core_scan_out
+set_output_delay {*}$core_clock -min $output_hold $core_scan_out
 set_input_delay {*}$hk_clock -max $hk_test_delay $hk_scan_in
 set_input_delay {*}$hk_clock -min 0.0 $hk_scan_in
 set_output_delay {*}$hk_clock -max $hk_test_delay $hk_scan_out
 set_output_delay {*}$hk_clock -min 0.0 $hk_scan_out
 # bist results are read in bist mode, at 40% of the period like the scan ports
 set_output_delay {*}$core_clock -max [expr {0.4 * $core_period}] [get_ports {test_mbist_done test_mbist_fail}]
-set_output_delay {*}$core_clock -min 0.0 [get_ports {test_mbist_done test_mbist_fail}]
+set_output_delay {*}$core_clock -min $output_hold [get_ports {test_mbist_done test_mbist_fail}]
 
 # asynchronous and static ports
 # Every bound below is one clk_core period, measured without clock latency,

@@ -217,6 +217,40 @@ proc unbuffer_ports {patterns} {
   puts "port buffers removed: [llength $names]"
 }
 
+# A partition's timing view counts only the pin capacitance of its input
+# buffer, so a buffer that placement took far into the block hid its wire
+# from the top (0.058 pF on tpl_data[48] in route-10, for a view of 0.002 pF).
+# Each port's own buffer is therefore moved next to its pin and kept there.
+proc hold_port_buffers_at_pins {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set inset [expr {2 * $row_height}]
+  set moved {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set instance [[lindex $iterms 0] getInst]
+    if {![[$instance getMaster] isCore] || [llength [[$instance getMaster] getMTerms]] > 4} continue
+    if {[string match "*clk*" [$bterm getName]]} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    if {!$found} continue
+    set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, $x))}]
+    set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, $y))}]
+    $instance setLocation $x $y
+    $instance setPlacementStatus PLACED
+    lappend moved $instance
+  }
+  detailed_placement
+  foreach instance $moved {
+    $instance setPlacementStatus FIRM
+  }
+  puts "port buffers held at their pins: [llength $moved]"
+}
+
 # The platform's RC script gives vias a tenth of the kit's resistance, which
 # suits estimates but not extraction: sign-off extracts with the technology
 # LEF's cut resistances, and the routed top read up to 0.9 ns faster with

@@ -33,8 +33,9 @@ improve_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
-check_placement
 release_pin_flops
+hold_port_buffers_at_pins
+check_placement
 
 estimate_parasitics -placement
 report_stage place
