@@ -174,7 +174,13 @@ def plan_group(settings, netlist, lef):
     other = [n for n, m in netlist.instances.items() if m in lef and lef[m].kind == "BLOCK" and n not in dict(slots)]
     if other or not slots:
         raise SystemExit(f"floorplan: macros outside the column: {other}")
-    pairs = [slots[index:index + 2] for index in range(0, len(slots), 2)]
+    # With COLUMN_PAIRS 0 every memory stands alone in R0, with its pins facing
+    # the gap below it, which holds its read-data logic.
+    paired = readers.setting_float(settings, "COLUMN_PAIRS") != 0 if "COLUMN_PAIRS" in settings else True
+    if paired:
+        pairs = [slots[index:index + 2] for index in range(0, len(slots), 2)]
+    else:
+        pairs = [[slot] for slot in slots]
 
     # A facing pair's channel holds the read-data flops of both memories and the logic that
     # they feed, so that this logic stays on the pin side of the memories and its wires need
@@ -189,10 +195,36 @@ def plan_group(settings, netlist, lef):
             channel = max(channel, snap_up(needed / density / width + 2 * halo_y, ROW_HEIGHT))
     pair_heights = [sum(lef[m].height for _, m in pair) + channel * (len(pair) - 1) for pair in pairs]
 
-    # equal gaps at both ends and between the pairs
-    gap = (core_ury - core_lly - sum(pair_heights)) / (len(pairs) + 1)
-    if gap < 2 * halo_y:
-        raise SystemExit(f"floorplan: the column does not fit, {gap:.1f} um between pairs")
+    # gaps at both ends and between the pairs, by their shares of the free height
+    shares = [float(v) for v in settings["GAP_SHARES"].split()] if "GAP_SHARES" in settings else [1.0] * (len(pairs) + 1)
+    if len(shares) != len(pairs) + 1:
+        raise SystemExit(f"floorplan: GAP_SHARES needs {len(pairs) + 1} values")
+    free_height = core_ury - core_lly - sum(pair_heights)
+    gaps = [free_height * share / sum(shares) for share in shares]
+
+    # Unpaired, the gap under each memory holds the units named for it in
+    # GAP_UNITS with the memory's read-data logic, at GAP_DENSITY, and
+    # GAP_SHARES splits the height that is left.
+    gap_members = []
+    if not paired and "GAP_UNITS" in settings:
+        units = [entry.split() for entry in settings["GAP_UNITS"].split(",")]
+        gap_density = readers.setting_float(settings, "GAP_DENSITY")
+        if len(units) != len(slots):
+            raise SystemExit(f"floorplan: GAP_UNITS needs {len(slots)} entries")
+        needed = []
+        for (name, master), prefixes in zip(slots, units):
+            members = set(cones[name][0] + cones[name][1])
+            members |= {n for n in netlist.instances for prefix in prefixes if n.startswith(prefix + ".")
+                        and lef[netlist.instances[n]].kind != "BLOCK"}
+            gap_members.append(sorted(members, key=readers.natural_key) if prefixes else None)
+            gap_area = cell_area_of(members, netlist, lef, scan_map)
+            needed.append(snap_up(gap_area / gap_density / (lef[master].width + halo_x) + 2 * halo_y, ROW_HEIGHT))
+        needed.append(2 * halo_y)
+        spare = free_height - sum(needed)
+        if spare < 0:
+            raise SystemExit(f"floorplan: the gaps need {-spare:.1f} um more than the column has")
+        gaps = [need + spare * share / sum(shares) for need, share in zip(needed, shares)]
+    east_channel = readers.setting_float(settings, "MACRO_EAST_CHANNEL") if "MACRO_EAST_CHANNEL" in settings else 0.0
     # width from the cell area at the target utilization, plus macros and halos
     macro_area = sum(lef[master].width * lef[master].height for _, master in slots)
     widest = max(lef[master].width for _, master in slots)
@@ -201,18 +233,19 @@ def plan_group(settings, netlist, lef):
     for _ in range(50):
         core_urx = core_llx + core_width
         places = []
-        y = core_lly + gap
-        for pair, height in zip(pairs, pair_heights):
+        column_x = core_urx - east_channel
+        y = core_lly + gaps[0]
+        for pair, height, gap in zip(pairs, pair_heights, gaps[1:]):
             # macros start on a row edge so that the rows are cut cleanly
             lower_y = core_lly + round((y - core_lly) / ROW_HEIGHT) * ROW_HEIGHT
             lower_name, lower_master = pair[0]
             if len(pair) == 1:
-                places.append((lower_name, lower_master, snap(core_urx - lef[lower_master].width), snap(lower_y), "R0"))
+                places.append((lower_name, lower_master, snap(column_x - lef[lower_master].width), snap(lower_y), "R0"))
             else:
                 upper_name, upper_master = pair[1]
                 upper_y = core_lly + snap_up(lower_y + lef[lower_master].height + channel - core_lly, ROW_HEIGHT)
-                places.append((lower_name, lower_master, snap(core_urx - lef[lower_master].width), snap(lower_y), "MX"))
-                places.append((upper_name, upper_master, snap(core_urx - lef[upper_master].width), snap(upper_y), "R0"))
+                places.append((lower_name, lower_master, snap(column_x - lef[lower_master].width), snap(lower_y), "MX"))
+                places.append((upper_name, upper_master, snap(column_x - lef[upper_master].width), snap(upper_y), "R0"))
             y += height + gap
         core = (core_llx, core_lly, core_urx, core_ury)
         macro_boxes = [(x, y0, x + lef[m].width, y0 + lef[m].height) for _, m, x, y0, _ in places]
@@ -235,7 +268,7 @@ def plan_group(settings, netlist, lef):
         "synthesis_utilization_pct": round(100 * area / free_core, 2),
         "planned_utilization_pct": round(100 * area * (1 + growth) / free_core, 2),
         "logic_width": round(core_urx - widest - halo_x - core_llx, 1),
-        "pair_gap": round(gap, 2),
+        "gaps": [round(gap, 2) for gap in gaps],
         "macros": [{"name": n, "master": m, "x": round(x, 3), "y": round(y, 3), "orient": o}
                    for n, m, x, y, o in places],
     }
@@ -252,6 +285,26 @@ def plan_group(settings, netlist, lef):
     # read-data logic of each facing pair in its channel
     regions = []
     by_name = {name: (master, x, y, orient) for name, master, x, y, orient in places}
+    if not paired:
+        for index, ((name, master), gap) in enumerate(zip(slots, gaps)):
+            top = by_name[name][2] - halo_y
+            west = by_name[name][1] - halo_x
+            if gap_members and gap_members[index] is not None:
+                members = gap_members[index]
+                depth = gap - 2 * halo_y
+            else:
+                # as deep as the read-data logic needs at the channel density, against the pins
+                members = cones[name][0] + cones[name][1]
+                needed = cell_area_of(members, netlist, lef, scan_map) / density
+                depth = max(readers.setting_float(settings, "MIN_PIN_CHANNEL"),
+                            snap_up(needed / (core_urx - west), ROW_HEIGHT))
+                if depth > gap - 2 * halo_y:
+                    raise SystemExit(f"floorplan: the gap under {name} is {gap:.1f} um, its logic needs {depth:.1f}")
+            box = (snap(west), snap(top - depth), snap(core_urx), snap(top))
+            regions.append({"name": f"read_data_{len(regions)}", "macros": [name], "box": list(box),
+                            "count": len(members), "area": round(cell_area_of(members, netlist, lef, scan_map))})
+            lines.append(f"add_region {regions[-1]['name']} {{{' '.join(f'{v:.3f}' for v in box)}}} "
+                         f"{{{' '.join(tcl_name(i) for i in members)}}}")
     for pair in pairs:
         if len(pair) != 2:
             continue
@@ -274,10 +327,11 @@ def plan_group(settings, netlist, lef):
     depth, mouth_density = (float(v) for v in settings["MOUTH_BLOCKAGE"].split())
     column = sorted(places, key=lambda place: place[3])
     mouths = []
-    for below, above in zip(column, column[1:]):
+    floor = ("", "", column[0][2], core_lly, "")
+    for below, above in zip(column if paired else [floor] + column, column[1:] if paired else column):
         if above[4] != "R0":
             continue
-        low = below[3] + lef[below[1]].height
+        low = below[3] + (lef[below[1]].height if below[1] else 0.0)
         high = above[3]
         west = min(below[2], above[2]) - halo_x
         east = max(below[2], above[2]) - halo_x
@@ -285,6 +339,14 @@ def plan_group(settings, netlist, lef):
         mouths.append(list(box))
         lines.append(f"add_partial_blockage {{{' '.join(f'{v:.3f}' for v in box)}}} {mouth_density:g}")
     plan["mouths"] = mouths
+
+    # Wires between the channel and the north side pass the memories at their
+    # east ends as well, so the column stands clear of the core's east edge and
+    # the strip beside it is kept for routing.
+    if east_channel > 0:
+        box = (snap(core_urx - east_channel), core_lly, core_urx, core_ury)
+        plan["east_channel"] = list(box)
+        lines.append(f"add_partial_blockage {{{' '.join(f'{v:.3f}' for v in box)}}} 0")
 
     pins = pin_commands(settings, netlist, die_width, die_height, core_llx, core_urx - widest - halo_x)
     return plan, lines, pins
@@ -491,7 +553,7 @@ def main():
     Path(args.tcl).write_text("\n".join(lines) + "\n")
     Path(args.pins).write_text("\n".join(pins) + "\n")
     Path(args.plan).write_text(json.dumps(plan, indent=1) + "\n")
-    for key in ("die", "core", "synthesis_utilization_pct", "planned_utilization_pct", "logic_width", "pair_gap",
+    for key in ("die", "core", "synthesis_utilization_pct", "planned_utilization_pct", "logic_width", "gaps",
                 "strip_height", "area_mm2"):
         if key in plan:
             print(f"floorplan: {key} {plan[key]}")

@@ -4,11 +4,11 @@ set DESIGN_NAME fex_group
 set PLACE_SITE CoreSite
 # Lower than the plan's 1,036 um and wider, so that the top's strip can be
 # taller within the 4.5:1 outline.
-set DIE_HEIGHT 820
+set DIE_HEIGHT 792
 set CORE_MARGIN 10
 set CORE_UTILIZATION 62
-# measured from synthesis to the routed partition (57.4% to 64.1% in route-1)
-set CELL_GROWTH 12
+# measured from synthesis to the routed partition (7.5% in route-10)
+set CELL_GROWTH 8
 set MACRO_HALO {5 5}
 set MACRO_CHANNEL 80
 set CHANNEL_DENSITY 0.6
@@ -16,6 +16,16 @@ set MIN_PIN_CHANNEL 40
 set MACRO_TEMPLATE RM_IHPSG13_1P_64x64_c2_bm_bist
 # depth west of the column and the share of it that cells may fill
 set MOUTH_BLOCKAGE {120 50}
+# Each memory stands alone and faces the gap below it, which holds its
+# read-data logic against the pins and the units listed for it, from south to
+# north and separated by commas. Two templates facing one channel sent each
+# splitter's wires past the memories' east ends to the gaps where the placer
+# had spread it (route-10). The shares split the height left over.
+set COLUMN_PAIRS 0
+set GAP_UNITS {strip[0].u_strip.u_splitter , strip[1].u_strip.u_splitter , }
+set GAP_DENSITY 0.7
+set GAP_SHARES {0.2 0.2 1.5 0.5}
+set MACRO_EAST_CHANNEL 22
 set MACRO_RING RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # pins
