@@ -28,9 +28,9 @@ BOUNDARY_DIR := $(FLAT_DIR)/boundary
 BOUNDARY_LIMIT ?= 0.020
 BOUNDARY_WORST ?= 20
 
-TARGETS += flat-boundary
+TARGETS += flat-boundary flat-boundary-bad
 
-.PHONY: flat-boundary
+.PHONY: flat-boundary flat-boundary-bad
 
 # $(1) view or flat, $(2) mode, $(3) corner, $(4) partition view, $(5) table
 boundary_session = spef=$$([ $(3) = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C).spef; \
@@ -57,3 +57,23 @@ flat-boundary:
 	$(call boundary_compare,$(boundary_pairs),$(BOUNDARY_DIR)) > $(BOUNDARY_DIR)/compare.log 2>&1; status=$$?; \
 	cat $(BOUNDARY_DIR)/summary.txt || tail -n 20 $(BOUNDARY_DIR)/compare.log; \
 	echo "$$(grep -c '^FAIL  ' $(BOUNDARY_DIR)/compare.log) failure lines in $(BOUNDARY_DIR)/compare.log"; exit $$status
+
+# A bad view lowers the setup of one input pin by 0.5 ns, and a pin is taken
+# out of the flat table. Both must be refused in func mode at the slow corner.
+boundary_bad := $(BOUNDARY_DIR)/bad
+boundary_bad_pin := cfg_strip[66]
+boundary_bad_missing := u_group2/hit_valid
+
+flat-boundary-bad:
+	mkdir -p $(boundary_bad)
+	python3 scripts/boundary_bad_view.py --pin '$(boundary_bad_pin)' --shift 0.5 \
+	  --input $(FLAT_GROUP_VIEWS)/fex_group_slow.lib --output $(boundary_bad)/fex_group_slow.lib
+	$(call boundary_session,view,func,slow,$(boundary_bad)/fex_group_slow.lib,$(boundary_bad)/func.slow.view.tsv)
+	$(call boundary_session,flat,func,slow,,$(boundary_bad)/func.slow.flat.tsv)
+	awk -F'\t' '$$1 != "$(boundary_bad_missing)"' $(boundary_bad)/func.slow.flat.tsv > $(boundary_bad)/func.slow.short.tsv
+	$(call boundary_compare,$(boundary_bad)/func.slow.view.tsv:$(boundary_bad)/func.slow.short.tsv,$(boundary_bad)) \
+	  > $(boundary_bad)/compare.log 2>&1; \
+	$(call expect_failure,$(boundary_bad)/compare.log,^FAIL  func slow setup u_group[0-3]/cfg_strip\[66\]: view .* optimistic by 0\.[45][0-9]{2} ns); \
+	grep -F -e '/$(boundary_bad_pin):' -e 'missing from' $(boundary_bad)/compare.log; \
+	grep -q '^FAIL  func slow setup $(boundary_bad_missing): missing from flat timing' $(boundary_bad)/compare.log || \
+	  { echo "$@: the missing pin was not refused"; exit 1; }
