@@ -13,6 +13,11 @@ BENCH_RUNS := \
   test=bist \
   test=registers
 
+# runs kept out of BENCH_RUNS until the RTL they check is fixed, since a
+# failing run would stop the mutant check (make bench-sweep, bench-sweep-poppy)
+BENCH_SWEEP_RUNS := \
+  test=bist_restart_sweep
+
 BENCH_RTL := rtl/noatak_pkg.sv $(filter-out rtl/noatak_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_SOURCES := $(BENCH_RTL) tb/noatak_fex_tb.sv
 BENCH_BUILD := build/tb

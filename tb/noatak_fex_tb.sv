@@ -1836,6 +1836,200 @@ module noatak_fex_tb;
     run_bist(1'b0, ALL_PASS, "a run entered again one cycle after it was left");
   endtask
 
+  // BIST left for one cycle and entered again, at every cycle of one March
+  // element of each memory kind. Cycles count from the cycle in which
+  // test_mbist rises (cycle 0), as +restart_offset does. From the
+  // specification: mbist_ctrl takes test_mbist through a sync_2ff, so BIST
+  // mode is high from cycle 2; it clears the flags on entry (cycle 3, with
+  // bist_clear broadcast in cycle 4) and then broadcasts operation n from its
+  // flops in cycle 5 + n (5,760 operations, one gap and 16 drain cycles give
+  // the 5,780 cycles of a run). The hit buffer registers the operation beside
+  // its macros, which apply it in cycle 6 + n. One stage carries it to the
+  // groups, which register it at their pins and again at each macro, so the
+  // template and ring-buffer macros apply it in cycle 8 + n. test_mbist drives
+  // the macros' BIST enables through logic only, so leaving in cycle c takes
+  // the BIST port from the operation that reaches a macro in cycle c.
+  localparam int MARCH_FIRST_CYCLE = 5;
+  localparam int HIT_BUFFER_LAG = 1;
+  localparam int GROUP_LAG = 3;
+  localparam int TEMPLATE_DEPTH = 64;
+  localparam int TWO_PORT_DEPTH = 256;
+  localparam int TEMPLATE_PHASE_OPS = 10 * TEMPLATE_DEPTH;
+  // element 2, up (r1, w0): a read and a write at every address, and its last
+  // write is the address that element 3 reads first
+  localparam int SWEEP_ELEMENT = 2;
+
+  // first and last operation of March C- element e in a phase of this depth
+  function automatic int element_first_op(int depth, int element);
+    return element == 0 ? 0 : depth + 2 * depth * (element - 1);
+  endfunction
+
+  function automatic int element_last_op(int depth, int element);
+    return element_first_op(depth, element) + ((element == 0 || element == 5) ? depth : 2 * depth) - 1;
+  endfunction
+
+  // offsets as ranges, "1924-1925, 1927"
+  function automatic string offset_ranges(int offsets [$]);
+    string text;
+    int first;
+    text = "";
+    for (int i = 0; i < offsets.size(); i++) begin
+      if (i == 0 || offsets[i] != offsets[i-1] + 1)
+        first = offsets[i];
+      if (i == offsets.size() - 1 || offsets[i+1] != offsets[i] + 1) begin
+        if (text != "")
+          text = {text, ", "};
+        text = {text, first == offsets[i] ? $sformatf("%0d", first) : $sformatf("%0d-%0d", first, offsets[i])};
+      end
+    end
+    return text == "" ? "none" : text;
+  endfunction
+
+  // One run left in cycle `offset` alone and entered again in the next cycle.
+  // test_mbist changes and the BIST outputs are sampled at falling edges of
+  // clk_core, half a cycle from the edges at which the macros and the
+  // synchronizer take it, since the SRAM models switch their clock between
+  // the BIST and functional pins with the enable. Returns "" when the new
+  // run ends with the expected verdict.
+  task automatic restart_once(input int offset, input logic fails, input logic [31:0] pass,
+                              output string problem, output int took);
+    logic [31:0] value;
+    logic fail_seen;
+    problem = "";
+    fail_seen = 1'b0;
+    // The ring buffers write a sample in every cycle without BIST, at the
+    // address of the time stamp. Every run starts at the same time stamp
+    // phase, so that write meets the same March address in every simulator.
+    do
+      @(negedge clk_core);
+    while (now_time() % TWO_PORT_DEPTH != 0);
+    test_mbist = 1'b1;
+    repeat (offset)
+      @(negedge clk_core);
+    test_mbist = 1'b0;
+    @(negedge clk_core);
+    test_mbist = 1'b1;
+    took = 0;
+    while (test_mbist_done !== 1'b1 && took < BIST_CYCLES + 400) begin
+      fail_seen |= (test_mbist_fail !== 1'b0);
+      @(negedge clk_core);
+      took++;
+    end
+    if (test_mbist_done !== 1'b1)
+      problem = "never finished";
+    else begin
+      if (took < BIST_CYCLES - 60 || took > BIST_CYCLES + 60)
+        problem = $sformatf("took %0d cycles", took);
+      if (test_mbist_fail !== fails || (!fails && fail_seen))
+        problem = {problem, problem == "" ? "" : ", ", $sformatf("test_mbist_fail %b", test_mbist_fail)};
+      reg_read_word(BIST_PASS, value);
+      if (value !== pass)
+        problem = {problem, problem == "" ? "" : ", ", $sformatf("BIST_PASS 0x%04h", value)};
+    end
+    @(negedge clk_core);
+    test_mbist = 1'b0;
+    wait_core_cycles(8);
+  endtask
+
+  // every offset of [first, last] with fault-free memories; returns the failing ones
+  task automatic sweep_restarts(input string kind, input int first, input int last, ref int failing [$]);
+    string problem;
+    int took;
+    int lengths [$];
+    failing.delete();
+    if (last < first) begin
+      $display("SWEEP %s: no offset left between +sweep_first and +sweep_last", kind);
+      return;
+    end
+    for (int offset = first; offset <= last; offset++) begin
+      restart_once(offset, 1'b0, ALL_PASS, problem, took);
+      lengths.push_back(took);
+      if (problem != "") begin
+        failing.push_back(offset);
+        $display("SWEEP %s leave %0d: %s", kind, offset, problem);
+      end
+    end
+    lengths.sort();
+    $display("SWEEP %s: %0d offsets %0d to %0d, new runs done after %0d to %0d cycles, %0d fail: %s",
+             kind, last - first + 1, first, last, lengths.size() ? lengths[0] : 0,
+             lengths.size() ? lengths[lengths.size()-1] : 0, failing.size(), offset_ranges(failing));
+  endtask
+
+  task automatic test_bist_restart_sweep();
+    string kind;
+    string problem;
+    int first;
+    int last;
+    int took;
+    int limit_first;
+    int limit_last;
+    int template_op;
+    int two_port_op;
+    int template_failing [$];
+    int two_port_failing [$];
+    int offsets;
+    logic template_on;
+    logic two_port_on;
+    watchdog_us = 45000.0;
+    kind = "both";
+    void'($value$plusargs("sweep_kind=%s", kind));
+    limit_first = 0;
+    limit_last = 1 << 30;
+    void'($value$plusargs("sweep_first=%d", limit_first));
+    void'($value$plusargs("sweep_last=%d", limit_last));
+    restart_offset = RESTART_OFFSET;
+    void'($value$plusargs("restart_offset=%d", restart_offset));
+    template_on = (kind == "both" || kind == "template");
+    two_port_on = (kind == "both" || kind == "two_port");
+    if (!template_on && !two_port_on)
+      fail({"unknown sweep kind ", kind});
+    bring_up("bist_hits");
+    offsets = 0;
+
+    // 64x64 template memories, phase 1
+    if (template_on) begin
+      template_op = element_first_op(TEMPLATE_DEPTH, SWEEP_ELEMENT);
+      first = MARCH_FIRST_CYCLE + GROUP_LAG + template_op;
+      last = MARCH_FIRST_CYCLE + GROUP_LAG + element_last_op(TEMPLATE_DEPTH, SWEEP_ELEMENT);
+      $display("SWEEP template: 64x64 memories, March element %0d (up r1,w0) is operations %0d to %0d, at the macros in cycles %0d to %0d",
+               SWEEP_ELEMENT, template_op, element_last_op(TEMPLATE_DEPTH, SWEEP_ELEMENT), first, last);
+      first = first > limit_first ? first : limit_first;
+      last = last < limit_last ? last : limit_last;
+      if (last >= first)
+        $display("SWEEP template: leaving in cycles %0d to %0d", first, last);
+      sweep_restarts("template", first, last, template_failing);
+      offsets += last >= first ? last - first + 1 : 0;
+    end
+
+    // 256x32 ring buffers and hit-buffer memories, phase 2 (port A)
+    if (two_port_on) begin
+      two_port_op = TEMPLATE_PHASE_OPS + element_first_op(TWO_PORT_DEPTH, SWEEP_ELEMENT);
+      first = MARCH_FIRST_CYCLE + HIT_BUFFER_LAG + two_port_op;
+      last = MARCH_FIRST_CYCLE + GROUP_LAG + TEMPLATE_PHASE_OPS + element_last_op(TWO_PORT_DEPTH, SWEEP_ELEMENT);
+      $display("SWEEP two_port: 256x32 memories port A, March element %0d (up r1,w0) is operations %0d to %0d, at the hit-buffer macros in cycles %0d to %0d and at the ring buffers in cycles %0d to %0d",
+               SWEEP_ELEMENT, two_port_op, TEMPLATE_PHASE_OPS + element_last_op(TWO_PORT_DEPTH, SWEEP_ELEMENT),
+               first, last - GROUP_LAG + HIT_BUFFER_LAG, first - HIT_BUFFER_LAG + GROUP_LAG, last);
+      first = first > limit_first ? first : limit_first;
+      last = last < limit_last ? last : limit_last;
+      if (last >= first)
+        $display("SWEEP two_port: leaving in cycles %0d to %0d", first, last);
+      sweep_restarts("two_port", first, last, two_port_failing);
+      offsets += last >= first ? last - first + 1 : 0;
+    end
+
+    // with the groups off their memories read failing through the clamps, also after a restart
+    power_down_groups();
+    restart_once(restart_offset, 1'b1, HIT_BUFFER_PASS, problem, took);
+    $display("SWEEP groups off, leave %0d: %s", restart_offset, problem == "" ? "fails with only the hit buffer passing" : problem);
+
+    if (template_failing.size() + two_port_failing.size() > 0)
+      fail($sformatf("BIST restart sweep: %0d of %0d offsets fail (template: %s; two_port: %s)",
+                     template_failing.size() + two_port_failing.size(), offsets,
+                     offset_ranges(template_failing), offset_ranges(two_port_failing)));
+    if (problem != "")
+      fail($sformatf("run entered again %0d cycles after BIST rose, with the groups off: %s", restart_offset, problem));
+  endtask
+
   // register map, template writes against reads, valid flags against their clear, counters
   task automatic expect_field(input logic [11:0] addr, input logic [31:0] mask, input string name);
     reg_write_word(addr, 32'hFFFF_FFFF);
@@ -1997,6 +2191,7 @@ module noatak_fex_tb;
       "hit_buffer": test_hit_buffer();
       "power": test_power();
       "bist": test_bist();
+      "bist_restart_sweep": test_bist_restart_sweep();
       "registers": test_registers();
       default: fail({"unknown test ", test_name});
     endcase
