@@ -48,4 +48,11 @@ bench-poppy: bench-files
 	done; \
 	exit $$status
 
-TARGETS += bench bench-poppy
+# the same loops over BENCH_SWEEP_RUNS alone
+.PHONY: bench-sweep bench-sweep-poppy
+bench-sweep: BENCH_RUNS = $(BENCH_SWEEP_RUNS)
+bench-sweep: bench
+bench-sweep-poppy: BENCH_RUNS = $(BENCH_SWEEP_RUNS)
+bench-sweep-poppy: bench-poppy
+
+TARGETS += bench bench-poppy bench-sweep bench-sweep-poppy
