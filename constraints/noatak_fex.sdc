@@ -70,15 +70,16 @@ set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# The cells' own limit of 2.5 ns at the slow corner left a long net of the
+# BIST results at 2.58 ns under sign-off's extraction, so data nets are held
+# well inside it.
+set_max_transition -data_path 1.5 [current_design]
+
 # partition inputs
 # The template, configuration and BIST broadcasts run up to 4 mm along the
-# strip into the partitions. With slews of 0.65 to 1.16 ns on them, flat timing
-# read the template data 1.45 ns later than the partition's view did (flat-1).
-# The views are tabled against input slew, and the boundary comparison of flat
-# timing holds them to it at this bound, so every data net of the top is held
-# to 0.4 ns and the long ones get repeaters. An SDC cannot name a partition's
-# pins, so the bound covers the whole design.
-set_max_transition -data_path 0.4 [current_design]
+# strip into the partitions. An SDC cannot name a partition's pins, so their
+# 0.4 ns slew limit stands in the partitions' timing views, where repair and
+# sign-off's electrical check both read it.
 
 # budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -120,7 +120,8 @@ layout: layout-group layout-abstract layout-top
 
 # partition views, a session for each corner
 $(group_dir)/abstract.sum: $(group_dir)/final.odb layout-sums
-	@$(call content_sum,$@,$(group_dir)/final.odb $(GROUP_SDC) flow/abstract.tcl $(layout_scripts))
+	@$(call content_sum,$@,$(group_dir)/final.odb $(GROUP_SDC) flow/abstract.tcl scripts/view_limits.py \
+	  flow/settings/fex_group.tcl $(layout_scripts))
 
 $(group_dir)/abstract.sdc: $(GROUP_SDC)
 	grep -v set_driving_cell $< > $@
@@ -128,6 +129,7 @@ $(group_dir)/abstract.sdc: $(GROUP_SDC)
 $(group_dir)/fex_group_%.lib: $(group_dir)/abstract.sum $(group_dir)/abstract.sdc
 	$(call layout_env,fex_group) CORNER=$* SDC=$(group_dir)/abstract.sdc \
 	  $(call layout_tool,flow/abstract.tcl,$(group_dir)/abstract_$*.log)
+	python3 scripts/view_limits.py $@ --settings flow/settings/fex_group.tcl
 
 $(group_dir)/fex_group.lef: $(group_dir)/fex_group_slow.lib
 

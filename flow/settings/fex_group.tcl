@@ -97,6 +97,14 @@ set ANTENNA_MARGIN 10
 # fillers only: decap cells break the Metal1 spacing rule M1.b
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# timing views
+# The top must drive every input pin of the partition within this slew, which
+# the views then carry as the pins' limit. Placement had taken input buffers
+# far from their pins, and flat timing read the template data 1.45 ns later
+# than the view (flat-1). The buffers now stay at their pins, and the views'
+# tables are characterized across this slew.
+set VIEW_INPUT_SLEW 0.4
+
 # routed repair
 # Sign-off reads wire capacitance 1.12 times the extraction at the slow
 # corner, and read the partition's worst path 0.23 ns worse than the flow
