@@ -14,7 +14,7 @@ BENCH_RUNS := \
   test=registers
 
 # runs kept out of BENCH_RUNS until the RTL they check is fixed, since a
-# failing run would stop the mutant check (make bench-sweep, bench-sweep-poppy)
+# failing run would stop the mutant check (make bench-sweep, and its twin in the make include in tools)
 BENCH_SWEEP_RUNS := \
   test=bist_restart_sweep
 
