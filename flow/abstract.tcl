@@ -1,18 +1,37 @@
 source [file dirname [info script]]/common.tcl
 
 # one corner in each session, so that no view takes another corner's delays
+set corner $::env(CORNER)
 read_lefs
-read_libraries $::env(CORNER)
+read_libraries $corner
 read_db $::env(FLOW_DIR)/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-kit_cut_resistances
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
-write_timing_model -library_name fex_group_$::env(CORNER) -cell_name fex_group $::env(FLOW_DIR)/fex_group_$::env(CORNER).lib
+# The timer sees extracted wires only through a SPEF. An extraction in this
+# session that was not read back left the views with pin loads alone, which
+# read the partition 0.23 ns faster at the slow corner. The final stage's
+# SPEF is read instead, with the wire capacitance scaled by corner as
+# sign-off scales it (1.12 slow, 0.88 fast).
+set wire_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+set source [open $::env(FLOW_DIR)/final.spef]
+set text [read $source]
+close $source
+if {![regexp -line {^\*C_UNIT\s+(\S+)\s+(\S+)} $text line value unit]} {
+  error "no C_UNIT in $::env(FLOW_DIR)/final.spef"
+}
+regsub -line {^\*C_UNIT .*$} $text "*C_UNIT [expr {$value * $wire_scale}] $unit" text
+set scaled $::env(FLOW_DIR)/abstract_$corner.spef
+set target [open $scaled w]
+puts -nonewline $target $text
+close $target
+unset text
+read_spef $scaled
+file delete $scaled
 
-if {$::env(CORNER) eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(FLOW_DIR)/fex_group.lef
+write_timing_model -library_name ${DESIGN_NAME}_$corner -cell_name $DESIGN_NAME $::env(FLOW_DIR)/${DESIGN_NAME}_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(FLOW_DIR)/$DESIGN_NAME.lef
 }

@@ -120,8 +120,8 @@ layout: layout-group layout-abstract layout-top
 
 # partition views, a session for each corner
 $(group_dir)/abstract.sum: $(group_dir)/final.odb layout-sums
-	@$(call content_sum,$@,$(group_dir)/final.odb $(GROUP_SDC) flow/abstract.tcl scripts/view_limits.py \
-	  flow/settings/fex_group.tcl $(layout_scripts))
+	@$(call content_sum,$@,$(group_dir)/final.odb $(group_dir)/final.spef $(GROUP_SDC) flow/abstract.tcl \
+	  scripts/view_limits.py flow/settings/fex_group.tcl $(layout_scripts))
 
 $(group_dir)/abstract.sdc: $(GROUP_SDC)
 	grep -v set_driving_cell $< > $@
