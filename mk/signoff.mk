@@ -3,11 +3,10 @@
 SIGNOFF_STEPS := signoff-group signoff-top checks checks-bad flow-check flow-check-bad netsim netsim-bad \
   equiv equiv-bad flat-timing upf-check upf-check-bad ir-check ir-check-bad
 SIGNOFF_LOG := build/signoff/steps
-HANDOFF_DIR := build/handoff
 
-TARGETS += signoff signoff-group signoff-top handoff
+TARGETS += signoff signoff-group signoff-top
 
-.PHONY: signoff signoff-group signoff-top handoff
+.PHONY: signoff signoff-group signoff-top
 
 signoff: layout
 	@mkdir -p $(SIGNOFF_LOG); failed=""; \
@@ -25,22 +24,3 @@ signoff-group: $(group_dir)/fex_group.gds
 
 signoff-top: $(top_dir)/noatak_fex.gds
 	signoff run signoff/noatak_fex.toml --out build/signoff/noatak_fex
-
-# views for the chip's integration, each level in a folder of its own
-handoff: $(group_dir)/fex_group.gds $(top_dir)/noatak_fex.gds $(group_views)
-	mkdir -p $(HANDOFF_DIR)/fex_group $(HANDOFF_DIR)/noatak_fex
-	cp $(group_dir)/fex_group.gds $(group_dir)/fex_group.lef $(group_dir)/fex_group_*.lib $(HANDOFF_DIR)/fex_group/
-	cp $(group_dir)/final.v $(HANDOFF_DIR)/fex_group/fex_group.v
-	cp $(group_dir)/final.def $(HANDOFF_DIR)/fex_group/fex_group.def
-	cp $(top_dir)/noatak_fex.gds $(HANDOFF_DIR)/noatak_fex/
-	cp $(top_dir)/final.v $(HANDOFF_DIR)/noatak_fex/noatak_fex.v
-	cp $(top_dir)/final.def $(HANDOFF_DIR)/noatak_fex/noatak_fex.def
-	cp constraints/fex_group*.sdc $(HANDOFF_DIR)/fex_group/
-	cp constraints/noatak_fex*.sdc $(HANDOFF_DIR)/noatak_fex/
-	cp upf/*.upf $(HANDOFF_DIR)/noatak_fex/ 2>/dev/null || { echo "handoff: no UPF in upf/"; exit 1; }
-	for level in fex_group noatak_fex; do \
-	  for spef in build/signoff/$$level/parasitics/*.spef; do \
-	    [ -f $$spef ] || { echo "handoff: no SPEF of $$level, which make signoff-$$level extracts"; exit 1; }; \
-	    cp $$spef $(HANDOFF_DIR)/$$level/$$level.$$(basename $$spef); \
-	  done; \
-	done
