@@ -73,3 +73,55 @@ $(HANDOFF_DIR)/noatak_fex/noatak_fex.upf: upf/noatak_fex.upf
 
 handoff: $(handoff_fex_group) $(handoff_noatak_fex) $(HANDOFF_DIR)/noatak_fex/noatak_fex.upf
 
+# The handed-over constraints must give the worst slacks of the project's own
+# on the same netlist and parasitics, setup at the slow corner and hold at
+# the fast one. Each session loads one corner.
+HANDOFF_CHECK_DIR := build/checks/handoff
+HANDOFF_TOLERANCE ?= 0.010
+
+TARGETS += handoff-check handoff-check-bad
+
+.PHONY: handoff-check handoff-check-bad
+
+handed_views_noatak_fex := BLOCK_LIB=$(HANDOFF_DIR)/fex_group/fex_group_CORNER.lib
+handed_view_files_noatak_fex := $(foreach corner,slow fast,$(HANDOFF_DIR)/fex_group/fex_group_$(corner).lib)
+
+# $(1) level, $(2) mode, $(3) corner, $(4) own or handed, $(5) constraints, $(6) session's files, $(7) views
+handoff_timing = $(call layout_env,$(1)) MODE=$(2) CORNER=$(3) CONSTRAINTS=$(4) TIMING_SDC=$(5) \
+  TIMING_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v TIMING_SPEF=$(HANDOFF_DIR)/$(1)/$(1).$(spef_corner_$(3)).spef \
+  TIMING_SUMMARY=$(6).txt $(7) $(call layout_tool,flow/handoff_timing.tcl,$(6).log)
+
+handoff_timing_inputs = $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).$(spef_corner_$(2)).spef \
+  flow/handoff_timing.tcl $(layout_scripts)
+
+define handoff_session
+$(HANDOFF_CHECK_DIR)/$(1).$(2).$(3).own.txt: $(call handoff_timing_inputs,$(1),$(3)) constraints/$(1)_$(2).sdc \
+  constraints/$(1).sdc $(views_$(1))
+	mkdir -p $$(@D)
+	$(call handoff_timing,$(1),$(2),$(3),own,constraints/$(1)_$(2).sdc,$(HANDOFF_CHECK_DIR)/$(1).$(2).$(3).own,)
+
+$(HANDOFF_CHECK_DIR)/$(1).$(2).$(3).handed.txt: $(call handoff_timing_inputs,$(1),$(3)) $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc \
+  $(handed_view_files_$(1))
+	mkdir -p $$(@D)
+	$(call handoff_timing,$(1),$(2),$(3),handed,$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc,$(HANDOFF_CHECK_DIR)/$(1).$(2).$(3).handed,$(handed_views_$(1)))
+endef
+handoff_summaries := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(modes_$(level)),$(foreach corner,slow fast,\
+  $(foreach constraints,own handed,$(HANDOFF_CHECK_DIR)/$(level).$(mode).$(corner).$(constraints).txt))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(modes_$(level)),$(foreach corner,slow fast,\
+  $(eval $(call handoff_session,$(level),$(mode),$(corner))))))
+
+handoff-check: $(handoff_summaries)
+	python3 scripts/check_handoff_sdc.py --tolerance $(HANDOFF_TOLERANCE) $^
+
+# the same check must refuse the top's func constraints with one ADC input 3 ns later
+handoff_bad_dir := $(HANDOFF_CHECK_DIR)/bad
+handoff-check-bad: $(HANDOFF_CHECK_DIR)/noatak_fex.func.slow.own.txt $(HANDOFF_DIR)/noatak_fex/noatak_fex_func.sdc \
+  $(call handoff_timing_inputs,noatak_fex,slow) $(handed_view_files_noatak_fex)
+	mkdir -p $(handoff_bad_dir)
+	sed -E '/^set_input_delay 2\.5000 .* -max .*\[get_ports \{adc_data\[0\]\}\]$$/s/^set_input_delay 2\.5000/set_input_delay 5.5000/' \
+	  $(HANDOFF_DIR)/noatak_fex/noatak_fex_func.sdc > $(handoff_bad_dir)/noatak_fex_func.sdc
+	! cmp -s $(HANDOFF_DIR)/noatak_fex/noatak_fex_func.sdc $(handoff_bad_dir)/noatak_fex_func.sdc
+	$(call handoff_timing,noatak_fex,func,slow,handed,$(handoff_bad_dir)/noatak_fex_func.sdc,$(handoff_bad_dir)/noatak_fex.func.slow.handed,$(handed_views_noatak_fex))
+	python3 scripts/check_handoff_sdc.py --tolerance $(HANDOFF_TOLERANCE) $(HANDOFF_CHECK_DIR)/noatak_fex.func.slow.own.txt \
+	  $(handoff_bad_dir)/noatak_fex.func.slow.handed.txt > $(handoff_bad_dir)/check.log 2>&1; \
+	$(call expect_failure,$(handoff_bad_dir)/check.log,^FAIL  noatak_fex func slow input_setup: handed)
