@@ -37,6 +37,12 @@ module mbist_ctrl
   localparam logic [1:0] LAST_PHASE = 2'd2;
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
   localparam logic [4:0] DRAIN_CYCLES = 5'd16;
+  // A run that is left may still have reads in flight. A read issued in the
+  // last RUN cycle reaches top_pass 5 cycles later, and the group flags as a
+  // clear sent 4 cycles after that RUN cycle would. CLEAR follows RUN through
+  // IDLE, 2 cycles later at the earliest, so it lasts 4 cycles and holds the
+  // flags clear until the reads of the run that was left have drained.
+  localparam logic [4:0] CLEAR_CYCLES = 5'd4;
 
   state_t state;
   logic mode_delayed;
@@ -109,6 +115,7 @@ module mbist_ctrl
         case (state)
           IDLE: begin
             if (!mode_delayed) begin
+              drain <= CLEAR_CYCLES;
               state <= CLEAR;
             end
           end
@@ -117,7 +124,10 @@ module mbist_ctrl
             element <= 3'd0;
             address <= 8'd0;
             second <= 1'b0;
-            state <= RUN;
+            drain <= drain - 5'd1;
+            if (drain == 5'd1) begin
+              state <= RUN;
+            end
           end
           RUN: begin
             if (two_ops && !second) begin

@@ -413,6 +413,12 @@ module tb_control;
       if (bist_clear) begin
         logic first;
         first = 1'b1;
+        // the clear lasts until the reads of a run that was left have drained
+        #1;
+        while (bist_clear) begin
+          @(posedge clk_core);
+          #1;
+        end
         for (int phase = 0; phase < 3; phase++) begin
           int last;
           last = (phase == 0) ? 63 : 255;
