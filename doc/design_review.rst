@@ -4,7 +4,8 @@ Noatak-FEX design review
 The plan was checked against the requirements before design work by
 working concrete cases through it. Findings R1 to R16 came from that
 review. Findings C1 to C6 were found afterwards by reading the plan and the
-requirements, and each of them held for the plan as written. Every fix
+requirements, and each of them held for the plan as written. Finding C7
+came from a run of the top-level testbench after the RTL freeze. Every fix
 below is in the specification. Bench runs are plusargs of the top-level
 testbench (``+test=NAME``). Synthesis and layout runs are named by their run
 record (synth-2, route-7), and the placed-design check is the floorplan and
@@ -225,6 +226,24 @@ scan check that runs on every placed level.
        and a frame is flagged exactly when its window starts at or before
        it.
      - bench run ``hit_buffer``
+   * - C7
+     - The specification cleared the pass flags on entry and stopped a run
+       when BIST mode was left, and gave no rule for entering again. The
+       clear lasted one cycle and came 2 cycles after the last operation of
+       the run that was left at the earliest, while a read reaches the hit
+       buffer's flags 5 cycles after its operation and a group's 2 cycles
+       after such a clear. BIST left 1,924 cycles after ``test_mbist`` rose
+       and entered again one cycle later: reads of the run that was left,
+       which mismatched after the memories had lost their BIST enable for
+       that cycle, cleared the new run's flags of the four ring buffers and
+       both hit-buffer memories (``BIST_PASS`` 0x06DB, every memory
+       fault-free).
+     - serious
+     - The clear lasts 4 cycles, until every read of the run that was left
+       has passed. The restart rule is stated: ``test_mbist`` may rise again
+       in any cycle after it was low for a cycle, and the new run's result
+       depends only on the new run.
+     - bench run ``bist`` with ``+restart_offset=1924``
 
 The review also found the partition's clock and reset pins listed on the
 south edge. They are on the north edge.

@@ -144,6 +144,14 @@ Top-level ports
      - clk_core
      - a memory failed BIST
 
+``test_mbist`` may rise again in any cycle after it was low for at least one
+``clk_core`` cycle, and the new run's ``test_mbist_done``,
+``test_mbist_fail`` and ``BIST_PASS`` depend only on the new run and the
+memories. A run ends at the third ``clk_core`` edge after ``test_mbist``
+falls, and one that finishes by then still reports, even when
+``test_mbist`` has risen again; the results of the last run clear at the
+fourth edge after ``test_mbist`` rises.
+
 Link words
 ----------
 

@@ -387,8 +387,8 @@ Memory BIST
 ``test_mbist`` drives the BIST enable of every SRAM through logic only, in
 the groups and in the hit buffer. Its synchronized level is BIST mode for
 ``mbist_ctrl``, ``cfg_regs`` and the hit buffer. On entry the controller
-clears every pass flag to 1 with ``bist_clear`` and runs March C- on all
-memories of one geometry at once.
+holds every pass flag at 1 with ``bist_clear`` for 4 cycles and then runs
+March C- on all memories of one geometry at once.
 
 .. list-table:: March C- elements
    :header-rows: 1
@@ -470,6 +470,21 @@ through its clamps, and BIST needs the groups powered. ``TPL_VALID`` is
 held at 0 for as long as BIST mode lasts, because the templates hold March
 data afterwards. The hit buffer empties when BIST mode ends. Leaving BIST
 mode before the end stops the run, and ``test_mbist_done`` stays low.
+
+Restart rule: ``test_mbist`` may rise again in any cycle after it was low
+for at least one ``clk_core`` cycle, and the new run's result
+(``test_mbist_done``, ``test_mbist_fail`` and ``BIST_PASS``) depends only on
+the new run and the memories. Through the synchronizer, a run ends at the
+third ``clk_core`` edge after ``test_mbist`` falls, and a run that sets
+``test_mbist_done`` at one of these edges has finished and reports, even
+when ``test_mbist`` has risen again. The results of the last run stay until
+the fourth edge after ``test_mbist`` rises, where they clear, and the new
+run reports about 5,780 cycles after the rise. Reads of a run that was left
+are still in flight when the next run starts: the last one reaches the hit
+buffer's pass flags 5 cycles after the controller issued it, and a group's
+at the same edge as a clear sent 4 cycles after it. The clear starts 2
+cycles after the last operation at the earliest and lasts 4 cycles, so no
+such read reaches the new run's flags.
 
 Where requests meet
 -------------------
