@@ -1,3 +1,9 @@
+# The strip has twice its cells' area free, so the repair may spend more area
+# for each step of slack than its default allows.
+if {[info exists ECO_AREA_PER_PERIOD]} {
+  set_opt_config -area_per_period $ECO_AREA_PER_PERIOD
+}
+
 # the router's own repair on extracted parasitics, rerouting what it changes
 repair_routed_timing -setup_margin $ECO_SETUP_MARGIN -hold_margin $ECO_HOLD_MARGIN \
   -extract_args [list -ext_model_file $rules] -route_args {-verbose 0} \
