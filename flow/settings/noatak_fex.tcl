@@ -136,3 +136,5 @@ set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set ECO_SETUP_MARGIN 0.5
 set ECO_HOLD_MARGIN 0.05
 set ECO_LIMIT_MARGIN 15
+# the strip is at about a third utilization, so area is cheap against slack
+set ECO_AREA_PER_PERIOD 20
