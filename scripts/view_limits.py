@@ -16,7 +16,9 @@ def main():
     parser.add_argument("--settings", required=True)
     args = parser.parse_args()
 
-    limit = readers.setting_float(readers.read_settings(args.settings), "VIEW_INPUT_SLEW")
+    settings = readers.read_settings(args.settings)
+    limit = readers.setting_float(settings, "VIEW_INPUT_SLEW")
+    static = set(settings.get("VIEW_STATIC_INPUTS", "").split())
     text = Path(args.view).read_text()
     count = 0
 
@@ -24,6 +26,8 @@ def main():
         nonlocal count
         body = match.group(0)
         if not re.search(r"direction\s*:\s*input\s*;", body) or re.search(r"clock\s*:\s*true", body):
+            return body
+        if re.match(r"pin\(\"?([^)\"\[]+)", body).group(1) in static:
             return body
         body, found = re.subn(r"max_transition\s*:\s*[\d.]+\s*;", f"max_transition : {limit:.4f};", body, count=1)
         if not found:

@@ -104,6 +104,9 @@ set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # than the view (flat-1). The buffers now stay at their pins, and the views'
 # tables are characterized across this slew.
 set VIEW_INPUT_SLEW 0.4
+# Held constant in every mode, so no path is timed from them, and the top's
+# repair leaves their nets alone.
+set VIEW_STATIC_INPUTS {test_mode}
 
 # routed repair
 # Sign-off reads wire capacitance 1.12 times the extraction at the slow
