@@ -17,7 +17,7 @@ top_views := $(top_dir)/noatak_fex.lef $(foreach corner,$(HANDOFF_CORNERS),$(top
 
 $(top_dir)/abstract.sum: $(top_dir)/final.odb $(group_views) layout-sums
 	@$(call content_sum,$@,$(top_dir)/final.odb $(top_dir)/final.spef $(TOP_SDC) $(group_views) flow/abstract.tcl \
-	  flow/corner_spef.tcl $(layout_scripts))
+	  $(layout_scripts))
 
 $(top_dir)/abstract.sdc: $(TOP_SDC)
 	grep -v set_driving_cell $< > $@
