@@ -12,24 +12,6 @@ TARGETS += handoff layout-top-views
 
 .PHONY: handoff layout-top-views
 
-# the top's views, written as the partition's are
-top_views := $(top_dir)/noatak_fex.lef $(foreach corner,$(HANDOFF_CORNERS),$(top_dir)/noatak_fex_$(corner).lib)
-
-$(top_dir)/abstract.sum: $(top_dir)/final.odb $(group_views) layout-sums
-	@$(call content_sum,$@,$(top_dir)/final.odb $(top_dir)/final.spef $(TOP_SDC) $(group_views) flow/abstract.tcl \
-	  $(layout_scripts))
-
-$(top_dir)/abstract.sdc: $(TOP_SDC)
-	grep -v set_driving_cell $< > $@
-
-$(top_dir)/noatak_fex_%.lib: $(top_dir)/abstract.sum $(top_dir)/abstract.sdc
-	$(call layout_env,noatak_fex) CORNER=$* SDC=$(top_dir)/abstract.sdc \
-	  $(call layout_tool,flow/abstract.tcl,$(top_dir)/abstract_$*.log)
-
-$(top_dir)/noatak_fex.lef: $(top_dir)/noatak_fex_slow.lib
-
-layout-top-views: $(top_views)
-
 # files of each level: layout and views, netlists, constraints a mode, parasitics a corner
 define handoff_level
 handoff_spefs_$(1) := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1).$(spef_corner_$(corner)).spef)
@@ -66,6 +48,25 @@ $$(handoff_spefs_$(1)): $(HANDOFF_DIR)/$(1)/$(1).%.spef: build/signoff/$(1)/para
 	cp $$< $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# the top's views, written as the partition's are but from sign-off's parasitics
+top_views := $(top_dir)/noatak_fex.lef $(foreach corner,$(HANDOFF_CORNERS),$(top_dir)/noatak_fex_$(corner).lib)
+
+$(top_dir)/abstract.sum: $(top_dir)/final.odb $(group_views) $(handoff_spefs_noatak_fex) layout-sums
+	@$(call content_sum,$@,$(top_dir)/final.odb $(handoff_spefs_noatak_fex) $(TOP_SDC) $(group_views) flow/abstract.tcl \
+	  $(layout_scripts))
+
+$(top_dir)/abstract.sdc: $(TOP_SDC)
+	grep -v set_driving_cell $< > $@
+
+$(top_dir)/noatak_fex_%.lib: $(top_dir)/abstract.sum $(top_dir)/abstract.sdc
+	$(call layout_env,noatak_fex) CORNER=$* SDC=$(top_dir)/abstract.sdc \
+	  ABSTRACT_SPEF=$(HANDOFF_DIR)/noatak_fex/noatak_fex.$(spef_corner_$*).spef \
+	  $(call layout_tool,flow/abstract.tcl,$(top_dir)/abstract_$*.log)
+
+$(top_dir)/noatak_fex.lef: $(top_dir)/noatak_fex_slow.lib
+
+layout-top-views: $(top_views)
 
 $(HANDOFF_DIR)/noatak_fex/noatak_fex.upf: upf/noatak_fex.upf
 	mkdir -p $(@D)
@@ -125,3 +126,4 @@ handoff-check-bad: $(HANDOFF_CHECK_DIR)/noatak_fex.func.slow.own.txt $(HANDOFF_D
 	python3 scripts/check_handoff_sdc.py --tolerance $(HANDOFF_TOLERANCE) $(HANDOFF_CHECK_DIR)/noatak_fex.func.slow.own.txt \
 	  $(handoff_bad_dir)/noatak_fex.func.slow.handed.txt > $(handoff_bad_dir)/check.log 2>&1; \
 	$(call expect_failure,$(handoff_bad_dir)/check.log,^FAIL  noatak_fex func slow input_setup: handed)
+
