@@ -20,7 +20,11 @@ read_verilog $::env(TOP_NETLIST)
 link_design noatak_fex
 
 set ::clock_tree_built 1
-read_sdc constraints/noatak_fex_$mode.sdc
+if {[info exists ::env(FLAT_SDC)]} {
+  read_sdc $::env(FLAT_SDC)
+} else {
+  read_sdc constraints/noatak_fex_$mode.sdc
+}
 set_propagated_clock [all_clocks]
 
 # Scan is stitched in layout and the mode files leave its enable free, so
@@ -41,3 +45,7 @@ report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 -sla
 set summary [open $report.txt w]
 puts $summary "$mode $corner setup_wns_ns [format %.3f [sta::worst_slack -max]] setup_tns_ns [format %.2f [sta::total_negative_slack -max]] hold_wns_ns [format %.3f [sta::worst_slack -min]] hold_tns_ns [format %.2f [sta::total_negative_slack -min]]"
 close $summary
+
+if {[info exists ::env(PORT_SLACKS)]} {
+  source [file dirname [info script]]/port_slacks.tcl
+}

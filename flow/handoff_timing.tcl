@@ -31,3 +31,25 @@ puts $summary [join [list $DESIGN_NAME $::env(MODE) $::env(CORNER) $::env(CONSTR
   output_setup [worst_slack_of max -to $outputs] output_hold [worst_slack_of min -to $outputs]]]
 close $summary
 
+# clock arrival at each reference pin of the port budgets, early and late
+if {[info exists ::env(REFERENCE_ARRIVALS)]} {
+  set file [open $::env(TIMING_SDC)]
+  set references [dict create]
+  foreach line [split [read $file] \n] {
+    if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].*\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+      dict set references $pin $clock
+    }
+  }
+  close $file
+  set arrivals [open $::env(REFERENCE_ARRIVALS) w]
+  dict for {pin clock} $references {
+    with_output_to_variable text [list report_arrival -digits 6 [get_pins $pin]]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+      error "no rising arrival of $clock at $pin"
+    }
+    puts $arrivals [list $pin $clock $early $late]
+  }
+  close $arrivals
+}

@@ -127,3 +127,60 @@ handoff-check-bad: $(HANDOFF_CHECK_DIR)/noatak_fex.func.slow.own.txt $(HANDOFF_D
 	  $(handoff_bad_dir)/noatak_fex.func.slow.handed.txt > $(handoff_bad_dir)/check.log 2>&1; \
 	$(call expect_failure,$(handoff_bad_dir)/check.log,^FAIL  noatak_fex func slow input_setup: handed)
 
+# The top's view against flat timing at every port in func mode, setup at the
+# slow corner and hold at the fast one. The view has no reference pins, so
+# both sessions read the handed-over budgets with each reference pin replaced
+# by its clock arrival in the top's own timing.
+VIEW_CHECK_DIR := build/checks/view
+VIEW_MODE := func
+VIEW_LIMIT ?= 0.010
+
+TARGETS += view-check view-check-bad
+
+.PHONY: view-check view-check-bad
+
+view_sdc := $(HANDOFF_DIR)/noatak_fex/noatak_fex_$(VIEW_MODE).sdc
+
+# $(1) corner, $(2) view, $(3) session's files
+view_timing = PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(1) VIEW_LIB=$(2) VIEW_WRAPPER=$(VIEW_CHECK_DIR)/$(1).wrapper.v \
+  VIEW_TOP=noatak_fex_view VIEW_SDC=$(VIEW_CHECK_DIR)/$(1).view.sdc PORT_SLACKS=$(3).ports \
+  $(call layout_tool,flow/view_timing.tcl,$(3).log)
+
+define view_corner
+$(VIEW_CHECK_DIR)/$(1).arrivals: $(call handoff_timing_inputs,noatak_fex,$(1)) $(view_sdc) $(handed_view_files_noatak_fex)
+	mkdir -p $$(@D)
+	$(call handoff_timing,noatak_fex,$(VIEW_MODE),$(1),handed,$(view_sdc),$(VIEW_CHECK_DIR)/$(1).top,$(handed_views_noatak_fex) \
+	  REFERENCE_ARRIVALS=$$@)
+
+$(VIEW_CHECK_DIR)/$(1).flat.sdc: $(VIEW_CHECK_DIR)/$(1).arrivals $(view_sdc) $(HANDOFF_DIR)/noatak_fex/noatak_fex.v scripts/check_view.py
+	python3 scripts/check_view.py prepare --sdc $(view_sdc) --arrivals $$< --netlist $(HANDOFF_DIR)/noatak_fex/noatak_fex.v \
+	  --top noatak_fex --flat-sdc $$@ --view-sdc $(VIEW_CHECK_DIR)/$(1).view.sdc --wrapper $(VIEW_CHECK_DIR)/$(1).wrapper.v
+
+$(VIEW_CHECK_DIR)/$(1).flat.ports: $(VIEW_CHECK_DIR)/$(1).flat.sdc flow/flat_timing.tcl flow/port_slacks.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(layout_macros)" CORNER=$(1) MODE=$(VIEW_MODE) FLAT_SDC=$$< PORT_SLACKS=$$@ \
+	  GROUP_NETLIST=$(FLAT_GROUP_RUN)/layout/final.v TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
+	  GROUP_SPEF=$(FLAT_GROUP_RUN)/parasitics/$(spef_corner_$(1)).spef TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$(spef_corner_$(1)).spef \
+	  REPORT=$(VIEW_CHECK_DIR)/$(1).flat $(call layout_tool,flow/flat_timing.tcl,$(VIEW_CHECK_DIR)/$(1).flat.log)
+
+$(VIEW_CHECK_DIR)/$(1).view.ports: $(VIEW_CHECK_DIR)/$(1).flat.sdc $(HANDOFF_DIR)/noatak_fex/noatak_fex_$(1).lib \
+  flow/view_timing.tcl flow/port_slacks.tcl
+	$(call view_timing,$(1),$(HANDOFF_DIR)/noatak_fex/noatak_fex_$(1).lib,$(VIEW_CHECK_DIR)/$(1).view)
+endef
+$(foreach corner,slow fast,$(eval $(call view_corner,$(corner))))
+
+view_compare = python3 scripts/check_view.py compare --limit $(VIEW_LIMIT) --sdc $(VIEW_CHECK_DIR)/slow.view.sdc \
+  --flat-slow $(VIEW_CHECK_DIR)/slow.flat.ports \
+  --flat-fast $(VIEW_CHECK_DIR)/fast.flat.ports --view-fast $(VIEW_CHECK_DIR)/fast.view.ports
+
+view-check: $(foreach corner,slow fast,$(VIEW_CHECK_DIR)/$(corner).flat.ports $(VIEW_CHECK_DIR)/$(corner).view.ports)
+	$(view_compare) --view-slow $(VIEW_CHECK_DIR)/slow.view.ports
+
+# the same check must refuse a slow view whose ro_valid comes 1 ns earlier
+view_bad_dir := $(VIEW_CHECK_DIR)/bad
+view-check-bad: $(foreach corner,slow fast,$(VIEW_CHECK_DIR)/$(corner).flat.ports $(VIEW_CHECK_DIR)/$(corner).view.ports)
+	mkdir -p $(view_bad_dir)
+	python3 scripts/check_view.py bad-view --input $(HANDOFF_DIR)/noatak_fex/noatak_fex_slow.lib \
+	  --output $(view_bad_dir)/noatak_fex_slow.lib --pin ro_valid --earlier 1.0
+	$(call view_timing,slow,$(view_bad_dir)/noatak_fex_slow.lib,$(view_bad_dir)/slow.view)
+	$(view_compare) --view-slow $(view_bad_dir)/slow.view.ports > $(view_bad_dir)/check.log 2>&1; \
+	$(call expect_failure,$(view_bad_dir)/check.log,^FAIL  setup ro_valid: view .* optimistic)
