@@ -111,6 +111,7 @@ handoff_summaries := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(modes_$(
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(modes_$(level)),$(foreach corner,slow fast,\
   $(eval $(call handoff_session,$(level),$(mode),$(corner))))))
 
+handoff-check: export CHECK_PENDING := signoff/pending
 handoff-check: $(handoff_summaries)
 	python3 scripts/check_handoff_sdc.py --tolerance $(HANDOFF_TOLERANCE) $^
 
@@ -172,6 +173,7 @@ view_compare = python3 scripts/check_view.py compare --limit $(VIEW_LIMIT) --sdc
   --flat-slow $(VIEW_CHECK_DIR)/slow.flat.ports \
   --flat-fast $(VIEW_CHECK_DIR)/fast.flat.ports --view-fast $(VIEW_CHECK_DIR)/fast.view.ports
 
+view-check: export CHECK_PENDING := signoff/pending
 view-check: $(foreach corner,slow fast,$(VIEW_CHECK_DIR)/$(corner).flat.ports $(VIEW_CHECK_DIR)/$(corner).view.ports)
 	$(view_compare) --view-slow $(VIEW_CHECK_DIR)/slow.view.ports
 

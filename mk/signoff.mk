@@ -1,7 +1,9 @@
 # the whole sign-off from a clean checkout: both levels to GDS, the sign-off
-# command at each level, and the project's own checks on the final layout
+# command at each level, the project's own checks on the final layout, and
+# the hand-off views with their checks
 SIGNOFF_STEPS := signoff-group signoff-top checks checks-bad flow-check flow-check-bad netsim netsim-bad \
-  equiv equiv-bad flat-timing upf-check upf-check-bad ir-check ir-check-bad
+  equiv equiv-bad flat-timing upf-check upf-check-bad ir-check ir-check-bad \
+  handoff handoff-check handoff-check-bad view-check view-check-bad
 SIGNOFF_LOG := build/signoff/steps
 
 TARGETS += signoff signoff-group signoff-top
@@ -15,7 +17,6 @@ signoff: layout
 	  else echo "FAIL  $$step"; tail -n 20 $(SIGNOFF_LOG)/$$step.log; failed="$$failed $$step"; fi; \
 	done; \
 	grep -h "^SIGNOFF" $(SIGNOFF_LOG)/signoff-group.log $(SIGNOFF_LOG)/signoff-top.log; \
-	$(MAKE) --no-print-directory handoff > $(SIGNOFF_LOG)/handoff.log 2>&1 || failed="$$failed handoff"; \
 	[ -z "$$failed" ] || { echo "failed steps:$$failed"; exit 1; }
 
 # the partition first, since the top's check of levels reads the partition's run
