@@ -53,7 +53,7 @@ Constraints
 ~~~~~~~~~~~
 
 The project's constraints count every port budget from the mean clock
-arrival at the level's registers, which only the project's sign-off helper
+arrival at the level's registers, which only the sign-off command's own Tcl
 can resolve. The handed-over files are written by the timer from the final
 layout once the clock tree stands, with the parasitics of all three corners
 loaded. Each budget then names the register clock pin nearest the mean
