@@ -28,11 +28,10 @@ $(HANDOFF_DIR)/$(1)/$(1).def: $(LAYOUT_DIR)/$(1)/final.odb
 	mkdir -p $$(@D)
 	cp $(LAYOUT_DIR)/$(1)/final.def $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).v: $(LAYOUT_DIR)/$(1)/final.odb $(views_$(1)) flow/handoff_netlist.tcl $(layout_scripts)
+$(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).pg.v &: $(LAYOUT_DIR)/$(1)/final.odb $(views_$(1)) \
+  flow/handoff_netlist.tcl $(layout_scripts)
 	mkdir -p $$(@D)
 	$(call layout_env,$(1)) HANDOFF_OUT=$$(@D) $$(call layout_tool,flow/handoff_netlist.tcl,$(LAYOUT_DIR)/$(1)/handoff_netlist.log)
-
-$(HANDOFF_DIR)/$(1)/$(1).pg.v: $(HANDOFF_DIR)/$(1)/$(1).v
 
 $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(LAYOUT_DIR)/$(1)/final.odb constraints/$(1)_%.sdc constraints/$(1).sdc $(views_$(1)) \
   $$(handoff_spefs_$(1)) flow/handoff_sdc.tcl $(layout_scripts)
