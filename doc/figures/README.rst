@@ -1,0 +1,36 @@
+Figures
+=======
+
+Every picture here is generated from a layout and committed together with
+its generator. A picture is made again from a new layout by its make
+target, and the commit that replaces it names the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - made by
+     - layout
+   * - ``noatak_fex_units.png``
+     - the top with the partitions outlined, the hit-buffer SRAMs and the
+       top's cells coloured by unit
+     - ``make figures`` (``scripts/layout_picture.py``)
+     - route-11
+   * - ``fex_group_units.png``
+     - the partition with its SRAMs and its cells coloured by unit
+     - ``make figures`` (``scripts/layout_picture.py``)
+     - route-10
+   * - ``noatak_fex_final.png``, ``fex_group_final.png``
+     - the final layouts with their supply grids
+     - ``make layout-figures`` (``flow/image.tcl``)
+     - route-6
+   * - ``noatak_fex_placed.png``, ``fex_group_placed.png``
+     - the placed layouts
+     - ``make layout-figures`` when it drew the placed layouts
+       (``flow/image.tcl``)
+     - place-6
+
+``make figures`` reads ``final.def`` of each level from ``build/layout``,
+or from ``FIGURE_LAYOUT_DIR``, with the partition's LEF beside it. It
+neither runs the layout flow nor checks that the layout is current.
