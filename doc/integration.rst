@@ -1,63 +1,172 @@
 Noatak-FEX integration notes
 ============================
 
-``noatak_fex`` is a hard block of 5,443.76 x 1,191.54 um (6.49 mm2, run
-route-7) for the chip top, placed between the ADC bank to the south and the
-serializer to the north. The outline follows the measured cell area and can
-move with the netlist until sign-off. It serves 8 channels, two in each of
-four channel-group partitions. Every signal port belongs to the always-on
-top on VDD_AON. The partitions run on VDD_SW, which an off-chip load switch
-drops between runs, and the block isolates them itself with clamps on
-VDD_AON, so the chip top adds no isolation or level shifting. The design,
-floorplan and budgets are in "Noatak-FEX specification", and the ports and
-registers in "Noatak-FEX interface".
+``noatak_fex`` is a hard block for the readout ASIC's chip top. It takes
+the samples of 8 SiPM channels from the ADC bank on its south edge and
+sends hit frames and raw blocks to the serializer on its north edge. The
+channel logic stands in four copies of the partition ``fex_group`` on the
+switched supply VDD_SW, and everything else, every signal port included,
+belongs to the always-on top on VDD_AON. The block isolates the partitions
+itself, so the chip adds no isolation or level shifting. It must add the
+load switch of VDD_SW, the clocks and resets, and metal fill.
 
-Views
------
+The behaviour, the floorplan and its budgets are given in "Noatak-FEX
+specification", and the ports, link words and registers in "Noatak-FEX
+interface". Layout figures below come from the layouts that passed
+sign-off: route-10 laid out the partition and route-11 the top, and
+signoff-6 and signoff-9 are their sign-off runs. A figure without a run is
+a setting of the layout flow or of the constraints. The views handed over
+carry the final values and take precedence over any figure here.
 
-The block is handed over once both levels sign off and the power-down and
-memory BIST simulations pass on the final netlist. None of the views below
-has been delivered yet. The constraint files by mode stand in the
-repository, and every layout view comes with sign-off.
+.. include:: handoff_views.rst
+
+Outline
+-------
+
+The block is a rectangle with four partitions in a row along its south edge
+and a strip of the top's own logic along its north edge. Its sizes are
+derived by the floorplan stage from the synthesized netlists, the kit's
+macro sizes and the layout settings, so they move with the netlist.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - contents
-     - state
-   * - GDS
-     - the block with its four partitions merged
-     - at sign-off
-   * - LEF
-     - outline, pins, TopMetal2 supply straps, obstruction on every layer
-       up to TopMetal1
-     - at sign-off
-   * - Liberty
-     - one per sign-off corner, slow (1.08 V, 125 C) and fast (1.32 V,
-       -40 C, with the SRAMs at -55 C), including the clock insertion delay
-     - at sign-off
-   * - netlist
-     - Verilog of the top with the partition netlists
-     - at sign-off
-   * - SPEF
-     - one per corner, top and partitions
-     - at sign-off
-   * - SDC
-     - one per mode: ``func``, ``standby``, ``shift``, ``bist``
-     - in the repository, final copy at sign-off
-   * - UPF
-     - the VDD_AON and VDD_SW domains, the clamps and their enable
-     - at sign-off
-   * - partition abstracts
-     - LEF and Liberty of ``fex_group`` for flat timing
-     - at sign-off
+   * - dimension
+     - rule
+     - route-10 and route-11 (um)
+   * - block width
+     - west margin 40, four partitions, three channels of 20, east margin 10
+     - 5,426.48
+   * - block height
+     - south margin 20, partition, strip
+     - 1,229.34
+   * - partition width
+     - the partition's synthesized cell area, with every flop counted as
+       its scan flop and 12% added for the clock tree and repair, at 62%
+       utilization, plus its SRAMs and their halos, over the core height
+       and in steps of ten sites
+     - 1,329.12
+   * - partition height
+     - the setting ``DIE_HEIGHT`` of the partition
+     - 820
+   * - strip height
+     - the top's cell area with 18% added for repair at 30% utilization,
+       plus the two hit-buffer SRAMs with their halos, over the block
+       width, plus a 5 um halo above the partitions, in whole rows of
+       3.78 um and never below 190
+     - 389.34
 
-The kit has no SRAM timing at -40 C, so the fast corner pairs the cells at
--40 C with the SRAMs at -55 C.
+The outline of route-11 is 6.67 mm2 at 4.41:1. The partitions' lower left
+corners stand at y = 20 um and x = 40, 1,389.12, 2,738.24 and 4,087.36 um
+(``u_group0`` to ``u_group3``), and all four are placed R0. The two
+hit-buffer SRAMs of the top stand side by side against the north edge, R0
+with their pins facing south, 20 um apart and centred on the channel
+between ``u_group1`` and ``u_group2``. In route-11 their lower left corners
+are at (2,015.41, 1,091.53) and (2,738.24, 1,091.53) um.
+
+The top routes signals on Metal2 to TopMetal1 and carries its supply straps
+on TopMetal2. The partition routes on Metal2 to Metal5 and has its supply
+pins on TopMetal1. The block therefore leaves no routing layer free for
+chip wiring across it.
+
+Pins
+----
+
+Signal pins are on Metal4 on the north and south edges and on Metal3 on the
+west edge. The east edge has none. The positions below are the pin centres
+of route-11, and the DEF view gives every pin shape.
+
+.. list-table:: South edge
+   :header-rows: 1
+
+   * - ports
+     - interface
+     - x (um)
+   * - ``adc_data[23:0]``
+     - ADC samples of ``u_group0``
+     - 344.82 to 569.10
+   * - ``adc_data[47:24]``
+     - ADC samples of ``u_group1``
+     - 1,693.86 to 1,918.14
+   * - ``adc_data[71:48]``
+     - ADC samples of ``u_group2``
+     - 3,043.32 to 3,267.60
+   * - ``adc_data[95:72]``
+     - ADC samples of ``u_group3``
+     - 4,392.36 to 4,616.64
+   * - ``clk_core``
+     - sample clock
+     - 2,728.32
+
+Each group's 24 ADC pins stand straight below that partition's own
+``adc_data`` pins, which lie 304.92 to 529.20 um from the partition's west
+edge (route-10). Their port buffers stand in the 20 um south margin, and
+``clk_core`` enters in the middle of the channel between ``u_group1`` and
+``u_group2``.
+
+.. list-table:: North edge
+   :header-rows: 1
+
+   * - ports
+     - interface
+     - x (um)
+   * - ``trig_valid``, ``trig_time[15:0]``
+     - trigger
+     - 1,806.00 to 1,819.44
+   * - ``ro_valid``, ``ro_ready``, ``ro_last``, ``ro_data[31:0]``
+     - readout link
+     - 3,619.56 to 3,650.64
+
+The trigger pins stand within 200 um west of the hit-buffer SRAMs' halo
+and the link pins within 200 um east of it, where the readout hub meets
+the SRAMs.
+
+.. list-table:: West edge
+   :header-rows: 1
+
+   * - ports
+     - interface
+     - y (um)
+   * - ``clk_hk``
+     - housekeeping clock
+     - 1,041.60
+   * - ``rst_core_n``, ``rst_hk_n``
+     - resets
+     - 1,094.40 and 1,103.04
+   * - ``reg_req``, ``reg_write``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``,
+       ``reg_ack``, ``reg_rdata[31:0]``
+     - register port
+     - 864.96 to 1,099.20
+   * - ``pwr_sw_en``
+     - load switch enable
+     - 1,102.08
+   * - ``test_mode``, ``test_scan_en``, ``test_mbist``
+     - test controls
+     - 1,046.40, 1,032.96 and 982.08
+   * - ``test_mbist_done``, ``test_mbist_fail``
+     - BIST results
+     - 952.32 and 915.84
+   * - ``test_scan_in[23:0]``
+     - group scan inputs
+     - 818.88 to 840.96
+   * - ``test_scan_in[25:24]``
+     - top scan inputs
+     - 1,225.92 and 1,226.88
+   * - ``test_scan_in[28:26]``
+     - top scan inputs
+     - 1.92 to 3.84
+   * - ``test_scan_out[23:0]``
+     - group scan outputs
+     - 841.92 to 864.00
+   * - ``test_scan_out[28:24]``
+     - top scan outputs
+     - 1,087.68 to 1,091.52
+
+Power
+-----
 
 Supplies
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -65,160 +174,51 @@ Supplies
    * - supply
      - voltage
      - feeds
-     - TopMetal2 taps
+     - taps on TopMetal2
    * - VDD_AON
      - 1.2 V
      - the top, every signal port
      - 4
    * - VDD_SW
-     - 1.2 V
-     - the four partitions, switched off chip
+     - 1.2 V, switched off chip
+     - the four partitions
      - 6
    * - VSS
      - 0 V
      - both
      - 6
 
-The straps run along the length on TopMetal2 (VDD_SW over the partitions,
-VDD_AON over the top strip, VSS over both). The taps are evenly spaced
-along the length at the positions given in the specification's section
-Power grid and IR drop. The block's IR-drop analysis takes the taps as
-ideal sources, so the chip's drop up to the taps is outside the block's
-budget.
-
-Pins
-----
-
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - ports
-   * - south
-     - ``adc_data[95:0]``, each group's 24 bits below that group's own
-       ``adc_data`` pins, and ``clk_core`` at x = 2,736.72 um
-   * - north
-     - ``trig_valid`` and ``trig_time[15:0]`` from x = 1,814.40 to
-       1,830.36 um, ``ro_data[31:0]``, ``ro_valid``, ``ro_last`` and
-       ``ro_ready`` from x = 3,627.96 to 3,659.04 um
-   * - west
-     - ``clk_hk``, ``reg_*``, ``pwr_sw_en``, ``rst_core_n``, ``rst_hk_n``,
-       ``test_*``
-   * - east
-     - none
-
-Pin positions are those of route-7. Signal pins are on Metal3 (west edge)
-and Metal4 (north and south edges). The ADC inputs have no buffer at the
-top and run straight to the partitions' pins. Port timing is given in the
-specification's section Port budgets. Every port delay counts from the mean
-arrival of its clock at the block's registers. The chip top therefore adds
-the block's clock insertion delay, which the Liberty view carries, when it
-aligns the ADC data and the link with their clocks.
-
-Clocks and resets
------------------
-
-The chip top must provide:
-
-* ``clk_core`` at 160 MHz from the ADC bank, entering on the south edge,
-  the clock to which ``adc_data`` is launched,
-* ``clk_hk`` at 20 MHz, asynchronous to ``clk_core``, entering on the west
-  edge,
-* both clocks at 25 MHz during scan shift,
-* a power-on reset that asserts ``rst_core_n`` and ``rst_hk_n`` together,
-  with both clocks running, for at least the minimum lengths given in the
-  specification's section on resets,
-* ``test_mode``, ``test_scan_en`` and ``test_mbist`` held low in operation.
-
-Both clocks must run whenever registers are accessed, because a request to
-a ``clk_core`` register is not acknowledged while ``clk_core`` is stopped
-or in reset. Only the power-on reset returns the sequencer to OFF. Either
-reset alone leaves the power state as it is. ``test_mode`` holds
-``pwr_sw_en`` high, so it must never be set while VDD_SW is meant to be
-off.
-
-Load switch and power sequence
-------------------------------
-
-The chip top must provide the load switch on VDD_SW, enabled by
-``pwr_sw_en`` (active high, a VDD_AON output). ``pwr_sw_en`` is low from
-power-on reset until software asks for power, so VDD_SW is off after
-power-on. VDD_SW must be within its operating range after ``PWR_RAMP``
-cycles of ``clk_hk`` from the rise of ``pwr_sw_en`` (200 cycles, or 10 us,
-at reset, and up to 65,535 cycles).
-
-The sequence runs through the registers.
-
-#. Write 1 to ``PWR_CTRL``. The sequencer raises ``pwr_sw_en``, waits
-   ``PWR_RAMP``, releases the group reset and then the clamps.
-#. Poll ``PWR_STATUS`` until the state is ON, and ``STATUS`` until the
-   groups are up.
-#. Load every template through ``TPL_ADDR``, ``TPL_DATA_LOW`` and
-   ``TPL_DATA_HIGH``, then set ``TPL_VALID`` and the channel enables.
-#. Set ``CTRL`` run.
-
-To power down, write 0 to ``PWR_CTRL``. The sequencer stops the groups,
-engages the clamps, asserts the group reset and drops ``pwr_sw_en``. The
-templates are lost with VDD_SW and must be loaded again after the next
-power-up. Memory BIST needs the groups powered, and it leaves every
-template invalid.
-
-Power
------
-
-The power intent is ``upf/noatak_fex.upf``. It names two domains: PD_AON,
-the top on VDD_AON, and PD_SW, the four ``fex_group`` instances on VDD_SW.
-Both run at 1.2 V with the shared VSS. VDD_SW has no switch cell in the
-block, because the load switch is off chip, and the intent states PD_SW as
-on while ``pwr_sw_en`` is high. The isolation strategy covers every output
-of PD_SW with a clamp value of 0, located in the parent and supplied from
-VDD_AON. It describes the clamps that already stand in the RTL (the AND
-gates of ``iso_clamp`` above each group, enabled by ``clamp_n`` from
-``power_seq``, active low), so no isolation cell is to be inserted. No
-state is retained.
-
-``make upf-check`` reads the intent with the router's ``read_upf`` on the
-placed top and compares it with the layout and the RTL: the two domains,
-the instances in PD_SW against every ``fex_group`` instance, the supply
-nets against the layout's, no switch, and the isolation signal against the
-enable of every ``iso_clamp``, whose outputs must all be ANDed with it.
-Every output port of ``fex_group`` must reach the top through an
-``iso_clamp`` input.
-The names inside the RTL (``u_power_seq/clamp_n``) are not in the flat
-netlist, so they are checked against the RTL text only. The intent is not
-simulated, and no tool here inserts or verifies cells from it.
-``make upf-check-bad`` must see the check refuse a copy that leaves
-``u_group3`` out of PD_SW.
+At the workload of bench run ``workload`` a partition draws 20.4 mW
+(signoff-6) and the block 124.4 mW in all (signoff-9). The partitions'
+SRAM contents and every flop on VDD_SW are lost when the switch opens.
 
 Grid
 ~~~~
 
-Each partition has Metal1 rails, Metal5 straps across its SRAMs' Metal4
-supply pins, and TopMetal1 straps of 2.2 um every 75.6 um that are its
-supply pins. The top has the same rails and TopMetal1 straps in its own
-rows, and TopMetal2 straps of 6 um every 40 um along the length: VDD_SW and
-VSS over the partitions, joined to the partitions' pins by vias, and
-VDD_AON and VSS over the strip. The partitions' TopMetal1 pins end about
-11 um below their north edge, and the strip's TopMetal1 straps start above
-the halo, so a ground strap of about 25 um on TopMetal2 runs along the
-partitions' north edge and overlaps both ends by 6.5 um
-(``PDN_BRIDGE_OVERLAP``). Without it the strip's ground would reach the
-taps only through the margins and the channels.
+Each partition has Metal1 rails, Metal5 straps over its SRAMs, whose supply
+pins are on Metal4, and TopMetal1 straps of 2.2 um every 75.6 um, which
+are its supply pins. The top has the same rails, SRAM straps and TopMetal1
+straps in its own rows. Its TopMetal2 straps of 6 um every 40 um run along
+the whole length. VDD_SW and VSS alternate over the partitions and join
+the partitions' pins through vias, and VDD_AON and VSS alternate over the
+strip. A wide VSS strap along the partitions' north edge overlaps both the
+partitions' pins and the strip's rows by 6.5 um, so that both levels'
+grounds meet there. The partitions' TopMetal1 pins end about 11 um below
+their north edge and the strip's straps start above the halo, and without
+this strap the strip's ground would reach the taps only through the
+margins and the channels.
 
 Taps
 ~~~~
 
-The chip feeds the block at points on its TopMetal2 straps, evenly spaced
-along the length. VDD_SW taps stand on the strap nearest the middle of the
-partitions and VDD_AON taps on the strap nearest the middle of the strip.
-VSS taps stand on the wide ground strap along the partitions' north edge,
-which both levels' grounds join, because the strip's ground current would
-otherwise cross the partitions to reach them. Each tap is taken as 6 um
-across. ``make ir-taps`` writes them from the top's layout into
-``signoff/noatak_fex_power.toml``, whose sources sign-off's IR check and
-the project's own check both use, and ``make ir-check`` fails when the
-file no longer matches the layout. The positions below are those of the
-top's layout on a die of 5,443.76 x 1,191.54 um.
+The chip must feed the block at taps on its TopMetal2 straps, each 6 um
+across. VDD_SW and VSS taps stand at the middles of six equal parts of the
+width, and VDD_AON taps at the middles of four. VDD_SW taps are on the
+strap nearest the middle of the partitions, VSS taps on the wide ground
+strap and VDD_AON taps on the strap nearest the middle of the strip.
+``make ir-taps`` writes the positions from the top's layout into
+``signoff/noatak_fex_power.toml``, the sources of sign-off's IR check and
+of the project's own. The positions below are those of route-11.
 
 .. list-table::
    :header-rows: 1
@@ -229,49 +229,519 @@ top's layout on a die of 5,443.76 x 1,191.54 um.
      - y (um)
    * - VDD_SW
      - 6
-     - 453.65, 1,360.94, 2,268.23, 3,175.53, 4,082.82, 4,990.11
+     - 452.21, 1,356.62, 2,261.03, 3,165.45, 4,069.86, 4,974.27
      - 440.00
    * - VSS
      - 6
-     - 453.65, 1,360.94, 2,268.23, 3,175.53, 4,082.82, 4,990.11
+     - 452.21, 1,356.62, 2,261.03, 3,165.45, 4,069.86, 4,974.27
      - 836.04
    * - VDD_AON
      - 4
-     - 680.47, 2,041.41, 3,402.35, 4,763.29
+     - 678.31, 2,034.93, 3,391.55, 4,748.17
      - 1,020.00
+
+The block's IR drop is computed with the taps as ideal sources, so the
+chip's own drop up to the taps is outside the block's budget.
 
 IR drop
 ~~~~~~~
 
 The specification allows 2% of 1.2 V per rail at 1.25 times the workload's
-power, with the drops of both levels added. Sign-off's IR check holds each
-level to 0.8% at the workload's power. ``make ir-check`` computes the sum.
-For each level, the router builds the supply networks of the final layout
-with every instance's power from that level's sign-off power run
-(``power/instances.tsv``) times 1.25, and each copy of the partition draws
-the total of the partition's run. The top is fed at its taps and the
-partition over its TopMetal1 pins. The networks are written out and solved
-again by ``scripts/check_ir.py``, whose worst drop must agree with the
-router's within 5%. At each point of the partition the partition's drop is
-added to the top's drop at the nearest node of the same rail under that
-point, for every copy. The worst of these sums and of the top's own drop
-outside the partitions must not exceed 2% on any rail.
-Every line of the output begins with PASS or FAIL, and a file that cannot
-be read, a macro without power or a network that draws no current fails the
-check. ``make ir-check-bad`` must see it fail with the top fed from the
-first VDD_SW and VSS taps alone.
+power, with the drops of both levels added, and sign-off's IR check holds
+each level to 0.8% at the workload's power. Sign-off read 0.08% in the
+partition (signoff-6) and 0.45% at the top (signoff-9).
+
+``make ir-check`` computes the sum. For each level the router builds the
+supply networks of the final layout, with every instance's power from that
+level's sign-off power run (``power/instances.tsv``) times 1.25, and each
+copy of the partition draws the total of the partition's run. The top is
+fed at its taps and the partition over its TopMetal1 pins. The networks
+are written out and solved again by ``scripts/check_ir.py``, whose worst
+drop must agree with the router's within 5%. At each point of a partition
+the partition's drop is added to the top's drop at the nearest node of the
+same rail, for every copy, and the worst of these sums and of the top's own
+drop outside the partitions must not exceed 2% on any rail. Every output
+line begins with PASS or FAIL, and a file that cannot be read, a macro
+without power or a network that draws no current fails the check.
+``make ir-check-bad`` must see it fail with the top fed from the first
+VDD_SW and VSS taps alone.
+
+.. list-table:: ``make ir-check`` on route-10 and route-11
+   :header-rows: 1
+
+   * - rail
+     - top (mV)
+     - partition (mV)
+     - sum
+     - worst point
+   * - VDD_AON
+     - 4.794
+     - 0
+     - 0.399%
+     - (3,894.96, 1,108.05) um in the strip
+   * - VDD_SW
+     - 4.117
+     - 2.066
+     - 0.515%
+     - ``u_group3`` at (4,105.65, 814.29) um
+   * - VSS
+     - 6.013
+     - 1.158
+     - 0.598%
+     - ``u_group3`` at (4,897.66, 129.92) um
+
+Power intent
+~~~~~~~~~~~~
+
+The power intent is ``upf/noatak_fex.upf``. PD_AON is the top on VDD_AON
+and PD_SW the four ``fex_group`` instances on VDD_SW, both at 1.2 V with the
+shared VSS. PD_SW holds no switch cell, because the switch is off chip, and
+its ON state is stated as ``pwr_sw_en`` high. The isolation strategy covers
+every output of PD_SW with a clamp value of 0, in the parent and supplied
+from VDD_AON. It describes the AND gates of ``iso_clamp`` that already
+stand above each group in the RTL, enabled by ``clamp_n`` of
+``power_seq`` (active low), so no isolation cell is to be inserted. No
+state is retained.
+
+``make upf-check`` reads the intent with the router's ``read_upf`` on the
+placed top and compares it with the layout and the RTL: the two domains,
+the instances of PD_SW against every ``fex_group`` instance, the supply
+nets against the layout's, the absence of a switch, and the isolation
+signal against the enable of every ``iso_clamp``, whose outputs must all
+be ANDed with it. Every output port of ``fex_group`` must reach the top
+through an ``iso_clamp`` input. The names inside the RTL
+(``u_power_seq/clamp_n``) are not in the flat netlist, so they are checked
+against the RTL text only. The intent is not simulated, and no tool here
+inserts or verifies cells from it. ``make upf-check-bad`` must see the
+check refuse a copy that leaves ``u_group3`` out of PD_SW.
+
+Power sequence
+--------------
+
+The chip must provide the load switch of VDD_SW, closed while
+``pwr_sw_en`` is high. ``pwr_sw_en`` is an output of the top, driven from
+a flop on VDD_AON and switching between VSS and VDD_AON. VDD_SW must be
+within its operating range ``PWR_RAMP`` cycles of ``clk_hk`` after
+``pwr_sw_en`` rises. ``PWR_RAMP`` resets to 200 cycles (10 us at 20 MHz)
+and can be set up to 65,535.
+
+``pwr_sw_en`` and every other output are undefined after VDD_AON rises
+until both resets are asserted, so the chip's power-on reset must assert
+``rst_core_n`` and ``rst_hk_n`` together from the start, or the switch
+must ignore ``pwr_sw_en`` until then. Both resets assert
+asynchronously. Once both are low, the sequencer is in OFF with
+``pwr_sw_en`` low, the clamps engaged and the group reset asserted, and it
+stays there after the release until software asks for power.
+
+Software powers the partitions up and down through ``PWR_CTRL``, which
+runs on ``clk_hk`` and therefore works while ``clk_core`` is stopped or in
+reset.
+
+#. Write 1 to ``PWR_CTRL``.
+#. Poll ``PWR_STATUS`` until the state is 4 (ON), and ``STATUS`` until bit
+   0 (groups up) is set.
+#. Load every template through ``TPL_ADDR``, ``TPL_DATA_LOW`` and
+   ``TPL_DATA_HIGH``, then set ``TPL_VALID`` and the channel enables.
+#. Set ``CTRL`` bit 0 (run).
+
+To power down, write 0 to ``PWR_CTRL``. The templates are lost with VDD_SW
+and must be loaded again after the next power-up. The sequencer takes
+these steps, each from a flop of its own, so that no decode glitch reaches
+the switch, the clamps or the resets.
+
+.. list-table:: Power-up, in ``clk_hk`` cycles from the edge that raises ``pwr_sw_en``
+   :header-rows: 1
+
+   * - step
+     - cycle
+   * - ``pwr_sw_en`` rises, one cycle after the edge that took the write
+     - 0
+   * - group reset request falls, and the groups leave reset two
+       ``clk_core`` edges later
+     - ``PWR_RAMP``
+   * - clamps release
+     - ``PWR_RAMP`` + 4
+   * - up flag rises, seen in ``clk_core`` two to three cycles later, and
+       the channel enables follow one ``clk_core`` cycle after that
+     - ``PWR_RAMP`` + 8
+
+.. list-table:: Power-down, in ``clk_hk`` cycles from the fall of the up flag
+   :header-rows: 1
+
+   * - step
+     - cycle
+   * - up flag falls, on the second edge after the edge that took the
+       write and one edge after ``reg_ack`` rises
+     - 0
+   * - clamps engage, and every group output reads 0 at the top
+     - 4
+   * - group reset asserted
+     - 5
+   * - ``pwr_sw_en`` falls
+     - 6
+
+VDD_SW must therefore stay within its range until ``pwr_sw_en`` has
+fallen, and may then fall at any rate. ``clk_core`` sees the up flag fall
+within three of its cycles, at least 181 ns before the clamps engage, and
+from then on the hub drops the groups' records as lost hits and closes
+their raw blocks as cut, so no clamped value reaches a frame. These margins
+hold while the ``clk_hk`` period is longer than three ``clk_core``
+periods. A request that changes during a step is taken when the sequencer
+reaches ON or OFF.
+
+Only both resets together return the sequencer to OFF. Either reset alone
+leaves the power state as it is. ``test_mode`` holds ``pwr_sw_en`` high,
+so it must never be set while VDD_SW is meant to be off.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source and entry
+     - serves
+   * - ``clk_core``
+     - 6.25 ns (160 MHz), 40 ns in scan shift
+     - the ADC bank, south edge in the channel between ``u_group1`` and
+       ``u_group2``
+     - everything but the register port's pin side and the sequencer
+   * - ``clk_hk``
+     - 50 ns (20 MHz), 40 ns in scan shift
+     - asynchronous to ``clk_core``, west edge
+     - ``reg_port`` and ``power_seq`` at the west end of the strip
+
+``clk_core`` rises up its channel to the root of the top's tree in the
+strip and reaches each partition at the clock pin in the middle of the
+partition's north edge (664.44 um from its west side in route-10). The
+top's tree balances the partitions' clock pins, with the insertion delay of
+the partition's own tree, against the top's flops. Both clocks must run
+whenever a register is accessed, because a request to a ``clk_core``
+register is not acknowledged while ``clk_core`` is stopped or in reset.
+
+Every port delay counts from the mean arrival of its clock at the block's
+registers. The chip must add the insertion delays below when it aligns
+the ADC data, the trigger, the link and the register port with their
+clocks. The constraints take 3% of the period for setup uncertainty
+(0.19 ns on ``clk_core``) and 50 ps for hold, and the chip's clock jitter
+must fit within them.
+
+.. list-table:: Mean clock arrival at the registers (signoff-9)
+   :header-rows: 1
+
+   * - clock
+     - slow (1.08 V, 125 C)
+     - typical (1.2 V, 25 C)
+     - fast (1.32 V, -40 C)
+   * - ``clk_core``
+     - 1.99 ns
+     - 1.28 ns
+     - 0.88 ns
+   * - ``clk_hk``
+     - 0.35 ns
+     - 0.23 ns
+     - 0.16 ns
+
+The skew of ``clk_core`` is 0.32 ns at the top (signoff-9) and 0.36 ns
+inside the partition (signoff-6), at the slow corner. Each SRAM's clock
+pins are reached 0.8 ns ahead of the flops at the slow corner, which the
+specification's section Clocks explains.
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through a ``reset_sync``,
+so its domain leaves reset on the second edge of its own clock after the
+port rises. Both clocks must run during a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps
+     - minimum length
+   * - ``rst_core_n`` alone
+     - configuration, counters, BIST results, the hub and the groups
+     - the power state and the register port's pin side
+     - 100 ns
+   * - ``rst_hk_n`` alone
+     - the register port and the pin side of its handshake
+     - the power state and everything on ``clk_core``
+     - 50 ns
+   * - both together
+     - all of the above, and the sequencer to OFF
+     -
+     - both low together for 100 ns
+
+The group reset of each partition asserts with ``rst_core_n`` or the
+sequencer's request and is released two ``clk_core`` edges after both
+have gone. The strips inside release two cycles after their partition.
+The reasons for the minimum lengths are given in the specification's
+section Resets.
+
+Port budgets
+------------
+
+Every input is driven by the equivalent of ``sg13g2_buf_4`` and every
+output loads 20 fF. The delays outside are the chip's share of the period,
+counted from the mean clock arrival at the block's registers. Minimum
+delays are 0 ns, so the block meets hold when an input changes at that
+arrival or later, and an output may change from that arrival on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - delay outside the block (ns)
+     - left inside (ns)
+   * - ``adc_data``
+     - ``clk_core``
+     - input 2.5
+     - 3.56
+   * - ``trig_valid``, ``trig_time``
+     - ``clk_core``
+     - input 3.1
+     - 2.96
+   * - ``ro_data``, ``ro_valid``, ``ro_last``
+     - ``clk_core``
+     - output 2.8
+     - 3.26
+   * - ``ro_ready``
+     - ``clk_core``
+     - input 2.8
+     - 3.26
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+     - ``clk_hk``
+     - input and output 22
+     - 26.5
+   * - ``test_scan_in``, ``test_scan_out`` in shift
+     - the chain's clock at 40 ns
+     - input and output 16
+     - 22.8
+   * - ``test_scan_in``, ``test_scan_out`` outside shift
+     - the chain's clock
+     - input and output 10% of the period
+     -
+   * - ``test_mbist_done``, ``test_mbist_fail``
+     - ``clk_core``
+     - output 40% of the period (2.5)
+     - 3.56
+
+Chains 0 to 27 shift on ``clk_core`` and chain 28 on ``clk_hk``. The
+resets, ``test_mode``, ``test_mbist`` and ``pwr_sw_en`` are bounded to
+6.25 ns without clock latency and have no hold check. The resets and
+``test_mbist`` are synchronized inside the block, and ``test_mode`` must be
+static in each mode. ``test_scan_en`` may switch only while the clocks run
+at the shift period, and the layout bounds it to 40 ns.
+
+Scan test
+---------
+
+The block has 29 muxed-scan chains, each in one clock domain and at most
+1,300 flops long. Chain i runs from ``test_scan_in[i]`` to
+``test_scan_out[i]``. Chains 6g to 6g + 5 pass through ``u_group`` g and
+its clamps, which are transparent in ``test_mode``.
+
+.. list-table:: Chain lengths (route-10 and route-11)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops in each
+   * - 0 to 23, six in each partition
+     - ``clk_core``
+     - 600
+   * - 24 to 26
+     - ``clk_core``
+     - 1,246
+   * - 27
+     - ``clk_core``
+     - 1,244
+   * - 28
+     - ``clk_hk``
+     - 127
+
+The test runs as follows.
+
+#. Raise ``test_mode`` and hold it for the whole test. It closes the load
+   switch through ``pwr_sw_en``, so wait for VDD_SW to settle before the
+   first shift. It also opens every clock gate, makes the clamps
+   transparent and passes the resets straight to the flops.
+#. Hold ``rst_core_n`` and ``rst_hk_n`` high and ``test_mbist`` low.
+#. Shift with ``test_scan_en`` high and both clocks at 40 ns, in step, for
+   the length of the longest chain (1,246 cycles, 49.8 us).
+#. Capture with ``test_scan_en`` low, with clock pulses at the shift
+   period.
+#. Shift the response out while the next pattern shifts in.
+#. After the last pattern assert both resets together, since every flop
+   then holds scan data, lower ``test_mode`` and release the resets. The
+   sequencer is then in OFF with the switch open.
+
+No test patterns come with the block. The chains have been checked by
+tracing them in the final netlists and by shifting all ones, all zeros and
+alternating bits through all 29 at once (sections Scan chains and Scan
+shift simulation).
+
+Memory BIST
+-----------
+
+BIST runs March C- on all 14 SRAMs: the 8 template memories, the 4 ring
+buffers and the 2 hit-buffer memories, both ports of each two-port memory.
+It runs at the functional clock rates with ``test_mode`` low.
+
+#. Power the partitions up (section Power sequence). Pass flags are active
+   high, so a partition that is off reads failing through its clamps.
+#. Raise ``test_mbist`` and hold it. It selects the BIST ports of every
+   SRAM through logic and starts the controller through a synchronizer.
+#. Wait for ``test_mbist_done``. It rises about 5,780 ``clk_core`` cycles
+   (36.1 us) after ``test_mbist`` rose, and ``test_mbist_fail`` is then
+   low when every memory passed.
+#. Read ``BIST_PASS`` for the flag of each memory (0x3FFF when all pass).
+   The register port works normally in BIST mode.
+#. Lower ``test_mbist`` after ``test_mbist_done``. The hit buffer empties,
+   ``TPL_VALID`` has been held at 0 and the templates hold March data, so
+   load the templates again before setting ``TPL_VALID`` and ``CTRL`` run.
+
+The results stay until the next entry or ``rst_core_n``. Lowering
+``test_mbist`` before the end stops the run, and ``test_mbist_done`` then
+stays low. ``rst_core_n`` during BIST mode restarts the run after the
+release. In the final netlists of route-10 and route-11 the run ended
+5,782 cycles after ``test_mbist`` rose (section Netlist simulations).
+
+Left to the chip
+----------------
+
+The chip must add what the block leaves out:
+
+* the load switch of VDD_SW and the taps of all three rails (section
+  Power),
+* ``clk_core`` from the ADC bank and ``clk_hk``, both running whenever the
+  block is reset or accessed,
+* a power-on reset that asserts both resets together (section Power
+  sequence),
+* ``test_mode``, ``test_scan_en`` and ``test_mbist`` held low in
+  operation,
+* metal density fill.
+
+The block adds no filler shapes on any layer. Its GDS in route-11 holds no
+shape on a filler layer, and sign-off's rule set for a block leaves out the
+density rules. The chip's fill over and around the block must meet the
+density rules of "IHP SG13G2 Open Source Layout Rules" (Rev. 0.4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - section
+     - rules
+   * - 5.6 Activ:filler
+     - AFil.g, AFil.g1 (global), AFil.g2, AFil.g3 (any 800 x 800 um2)
+   * - 5.9 GatPoly:filler
+     - GFil.g (global)
+   * - 5.16 Metal1
+     - M1.j, M1.k (global)
+   * - 5.17 Metal(n=2-5)
+     - Mn.j, Mn.k (global)
+   * - 5.18 Metal(n=1-5):filler
+     - MFil.h, MFil.k (any 800 x 800 um2)
+   * - 5.22 TopMetal1 and 5.23 TopMetal1:filler
+     - TM1.c, TM1.d (global)
+   * - 5.25 TopMetal2 and 5.26 TopMetal2:filler
+     - TM2.c, TM2.d (global)
+
+The block's drawn shapes, merged for each layer over the extent of
+route-11's GDS, cover the shares below. Activ and every metal from Metal1
+to TopMetal1 lie below the global minimum of their rule and need fill.
+
+.. list-table:: Coverage of route-11's GDS
+   :header-rows: 1
+
+   * - layer
+     - coverage
+     - global minimum
+   * - Activ
+     - 32.9%
+     - 35% (AFil.g)
+   * - GatPoly
+     - 21.6%
+     - 15% (GFil.g)
+   * - Metal1
+     - 26.3%
+     - 35% (M1.j)
+   * - Metal2
+     - 12.5%
+     - 35% (Mn.j)
+   * - Metal3
+     - 18.2%
+     - 35% (Mn.j)
+   * - Metal4
+     - 14.2%
+     - 35% (Mn.j)
+   * - Metal5
+     - 16.0%
+     - 35% (Mn.j)
+   * - TopMetal1
+     - 6.4%
+     - 25% (TM1.c)
+   * - TopMetal2
+     - 31.5%
+     - 25% (TM2.c)
+
+The parasitics of the views have no fill in them, so the block's timing
+has not been checked with fill. The slack of every path is positive at both
+levels (signoff-6 and signoff-9), and the smallest setup slack is 0.105 ns
+at the top, which fill beside the top's long broadcast wires can consume.
+
+Known limits
+------------
+
+The open items of sign-off stand in ``signoff/pending``, and they are
+these.
+
+* Flat timing across both levels misses setup by 1.343 ns at the slow
+  corner, on the template data from ``u_cfg_regs`` at the west end of the
+  strip into ``u_group3``, and hold by 0.072 ns at the fast corner, at
+  ``test_mbist_done``, ``test_mbist_fail`` and ``test_scan_out[24]``
+  (flat-1). Each level passes alone, with the partitions timed by their
+  Liberty views. The fix is a slew limit on the top's long nets or a
+  register stage for the template data in the middle of the strip.
+* A BIST run that is left before its end and entered again one cycle
+  later reports fault-free memories as failing (bench run ``bist`` with
+  ``+restart_offset=1924``), because a read of the old run is compared
+  after the new run cleared its flags. Lowering ``test_mbist`` only after
+  ``test_mbist_done`` avoids it, because the controller has then drained
+  its compares. The fix is an RTL change after the freeze.
+* The partition's utilization is 59.3% against its target of 62% within 2
+  points (route-10), and the top has 22,251 synthesized cells against the
+  plan's 22,000 (signoff-9).
+* Global routing ends with overflow at both levels (2,104 tracks in the
+  partition in route-10, 2,508 at the top in route-11), which the detailed
+  router closes without a violation.
+* The capture cycle of scan test is timed by no constraint mode, because
+  the shift mode holds ``test_scan_en`` high. Capture at the shift period
+  is assumed.
+* The power intent is read and compared with the layout but not simulated,
+  and no isolation cell is inserted from it.
+* Timing with metal fill is not checked (section Left to the chip).
+
+Checks behind the hand-over
+---------------------------
+
+Sign-off does not measure the floorplan and scan targets, the two levels
+together or the power sequence on the netlists, so the project checks them
+itself. Every check prints one line per item that begins with PASS or FAIL
+and gives its figure, and exits with a non-zero status when an item fails
+or when a file, section or object that it needs cannot be read. Each has a
+bad copy of its input that it must refuse with the expected line.
 
 Own checks
-----------
+~~~~~~~~~~
 
-Sign-off does not measure the floorplan and scan targets below, so the
-project checks them with scripts of its own, and a testbench shifts
-patterns through every scan chain. Each script prints one line for each
-item, beginning with PASS or FAIL and giving its figure, and exits with a
-non-zero status when an item fails or when a file, section or object that
-it needs cannot be read.
-
-``make checks`` runs all of them on the final layout of both levels.
+``make checks`` runs the checks below on the final layout of both levels.
 ``CHECK_STAGE`` selects another stage (``placed``, for instance) and
 ``CHECK_LAYOUT_DIR`` another layout build, and each bound is a make
 variable. ``make checks-bad`` gives every check a spoiled copy of its input
@@ -306,8 +776,32 @@ and passes only when the check fails on it with the expected line.
      - every pattern leaves each chain after exactly its length
      -
 
+.. list-table:: Results on route-10 and route-11
+   :header-rows: 1
+
+   * - target
+     - figure
+     - result
+   * - ``check-utilization``
+     - 59.3% (487,774 um2 of standard cells in 822,559 um2)
+     - FAIL, open item
+   * - ``check-channels``
+     - 20 um between the partitions and to the south edge, 40 um to the
+       west core edge, 9.92 um to the east
+     - PASS
+   * - ``check-strip``
+     - at most 58.1%, in the window from 2,100 to 2,600 um
+     - PASS
+   * - ``check-scan``
+     - chains as in section Scan test, scan enable trees of 660 and 1,184
+       buffers with a largest fanout of 8
+     - PASS
+   * - ``scan-sim-group``, ``scan-sim-top``
+     - 6 and 29 chains out after exactly their lengths
+     - PASS
+
 Partition utilization
-~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^
 
 Utilization is counted as the specification's section Utilization defines
 it. The standard-cell area leaves out fill and decap cells, and the core is
@@ -317,16 +811,16 @@ below the target, because the clock tree and the repairs after placement
 still add cells.
 
 Channels
-~~~~~~~~
+^^^^^^^^
 
 The four ``fex_group`` instances must stand in one row. The gap between
 each pair of neighbours, the gaps from the outer instances to the west and
 east core edges, and the gap from each instance to the south core edge must
-not exceed 40 um. The north side of the row faces the top strip and is not
-a channel.
+not exceed 40 um. The north side of the row faces the strip and is not a
+channel.
 
 Strip windows
-~~~~~~~~~~~~~
+^^^^^^^^^^^^^
 
 The strip is the core above the top edge of the partitions. Windows of
 500 um are stepped by 100 um along it, and the last window ends at the
@@ -336,7 +830,7 @@ the top's macro halo. The placed-design check in continuous integration
 takes its utilization and strip figures from the same code.
 
 Scan chains
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 Chains are traced in the netlist, not taken from the layout flow's report.
 Each chain starts at ``test_scan_in[i]`` and follows scan data from each
@@ -364,7 +858,7 @@ The check writes the traced length and polarity of every chain for the
 shift simulation.
 
 Scan shift simulation
-~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^
 
 The testbench ``tb/scan/scan_tb.sv`` runs a netlist in the four-state
 simulator with the kit's cell and SRAM models and no timing. The partition
@@ -383,7 +877,7 @@ therefore fails. The run prints one line for each chain and ends with
 ``SCAN PASS`` or ``SCAN FAIL``.
 
 Bad copies
-~~~~~~~~~~
+^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +892,7 @@ Bad copies
      - top DEF with ``u_group3`` moved 25 um east
      - ``FAIL  channel u_group2 to u_group3:`` 25 um wider than placed
    * - ``check-strip-bad``
-     - top DEF with 4,000 cells from east of x = 1,000 um moved into the
+     - top DEF with 12,000 cells from east of x = 1,000 um moved into the
        west end of the strip
      - ``FAIL  window 0 to 500 um``
    * - ``check-scan-bad``
@@ -413,7 +907,7 @@ Bad copies
      - ``FAIL  chain 0:`` with one flop more expected than traced
 
 Layout gate
------------
+~~~~~~~~~~~
 
 Continuous integration holds the final layout of each level to the rules
 below. The gate reads ``final.odb`` of the level in sessions of the router
@@ -473,65 +967,51 @@ layout build and ``FLOW_CHECK_PENDING`` another open-items list. The
 figures, the session logs, the DRC report and the worst paths of each
 corner are written to ``build/flowcheck/LEVEL``.
 
-Results
-~~~~~~~
-
-The partition's final layout of run route-1 took 10 s for the four
-sessions.
-
-.. list-table::
+.. list-table:: Results on route-10 and route-11, every item PASS
    :header-rows: 1
 
    * - item
-     - figure
-     - result
+     - ``fex_group`` (route-10)
+     - ``noatak_fex`` (route-11)
    * - ``macros``
-     - 3 SRAMs in R0 and MX
-     - PASS
+     - 3 SRAMs
+     - 2 SRAMs and 4 partitions
    * - ``supply``
-     - 125,545 pins
-     - PASS
+     - 123,249 pins
+     - 289,748 pins
    * - ``unrouted``
-     - 0 of 33,317 nets
-     - PASS
+     - 0 of 32,036 nets
+     - 0 of 34,242 nets
    * - ``drc``
      - 0 markers
-     - PASS
+     - 0 markers
    * - ``unmatched``
-     - 0 in 4 modes
-     - PASS
+     - 0 in 4 sessions
+     - 0 in 5 sessions
    * - ``unconstrained``
-     - 0 in 4 modes, 3,602 scan enable pins bounded for setup alone in
-       the layout's constraints and ``bist``
-     - PASS
+     - 0, with 3,602 scan enable pins bounded for setup alone in the
+       layout's constraints and in ``bist``
+     - 0, with 5,118 endpoints bounded for setup alone in the layout's
+       constraints and 9 in ``shift``
    * - ``setup``
-     - -1.329 ns slow (total -856.99 ns), +0.784 ns fast
-     - FAIL
+     - +0.380 ns slow, +1.534 ns fast
+     - +0.508 ns slow, +2.308 ns fast
    * - ``hold``
-     - +0.224 ns slow, +0.062 ns fast
-     - PASS
+     - +0.189 ns slow, +0.073 ns fast
+     - +0.237 ns slow, +0.111 ns fast
 
-Route-1 was built while the flow still timed the ports from an ideal clock
-edge, so hold repair padded the inputs with delay cells. Counted from the
-mean arrival (about 1.36 ns at the slow corner), the path from ``raw_req_len[0]``
-to ``u_raw_port.remaining[2]`` misses setup by 1.33 ns. The flow now reads
-the constraints again after the clock tree, and this item passes only on a
-layout routed since.
-
-The top has not been routed, so its gate has not been run on a final
-layout. On the placed top of run ci-1 (``FLOW_CHECK_STAGE=placed``),
-``macros`` (two SRAMs and four partitions), ``supply`` (61,846 pins) and
-both constraint items in all five sessions passed. The wire, DRC and slack
-items mean nothing before routing and were not judged there.
+These are the flow's readings. Sign-off reads wire capacitance 1.12 times
+higher at the slow corner and found +0.161 ns in the partition (signoff-6)
+and +0.105 ns at the top (signoff-9).
 
 Bad copies
-~~~~~~~~~~
+^^^^^^^^^^
 
 ``make flow-check-bad`` spoils copies of the partition's final layout, and
 of the top's placed layout for the partition's orientation, in
 ``build/flowcheck/bad``. It runs only the item concerned on each and passes
 only when that item fails with the expected line. No open-items list is
-read except in the last two cases. The whole run takes about 25 s.
+read except in the last two cases.
 
 .. list-table::
    :header-rows: 1
@@ -557,11 +1037,11 @@ read except in the last two cases. The whole run takes about 25 s.
    * - the wires of one net dropped
      - ``FAIL  fex_group unrouted: 1 of``
    * - a Metal2 wire across the middle of the partition added to one net
-     - ``FAIL  fex_group drc:`` with markers (258)
+     - ``FAIL  fex_group drc:`` with markers
    * - constraints with a false path from a missing port
      - ``FAIL  fex_group unmatched: 1 query``
    * - constraints without output delays
-     - ``FAIL  fex_group unconstrained:`` (104 endpoints)
+     - ``FAIL  fex_group unconstrained:``
    * - constraints with the ADC inputs at 9 ns late and -3 ns early
      - ``FAIL  fex_group setup:`` and ``FAIL  fex_group hold:`` at the slow
        corner
@@ -571,7 +1051,7 @@ read except in the last two cases. The whole run takes about 25 s.
      - ``OPEN  fex_group supply:``, and the gate passes
 
 Netlist simulations
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 The testbenches in ``tb/netlist`` run the layout netlists in the four-state
 simulator with the kit's cell and SRAM models and no timing. The top's
@@ -586,9 +1066,6 @@ throughout, and every flop and memory starts unknown.
 a deliberate fault and passes only when the check fails with the expected
 line, and ``make netsim-rtl`` runs the top-level bench on the RTL, where it
 must pass as well.
-
-Outputs that must be known
-~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Outputs are checked at both edges of every ``clk_core`` cycle. A data bus
 is exempt while its valid is low. The scan outputs count as data of the
@@ -614,17 +1091,14 @@ are checked then.
      - ``raw_word_data`` with ``raw_word_valid`` high, ``hit_data`` with
        ``hit_valid`` high
 
-Checks
-~~~~~~
-
 Reset (``netsim-reset``). At the top both resets are asserted at time 0
 while ``adc_data``, ``trig_time``, ``ro_ready`` and the register inputs are
 unknown. Checking starts two ``clk_hk`` edges later, the resets are
 released two edges after that (about 190 ns), and the run continues for
-600 ``clk_core`` cycles with reads of ``ID`` and ``PWR_STATUS`` (OFF). The partition is held in
-``rst_n`` for 16 cycles with its configuration inputs at their reset values
-and ``adc_data`` unknown. Checking starts at the second edge of the reset
-and lasts 500 cycles after the release.
+600 ``clk_core`` cycles with reads of ``ID`` and ``PWR_STATUS`` (OFF). The
+partition is held in ``rst_n`` for 16 cycles with its configuration inputs
+at their reset values and ``adc_data`` unknown. Checking starts at the
+second edge of the reset and lasts 500 cycles after the release.
 
 Power-down and power-up (``netsim-power``). Every output port of the four
 ``fex_group`` instances is forced unknown whenever VDD_SW is off: from
@@ -636,9 +1110,9 @@ buffers are lost with the supply. The run powers the groups up, loads the
 template of channel 3 and plays case ``power_up`` of the top-level
 testbench, in which channel 3 pulses and channel 5 is enabled without a
 template. It then powers the groups down, sends four triggers, which must
-give four frames and eight raw blocks, powers up, loads the
-template again and plays the case once more. Both plays must give the
-case's 12 frames, 27 records and 24 raw blocks word for word.
+give four frames and eight raw blocks, powers up, loads the template again
+and plays the case once more. Both plays must give the case's 12 frames,
+27 records and 24 raw blocks word for word.
 
 The outputs are forced from the clamps' engagement rather than from the
 fall of the up flag, because the group is still powered until
@@ -670,33 +1144,13 @@ names each memory whose flag is clear.
        with bit 21 of word 37 stuck at 0
      - ``failing memories: u_group2 template of strip 1``
 
-Results
-~~~~~~~
-
-.. list-table:: Placed netlists of both levels (layout seed 1), two threads
-   :header-rows: 1
-
-   * - run
-     - result
-     - time
-   * - reset, partition and top
-     - pass
-     - 1 s each
-   * - power-down and power-up
-     - pass, 24 frames and 48 raw blocks compared
-     - 12 s
-   * - BIST
-     - pass, done after 5,782 cycles
-     - 4 s
-   * - each fault
-     - caught with the expected line
-     - 1 to 17 s
-
-The routed netlists have not been simulated yet, and no run includes
-timing.
+On the final netlists of route-10 and route-11 every run passed. The
+power run compared both plays of 12 frames, 27 records and 24 raw blocks,
+and BIST ended after 5,782 cycles with ``test_mbist_fail`` low. No run
+includes timing.
 
 Equivalence
------------
+~~~~~~~~~~~
 
 The synthesis netlist and the final layout netlist of each level are
 proven equal to the RTL. The partition is proven on its own, with its three
@@ -712,7 +1166,8 @@ that cannot be read fails.
 layout stage (``placed``, for instance) and ``EQUIV_LAYOUT_DIR`` another
 layout build. ``make equiv-bad`` turns one NAND gate of the partition's
 layout netlist into a NOR gate and passes only when the proof reports a
-difference.
+difference. All four proofs closed on the netlists of route-10 and
+route-11.
 
 .. list-table::
    :header-rows: 1
@@ -743,14 +1198,14 @@ only load a net, are let off.
 The following are not covered by the proofs:
 
 * Glitches on clocks, clears and resets. The check for them is off at
-  both levels, because the peak finders' ``since_last`` counters, which reset to all
-  ones, are built as flops that reset to zero and hold the complement,
-  which the rule cannot match to the RTL, and because the top has two
-  clocks. The ``test_mode`` selection in ``reset_sync`` and the strips'
-  clock gates are therefore not checked for pulses here.
+  both levels, because the peak finders' ``since_last`` counters, which
+  reset to all ones, are built as flops that reset to zero and hold the
+  complement, which the rule cannot match to the RTL, and because the top
+  has two clocks. The ``test_mode`` selection in ``reset_sync`` and the
+  strips' clock gates are therefore not checked for pulses here.
 * Crossings between ``clk_core`` and ``clk_hk``. Clock edges are taken as
-  ideal, so the synchronizers are proven as logic, not for
-  metastability or for the order of the two clocks' edges.
+  ideal, so the synchronizers are proven as logic, not for metastability
+  or for the order of the two clocks' edges.
 * Scan shift and the order of the chains, which the sections Scan chains
   and Scan shift simulation cover.
 * Timing, and the SRAMs beyond their pins.
