@@ -7,8 +7,8 @@ sends hit frames and raw blocks to the serializer on its north edge. The
 channel logic stands in four copies of the partition ``fex_group`` on the
 switched supply VDD_SW, and everything else, every signal port included,
 belongs to the always-on top on VDD_AON. The block isolates the partitions
-itself, so the chip adds no isolation or level shifting. It must add the
-load switch of VDD_SW, the clocks and resets, and metal fill.
+itself, so the chip adds no isolation or level shifting. The chip adds
+the load switch of VDD_SW, the clocks and resets, and metal fill.
 
 The behaviour, the floorplan and its budgets are given in "Noatak-FEX
 specification", and the ports, link words and registers in "Noatak-FEX
