@@ -142,7 +142,7 @@ layout-check: $(group_dir)/placed.odb $(top_dir)/placed.odb
 
 # the same check must refuse a copy of the placed partition with its first memory turned upside down
 layout-check-bad: $(group_dir)/placed.odb
-	sed -E '0,/(RM_IHPSG13_\S+ \+ FIXED \( [0-9]+ [0-9]+ \)) FS ;/s//\1 S ;/' $(group_dir)/placed.def > $(group_dir)/turned.def
+	sed -E '0,/(RM_IHPSG13_\S+ \+ FIXED \( [0-9]+ [0-9]+ \)) N ;/s//\1 S ;/' $(group_dir)/placed.def > $(group_dir)/turned.def
 	python3 scripts/check_floorplan.py --settings flow/settings/fex_group.tcl --def $(group_dir)/turned.def \
 	  $(foreach lef,$(layout_lefs),--lef $(lef)) > $(group_dir)/turned.log 2>&1; status=$$?; \
 	  grep FAIL $(group_dir)/turned.log; \

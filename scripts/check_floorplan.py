@@ -150,20 +150,28 @@ def check_group(check, settings, design, lef, macros, classes):
     check.item(abs(design.die[3] - design.die[1] - float(settings["DIE_HEIGHT"])) < 0.01,
                f"die height {design.die[3] - design.die[1]:.2f} um (plan {settings['DIE_HEIGHT']})")
 
-    # east column in facing pairs, an odd last macro in R0
+    # east column, clear of the east core edge by the routing channel
     column = sorted(macros, key=lambda m: m.y)
-    east = [abs(box_of(m, lef)[2] - core[2]) < 0.01 for m in column]
-    check.item(all(east), f"{len(column)} macros flush with the east core edge at {core[2]:.2f} um")
+    channel_width = float(settings.get("MACRO_EAST_CHANNEL", "0"))
+    column_x = core[2] - channel_width
+    east = [abs(box_of(m, lef)[2] - column_x) < 0.01 for m in column]
+    check.item(all(east), f"{len(column)} macros flush with x = {column_x:.2f} um, {channel_width:g} um inside the east core edge")
     minimum = float(settings["MIN_PIN_CHANNEL"])
-    for lower, upper in zip(column[0::2], column[1::2]):
-        channel = box_of(upper, lef)[1] - box_of(lower, lef)[3]
-        check.item(lower.orient == "FS" and upper.orient == "N" and channel >= minimum,
-                   f"pair {lower.name} (MX) and {upper.name} (R0) share a pin channel of {channel:.1f} um (at least {minimum:.0f})")
-    if len(column) % 2:
-        last = column[-1]
-        room = box_of(last, lef)[1] - box_of(column[-2], lef)[3] if len(column) > 1 else box_of(last, lef)[1] - core[1]
-        check.item(last.orient == "N" and room >= minimum,
-                   f"{last.name} in R0 with {room:.1f} um for its pins below it (at least {minimum:.0f})")
+    if settings.get("COLUMN_PAIRS", "1") != "0":
+        # facing pairs, an odd last macro in R0
+        for lower, upper in zip(column[0::2], column[1::2]):
+            channel = box_of(upper, lef)[1] - box_of(lower, lef)[3]
+            check.item(lower.orient == "FS" and upper.orient == "N" and channel >= minimum,
+                       f"pair {lower.name} (MX) and {upper.name} (R0) share a pin channel of {channel:.1f} um (at least {minimum:.0f})")
+        singles = [column[-1]] if len(column) % 2 else []
+    else:
+        singles = column
+    for macro in singles:
+        below = [m for m in column if box_of(m, lef)[3] <= box_of(macro, lef)[1]]
+        floor = max((box_of(m, lef)[3] for m in below), default=core[1])
+        room = box_of(macro, lef)[1] - floor
+        check.item(macro.orient == "N" and room >= minimum,
+                   f"{macro.name} in R0 with {room:.1f} um for its pins below it (at least {minimum:.0f})")
 
     # utilization as the specification counts it, without fill and decap cells
     halo = tuple(float(v) for v in settings["MACRO_HALO"].split())

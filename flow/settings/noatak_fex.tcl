@@ -27,7 +27,7 @@ set STRIP_MACRO RM_IHPSG13_2P_256x32_c2_bm_bist
 set STRIP_MACRO_GAP 20
 set MACRO_HALO {10 5}
 set MAX_AREA_MM2 7.0
-set ASPECT_RATIO {4.5 0.2}
+set ASPECT_RATIO {4.5 0.09}
 
 # strip regions by unit, and a band along the north edge for the hub
 set REGION_DENSITY 0.6
