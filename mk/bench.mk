@@ -11,10 +11,10 @@ BENCH_RUNS := \
   test=hit_buffer \
   test=power \
   test=bist \
-  test=registers
+  test=registers \
+  test=bist_restart_sweep
 
-# runs kept out of BENCH_RUNS until the RTL they check is fixed, since a
-# failing run would stop the mutant check (make bench-sweep, and its twin in the make include in tools)
+# the restart sweep alone (make bench-sweep, and its twin in the make include in tools)
 BENCH_SWEEP_RUNS := \
   test=bist_restart_sweep
 

@@ -16,11 +16,11 @@ target, and the commit that replaces it names the run.
      - the top with the partitions outlined, the hit-buffer SRAMs and the
        top's cells coloured by unit
      - ``make figures`` (``scripts/layout_picture.py``)
-     - route-11
+     - route-12
    * - ``fex_group_units.png``
      - the partition with its SRAMs and its cells coloured by unit
      - ``make figures`` (``scripts/layout_picture.py``)
-     - route-10
+     - route-12
    * - ``noatak_fex_final.png``, ``fex_group_final.png``
      - the final layouts with their supply grids
      - ``make layout-figures`` (``flow/image.tcl``)
