@@ -460,10 +460,32 @@ stage that drives the groups, the group pipeline, the clamps, the flops
 above the group and its own input flops, which takes 9 cycles. It then stores
 the 14 flags
 in ``BIST_PASS``, sets ``test_mbist_done`` and sets ``test_mbist_fail``
-unless every flag is 1. A run takes 5,760 operations and about 5,780
-``clk_core`` cycles (36.1 us) from the rise of ``test_mbist`` to
-``test_mbist_done``. The results stay until the next entry or
+unless every flag is 1. The results stay until the next entry or
 ``rst_core_n``.
+
+A run has a fixed length. Counting the ``clk_core`` edge at which
+``test_mbist`` is first sampled high as the first, ``test_mbist_done``
+rises at edge 5,784 (36.15 us).
+
+.. list-table:: BIST run length
+   :header-rows: 1
+
+   * - step
+     - ``clk_core`` edges
+   * - synchronizer
+     - 2
+   * - entry from IDLE
+     - 1
+   * - clear
+     - 4
+   * - operations
+     - 5,760
+   * - idle cycle between ports A and B
+     - 1
+   * - drain
+     - 16
+   * - total
+     - 5,784
 
 The pass flags are active high, so a group that is off reads failing
 through its clamps, and BIST needs the groups powered. ``TPL_VALID`` is
@@ -479,7 +501,7 @@ third ``clk_core`` edge after ``test_mbist`` falls, and a run that sets
 ``test_mbist_done`` at one of these edges has finished and reports, even
 when ``test_mbist`` has risen again. The results of the last run stay until
 the fourth edge after ``test_mbist`` rises, where they clear, and the new
-run reports about 5,780 cycles after the rise. Reads of a run that was left
+run reports one run length after the rise. Reads of a run that was left
 are still in flight when the next run starts: the last one reaches the hit
 buffer's pass flags 5 cycles after the controller issued it, and a group's
 at the same edge as a clear sent 4 cycles after it. The clear starts 2
