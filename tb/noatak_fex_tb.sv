@@ -1744,28 +1744,31 @@ module noatak_fex_tb;
   endtask
 
   // one BIST run to its end
-  localparam int BIST_CYCLES = 5780;
+  localparam int BIST_CYCLES = 5784;
 
   task automatic run_bist(input logic fails, input logic [31:0] pass, input string what);
     int waited;
-    @(posedge clk_core);
-    test_mbist <= 1'b1;
+    // test_mbist changes and the outputs are sampled at falling edges, so
+    // that the count does not depend on how the simulator orders the bench
+    // against the flops. It is k after the k-th rising edge that sees the rise.
+    @(negedge clk_core);
+    test_mbist = 1'b1;
+    waited = 0;
 
     // the results of the last run stay until the new one has started
-    waited = 0;
     while (test_mbist_done !== 1'b0 && waited < 8) begin
-      @(posedge clk_core);
+      @(negedge clk_core);
       waited++;
     end
     check(test_mbist_done === 1'b0, {"test_mbist_done held into a new run: ", what});
     while (test_mbist_done !== 1'b1 && waited < BIST_CYCLES + 400) begin
-      @(posedge clk_core);
+      @(negedge clk_core);
       waited++;
     end
     if (test_mbist_done !== 1'b1)
       fail({"BIST never finished: ", what});
-    else if (waited < BIST_CYCLES - 60 || waited > BIST_CYCLES + 60)
-      fail($sformatf("BIST took %0d cycles: %s", waited, what));
+    else if (waited != BIST_CYCLES)
+      fail($sformatf("BIST took %0d cycles instead of %0d: %s", waited, BIST_CYCLES, what));
     check(test_mbist_fail === fails, {"test_mbist_fail: ", what});
     reg_expect(BIST_PASS, pass, {"BIST_PASS: ", what});
     @(posedge clk_core);
@@ -1829,27 +1832,28 @@ module noatak_fex_tb;
     // a run left for one cycle and entered again passes
     restart_offset = RESTART_OFFSET;
     void'($value$plusargs("restart_offset=%d", restart_offset));
-    @(posedge clk_core);
-    test_mbist <= 1'b1;
-    wait_core_cycles(restart_offset);
-    test_mbist <= 1'b0;
+    @(negedge clk_core);
+    test_mbist = 1'b1;
+    repeat (restart_offset)
+      @(negedge clk_core);
+    test_mbist = 1'b0;
     run_bist(1'b0, ALL_PASS, "a run entered again one cycle after it was left");
   endtask
 
   // BIST left for one cycle and entered again, at every cycle of one March
   // element of each memory kind. Cycles count from the cycle in which
-  // test_mbist rises (cycle 0), as +restart_offset does. From the
-  // specification: mbist_ctrl takes test_mbist through a sync_2ff, so BIST
-  // mode is high from cycle 2; it clears the flags on entry (cycle 3, with
-  // bist_clear broadcast in cycle 4) and then broadcasts operation n from its
-  // flops in cycle 5 + n (5,760 operations, one gap and 16 drain cycles give
-  // the 5,780 cycles of a run). The hit buffer registers the operation beside
+  // test_mbist rises (cycle 0), as +restart_offset does. mbist_ctrl takes
+  // test_mbist through a sync_2ff, so BIST mode is high from cycle 2. It
+  // holds the flags clear in cycles 3 to 6 (bist_clear broadcast in cycles 4
+  // to 7) and then broadcasts operation n from its flops in cycle 8 + n
+  // (5,760 operations, one gap and 16 drain cycles put test_mbist_done high
+  // from cycle 5,784). The hit buffer registers the operation beside
   // its macros, which apply it in cycle 6 + n. One stage carries it to the
   // groups, which register it at their pins and again at each macro, so the
   // template and ring-buffer macros apply it in cycle 8 + n. test_mbist drives
   // the macros' BIST enables through logic only, so leaving in cycle c takes
   // the BIST port from the operation that reaches a macro in cycle c.
-  localparam int MARCH_FIRST_CYCLE = 5;
+  localparam int MARCH_FIRST_CYCLE = 8;
   localparam int HIT_BUFFER_LAG = 1;
   localparam int GROUP_LAG = 3;
   localparam int TEMPLATE_DEPTH = 64;
@@ -1910,6 +1914,15 @@ module noatak_fex_tb;
     @(negedge clk_core);
     test_mbist = 1'b1;
     took = 0;
+
+    // A run left within 3 cycles of its end has finished and reports while
+    // the new run starts, so its done is let pass until the new run clears it.
+    while (test_mbist_done !== 1'b0 && took < 8) begin
+      @(negedge clk_core);
+      took++;
+    end
+    if (test_mbist_done !== 1'b0)
+      problem = "the results of the run that was left held into the new run";
     while (test_mbist_done !== 1'b1 && took < BIST_CYCLES + 400) begin
       fail_seen |= (test_mbist_fail !== 1'b0);
       @(negedge clk_core);
@@ -1918,8 +1931,8 @@ module noatak_fex_tb;
     if (test_mbist_done !== 1'b1)
       problem = "never finished";
     else begin
-      if (took < BIST_CYCLES - 60 || took > BIST_CYCLES + 60)
-        problem = $sformatf("took %0d cycles", took);
+      if (took != BIST_CYCLES)
+        problem = {problem, problem == "" ? "" : ", ", $sformatf("took %0d cycles", took)};
       if (test_mbist_fail !== fails || (!fails && fail_seen))
         problem = {problem, problem == "" ? "" : ", ", $sformatf("test_mbist_fail %b", test_mbist_fail)};
       reg_read_word(BIST_PASS, value);
