@@ -71,10 +71,10 @@ set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # The cells' own limit of 2.5 ns at the slow corner left a long net of the
-# BIST results at 2.58 ns under sign-off's extraction, so data nets are held
+# BIST results at 2.58 ns under sign-off's extraction, so every net is held
 # inside it. The test-mode net, which case analysis holds in the flow and
 # repair therefore leaves alone, reached 1.61 ns.
-set_max_transition -data_path 2.0 [current_design]
+set_max_transition 2.0 [current_design]
 
 # partition inputs
 # The template, configuration and BIST broadcasts run up to 4 mm along the
