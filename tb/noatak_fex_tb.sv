@@ -1753,13 +1753,13 @@ module noatak_fex_tb;
     // against the flops. It is k after the k-th rising edge that sees the rise.
     @(negedge clk_core);
     test_mbist = 1'b1;
-    waited = 0;
 
-    // the results of the last run stay until the new one has started
-    while (test_mbist_done !== 1'b0 && waited < 8) begin
+    // A run left in its last 3 cycles may still report after this rise. The
+    // results of the last run clear at the fourth edge, so done is judged
+    // from there on.
+    repeat (4)
       @(negedge clk_core);
-      waited++;
-    end
+    waited = 4;
     check(test_mbist_done === 1'b0, {"test_mbist_done held into a new run: ", what});
     while (test_mbist_done !== 1'b1 && waited < BIST_CYCLES + 400) begin
       @(negedge clk_core);
@@ -1913,14 +1913,11 @@ module noatak_fex_tb;
     test_mbist = 1'b0;
     @(negedge clk_core);
     test_mbist = 1'b1;
-    took = 0;
 
-    // A run left within 3 cycles of its end has finished and reports while
-    // the new run starts, so its done is let pass until the new run clears it.
-    while (test_mbist_done !== 1'b0 && took < 8) begin
+    // results of a run that finished within the synchronizer delay
+    repeat (4)
       @(negedge clk_core);
-      took++;
-    end
+    took = 4;
     if (test_mbist_done !== 1'b0)
       problem = "the results of the run that was left held into the new run";
     while (test_mbist_done !== 1'b1 && took < BIST_CYCLES + 400) begin
