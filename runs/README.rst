@@ -460,3 +460,58 @@ table.
      - 0
      - 597359
      - signoff-9.rst
+   * - route-12
+     - de0c774
+     - fex_group
+     - final, overflow 274
+     - +0.536
+     - 0
+     - +0.062
+     - 274
+     - 0
+     -
+     - route-12.rst
+   * - route-12
+     - b4f3b15
+     - noatak_fex
+     - final, overflow 3,009
+     - +0.530
+     - 0
+     - +0.099
+     - 3009
+     - 0
+     -
+     - route-12.rst
+   * - signoff-11
+     - 00b07a0
+     - fex_group
+     - sign-off, PASS
+     - +0.441
+     - 0
+     - +0.051
+     -
+     - 0
+     - 487417
+     - signoff-11.rst
+   * - signoff-12
+     - b4f3b15
+     - noatak_fex
+     - sign-off, PASS
+     - +0.101
+     - 0
+     - +0.096
+     -
+     - 0
+     - 591220
+     - signoff-11.rst
+   * - flat-2
+     - b4f3b15
+     - both
+     - flat timing, PASS
+     - +0.087
+     - 0
+     - +0.061
+     -
+     -
+     -
+     - route-12.rst

@@ -1,5 +1,5 @@
 route-12: partitions at 62%, views with wires, and flat timing closed
-====================================================================
+=====================================================================
 
 route-12 is the layout of commit de0c774 at both levels. It followed a
 dozen partition layouts of about three minutes each, read at global
