@@ -515,3 +515,14 @@ table.
      -
      -
      - route-12.rst
+   * - ci-3
+     - 29d39c5
+     - both
+     - integration run, 13 of 13 steps, 16 min
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff-11.rst

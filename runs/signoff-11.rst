@@ -51,5 +51,8 @@ the netlist simulations, equivalence, the power intent, flat timing
 at the fast one, in every mode) and the IR drop of the levels added
 (VDD_AON 0.37%, VDD_SW 0.47%, VSS 0.55%). All passed.
 
+The integration run on a clean clone of commit 29d39c5 (ci-3, ``make
+ci`` with an empty home) passed all 13 steps in 16 minutes.
+
 Not run: ``make signoff`` from a clean clone, and ``signoff run
 --release``.
