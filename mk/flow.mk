@@ -118,16 +118,32 @@ layout-top: $(top_dir)/noatak_fex.gds
 layout-abstract: $(group_views)
 layout: layout-group layout-abstract layout-top
 
-# partition views, a session for each corner
-$(group_dir)/abstract.sum: $(group_dir)/final.odb layout-sums
-	@$(call content_sum,$@,$(group_dir)/final.odb $(group_dir)/final.spef $(GROUP_SDC) flow/abstract.tcl \
-	  scripts/view_limits.py flow/settings/fex_group.tcl $(layout_scripts))
+# Partition views, a session for each corner, from sign-off's extraction of
+# the routed partition. Views written from the flow's own extraction, scaled
+# by corner, read inputs into the partition up to 37 ps later than flat
+# timing with sign-off's parasitics (route-12); from sign-off's they came
+# within 14 ps.
+group_extract := $(group_dir)/extract
+group_spef_slow := $(group_extract)/parasitics/slow_1p08V_125C.spef
+group_spef_typ := $(group_extract)/parasitics/typ_1p20V_25C.spef
+group_spef_fast := $(group_extract)/parasitics/fast_1p32V_m40C.spef
+
+$(group_dir)/extract.sum: $(group_dir)/fex_group.gds layout-sums
+	@$(call content_sum,$@,$(group_dir)/final.odb $(group_dir)/final.def signoff/fex_group.toml)
+
+$(group_spef_slow) $(group_spef_typ) $(group_spef_fast) &: $(group_dir)/extract.sum
+	signoff run signoff/fex_group.toml --only parasitics -j $(LAYOUT_THREADS) --out $(group_extract) \
+	  > $(group_dir)/extract.log 2>&1 || { tail -n 20 $(group_dir)/extract.log; exit 1; }
+
+$(group_dir)/abstract.sum: $(group_dir)/final.odb layout-sums $(group_spef_slow)
+	@$(call content_sum,$@,$(group_dir)/final.odb $(group_spef_slow) $(group_spef_typ) $(group_spef_fast) \
+	  $(GROUP_SDC) flow/abstract.tcl scripts/view_limits.py flow/settings/fex_group.tcl $(layout_scripts))
 
 $(group_dir)/abstract.sdc: $(GROUP_SDC)
 	grep -v set_driving_cell $< > $@
 
 $(group_dir)/fex_group_%.lib: $(group_dir)/abstract.sum $(group_dir)/abstract.sdc
-	$(call layout_env,fex_group) CORNER=$* SDC=$(group_dir)/abstract.sdc \
+	$(call layout_env,fex_group) CORNER=$* SDC=$(group_dir)/abstract.sdc ABSTRACT_SPEF=$(group_spef_$*) \
 	  $(call layout_tool,flow/abstract.tcl,$(group_dir)/abstract_$*.log)
 	python3 scripts/view_limits.py $@ --settings flow/settings/fex_group.tcl
 
