@@ -45,7 +45,24 @@ if {$level ne "view"} {
 # Setup is read at the slow corner and hold at the fast one. A pin that a
 # clock reaches is listed as a clock pin, since its slack in the view comes
 # from the view's own checks and in flat timing from no data path.
+#
+# Besides the worst slack at the pin, each row gives what the view itself
+# decides there: the latest (setup) or earliest (hold) arrival at an output,
+# and the required time at an input. The slack also holds the top's port
+# budgets, whose reference is the register nearest the mean clock arrival:
+# flat timing counts the partitions' registers in that mean and the view run
+# cannot, so the slack of a path to or from a port moves with the reference,
+# not with the view.
 set delay [dict get {slow max fast min} $corner]
+
+# a pin figure, or untimed where the timer gives none or an infinite one
+proc pin_figure {pin property} {
+  if {[catch {get_property $pin $property} value] || ![string is double -strict $value] || abs($value) > 1e6} {
+    return untimed
+  }
+  return $value
+}
+
 set table [open $::env(REPORT).tmp w]
 puts $table [join [list level $level mode $mode corner $corner delay $delay groups [llength $groups]] "\t"]
 foreach pin [get_pins -of_objects $groups] {
@@ -53,14 +70,10 @@ foreach pin [get_pins -of_objects $groups] {
   if {[llength [get_property $pin clocks]] > 0} {
     set kind clock
   }
-  set worst untimed
-  foreach end [find_timing_paths -through $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
-    set slack [get_property $end slack]
-    if {$worst eq "untimed" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  puts $table [join [list [get_full_name $pin] [get_property $pin direction] $kind $worst] "\t"]
+  set direction [get_property $pin direction]
+  set slack [pin_figure $pin slack_$delay]
+  set figure [pin_figure $pin [expr {$direction eq "output" ? "arrival" : "required"}]_$delay]
+  puts $table [join [list [get_full_name $pin] $direction $kind $slack $figure] "\t"]
 }
 close $table
 file rename -force $::env(REPORT).tmp $::env(REPORT)

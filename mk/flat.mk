@@ -40,7 +40,13 @@ boundary_session = spef=$$([ $(3) = slow ] && echo slow_1p08V_125C || echo fast_
   $(call layout_tool,flow/boundary_timing.tcl,$(basename $(5)).log)
 
 # $(1) pairs of view and flat tables, $(2) folder of the summary
+# In shift mode the top bounds rst_n and bist_en into the partitions with
+# set_max_delay -ignore_clock_latency. A view's arcs count from its clock pin
+# through the partition's own clock tree (about 1.3 ns), which such a bound
+# leaves out, so these pins are judged by their slack in flat timing alone.
+BOUNDARY_FLAT_ONLY ?= shift:rst_n shift:bist_en
 boundary_compare = python3 scripts/boundary_compare.py $(foreach pair,$(1),--pair $(subst :, ,$(pair))) \
+  $(foreach item,$(BOUNDARY_FLAT_ONLY),--flat-only $(item)) \
   --limit $(BOUNDARY_LIMIT) --worst $(BOUNDARY_WORST) --summary $(2)/summary.txt --table $(2)/pins.tsv
 
 boundary_pairs := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
@@ -60,9 +66,12 @@ flat-boundary:
 
 # A bad view lowers the setup of one input pin by 0.5 ns, and a pin is taken
 # out of the flat table. Both must be refused in func mode at the slow corner.
+# A pin judged by flat timing alone must be refused when its flat slack is
+# negative, here in the shift tables of flat-boundary.
 boundary_bad := $(BOUNDARY_DIR)/bad
 boundary_bad_pin := cfg_strip[66]
 boundary_bad_missing := u_group2/hit_valid
+boundary_bad_late := u_group1/rst_n
 
 flat-boundary-bad:
 	mkdir -p $(boundary_bad)
@@ -73,7 +82,12 @@ flat-boundary-bad:
 	awk -F'\t' '$$1 != "$(boundary_bad_missing)"' $(boundary_bad)/func.slow.flat.tsv > $(boundary_bad)/func.slow.short.tsv
 	$(call boundary_compare,$(boundary_bad)/func.slow.view.tsv:$(boundary_bad)/func.slow.short.tsv,$(boundary_bad)) \
 	  > $(boundary_bad)/compare.log 2>&1; \
-	$(call expect_failure,$(boundary_bad)/compare.log,^FAIL  func slow setup u_group[0-3]/cfg_strip\[66\]: view .* optimistic by 0\.[45][0-9]{2} ns); \
+	$(call expect_failure,$(boundary_bad)/compare.log,^FAIL  func slow setup u_group[0-3]/cfg_strip\[66\]: required .* optimistic by 0\.[45][0-9]{2} ns); \
 	grep -F -e '/$(boundary_bad_pin):' -e 'missing from' $(boundary_bad)/compare.log; \
 	grep -q '^FAIL  func slow setup $(boundary_bad_missing): missing from flat timing' $(boundary_bad)/compare.log || \
 	  { echo "$@: the missing pin was not refused"; exit 1; }
+	awk -F'\t' -v OFS='\t' '$$1 == "$(boundary_bad_late)" { $$4 = -0.100 } { print }' \
+	  $(BOUNDARY_DIR)/shift.slow.flat.tsv > $(boundary_bad)/shift.slow.late.tsv
+	$(call boundary_compare,$(BOUNDARY_DIR)/shift.slow.view.tsv:$(boundary_bad)/shift.slow.late.tsv,$(boundary_bad)) \
+	  > $(boundary_bad)/late.log 2>&1; \
+	$(call expect_failure,$(boundary_bad)/late.log,^FAIL  shift slow setup $(boundary_bad_late): judged by flat timing alone, slack -0\.100 ns)

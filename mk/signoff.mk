@@ -2,7 +2,7 @@
 # command at each level, the project's own checks on the final layout, and
 # the hand-off views with their checks
 SIGNOFF_STEPS := signoff-group signoff-top checks checks-bad flow-check flow-check-bad netsim netsim-bad \
-  equiv equiv-bad flat-timing upf-check upf-check-bad ir-check ir-check-bad \
+  equiv equiv-bad flat-timing flat-boundary flat-boundary-bad upf-check upf-check-bad ir-check ir-check-bad \
   handoff handoff-check handoff-check-bad view-check view-check-bad
 SIGNOFF_LOG := build/signoff/steps
 
