@@ -12,11 +12,25 @@ TARGETS += handoff layout-top-views
 
 .PHONY: handoff layout-top-views
 
+# The handed-over SDC of a mode, one for each corner, written by the timer
+# with that corner's parasitics alone. A port budget counts from the register
+# nearest the mean clock arrival, which sign-off chooses at each corner on its
+# own; one file for all corners put an output budget of the top in shift
+# mode 22 ps away from the project's constraints at the slow corner (route-12).
+define handoff_sdc
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(LAYOUT_DIR)/$(1)/final.odb constraints/$(1)_$(2).sdc constraints/$(1).sdc $(views_$(1)) \
+  $(HANDOFF_DIR)/$(1)/$(1).$(spef_corner_$(3)).spef flow/handoff_sdc.tcl $(layout_scripts)
+	mkdir -p $$(@D)
+	$(call layout_env,$(1)) MODE_SDC=constraints/$(1)_$(2).sdc HANDOFF_SDC=$$@ CORNER=$(3) \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).$(spef_corner_$(3)).spef \
+	  $$(call layout_tool,flow/handoff_sdc.tcl,$(LAYOUT_DIR)/$(1)/handoff_$(2)_$(3).log)
+endef
+
 # files of each level: layout and views, netlists, constraints a mode, parasitics a corner
 define handoff_level
 handoff_spefs_$(1) := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1).$(spef_corner_$(corner)).spef)
 handoff_$(1) := $(foreach name,$(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
-  $(1).def $(1).v $(1).pg.v $(foreach mode,$(modes_$(1)),$(1)_$(mode).sdc) \
+  $(1).def $(1).v $(1).pg.v $(foreach mode,$(modes_$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc)) \
   ,$(HANDOFF_DIR)/$(1)/$(name)) $$(handoff_spefs_$(1))
 
 $(foreach name,$(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib),$(HANDOFF_DIR)/$(1)/$(name)): \
@@ -33,12 +47,7 @@ $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).pg.v &: $(LAYOUT_DIR)/$(1)/f
 	mkdir -p $$(@D)
 	$(call layout_env,$(1)) HANDOFF_OUT=$$(@D) $$(call layout_tool,flow/handoff_netlist.tcl,$(LAYOUT_DIR)/$(1)/handoff_netlist.log)
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(LAYOUT_DIR)/$(1)/final.odb constraints/$(1)_%.sdc constraints/$(1).sdc $(views_$(1)) \
-  $$(handoff_spefs_$(1)) flow/handoff_sdc.tcl $(layout_scripts)
-	mkdir -p $$(@D)
-	$(call layout_env,$(1)) MODE_SDC=constraints/$(1)_$$*.sdc HANDOFF_SDC=$$@ \
-	  HANDOFF_SPEFS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_DIR)/$(1)/$(1).$(spef_corner_$(corner)).spef)" \
-	  $$(call layout_tool,flow/handoff_sdc.tcl,$(LAYOUT_DIR)/$(1)/handoff_$$*.log)
+$(foreach mode,$(modes_$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(1),$(mode),$(corner)))))
 
 # sign-off's parasitics, which make signoff-group and signoff-top extract from the current layout
 $$(handoff_spefs_$(1)): $(HANDOFF_DIR)/$(1)/$(1).%.spef: build/signoff/$(1)/parasitics/%.spef $(LAYOUT_DIR)/$(1)/final.odb
@@ -100,10 +109,10 @@ $(HANDOFF_CHECK_DIR)/$(1).$(2).$(3).own.txt: $(call handoff_timing_inputs,$(1),$
 	mkdir -p $$(@D)
 	$(call handoff_timing,$(1),$(2),$(3),own,constraints/$(1)_$(2).sdc,$(HANDOFF_CHECK_DIR)/$(1).$(2).$(3).own,)
 
-$(HANDOFF_CHECK_DIR)/$(1).$(2).$(3).handed.txt: $(call handoff_timing_inputs,$(1),$(3)) $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc \
+$(HANDOFF_CHECK_DIR)/$(1).$(2).$(3).handed.txt: $(call handoff_timing_inputs,$(1),$(3)) $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc \
   $(handed_view_files_$(1))
 	mkdir -p $$(@D)
-	$(call handoff_timing,$(1),$(2),$(3),handed,$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc,$(HANDOFF_CHECK_DIR)/$(1).$(2).$(3).handed,$(handed_views_$(1)))
+	$(call handoff_timing,$(1),$(2),$(3),handed,$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc,$(HANDOFF_CHECK_DIR)/$(1).$(2).$(3).handed,$(handed_views_$(1)))
 endef
 handoff_summaries := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(modes_$(level)),$(foreach corner,slow fast,\
   $(foreach constraints,own handed,$(HANDOFF_CHECK_DIR)/$(level).$(mode).$(corner).$(constraints).txt))))
@@ -116,13 +125,13 @@ handoff-check: $(handoff_summaries)
 
 # the same check must refuse the top's func constraints with one ADC input 3 ns later
 handoff_bad_dir := $(HANDOFF_CHECK_DIR)/bad
-handoff-check-bad: $(HANDOFF_CHECK_DIR)/noatak_fex.func.slow.own.txt $(HANDOFF_DIR)/noatak_fex/noatak_fex_func.sdc \
+handoff-check-bad: $(HANDOFF_CHECK_DIR)/noatak_fex.func.slow.own.txt $(HANDOFF_DIR)/noatak_fex/noatak_fex_func_slow.sdc \
   $(call handoff_timing_inputs,noatak_fex,slow) $(handed_view_files_noatak_fex)
 	mkdir -p $(handoff_bad_dir)
 	sed -E '/^set_input_delay 2\.5000 .* -max .*\[get_ports \{adc_data\[0\]\}\]$$/s/^set_input_delay 2\.5000/set_input_delay 5.5000/' \
-	  $(HANDOFF_DIR)/noatak_fex/noatak_fex_func.sdc > $(handoff_bad_dir)/noatak_fex_func.sdc
-	! cmp -s $(HANDOFF_DIR)/noatak_fex/noatak_fex_func.sdc $(handoff_bad_dir)/noatak_fex_func.sdc
-	$(call handoff_timing,noatak_fex,func,slow,handed,$(handoff_bad_dir)/noatak_fex_func.sdc,$(handoff_bad_dir)/noatak_fex.func.slow.handed,$(handed_views_noatak_fex))
+	  $(HANDOFF_DIR)/noatak_fex/noatak_fex_func_slow.sdc > $(handoff_bad_dir)/noatak_fex_func_slow.sdc
+	! cmp -s $(HANDOFF_DIR)/noatak_fex/noatak_fex_func_slow.sdc $(handoff_bad_dir)/noatak_fex_func_slow.sdc
+	$(call handoff_timing,noatak_fex,func,slow,handed,$(handoff_bad_dir)/noatak_fex_func_slow.sdc,$(handoff_bad_dir)/noatak_fex.func.slow.handed,$(handed_views_noatak_fex))
 	python3 scripts/check_handoff_sdc.py --tolerance $(HANDOFF_TOLERANCE) $(HANDOFF_CHECK_DIR)/noatak_fex.func.slow.own.txt \
 	  $(handoff_bad_dir)/noatak_fex.func.slow.handed.txt > $(handoff_bad_dir)/check.log 2>&1; \
 	$(call expect_failure,$(handoff_bad_dir)/check.log,^FAIL  noatak_fex func slow input_setup: handed)
@@ -139,7 +148,7 @@ TARGETS += view-check view-check-bad
 
 .PHONY: view-check view-check-bad
 
-view_sdc := $(HANDOFF_DIR)/noatak_fex/noatak_fex_$(VIEW_MODE).sdc
+view_sdc = $(HANDOFF_DIR)/noatak_fex/noatak_fex_$(VIEW_MODE)_$(1).sdc
 
 # $(1) corner, $(2) view, $(3) session's files
 view_timing = PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(1) VIEW_LIB=$(2) VIEW_WRAPPER=$(VIEW_CHECK_DIR)/$(1).wrapper.v \
@@ -147,13 +156,13 @@ view_timing = PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(1) VIEW_LIB=$(2) VIEW_WRAPPE
   $(call layout_tool,flow/view_timing.tcl,$(3).log)
 
 define view_corner
-$(VIEW_CHECK_DIR)/$(1).arrivals: $(call handoff_timing_inputs,noatak_fex,$(1)) $(view_sdc) $(handed_view_files_noatak_fex)
+$(VIEW_CHECK_DIR)/$(1).arrivals: $(call handoff_timing_inputs,noatak_fex,$(1)) $(call view_sdc,$(1)) $(handed_view_files_noatak_fex)
 	mkdir -p $$(@D)
-	$(call handoff_timing,noatak_fex,$(VIEW_MODE),$(1),handed,$(view_sdc),$(VIEW_CHECK_DIR)/$(1).top,$(handed_views_noatak_fex) \
+	$(call handoff_timing,noatak_fex,$(VIEW_MODE),$(1),handed,$(call view_sdc,$(1)),$(VIEW_CHECK_DIR)/$(1).top,$(handed_views_noatak_fex) \
 	  REFERENCE_ARRIVALS=$$@)
 
-$(VIEW_CHECK_DIR)/$(1).flat.sdc: $(VIEW_CHECK_DIR)/$(1).arrivals $(view_sdc) $(HANDOFF_DIR)/noatak_fex/noatak_fex.v scripts/check_view.py
-	python3 scripts/check_view.py prepare --sdc $(view_sdc) --arrivals $$< --netlist $(HANDOFF_DIR)/noatak_fex/noatak_fex.v \
+$(VIEW_CHECK_DIR)/$(1).flat.sdc: $(VIEW_CHECK_DIR)/$(1).arrivals $(call view_sdc,$(1)) $(HANDOFF_DIR)/noatak_fex/noatak_fex.v scripts/check_view.py
+	python3 scripts/check_view.py prepare --sdc $(call view_sdc,$(1)) --arrivals $$< --netlist $(HANDOFF_DIR)/noatak_fex/noatak_fex.v \
 	  --top noatak_fex --flat-sdc $$@ --view-sdc $(VIEW_CHECK_DIR)/$(1).view.sdc --wrapper $(VIEW_CHECK_DIR)/$(1).wrapper.v
 
 $(VIEW_CHECK_DIR)/$(1).flat.ports: $(VIEW_CHECK_DIR)/$(1).flat.sdc flow/flat_timing.tcl flow/port_slacks.tcl
