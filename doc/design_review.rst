@@ -5,7 +5,8 @@ The plan was checked against the requirements before design work by
 working concrete cases through it. Findings R1 to R16 came from that
 review. Findings C1 to C6 were found afterwards by reading the plan and the
 requirements, and each of them held for the plan as written. Finding C7
-came from a run of the top-level testbench after the RTL freeze. Every fix
+came from a run of the top-level testbench after the RTL freeze, and C8
+from the first flat timing run of both levels (flat-1). Every fix
 below is in the specification. Bench runs are plusargs of the top-level
 testbench (``+test=NAME``). Synthesis and layout runs are named by their run
 record (synth-2, route-7), and the placed-design check is the floorplan and
@@ -244,6 +245,19 @@ scan check that runs on every placed level.
        in any cycle after it was low for a cycle, and the new run's result
        depends only on the new run.
      - bench run ``bist`` with ``+restart_offset=1924``
+   * - C8
+     - The plan timed the top against the partition's Liberty view and
+       bounded no transition at the partition's pins. The template data
+       from ``u_cfg_regs`` to ``u_group3`` ran on top-level nets of about
+       4 mm with slews of 0.65 to 1.16 ns, beyond the slews at which the
+       view was characterized, and flat timing missed setup by 1.343 ns
+       while the top's own run passed.
+     - serious
+     - Every data input of the partition's view carries a 0.4 ns
+       transition limit, which the top's repair meets with repeaters along
+       the long nets (cut every 400 um). The view is written from sign-off's
+       extraction of the routed partition, one corner a session.
+     - flat timing (flat-2), ``make flat-boundary``
 
 The review also found the partition's clock and reset pins listed on the
 south edge. They are on the north edge.

@@ -1,6 +1,7 @@
 # floorplan, scan and placement of the partition and the top
 LAYOUT_DIR := build/layout
-LAYOUT_THREADS := 6
+# the router and placer repeat a run exactly only at the same thread count
+LAYOUT_THREADS := 4
 LAYOUT_LEVELS := fex_group noatak_fex
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 

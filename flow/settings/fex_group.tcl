@@ -25,7 +25,9 @@ set COLUMN_PAIRS 0
 set GAP_UNITS {strip[0].u_strip.u_splitter , strip[1].u_strip.u_splitter , }
 set GAP_DENSITY 0.7
 set GAP_SHARES {0.2 0.2 1.5 0.5}
-set MACRO_EAST_CHANNEL 22
+# The channel east of the column carries the strips' wires north past the
+# memories' east ends. At 22 um it overflowed on Metal2 and Metal4 (route-12).
+set MACRO_EAST_CHANNEL 30
 set MACRO_RING RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # pins
@@ -87,8 +89,9 @@ set HOLD_MARGIN 0.1
 # Metal2 carries most pin access and slows the detailed router when crowded,
 # so global routing leaves room on it. Metal3 keeps more: the template write
 # bus crosses the strips to the memory column on it, and at 0.5 that band
-# overflowed by 1,943 tracks.
-set ROUTING_ADJUSTMENTS {Metal2 0.55 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+# overflowed by 1,943 tracks. The detailed router closed route-12 with no
+# violation at 0.55 and 0.3, so the reserve on both was lowered.
+set ROUTING_ADJUSTMENTS {Metal2 0.45 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 # Global routing ends with overflow at the memory gaps' mouths, which the
 # detailed router has closed without a violation in every run so far.
 set GLOBAL_ROUTE_ARGS {-allow_congestion}

@@ -24,7 +24,12 @@ set CORE_UTILIZATION 30
 # that run along it, so the strip is sized for that growth.
 set CELL_GROWTH 18
 set STRIP_MACRO RM_IHPSG13_2P_256x32_c2_bm_bist
-set STRIP_MACRO_GAP 20
+# The two hit-buffer memories stand 1,000 um apart about the middle. Side by
+# side they left the strip 245 um for the traffic between the west units, the
+# hub and the groups, and global routing overflowed by 3,009 tracks on Metal3
+# and Metal5 below them (route-12). Apart, the hub between them has the
+# strip's full height.
+set STRIP_MACRO_GAP 1000
 set MACRO_HALO {10 5}
 set MAX_AREA_MM2 7.0
 set ASPECT_RATIO {4.5 0.09}
@@ -120,12 +125,12 @@ set CTS_ARGS {}
 set HOLD_MARGIN 0.1
 
 # routing
-# The strip's vertical layers stay under a third used, and its horizontal
-# overflow lies where the traffic passes under the hit-buffer memories, so
-# Metal3 keeps more of its tracks than in the partition.
-set ROUTING_ADJUSTMENTS {Metal2 0.4 Metal3 0.15 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
-# Global routing ends with overflow where the strip's traffic passes under
-# the hit-buffer memories (route-5), which is left to the detailed router.
+# The strip's cells stand at about a third of its area, so pin access takes
+# little of the horizontal layers, which carry the strip's long traffic.
+# Global routing keeps a reserve of 0.05 on Metal3 and Metal5 there.
+set ROUTING_ADJUSTMENTS {Metal2 0.4 Metal3 0.05 Metal4 0.15 Metal5 0.05 TopMetal1 0.15}
+# Whatever overflow global routing leaves is left to the detailed router,
+# which must end with no violation.
 set GLOBAL_ROUTE_ARGS {-allow_congestion}
 set ANTENNA_DIODE sg13g2_antennanp
 set ANTENNA_MARGIN 10
@@ -138,3 +143,7 @@ set ECO_HOLD_MARGIN 0.05
 set ECO_LIMIT_MARGIN 15
 # the strip is at about a third utilization, so area is cheap against slack
 set ECO_AREA_PER_PERIOD 20
+# The routed repair stopped with setup 1.3 ns short on the long scan-input and
+# register-write paths along the strip, judging new wires not worth routing
+# (route-13), so it routes a round for any gain.
+set ECO_ALL_GAINS 1
