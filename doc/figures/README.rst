@@ -16,11 +16,11 @@ target, and the commit that replaces it names the run.
      - the top with the partitions outlined, the hit-buffer SRAMs and the
        top's cells coloured by unit
      - ``make figures`` (``scripts/layout_picture.py``)
-     - route-12
+     - route-13
    * - ``fex_group_units.png``
      - the partition with its SRAMs and its cells coloured by unit
      - ``make figures`` (``scripts/layout_picture.py``)
-     - route-12
+     - route-13
    * - ``noatak_fex_final.png``, ``fex_group_final.png``
      - the final layouts with their supply grids
      - ``make layout-figures`` (``flow/image.tcl``)
