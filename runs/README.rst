@@ -526,3 +526,80 @@ table.
      -
      -
      - signoff-11.rst
+   * - route-13
+     - b0cac09
+     - fex_group
+     - final, overflow 54
+     - +0.398
+     - 0
+     - +0.104
+     - 54
+     - 0
+     -
+     - route-13.rst
+   * - route-13
+     - b0cac09
+     - noatak_fex
+     - final, overflow 28
+     - +0.507
+     - 0
+     - +0.118
+     - 28
+     - 0
+     -
+     - route-13.rst
+   * - signoff-13
+     - 8ddc948 + working tree
+     - fex_group
+     - sign-off, FAIL on record only
+     - +0.235
+     - 0
+     - +0.083
+     -
+     - 0
+     - 492620
+     - signoff-15.rst
+   * - signoff-14
+     - 8ddc948 + working tree
+     - noatak_fex
+     - sign-off, FAIL on record and levels only
+     - +0.191
+     - 0
+     - +0.091
+     -
+     - 0
+     - 609312
+     - signoff-15.rst
+   * - flat-3
+     - 8ddc948 + working tree
+     - both
+     - flat timing, PASS
+     - +0.188
+     - 0
+     - +0.046
+     -
+     -
+     -
+     - signoff-15.rst
+   * - signoff-15
+     - 74094dc
+     - both
+     - make signoff, PASS at both levels, 77 min
+     - +0.235 / +0.191
+     - 0
+     - +0.083 / +0.091
+     - 54 / 28
+     - 0
+     -
+     - signoff-15.rst
+   * - flat-4
+     - 74094dc
+     - both
+     - flat timing, PASS
+     - +0.188
+     - 0
+     - +0.046
+     -
+     -
+     -
+     - signoff-15.rst
