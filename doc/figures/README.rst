@@ -24,7 +24,7 @@ target, and the commit that replaces it names the run.
    * - ``noatak_fex_final.png``, ``fex_group_final.png``
      - the final layouts with their supply grids
      - ``make layout-figures`` (``flow/image.tcl``)
-     - route-6
+     - route-13
    * - ``noatak_fex_placed.png``, ``fex_group_placed.png``
      - the placed layouts
      - ``make layout-figures`` when it drew the placed layouts
