@@ -38,10 +38,11 @@ with the four partitions by their views.
      - sign-off's parasitics at ``slow_1p08V_125C``, ``typ_1p20V_25C``
        and ``fast_1p32V_m40C``
      - timing of the level from its netlist
-   * - ``LEVEL_MODE.sdc``
-     - the constraints of one mode, ``func``, ``standby`` (top only),
-       ``shift`` and ``bist``
-     - timing of the level from its netlist
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - the constraints of one mode (``func``, ``standby`` at the top only,
+       ``shift`` and ``bist``) at one corner (``slow``, ``typ`` and
+       ``fast``)
+     - timing of the level from its netlist at that corner
    * - ``noatak_fex.upf``
      - the VDD_AON and VDD_SW domains and the clamps
      - power intent of the chip top
@@ -55,12 +56,15 @@ Constraints
 The project's constraints count every port budget from the mean clock
 arrival at the level's registers, which only the sign-off command's own Tcl
 can resolve. The handed-over files are written by the timer from the final
-layout once the clock tree stands, with the parasitics of all three corners
-loaded. Each budget then names the register clock pin nearest the mean
-arrival at every corner, as ``-clock CLOCK -reference_pin PIN``, and the
-files need nothing beyond standard SDC. Because an output budget also
-counts the clock tree's path shared with that pin, another pin can move an
-output's slack by some tens of picoseconds.
+layout once the clock tree stands, one file for each mode and corner, each
+from a session that has loaded sign-off's parasitics of that corner alone.
+Each budget then names the register clock pin nearest the mean arrival at
+that corner, as ``-clock CLOCK -reference_pin PIN``, which is the pin that
+the project's constraints choose when sign-off times the corner, and the
+files need nothing beyond standard SDC. Use the file of the corner being
+timed. Because an output budget also counts the clock tree's path shared
+with its reference pin, the file of another corner can move an output's
+slack by some tens of picoseconds.
 
 Sign-off also holds ``test_scan_en`` low outside shift. The partition's
 ``bist`` constraints leave it free, as the project's own do, so scan paths
@@ -71,18 +75,20 @@ Liberty views
 
 Each view is written in a session with one corner loaded, from the layout
 constraints (functional periods, ``test_mode`` low, scan enable free)
-without their driving cells. The partition's views are written from the
-flow's extraction with the wire capacitance scaled as sign-off scales it,
-because the top is laid out with them. The top's views are written from
-sign-off's parasitics, with each partition by its views.
+without their driving cells. The partition's views are written from
+sign-off's extraction of the routed partition, one corner a session, and
+the top is laid out and signed off with them. Every input pin of a
+partition view except ``clk_core`` and ``test_mode`` carries a
+``max_transition`` of 0.4 ns, the slew that the top must deliver there
+(section Partition inputs). The top's views are written from sign-off's
+parasitics, with each partition by its views.
 
 A view has no inner pins, so case analysis at its ports does not reach its
 paths. In ``shift`` mode, where ``test_mode`` is high, the level must be
 timed from its netlist. The bounds that the constraints set without clock
 latency (``rst_core_n``, ``rst_hk_n``, ``test_mbist`` and ``pwr_sw_en``)
 cannot be judged through the view either, since its checks include the
-registers' clock latency. On route-11 the view read the bound from
-``rst_core_n`` 1.76 ns later than flat timing.
+registers' clock latency, so these bounds must be timed from the netlist.
 
 Checks
 ~~~~~~
@@ -112,7 +118,7 @@ that it must refuse.
      - 10 ps optimistic
      - ``ro_valid`` 1 ns earlier in the slow view
 
-The results on route-10 and route-11 are:
+The results on route-13 (signoff-15) are:
 
 .. list-table::
    :header-rows: 1
@@ -120,13 +126,8 @@ The results on route-10 and route-11 are:
    * - check
      - result
    * - ``handoff-check``
-     - 42 figures, at most 1.3 ps from the project's own
+     - @@FIGURE: handoff-check result of signoff-15@@
    * - ``view-check``, setup
-     - 27 inputs into the partitions 10.0 to 25.0 ps optimistic
-       (``test_scan_in[0]`` the most, ``adc_data`` up to 13.3 ps), every
-       other port within 10 ps
+     - @@FIGURE: view-check setup result of signoff-15@@
    * - ``view-check``, hold
-     - at most 7.9 ps optimistic (``test_scan_out[4]``)
-
-The optimistic inputs all end in a partition. Its views are written from
-the flow's extraction, which runs in another extractor than sign-off's.
+     - @@FIGURE: view-check hold result of signoff-15@@

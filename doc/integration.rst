@@ -12,11 +12,13 @@ the load switch of VDD_SW, the clocks and resets, and metal fill.
 
 The behaviour, the floorplan and its budgets are given in "Noatak-FEX
 specification", and the ports, link words and registers in "Noatak-FEX
-interface". Layout figures below come from the layouts that passed
-sign-off: route-10 laid out the partition and route-11 the top, and
-signoff-6 and signoff-9 are their sign-off runs. A figure without a run is
-a setting of the layout flow or of the constraints. The views handed over
-carry the final values and take precedence over any figure here.
+interface". Layout figures below come from route-13, which laid out both
+levels. Its sign-off run is signoff-15, ``make signoff`` on commit 74094dc,
+which rebuilt route-13's layout exactly, since the layout runs are
+deterministic at a fixed thread count. flat-4 is flat timing across both
+levels from the same run. A figure without a run is a setting of the layout
+flow or of the constraints. The views handed over carry the final values
+and take precedence over any figure here.
 
 .. include:: handoff_views.rst
 
@@ -33,36 +35,44 @@ macro sizes and the layout settings, so they move with the netlist.
 
    * - dimension
      - rule
-     - route-10 and route-11 (um)
+     - route-13 (um)
    * - block width
      - west margin 40, four partitions, three channels of 20, east margin 10
-     - 5,426.48
+     - 5,476.4
    * - block height
      - south margin 20, partition, strip
-     - 1,229.34
+     - 1,197.56
    * - partition width
      - the partition's synthesized cell area, with every flop counted as
-       its scan flop and 12% added for the clock tree and repair, at 62%
-       utilization, plus its SRAMs and their halos, over the core height
-       and in steps of ten sites
-     - 1,329.12
+       its scan flop and 8% added for the clock tree and repair, at 62%
+       utilization, plus its SRAMs and their halos, over the core height,
+       widened in steps of ten sites until the free core suffices, plus
+       margins of 10
+     - 1,341.6
    * - partition height
      - the setting ``DIE_HEIGHT`` of the partition
-     - 820
+     - 792
    * - strip height
      - the top's cell area with 18% added for repair at 30% utilization,
        plus the two hit-buffer SRAMs with their halos, over the block
        width, plus a 5 um halo above the partitions, in whole rows of
        3.78 um and never below 190
-     - 389.34
+     - 385.56
 
-The outline of route-11 is 6.67 mm2 at 4.41:1. The partitions' lower left
-corners stand at y = 20 um and x = 40, 1,389.12, 2,738.24 and 4,087.36 um
-(``u_group0`` to ``u_group3``), and all four are placed R0. The two
-hit-buffer SRAMs of the top stand side by side against the north edge, R0
-with their pins facing south, 20 um apart and centred on the channel
-between ``u_group1`` and ``u_group2``. In route-11 their lower left corners
-are at (2,015.41, 1,091.53) and (2,738.24, 1,091.53) um.
+The outline of route-13 is 6.558 mm2 at 4.57:1. The partition's core
+extends from (10.08, 11.34) to (1,331.52, 778.68) um, and its three SRAMs
+form a column that ends 30 um short of the core's east edge, which leaves
+a routing channel there. Its utilization is 62.3% as the specification's
+section Utilization defines it (section Own checks).
+
+The partitions' lower left corners stand at y = 20 um and x = 40,
+1,401.6, 2,763.2 and 4,124.8 um (``u_group0`` to ``u_group3``), and all
+four are placed R0. The two hit-buffer SRAMs of the top stand against the
+north edge, R0 with their pins facing south, 1,000 um apart and centred on
+the channel between ``u_group1`` and ``u_group2``, so that the hub between
+them has the strip's full height. In route-13 their lower left corners are
+at (1,550.37, 1,057.51) um (``u_hit_buffer.u_high``) and (3,253.2,
+1,057.51) um (``u_hit_buffer.u_low``).
 
 The top routes signals on Metal2 to TopMetal1 and carries its supply straps
 on TopMetal2. The partition routes on Metal2 to Metal5 and has its supply
@@ -74,7 +84,7 @@ Pins
 
 Signal pins are on Metal4 on the north and south edges and on Metal3 on the
 west edge. The east edge has none. The positions below are the pin centres
-of route-11, and the DEF view gives every pin shape.
+of route-13, and the DEF view gives every pin shape.
 
 .. list-table:: South edge
    :header-rows: 1
@@ -84,23 +94,23 @@ of route-11, and the DEF view gives every pin shape.
      - x (um)
    * - ``adc_data[23:0]``
      - ADC samples of ``u_group0``
-     - 344.82 to 569.10
+     - 71.82 to 572.46
    * - ``adc_data[47:24]``
      - ADC samples of ``u_group1``
-     - 1,693.86 to 1,918.14
+     - 1,433.46 to 1,934.10
    * - ``adc_data[71:48]``
      - ADC samples of ``u_group2``
-     - 3,043.32 to 3,267.60
+     - 2,795.10 to 3,295.74
    * - ``adc_data[95:72]``
      - ADC samples of ``u_group3``
-     - 4,392.36 to 4,616.64
+     - 4,156.74 to 4,657.38
    * - ``clk_core``
      - sample clock
-     - 2,728.32
+     - 2,753.10
 
 Each group's 24 ADC pins stand straight below that partition's own
-``adc_data`` pins, which lie 304.92 to 529.20 um from the partition's west
-edge (route-10). Their port buffers stand in the 20 um south margin, and
+``adc_data`` pins, which lie 31.92 to 532.56 um from the partition's west
+edge. Their port buffers stand in the 20 um south margin, and
 ``clk_core`` enters in the middle of the channel between ``u_group1`` and
 ``u_group2``.
 
@@ -112,14 +122,14 @@ edge (route-10). Their port buffers stand in the 20 um south margin, and
      - x (um)
    * - ``trig_valid``, ``trig_time[15:0]``
      - trigger
-     - 1,806.00 to 1,819.44
+     - 1,340.64 to 1,354.08
    * - ``ro_valid``, ``ro_ready``, ``ro_last``, ``ro_data[31:0]``
      - readout link
-     - 3,619.56 to 3,650.64
+     - 4,137.00 to 4,165.56
 
-The trigger pins stand within 200 um west of the hit-buffer SRAMs' halo
-and the link pins within 200 um east of it, where the readout hub meets
-the SRAMs.
+The trigger pins stand within 200 um west of the west hit-buffer SRAM's
+halo and the link pins within 200 um east of the east SRAM's halo, at the
+two ends of the hub.
 
 .. list-table:: West edge
    :header-rows: 1
@@ -129,38 +139,38 @@ the SRAMs.
      - y (um)
    * - ``clk_hk``
      - housekeeping clock
-     - 1,041.60
+     - 1,010.88
    * - ``rst_core_n``, ``rst_hk_n``
      - resets
-     - 1,094.40 and 1,103.04
+     - 1,065.60 and 1,071.36
    * - ``reg_req``, ``reg_write``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``,
        ``reg_ack``, ``reg_rdata[31:0]``
      - register port
-     - 864.96 to 1,099.20
+     - 837.12 to 1,054.08
    * - ``pwr_sw_en``
      - load switch enable
-     - 1,102.08
+     - 1,066.56
    * - ``test_mode``, ``test_scan_en``, ``test_mbist``
      - test controls
-     - 1,046.40, 1,032.96 and 982.08
+     - 1,007.04, 1,002.24 and 949.44
    * - ``test_mbist_done``, ``test_mbist_fail``
      - BIST results
-     - 952.32 and 915.84
+     - 896.64 and 890.88
    * - ``test_scan_in[23:0]``
      - group scan inputs
-     - 818.88 to 840.96
-   * - ``test_scan_in[25:24]``
+     - 791.04 to 813.12
+   * - ``test_scan_in[24]``
+     - top scan input
+     - 1,188.48
+   * - ``test_scan_in[28:25]``
      - top scan inputs
-     - 1,225.92 and 1,226.88
-   * - ``test_scan_in[28:26]``
-     - top scan inputs
-     - 1.92 to 3.84
+     - 1.92 to 4.80
    * - ``test_scan_out[23:0]``
      - group scan outputs
-     - 841.92 to 864.00
+     - 814.08 to 836.16
    * - ``test_scan_out[28:24]``
      - top scan outputs
-     - 1,087.68 to 1,091.52
+     - 1,055.04 to 1,058.88
 
 Power
 -----
@@ -188,8 +198,8 @@ Supplies
      - both
      - 6
 
-At the workload of bench run ``workload`` a partition draws 20.4 mW
-(signoff-6) and the block 124.4 mW in all (signoff-9). The partitions'
+At the workload of bench run ``workload`` a partition draws 20.51 mW and
+the block @@FIGURE: block power at the workload, noatak_fex power_mw of signoff-15@@ mW in all (signoff-15). The partitions'
 SRAM contents and every flop on VDD_SW are lost when the switch opens.
 
 Grid
@@ -203,7 +213,7 @@ the whole length. VDD_SW and VSS alternate over the partitions and join
 the partitions' pins through vias, and VDD_AON and VSS alternate over the
 strip. A wide VSS strap along the partitions' north edge overlaps both the
 partitions' pins and the strip's rows by 6.5 um, so that both levels'
-grounds meet there. The partitions' TopMetal1 pins end about 11 um below
+grounds meet there. The partitions' TopMetal1 pins end about 13 um below
 their north edge and the strip's straps start above the halo, and without
 this strap the strip's ground would reach the taps only through the
 margins and the channels.
@@ -218,7 +228,7 @@ strap nearest the middle of the partitions, VSS taps on the wide ground
 strap and VDD_AON taps on the strap nearest the middle of the strip.
 ``make ir-taps`` writes the positions from the top's layout into
 ``signoff/noatak_fex_power.toml``, the sources of sign-off's IR check and
-of the project's own. The positions below are those of route-11.
+of the project's own. The positions below are those of route-13.
 
 .. list-table::
    :header-rows: 1
@@ -229,16 +239,16 @@ of the project's own. The positions below are those of route-11.
      - y (um)
    * - VDD_SW
      - 6
-     - 452.21, 1,356.62, 2,261.03, 3,165.45, 4,069.86, 4,974.27
-     - 440.00
+     - 456.37, 1,369.10, 2,281.83, 3,194.57, 4,107.30, 5,020.03
+     - 400.00
    * - VSS
      - 6
-     - 452.21, 1,356.62, 2,261.03, 3,165.45, 4,069.86, 4,974.27
-     - 836.04
+     - 456.37, 1,369.10, 2,281.83, 3,194.57, 4,107.30, 5,020.03
+     - 805.80
    * - VDD_AON
      - 4
-     - 678.31, 2,034.93, 3,391.55, 4,748.17
-     - 1,020.00
+     - 684.55, 2,053.65, 3,422.75, 4,791.85
+     - 990.00
 
 The block's IR drop is computed with the taps as ideal sources, so the
 chip's own drop up to the taps is outside the block's budget.
@@ -249,7 +259,7 @@ IR drop
 The specification allows 2% of 1.2 V per rail at 1.25 times the workload's
 power, with the drops of both levels added, and sign-off's IR check holds
 each level to 0.8% at the workload's power. Sign-off read 0.08% in the
-partition (signoff-6) and 0.45% at the top (signoff-9).
+partition and @@FIGURE: top IR drop percentage of signoff-15@@ at the top (signoff-15).
 
 ``make ir-check`` computes the sum. For each level the router builds the
 supply networks of the final layout, with every instance's power from that
@@ -266,7 +276,7 @@ without power or a network that draws no current fails the check.
 ``make ir-check-bad`` must see it fail with the top fed from the first
 VDD_SW and VSS taps alone.
 
-.. list-table:: ``make ir-check`` on route-10 and route-11
+.. list-table:: ``make ir-check`` on route-13 (signoff-15)
    :header-rows: 1
 
    * - rail
@@ -415,7 +425,7 @@ Clocks
 
 ``clk_core`` rises up its channel to the root of the top's tree in the
 strip and reaches each partition at the clock pin in the middle of the
-partition's north edge (664.44 um from its west side in route-10). The
+partition's north edge (670.74 um from its west side in route-13). The
 top's tree balances the partitions' clock pins, with the insertion delay of
 the partition's own tree, against the top's flops. Both clocks must run
 whenever a register is accessed, because a request to a ``clk_core``
@@ -428,7 +438,7 @@ clocks. The constraints take 3% of the period for setup uncertainty
 (0.19 ns on ``clk_core``) and 50 ps for hold, and the chip's clock jitter
 must fit within them.
 
-.. list-table:: Mean clock arrival at the registers (signoff-9)
+.. list-table:: Mean clock arrival at the top's registers, ``func`` mode (signoff-15)
    :header-rows: 1
 
    * - clock
@@ -436,16 +446,16 @@ must fit within them.
      - typical (1.2 V, 25 C)
      - fast (1.32 V, -40 C)
    * - ``clk_core``
-     - 1.99 ns
-     - 1.28 ns
-     - 0.88 ns
+     - 2.57 ns
+     - 1.66 ns
+     - 1.16 ns
    * - ``clk_hk``
      - 0.35 ns
      - 0.23 ns
-     - 0.16 ns
+     - 0.15 ns
 
-The skew of ``clk_core`` is 0.32 ns at the top (signoff-9) and 0.36 ns
-inside the partition (signoff-6), at the slow corner. Each SRAM's clock
+At the slow corner the arrival of ``clk_core`` at the flops spans 0.34 ns
+at the top and 0.22 ns inside the partition (signoff-15). Each SRAM's clock
 pins are reached 0.8 ns ahead of the flops at the slow corner, which the
 specification's section Clocks explains.
 
@@ -539,6 +549,24 @@ resets, ``test_mode``, ``test_mbist`` and ``pwr_sw_en`` are bounded to
 static in each mode. ``test_scan_en`` may switch only while the clocks run
 at the shift period, and the layout bounds it to 40 ns.
 
+Partition inputs
+~~~~~~~~~~~~~~~~
+
+Every net of the top that drives a partition input must reach the pin with
+a transition of at most 0.4 ns, the slew across which the partition's
+timing views are characterized. The bound covers every input pin of the
+partition except ``clk_core`` and ``test_mode``, which is constant in every
+mode. The top's constraints give the reason it is not in the SDC: "An SDC
+cannot name a partition's pins, so their 0.4 ns slew limit stands in the
+partitions' timing views, where repair and sign-off's electrical check
+both read it." Each input pin of the views therefore carries
+``max_transition`` 0.4, and the top's repair meets it on the template,
+configuration and BIST broadcasts, which run up to 4 mm along the strip,
+with repeaters at most 400 um apart. A chip flow that times or repairs the
+block's netlist with the partitions by their views must keep this bound,
+because the views' delays are not valid beyond it and the top's timing
+would then read optimistic against flat timing of both levels.
+
 Scan test
 ---------
 
@@ -547,7 +575,7 @@ The block has 29 muxed-scan chains, each in one clock domain and at most
 ``test_scan_out[i]``. Chains 6g to 6g + 5 pass through ``u_group`` g and
 its clamps, which are transparent in ``test_mode``.
 
-.. list-table:: Chain lengths (route-10 and route-11)
+.. list-table:: Chain lengths (route-13)
    :header-rows: 1
 
    * - chains
@@ -598,9 +626,9 @@ It runs at the functional clock rates with ``test_mode`` low.
    high, so a partition that is off reads failing through its clamps.
 #. Raise ``test_mbist`` and hold it. It selects the BIST ports of every
    SRAM through logic and starts the controller through a synchronizer.
-#. Wait for ``test_mbist_done``. It rises about 5,780 ``clk_core`` cycles
-   (36.1 us) after ``test_mbist`` rose, and ``test_mbist_fail`` is then
-   low when every memory passed.
+#. Wait for ``test_mbist_done``. It rises at the 5,784th ``clk_core`` edge
+   (36.2 us), counting the edge that first samples ``test_mbist`` high, and
+   ``test_mbist_fail`` is then low when every memory passed.
 #. Read ``BIST_PASS`` for the flag of each memory (0x3FFF when all pass).
    The register port works normally in BIST mode.
 #. Lower ``test_mbist`` after ``test_mbist_done``. The hit buffer empties,
@@ -609,9 +637,10 @@ It runs at the functional clock rates with ``test_mode`` low.
 
 The results stay until the next entry or ``rst_core_n``. Lowering
 ``test_mbist`` before the end stops the run, and ``test_mbist_done`` then
-stays low. ``rst_core_n`` during BIST mode restarts the run after the
-release. In the final netlists of route-10 and route-11 the run ended
-5,782 cycles after ``test_mbist`` rose (section Netlist simulations).
+stays low. ``test_mbist`` may rise again after it was low for one
+``clk_core`` cycle, and the new run reports only on itself. ``rst_core_n``
+during BIST mode restarts the run after the release. In the final netlists
+of route-13 the run ended after @@FIGURE: BIST cycles in netsim-bist of signoff-15@@ cycles (section Netlist simulations).
 
 Left to the chip
 ----------------
@@ -628,7 +657,7 @@ The chip must add what the block leaves out:
   operation,
 * metal density fill.
 
-The block adds no filler shapes on any layer. Its GDS in route-11 holds no
+The block adds no filler shapes on any layer. Its GDS in route-13 holds no
 shape on a filler layer, and sign-off's rule set for a block leaves out the
 density rules. The chip's fill over and around the block must meet the
 density rules of "IHP SG13G2 Open Source Layout Rules" (Rev. 0.4):
@@ -654,79 +683,68 @@ density rules of "IHP SG13G2 Open Source Layout Rules" (Rev. 0.4):
      - TM2.c, TM2.d (global)
 
 The block's drawn shapes, merged for each layer over the extent of
-route-11's GDS, cover the shares below. Activ and every metal from Metal1
+route-13's GDS, cover the shares below. Activ and every metal from Metal1
 to TopMetal1 lie below the global minimum of their rule and need fill.
 
-.. list-table:: Coverage of route-11's GDS
+.. list-table:: Coverage of route-13's GDS
    :header-rows: 1
 
    * - layer
      - coverage
      - global minimum
    * - Activ
-     - 32.9%
+     - 32.2%
      - 35% (AFil.g)
    * - GatPoly
-     - 21.6%
+     - 20.2%
      - 15% (GFil.g)
    * - Metal1
-     - 26.3%
+     - 26.6%
      - 35% (M1.j)
    * - Metal2
      - 12.5%
      - 35% (Mn.j)
    * - Metal3
-     - 18.2%
+     - 18.5%
      - 35% (Mn.j)
    * - Metal4
-     - 14.2%
+     - 14.1%
      - 35% (Mn.j)
    * - Metal5
-     - 16.0%
+     - 15.8%
      - 35% (Mn.j)
    * - TopMetal1
-     - 6.4%
+     - 6.3%
      - 25% (TM1.c)
    * - TopMetal2
-     - 31.5%
+     - 31.3%
      - 25% (TM2.c)
 
 The parasitics of the views have no fill in them, so the block's timing
 has not been checked with fill. The slack of every path is positive at both
-levels (signoff-6 and signoff-9), and the smallest setup slack is 0.105 ns
-at the top, which fill beside the top's long broadcast wires can consume.
+levels (signoff-15), and the smallest setup slack is @@FIGURE: noatak_fex setup slack of signoff-15@@ ns at the top,
+which fill beside the top's long broadcast wires can consume.
 
 Known limits
 ------------
 
-The open items of sign-off stand in ``signoff/pending``, and they are
-these.
+One item of sign-off stays open, and it is the only row of
+``signoff/pending``. Global routing ends with overflow at both levels
+(route-13). In the partition 54 tracks remain, 39 of them on Metal5 at the
+west end of the ring buffer's SRAM. At the top 28 tracks remain, on Metal5
+and Metal3 near the east end of the west hit-buffer SRAM. The detailed
+router finishes both levels with no violation, and DRC is clean at both.
 
-* Flat timing across both levels misses setup by 1.343 ns at the slow
-  corner, on the template data from ``u_cfg_regs`` at the west end of the
-  strip into ``u_group3``, and hold by 0.072 ns at the fast corner, at
-  ``test_mbist_done``, ``test_mbist_fail`` and ``test_scan_out[24]``
-  (flat-1). Each level passes alone, with the partitions timed by their
-  Liberty views. The fix is a slew limit on the top's long nets or a
-  register stage for the template data in the middle of the strip.
-* A BIST run that is left before its end and entered again one cycle
-  later reports fault-free memories as failing (bench run ``bist`` with
-  ``+restart_offset=1924``), because a read of the old run is compared
-  after the new run cleared its flags. Lowering ``test_mbist`` only after
-  ``test_mbist_done`` avoids it, because the controller has then drained
-  its compares. The fix is an RTL change after the freeze.
-* The partition's utilization is 59.3% against its target of 62% within 2
-  points (route-10), and the top has 22,251 synthesized cells against the
-  plan's 22,000 (signoff-9).
-* Global routing ends with overflow at both levels (2,104 tracks in the
-  partition in route-10, 2,508 at the top in route-11), which the detailed
-  router closes without a violation.
+The following are not checked, for the reasons given.
+
 * The capture cycle of scan test is timed by no constraint mode, because
   the shift mode holds ``test_scan_en`` high. Capture at the shift period
   is assumed.
 * The power intent is read and compared with the layout but not simulated,
-  and no isolation cell is inserted from it.
-* Timing with metal fill is not checked (section Left to the chip).
+  and no isolation cell is inserted from it, since the clamps stand in the
+  RTL.
+* Timing with metal fill is not checked, since the block adds no fill
+  (section Left to the chip).
 
 Checks behind the hand-over
 ---------------------------
@@ -756,7 +774,7 @@ and passes only when the check fails on it with the expected line.
      - make variable
    * - ``check-utilization``
      - ``fex_group`` DEF
-     - 62% within 2 points
+     - 62% within 1 point
      - ``PARTITION_UTILIZATION``, ``PARTITION_UTILIZATION_TOLERANCE``
    * - ``check-channels``
      - ``noatak_fex`` DEF
@@ -776,25 +794,23 @@ and passes only when the check fails on it with the expected line.
      - every pattern leaves each chain after exactly its length
      -
 
-.. list-table:: Results on route-10 and route-11
+.. list-table:: Results on route-13 (signoff-15)
    :header-rows: 1
 
    * - target
      - figure
      - result
    * - ``check-utilization``
-     - 59.3% (487,774 um2 of standard cells in 822,559 um2)
-     - FAIL, open item
+     - @@FIGURE: check-utilization line of signoff-15@@
+     - PASS
    * - ``check-channels``
-     - 20 um between the partitions and to the south edge, 40 um to the
-       west core edge, 9.92 um to the east
+     - @@FIGURE: check-channels figures of signoff-15@@
      - PASS
    * - ``check-strip``
-     - at most 58.1%, in the window from 2,100 to 2,600 um
+     - @@FIGURE: check-strip fullest window of signoff-15@@
      - PASS
    * - ``check-scan``
-     - chains as in section Scan test, scan enable trees of 660 and 1,184
-       buffers with a largest fanout of 8
+     - chains as in section Scan test, @@FIGURE: scan enable tree sizes and fanout of signoff-15@@
      - PASS
    * - ``scan-sim-group``, ``scan-sim-top``
      - 6 and 29 chains out after exactly their lengths
@@ -967,12 +983,12 @@ layout build and ``FLOW_CHECK_PENDING`` another open-items list. The
 figures, the session logs, the DRC report and the worst paths of each
 corner are written to ``build/flowcheck/LEVEL``.
 
-.. list-table:: Results on route-10 and route-11, every item PASS
+.. list-table:: Results on route-13 (signoff-15), every item PASS
    :header-rows: 1
 
    * - item
-     - ``fex_group`` (route-10)
-     - ``noatak_fex`` (route-11)
+     - ``fex_group``
+     - ``noatak_fex``
    * - ``macros``
      - 3 SRAMs
      - 2 SRAMs and 4 partitions
@@ -1001,8 +1017,8 @@ corner are written to ``build/flowcheck/LEVEL``.
      - +0.237 ns slow, +0.111 ns fast
 
 These are the flow's readings. Sign-off reads wire capacitance 1.12 times
-higher at the slow corner and found +0.161 ns in the partition (signoff-6)
-and +0.105 ns at the top (signoff-9).
+higher at the slow corner and found +0.235 ns in the partition and
+@@FIGURE: noatak_fex setup slack of signoff-15@@ ns at the top (signoff-15).
 
 Bad copies
 ^^^^^^^^^^
@@ -1049,6 +1065,37 @@ read except in the last two cases.
      - ``FAIL  fex_group supply:`` asking to remove the row
    * - the unpowered copy above, with a row for the level
      - ``OPEN  fex_group supply:``, and the gate passes
+
+Flat timing
+~~~~~~~~~~~
+
+Each level signs off alone, and the top is timed with the partitions by
+their Liberty views. ``make flat-timing`` therefore times both levels
+together from each level's sign-off netlist and parasitics, in ``func``,
+``standby``, ``shift`` and ``bist`` at the slow and the fast corner, and
+every slack must be at least 0. ``make flat-boundary`` compares, at every
+pin of every partition, what the partition's view decides there (the
+arrival at an output and the required time at an input) with flat timing,
+in every mode at both corners, and fails when the view is more than 20 ps
+optimistic. ``rst_n`` and ``bist_en`` in ``shift`` are bounded without
+clock latency, which a view's arcs cannot follow, so they are judged by
+their flat slack alone. ``make flat-boundary-bad`` must see it refuse a
+view with one input 0.5 ns optimistic, a pin missing from flat timing and a
+negative flat slack at a pin judged by flat timing alone.
+
+.. list-table:: Results on route-13 (flat-4)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``flat-timing``, setup
+     - @@FIGURE: flat-4 worst setup slack, slow corner, all modes@@
+   * - ``flat-timing``, hold
+     - @@FIGURE: flat-4 worst hold slack, slow and fast corners, all modes@@
+   * - ``flat-boundary``, setup
+     - @@FIGURE: flat-4 partition views, most optimistic setup against flat timing@@
+   * - ``flat-boundary``, hold
+     - @@FIGURE: flat-4 partition views, most optimistic hold against flat timing@@
 
 Netlist simulations
 ~~~~~~~~~~~~~~~~~~~
@@ -1144,9 +1191,9 @@ names each memory whose flag is clear.
        with bit 21 of word 37 stuck at 0
      - ``failing memories: u_group2 template of strip 1``
 
-On the final netlists of route-10 and route-11 every run passed. The
+On the final netlists of route-13 every run passed (signoff-15). The
 power run compared both plays of 12 frames, 27 records and 24 raw blocks,
-and BIST ended after 5,782 cycles with ``test_mbist_fail`` low. No run
+and BIST ended after @@FIGURE: BIST cycles in netsim-bist of signoff-15@@ cycles with ``test_mbist_fail`` low. No run
 includes timing.
 
 Equivalence
@@ -1166,8 +1213,8 @@ that cannot be read fails.
 layout stage (``placed``, for instance) and ``EQUIV_LAYOUT_DIR`` another
 layout build. ``make equiv-bad`` turns one NAND gate of the partition's
 layout netlist into a NOR gate and passes only when the proof reports a
-difference. All four proofs closed on the netlists of route-10 and
-route-11.
+difference. All four proofs closed on the netlists of route-13
+(signoff-15).
 
 .. list-table::
    :header-rows: 1

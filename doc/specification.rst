@@ -253,8 +253,8 @@ Floorplan
 The floorplan follows from the measured cell areas. The floorplan stage of
 the layout flow derives every size below from the synthesized netlist, the
 kit's macro sizes and the layout settings, so the sizes move with the
-netlist. The figures are those of run route-7, which took both levels
-through detailed routing at commit c3f4e21.
+netlist. The figures are those of route-13, which laid out both levels at
+commit b0cac09.
 
 Outline
 ~~~~~~~
@@ -272,28 +272,26 @@ the north edge.
      - um
      - made of
    * - width
-     - 5,443.76
-     - 40 west margin, 4 x 1,333.44 partitions, 3 x 20 channels, 10 east margin
+     - 5,476.4
+     - 40 west margin, 4 x 1,341.6 partitions, 3 x 20 channels, 10 east margin
    * - height
-     - 1,191.54
-     - 20 south margin, 820 partition, 351.54 top strip
+     - 1,197.56
+     - 20 south margin, 792 partition, 385.56 top strip
 
-The outline is 6.49 mm2 at 4.57:1 (route-7), within the 7 mm2 ceiling and
-within 0.2 of the 4.5:1 target, which is the tolerance that the
-placed-design check applies. The partitions' lower left corners are at
-x = 40, 1,393.44, 2,746.88 and 4,100.32 um, y = 20 um, and all four copies
-are placed R0.
+The outline is 6.558 mm2 at 4.57:1 (route-13), within the 7 mm2 ceiling
+and within 2% of the 4.5:1 target. The partitions' lower left corners are
+at x = 40, 1,401.6, 2,763.2 and 4,124.8 um, y = 20 um, and all four
+copies are placed R0.
 
 The 40 um west margin carries the control and test port buffers, and the
 20 um channels carry repeaters and the ``clk_core`` entry. The ADC inputs
-have no port buffer at the top, because each partition buffers them at its
-own pins. Their wires cross the 20 um south margin to the partitions' pins,
-together with the hold buffers that repair puts on them. A 10 um margin
-overflowed its few horizontal tracks in global routing under these wires
-and buffers (route-5).
+keep their port buffers in the 20 um south margin, with the hold buffers
+that repair puts on them, and their wires run straight up to the
+partitions' pins. A 10 um margin overflowed its few horizontal tracks in
+global routing under these wires and buffers (route-5).
 
 The partition's height is a setting and its width follows from its cell
-area. At 820 um the partition is lower and wider than the plan's 1,036 um,
+area. At 792 um the partition is lower and wider than the plan's 1,036 um,
 which leaves the top's strip room to be taller within the 4.5:1 outline.
 The strip needs that height for its wiring (section Top strip). The plan
 put the outline at 5,590 x 1,236 um (6.91 mm2) for four strips per group
@@ -302,15 +300,14 @@ and 20 um2 per synthesized cell.
 Partition
 ~~~~~~~~~
 
-The partition is 1,333.44 x 820 um (route-7), and its core runs from
-(10.08, 11.34) to (1,323.36, 808.92) um. Its three SRAMs form a column
-flush with the east edge of the core. The template memories of strips 0
-and 1 form a facing pair at the south end, and the ring buffer stands alone
-above them. In the pair the lower macro is MX and the upper one R0, so
-their pins, which all lie on the macro's south edge in the kit's abstract,
-face each other across a channel. The ring buffer is R0, with its pins
-facing the gap below it. Every macro starts on a row edge and has a 5 um
-halo.
+The partition is 1,341.6 x 792 um (route-13), and its core runs from
+(10.08, 11.34) to (1,331.52, 778.68) um, 203 rows of 3.78 um. Its three
+SRAMs form a column that ends 30 um short of the east edge of the core.
+That channel carries the strips' wires north past the memories' east
+ends, and at 22 um it overflowed on Metal2 and Metal4 (route-12). Every
+memory stands alone in R0 with its pins facing the gap below it, which
+holds the memory's read-data logic. Every macro starts on a row edge and
+has a 5 um halo.
 
 .. list-table::
    :header-rows: 1
@@ -339,70 +336,67 @@ halo.
      - orientation
      - lower left corner (um)
    * - ``strip[0].u_strip.u_splitter.u_memory.u_macro``
-     - MX
-     - 538.88, 124.74
+     - R0
+     - 517.04, 200.34
    * - ``strip[1].u_strip.u_splitter.u_memory.u_macro``
      - R0
-     - 538.88, 381.78
+     - 517.04, 457.38
    * - ``ring[0].u_ring.u_sram.u_macro``
      - R0
-     - 620.53, 559.44
+     - 598.69, 608.58
 
-The channel of the template pair holds the read-data flops of both memories
-and the logic that they feed, up to the next flops, so that these wires
-never go round a memory. It is as tall as that logic needs at 60% density
-over the 784.48 um width, plus the two 5 um halos, rounded up to whole rows.
-In route-7 the logic came to 75,740 um2 besides the 128 read-data flops,
-and the channel to 189 um. The upper memory then starts on the next row
-edge, so the two memories stand 192.68 um apart. The flops that take a
-memory's read data, or drive only its pins, are placed beside its pins
-before global placement.
-
-The core is 797.58 um tall (211 rows of 3.78 um inside margins of at least
-10 um). The column holds 2 x 64.36 + 189 + 136.97 = 454.69 um of it. The
-other 342.89 um is split into three gaps of 114.3 um, at the south end,
-between the pair and the ring buffer and at the north end, which hold
-logic. With the macros on row edges the gaps come to 113.40, 113.30 and
-112.51 um.
+The gap below each template memory holds that memory's read-data logic and
+the strip's pulse splitter, which reads it, at 70% density over the
+memory's width, and the gap below the ring buffer its read-data logic. The
+column's 265.69 um of memories leave 501.65 um of the core's 767.34 um,
+which the needs of the gaps and the shares 0.2, 0.2, 1.5 and 0.5
+(``GAP_SHARES``, from south to north) divide. The gaps come to 190.60 um
+below each template memory, 87.57 um below the ring buffer and 32.89 um at
+the north end. A placement region holds the read-data logic of each memory
+in its gap during global placement. With two templates facing one channel,
+each splitter's wires ran past the memories' east ends to wherever the
+placer had spread it (route-10).
 
 The core width is found from the cell area. The synthesized netlist of
-route-7, with every flop counted as its scan flop, has 455,471 um2 of
-cells. With 12% for the clock tree and repair (``CELL_GROWTH``) at the 62%
-target this needs 822,785 um2 of free core. The macros take 197,245 um2 and
-their halos 24,196 um2, so over 797.58 um the core must be 1,309.2 um
-wide. The flow widens it in steps of ten sites (4.8 um) to 1,313.28 um, and
-the margins give 1,333.44 um. The planned utilization is then 61.8% of
-826,005 um2 of free core. The strip logic fills the 523.8 um west of the
-column's halo, the gaps, the channel and the 81.65 um notch that the
-narrower ring buffer leaves west of it.
+route-13, with every flop counted as its scan flop, has 453,714 um2 of
+cells. With 8% for the clock tree and repair (``CELL_GROWTH``, 7.5%
+measured in route-10) at the 62% target this needs 790,341 um2 of free
+core. The macros take 197,245 um2 and their halos 25,675 um2, so over
+767.34 um the core must be 1,320.5 um wide. The flow widens it in steps of
+ten sites (4.8 um) from its first estimate to 1,321.44 um, and the margins
+give 1,341.6 um. The planned utilization is then 61.9% of 791,074 um2 of
+free core. The strip logic fills the 502 um west of the column's halo, the
+gaps and the 81.65 um notch that the narrower ring buffer leaves west of
+it.
 
-The wires into the memories' pins enter the channel and the gap below the
-ring buffer from the west. Global routing overflowed at these two mouths
-while the rows there were full, so a placement blockage 120 um deep, west
-of the memories' halo, holds cells in each mouth to half density
-(``MOUTH_BLOCKAGE``). The blockages span x = 413.88 to 533.88 um across the
-channel and 413.88 to 615.53 um below the ring buffer.
+The wires into the memories' pins enter each gap from the west. Global
+routing overflowed at these mouths while the rows there were full, so a
+placement blockage 120 um deep, west of the memories' halo, holds cells in
+each mouth to half density (``MOUTH_BLOCKAGE``). The blockages span
+x = 392.04 to 512.04 um below the template memories and 392.04 to
+593.69 um below the ring buffer.
 
 The signal pins stand on the north edge over the logic west of the column,
-and ``adc_data`` on the south edge. ``clk_core`` is in the middle of the
-north edge, at x = 666.54 um.
+and ``adc_data`` on the south edge, 31.92 to 532.56 um from the west edge.
+``clk_core`` is in the middle of the north edge, at x = 670.74 um.
 
 Top strip
 ~~~~~~~~~
 
-The top strip is 5,443.76 x 351.54 um above the partitions (y = 840 to
-1,191.54 um). The strip carries every wire between the partitions and the
-hub, so it is sized to about a third utilization (``CORE_UTILIZATION`` 34).
-Sized to 58% (260 um), it left global routing 88,000 tracks short, with
-Metal3 and Metal5 at 82% of their capacity (route-2).
+The top strip is 5,476.4 x 385.56 um above the partitions (y = 812 to
+1,197.56 um). The strip carries every wire between the partitions and the
+hub, so it is sized to 30% utilization (``CORE_UTILIZATION``). Sized to
+58% (260 um), it left global routing 88,000 tracks short, with Metal3 and
+Metal5 at 82% of their capacity (route-2). At 34% the detailed router once
+left 44 violations over the west hit-buffer memory (route-8).
 
-In route-7 the top's netlist holds 482,355 um2 of cells with scan flops.
+In route-13 the top's netlist holds 476,030 um2 of cells with scan flops.
 Repair grows the strip's cells by about 18%, mostly with slew buffers on
-the nets that run along it, so at 34% they need 1,674,054 um2. The two
+the nets that run along it, so at 30% they need 1,872,383 um2. The two
 hit-buffer memories with their halos block 205,240 um2 more. Spread over
 the block's width, and with the 5 um halo over the partitions, this gives
-350.2 um, and 351.54 um in whole rows. The strip is never made lower than
-the planned 190 um.
+384.4 um, and 385.56 um in whole rows of 3.78 um. The strip is never made
+lower than the planned 190 um.
 
 The west end holds the ``clk_hk`` logic, ``reg_port``, ``power_seq`` and
 ``mbist_ctrl``, next to the control and test pins. Each group's
@@ -412,21 +406,26 @@ registered at least every 1 mm. Repair cuts every net into pieces of at
 most 400 um, so the register, template and BIST broadcasts get repeaters
 along the strip.
 
-The two hit-buffer memories stand side by side against the north edge in
-R0, 20 um apart and centred on the channel below at x = 2,736.88 um, so they
-span 2,024.05 to 3,449.71 um at y = 1,053.73 um, and their pins face south.
-Their halos are 10 um at the sides and 5 um below. They leave 53 rows
-(200.34 um) below them. The hub (``hit_buffer``, ``trigger_matcher``,
-``raw_collect``, ``readout_framer``) takes a band along the north edge from
-1,045 um to 545 um short of the east edge, around the memories. The trigger
-pins stand in the 200 um west of the memories' halo (x = 1,814.05 to
-2,014.05 um) and the readout pins in the 200 um east of it (3,459.71 to
-3,659.71 um), which keeps the hub at both ends of the memories.
+The two hit-buffer memories stand against the north edge in R0, with their
+pins facing south, 1,000 um apart (``STRIP_MACRO_GAP``) and centred on the
+channel below at x = 2,753.2 um. They span 1,550.37 to 2,253.2 um and
+3,253.2 to 3,956.03 um at y = 1,057.51 um. Their halos are 10 um at the
+sides and 5 um below. Side by side, 20 um apart, they left the strip
+245 um below them for the traffic between the west units, the hub and the
+groups, and global routing overflowed by 3,009 tracks on Metal3 and Metal5
+there (route-12). Apart, the hub between them has the strip's full
+height. The hub (``hit_buffer``, ``trigger_matcher``, ``raw_collect``,
+``readout_framer``) takes a band along the north edge from 1,045 um to
+545 um short of the east edge, around the memories. The trigger pins stand
+in the 200 um west of the west memory's halo (x = 1,340.37 to 1,540.37 um)
+and the readout pins in the 200 um east of the east memory's halo
+(3,966.03 to 4,166.03 um), which keeps the hub at both ends of the
+memories.
 
 The units are guided by regions, each as large as its cells need at 60%.
 The regions hold only during global placement, because repair may not put
 a buffer into a region that the buffer is not a member of. The figures are
-from the floorplan stage of route-7.
+from the floorplan stage of route-13.
 
 .. list-table::
    :header-rows: 1
@@ -437,66 +436,65 @@ from the floorplan stage of route-7.
      - cells
      - cell area (um2)
    * - west end
-     - 0 to 123.36
+     - 0 to 113.28
      - the strip
-     - 1,125
-     - 25,492
+     - 1,135
+     - 25,634
    * - each group's stripe
      - over its group
-     - 22.68
-     - 354 to 359
-     - 15,967 to 15,976
+     - 18.9
+     - 327
+     - 14,201 to 14,207
    * - hub band
-     - 1,045 to 4,898.76
+     - 1,045 to 4,931.4
      - 158.76
-     - 11,613
-     - 241,382
+     - 11,576
+     - 241,072
 
 The band's depth covers the hub's cells at 60% and the memories with their
-halos, over the band's length. In route-7, 11,610 of the 11,614 hub cells
-were placed inside the hub's span, where at least 90% are required.
+halos, over the band's length.
 
 No 500 um window of the strip may be above 65% utilization. Windows are
-stepped by 100 um, and the table gives every fifth. In route-7 every window
-of the routed strip meets the limit. The fullest, from 2,600 to 3,100 um
-under the hit-buffer memories, holds 64.6%.
+stepped by 100 um, and the table gives every fifth. In route-13 every
+window of the routed strip meets the limit. The fullest, from 2,100 to
+2,600 um at the east end of the west hit-buffer memory, holds 58.0%.
 
 .. list-table::
    :header-rows: 1
 
    * - window from x (um)
-     - utilization (route-7)
+     - utilization (route-13)
    * - 0
-     - 23.3%
+     - 22.0%
    * - 500
-     - 23.6%
+     - 17.3%
    * - 1,000
-     - 39.6%
+     - 42.2%
    * - 1,500
-     - 45.0%
+     - 30.0%
    * - 2,000
-     - 56.6%
+     - 55.7%
+   * - 2,100 (fullest)
+     - 58.0%
    * - 2,500
-     - 63.6%
-   * - 2,600 (fullest)
-     - 64.6%
+     - 55.2%
    * - 3,000
-     - 47.9%
+     - 43.6%
    * - 3,500
-     - 42.0%
+     - 21.9%
    * - 4,000
-     - 37.2%
+     - 34.1%
    * - 4,500
-     - 29.8%
-   * - 4,944 (last)
-     - 4.7%
+     - 29.2%
+   * - 4,976 (last)
+     - 3.9%
 
 Utilization
 ~~~~~~~~~~~
 
 Utilization is the standard-cell area over the core area less the macros
-and their halos. The target is 62% within 2 points in the partition. The
-top strip is sized at 34% for its wiring, and global placement spreads its
+and their halos. The target is 62% within 1 point in the partition. The
+top strip is sized at 30% for its wiring, and global placement spreads its
 cells to a density of 45%, which leaves room in every window for the
 buffers of repair. The figures of the strip count only the core above the
 partitions.
@@ -510,35 +508,35 @@ partitions.
      - free core (um2)
      - utilization
    * - partition, planned at floorplan
-     - 455,471
-     - 12% allowed
-     - 826,005
-     - 61.8%
-   * - partition, routed (route-7)
-     - 497,643
-     - 9.3%
-     - 826,005
-     - 60.2%
+     - 453,714
+     - 8% allowed
+     - 791,074
+     - 61.9%
+   * - partition, routed (route-13)
+     - 492,624
+     - 8.6%
+     - 791,074
+     - 62.3%
    * - top strip, planned at floorplan
-     - 482,355
+     - 476,030
      - 18% allowed
-     - 1,703,858
-     - 33.4%
-   * - top strip, routed (route-7)
-     - 608,318
-     - 26.1%
-     - 1,703,858
-     - 35.7%
+     - 1,889,323
+     - 29.7%
+   * - top strip, routed (route-13)
+     - 607,728
+     - 27.7%
+     - 1,889,323
+     - 32.2%
 
-The partition's growth of 12% was measured from synthesis to a routed
-partition (57.4% to 64.1% in route-1). In the top, repair grew the cells by
-more than the 18% allowed for, and the strip still stands near a third.
+The partition's growth allowance was measured from synthesis to a routed
+partition (7.5% in route-10). In the top, repair grew the cells by more
+than the 18% allowed for, and the strip still stands near a third.
 
 The plan counted 20 um2 per synthesized cell. Synthesis gave 14.6 um2 in
 the partition and 17.6 um2 in the top (synth-2), before scan replacement,
 which adds about 15 um2 for each flop. The outline therefore comes to
-6.49 mm2 rather than the planned 6.91 mm2, even with the strip sized to a
-third.
+6.558 mm2 rather than the planned 6.91 mm2, even with the strip sized to
+under a third.
 
 Routing
 ~~~~~~~
@@ -550,26 +548,41 @@ TopMetal2.
 
 Global routing still ends with overflow at both levels, and the detailed
 router then finishes without a violation. The overflow is an open item of
-sign-off. In the partition it lies at the mouths of the memory gaps, and at
-the top where the strip's traffic between the west groups and the hub
-passes the hit-buffer memories.
+sign-off. To leave the horizontal layers to the strip's long traffic,
+global routing keeps a reserve of only 0.05 on Metal3 and Metal5 at the
+top, where the cells take about a third of the area.
 
 .. list-table::
    :header-rows: 1
 
-   * - level (route-7)
+   * - level (route-13)
      - global routing overflow (tracks)
-     - tightest area (um)
+     - tightest area
      - detailed routing violations
    * - ``fex_group``
-     - 1,218
-     - 617 to 643, 466 to 491, in the gap below the ring buffer at its
-       west end
+     - 54, 39 of them on Metal5
+     - the west end of the ring buffer's memory, in the 36 um band above
+       it and at the mouth of the gap below it
      - 0
    * - ``noatak_fex``
-     - 7,313
-     - 2,155 to 2,180, 1,058 to 1,084, over the west hit-buffer memory
+     - 28, on Metal5 and Metal3
+     - near the east end of the west hit-buffer memory
      - 0
+
+Partition inputs
+~~~~~~~~~~~~~~~~
+
+The top must drive every input pin of the partition, except ``clk_core``
+and the static ``test_mode``, with a transition of at most 0.4 ns. The
+partition's timing views are characterized across this slew and carry it
+as each input pin's ``max_transition``, because an SDC cannot name a
+partition's pins. The top's repair and sign-off's electrical check both
+read it there. The template, configuration and BIST broadcasts run up to
+4 mm along the strip into the partitions, and without the bound they
+reached the pins with slews of 0.65 to 1.16 ns, beyond the views' tables,
+where flat timing of both levels found setup paths that the top's own run
+had passed (flat-1). The repeaters that meet the bound stand at most
+400 um apart.
 
 Clocks
 ------
@@ -666,11 +679,11 @@ notes", section Power.
 
 The chip's TopMetal2 taps are evenly spaced along the length and are the
 top's IR-drop sources. The VDD_SW and VSS taps stand in the middle of six
-equal parts of the width (907.29 um each) and the VDD_AON taps in the
-middle of four (1,360.94 um each). VDD_SW taps are on the strap nearest the
+equal parts of the width (912.73 um each) and the VDD_AON taps in the
+middle of four (1,369.1 um each). VDD_SW taps are on the strap nearest the
 middle of the partitions, VDD_AON taps on the strap nearest the middle of
 the strip, and VSS taps on the ground strap along the partitions' north
-edge. The positions below are those of the 5,443.76 um width (route-7).
+edge. The positions below are those of the 5,476.4 um width (route-13).
 
 .. list-table::
    :header-rows: 1
@@ -681,16 +694,16 @@ edge. The positions below are those of the 5,443.76 um width (route-7).
      - y (um)
    * - VDD_SW
      - 6
-     - 453.65, 1,360.94, 2,268.23, 3,175.53, 4,082.82, 4,990.11
-     - 440.00
+     - 456.37, 1,369.10, 2,281.83, 3,194.57, 4,107.30, 5,020.03
+     - 400.00
    * - VSS
      - 6
-     - 453.65, 1,360.94, 2,268.23, 3,175.53, 4,082.82, 4,990.11
-     - 836.04
+     - 456.37, 1,369.10, 2,281.83, 3,194.57, 4,107.30, 5,020.03
+     - 805.80
    * - VDD_AON
      - 4
-     - 680.47, 2,041.41, 3,402.35, 4,763.29
-     - 1,020.00
+     - 684.55, 2,053.65, 3,422.75, 4,791.85
+     - 990.00
 
 The static drop may be 2% per rail at 1.25 times the peak workload's
 power. The drop scales with current, so this is 1.6% at the workload's
@@ -733,10 +746,8 @@ metastable and the scan output would pass it straight to the tester.
 fanout limit of 8. Group scan outputs pass the clamps, which are
 transparent in ``test_mode``.
 
-The chain lengths of route-7 are given below, and every chain meets the
-limit. The top's netlist after the last trim of the configuration banks
-(commit 2cd27c4) has 4,982 scan flops on ``clk_core``, which its placement
-stitches into chains of 1,244 to 1,246 flops.
+The chain lengths of route-13 are given below, and every chain meets the
+limit.
 
 .. list-table::
    :header-rows: 1
@@ -746,13 +757,13 @@ stitches into chains of 1,244 to 1,246 flops.
      - run
    * - ``fex_group``, 6 on ``clk_core``
      - 600
-     - route-7
+     - route-13
    * - ``noatak_fex``, 4 on ``clk_core``
-     - 1,272 to 1,274
-     - route-7
+     - 1,246, 1,246, 1,246 and 1,244
+     - route-13
    * - ``noatak_fex``, 1 on ``clk_hk``
      - 127
-     - route-7
+     - route-13
 
 Port budgets
 ------------
