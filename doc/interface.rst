@@ -361,7 +361,7 @@ gives 0 and writing one has no effect. Fields not listed read 0.
    * - 0xF02
      - PWR_STATUS
      - RO
-     - 2:0 sequencer state, 3 ``pwr_sw_en``, 4 clamps engaged, 5 group reset requested
+     - 2:0 sequencer state, 3 switch enable, 4 clamps engaged, 5 group reset requested, bits 5:3 as the sequencer sets them, before ``test_mode`` overrides them
 
 .. list-table:: Core registers (clk_core)
    :header-rows: 1
