@@ -199,7 +199,7 @@ Supplies
      - 6
 
 At the workload of bench run ``workload`` a partition draws 20.51 mW and
-the block @@FIGURE: block power at the workload, noatak_fex power_mw of signoff-15@@ mW in all (signoff-15). The partitions'
+the block 124.26 mW in all (signoff-15). The partitions'
 SRAM contents and every flop on VDD_SW are lost when the switch opens.
 
 Grid
@@ -259,7 +259,7 @@ IR drop
 The specification allows 2% of 1.2 V per rail at 1.25 times the workload's
 power, with the drops of both levels added, and sign-off's IR check holds
 each level to 0.8% at the workload's power. Sign-off read 0.08% in the
-partition and @@FIGURE: top IR drop percentage of signoff-15@@ at the top (signoff-15).
+partition and 0.43% at the top (signoff-15).
 
 ``make ir-check`` computes the sum. For each level the router builds the
 supply networks of the final layout, with every instance's power from that
@@ -285,20 +285,20 @@ VDD_SW and VSS taps alone.
      - sum
      - worst point
    * - VDD_AON
-     - 4.794
+     - @@FIGURE: ir-check VDD_AON top drop@@
      - 0
-     - 0.399%
-     - (3,894.96, 1,108.05) um in the strip
+     - @@FIGURE: ir-check VDD_AON sum@@
+     - @@FIGURE: ir-check VDD_AON worst point@@
    * - VDD_SW
-     - 4.117
-     - 2.066
-     - 0.515%
-     - ``u_group3`` at (4,105.65, 814.29) um
+     - @@FIGURE: ir-check VDD_SW top drop@@
+     - @@FIGURE: ir-check VDD_SW partition drop@@
+     - @@FIGURE: ir-check VDD_SW sum@@
+     - @@FIGURE: ir-check VDD_SW worst point@@
    * - VSS
-     - 6.013
-     - 1.158
-     - 0.598%
-     - ``u_group3`` at (4,897.66, 129.92) um
+     - @@FIGURE: ir-check VSS top drop@@
+     - @@FIGURE: ir-check VSS partition drop@@
+     - @@FIGURE: ir-check VSS sum@@
+     - @@FIGURE: ir-check VSS worst point@@
 
 Power intent
 ~~~~~~~~~~~~
@@ -722,7 +722,7 @@ to TopMetal1 lie below the global minimum of their rule and need fill.
 
 The parasitics of the views have no fill in them, so the block's timing
 has not been checked with fill. The slack of every path is positive at both
-levels (signoff-15), and the smallest setup slack is @@FIGURE: noatak_fex setup slack of signoff-15@@ ns at the top,
+levels (signoff-15), and the smallest setup slack is 0.191 ns at the top,
 which fill beside the top's long broadcast wires can consume.
 
 Known limits
@@ -801,16 +801,18 @@ and passes only when the check fails on it with the expected line.
      - figure
      - result
    * - ``check-utilization``
-     - @@FIGURE: check-utilization line of signoff-15@@
+     - 62.3% (492,624 um2 of standard cells in 791,074 um2)
      - PASS
    * - ``check-channels``
-     - @@FIGURE: check-channels figures of signoff-15@@
+     - 20 um between the partitions and to the south edge, 40 um to the
+       west core edge, 9.92 um to the east
      - PASS
    * - ``check-strip``
-     - @@FIGURE: check-strip fullest window of signoff-15@@
+     - at most 58.0%, in the window from 2,100 to 2,600 um
      - PASS
    * - ``check-scan``
-     - chains as in section Scan test, @@FIGURE: scan enable tree sizes and fanout of signoff-15@@
+     - chains as in section Scan test, scan enable trees of 761 and 1,112
+       buffers with a largest fanout of 8
      - PASS
    * - ``scan-sim-group``, ``scan-sim-top``
      - 6 and 29 chains out after exactly their lengths
@@ -993,11 +995,11 @@ corner are written to ``build/flowcheck/LEVEL``.
      - 3 SRAMs
      - 2 SRAMs and 4 partitions
    * - ``supply``
-     - 123,249 pins
-     - 289,748 pins
+     - @@FIGURE: flow-check fex_group supply@@
+     - @@FIGURE: flow-check noatak_fex supply@@
    * - ``unrouted``
-     - 0 of 32,036 nets
-     - 0 of 34,242 nets
+     - @@FIGURE: flow-check fex_group unrouted@@
+     - @@FIGURE: flow-check noatak_fex unrouted@@
    * - ``drc``
      - 0 markers
      - 0 markers
@@ -1005,20 +1007,18 @@ corner are written to ``build/flowcheck/LEVEL``.
      - 0 in 4 sessions
      - 0 in 5 sessions
    * - ``unconstrained``
-     - 0, with 3,602 scan enable pins bounded for setup alone in the
-       layout's constraints and in ``bist``
-     - 0, with 5,118 endpoints bounded for setup alone in the layout's
-       constraints and 9 in ``shift``
+     - @@FIGURE: flow-check fex_group unconstrained@@
+     - @@FIGURE: flow-check noatak_fex unconstrained@@
    * - ``setup``
-     - +0.380 ns slow, +1.534 ns fast
-     - +0.508 ns slow, +2.308 ns fast
+     - @@FIGURE: flow-check fex_group setup slow and fast@@
+     - @@FIGURE: flow-check noatak_fex setup slow and fast@@
    * - ``hold``
-     - +0.189 ns slow, +0.073 ns fast
-     - +0.237 ns slow, +0.111 ns fast
+     - @@FIGURE: flow-check fex_group hold slow and fast@@
+     - @@FIGURE: flow-check noatak_fex hold slow and fast@@
 
 These are the flow's readings. Sign-off reads wire capacitance 1.12 times
 higher at the slow corner and found +0.235 ns in the partition and
-@@FIGURE: noatak_fex setup slack of signoff-15@@ ns at the top (signoff-15).
++0.191 ns at the top (signoff-15).
 
 Bad copies
 ^^^^^^^^^^
