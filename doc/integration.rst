@@ -640,7 +640,8 @@ The results stay until the next entry or ``rst_core_n``. Lowering
 stays low. ``test_mbist`` may rise again after it was low for one
 ``clk_core`` cycle, and the new run reports only on itself. ``rst_core_n``
 during BIST mode restarts the run after the release. In the final netlists
-of route-13 the run ended after @@FIGURE: BIST cycles in netsim-bist of signoff-15@@ cycles (section Netlist simulations).
+of route-13 ``test_mbist_done`` rose at the 5,784th edge (section Netlist
+simulations).
 
 Left to the chip
 ----------------
@@ -995,11 +996,11 @@ corner are written to ``build/flowcheck/LEVEL``.
      - 3 SRAMs
      - 2 SRAMs and 4 partitions
    * - ``supply``
-     - @@FIGURE: flow-check fex_group supply@@
-     - @@FIGURE: flow-check noatak_fex supply@@
+     - 111,993 pins
+     - 287,888 pins
    * - ``unrouted``
-     - @@FIGURE: flow-check fex_group unrouted@@
-     - @@FIGURE: flow-check noatak_fex unrouted@@
+     - 0 of 32,766 nets
+     - 0 of 35,488 nets
    * - ``drc``
      - 0 markers
      - 0 markers
@@ -1007,14 +1008,16 @@ corner are written to ``build/flowcheck/LEVEL``.
      - 0 in 4 sessions
      - 0 in 5 sessions
    * - ``unconstrained``
-     - @@FIGURE: flow-check fex_group unconstrained@@
-     - @@FIGURE: flow-check noatak_fex unconstrained@@
+     - 0, with 3,602 scan enable pins bounded for setup alone in the
+       layout's constraints and in ``bist``
+     - 0, with 5,118 endpoints bounded for setup alone in the layout's
+       constraints and 9 in ``shift``
    * - ``setup``
-     - @@FIGURE: flow-check fex_group setup slow and fast@@
-     - @@FIGURE: flow-check noatak_fex setup slow and fast@@
+     - +0.398 ns slow, +1.578 ns fast
+     - +0.507 ns slow, +2.305 ns fast
    * - ``hold``
-     - @@FIGURE: flow-check fex_group hold slow and fast@@
-     - @@FIGURE: flow-check noatak_fex hold slow and fast@@
+     - +0.193 ns slow, +0.104 ns fast
+     - +0.134 ns slow, +0.118 ns fast
 
 These are the flow's readings. Sign-off reads wire capacitance 1.12 times
 higher at the slow corner and found +0.235 ns in the partition and
@@ -1193,8 +1196,9 @@ names each memory whose flag is clear.
 
 On the final netlists of route-13 every run passed (signoff-15). The
 power run compared both plays of 12 frames, 27 records and 24 raw blocks,
-and BIST ended after @@FIGURE: BIST cycles in netsim-bist of signoff-15@@ cycles with ``test_mbist_fail`` low. No run
-includes timing.
+and ``test_mbist_done`` rose with ``test_mbist_fail`` low at the 5,784th
+``clk_core`` edge, which the bench, counting edges until it sees the
+output high, reports as 5,785 cycles. No run includes timing.
 
 Equivalence
 ~~~~~~~~~~~
