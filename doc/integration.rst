@@ -1092,9 +1092,11 @@ negative flat slack at a pin judged by flat timing alone.
    * - check
      - result
    * - ``flat-timing``, setup
-     - @@FIGURE: flat-4 worst setup slack, slow corner, all modes@@
+     - +0.188 ns at the slow corner, worst over all four modes, and +2.388 ns
+       at the fast one
    * - ``flat-timing``, hold
-     - @@FIGURE: flat-4 worst hold slack, slow and fast corners, all modes@@
+     - +0.141 ns at the slow corner and +0.046 ns at the fast one, worst
+       over all four modes
    * - ``flat-boundary``, setup
      - @@FIGURE: flat-4 partition views, most optimistic setup against flat timing@@
    * - ``flat-boundary``, hold
