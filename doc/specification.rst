@@ -587,13 +587,13 @@ had passed (flat-1). The repeaters that meet the bound stand at most
 Clocks
 ------
 
-``clk_core`` enters on the south edge at x = 2,736.72 um, in the middle of
-the channel between ``u_group1`` and ``u_group2``, and rises up the channel
-past the 840 um of margin and partition to the tree root in the strip. Each
-partition's clock pin is at the middle of its north edge, 666.54 um from
-its west side (x = 706.54, 2,059.98, 3,413.42 and 4,766.86 um), so the
-branches to the partitions run about 2,030, 677, 677 and 2,030 um along the
-strip and the tree is symmetric about the root. A partition's own tree
+``clk_core`` enters on the south edge at x = 2,753.10 um (route-13), in the
+middle of the channel between ``u_group1`` and ``u_group2``, and rises up
+the channel past the 812 um of margin and partition to the tree root in the
+strip. Each partition's clock pin is at the middle of its north edge,
+670.74 um from its west side (x = 710.74, 2,072.34, 3,433.94 and
+4,795.54 um), so the branches to the partitions run about 2,040, 680, 680
+and 2,040 um along the strip and the tree is symmetric about the root. A partition's own tree
 starts at its clock pin. The top's tree counts each partition's clock pin
 as a sink with the insertion delay that the partition's Liberty view gives
 (``max_clock_tree_path``, 0.93 to 1.24 ns at the slow corner over the
