@@ -285,20 +285,20 @@ VDD_SW and VSS taps alone.
      - sum
      - worst point
    * - VDD_AON
-     - @@FIGURE: ir-check VDD_AON top drop@@
+     - 4.917
      - 0
-     - @@FIGURE: ir-check VDD_AON sum@@
-     - @@FIGURE: ir-check VDD_AON worst point@@
+     - 0.410%
+     - (2,996.88, 1,062.69) um in the strip
    * - VDD_SW
-     - @@FIGURE: ir-check VDD_SW top drop@@
-     - @@FIGURE: ir-check VDD_SW partition drop@@
-     - @@FIGURE: ir-check VDD_SW sum@@
-     - @@FIGURE: ir-check VDD_SW worst point@@
+     - 4.293
+     - 1.709
+     - 0.500%
+     - ``u_group3`` at (4,143.47, 775.51) um
    * - VSS
-     - @@FIGURE: ir-check VSS top drop@@
-     - @@FIGURE: ir-check VSS partition drop@@
-     - @@FIGURE: ir-check VSS sum@@
-     - @@FIGURE: ir-check VSS worst point@@
+     - 5.763
+     - 1.007
+     - 0.564%
+     - ``u_group2`` at (3,653.10, 189.81) um
 
 Power intent
 ~~~~~~~~~~~~
@@ -1098,9 +1098,11 @@ negative flat slack at a pin judged by flat timing alone.
      - +0.141 ns at the slow corner and +0.046 ns at the fast one, worst
        over all four modes
    * - ``flat-boundary``, setup
-     - @@FIGURE: flat-4 partition views, most optimistic setup against flat timing@@
+     - views at most 5 ps optimistic (``u_group0/tpl_data[39]``, slow
+       corner, every mode), against 20 ps allowed
    * - ``flat-boundary``, hold
-     - @@FIGURE: flat-4 partition views, most optimistic hold against flat timing@@
+     - views at most 11 ps optimistic (``u_group0/raw_word_last``, fast
+       corner, ``func``, ``shift`` and ``bist``)
 
 Netlist simulations
 ~~~~~~~~~~~~~~~~~~~
