@@ -131,3 +131,4 @@ The results on route-13 (signoff-15) are:
      - at most 5.0 ps optimistic (``test_scan_in[6]``), over 287 ports
    * - ``view-check``, hold
      - at most 3.4 ps optimistic (``test_scan_out[12]``), over 287 ports
+
