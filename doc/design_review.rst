@@ -257,7 +257,7 @@ scan check that runs on every placed level.
        transition limit, which the top's repair meets with repeaters along
        the long nets (cut every 400 um). The view is written from sign-off's
        extraction of the routed partition, one corner a session.
-     - flat timing (flat-2), ``make flat-boundary``
+     - flat timing (flat-4), ``make flat-boundary``
 
 The review also found the partition's clock and reset pins listed on the
 south edge. They are on the north edge.

@@ -596,8 +596,8 @@ strip. Each partition's clock pin is at the middle of its north edge,
 and 2,040 um along the strip and the tree is symmetric about the root. A partition's own tree
 starts at its clock pin. The top's tree counts each partition's clock pin
 as a sink with the insertion delay that the partition's Liberty view gives
-(``max_clock_tree_path``, 0.93 to 1.24 ns at the slow corner over the
-view's range of input slews, route-7), and balances it against the top's
+(``max_clock_tree_path``, 1.48 to 1.98 ns at the slow corner over the
+view's range of input slews, route-13), and balances it against the top's
 own flops. ``clk_hk`` enters on the west edge and serves only the west end.
 
 Leaf clusters hold at most 8 sinks, because the kit's Liberty sets a
@@ -606,25 +606,27 @@ default fanout limit of 8 and that limit binds the tree.
 .. list-table::
    :header-rows: 1
 
-   * - level and clock (route-7)
-     - sinks
+   * - level and clock (route-13)
+     - flops
      - tree buffers
      - leaf buffers
    * - ``fex_group``, ``clk_core``
-     - 3,608
-     - 655
-     - 511
+     - 3,600
+     - 691
+     - 500
    * - ``noatak_fex``, ``clk_core``
-     - 5,106
-     - 844
-     - 654
+     - 4,982
+     - 830
+     - 648
    * - ``noatak_fex``, ``clk_hk``
      - 127
-     - 21
-     - 16
+     - 23
+     - 17
 
 The sinks are the flops, the 8 SRAM clock pins of each level and, at the
-top, the four partition clock pins.
+top, the four partition clock pins. Buffers are counted by their names in
+the final netlists, and those below clock gates are counted with
+``clk_core``.
 
 Each SRAM clock pin is clocked 0.8 ns ahead of the register clock pins at
 the slow corner. This covers the ``CLK`` and ``BIST_CLK`` pins of every
@@ -1034,5 +1036,6 @@ in the top. The hub holds 19,889 of the top's cells against its 9,500
 the hub, the group boundary stages and the configuration banks were
 trimmed, the top's synthesis at commit 2cd27c4 came to 22,206 cells and
 5,109 flops, 4,982 of them on ``clk_core``. The cells are 1% over the
-budget and the flops 14%, and the cell count stays an open item of
-sign-off. The section Readout hub gives the sizes of the hub's units.
+budget and the flops 14%. The plan's cell count is an estimate, and the
+size check of the sign-off command bounds the cells at 1.5 times the
+locked figure. The section Readout hub gives the sizes of the hub's units.
