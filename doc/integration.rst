@@ -1116,7 +1116,7 @@ placed one until routing has written it (``NETSIM_TOP_NETLIST`` and
 ``test_mode``, ``test_scan_en`` and ``test_scan_in`` are held low
 throughout, and every flop and memory starts unknown.
 
-``make netsim`` runs the three checks below, ``make netsim-bad`` gives each
+``make netsim`` runs the four checks below, ``make netsim-bad`` gives each
 a deliberate fault and passes only when the check fails with the expected
 line, and ``make netsim-rtl`` runs the top-level bench on the RTL, where it
 must pass as well.
@@ -1179,6 +1179,11 @@ is raised. ``test_mbist_done`` must rise within 6,180 cycles with
 ``test_mbist_fail`` low, and ``BIST_PASS`` must read 0x3FFF. A failing run
 names each memory whose flag is clear.
 
+BIST restart (``netsim-bist-restart``). As the memory BIST run, but
+``test_mbist`` falls 1,924 cycles after it rose, while the first run still
+reads its memories, and rises again one cycle later (``+restart_offset``
+sets another cycle). The second run must pass as a first run does.
+
 .. list-table:: Faults
    :header-rows: 1
 
@@ -1197,12 +1202,17 @@ names each memory whose flag is clear.
      - the template memory of strip 1 in ``u_group2`` replaced by a model
        with bit 21 of word 37 stuck at 0
      - ``failing memories: u_group2 template of strip 1``
+   * - ``netsim-bist-restart-bad``
+     - the same memory fault under the restart
+     - ``failing memories: u_group2 template of strip 1``
 
 On the final netlists of route-13 every run passed (signoff-15). The
 power run compared both plays of 12 frames, 27 records and 24 raw blocks,
 and ``test_mbist_done`` rose with ``test_mbist_fail`` low at the 5,784th
 ``clk_core`` edge, which the bench, counting edges until it sees the
-output high, reports as 5,785 cycles. No run includes timing.
+output high, reports as 5,785 cycles. The restart case was added after
+release 1.0 and run on the release's final netlists, equal by checksum to
+route-13's (release-1), where it passed. No run includes timing.
 
 Equivalence
 ~~~~~~~~~~~

@@ -27,10 +27,10 @@ NETSIM_STUCK_MESSAGE := failing memories: $(NETSIM_STUCK_NAME) (at
 NETSIM_UNRESET_TOP := test_mbist_done
 NETSIM_UNRESET_GROUP := bist_pass[0]
 
-TARGETS += netsim netsim-reset netsim-power netsim-bist netsim-rtl \
+TARGETS += netsim netsim-reset netsim-power netsim-bist netsim-bist-restart netsim-bist-restart-bad netsim-rtl \
   netsim-bad netsim-reset-bad netsim-power-bad netsim-bist-bad
 
-.PHONY: netsim netsim-reset netsim-power netsim-bist netsim-rtl netsim-netlists \
+.PHONY: netsim netsim-reset netsim-power netsim-bist netsim-bist-restart netsim-bist-restart-bad netsim-rtl netsim-netlists \
   netsim-bad netsim-reset-bad netsim-power-bad netsim-bist-bad
 
 # A good run exits 0 and prints BENCH PASS with no BENCH FAIL.
@@ -56,7 +56,7 @@ netsim-netlists:
 	done
 	@echo "netsim: $(NETSIM_TOP_NETLIST) with $(NETSIM_GROUP_NETLIST)"
 
-netsim: netsim-reset netsim-power netsim-bist
+netsim: netsim-reset netsim-power netsim-bist netsim-bist-restart
 
 netsim-reset: netsim-netlists
 	@$(call netsim_files,group,,tb/netlist/group_reset_tb.sv $(NETSIM_GROUP_NETLIST))
@@ -74,6 +74,9 @@ netsim-bist: netsim-netlists
 	@$(call netsim_files,bist,,tb/netlist/netsim_tb.sv $(NETSIM_TOP_NETLIST) $(NETSIM_GROUP_NETLIST))
 	@$(call netsim_good,bist,bist,netsim_tb,+test=bist)
 
+netsim-bist-restart: netsim-bist
+	@$(call netsim_good,bist_restart,bist,netsim_tb,+test=bist_restart)
+
 # the same bench on the RTL, where every run must pass as well
 netsim-rtl:
 	@$(call netsim_files,rtl,RTL,tb/netlist/netsim_tb.sv $(NETSIM_RTL))
@@ -83,7 +86,7 @@ netsim-rtl:
 	done; \
 	exit $$status
 
-netsim-bad: netsim-reset-bad netsim-power-bad netsim-bist-bad
+netsim-bad: netsim-reset-bad netsim-power-bad netsim-bist-bad netsim-bist-restart-bad
 
 netsim-reset-bad: netsim-netlists
 	@mkdir -p $(NETSIM_BUILD)/unreset
@@ -109,3 +112,7 @@ netsim-bist-bad: netsim-netlists
 	@$(call netsim_files,stuck,STUCK_MEMORY,tb/netlist/netsim_tb.sv tb/netlist/sram_stuck_1p_64x64.sv \
 	  $(NETSIM_BUILD)/stuck/noatak_fex.v $(NETSIM_BUILD)/stuck/fex_group_fault.v $(NETSIM_GROUP_NETLIST))
 	@$(call netsim_bad,stuck,stuck,netsim_tb,+test=bist,$(NETSIM_STUCK_MESSAGE))
+
+# the restart case must see a faulty memory too
+netsim-bist-restart-bad: netsim-bist-bad
+	@$(call netsim_bad,stuck_restart,stuck,netsim_tb,+test=bist_restart,$(NETSIM_STUCK_MESSAGE))

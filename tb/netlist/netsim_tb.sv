@@ -894,6 +894,24 @@ module netsim_tb;
     run_bist();
   endtask
 
+  // BIST left and entered again one cycle later, while the first run still
+  // reads its memories
+  task automatic test_bist_restart();
+    int restart_offset;
+    restart_offset = 1924;
+    void'($value$plusargs("restart_offset=%d", restart_offset));
+    force_groups();
+    power_on_reset();
+    outputs_armed = 1'b1;
+    power_up_groups();
+    @(posedge clk_core);
+    test_mbist <= 1'b1;
+    repeat (restart_offset) @(posedge clk_core);
+    test_mbist <= 1'b0;
+    $display("BIST left after %0d cycles", restart_offset);
+    run_bist();
+  endtask
+
   // from X everywhere: both resets, then idle
   task automatic test_reset();
     rst_core_n = 1'b0;
@@ -934,6 +952,7 @@ module netsim_tb;
           "reset": test_reset();
           "power": test_power();
           "bist": test_bist();
+          "bist_restart": test_bist_restart();
           default: fail({"unknown test ", test_name});
         endcase
       end
