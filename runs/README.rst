@@ -603,3 +603,36 @@ table.
      -
      -
      - signoff-15.rst
+   * - release-1
+     - 17a913a
+     - both
+     - make signoff and signoff run --release, PASS at both levels, clean clone, 72 + 27 min
+     - +0.235 / +0.191
+     - 0
+     - +0.083 / +0.091
+     - 54 / 28
+     - 0
+     -
+     - release-1.rst
+   * - flat-5
+     - 17a913a
+     - both
+     - flat timing, PASS
+     - +0.188
+     - 0
+     - +0.046
+     -
+     -
+     -
+     - release-1.rst
+   * - ci-4
+     - 17a913a
+     - both
+     - integration run, 13 of 13 steps, 35 min
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.rst
