@@ -636,3 +636,14 @@ table.
      -
      -
      - release-1.rst
+   * - ci-5
+     - a6b5b22
+     - both
+     - integration run, 13 of 13 steps, 34 min
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.rst

@@ -87,6 +87,10 @@ intent, and the IR drop of the levels added (VDD_AON 0.410%, VDD_SW
 Left open: global routing overflow of 54 and 28 tracks, which the detailed
 router clears.
 
+The integration run ci-5, on a clean clone of a6b5b22 with the netlist
+bench's restart case and the release records, passed all 13 steps in 34
+minutes, the restart case and its bad input included.
+
 ``runs/release-1/`` holds the report lines of both ``--release`` runs and
 the step lines of ``make signoff``, copied from their output with the
 build folder's path shortened to ``build``.
