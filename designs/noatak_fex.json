@@ -23,6 +23,7 @@
     "rtl/timestamp.sv",
     "rtl/reg_port.sv",
     "rtl/power_seq.sv",
+    "rtl/revision_ties.sv",
     "rtl/cfg_regs.sv",
     "rtl/mbist_ctrl.sv",
     "rtl/iso_clamp.sv",

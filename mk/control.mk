@@ -11,6 +11,7 @@ CONTROL_RTL := \
   rtl/iso_clamp.sv \
   rtl/reg_port.sv \
   rtl/power_seq.sv \
+  rtl/revision_ties.sv \
   rtl/cfg_regs.sv \
   rtl/mbist_ctrl.sv
 CONTROL_BENCH := \

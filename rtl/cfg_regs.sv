@@ -40,6 +40,8 @@ module cfg_regs
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4E464558;
+  // release 1.1: major release in bits 15:8, minor in 7:0
+  localparam logic [15:0] REVISION_VALUE = 16'h0101;
 
   // TPL_ADDR keeps the word in 5:0, the strip from bit 6 and the group in 9:8
   localparam int STRIP_FIELD = STRIPS > 2 ? 2 : 1;
@@ -59,6 +61,7 @@ module cfg_regs
   localparam logic [11:0] ADDR_HITS_WRITTEN = 12'h00B;
   localparam logic [11:0] ADDR_TRIGGERS = 12'h00C;
   localparam logic [11:0] ADDR_BIST_PASS = 12'h00D;
+  localparam logic [11:0] ADDR_REVISION = 12'h00E;
 
   logic waiting;
   logic settling;
@@ -90,6 +93,7 @@ module cfg_regs
   logic [CHANNELS-1:0] channel_hit;
   logic [GROUPS-1:0][31:0] bank_read;
   logic [31:0] bank_rdata;
+  logic [15:0] revision;
 
   function automatic logic [31:0] saturating_add(logic [31:0] value, logic [3:0] amount);
     logic [32:0] sum;
@@ -229,6 +233,13 @@ module cfg_regs
     end
   end
 
+  // The release number comes from tie cells that a metal change can rewire.
+  revision_ties #(
+    .VALUE(REVISION_VALUE)
+  ) u_revision (
+    .value(revision)
+  );
+
   // general read data
   always_comb begin
     case (access_addr)
@@ -246,6 +257,7 @@ module cfg_regs
       ADDR_HITS_WRITTEN: misc_rdata = hits_written;
       ADDR_TRIGGERS: misc_rdata = triggers;
       ADDR_BIST_PASS: misc_rdata = {{(32-GROUPS*GROUP_MEMS-TOP_MEMS){1'b0}}, bist_pass};
+      ADDR_REVISION: misc_rdata = {16'd0, revision};
       default: misc_rdata = 32'd0;
     endcase
   end

@@ -19,3 +19,7 @@ reason = "IDLE is entered only while bist_mode is low, and the first cycle in ID
 module = "trigger_matcher"
 text = ["default: begin"]
 reason = "the search state holds only its six named codes from reset on"
+
+[[coverage.exclude]]
+module = "revision_ties"
+reason = "the release number is held by tie cells, so its bits never toggle; the testbench reads the register and checks its value"
