@@ -1,7 +1,7 @@
 # gatesyn tools/synth.tcl LEVEL RTL_FILES..
 set level [lindex $argv 0]
 set sources [lrange $argv 1 end]
-set out build/synth/$level
+set out [expr {[info exists ::env(SYNTH_OUT)] ? $::env(SYNTH_OUT) : "build/synth/$level"}]
 file mkdir $out
 
 set_thread_count 4
@@ -45,6 +45,13 @@ link_design $level
 set clamps [get_cells -quiet *u_iso_clamp*]
 if {[llength $clamps]} {
   set_dont_touch $clamps
+}
+
+# Both tie cells of every REVISION bit stay, so that a bit can be changed by
+# metal alone.
+set ties [get_cells -quiet *u_revision*]
+if {[llength $ties]} {
+  set_dont_touch $ties
 }
 
 read_sdc -read_dir /opt/signoff constraints/$level.sdc
