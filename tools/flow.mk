@@ -13,3 +13,6 @@ ROUTE_HOOK := tools/hooks/route.tcl
 
 # the router's repair on the routed design, ahead of the final netlist
 ECO_HOOK := tools/hooks/eco.tcl
+
+# the router's repair after an ECO, with the start's cells held in place
+ECO_FROZEN_HOOK := tools/hooks/eco_frozen.tcl
