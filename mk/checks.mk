@@ -32,7 +32,8 @@ check_utilization = python3 scripts/check_utilization.py $(check_group_lefs) --s
 check_channels = python3 scripts/check_channels.py $(check_top_lefs) --block fex_group --count 4 --limit $(CHANNEL_LIMIT)
 check_strip = python3 scripts/check_strip.py $(check_top_lefs) --settings flow/settings/noatak_fex.tcl --block fex_group \
   --window $(STRIP_WINDOW) --step $(STRIP_STEP) --limit $(STRIP_LIMIT)
-check_scan_limits = --max-length $(SCAN_LENGTH_LIMIT) --max-fanout $(SCAN_FANOUT_LIMIT)
+check_scan_limits = --max-length $(SCAN_LENGTH_LIMIT) --max-fanout $(SCAN_FANOUT_LIMIT) --spare 'spare_*'
+
 check_scan_group = python3 scripts/check_scan.py $(check_group_lefs) --top fex_group --plan "clk_core 6" --total 6 \
   $(check_scan_limits)
 check_scan_top = python3 scripts/check_scan.py $(check_top_lefs) --top noatak_fex --plan "clk_core 4 clk_hk 1" --first 24 \

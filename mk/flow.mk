@@ -1,5 +1,8 @@
 # floorplan, scan and placement of the partition and the top
 LAYOUT_DIR := build/layout
+# Release 1.1 is an ECO on release 1.0's routed layouts, which are rebuilt
+# here from committed files and stay as they were.
+START_DIR := build/start
 # the router and placer repeat a run exactly only at the same thread count
 LAYOUT_THREADS := 4
 LAYOUT_LEVELS := fex_group noatak_fex
@@ -7,6 +10,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 GROUP_NETLIST ?= build/synth/fex_group/synth.v
 TOP_NETLIST ?= build/synth/noatak_fex/synth.v
+START_TOP_NETLIST ?= $(START_DIR)/synth/noatak_fex/synth.v
 GROUP_SDC ?= constraints/fex_group.sdc
 TOP_SDC ?= constraints/noatak_fex.sdc
 
@@ -20,6 +24,9 @@ layout_scripts := scripts/readers.py flow/common.tcl
 group_dir := $(LAYOUT_DIR)/fex_group
 top_dir := $(LAYOUT_DIR)/noatak_fex
 group_views := $(group_dir)/fex_group.lef $(foreach corner,slow typ fast,$(group_dir)/fex_group_$(corner).lib)
+start_group_dir := $(START_DIR)/fex_group
+start_top_dir := $(START_DIR)/noatak_fex
+start_group_views := $(start_group_dir)/fex_group.lef $(foreach corner,slow typ fast,$(start_group_dir)/fex_group_$(corner).lib)
 
 netlist_fex_group := $(GROUP_NETLIST)
 netlist_noatak_fex := $(TOP_NETLIST)
@@ -31,9 +38,20 @@ lefs_fex_group := $(layout_lefs)
 lefs_noatak_fex := $(layout_lefs) $(group_dir)/fex_group.lef
 block_env_noatak_fex := BLOCK_LEF=$(group_dir)/fex_group.lef BLOCK_LIB=$(group_dir)/fex_group_CORNER.lib
 
+# the release 1.0 chain, from the top's 1.0 netlist and the 1.0 partition's views
+start_netlist_fex_group := $(GROUP_NETLIST)
+start_netlist_noatak_fex := $(START_TOP_NETLIST)
+start_views_fex_group :=
+start_views_noatak_fex := $(start_group_views)
+start_lefs_fex_group := $(layout_lefs)
+start_lefs_noatak_fex := $(layout_lefs) $(start_group_dir)/fex_group.lef
+start_block_env_noatak_fex := BLOCK_LEF=$(start_group_dir)/fex_group.lef BLOCK_LIB=$(start_group_dir)/fex_group_CORNER.lib
+
 layout_env = ROUTE_HOOK=$(ROUTE_HOOK) ECO_HOOK=$(ECO_HOOK) FLOW_SETTINGS=flow/settings/$(1).tcl FLOW_DIR=$(LAYOUT_DIR)/$(1) NUM_CORES=$(LAYOUT_THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(layout_macros)" NETLIST=$(netlist_$(1)) SDC=$(sdc_$(1)) $(block_env_$(1)) \
   PLACER_ARGS="$(placer_args)"
+
+start_env = $(call layout_env,$(1)) FLOW_DIR=$(START_DIR)/$(1) NETLIST=$(start_netlist_$(1)) $(start_block_env_$(1))
 
 # A stage is redone when the content of its inputs changes. Each stage has a
 # checksum file that is rewritten only when a sum differs, so file dates alone
@@ -46,56 +64,56 @@ content_sum = mkdir -p $(dir $(1)) && { sha256sum $(2); echo "placer $(placer_ar
 layout-sums:
 
 define layout_level
-$(LAYOUT_DIR)/$(1)/floorplan.sum: $(netlist_$(1)) $(views_$(1)) layout-sums
-	@$$(call content_sum,$$@,$(netlist_$(1)) $(sdc_$(1)) $(views_$(1)) flow/settings/$(1).tcl flow/floorplan.tcl \
+$(START_DIR)/$(1)/floorplan.sum: $(start_netlist_$(1)) $(start_views_$(1)) layout-sums
+	@$$(call content_sum,$$@,$(start_netlist_$(1)) $(sdc_$(1)) $(start_views_$(1)) flow/settings/$(1).tcl flow/floorplan.tcl \
 	  flow/scan.tcl flow/pdn_$(1).tcl scripts/floorplan.py scripts/scan.py $(layout_scripts))
 
-$(LAYOUT_DIR)/$(1)/floorplan.odb: $(LAYOUT_DIR)/$(1)/floorplan.sum
-	python3 scripts/floorplan.py --settings flow/settings/$(1).tcl --netlist $(netlist_$(1)) \
-	  $(foreach lef,$(lefs_$(1)),--lef $(lef)) --tcl $$(@D)/floorplan_objects.tcl \
+$(START_DIR)/$(1)/floorplan.odb: $(START_DIR)/$(1)/floorplan.sum
+	python3 scripts/floorplan.py --settings flow/settings/$(1).tcl --netlist $(start_netlist_$(1)) \
+	  $(foreach lef,$(start_lefs_$(1)),--lef $(lef)) --tcl $$(@D)/floorplan_objects.tcl \
 	  --pins $$(@D)/floorplan_pins.tcl --plan $$(@D)/floorplan.json
-	python3 scripts/scan.py swap --settings flow/settings/$(1).tcl --netlist $(netlist_$(1)) --tcl $$(@D)/scan_swap.tcl
-	$(call layout_env,$(1)) $$(call layout_tool,flow/floorplan.tcl,$$(@D)/floorplan.log)
+	python3 scripts/scan.py swap --settings flow/settings/$(1).tcl --netlist $(start_netlist_$(1)) --tcl $$(@D)/scan_swap.tcl
+	$(call start_env,$(1)) $$(call layout_tool,flow/floorplan.tcl,$$(@D)/floorplan.log)
 
-$(LAYOUT_DIR)/$(1)/global_place.sum: $(LAYOUT_DIR)/$(1)/floorplan.odb layout-sums
-	@$$(call content_sum,$$@,$(LAYOUT_DIR)/$(1)/floorplan.odb $(sdc_$(1)) flow/settings/$(1).tcl \
+$(START_DIR)/$(1)/global_place.sum: $(START_DIR)/$(1)/floorplan.odb layout-sums
+	@$$(call content_sum,$$@,$(START_DIR)/$(1)/floorplan.odb $(sdc_$(1)) flow/settings/$(1).tcl \
 	  flow/global_place.tcl scripts/macro_flops.py $(layout_scripts))
 
-$(LAYOUT_DIR)/$(1)/global_place.odb: $(LAYOUT_DIR)/$(1)/global_place.sum
+$(START_DIR)/$(1)/global_place.odb: $(START_DIR)/$(1)/global_place.sum
 	python3 scripts/macro_flops.py --settings flow/settings/$(1).tcl --def $$(@D)/floorplan.def \
-	  $(foreach lef,$(lefs_$(1)),--lef $(lef)) --tcl $$(@D)/macro_flops.tcl
-	$(call layout_env,$(1)) $$(call layout_tool,flow/global_place.tcl,$$(@D)/global_place.log)
+	  $(foreach lef,$(start_lefs_$(1)),--lef $(lef)) --tcl $$(@D)/macro_flops.tcl
+	$(call start_env,$(1)) $$(call layout_tool,flow/global_place.tcl,$$(@D)/global_place.log)
 
-$(LAYOUT_DIR)/$(1)/placed.sum: $(LAYOUT_DIR)/$(1)/global_place.odb layout-sums
-	@$$(call content_sum,$$@,$(LAYOUT_DIR)/$(1)/global_place.odb $(sdc_$(1)) flow/settings/$(1).tcl \
+$(START_DIR)/$(1)/placed.sum: $(START_DIR)/$(1)/global_place.odb layout-sums
+	@$$(call content_sum,$$@,$(START_DIR)/$(1)/global_place.odb $(sdc_$(1)) flow/settings/$(1).tcl \
 	  flow/place.tcl flow/scan.tcl scripts/scan.py $(layout_scripts))
 
-$(LAYOUT_DIR)/$(1)/placed.odb: $(LAYOUT_DIR)/$(1)/placed.sum
+$(START_DIR)/$(1)/placed.odb: $(START_DIR)/$(1)/placed.sum
 	python3 scripts/scan.py stitch --settings flow/settings/$(1).tcl --def $$(@D)/global_place.def \
-	  $(foreach lef,$(lefs_$(1)),--lef $(lef)) --tcl $$(@D)/scan_stitch.tcl --report $$(@D)/scan_chains.json
-	$(call layout_env,$(1)) $$(call layout_tool,flow/place.tcl,$$(@D)/place.log)
+	  $(foreach lef,$(start_lefs_$(1)),--lef $(lef)) --tcl $$(@D)/scan_stitch.tcl --report $$(@D)/scan_chains.json
+	$(call start_env,$(1)) $$(call layout_tool,flow/place.tcl,$$(@D)/place.log)
 	python3 scripts/paths_by_unit.py $$(@D)/place.paths.rpt > $$(@D)/place.units.txt
 
-$(LAYOUT_DIR)/$(1)/cts.sum: $(LAYOUT_DIR)/$(1)/placed.odb $(views_$(1)) layout-sums
-	@$$(call content_sum,$$@,$(LAYOUT_DIR)/$(1)/placed.odb $(sdc_$(1)) $(views_$(1)) flow/settings/$(1).tcl \
+$(START_DIR)/$(1)/cts.sum: $(START_DIR)/$(1)/placed.odb $(start_views_$(1)) layout-sums
+	@$$(call content_sum,$$@,$(START_DIR)/$(1)/placed.odb $(sdc_$(1)) $(start_views_$(1)) flow/settings/$(1).tcl \
 	  flow/cts.tcl $(layout_scripts))
 
-$(LAYOUT_DIR)/$(1)/cts.odb: $(LAYOUT_DIR)/$(1)/cts.sum
-	$(call layout_env,$(1)) $$(call layout_tool,flow/cts.tcl,$$(@D)/cts.log)
+$(START_DIR)/$(1)/cts.odb: $(START_DIR)/$(1)/cts.sum
+	$(call start_env,$(1)) $$(call layout_tool,flow/cts.tcl,$$(@D)/cts.log)
 
-$(LAYOUT_DIR)/$(1)/routed.sum: $(LAYOUT_DIR)/$(1)/cts.odb layout-sums
-	@$$(call content_sum,$$@,$(LAYOUT_DIR)/$(1)/cts.odb $(sdc_$(1)) flow/settings/$(1).tcl \
+$(START_DIR)/$(1)/routed.sum: $(START_DIR)/$(1)/cts.odb layout-sums
+	@$$(call content_sum,$$@,$(START_DIR)/$(1)/cts.odb $(sdc_$(1)) flow/settings/$(1).tcl \
 	  flow/route.tcl $(ROUTE_HOOK) $(layout_scripts))
 
-$(LAYOUT_DIR)/$(1)/routed.odb: $(LAYOUT_DIR)/$(1)/routed.sum
-	$(call layout_env,$(1)) $$(call layout_tool,flow/route.tcl,$$(@D)/route.log)
+$(START_DIR)/$(1)/routed.odb: $(START_DIR)/$(1)/routed.sum
+	$(call start_env,$(1)) $$(call layout_tool,flow/route.tcl,$$(@D)/route.log)
 
-$(LAYOUT_DIR)/$(1)/final.sum: $(LAYOUT_DIR)/$(1)/routed.odb layout-sums
-	@$$(call content_sum,$$@,$(LAYOUT_DIR)/$(1)/routed.odb $(sdc_$(1)) flow/settings/$(1).tcl \
+$(START_DIR)/$(1)/final.sum: $(START_DIR)/$(1)/routed.odb layout-sums
+	@$$(call content_sum,$$@,$(START_DIR)/$(1)/routed.odb $(sdc_$(1)) flow/settings/$(1).tcl \
 	  flow/final.tcl $(ECO_HOOK) $(layout_scripts))
 
-$(LAYOUT_DIR)/$(1)/final.odb: $(LAYOUT_DIR)/$(1)/final.sum
-	$(call layout_env,$(1)) $$(call layout_tool,flow/final.tcl,$$(@D)/final.log)
+$(START_DIR)/$(1)/final.odb: $(START_DIR)/$(1)/final.sum
+	$(call start_env,$(1)) $$(call layout_tool,flow/final.tcl,$$(@D)/final.log)
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
@@ -109,10 +127,16 @@ gds_blocks_noatak_fex := $(group_dir)/fex_group.gds
 
 $(group_dir)/fex_group.gds: $(group_dir)/final.odb scripts/gds_merge.py
 $(top_dir)/noatak_fex.gds: $(top_dir)/final.odb $(group_dir)/fex_group.gds scripts/gds_merge.py
+$(start_group_dir)/fex_group.gds: $(start_group_dir)/final.odb scripts/gds_merge.py
+
+gds_merge = python3 scripts/gds_merge.py --def $(@D)/final.def $(foreach lef,$(gds_lefs_$(*F)),--lef $(lef)) \
+  --map $(PLATFORM_DIR)/sg13g2.map $(foreach gds,$(gds_cells) $(gds_blocks_$(*F)),--gds $(gds)) --out $@
 
 $(LAYOUT_DIR)/%.gds:
-	python3 scripts/gds_merge.py --def $(@D)/final.def $(foreach lef,$(gds_lefs_$(*F)),--lef $(lef)) \
-	  --map $(PLATFORM_DIR)/sg13g2.map $(foreach gds,$(gds_cells) $(gds_blocks_$(*F)),--gds $(gds)) --out $@
+	$(gds_merge)
+
+$(START_DIR)/%.gds:
+	$(gds_merge)
 
 layout-group: $(group_dir)/fex_group.gds
 layout-top: $(top_dir)/noatak_fex.gds
@@ -124,46 +148,51 @@ layout: layout-group layout-abstract layout-top
 # by corner, read inputs into the partition up to 37 ps later than flat
 # timing with sign-off's parasitics (route-12); from sign-off's they came
 # within 14 ps.
-group_extract := $(group_dir)/extract
-group_spef_slow := $(group_extract)/parasitics/slow_1p08V_125C.spef
-group_spef_typ := $(group_extract)/parasitics/typ_1p20V_25C.spef
-group_spef_fast := $(group_extract)/parasitics/fast_1p32V_m40C.spef
+# $(1) the partition's folder, $(2) its environment, $(3) the layout folder for sign-off's configuration
+define group_view_rules
+$(1)/extract.sum: $(1)/fex_group.gds layout-sums
+	@$$(call content_sum,$$@,$(1)/final.odb $(1)/final.def signoff/fex_group.limits.toml)
 
-$(group_dir)/extract.sum: $(group_dir)/fex_group.gds layout-sums
-	@$(call content_sum,$@,$(group_dir)/final.odb $(group_dir)/final.def signoff/fex_group.toml)
+$(1)/extract/parasitics/slow_1p08V_125C.spef $(1)/extract/parasitics/typ_1p20V_25C.spef \
+  $(1)/extract/parasitics/fast_1p32V_m40C.spef &: $(1)/extract.sum
+	signoff run signoff/fex_group.toml -D layout=$(3) --only parasitics -j $(LAYOUT_THREADS) --out $(1)/extract \
+	  > $(1)/extract.log 2>&1 || { tail -n 20 $(1)/extract.log; exit 1; }
 
-$(group_spef_slow) $(group_spef_typ) $(group_spef_fast) &: $(group_dir)/extract.sum
-	signoff run signoff/fex_group.toml --only parasitics -j $(LAYOUT_THREADS) --out $(group_extract) \
-	  > $(group_dir)/extract.log 2>&1 || { tail -n 20 $(group_dir)/extract.log; exit 1; }
-
-$(group_dir)/abstract.sum: $(group_dir)/final.odb layout-sums $(group_spef_slow)
-	@$(call content_sum,$@,$(group_dir)/final.odb $(group_spef_slow) $(group_spef_typ) $(group_spef_fast) \
+$(1)/abstract.sum: $(1)/final.odb layout-sums $(1)/extract/parasitics/slow_1p08V_125C.spef
+	@$$(call content_sum,$$@,$(1)/final.odb $(1)/extract/parasitics/*.spef \
 	  $(GROUP_SDC) flow/abstract.tcl scripts/view_limits.py flow/settings/fex_group.tcl $(layout_scripts))
 
-$(group_dir)/abstract.sdc: $(GROUP_SDC)
-	grep -v set_driving_cell $< > $@
+$(1)/abstract.sdc: $(GROUP_SDC)
+	grep -v set_driving_cell $$< > $$@
 
-$(group_dir)/fex_group_%.lib: $(group_dir)/abstract.sum $(group_dir)/abstract.sdc
-	$(call layout_env,fex_group) CORNER=$* SDC=$(group_dir)/abstract.sdc ABSTRACT_SPEF=$(group_spef_$*) \
-	  $(call layout_tool,flow/abstract.tcl,$(group_dir)/abstract_$*.log)
-	python3 scripts/view_limits.py $@ --settings flow/settings/fex_group.tcl
+$(1)/fex_group_%.lib: $(1)/abstract.sum $(1)/abstract.sdc
+	$(2) FLOW_DIR=$(1) CORNER=$$* SDC=$(1)/abstract.sdc ABSTRACT_SPEF=$$(group_spef_$$*) \
+	  $$(call layout_tool,flow/abstract.tcl,$(1)/abstract_$$*.log)
+	python3 scripts/view_limits.py $$@ --settings flow/settings/fex_group.tcl
 
-$(group_dir)/fex_group.lef: $(group_dir)/fex_group_slow.lib
+$(1)/fex_group.lef: $(1)/fex_group_slow.lib
+endef
+
+group_spef_slow = $(@D)/extract/parasitics/slow_1p08V_125C.spef
+group_spef_typ = $(@D)/extract/parasitics/typ_1p20V_25C.spef
+group_spef_fast = $(@D)/extract/parasitics/fast_1p32V_m40C.spef
+$(eval $(call group_view_rules,$(group_dir),$(call layout_env,fex_group),$(LAYOUT_DIR)))
+$(eval $(call group_view_rules,$(start_group_dir),$(call start_env,fex_group),$(START_DIR)))
 
 # the placed design against the floorplan and scan targets
-layout-check: $(group_dir)/placed.odb $(top_dir)/placed.odb
+layout-check: $(start_group_dir)/placed.odb $(start_top_dir)/placed.odb
 	status=0; for level in $(LAYOUT_LEVELS); do \
-	  python3 scripts/check_floorplan.py --settings flow/settings/$$level.tcl --def $(LAYOUT_DIR)/$$level/placed.def \
-	    $(foreach lef,$(lefs_noatak_fex),--lef $(lef)) || status=1; \
+	  python3 scripts/check_floorplan.py --settings flow/settings/$$level.tcl --def $(START_DIR)/$$level/placed.def \
+	    $(foreach lef,$(start_lefs_noatak_fex),--lef $(lef)) || status=1; \
 	done; exit $$status
 
 # the same check must refuse a copy of the placed partition with its first memory turned upside down
-layout-check-bad: $(group_dir)/placed.odb
-	sed -E '0,/(RM_IHPSG13_\S+ \+ FIXED \( [0-9]+ [0-9]+ \)) N ;/s//\1 S ;/' $(group_dir)/placed.def > $(group_dir)/turned.def
-	python3 scripts/check_floorplan.py --settings flow/settings/fex_group.tcl --def $(group_dir)/turned.def \
-	  $(foreach lef,$(layout_lefs),--lef $(lef)) > $(group_dir)/turned.log 2>&1; status=$$?; \
-	  grep FAIL $(group_dir)/turned.log; \
-	  if [ $$status -eq 0 ] || ! grep -q "FAIL  macro .* fixed in R0 or MX" $(group_dir)/turned.log; then \
+layout-check-bad: $(start_group_dir)/placed.odb
+	sed -E '0,/(RM_IHPSG13_\S+ \+ FIXED \( [0-9]+ [0-9]+ \)) N ;/s//\1 S ;/' $(start_group_dir)/placed.def > $(start_group_dir)/turned.def
+	python3 scripts/check_floorplan.py --settings flow/settings/fex_group.tcl --def $(start_group_dir)/turned.def \
+	  $(foreach lef,$(layout_lefs),--lef $(lef)) > $(start_group_dir)/turned.log 2>&1; status=$$?; \
+	  grep FAIL $(start_group_dir)/turned.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "FAIL  macro .* fixed in R0 or MX" $(start_group_dir)/turned.log; then \
 	    echo "layout-check-bad: the turned memory was not refused"; exit 1; fi
 
 # pictures of the placed levels
@@ -177,7 +206,7 @@ layout-figures: $(group_dir)/final.odb $(top_dir)/final.odb
 	done
 
 # constraints and taps of each placed level, the top with the partition's views at every corner
-layout-early: $(group_dir)/placed.odb $(top_dir)/placed.odb $(group_views)
+layout-early: $(start_group_dir)/placed.odb $(start_top_dir)/placed.odb $(start_group_views)
 	status=0; for level in $(LAYOUT_LEVELS); do \
-	  signoff run signoff/$$level.toml --early $(LAYOUT_DIR)/$$level/placed.def --out build/signoff/early-$$level || status=1; \
+	  signoff run signoff/$$level.toml --early $(START_DIR)/$$level/placed.def --out build/signoff/early-$$level || status=1; \
 	done; exit $$status

@@ -250,6 +250,7 @@ def main():
     parser.add_argument("--scan-in", default="test_scan_in")
     parser.add_argument("--scan-out", default="test_scan_out")
     parser.add_argument("--scan-enable", default="test_scan_en")
+    parser.add_argument("--spare", help="spare flops, whose clock and data are tied and which are on no chain")
     parser.add_argument("--lengths", help="write the chain lengths as a SystemVerilog include")
     parser.add_argument("--offset", type=int, default=0, help="added to every written length")
     args = parser.parse_args()
@@ -277,6 +278,10 @@ def main():
         # every flop a scan flop
         flops = {i for i, m in netlist.masters.items() if is_scan_flop(lef, m)}
         plain = sorted(i for i, m in netlist.masters.items() if is_plain_flop(lef, m))
+        if args.spare:
+            spares = [i for i in plain if fnmatch.fnmatchcase(i, args.spare)]
+            plain = [i for i in plain if i not in spares]
+            report.item(True, f"{args.top}: {len(spares)} spare flops ({args.spare}) left off the chains, their clocks tied")
         report.item(bool(flops) and not plain, f"{args.top}: {len(flops)} scan flops, {len(plain)} plain flops"
                     + (f" such as {plain[0]}" if plain else ""))
 

@@ -1,10 +1,14 @@
 include = ["signoff/fex_group.limits.toml", "signoff/fex_group_coverage.toml"]
 design = "designs/fex_group.json"
 
+[vars]
+# release 1.0's rebuilt partition, which release 1.1 starts from, is read from build/start
+layout = "build/layout"
+
 [files]
 synth = "build/synth/fex_group/synth.v"
-def = "build/layout/fex_group/final.def"
-gds = "build/layout/fex_group/fex_group.gds"
+def = "$layout/fex_group/final.def"
+gds = "$layout/fex_group/fex_group.gds"
 
 # port budgets, derived from the top's
 [[timing.port]]
@@ -76,3 +80,11 @@ reason = "test inputs follow top-level pins that change only between test modes"
 what = "unread_input"
 names = ["raw_req_ring"]
 reason = "the ring select of a raw request picks one of STRIPS / 2 ring buffers; with STRIPS = 2 a group has one ring, and the port stays so that the top's interface is the same for every STRIPS"
+
+# Release 1.1 is an ECO on release 1.0's routed partition, which only adds
+# spare cells with their tie cells on sites that fillers held.
+[frozen]
+start = "build/start/fex_group/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = ["spare_*"]
+reason = "spare_* are the spare cells and their tie cells: new cells that drive nothing, and spare flops whose clocks are tied and which are on no clock tree"

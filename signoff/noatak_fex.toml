@@ -1,4 +1,5 @@
-include = ["signoff/noatak_fex.limits.toml", "signoff/noatak_fex_coverage.toml", "signoff/noatak_fex_power.toml"]
+include = ["signoff/noatak_fex.limits.toml", "signoff/noatak_fex_coverage.toml", "signoff/noatak_fex_power.toml",
+  "signoff/noatak_fex_frozen.toml"]
 design = "designs/noatak_fex.json"
 
 [files]

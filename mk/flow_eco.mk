@@ -1,0 +1,83 @@
+# Release 1.1: an ECO on release 1.0's routed layouts. Each level starts
+# from its 1.0 database, rebuilt in $(START_DIR) and checked against the
+# checksums of route-13; the top takes the resynthesized read path, both
+# levels take spare cells, and the router's repair ends the stage.
+START_SUMS := runs/route-13.sha256
+eco_lefs_fex_group := $(layout_lefs)
+eco_lefs_noatak_fex := $(layout_lefs) $(start_group_dir)/fex_group.lef
+eco_inputs_fex_group :=
+eco_inputs_noatak_fex := $(TOP_NETLIST) $(start_group_dir)/fex_group.lef
+
+TARGETS += eco-start-check
+
+.PHONY: eco-start-check
+eco-start-check: $(start_group_dir)/final.odb $(start_top_dir)/final.odb
+	sha256sum --check --strict $(START_SUMS)
+
+# the top's patch from the resynthesized netlist
+eco_patch_fex_group :=
+define eco_patch_noatak_fex
+	python3 scripts/eco_patch.py --new $(TOP_NETLIST) --start $(start_top_dir)/final.v --def $(start_top_dir)/final.def \
+	  $(foreach lef,$(eco_lefs_noatak_fex),--lef $(lef)) --tcl $(top_dir)/eco_patch.tcl --report $(top_dir)/eco_patch.json \
+	  --places $(top_dir)/eco_patch_places.json --frozen $(top_dir)/eco_frozen.toml
+	cmp $(top_dir)/eco_frozen.toml signoff/noatak_fex_frozen.toml \
+	  || { echo "eco: signoff/noatak_fex_frozen.toml differs from the patch's list, $(top_dir)/eco_frozen.toml"; exit 1; }
+endef
+eco_patch_env_fex_group :=
+eco_patch_env_noatak_fex := ECO_PATCH=$(top_dir)/eco_patch.tcl
+eco_places_fex_group :=
+eco_places_noatak_fex := --patch-places $(top_dir)/eco_patch_places.json
+
+define eco_level
+$(LAYOUT_DIR)/$(1)/eco.sum: $(START_DIR)/$(1)/final.odb $(eco_inputs_$(1)) layout-sums
+	@$$(call content_sum,$$@,$(START_DIR)/$(1)/final.def $(START_DIR)/$(1)/final.v $(START_SUMS) $(eco_inputs_$(1)) \
+	  $(sdc_$(1)) flow/settings/$(1).tcl flow/eco.tcl scripts/eco_patch.py scripts/eco_place.py $(ROUTE_HOOK) $(layout_scripts))
+
+$(LAYOUT_DIR)/$(1)/routed.odb: $(LAYOUT_DIR)/$(1)/eco.sum
+	grep -F " $(START_DIR)/$(1)/" $(START_SUMS) | sha256sum --check --strict > $$(@D)/start_check.log 2>&1 \
+	  || { cat $$(@D)/start_check.log; echo "eco: the rebuilt start of $(1) is not route-13"; exit 1; }
+	cp $(START_DIR)/$(1)/scan_chains.json $$(@D)/scan_chains.json
+	$(eco_patch_$(1))
+	python3 scripts/eco_place.py --def $(START_DIR)/$(1)/final.def $(foreach lef,$(eco_lefs_$(1)),--lef $(lef)) \
+	  --level $(1) $(eco_places_$(1)) --tcl $$(@D)/eco_place.tcl --report $$(@D)/eco_place.json
+	$(call layout_env,$(1)) $(start_block_env_$(1)) ECO_START=$(START_DIR)/$(1)/final.odb ECO_PLACE=$$(@D)/eco_place.tcl $(eco_patch_env_$(1)) \
+	  $$(call layout_tool,flow/eco.tcl,$$(@D)/eco.log)
+
+$(LAYOUT_DIR)/$(1)/final.sum: $(LAYOUT_DIR)/$(1)/routed.odb $(views_$(1)) layout-sums
+	@$$(call content_sum,$$@,$(LAYOUT_DIR)/$(1)/routed.odb $(views_$(1)) $(sdc_$(1)) flow/settings/$(1).tcl \
+	  flow/final.tcl $(ECO_FROZEN_HOOK) $(layout_scripts))
+
+$(LAYOUT_DIR)/$(1)/final.odb: $(LAYOUT_DIR)/$(1)/final.sum
+	$(call layout_env,$(1)) ECO_HOOK=$(ECO_FROZEN_HOOK) $$(call layout_tool,flow/final.tcl,$$(@D)/final.log)
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call eco_level,$(level))))
+
+# The chip keeps release 1.0's abstracts: the handed-over LEF of each level
+# must have 1.0's outline and pins, and a change of obstructions is listed.
+LEF_CHECK_DIR := build/checks/lef
+handed_lef = $(HANDOFF_DIR)/$(1)/$(1).lef
+
+TARGETS += lef-compare lef-compare-bad
+
+.PHONY: lef-compare lef-compare-bad
+
+$(start_top_dir)/noatak_fex.lef: $(start_top_dir)/final.odb flow/abstract_lef.tcl
+	$(call start_env,noatak_fex) $(call layout_tool,flow/abstract_lef.tcl,$(start_top_dir)/abstract_lef.log)
+
+lef-compare: $(start_group_dir)/fex_group.lef $(start_top_dir)/noatak_fex.lef $(call handed_lef,fex_group) $(call handed_lef,noatak_fex)
+	mkdir -p $(LEF_CHECK_DIR)
+	status=0; for level in $(LAYOUT_LEVELS); do \
+	  python3 scripts/lef_compare.py $(START_DIR)/$$level/$$level.lef $(HANDOFF_DIR)/$$level/$$level.lef \
+	    > $(LEF_CHECK_DIR)/$$level.txt || status=1; cat $(LEF_CHECK_DIR)/$$level.txt; \
+	done; exit $$status
+
+# the same comparison must refuse a copy of the partition's abstract with one pin moved by a track
+lef-compare-bad: $(start_group_dir)/fex_group.lef $(call handed_lef,fex_group)
+	mkdir -p $(LEF_CHECK_DIR)
+	awk '/^  PIN / && !done {pin=1} pin && $$1 == "RECT" && !done {$$2 = $$2 + 0.48; $$4 = $$4 + 0.48; done=1} {print}' \
+	  $(call handed_lef,fex_group) > $(LEF_CHECK_DIR)/moved_pin.lef
+	! cmp -s $(LEF_CHECK_DIR)/moved_pin.lef $(call handed_lef,fex_group) || { echo "lef-compare-bad: no pin was moved"; exit 1; }
+	python3 scripts/lef_compare.py $(start_group_dir)/fex_group.lef $(LEF_CHECK_DIR)/moved_pin.lef > $(LEF_CHECK_DIR)/moved_pin.txt; \
+	  status=$$?; grep FAIL $(LEF_CHECK_DIR)/moved_pin.txt; \
+	  if [ $$status -eq 0 ] || ! grep -q "FAIL  fex_group: 1 pins with other shapes" $(LEF_CHECK_DIR)/moved_pin.txt; then \
+	    echo "lef-compare-bad: the moved pin was not refused"; exit 1; fi

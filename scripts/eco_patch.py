@@ -1,0 +1,306 @@
+#!/usr/bin/env python3
+"""Functional patch of a routed level from a new synthesized netlist.
+
+The registers whose fan-in reaches a cell that the routed design lacks (the
+new tie cells) are the changed ones. Their data cones are copied from the
+new netlist into the routed design, their data pins are moved onto the
+copies, and the old cone cells that then drive nothing are removed. The
+result is a script of database edits, a placement near the cells that each
+new cell connects to, and a report.
+"""
+
+import argparse
+import json
+import re
+import sys
+
+from readers import read_def, read_lef, read_netlist
+
+SEQUENTIAL = re.compile(r"sg13g2_(s?df|dl|\w*gcp|tie)")
+PREFIX = "eco_1_1_"
+
+
+def is_leaf(master, macros):
+    return bool(SEQUENTIAL.match(master)) or macros.get(master) is None or macros[master].kind != "CORE"
+
+
+def drivers_and_loads(netlist, macros):
+    driver, loads = {}, {}
+    for name, master in netlist.instances.items():
+        pins = macros[master].pins
+        for pin, nets in netlist.pins[name].items():
+            for net in nets:
+                if net is None:
+                    continue
+                if pins.get(pin) == "OUTPUT":
+                    driver[net] = (name, pin)
+                else:
+                    loads.setdefault(net, []).append((name, pin))
+    return driver, loads
+
+
+def single(nets, where):
+    if len(nets) != 1:
+        sys.exit(f"eco_patch: {where} connects {len(nets)} bits, expected one")
+    return nets[0]
+
+
+def cone(netlist, macros, driver, start_net):
+    """Combinational cells behind a net, and the leaf pins where it stops."""
+    cells, leaves, todo, seen = [], set(), [start_net], set()
+    while todo:
+        net = todo.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net not in driver:
+            leaves.add(("PORT", net))
+            continue
+        instance, pin = driver[net]
+        master = netlist.instances[instance]
+        if is_leaf(master, macros):
+            leaves.add((instance, pin))
+            continue
+        cells.append(instance)
+        for input_pin, nets in netlist.pins[instance].items():
+            if macros[master].pins.get(input_pin) != "OUTPUT":
+                todo.extend(net for net in nets if net is not None)
+    return cells, leaves
+
+
+def tcl_name(name):
+    return "{" + name + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--new", required=True, help="resynthesized netlist")
+    parser.add_argument("--start", required=True, help="netlist of the routed start")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the routed start")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--new-cells", default="u_cfg_regs.u_revision.*", help="pattern of the cells that only the new netlist has")
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--places", required=True, help="targets of the new cells, for their placement")
+    parser.add_argument("--frozen", help="the level's [frozen] table for sign-off, with the removed cells")
+    args = parser.parse_args()
+
+    macros = read_lef(args.lef)
+    new = read_netlist(args.new)
+    start = read_netlist(args.start)
+    design = read_def(args.def_file)
+    new_driver, _ = drivers_and_loads(new, macros)
+    start_driver, start_loads = drivers_and_loads(start, macros)
+    new_pattern = re.compile(args.new_cells.replace(".", r"\.").replace("*", ".*").replace("[", r"\[").replace("]", r"\]") + "$")
+
+    # the changed registers: their data cone reaches a new cell
+    added_cells = sorted(name for name in new.instances if new_pattern.match(name))
+    if not added_cells:
+        sys.exit(f"eco_patch: no cell of the new netlist matches {args.new_cells}")
+    for name in added_cells:
+        if name in start.instances:
+            sys.exit(f"eco_patch: {name} is already in the start")
+    changed, copied = {}, []
+    for name, master in sorted(new.instances.items()):
+        if not SEQUENTIAL.match(master) or "D" not in new.pins[name] or master.startswith("sg13g2_tie"):
+            continue
+        data = single(new.pins[name]["D"], f"{name}/D")
+        if data is None:
+            continue
+        cells, leaves = cone(new, macros, new_driver, data)
+        if any(leaf[0] in added_cells for leaf in leaves):
+            if name not in start.instances:
+                sys.exit(f"eco_patch: changed register {name} is not in the start")
+            changed[name] = (data, cells, leaves)
+            copied.extend(cell for cell in cells if cell not in copied)
+    if not changed:
+        sys.exit("eco_patch: no register reaches the new cells")
+
+    # nets of the copy: a leaf takes the start's net at the same pin
+    net_map = {}
+    new_nets = []
+    extra_cells = []
+
+    def leaf_net(leaf, net):
+        instance, pin = leaf
+        if instance == "PORT":
+            if net not in start.ports and net.split("[")[0] not in start.ports:
+                sys.exit(f"eco_patch: leaf {net} is neither a port nor driven in the new netlist")
+            return net
+        if instance in added_cells:
+            return None
+        if instance not in start.instances:
+            sys.exit(f"eco_patch: leaf {instance} is not in the start")
+        nets = start.pins[instance].get(pin)
+        if not nets or nets[0] is None:
+            sys.exit(f"eco_patch: {instance}/{pin} is open in the start")
+        return nets[0]
+
+    for register, (data, cells, leaves) in changed.items():
+        for leaf in leaves:
+            net = leaf[1] if leaf[0] == "PORT" else single(new.pins[leaf[0]][leaf[1]], f"{leaf[0]}/{leaf[1]}")
+            if net in net_map:
+                continue
+            mapped = leaf_net(leaf, net)
+            if mapped is None:
+                mapped = PREFIX + net.replace(".", "_")
+                new_nets.append(mapped)
+            net_map[net] = mapped
+    for cell in copied:
+        for pin, nets in new.pins[cell].items():
+            net = single(nets, f"{cell}/{pin}")
+            if net is not None and net not in net_map:
+                net_map[net] = PREFIX + net.replace(".", "_")
+                new_nets.append(net_map[net])
+    for cell in added_cells:
+        for pin, nets in new.pins[cell].items():
+            net = nets[0]
+            if net is not None and net not in net_map:
+                net_map[net] = PREFIX + net.replace(".", "_")
+                new_nets.append(net_map[net])
+
+    # old cone cells that drive nothing once the data pins move
+    removed, touched = [], set()
+    loads = {net: list(pins) for net, pins in start_loads.items()}
+    for register in changed:
+        old = single(start.pins[register]["D"], f"{register}/D in the start")
+        loads[old] = [load for load in loads.get(old, []) if load != (register, "D")]
+        touched.add(old)
+    todo = [single(start.pins[register]["D"], register) for register in changed]
+    while todo:
+        net = todo.pop()
+        if loads.get(net) or net not in start_driver or net in start.ports:
+            continue
+        instance, _ = start_driver[net]
+        master = start.instances[instance]
+        if is_leaf(master, macros) or instance in removed:
+            continue
+        outputs = [n for pin, nets in start.pins[instance].items() if macros[master].pins.get(pin) == "OUTPUT" for n in nets]
+        if any(loads.get(n) for n in outputs if n is not None):
+            continue
+        removed.append(instance)
+        touched.update(n for n in outputs if n is not None)
+        for pin, nets in start.pins[instance].items():
+            if macros[master].pins.get(pin) == "OUTPUT":
+                continue
+            for input_net in nets:
+                if input_net is None:
+                    continue
+                loads[input_net] = [load for load in loads.get(input_net, []) if load[0] != instance]
+                touched.add(input_net)
+                todo.append(input_net)
+
+    # places: each new cell near the start cells that it connects to
+    position = {name: (c.x, c.y) for name, c in design.components.items()}
+    port_position = {name: (p.x, p.y) for name, p in design.pins.items() if p.x is not None}
+    new_cells = {cell: PREFIX + cell.replace(".", "_") for cell in copied}
+    new_cells.update({cell: cell for cell in added_cells})
+    # Each new cell is pulled to the pins of its nets, the start's fixed and
+    # the new ones where they stand, until the places settle: a quadratic
+    # placement that keeps the copied cones together.
+    net_pins = {}
+    for cell in new_cells:
+        for pin, nets in new.pins[cell].items():
+            if nets[0] is not None:
+                net_pins.setdefault(net_map[nets[0]], []).append(cell)
+    fixed_points = {}
+    for net in net_pins:
+        points = [position[i] for i, _ in start_loads.get(net, []) + ([start_driver[net]] if net in start_driver else [])
+                  if i in position and i not in removed]
+        if net in port_position:
+            points.append(port_position[net])
+        fixed_points[net] = points
+    for register, (data, _, _) in changed.items():
+        fixed_points.setdefault(net_map[data], []).append(position[register])
+    registers = [position[register] for register in changed]
+    centre = (sum(p[0] for p in registers) / len(registers), sum(p[1] for p in registers) / len(registers))
+    placed = {cell: centre for cell in new_cells}
+    cell_nets = {cell: [net_map[nets[0]] for nets in new.pins[cell].values() if nets[0] is not None] for cell in new_cells}
+    for _ in range(200):
+        for cell in new_cells:
+            sum_x = sum_y = weight = 0.0
+            for net in cell_nets[cell]:
+                points = fixed_points.get(net, []) + [placed[m] for m in net_pins[net] if m != cell]
+                if not points:
+                    continue
+                share = 1.0 / len(points)
+                for x, y in points:
+                    sum_x += share * x
+                    sum_y += share * y
+                    weight += share
+            if weight:
+                placed[cell] = (sum_x / weight, sum_y / weight)
+
+    # the open cell of each tie pair goes beside the one in use
+    for cell in added_cells:
+        pair = re.sub(r"u_(high|low)$", "", cell)
+        partner = [other for other in added_cells if other != cell and other.startswith(pair)]
+        if cell not in placed and partner and partner[0] in placed:
+            placed[cell] = placed[partner[0]]
+    for cell in new_cells:
+        if cell not in placed:
+            sys.exit(f"eco_patch: no place found for {cell}")
+
+    units = design.units
+    with open(args.tcl, "w") as out:
+        out.write(f"# generated by scripts/eco_patch.py from {args.new} and {args.start}\n")
+        out.write("set block [ord::get_db_block]\nset db [ord::get_db]\n\n")
+        out.write("# new nets\n")
+        for net in new_nets:
+            out.write(f"odb::dbNet_create $block {tcl_name(net)}\n")
+        out.write("\n# the copied cones and the new cells\n")
+        for cell, name in new_cells.items():
+            master = new.instances[cell]
+            x, y = placed[cell]
+            out.write(f"set inst [odb::dbInst_create $block [$db findMaster {master}] {tcl_name(name)}]\n")
+            out.write(f"$inst setLocation {round(x * units)} {round(y * units)}\n$inst setPlacementStatus PLACED\n")
+            for pin, nets in new.pins[cell].items():
+                if nets[0] is not None:
+                    out.write(f"[$inst findITerm {pin}] connect [$block findNet {tcl_name(net_map[nets[0]])}]\n")
+        out.write("\n# data pins of the changed registers onto the copies\n")
+        for register, (data, _, _) in changed.items():
+            out.write(f"set iterm [[$block findInst {tcl_name(register)}] findITerm D]\n$iterm disconnect\n")
+            out.write(f"$iterm connect [$block findNet {tcl_name(net_map[data])}]\n")
+        out.write("\n# old cone cells that drive nothing now\n")
+        for instance in removed:
+            out.write(f"odb::dbInst_destroy [$block findInst {tcl_name(instance)}]\n")
+        touched.update(net_map[net] for net in net_map)
+        out.write("\nset eco_touched_nets {\n")
+        for net in sorted(touched):
+            out.write(f"  {tcl_name(net)}\n")
+        out.write("}\n")
+        out.write("set eco_new_cells {\n")
+        for name in new_cells.values():
+            out.write(f"  {tcl_name(name)}\n")
+        out.write("}\n")
+
+    report = {
+        "changed_registers": sorted(changed),
+        "cells_added": len(new_cells),
+        "cells_copied": len(copied),
+        "tie_cells_added": len(added_cells),
+        "cells_removed": len(removed),
+        "removed": sorted(removed),
+        "nets_touched": len(touched),
+    }
+    json.dump(report, open(args.report, "w"), indent=1)
+    with open(args.frozen or "/dev/null", "w") as out:
+        out.write(f"# generated by scripts/eco_patch.py from {args.new} and {args.start}\n")
+        out.write(f"[frozen]\nstart = \"{args.def_file}\"\n")
+        out.write("keep = [\"ports\", \"pins\", \"pin_order\", \"outline\", \"placement\", \"clock_tree\"]\n")
+        out.write("except = [\n  \"spare_*\",\n")
+        for instance in sorted(removed):
+            out.write(f"  \"{instance}\",\n")
+        out.write("]\n")
+        out.write("reason = \"spare_* are the spare cells and their tie cells: new cells that drive nothing, and spare flops "
+                  "whose clocks are tied and which are on no clock tree; the other names "
+                  f"are the {len(removed)} cells of the old read path of the changed registers, which drive nothing once "
+                  "the registers take the copied cones\"\n")
+    json.dump({name: [new.instances[cell], round(placed[cell][0], 3), round(placed[cell][1], 3)]
+               for cell, name in new_cells.items()}, open(args.places, "w"), indent=0)
+    print(f"eco_patch: {len(changed)} changed registers, {len(copied)} cone cells copied, "
+          f"{len(added_cells)} new cells, {len(removed)} old cells removed, {len(touched)} nets touched")
+
+
+if __name__ == "__main__":
+    main()
