@@ -22,12 +22,15 @@ bench-build: bench-files
 	  -Mdir $(BENCH_BUILD)/verilator -f $(BENCH_BUILD)/files.f > $(BENCH_BUILD)/verilator.log 2>&1 \
 	  || (tail -n 30 $(BENCH_BUILD)/verilator.log; exit 1)
 
+# $(1) build folder, $(2) run with commas between plusargs, $(3) log
+bench_run = $(1)/verilator/Vnoatak_fex_tb $$(echo +$(2) | sed 's/,/ +/g') +period_ns=6.25 > $(3) 2>&1
+
 bench: bench-build
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_BUILD)/$$run.log; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_BUILD)/verilator/Vnoatak_fex_tb $$(echo +$$run | sed 's/,/ +/g') +period_ns=6.25 > $$log 2>&1; \
+	  $(call bench_run,$(BENCH_BUILD),$$run,$$log); \
 	  end=$$(date +%s.%N); \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  printf '%-28s %6.2f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$$last"; \
