@@ -184,3 +184,8 @@ reason = "test inputs change only between test modes, with both clocks stopped"
 # run; a release leaves them out at this size, as here.
 [decks]
 extra_rules = false
+
+# a one-bit mutant of the REVISION constant must fail the bench
+[[fault]]
+patch = "tests/faults/revision_value.patch"
+fails = "bench"

@@ -23,12 +23,14 @@ module noatak_fex_tb;
   localparam logic [11:0] HITS_WRITTEN = 12'h00B;
   localparam logic [11:0] TRIGGERS = 12'h00C;
   localparam logic [11:0] BIST_PASS = 12'h00D;
+  localparam logic [11:0] REG_REVISION = 12'h00E;
   localparam logic [11:0] CH_BASELINE = 12'h100;
   localparam logic [11:0] CH_HOLD = 12'h101;
   localparam logic [11:0] CH_PEAK = 12'h102;
   localparam logic [11:0] CH_FEATURE = 12'h103;
 
   localparam logic [31:0] ID_VALUE = 32'h4E464558;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0101;
 
   // sizes that follow the package
   localparam logic [3:0] RING_MASK = 4'((1 << RING_BUFFERS) - 1);
@@ -2048,6 +2050,11 @@ module noatak_fex_tb;
     reg_expect(addr, 32'h0, {name, " written with zeros"});
   endtask
 
+  task automatic expect_identity(input string when);
+    reg_expect(REG_ID, ID_VALUE, {"ID ", when});
+    reg_expect(REG_REVISION, REVISION_VALUE, {"REVISION ", when});
+  endtask
+
   task automatic test_registers();
     logic [31:0] value;
     logic [11:0] unmapped [8];
@@ -2056,7 +2063,7 @@ module noatak_fex_tb;
     power_on_reset();
 
     // reset values with the groups off
-    reg_expect(REG_ID, ID_VALUE, "ID");
+    expect_identity("after reset");
     reg_expect(REG_STATUS, 32'd0, "STATUS after reset");
     reg_expect(PWR_STATUS, POWER_OFF, "PWR_STATUS after reset");
     reg_expect(PWR_CTRL, 32'd0, "PWR_CTRL after reset");
@@ -2096,15 +2103,17 @@ module noatak_fex_tb;
 
     // read-only and unmapped words, from a master that lowers its request late
     request_linger = 3;
-    for (int address = 0; address <= 13; address++)
+    for (int address = 0; address <= 14; address++)
       if (address == 0 || address == 2 || address >= 9) begin
         reg_read_word(12'(address), value);
         reg_write_word(12'(address), ~value);
         reg_expect(12'(address), value, $sformatf("read-only register %h after a write", address));
       end
+    reg_write_word(REG_REVISION, 32'hFFFF_FFFF);
+    reg_expect(REG_REVISION, REVISION_VALUE, "REVISION after a write");
     reg_write_word(PWR_STATUS, 32'hFFFF_FFFF);
     reg_expect(PWR_STATUS, POWER_OFF, "PWR_STATUS after a write");
-    unmapped = '{12'h00E, 12'h0FF, CHANNEL_END, 12'h13F, 12'h800, 12'hEFF, 12'hF03, 12'hFFF};
+    unmapped = '{12'h00F, 12'h0FF, CHANNEL_END, 12'h13F, 12'h800, 12'hEFF, 12'hF03, 12'hFFF};
     foreach (unmapped[i]) begin
       reg_write_word(unmapped[i], 32'hFFFF_FFFF);
       reg_expect(unmapped[i], 32'd0, $sformatf("unmapped address %h", unmapped[i]));
@@ -2134,6 +2143,7 @@ module noatak_fex_tb;
     expect_counter(DROPPED_TRIGGERS, 0, "DROPPED_TRIGGERS after the clear");
     expect_counter(TRIGGERS, 0, "TRIGGERS after the clear");
     reg_expect(REG_CTRL, 32'd1, "CTRL after the clear");
+    expect_identity("with the groups up");
     triggers_accepted = 1;
 
     // templates rewritten with the same words while the strips read them
@@ -2141,7 +2151,10 @@ module noatak_fex_tb;
     play_case();
     fork
       wait_case_done(case_info[INFO_LIMIT]);
-      repeat (2) load_templates(template_channels);
+      begin
+        repeat (2) load_templates(template_channels);
+        expect_identity("in a run");
+      end
     join
     end_case();
     expect_no_losses();
@@ -2150,6 +2163,28 @@ module noatak_fex_tb;
     reg_write_word(REG_CTRL, 32'h3);
     expect_counter(HITS_WRITTEN, 0, "HITS_WRITTEN after the clear");
     expect_counter(TRIGGERS, 0, "TRIGGERS after the clear");
+
+    // identity words in BIST, with the groups off and across each reset
+    fork
+      run_bist(1'b0, ALL_PASS, "groups up");
+      begin
+        wait_core_cycles(400);
+        expect_identity("in BIST");
+      end
+    join
+    expect_identity("after BIST");
+    power_down_groups();
+    expect_identity("with the groups off");
+    fork
+      core_reset_pulse(CORE_RESET_NS);
+      begin
+        wait (rst_core_n === 1'b0);
+        reg_expect(REG_REVISION, REVISION_VALUE, "REVISION read across rst_core_n");
+      end
+    join
+    expect_identity("after rst_core_n");
+    hk_reset_pulse(HK_RESET_NS);
+    expect_identity("after rst_hk_n");
   endtask
 
   function automatic logic [31:0] channel_mask(logic [1:0] offset);

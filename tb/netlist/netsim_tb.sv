@@ -22,8 +22,10 @@ module netsim_tb;
   localparam logic [11:0] TPL_VALID = 12'h008;
   localparam logic [11:0] DROPPED_TRIGGERS = 12'h00A;
   localparam logic [11:0] BIST_PASS = 12'h00D;
+  localparam logic [11:0] REG_REVISION = 12'h00E;
 
   localparam logic [31:0] ID_VALUE = 32'h4E464558;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0101;
   localparam logic [31:0] POWER_ON = 32'h0C;
   localparam logic [31:0] POWER_OFF = 32'h30;
   localparam logic [31:0] ALL_PASS = 32'h3FFF;
@@ -829,6 +831,7 @@ module netsim_tb;
     outputs_armed = 1'b1;
     apply_fault();
     reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_REVISION, REVISION_VALUE, "REVISION");
     check(groups_forced, "groups not forced after power-on");
     wait_core_cycles(400);
 
@@ -934,6 +937,7 @@ module netsim_tb;
     drive_idle_inputs();
     wait_core_cycles(500);
     reg_expect(REG_ID, ID_VALUE, "ID after reset");
+    reg_expect(REG_REVISION, REVISION_VALUE, "REVISION after reset");
     reg_expect(PWR_STATUS, POWER_OFF, "PWR_STATUS after reset");
     wait_core_cycles(100);
   endtask
