@@ -86,7 +86,7 @@ if {[info exists ::env(ECO_PATCH)]} {
   remove_fillers
   estimate_parasitics -placement
   repair_design
-  repair_timing -setup
+  repair_timing -setup -skip_buffer_removal
   foreach object $held {
     $object setDoNotTouch 0
   }

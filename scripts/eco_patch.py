@@ -18,6 +18,7 @@ from readers import read_def, read_lef, read_netlist
 
 SEQUENTIAL = re.compile(r"sg13g2_(s?df|dl|\w*gcp|tie)")
 PREFIX = "eco_1_1_"
+TAP = "sg13g2_buf_2"
 
 
 def is_leaf(master, macros):
@@ -70,6 +71,15 @@ def cone(netlist, macros, driver, start_net):
 
 def tcl_name(name):
     return "{" + name + "}"
+
+
+def new_net_name(net):
+    return PREFIX + re.sub(r"[.\[\]]", "_", net)
+
+
+def db_name(name):
+    """The database holds brackets inside a name escaped, as the netlist reader stores them."""
+    return name.replace("[", "\\[").replace("]", "\\]")
 
 
 def main():
@@ -136,6 +146,10 @@ def main():
             sys.exit(f"eco_patch: {instance}/{pin} is open in the start")
         return nets[0]
 
+    # A start net that feeds a copied cone does so through a tap buffer beside
+    # its driver, so that the start's paths on that net see one more pin and
+    # not the patch's wires.
+    taps = {}
     for register, (data, cells, leaves) in changed.items():
         for leaf in leaves:
             net = leaf[1] if leaf[0] == "PORT" else single(new.pins[leaf[0]][leaf[1]], f"{leaf[0]}/{leaf[1]}")
@@ -143,20 +157,25 @@ def main():
                 continue
             mapped = leaf_net(leaf, net)
             if mapped is None:
-                mapped = PREFIX + net.replace(".", "_")
+                mapped = new_net_name(net)
                 new_nets.append(mapped)
+            else:
+                tap = f"{PREFIX}tap_{len(taps)}"
+                taps[tap] = (mapped, tap)
+                new_nets.append(tap)
+                mapped = tap
             net_map[net] = mapped
     for cell in copied:
         for pin, nets in new.pins[cell].items():
             net = single(nets, f"{cell}/{pin}")
             if net is not None and net not in net_map:
-                net_map[net] = PREFIX + net.replace(".", "_")
+                net_map[net] = new_net_name(net)
                 new_nets.append(net_map[net])
     for cell in added_cells:
         for pin, nets in new.pins[cell].items():
             net = nets[0]
             if net is not None and net not in net_map:
-                net_map[net] = PREFIX + net.replace(".", "_")
+                net_map[net] = new_net_name(net)
                 new_nets.append(net_map[net])
 
     # old cone cells that drive nothing once the data pins move
@@ -197,21 +216,25 @@ def main():
     new_cells.update({cell: cell for cell in added_cells})
     # Each new cell is pulled to the pins of its nets, the start's fixed and
     # the new ones where they stand, until the places settle: a quadratic
-    # placement that keeps the copied cones together.
+    # placement that keeps the copied cones together between their sources
+    # and the changed registers. A tapped net counts at its tap buffer.
     net_pins = {}
     for cell in new_cells:
         for pin, nets in new.pins[cell].items():
             if nets[0] is not None:
                 net_pins.setdefault(net_map[nets[0]], []).append(cell)
     fixed_points = {}
-    for net in net_pins:
-        points = [position[i] for i, _ in start_loads.get(net, []) + ([start_driver[net]] if net in start_driver else [])
-                  if i in position and i not in removed]
-        if net in port_position:
-            points.append(port_position[net])
-        fixed_points[net] = points
     for register, (data, _, _) in changed.items():
         fixed_points.setdefault(net_map[data], []).append(position[register])
+    tap_places = {}
+    for tap, (start_net, tap_net) in taps.items():
+        if start_net in start_driver and start_driver[start_net][0] in position:
+            tap_places[tap] = position[start_driver[start_net][0]]
+        elif start_net in port_position:
+            tap_places[tap] = port_position[start_net]
+        else:
+            sys.exit(f"eco_patch: no driver place for the tapped net {start_net}")
+        fixed_points.setdefault(tap_net, []).append(tap_places[tap])
     registers = [position[register] for register in changed]
     centre = (sum(p[0] for p in registers) / len(registers), sum(p[1] for p in registers) / len(registers))
     placed = {cell: centre for cell in new_cells}
@@ -252,11 +275,18 @@ def main():
         for cell, name in new_cells.items():
             master = new.instances[cell]
             x, y = placed[cell]
-            out.write(f"set inst [odb::dbInst_create $block [$db findMaster {master}] {tcl_name(name)}]\n")
+            out.write(f"set inst [odb::dbInst_create $block [$db findMaster {master}] {tcl_name(db_name(name))}]\n")
             out.write(f"$inst setLocation {round(x * units)} {round(y * units)}\n$inst setPlacementStatus PLACED\n")
             for pin, nets in new.pins[cell].items():
                 if nets[0] is not None:
                     out.write(f"[$inst findITerm {pin}] connect [$block findNet {tcl_name(net_map[nets[0]])}]\n")
+        out.write("\n# tap buffers of the start nets that feed the copies\n")
+        for tap, (start_net, tap_net) in taps.items():
+            x, y = tap_places[tap]
+            out.write(f"set inst [odb::dbInst_create $block [$db findMaster {TAP}] {tap}]\n")
+            out.write(f"$inst setLocation {round(x * units)} {round(y * units)}\n$inst setPlacementStatus PLACED\n")
+            out.write(f"[$inst findITerm A] connect [$block findNet {tcl_name(start_net)}]\n")
+            out.write(f"[$inst findITerm X] connect [$block findNet {tcl_name(tap_net)}]\n")
         out.write("\n# data pins of the changed registers onto the copies\n")
         for register, (data, _, _) in changed.items():
             out.write(f"set iterm [[$block findInst {tcl_name(register)}] findITerm D]\n$iterm disconnect\n")
@@ -270,13 +300,14 @@ def main():
             out.write(f"  {tcl_name(net)}\n")
         out.write("}\n")
         out.write("set eco_new_cells {\n")
-        for name in new_cells.values():
-            out.write(f"  {tcl_name(name)}\n")
+        for name in list(new_cells.values()) + list(taps):
+            out.write(f"  {tcl_name(db_name(name))}\n")
         out.write("}\n")
 
     report = {
         "changed_registers": sorted(changed),
-        "cells_added": len(new_cells),
+        "cells_added": len(new_cells) + len(taps),
+        "tap_buffers": len(taps),
         "cells_copied": len(copied),
         "tie_cells_added": len(added_cells),
         "cells_removed": len(removed),
@@ -296,9 +327,11 @@ def main():
                   "whose clocks are tied and which are on no clock tree; the other names "
                   f"are the {len(removed)} cells of the old read path of the changed registers, which drive nothing once "
                   "the registers take the copied cones\"\n")
-    json.dump({name: [new.instances[cell], round(placed[cell][0], 3), round(placed[cell][1], 3)]
-               for cell, name in new_cells.items()}, open(args.places, "w"), indent=0)
-    print(f"eco_patch: {len(changed)} changed registers, {len(copied)} cone cells copied, "
+    places = {db_name(name): [new.instances[cell], round(placed[cell][0], 3), round(placed[cell][1], 3)]
+              for cell, name in new_cells.items()}
+    places.update({tap: [TAP, round(x, 3), round(y, 3)] for tap, (x, y) in tap_places.items()})
+    json.dump(places, open(args.places, "w"), indent=0)
+    print(f"eco_patch: {len(changed)} changed registers, {len(copied)} cone cells copied, {len(taps)} tap buffers, "
           f"{len(added_cells)} new cells, {len(removed)} old cells removed, {len(touched)} nets touched")
 
 
