@@ -1,6 +1,7 @@
 # The router's repair after an ECO. The cells of the start are locked, so
 # only the ECO's own cells and new buffers are sized or placed, and the
-# repair mends what the ECO broke instead of reaching for the start's margins.
+# repair mends what the ECO broke instead of reaching for the start's
+# margins. Aimed at 0.2 ns, it stopped after its first round short of it.
 set block [ord::get_db_block]
 set new_cells [split [string trim [read [open $::env(FLOW_DIR)/eco_new_cells.txt]]] \n]
 set locked {}
