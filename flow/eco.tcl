@@ -108,6 +108,24 @@ foreach net [$block getNets] {
 }
 puts "eco: wires of $rerouted nets with other pins destroyed"
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/eco_congestion.rpt {*}$GLOBAL_ROUTE_ARGS
+
+# The patch's cells again on the global routes, which see the long wires
+# that the placement's estimate missed, with the same cells and nets held.
+if {[info exists ::env(ECO_PATCH)]} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+  repair_design
+  repair_timing -setup -skip_buffer_removal
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  detailed_placement
+  check_placement
+  global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/eco_congestion.rpt {*}$GLOBAL_ROUTE_ARGS
+}
 write_db $::env(FLOW_DIR)/eco_global_route.odb
 
 detailed_route -output_drc $::env(FLOW_DIR)/eco_route.drc.rpt -droute_end_iter 64 -verbose 1

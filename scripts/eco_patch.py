@@ -161,9 +161,9 @@ def main():
                 new_nets.append(mapped)
             else:
                 tap = f"{PREFIX}tap_{len(taps)}"
-                taps[tap] = (mapped, tap)
-                new_nets.append(tap)
-                mapped = tap
+                taps[tap] = (mapped, f"{tap}_out")
+                new_nets.append(f"{tap}_out")
+                mapped = f"{tap}_out"
             net_map[net] = mapped
     for cell in copied:
         for pin, nets in new.pins[cell].items():
