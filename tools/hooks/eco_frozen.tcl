@@ -1,7 +1,8 @@
 # The router's repair after an ECO. The cells of the start are locked, so
 # only the ECO's own cells and new buffers are sized or placed, and the
 # repair mends what the ECO broke instead of reaching for the start's
-# margins. Aimed at 0.2 ns, it stopped after its first round short of it.
+# margins. Like the top's own routed repair it takes any gain, since it
+# stopped once after a first round that left the patch 0.31 ns short.
 set block [ord::get_db_block]
 set new_cells [split [string trim [read [open $::env(FLOW_DIR)/eco_new_cells.txt]]] \n]
 set locked {}
@@ -15,7 +16,7 @@ foreach inst [$block getInsts] {
 
 repair_routed_timing -setup_margin 0 -hold_margin $ECO_HOLD_MARGIN \
   -extract_args [list -ext_model_file $rules] -route_args {-verbose 0} \
-  -design_args [list -cap_margin $ECO_LIMIT_MARGIN -slew_margin $ECO_LIMIT_MARGIN]
+  -design_args [list -cap_margin $ECO_LIMIT_MARGIN -slew_margin $ECO_LIMIT_MARGIN] -all_gains
 
 foreach inst $locked {
   $inst setPlacementStatus PLACED
