@@ -6,8 +6,9 @@ working concrete cases through it. Findings R1 to R16 came from that
 review. Findings C1 to C6 were found afterwards by reading the plan and the
 requirements, and each of them held for the plan as written. Finding C7
 came from a run of the top-level testbench after the RTL freeze, and C8
-from the first flat timing run of both levels (flat-1). Every fix
-below is in the specification. Bench runs are plusargs of the top-level
+from the first flat timing run of both levels (flat-1). Findings C9 and
+C10 concern the releases after 1.0 and are fixed in release 1.1. Every
+fix below is in the specification. Bench runs are plusargs of the top-level
 testbench (``+test=NAME``). Synthesis and layout runs are named by their run
 record (synth-2, route-7), and the placed-design check is the floorplan and
 scan check that runs on every placed level.
@@ -258,6 +259,29 @@ scan check that runs on every placed level.
        the long nets (cut every 400 um). The view is written from sign-off's
        extraction of the routed partition, one corner a session.
      - flat timing (flat-4), ``make flat-boundary``
+   * - C9
+     - ``ID`` reads 0x4E464558 in every release, and no other register
+       holds a release number, so the chip's software cannot tell which
+       release of the block it talks to.
+     - minor
+     - ``REVISION`` at core address 0x00E holds the major release in bits
+       15:8 and the minor in bits 7:0, and reads 0x00000101 in release
+       1.1. Its bits come from pairs of tie cells, so a later release
+       changes it in metal alone.
+     - bench run ``registers`` and the netlist runs ``reset`` and ``power``,
+       with the sign-off fault that changes one bit of the constant
+   * - C10
+     - Neither level holds spare cells, so any logic fix after release 1.0,
+       even of one gate, changes the base layers and needs every mask
+       again.
+     - serious
+     - Both levels hold clusters of spare cells on a grid of at most
+       200 um, one of each kind in every cluster, with single spares added
+       where a placed cell was still farther than 150 um from one, so that
+       a later fix can be made in metal.
+     - the ECO stage's own reach check (``eco_place.json``, farthest cell
+       149.6 um in the partition and 147.4 um at the top) and the
+       sign-off's frozen check
 
 The review also found the partition's clock and reset pins listed on the
 south edge. They are on the north edge.

@@ -426,6 +426,10 @@ gives 0 and writing one has no effect. Fields not listed read 0.
      - BIST_PASS
      - RO
      - 3g + 2 to 3g for group g (templates of strips 0 and 1 in 3g and 3g + 1, its ring buffer in 3g + 2), 12 and 13 hit buffer (bits 31 to 0, then 63 to 32)
+   * - 0x00E
+     - REVISION
+     - RO
+     - 15:8 major release, 7:0 minor release (0x00000101 in release 1.1)
    * - 0x100 + 4c
      - CH_BASELINE
      - RW
@@ -448,9 +452,14 @@ resets to 0 unless stated.
 
 ``PWR_CTRL`` and ``PWR_RAMP`` reset only while ``rst_core_n`` and
 ``rst_hk_n`` are low together, and ``PWR_STATUS`` follows the sequencer.
-The core registers reset with ``rst_core_n``. ``TPL_VALID`` is also held
+The core registers reset with ``rst_core_n``. ``ID`` and ``REVISION``
+hold constants that do not depend on reset. ``TPL_VALID`` is also held
 at 0 while the group reset is requested and while BIST mode lasts, and a
 write of 1 to ``CTRL`` bit 1 clears the four counters.
+
+``ID`` reads the same in every release of the block, and ``REVISION``
+tells software which release it talks to. It is read like ``ID``, with
+the same timing.
 
 .. list-table:: Sequencer states in ``PWR_STATUS`` bits 2:0
    :header-rows: 1
@@ -766,8 +775,8 @@ memory address or one port in the same cycle or the same step.
      - the clear wins, and the write has no effect while it lasts
    * - write of 1 to ``CTRL`` bit 1 in a cycle in which a counter counts
      - the counters read 0 afterwards, and the count is lost
-   * - write to a counter, ``STATUS``, ``BIST_PASS``, ``ID`` or
-       ``PWR_STATUS``
+   * - write to a counter, ``STATUS``, ``BIST_PASS``, ``ID``,
+       ``REVISION`` or ``PWR_STATUS``
      - acknowledged, no effect
    * - read of a counter or status in the cycle in which it changes
      - the value before the change

@@ -46,8 +46,9 @@ Units
 
 Every SRAM, clock gate and synchronizer is used through its wrapper
 (``sram_1p_64x64``, ``sram_2p_256x32``, ``clock_gate``, ``sync_2ff``,
-``reset_sync``). The cycle budget gives the rate or loop that the unit must
-close at 6.25 ns.
+``reset_sync``), and so are the tie cells of ``REVISION``
+(``revision_ties``). The cycle budget gives the rate or loop that the unit
+must close at 6.25 ns.
 
 .. list-table::
    :header-rows: 1
@@ -118,6 +119,11 @@ close at 6.25 ns.
      - configuration and status registers, template write assembly
      -
      - one access per handshake
+   * - top
+     - ``revision_ties``
+     - tie-cell pairs that hold the bits of ``REVISION``, inside ``cfg_regs``
+     -
+     - none, the value is constant
    * - top
      - ``reg_port``
      - four-phase port, housekeeping registers, handshake to ``clk_core``
@@ -584,6 +590,137 @@ where flat timing of both levels found setup paths that the top's own run
 had passed (flat-1). The repeaters that meet the bound stand at most
 400 um apart.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.1 both levels carry spare cells, so that a later logic fix
+can be made in metal alone. A cluster of one spare of each kind stands in
+every tile of a grid of at most 200 um pitch over the level's core that
+holds placed cells, at the tile's centre or on the free sites nearest it.
+Where a placed cell is still farther than 150 um from a spare of some kind,
+a single spare of that kind is added beside it. No placed cell is then
+farther than 150 um from a spare of each kind.
+
+Every spare has a tie-high cell of its own beside it, which holds all its
+inputs high on the level's own supply (VDD_SW in the partitions, VDD_AON at
+the top). The spare outputs are left open. The spare flop's clock is tied
+like its other inputs and is not on the clock tree, and the flop is on no
+scan chain. Spares, their tie cells and the tie nets are dont_touch, and
+every name starts with ``spare_``.
+
+Inverters and buffers serve polarity and drive fixes and hold repair. A
+NAND2 or a NOR2 builds any two-input function. The AND-OR-invert gives a
+gated term or a mux-like fix in one cell, the MUX2 a select, and the flop
+with asynchronous reset a retimed or added state bit.
+
+The spares are placed by a script on sites that fillers held in release
+1.0, and no cell of release 1.0 moves. They take 1.1% of the partition's
+cell area, which brings its utilization from 62.3% to 63.0%, and 1.7% of
+the top's. The top needs more for its area because its cells are spread
+thinly along the 5.5 mm strip, and the 150 um reach sets the number of
+clusters there.
+
+.. list-table:: Spare cells (release-1.1 layout)
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - ``fex_group``
+     - ``noatak_fex``
+   * - inverter
+     - ``sg13g2_inv_2``
+     - 28
+     - 65
+   * - buffer
+     - ``sg13g2_buf_2``
+     - 30
+     - 65
+   * - NAND2
+     - ``sg13g2_nand2_1``
+     - 32
+     - 65
+   * - NOR2
+     - ``sg13g2_nor2_1``
+     - 30
+     - 65
+   * - AND-OR-invert
+     - ``sg13g2_a21oi_1``
+     - 34
+     - 65
+   * - MUX2
+     - ``sg13g2_mux2_1``
+     - 33
+     - 66
+   * - flop with asynchronous reset
+     - ``sg13g2_dfrbpq_1``
+     - 39
+     - 65
+   * - tie-high, one for each spare
+     - ``sg13g2_tiehi``
+     - 226
+     - 456
+   * - clusters on the grid, and single spares added for reach
+     -
+     - 28 and 30
+     - 65 and 1
+   * - area of spares and their tie cells
+     -
+     - 5,383 um2
+     - 10,286 um2
+   * - farthest placed cell from a spare of some kind
+     -
+     - 149.6 um
+     - 147.4 um
+
+Revision ties
+~~~~~~~~~~~~~
+
+``REVISION`` takes its value from ``revision_ties``
+(``u_cfg_regs.u_revision``), whose parameter ``VALUE`` is the
+``REVISION_VALUE`` of ``cfg_regs``. For each of the 16 bits the wrapper
+holds a pair of tie cells side by side, ``g_bit[i].u_high``
+(``sg13g2_tiehi``) and ``g_bit[i].u_low`` (``sg13g2_tielo``). The bit is
+wired to the cell that ``VALUE`` names, and the other cell of the pair is
+kept with its output open. Synthesis and layout keep every pair
+(dont_touch).
+
+A later release changes a bit in metal alone, by moving the bit's net from
+the output pin of one cell of its pair to that of the other (``L_HI`` of
+``u_high``, ``L_LO`` of ``u_low``). The two cells abut in one row, 1.92 um
+apart, and the router reaches each bit's pin with a Via1 from Metal2. So
+only the bit net's connection at the pins is redrawn: its Via1 moves from
+one Metal1 output pin to the other, and its Metal2 stub is lengthened by
+the 1.92 um between them, with any Metal1 patch that the router left at
+the pin. No base layer changes, which includes active, poly, contacts and
+the Metal1 inside the cells, and no layer above Metal2.
+
+A change from 0x0101 to 0x0102, for example, moves bit 0 from ``L_HI`` of
+``g_bit[0].u_high`` to ``L_LO`` of ``g_bit[0].u_low``, and bit 1 from
+``L_LO`` of ``g_bit[1].u_low`` to ``L_HI`` of ``g_bit[1].u_high``.
+
+Release 1.1 layout
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is an engineering change on the routed layouts of release 1.0,
+and its stages are scripted under make. Both levels start from release
+1.0's routed databases, rebuilt from committed files at four threads, and
+the stage stops unless the rebuilt DEF and netlist of each level have the
+checksums of route-13. The top's registers whose fan-in reaches the new tie
+cells (bits 15:0 of ``misc_read``) take their data cones from the
+resynthesized netlist of release 1.1, and the cells of the old cones that
+then drive nothing are removed. Each start net that feeds a copied cone
+does so through a tap buffer beside its driver, so that the paths of
+release 1.0 on that net gain one pin and none of the patch's wires. Spare
+cells are then added at both levels.
+
+The new cells are placed on sites that fillers held and legalized with
+every cell of release 1.0 locked. The patch's cells are repaired on the
+placement's estimate with every cell and net of release 1.0 held. Only
+the nets whose pins changed lose their wires, and they are routed again
+incrementally, with antenna repair and filler cells after. The routed
+repair of the router then runs with every cell of release 1.0 locked. The
+outline, the pins, the macros and the cells of release 1.0 keep the places
+given above, which the sign-off's frozen check confirms.
 Clocks
 ------
 

@@ -521,7 +521,7 @@ Where requests meet
      - the clear wins, and the write has no effect while the clear lasts
    * - write of 1 to ``CTRL`` bit 1 in a cycle with a counter increment
      - the counters read 0 afterwards, and the increment is lost
-   * - write to a counter, ``STATUS`` or ``BIST_PASS``
+   * - write to a counter, ``STATUS``, ``BIST_PASS``, ``ID`` or ``REVISION``
      - no effect
    * - read of a counter or status in the cycle it changes
      - the value before the change
