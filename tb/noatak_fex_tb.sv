@@ -401,6 +401,27 @@ module noatak_fex_tb;
       ro_ready <= ($urandom_range(99) < ready_percent);
   end
 
+  // pins at each time stamp, with the cycle they were sampled in
+  localparam int TIME_STAMPS = 1 << TIME_BITS;
+
+  logic [SAMPLE_BITS*CHANNELS-1:0] pin_history [0:TIME_STAMPS-1];
+  longint pin_history_cycle [0:TIME_STAMPS-1];
+
+  initial
+    foreach (pin_history_cycle[i])
+      pin_history_cycle[i] = -1;
+
+  // The stamp goes through a variable: indexed by the cast itself, the
+  // four-state simulator dropped these writes once the time passed 2^16.
+  always @(posedge clk_core) begin
+    logic [TIME_BITS-1:0] stamp;
+    stamp = TIME_BITS'(now_time());
+    if (!core_in_reset) begin
+      pin_history[stamp] <= adc_data;
+      pin_history_cycle[stamp] <= core_cycle;
+    end
+  end
+
   // resets
   task automatic drive_idle_inputs();
     trig_valid = 1'b0;
@@ -617,6 +638,8 @@ module noatak_fex_tb;
     high_pending = 1'b0;
     frame_words.delete();
     block_words.delete();
+    take_raw_config(32'd0);
+    earlier_settings = 1'b0;
   endfunction
 
   always @(posedge clk_core) begin
@@ -747,6 +770,12 @@ module noatak_fex_tb;
   int raw_length;
   logic [7:0] raw_pre;
   logic [7:0] raw_mask;
+  logic earlier_settings;
+  logic settings_pending;
+  int earlier_length;
+  logic [7:0] earlier_mask;
+  logic [7:0] settings_trigger;
+  logic [31:0] earlier_headers [$];
   logic [CHANNELS-1:0] channel_enabled;
   int cut_blocks;
   int flagged_trailers;
@@ -755,6 +784,8 @@ module noatak_fex_tb;
   initial begin
     scoring = 1'b0;
     order_known = 1'b0;
+    earlier_settings = 1'b0;
+    settings_pending = 1'b0;
     cut_blocks = 0;
     flagged_trailers = 0;
     dropped_reported = 0;
@@ -902,21 +933,35 @@ module noatak_fex_tb;
     logic [31:0] header;
     logic [35:0] expected_header;
     int ring;
+    int words;
     int length;
+    logic earlier;
     string label;
 
     header = block_words[0];
     ring = int'(raw_header_ring(header));
+    words = block_words.size() - 1;
     blocks_seen++;
     if (raw_header_cut(header))
       cut_blocks++;
 
-    if (!raw_mask[ring])
-      fail($sformatf("raw block from ring buffer %0d outside the mask", ring));
-    if (!raw_header_cut(header) && block_words.size() != raw_length + 1)
-      fail($sformatf("raw block of ring buffer %0d has %0d words without the cut flag", ring, block_words.size() - 1));
-    if (raw_header_cut(header) && block_words.size() > raw_length)
-      fail($sformatf("cut raw block of ring buffer %0d has all %0d words", ring, block_words.size() - 1));
+    // blocks leave in trigger order, so the earlier settings end with the first later trigger
+    earlier = earlier_settings && (settings_pending || trigger_before(word_trigger(header), settings_trigger));
+    if (!earlier)
+      earlier_settings = 1'b0;
+
+    if (earlier && !fits_raw_settings(ring, words, raw_header_cut(header), raw_length, raw_mask)
+        && fits_raw_settings(ring, words, raw_header_cut(header), earlier_length, earlier_mask)) begin
+      if (settings_pending)
+        earlier_headers.push_back(header);
+    end else begin
+      if (!raw_mask[ring])
+        fail($sformatf("raw block from ring buffer %0d outside the mask", ring));
+      if (!raw_header_cut(header) && words != raw_length)
+        fail($sformatf("raw block of ring buffer %0d has %0d words without the cut flag", ring, words));
+      if (raw_header_cut(header) && words >= raw_length)
+        fail($sformatf("cut raw block of ring buffer %0d has all %0d words", ring, words));
+    end
     check_raw_samples();
 
     if (!scoring) begin
@@ -953,36 +998,40 @@ module noatak_fex_tb;
     blocks_matched++;
   endfunction
 
-  // raw samples against the driven ones, independent of the model
+  function automatic logic fits_raw_settings(int ring, int words, logic cut, int length, logic [7:0] mask);
+    return mask[ring] && (cut ? words < length : words == length);
+  endfunction
+
+  function automatic logic trigger_before(logic [7:0] number, logic [7:0] limit);
+    logic [7:0] behind;
+    behind = limit - number;
+    return behind != 8'd0 && !behind[7];
+  endfunction
+
+  // raw samples against the pins, independent of the model; the dut reads
+  // only words written since its reset, so every stamp must have been seen
   function automatic void check_raw_samples();
     logic [31:0] header;
     int ring;
-    longint index;
+    logic [TIME_BITS-1:0] stamp;
     logic [11:0] even;
     logic [11:0] odd;
     header = block_words[0];
     ring = int'(raw_header_ring(header));
     for (int i = 1; i < block_words.size(); i++) begin
-      index = sample_index(raw_header_time(header) + TIME_BITS'(i - 1));
-      if (index < 0 || index >= sample_count)
-        continue;
-      even = sample_mem[index][24 * ring +: 12];
-      odd = sample_mem[index][24 * ring + 12 +: 12];
+      stamp = raw_header_time(header) + TIME_BITS'(i - 1);
+      if (pin_history_cycle[stamp] < ts_zero_cycle) begin
+        fail($sformatf("raw word %0d of ring %0d at time %0d precedes the core reset", i - 1, ring, stamp));
+        break;
+      end
+      even = pin_history[stamp][24 * ring +: 12];
+      odd = pin_history[stamp][24 * ring + 12 +: 12];
       if (block_words[i][26:15] !== even || block_words[i][11:0] !== odd) begin
         fail($sformatf("raw word %0d of ring %0d at time %0d holds %h %h, the pins had %h %h", i - 1, ring,
-                       raw_header_time(header) + TIME_BITS'(i - 1), block_words[i][26:15], block_words[i][11:0], even, odd));
+                       stamp, block_words[i][26:15], block_words[i][11:0], even, odd));
         break;
       end
     end
-  endfunction
-
-  // index into the case's samples of a time stamp near the case
-  function automatic longint sample_index(logic [15:0] stamp);
-    logic [15:0] offset;
-    if (!case_playing && !scoring)
-      return -1;
-    offset = stamp - TIME_BITS'(case_origin);
-    return longint'(offset);
   endfunction
 
   // power sequencer
@@ -1066,13 +1115,43 @@ module noatak_fex_tb;
     return channels;
   endfunction
 
+  // raw settings as RAW_CONFIG holds them
+  function automatic void take_raw_config(logic [31:0] value);
+    raw_pre = value[7:0];
+    raw_length = value[12:8] > 16 ? 16 : value[12:8];
+    raw_mask = 8'(value[19:16]) & 8'(RING_MASK);
+  endfunction
+
   // link settings that the monitor needs, read back from the dut
   task automatic learn_link_settings();
     logic [31:0] value;
     reg_read_word(RAW_CONFIG, value);
-    raw_pre = value[7:0];
-    raw_length = value[12:8] > 16 ? 16 : value[12:8];
-    raw_mask = value[23:16];
+    take_raw_config(value);
+  endtask
+
+  // RAW_CONFIG written while triggers run
+  task automatic change_raw_config(input logic [31:0] value);
+    logic [31:0] accepted;
+
+    // Triggers accepted before the write may still be in raw collection and
+    // keep the earlier mask and length, so blocks numbered below the count
+    // read after it may follow either settings. Blocks that follow only the
+    // earlier ones before the count is known are checked against it then.
+    earlier_length = raw_length;
+    earlier_mask = raw_mask;
+    earlier_headers.delete();
+    earlier_settings = 1'b1;
+    settings_pending = 1'b1;
+    take_raw_config(value);
+    reg_write_word(RAW_CONFIG, value);
+    reg_read_word(TRIGGERS, accepted);
+    settings_trigger = accepted[7:0];
+    settings_pending = 1'b0;
+    foreach (earlier_headers[i])
+      if (!trigger_before(word_trigger(earlier_headers[i]), settings_trigger))
+        fail($sformatf("raw block of trigger %0d ring %0d follows RAW_CONFIG before the write of %h",
+                       word_trigger(earlier_headers[i]), raw_header_ring(earlier_headers[i]), value));
+    earlier_headers.delete();
   endtask
 
   // power-on reset, power-up and the whole configuration of a case
@@ -1202,10 +1281,10 @@ module noatak_fex_tb;
     check(figure >= 333, $sformatf("%0d records per 1000 cycles, below 333", figure));
   endtask
 
-  // core registers that a core reset returns to 0
-  task automatic expect_core_reset_values();
+  // core registers that a core reset returns to 0, but for a TRIG_WINDOW written after the release
+  task automatic expect_core_reset_values(input logic [31:0] window = 32'd0);
     expect_counter(REG_CTRL, 0, "CTRL after reset");
-    expect_counter(TRIG_WINDOW, 0, "TRIG_WINDOW after reset");
+    expect_counter(TRIG_WINDOW, window, "TRIG_WINDOW after reset");
     expect_counter(RAW_CONFIG, 0, "RAW_CONFIG after reset");
     expect_counter(TPL_ADDR, 0, "TPL_ADDR after reset");
     expect_counter(TPL_VALID, 0, "TPL_VALID after reset");
@@ -1352,7 +1431,7 @@ module noatak_fex_tb;
   // random configuration, traffic phase and ready pattern before a reset
   task automatic scramble_state();
     reg_write_word(TRIG_WINDOW, $urandom());
-    reg_write_word(RAW_CONFIG, $urandom());
+    change_raw_config($urandom());
     reg_write_word(TPL_ADDR, $urandom());
     reg_write_word(CH_PEAK + 12'h10, $urandom());
     reg_write_word(REG_CTRL, 32'd1);
@@ -1374,18 +1453,21 @@ module noatak_fex_tb;
     // core reset alone, a core write in progress from a random phase is done again
     scramble_state();
     window = $urandom() & 32'h03FF_01FF;
+    ack_rise_time = 1.0e12;
     fork
       reg_write_word(TRIG_WINDOW, window);
       begin
         #(50.0 + random_fraction(150.0));
         core_reset_pulse(CORE_RESET_NS);
+        release_time = $realtime;
       end
     join
+    acked = ack_rise_time <= release_time + period_ns;
     wait (core_in_reset === 1'b0);
     reg_read_word(TRIG_WINDOW, value);
-    if (value !== window && value !== 32'd0)
+    if (value !== window && !(acked && value === 32'd0))
       fail($sformatf("TRIG_WINDOW reads %h after a short core reset during its write", value));
-    expect_core_reset_values();
+    expect_core_reset_values(value === window ? window : 32'd0);
     wait_groups(1'b1);
 
     // housekeeping reset alone, a write held through it is taken again
