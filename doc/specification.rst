@@ -705,22 +705,26 @@ Release 1.1 is an engineering change on the routed layouts of release 1.0,
 and its stages are scripted under make. Both levels start from release
 1.0's routed databases, rebuilt from committed files at four threads, and
 the stage stops unless the rebuilt DEF and netlist of each level have the
-checksums of route-13. The top's registers whose fan-in reaches the new tie
-cells (bits 15:0 of ``misc_read``) take their data cones from the
-resynthesized netlist of release 1.1, and the cells of the old cones that
-then drive nothing are removed. Each start net that feeds a copied cone
-does so through a tap buffer beside its driver, so that the paths of
-release 1.0 on that net gain one pin and none of the patch's wires. Spare
-cells are then added at both levels.
+checksums of route-13. The registers of the resynthesized netlist whose
+fan-in reaches the new tie cells are the changed ones, bits 15:0 of
+``misc_read``, and each must exist by name in release 1.0. Release 1.0
+read 0 at 0x00E, so each changed bit takes its old data ORed with the new
+term, read enable and address 0x00E and the bit's tie cell, and the old
+cone stays as routed. The term is 24 cells that read the address and
+access registers, which both releases name alike. Equivalence with the
+resynthesized netlist proves the patch. Spare cells are then added at both
+levels.
 
 The new cells are placed on sites that fillers held and legalized with
 every cell of release 1.0 locked. The patch's cells are repaired on the
-placement's estimate with every cell and net of release 1.0 held. Only
-the nets whose pins changed lose their wires, and they are routed again
-incrementally, with antenna repair and filler cells after. The routed
+placement's estimate and again on the global routes, with every cell and
+net of release 1.0 held. Only the nets whose pins changed lose their
+wires, and they are routed again incrementally, with antenna repair and
+filler cells after. The routed
 repair of the router then runs with every cell of release 1.0 locked. The
 outline, the pins, the macros and the cells of release 1.0 keep the places
 given above, which the sign-off's frozen check confirms.
+
 Clocks
 ------
 

@@ -56,7 +56,9 @@ write_db $::env(FLOW_DIR)/eco_spares.odb
 # The patch's cones come from synthesis without wires. They are repaired on
 # the placement's estimate with every start cell held, and with every start
 # net held but those into the new cells, so that the estimate's pessimism
-# on routed paths buffers nothing outside the patch.
+# on routed paths buffers nothing outside the patch. The repair aims at the
+# level's own margin, since sign-off reads the patch's paths about 0.33 ns
+# later than the router does.
 if {[info exists ::env(ECO_PATCH)]} {
   set held {}
   foreach inst [$block getInsts] {
@@ -86,7 +88,7 @@ if {[info exists ::env(ECO_PATCH)]} {
   remove_fillers
   estimate_parasitics -placement
   repair_design
-  repair_timing -setup -skip_buffer_removal
+  repair_timing -setup -skip_buffer_removal -setup_margin $ECO_SETUP_MARGIN
   foreach object $held {
     $object setDoNotTouch 0
   }
@@ -118,7 +120,7 @@ if {[info exists ::env(ECO_PATCH)]} {
     $object setDoNotTouch 1
   }
   repair_design
-  repair_timing -setup -skip_buffer_removal
+  repair_timing -setup -skip_buffer_removal -setup_margin $ECO_SETUP_MARGIN
   foreach object $held {
     $object setDoNotTouch 0
   }
