@@ -1,6 +1,6 @@
 name,figure,value
 fex_group,bench_hit_records_per_kcycle,347
-fex_group,cell_area_um2,487417
+fex_group,cell_area_um2,498007
 fex_group,core_area_um2,1.01399e+06
 fex_group,die_area_um2,1.06255e+06
 fex_group,excepted_endpoints,12942
