@@ -20,6 +20,72 @@ levels from the same run. A figure without a run is a setting of the layout
 flow or of the constraints. The views handed over carry the final values
 and take precedence over any figure here.
 
+Release 1.1
+-----------
+
+Release 1.1 is an engineering change on release 1.0's routed layouts. It
+adds the read-only register ``REVISION`` at core address 0x00E, which
+reads 0x00000101, so that software can tell the releases apart, and spare
+cells at both levels for later fixes in metal (specification, sections
+Spare cells and Revision ties). Every cell of release 1.0 keeps its place
+at both levels, and the outline, pins and pin order are those of release
+1.0, as the sign-off command's frozen check confirms at each level.
+
+The chip must take again:
+
+* the GDS of the block, whose partitions and top hold new cells and wires,
+* the netlists, DEF and SPEF of both levels, for its LVS, gate-level runs
+  and timing,
+* the Liberty views of both levels, whose arcs moved by a few ps,
+* the handed-over SDC, in which only the register that the port delays
+  refer to (``-reference_pin``) differs from release 1.0's; the delays
+  are the same.
+
+It can keep the floorplan place of the block, its pin assignment, the taps
+of the supplies and the power intent, which is unchanged. The block's and
+the partition's LEF have release 1.0's outline, pins and obstructions
+(``make lef-compare``). The partition's LEF is unchanged, and the block's
+differs only in the antenna figures of seven input pins, whose nets were
+routed again, so a chip that checks antennas across the block's edge must
+take it again.
+
+Software that reads ``ID`` to find the block should read ``REVISION``
+after it to learn the release.
+
+The other sections give release 1.0's figures (route-13, signoff-15),
+which hold for release 1.1 except where the table below gives a new one.
+
+.. list-table:: Figures of release 1.1 (release-1.1, commit eef2fd1)
+   :header-rows: 1
+
+   * - figure
+     - ``fex_group``
+     - ``noatak_fex``
+   * - setup, slow corner
+     - +0.234 ns
+     - +0.165 ns
+   * - hold, fast corner
+     - +0.083 ns
+     - +0.091 ns
+   * - flat timing, every mode
+     - setup +0.185 ns (slow)
+     - hold +0.141 ns (slow), +0.046 ns (fast)
+   * - partition views against flat timing
+     - 5 ps setup, 11 ps hold
+     -
+   * - block view against flat timing at its ports
+     -
+     - 5.0 ps setup, 3.3 ps hold
+   * - power at the workload
+     - 20.51 mW
+     - 124.27 mW, the partitions included
+   * - partition utilization
+     - 63.0%
+     -
+   * - spares (clusters, single spares), share of cell area
+     - 28 and 30, 1.09%
+     - 65 and 1, 1.71%
+
 .. include:: handoff_views.rst
 
 Outline

@@ -647,3 +647,36 @@ table.
      -
      -
      - release-1.rst
+   * - eco-1
+     - eef2fd1
+     - fex_group
+     - ECO on route-13 to GDS
+     - +0.388
+     - 0
+     - +0.104
+     -
+     - 0
+     - 498007
+     - eco-1.rst
+   * - eco-1
+     - eef2fd1
+     - noatak_fex
+     - ECO on route-13 to GDS
+     - +0.504
+     - 0
+     - +0.118
+     -
+     - 0
+     -
+     - eco-1.rst
+   * - signoff-16
+     - eef2fd1
+     - both
+     - sign-off of eco-1 (development build), flat-6
+     - +0.234 / +0.165
+     -
+     - +0.083 / +0.091
+     -
+     - 0
+     -
+     - release-1.1.rst
