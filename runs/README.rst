@@ -680,3 +680,25 @@ table.
      - 0
      -
      - release-1.1.rst
+   * - release-1.1
+     - 872e53d (built at eef2fd1)
+     - both
+     - make signoff from a clean clone, 24 of 24 steps, 92 min; signoff run --release at both levels
+     - +0.234 / +0.165
+     -
+     - +0.083 / +0.091
+     -
+     - 0
+     -
+     - release-1.1.rst
+   * - ci-6
+     - e57173e
+     - both
+     - integration run, 13 of 13 steps, 42 min
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.1.rst
