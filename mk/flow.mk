@@ -1,8 +1,10 @@
 # floorplan, scan and placement of the partition and the top
 LAYOUT_DIR := build/layout
-# Release 1.1 is an ECO on release 1.0's routed layouts, which are rebuilt
-# here from committed files and stay as they were.
+# Release 1.1 is an ECO on release 1.0's routed layouts, and release 1.2 a
+# metal-only ECO on release 1.1's. Both earlier releases are rebuilt from
+# committed files in folders of their own and stay as they were.
 START_DIR := build/start
+R11_DIR := build/release-1.1
 # the router and placer repeat a run exactly only at the same thread count
 LAYOUT_THREADS := 4
 LAYOUT_LEVELS := fex_group noatak_fex
@@ -11,6 +13,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 GROUP_NETLIST ?= build/synth/fex_group/synth.v
 TOP_NETLIST ?= build/synth/noatak_fex/synth.v
 START_TOP_NETLIST ?= $(START_DIR)/synth/noatak_fex/synth.v
+R11_TOP_NETLIST ?= $(R11_DIR)/synth/noatak_fex/synth.v
 GROUP_SDC ?= constraints/fex_group.sdc
 TOP_SDC ?= constraints/noatak_fex.sdc
 
@@ -47,11 +50,22 @@ start_lefs_fex_group := $(layout_lefs)
 start_lefs_noatak_fex := $(layout_lefs) $(start_group_dir)/fex_group.lef
 start_block_env_noatak_fex := BLOCK_LEF=$(start_group_dir)/fex_group.lef BLOCK_LIB=$(start_group_dir)/fex_group_CORNER.lib
 
+# the release 1.1 chain, from the top's 1.1 netlist and the 1.1 partition's views
+r11_group_dir := $(R11_DIR)/fex_group
+r11_top_dir := $(R11_DIR)/noatak_fex
+r11_group_views := $(r11_group_dir)/fex_group.lef $(foreach corner,slow typ fast,$(r11_group_dir)/fex_group_$(corner).lib)
+r11_netlist_fex_group := $(GROUP_NETLIST)
+r11_netlist_noatak_fex := $(R11_TOP_NETLIST)
+r11_views_fex_group :=
+r11_views_noatak_fex := $(r11_group_views)
+r11_block_env_noatak_fex := BLOCK_LEF=$(r11_group_dir)/fex_group.lef BLOCK_LIB=$(r11_group_dir)/fex_group_CORNER.lib
+
 layout_env = ROUTE_HOOK=$(ROUTE_HOOK) ECO_HOOK=$(ECO_HOOK) FLOW_SETTINGS=flow/settings/$(1).tcl FLOW_DIR=$(LAYOUT_DIR)/$(1) NUM_CORES=$(LAYOUT_THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(layout_macros)" NETLIST=$(netlist_$(1)) SDC=$(sdc_$(1)) $(block_env_$(1)) \
   PLACER_ARGS="$(placer_args)"
 
 start_env = $(call layout_env,$(1)) FLOW_DIR=$(START_DIR)/$(1) NETLIST=$(start_netlist_$(1)) $(start_block_env_$(1))
+r11_env = $(call layout_env,$(1)) FLOW_DIR=$(R11_DIR)/$(1) NETLIST=$(r11_netlist_$(1)) $(r11_block_env_$(1))
 
 # A stage is redone when the content of its inputs changes. Each stage has a
 # checksum file that is rewritten only when a sum differs, so file dates alone
@@ -125,9 +139,10 @@ gds_cells := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(layout_mac
 gds_blocks_fex_group :=
 gds_blocks_noatak_fex := $(group_dir)/fex_group.gds
 
-$(group_dir)/fex_group.gds: $(group_dir)/final.odb scripts/gds_merge.py
 $(top_dir)/noatak_fex.gds: $(top_dir)/final.odb $(group_dir)/fex_group.gds scripts/gds_merge.py
 $(start_group_dir)/fex_group.gds: $(start_group_dir)/final.odb scripts/gds_merge.py
+$(r11_group_dir)/fex_group.gds: $(r11_group_dir)/final.odb scripts/gds_merge.py
+$(r11_top_dir)/noatak_fex.gds: $(r11_top_dir)/final.odb $(r11_group_dir)/fex_group.gds scripts/gds_merge.py
 
 gds_merge = python3 scripts/gds_merge.py --def $(@D)/final.def $(foreach lef,$(gds_lefs_$(*F)),--lef $(lef)) \
   --map $(PLATFORM_DIR)/sg13g2.map $(foreach gds,$(gds_cells) $(gds_blocks_$(*F)),--gds $(gds)) --out $@
@@ -136,6 +151,11 @@ $(LAYOUT_DIR)/%.gds:
 	$(gds_merge)
 
 $(START_DIR)/%.gds:
+	$(gds_merge)
+
+$(R11_DIR)/%.gds: gds_lefs_noatak_fex = $(layout_lefs) $(r11_group_dir)/fex_group.lef
+$(R11_DIR)/%.gds: gds_blocks_noatak_fex = $(r11_group_dir)/fex_group.gds
+$(R11_DIR)/%.gds:
 	$(gds_merge)
 
 layout-group: $(group_dir)/fex_group.gds
@@ -176,7 +196,7 @@ endef
 group_spef_slow = $(@D)/extract/parasitics/slow_1p08V_125C.spef
 group_spef_typ = $(@D)/extract/parasitics/typ_1p20V_25C.spef
 group_spef_fast = $(@D)/extract/parasitics/fast_1p32V_m40C.spef
-$(eval $(call group_view_rules,$(group_dir),$(call layout_env,fex_group),$(LAYOUT_DIR)))
+$(eval $(call group_view_rules,$(r11_group_dir),$(call r11_env,fex_group),$(R11_DIR)))
 $(eval $(call group_view_rules,$(start_group_dir),$(call start_env,fex_group),$(START_DIR)))
 
 # the placed design against the floorplan and scan targets
