@@ -15,7 +15,9 @@ NETSIM_MODELS := \
   $(NETSIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
-NETSIM_RTL := rtl/noatak_pkg.sv $(filter-out rtl/noatak_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# release 1.2's bench and RTL, from the patched copy of the sources
+NETSIM_TB := $(ECO_SRC)/tb/netlist/netsim_tb.sv
+NETSIM_RTL := $(ECO_SRC)/rtl/noatak_pkg.sv $(filter-out $(ECO_SRC)/rtl/noatak_pkg.sv,$(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.sv))))
 
 # faults that the checks must catch: a memory cell stuck at 0 in the template
 # memory of strip 1 in u_group2, the reset of the flop behind an output cut,
@@ -50,7 +52,7 @@ netsim_bad = start=$$(date +%s.%N); \
   [ $$code -ne 0 ] && grep -q '^BENCH FAIL.*$(5)' $(NETSIM_BUILD)/$(1).log \
   || (echo "$(1): the fault was not caught as expected ($(5))"; exit 1)
 
-netsim-netlists:
+netsim-netlists: $(ECO_SRC)/applied
 	@for netlist in $(NETSIM_GROUP_NETLIST) $(NETSIM_TOP_NETLIST); do \
 	  test -f $$netlist || (echo "netsim: no netlist $$netlist, run the layout first"; exit 1) || exit 1; \
 	done
@@ -60,26 +62,26 @@ netsim: netsim-reset netsim-power netsim-bist netsim-bist-restart
 
 netsim-reset: netsim-netlists
 	@$(call netsim_files,group,,tb/netlist/group_reset_tb.sv $(NETSIM_GROUP_NETLIST))
-	@$(call netsim_files,reset_top,,tb/netlist/netsim_tb.sv $(NETSIM_TOP_NETLIST) $(NETSIM_GROUP_NETLIST))
+	@$(call netsim_files,reset_top,,$(NETSIM_TB) $(NETSIM_TOP_NETLIST) $(NETSIM_GROUP_NETLIST))
 	@status=0; \
 	$(call netsim_good,reset_group,group,group_reset_tb,) || status=1; \
 	$(call netsim_good,reset_top,reset_top,netsim_tb,+test=reset) || status=1; \
 	exit $$status
 
 netsim-power: netsim-netlists
-	@$(call netsim_files,power,,tb/netlist/netsim_tb.sv $(NETSIM_TOP_NETLIST) $(NETSIM_GROUP_NETLIST))
+	@$(call netsim_files,power,,$(NETSIM_TB) $(NETSIM_TOP_NETLIST) $(NETSIM_GROUP_NETLIST))
 	@$(call netsim_good,power,power,netsim_tb,+test=power)
 
 netsim-bist: netsim-netlists
-	@$(call netsim_files,bist,,tb/netlist/netsim_tb.sv $(NETSIM_TOP_NETLIST) $(NETSIM_GROUP_NETLIST))
+	@$(call netsim_files,bist,,$(NETSIM_TB) $(NETSIM_TOP_NETLIST) $(NETSIM_GROUP_NETLIST))
 	@$(call netsim_good,bist,bist,netsim_tb,+test=bist)
 
 netsim-bist-restart: netsim-bist
 	@$(call netsim_good,bist_restart,bist,netsim_tb,+test=bist_restart)
 
 # the same bench on the RTL, where every run must pass as well
-netsim-rtl:
-	@$(call netsim_files,rtl,RTL,tb/netlist/netsim_tb.sv $(NETSIM_RTL))
+netsim-rtl: $(ECO_SRC)/applied
+	@$(call netsim_files,rtl,RTL,$(NETSIM_TB) $(NETSIM_RTL))
 	@status=0; \
 	for test in reset power bist; do \
 	  $(call netsim_good,rtl_$$test,rtl,netsim_tb,+test=$$test) || status=1; \
@@ -95,21 +97,21 @@ netsim-reset-bad: netsim-netlists
 	@python3 tb/netlist/netlist_fault.py unreset --netlist $(NETSIM_TOP_NETLIST) \
 	  --port '$(NETSIM_UNRESET_TOP)' --out $(NETSIM_BUILD)/unreset/noatak_fex.v
 	@$(call netsim_files,unreset_group,,tb/netlist/group_reset_tb.sv $(NETSIM_BUILD)/unreset/fex_group.v)
-	@$(call netsim_files,unreset_top,,tb/netlist/netsim_tb.sv $(NETSIM_BUILD)/unreset/noatak_fex.v $(NETSIM_GROUP_NETLIST))
+	@$(call netsim_files,unreset_top,,$(NETSIM_TB) $(NETSIM_BUILD)/unreset/noatak_fex.v $(NETSIM_GROUP_NETLIST))
 	@status=0; \
 	$(call netsim_bad,unreset_group,unreset_group,group_reset_tb,,bist_pass .* is unknown) || status=1; \
 	$(call netsim_bad,unreset_top,unreset_top,netsim_tb,+test=reset,$(NETSIM_UNRESET_TOP) is unknown) || status=1; \
 	exit $$status
 
 netsim-power-bad: netsim-netlists
-	@$(call netsim_files,clamp,FAULT_CLAMP,tb/netlist/netsim_tb.sv $(NETSIM_TOP_NETLIST) $(NETSIM_GROUP_NETLIST))
+	@$(call netsim_files,clamp,FAULT_CLAMP,$(NETSIM_TB) $(NETSIM_TOP_NETLIST) $(NETSIM_GROUP_NETLIST))
 	@$(call netsim_bad,clamp,clamp,netsim_tb,+test=power,with the groups off is unknown)
 
 netsim-bist-bad: netsim-netlists
 	@python3 tb/netlist/netlist_fault.py memory --group $(NETSIM_GROUP_NETLIST) --top $(NETSIM_TOP_NETLIST) \
 	  --instance $(NETSIM_STUCK_GROUP) --memory '$(NETSIM_STUCK_MEMORY)' --cell sram_stuck_1p_64x64 \
 	  --out $(NETSIM_BUILD)/stuck
-	@$(call netsim_files,stuck,STUCK_MEMORY,tb/netlist/netsim_tb.sv tb/netlist/sram_stuck_1p_64x64.sv \
+	@$(call netsim_files,stuck,STUCK_MEMORY,$(NETSIM_TB) tb/netlist/sram_stuck_1p_64x64.sv \
 	  $(NETSIM_BUILD)/stuck/noatak_fex.v $(NETSIM_BUILD)/stuck/fex_group_fault.v $(NETSIM_GROUP_NETLIST))
 	@$(call netsim_bad,stuck,stuck,netsim_tb,+test=bist,$(NETSIM_STUCK_MESSAGE))
 

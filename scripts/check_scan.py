@@ -15,6 +15,7 @@ BUFFER = re.compile(r"sg13g2_(buf|dlygate|dlyb)")
 INVERTER = re.compile(r"sg13g2_inv")
 CLOCK_GATE = re.compile(r"sg13g2_(s?lgcp)")
 ANTENNA = re.compile(r"sg13g2_antenna")
+MULTIPLEXER = re.compile(r"sg13g2_mux2")
 
 
 class Netlist:
@@ -152,10 +153,14 @@ class Chain:
         self.end = None
         self.problem = None
         self.inner = []
+        self.multiplexers = []
 
 
-def trace(netlist, lef, scan_in, scan_out, block_chains):
-    """Follow one chain; block_chains maps (instance, scan input pin) to the chain inside that instance."""
+def trace(netlist, lef, scan_in, scan_out, block_chains, enables=()):
+    """Follow one chain; block_chains maps (instance, scan input pin) to the chain inside that instance.
+
+    A multiplexer whose select is on the scan enable tree passes the chain on
+    its A1 input, which it selects while scan enable is high."""
     chain = Chain(None, None)
     net = netlist.find(scan_in)
     if scan_in not in netlist.ports:
@@ -172,6 +177,17 @@ def trace(netlist, lef, scan_in, scan_out, block_chains):
             chain.end = outs[0][0]
             chain.inverted ^= outs[0][1]
             return chain
+        passing = [(i, p, inv) for i, p, inv in loads if p == "A1" and MULTIPLEXER.match(netlist.masters[i])
+                   and netlist.find(netlist.pin_net.get((i, "S"), "")) in enables]
+        if not nexts and len(passing) == 1:
+            output = netlist.pin_net.get((passing[0][0], "X"))
+            if output is None:
+                chain.problem = f"{passing[0][0]}/X is open"
+                return chain
+            chain.multiplexers.append(passing[0][0])
+            chain.inverted ^= passing[0][2]
+            net = output
+            continue
         if not nexts:
             # one gate behind a partition, the isolation clamp that test_mode holds open
             gates = [(i, p, inv) for i, p, inv in loads if lef.get(netlist.masters[i]) is not None
@@ -228,6 +244,10 @@ def scan_enable_tree(netlist, lef, port):
             output = netlist.pin_net.get((instance, "X")) or netlist.pin_net.get((instance, "Y"))
             if pin == "A" and output and (BUFFER.match(master) or INVERTER.match(master)):
                 todo.append((output, inverted ^ bool(INVERTER.match(master))))
+            elif pin in ("A0", "A1") and output and MULTIPLEXER.match(master):
+                # an input of a multiplexer that makes SCE, scan enable OR a functional select
+                sinks.append((instance, pin, inverted))
+                todo.append((output, inverted))
             else:
                 sinks.append((instance, pin, inverted))
     return nets, sinks
@@ -314,9 +334,10 @@ def main():
 
         traced = []
         seen = set()
+        enable_nets = {netlist.find(net) for net in scan_enable_tree(netlist, lef, args.scan_enable)[0]}
         for index, clock, instance in sorted(expected):
             scan_in, scan_out = f"{args.scan_in}[{index}]", f"{args.scan_out}[{index}]"
-            chain = trace(netlist, lef, scan_in, scan_out, block_chains)
+            chain = trace(netlist, lef, scan_in, scan_out, block_chains, enable_nets)
             chain.index, chain.clock = index, clock
             traced.append(chain)
             domains = set()
@@ -328,6 +349,8 @@ def main():
                     domains.add(domain)
             through = "".join(f" through {name}" for name, _ in chain.inner)
             through += "".join(f" and gate {name}" if chain.inner else f" through gate {name}" for name in chain.gates)
+            if chain.multiplexers:
+                through += f" and {len(chain.multiplexers)} scan multiplexers ({', '.join(chain.multiplexers)})"
             if chain.problem:
                 report.item(False, f"chain {index}: {scan_in} {chain.problem} after {len(chain.flops)} flops{through}")
                 continue
@@ -348,7 +371,7 @@ def main():
         nets, sinks = scan_enable_tree(netlist, lef, args.scan_enable)
         enables = {i for i, p, inv in sinks if p == "SCE" and i in flops and not inv}
         stray = sorted(flops - enables)
-        report.item(not stray, f"{args.scan_enable} reaches SCE of every scan flop through buffers"
+        report.item(not stray, f"{args.scan_enable} reaches SCE of every scan flop through buffers and scan enable multiplexers"
                     + (f" ({len(stray)} not, such as {stray[0]})" if stray else ""))
         widest = max(nets.items(), key=lambda item: item[1])
         report.item(widest[1] <= args.max_fanout,
