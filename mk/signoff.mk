@@ -3,7 +3,8 @@
 # the hand-off views with their checks
 SIGNOFF_STEPS := signoff-group signoff-top checks checks-bad flow-check flow-check-bad netsim netsim-bad \
   equiv equiv-bad flat-timing flat-boundary flat-boundary-bad upf-check upf-check-bad ir-check ir-check-bad \
-  handoff handoff-check handoff-check-bad view-check view-check-bad lef-compare lef-compare-bad
+  handoff handoff-check handoff-check-bad view-check view-check-bad lef-compare lef-compare-bad \
+  mask-list mask-list-bad
 SIGNOFF_LOG := build/signoff/steps
 
 TARGETS += signoff signoff-group signoff-top

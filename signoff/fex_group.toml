@@ -2,7 +2,7 @@ include = ["signoff/fex_group.limits.toml", "signoff/fex_group_coverage.toml"]
 design = "designs/fex_group.json"
 
 [vars]
-# release 1.0's rebuilt partition, which release 1.1 starts from, is read from build/start
+# the rebuilt partitions of earlier releases are read from build/start and build/release-1.1
 layout = "build/layout"
 
 [files]
@@ -81,10 +81,9 @@ what = "unread_input"
 names = ["raw_req_ring"]
 reason = "the ring select of a raw request picks one of STRIPS / 2 ring buffers; with STRIPS = 2 a group has one ring, and the port stays so that the top's interface is the same for every STRIPS"
 
-# Release 1.1 is an ECO on release 1.0's routed partition, which only adds
-# spare cells with their tie cells on sites that fillers held.
+# Release 1.2 is a metal-only ECO on release 1.1's routed layouts, and the
+# partition takes no change: release 1.1's layout is its final one.
 [frozen]
-start = "build/start/fex_group/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-except = ["spare_*"]
-reason = "spare_* are the spare cells and their tie cells: new cells that drive nothing, and spare flops whose clocks are tied and which are on no clock tree"
+start = "build/release-1.1/fex_group/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic", "netlist", "base_layers"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
