@@ -7,7 +7,8 @@ review. Findings C1 to C6 were found afterwards by reading the plan and the
 requirements, and each of them held for the plan as written. Finding C7
 came from a run of the top-level testbench after the RTL freeze, and C8
 from the first flat timing run of both levels (flat-1). Findings C9 and
-C10 concern the releases after 1.0 and are fixed in release 1.1. Every
+C10 concern the releases after 1.0 and are fixed in release 1.1. Finding
+C11 concerns the clear of the counters and is fixed in release 1.2. Every
 fix below is in the specification. Bench runs are plusargs of the top-level
 testbench (``+test=NAME``). Synthesis and layout runs are named by their run
 record (synth-2, route-7), and the placed-design check is the floorplan and
@@ -266,8 +267,8 @@ scan check that runs on every placed level.
      - minor
      - ``REVISION`` at core address 0x00E holds the major release in bits
        15:8 and the minor in bits 7:0, and reads 0x00000101 in release
-       1.1. Its bits come from pairs of tie cells, so a later release
-       changes it in metal alone.
+       1.1. Its bits come from tie cells, a pair for each bit in the
+       netlist, so a later release changes it in metal alone.
      - bench run ``registers`` and the netlist runs ``reset`` and ``power``,
        with the sign-off fault that changes one bit of the constant
    * - C10
@@ -282,6 +283,25 @@ scan check that runs on every placed level.
      - the ECO stage's own reach check (``eco_place.json``, farthest cell
        149.6 um in the partition and 147.4 um at the top) and the
        sign-off's frozen check
+   * - C11
+     - Software starts a run by writing ``CTRL`` = 0x3 (run, clear
+       counters). A trigger accepted in the ``clk_core`` cycle in which
+       that write lands still produces its readout frame, but the clear
+       wins over the increment in that cycle and ``TRIGGERS`` reads 0, so
+       the frames received since the clear exceed ``TRIGGERS`` by one.
+       ``HITS_WRITTEN``, ``DROPPED_TRIGGERS`` and ``LOST_HITS`` lose their
+       event the same way, and ``LOST_HITS`` can lose several at once,
+       since it adds the merge's count of lost hits. The register port is
+       asynchronous to ``clk_core``, so software cannot avoid the cycle.
+     - serious
+     - In the clear's cycle each counter takes that cycle's count instead
+       of 0, and outside that cycle nothing changes. ``TRIGGERS`` reads 1
+       when a trigger was accepted in that cycle, and ``LOST_HITS`` that
+       cycle's count of lost hits. Release 1.2 makes the change in metal
+       on spare cells, and ``REVISION`` reads 0x00000102.
+     - bench run ``counter_clear`` on the RTL and the netlists, which
+       fails on release 1.1's and passes on release 1.2's, and the
+       sign-off fault of the top that restores release 1.1's clear
 
 The review also found the partition's clock and reset pins listed on the
 south edge. They are on the north edge.

@@ -429,7 +429,7 @@ gives 0 and writing one has no effect. Fields not listed read 0.
    * - 0x00E
      - REVISION
      - RO
-     - 15:8 major release, 7:0 minor release (0x00000101 in release 1.1)
+     - 15:8 major release, 7:0 minor release (0x00000102 in release 1.2, 0x00000101 in release 1.1)
    * - 0x100 + 4c
      - CH_BASELINE
      - RW
@@ -454,8 +454,24 @@ resets to 0 unless stated.
 ``rst_hk_n`` are low together, and ``PWR_STATUS`` follows the sequencer.
 The core registers reset with ``rst_core_n``. ``ID`` and ``REVISION``
 hold constants that do not depend on reset. ``TPL_VALID`` is also held
-at 0 while the group reset is requested and while BIST mode lasts, and a
-write of 1 to ``CTRL`` bit 1 clears the four counters.
+at 0 while the group reset is requested and while BIST mode lasts.
+
+A write of 1 to ``CTRL`` bit 1 clears the four counters ``LOST_HITS``,
+``DROPPED_TRIGGERS``, ``HITS_WRITTEN`` and ``TRIGGERS``. In the
+``clk_core`` cycle in which the write is performed, each counter is loaded
+with the count of that cycle alone. ``TRIGGERS`` then reads 1 if a trigger
+was accepted in that cycle and 0 otherwise, ``DROPPED_TRIGGERS`` 1 if a
+trigger was dropped, ``HITS_WRITTEN`` 1 if a record was written to the hit
+buffer, and ``LOST_HITS`` the number of hits that the merges dropped in
+that cycle. From the next cycle on the counters count as before. Each
+counter therefore holds the events of the clear's cycle and of every later
+cycle, and ``TRIGGERS`` equals the number of hit frames of the triggers
+accepted since the clear, one accepted in the clear's cycle included. The
+register port is asynchronous to ``clk_core``, so software cannot choose
+the cycle in which the write is performed, and the rule holds for every
+such write, also for a write of 0x3 to ``CTRL`` that sets run and clears
+the counters at once. In release 1.1 the clear set each counter to 0 in
+that cycle, and the events of that cycle were not counted.
 
 ``ID`` reads the same in every release of the block, and ``REVISION``
 tells software which release it talks to. It is read like ``ID``, with
@@ -774,7 +790,8 @@ memory address or one port in the same cycle or the same step.
        mode lasts
      - the clear wins, and the write has no effect while it lasts
    * - write of 1 to ``CTRL`` bit 1 in a cycle in which a counter counts
-     - the counters read 0 afterwards, and the count is lost
+     - the counter takes that cycle's count, so the count is kept and
+       the counter counts from that cycle on
    * - write to a counter, ``STATUS``, ``BIST_PASS``, ``ID``,
        ``REVISION`` or ``PWR_STATUS``
      - acknowledged, no effect

@@ -41,6 +41,11 @@ for what is seen at the ports. The charge format follows "A Chip-Set for a
 High-Speed Low-Cost Floating-Point Unit" by Gosling, Zurawski and Edwards,
 sections 3.2 and 3.4.
 
+This specification describes release 1.2 of the block. Releases 1.1 and
+1.2 are engineering changes on the routed layouts of the release before
+them, and they are given in the sections Release 1.1 layout and Release
+1.2 layout.
+
 Units
 -----
 
@@ -618,7 +623,8 @@ The spares are placed by a script on sites that fillers held in release
 cell area, which brings its utilization from 62.3% to 63.0%, and 1.7% of
 the top's. The top needs more for its area because its cells are spread
 thinly along the 5.5 mm strip, and the 150 um reach sets the number of
-clusters there.
+clusters there. Release 1.2 uses 8 of the top's 66 MUX2 spares (section
+Release 1.2 layout).
 
 .. list-table:: Spare cells (release-1.1 layout)
    :header-rows: 1
@@ -681,22 +687,38 @@ Revision ties
 holds a pair of tie cells side by side, ``g_bit[i].u_high``
 (``sg13g2_tiehi``) and ``g_bit[i].u_low`` (``sg13g2_tielo``). The bit is
 wired to the cell that ``VALUE`` names, and the other cell of the pair is
-kept with its output open. Synthesis and layout keep every pair
-(dont_touch).
+kept with its output open. Synthesis keeps every pair (dont_touch), and
+release 1.1's layout keeps every pair except the tie-low cells given
+below.
 
 A later release changes a bit in metal alone, by moving the bit's net from
 the output pin of one cell of its pair to that of the other (``L_HI`` of
 ``u_high``, ``L_LO`` of ``u_low``). The two cells abut in one row, 1.92 um
-apart, and the router reaches each bit's pin with a Via1 from Metal2. So
-only the bit net's connection at the pins is redrawn: its Via1 moves from
-one Metal1 output pin to the other, and its Metal2 stub is lengthened by
-the 1.92 um between them, with any Metal1 patch that the router left at
-the pin. No base layer changes, which includes active, poly, contacts and
-the Metal1 inside the cells, and no layer above Metal2.
+apart. No base layer changes, which includes active, poly, contacts and
+the Metal1 inside the cells.
 
-A change from 0x0101 to 0x0102, for example, moves bit 0 from ``L_HI`` of
-``g_bit[0].u_high`` to ``L_LO`` of ``g_bit[0].u_low``, and bit 1 from
-``L_LO`` of ``g_bit[1].u_low`` to ``L_HI`` of ``g_bit[1].u_high``.
+The specification of release 1.1 said that such a move redraws only the
+bit net's connection at the pins, a Via1 moved from one Metal1 output pin
+to the other and a Metal2 stub lengthened by the 1.92 um between them.
+This does not hold in release 1.1's layout. Every Metal2 track between the two pins of bit 0's
+pair carries a vertical wire of another net, and two nets run through
+from 855.3 to 876.2 um in y. No path on Metal2 alone exists there, and a
+search over 30 um around the pair found none. The net of a moved bit is
+therefore routed again by the router, like the nets of the spare cells
+that a fix uses.
+
+Release 1.1's layout also does not hold a tie-low cell of its own for
+every bit that reads 0. The ECO of release 1.1 shared tie-low nets, so
+bits 2 and 4 take the tie-low cell of bit 2, and bits 5, 6, 7, 9, 11, 12,
+14 and 15 take that of bit 12. The tie-low cells of bits 4, 5, 6, 7, 9,
+11, 14 and 15 are not in the layout. Setting one of these bits takes a
+cut of the bit's branch from the shared net and a new wire to the bit's
+tie-high cell, which is still a change in metal.
+
+Release 1.2 changes the value from 0x0101 to 0x0102. It moves bit 0 from
+``L_HI`` of ``g_bit[0].u_high`` to ``L_LO`` of ``g_bit[0].u_low``, and
+bit 1 from ``L_LO`` of ``g_bit[1].u_low`` to ``L_HI`` of
+``g_bit[1].u_high``.
 
 Release 1.1 layout
 ~~~~~~~~~~~~~~~~~~
@@ -724,6 +746,158 @@ filler cells after. The routed
 repair of the router then runs with every cell of release 1.0 locked. The
 outline, the pins, the macros and the cells of release 1.0 keep the places
 given above, which the sign-off's frozen check confirms.
+
+Release 1.2 layout
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes the clear of the counters and sets ``REVISION`` to
+0x00000102, in metal alone on release 1.1's routed layouts. In the
+``clk_core`` cycle in which a write of 1 to ``CTRL`` bit 1 is performed,
+each of the four counters takes that cycle's count, so that no event of
+the cycle is lost ("Noatak-FEX interface", section Registers, and
+"Noatak-FEX design review", finding C11). Outside that cycle nothing
+changes. Only the next state of bit 0 of ``TRIGGERS``, ``HITS_WRITTEN``
+and ``DROPPED_TRIGGERS`` and of bits 3:0 of ``LOST_HITS`` changes.
+
+The sources of release 1.1 stay as they are in rtl/, tb/, model/ and
+tests/. Release 1.2's changes to the RTL and the benches are patches in
+eco/1.2, which make applies to a copy in build/eco/src. They set the
+``REVISION`` value, change the counters' clear and add bench run
+``counter_clear``. Release 1.2's synthesis, benches, equivalence
+reference and sign-off read the copy.
+
+Bench run ``counter_clear`` of the top-level testbench sweeps a trigger
+acceptance, a hit written, a trigger dropped and a merge drop of several
+hits across the ``clk_core`` cycles around the one in which a clear of
+the counters is performed. It checks that each counter equals the events
+from the clear's cycle on, and ``TRIGGERS`` also against the frames
+received. The run fails on release 1.1's RTL and netlist (``make
+bench-counters-old`` and ``make bench-netlist-counters-old``) and passes
+on release 1.2's (``make bench-netlist-counters`` for the netlist). The
+sign-off command's fault list holds release 1.1's clear as a fault of the
+top.
+
+Both levels start from release 1.1's routed layouts, rebuilt by make from
+committed files, first release 1.0 and then the ECO of release 1.1. The
+stage stops unless the rebuilt final DEF and netlist of each level have
+the committed checksums of release-1.1.
+
+The partition does not change. Its release 1.1 layout is taken as its
+release 1.2 layout, and its DEF gets only a first comment line that names
+the release, because the sign-off's frozen check refuses a start that is
+byte for byte the final layout. The frozen check proves the partition
+unchanged in logic, netlist, placement, base layers and every metal and
+via layer.
+
+The top's changed registers come from the equivalence checker's
+difference between release 1.1's routed netlist and release 1.2's
+synthesis. Nine registers differ, each with a counterexample. They are
+bits 0 and 1 of ``misc_read``, which read ``REVISION``, and the seven
+counter bits above. The script scripts/eco_spares.py simulates both
+netlists bit-parallel on random patterns and on the counterexamples and
+their variants. For each counter bit it finds the form
+``new = select ? data : old``, in which old is the routed next state, select the clear of
+the counters, which the routed netlist carries inverted on net
+``u_cfg_regs._2953_``, and data the counter's increment bit. The
+increment bits are ``trigger_accepted`` and ``trigger_dropped`` of the
+trigger matcher and ``hit_written`` and ``lost_count[3:0]`` of the hit
+merge.
+
+A MUX2 spare in front of each flop's D input was tried first (eco-2). The
+routed data paths into these registers had about 1.0 to 1.1 ns of slack at
+the slow corner, and a MUX2 at the spares' spacing cost more than that,
+since the nearest MUX2 spares stand 40 to 470 um from the flops. The top's
+flow timing ended at -0.81 ns and then at -0.67 ns. The flop's own scan
+multiplexer therefore makes the select, and D keeps its routed path.
+
+Each changed flop's SCE takes scan enable OR the clear from one MUX2
+spare beside the flops, ``spare_016_mux2``, 43 to 92 um from them. Its
+select is the inverted clear and its other input scan enable, and its
+third input stays on its tie-high cell. Each flop's SCD takes the scan
+chain while scan enable is high and the increment bit otherwise, from a
+MUX2 spare of its own, 129 to 467 um away. In functional mode, with scan
+enable low, the flop loads the increment bit in the clear's cycle and D
+in every other cycle. In shift SCE is high and SCD carries the chain as
+before, and in capture the flop takes the functional next state. The
+project's scan check follows a chain through such a multiplexer, in which
+scan enable selects input A1, and follows scan enable through the shared
+spare to SCE. Eight of the top's 66 MUX2 spares are used. No other cell is
+added, removed, moved or resized, and no filler changes.
+
+.. list-table:: Spares used by release 1.2 (top)
+   :header-rows: 1
+
+   * - register
+     - flop pin
+     - data
+     - spare
+     - distance from the flop (um)
+   * - the seven counter bits
+     - SCE
+     - scan enable, clear
+     - ``spare_016_mux2``
+     - 43 to 92
+   * - ``TRIGGERS`` bit 0
+     - SCD
+     - ``trigger_accepted``
+     - ``spare_045_mux2``
+     - 339
+   * - ``HITS_WRITTEN`` bit 0
+     - SCD
+     - ``hit_written``
+     - ``spare_015_mux2``
+     - 226
+   * - ``DROPPED_TRIGGERS`` bit 0
+     - SCD
+     - ``trigger_dropped``
+     - ``spare_044_mux2``
+     - 129
+   * - ``LOST_HITS`` bit 0
+     - SCD
+     - ``lost_count[0]``
+     - ``spare_017_mux2``
+     - 188
+   * - ``LOST_HITS`` bit 1
+     - SCD
+     - ``lost_count[1]``
+     - ``spare_043_mux2``
+     - 410
+   * - ``LOST_HITS`` bit 2
+     - SCD
+     - ``lost_count[2]``
+     - ``spare_014_mux2``
+     - 467
+   * - ``LOST_HITS`` bit 3
+     - SCD
+     - ``lost_count[3]``
+     - ``spare_018_mux2``
+     - 414
+
+Bit 0 of ``REVISION`` moves from ``u_high`` (``L_HI``) to ``u_low``
+(``L_LO``) of its pair, and bit 1 from ``u_low`` to ``u_high``. Each cell
+that a bit leaves keeps an open net of its own. Release 1.1's layout
+leaves no path on Metal2 alone between the pins of bit 0's pair (section
+Revision ties), so the bit nets are routed again by the router like the
+nets of the spares.
+
+Only the nets whose pins changed lose their wires (40 nets), and they are
+routed again incrementally with every cell locked. The detailed router
+ends with no violation and no antenna violation, so no diode is needed,
+which would be a new cell. A database is saved after each step.
+
+The sign-off configuration of both levels carries the frozen check with
+release 1.1's final DEF as its start. At both levels it keeps the ports,
+the pins, the pin order, the outline, the placement, the clock tree and
+the base layers, and at the partition also the logic and the netlist. It
+names the metal and via layers that stay untouched.
+
+The script scripts/mask_diff.py (``make mask-list``) compares release
+1.1's and release 1.2's GDS of each level layer by layer, by a proof on
+the hierarchy where one holds and by XOR otherwise, and lists the layers
+that differ, which are the masks to make again. Every base layer must be
+equal, and the comparison refuses a partition GDS with one cell moved by
+a site (``make mask-list-bad``). The masks to make again are listed in
+the README's release 1.2 section.
 
 Clocks
 ------

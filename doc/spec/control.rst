@@ -253,7 +253,9 @@ because the group then cannot answer.
 
 The counters saturate at 0xFFFFFFFF. ``LOST_HITS`` adds the hit merge's
 count of hits lost in the cycle, the others add one for each pulse of
-their source.
+their source. In the cycle in which a write of 1 to ``CTRL`` bit 1 is
+performed, each counter takes that cycle's count in place of its sum, so
+that the events of that cycle are kept and the counter counts from it on.
 
 Power sequence
 --------------
@@ -520,7 +522,8 @@ Where requests meet
        request or BIST mode)
      - the clear wins, and the write has no effect while the clear lasts
    * - write of 1 to ``CTRL`` bit 1 in a cycle with a counter increment
-     - the counters read 0 afterwards, and the increment is lost
+     - each counter takes that cycle's count, so the count is kept and the
+       counter counts from that cycle on
    * - write to a counter, ``STATUS``, ``BIST_PASS``, ``ID`` or ``REVISION``
      - no effect
    * - read of a counter or status in the cycle it changes
