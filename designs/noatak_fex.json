@@ -81,7 +81,8 @@
       "+test=hit_buffer",
       "+test=power",
       "+test=bist",
-      "+test=registers"
+      "+test=registers",
+      "+test=counter_clear"
     ]
   },
   "spec": "doc/specification.rst",
