@@ -81,8 +81,7 @@
       "+test=hit_buffer",
       "+test=power",
       "+test=bist",
-      "+test=registers",
-      "+test=counter_clear"
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

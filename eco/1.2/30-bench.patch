@@ -1,15 +1,17 @@
-Release 1.2: the testbench expects REVISION 0x0102 and gains the counter_clear run, which
-sweeps each kind of counted event across the landing of a counter clear (Top-level testbench, section Counter clear).
+Release 1.2: the testbench expects REVISION 0x0102 and gains the counter clear sweep, run
+alone as counter_clear and after the registers run (Top-level testbench, section Counter clear).
 
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -156,6 +156,67 @@
+@@ -155,7 +155,68 @@
+        templates rewritten while the strips read them; ``ID`` and
         ``REVISION`` after reset, with the groups up, in a run, during and
         after BIST, in standby and across each reset, and ``REVISION``
-        unchanged by a write
+-       unchanged by a write
++       unchanged by a write, then the counter_clear sweep
 +   * - ``+test=counter_clear``
 +     - none
-+     - a trigger accepted, a trigger dropped with run low, four hits written
++     - the counter clear sweep alone, for the netlist runs: a trigger accepted, a trigger dropped with run low, four hits written
 +       and four hits lost in one cycle while the groups stop, each swept
 +       across the landing of a write of ``CTRL`` with bit 1 set (see Counter
 +       clear); the counters read after each clear, and ``TRIGGERS`` also
@@ -71,19 +73,38 @@ sweeps each kind of counted event across the landing of a counter clear (Top-lev
  
  BIST restart sweep
  ------------------
-@@ -331,6 +392,12 @@
-        fault of the top, and ``make bench-revision-bad``)
-      - ``REVISION after reset`` reads 0x00000100
- 
-+   * - counter_clear
+@@ -327,9 +388,17 @@
+      - ``CLEAR_CYCLES`` 5 in ``mbist_ctrl`` (the clear one cycle longer)
+      - BIST took 5,785 cycles instead of 5,784 with the groups up
+    * - registers
+-     - ``REVISION_VALUE`` 0x0100 in ``cfg_regs`` (the sign-off command's
+-       fault of the top, and ``make bench-revision-bad``)
+-     - ``REVISION after reset`` reads 0x00000100
++     - ``REVISION_VALUE`` 0x0100 in ``cfg_regs`` (``make bench-revision-bad``
++       on release 1.1's sources), or 0x0103 (the sign-off command's fault of
++       the top)
++     - ``REVISION after reset`` reads the wrong value
++
++   * - registers and counter_clear
 +     - ``cfg_regs`` of release 1.1 (the clear wins over the count of its
-+       cycle, ``make bench-counters-old``)
++       cycle, ``make bench-counters-old`` and the sign-off command's fault of
++       the top)
 +     - ``TRIGGERS`` reads 0 after a clear with the trigger accepted at the
 +       offset where the landing meets it, expected 1
-+
+ 
  Misses
  ------
+--- a/tb/netlist/netsim_tb.sv
++++ b/tb/netlist/netsim_tb.sv
+@@ -25,7 +25,7 @@
+   localparam logic [11:0] REG_REVISION = 12'h00E;
  
+   localparam logic [31:0] ID_VALUE = 32'h4E464558;
+-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0101;
++  localparam logic [31:0] REVISION_VALUE = 32'h0000_0102;
+   localparam logic [31:0] POWER_ON = 32'h0C;
+   localparam logic [31:0] POWER_OFF = 32'h30;
+   localparam logic [31:0] ALL_PASS = 32'h3FFF;
 --- a/tb/noatak_fex_tb.sv
 +++ b/tb/noatak_fex_tb.sv
 @@ -30,7 +30,7 @@
@@ -133,6 +154,15 @@ sweeps each kind of counted event across the landing of a counter clear (Top-lev
      if (ready_hold_low)
        ro_ready <= 1'b0;
      else if (ready_percent >= 100)
+@@ -2140,7 +2164,7 @@
+   task automatic test_registers();
+     logic [31:0] value;
+     logic [11:0] unmapped [8];
+-    watchdog_us = 1500.0;
++    watchdog_us = 3000.0;
+     load_case("template_rewrite");
+     power_on_reset();
+ 
 @@ -2269,6 +2293,264 @@
      expect_identity("after rst_hk_n");
    endtask
@@ -398,22 +428,19 @@ sweeps each kind of counted event across the landing of a counter clear (Top-lev
    function automatic logic [31:0] channel_mask(logic [1:0] offset);
      case (offset)
        2'd0: return 32'h0FFF_7FFF;
-@@ -2320,6 +2602,7 @@
+@@ -2319,7 +2601,14 @@
+       "power": test_power();
        "bist": test_bist();
        "bist_restart_sweep": test_bist_restart_sweep();
-       "registers": test_registers();
+-      "registers": test_registers();
++      "registers": begin
++        test_registers();
++        stop_case();
++        triggers_accepted = 0;
++        order_known = 1'b0;
++        test_counter_clear();
++      end
 +      "counter_clear": test_counter_clear();
        default: fail({"unknown test ", test_name});
      endcase
    endtask
---- a/tb/netlist/netsim_tb.sv
-+++ b/tb/netlist/netsim_tb.sv
-@@ -25,7 +25,7 @@
-   localparam logic [11:0] REG_REVISION = 12'h00E;
- 
-   localparam logic [31:0] ID_VALUE = 32'h4E464558;
--  localparam logic [31:0] REVISION_VALUE = 32'h0000_0101;
-+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0102;
-   localparam logic [31:0] POWER_ON = 32'h0C;
-   localparam logic [31:0] POWER_OFF = 32'h30;
-   localparam logic [31:0] ALL_PASS = 32'h3FFF;
