@@ -28,6 +28,10 @@ $(group_dir)/final.def: $(r11_group_dir)/final.def $(R11_DIR)/start_check.log
 	mkdir -p $(@D)
 	{ echo "# fex_group of release 1.2: release 1.1's final layout, unchanged"; cat $<; } > $@
 
+# every file of the partition, for the steps that read them
+group_copies := $(addprefix $(group_dir)/,$(group_kept) final.def)
+layout-group: $(group_copies)
+
 # the spares' choice needs the slack of the nets that they would join
 eco12_spares = python3 scripts/eco_spares.py --difference $(ECO_DIFFERENCE_DIR)/difference.json --new $(TOP_NETLIST) \
   --start $(r11_top_dir)/final.v --def $(r11_top_dir)/final.def $(foreach lef,$(eco12_lefs),--lef $(lef)) \

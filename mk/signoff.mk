@@ -21,7 +21,7 @@ signoff: layout
 	[ -z "$$failed" ] || { echo "failed steps:$$failed"; exit 1; }
 
 # the partition first, since the top's check of levels reads the partition's run
-signoff-group: $(group_dir)/fex_group.gds
+signoff-group: $(group_copies)
 	signoff run signoff/fex_group.toml --out build/signoff/fex_group
 
 signoff-top: $(top_dir)/noatak_fex.gds
