@@ -21,6 +21,13 @@ target, and the commit that replaces it names the run.
      - the partition with its SRAMs and its cells coloured by unit
      - ``make figures`` (``scripts/layout_picture.py``)
      - route-13
+   * - ``noatak_fex_eco_1_2.png``
+     - the part of the top that release 1.2's ECO touched: the changed
+       flops in red, the MUX2 spares that the patch used in dark blue, the
+       other spares in light blue, and a flight line (not the route) from
+       each used spare to the flops that it serves
+     - ``make figures`` (``scripts/eco_picture.py``)
+     - eco-2, layout C
    * - ``noatak_fex_final.png``, ``fex_group_final.png``
      - the final layouts with their supply grids
      - ``make layout-figures`` (``flow/image.tcl``)
