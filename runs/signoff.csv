@@ -23,7 +23,7 @@ noatak_fex,hold_slack_ns,0.090855
 noatak_fex,max_delays_ns,138.75
 noatak_fex,period_ns,6.25
 noatak_fex,power_mw,124.258
-noatak_fex,setup_slack_ns,0.164575
-noatak_fex,synth_cells,22247
+noatak_fex,setup_slack_ns,0.114984
+noatak_fex,synth_cells,22222
 noatak_fex,timed_endpoints,54492
 noatak_fex,wire_length_um,4.59419e+06
