@@ -20,6 +20,71 @@ levels from the same run. A figure without a run is a setting of the layout
 flow or of the constraints. The views handed over carry the final values
 and take precedence over any figure here.
 
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only engineering change on release 1.1's routed
+layouts. In the ``clk_core`` cycle in which software clears the counters
+(``CTRL`` bit 1), each counter now takes that cycle's count, where release
+1.1 lost it, and ``REVISION`` reads 0x00000102 ("Noatak-FEX interface",
+section Registers). Every cell of release 1.1 keeps its master and place
+at both levels, fillers included, and the outline, pins and pin order are
+release 1.1's, as the sign-off command's frozen check confirms at each
+level with the base layers kept. The partition does not change at all.
+
+The chip must take again:
+
+* the masks of Metal2, Metal3, Metal4 and Metal5 and of Via1 to Via4,
+  which differ in the top's own wiring (``make mask-list``), and the block's
+  GDS from which they come. Every other layer of the block, Metal1, the
+  top metals and every base layer among them, is equal to release 1.1's,
+  and the partition's GDS is equal in every layer,
+* the top's netlists, DEF and SPEF, for its LVS, gate-level runs and
+  timing. The partition's are release 1.1's,
+* the top's Liberty views, written again from the new layout.
+
+It can keep the floorplan place of the block, its pin assignment, the
+taps of the supplies, the power intent, the partition's every view, and
+the block's LEF, whose outline, pins and obstructions equal release 1.1's
+(``make lef-compare``).
+
+Seven registers of the counters now take the clear's count through their
+own scan multiplexers: their SCE is scan enable OR the clear, and their
+SCD carries the scan chain while scan enable is high and the counter's
+increment otherwise (specification, section Release 1.2 layout). Shift
+and capture are as before, and chain 24 of the top passes through seven
+spare multiplexers, which a test program that reads the netlist sees.
+
+.. list-table:: Figures of release 1.2 (release-1.2)
+   :header-rows: 1
+
+   * - figure
+     - ``fex_group``
+     - ``noatak_fex``
+   * - setup, slow corner
+     - +0.234 ns
+     - +0.115 ns
+   * - hold, fast corner
+     - +0.083 ns
+     - +0.091 ns
+   * - flat timing, every mode (flat-7)
+     - setup +0.183 ns (slow)
+     - hold +0.141 ns (slow), +0.045 ns (fast)
+   * - partition views against flat timing
+     - 5 ps setup, 11 ps hold
+     -
+   * - block view against flat timing at its ports
+     -
+     - 5.0 ps setup, 3.4 ps hold
+   * - power at the workload
+     - 20.51 mW
+     - 124.27 mW, the partitions included
+
+The top's setup slack is 50 ps below release 1.1's on the same path, a
+scan input into a scan data pin in the functional mode, one of whose nets
+the router moved aside for the patch's wires (README, section Release
+1.2).
+
 Release 1.1
 -----------
 

@@ -702,3 +702,47 @@ table.
      -
      -
      - release-1.1.rst
+   * - eco-2
+     - 635d935
+     - noatak_fex
+     - metal-only ECO on release 1.1 to GDS (layout C; A and B in the record)
+     - +0.504
+     - 0
+     - +0.118
+     -
+     - 0
+     - 620089
+     - eco-2.rst
+   * - signoff-17
+     - 961f7c3
+     - both
+     - sign-off of eco-2 (development build)
+     - +0.234 / +0.115
+     -
+     - +0.083 / +0.091
+     -
+     - 0
+     -
+     - release-1.2.rst
+   * - release-1.2
+     - 635d935
+     - both
+     - make signoff from a clean clone, 29 of 29 steps; flat-7
+     - +0.234 / +0.115
+     -
+     - +0.083 / +0.091
+     -
+     - 0
+     -
+     - release-1.2.rst
+   * - ci-7
+     - 09e51d4
+     - both
+     - integration run, 13 of 13 steps, 53 min
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.2.rst
