@@ -219,6 +219,11 @@ to 0xFFF are served in ``clk_hk``, and every other address crosses to
    * - first core read after ``rst_hk_n`` rises, acknowledged
      - 7
 
+A core read and a core write whose requests are taken on ``clk_hk`` edges
+at the same phase of ``clk_core`` are performed in the same ``clk_core``
+cycle after that edge, and a read returns the register as it stood before
+the cycle in which it is performed.
+
 A write to ``TPL_ADDR``, ``TPL_DATA_LOW`` or ``TPL_DATA_HIGH`` waits while
 a template write is pending and is acknowledged after it. A core access is
 not acknowledged while ``clk_core`` is stopped or in reset.
