@@ -727,7 +727,7 @@ table.
    * - release-1.2
      - 635d935
      - both
-     - make signoff from a clean clone, 29 of 29 steps; flat-7
+     - make signoff from a clean clone, 29 of 29 steps, 108 min; flat-7; signoff run --release at both levels at a78909a
      - +0.234 / +0.115
      -
      - +0.083 / +0.091

@@ -12,7 +12,12 @@ against release-1.1's (``runs/release-1.1.sha256``), ran release 1.2's
 metal-only ECO (eco-2), and ran the sign-off command, the project's own
 checks, the mask list, flat timing (flat-7) and the hand-off views. Its
 final DEF and netlists of release 1.2 equal those of the development
-build, whose checksums are in ``runs/release-1.2.sha256``. The integration
+build, whose checksums are in ``runs/release-1.2.sha256``. The clone was
+then brought forward to a78909a, the commit tagged ``v1.2``, by commits
+that add the picture of the ECO, the new sign-off figures in
+``runs/signoff.csv``, the checksums and the documents, and
+``signoff run --release`` ran in the same clone for ``fex_group`` (14
+minutes) and then for ``noatak_fex`` (30 minutes). The integration
 run ci-7 ran ``.ci/run`` with an empty home on another clean clone, of
 09e51d4, and passed all 13 steps in 53 minutes.
 
@@ -25,6 +30,9 @@ run ci-7 ran ``.ci/run`` with an empty home on another clean clone, of
    * - ``make signoff``, sign-off command
      - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 32 checks
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 30 checks, release bars
+     - SIGNOFF PASS, 32 checks, release bars
    * - ``make signoff``, own steps
      - 29 of 29 steps passed, the bad inputs refused
      -
@@ -119,7 +127,10 @@ release 1.1's (outline, pins and obstructions equal); and the mask list.
 Each of these refused its bad input.
 
 ``runs/release-1.2/`` holds the step lines of ``make signoff`` and the
-report lines of the sign-off command at both levels.
+report lines of the sign-off command at both levels, with and without
+``--release``. Both ``--release`` reports say release = true. The line of
+the lock check, which names the reference folder beside a development
+checkout, is left out of the excerpts.
 
 Not checked here, as in release-1.1: metal density and fill, the kit's
 extra DRC rules above 10,000 cells, capture-mode timing of scan, the power
