@@ -32,7 +32,7 @@ equiv: equiv-group equiv-top
 $(EQUIV_LAYOUT_DIR)/%.v: $(EQUIV_LAYOUT_DIR)/%.odb
 	test -f $@
 
-$(EQUIV_DIR)/%/in/reference.v: designs/%.json $(wildcard rtl/*.sv) build/eco/src/applied
+$(EQUIV_DIR)/%/in/reference.v: designs/%.json $(wildcard rtl/*.sv)
 	mkdir -p $(@D)
 	gatesyn ref --top $* $(equiv_boxes_$*) $(foreach lib,$(equiv_libs),--lib $(lib)) \
 	  --findings $(@D)/findings.txt -o $@ $(call design_files,$*) > $(@D)/reference.log 2>&1 \
