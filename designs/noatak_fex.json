@@ -1,38 +1,38 @@
 {
   "top": "noatak_fex",
   "files": [
-    "build/eco/src/rtl/noatak_pkg.sv",
-    "build/eco/src/rtl/clock_gate.sv",
-    "build/eco/src/rtl/sync_2ff.sv",
-    "build/eco/src/rtl/reset_sync.sv",
-    "build/eco/src/rtl/sram_1p_64x64.sv",
-    "build/eco/src/rtl/sram_2p_256x32.sv",
-    "build/eco/src/rtl/baseline_tracker.sv",
-    "build/eco/src/rtl/pole_zero_filter.sv",
-    "build/eco/src/rtl/pulse_splitter.sv",
-    "build/eco/src/rtl/peak_finder.sv",
-    "build/eco/src/rtl/charge_float.sv",
-    "build/eco/src/rtl/cf_timer.sv",
-    "build/eco/src/rtl/feature_unit.sv",
-    "build/eco/src/rtl/fex_strip.sv",
-    "build/eco/src/rtl/ring_buffer.sv",
-    "build/eco/src/rtl/group_raw_port.sv",
-    "build/eco/src/rtl/group_hit_merge.sv",
-    "build/eco/src/rtl/group_bist.sv",
-    "build/eco/src/rtl/fex_group.sv",
-    "build/eco/src/rtl/timestamp.sv",
-    "build/eco/src/rtl/reg_port.sv",
-    "build/eco/src/rtl/power_seq.sv",
-    "build/eco/src/rtl/revision_ties.sv",
-    "build/eco/src/rtl/cfg_regs.sv",
-    "build/eco/src/rtl/mbist_ctrl.sv",
-    "build/eco/src/rtl/iso_clamp.sv",
-    "build/eco/src/rtl/hit_merge.sv",
-    "build/eco/src/rtl/hit_buffer.sv",
-    "build/eco/src/rtl/trigger_matcher.sv",
-    "build/eco/src/rtl/raw_collect.sv",
-    "build/eco/src/rtl/readout_framer.sv",
-    "build/eco/src/rtl/noatak_fex.sv"
+    "rtl/noatak_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_1p_64x64.sv",
+    "rtl/sram_2p_256x32.sv",
+    "rtl/baseline_tracker.sv",
+    "rtl/pole_zero_filter.sv",
+    "rtl/pulse_splitter.sv",
+    "rtl/peak_finder.sv",
+    "rtl/charge_float.sv",
+    "rtl/cf_timer.sv",
+    "rtl/feature_unit.sv",
+    "rtl/fex_strip.sv",
+    "rtl/ring_buffer.sv",
+    "rtl/group_raw_port.sv",
+    "rtl/group_hit_merge.sv",
+    "rtl/group_bist.sv",
+    "rtl/fex_group.sv",
+    "rtl/timestamp.sv",
+    "rtl/reg_port.sv",
+    "rtl/power_seq.sv",
+    "rtl/revision_ties.sv",
+    "rtl/cfg_regs.sv",
+    "rtl/mbist_ctrl.sv",
+    "rtl/iso_clamp.sv",
+    "rtl/hit_merge.sv",
+    "rtl/hit_buffer.sv",
+    "rtl/trigger_matcher.sv",
+    "rtl/raw_collect.sv",
+    "rtl/readout_framer.sv",
+    "rtl/noatak_fex.sv"
   ],
   "inc": [],
   "clocks": [
@@ -62,7 +62,7 @@
   "bench": {
     "top": "noatak_fex_tb",
     "files": [
-      "build/eco/src/tb/noatak_fex_tb.sv"
+      "tb/noatak_fex_tb.sv"
     ],
     "inc": [],
     "data": [

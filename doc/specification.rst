@@ -759,12 +759,11 @@ the cycle is lost ("Noatak-FEX interface", section Registers, and
 changes. Only the next state of bit 0 of ``TRIGGERS``, ``HITS_WRITTEN``
 and ``DROPPED_TRIGGERS`` and of bits 3:0 of ``LOST_HITS`` changes.
 
-The sources of release 1.1 stay as they are in rtl/, tb/, model/ and
-tests/. Release 1.2's changes to the RTL and the benches are patches in
-eco/1.2, which make applies to a copy in build/eco/src. They set the
+The sources in rtl/, tb/, model/ and tests/ are release 1.2's. The
+patches in eco/1.2 record the change from release 1.1. They set the
 ``REVISION`` value, change the counters' clear and add bench run
-``counter_clear``. Release 1.2's synthesis, benches, equivalence
-reference and sign-off read the copy.
+``counter_clear``. Release 1.1's ``cfg_regs``, which its rebuild and the
+runs on release 1.1's counters need, is kept in release/1.1.
 
 Bench run ``counter_clear`` of the top-level testbench sweeps a trigger
 acceptance, a hit written, a trigger dropped and a merge drop of several

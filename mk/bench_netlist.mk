@@ -3,7 +3,7 @@
 
 BENCH_NETLIST_TOP ?= build/layout/noatak_fex/final.v
 BENCH_NETLIST_GROUP ?= build/layout/fex_group/final.v
-BENCH_NETLIST_TB ?= build/eco/src/tb/noatak_fex_tb.sv
+BENCH_NETLIST_TB ?= tb/noatak_fex_tb.sv
 BENCH_NETLIST_OLD_TOP ?= build/release-1.1/noatak_fex/final.v
 BENCH_NETLIST_OLD_GROUP ?= build/release-1.1/fex_group/final.v
 BENCH_NETLIST_SEED ?= 1
@@ -11,16 +11,14 @@ BENCH_NETLIST_BUILD := build/bench_netlist
 BENCH_COUNTERS_RUN := +test=counter_clear
 BENCH_COUNTERS_MESSAGE := counter clear:
 
-# the patched sources beside the testbench; the bench takes its sizes from the package
-BENCH_NETLIST_SRC = $(patsubst %/tb/noatak_fex_tb.sv,%,$(BENCH_NETLIST_TB))
-BENCH_NETLIST_SOURCES = $(BENCH_NETLIST_SRC)/rtl/noatak_pkg.sv $(BENCH_NETLIST_TB)
-BENCH_COUNTERS_OLD_RTL = $(patsubst rtl/%,$(BENCH_NETLIST_SRC)/rtl/%,$(filter-out rtl/cfg_regs.sv,$(BENCH_RTL))) rtl/cfg_regs.sv
+# the bench takes its sizes from the package
+BENCH_NETLIST_SOURCES = rtl/noatak_pkg.sv $(BENCH_NETLIST_TB)
+BENCH_COUNTERS_OLD_CFG := release/1.1/cfg_regs.sv
+BENCH_COUNTERS_OLD_RTL = $(patsubst rtl/cfg_regs.sv,$(BENCH_COUNTERS_OLD_CFG),$(BENCH_RTL))
 
 TARGETS += bench-netlist-counters bench-netlist-counters-old bench-counters-old
 
 .PHONY: bench-netlist-counters bench-netlist-counters-old bench-counters-old
-
-bench-netlist-counters bench-netlist-counters-old bench-counters-old: build/eco/src/applied
 
 # $(1) files that must exist
 bench_counters_inputs = for file in $(1); do \
@@ -55,10 +53,10 @@ bench-netlist-counters-old:
 	@$(call bench_netlist_files,$(BENCH_NETLIST_BUILD)/netlist_old.f,$(BENCH_NETLIST_SOURCES) $(BENCH_NETLIST_OLD_TOP) $(BENCH_NETLIST_OLD_GROUP))
 	@$(call bench_counters_bad,netlist_old)
 
-# the patched testbench on the RTL with release 1.1's cfg_regs, like bench-revision-bad
+# the testbench on the RTL with release 1.1's cfg_regs, like bench-revision-bad
 bench-counters-old:
-	@$(call bench_counters_inputs,$(BENCH_NETLIST_TB) $(BENCH_NETLIST_SRC)/rtl/cfg_regs.sv $(BENCH_COUNTERS_OLD_RTL))
-	@! cmp -s rtl/cfg_regs.sv $(BENCH_NETLIST_SRC)/rtl/cfg_regs.sv \
-	  || { echo "bench-counters-old: $(BENCH_NETLIST_SRC)/rtl/cfg_regs.sv is release 1.1's"; exit 1; }
+	@$(call bench_counters_inputs,$(BENCH_NETLIST_TB) $(BENCH_COUNTERS_OLD_RTL))
+	@! cmp -s rtl/cfg_regs.sv $(BENCH_COUNTERS_OLD_CFG) \
+	  || { echo "bench-counters-old: rtl/cfg_regs.sv equals release 1.1's"; exit 1; }
 	@$(call bench_netlist_files,$(BENCH_NETLIST_BUILD)/rtl_old.f,$(BENCH_COUNTERS_OLD_RTL) $(BENCH_NETLIST_TB))
 	@$(call bench_counters_bad,rtl_old)

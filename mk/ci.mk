@@ -33,7 +33,7 @@ ci-units: unit-strip unit-group unit-hub unit-control
 ci-function-group:
 	signoff run signoff/fex_group.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci-fex_group
 
-ci-function-top: eco-src
+ci-function-top:
 	signoff run signoff/noatak_fex.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci-noatak_fex
 
 ci-synth: synth cell-report

@@ -61,3 +61,29 @@ $(top_dir)/final.sum: $(top_dir)/routed.odb $(group_views) layout-sums
 # no repair: a new buffer would be a new cell
 $(top_dir)/final.odb: $(top_dir)/final.sum
 	$(call layout_env,noatak_fex) env -u ECO_HOOK $(call layout_tool,flow/final.tcl,$(@D)/final.log)
+
+# Release 1.2 rebuilt from main must be the signed-off release 1.2.
+R12_SUMS := runs/release-1.2.sha256
+r12_check_dir := $(LAYOUT_DIR)/release-1.2-check
+
+TARGETS += release-1.2-check release-1.2-check-bad
+
+.PHONY: release-1.2-check release-1.2-check-bad
+release-1.2-check: $(r12_check_dir)/check.log
+layout: release-1.2-check
+
+$(r12_check_dir)/check.log: $(group_dir)/final.def $(group_dir)/final.v $(top_dir)/final.odb $(R12_SUMS)
+	mkdir -p $(@D)
+	sha256sum --check --strict $(R12_SUMS) > $@.new 2>&1 \
+	  || { cat $@.new; echo "layout: the rebuilt release 1.2 differs from $(R12_SUMS)"; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# the same comparison must refuse a top DEF with one line added
+release-1.2-check-bad: $(r12_check_dir)/check.log
+	{ cat $(top_dir)/final.def; echo "# changed"; } > $(r12_check_dir)/changed.def
+	sed 's|  $(top_dir)/final.def$$|  $(r12_check_dir)/changed.def|' $(R12_SUMS) > $(r12_check_dir)/changed.sha256
+	grep -q changed.def $(r12_check_dir)/changed.sha256
+	if sha256sum --check --strict $(r12_check_dir)/changed.sha256 > $(r12_check_dir)/changed.log 2>&1; then \
+	  echo "$@: the changed DEF was not refused"; exit 1; fi
+	grep FAILED $(r12_check_dir)/changed.log

@@ -15,9 +15,8 @@ NETSIM_MODELS := \
   $(NETSIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
-# release 1.2's bench and RTL, from the patched copy of the sources
-NETSIM_TB := $(ECO_SRC)/tb/netlist/netsim_tb.sv
-NETSIM_RTL := $(ECO_SRC)/rtl/noatak_pkg.sv $(filter-out $(ECO_SRC)/rtl/noatak_pkg.sv,$(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.sv))))
+NETSIM_TB := tb/netlist/netsim_tb.sv
+NETSIM_RTL := rtl/noatak_pkg.sv $(filter-out rtl/noatak_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # faults that the checks must catch: a memory cell stuck at 0 in the template
 # memory of strip 1 in u_group2, the reset of the flop behind an output cut,
@@ -52,7 +51,7 @@ netsim_bad = start=$$(date +%s.%N); \
   [ $$code -ne 0 ] && grep -q '^BENCH FAIL.*$(5)' $(NETSIM_BUILD)/$(1).log \
   || (echo "$(1): the fault was not caught as expected ($(5))"; exit 1)
 
-netsim-netlists: $(ECO_SRC)/applied
+netsim-netlists:
 	@for netlist in $(NETSIM_GROUP_NETLIST) $(NETSIM_TOP_NETLIST); do \
 	  test -f $$netlist || (echo "netsim: no netlist $$netlist, run the layout first"; exit 1) || exit 1; \
 	done
@@ -80,7 +79,7 @@ netsim-bist-restart: netsim-bist
 	@$(call netsim_good,bist_restart,bist,netsim_tb,+test=bist_restart)
 
 # the same bench on the RTL, where every run must pass as well
-netsim-rtl: $(ECO_SRC)/applied
+netsim-rtl:
 	@$(call netsim_files,rtl,RTL,$(NETSIM_TB) $(NETSIM_RTL))
 	@status=0; \
 	for test in reset power bist; do \

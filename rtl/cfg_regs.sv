@@ -40,8 +40,8 @@ module cfg_regs
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4E464558;
-  // release 1.1: major release in bits 15:8, minor in 7:0
-  localparam logic [15:0] REVISION_VALUE = 16'h0101;
+  // release 1.2: major release in bits 15:8, minor in 7:0
+  localparam logic [15:0] REVISION_VALUE = 16'h0102;
 
   // TPL_ADDR keeps the word in 5:0, the strip from bit 6 and the group in 9:8
   localparam int STRIP_FIELD = STRIPS > 2 ? 2 : 1;
@@ -211,7 +211,8 @@ module cfg_regs
     end
   end
 
-  // counters, the clear wins over an increment in the same cycle
+  // counters; in the clear's cycle each counter takes that cycle's count, so
+  // that no event of the cycle in which the clear lands is lost
   assign clear_counters = write_enable && (access_addr == ADDR_CTRL) && access_wdata[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -221,10 +222,10 @@ module cfg_regs
       hits_written <= 32'd0;
       triggers <= 32'd0;
     end else if (clear_counters) begin
-      lost_hits <= 32'd0;
-      dropped_triggers <= 32'd0;
-      hits_written <= 32'd0;
-      triggers <= 32'd0;
+      lost_hits <= {28'd0, lost_count};
+      dropped_triggers <= {31'd0, trigger_dropped};
+      hits_written <= {31'd0, hit_written};
+      triggers <= {31'd0, trigger_accepted};
     end else begin
       lost_hits <= saturating_add(lost_hits, lost_count);
       dropped_triggers <= saturating_add(dropped_triggers, {3'd0, trigger_dropped});

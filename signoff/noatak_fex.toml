@@ -185,16 +185,12 @@ reason = "test inputs change only between test modes, with both clocks stopped"
 [decks]
 extra_rules = false
 
-# Release 1.2's sources are release 1.1's with the patches in eco/1.2, so
-# these faults change a patch and make the patched copy again.
 # a one-bit mutant of the REVISION constant must fail the bench
 [[fault]]
 patch = "tests/faults/revision_value.patch"
-build = "make eco-src"
 fails = "bench"
 
 # release 1.1's clear of the counters must fail the bench
 [[fault]]
 patch = "tests/faults/counter_clear_old.patch"
-build = "make eco-src"
 fails = "bench"

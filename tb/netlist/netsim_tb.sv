@@ -25,7 +25,7 @@ module netsim_tb;
   localparam logic [11:0] REG_REVISION = 12'h00E;
 
   localparam logic [31:0] ID_VALUE = 32'h4E464558;
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0101;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0102;
   localparam logic [31:0] POWER_ON = 32'h0C;
   localparam logic [31:0] POWER_OFF = 32'h30;
   localparam logic [31:0] ALL_PASS = 32'h3FFF;
