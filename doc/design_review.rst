@@ -8,7 +8,10 @@ requirements, and each of them held for the plan as written. Finding C7
 came from a run of the top-level testbench after the RTL freeze, and C8
 from the first flat timing run of both levels (flat-1). Findings C9 and
 C10 concern the releases after 1.0 and are fixed in release 1.1. Finding
-C11 concerns the clear of the counters and is fixed in release 1.2. Every
+C11 concerns the clear of the counters and is fixed in release 1.2.
+Findings C12 to C17 are risks of the power recovery plan for release 2.0,
+found by working its clock gates through the test, BIST and power-down
+modes and through the clock tree. Every
 fix below is in the specification. Bench runs are plusargs of the top-level
 testbench (``+test=NAME``). Synthesis and layout runs are named by their run
 record (synth-2, route-7), and the placed-design check is the floorplan and
@@ -302,6 +305,90 @@ scan check that runs on every placed level.
      - bench run ``counter_clear`` on the RTL and the netlists, which
        fails on release 1.1's and passes on release 1.2's, and the
        sign-off fault of the top that restores release 1.1's clear
+   * - C12
+     - A gate on ``ring_buffer.bist_rdata`` with the enable ``bist_en`` is
+       right, but a gate on ``hit_buffer.port_a_data`` with only
+       ``fetch_stage[1]`` stops the clock in the BIST read cycles, so the
+       March test compares stale words and fails good memories. A gate on
+       a boundary register with the group's clamped ``valid`` holds the
+       register through a power-down, which is right, but the same gate
+       on the sequencer, a reset synchronizer or a clamp enable would stop
+       the power-down itself.
+     - serious
+     - Every new enable includes the BIST reads of its bank where BIST
+       reaches it, and the release of the bank's reset, as ``u_pulse_gate``
+       does with ``bist_en`` and ``!strip_rst_n``. Every gate takes
+       ``test_mode`` as its test enable. No gate serves ``power_seq``,
+       ``reset_sync``, ``sync_2ff``, the clamps or ``clk_hk``.
+     - bench runs ``bist``, ``power`` and ``bist_restart_sweep``, the
+       netlist runs ``bist``, ``power`` and ``bist-restart`` on release
+       2.0's netlists, with release 1.2's testbench unchanged
+   * - C13
+     - The tree builder balances gated branches against free ones
+       coarsely. On other blocks, skew rose from 20 ps to 133 ps with
+       gates, and to 270 to 330 ps at 17,000 cells. At the top, a gated
+       ``hit_merge.fifo_data`` launching into a free ``hit_merge``
+       register, or a gated boundary register next to a free one, then
+       loses that skew from its setup or hold slack, and the port
+       registers drift from the mean arrival that the port budgets
+       assume.
+     - serious
+     - Gates stand at the root of their bank's leaf clusters, and the
+       tree is built with the gate outputs as branches of the balanced
+       tree. The skew at the flops and the port registers' arrival are
+       read after the tree, before routing.
+     - sign-off checks ``clocks`` and ``slack`` at both levels, flat
+       timing at both corners
+   * - C14
+     - A gate adds its own delay to its branch. A path from a free flop
+       into a gated one is then captured later, and at the fast corner a
+       short path (a FIFO slot written from the flop in front of it) can
+       miss hold. The SRAM pins' 0.8 ns advance is set on the free tree
+       and must hold for memories whose address and data flops are gated.
+     - serious
+     - Hold is repaired at both corners after the tree, with the margin
+       of release 1.2, and the advance is checked on every SRAM pin after
+       the tree.
+     - sign-off check ``slack`` (hold at the fast corner), flat timing at
+       the fast corner
+   * - C15
+     - Scan through gated banks. With the gate's test enable tied off, a
+       chain through ``raw_collect.word_fifo`` shifts only in cycles with
+       ``word_push``, so shift fails. Capture through a gate is not timed
+       by any mode.
+     - serious
+     - ``test_mode`` opens every gate, as in release 1.2, and the scan
+       flop replacement and stitching run after the gates are placed.
+       Capture timing stays open, as for release 1.2.
+     - scan shift simulation through every chain of both levels (make
+       checks), sign-off mode ``shift``
+   * - C16
+     - Where a bank loads in every cycle, its enable is the condition
+       under which its value is read, so the gated register holds a
+       different value in the cycles in which it is not read. The
+       equivalence checker compares the registers' next states and fails
+       on such a bank, and a wrong read condition (``front_time`` read by
+       ``tail_aged`` when ``front_valid`` is low) would change function
+       without any port showing it in the testbench.
+     - serious
+     - The RTL's own load condition is used wherever one exists. A bank
+       with a derived enable gets a sequential proof that its reads are
+       unchanged, or stays ungated. The configuration copies use
+       ``cfg != copy``, which loads exactly what they load now.
+     - equivalence of release 2.0's netlists against its RTL, a
+       sequential proof for each derived enable, release 1.2's testbench
+   * - C17
+     - The ring buffer's write select follows the strips' enables. A raw
+       request right after a strip is enabled reads ring entries written
+       before it was disabled, which still carry that old run's samples
+       and flags.
+     - moderate
+     - The select stays on for 256 cycles after both strips of a pair
+       are disabled, so every entry that a request can reach was written
+       with the flags of its own cycle.
+     - bench runs ``raw_envelope`` and ``workload``. No run enables a
+       strip after a long idle and then requests its raw data at once, so
+       this case stays open while the testbench is held fixed.
 
 The review also found the partition's clock and reset pins listed on the
 south edge. They are on the north edge.

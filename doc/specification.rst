@@ -1353,3 +1353,331 @@ trimmed, the top's synthesis at commit 2cd27c4 came to 22,206 cells and
 budget and the flops 14%. The plan's cell count is an estimate, and the
 size check of the sign-off command bounds the cells at 1.5 times the
 locked figure. The section Readout hub gives the sizes of the hub's units.
+
+Power recovery plan
+-------------------
+
+Release 2.0 is a new layout of both levels with the same function, made to
+draw less power. This plan comes from the power study of release 1.2
+(run power-1), which splits the sign-off's workload power at the typical
+corner (``typ_1p20V_25C``) by level, unit and class, and adds the top alone
+in standby. The sums equal the sign-off's figures at both levels.
+
+.. list-table:: Power of release 1.2 by class, workload run, mW (power-1)
+   :header-rows: 1
+
+   * - class
+     - partition
+     - top's own cells
+     - block
+     - standby, top alone
+   * - clock tree
+     - 3.61
+     - 9.80
+     - 24.25
+     - 9.80
+   * - registers, clock pins and clock-caused internal power
+     - 9.56
+     - 31.09
+     - 69.33
+     - 32.09
+   * - registers, data
+     - 0.88
+     - 0.36
+     - 3.88
+     - 0.08
+   * - combinational logic
+     - 1.02
+     - 0.87
+     - 4.95
+     - 0.45
+   * - SRAMs
+     - 5.44
+     - 0.09
+     - 21.86
+     - 0.00
+   * - leakage (in the rows above)
+     - 0.006
+     - 0.009
+     - 0.034
+     - 0.009
+   * - total
+     - 20.51
+     - 42.22
+     - 124.27
+     - 42.42
+
+The clock causes three quarters of the block's power and almost all of
+the standby power. Only the strips' pulse pipelines (``u_pulse_gate``)
+and the channel banks and template words of ``cfg_regs`` have clock gates.
+The flops behind ``u_pulse_gate`` draw under 1 uW each of clock power,
+against 6.3 to 7 uW for a flop on the free clock. The ring buffers'
+memories are written in every cycle, 5.37 mW in each partition. Data
+switching in registers and logic is 8.8 mW in all, and leakage is
+negligible at this corner.
+
+``CTRL.run`` is set in 11,199 of the workload's 112,298 ``clk_core``
+cycles. The rest is bring-up (register writes and template loads), so the
+sign-off's figure is close to the idle power. The bank table gives each
+bank's change share over the whole run and while ``run`` is set.
+
+Clock gates
+~~~~~~~~~~~
+
+A bank of 16 flops or more gets a clock gate (``clock_gate``, on
+``sg13g2_slgcp_1``) when its saving exceeds 0.1 mW. Its enable is the
+RTL's own load condition where the always_ff block has one. Where the
+register loads in every cycle, the enable is the condition under which
+its value is read, as the bank table of power-1 gives it, and the design
+review's finding C16 applies. The saving of a bank is its flops' clock
+power, with their share of the leaf buffers, times the share of cycles in
+which the bank does not change, less one gate. An enable can be on in a
+cycle without a change, so each figure is an upper bound.
+
+.. list-table:: Banks of the top that get clock gates (noatak_fex)
+   :header-rows: 1
+
+   * - unit and bank
+     - flops
+     - enable (RTL)
+     - saving, workload (mW)
+     - saving, standby (mW)
+   * - ``raw_collect.word_fifo``
+     - 480
+     - ``word_push`` (raw_collect.sv, line 300)
+     - 3.97
+     - 4.14
+   * - ``hit_merge.fifo_data``, 4 FIFOs
+     - 4 x 116
+     - ``push[g]`` (hit_merge.sv, line 96)
+     - 3.87
+     - 4.02
+   * - ``trigger_matcher.item_fifo``
+     - 248
+     - ``item_push`` (trigger_matcher.sv, line 205)
+     - 2.01
+     - 2.13
+   * - ``hit_data_q`` of the 4 group boundaries
+     - 4 x 58
+     - the group's clamped ``hit_valid`` (noatak_fex.sv, line 718)
+     - 2.00
+     - 2.08
+   * - ``trigger_matcher.snapshot_entry``
+     - 192
+     - ``now[5:0] == 0`` (trigger_matcher.sv, line 170)
+     - 1.59
+     - 1.65
+   * - ``cfg_regs.read_data``, 4 banks
+     - 4 x 32
+     - ``read_q`` (cfg_regs.sv, line 422)
+     - 1.19
+     - 1.19
+   * - ``raw_word_data_q`` of the 4 group boundaries
+     - 4 x 30
+     - the group's clamped ``raw_word_valid`` (noatak_fex.sv, line 717)
+     - 1.10
+     - 1.10
+   * - ``trigger_matcher.trigger_fifo``
+     - 128
+     - ``accept`` (trigger_matcher.sv, line 132)
+     - 1.07
+     - 1.10
+   * - ``hit_buffer.ahead_time``
+     - 128
+     - ``fetched_keep`` (hit_buffer.sv, line 309)
+     - 1.02
+     - 1.09
+   * - ``hit_merge`` reduction (``candidate``, ``pair``, ``quad``,
+       ``reduced``, ``popped_time``, ``write_record``)
+     - 263
+     - the valid bit of each element, ``any_ready``, ``keep`` (hit_merge.sv,
+       lines 156 to 245)
+     - 2.05
+     - 2.26
+   * - ``hit_buffer`` (``port_a_data``, ``port_b_data``, ``write_data_q``,
+       ``epoch_head``, ``epoch_time``, ``mark``, ``candidate``,
+       ``merge_loss``, ``front_time``, ``removed_slot_time``)
+     - 351
+     - ``fetch_stage[1]`` and ``search_stage[1]`` with their BIST reads,
+       ``writing``, ``epoch_push``, the valid bits (hit_buffer.sv, lines
+       168 to 446)
+     - 2.82
+     - 3.03
+   * - ``raw_collect`` (``block_fifo``, ``word_data``, ``first_time``)
+     - 112
+     - ``block_push``, ``raw_word_valid[group]``, ``trigger_take``
+       (raw_collect.sv, lines 85 to 303)
+     - 0.94
+     - 0.96
+   * - ``trigger_matcher`` (``match_record``, ``flight_entry``,
+       ``snapshot_valid``, window offsets, ``raw_head``, ``search_head``,
+       ``trigger_time``, ``window_start``, ``trigger_in_time``)
+     - 252
+     - ``ours``, ``read_grant || in_flight``, ``now[5:0] == 0``, a
+       ``TRIG_WINDOW`` write, ``accept``, ``search_take``, ``trig_valid``
+       (trigger_matcher.sv, lines 65 to 543)
+     - 2.05
+     - 2.15
+   * - ``cfg_regs`` counters and ``misc_read``
+     - 160
+     - ``clear_counters`` or the counter's event, ``read_enable``
+       (cfg_regs.sv, lines 224 to 267)
+     - 1.40
+     - 1.41
+   * - ``readout_framer`` (``ro_data``, ``skid_data``, ``low_word``)
+     - 94
+     - ``ro_ready || !ro_valid``, ``load``, the record's handshake
+       (readout_framer.sv, lines 110 to 142)
+     - 0.73
+     - 0.80
+   * - ``reg_port`` (``access_wdata``, ``rdata_hold``) and
+       ``group_raw_req_time``
+     - 80
+     - the core side's load conditions (reg_port.sv, lines 184 and 192),
+       ``|raw_req_valid`` (noatak_fex.sv, line 453)
+     - 0.65
+     - 0.68
+   * - all 62 gated banks of the top
+     - 3,432
+     -
+     - 28.4
+     - 29.8
+
+Not gated: ``timestamp.now``, ``raw_collect.window_age`` and
+``trigger_matcher.trigger_age``, which change in every cycle,
+``hit_buffer.removed`` and ``removed_choice`` (96% change), and the
+``clk_hk`` banks of ``reg_port`` and ``power_seq``, whose 0.1 mW in all is
+not worth a gate. ``cfg_regs`` keeps its gates.
+
+.. list-table:: Banks of the partition that get clock gates (fex_group, each of four)
+   :header-rows: 1
+
+   * - unit and bank
+     - flops
+     - enable (RTL)
+     - saving, workload (mW)
+   * - ``group_hit_merge.entry``, 2 queues
+     - 2 x 112
+     - ``push`` of its strip (group_hit_merge.sv, line 84)
+     - 1.86
+   * - ``pulse_splitter.memory_wdata``, 2 strips
+     - 2 x 64
+     - ``write_go`` (pulse_splitter.sv, line 167)
+     - 1.14
+   * - ``tpl_data_q``
+     - 64
+     - ``tpl_req`` (fex_group.sv, line 115)
+     - 0.50
+   * - ``group_hit_merge.hit_data``
+     - 58
+     - ``granted`` (group_hit_merge.sv, line 56)
+     - 0.48
+   * - ``baseline_tracker.baseline``, 2 strips
+     - 2 x 19
+     - ``!enable_held || !frozen`` (baseline_tracker.sv, lines 64 and 71)
+     - 0.32
+   * - ``ring_buffer.bist_rdata``
+     - 32
+     - ``bist_en`` (ring_buffer.sv, line 52)
+     - 0.30
+   * - ``ring_buffer.read_word``
+     - 30
+     - ``read_ok`` of the raw port, one cycle before (ring_buffer.sv, line 51)
+     - 0.26
+   * - ``group_raw_port.word_data`` and ``word_time``
+     - 46
+     - ``data_ok || word_ok``, ``accept || active`` (group_raw_port.sv,
+       lines 92 to 151)
+     - 0.39
+   * - all 12 gated banks of a partition
+     - 620
+     -
+     - 5.23, 20.9 for four
+
+The strips' banks behind ``u_pulse_gate`` keep that gate, and the time
+registers (``sample_time``, ``time_held``, ``newest_time``) change in every
+cycle. ``sample`` feeds the rings in every cycle and stays ungated. The strips' configuration copies (``pedestal``,
+``baseline_threshold``, ``freeze_limit``, ``holdoff``, ``baseline_shift``,
+43 flops a strip, fex_strip.sv, lines 103 to 117) are under 16 flops each
+but load the same value in every cycle. They get one gate a strip with
+the enable ``cfg != copy``, which loads exactly what they load now, and
+save 0.59 mW a partition, 2.4 mW in all.
+
+Memories and datapaths
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each ring buffer's memory has its write select tied to 1
+(ring_buffer.sv), so it is written in every cycle, 33.4 pJ a write, and
+draws 5.37 mW whether or not a strip runs. In release 2.0 the select
+follows ``enable_held`` of either strip of the pair, and stays on for 256
+cycles after both fall, so that every entry that a raw request can reach
+carries the flags of its own cycle. The strips run about as long as
+``run`` is set, as the shares of the banks behind ``u_pulse_gate`` (9.2 to
+9.7%) show, so the saving is about 4.8 mW a partition, 19.3 mW in all, at
+the workload, and all of it in a long idle.
+
+The template memories of the strips and the hit-buffer memories of the
+top already select only when used (under 0.1 mW at the top). The
+datapaths' operands are not isolated: the registers' data power and all
+combinational logic, the repair's buffers and the isolation clamps
+included, come to 8.8 mW in all, spread over every unit, so no single
+isolation point saves 0.5 mW.
+
+Clock tree
+~~~~~~~~~~
+
+Each new gate stands at the root of its bank's leaf clusters, and the tree
+builder treats its output as a branch with the bank's flops as sinks. The
+leaf buffers below a gate stop with it, and their share is in the savings
+above (the leaf share of all banks is 1.69 mW in the partition and 6.6 mW
+at the top). The trunk keeps running. It must reach 62 gates at the top
+and 14 in each partition in place of their flops, so no saving is claimed for it. The leaf clusters
+keep at most 8 sinks. The SRAM clock pins keep their 0.8 ns advance.
+
+Standby
+~~~~~~~
+
+In standby the top alone draws 42.4 mW, of which 41.9 mW is clock. The
+gates above remove 29.8 mW of it, since their enables are idle then. The
+rest is the trunk, the banks that count in every cycle and the flops
+outside the banks. The top also drives the time stamp and the other
+partition inputs into the unpowered partitions, 0.27 mW, which is left as
+it is, because the clamps define only the partitions' outputs.
+
+Savings and what stays
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Estimated savings of release 2.0 (from power-1)
+   :header-rows: 1
+
+   * - item
+     - workload (mW)
+     - standby (mW)
+   * - clock gates of the top's banks
+     - 28.4
+     - 29.8
+   * - clock gates of the partitions' banks, four partitions
+     - 20.9
+     - 0
+   * - gates of the strips' configuration copies
+     - 2.4
+     - 0
+   * - ring memory write select
+     - 19.3
+     - 0
+   * - total, against 124.27 and 42.42
+     - 71.0 (57%)
+     - 29.8 (70%)
+
+Release 2.0 keeps:
+
+- the function at every port and software-visible register, cycle for
+  cycle, and the testbench, which stays equal to release 1.2's;
+- 160 MHz with 5% OCV and 0.19 ns of uncertainty (3%), hold at the fast
+  corner, and the port budgets;
+- static IR within 2% at 1.25 times the workload's power;
+- the partition's 62% utilization, the outline of 5,476.4 x 1,197.56 um,
+  the partition's 1,341.6 x 792 um and the channels between the
+  partitions.
+
+Every mask changes, so ``REVISION`` reads 0x00000200.
