@@ -54,7 +54,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/release"
     ],
     "seconds": 40,
     "plusargs": [

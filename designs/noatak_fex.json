@@ -66,7 +66,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/release"
     ],
     "seconds": 40,
     "plusargs": [

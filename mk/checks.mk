@@ -19,7 +19,7 @@ SCAN_LENGTH_LIMIT ?= 1300
 SCAN_FANOUT_LIMIT ?= 8
 
 CHECKS := check-utilization check-channels check-strip check-scan scan-sim-group scan-sim-top
-CHECKS_BAD := check-utilization-bad check-channels-bad check-strip-bad check-scan-bad scan-sim-bad
+CHECKS_BAD := check-utilization-bad check-channels-bad check-strip-bad check-scan-bad scan-sim-bad scan-revision-file-bad
 
 TARGETS += checks checks-bad $(CHECKS) $(CHECKS_BAD)
 
@@ -113,7 +113,7 @@ check-scan-bad:
 scan_sim_dir := $(CHECK_DIR)/scan
 scan_lengths = rm -f $(2)/scan_chains.svh; mkdir -p $(2); $(1) --lengths $(2)/scan_chains.svh $(3) > $(2)/trace.log 2>&1; \
   test -s $(2)/scan_chains.svh || { tail -n 5 $(2)/trace.log; echo "$@: the chains could not be traced"; exit 1; }
-scan_sim_result = status=$$?; grep -E '^(PASS|FAIL|SCAN)' $(1); \
+scan_sim_result = status=$$?; grep -E '^(PASS|FAIL|SCAN|BENCH)' $(1); \
   [ $$status -eq 0 ] && [ "$$(grep '^SCAN' $(1) | tail -n 1 | cut -d' ' -f2)" = PASS ]
 
 scan-sim-group:
@@ -140,3 +140,15 @@ scan-sim-bad:
 	@$(call scan_sim,$(scan_sim_dir)/longer,); status=$$?; grep -E '^(FAIL|SCAN)' $(scan_sim_dir)/longer/sim.log | head -n 4; \
 	  if [ $$status -eq 0 ] || ! grep -Eq '^FAIL  chain 0: [0-9]+ flops expected' $(scan_sim_dir)/longer/sim.log; then \
 	    echo "$@: the longer lengths were not refused"; exit 1; fi
+
+# the top's run with a release file whose value is one bit off must fail on REVISION
+scan-revision-file-bad: $(REVISION_FILE_BAD)
+	@$(call scan_lengths,$(check_scan_top) --netlist $(CHECK_TOP_NETLIST),$(scan_sim_dir)/revision_file)
+	@printf '%s\n' $(scan_sim_models) $(CHECK_GROUP_NETLIST) $(CHECK_TOP_NETLIST) tb/scan/scan_tb.sv \
+	  > $(scan_sim_dir)/revision_file/files.f
+	@start=$$(date +%s); $(call scan_sim,$(scan_sim_dir)/revision_file,SCAN_TOP,+revision_file=$(REVISION_FILE_BAD)); \
+	  status=$$?; first=$$(grep -m 1 '^BENCH FAIL' $(scan_sim_dir)/revision_file/sim.log); \
+	  grep '^SCAN' $(scan_sim_dir)/revision_file/sim.log; \
+	  echo "scan-revision-file-bad: $$(( $$(date +%s) - start )) s, $${first:-no BENCH FAIL line}"; \
+	  if [ $$status -eq 0 ] || ! echo "$$first" | grep -q '^BENCH FAIL REVISION'; then \
+	    echo "$@: the wrong release file was not refused"; exit 1; fi

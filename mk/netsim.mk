@@ -28,11 +28,19 @@ NETSIM_STUCK_MESSAGE := failing memories: $(NETSIM_STUCK_NAME) (at
 NETSIM_UNRESET_TOP := test_mbist_done
 NETSIM_UNRESET_GROUP := bist_pass[0]
 
+# netlist names that the bench takes from a header, by their RTL names
+NETSIM_NAMES := $(NETSIM_BUILD)/netsim_names.svh
+NETSIM_NAMES_ARGS := \
+  --macro 'TEMPLATE0_MACRO=strip[0].u_strip.u_splitter.u_memory.u_macro' \
+  --macro 'TEMPLATE1_MACRO=strip[1].u_strip.u_splitter.u_memory.u_macro' \
+  --macro 'RING_MACRO=ring[0].u_ring.u_sram.u_macro' \
+  --state CLAMP_STATE=u_power_seq.clamped
+
 TARGETS += netsim netsim-reset netsim-power netsim-bist netsim-bist-restart netsim-bist-restart-bad netsim-rtl \
-  netsim-bad netsim-reset-bad netsim-power-bad netsim-bist-bad
+  netsim-bad netsim-reset-bad netsim-power-bad netsim-bist-bad netsim-revision-file-bad
 
 .PHONY: netsim netsim-reset netsim-power netsim-bist netsim-bist-restart netsim-bist-restart-bad netsim-rtl netsim-netlists \
-  netsim-bad netsim-reset-bad netsim-power-bad netsim-bist-bad
+  netsim-bad netsim-reset-bad netsim-power-bad netsim-bist-bad netsim-revision-file-bad
 
 # A good run exits 0 and prints BENCH PASS with no BENCH FAIL.
 # $(1) run name, $(2) file list, $(3) bench module, $(4) plusargs
@@ -56,6 +64,9 @@ netsim-netlists:
 	  test -f $$netlist || (echo "netsim: no netlist $$netlist, run the layout first"; exit 1) || exit 1; \
 	done
 	@echo "netsim: $(NETSIM_TOP_NETLIST) with $(NETSIM_GROUP_NETLIST)"
+	@mkdir -p $(NETSIM_BUILD)
+	@python3 scripts/netsim_names.py --group $(NETSIM_GROUP_NETLIST) --top $(NETSIM_TOP_NETLIST) $(NETSIM_NAMES_ARGS) \
+	  --out $(NETSIM_NAMES) > $(NETSIM_BUILD)/names.log || { cat $(NETSIM_BUILD)/names.log; exit 1; }
 
 netsim: netsim-reset netsim-power netsim-bist netsim-bist-restart
 
@@ -87,13 +98,13 @@ netsim-rtl:
 	done; \
 	exit $$status
 
-netsim-bad: netsim-reset-bad netsim-power-bad netsim-bist-bad netsim-bist-restart-bad
+netsim-bad: netsim-reset-bad netsim-power-bad netsim-bist-bad netsim-bist-restart-bad netsim-revision-file-bad
 
 netsim-reset-bad: netsim-netlists
 	@mkdir -p $(NETSIM_BUILD)/unreset
-	@python3 tb/netlist/netlist_fault.py unreset --netlist $(NETSIM_GROUP_NETLIST) \
+	@python3 scripts/netlist_fault.py unreset --netlist $(NETSIM_GROUP_NETLIST) \
 	  --port '$(NETSIM_UNRESET_GROUP)' --out $(NETSIM_BUILD)/unreset/fex_group.v
-	@python3 tb/netlist/netlist_fault.py unreset --netlist $(NETSIM_TOP_NETLIST) \
+	@python3 scripts/netlist_fault.py unreset --netlist $(NETSIM_TOP_NETLIST) \
 	  --port '$(NETSIM_UNRESET_TOP)' --out $(NETSIM_BUILD)/unreset/noatak_fex.v
 	@$(call netsim_files,unreset_group,,tb/netlist/group_reset_tb.sv $(NETSIM_BUILD)/unreset/fex_group.v)
 	@$(call netsim_files,unreset_top,,$(NETSIM_TB) $(NETSIM_BUILD)/unreset/noatak_fex.v $(NETSIM_GROUP_NETLIST))
@@ -107,7 +118,7 @@ netsim-power-bad: netsim-netlists
 	@$(call netsim_bad,clamp,clamp,netsim_tb,+test=power,with the groups off is unknown)
 
 netsim-bist-bad: netsim-netlists
-	@python3 tb/netlist/netlist_fault.py memory --group $(NETSIM_GROUP_NETLIST) --top $(NETSIM_TOP_NETLIST) \
+	@python3 scripts/netlist_fault.py memory --group $(NETSIM_GROUP_NETLIST) --top $(NETSIM_TOP_NETLIST) \
 	  --instance $(NETSIM_STUCK_GROUP) --memory '$(NETSIM_STUCK_MEMORY)' --cell sram_stuck_1p_64x64 \
 	  --out $(NETSIM_BUILD)/stuck
 	@$(call netsim_files,stuck,STUCK_MEMORY,$(NETSIM_TB) tb/netlist/sram_stuck_1p_64x64.sv \
@@ -117,3 +128,8 @@ netsim-bist-bad: netsim-netlists
 # the restart case must see a faulty memory too
 netsim-bist-restart-bad: netsim-bist-bad
 	@$(call netsim_bad,stuck_restart,stuck,netsim_tb,+test=bist_restart,$(NETSIM_STUCK_MESSAGE))
+
+# the reset run with a release file whose value is one bit off
+netsim-revision-file-bad: netsim-netlists $(REVISION_FILE_BAD)
+	@$(call netsim_files,revision_file,,$(NETSIM_TB) $(NETSIM_TOP_NETLIST) $(NETSIM_GROUP_NETLIST))
+	@$(call netsim_bad,revision_file,revision_file,netsim_tb,+test=reset +revision_file=$(REVISION_FILE_BAD),REVISION after reset: got)

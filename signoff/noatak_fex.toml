@@ -190,6 +190,11 @@ extra_rules = false
 patch = "tests/faults/revision_value.patch"
 fails = "bench"
 
+# a wrong value in the release file, with the RTL unchanged, must fail the bench
+[[fault]]
+patch = "tests/faults/revision_file.patch"
+fails = "bench:test=registers"
+
 # release 1.1's clear of the counters must fail the bench
 [[fault]]
 patch = "tests/faults/counter_clear_old.patch"

@@ -30,7 +30,6 @@ module noatak_fex_tb;
   localparam logic [11:0] CH_FEATURE = 12'h103;
 
   localparam logic [31:0] ID_VALUE = 32'h4E464558;
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0102;
 
   // sizes that follow the package
   localparam logic [3:0] RING_MASK = 4'((1 << RING_BUFFERS) - 1);
@@ -2156,15 +2155,94 @@ module noatak_fex_tb;
     reg_expect(addr, 32'h0, {name, " written with zeros"});
   endtask
 
+  // REVISION of the release, read from its file at run time
+  logic [31:0] revision_value;
+
+  function automatic logic blank(byte character);
+    return character == " " || character == "\t" || character == "\r" || character == "\n";
+  endfunction
+
+  function automatic logic parse_hex_word(string word, output logic [31:0] value);
+    byte digit;
+    value = '0;
+    if (word.len() != 8)
+      return 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      digit = word.getc(i);
+      if (digit >= "0" && digit <= "9")
+        value = {value[27:0], 4'(digit - "0")};
+      else if (digit >= "a" && digit <= "f")
+        value = {value[27:0], 4'(digit - "a" + 10)};
+      else if (digit >= "A" && digit <= "F")
+        value = {value[27:0], 4'(digit - "A" + 10)};
+      else
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // The file holds one line of 8 hex digits, and may add blank lines and
+  // lines that start with //. Anything else ends the run.
+  task automatic read_revision_file();
+    string path;
+    string line;
+    string word;
+    string problem;
+    int fd;
+    int line_number;
+    int values;
+    int first;
+    int last;
+    path = "tests/release/revision.hex";
+    void'($value$plusargs("revision_file=%s", path));
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail({"revision file ", path, " cannot be opened"});
+      finish_run();
+    end
+
+    problem = "";
+    values = 0;
+    line_number = 0;
+    while (problem == "" && $fgets(line, fd) > 0) begin
+      line_number++;
+      first = 0;
+      last = line.len() - 1;
+      while (first <= last && blank(line.getc(first)))
+        first++;
+      while (last >= first && blank(line.getc(last)))
+        last--;
+      if (first > last)
+        continue;
+      word = line.substr(first, last);
+      if (word.len() >= 2 && word.substr(0, 1) == "//")
+        continue;
+      values++;
+      if (values > 1)
+        problem = $sformatf("line %0d holds a second value", line_number);
+      else if (!parse_hex_word(word, revision_value))
+        problem = $sformatf("line %0d \"%s\" is not 8 hex digits", line_number, word);
+    end
+    $fclose(fd);
+    if (problem == "" && values == 0)
+      problem = "holds no value";
+    if (problem != "") begin
+      fail({"revision file ", path, ": ", problem});
+      finish_run();
+    end
+    $display("REVISION expected %h, from %s", revision_value, path);
+  endtask
+
   task automatic expect_identity(input string when);
     reg_expect(REG_ID, ID_VALUE, {"ID ", when});
-    reg_expect(REG_REVISION, REVISION_VALUE, {"REVISION ", when});
+    reg_expect(REG_REVISION, revision_value, {"REVISION ", when});
   endtask
 
   task automatic test_registers();
     logic [31:0] value;
     logic [11:0] unmapped [8];
     watchdog_us = 3000.0;
+    read_revision_file();
     load_case("template_rewrite");
     power_on_reset();
 
@@ -2216,7 +2294,7 @@ module noatak_fex_tb;
         reg_expect(12'(address), value, $sformatf("read-only register %h after a write", address));
       end
     reg_write_word(REG_REVISION, 32'hFFFF_FFFF);
-    reg_expect(REG_REVISION, REVISION_VALUE, "REVISION after a write");
+    reg_expect(REG_REVISION, revision_value, "REVISION after a write");
     reg_write_word(PWR_STATUS, 32'hFFFF_FFFF);
     reg_expect(PWR_STATUS, POWER_OFF, "PWR_STATUS after a write");
     unmapped = '{12'h00F, 12'h0FF, CHANNEL_END, 12'h13F, 12'h800, 12'hEFF, 12'hF03, 12'hFFF};
@@ -2285,7 +2363,7 @@ module noatak_fex_tb;
       core_reset_pulse(CORE_RESET_NS);
       begin
         wait (rst_core_n === 1'b0);
-        reg_expect(REG_REVISION, REVISION_VALUE, "REVISION read across rst_core_n");
+        reg_expect(REG_REVISION, revision_value, "REVISION read across rst_core_n");
       end
     join
     expect_identity("after rst_core_n");

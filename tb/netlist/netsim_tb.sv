@@ -25,7 +25,6 @@ module netsim_tb;
   localparam logic [11:0] REG_REVISION = 12'h00E;
 
   localparam logic [31:0] ID_VALUE = 32'h4E464558;
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0102;
   localparam logic [31:0] POWER_ON = 32'h0C;
   localparam logic [31:0] POWER_OFF = 32'h30;
   localparam logic [31:0] ALL_PASS = 32'h3FFF;
@@ -135,6 +134,84 @@ module netsim_tb;
       $error("%s", first_error);
     end
     $finish;
+  endtask
+
+  // REVISION of the release, read from its file at run time
+  logic [31:0] revision_value;
+
+  function automatic logic blank(byte character);
+    return character == " " || character == "\t" || character == "\r" || character == "\n";
+  endfunction
+
+  function automatic logic parse_hex_word(string word, output logic [31:0] value);
+    byte digit;
+    value = '0;
+    if (word.len() != 8)
+      return 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      digit = word.getc(i);
+      if (digit >= "0" && digit <= "9")
+        value = {value[27:0], 4'(digit - "0")};
+      else if (digit >= "a" && digit <= "f")
+        value = {value[27:0], 4'(digit - "a" + 10)};
+      else if (digit >= "A" && digit <= "F")
+        value = {value[27:0], 4'(digit - "A" + 10)};
+      else
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // The file holds one line of 8 hex digits, and may add blank lines and
+  // lines that start with //. Anything else ends the run.
+  task automatic read_revision_file();
+    string path;
+    string line;
+    string word;
+    string problem;
+    int fd;
+    int line_number;
+    int values;
+    int first;
+    int last;
+    path = "tests/release/revision.hex";
+    void'($value$plusargs("revision_file=%s", path));
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail({"revision file ", path, " cannot be opened"});
+      finish_run();
+    end
+
+    problem = "";
+    values = 0;
+    line_number = 0;
+    while (problem == "" && $fgets(line, fd) > 0) begin
+      line_number++;
+      first = 0;
+      last = line.len() - 1;
+      while (first <= last && blank(line.getc(first)))
+        first++;
+      while (last >= first && blank(line.getc(last)))
+        last--;
+      if (first > last)
+        continue;
+      word = line.substr(first, last);
+      if (word.len() >= 2 && word.substr(0, 1) == "//")
+        continue;
+      values++;
+      if (values > 1)
+        problem = $sformatf("line %0d holds a second value", line_number);
+      else if (!parse_hex_word(word, revision_value))
+        problem = $sformatf("line %0d \"%s\" is not 8 hex digits", line_number, word);
+    end
+    $fclose(fd);
+    if (problem == "" && values == 0)
+      problem = "holds no value";
+    if (problem != "") begin
+      fail({"revision file ", path, ": ", problem});
+      finish_run();
+    end
+    $display("REVISION expected %h, from %s", revision_value, path);
   endtask
 
   // time base: the time stamp reads 0 after the second clk_core edge that sees rst_core_n high
@@ -381,18 +458,23 @@ module netsim_tb;
     groups_forced = 1'b0;
   endtask
 
+  // The names of the memory macros in fex_group and of the clamp state in
+  // noatak_fex differ between the RTL and a netlist, so a netlist run takes
+  // them from a header that is traced from its netlists.
+`ifdef RTL
+  `define TEMPLATE0_MACRO strip[0].u_strip.u_splitter.u_memory.u_macro
+  `define TEMPLATE1_MACRO strip[1].u_strip.u_splitter.u_memory.u_macro
+  `define RING_MACRO ring[0].u_ring.u_sram.u_macro
+  `define CLAMP_STATE u_power_seq.clamped
+`else
+  `include "netsim_names.svh"
+`endif
+
   // The memory contents are lost with VDD_SW, so every word of the group
   // memories is set to X while the groups are off.
-  // The netlist keeps the hierarchy of each memory in an escaped name.
-`ifdef RTL
-  `define TEMPLATE0(GROUP) dut.GROUP.strip[0].u_strip.u_splitter.u_memory.u_macro.i_SRAM_1P_behavioral_bm_bist.memory
-  `define TEMPLATE1(GROUP) dut.GROUP.strip[1].u_strip.u_splitter.u_memory.u_macro.i_SRAM_1P_behavioral_bm_bist.memory
-  `define RING(GROUP) dut.GROUP.ring[0].u_ring.u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
-`else
-  `define TEMPLATE0(GROUP) dut.GROUP.\strip[0].u_strip.u_splitter.u_memory.u_macro .i_SRAM_1P_behavioral_bm_bist.memory
-  `define TEMPLATE1(GROUP) dut.GROUP.\strip[1].u_strip.u_splitter.u_memory.u_macro .i_SRAM_1P_behavioral_bm_bist.memory
-  `define RING(GROUP) dut.GROUP.\ring[0].u_ring.u_sram.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr
-`endif
+  `define TEMPLATE0(GROUP) dut.GROUP.`TEMPLATE0_MACRO .i_SRAM_1P_behavioral_bm_bist.memory
+  `define TEMPLATE1(GROUP) dut.GROUP.`TEMPLATE1_MACRO .i_SRAM_1P_behavioral_bm_bist.memory
+  `define RING(GROUP) dut.GROUP.`RING_MACRO .i_SRAM_2P_behavioral_bm_bist.mem_arr
 
   `define WIPE_GROUP(GROUP) \
     for (int word = 0; word < 64; word++) begin \
@@ -813,25 +895,33 @@ module netsim_tb;
                                                               blocks_seen - blocks_before, count));
   endtask
 
-  // The fault run of the power check releases every clamp. The sequencer's
-  // clamp flop keeps its RTL name, but synthesis builds its reset to 1 from a
-  // flop that resets to 0 and stores the inverse, so its output high means
-  // released.
+  // The fault run of the power check releases every clamp. Synthesis may
+  // keep the clamp state inverted, so the run takes the level that the state
+  // holds after the power-on reset, with the clamps engaged, and forces the
+  // other one.
   task automatic apply_fault();
 `ifdef FAULT_CLAMP
-    force dut.\u_power_seq.clamped$_DFF_PN1_ .Q = 1'b1;
+    logic engaged;
+    engaged = dut.`CLAMP_STATE;
+    if (engaged === 1'b1)
+      force dut.`CLAMP_STATE = 1'b0;
+    else if (engaged === 1'b0)
+      force dut.`CLAMP_STATE = 1'b1;
+    else
+      fail("clamp state unknown after the power-on reset");
     $display("fault: clamps held off");
 `endif
   endtask
 
   // power-down and power-up
   task automatic test_power();
+    read_revision_file();
     force_groups();
     power_on_reset();
     outputs_armed = 1'b1;
     apply_fault();
     reg_expect(REG_ID, ID_VALUE, "ID");
-    reg_expect(REG_REVISION, REVISION_VALUE, "REVISION");
+    reg_expect(REG_REVISION, revision_value, "REVISION");
     check(groups_forced, "groups not forced after power-on");
     wait_core_cycles(400);
 
@@ -917,6 +1007,7 @@ module netsim_tb;
 
   // from X everywhere: both resets, then idle
   task automatic test_reset();
+    read_revision_file();
     rst_core_n = 1'b0;
     rst_hk_n = 1'b0;
     drive_idle_inputs();
@@ -937,7 +1028,7 @@ module netsim_tb;
     drive_idle_inputs();
     wait_core_cycles(500);
     reg_expect(REG_ID, ID_VALUE, "ID after reset");
-    reg_expect(REG_REVISION, REVISION_VALUE, "REVISION after reset");
+    reg_expect(REG_REVISION, revision_value, "REVISION after reset");
     reg_expect(PWR_STATUS, POWER_OFF, "PWR_STATUS after reset");
     wait_core_cycles(100);
   endtask

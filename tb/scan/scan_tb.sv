@@ -35,11 +35,22 @@ module scan_tb;
   wire [CHAINS-1:0] scan_out;
 
 `ifdef SCAN_TOP
+  localparam logic [11:0] REG_REVISION = 12'h00E;
+  localparam int ACK_LIMIT = 64;
+
+  logic rst_n = 1'b1;
+  logic test_mode = 1'b1;
+  logic test_scan_en = 1'b1;
+  logic reg_req = 1'b0;
+  logic [11:0] reg_addr = '0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+
   noatak_fex dut (
     .clk_core(clk),
     .clk_hk(clk),
-    .rst_core_n(1'b1),
-    .rst_hk_n(1'b1),
+    .rst_core_n(rst_n),
+    .rst_hk_n(rst_n),
     .adc_data('0),
     .trig_valid(1'b0),
     .trig_time('0),
@@ -47,15 +58,15 @@ module scan_tb;
     .ro_valid(),
     .ro_last(),
     .ro_ready(1'b0),
-    .reg_req(1'b0),
+    .reg_req(reg_req),
     .reg_write(1'b0),
-    .reg_addr('0),
+    .reg_addr(reg_addr),
     .reg_wdata('0),
-    .reg_ack(),
-    .reg_rdata(),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
     .pwr_sw_en(),
-    .test_mode(1'b1),
-    .test_scan_en(1'b1),
+    .test_mode(test_mode),
+    .test_scan_en(test_scan_en),
     .test_mbist(1'b0),
     .test_scan_in(scan_in),
     .test_scan_out(scan_out),
@@ -101,6 +112,127 @@ module scan_tb;
   );
 `endif
 
+`ifdef SCAN_TOP
+  task automatic stop_run(string message);
+    $display("BENCH FAIL %s", message);
+    $display("SCAN FAIL %s", message);
+    $error("%s", message);
+    $finish;
+  endtask
+
+  // REVISION of the release, read from its file at run time
+  logic [31:0] revision_value;
+
+  function automatic logic blank(byte character);
+    return character == " " || character == "\t" || character == "\r" || character == "\n";
+  endfunction
+
+  function automatic logic parse_hex_word(string word, output logic [31:0] value);
+    byte digit;
+    value = '0;
+    if (word.len() != 8)
+      return 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      digit = word.getc(i);
+      if (digit >= "0" && digit <= "9")
+        value = {value[27:0], 4'(digit - "0")};
+      else if (digit >= "a" && digit <= "f")
+        value = {value[27:0], 4'(digit - "a" + 10)};
+      else if (digit >= "A" && digit <= "F")
+        value = {value[27:0], 4'(digit - "A" + 10)};
+      else
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // The file holds one line of 8 hex digits, and may add blank lines and
+  // lines that start with //. Anything else ends the run.
+  task automatic read_revision_file();
+    string path;
+    string line;
+    string word;
+    string problem;
+    int fd;
+    int line_number;
+    int values;
+    int first;
+    int last;
+    path = "tests/release/revision.hex";
+    void'($value$plusargs("revision_file=%s", path));
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      stop_run({"revision file ", path, " cannot be opened"});
+
+    problem = "";
+    values = 0;
+    line_number = 0;
+    while (problem == "" && $fgets(line, fd) > 0) begin
+      line_number++;
+      first = 0;
+      last = line.len() - 1;
+      while (first <= last && blank(line.getc(first)))
+        first++;
+      while (last >= first && blank(line.getc(last)))
+        last--;
+      if (first > last)
+        continue;
+      word = line.substr(first, last);
+      if (word.len() >= 2 && word.substr(0, 1) == "//")
+        continue;
+      values++;
+      if (values > 1)
+        problem = $sformatf("line %0d holds a second value", line_number);
+      else if (!parse_hex_word(word, revision_value))
+        problem = $sformatf("line %0d \"%s\" is not 8 hex digits", line_number, word);
+    end
+    $fclose(fd);
+    if (problem == "" && values == 0)
+      problem = "holds no value";
+    if (problem != "")
+      stop_run({"revision file ", path, ": ", problem});
+    $display("REVISION expected %h, from %s", revision_value, path);
+  endtask
+
+  // After the shift, a REVISION read through the register port out of test
+  // mode, from both resets, returns the release's value.
+  task automatic read_revision(output string problem);
+    int waited;
+    @(negedge clk);
+    test_scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (8) @(negedge clk);
+
+    reg_addr = REG_REVISION;
+    reg_req = 1'b1;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < ACK_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b1) begin
+      problem = $sformatf("REVISION after reset: no reg_ack in %0d cycles", ACK_LIMIT);
+      return;
+    end
+    if (reg_rdata !== revision_value)
+      problem = $sformatf("REVISION after reset: got %h, expected %h", reg_rdata, revision_value);
+    else
+      problem = "";
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < ACK_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b0 && problem == "")
+      problem = "REVISION after reset: reg_ack stuck high";
+  endtask
+`endif
+
   // shift
   int compared [CHAINS];
   int wrong [CHAINS];
@@ -111,6 +243,10 @@ module scan_tb;
   initial begin
     int cycles;
     int failed;
+    string problem;
+`ifdef SCAN_TOP
+    read_revision_file();
+`endif
     cycles = run_cycles();
     for (int chain = 0; chain < CHAINS; chain++) begin
       compared[chain] = 0;
@@ -152,10 +288,18 @@ module scan_tb;
                  seen_bit[chain]);
       end
     end
-    if (failed == 0) begin
+    problem = "";
+`ifdef SCAN_TOP
+    read_revision(problem);
+    if (problem == "")
+      $display("PASS  REVISION reads %h after the shift", revision_value);
+    else
+      $display("BENCH FAIL %s", problem);
+`endif
+    if (failed == 0 && problem == "") begin
       $display("SCAN PASS %0d chains, %0d cycles", CHAINS, cycles);
     end else begin
-      $display("SCAN FAIL %0d of %0d chains", failed, CHAINS);
+      $display("SCAN FAIL %0d of %0d chains%s", failed, CHAINS, problem == "" ? "" : ", REVISION");
       $error("scan shift failed");
     end
     $finish;
