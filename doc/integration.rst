@@ -1026,6 +1026,15 @@ cycles earlier. An unknown output, or a chain one flop shorter or longer,
 therefore fails. The run prints one line for each chain and ends with
 ``SCAN PASS`` or ``SCAN FAIL``.
 
+After the shift the top run lowers ``test_mode`` and ``test_scan_en``,
+pulses both resets and reads ``REVISION`` through the register port. The
+value must equal the one in ``tests/release/revision.hex``, the file that
+each release sets and every bench reads (``+revision_file`` names
+another). A missing file or a line that is not 8 hex digits fails the run.
+``scan-revision-file-bad`` runs the top with a copy of the file whose
+lowest bit is flipped and must fail on ``REVISION``. The partition has no
+``REVISION``.
+
 Bad copies
 ^^^^^^^^^^
 
@@ -1280,7 +1289,11 @@ Reset (``netsim-reset``). At the top both resets are asserted at time 0
 while ``adc_data``, ``trig_time``, ``ro_ready`` and the register inputs are
 unknown. Checking starts two ``clk_hk`` edges later, the resets are
 released two edges after that (about 190 ns), and the run continues for
-600 ``clk_core`` cycles with reads of ``ID`` and ``PWR_STATUS`` (OFF). The
+600 ``clk_core`` cycles with reads of ``ID``, ``REVISION`` (the value of
+``tests/release/revision.hex``) and ``PWR_STATUS`` (OFF). The names of the
+sequencer's clamp flop and of the memory macros, which synthesis and
+layout choose, come from a header that ``scripts/netsim_names.py`` traces
+from the netlists, so the bench names only the RTL's ports. The
 partition is held in ``rst_n`` for 16 cycles with its configuration inputs
 at their reset values and ``adc_data`` unknown. Checking starts at the
 second edge of the reset and lasts 500 cycles after the release.
@@ -1336,6 +1349,10 @@ sets another cycle). The second run must pass as a first run does.
    * - ``netsim-bist-restart-bad``
      - the same memory fault under the restart
      - ``failing memories: u_group2 template of strip 1``
+   * - ``netsim-revision-file-bad``
+     - the reset run with a copy of ``tests/release/revision.hex`` whose
+       lowest bit is flipped
+     - ``REVISION after reset: got``
 
 On the final netlists of route-13 every run passed (signoff-15). The
 power run compared both plays of 12 frames, 27 records and 24 raw blocks,
