@@ -193,7 +193,7 @@ fails = "bench"
 # a wrong value in the release file, with the RTL unchanged, must fail the bench
 [[fault]]
 patch = "tests/faults/revision_file.patch"
-fails = "bench:test=registers"
+fails = "bench:run/test=registers"
 
 # release 1.1's clear of the counters must fail the bench
 [[fault]]
