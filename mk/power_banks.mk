@@ -51,7 +51,7 @@ TARGETS += power-savings power-savings-bad
 
 power-savings:
 	@mkdir -p $(POWER_SAVINGS)
-	python3 scripts/power_savings.py --banks $(POWER_BANKS_DIR) --study $(STUDY_DIR) > $(POWER_SAVINGS)/savings.tsv
+	python3 scripts/power_savings.py --banks $(POWER_BANKS_DIR) --study $(STUDY_DIR) --window $(WINDOW_DIR) > $(POWER_SAVINGS)/savings.tsv
 	grep -E '^(SUM|clock gate)' $(POWER_SAVINGS)/savings.tsv
 
 # The estimate must refuse a flop list that lost one bank.
@@ -60,7 +60,7 @@ power-savings-bad: power-savings
 	@cp $(POWER_BANKS_DIR)/banks.csv $(POWER_SAVINGS)/bad/
 	@grep -vF '$(subst :,	,$(power_banks_dropped_savings))	' $(POWER_BANKS_DIR)/flops.tsv > $(POWER_SAVINGS)/bad/flops.tsv || true
 	@! cmp -s $(POWER_BANKS_DIR)/flops.tsv $(POWER_SAVINGS)/bad/flops.tsv || (echo "$@: nothing taken out"; exit 1)
-	@if python3 scripts/power_savings.py --banks $(POWER_SAVINGS)/bad --study $(STUDY_DIR) > $(POWER_SAVINGS)/bad/savings.tsv \
+	@if python3 scripts/power_savings.py --banks $(POWER_SAVINGS)/bad --study $(STUDY_DIR) --window $(WINDOW_DIR) > $(POWER_SAVINGS)/bad/savings.tsv \
 	  2> $(POWER_SAVINGS)/bad/error.log; then echo "$@: the lost bank was not refused"; exit 1; fi
 	@cat $(POWER_SAVINGS)/bad/error.log
 	@grep -q 'bank lists differ' $(POWER_SAVINGS)/bad/error.log || (echo "$@: unexpected message"; exit 1)

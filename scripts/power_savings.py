@@ -108,7 +108,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--banks", required=True, help="folder of the bank table")
     parser.add_argument("--study", required=True, help="folder of the power split")
-    parser.add_argument("--groups", type=int, default=4)
+    parser.add_argument("--window", help="folder of the split while running")
     args = parser.parse_args()
     banks_dir, study = Path(args.banks), Path(args.study)
 
@@ -134,6 +134,7 @@ def main():
         raise Failure(f"bank lists differ: {sorted(set(members) ^ set(shares))[:4]}")
 
     clock = {level: flop_clock_power(study / level) for level in LEVELS}
+    running = {level: flop_clock_power(Path(args.window) / level)[0] for level in LEVELS} if args.window else None
     standby_clock, standby_pins, _ = flop_clock_power(study / "standby")
     standby_toggles = read_activity(study / "standby" / "activity.tsv")
     period_hz = 160e6
@@ -164,19 +165,31 @@ def main():
             duty = min(1.0, toggled / period_hz)
             standby_own = sum(standby_clock[flop][0] + standby_clock[flop][1] for flop in flops)
             standby = max(0.0, standby_own * (1.0 - duty) - gate_cost) if gated == "no" else 0.0
-        rows.append((level, bank, instance, len(flops), own, leaf, share, gated, saving, standby, enable, needs, source))
+        while_running = None
+        if running is not None:
+            missing = [flop for flop in flops if flop not in running[level]]
+            if missing:
+                raise Failure(f"{level}: no held power of {missing[0]} while running")
+            running_own = sum(running[level][flop][0] + running[level][flop][1] for flop in flops)
+            while_running = max(0.0, running_own * (1.0 - run_share) - gate_cost) if gated == "no" else 0.0
+        rows.append((level, bank, instance, len(flops), own, leaf, share, gated, saving, standby, while_running,
+                     enable, needs, source))
 
     print(f"clock gate priced at {gate_cost * 1e3:.4f} mW (the costliest gate cell of the study)")
-    print("level\tbank\tinstance\tflops\tclock_mw\tleaf_mw\tshare\tgated\tsaving_mw\tstandby_saving_mw\tenable\tgate_needs\tsource")
-    for level, bank, instance, count, own, leaf, share, gated, saving, standby, enable, needs, source in rows:
+    print("level\tbank\tinstance\tflops\tclock_mw\tleaf_mw\tshare\tgated\tsaving_mw\tstandby_saving_mw\t"
+          "running_saving_mw\tenable\tgate_needs\tsource")
+    for level, bank, instance, count, own, leaf, share, gated, saving, standby, while_running, enable, needs, source in rows:
         standby_text = "" if standby is None else f"{standby * 1e3:.4f}"
+        running_text = "" if while_running is None else f"{while_running * 1e3:.4f}"
         print(f"{level}\t{bank}\t{instance}\t{count}\t{own * 1e3:.4f}\t{leaf * 1e3:.4f}\t{share:.4f}\t{gated}\t"
-              f"{saving * 1e3:.4f}\t{standby_text}\t{enable}\t{needs}\t{source}")
+              f"{saving * 1e3:.4f}\t{standby_text}\t{running_text}\t{enable}\t{needs}\t{source}")
 
     for level in LEVELS:
         level_rows = [row for row in rows if row[0] == level]
         total = sum(row[8] for row in level_rows)
         print(f"SUM {level} workload saving {total * 1e3:.3f} mW over {len(level_rows)} banks")
+        if running is not None:
+            print(f"SUM {level} running saving {sum(row[10] for row in level_rows) * 1e3:.3f} mW")
     top_rows = [row for row in rows if row[0] == "noatak_fex"]
     print(f"SUM noatak_fex standby saving {sum(row[9] for row in top_rows) * 1e3:.3f} mW")
     return 0
