@@ -9,7 +9,7 @@ came from a run of the top-level testbench after the RTL freeze, and C8
 from the first flat timing run of both levels (flat-1). Findings C9 and
 C10 concern the releases after 1.0 and are fixed in release 1.1. Finding
 C11 concerns the clear of the counters and is fixed in release 1.2.
-Findings C12 to C17 are risks of the power recovery plan for release 2.0,
+Findings C12 to C18 are risks of the power recovery plan for release 2.0,
 found by working its clock gates through the test, BIST and power-down
 modes and through the clock tree. Every
 fix below is in the specification. Bench runs are plusargs of the top-level
@@ -389,6 +389,22 @@ scan check that runs on every placed level.
      - bench runs ``raw_envelope`` and ``workload``. No run enables a
        strip after a long idle and then requests its raw data at once, so
        this case stays open while the testbench is held fixed.
+   * - C18
+     - The sign-off's power check takes the whole workload run, in which
+       ``CTRL.run`` is set for 11,199 of 112,298 cycles, so its 124.27 mW
+       and the IR checks built on it stand at 45% of the power while
+       running (274.8 mW). At 1.25 times the running power the top's own
+       VSS drop is 16.2 mV, about 1.08% at the running power, against the
+       sign-off's 0.8% a level. Clock gates lower the idle power far more
+       than the running power, so the gap grows in release 2.0.
+     - serious
+     - Release 2.0 sets the sign-off's power window to the running part
+       at both levels and judges IR there. The top's VSS grid is
+       strengthened toward its south edge, or the 1.6% is split between
+       the levels as the drops fall, which the locked bar of 0.8% a level
+       does not allow today.
+     - sign-off checks ``power`` and ``ir`` with the running window, the
+       project's IR check at the running power (make power-window-ir)
 
 The review also found the partition's clock and reset pins listed on the
 south edge. They are on the north edge.

@@ -1417,9 +1417,14 @@ switching in registers and logic is 8.8 mW in all, and leakage is
 negligible at this corner.
 
 ``CTRL.run`` is set in 11,199 of the workload's 112,298 ``clk_core``
-cycles. The rest is bring-up (register writes and template loads), so the
-sign-off's figure is close to the idle power. The bank table gives each
-bank's change share over the whole run and while ``run`` is set.
+cycles, the last 70 us of the run. The rest is bring-up (register writes
+and template loads), so the sign-off's figure is close to the idle power.
+While ``run`` is set the block draws 274.8 mW, 2.21 times the sign-off's
+figure: 56.3 mW in each partition, where the strips' gated pipelines and
+template memories run, and 49.5 mW in the top's own cells (power-1,
+section Power while running). The bank table gives each bank's change
+share over the whole run and while ``run`` is set, and the savings below
+are given for both.
 
 Clock gates
 ~~~~~~~~~~~
@@ -1644,6 +1649,24 @@ outside the banks. The top also drives the time stamp and the other
 partition inputs into the unpowered partitions, 0.27 mW, which is left as
 it is, because the clamps define only the partitions' outputs.
 
+Power window
+~~~~~~~~~~~~
+
+The sign-off's power check, and the IR checks that scale its figures,
+read the whole workload run, in which the block runs for 10% of the time.
+The requirement bounds the drop at 1.25 times the peak workload's power,
+which is the power while running. Release 2.0 sets the sign-off's power
+window of both levels to the running part, as a time in the sign-off
+configuration, since the testbench does not change. The project's IR
+check at 1.25 times release 1.2's running power gives 1.466% on VSS with
+both levels added, within the 2% limit. At the top's own level the same
+run gives 16.2 mV on VSS, about 1.08% at the running power itself, above
+the sign-off's bar of 0.8% a level, while the partition uses 0.18% of its
+0.8%. This worst point lies on the top's south edge at x = 2,753.5 um,
+the farthest from the VSS taps along the partitions' north edge, so
+release 2.0 must either strengthen the top's VSS grid there or split the
+1.6% between the levels as the drops fall (design review, finding C18).
+
 Savings and what stays
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1651,23 +1674,34 @@ Savings and what stays
    :header-rows: 1
 
    * - item
-     - workload (mW)
+     - workload, whole run (mW)
+     - while running (mW)
      - standby (mW)
    * - clock gates of the top's banks
      - 28.4
+     - 21.5
      - 29.8
    * - clock gates of the partitions' banks, four partitions
      - 20.9
+     - 19.5
      - 0
    * - gates of the strips' configuration copies
+     - 2.4
      - 2.4
      - 0
    * - ring memory write select
      - 19.3
      - 0
-   * - total, against 124.27 and 42.42
+     - 0
+   * - total, against 124.27, 274.8 and 42.42
      - 71.0 (57%)
+     - 43.4 (16%)
      - 29.8 (70%)
+
+While running, most of the power is in the strips' pipelines behind
+``u_pulse_gate``, which load in almost every running cycle, and in the
+template and hit-buffer memories, which are read for each pulse and each
+trigger. The plan does not reach these.
 
 Release 2.0 keeps:
 
@@ -1675,7 +1709,9 @@ Release 2.0 keeps:
   cycle, and the testbench, which stays equal to release 1.2's;
 - 160 MHz with 5% OCV and 0.19 ns of uncertainty (3%), hold at the fast
   corner, and the port budgets;
-- static IR within 2% at 1.25 times the workload's power;
+- static IR within 2% per rail at 1.25 times the power while running,
+  the workload's peak (1.466% on VSS, 1.136% on VDD_SW and 0.487% on
+  VDD_AON in release 1.2, power-1);
 - the partition's 62% utilization, the outline of 5,476.4 x 1,197.56 um,
   the partition's 1,341.6 x 792 um and the channels between the
   partitions.
