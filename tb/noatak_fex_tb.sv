@@ -520,6 +520,25 @@ module noatak_fex_tb;
   int request_linger;
   initial request_linger = 0;
 
+  // The master drives the port 1 ns after a clk_hk edge and judges it by its
+  // values at the edge. At the edge itself the bench races the flops of
+  // reg_port, and the simulators order the two differently.
+  localparam real MASTER_DELAY_NS = 1.0;
+  logic ack_at_edge;
+  logic [31:0] rdata_at_edge;
+  logic hk_reset_at_edge;
+
+  always @(posedge clk_hk) begin
+    ack_at_edge <= reg_ack;
+    rdata_at_edge <= reg_rdata;
+    hk_reset_at_edge <= (rst_hk_n !== 1'b1);
+  end
+
+  task automatic master_edge();
+    @(posedge clk_hk);
+    #(MASTER_DELAY_NS);
+  endtask
+
   task automatic reg_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, input int timeout_cycles = 400);
     int waited;
@@ -527,6 +546,7 @@ module noatak_fex_tb;
       @(posedge clk_hk);
     reg_busy = 1'b1;
     rdata = '0;
+    #(MASTER_DELAY_NS);
     reg_req <= 1'b1;
     reg_write <= write;
     reg_addr <= addr;
@@ -535,30 +555,30 @@ module noatak_fex_tb;
 
     waited = 0;
     do begin
-      @(posedge clk_hk);
+      master_edge();
       waited++;
-      if (rst_hk_n !== 1'b1 && !hold_through_hk_reset) begin
+      if (hk_reset_at_edge && !hold_through_hk_reset) begin
         reg_req <= 1'b0;
         access_aborted = 1'b1;
         wait (rst_hk_n === 1'b1);
         reg_busy = 1'b0;
         return;
       end
-    end while (reg_ack !== 1'b1 && waited < timeout_cycles);
+    end while (ack_at_edge !== 1'b1 && waited < timeout_cycles);
     last_latency = waited;
-    if (reg_ack !== 1'b1)
+    if (ack_at_edge !== 1'b1)
       fail($sformatf("no reg_ack for %s of %h", write ? "write" : "read", addr));
-    rdata = reg_rdata;
+    rdata = rdata_at_edge;
     repeat (request_linger)
-      @(posedge clk_hk);
+      master_edge();
     reg_req <= 1'b0;
 
     waited = 0;
     do begin
-      @(posedge clk_hk);
+      master_edge();
       waited++;
-    end while (reg_ack !== 1'b0 && waited < timeout_cycles);
-    if (reg_ack !== 1'b0)
+    end while (ack_at_edge !== 1'b0 && waited < timeout_cycles);
+    if (ack_at_edge !== 1'b0)
       fail($sformatf("reg_ack stuck high after %h", addr));
     if (verbose)
       $display("%t reg %s %h %h after %0d edges", $realtime, write ? "write" : " read", addr,
