@@ -8,7 +8,7 @@ fex_group,exceptions,6
 fex_group,hold_slack_ns,0.083077
 fex_group,max_delays_ns,46.25
 fex_group,period_ns,6.25
-fex_group,power_mw,20.512
+fex_group,power_mw,20.052
 fex_group,setup_slack_ns,0.234507
 fex_group,synth_cells,27321
 fex_group,timed_endpoints,36137
@@ -22,7 +22,7 @@ noatak_fex,exceptions,17
 noatak_fex,hold_slack_ns,0.090855
 noatak_fex,max_delays_ns,138.75
 noatak_fex,period_ns,6.25
-noatak_fex,power_mw,124.258
+noatak_fex,power_mw,122.424
 noatak_fex,setup_slack_ns,0.114984
 noatak_fex,synth_cells,22222
 noatak_fex,timed_endpoints,54492
