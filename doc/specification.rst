@@ -1361,7 +1361,10 @@ Release 2.0 is a new layout of both levels with the same function, made to
 draw less power. This plan comes from the power study of release 1.2
 (run power-1), which splits the sign-off's workload power at the typical
 corner (``typ_1p20V_25C``) by level, unit and class, and adds the top alone
-in standby. The sums equal the sign-off's figures at both levels.
+in standby. The sums equal the sign-off's figures at both levels. They are
+those of signoff-17. Since the testbench's register master was fixed, the
+partition's workload run is 79 us longer, all of it idle, and the
+sign-off gives 20.05 mW a partition and 122.4 mW in all (signoff-18).
 
 .. list-table:: Power of release 1.2 by class, workload run, mW (power-1)
    :header-rows: 1

@@ -1154,3 +1154,63 @@ supply at the running power itself, above the sign-off's bar of 0.8% a
 level, so a sign-off run with its power window on the running part would
 fail the top's ``ir`` check. This was not run, since release 1.2's
 sign-off configuration is kept, and it stays open for release 2.0.
+
+After the testbench's register master was fixed
+------------------------------------------------
+
+The figures above come from the sign-off run of the development build
+(signoff-17). In that run the partition's workload, which the sign-off
+simulates with the top's RTL in Verilator and the partition's netlist,
+ended at 622,721.875 ns, while the top's gate-level run ended at
+701,871.875 ns. The testbench's register master drove the port at the
+``clk_hk`` edge at which ``reg_port`` samples it, and Verilator on the RTL
+shortened every access by one ``clk_hk`` cycle. With the master fixed, the
+partition's run also ends at 701,871.875 ns, and the added 79 us are
+bring-up, where the partition idles. Its sign-off power in the clean
+clone of f2c8272 (signoff-18, stopped after the partition level, whose
+record check failed on this figure) is 20.0515 mW, 2.2% below
+20.5129 mW. The top's own cells are simulated at gate level and do not
+change, so the block comes to 42.218 + 4 x 20.0515 = 122.42 mW, 1.5% below
+124.27 mW.
+
+The split of that run, by the same commands in that clone, again equals
+the sign-off's table instance by instance::
+
+    sign-off comparison of fex_group
+      instance table: 20.0515 mW, largest difference of one instance 0.000000 mW
+      clock          split     4.4523 mW  sign-off     4.4523 mW
+      sequential     split     9.2586 mW  sign-off     9.2586 mW
+      combinational  split     0.9135 mW  sign-off     0.9135 mW
+      macro          split     5.4272 mW  sign-off     5.4272 mW
+    PASS  fex_group split 20.0515 mW, sign-off 20.0515 mW, +0.000% (limit 1.0%)
+
+.. list-table:: the partition before and after the fix, workload (mW)
+   :header-rows: 1
+
+   * - class
+     - signoff-17
+     - signoff-18
+   * - clock tree
+     - 3.6113
+     - 3.5604
+   * - registers, clock
+     - 9.5591
+     - 9.3547
+   * - registers, data
+     - 0.8792
+     - 0.7957
+   * - combinational logic
+     - 1.0192
+     - 0.9134
+   * - SRAMs
+     - 5.4439
+     - 5.4272
+   * - total
+     - 20.5129
+     - 20.0515
+
+The bank table, the savings and the running window come from runs that
+were already 701,872 ns long (the simulator's RTL run and the netlist
+runs), so the fix does not change them. The plan's workload figures for
+the partition are taken from signoff-17's activity and would be about 2%
+lower on signoff-18's.
