@@ -746,3 +746,47 @@ table.
      -
      -
      - release-1.2.rst
+   * - power-1
+     - 72c2085
+     - both
+     - power study of signoff-17's run: split by level, unit and class, standby, running window, banks and savings
+     -
+     -
+     -
+     -
+     -
+     -
+     - power-1.rst
+   * - ci-8
+     - f2c8272
+     - both
+     - integration run, 13 of 13 steps, 41 min
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff-19.rst
+   * - signoff-18
+     - f2c8272
+     - fex_group
+     - make signoff from a clean clone, stopped after the partition's sign-off failed its record check on power (20.05 mW against 20.51 recorded)
+     - +0.234
+     -
+     - +0.083
+     -
+     - 0
+     -
+     - power-1.rst
+   * - signoff-19
+     - 0a63451
+     - both
+     - make signoff from a clean clone, 30 of 30 steps, 82 min, release 1.2 equal by checksum
+     - +0.234 / +0.115
+     -
+     - +0.083 / +0.091
+     -
+     - 0
+     -
+     - signoff-19.rst
