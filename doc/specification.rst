@@ -1364,7 +1364,7 @@ corner (``typ_1p20V_25C``) by level, unit and class, and adds the top alone
 in standby. The sums equal the sign-off's figures at both levels. They are
 those of signoff-17. Since the testbench's register master was fixed, the
 partition's workload run is 79 us longer, all of it idle, and the
-sign-off gives 20.05 mW a partition and 122.4 mW in all (signoff-18).
+sign-off gives 20.05 mW a partition and 122.4 mW in all (signoff-19).
 
 .. list-table:: Power of release 1.2 by class, workload run, mW (power-1)
    :header-rows: 1

@@ -1171,7 +1171,7 @@ clone of f2c8272 (signoff-18, stopped after the partition level, whose
 record check failed on this figure) is 20.0515 mW, 2.2% below
 20.5129 mW. The top's own cells are simulated at gate level and do not
 change, so the block comes to 42.218 + 4 x 20.0515 = 122.42 mW, 1.5% below
-124.27 mW.
+124.27 mW, which signoff-19 gives (122.424 mW).
 
 The split of that run, by the same commands in that clone, again equals
 the sign-off's table instance by instance::
