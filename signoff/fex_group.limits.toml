@@ -3,9 +3,10 @@ kind = "block"
 kit = "ihp-sg13g2"
 cells = 56000
 
-# 2% at 1.25x peak power is 1.6% at the workload's power, half of it at each level
+# 2% at 1.25x the peak workload's power is 1.6% at that power: 0.4% inside the partition,
+# 1.2% in the top's grid, which carries all four partitions' current along the die
 [limits]
-ir_drop_pct = 0.8
+ir_drop_pct = 0.4
 
 [routing]
 top_layer = "Metal5"
