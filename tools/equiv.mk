@@ -89,22 +89,3 @@ equiv-bad: $(EQUIV_DIR)/fex_group/in/reference.v $(EQUIV_DIR)/fex_group/in/$(EQU
 	$(call equiv_run,fex_group,changed)
 	if [ "$$(cat $(EQUIV_DIR)/fex_group/changed.exit)" != 1 ]; then \
 	  echo "equiv-bad: the changed gate was not found"; exit 1; fi
-
-# Release 1.2's patch starts from the checker's difference between release
-# 1.1's routed top and release 1.2's synthesis: the registers that differ,
-# each with a counterexample. Only a decided difference (exit 1) serves.
-ECO_DIFFERENCE_DIR := build/eco/difference
-
-$(ECO_DIFFERENCE_DIR)/difference.json: build/synth/noatak_fex/synth.v build/release-1.1/noatak_fex/final.odb \
-  $(EQUIV_DIR)/noatak_fex/in/reference.v tools/equiv/job.py tools/equiv/netlist.py
-	rm -rf $(@D) && mkdir -p $(@D)/in
-	cp build/synth/noatak_fex/synth.v $(@D)/in/new.v
-	cp $(EQUIV_DIR)/noatak_fex/in/reference.v.boxes $(@D)/in/new.v.boxes
-	python3 tools/equiv/netlist.py tie-chain-ends --chains build/release-1.1/noatak_fex/scan_chains.json \
-	  build/release-1.1/noatak_fex/final.v $(@D)/in/start.v
-	python3 tools/equiv/job.py --top noatak_fex --reference in/new.v --netlist in/start.v \
-	  $(foreach lib,$(equiv_libs),--lib $(lib)) $(foreach clock,$(call equiv_clocks,noatak_fex),--clock $(clock)) \
-	  --name difference --wall $(EQUIV_WALL) --threads $(EQUIV_THREADS) $(equiv_layout_constants) > $(@D)/difference.yaml
-	cd $$(realpath $(@D)) && { timeout $$(( $(EQUIV_WALL) + 120 )) eqcheck --config difference.yaml > difference.out 2>&1; \
-	  echo $$? > difference.exit; }; grep -h 'Verdict' difference.out || tail -n 5 difference.out
-	test "$$(cat $(@D)/difference.exit)" = 1 || { echo "eco: the checker found no decided difference"; exit 1; }

@@ -12,16 +12,3 @@ build/synth/%/synth.v: designs/%.json tools/synth.tcl constraints/%.sdc $(wildca
 	gatesyn tools/synth.tcl $* $(call design_files,$*) > $(@D)/synth.log 2>&1 \
 	  || (tail -n 30 $(@D)/synth.log; exit 1)
 	grep -E 'FLOW-04[06]' $(@D)/synth.log || true
-
-# release 1.0's top, which release 1.1's layout starts from
-build/start/synth/noatak_fex/synth.v: release/1.0/noatak_fex.files release/1.0/cfg_regs.sv tools/synth.tcl \
-  constraints/noatak_fex.sdc $(wildcard rtl/*.sv)
-	mkdir -p $(@D)
-	SYNTH_OUT=$(@D) gatesyn tools/synth.tcl noatak_fex $$(cat release/1.0/noatak_fex.files) > $(@D)/synth.log 2>&1 \
-	  || (tail -n 30 $(@D)/synth.log; exit 1)
-
-# release 1.1's top, which release 1.2's layout starts from
-build/release-1.1/synth/noatak_fex/synth.v: release/1.1/noatak_fex.files release/1.1/cfg_regs.sv tools/synth.tcl constraints/noatak_fex.sdc $(wildcard rtl/*.sv)
-	mkdir -p $(@D)
-	SYNTH_OUT=$(@D) gatesyn tools/synth.tcl noatak_fex $$(cat release/1.1/noatak_fex.files) > $(@D)/synth.log 2>&1 \
-	  || (tail -n 30 $(@D)/synth.log; exit 1)
