@@ -1,11 +1,9 @@
 # the counter_clear run of the top-level testbench on the layout netlists, and on
-# release 1.1's counters, where it must fail
+# the RTL with release 1.1's counters, where it must fail
 
 BENCH_NETLIST_TOP ?= build/layout/noatak_fex/final.v
 BENCH_NETLIST_GROUP ?= build/layout/fex_group/final.v
 BENCH_NETLIST_TB ?= tb/noatak_fex_tb.sv
-BENCH_NETLIST_OLD_TOP ?= build/release-1.1/noatak_fex/final.v
-BENCH_NETLIST_OLD_GROUP ?= build/release-1.1/fex_group/final.v
 BENCH_NETLIST_SEED ?= 1
 BENCH_NETLIST_BUILD := build/bench_netlist
 BENCH_COUNTERS_RUN := +test=counter_clear
@@ -16,9 +14,9 @@ BENCH_NETLIST_SOURCES = rtl/noatak_pkg.sv $(BENCH_NETLIST_TB)
 BENCH_COUNTERS_OLD_CFG := release/1.1/cfg_regs.sv
 BENCH_COUNTERS_OLD_RTL = $(patsubst rtl/cfg_regs.sv,$(BENCH_COUNTERS_OLD_CFG),$(BENCH_RTL))
 
-TARGETS += bench-netlist-counters bench-netlist-counters-old bench-counters-old
+TARGETS += bench-netlist-counters bench-counters-old
 
-.PHONY: bench-netlist-counters bench-netlist-counters-old bench-counters-old
+.PHONY: bench-netlist-counters bench-counters-old
 
 # $(1) files that must exist
 bench_counters_inputs = for file in $(1); do \
@@ -47,11 +45,6 @@ bench-netlist-counters:
 	@$(call bench_counters_inputs,$(BENCH_NETLIST_SOURCES) $(BENCH_NETLIST_TOP) $(BENCH_NETLIST_GROUP))
 	@$(call bench_netlist_files,$(BENCH_NETLIST_BUILD)/netlist.f,$(BENCH_NETLIST_SOURCES) $(BENCH_NETLIST_TOP) $(BENCH_NETLIST_GROUP))
 	@$(call bench_counters_good,netlist)
-
-bench-netlist-counters-old:
-	@$(call bench_counters_inputs,$(BENCH_NETLIST_SOURCES) $(BENCH_NETLIST_OLD_TOP) $(BENCH_NETLIST_OLD_GROUP))
-	@$(call bench_netlist_files,$(BENCH_NETLIST_BUILD)/netlist_old.f,$(BENCH_NETLIST_SOURCES) $(BENCH_NETLIST_OLD_TOP) $(BENCH_NETLIST_OLD_GROUP))
-	@$(call bench_counters_bad,netlist_old)
 
 # the testbench on the RTL with release 1.1's cfg_regs, like bench-revision-bad
 bench-counters-old:

@@ -61,4 +61,4 @@ ci-checks:
 ci-netsim:
 	$(MAKE) --no-print-directory netsim
 	$(MAKE) --no-print-directory netsim-bad
-	$(MAKE) --no-print-directory bench-netlist-counters bench-netlist-counters-old bench-counters-old
+	$(MAKE) --no-print-directory bench-netlist-counters bench-counters-old

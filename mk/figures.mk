@@ -16,10 +16,3 @@ figures: doc/figures/noatak_fex_units.png doc/figures/fex_group_units.png
 # prerequisite, because its rule would run the layout flow again.
 doc/figures/%_units.png: $(FIGURE_LAYOUT_DIR)/%/$(FIGURE_STAGE).def scripts/layout_picture.py scripts/readers.py
 	python3 scripts/layout_picture.py --def $< $(figure_lefs) --width $(figure_width_$*) --out $@
-
-# the part of the top that release 1.2's metal-only ECO touched
-figures: doc/figures/noatak_fex_eco_1_2.png
-
-doc/figures/noatak_fex_eco_1_2.png: $(FIGURE_LAYOUT_DIR)/noatak_fex/$(FIGURE_STAGE).def scripts/eco_picture.py scripts/readers.py
-	python3 scripts/eco_picture.py --def $< $(figure_lefs) --spares $(FIGURE_LAYOUT_DIR)/noatak_fex/eco_spares.json \
-	  --width 1000 --out $@

@@ -1,10 +1,7 @@
-# floorplan, scan and placement of the partition and the top
+# floorplan, scan, placement, tree and routing of the partition and the top,
+# then spare cells on each routed level
 LAYOUT_DIR := build/layout
-# Release 1.1 is an ECO on release 1.0's routed layouts, and release 1.2 a
-# metal-only ECO on release 1.1's. Both earlier releases are rebuilt from
-# committed files in folders of their own and stay as they were.
-START_DIR := build/start
-R11_DIR := build/release-1.1
+PNR_DIR := build/pnr
 # the router and placer repeat a run exactly only at the same thread count
 LAYOUT_THREADS := 4
 LAYOUT_LEVELS := fex_group noatak_fex
@@ -12,8 +9,6 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 GROUP_NETLIST ?= build/synth/fex_group/synth.v
 TOP_NETLIST ?= build/synth/noatak_fex/synth.v
-START_TOP_NETLIST ?= $(START_DIR)/synth/noatak_fex/synth.v
-R11_TOP_NETLIST ?= $(R11_DIR)/synth/noatak_fex/synth.v
 GROUP_SDC ?= constraints/fex_group.sdc
 TOP_SDC ?= constraints/noatak_fex.sdc
 
@@ -27,9 +22,8 @@ layout_scripts := scripts/readers.py flow/common.tcl
 group_dir := $(LAYOUT_DIR)/fex_group
 top_dir := $(LAYOUT_DIR)/noatak_fex
 group_views := $(group_dir)/fex_group.lef $(foreach corner,slow typ fast,$(group_dir)/fex_group_$(corner).lib)
-start_group_dir := $(START_DIR)/fex_group
-start_top_dir := $(START_DIR)/noatak_fex
-start_group_views := $(start_group_dir)/fex_group.lef $(foreach corner,slow typ fast,$(start_group_dir)/fex_group_$(corner).lib)
+pnr_group_dir := $(PNR_DIR)/fex_group
+pnr_top_dir := $(PNR_DIR)/noatak_fex
 
 netlist_fex_group := $(GROUP_NETLIST)
 netlist_noatak_fex := $(TOP_NETLIST)
@@ -41,31 +35,11 @@ lefs_fex_group := $(layout_lefs)
 lefs_noatak_fex := $(layout_lefs) $(group_dir)/fex_group.lef
 block_env_noatak_fex := BLOCK_LEF=$(group_dir)/fex_group.lef BLOCK_LIB=$(group_dir)/fex_group_CORNER.lib
 
-# the release 1.0 chain, from the top's 1.0 netlist and the 1.0 partition's views
-start_netlist_fex_group := $(GROUP_NETLIST)
-start_netlist_noatak_fex := $(START_TOP_NETLIST)
-start_views_fex_group :=
-start_views_noatak_fex := $(start_group_views)
-start_lefs_fex_group := $(layout_lefs)
-start_lefs_noatak_fex := $(layout_lefs) $(start_group_dir)/fex_group.lef
-start_block_env_noatak_fex := BLOCK_LEF=$(start_group_dir)/fex_group.lef BLOCK_LIB=$(start_group_dir)/fex_group_CORNER.lib
-
-# the release 1.1 chain, from the top's 1.1 netlist and the 1.1 partition's views
-r11_group_dir := $(R11_DIR)/fex_group
-r11_top_dir := $(R11_DIR)/noatak_fex
-r11_group_views := $(r11_group_dir)/fex_group.lef $(foreach corner,slow typ fast,$(r11_group_dir)/fex_group_$(corner).lib)
-r11_netlist_fex_group := $(GROUP_NETLIST)
-r11_netlist_noatak_fex := $(R11_TOP_NETLIST)
-r11_views_fex_group :=
-r11_views_noatak_fex := $(r11_group_views)
-r11_block_env_noatak_fex := BLOCK_LEF=$(r11_group_dir)/fex_group.lef BLOCK_LIB=$(r11_group_dir)/fex_group_CORNER.lib
-
 layout_env = ROUTE_HOOK=$(ROUTE_HOOK) ECO_HOOK=$(ECO_HOOK) FLOW_SETTINGS=flow/settings/$(1).tcl FLOW_DIR=$(LAYOUT_DIR)/$(1) NUM_CORES=$(LAYOUT_THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(layout_macros)" NETLIST=$(netlist_$(1)) SDC=$(sdc_$(1)) $(block_env_$(1)) \
   PLACER_ARGS="$(placer_args)"
 
-start_env = $(call layout_env,$(1)) FLOW_DIR=$(START_DIR)/$(1) NETLIST=$(start_netlist_$(1)) $(start_block_env_$(1))
-r11_env = $(call layout_env,$(1)) FLOW_DIR=$(R11_DIR)/$(1) NETLIST=$(r11_netlist_$(1)) $(r11_block_env_$(1))
+pnr_env = $(call layout_env,$(1)) FLOW_DIR=$(PNR_DIR)/$(1)
 
 # A stage is redone when the content of its inputs changes. Each stage has a
 # checksum file that is rewritten only when a sum differs, so file dates alone
@@ -78,56 +52,56 @@ content_sum = mkdir -p $(dir $(1)) && { sha256sum $(2); echo "placer $(placer_ar
 layout-sums:
 
 define layout_level
-$(START_DIR)/$(1)/floorplan.sum: $(start_netlist_$(1)) $(start_views_$(1)) layout-sums
-	@$$(call content_sum,$$@,$(start_netlist_$(1)) $(sdc_$(1)) $(start_views_$(1)) flow/settings/$(1).tcl flow/floorplan.tcl \
+$(PNR_DIR)/$(1)/floorplan.sum: $(netlist_$(1)) $(views_$(1)) layout-sums
+	@$$(call content_sum,$$@,$(netlist_$(1)) $(sdc_$(1)) $(views_$(1)) flow/settings/$(1).tcl flow/floorplan.tcl \
 	  flow/scan.tcl flow/pdn_$(1).tcl scripts/floorplan.py scripts/scan.py $(layout_scripts))
 
-$(START_DIR)/$(1)/floorplan.odb: $(START_DIR)/$(1)/floorplan.sum
-	python3 scripts/floorplan.py --settings flow/settings/$(1).tcl --netlist $(start_netlist_$(1)) \
-	  $(foreach lef,$(start_lefs_$(1)),--lef $(lef)) --tcl $$(@D)/floorplan_objects.tcl \
+$(PNR_DIR)/$(1)/floorplan.odb: $(PNR_DIR)/$(1)/floorplan.sum
+	python3 scripts/floorplan.py --settings flow/settings/$(1).tcl --netlist $(netlist_$(1)) \
+	  $(foreach lef,$(lefs_$(1)),--lef $(lef)) --tcl $$(@D)/floorplan_objects.tcl \
 	  --pins $$(@D)/floorplan_pins.tcl --plan $$(@D)/floorplan.json
-	python3 scripts/scan.py swap --settings flow/settings/$(1).tcl --netlist $(start_netlist_$(1)) --tcl $$(@D)/scan_swap.tcl
-	$(call start_env,$(1)) $$(call layout_tool,flow/floorplan.tcl,$$(@D)/floorplan.log)
+	python3 scripts/scan.py swap --settings flow/settings/$(1).tcl --netlist $(netlist_$(1)) --tcl $$(@D)/scan_swap.tcl
+	$(call pnr_env,$(1)) $$(call layout_tool,flow/floorplan.tcl,$$(@D)/floorplan.log)
 
-$(START_DIR)/$(1)/global_place.sum: $(START_DIR)/$(1)/floorplan.odb layout-sums
-	@$$(call content_sum,$$@,$(START_DIR)/$(1)/floorplan.odb $(sdc_$(1)) flow/settings/$(1).tcl \
+$(PNR_DIR)/$(1)/global_place.sum: $(PNR_DIR)/$(1)/floorplan.odb layout-sums
+	@$$(call content_sum,$$@,$(PNR_DIR)/$(1)/floorplan.odb $(sdc_$(1)) flow/settings/$(1).tcl \
 	  flow/global_place.tcl scripts/macro_flops.py $(layout_scripts))
 
-$(START_DIR)/$(1)/global_place.odb: $(START_DIR)/$(1)/global_place.sum
+$(PNR_DIR)/$(1)/global_place.odb: $(PNR_DIR)/$(1)/global_place.sum
 	python3 scripts/macro_flops.py --settings flow/settings/$(1).tcl --def $$(@D)/floorplan.def \
-	  $(foreach lef,$(start_lefs_$(1)),--lef $(lef)) --tcl $$(@D)/macro_flops.tcl
-	$(call start_env,$(1)) $$(call layout_tool,flow/global_place.tcl,$$(@D)/global_place.log)
+	  $(foreach lef,$(lefs_$(1)),--lef $(lef)) --tcl $$(@D)/macro_flops.tcl
+	$(call pnr_env,$(1)) $$(call layout_tool,flow/global_place.tcl,$$(@D)/global_place.log)
 
-$(START_DIR)/$(1)/placed.sum: $(START_DIR)/$(1)/global_place.odb layout-sums
-	@$$(call content_sum,$$@,$(START_DIR)/$(1)/global_place.odb $(sdc_$(1)) flow/settings/$(1).tcl \
+$(PNR_DIR)/$(1)/placed.sum: $(PNR_DIR)/$(1)/global_place.odb layout-sums
+	@$$(call content_sum,$$@,$(PNR_DIR)/$(1)/global_place.odb $(sdc_$(1)) flow/settings/$(1).tcl \
 	  flow/place.tcl flow/scan.tcl scripts/scan.py $(layout_scripts))
 
-$(START_DIR)/$(1)/placed.odb: $(START_DIR)/$(1)/placed.sum
+$(PNR_DIR)/$(1)/placed.odb: $(PNR_DIR)/$(1)/placed.sum
 	python3 scripts/scan.py stitch --settings flow/settings/$(1).tcl --def $$(@D)/global_place.def \
-	  $(foreach lef,$(start_lefs_$(1)),--lef $(lef)) --tcl $$(@D)/scan_stitch.tcl --report $$(@D)/scan_chains.json
-	$(call start_env,$(1)) $$(call layout_tool,flow/place.tcl,$$(@D)/place.log)
+	  $(foreach lef,$(lefs_$(1)),--lef $(lef)) --tcl $$(@D)/scan_stitch.tcl --report $$(@D)/scan_chains.json
+	$(call pnr_env,$(1)) $$(call layout_tool,flow/place.tcl,$$(@D)/place.log)
 	python3 scripts/paths_by_unit.py $$(@D)/place.paths.rpt > $$(@D)/place.units.txt
 
-$(START_DIR)/$(1)/cts.sum: $(START_DIR)/$(1)/placed.odb $(start_views_$(1)) layout-sums
-	@$$(call content_sum,$$@,$(START_DIR)/$(1)/placed.odb $(sdc_$(1)) $(start_views_$(1)) flow/settings/$(1).tcl \
+$(PNR_DIR)/$(1)/cts.sum: $(PNR_DIR)/$(1)/placed.odb $(views_$(1)) layout-sums
+	@$$(call content_sum,$$@,$(PNR_DIR)/$(1)/placed.odb $(sdc_$(1)) $(views_$(1)) flow/settings/$(1).tcl \
 	  flow/cts.tcl $(layout_scripts))
 
-$(START_DIR)/$(1)/cts.odb: $(START_DIR)/$(1)/cts.sum
-	$(call start_env,$(1)) $$(call layout_tool,flow/cts.tcl,$$(@D)/cts.log)
+$(PNR_DIR)/$(1)/cts.odb: $(PNR_DIR)/$(1)/cts.sum
+	$(call pnr_env,$(1)) $$(call layout_tool,flow/cts.tcl,$$(@D)/cts.log)
 
-$(START_DIR)/$(1)/routed.sum: $(START_DIR)/$(1)/cts.odb layout-sums
-	@$$(call content_sum,$$@,$(START_DIR)/$(1)/cts.odb $(sdc_$(1)) flow/settings/$(1).tcl \
+$(PNR_DIR)/$(1)/routed.sum: $(PNR_DIR)/$(1)/cts.odb layout-sums
+	@$$(call content_sum,$$@,$(PNR_DIR)/$(1)/cts.odb $(sdc_$(1)) flow/settings/$(1).tcl \
 	  flow/route.tcl $(ROUTE_HOOK) $(layout_scripts))
 
-$(START_DIR)/$(1)/routed.odb: $(START_DIR)/$(1)/routed.sum
-	$(call start_env,$(1)) $$(call layout_tool,flow/route.tcl,$$(@D)/route.log)
+$(PNR_DIR)/$(1)/routed.odb: $(PNR_DIR)/$(1)/routed.sum
+	$(call pnr_env,$(1)) $$(call layout_tool,flow/route.tcl,$$(@D)/route.log)
 
-$(START_DIR)/$(1)/final.sum: $(START_DIR)/$(1)/routed.odb layout-sums
-	@$$(call content_sum,$$@,$(START_DIR)/$(1)/routed.odb $(sdc_$(1)) flow/settings/$(1).tcl \
+$(PNR_DIR)/$(1)/final.sum: $(PNR_DIR)/$(1)/routed.odb layout-sums
+	@$$(call content_sum,$$@,$(PNR_DIR)/$(1)/routed.odb $(sdc_$(1)) flow/settings/$(1).tcl \
 	  flow/final.tcl $(ECO_HOOK) $(layout_scripts))
 
-$(START_DIR)/$(1)/final.odb: $(START_DIR)/$(1)/final.sum
-	$(call start_env,$(1)) $$(call layout_tool,flow/final.tcl,$$(@D)/final.log)
+$(PNR_DIR)/$(1)/final.odb: $(PNR_DIR)/$(1)/final.sum
+	$(call pnr_env,$(1)) $$(call layout_tool,flow/final.tcl,$$(@D)/final.log)
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
@@ -140,22 +114,12 @@ gds_blocks_fex_group :=
 gds_blocks_noatak_fex := $(group_dir)/fex_group.gds
 
 $(top_dir)/noatak_fex.gds: $(top_dir)/final.odb $(group_dir)/fex_group.gds scripts/gds_merge.py
-$(start_group_dir)/fex_group.gds: $(start_group_dir)/final.odb scripts/gds_merge.py
-$(r11_group_dir)/fex_group.gds: $(r11_group_dir)/final.odb scripts/gds_merge.py
-$(r11_top_dir)/noatak_fex.gds: $(r11_top_dir)/final.odb $(r11_group_dir)/fex_group.gds scripts/gds_merge.py
+$(group_dir)/fex_group.gds: $(group_dir)/final.odb scripts/gds_merge.py
 
 gds_merge = python3 scripts/gds_merge.py --def $(@D)/final.def $(foreach lef,$(gds_lefs_$(*F)),--lef $(lef)) \
   --map $(PLATFORM_DIR)/sg13g2.map $(foreach gds,$(gds_cells) $(gds_blocks_$(*F)),--gds $(gds)) --out $@
 
 $(LAYOUT_DIR)/%.gds:
-	$(gds_merge)
-
-$(START_DIR)/%.gds:
-	$(gds_merge)
-
-$(R11_DIR)/%.gds: gds_lefs_noatak_fex = $(layout_lefs) $(r11_group_dir)/fex_group.lef
-$(R11_DIR)/%.gds: gds_blocks_noatak_fex = $(r11_group_dir)/fex_group.gds
-$(R11_DIR)/%.gds:
 	$(gds_merge)
 
 layout-group: $(group_dir)/fex_group.gds
@@ -196,23 +160,22 @@ endef
 group_spef_slow = $(@D)/extract/parasitics/slow_1p08V_125C.spef
 group_spef_typ = $(@D)/extract/parasitics/typ_1p20V_25C.spef
 group_spef_fast = $(@D)/extract/parasitics/fast_1p32V_m40C.spef
-$(eval $(call group_view_rules,$(r11_group_dir),$(call r11_env,fex_group),$(R11_DIR)))
-$(eval $(call group_view_rules,$(start_group_dir),$(call start_env,fex_group),$(START_DIR)))
+$(eval $(call group_view_rules,$(group_dir),$(call layout_env,fex_group),$(LAYOUT_DIR)))
 
 # the placed design against the floorplan and scan targets
-layout-check: $(start_group_dir)/placed.odb $(start_top_dir)/placed.odb
+layout-check: $(pnr_group_dir)/placed.odb $(pnr_top_dir)/placed.odb
 	status=0; for level in $(LAYOUT_LEVELS); do \
-	  python3 scripts/check_floorplan.py --settings flow/settings/$$level.tcl --def $(START_DIR)/$$level/placed.def \
-	    $(foreach lef,$(start_lefs_noatak_fex),--lef $(lef)) || status=1; \
+	  python3 scripts/check_floorplan.py --settings flow/settings/$$level.tcl --def $(PNR_DIR)/$$level/placed.def \
+	    $(foreach lef,$(lefs_noatak_fex),--lef $(lef)) || status=1; \
 	done; exit $$status
 
 # the same check must refuse a copy of the placed partition with its first memory turned upside down
-layout-check-bad: $(start_group_dir)/placed.odb
-	sed -E '0,/(RM_IHPSG13_\S+ \+ FIXED \( [0-9]+ [0-9]+ \)) N ;/s//\1 S ;/' $(start_group_dir)/placed.def > $(start_group_dir)/turned.def
-	python3 scripts/check_floorplan.py --settings flow/settings/fex_group.tcl --def $(start_group_dir)/turned.def \
-	  $(foreach lef,$(layout_lefs),--lef $(lef)) > $(start_group_dir)/turned.log 2>&1; status=$$?; \
-	  grep FAIL $(start_group_dir)/turned.log; \
-	  if [ $$status -eq 0 ] || ! grep -q "FAIL  macro .* fixed in R0 or MX" $(start_group_dir)/turned.log; then \
+layout-check-bad: $(pnr_group_dir)/placed.odb
+	sed -E '0,/(RM_IHPSG13_\S+ \+ FIXED \( [0-9]+ [0-9]+ \)) N ;/s//\1 S ;/' $(pnr_group_dir)/placed.def > $(pnr_group_dir)/turned.def
+	python3 scripts/check_floorplan.py --settings flow/settings/fex_group.tcl --def $(pnr_group_dir)/turned.def \
+	  $(foreach lef,$(layout_lefs),--lef $(lef)) > $(pnr_group_dir)/turned.log 2>&1; status=$$?; \
+	  grep FAIL $(pnr_group_dir)/turned.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "FAIL  macro .* fixed in R0 or MX" $(pnr_group_dir)/turned.log; then \
 	    echo "layout-check-bad: the turned memory was not refused"; exit 1; fi
 
 # pictures of the placed levels
@@ -226,7 +189,7 @@ layout-figures: $(group_dir)/final.odb $(top_dir)/final.odb
 	done
 
 # constraints and taps of each placed level, the top with the partition's views at every corner
-layout-early: $(start_group_dir)/placed.odb $(start_top_dir)/placed.odb $(start_group_views)
+layout-early: $(pnr_group_dir)/placed.odb $(pnr_top_dir)/placed.odb $(group_views)
 	status=0; for level in $(LAYOUT_LEVELS); do \
-	  signoff run signoff/$$level.toml --early $(START_DIR)/$$level/placed.def --out build/signoff/early-$$level || status=1; \
+	  signoff run signoff/$$level.toml --early $(PNR_DIR)/$$level/placed.def --out build/signoff/early-$$level || status=1; \
 	done; exit $$status

@@ -45,7 +45,7 @@ $(addprefix flow-check-,$(LAYOUT_LEVELS)): flow-check-%:
 flow_check_bad := $(FLOW_CHECK_DIR)/bad
 flow_check_group_def := $(FLOW_CHECK_LAYOUT_DIR)/fex_group/$(FLOW_CHECK_STAGE).def
 flow_check_group_odb := $(FLOW_CHECK_LAYOUT_DIR)/fex_group/$(FLOW_CHECK_STAGE).odb
-flow_check_top_def := $(START_DIR)/noatak_fex/placed.def
+flow_check_top_def := $(PNR_DIR)/noatak_fex/placed.def
 
 # $(1) case, $(2) level, $(3) layout, $(4) constraints, $(5) items, $(6) expected line, $(7) open-items list
 flow_check_refused = $(call flow_check_session,$(2),$(flow_check_bad)/$(1),$(3),layout,$(4),$(5)) || true; \

@@ -195,33 +195,31 @@ view-check-bad: $(foreach corner,slow fast,$(VIEW_CHECK_DIR)/$(corner).flat.port
 	$(view_compare) --view-slow $(view_bad_dir)/slow.view.ports > $(view_bad_dir)/check.log 2>&1; \
 	$(call expect_failure,$(view_bad_dir)/check.log,^FAIL  setup ro_valid: view .* optimistic)
 
-# The chip keeps the abstracts of the release that it holds: the handed-over
-# LEF of each level must have release 1.1's outline and pins, and a change of
+# The chip takes release 2.0 in place of release 1.2: the handed-over LEF of
+# each level must have release 1.2's outline and pins, and a change of
 # obstructions is listed.
 LEF_CHECK_DIR := build/checks/lef
+LEF_RELEASE_DIR := release/1.2
 handed_lef = $(HANDOFF_DIR)/$(1)/$(1).lef
 
 TARGETS += lef-compare lef-compare-bad
 
 .PHONY: lef-compare lef-compare-bad
 
-$(r11_top_dir)/noatak_fex.lef: $(r11_top_dir)/final.odb flow/abstract_lef.tcl
-	$(call r11_env,noatak_fex) $(call layout_tool,flow/abstract_lef.tcl,$(r11_top_dir)/abstract_lef.log)
-
-lef-compare: $(r11_group_dir)/fex_group.lef $(r11_top_dir)/noatak_fex.lef $(call handed_lef,fex_group) $(call handed_lef,noatak_fex)
+lef-compare: $(call handed_lef,fex_group) $(call handed_lef,noatak_fex)
 	mkdir -p $(LEF_CHECK_DIR)
 	status=0; for level in $(LAYOUT_LEVELS); do \
-	  python3 scripts/lef_compare.py $(R11_DIR)/$$level/$$level.lef $(HANDOFF_DIR)/$$level/$$level.lef \
+	  python3 scripts/lef_compare.py $(LEF_RELEASE_DIR)/$$level.lef $(HANDOFF_DIR)/$$level/$$level.lef \
 	    > $(LEF_CHECK_DIR)/$$level.txt || status=1; cat $(LEF_CHECK_DIR)/$$level.txt; \
 	done; exit $$status
 
 # the same comparison must refuse a copy of the partition's abstract with one pin moved by a track
-lef-compare-bad: $(r11_group_dir)/fex_group.lef $(call handed_lef,fex_group)
+lef-compare-bad: $(call handed_lef,fex_group)
 	mkdir -p $(LEF_CHECK_DIR)
 	awk '/^  PIN / && !done {pin=1} pin && $$1 == "RECT" && !done {$$2 = $$2 + 0.48; $$4 = $$4 + 0.48; done=1} {print}' \
 	  $(call handed_lef,fex_group) > $(LEF_CHECK_DIR)/moved_pin.lef
 	! cmp -s $(LEF_CHECK_DIR)/moved_pin.lef $(call handed_lef,fex_group) || { echo "lef-compare-bad: no pin was moved"; exit 1; }
-	python3 scripts/lef_compare.py $(r11_group_dir)/fex_group.lef $(LEF_CHECK_DIR)/moved_pin.lef > $(LEF_CHECK_DIR)/moved_pin.txt; \
+	python3 scripts/lef_compare.py $(LEF_RELEASE_DIR)/fex_group.lef $(LEF_CHECK_DIR)/moved_pin.lef > $(LEF_CHECK_DIR)/moved_pin.txt; \
 	  status=$$?; grep FAIL $(LEF_CHECK_DIR)/moved_pin.txt; \
 	  if [ $$status -eq 0 ] || ! grep -q "FAIL  fex_group: 1 pins with other shapes" $(LEF_CHECK_DIR)/moved_pin.txt; then \
 	    echo "lef-compare-bad: the moved pin was not refused"; exit 1; fi

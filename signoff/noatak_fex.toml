@@ -1,5 +1,4 @@
-include = ["signoff/noatak_fex.limits.toml", "signoff/noatak_fex_coverage.toml", "signoff/noatak_fex_power.toml",
-  "signoff/noatak_fex_frozen.toml"]
+include = ["signoff/noatak_fex.limits.toml", "signoff/noatak_fex_coverage.toml", "signoff/noatak_fex_power.toml"]
 design = "designs/noatak_fex.json"
 
 [files]

@@ -1,0 +1,31 @@
+# Spare cells on each routed level. They take sites that fillers hold, in
+# clusters on a grid, and only their tie nets are routed again. The
+# partition's views are written from its level with spares, so the top is
+# laid out against the partition as it is handed over.
+spares_lefs_fex_group := $(layout_lefs)
+spares_lefs_noatak_fex := $(layout_lefs) $(group_dir)/fex_group.lef
+
+define spares_level
+$(LAYOUT_DIR)/$(1)/eco.sum: $(PNR_DIR)/$(1)/final.odb layout-sums
+	@$$(call content_sum,$$@,$(PNR_DIR)/$(1)/final.def $(PNR_DIR)/$(1)/final.v $(views_$(1)) \
+	  $(sdc_$(1)) flow/settings/$(1).tcl flow/eco.tcl scripts/eco_place.py $(ROUTE_HOOK) $(layout_scripts))
+
+$(LAYOUT_DIR)/$(1)/routed.odb: $(LAYOUT_DIR)/$(1)/eco.sum
+	mkdir -p $$(@D)
+	cp $(PNR_DIR)/$(1)/scan_chains.json $$(@D)/scan_chains.json
+	python3 scripts/eco_place.py --def $(PNR_DIR)/$(1)/final.def $(foreach lef,$(spares_lefs_$(1)),--lef $(lef)) \
+	  --level $(1) --tcl $$(@D)/eco_place.tcl --report $$(@D)/eco_place.json
+	$(call layout_env,$(1)) ECO_START=$(PNR_DIR)/$(1)/final.odb ECO_PLACE=$$(@D)/eco_place.tcl \
+	  $$(call layout_tool,flow/eco.tcl,$$(@D)/eco.log)
+
+$(LAYOUT_DIR)/$(1)/final.sum: $(LAYOUT_DIR)/$(1)/routed.odb $(views_$(1)) layout-sums
+	@$$(call content_sum,$$@,$(LAYOUT_DIR)/$(1)/routed.odb $(views_$(1)) $(sdc_$(1)) flow/settings/$(1).tcl \
+	  flow/final.tcl $(ECO_FROZEN_HOOK) $(layout_scripts))
+
+$(LAYOUT_DIR)/$(1)/final.odb: $(LAYOUT_DIR)/$(1)/final.sum
+	$(call layout_env,$(1)) ECO_HOOK=$(ECO_FROZEN_HOOK) $$(call layout_tool,flow/final.tcl,$$(@D)/final.log)
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call spares_level,$(level))))
+
+# every file of the partition, for the steps that read them
+group_copies := $(group_dir)/fex_group.gds $(group_views)
