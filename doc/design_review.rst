@@ -383,12 +383,12 @@ scan check that runs on every placed level.
        before it was disabled, which still carry that old run's samples
        and flags.
      - moderate
-     - The select stays on for 256 cycles after both strips of a pair
-       are disabled, so every entry that a request can reach was written
-       with the flags of its own cycle.
-     - bench runs ``raw_envelope`` and ``workload``. No run enables a
-       strip after a long idle and then requests its raw data at once, so
-       this case stays open while the testbench is held fixed.
+     - Release 2.0 keeps the write select tied to 1, so every ring entry
+       carries the flags of its own cycle, as in release 1.2. The plan's
+       item for the select is dropped. It saved nothing while running or
+       in standby.
+     - bench runs ``raw_envelope`` and ``workload`` on release 2.0's RTL,
+       ring_buffer.sv with the select tied to 1
    * - C18
      - The sign-off's power check takes the whole workload run, in which
        ``CTRL.run`` is set for 11,199 of 112,298 cycles, so its 124.27 mW
@@ -399,10 +399,10 @@ scan check that runs on every placed level.
        than the running power, so the gap grows in release 2.0.
      - serious
      - Release 2.0 sets the sign-off's power window to the running part
-       at both levels and judges IR there. The top's VSS grid is
-       strengthened toward its south edge, or the 1.6% is split between
-       the levels as the drops fall, which the locked bar of 0.8% a level
-       does not allow today.
+       at both levels and judges IR there. The 1.6% at that power is split
+       as the drops fall: 1.2% in the top's grid, which carries all four
+       partitions' current along the die, and 0.4% inside a partition.
+       The sign-off's limits take this split in place of 0.8% a level.
      - sign-off checks ``power`` and ``ir`` with the running window, the
        project's IR check at the running power (make power-window-ir)
 

@@ -1022,10 +1022,13 @@ edge. The positions below are those of the 5,476.4 um width (route-13).
      - 990.00
 
 The static drop may be 2% per rail at 1.25 times the peak workload's
-power. The drop scales with current, so this is 1.6% at the workload's
-power. The drops of the two levels add, so each level is allowed 0.8%
-(9.6 mV at 1.2 V). The workload's power comes from the activity of bench
-run ``workload``.
+power. The drop scales with current, so this is 1.6% at the peak
+workload's power. The drops of the two levels add. The top's grid carries
+the current of all four partitions along the die, so it is allowed 1.2%
+(14.4 mV at 1.2 V), and the inside of a partition 0.4% (4.8 mV). The peak
+workload is the running part of bench run ``workload``, from the rise of
+``CTRL.run`` to the moment when the last trigger's frame has left the
+link (section Power window).
 
 Scan
 ----
@@ -1616,13 +1619,13 @@ Memories and datapaths
 
 Each ring buffer's memory has its write select tied to 1
 (ring_buffer.sv), so it is written in every cycle, 33.4 pJ a write, and
-draws 5.37 mW whether or not a strip runs. In release 2.0 the select
-follows ``enable_held`` of either strip of the pair, and stays on for 256
-cycles after both fall, so that every entry that a raw request can reach
-carries the flags of its own cycle. The strips run about as long as
-``run`` is set, as the shares of the banks behind ``u_pulse_gate`` (9.2 to
-9.7%) show, so the saving is about 4.8 mW a partition, 19.3 mW in all, at
-the workload, and all of it in a long idle.
+draws 5.37 mW whether or not a strip runs. Release 2.0 keeps it so. A
+select that followed the strips' enables would save about 4.8 mW a
+partition over the whole workload run, but nothing while running and
+nothing in standby, where the partitions are off. It would also change
+what a raw request returns right after a strip is enabled, since ring
+entries written before an idle would carry an old run's samples and flags
+(design review, finding C17).
 
 The template memories of the strips and the hit-buffer memories of the
 top already select only when used (under 0.1 mW at the top). The
@@ -1692,12 +1695,8 @@ Savings and what stays
      - 2.4
      - 2.4
      - 0
-   * - ring memory write select
-     - 19.3
-     - 0
-     - 0
    * - total, against 124.27, 274.8 and 42.42
-     - 71.0 (57%)
+     - 51.7 (42%)
      - 43.4 (16%)
      - 29.8 (70%)
 
