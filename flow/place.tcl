@@ -35,6 +35,11 @@ repair_timing -setup
 detailed_placement
 release_pin_flops
 hold_port_buffers_at_pins
+
+# tie pairs of REVISION beside their read cells
+if {[info exists REVISION_TIES]} {
+  source [file dirname [info script]]/revision_pairs.tcl
+}
 check_placement
 
 estimate_parasitics -placement

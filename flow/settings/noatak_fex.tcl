@@ -99,6 +99,9 @@ set PDN_BRIDGE_OVERLAP 6.5
 # The clock tree will clock every memory this much ahead of the flops, so
 # placement times the memory pins with that advance.
 set MEMORY_CLOCK_ADVANCE 0.8
+# Each REVISION bit's tie pair stands beside the read cell with Metal2 kept
+# free between its pins, so that a later release flips the bit in metal.
+set REVISION_TIES u_cfg_regs.u_revision
 # Global placement spreads the strip to 45%, which leaves room in every 500 um
 # window for the buffers that repair adds and spreads the hub's wires.
 set PLACE_DENSITY 0.45
