@@ -4,7 +4,7 @@
 SIGNOFF_STEPS := signoff-group signoff-top checks checks-bad flow-check flow-check-bad netsim netsim-bad \
   equiv equiv-bad flat-timing flat-boundary flat-boundary-bad upf-check upf-check-bad ir-check ir-check-bad \
   handoff handoff-check handoff-check-bad view-check view-check-bad lef-compare lef-compare-bad \
-  bench-netlist-counters bench-counters-old revision-pairs-check revision-pairs-check-bad
+  bench-netlist-counters bench-counters-old revision-pairs-check revision-pairs-check-bad clock-arrivals clock-arrivals-bad
 SIGNOFF_LOG := build/signoff/steps
 
 TARGETS += signoff signoff-group signoff-top
