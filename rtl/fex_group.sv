@@ -184,6 +184,7 @@ module fex_group
     .clk(clk_core),
     .rst_n(rst_n),
     .bist_en(bist_en),
+    .test_mode(test_mode),
     .write_time(raw_time[0]),
     .req_valid(raw_req_valid),
     .req_ring(raw_req_ring),
@@ -202,6 +203,7 @@ module fex_group
   group_hit_merge u_hit_merge (
     .clk(clk_core),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .strip_valid(strip_hit_valid),
     .strip_hit(strip_hit),
     .hit_valid(hit_valid),

@@ -3,6 +3,7 @@ module group_hit_merge
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
 
   input  logic [STRIPS-1:0] strip_valid,
   input  strip_hit_t [STRIPS-1:0] strip_hit,
@@ -25,6 +26,7 @@ module group_hit_merge
   logic [1:0] grant;
   logic granted;
   strip_hit_t granted_hit;
+  logic record_clk;
 
   logic [3:0] lost;
   logic [2:0] drops;
@@ -50,18 +52,32 @@ module group_hit_merge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit_valid <= 1'b0;
-      hit_data <= '0;
     end else begin
       hit_valid <= granted;
-      if (granted) begin
-        hit_data <= {grant, granted_hit};
-      end
+    end
+  end
+
+  // outgoing record
+  clock_gate u_record_gate (
+    .clk(clk),
+    .enable(granted || !rst_n),
+    .test_enable(test_mode),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_data <= '0;
+    end else if (granted) begin
+      hit_data <= {grant, granted_hit};
     end
   end
 
   // two-entry queue per strip
   for (genvar s = 0; s < STRIPS; s++) begin : g_queue
     logic push;
+    logic entry_clk;
+    strip_hit_t [DEPTH-1:0] queue_entry;
 
     assign pending[s] = count[s] != '0;
     assign pop[s] = granted && grant == 2'(s);
@@ -80,11 +96,20 @@ module group_hit_merge
       end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(push),
+      .test_enable(test_mode),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (push) begin
-        entry[s][write_slot[s]] <= strip_hit[s];
+        queue_entry[write_slot[s]] <= strip_hit[s];
       end
     end
+
+    assign entry[s] = queue_entry;
   end
 
   // Several strips can drop in one cycle, so the drops are counted and

@@ -4,6 +4,7 @@ module group_raw_port
   input  logic clk,
   input  logic rst_n,
   input  logic bist_en,
+  input  logic test_mode,
 
   // time of the word the rings write this cycle
   input  logic [TIME_BITS-1:0] write_time,
@@ -42,6 +43,7 @@ module group_raw_port
   logic good;
   logic accept;
   logic ring_requested;
+  logic request_clk;
 
   logic read_valid;
   logic read_ok;
@@ -84,26 +86,40 @@ module group_raw_port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_ready <= 1'b0;
+    end else if (accept) begin
+      req_ready <= 1'b0;
+    end else if (active) begin
+      req_ready <= remaining == 5'd1;
+    end else begin
+      req_ready <= 1'b1;
+    end
+  end
+
+  clock_gate u_request_gate (
+    .clk(clk),
+    .enable(accept || active || !rst_n),
+    .test_enable(test_mode),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
       active <= 1'b0;
       ring <= 1'b0;
       word_time <= '0;
       remaining <= '0;
       failed <= 1'b0;
     end else if (accept) begin
-      req_ready <= 1'b0;
       active <= 1'b1;
       ring <= ring_requested;
       word_time <= req_time;
       remaining <= req_len[4] ? 5'd16 : req_len;
       failed <= 1'b0;
     end else if (active) begin
-      req_ready <= remaining == 5'd1;
       active <= remaining != 5'd1;
       word_time <= word_time + 1'b1;
       remaining <= remaining - 1'b1;
       failed <= !good;
-    end else begin
-      req_ready <= 1'b1;
     end
   end
 
