@@ -3,6 +3,7 @@ module baseline_tracker
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
 
   input  logic [SAMPLE_BITS-1:0] sample,
   input  logic [SAMPLE_BITS-1:0] sample_held,
@@ -33,6 +34,8 @@ module baseline_tracker
   logic [18:0] scaled_sample;
   logic [18:0] leak;
   logic [12:0] rounded;
+  logic baseline_load;
+  logic baseline_clk;
 
   assign pedestal_scaled = {pedestal, 7'd0};
 
@@ -53,7 +56,6 @@ module baseline_tracker
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      baseline <= '0;
       hold <= '0;
       run_count <= '0;
       over_held <= 1'b0;
@@ -62,16 +64,32 @@ module baseline_tracker
       over_held <= over;
       corrected <= 13'($signed({2'b00, sample_held}) - $signed({1'b0, rounded}));
       if (!enable_held) begin
-        baseline <= pedestal_scaled;
         hold <= '0;
         run_count <= '0;
       end else begin
         run_count <= run_next;
         hold <= over_held ? holdoff : hold != 6'd0 ? hold - 6'd1 : 6'd0;
-        if (!frozen) begin
-          baseline <= baseline - leak + scaled_sample;
-        end
       end
+    end
+  end
+
+  // baseline, held while frozen
+  assign baseline_load = !enable_held || !frozen;
+
+  clock_gate u_baseline_gate (
+    .clk(clk),
+    .enable(baseline_load || !rst_n),
+    .test_enable(test_mode),
+    .gated_clk(baseline_clk)
+  );
+
+  always_ff @(posedge baseline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      baseline <= '0;
+    end else if (!enable_held) begin
+      baseline <= pedestal_scaled;
+    end else if (!frozen) begin
+      baseline <= baseline - leak + scaled_sample;
     end
   end
 

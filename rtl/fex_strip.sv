@@ -99,8 +99,22 @@ module fex_strip
   logic [7:0] pz_k;
   logic [11:0] peak_threshold;
   logic [3:0] cf_fraction;
+  logic config_changed;
+  logic config_clk;
 
-  always_ff @(posedge clk or negedge strip_rst_n) begin
+  // The copies keep loading cfg, and their gate opens only when cfg differs
+  // from them, so they hold exactly the values they held on the free clock.
+  assign config_changed = {cfg.pedestal, cfg.baseline_shift, cfg.baseline_threshold, cfg.holdoff, cfg.freeze_limit}
+    != {pedestal, baseline_shift, baseline_threshold, holdoff, freeze_limit};
+
+  clock_gate u_config_gate (
+    .clk(clk),
+    .enable(config_changed || !strip_rst_n),
+    .test_enable(test_mode),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge strip_rst_n) begin
     if (!strip_rst_n) begin
       pedestal <= '0;
       baseline_shift <= '0;
@@ -162,6 +176,7 @@ module fex_strip
   baseline_tracker u_baseline (
     .clk(clk),
     .rst_n(strip_rst_n),
+    .test_mode(test_mode),
     .sample(sample),
     .sample_held(sample_held),
     .enable_held(enable_held),
@@ -216,6 +231,7 @@ module fex_strip
     .clk(pulse_clk),
     .clk_free(clk),
     .rst_n(strip_rst_n),
+    .test_mode(test_mode),
     .deconvolved(deconvolved),
     .deconvolved_running(deconvolved_running),
     .deconvolved_saturated(deconvolved_saturated),

@@ -8,6 +8,7 @@ module pulse_splitter
   input  logic clk,
   input  logic clk_free,
   input  logic rst_n,
+  input  logic test_mode,
 
   input  logic signed [14:0] deconvolved,
   input  logic deconvolved_running,
@@ -71,6 +72,7 @@ module pulse_splitter
   logic memory_write;
   logic [5:0] memory_addr;
   logic [63:0] memory_wdata;
+  logic wdata_clk;
   logic [63:0] memory_rdata;
 
   // read pipeline tags
@@ -158,15 +160,27 @@ module pulse_splitter
       memory_enable <= 1'b0;
       memory_write <= 1'b0;
       memory_addr <= '0;
-      memory_wdata <= '0;
     end else begin
       tpl_ack <= write_go;
       memory_enable <= read_valid || write_go;
       memory_write <= write_go;
       memory_addr <= read_valid ? {read_phase, read_word} : tpl_addr;
-      if (write_go) begin
-        memory_wdata <= tpl_data;
-      end
+    end
+  end
+
+  // write data, loaded only by a template write
+  clock_gate u_wdata_gate (
+    .clk(clk_free),
+    .enable(write_go || !rst_n),
+    .test_enable(test_mode),
+    .gated_clk(wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_wdata <= '0;
+    end else if (write_go) begin
+      memory_wdata <= tpl_data;
     end
   end
 
