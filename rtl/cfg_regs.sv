@@ -76,6 +76,8 @@ module cfg_regs
   logic tpl_start;
   logic tpl_cancel;
   logic clear_counters;
+  logic counter_event;
+  logic counter_clk;
   logic misc_write;
   logic misc_clk;
   logic [9:0] tpl_address;
@@ -88,6 +90,7 @@ module cfg_regs
   logic [31:0] triggers;
   logic [31:0] misc_rdata;
   logic [31:0] misc_read;
+  logic misc_read_clk;
   logic bank_read_enable;
   logic bank_write_enable;
   logic [CHANNELS-1:0] channel_hit;
@@ -215,7 +218,18 @@ module cfg_regs
   // that no event of the cycle in which the clear lands is lost
   assign clear_counters = write_enable && (access_addr == ADDR_CTRL) && access_wdata[1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A counter adds zero in a cycle without its event, so the gate opens only
+  // for the clear, an event or the reset.
+  assign counter_event = (lost_count != 4'd0) || trigger_dropped || hit_written || trigger_accepted;
+
+  clock_gate u_counter_gate (
+    .clk(clk),
+    .enable(clear_counters || counter_event || !rst_n),
+    .test_enable(test_mode),
+    .gated_clk(counter_clk)
+  );
+
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_hits <= 32'd0;
       dropped_triggers <= 32'd0;
@@ -263,7 +277,14 @@ module cfg_regs
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_misc_read_gate (
+    .clk(clk),
+    .enable(read_enable),
+    .test_enable(test_mode),
+    .gated_clk(misc_read_clk)
+  );
+
+  always_ff @(posedge misc_read_clk) begin
     if (read_enable) begin
       misc_read <= misc_rdata;
     end
@@ -290,6 +311,7 @@ module cfg_regs
     logic [STRIPS-1:0] select_q;
     logic [1:0] word_q;
     logic bank_clk;
+    logic read_clk;
     logic [STRIPS-1:0][31:0] channel_rdata;
     logic [31:0] bank_rdata_next;
     logic [31:0] read_data;
@@ -418,7 +440,14 @@ module cfg_regs
       end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_read_gate (
+      .clk(clk),
+      .enable(read_q),
+      .test_enable(test_mode),
+      .gated_clk(read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
       if (read_q) begin
         read_data <= bank_rdata_next;
       end

@@ -3,6 +3,7 @@ module hit_buffer
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic [TIME_BITS-1:0] now,
   input  logic bist_active,
 
@@ -284,6 +285,7 @@ module hit_buffer
   logic [TIME_BITS-1:0] fetched_time;
   logic [4:0] fetched_offset;
   logic fetched_keep;
+  logic ahead_clk;
 
   assign fetched_time = port_a_data[STRIP_HIT_BITS-1 -: TIME_BITS];
   assign fetched_offset = fetch_entry[2] - tail[4:0];
@@ -305,7 +307,14 @@ module hit_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_ahead_gate (
+    .clk(clk),
+    .enable(fetched_keep),
+    .test_enable(test_mode),
+    .gated_clk(ahead_clk)
+  );
+
+  always_ff @(posedge ahead_clk) begin
     if (fetched_keep) begin
       ahead_time[fetch_entry[2][2:0]] <= fetched_time;
     end
@@ -347,6 +356,7 @@ module hit_buffer
   logic [11:0] epoch_front_head;
   logic [TIME_BITS-1:EPOCH_SHIFT] epoch_front_time;
   logic [11:0] epoch_left;
+  logic epoch_clk;
 
   assign epoch_empty = epoch_write == epoch_read;
   assign epoch_push = now[EPOCH_SHIFT-1:0] == '0 && head != epoch_last && (epoch_write - epoch_read) != EPOCH_BITS'(EPOCHS);
@@ -375,11 +385,21 @@ module hit_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_epoch_gate (
+    .clk(clk),
+    .enable(epoch_push),
+    .test_enable(test_mode),
+    .gated_clk(epoch_clk)
+  );
+
+  always_ff @(posedge epoch_clk) begin
     if (epoch_push) begin
       epoch_head[epoch_write[EPOCH_BITS-2:0]] <= head;
       epoch_time[epoch_write[EPOCH_BITS-2:0]] <= now[TIME_BITS-1:EPOCH_SHIFT];
     end
+  end
+
+  always_ff @(posedge clk) begin
     epoch_front_head <= epoch_head[epoch_read[EPOCH_BITS-2:0]];
     epoch_front_time <= epoch_time[epoch_read[EPOCH_BITS-2:0]];
   end

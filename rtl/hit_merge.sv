@@ -3,6 +3,7 @@ module hit_merge
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic [TIME_BITS-1:0] now,
   input  logic run,
   input  logic [GROUPS-1:0] group_up,
@@ -60,8 +61,9 @@ module hit_merge
     assign in_data[g] = group_hit_data[g*GROUP_HIT_BITS +: GROUP_HIT_BITS];
   end
 
-  // group fifos
-  group_hit_t fifo_data [GROUPS][DEPTH];
+  // Group fifos. Each group keeps its slots in its own block, on its own
+  // gated clock, and fifo_data gathers them for reading.
+  group_hit_t [GROUPS-1:0][DEPTH-1:0] fifo_data;
   logic [1:0] fifo_write [GROUPS];
   logic [1:0] fifo_read [GROUPS];
   logic [GROUPS-1:0] fifo_full;
@@ -72,6 +74,9 @@ module hit_merge
   logic [GROUPS-1:0] drop_down;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_fifo
+    logic fifo_clk;
+    group_hit_t [DEPTH-1:0] slots;
+
     assign fifo_full[g] = (fifo_write[g] - fifo_read[g]) == 2'(DEPTH);
     assign fifo_empty[g] = fifo_write[g] == fifo_read[g];
     assign push[g] = in_valid[g] && group_up[g] && !fifo_full[g];
@@ -92,11 +97,20 @@ module hit_merge
       end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_fifo_gate (
+      .clk(clk),
+      .enable(push[g]),
+      .test_enable(test_mode),
+      .gated_clk(fifo_clk)
+    );
+
+    always_ff @(posedge fifo_clk) begin
       if (push[g]) begin
-        fifo_data[g][fifo_write[g][0]] <= in_data[g];
+        slots[fifo_write[g][0]] <= in_data[g];
       end
     end
+
+    assign fifo_data[g] = slots;
   end
 
   // round robin, starting after the group served last

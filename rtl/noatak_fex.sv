@@ -151,6 +151,7 @@ module noatak_fex
   logic group_raw_req_ring;
   logic [TIME_BITS-1:0] group_raw_req_time;
   logic [4:0] group_raw_req_len;
+  logic raw_request_clk;
 
   // group outputs after the clamps and the top's flops
   logic [GROUPS-1:0] tpl_ack_q;
@@ -208,6 +209,7 @@ module noatak_fex
     .rst_hk_n(hk_rst_n),
     .clk_core(clk_core),
     .rst_core_n(core_rst_n),
+    .test_mode(test_mode),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -309,6 +311,7 @@ module noatak_fex
   hit_merge u_hit_merge (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .now(now),
     .run(run),
     .group_up({GROUPS{groups_up}}),
@@ -326,6 +329,7 @@ module noatak_fex
   hit_buffer u_hit_buffer (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .now(now),
     .bist_active(bist_mode),
     .write_valid(merge_write_valid),
@@ -354,6 +358,7 @@ module noatak_fex
   trigger_matcher u_trigger_matcher (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .now(now),
     .run(run),
     .trig_pre(trig_pre),
@@ -385,6 +390,7 @@ module noatak_fex
   raw_collect u_raw_collect (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .raw_pre(raw_pre),
     .raw_len(raw_len),
     .raw_mask(raw_mask),
@@ -412,6 +418,7 @@ module noatak_fex
   readout_framer u_readout_framer (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .item_valid(item_valid),
     .item_kind(item_kind),
     .item_data(item_data),
@@ -449,7 +456,14 @@ module noatak_fex
 
   // The hub sends one raw request word to every group. It is registered once
   // with any group's valid, and a group reads it only with its own.
-  always_ff @(posedge clk_core) begin
+  clock_gate u_raw_request_gate (
+    .clk(clk_core),
+    .enable(|raw_req_valid),
+    .test_enable(test_mode),
+    .gated_clk(raw_request_clk)
+  );
+
+  always_ff @(posedge raw_request_clk) begin
     if (|raw_req_valid) begin
       group_raw_req_ring <= raw_req_ring;
       group_raw_req_time <= raw_req_time;

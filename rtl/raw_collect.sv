@@ -3,6 +3,7 @@ module raw_collect
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic [7:0] raw_pre,
   input  logic [4:0] raw_len,
   input  logic [RING_BUFFERS-1:0] raw_mask,
@@ -94,6 +95,7 @@ module raw_collect
   logic word_pop;
   logic word_rewind;
   logic [4:0] block_base;
+  logic word_fifo_clk;
 
   block_t block_fifo [BLOCK_DEPTH];
   logic [1:0] block_write;
@@ -103,6 +105,7 @@ module raw_collect
   logic block_pop;
   block_t block_new;
   block_t block_head;
+  logic block_fifo_clk;
 
   assign word_room = (word_write - word_read) != 5'(WORD_DEPTH);
   assign block_used = block_write - block_read;
@@ -136,6 +139,7 @@ module raw_collect
   logic [RING_BUFFERS-1:0] pending_next;
   logic collecting_next;
   logic queued_next;
+  logic trigger_clk;
 
   // The group writes sample t into its ring at the end of cycle t + 2. A
   // request decided when now = S + W passes the flops here and above the
@@ -252,13 +256,26 @@ module raw_collect
     end
   end
 
+  // start and number of the taken trigger
+  clock_gate u_trigger_gate (
+    .clk(clk),
+    .enable(trigger_take),
+    .test_enable(test_mode),
+    .gated_clk(trigger_clk)
+  );
+
+  always_ff @(posedge trigger_clk) begin
+    if (trigger_take) begin
+      first_time <= trigger_time - {8'd0, raw_pre};
+      number <= trigger_number;
+    end
+  end
+
   // now - S is counted in a register to keep the subtraction off the
   // request path
   always_ff @(posedge clk) begin
     if (trigger_take) begin
-      first_time <= trigger_time - {8'd0, raw_pre};
       window_age <= now + 1'b1 + {8'd0, raw_pre} - trigger_time;
-      number <= trigger_number;
     end else begin
       window_age <= window_age + 1'b1;
     end
@@ -296,10 +313,27 @@ module raw_collect
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_word_fifo_gate (
+    .clk(clk),
+    .enable(word_push),
+    .test_enable(test_mode),
+    .gated_clk(word_fifo_clk)
+  );
+
+  always_ff @(posedge word_fifo_clk) begin
     if (word_push) begin
       word_fifo[word_write[3:0]] <= word_data;
     end
+  end
+
+  clock_gate u_block_fifo_gate (
+    .clk(clk),
+    .enable(block_push),
+    .test_enable(test_mode),
+    .gated_clk(block_fifo_clk)
+  );
+
+  always_ff @(posedge block_fifo_clk) begin
     if (block_push) begin
       block_fifo[block_write[0]] <= block_new;
     end

@@ -3,6 +3,7 @@ module readout_framer
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
 
   input  logic item_valid,
   input  logic [1:0] item_kind,
@@ -30,6 +31,8 @@ module readout_framer
   logic low_pending;
   logic in_block;
   logic [7:0] dropped;
+  logic record_taken;
+  logic low_word_clk;
 
   assign record = item_data;
 
@@ -106,7 +109,16 @@ module readout_framer
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign record_taken = item_valid && item_ready && item_kind == ITEM_RECORD;
+
+  clock_gate u_low_word_gate (
+    .clk(clk),
+    .enable(record_taken),
+    .test_enable(test_mode),
+    .gated_clk(low_word_clk)
+  );
+
+  always_ff @(posedge low_word_clk) begin
     if (item_valid && item_ready && item_kind == ITEM_RECORD) begin
       low_word <= {record.hit.charge, record.hit.amplitude, record.hit.overlap_early, record.hit.overlap_late};
     end
@@ -117,8 +129,12 @@ module readout_framer
   logic [31:0] skid_data;
   logic skid_last;
   logic load;
+  logic output_load;
+  logic output_clk;
+  logic skid_clk;
 
   assign load = take && word_valid;
+  assign output_load = ro_ready || !ro_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -134,11 +150,28 @@ module readout_framer
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_output_gate (
+    .clk(clk),
+    .enable(output_load),
+    .test_enable(test_mode),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (ro_ready || !ro_valid) begin
       ro_data <= skid_valid ? skid_data : word;
       ro_last <= skid_valid ? skid_last : word_last;
     end
+  end
+
+  clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(test_mode),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
     if (load) begin
       skid_data <= word;
       skid_last <= word_last;

@@ -3,6 +3,7 @@ module reg_port (
   input  logic rst_hk_n,
   input  logic clk_core,
   input  logic rst_core_n,
+  input  logic test_mode,
 
   input  logic reg_req,
   input  logic reg_write,
@@ -53,6 +54,10 @@ module reg_port (
   logic withdrawn;
   logic ack;
   logic [31:0] rdata_hold;
+  logic access_load;
+  logic rdata_load;
+  logic access_clk;
+  logic rdata_clk;
 
   // hk side: a new access waits until the core side has dropped its acknowledge
   assign accept = (hk_state == HK_IDLE) && reg_req && !ack_sync;
@@ -180,7 +185,16 @@ module reg_port (
   end
 
   // qualified capture of the held request
-  always_ff @(posedge clk_core) begin
+  assign access_load = (core_state == CORE_IDLE) && request_sync;
+
+  clock_gate u_access_gate (
+    .clk(clk_core),
+    .enable(access_load),
+    .test_enable(test_mode),
+    .gated_clk(access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if ((core_state == CORE_IDLE) && request_sync) begin
       access_addr <= hold_addr;
       access_write <= hold_write;
@@ -188,7 +202,17 @@ module reg_port (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // read data of the core side
+  assign rdata_load = (core_state == CORE_BUSY) && access_done && !access_write;
+
+  clock_gate u_rdata_gate (
+    .clk(clk_core),
+    .enable(rdata_load),
+    .test_enable(test_mode),
+    .gated_clk(rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     if ((core_state == CORE_BUSY) && access_done && !access_write) begin
       rdata_hold <= access_rdata;
     end

@@ -3,6 +3,7 @@ module trigger_matcher
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic [TIME_BITS-1:0] now,
   input  logic run,
   input  logic [8:0] trig_pre,
@@ -100,6 +101,7 @@ module trigger_matcher
   logic fifo_full;
   logic accept;
   logic search_take;
+  logic trigger_fifo_clk;
 
   assign fifo_full = (fifo_write - search_read) == 4'd8 || (fifo_write - raw_read) == 4'd8;
   assign accept = trigger_in && run && !fifo_full;
@@ -128,7 +130,14 @@ module trigger_matcher
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_trigger_fifo_gate (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(test_mode),
+    .gated_clk(trigger_fifo_clk)
+  );
+
+  always_ff @(posedge trigger_fifo_clk) begin
     if (accept) begin
       trigger_fifo[fifo_write[2:0]] <= trigger_in_time;
     end
@@ -157,8 +166,20 @@ module trigger_matcher
   // head snapshots at every boundary over the last 1024 cycles
   logic [11:0] snapshot_entry [SNAPSHOT_SLOTS];
   logic [SNAPSHOT_SLOTS-1:0] snapshot_valid;
+  logic snapshot_due;
+  logic snapshot_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign snapshot_due = now[SNAPSHOT_SHIFT-1:0] == '0;
+
+  // open in reset too, since a reset that starts low has no falling edge in simulation
+  clock_gate u_snapshot_gate (
+    .clk(clk),
+    .enable(snapshot_due || !rst_n),
+    .test_enable(test_mode),
+    .gated_clk(snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_valid <= '0;
     end else if (now[SNAPSHOT_SHIFT-1:0] == '0) begin
@@ -166,7 +187,7 @@ module trigger_matcher
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge snapshot_clk) begin
     if (now[SNAPSHOT_SHIFT-1:0] == '0) begin
       snapshot_entry[now[9:SNAPSHOT_SHIFT]] <= head_count;
     end
@@ -181,6 +202,7 @@ module trigger_matcher
   logic item_push;
   logic [1:0] push_kind;
   logic [HIT_RECORD_BITS-1:0] push_data;
+  logic item_fifo_clk;
 
   assign item_used = item_write - item_read;
   assign item_free = ITEM_BITS'(ITEM_DEPTH) - item_used;
@@ -201,7 +223,14 @@ module trigger_matcher
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_item_fifo_gate (
+    .clk(clk),
+    .enable(item_push),
+    .test_enable(test_mode),
+    .gated_clk(item_fifo_clk)
+  );
+
+  always_ff @(posedge item_fifo_clk) begin
     if (item_push) begin
       item_fifo[item_write[ITEM_BITS-2:0]] <= {push_kind, push_data};
     end
@@ -253,6 +282,7 @@ module trigger_matcher
   logic [TIME_BITS-1:0] mark_offset;
   logic incomplete;
   logic incomplete_q;
+  logic search_clk;
 
   // the age is registered, so due and stale see the age of the cycle before
   always_ff @(posedge clk or negedge rst_n) begin
@@ -539,7 +569,14 @@ module trigger_matcher
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_search_gate (
+    .clk(clk),
+    .enable(search_take),
+    .test_enable(test_mode),
+    .gated_clk(search_clk)
+  );
+
+  always_ff @(posedge search_clk) begin
     if (search_take) begin
       trigger_time <= search_head;
       window_start <= search_head - {6'd0, pre_value};

@@ -125,6 +125,7 @@ module tb_control;
     .rst_hk_n(hk_rst_n),
     .clk_core(clk_core),
     .rst_core_n(core_rst_n),
+    .test_mode(test_mode),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),

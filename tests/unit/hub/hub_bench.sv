@@ -111,6 +111,7 @@ module hub_bench;
   hit_merge u_hit_merge (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(1'b0),
     .now(now),
     .run(run),
     .group_up(group_up),
@@ -128,6 +129,7 @@ module hub_bench;
   hit_buffer u_hit_buffer (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(1'b0),
     .now(now),
     .bist_active(bist_active),
     .write_valid(write_valid),
@@ -156,6 +158,7 @@ module hub_bench;
   trigger_matcher u_trigger_matcher (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(1'b0),
     .now(now),
     .run(run),
     .trig_pre(trig_pre),
@@ -187,6 +190,7 @@ module hub_bench;
   raw_collect u_raw_collect (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(1'b0),
     .raw_pre(raw_pre),
     .raw_len(raw_len),
     .raw_mask(raw_mask),
@@ -214,6 +218,7 @@ module hub_bench;
   readout_framer u_readout_framer (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(1'b0),
     .item_valid(item_valid),
     .item_kind(item_kind),
     .item_data(item_data),
