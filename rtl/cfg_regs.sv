@@ -40,8 +40,8 @@ module cfg_regs
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4E464558;
-  // release 1.2: major release in bits 15:8, minor in 7:0
-  localparam logic [15:0] REVISION_VALUE = 16'h0102;
+  // release 2.0: major release in bits 15:8, minor in 7:0
+  localparam logic [15:0] REVISION_VALUE = 16'h0200;
 
   // TPL_ADDR keeps the word in 5:0, the strip from bit 6 and the group in 9:8
   localparam int STRIP_FIELD = STRIPS > 2 ? 2 : 1;
