@@ -8,6 +8,16 @@ read_sdc $::env(SDC)
 advance_memory_clocks
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Repair would replace a tie cell that drives a load by a copy at the load,
+# and a REVISION bit would lose its pair, so the pairs are held as synthesized.
+if {[info exists REVISION_TIES]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "$REVISION_TIES.*" [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 # chains by location, then placement again with them
 source $::env(FLOW_DIR)/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $PLACE_DENSITY {*}$GLOBAL_PLACEMENT_ARGS {*}$PLACER_ARGS
