@@ -5,6 +5,18 @@
 spares_lefs_fex_group := $(layout_lefs)
 spares_lefs_noatak_fex := $(layout_lefs) $(group_dir)/fex_group.lef
 
+# The top's last setup and hold misses are repaired on sign-off's own
+# extraction of the routed top, which reads the long paths along the strip
+# up to 0.4 ns worse than the router's (a -0.10 ns miss read +0.30 ns there).
+eco_timing_fex_group :=
+define eco_timing_noatak_fex
+	signoff run signoff/noatak_fex.toml --only parasitics -j $(LAYOUT_THREADS) --out $(top_dir)/eco_extract \
+	  > $(top_dir)/eco_extract.log 2>&1 || { tail -n 20 $(top_dir)/eco_extract.log; exit 1; }
+	$(call layout_env,noatak_fex) ECO_SPEF_SLOW=$(top_dir)/eco_extract/parasitics/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(top_dir)/eco_extract/parasitics/fast_1p32V_m40C.spef $(call layout_tool,flow/eco_timing.tcl,$(top_dir)/eco_timing.log)
+	grep '^eco timing' $(top_dir)/eco_timing.log
+endef
+
 define spares_level
 $(LAYOUT_DIR)/$(1)/eco.sum: $(PNR_DIR)/$(1)/final.odb layout-sums
 	@$$(call content_sum,$$@,$(PNR_DIR)/$(1)/final.def $(PNR_DIR)/$(1)/final.v $(views_$(1)) \
@@ -20,11 +32,13 @@ $(LAYOUT_DIR)/$(1)/routed.odb: $(LAYOUT_DIR)/$(1)/eco.sum
 
 $(LAYOUT_DIR)/$(1)/final.sum: $(LAYOUT_DIR)/$(1)/routed.odb $(views_$(1)) layout-sums
 	@$$(call content_sum,$$@,$(LAYOUT_DIR)/$(1)/routed.odb $(views_$(1)) $(sdc_$(1)) flow/settings/$(1).tcl \
-	  flow/final.tcl $(ECO_FROZEN_HOOK) $(layout_scripts))
+	  flow/final.tcl flow/eco_timing.tcl $(ECO_FROZEN_HOOK) $(layout_scripts))
 
 $(LAYOUT_DIR)/$(1)/final.odb: $(LAYOUT_DIR)/$(1)/final.sum
 	$(call layout_env,$(1)) ECO_HOOK=$(ECO_FROZEN_HOOK) $$(call layout_tool,flow/final.tcl,$$(@D)/final.log)
+	$(eco_timing_$(1))
 endef
+
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call spares_level,$(level))))
 
 # every file of the partition, for the steps that read them

@@ -150,3 +150,9 @@ set ECO_AREA_PER_PERIOD 20
 # register-write paths along the strip, judging new wires not worth routing
 # (route-13), so it routes a round for any gain.
 set ECO_ALL_GAINS 1
+
+# timing ECO on sign-off's extraction of the routed top
+# Sign-off's extraction reads the long paths along the strip worse than the
+# router's own, so the last misses are repaired on it, with a small margin.
+set ECO_TIMING_SETUP_MARGIN 0.05
+set ECO_TIMING_HOLD_MARGIN 0.02
