@@ -196,8 +196,9 @@ view-check-bad: $(foreach corner,slow fast,$(VIEW_CHECK_DIR)/$(corner).flat.port
 	$(call expect_failure,$(view_bad_dir)/check.log,^FAIL  setup ro_valid: view .* optimistic)
 
 # The chip takes release 2.0 in place of release 1.2: the handed-over LEF of
-# each level must have release 1.2's outline and pins, and a change of
-# obstructions is listed.
+# the top must have release 1.2's outline and pins, and a change of
+# obstructions is listed. The partition is laid out inside the top only, so
+# its pins may move with its new layout.
 LEF_CHECK_DIR := build/checks/lef
 LEF_RELEASE_DIR := release/1.2
 handed_lef = $(HANDOFF_DIR)/$(1)/$(1).lef
@@ -206,20 +207,18 @@ TARGETS += lef-compare lef-compare-bad
 
 .PHONY: lef-compare lef-compare-bad
 
-lef-compare: $(call handed_lef,fex_group) $(call handed_lef,noatak_fex)
+lef-compare: $(call handed_lef,noatak_fex)
 	mkdir -p $(LEF_CHECK_DIR)
-	status=0; for level in $(LAYOUT_LEVELS); do \
-	  python3 scripts/lef_compare.py $(LEF_RELEASE_DIR)/$$level.lef $(HANDOFF_DIR)/$$level/$$level.lef \
-	    > $(LEF_CHECK_DIR)/$$level.txt || status=1; cat $(LEF_CHECK_DIR)/$$level.txt; \
-	done; exit $$status
+	python3 scripts/lef_compare.py $(LEF_RELEASE_DIR)/noatak_fex.lef $(call handed_lef,noatak_fex) > $(LEF_CHECK_DIR)/noatak_fex.txt; \
+	  status=$$?; cat $(LEF_CHECK_DIR)/noatak_fex.txt; exit $$status
 
-# the same comparison must refuse a copy of the partition's abstract with one pin moved by a track
-lef-compare-bad: $(call handed_lef,fex_group)
+# the same comparison must refuse a copy of the top's abstract with one pin moved by a track
+lef-compare-bad: $(call handed_lef,noatak_fex)
 	mkdir -p $(LEF_CHECK_DIR)
 	awk '/^  PIN / && !done {pin=1} pin && $$1 == "RECT" && !done {$$2 = $$2 + 0.48; $$4 = $$4 + 0.48; done=1} {print}' \
-	  $(call handed_lef,fex_group) > $(LEF_CHECK_DIR)/moved_pin.lef
-	! cmp -s $(LEF_CHECK_DIR)/moved_pin.lef $(call handed_lef,fex_group) || { echo "lef-compare-bad: no pin was moved"; exit 1; }
-	python3 scripts/lef_compare.py $(LEF_RELEASE_DIR)/fex_group.lef $(LEF_CHECK_DIR)/moved_pin.lef > $(LEF_CHECK_DIR)/moved_pin.txt; \
+	  $(call handed_lef,noatak_fex) > $(LEF_CHECK_DIR)/moved_pin.lef
+	! cmp -s $(LEF_CHECK_DIR)/moved_pin.lef $(call handed_lef,noatak_fex) || { echo "lef-compare-bad: no pin was moved"; exit 1; }
+	python3 scripts/lef_compare.py $(LEF_RELEASE_DIR)/noatak_fex.lef $(LEF_CHECK_DIR)/moved_pin.lef > $(LEF_CHECK_DIR)/moved_pin.txt; \
 	  status=$$?; grep FAIL $(LEF_CHECK_DIR)/moved_pin.txt; \
-	  if [ $$status -eq 0 ] || ! grep -q "FAIL  fex_group: 1 pins with other shapes" $(LEF_CHECK_DIR)/moved_pin.txt; then \
+	  if [ $$status -eq 0 ] || ! grep -q "FAIL  noatak_fex: 1 pins with other shapes" $(LEF_CHECK_DIR)/moved_pin.txt; then \
 	    echo "lef-compare-bad: the moved pin was not refused"; exit 1; fi

@@ -230,6 +230,10 @@ def plan_group(settings, netlist, lef):
     widest = max(lef[master].width for _, master in slots)
     free = area * (1.0 + growth) / utilization
     core_width = snap_up((free + macro_area) / (core_ury - core_lly) + 2 * halo_x, SITE_WIDTH)
+    # A released outline is kept as it stands, and the utilization follows.
+    fixed_width = "DIE_WIDTH" in settings
+    if fixed_width:
+        core_width = snap_down(readers.setting_float(settings, "DIE_WIDTH") - margin, SITE_WIDTH) - core_llx
     for _ in range(50):
         core_urx = core_llx + core_width
         places = []
@@ -252,10 +256,12 @@ def plan_group(settings, netlist, lef):
         halo_boxes = [clip((b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y), core) for b in macro_boxes]
         blocked = union_area(halo_boxes)
         free_core = (core_urx - core_llx) * (core_ury - core_lly) - blocked
-        if free_core >= free:
+        if free_core >= free or fixed_width:
             break
         core_width += 10 * SITE_WIDTH
     die_width = snap_up(core_urx + margin, SITE_WIDTH)
+    if fixed_width and abs(die_width - readers.setting_float(settings, "DIE_WIDTH")) > 1e-3:
+        raise SystemExit(f"floorplan: die width {die_width:.3f} um, the settings keep {settings['DIE_WIDTH']} um")
 
     plan = {
         "level": "fex_group",

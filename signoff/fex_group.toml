@@ -80,10 +80,3 @@ reason = "test inputs follow top-level pins that change only between test modes"
 what = "unread_input"
 names = ["raw_req_ring"]
 reason = "the ring select of a raw request picks one of STRIPS / 2 ring buffers; with STRIPS = 2 a group has one ring, and the port stays so that the top's interface is the same for every STRIPS"
-
-# Release 1.2 is a metal-only ECO on release 1.1's routed layouts, and the
-# partition takes no change: release 1.1's layout is its final one.
-[frozen]
-start = "build/release-1.1/fex_group/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic", "netlist", "base_layers"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]

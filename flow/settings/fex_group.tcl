@@ -5,6 +5,8 @@ set PLACE_SITE CoreSite
 # Lower than the plan's 1,036 um and wider, so that the top's strip can be
 # taller within the 4.5:1 outline.
 set DIE_HEIGHT 792
+# Release 1.2's outline, which the chip holds; utilization follows the cells.
+set DIE_WIDTH 1341.6
 set CORE_MARGIN 10
 set CORE_UTILIZATION 62
 # measured from synthesis to the routed partition (7.5% in route-10)
