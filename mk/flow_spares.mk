@@ -4,6 +4,11 @@
 # laid out against the partition as it is handed over.
 spares_lefs_fex_group := $(layout_lefs)
 spares_lefs_noatak_fex := $(layout_lefs) $(group_dir)/fex_group.lef
+# Release 2.0's partition fills release 1.2's outline at 62.3%, and the
+# strips' dense middle leaves no free span for a spare flop within 150 um of
+# every cell there (171.5 um at most), so the partition's flops reach 175 um.
+spares_reach_fex_group := --kind-reach dff=175
+spares_reach_noatak_fex :=
 
 # The top's last setup and hold misses are repaired on sign-off's own
 # extraction of the routed top, which reads the long paths along the strip
@@ -26,7 +31,7 @@ $(LAYOUT_DIR)/$(1)/routed.odb: $(LAYOUT_DIR)/$(1)/eco.sum
 	mkdir -p $$(@D)
 	cp $(PNR_DIR)/$(1)/scan_chains.json $$(@D)/scan_chains.json
 	python3 scripts/eco_place.py --def $(PNR_DIR)/$(1)/final.def $(foreach lef,$(spares_lefs_$(1)),--lef $(lef)) \
-	  --level $(1) --tcl $$(@D)/eco_place.tcl --report $$(@D)/eco_place.json
+	  --level $(1) $(spares_reach_$(1)) --tcl $$(@D)/eco_place.tcl --report $$(@D)/eco_place.json
 	$(call layout_env,$(1)) ECO_START=$(PNR_DIR)/$(1)/final.odb ECO_PLACE=$$(@D)/eco_place.tcl \
 	  $$(call layout_tool,flow/eco.tcl,$$(@D)/eco.log)
 

@@ -98,6 +98,8 @@ def main():
     parser.add_argument("--patch-places", help="targets of the patch's new cells")
     parser.add_argument("--pitch", type=float, default=200.0, help="largest tile side of the spare grid, um")
     parser.add_argument("--reach", type=float, default=150.0, help="largest distance from a placed cell to a spare of each kind, um")
+    parser.add_argument("--kind-reach", action="append", default=[], metavar="KIND=UM",
+                        help="a larger distance for one kind of spare")
     parser.add_argument("--level", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
@@ -188,12 +190,19 @@ def main():
                     add_spare(kind, master, inputs, x0 + (column + 0.5) * tile_w, y0 + (row + 0.5) * tile_h)
     cluster = len(spares) // len(SPARE_KINDS)
 
+    reach = {kind: args.reach for kind, _, _ in SPARE_KINDS}
+    for item in args.kind_reach:
+        kind, value = item.split("=")
+        if kind not in reach:
+            sys.exit(f"eco_place: no spare kind {kind}")
+        reach[kind] = float(value)
+
     # one more spare of a kind where a cell is still too far from one
     for kind, master, inputs in SPARE_KINDS:
         for _ in range(cluster):
             distances = nearest[kind]
             index = max(range(len(distances)), key=distances.__getitem__)
-            if distances[index] <= args.reach ** 2:
+            if distances[index] <= reach[kind] ** 2:
                 break
             add_spare(kind, master, inputs, placed_cells[index].x, placed_cells[index].y)
     worst = {}
@@ -225,10 +234,11 @@ def main():
         "patch_cells_placed": len(patch_cells),
         "fillers_displaced": len(runs.removed),
         "farthest_um": worst,
+        "reach_um": reach,
     }
     json.dump(report, open(args.report, "w"), indent=1)
     print(json.dumps(report))
-    misses = [kind for kind, (far, _) in worst.items() if far > args.reach]
+    misses = [kind for kind, (far, _) in worst.items() if far > reach[kind]]
     if misses:
         sys.exit(f"eco_place: cells farther than {args.reach} um from a spare: {', '.join(misses)}")
 
