@@ -80,3 +80,9 @@ reason = "test inputs follow top-level pins that change only between test modes"
 what = "unread_input"
 names = ["raw_req_ring"]
 reason = "the ring select of a raw request picks one of STRIPS / 2 ring buffers; with STRIPS = 2 a group has one ring, and the port stays so that the top's interface is the same for every STRIPS"
+
+# power while running: the workload run of this level (bench test workload,
+# seed 1) sets CTRL.run at from_ns, and its last frame leaves the link at to_ns
+[power]
+from_ns = 631871.875
+to_ns = 699903.125
