@@ -4,7 +4,7 @@ HUB_SIMULATE = poppy sim -f $(HUB_BUILD)/files.f --top hub_bench --seed $(HUB_SE
 
 # $(1) module
 hub_lint = poppy verilate --lint-only -Wall -Wno-fatal -Wno-UNUSEDPARAM -DFUNCTIONAL \
-  --top-module $(1) $(HUB_RTL) $(HUB_SRAM_MODELS)
+  --top-module $(1) $(HUB_RTL) $(HUB_GATE_MODEL) $(HUB_SRAM_MODELS)
 
 # $(1) module; prints the closing cell, area and slack note
 hub_trial_synth = gatesyn --top $(1) --threads 2 --period 6250 \
