@@ -7,6 +7,7 @@ HUB_MODULES := timestamp hit_merge hit_buffer trigger_matcher raw_collect readou
 
 HUB_RTL := \
   rtl/noatak_pkg.sv \
+  rtl/clock_gate.sv \
   rtl/sram_2p_256x32.sv \
   $(addprefix rtl/,$(addsuffix .sv,$(HUB_MODULES)))
 
@@ -14,9 +15,13 @@ HUB_SRAM_MODELS := \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
+# the clock-gate cell's two-state stand-in, for simulation and lint
+HUB_GATE_MODEL := tests/unit/strip/clock_gate_cell.sv
+
 # the groups' raw ports are the bench's own stand-ins
 HUB_UNIT_SOURCES := \
   $(HUB_RTL) \
+  $(HUB_GATE_MODEL) \
   tests/unit/hub/raw_port_stub.sv \
   tests/unit/hub/hub_bench.sv
 
