@@ -1,7 +1,7 @@
 # the whole sign-off from a clean checkout: both levels to GDS, the sign-off
 # command at each level, the project's own checks on the final layout, and
 # the hand-off views with their checks
-SIGNOFF_STEPS := signoff-group signoff-top checks checks-bad flow-check flow-check-bad netsim netsim-bad \
+SIGNOFF_STEPS := signoff-group signoff-top power-window-check power-window-check-bad checks checks-bad flow-check flow-check-bad netsim netsim-bad \
   equiv equiv-bad flat-timing flat-boundary flat-boundary-bad upf-check upf-check-bad ir-check ir-check-bad \
   handoff handoff-check handoff-check-bad view-check view-check-bad lef-compare lef-compare-bad \
   bench-netlist-counters bench-counters-old revision-pairs-check revision-pairs-check-bad clock-arrivals clock-arrivals-bad
