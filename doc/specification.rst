@@ -1655,23 +1655,163 @@ outside the banks. The top also drives the time stamp and the other
 partition inputs into the unpowered partitions, 0.27 mW, which is left as
 it is, because the clamps define only the partitions' outputs.
 
+Clock gates of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 gates every bank of the tables above whose always_ff block has
+a load condition of its own. The gate's enable is that condition, or the
+OR of every condition under which a register of the bank is assigned,
+and the block keeps its ``if``, so every register holds release 1.2's
+value in every cycle. A bank with an asynchronous reset also opens in
+reset. ``test_mode`` is the test enable of every gate, so scan shifts
+through every gated bank. No gate serves ``power_seq``, ``reset_sync``,
+``sync_2ff``, the clamps or ``clk_hk``. Two enables are exact conditions
+rather than load conditions. The strips' configuration copies load
+``cfg`` in every cycle and are gated by ``cfg != copy``, and the counters
+add zero in a cycle without their event and are gated by the events, the
+clear and reset. The netlists are equal to the RTL by the equivalence
+check, and release 1.2's RTL with ``REVISION`` at 0x0200 is equal to
+release 2.0's synthesized top with its gates read as enables.
+
+.. list-table:: Clock gates of the top (noatak_fex)
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - flops
+   * - ``u_raw_collect.u_word_fifo_gate``
+     - ``word_push``
+     - 480
+   * - ``u_hit_merge.g_fifo[g].u_fifo_gate``, four
+     - ``push[g]``
+     - 4 x 116
+   * - ``u_trigger_matcher.u_item_fifo_gate``
+     - ``item_push``
+     - 248
+   * - ``u_trigger_matcher.u_snapshot_gate``
+     - ``now[5:0] == 0``, reset
+     - 208
+   * - ``u_cfg_regs.bank[b].u_read_gate``, four
+     - ``read_q``
+     - 4 x 32
+   * - ``u_trigger_matcher.u_trigger_fifo_gate``
+     - ``accept``
+     - 128
+   * - ``u_hit_buffer.u_ahead_gate``
+     - ``fetched_keep``
+     - 128
+   * - ``u_hit_buffer.u_epoch_gate``
+     - ``epoch_push``
+     - 80
+   * - ``u_raw_collect.u_block_fifo_gate``
+     - ``block_push``
+     - 66
+   * - ``u_raw_collect.u_trigger_gate``
+     - ``trigger_take``
+     - 24
+   * - ``u_trigger_matcher.u_search_gate``
+     - ``search_take``
+     - 52
+   * - ``u_cfg_regs.u_counter_gate``
+     - the counters' events, the clear, reset
+     - 128
+   * - ``u_cfg_regs.u_misc_read_gate``
+     - ``read_enable``
+     - 32
+   * - ``u_readout_framer.u_output_gate``
+     - ``ro_ready || !ro_valid``
+     - 33
+   * - ``u_readout_framer.u_skid_gate``
+     - ``load``
+     - 33
+   * - ``u_readout_framer.u_low_word_gate``
+     - a record taken from the item queue
+     - 30
+   * - ``u_reg_port.u_access_gate``
+     - the core side's capture of a request
+     - 45
+   * - ``u_reg_port.u_rdata_gate``
+     - the core side's capture of read data
+     - 32
+   * - ``u_raw_request_gate``
+     - ``|raw_req_valid``
+     - 22
+   * - 25 gates
+     -
+     - 2,361
+
+.. list-table:: Clock gates of the partition (fex_group, each of four)
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - flops
+   * - ``u_hit_merge.g_queue[s].u_entry_gate``, two
+     - ``push``
+     - 2 x 112
+   * - ``u_hit_merge.u_record_gate``
+     - ``granted``, reset
+     - 58
+   * - ``u_raw_port.u_request_gate``
+     - ``accept || active``, reset
+     - 24
+   * - ``strip[s].u_strip.u_splitter.u_wdata_gate``, two
+     - ``write_go``, reset
+     - 2 x 64
+   * - ``strip[s].u_strip.u_baseline.u_baseline_gate``, two
+     - ``!enable_held || !frozen``, reset
+     - 2 x 19
+   * - ``strip[s].u_strip.u_config_gate``, two
+     - ``cfg != copy``, the strip's reset
+     - 2 x 43
+   * - 10 gates
+     -
+     - 558
+
+Left on the free clock, because they load in every cycle and the plan's
+enable is only the condition under which they are read, which would need a
+sequential proof (design review, finding C16): the boundary registers
+``hit_data_q`` and ``raw_word_data_q``, the reduction of ``hit_merge``,
+the read ports and candidates of ``hit_buffer`` (``port_a_data`` is also
+read by BIST), ``raw_collect.word_data`` and eight registers of
+``trigger_matcher`` at the top, 1,120 flops in all, and in the partition
+``tpl_data_q``, ``ring_buffer.bist_rdata`` and ``read_word`` and
+``group_raw_port.word_data``, 156 flops. The ring memories keep their
+write select tied to 1.
+
 Power window
 ~~~~~~~~~~~~
 
-The sign-off's power check, and the IR checks that scale its figures,
-read the whole workload run, in which the block runs for 10% of the time.
-The requirement bounds the drop at 1.25 times the peak workload's power,
-which is the power while running. Release 2.0 sets the sign-off's power
-window of both levels to the running part, as a time in the sign-off
-configuration, since the testbench does not change. The project's IR
-check at 1.25 times release 1.2's running power gives 1.466% on VSS with
-both levels added, within the 2% limit. At the top's own level the same
-run gives 16.2 mV on VSS, about 1.08% at the running power itself, above
-the sign-off's bar of 0.8% a level, while the partition uses 0.18% of its
-0.8%. This worst point lies on the top's south edge at x = 2,753.5 um,
-the farthest from the VSS taps along the partitions' north edge, so
-release 2.0 must either strengthen the top's VSS grid there or split the
-1.6% between the levels as the drops fall (design review, finding C18).
+The requirement bounds the static drop at 1.25 times the peak workload's
+power. The peak workload is the running part of bench run ``workload``
+(seed 1). It starts at the rise of ``CTRL.run`` and ends when the last
+trigger's frame has left the readout link. In each level's workload run,
+on release 1.2's netlists and on release 2.0's alike, ``run`` rises at
+631,871.875 ns and the last frame leaves the link at 699,903.125 ns, a
+window of 68.03 us (10,885 ``clk_core`` cycles). The testbench is held
+fixed, so the sign-off configuration of both levels gives the window as
+these times (``power.from_ns`` and ``power.to_ns``), and the sign-off's
+power check and the IR checks that scale its figures stand at the running
+power. ``make power-window-check`` reads each level's own netlist run of
+the workload and fails when ``run`` is not set through the whole window,
+when it rises before the window opens, or when a frame is still on the
+link after the window closes.
+
+The window holds the workload's running traffic: pulses on the enabled
+channels, hit records merged and read out (the bench measures 347 records
+per 1,000 cycles against the goal of 333), and 248 frames on the link,
+the last of them draining in the final 5 us with no trigger. That every
+trigger in the window reads its raw window from a ring buffer, and that the
+records keep the sustained rate through the whole window rather than over
+the run, is not shown by a count of the window itself.
+
+The drop of the two levels adds. The top's grid carries the current of all
+four partitions along the die, and it takes 1.2% of the 1.6% at the running
+power, the partition 0.4% (section Power grid and IR drop). In release 1.2 at 1.25 times
+the running power the project's IR check gave 1.466% on VSS, 1.136% on
+VDD_SW and 0.487% on VDD_AON with both levels added, and the top's own VSS
+drop was about 1.08% at the running power itself (design review, finding
+C18).
 
 Savings and what stays
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -791,7 +791,7 @@ table.
      -
      - signoff-19.rst
    * - power-2
-     - 0a2cd71 with the window of b6fcfce; check at 2b4831b
+     - 0a2cd71 with the window of fab5d48; check at 8c10314
      - both
      - sign-off power and IR in the running window (631,871.875 to 699,903.125 ns): 56.95 mW a partition, 277.65 mW in all, top VSS 1.111% against 1.2%
      -

@@ -6,10 +6,10 @@ to the part of the workload run in which the block runs, at both levels, and
 takes release 1.2's baseline there. The window opens as ``CTRL.run`` rises
 and closes as the last frame leaves the readout link. It stands as
 ``power.from_ns`` and ``power.to_ns`` in ``signoff/fex_group.toml`` and
-``signoff/noatak_fex_power.toml``, which b6fcfce commits. The sign-off runs
+``signoff/noatak_fex_power.toml``, which fab5d48 commits on the mainline. The sign-off runs
 were made on release 1.2's final layouts in the development build, whose
 final DEF and netlists equal ``runs/release-1.2.sha256``, from a checkout of
-0a2cd71 with that window in place, and the window check at 2b4831b. The
+0a2cd71 with that window in place, and the window check at 8c10314. The
 commands were::
 
     signoff run signoff/fex_group.toml --only power --out build/sg-power-group-whole
