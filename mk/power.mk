@@ -2,7 +2,7 @@
 POWER_DIR := build/power
 POWER_LAYOUT_DIR ?= build/layout
 UPF_FILE := upf/noatak_fex.upf
-UPF_DEF ?= build/start/noatak_fex/placed.def
+UPF_DEF ?= $(PNR_DIR)/noatak_fex/placed.def
 
 # The sum of both levels is held to the specification's 2% at 1.25 times the
 # workload's power, with each level's instance power from its sign-off run.
