@@ -54,7 +54,7 @@ layout-sums:
 define layout_level
 $(PNR_DIR)/$(1)/floorplan.sum: $(netlist_$(1)) $(views_$(1)) layout-sums
 	@$$(call content_sum,$$@,$(netlist_$(1)) $(sdc_$(1)) $(views_$(1)) flow/settings/$(1).tcl flow/floorplan.tcl \
-	  flow/scan.tcl flow/pdn_$(1).tcl scripts/floorplan.py scripts/scan.py $(layout_scripts))
+	  flow/scan.tcl flow/pdn_$(1).tcl scripts/floorplan.py scripts/scan.py $(wildcard release/1.2/*.lef) $(layout_scripts))
 
 $(PNR_DIR)/$(1)/floorplan.odb: $(PNR_DIR)/$(1)/floorplan.sum
 	python3 scripts/floorplan.py --settings flow/settings/$(1).tcl --netlist $(netlist_$(1)) \

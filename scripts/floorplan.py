@@ -4,6 +4,7 @@
 import argparse
 import fnmatch
 import json
+import re
 import math
 import sys
 from pathlib import Path
@@ -539,6 +540,31 @@ def block_pins(block_lef, bus):
     return pins
 
 
+def released_pins(path, netlist):
+    """place_pin commands that put every signal pin where a released abstract has it."""
+    text = Path(path).read_text()
+    macros = re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S)
+    if len(macros) != 1:
+        raise SystemExit(f"floorplan: {path} holds {len(macros)} macros, expected one")
+    commands = []
+    names = set()
+    for name, body in re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", macros[0][1], re.M | re.S):
+        if re.search(r"USE\s+(POWER|GROUND)", body):
+            continue
+        layer = re.search(r"^\s*LAYER\s+(\S+)\s*;", body.split("PORT", 1)[-1], re.M)
+        rect = re.search(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", body)
+        if not layer or not rect:
+            raise SystemExit(f"floorplan: pin {name} of {path} has no shape")
+        x0, y0, x1, y1 = (float(v) for v in rect.groups())
+        commands.append(f"place_pin -pin_name {tcl_name(name)} -layer {layer.group(1)} "
+                        f"-location {{{(x0 + x1) / 2:.3f} {(y0 + y1) / 2:.3f}}} -pin_size {{{x1 - x0:.3f} {y1 - y0:.3f}}}")
+        names.add(name)
+    ports = set(bus_ports(netlist, ["*"]))
+    if ports != names:
+        raise SystemExit(f"floorplan: ports and {path} differ: {sorted(ports ^ names)[:8]}")
+    return commands
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", required=True)
@@ -556,6 +582,9 @@ def main():
         plan, lines, pins = plan_top(settings, netlist, lef, lef[settings["BLOCK_MASTER"]])
     else:
         plan, lines, pins = plan_group(settings, netlist, lef)
+    # A released level keeps its pins where its abstract has them.
+    if "PIN_ABSTRACT" in settings:
+        pins = released_pins(settings["PIN_ABSTRACT"], netlist)
     Path(args.tcl).write_text("\n".join(lines) + "\n")
     Path(args.pins).write_text("\n".join(pins) + "\n")
     Path(args.plan).write_text(json.dumps(plan, indent=1) + "\n")

@@ -1,6 +1,8 @@
 set DESIGN_NAME fex_group
 
 # floorplan
+# Pins stay where release 1.2's abstract has them, which the chip holds.
+set PIN_ABSTRACT release/1.2/fex_group.lef
 set PLACE_SITE CoreSite
 # Lower than the plan's 1,036 um and wider, so that the top's strip can be
 # taller within the 4.5:1 outline.

@@ -1,6 +1,8 @@
 set DESIGN_NAME noatak_fex
 
 # floorplan
+# Pins stay where release 1.2's abstract has them, which the chip holds.
+set PIN_ABSTRACT release/1.2/noatak_fex.lef
 set PLACE_SITE CoreSite
 set BLOCK_MASTER fex_group
 set BLOCK_INSTANCES {u_group0 u_group1 u_group2 u_group3}
