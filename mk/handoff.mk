@@ -196,9 +196,8 @@ view-check-bad: $(foreach corner,slow fast,$(VIEW_CHECK_DIR)/$(corner).flat.port
 	$(call expect_failure,$(view_bad_dir)/check.log,^FAIL  setup ro_valid: view .* optimistic)
 
 # The chip takes release 2.0 in place of release 1.2: the handed-over LEF of
-# the top must have release 1.2's outline and pins, and a change of
-# obstructions is listed. The partition is laid out inside the top only, so
-# its pins may move with its new layout.
+# each level must have release 1.2's outline and pins, and a change of
+# obstructions is listed.
 LEF_CHECK_DIR := build/checks/lef
 LEF_RELEASE_DIR := release/1.2
 handed_lef = $(HANDOFF_DIR)/$(1)/$(1).lef
@@ -207,10 +206,12 @@ TARGETS += lef-compare lef-compare-bad
 
 .PHONY: lef-compare lef-compare-bad
 
-lef-compare: $(call handed_lef,noatak_fex)
+lef-compare: $(call handed_lef,fex_group) $(call handed_lef,noatak_fex)
 	mkdir -p $(LEF_CHECK_DIR)
-	python3 scripts/lef_compare.py $(LEF_RELEASE_DIR)/noatak_fex.lef $(call handed_lef,noatak_fex) > $(LEF_CHECK_DIR)/noatak_fex.txt; \
-	  status=$$?; cat $(LEF_CHECK_DIR)/noatak_fex.txt; exit $$status
+	status=0; for level in $(LAYOUT_LEVELS); do \
+	  python3 scripts/lef_compare.py $(LEF_RELEASE_DIR)/$$level.lef $(HANDOFF_DIR)/$$level/$$level.lef \
+	    > $(LEF_CHECK_DIR)/$$level.txt || status=1; cat $(LEF_CHECK_DIR)/$$level.txt; \
+	done; exit $$status
 
 # the same comparison must refuse a copy of the top's abstract with one pin moved by a track
 lef-compare-bad: $(call handed_lef,noatak_fex)
