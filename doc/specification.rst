@@ -1740,6 +1740,10 @@ release 2.0's synthesized top with its gates read as enables.
      -
      - 2,361
 
+``cfg_regs`` keeps its five gates of release 1.2 (``bank[b].u_bank_gate``,
+four of 156 flops, and ``u_misc_gate``, 111 flops), so 30 gates serve
+3,096 of the top's 5,175 flops.
+
 .. list-table:: Clock gates of the partition (fex_group, each of four)
    :header-rows: 1
 
