@@ -320,9 +320,11 @@ scan check that runs on every placed level.
        does with ``bist_en`` and ``!strip_rst_n``. Every gate takes
        ``test_mode`` as its test enable. No gate serves ``power_seq``,
        ``reset_sync``, ``sync_2ff``, the clamps or ``clk_hk``.
-     - bench runs ``bist``, ``power`` and ``bist_restart_sweep``, the
-       netlist runs ``bist``, ``power`` and ``bist-restart`` on release
-       2.0's netlists, with release 1.2's testbench unchanged
+     - bench runs ``bist``, ``power`` and ``bist_restart_sweep`` on
+       release 2.0's RTL and final netlists (sign-off checks ``bench`` and
+       ``gatesim`` at both levels, signoff-20), the netlist runs for reset,
+       power-down and power-up, BIST and BIST restart (``make netsim``),
+       with release 1.2's testbench unchanged
    * - C13
      - The tree builder balances gated branches against free ones
        coarsely. On other blocks, skew rose from 20 ps to 133 ps with
@@ -337,8 +339,10 @@ scan check that runs on every placed level.
        tree is built with the gate outputs as branches of the balanced
        tree. The skew at the flops and the port registers' arrival are
        read after the tree, before routing.
-     - sign-off checks ``clocks`` and ``slack`` at both levels, flat
-       timing at both corners
+     - ``make clock-arrivals`` after the tree and after routing (flop
+       spread, each gate's offset, port registers against the mean),
+       sign-off checks ``clocks`` and ``slack`` at both levels and flat
+       timing at both corners (signoff-20)
    * - C14
      - A gate adds its own delay to its branch. A path from a free flop
        into a gated one is then captured later, and at the fast corner a
@@ -350,7 +354,8 @@ scan check that runs on every placed level.
        of release 1.2, and the advance is checked on every SRAM pin after
        the tree.
      - sign-off check ``slack`` (hold at the fast corner), flat timing at
-       the fast corner
+       the fast corner, and every memory clock pin's advance in ``make
+       clock-arrivals`` (0.8 ns within 0.15 ns), signoff-20
    * - C15
      - Scan through gated banks. With the gate's test enable tied off, a
        chain through ``raw_collect.word_fifo`` shifts only in cycles with
@@ -360,8 +365,9 @@ scan check that runs on every placed level.
      - ``test_mode`` opens every gate, as in release 1.2, and the scan
        flop replacement and stitching run after the gates are placed.
        Capture timing stays open, as for release 1.2.
-     - scan shift simulation through every chain of both levels (make
-       checks), sign-off mode ``shift``
+     - scan shift simulation through every chain of both levels on
+       release 2.0's netlists (``make checks``), sign-off mode ``shift``
+       (signoff-20)
    * - C16
      - Where a bank loads in every cycle, its enable is the condition
        under which its value is read, so the gated register holds a
@@ -375,8 +381,12 @@ scan check that runs on every placed level.
        with a derived enable gets a sequential proof that its reads are
        unchanged, or stays ungated. The configuration copies use
        ``cfg != copy``, which loads exactly what they load now.
-     - equivalence of release 2.0's netlists against its RTL, a
-       sequential proof for each derived enable, release 1.2's testbench
+     - equivalence of release 2.0's netlists against its RTL (``make
+       equiv``, sign-off checks ``equiv`` and ``rtl``, signoff-20); no bank
+       with an enable derived from reads is gated, and release 1.2's RTL is
+       equal to release 2.0's synthesized top with its gates read as
+       enables (the equivalence checker, run once); release 1.2's
+       testbench passes unchanged
    * - C17
      - The ring buffer's write select follows the strips' enables. A raw
        request right after a strip is enabled reads ring entries written
