@@ -801,3 +801,14 @@ table.
      -
      -
      - power-2.rst
+   * - power-3
+     - fab5d48 (release 2.0's gates, before both levels took release 1.2's pins)
+     - both
+     - power in the running window against release 1.2 by plan item: block 242.91 mW against 277.65, standby 21.56 mW against 42.42
+     -
+     -
+     -
+     -
+     -
+     -
+     - power-3.rst
