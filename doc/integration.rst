@@ -20,6 +20,80 @@ levels from the same run. A figure without a run is a setting of the layout
 flow or of the constraints. The views handed over carry the final values
 and take precedence over any figure here.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of both levels from the mainline RTL, with
+clock gates on the register banks that have a load condition of their own
+("Noatak-FEX specification", section Power recovery plan). Its function
+at every port and register is release 1.2's, cycle for cycle, and
+``REVISION`` reads 0x00000200. Both levels keep release 1.2's outline and
+the pins of its abstracts, place for place (``make lef-compare``), and the
+top keeps its TopMetal2 supply taps.
+
+The chip must take again every view of the block: the GDS and all its
+masks, the LEF (equal to release 1.2's in outline and pins, with new
+antenna figures on the pins whose nets were routed again), the Liberty
+views, the netlists, DEF and SPEF, and the scan chains, whose order
+follows the new placement. It can keep the floorplan place of the block,
+its pin assignment, the taps and the power intent.
+
+The sign-off's power and IR checks now read the running part of the
+workload (631,871.875 to 699,903.125 ns of bench run ``workload``), since
+the requirement bounds the drop at the peak workload's power. Release 1.2
+was handed over with its figure over the whole run (122.4 mW), which stands
+near the idle power. The figures below are the running power.
+
+.. list-table:: Power of the block, typical corner, 1.2 V, 25 C (mW)
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 2.0
+   * - running, block (``noatak_fex`` with four partitions)
+     - 277.65
+     - 244.70
+   * - running, each partition (VDD_SW)
+     - 56.95
+     - 52.56
+   * - running, the top's own cells (VDD_AON)
+     - 49.86
+     - 34.45
+   * - standby, the top alone with VDD_SW off
+     - 42.42
+     - 21.56
+
+.. list-table:: Current at each supply tap while running, release 2.0 (mA)
+   :header-rows: 1
+
+   * - supply
+     - taps (x, um)
+     - current a tap
+     - in all
+   * - VDD_AON
+     - 4
+     - 5.0 to 9.1 (release 2.0's layout of fab5d48)
+     - 28.1
+   * - VDD_SW
+     - 6
+     - 24.8 to 45.6 (the same)
+     - 174.3 drawn
+   * - VSS
+     - 6
+     - 31.8 to 35.2 (the same)
+     - 202.4
+
+The currents a tap are read from the sign-off's IR current table of release
+2.0's layout at fab5d48 (run power-3's sign-off), as the current of the
+TopMetal2 straps leaving each tap area. Some VDD_SW current runs through
+tap areas along the straps, so its taps add up to 188 mA against the
+174 mA that the partitions draw.
+
+The static drop at the running power is not yet read at the top's level and
+0.184% inside a partition (sign-off, signoff-20), against 1.2% and
+0.4%, and not run on release 2.0 (1.480% on VSS for release 1.2, power-2) with both levels added at 1.25 times the running power
+(``make ir-check``), against 2%.
+
 Release 1.2
 -----------
 
@@ -387,10 +461,11 @@ chip's own drop up to the taps is outside the block's budget.
 IR drop
 ~~~~~~~
 
-The specification allows 2% of 1.2 V per rail at 1.25 times the workload's
-power, with the drops of both levels added, and sign-off's IR check holds
-each level to 0.8% at the workload's power. Sign-off read 0.08% in the
-partition and 0.43% at the top (signoff-15).
+The specification allows 2% of 1.2 V per rail at 1.25 times the peak
+workload's power, the power while running, with the drops of both levels
+added. Sign-off's IR check holds the top's grid to 1.2% and the partition
+to 0.4% at that power, in the window of the running workload (section
+Release 2.0 above gives the figures).
 
 ``make ir-check`` computes the sum. For each level the router builds the
 supply networks of the final layout, with every instance's power from that

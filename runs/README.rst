@@ -812,3 +812,14 @@ table.
      -
      -
      - power-3.rst
+   * - signoff-20
+     - 256a3e0 (layout inputs), de4933e (top's timing ECO); clean checkout
+     - both
+     - sign-off with --record at both levels, project steps one by one; fex_group SIGNOFF PASS; flat timing misses by 28 ps setup and 46 ps hold
+     - +0.136 / +0.009
+     -
+     - +0.059 / +0.094
+     - 95 / 147
+     - 0
+     - 499,597
+     - signoff-20.rst

@@ -1,18 +1,18 @@
 name,figure,value
 fex_group,bench_hit_records_per_kcycle,347
-fex_group,cell_area_um2,498007
+fex_group,cell_area_um2,499597
 fex_group,core_area_um2,1.01399e+06
 fex_group,die_area_um2,1.06255e+06
-fex_group,excepted_endpoints,12942
+fex_group,excepted_endpoints,12974
 fex_group,exceptions,6
-fex_group,hold_slack_ns,0.083077
+fex_group,hold_slack_ns,0.059138
 fex_group,max_delays_ns,46.25
 fex_group,period_ns,6.25
-fex_group,power_mw,20.052
-fex_group,setup_slack_ns,0.234507
-fex_group,synth_cells,27321
-fex_group,timed_endpoints,36137
-fex_group,wire_length_um,1.74093e+06
+fex_group,power_mw,52.5637
+fex_group,setup_slack_ns,0.136226
+fex_group,synth_cells,27508
+fex_group,timed_endpoints,36177
+fex_group,wire_length_um,1.74929e+06
 noatak_fex,bench_hit_records_per_kcycle,347
 noatak_fex,cell_area_um2,620089
 noatak_fex,core_area_um2,6.54135e+06
