@@ -71,28 +71,28 @@ near the idle power. The figures below are the running power.
      - current a tap
      - in all
    * - VDD_AON
-     - 4
-     - 5.0 to 9.1 (release 2.0's layout of fab5d48)
-     - 28.1
+     - 684.5, 2,053.7, 3,422.8, 4,791.9
+     - 5.8, 9.3, 8.6, 5.2
+     - 28.7
    * - VDD_SW
-     - 6
-     - 24.8 to 45.6 (the same)
-     - 174.3 drawn
+     - 456.4, 1,368.5, 2,281.8, 3,194.6, 4,107.3, 5,020.0
+     - 30.6, 25.1, 31.2, 31.6, 24.9, 45.9
+     - 175.2 drawn
    * - VSS
-     - 6
-     - 31.8 to 35.2 (the same)
-     - 202.4
+     - the same six
+     - 33.6, 33.4, 35.5, 34.9, 34.4, 32.1
+     - 203.9
 
-The currents a tap are read from the sign-off's IR current table of release
-2.0's layout at fab5d48 (run power-3's sign-off), as the current of the
-TopMetal2 straps leaving each tap area. Some VDD_SW current runs through
-tap areas along the straps, so its taps add up to 188 mA against the
-174 mA that the partitions draw.
+The currents a tap are read from the sign-off's IR current table of the
+top (signoff-20), as the current of the TopMetal2 straps leaving each tap
+area. Some VDD_SW current runs through tap areas along the straps, so its
+taps add up to 189 mA against the 175 mA that the partitions draw.
 
-The static drop at the running power is not yet read at the top's level and
-0.184% inside a partition (sign-off, signoff-20), against 1.2% and
-0.4%, and not run on release 2.0 (1.480% on VSS for release 1.2, power-2) with both levels added at 1.25 times the running power
-(``make ir-check``), against 2%.
+The static drop at the running power is 1.04% on VSS, 0.53% on VDD_SW
+and 0.29% on VDD_AON at the top's level and 0.184% inside a partition
+(sign-off, signoff-20), against 1.2% and 0.4%. With both levels added at
+1.25 times the running power (``make ir-check``) it is 1.361% on VSS,
+1.083% on VDD_SW and 0.394% on VDD_AON, against 2%.
 
 Release 1.2
 -----------

@@ -23,18 +23,20 @@ compared). Setup +0.136 ns, hold +0.059 ns, IR 0.184% at the running power
 (bar 0.4%), power 52.56 mW in the window, lines and branches 100% and
 99.6%, mutants 93.3% and 80%.
 
-``noatak_fex``: the run was still going when this record was written; the
-items it had passed are below, and its last lines are in the README's
-figures where they were read.
+``noatak_fex``: SIGNOFF OPEN, 29 checks passed and the mutant score open
+(25 of 30 caught, listed in ``signoff/pending``), record written::
 
-::
-
-    PASS  electrical   37 of 37 items passed, 661 s
     PASS  slack        93 of 93 items passed, 666 s
-    PASS  corners      18 of 18 items passed, 667 s
-    PASS  bench        16 of 16 items passed, 695 s
-    PASS  coverage     8 of 8 items passed, 740 s
-    PASS  power        4 of 4 items passed, 742 s
+    PASS  drc          3 of 3 items passed, 968 s
+    PASS  ir           3 of 3 items passed, 1005 s
+    PASS  gatesim      24 of 24 items passed, 1044 s
+    OPEN  mutants      1 of 2 items passed, 1318 s
+    PASS  faults       3 of 3 items passed, 447 s
+    SIGNOFF OPEN noatak_fex (not signed off): 29 passed; open: mutants; not applicable: lock, frozen, rebuilt, record
+
+IR at the running power: VSS 1.04%, VDD_SW 0.53%, VDD_AON 0.29% (bar
+1.2%). ``make ir-check`` with both levels added at 1.25 times the running
+power: VSS 1.361%, VDD_SW 1.083%, VDD_AON 0.394% (limit 2%).
 
 The same layout's timing from ``signoff run signoff/noatak_fex.toml
 --only slack,parasitics,electrical``: setup +0.00867 ns, hold +0.094 ns.
