@@ -69,9 +69,14 @@ Project steps
        hold -0.017 ns (slow) and -0.046 ns (fast), into
        ``u_reg_port.rdata_hold[21]``'s scan input and
        ``u_trigger_matcher.trigger_in_time`` from the trigger ports
-   * - ``power-window-check``, ``power-window-check-bad``
-     - not run on release 2.0's runs before this record; run on release
-       1.2's in power-2
+   * - ``power-window-check``
+     - pass at both levels on release 2.0's sign-off runs: ``run`` rises
+       at 631,871.875 ns and the last frame leaves the link at
+       699,903.125 ns, and 19 and 20 of the watched signals match the
+       sign-off's activity in the window
+   * - ``power-window-check-bad``
+     - not run on release 2.0's runs (seen to refuse a moved window on
+       release 1.2's in power-2)
 
 Flat timing
 -----------
