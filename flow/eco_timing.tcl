@@ -5,6 +5,10 @@ read_corner_libraries {slow fast}
 read_db $::env(FLOW_DIR)/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+# constraints that only the ECO reads, on top of the layout's
+if {[info exists ::env(ECO_SDC)]} {
+  read_sdc $::env(ECO_SDC)
+}
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]

@@ -14,10 +14,12 @@ spares_reach_noatak_fex :=
 # extraction of the routed top, which reads the long paths along the strip
 # up to 0.4 ns worse than the router's (a -0.10 ns miss read +0.30 ns there).
 eco_timing_fex_group :=
+eco_sdc_fex_group :=
+eco_sdc_noatak_fex := constraints/noatak_fex_flat.sdc
 define eco_timing_noatak_fex
 	signoff run signoff/noatak_fex.toml --only parasitics -j $(LAYOUT_THREADS) --out $(top_dir)/eco_extract \
 	  > $(top_dir)/eco_extract.log 2>&1 || { tail -n 20 $(top_dir)/eco_extract.log; exit 1; }
-	$(call layout_env,noatak_fex) ECO_SPEF_SLOW=$(top_dir)/eco_extract/parasitics/slow_1p08V_125C.spef \
+	$(call layout_env,noatak_fex) ECO_SDC=$(eco_sdc_noatak_fex) ECO_SPEF_SLOW=$(top_dir)/eco_extract/parasitics/slow_1p08V_125C.spef \
 	  ECO_SPEF_FAST=$(top_dir)/eco_extract/parasitics/fast_1p32V_m40C.spef $(call layout_tool,flow/eco_timing.tcl,$(top_dir)/eco_timing.log)
 	grep '^eco timing' $(top_dir)/eco_timing.log
 endef
@@ -36,7 +38,7 @@ $(LAYOUT_DIR)/$(1)/routed.odb: $(LAYOUT_DIR)/$(1)/eco.sum
 	  $$(call layout_tool,flow/eco.tcl,$$(@D)/eco.log)
 
 $(LAYOUT_DIR)/$(1)/final.sum: $(LAYOUT_DIR)/$(1)/routed.odb $(views_$(1)) layout-sums
-	@$$(call content_sum,$$@,$(LAYOUT_DIR)/$(1)/routed.odb $(views_$(1)) $(sdc_$(1)) flow/settings/$(1).tcl \
+	@$$(call content_sum,$$@,$(LAYOUT_DIR)/$(1)/routed.odb $(views_$(1)) $(sdc_$(1)) $(eco_sdc_$(1)) flow/settings/$(1).tcl \
 	  flow/final.tcl flow/eco_timing.tcl $(ECO_FROZEN_HOOK) $(layout_scripts))
 
 $(LAYOUT_DIR)/$(1)/final.odb: $(LAYOUT_DIR)/$(1)/final.sum
