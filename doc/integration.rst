@@ -1301,6 +1301,18 @@ their flat slack alone. ``make flat-boundary-bad`` must see it refuse a
 view with one input 0.5 ns optimistic, a pin missing from flat timing and a
 negative flat slack at a pin judged by flat timing alone.
 
+The port budgets count from the mean clock arrival at the registers. Flat
+timing takes that mean over both levels' registers, the top's own runs
+over the top's, and in release 2.0 the two lie about 0.2 ns apart. In
+signoff-20 flat timing therefore read the hold of ``trig_time``,
+``ro_ready`` and ``test_scan_in[24]`` 46 ps short at the fast corner and
+the setup of ``test_scan_out[27]`` 28 ps short at the slow one, where the
+top's sign-off met them. The top's timing repair on the sign-off's
+extraction reads ``constraints/noatak_fex_flat.sdc`` on top of the layout's
+constraints, which moves the reference of the inputs that the top's
+registers take 0.3 ns earlier for hold and that of the scan outputs 0.3 ns
+later for setup.
+
 .. list-table:: Results on route-13 (flat-4)
    :header-rows: 1
 

@@ -720,6 +720,15 @@ Release 1.2 changes the value from 0x0101 to 0x0102. It moves bit 0 from
 bit 1 from ``L_LO`` of ``g_bit[1].u_low`` to ``L_HI`` of
 ``g_bit[1].u_high``.
 
+Release 2.0 is a new layout, and every bit has a pair of its own. Placement
+puts each pair beside the bit's read cell and keeps Metal2 free from the
+driving pin to the open one. Routing also keeps Metal2 free above and below
+the driving pin, over the driving cell, because a wire of another net may
+otherwise run within spacing of the stub from the bit's Via1 (bit 15 in
+the first top of signoff-21). ``make revision-pairs-check`` finds on the
+routed top, for every bit, the Via1 to cut and a free Metal2 track to the
+open pin.
+
 Release 1.1 layout
 ~~~~~~~~~~~~~~~~~~
 
