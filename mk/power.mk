@@ -25,9 +25,9 @@ ir_dir := $(POWER_DIR)/ir
 tap_plan = --def $(IR_TOP_DEF) --lef $(IR_GROUP_LEF) --block fex_group --layer TopMetal2 \
   --count VDD_SW=6 VSS=6 VDD_AON=4 --switched VDD_SW --shared VSS
 
-TARGETS += upf-check upf-check-bad ir-taps ir-check ir-check-bad
+TARGETS += upf-check upf-check-bad ir-taps ir-tap-currents ir-check ir-check-bad
 
-.PHONY: upf-check upf-check-bad ir-taps ir-check ir-check-bad
+.PHONY: upf-check upf-check-bad ir-taps ir-tap-currents ir-check ir-check-bad
 
 upf_check = mkdir -p $(POWER_DIR)/upf && $(call layout_env,noatak_fex) UPF_FILE=$(1) UPF_DEF=$(UPF_DEF) \
   UPF_OUT=$(POWER_DIR)/upf/$(notdir $(1)).read NUM_CORES=2 $(call layout_tool,scripts/check_upf.tcl,$(POWER_DIR)/upf/$(notdir $(1)).log)
@@ -52,6 +52,10 @@ ir_judge = python3 scripts/check_ir.py judge --top $(1) --block $(ir_dir)/fex_gr
 # the taps of the sign-off configuration, rewritten from the top's layout when its outline moves
 ir-taps:
 	python3 scripts/check_ir.py place $(tap_plan) --output $(IR_TAPS)
+
+# current at each tap while running, from the top's sign-off run
+ir-tap-currents:
+	python3 scripts/tap_currents.py --ir build/signoff/noatak_fex/ir
 
 ir-check:
 	$(call ir_level,fex_group,$(ir_dir)/fex_group,$(IR_GROUP_DEF),$(IR_GROUP_POWER),)
