@@ -380,16 +380,13 @@ scan check that runs on every placed level.
      - The RTL's own load condition is used wherever one exists. A bank
        with a derived enable gets a sequential proof that its reads are
        unchanged, or stays ungated. The configuration copies use
-       ``cfg != copy``, which loads exactly what they load now, and so do
-       the top's boundary data banks behind the clamps (``input !=
-       bank``), whose next state is their input in every cycle with or
-       without the gate.
+       ``cfg != copy``, which loads exactly what they load now.
      - equivalence of release 2.0's netlists against its RTL (``make
        equiv``, sign-off checks ``equiv`` and ``rtl``, signoff-20); no bank
        with an enable derived from reads is gated, and release 1.2's RTL is
        equal to release 2.0's synthesized top with its gates read as
-       enables (the equivalence checker, run once, before the boundary
-       data banks were gated); release 1.2's testbench passes unchanged
+       enables (the equivalence checker, run once); release 1.2's
+       testbench passes unchanged
    * - C17
      - The ring buffer's write select follows the strips' enables. A raw
        request right after a strip is enabled reads ring entries written

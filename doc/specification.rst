@@ -1678,9 +1678,7 @@ through every gated bank. No gate serves ``power_seq``, ``reset_sync``,
 rather than load conditions. The strips' configuration copies load
 ``cfg`` in every cycle and are gated by ``cfg != copy``, and the counters
 add zero in a cycle without their event and are gated by the events, the
-clear and reset. The boundary's data banks behind the clamps load their
-clamped input in every cycle in the same way and are gated by
-``input != bank``, or the top's core reset. The netlists are equal to the RTL by the equivalence
+clear and reset. The netlists are equal to the RTL by the equivalence
 check, and release 1.2's RTL with ``REVISION`` at 0x0200 is equal to
 release 2.0's synthesized top with its gates read as enables.
 
@@ -1747,20 +1745,13 @@ release 2.0's synthesized top with its gates read as enables.
    * - ``u_raw_request_gate``
      - ``|raw_req_valid``
      - 22
-   * - ``boundary[g].u_hit_data_gate``, four
-     - ``hit_data != hit_data_reg``, reset
-     - 4 x 58
-   * - ``boundary[g].u_raw_data_gate``, four
-     - ``raw_word_data != raw_data_reg``, reset
-     - 4 x 30
-   * - 33 gates
+   * - 25 gates
      -
-     - 2,713
+     - 2,361
 
 ``cfg_regs`` keeps its five gates of release 1.2 (``bank[b].u_bank_gate``,
-four of 156 flops, and ``u_misc_gate``, 111 flops), so 38 gates serve
-3,448 of the top's 5,175 flops. In standby the clamps hold the boundary's
-inputs at 0, so its eight gates stay shut while ``VDD_SW`` is off.
+four of 156 flops, and ``u_misc_gate``, 111 flops), so 30 gates serve
+3,096 of the top's 5,175 flops.
 
 .. list-table:: Clock gates of the partition (fex_group, each of four)
    :header-rows: 1
@@ -1792,10 +1783,11 @@ inputs at 0, so its eight gates stay shut while ``VDD_SW`` is off.
 
 Left on the free clock, because they load in every cycle and the plan's
 enable is only the condition under which they are read, which would need a
-sequential proof (design review, finding C16): the reduction of
-``hit_merge``, the read ports and candidates of ``hit_buffer``
-(``port_a_data`` is also read by BIST), ``raw_collect.word_data`` and eight
-registers of ``trigger_matcher`` at the top, 768 flops in all, and in the partition
+sequential proof (design review, finding C16): the boundary registers
+``hit_data_q`` and ``raw_word_data_q``, the reduction of ``hit_merge``,
+the read ports and candidates of ``hit_buffer`` (``port_a_data`` is also
+read by BIST), ``raw_collect.word_data`` and eight registers of
+``trigger_matcher`` at the top, 1,120 flops in all, and in the partition
 ``tpl_data_q``, ``ring_buffer.bist_rdata`` and ``read_word`` and
 ``group_raw_port.word_data``, 156 flops. The ring memories keep their
 write select tied to 1.

@@ -14,11 +14,6 @@ if {[info exists BLOCK_INSTANCES]} {
   detailed_placement
 }
 
-# Metal2 beside the REVISION pairs' driving pins
-if {[info exists REVISION_TIES]} {
-  source [file dirname [info script]]/revision_clearance.tcl
-}
-
 # global route
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 foreach {layer share} $ROUTING_ADJUSTMENTS {

@@ -19,7 +19,6 @@ kit_view = $(firstword $(wildcard $(PLATFORM_DIR)/lef/$(1)) $(PDK_ROOT)/ihp-sg13
 layout_lefs := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(foreach macro,$(layout_macros),$(call kit_view,$(macro).lef))
 layout_scripts := scripts/readers.py flow/common.tcl
-route_scripts_noatak_fex := flow/revision_clearance.tcl
 group_dir := $(LAYOUT_DIR)/fex_group
 top_dir := $(LAYOUT_DIR)/noatak_fex
 group_views := $(group_dir)/fex_group.lef $(foreach corner,slow typ fast,$(group_dir)/fex_group_$(corner).lib)
@@ -92,7 +91,7 @@ $(PNR_DIR)/$(1)/cts.odb: $(PNR_DIR)/$(1)/cts.sum
 
 $(PNR_DIR)/$(1)/routed.sum: $(PNR_DIR)/$(1)/cts.odb layout-sums
 	@$$(call content_sum,$$@,$(PNR_DIR)/$(1)/cts.odb $(sdc_$(1)) flow/settings/$(1).tcl \
-	  flow/route.tcl $(route_scripts_$(1)) $(ROUTE_HOOK) $(layout_scripts))
+	  flow/route.tcl $(ROUTE_HOOK) $(layout_scripts))
 
 $(PNR_DIR)/$(1)/routed.odb: $(PNR_DIR)/$(1)/routed.sum
 	$(call pnr_env,$(1)) $$(call layout_tool,flow/route.tcl,$$(@D)/route.log)

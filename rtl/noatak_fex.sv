@@ -727,41 +727,10 @@ module noatak_fex
       end
     end
 
-    // The data flops keep loading their clamped inputs, and each bank's gate
-    // opens when its input differs from what it holds, so the banks hold in
-    // every cycle what they held on the free clock. The gate also opens with
-    // the input's valid and in reset, where a load changes nothing either,
-    // so that an unknown start in simulation clears with the first word. In
-    // standby the clamps hold the inputs at 0, and both gates stay shut.
-    logic raw_data_clk;
-    logic hit_data_clk;
-    logic [29:0] raw_data_reg;
-    logic [GROUP_HIT_BITS-1:0] hit_data_reg;
-
-    clock_gate u_raw_data_gate (
-      .clk(clk_core),
-      .enable(raw_word_data != raw_data_reg || raw_word_valid || !core_rst_n),
-      .test_enable(test_mode),
-      .gated_clk(raw_data_clk)
-    );
-
-    clock_gate u_hit_data_gate (
-      .clk(clk_core),
-      .enable(hit_data != hit_data_reg || hit_valid || !core_rst_n),
-      .test_enable(test_mode),
-      .gated_clk(hit_data_clk)
-    );
-
-    always_ff @(posedge raw_data_clk) begin
-      raw_data_reg <= raw_word_data;
+    always_ff @(posedge clk_core) begin
+      raw_word_data_q[group*30 +: 30] <= raw_word_data;
+      hit_data_q[group*GROUP_HIT_BITS +: GROUP_HIT_BITS] <= hit_data;
     end
-
-    always_ff @(posedge hit_data_clk) begin
-      hit_data_reg <= hit_data;
-    end
-
-    assign raw_word_data_q[group*30 +: 30] = raw_data_reg;
-    assign hit_data_q[group*GROUP_HIT_BITS +: GROUP_HIT_BITS] = hit_data_reg;
   end
 
   // the top's own chains are stitched after synthesis
