@@ -722,12 +722,13 @@ bit 1 from ``L_LO`` of ``g_bit[1].u_low`` to ``L_HI`` of
 
 Release 2.0 is a new layout, and every bit has a pair of its own. Placement
 puts each pair beside the bit's read cell and keeps Metal2 free from the
-driving pin to the open one. Routing also keeps Metal2 free above and below
-the driving pin, over the driving cell, because a wire of another net may
-otherwise run within spacing of the stub from the bit's Via1 (bit 15 in
-the first top of signoff-21). ``make revision-pairs-check`` finds on the
+driving pin to the open one. ``make revision-pairs-check`` finds on the
 routed top, for every bit, the Via1 to cut and a free Metal2 track to the
-open pin.
+open pin. The reservation starts east of the driving pin, so a wire of
+another net may still run within spacing of the stub from the bit's Via1.
+One trial top of signoff-21, with other RTL, had that on bit 15, and a
+clearance around the driving pin cost its routes 0.26 ns of setup, so the
+check on each routed top is what holds the rule.
 
 Release 1.1 layout
 ~~~~~~~~~~~~~~~~~~
