@@ -52,16 +52,19 @@ near the idle power. The figures below are the running power.
      - release 2.0
    * - running, block (``noatak_fex`` with four partitions)
      - 277.65
-     - 244.70
+     - 244.58
    * - running, each partition (VDD_SW)
      - 56.95
      - 52.56
    * - running, the top's own cells (VDD_AON)
      - 49.86
-     - 34.45
+     - 34.34
    * - standby, the top alone with VDD_SW off
      - 42.42
-     - 21.56
+     - 22.18
+   * - whole workload run, block
+     - 122.42
+     - 85.74
 
 .. list-table:: Current at each supply tap while running, release 2.0 (mA)
    :header-rows: 1
@@ -72,27 +75,27 @@ near the idle power. The figures below are the running power.
      - in all
    * - VDD_AON
      - 684.5, 2,053.7, 3,422.8, 4,791.9
-     - 5.8, 9.3, 8.6, 5.2
-     - 28.7
+     - 5.7, 9.2, 8.5, 5.2
+     - 28.6
    * - VDD_SW
      - 456.4, 1,368.5, 2,281.8, 3,194.6, 4,107.3, 5,020.0
      - 30.6, 25.1, 31.2, 31.6, 24.9, 45.9
      - 175.2 drawn
    * - VSS
      - the same six
-     - 33.6, 33.4, 35.5, 34.9, 34.4, 32.1
-     - 203.9
+     - 33.6, 33.4, 35.4, 34.9, 34.4, 32.1
+     - 203.8
 
 The currents a tap are read from the sign-off's IR current table of the
-top (signoff-20), as the current of the TopMetal2 straps leaving each tap
-area. Some VDD_SW current runs through tap areas along the straps, so its
-taps add up to 189 mA against the 175 mA that the partitions draw.
+top (signoff-21, ``make ir-tap-currents``), as the current of the
+wires that leave each tap's area. Some VDD_SW current runs through tap
+areas along the straps, so its taps add up to more than the partitions
+draw.
 
-The static drop at the running power is 1.04% on VSS, 0.53% on VDD_SW
-and 0.29% on VDD_AON at the top's level and 0.184% inside a partition
-(sign-off, signoff-20), against 1.2% and 0.4%. With both levels added at
-1.25 times the running power (``make ir-check``) it is 1.361% on VSS,
-1.083% on VDD_SW and 0.394% on VDD_AON, against 2%.
+The static drop at the running power is 1.04% on VSS, 0.53% on VDD_SW and 0.32% on VDD_AON at the top's level and
+0.184% inside a partition (sign-off, signoff-21), against 1.2% and 0.4%.
+With both levels added at 1.25 times the running power (``make ir-check``)
+it is VSS 1.361%, VDD_SW 1.083%, VDD_AON 0.393%, against 2%.
 
 Release 1.2
 -----------
@@ -1311,7 +1314,8 @@ top's sign-off met them. The top's timing repair on the sign-off's
 extraction reads ``constraints/noatak_fex_flat.sdc`` on top of the layout's
 constraints, which moves the reference of the inputs that the top's
 registers take 0.3 ns earlier for hold and that of the scan outputs 0.3 ns
-later for setup.
+later for setup. In signoff-21 flat timing gives setup +0.020 ns and
+hold +0.016 ns, worst over the four modes and both corners.
 
 .. list-table:: Results on route-13 (flat-4)
    :header-rows: 1

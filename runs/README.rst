@@ -823,3 +823,25 @@ table.
      - 0
      - 499,597
      - signoff-20.rst
+   * - signoff-21
+     - 08d50f9, clean clone
+     - both
+     - make signoff, 32 of 32 steps in 78 minutes; fex_group SIGNOFF PASS, noatak_fex SIGNOFF OPEN (mutants); flat timing met (+0.020 / +0.016 ns); six trial layouts before it
+     - +0.136 / +0.016
+     -
+     - +0.059 / +0.095
+     - 95 / 147
+     - 0
+     - 499,597
+     - signoff-21.rst
+   * - power-4
+     - 08d50f9 (layouts of signoff-21)
+     - both
+     - standby of the final top 22.18 mW against 21.2; whole workload run 15.73 mW a partition, 85.74 mW the block
+     -
+     -
+     -
+     -
+     -
+     -
+     - power-4.rst

@@ -14,16 +14,16 @@ fex_group,synth_cells,27508
 fex_group,timed_endpoints,36177
 fex_group,wire_length_um,1.74929e+06
 noatak_fex,bench_hit_records_per_kcycle,347
-noatak_fex,cell_area_um2,660736
+noatak_fex,cell_area_um2,649737
 noatak_fex,core_area_um2,6.54135e+06
 noatak_fex,die_area_um2,6.55832e+06
 noatak_fex,excepted_endpoints,6356
 noatak_fex,exceptions,17
-noatak_fex,hold_slack_ns,0.093959
+noatak_fex,hold_slack_ns,0.094587
 noatak_fex,max_delays_ns,138.75
 noatak_fex,period_ns,6.25
-noatak_fex,power_mw,244.705
-noatak_fex,setup_slack_ns,0.00867
+noatak_fex,power_mw,244.582
+noatak_fex,setup_slack_ns,0.016351
 noatak_fex,synth_cells,22256
 noatak_fex,timed_endpoints,54592
-noatak_fex,wire_length_um,4.73651e+06
+noatak_fex,wire_length_um,4.71047e+06
