@@ -100,8 +100,17 @@ repair added 1,017 buffers and 24 hold buffers::
 Release runs
 ------------
 
-The release runs at both levels were started in the same clone after ``make
-signoff``.
+Both release runs ran side by side in the same clone after ``make
+signoff``, from 03:19 to 03:54::
+
+    SIGNOFF PASS fex_group: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    FAIL  mutants      1 of 2 items passed, 1620 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+    SIGNOFF FAIL noatak_fex (not signed off): 30 passed; failed: mutants; not applicable: lock, frozen, rebuilt
+
+A release run counts no pending row, so the top's mutant score, open in
+``make signoff``, fails it. Every other check passes at both levels under
+the release bars. The commit is tagged ``v2.0``.
 
 Layouts tried before the release layout
 ---------------------------------------
