@@ -845,3 +845,14 @@ table.
      -
      -
      - power-4.rst
+   * - ci-9
+     - 9921096, clean clone, empty HOME
+     - both
+     - .ci/run, 13 of 13 steps in 50 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff-21.rst

@@ -182,3 +182,18 @@ Not run or not met
   (63.2%) and global-route overflow (95 and 147 tracks) stay open.
 - The lock check is N/A in a clean clone; ``signoff lock`` passes in the
   development checkout.
+
+Continuous integration and release 1.2
+--------------------------------------
+
+ci-9 ran ``.ci/run`` with an empty HOME on a clean clone of 9921096, which
+differs from 08d50f9 in documents and run records and in
+``mk/power_wholerun.mk``: 13 of 13 steps passed in 50 minutes (03:21 to
+04:11), beside the release runs.
+
+A clean clone checked out at ``v1.2`` rebuilt release 1.2's layouts with
+``make layout`` (release 1.0's, then the ECOs of releases 1.1 and 1.2) in
+17 minutes, and its final DEF and netlists at both levels equal
+``runs/release-1.2.sha256`` (``sha256sum --check --strict``: 4 of 4 OK).
+Releases 1.0 and 1.1 were not rebuilt from their tags here; release 1.2's
+build passes through both.
