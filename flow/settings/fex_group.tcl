@@ -86,8 +86,12 @@ set TOP_SUPPLY_LAYER TopMetal1
 set CTS_CLUSTER_SIZE 8
 set CTS_ARGS {}
 # Data-input hold at the memories is 1.03 ns at the slow corner, so hold is
-# repaired with a margin there as everywhere.
-set HOLD_MARGIN 0.1
+# repaired with a margin there as everywhere. Release 2.0's gated branches
+# doubled the hold buffers at 0.1 ns (584 against 290) and took the partition
+# to 63.2% of release 1.2's outline; at 0.07 ns the router's hold slack fell
+# from 0.092 to 0.088 ns and utilization to 62.7% (0.05 ns gave 62.6% and
+# 0.085 ns), and the final repair keeps its own margin of ECO_HOLD_MARGIN.
+set HOLD_MARGIN 0.07
 
 # routing
 # Metal2 carries most pin access and slows the detailed router when crowded,
