@@ -198,3 +198,11 @@ fails = "bench:run/test=registers"
 [[fault]]
 patch = "tests/faults/counter_clear_old.patch"
 fails = "bench"
+
+# The second bench answers mutants that the locked testbench leaves alive: a
+# group's lost-hit flag, the framer's skid register through reset, and the hit
+# buffer's epoch list. A release run counts the locked testbench alone.
+[[extra_bench]]
+top = "noatak_fex_extra_tb"
+files = ["tests/unit/top/noatak_fex_extra_tb.sv"]
+plusargs = ["+test=hit_lost", "+test=skid_reset", "+test=hit_buffer"]
