@@ -744,7 +744,10 @@ def run_split(args):
 
     instance_total = [sum(level.power[name][index] for name in level.power) for index in range(3)]
     unannotated = [line.strip() for line in open(study / "unannotated.txt") if line.strip()]
-    others = [pin for pin in unannotated if not re.fullmatch(args.spare, plain(pin).rsplit("/", 1)[0])]
+    # tie outputs are constant, and a simulator may drop a net that only a tie drives
+    ties = [pin for pin in unannotated if re.fullmatch(args.tie, level.cell.get(plain(pin).rsplit("/", 1)[0], ""))]
+    others = [pin for pin in unannotated if pin not in ties
+              and not re.fullmatch(args.spare, plain(pin).rsplit("/", 1)[0])]
     if others:
         raise StudyError(f"{study / 'unannotated.txt'}: {len(others)} pins without activity, such as {others[0]}")
     spare_dynamic = sum(sum(level.power[name][:2]) for name in level.cell if re.fullmatch(args.spare, name))
@@ -752,7 +755,7 @@ def run_split(args):
               f"{len(level.clock_sinks)} clock sinks, {sum(1 for kind in level.kind.values() if kind == 'register')} registers"]
     report.append("clock roots: " + ", ".join(f"{key} ({count})" for key, count in sorted(level.clock_sources.items())))
     report.append("unit rules: " + ", ".join(f"{key} {count}" for key, count in sorted(rules.items())))
-    report.append(f"pins without activity, all on spare cells: {len(unannotated)}; "
+    report.append(f"pins without activity, all on spare or tie cells: {len(unannotated)} ({len(ties)} on ties); "
                   f"dynamic power of the spare cells: {spare_dynamic * 1e3:.6f} mW")
     if held_above[0]:
         report.append(f"registers whose held internal power exceeds the full one: {held_above[0]}, "
@@ -899,6 +902,7 @@ def main():
     command.add_argument("--clock-gate", dest="clock_gate", default=r"sg13g2_s?lgcp\w*")
     command.add_argument("--buffer", default=r"sg13g2_(buf|inv|dlygate)\w*")
     command.add_argument("--spare", default=r"spare_\w+")
+    command.add_argument("--tie", default=r"sg13g2_tie(hi|lo)")
     command.add_argument("--out", required=True)
 
     args = parser.parse_args()
