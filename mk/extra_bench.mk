@@ -4,7 +4,7 @@ EXTRA_BENCH := tests/unit/top/noatak_fex_extra_tb.sv
 EXTRA_BUILD := build/extra-bench
 EXTRA_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EXTRA_RUNS := hit_lost skid_reset hit_buffer
-EXTRA_MUTANTS := iso_clamp_hit_lost readout_framer_skid_reset hit_buffer_epoch_empty
+EXTRA_MUTANTS := iso_clamp_hit_lost readout_framer_skid_reset readout_framer_skid_free hit_buffer_epoch_empty
 EXTRA_PATCHES := tests/unit/survivors/mutants
 
 # RTL file names in the order of the design description

@@ -317,6 +317,14 @@ module noatak_fex_extra_tb;
   // the test may declare the link idle, and any word then fails
   logic link_quiet = 1'b0;
 
+  // In test mode a reset pulse can fall between two edges, where the clocked
+  // monitor cannot see it. It is latched here, so the word held before it is
+  // not expected after it.
+  logic reset_pulsed = 1'b0;
+
+  always @(negedge rst_core_n)
+    reset_pulsed = 1'b1;
+
   // finished frames
   logic [7:0] frame_number [$];
   logic [15:0] frame_stamp [$];
@@ -413,9 +421,14 @@ module noatak_fex_extra_tb;
       previous_valid <= 1'b0;
       previous_ready <= 1'b0;
     end else if (reset_seen) begin
+      if (reset_pulsed) begin
+        frame_open = 1'b0;
+        block_open = 1'b0;
+        high_pending = 1'b0;
+      end
       if ($isunknown(ro_valid))
         fail("unknown ro_valid");
-      if (previous_valid === 1'b1 && previous_ready !== 1'b1
+      if (previous_valid === 1'b1 && previous_ready !== 1'b1 && !reset_pulsed
           && (ro_valid !== 1'b1 || ro_data !== previous_data || ro_last !== previous_last))
         fail("link word not held while ro_ready was low");
       if (ro_valid === 1'b1 && link_quiet)
@@ -431,6 +444,7 @@ module noatak_fex_extra_tb;
       previous_data <= ro_data;
       previous_last <= ro_last;
     end
+    reset_pulsed = 1'b0;
   end
 
   task automatic wait_frames(input int count, input int limit_cycles, input string what);
@@ -602,12 +616,12 @@ module noatak_fex_extra_tb;
       lose_in_group(group);
   endtask
 
-  // core reset with one word on the stalled link and the next in the skid register
+  // one word on the stalled link and the next in the skid register
   localparam int RESET_EDGES = 20;
+  localparam int QUIET_CYCLES = 300;
 
-  task automatic stall_and_reset(input int triggers, input logic [7:0] first_number);
+  task automatic stall_link(input int triggers, input logic [7:0] first_number);
     int waited;
-    int frame;
     reg_write_word(TRIG_WINDOW, 32'd0);
     reg_write_word(REG_CTRL, 32'd1);
     ready_mode = READY_LOW;
@@ -623,19 +637,24 @@ module noatak_fex_extra_tb;
     wait_core_cycles(100);
     if (ro_data[31:28] !== {WORD_CONTROL, KIND_HEADER} || ro_data[27:20] !== first_number)
       fail($sformatf("stalled link offers %h, expected the header of trigger %0d", ro_data, first_number));
+  endtask
 
-    @(negedge clk_core);
-    rst_core_n = 1'b0;
+  task automatic quiet_link(input int cycles);
+    link_quiet = 1'b1;
+    ready_mode = READY_HIGH;
+    wait_core_cycles(cycles);
+    link_quiet = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
     repeat (RESET_EDGES) @(posedge clk_core);
     #(period_ns / 4.0);
     rst_core_n = 1'b1;
     wait (core_in_reset == 1'b0);
-    link_quiet = 1'b1;
-    ready_mode = READY_HIGH;
-    wait_core_cycles(300);
-    link_quiet = 1'b0;
+  endtask
 
-    // normal operation again, numbered from 0
+  // normal operation again, numbered from 0
+  task automatic check_link_restart();
     clear_frames();
     ready_mode = READY_RANDOM;
     reg_write_word(TRIG_WINDOW, {6'd0, 10'd4, 7'd0, 9'd4});
@@ -655,10 +674,51 @@ module noatak_fex_extra_tb;
     ready_mode = READY_HIGH;
   endtask
 
+  task automatic stall_and_reset(input int triggers, input logic [7:0] first_number);
+    stall_link(triggers, first_number);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    release_core_reset();
+    quiet_link(QUIET_CYCLES);
+    check_link_restart();
+  endtask
+
+  // A reset held over an edge clears the skid register through its next
+  // state as well, since ro_valid is low in reset. Test mode passes the reset
+  // straight to the flops, so a pulse that contains no edge leaves only the
+  // asynchronous clear to empty it.
+  localparam real PULSE_NS = 1.0;
+
+  task automatic stall_and_pulse_reset(input logic [7:0] first_number);
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    wait_core_cycles(8);
+    if (pwr_sw_en !== 1'b1)
+      fail("pwr_sw_en low in test mode");
+    stall_link(1, first_number);
+
+    @(posedge clk_core);
+    #(period_ns / 4.0);
+    rst_core_n = 1'b0;
+    #(PULSE_NS);
+    rst_core_n = 1'b1;
+    quiet_link(QUIET_CYCLES);
+
+    // leave test mode under a core reset
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    @(negedge clk_core);
+    test_mode = 1'b0;
+    release_core_reset();
+    quiet_link(QUIET_CYCLES);
+    check_link_restart();
+  endtask
+
   task automatic test_skid_reset();
     power_on_reset();
     stall_and_reset(1, 8'd0);
     stall_and_reset(4, 8'd3);
+    stall_and_pulse_reset(8'd3);
   endtask
 
   // Eight strips spiking in turn give one write a cycle, so the look-ahead
