@@ -1,6 +1,6 @@
 name,figure,value
 fex_group,bench_hit_records_per_kcycle,347
-fex_group,cell_area_um2,495672
+fex_group,cell_area_um2,494468
 fex_group,core_area_um2,1.01399e+06
 fex_group,die_area_um2,1.06255e+06
 fex_group,excepted_endpoints,12974
@@ -14,7 +14,7 @@ fex_group,synth_cells,27508
 fex_group,timed_endpoints,36177
 fex_group,wire_length_um,1.74174e+06
 noatak_fex,bench_hit_records_per_kcycle,347
-noatak_fex,cell_area_um2,626638
+noatak_fex,cell_area_um2,624584
 noatak_fex,core_area_um2,6.54135e+06
 noatak_fex,die_area_um2,6.55832e+06
 noatak_fex,excepted_endpoints,6356
