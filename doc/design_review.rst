@@ -322,7 +322,7 @@ scan check that runs on every placed level.
        ``reset_sync``, ``sync_2ff``, the clamps or ``clk_hk``.
      - bench runs ``bist``, ``power`` and ``bist_restart_sweep`` on
        release 2.0's RTL and final netlists (sign-off checks ``bench`` and
-       ``gatesim`` at both levels, signoff-20 and signoff-21), the netlist runs for reset,
+       ``gatesim`` at both levels, signoff-20, signoff-21 and signoff-22), the netlist runs for reset,
        power-down and power-up, BIST and BIST restart (``make netsim``),
        with release 1.2's testbench unchanged
    * - C13
@@ -342,7 +342,7 @@ scan check that runs on every placed level.
      - ``make clock-arrivals`` after the tree and after routing (flop
        spread, each gate's offset, port registers against the mean),
        sign-off checks ``clocks`` and ``slack`` at both levels and flat
-       timing at both corners (signoff-20 and signoff-21)
+       timing at both corners (signoff-20, signoff-21 and signoff-22)
    * - C14
      - A gate adds its own delay to its branch. A path from a free flop
        into a gated one is then captured later, and at the fast corner a
@@ -355,7 +355,7 @@ scan check that runs on every placed level.
        the tree.
      - sign-off check ``slack`` (hold at the fast corner), flat timing at
        the fast corner, and every memory clock pin's advance in ``make
-       clock-arrivals`` (0.8 ns within 0.15 ns), signoff-20 and signoff-21
+       clock-arrivals`` (0.8 ns within 0.15 ns), signoff-20, signoff-21 and signoff-22
    * - C15
      - Scan through gated banks. With the gate's test enable tied off, a
        chain through ``raw_collect.word_fifo`` shifts only in cycles with
@@ -367,7 +367,7 @@ scan check that runs on every placed level.
        Capture timing stays open, as for release 1.2.
      - scan shift simulation through every chain of both levels on
        release 2.0's netlists (``make checks``), sign-off mode ``shift``
-       (signoff-20 and signoff-21)
+       (signoff-20, signoff-21 and signoff-22)
    * - C16
      - Where a bank loads in every cycle, its enable is the condition
        under which its value is read, so the gated register holds a
@@ -382,7 +382,7 @@ scan check that runs on every placed level.
        unchanged, or stays ungated. The configuration copies use
        ``cfg != copy``, which loads exactly what they load now.
      - equivalence of release 2.0's netlists against its RTL (``make
-       equiv``, sign-off checks ``equiv`` and ``rtl``, signoff-20 and signoff-21); no bank
+       equiv``, sign-off checks ``equiv`` and ``rtl``, signoff-20, signoff-21 and signoff-22); no bank
        with an enable derived from reads is gated, and release 1.2's RTL is
        equal to release 2.0's synthesized top with its gates read as
        enables (the equivalence checker, run once); release 1.2's

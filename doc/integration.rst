@@ -52,19 +52,19 @@ near the idle power. The figures below are the running power.
      - release 2.0
    * - running, block (``noatak_fex`` with four partitions)
      - 277.65
-     - 244.58
+     - 244.41
    * - running, each partition (VDD_SW)
      - 56.95
-     - 52.56
+     - 52.52
    * - running, the top's own cells (VDD_AON)
      - 49.86
-     - 34.34
+     - 34.33
    * - standby, the top alone with VDD_SW off
      - 42.42
-     - 22.18
+     - 22.11
    * - whole workload run, block
      - 122.42
-     - 85.74
+     - 85.65
 
 .. list-table:: Current at each supply tap while running, release 2.0 (mA)
    :header-rows: 1
@@ -79,23 +79,24 @@ near the idle power. The figures below are the running power.
      - 28.6
    * - VDD_SW
      - 456.4, 1,368.5, 2,281.8, 3,194.6, 4,107.3, 5,020.0
-     - 30.6, 25.1, 31.2, 31.6, 24.9, 45.9
-     - 175.2 drawn
+     - 30.6, 25.1, 31.2, 31.5, 24.9, 45.8
+     - 175.1 drawn
    * - VSS
      - the same six
-     - 33.6, 33.4, 35.4, 34.9, 34.4, 32.1
-     - 203.8
+     - 33.6, 33.4, 35.4, 34.8, 34.4, 32.1
+     - 203.7
 
 The currents a tap are read from the sign-off's IR current table of the
-top (signoff-21, ``make ir-tap-currents``), as the current of the
+top (signoff-22, ``make ir-tap-currents``), as the current of the
 wires that leave each tap's area. Some VDD_SW current runs through tap
 areas along the straps, so its taps add up to more than the partitions
 draw.
 
-The static drop at the running power is 1.04% on VSS, 0.53% on VDD_SW and 0.32% on VDD_AON at the top's level and
-0.184% inside a partition (sign-off, signoff-21), against 1.2% and 0.4%.
-With both levels added at 1.25 times the running power (``make ir-check``)
-it is VSS 1.361%, VDD_SW 1.083%, VDD_AON 0.393%, against 2%.
+The static drop at the running power is 1.026% on VSS, 0.529% on VDD_SW
+and 0.298% on VDD_AON at the top's level and 0.267% inside a partition
+(sign-off, signoff-22), against 1.2% and 0.4%. With both levels added at
+1.25 times the running power (``make ir-check``) it is VSS 1.360%, VDD_SW
+1.080% and VDD_AON 0.371%, against 2%.
 
 Release 1.2
 -----------
@@ -1314,8 +1315,8 @@ top's sign-off met them. The top's timing repair on the sign-off's
 extraction reads ``constraints/noatak_fex_flat.sdc`` on top of the layout's
 constraints, which moves the reference of the inputs that the top's
 registers take 0.3 ns earlier for hold and that of the scan outputs 0.3 ns
-later for setup. In signoff-21 flat timing gives setup +0.020 ns and
-hold +0.016 ns, worst over the four modes and both corners.
+later for setup. In signoff-22 flat timing gives setup +0.082 ns and
+hold +0.058 ns, worst over the four modes and both corners.
 
 .. list-table:: Results on route-13 (flat-4)
    :header-rows: 1

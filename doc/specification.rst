@@ -1886,23 +1886,23 @@ the same window (power-2, 277.65 mW for the block).
 
    * - figure
      - target
-     - release 2.0 (signoff-21, power-4)
+     - release 2.0 (signoff-22, power-5)
    * - block while running, the sign-off's power check with the window
      - at most 90% of release 1.2's, 249.9 mW
-     - 244.58 mW (88.1%), 52.56 mW a partition, 34.34 mW in the top's own
+     - 244.41 mW (88.0%), 52.52 mW a partition, 34.33 mW in the top's own
        cells
    * - the top alone in standby, ``VDD_SW`` off, the project's standby run
      - at most 21.2 mW, half of release 1.2's 42.42 mW
-     - 22.18 mW, missed
+     - 22.11 mW, missed
    * - static IR, the sign-off's check at the running power
      - 1.2% in the top's grid, 0.4% inside a partition
-     - 1.04% (VSS), 0.184%
+     - 1.026% (VSS), 0.267%
    * - static IR, the levels added at 1.25 times the running power
      - at most 2% on every rail
-     - 1.361% (VSS)
+     - 1.360% (VSS)
    * - each plan item's saving
      - beside its estimate; one under half of it explained
      - power-3: every item at least 75% of its estimate
 
-The whole-run power (85.74 mW against release 1.2's 122.42 mW, power-4)
+The whole-run power (85.65 mW against release 1.2's 122.42 mW, power-5)
 carries no target.

@@ -856,3 +856,47 @@ table.
      -
      -
      - signoff-21.rst
+   * - signoff-22 trial
+     - 9fd9068 on a worktree
+     - both
+     - make layout and make signoff with the partition's hold margin at 0.07 ns; both levels' checks pass but the top's record (figures moved) and mutant score; utilization 62.7%; flat timing +0.082 / +0.058 ns
+     - +0.151 / +0.083
+     -
+     - +0.048 / +0.101
+     - 84 / 124
+     - 0
+     - 495,672
+     - signoff-22.rst
+   * - signoff-22
+     - 3846c67, clean clone
+     - both
+     - make signoff, 32 of 32 steps in 69 minutes; SIGNOFF PASS at both levels (the top's mutant check counting the second bench); release run: fex_group PASS, noatak_fex FAIL (mutants, 83.3% by the locked testbench)
+     - +0.151 / +0.083
+     -
+     - +0.048 / +0.101
+     - 84 / 124
+     - 0
+     - 494,468
+     - signoff-22.rst
+   * - power-5
+     - 3846c67 (layouts of signoff-22)
+     - both
+     - standby of the final top 22.11 mW against 21.2; whole workload run 15.73 mW a partition, 85.65 mW the block
+     -
+     -
+     -
+     -
+     -
+     -
+     - power-5.rst
+   * - ci-10
+     - 3846c67, clean clone, empty HOME
+     - both
+     - .ci/run, 13 of 13 steps in 41 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff-22.rst
