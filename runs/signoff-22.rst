@@ -6,7 +6,8 @@ with the layout at four threads. It rebuilt both levels from an empty
 build, signed off each level and ran every project step, 32 of 32 steps
 passing in 69 minutes (07:12 to 08:20). The same clone then ran ``signoff
 run --release`` at both levels, and power-5 measured standby and whole-run
-power on its layouts. The commands were::
+power on its layouts. The report lines of each run are in
+``runs/signoff-22/``. The commands were::
 
     git clone <main> rel23 && cd rel23
     make signoff
