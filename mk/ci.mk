@@ -29,7 +29,7 @@ ci-doc:
 	python3 -m docutils --halt=warning README.rst /dev/null
 
 ci-units: unit-strip unit-group unit-hub unit-control unit-survivors unit-survivors-bad prove-survivors prove-survivors-bad \
-  bench-extra bench-extra-bad
+  bench-extra bench-extra-bad bench-extra-simulator bench-extra-simulator-bad
 
 ci-function-group:
 	signoff run signoff/fex_group.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci-fex_group
