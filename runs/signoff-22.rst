@@ -237,4 +237,8 @@ Continuous integration
 ci-10 ran ``.ci/run`` with an empty HOME on a clean clone of 3846c67:
 13 of 13 steps passed in 41 minutes (08:13 to 08:54), beside this run.
 The commits after 3846c67 change documents, run records, pictures and
-``signoff/pending`` rows.
+``signoff/pending`` rows, and add runs of the second bench and its mutant
+patches in the project's simulator to CI (``make bench-extra-simulator``
+and its -bad target, 4 and 17 seconds). None of them is a layout input.
+Of the pending rows, only the reasons changed, and the new row
+``mutant_power_enable`` is one that no check reads.
