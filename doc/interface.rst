@@ -6,8 +6,10 @@ come in on ``clk_core``, hit frames and raw blocks leave on a valid/ready
 link, and a four-phase register port on ``clk_hk`` sets it up. Each of its
 four partitions ``fex_group`` meets the top at the partition ports. The
 time base is the 16-bit time stamp, a free-running count of ``clk_core``
-cycles that starts at 0 when ``rst_core_n`` is released. The time of a
-sample is the time stamp of the cycle in which it stands on ``adc_data``.
+cycles that starts at 0 when ``rst_core_n`` is released. The time stamp is
+0 in the ``clk_core`` cycle that follows the second edge after
+``rst_core_n`` rises, and 1 in the next. The time of a sample is the time
+stamp of the cycle in which it stands on ``adc_data``.
 
 Top-level ports
 ---------------
@@ -161,8 +163,11 @@ cycle and is never stalled. A trigger is one cycle of ``trig_valid`` with
 its time T on ``trig_time``. Triggers may come in consecutive cycles. A
 trigger is accepted when ``CTRL`` bit 0 (run) is set and the trigger FIFO
 of 8 entries has room, and it is numbered by the count of accepted
-triggers. Otherwise it is dropped and counted in ``DROPPED_TRIGGERS`` and
-in the next trailer sent.
+triggers. The search holds the head trigger while it waits to become due,
+so up to 9 accepted triggers wait for their search. Otherwise it is dropped
+and counted in ``DROPPED_TRIGGERS`` and in the next trailer sent. The count
+is taken when the framer takes the trailer from the item queue, and a later
+drop goes into the next trailer.
 
 The hit window of trigger T is [T - pre, T + post) modulo 2^16, with pre
 and post from ``TRIG_WINDOW``. Its frame is searched once the time stamp
@@ -201,6 +206,11 @@ A request is taken on a ``clk_hk`` edge at which ``reg_req`` is high and
 to 0xFFF are served in ``clk_hk``, and every other address crosses to
 ``clk_core``.
 
+Edge n is the ``clk_hk`` edge at which the master first samples the event,
+counted from the edge that takes the request. ``reg_ack`` falls at the
+first edge that sees ``reg_req`` low. After ``rst_hk_n``, edge 0 is the
+second edge after its rise.
+
 .. list-table:: Handshake at 20 and 160 MHz, in ``clk_hk`` edges
    :header-rows: 1
 
@@ -226,7 +236,9 @@ the cycle in which it is performed.
 
 A write to ``TPL_ADDR``, ``TPL_DATA_LOW`` or ``TPL_DATA_HIGH`` waits while
 a template write is pending and is acknowledged after it. A core access is
-not acknowledged while ``clk_core`` is stopped or in reset.
+not acknowledged while ``clk_core`` is stopped or in reset, except one whose
+acknowledge was raised just before ``rst_core_n`` asserted, which may be
+acknowledged during the reset.
 
 Power and test ports
 ~~~~~~~~~~~~~~~~~~~~
@@ -330,11 +342,11 @@ The trigger number counts accepted triggers modulo 256 from 0 after reset.
    * - bits
      - field
    * - 29:27
-     - flags of the even strip of the ring buffer (enabled, over threshold, saturated)
+     - flags of the even strip of the ring buffer (29 enabled, 28 over threshold, 27 saturated)
    * - 26:15
      - sample of the even strip
    * - 14:12
-     - flags of the odd strip
+     - flags of the odd strip (14 enabled, 13 over threshold, 12 saturated)
    * - 11:0
      - sample of the odd strip
 
@@ -434,7 +446,7 @@ gives 0 and writing one has no effect. Fields not listed read 0.
    * - 0x00E
      - REVISION
      - RO
-     - 15:8 major release, 7:0 minor release (0x00000102 in release 1.2, 0x00000101 in release 1.1)
+     - 15:8 major release, 7:0 minor release (0x00000200 in release 2.0)
    * - 0x100 + 4c
      - CH_BASELINE
      - RW
@@ -459,7 +471,9 @@ resets to 0 unless stated.
 ``rst_hk_n`` are low together, and ``PWR_STATUS`` follows the sequencer.
 The core registers reset with ``rst_core_n``. ``ID`` and ``REVISION``
 hold constants that do not depend on reset. ``TPL_VALID`` is also held
-at 0 while the group reset is requested and while BIST mode lasts.
+at 0 while the group reset is requested and while BIST mode lasts. Write
+``TRIG_WINDOW`` and ``RAW_CONFIG`` only while no accepted trigger waits for
+its frame or raw blocks.
 
 A write of 1 to ``CTRL`` bit 1 clears the four counters ``LOST_HITS``,
 ``DROPPED_TRIGGERS``, ``HITS_WRITTEN`` and ``TRIGGERS``. In the
@@ -813,8 +827,9 @@ memory address or one port in the same cycle or the same step.
    * - template write in STOP
      - completed by the still-running group
    * - template write in CLAMP, RELEASE or UNCLAMP
-     - waits for the clamps. CLAMP moves on to ISOLATE and cancels it, and
-       UNCLAMP completes it
+     - waits for the clamps. CLAMP moves on to ISOLATE and cancels it,
+       and whether the word reached the memory is free. UNCLAMP completes
+       it
    * - template write in BIST mode
      - stored in the registers, and no template is written
    * - channel register write in any power state
@@ -834,7 +849,10 @@ memory address or one port in the same cycle or the same step.
        reset
    * - core access under way when ``rst_core_n`` asserts
      - performed again after the release and acknowledged once. A read
-       returns the value before the reset or the reset value
+       returns the value before the reset or the reset value. An access
+       whose acknowledge was raised just before the reset may be
+       acknowledged during it, and a write then leaves the register at its
+       reset value or at the written value
    * - core access under way when ``rst_hk_n`` asserts
      - completed on the core side without an acknowledge, so a write may
        or may not have taken effect

@@ -41,10 +41,11 @@ for what is seen at the ports. The charge format follows "A Chip-Set for a
 High-Speed Low-Cost Floating-Point Unit" by Gosling, Zurawski and Edwards,
 sections 3.2 and 3.4.
 
-This specification describes release 1.2 of the block. Releases 1.1 and
+This specification describes release 2.0 of the block. Releases 1.1 and
 1.2 are engineering changes on the routed layouts of the release before
 them, and they are given in the sections Release 1.1 layout and Release
-1.2 layout.
+1.2 layout. Release 2.0 is a new layout of both levels (section Power
+recovery plan).
 
 Units
 -----
@@ -106,7 +107,8 @@ must close at 6.25 ns.
      - one write and one read a cycle
    * - top
      - ``trigger_matcher``
-     - trigger FIFO (8 deep), window search of the hit buffer
+     - trigger FIFO (8 deep, and 1 held by the search), window search of
+       the hit buffer
      -
      - one entry a cycle
    * - top

@@ -197,6 +197,11 @@ raises ``request``. The core side captures the held values in the first
 cycle in which the synchronized request is high, performs the access in
 ``cfg_regs`` and raises ``ack``. It lowers ``ack`` when the request falls.
 
+Edge n is the ``clk_hk`` edge at which the master first samples the event,
+counted from the edge that takes the request. ``reg_ack`` falls at the
+first edge that sees ``reg_req`` low. After ``rst_hk_n``, edge 0 is the
+second edge after its rise.
+
 .. list-table:: Handshake timing at 20 and 160 MHz, in ``clk_hk`` edges
    :header-rows: 1
 
@@ -222,9 +227,11 @@ and acknowledge. A write to
 a template write is pending and is acknowledged after it completes.
 
 A request to a clk_core register is not acknowledged while clk_core is in
-reset, and waits. The core side starts only from its reset state and a
-synchronized request, so an access in progress when ``rst_core_n``
-asserts is performed again after the release. A read interrupted in this
+reset, and waits, except one whose acknowledge was raised just before
+``rst_core_n`` asserted, which may be acknowledged during the reset. The
+core side starts only from its reset state and a synchronized request, so
+an access in progress when ``rst_core_n`` asserts is performed again after
+the release. A read interrupted in this
 way returns the register's value before the reset or its reset value. If
 ``rst_hk_n`` withdraws a request while the core side is still working on
 it, the core side finishes the access, raises no acknowledge and takes the
@@ -343,11 +350,10 @@ three ``clk_core`` cycles after it rises, so at least 4 ``clk_hk`` cycles
 (200 ns) after the clamps released. The channel enables follow one
 ``clk_core`` cycle later.
 
-Power-down follows a write of 0. The up flag falls on the second
-``clk_hk`` edge after the edge that took the write, one edge after
-``reg_ack`` rises. Counted from the fall of the up flag, the clamps
-engage after 4 cycles, the group reset is asserted after 5 and
-``pwr_sw_en`` falls after 6. clk_core sees the flag fall within three
+Power-down follows a write of 0. The up flag falls at the first ``clk_hk``
+edge after the edge that took the write. Counted from the fall of the up
+flag, the clamps engage after 4 cycles, the group reset is asserted after
+5 and ``pwr_sw_en`` falls after 6. clk_core sees the flag fall within three
 ``clk_core`` cycles (19 ns), which is at least 181 ns before the clamps
 engage, and the channel enables fall in the next cycle. While a group's
 synchronized flag is low, hit merge writes none of its records into the
@@ -542,7 +548,10 @@ Where requests meet
    * - core register access started during ``rst_core_n``
      - waits, and is acknowledged after the release with post-reset values
    * - core access in progress when ``rst_core_n`` asserts
-     - performed again after the release, and acknowledged once
+     - performed again after the release, and acknowledged once. An access
+       whose acknowledge was raised just before the reset may be
+       acknowledged during it, and a write then leaves the register at its
+       reset value or at the written value
    * - core access in progress when ``rst_hk_n`` asserts
      - the core side completes it without an acknowledge. A write may or
        may not have taken effect
@@ -559,7 +568,8 @@ Where requests meet
      - completed by the still-running group
    * - template write in CLAMP, RELEASE or UNCLAMP
      - waits for the clamps (CLAMP then moves on to ISOLATE and cancels it,
-       UNCLAMP completes it)
+       and whether the word reached the memory is free, UNCLAMP completes
+       it)
    * - channel register write in any power state
      - stored, and the enable reaches the strip only while the groups are up
    * - template write in BIST mode

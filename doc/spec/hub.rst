@@ -26,7 +26,7 @@ the synchronized core reset. Link word formats and registers are given in
      - two ``sram_2p_256x32``, 8 times, 4 epochs
    * - ``trigger_matcher``
      - trigger FIFO, window search, frame items
-     - 8 triggers, 16 snapshots, 4 items
+     - 8 triggers and 1 held by the search, 16 snapshots, 4 items
    * - ``raw_collect``
      - raw requests to the groups, block assembly
      - 16 raw words, 2 block headers
@@ -60,6 +60,11 @@ time, and a record whose time lies in the future has a large age and is
 dropped. A record waits at most 7 cycles in its queue, so the merge uses
 at most 11 of the 40 cycles that the group leaves of ``HIT_LATENCY``
 (section Channel group, Hit merge).
+
+At the sustained rate of one record per three cycles the merge loses
+nothing when the records arrive evenly. At random arrival times with that
+mean a group's two-entry queue can fill, and about one record in 20,000 is
+dropped, counted in ``LOST_HITS`` and flags its frame.
 
 .. list-table:: Drops
    :header-rows: 1
@@ -201,7 +206,10 @@ accepted when CTRL.run is high and the trigger FIFO has room, and is
 numbered by the count of accepted triggers modulo 256. Otherwise it is
 dropped, counted in DROPPED_TRIGGERS and in the dropped field of the next
 trailer sent on the link. The FIFO holds 8 triggers and is read by both the
-search and raw collection. An entry is free once both have taken it.
+search and raw collection. An entry is free once both have taken it. The
+search takes the head trigger as soon as the previous search has ended and
+holds it until it is due, so up to 9 accepted triggers wait for their
+search: 8 in the FIFO and the one the search holds.
 
 The window of trigger T is [T - pre, T + post) modulo 2^16, and a hit
 matches when (t - (T - pre)) mod 2^16 < pre + post. With pre + post above
@@ -290,7 +298,9 @@ The block starts at S = T - raw_pre and holds W words.
 
 A group writes the sample of time t into its ring buffer at the end of
 cycle t + 2 (section Channel group, Ring buffers). Raw collection decides
-the first request when now - S reaches W. The request is registered in the
+the first request when now - S reaches W. A window that starts after raw
+collection takes the trigger is either waited for and whole, or requested
+at once and cut; which one is free. The request is registered in the
 hub and once more on its way to the group, so it stands on the group's
 ports in cycle S + W + 2, the first cycle in which the whole window is in
 the ring buffer. When the trigger arrives later, the request goes out in
@@ -375,8 +385,10 @@ every raw block (the header of an empty block).
 
 The trailer carries the number of records of the frame, the incomplete
 flag and the count of triggers dropped since the previous trailer was
-sent, which stops at 255. ``ro_ready`` only enables the output and skid
-flops, because it arrives with 3.4 ns of the cycle left. The framer takes a
+sent, which stops at 255. The count is taken when the framer takes the
+trailer from the item queue, and a later drop goes into the next trailer.
+``ro_ready`` only enables the output and skid flops, because it arrives
+with 3.4 ns of the cycle left. The framer takes a
 new word only while the skid register is empty, so the link runs at one
 word a cycle without a gap after ``ro_ready`` returns.
 
@@ -403,7 +415,7 @@ Latencies
      - 5
    * - raw request
      - block header on ``ro_data``, idle link
-     - W + 6
+     - W + 7
    * - drop or removal
      - loss mark
      - 7 (merge), 5 (buffer)
