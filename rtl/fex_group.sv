@@ -48,6 +48,8 @@ module fex_group
   logic [TIME_BITS-1:0] sample_time;
   strip_cfg_t [STRIPS-1:0] cfg;
 
+  logic bist_mode;
+
   logic tpl_req_q;
   logic [1:0] tpl_strip_q;
   logic [5:0] tpl_addr_q;
@@ -93,6 +95,17 @@ module fex_group
   end
 
   assign cfg = cfg_strip;
+
+  // BIST mode, registered at the pin like the other broadcast inputs. This
+  // one flop selects the BIST port of every macro and tells each functional
+  // reader that its memory is taken.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_mode <= 1'b0;
+    end else begin
+      bist_mode <= bist_en;
+    end
+  end
 
   // template writes
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -140,7 +153,7 @@ module fex_group
       .raw_sample(raw_sample[s]),
       .raw_flags(raw_flags[s]),
       .raw_time(raw_time[s]),
-      .bist_en(bist_en),
+      .bist_en(bist_mode),
       .bist_enable(tpl_bist_enable[s]),
       .bist_write(tpl_bist_write[s]),
       .bist_addr(tpl_bist_addr[s]),
@@ -170,7 +183,7 @@ module fex_group
       .read_enable(ring_read_enable[r]),
       .read_addr(ring_read_addr),
       .read_word(ring_word[r]),
-      .bist_en(bist_en),
+      .bist_en(bist_mode),
       .bist_port(ring_bist_port[r]),
       .bist_enable(ring_bist_enable[r]),
       .bist_write(ring_bist_write[r]),
@@ -183,7 +196,7 @@ module fex_group
   group_raw_port u_raw_port (
     .clk(clk_core),
     .rst_n(rst_n),
-    .bist_en(bist_en),
+    .bist_en(bist_mode),
     .test_mode(test_mode),
     .write_time(raw_time[0]),
     .req_valid(raw_req_valid),
@@ -214,7 +227,7 @@ module fex_group
   group_bist u_bist (
     .clk(clk_core),
     .rst_n(rst_n),
-    .bist_en(bist_en),
+    .bist_en(bist_mode),
     .bist_geom(bist_geom),
     .bist_port(bist_port),
     .bist_op(bist_op),

@@ -72,7 +72,9 @@ module group_raw_port
 
   // age check of the word at the macro
   assign age = newest_time - word_time;
-  assign good = !failed && age[15:8] == '0 && age[7:0] < run_count;
+  // The macro ignores a functional read while bist_en is high and keeps its
+  // previous word, so the word fails in that cycle.
+  assign good = !bist_en && !failed && age[15:8] == '0 && age[7:0] < run_count;
 
   assign read_addr = word_time[7:0];
   for (genvar r = 0; r < RINGS; r++) begin : g_enable

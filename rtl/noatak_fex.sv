@@ -46,6 +46,8 @@ module noatak_fex
   logic clamp_n;
   logic groups_up;
   logic group_reset_sync;
+  logic clamps_released;
+  logic clamps_released_sync;
 
   logic power_ctrl_write;
   logic power_ramp_write;
@@ -141,6 +143,7 @@ module noatak_fex
 
   // group inputs from the top's flops
   logic [GROUPS-1:0] group_tpl_req;
+  logic group_bist_en;
   logic group_bist_geom;
   logic group_bist_port;
   logic [1:0] group_bist_op;
@@ -203,6 +206,13 @@ module noatak_fex
     .q(group_reset_sync)
   );
 
+  sync_2ff u_clamp_sync (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .d(clamps_released),
+    .q(clamps_released_sync)
+  );
+
   // housekeeping
   reg_port u_reg_port (
     .clk_hk(clk_hk),
@@ -242,6 +252,7 @@ module noatak_fex
     .status(power_status),
     .pwr_sw_en(pwr_sw_en),
     .clamp_n(clamp_n),
+    .clamps_released(clamps_released),
     .group_reset(group_reset),
     .group_up(group_up)
   );
@@ -346,7 +357,6 @@ module noatak_fex
     .tail_count(tail_count),
     .loss_valid(buffer_loss_valid),
     .loss_time(buffer_loss_time),
-    .bist_en(test_mbist),
     .bist_port(bist_port),
     .bist_enable(top_bist_enable),
     .bist_write(top_bist_write),
@@ -434,10 +444,11 @@ module noatak_fex
     .ro_ready(ro_ready)
   );
 
-  // The BIST operation is registered once more on its way from the west end,
-  // and this one stage drives all four groups.
+  // BIST mode and the BIST operation are registered once more on their way
+  // from the west end, and this one stage drives all four groups.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      group_bist_en <= 1'b0;
       group_bist_geom <= 1'b0;
       group_bist_port <= 1'b0;
       group_bist_op <= BIST_IDLE;
@@ -445,6 +456,7 @@ module noatak_fex
       group_bist_data <= 1'b0;
       group_bist_clear <= 1'b0;
     end else begin
+      group_bist_en <= bist_mode;
       group_bist_geom <= bist_geom;
       group_bist_port <= bist_port;
       group_bist_op <= bist_op;
@@ -495,7 +507,7 @@ module noatak_fex
     .hit_valid(group_hit_valid[0]),
     .hit_data(group_hit_data[0*GROUP_HIT_BITS +: GROUP_HIT_BITS]),
     .hit_lost(group_hit_lost[0]),
-    .bist_en(test_mbist),
+    .bist_en(group_bist_en),
     .bist_geom(group_bist_geom),
     .bist_port(group_bist_port),
     .bist_op(group_bist_op),
@@ -532,7 +544,7 @@ module noatak_fex
     .hit_valid(group_hit_valid[1]),
     .hit_data(group_hit_data[1*GROUP_HIT_BITS +: GROUP_HIT_BITS]),
     .hit_lost(group_hit_lost[1]),
-    .bist_en(test_mbist),
+    .bist_en(group_bist_en),
     .bist_geom(group_bist_geom),
     .bist_port(group_bist_port),
     .bist_op(group_bist_op),
@@ -569,7 +581,7 @@ module noatak_fex
     .hit_valid(group_hit_valid[2]),
     .hit_data(group_hit_data[2*GROUP_HIT_BITS +: GROUP_HIT_BITS]),
     .hit_lost(group_hit_lost[2]),
-    .bist_en(test_mbist),
+    .bist_en(group_bist_en),
     .bist_geom(group_bist_geom),
     .bist_port(group_bist_port),
     .bist_op(group_bist_op),
@@ -606,7 +618,7 @@ module noatak_fex
     .hit_valid(group_hit_valid[3]),
     .hit_data(group_hit_data[3*GROUP_HIT_BITS +: GROUP_HIT_BITS]),
     .hit_lost(group_hit_lost[3]),
-    .bist_en(test_mbist),
+    .bist_en(group_bist_en),
     .bist_geom(group_bist_geom),
     .bist_port(group_bist_port),
     .bist_op(group_bist_op),
@@ -648,12 +660,13 @@ module noatak_fex
     // the group's input budget leaves no room for the wire from the
     // configuration registers. Template strip, address and data come straight
     // from the template registers, which hold still while a request is
-    // pending.
+    // pending. The request is held back while the clamps are engaged, since
+    // the clamp would swallow the group's one-cycle acknowledge.
     always_ff @(posedge clk_core or negedge core_rst_n) begin
       if (!core_rst_n) begin
         tpl_req_reg <= 1'b0;
       end else begin
-        tpl_req_reg <= tpl_req[group];
+        tpl_req_reg <= tpl_req[group] && clamps_released_sync;
       end
     end
 

@@ -12,6 +12,7 @@ module power_seq (
 
   output logic pwr_sw_en,
   output logic clamp_n,
+  output logic clamps_released,
   output logic group_reset,
   output logic group_up
 );
@@ -112,6 +113,7 @@ module power_seq (
   // scan shift must not reach the supply or the group reset
   assign pwr_sw_en = switch_on | test_mode;
   assign clamp_n = !clamped | test_mode;
+  assign clamps_released = !clamped;
   assign group_reset = reset_request & !test_mode;
 
   assign status = {reset_request, clamped, switch_on, state};

@@ -244,7 +244,9 @@ module pulse_splitter
     end
   end
 
-  // read data straight into flops at the macro pins
+  // Read data straight into flops at the macro pins. The macro takes its read
+  // at the edge that loads fetch_valid, and ignores it while bist_en is high,
+  // so such a read is dropped.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
@@ -265,7 +267,7 @@ module pulse_splitter
       request_slot <= read_slot;
       request_word <= read_word;
       request_base <= read_base;
-      fetch_valid <= request_valid;
+      fetch_valid <= request_valid && !bist_en;
       fetch_slot <= request_slot;
       fetch_word <= request_word;
       fetch_base <= request_base;

@@ -18,6 +18,7 @@ module bist_standin
   logic [1:0] op_q;
   logic [7:0] addr_q;
   logic data_q;
+  logic bist_mode;
   logic clear_q;
   logic read_delayed;
   logic read_compare;
@@ -31,6 +32,7 @@ module bist_standin
 
   // inputs are registered at the group boundary
   always_ff @(posedge clk) begin
+    bist_mode <= bist_en;
     geom_q <= bist_geom;
     port_q <= bist_port;
     op_q <= bist_op;
@@ -47,7 +49,7 @@ module bist_standin
       .addr(6'd0),
       .wdata(64'd0),
       .rdata(rdata[strip]),
-      .bist_en(bist_en),
+      .bist_en(bist_mode),
       .bist_enable((op_q != BIST_IDLE) && !geom_q),
       .bist_write(op_q == BIST_WRITE),
       .bist_addr(addr_q[5:0]),
@@ -66,7 +68,7 @@ module bist_standin
       .read_enable(1'b0),
       .read_addr(8'd0),
       .rdata(unused_rdata),
-      .bist_en(bist_en),
+      .bist_en(bist_mode),
       .bist_port(port_q),
       .bist_enable((op_q != BIST_IDLE) && geom_q),
       .bist_write(op_q == BIST_WRITE),

@@ -80,6 +80,8 @@ module tb_control;
   logic trigger_accepted = 1'b0;
 
   logic bist_mode;
+  logic clamps_released;
+  logic clamps_released_sync;
   logic bist_geom;
   logic bist_port;
   logic [1:0] bist_op;
@@ -119,6 +121,7 @@ module tb_control;
   reset_sync u_group_reset (.clk(clk_core), .rst_in_n(rst_core_n & !group_reset), .test_mode(test_mode), .rst_out_n(group_rst_n));
   sync_2ff u_up_sync (.clk(clk_core), .rst_n(core_rst_n), .d(group_up), .q(groups_up));
   sync_2ff u_group_reset_sync (.clk(clk_core), .rst_n(core_rst_n), .d(group_reset), .q(group_reset_sync));
+  sync_2ff u_clamp_sync (.clk(clk_core), .rst_n(core_rst_n), .d(clamps_released), .q(clamps_released_sync));
 
   reg_port u_reg_port (
     .clk_hk(clk_hk),
@@ -158,6 +161,7 @@ module tb_control;
     .status(power_status),
     .pwr_sw_en(pwr_sw_en),
     .clamp_n(clamp_n),
+    .clamps_released(clamps_released),
     .group_reset(group_reset),
     .group_up(group_up)
   );
@@ -247,7 +251,7 @@ module tb_control;
       .read_enable(1'b0),
       .read_addr(8'd0),
       .rdata(unused_rdata),
-      .bist_en(test_mbist),
+      .bist_en(bist_mode),
       .bist_port(bist_port_q),
       .bist_enable(bist_enable_q),
       .bist_write(bist_write_q),
@@ -278,6 +282,7 @@ module tb_control;
     int count;
     logic answered;
     logic tpl_req_reg;
+    logic bist_en_reg;
     logic bist_geom_reg;
     logic bist_port_reg;
     logic [1:0] bist_op_reg;
@@ -289,6 +294,7 @@ module tb_control;
     always_ff @(posedge clk_core or negedge core_rst_n) begin
       if (!core_rst_n) begin
         tpl_req_reg <= 1'b0;
+        bist_en_reg <= 1'b0;
         bist_geom_reg <= 1'b0;
         bist_port_reg <= 1'b0;
         bist_op_reg <= BIST_IDLE;
@@ -296,7 +302,8 @@ module tb_control;
         bist_data_reg <= 1'b0;
         bist_clear_reg <= 1'b0;
       end else begin
-        tpl_req_reg <= tpl_req[group];
+        tpl_req_reg <= tpl_req[group] && clamps_released_sync;
+        bist_en_reg <= bist_mode;
         bist_geom_reg <= bist_geom;
         bist_port_reg <= bist_port;
         bist_op_reg <= bist_op;
@@ -308,7 +315,7 @@ module tb_control;
 
     bist_standin u_bist (
       .clk(clk_core),
-      .bist_en(test_mbist),
+      .bist_en(bist_en_reg),
       .bist_geom(bist_geom_reg),
       .bist_port(bist_port_reg),
       .bist_op(bist_op_reg),

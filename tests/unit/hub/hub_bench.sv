@@ -146,7 +146,6 @@ module hub_bench;
     .tail_count(tail_count),
     .loss_valid(loss_valid),
     .loss_time(loss_time),
-    .bist_en(1'b0),
     .bist_port(1'b0),
     .bist_enable(1'b0),
     .bist_write(1'b0),
