@@ -30,16 +30,18 @@ set_timing_derate -late 1.05
 # mode case analysis
 switch $sdc_mode {
   func {
-    # functional operation, every test input low
-    set_case_analysis 0 [get_ports {test_mode test_scan_en bist_en}]
+    # Functional operation with scan off. bist_en stays free, because BIST
+    # mode is entered and left while the clock runs.
+    set_case_analysis 0 [get_ports {test_mode test_scan_en}]
   }
   shift {
     # scan shift with the clock gates open
     set_case_analysis 1 [get_ports {test_mode test_scan_en}]
   }
   bist {
-    # bist_en follows test_mbist at the top through logic only
+    # a BIST run, on the functional clock with scan off
     set_case_analysis 1 [get_ports bist_en]
+    set_case_analysis 0 [get_ports {test_mode test_scan_en}]
   }
 }
 
@@ -64,7 +66,7 @@ set_input_delay {*}$core_clock -min 0.0 [get_ports adc_data*]
 # for outputs. The top's flop, wires and clamp take 60% of the period
 # (3.75 ns at 6.25 ns), so the group keeps 40% on its own side.
 set outside [expr {0.6 * $core_period}]
-set top_inputs [get_ports {ts_time* cfg_strip* tpl_req tpl_strip* tpl_addr* tpl_data* raw_req_valid raw_req_ring raw_req_time* raw_req_len* bist_geom bist_port bist_op* bist_addr* bist_data bist_clear test_scan_in*}]
+set top_inputs [get_ports {ts_time* cfg_strip* tpl_req tpl_strip* tpl_addr* tpl_data* raw_req_valid raw_req_ring raw_req_time* raw_req_len* bist_en bist_geom bist_port bist_op* bist_addr* bist_data bist_clear test_scan_in*}]
 set top_outputs [all_outputs]
 set_input_delay {*}$core_clock -max $outside $top_inputs
 set_input_delay {*}$core_clock -min 0.0 $top_inputs
@@ -80,10 +82,8 @@ set_input_delay {*}$core_clock -max $reset_outside [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
 
 # static ports
-# test_mode, test_scan_en and bist_en come from top-level pins that hold
-# still within a mode. They are bounded without clock latency and have no
-# hold check. bist_en keeps one period.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports bist_en]
+# test_mode and test_scan_en come from top-level pins that hold still within
+# a mode. They are bounded without clock latency and have no hold check.
 # The scan enable switches only while the clock runs at the shift period, and
 # test_mode only between modes with the clocks stopped, so both are bounded
 # to the shift period in every mode that leaves them free. A bound of one
@@ -92,4 +92,4 @@ set_max_delay -ignore_clock_latency $core_period -from [get_ports bist_en]
 set shift_period 40.0
 set_max_delay -ignore_clock_latency $shift_period -from [get_ports {test_mode test_scan_en}]
 # static inputs have no hold relation to clk_core
-set_false_path -hold -from [get_ports {test_mode test_scan_en bist_en}]
+set_false_path -hold -from [get_ports {test_mode test_scan_en}]

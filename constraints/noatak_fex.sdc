@@ -51,7 +51,7 @@ switch $sdc_mode {
     set_case_analysis 1 [get_ports {test_mode test_scan_en}]
   }
   bist {
-    # memory BIST drives every SRAM's BIST port through logic from this pin
+    # a BIST run, with test_mbist held high
     set_case_analysis 1 [get_ports test_mbist]
     # BIST runs on the functional clocks with scan off, so the reset
     # synchronizers, clamps and clock gates work as in func
@@ -165,9 +165,8 @@ set_max_delay -ignore_clock_latency $async_bound -from [get_ports {rst_core_n rs
 # reset release is resynchronized, so hold has no meaning here
 set_false_path -hold -from [get_ports {rst_core_n rst_hk_n}]
 
-# Test inputs are static while the tester runs a mode, and only settle
-# between modes. test_mbist is also read through a synchronizer and keeps one
-# clk_core period.
+# test_mbist changes while both clocks run, and only mbist_ctrl's
+# synchronizer reads it.
 set_max_delay -ignore_clock_latency $async_bound -from [get_ports test_mbist]
 # The scan enable switches only while the clocks run at the shift period, so
 # the layout flow, which leaves it free, bounds it to that period. Every
@@ -176,7 +175,7 @@ if {$sdc_mode eq "layout"} {
   set shift_period 40.0
   set_max_delay -ignore_clock_latency $shift_period -from [get_ports test_scan_en]
 }
-# static test inputs have no hold relation to either clock
+# test inputs have no hold relation to either clock
 set_false_path -hold -from [get_ports {test_mode test_scan_en test_mbist}]
 
 # The load switch reacts in microseconds, so the bound only keeps the path

@@ -40,11 +40,11 @@ boundary_session = spef=$$([ $(3) = slow ] && echo slow_1p08V_125C || echo fast_
   $(call layout_tool,flow/boundary_timing.tcl,$(basename $(5)).log)
 
 # $(1) pairs of view and flat tables, $(2) folder of the summary
-# In shift mode the top bounds rst_n and bist_en into the partitions with
+# In shift mode the top bounds rst_n into the partitions with
 # set_max_delay -ignore_clock_latency. A view's arcs count from its clock pin
 # through the partition's own clock tree (about 1.3 ns), which such a bound
-# leaves out, so these pins are judged by their slack in flat timing alone.
-BOUNDARY_FLAT_ONLY ?= shift:rst_n shift:bist_en
+# leaves out, so this pin is judged by its slack in flat timing alone.
+BOUNDARY_FLAT_ONLY ?= shift:rst_n
 boundary_compare = python3 scripts/boundary_compare.py $(foreach pair,$(1),--pair $(subst :, ,$(pair))) \
   $(foreach item,$(BOUNDARY_FLAT_ONLY),--flat-only $(item)) \
   --limit $(BOUNDARY_LIMIT) --worst $(BOUNDARY_WORST) --summary $(2)/summary.txt --table $(2)/pins.tsv

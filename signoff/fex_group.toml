@@ -28,10 +28,6 @@ driver = "sg13g2_buf_4"
 name = "test_scan_en"
 driver = "sg13g2_buf_4"
 
-[[timing.port]]
-name = "bist_en"
-driver = "sg13g2_buf_4"
-
 # The top's reset synchronizer for the group stands at the group's rst_n pin,
 # so the release reaches the pin a quarter of the period after the clock edge
 # and the group's reset tree keeps the rest.
@@ -73,8 +69,8 @@ reason = "the scan ports stand in the RTL with outputs tied low, and the chains 
 
 [[crossing]]
 scheme = "static"
-from = ["test_mode", "test_scan_en", "bist_en"]
-reason = "test inputs follow top-level pins that change only between test modes"
+from = ["test_mode", "test_scan_en"]
+reason = "test_mode and the scan enable follow top-level pins that hold still while the tester runs a mode"
 
 [[allow]]
 what = "unread_input"

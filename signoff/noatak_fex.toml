@@ -123,14 +123,14 @@ reason = "the scan ports stand in the RTL with outputs tied low, and the chains 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_hk_n"]
-modes = ["func", "standby"]
+modes = ["func", "standby", "bist"]
 reason = "each reset asserts at once and releases through reset_sync in its own domain; the power state takes the AND of both"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_hk_n"]
-modes = ["shift", "bist"]
-reason = "test_mode bypasses the reset synchronizers and the tester holds both resets still while it shifts or runs BIST"
+modes = ["shift"]
+reason = "in shift test_mode passes both resets straight to the flops, bypassing reset_sync, and the tester holds both resets high while it shifts and captures"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -170,14 +170,25 @@ to = ["boundary*.u_group_reset.*"]
 reason = "group reset asserts at once and releases through the group's reset_sync in clk_core"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_power_seq.clamped"]
+to = ["u_clamp_sync.*"]
+reason = "clamp state read as a level in clk_core, which holds a template request back until the clamps have released"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_power_seq.clamped"]
 reason = "the synchronized group-up flag falls before the clamps engage and rises after they release, so clk_core never uses a clamped word"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["test_mbist"]
+reason = "the BIST request changes with both clocks running and is read only by the synchronizer in mbist_ctrl, whose output is BIST mode for every memory and every reader of one"
+
+[[crossing]]
 scheme = "static"
-from = ["test_mode", "test_scan_en", "test_mbist"]
-reason = "test inputs change only between test modes, with both clocks stopped"
+from = ["test_mode", "test_scan_en"]
+reason = "test_mode changes only between test modes with both clocks stopped, and test_scan_en is held by each mode and switches between shift and capture at the shift period"
 
 # The kit's extra rules run on one core each and took most of a top-level
 # run; a release leaves them out at this size, as here.
