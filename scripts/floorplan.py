@@ -347,6 +347,18 @@ def plan_group(settings, netlist, lef):
         lines.append(f"add_partial_blockage {{{' '.join(f'{v:.3f}' for v in box)}}} {mouth_density:g}")
     plan["mouths"] = mouths
 
+    # The rows between the top memory and the north edge take the input
+    # registers of the pins above them and their hold buffers, and filled up
+    # there, so that no spare could stand within reach. The placer keeps them
+    # thinner.
+    if "PIN_BAND_DENSITY" in settings:
+        top = max(column, key=lambda place: place[3] + lef[place[1]].height)
+        low = top[3] + lef[top[1]].height + halo_y
+        box = (snap(top[2] - halo_x), snap(low), snap(core_urx - east_channel), snap(core_ury))
+        plan["pin_band"] = list(box)
+        lines.append(f"add_partial_blockage {{{' '.join(f'{v:.3f}' for v in box)}}} "
+                     f"{readers.setting_float(settings, 'PIN_BAND_DENSITY'):g}")
+
     # Wires between the channel and the north side pass the memories at their
     # east ends as well, so the column stands clear of the core's east edge and
     # the strip beside it is kept for routing.

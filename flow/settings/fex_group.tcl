@@ -20,6 +20,9 @@ set MIN_PIN_CHANNEL 40
 set MACRO_TEMPLATE RM_IHPSG13_1P_64x64_c2_bm_bist
 # depth west of the column and the share of it that cells may fill
 set MOUTH_BLOCKAGE {120 50}
+# share of the rows above the top memory that cells may fill, so that the
+# routed repair and the spares find room there
+set PIN_BAND_DENSITY 60
 # Each memory stands alone and faces the gap below it, which holds its
 # read-data logic against the pins and the units listed for it, from south to
 # north and separated by commas. Two templates facing one channel sent each
