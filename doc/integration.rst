@@ -834,8 +834,10 @@ It runs at the functional clock rates with ``test_mode`` low.
 
 #. Power the partitions up (section Power sequence). Pass flags are active
    high, so a partition that is off reads failing through its clamps.
-#. Raise ``test_mbist`` and hold it. It selects the BIST ports of every
-   SRAM through logic and starts the controller through a synchronizer.
+#. Raise ``test_mbist`` and hold it. A synchronizer in the block turns it
+   into BIST mode, which selects the BIST ports of every SRAM and starts the
+   controller. Triggers and the readout may go on. A frame whose search
+   meets BIST mode is flagged incomplete, and a raw block read then is cut.
 #. Wait for ``test_mbist_done``. It rises at the 5,784th ``clk_core`` edge
    (36.2 us), counting the edge that first samples ``test_mbist`` high, and
    ``test_mbist_fail`` is then low when every memory passed.

@@ -125,7 +125,7 @@ Top-level ports
    * - ``test_mbist``
      - in
      - 1
-     - static
+     - async
      - memory BIST mode
    * - ``test_scan_in``
      - in
@@ -247,8 +247,9 @@ Power and test ports
 power sequence, and the procedures of scan test and memory BIST, are given
 in "Noatak-FEX integration notes". ``test_mode`` holds ``pwr_sw_en`` high,
 opens every clock gate, makes the clamps transparent and passes the resets
-straight to the flops. ``test_mbist`` selects the BIST ports of every SRAM
-and starts the BIST controller. ``test_mbist_done`` rises when a run has
+straight to the flops. ``test_mbist`` is synchronized to ``clk_core``, and
+its synchronized level selects the BIST ports of every SRAM and starts the
+BIST controller. ``test_mbist_done`` rises when a run has
 finished, and ``test_mbist_fail`` is then high when a memory failed.
 
 ``test_mbist`` may rise again in any cycle after it was low for at least one
@@ -641,7 +642,8 @@ top. ``STRIPS`` = 2 and ``RINGS`` = 1.
    * - ``bist_en``
      - in
      - 1
-     - BIST mode, straight to the BIST enable of every SRAM
+     - BIST mode, registered at the pin and then to the BIST enable of
+       every SRAM
    * - ``bist_geom``, ``bist_port``, ``bist_op``, ``bist_addr``,
        ``bist_data``, ``bist_clear``
      - in
@@ -751,8 +753,8 @@ Partition timing
 
 A request or operation is taken in cycle n when it stands on the ports in
 cycle n and is registered at the edge that ends it. ``adc_data``,
-``ts_time``, the template inputs and every BIST input but ``bist_en`` are
-registered once at the pins, and ``cfg_strip`` goes to the strips
+``ts_time``, the template inputs and every BIST input are registered once
+at the pins, and ``cfg_strip`` goes to the strips
 unregistered.
 
 .. list-table::
@@ -909,10 +911,13 @@ memory address or one port in the same cycle or the same step.
    * - raw request during ``rst_n``
      - not taken, since ``raw_req_ready`` is low
    * - raw request while ``bist_en`` is high
-     - taken, and every word fails
+     - taken, and every word read from the cycle after ``bist_en`` rises
+       fails
    * - BIST operation and functional access of one memory
-     - the BIST port has the memory while ``bist_en`` is high. Ring buffer
-       writes are lost, and words written before BIST fail afterwards
+     - the BIST port has the memory from the cycle after ``bist_en`` rises
+       to the cycle after it falls. A raw word read then fails and a
+       template read is dropped. Ring buffer writes are lost, and words
+       written before BIST fail afterwards
    * - template write and template read of one strip
      - ordered by the strip, which serves the reads of its active
        templates first and issues the write in the first cycle without a

@@ -1215,7 +1215,7 @@ written reason in the constraint file.
    * - partition
      - ``func``
      - 6.25
-     - ``test_mode`` 0, ``test_scan_en`` 0, ``bist_en`` 0
+     - ``test_mode`` 0, ``test_scan_en`` 0
    * - partition
      - ``shift``
      - 40
@@ -1223,13 +1223,14 @@ written reason in the constraint file.
    * - partition
      - ``bist``
      - 6.25
-     - ``bist_en`` 1
+     - ``test_mode`` 0, ``test_scan_en`` 0, ``bist_en`` 1
 
 In ``standby`` the clamp enable is set by case analysis so that every
 clamp output is a constant 0, and the unpowered partitions are neither
-start nor end points. ``test_mbist`` reaches the SRAMs' BIST enables
-through logic only, so case analysis selects the functional or the BIST
-ports of every macro.
+start nor end points. ``test_mbist`` and ``bist_en`` reach the SRAMs' BIST
+enables through flops, so every mode times both the functional and the
+BIST ports of every macro. The partition's ``func`` mode leaves ``bist_en``
+free, because BIST mode is entered and left while the clock runs.
 
 Cell and area budget
 --------------------

@@ -54,15 +54,15 @@ which goes straight from the ports to the groups. The channel registers
 themselves drive ``cfg_strip``, so each group's bank is placed above its
 group. ``enable`` is the register bit ANDed with the synchronized group-up
 flag and registered, and ``template_valid`` is the ``TPL_VALID`` bit
-registered in the bank, one cycle behind it. ``tpl_req`` is registered
-once more above each group, and the BIST operation once more in a single
-stage that drives all four groups, because their sources are up to 4.5 mm
-away and the group's input budget leaves no time for that wire. The group
-pins therefore follow them by one cycle. ``tpl_strip``, ``tpl_addr`` and
-``tpl_data`` come straight from the template registers, which cannot change
-while a template write is pending, so they are steady at the group pins
-from the cycle before ``tpl_req`` rises there until it falls. Every group
-output passes its clamp and then a flop above the group.
+registered in the bank, one cycle behind it. ``tpl_req`` is registered once
+more above each group, and BIST mode and the BIST operation once more in a
+single stage that drives all four groups, because their sources are up to
+4.5 mm away and the group's input budget leaves no time for that wire. The
+group pins therefore follow them by one cycle. ``tpl_strip``, ``tpl_addr``
+and ``tpl_data`` come straight from the template registers, which cannot
+change while a template write is pending, so they are steady at the group
+pins from the cycle before ``tpl_req`` rises there until it falls. Every
+group output passes its clamp and then a flop above the group.
 
 Resets
 ------
@@ -161,6 +161,10 @@ Crossings
      - clamp gates, then flops on ``clk_core``
      - changes only while the synchronized group-up flag is low (see Power
        sequence)
+   * - clamp state
+     - ``power_seq``
+     - template requests above the groups
+     - one ``sync_2ff``
    * - ``rst_core_n``, ``rst_hk_n``
      - ports
      - every domain
@@ -171,9 +175,9 @@ Crossings
      - static in each mode
    * - ``test_mbist``
      - port
-     - SRAM BIST enables through logic, ``mbist_ctrl`` through a
-       ``sync_2ff``
-     - static in each mode
+     - BIST mode for ``mbist_ctrl``, ``cfg_regs``, the hit buffer and the
+       groups
+     - one ``sync_2ff``
 
 Every path between the two clocks starts or ends at one of these and is
 bounded to one ``clk_core`` period by the constraints.
@@ -256,7 +260,11 @@ it falls in the second cycle after the cycle in which ``tpl_ack`` is high
 at the group pin. ``STATUS`` bit 1 is set while any ``tpl_req`` is high. A
 pending template write is cancelled, and none is started, while the
 synchronized group reset request is high or while BIST mode is active,
-because the group then cannot answer.
+because the group then cannot answer. The flop above each group passes
+``tpl_req`` on only while the synchronized clamp state shows the clamps
+released, because an engaged clamp would swallow the group's one-cycle
+``tpl_ack``. A template write performed in RELEASE therefore waits and is
+completed once the clamps release in UNCLAMP.
 
 The counters saturate at 0xFFFFFFFF. ``LOST_HITS`` adds the hit merge's
 count of hits lost in the cycle, the others add one for each pulse of
@@ -392,9 +400,15 @@ after synthesis, and their outputs are tied low in the RTL.
 Memory BIST
 -----------
 
-``test_mbist`` drives the BIST enable of every SRAM through logic only, in
-the groups and in the hit buffer. Its synchronized level is BIST mode for
-``mbist_ctrl``, ``cfg_regs`` and the hit buffer. On entry the controller
+``test_mbist`` is read only by a ``sync_2ff`` on ``clk_core``, whose output
+is BIST mode. BIST mode selects the BIST ports of the hit buffer's
+memories in the same cycle in which it stops their functional reads and
+drops the reads in flight. It is registered once more above the groups and
+once at each group's ``bist_en`` pin, and that flop selects the BIST ports
+of the group's memories and fails the functional reads that meet them
+(section Channel group, BIST). No functional read is therefore taken as
+valid in a cycle in which its memory belongs to the BIST port. On entry the
+controller
 holds every pass flag at 1 with ``bist_clear`` for 4 cycles and then runs
 March C- on all memories of one geometry at once.
 

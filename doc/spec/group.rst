@@ -112,14 +112,15 @@ keeps two registers for this:
 
 * w, the time of the newest word in the ring buffers, which is the word
   written at the clock edge before the read;
-* the run count c. It is cleared by reset, while ``bist_en`` is high and in
+* the run count c. It is cleared by reset, while BIST mode is set and in
   every cycle in which ``raw_time`` of strip 0 is not w + 1. Otherwise it
   grows by one a cycle and stops at 254.
 
-The word of time t is taken when (w - t) mod 2^16 < c at the cycle of its
-read. A word that fails is not read from the macro and is returned with
-``raw_word_ok`` low and data 0. Once a word has failed, every later word of
-the same request fails too. The check catches the cases below.
+The word of time t is taken when BIST mode is clear and (w - t) mod 2^16 < c
+at the cycle of its read. A word that fails is not read from the macro and
+is returned with ``raw_word_ok`` low and data 0. Once a word has failed,
+every later word of the same request fails too. The check catches the cases
+below.
 
 .. list-table::
    :header-rows: 1
@@ -235,11 +236,17 @@ follow a cycle with ``tpl_req`` low.
 BIST
 ----
 
-``bist_en`` goes unregistered to the BIST enable of every macro, so
-that case analysis on the port selects the BIST or the functional paths.
-While it is high the macros take only their BIST ports. The other broadcast
-inputs (``bist_geom``, ``bist_port``, ``bist_op``, ``bist_addr``,
-``bist_data`` and ``bist_clear``) are registered once at the group's pins.
+``bist_en`` is registered once at the group's pin. That flop is the group's
+BIST mode. It drives the BIST enable of every macro, so BIST mode is set
+from the cycle after ``bist_en`` rises to the cycle after it falls, and
+while it is set the macros take only their BIST ports. A macro then ignores
+a functional read and keeps its last word, so each functional reader judges
+its read by the same flop: the raw port fails the word (section Word
+check), and a strip drops a template read whose macro edge meets it
+(section Strip, BIST). BIST mode also opens the strips' pulse clocks. The
+other broadcast inputs (``bist_geom``, ``bist_port``, ``bist_op``,
+``bist_addr``, ``bist_data`` and ``bist_clear``) are registered once at the
+group's pins as well.
 Every memory then takes the enable, port, write, address and background from
 flops of its own, which are placed at its BIST pins, because one flop cannot
 reach the pins of every macro in the column within a cycle. An operation is
@@ -307,10 +314,10 @@ Where requests meet
    * - raw request during reset
      - not taken: ``raw_req_ready`` is low in reset and high from the first
        cycle after it
-   * - raw request while ``bist_en`` is high
-     - taken, every word fails (c is 0)
+   * - raw request while BIST mode is set
+     - taken, every word fails
    * - BIST operation and functional access
-     - the BIST port has the macro while ``bist_en`` is high. Ring buffer
+     - the BIST port has the macro while BIST mode is set. Ring buffer
        writes are lost and the run count starts again after BIST.
    * - template write and template read
      - ordered by the strip (section Strip, Template read schedule)
@@ -339,7 +346,8 @@ The group relies on these properties of ``fex_strip``:
 
 * ``raw_time`` is the same in every strip and, once the strip's pipeline is
   full, advances by one every cycle;
-* ``bist_en`` and ``bist_*`` reach the template macro unregistered, and
+* its ``bist_en`` and ``bist_*`` inputs reach the template macro
+  unregistered, and
   ``bist_rdata`` comes from flops that take the macro's read data at the
   pins in every cycle of BIST mode, so a read placed on ``bist_*`` in a
   cycle is on ``bist_rdata`` two cycles later;

@@ -474,7 +474,10 @@ BIST
 ----
 
 ``bist_en`` and the other ``bist_*`` inputs go to the template memory's BIST
-port without a register. ``bist_rdata`` comes from the 64 read-data flops at
+port without a register. While ``bist_en`` is high the macro ignores a
+template read and keeps its last word, so a read whose macro edge meets
+``bist_en`` high is dropped from the read tags and none of its word is
+subtracted. ``bist_rdata`` comes from the 64 read-data flops at
 the macro pins, the same flops that take template words for the multiplier.
 They load in every cycle of BIST, because ``bist_en`` holds the pulse clock
 open. The macro's read data arrives 5.2 to 5.4 ns after its clock edge, so no
