@@ -3,9 +3,12 @@
 # the partition's own clock gates, with the two-state stand-in of the cell
 GROUP_GATE_SOURCES := rtl/clock_gate.sv tests/unit/strip/clock_gate_cell.sv
 
-GROUP_SIM_BUILD = poppy verilate --binary --timing -j 2 --timescale 1ns/1ps \
+# $(1) RTL folder, $(2) build folder
+group_sim_build = poppy verilate --binary --timing -j 2 --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module tb_group \
-  -Mdir $(GROUP_BUILD)/unit $(GROUP_UNIT_SOURCES) $(GROUP_GATE_SOURCES)
+  -Mdir $(2) $(patsubst rtl/%,$(1)/%,$(GROUP_UNIT_SOURCES) $(GROUP_GATE_SOURCES))
+
+GROUP_SIM_BUILD = $(call group_sim_build,rtl,$(GROUP_BUILD)/unit)
 
 GROUP_LINT = poppy verilate --lint-only -Wall -Wno-fatal -DFUNCTIONAL \
   --top-module fex_group -y rtl $(GROUP_RTL) rtl/fex_strip.sv $(GROUP_SRAM_MODELS) \

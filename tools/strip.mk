@@ -1,8 +1,11 @@
 # simulator and synthesis commands behind the fex_strip targets of mk/strip.mk
 
-STRIP_SIM_BUILD = poppy verilate --binary --timing --assert -j 2 --timescale 1ns/1ps \
+# $(1) RTL folder, $(2) build folder
+strip_sim_build = poppy verilate --binary --timing --assert -j 2 --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -DFUNCTIONAL --top-module tb_strip \
-  -Mdir $(STRIP_BUILD)/unit -o tb_strip $(STRIP_TWO_STATE_SOURCES)
+  -Mdir $(2) -o tb_strip $(patsubst rtl/%,$(1)/%,$(STRIP_TWO_STATE_SOURCES))
+
+STRIP_SIM_BUILD = $(call strip_sim_build,rtl,$(STRIP_BUILD)/unit)
 
 STRIP_FOURSTATE = poppy sim -f $(STRIP_BUILD)/fourstate.f --top tb_strip --seed $(STRIP_SEED)
 
