@@ -28,7 +28,7 @@ ci-doc:
 	python3 -m docutils --halt=warning doc/integration.rst /dev/null
 	python3 -m docutils --halt=warning README.rst /dev/null
 
-ci-units: unit-strip unit-group unit-hub unit-control unit-survivors unit-survivors-bad prove-survivors prove-survivors-bad \
+ci-units: unit-strip unit-group unit-hub unit-control unit-survivors unit-survivors-bad unit-faults-bad prove-survivors prove-survivors-bad \
   bench-extra bench-extra-bad bench-extra-simulator bench-extra-simulator-bad
 
 ci-function-group:

@@ -32,9 +32,10 @@ STRIP_TECH_LEF := $(STRIP_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 STRIP_BENCH := tests/unit/strip/tb_strip.sv
 STRIP_TWO_STATE_SOURCES := $(STRIP_RTL) tests/unit/strip/clock_gate_cell.sv $(STRIP_SRAM_MODELS) $(STRIP_BENCH)
 
-# every case plain, and again with template writes during the stream
+# every case plain, again with template writes during the stream, and again
+# with bist_en raised during template reads
 STRIP_CASES := $(sort $(basename $(notdir $(wildcard tests/cases/strip/*.vec))))
-STRIP_RUNS := $(foreach case,$(STRIP_CASES),$(case) $(case)+rewrite)
+STRIP_RUNS := $(foreach case,$(STRIP_CASES),$(case) $(case)+rewrite $(case)+bist)
 STRIP_SEED ?= 1
 
 TARGETS += model-strip unit-strip unit-strip-fourstate synth-strip
@@ -58,9 +59,9 @@ unit-strip: $(STRIP_BUILD)/unit/tb_strip
 	@test -n "$(STRIP_CASES)" || (echo "no strip vectors in tests/cases/strip"; exit 1)
 	@status=0; \
 	for run in $(STRIP_RUNS); do \
-	  case_name=$${run%+rewrite}; \
+	  case_name=$${run%+*}; \
 	  options=+vectors=tests/cases/strip/$$case_name.vec; \
-	  [ "$$run" = "$$case_name" ] || options="$$options +rewrite"; \
+	  [ "$$run" = "$$case_name" ] || options="$$options +$${run##*+}"; \
 	  log=$(STRIP_BUILD)/unit/$$run.log; \
 	  $(STRIP_BUILD)/unit/tb_strip $$options > $$log 2>&1; \
 	  code=$$?; \

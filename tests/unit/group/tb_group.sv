@@ -127,6 +127,8 @@ module tb_group;
   int reads = 0;
   bit read_before = 0;
   logic [7:0] read_addr_before = '0;
+  int bist_rise_cycle = -1;
+  int bist_fall_cycle = -1;
 
   function automatic logic [11:0] pattern(int s, int t);
     return 12'((t * 5 + s * 397) & 'h7ff);
@@ -148,6 +150,9 @@ module tb_group;
     if (read_before && read_addr_before == dut.raw_time[0][7:0]) collisions++;
     read_before = dut.ring_read_enable != '0;
     read_addr_before = dut.ring_read_addr;
+
+    if (cycle == bist_rise_cycle) bist_en = 1'b1;
+    if (cycle == bist_fall_cycle) bist_en = 1'b0;
 
     ts_time = ts_time + 1'b1;
     for (int s = 0; s < STRIPS; s++) begin
@@ -216,6 +221,14 @@ module tb_group;
       if (words[i].ok != want_ok) return 0;
       if (want_ok && words[i].data != raw_expected(ring, start + i)) return 0;
       if (!want_ok && words[i].data != '0) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit raw_block_shape(raw_seen_t words[$], int count);
+    if (words.size() != count) return 0;
+    foreach (words[i]) begin
+      if (words[i].cycle != words[0].cycle + i || words[i].last != (i == count - 1)) return 0;
     end
     return 1;
   endfunction
@@ -551,6 +564,81 @@ module tb_group;
     raw_case("raw after bist refill", LAST_RING, NEWEST + 50, 16, 1);
   endtask
 
+  // bist_en against a raw request taken in cycle n
+  localparam int RAW_BIST_AGE = NEWEST + 40;
+
+  function automatic bit bist_mode_in(int at);
+    return at > bist_rise_cycle && at <= bist_fall_cycle;
+  endfunction
+
+  // BIST mode follows the pin by a cycle and word i is read in n + 1 + i,
+  // so bist_en in n + offset fails every word from index offset on
+  task automatic raw_bist_case(int offset, bit pulse);
+    raw_seen_t words[$];
+    int latency;
+    int request;
+    int start;
+    int cut;
+    int expected_cut;
+    int wrong_data;
+    int ok_after_cut;
+    int ok_in_bist;
+    string pattern_seen;
+    string length_name;
+    bit good;
+
+    // the request waits four cycles, which leaves room for a rise before it
+    run(300);
+    request = cycle + 5;
+    start = int'(ts_time) + 5 - RAW_BIST_AGE;
+    bist_rise_cycle = request + offset;
+    bist_fall_cycle = pulse ? bist_rise_cycle + 1 : request + 24;
+    run(4);
+    raw_read(0, start, 16, words, latency);
+    while (cycle <= bist_fall_cycle) step();
+
+    cut = -1;
+    wrong_data = 0;
+    ok_after_cut = 0;
+    ok_in_bist = 0;
+    pattern_seen = "";
+    foreach (words[i]) begin
+      pattern_seen = {pattern_seen, words[i].ok ? "1" : "0"};
+      if (words[i].ok) begin
+        if (words[i].data != raw_expected(0, start + i)) wrong_data++;
+        if (cut >= 0) ok_after_cut++;
+        if (bist_mode_in(request + 1 + i)) ok_in_bist++;
+      end else begin
+        if (words[i].data != '0) wrong_data++;
+        if (cut < 0) cut = i;
+      end
+    end
+    if (cut < 0) cut = words.size();
+    expected_cut = offset < 0 ? 0 : offset > 16 ? 16 : offset;
+
+    good = raw_taken_cycle == request && latency == RAW_LATENCY && raw_block_shape(words, 16);
+    good &= wrong_data == 0 && ok_after_cut == 0 && ok_in_bist == 0 && cut == expected_cut;
+    if (pulse) length_name = "one cycle";
+    else length_name = "held";
+    check(good, $sformatf("raw bist_en in n%s%0d, %s", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset,
+                          length_name));
+    if (!good) begin
+      $display("  taken %0d cycles from n, latency %0d, ok %s, first failure at word %0d for %0d, %0d wrong words,",
+               raw_taken_cycle - request, latency, pattern_seen, cut, expected_cut, wrong_data,
+               " %0d ok after it, %0d ok in BIST mode", ok_after_cut, ok_in_bist);
+    end
+
+    bist_rise_cycle = -1;
+    bist_fall_cycle = -1;
+  endtask
+
+  task automatic test_raw_bist();
+    for (int offset = -3; offset <= 18; offset++) begin
+      raw_bist_case(offset, 0);
+      raw_bist_case(offset, 1);
+    end
+  endtask
+
   initial begin
     run(3);
     rst_n = 1'b1;
@@ -559,6 +647,7 @@ module tb_group;
     test_hits();
     test_templates();
     test_bist();
+    test_raw_bist();
     check(reads > 0 && collisions == 0, "ring read never meets a write");
     $display("unit-group: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "unit-group failed");

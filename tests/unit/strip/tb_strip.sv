@@ -55,6 +55,47 @@ module tb_strip;
     .bist_rdata(bist_rdata)
   );
 
+  // reference strip for the +bist run, with the same samples and templates and no BIST
+  logic reference_hit_valid;
+  strip_hit_t reference_hit;
+
+  fex_strip reference (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .sample(sample),
+    .sample_time(sample_time),
+    .cfg(cfg),
+    .tpl_req(tpl_req),
+    .tpl_addr(tpl_addr),
+    .tpl_data(tpl_data),
+    .tpl_ack(),
+    .hit_valid(reference_hit_valid),
+    .hit(reference_hit),
+    .raw_sample(),
+    .raw_flags(),
+    .raw_time(),
+    .bist_en(1'b0),
+    .bist_enable(1'b0),
+    .bist_write(1'b0),
+    .bist_addr(6'd0),
+    .bist_wdata(64'd0),
+    .bist_rdata()
+  );
+
+  // template macro pins of both strips
+  logic macro_read;
+  logic [5:0] macro_addr;
+  logic macro_bist;
+  logic reference_read;
+  logic [5:0] reference_addr;
+
+  assign macro_read = dut.u_splitter.u_memory.u_macro.A_MEN && !dut.u_splitter.u_memory.u_macro.A_WEN;
+  assign macro_addr = dut.u_splitter.u_memory.u_macro.A_ADDR;
+  assign macro_bist = dut.u_splitter.u_memory.u_macro.A_BIST_EN;
+  assign reference_read = reference.u_splitter.u_memory.u_macro.A_MEN && !reference.u_splitter.u_memory.u_macro.A_WEN;
+  assign reference_addr = reference.u_splitter.u_memory.u_macro.A_ADDR;
+
   // vectors
   logic [STRIP_CFG_BITS-1:0] config_word;
   int cycles;
@@ -70,7 +111,19 @@ module tb_strip;
   int hits_seen = 0;
   int write_wait_worst = 0;
   bit rewrite = 1'b0;
+  bit bist_reads = 1'b0;
   bit streaming = 1'b0;
+
+  // bist_en windows, cycles from the read of word 0 and their lengths
+  localparam int BIST_OFFSETS [16] = '{0, 1, 2, 3, 4, 6, 8, 11, 15, 20, 26, 33, 40, 46, 51, 55};
+  localparam int BIST_LENGTHS [5] = '{1, 2, 3, 5, 8};
+
+  int windows = 0;
+  int window_start = -1;
+  int window_end = -1;
+  int reads_dropped = 0;
+  logic read_dropped = 1'b0;
+  bit reference_zeroed = 1'b0;
 
   task automatic load(input string path);
     int fd;
@@ -160,6 +213,57 @@ module tb_strip;
     bist_en = 1'b0;
   endtask
 
+  // a read that met bist_en at the macro's last clock edge
+  always @(posedge clk) begin
+    read_dropped <= macro_read && macro_bist;
+  end
+
+  // One cycle of the +bist run, at the falling edge. A read that met bist_en
+  // must land nothing. The reference strip reads the same word at the same
+  // edge, and its macro output is held at zero taps until its read-data flops
+  // have taken it, so its records are those of a strip that subtracts none of
+  // the word.
+  task automatic bist_step(input int n);
+    if (reference_zeroed) begin
+      release reference.u_splitter.u_memory.u_macro.A_DOUT;
+      reference_zeroed = 1'b0;
+    end
+    if (read_dropped) begin
+      force reference.u_splitter.u_memory.u_macro.A_DOUT = '0;
+      reference_zeroed = 1'b1;
+      reads_dropped++;
+    end
+
+    if (hit_valid !== reference_hit_valid || (hit_valid && hit !== reference_hit)) begin
+      if (errors < 20) begin
+        $display("cycle %0d: hit %b %016h, reference %b %016h", n, hit_valid, hit, reference_hit_valid, reference_hit);
+      end
+      errors++;
+    end
+    if (hit_valid) begin
+      hits_seen++;
+    end
+
+    if (macro_read !== reference_read || (macro_read && macro_addr !== reference_addr)) begin
+      if (errors < 20) begin
+        $display("cycle %0d: template read %b at %02h, reference %b at %02h", n, macro_read, macro_addr, reference_read,
+                 reference_addr);
+      end
+      errors++;
+    end
+
+    // windows start at an offset from a read of word 0
+    if (window_start < 0 && macro_read && macro_addr[3:0] == 4'd0) begin
+      window_start = n + BIST_OFFSETS[windows % 16];
+      window_end = window_start + BIST_LENGTHS[windows % 5];
+      windows++;
+    end
+    bist_en = window_start >= 0 && n >= window_start && n < window_end;
+    if (window_start >= 0 && n + 1 >= window_end) begin
+      window_start = -1;
+    end
+  endtask
+
   // time runs on while the templates are written
   always @(negedge clk) begin
     if (!streaming) begin
@@ -190,6 +294,7 @@ module tb_strip;
       $finish;
     end
     rewrite = $test$plusargs("rewrite");
+    bist_reads = $test$plusargs("bist");
     test_mode = $test$plusargs("test_mode");
     load(path);
     cfg = config_word;
@@ -230,7 +335,9 @@ module tb_strip;
           errors++;
         end
       end
-      if (hit_valid) begin
+      if (bist_reads) begin
+        bist_step(n);
+      end else if (hit_valid) begin
         if (next_hit >= hit_count || hit_cycle[next_hit] != n || hit != hit_expected[next_hit]) begin
           if (errors < 20) begin
             $display("cycle %0d: hit %016h", n, hit);
@@ -251,10 +358,16 @@ module tb_strip;
       end
     end
     streaming = 1'b0;
+    bist_en = 1'b0;
 
-    $display("%0d cycles, %0d of %0d hits, %0d errors, worst template write wait %0d cycles", cycles, hits_seen,
-             hit_count, errors, write_wait_worst);
-    if (errors == 0 && next_hit == hit_count) begin
+    if (bist_reads) begin
+      $display("%0d cycles, %0d hits against the reference, %0d errors, bist_en in %0d windows, %0d template reads dropped",
+               cycles, hits_seen, errors, windows, reads_dropped);
+    end else begin
+      $display("%0d cycles, %0d of %0d hits, %0d errors, worst template write wait %0d cycles", cycles, hits_seen,
+               hit_count, errors, write_wait_worst);
+    end
+    if (errors == 0 && (bist_reads ? reads_dropped > 0 : next_hit == hit_count)) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
