@@ -405,4 +405,6 @@ lengths 0 and 20, the 4-cycle latency), that no read meets a write at its
 own or the next clock edge, the merge order, its delay bound, loss and
 ``hit_lost``, template writes to two strips, BIST passing, a stuck output
 bit and a flipped cell each failing exactly their own flag, and that no
-port takes or gives a transfer in reset.
+port takes or gives a transfer in reset. A raw request meets ``bist_en``
+raised at every offset from 3 cycles before its first read to after its
+last, and its block must be cut exactly at the first word read in BIST mode.

@@ -487,7 +487,9 @@ A read presented on the ``bist_*`` ports in cycle k is done at the clock edge
 that ends cycle k. Its word is on the macro's output in cycle k + 1 and on
 ``bist_rdata`` in cycle k + 2. The strip bench writes every word through the
 BIST port and reads them back in consecutive cycles, so a word that arrives a
-cycle early or late is seen.
+cycle early or late is seen. It also repeats every case with ``bist_en``
+raised during template reads, and its records must then equal those of a
+second strip in which each read that met ``bist_en`` lands nothing.
 
 Raw outputs
 -----------
