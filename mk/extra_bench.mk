@@ -3,9 +3,10 @@
 EXTRA_BENCH := tests/unit/top/noatak_fex_extra_tb.sv
 EXTRA_BUILD := build/extra-bench
 EXTRA_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-EXTRA_RUNS := hit_lost skid_reset hit_buffer
-EXTRA_MUTANTS := iso_clamp_hit_lost readout_framer_skid_reset readout_framer_skid_free hit_buffer_epoch_empty
-EXTRA_PATCHES := tests/unit/survivors/mutants
+EXTRA_RUNS := hit_lost skid_reset hit_buffer tpl_release bist_hits bist_raw
+# mutants that the locked testbench leaves alive, and faults of release 2.0
+EXTRA_PATCHES := $(addprefix tests/unit/survivors/mutants/,iso_clamp_hit_lost readout_framer_skid_reset \
+  readout_framer_skid_free hit_buffer_epoch_empty) $(addprefix tests/faults/,tpl_release_hang bist_hit_read bist_raw_word)
 
 # RTL file names in the order of the design description
 EXTRA_RTL = $(notdir $(shell python3 -c "import json; print(' '.join(json.load(open('designs/noatak_fex.json'))['files']))"))
@@ -62,10 +63,11 @@ bench-extra: extra-bench-tools
 # the bench's own. A run that crashes or times out is no catch.
 bench-extra-bad: extra-bench-tools
 	@status=0; \
-	for mutant in $(EXTRA_MUTANTS); do \
+	for stem in $(EXTRA_PATCHES); do \
+	  mutant=$$(basename $$stem); \
 	  build=$(EXTRA_BUILD)/$$mutant; \
 	  rm -rf $$build && mkdir -p $$build && cp -r rtl $$build/rtl; \
-	  if ! patch -s -p1 -d $$build < $(EXTRA_PATCHES)/$$mutant.patch; then \
+	  if ! patch -s -p1 -d $$build < $$stem.patch; then \
 	    printf '%-26s patch failed\n' $$mutant; status=1; continue; \
 	  fi; \
 	  if ! $(call extra_build,$$build/rtl,$$build/sim); then \

@@ -12,6 +12,10 @@ module noatak_fex_extra_tb;
   localparam logic [11:0] REG_CTRL = 12'h001;
   localparam logic [11:0] REG_STATUS = 12'h002;
   localparam logic [11:0] TRIG_WINDOW = 12'h003;
+  localparam logic [11:0] RAW_CONFIG = 12'h004;
+  localparam logic [11:0] TPL_ADDR = 12'h005;
+  localparam logic [11:0] TPL_DATA_LOW = 12'h006;
+  localparam logic [11:0] TPL_DATA_HIGH = 12'h007;
   localparam logic [11:0] TPL_VALID = 12'h008;
   localparam logic [11:0] LOST_HITS = 12'h009;
   localparam logic [11:0] HITS_WRITTEN = 12'h00B;
@@ -173,6 +177,18 @@ module noatak_fex_extra_tb;
   typedef enum {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_t;
   ready_mode_t ready_mode = READY_HIGH;
 
+  // spikes, or a count on every channel
+  typedef enum {ADC_SPIKES, ADC_COUNTING} adc_mode_t;
+  adc_mode_t adc_mode = ADC_SPIKES;
+
+  // each channel's sample rises by 7 a cycle, channels 512 apart
+  localparam int COUNT_STEP = 7;
+  localparam int COUNT_CHANNEL_STEP = 512;
+
+  function automatic logic [11:0] counting_sample(longint cycle, int channel);
+    return 12'(COUNT_STEP * cycle + COUNT_CHANNEL_STEP * channel);
+  endfunction
+
   function automatic logic spike_at(longint cycle, int channel);
     longint distance;
     distance = cycle - spike_first - channel * spike_stagger;
@@ -182,8 +198,12 @@ module noatak_fex_extra_tb;
 
   always @(posedge clk_core) begin
     for (int channel = 0; channel < CHANNELS; channel++)
-      adc_data[SAMPLE_BITS * channel +: SAMPLE_BITS] <=
-        spike_channels[channel] && spike_at(core_cycle + 1, channel) ? PEDESTAL + SPIKE : PEDESTAL;
+      case (adc_mode)
+        ADC_COUNTING: adc_data[SAMPLE_BITS * channel +: SAMPLE_BITS] <= counting_sample(core_cycle + 1, channel);
+        default:
+          adc_data[SAMPLE_BITS * channel +: SAMPLE_BITS] <=
+            spike_channels[channel] && spike_at(core_cycle + 1, channel) ? PEDESTAL + SPIKE : PEDESTAL;
+      endcase
 
     trig_valid <= manual_trigger;
     if (manual_trigger) begin
@@ -228,6 +248,7 @@ module noatak_fex_extra_tb;
     test_mbist = 1'b0;
     test_scan_in = '0;
     adc_data = {CHANNELS{PEDESTAL}};
+    adc_mode = ADC_SPIKES;
     spike_count = 0;
   endtask
 
@@ -250,10 +271,13 @@ module noatak_fex_extra_tb;
 
   logic ack_at_edge;
   logic [31:0] rdata_at_edge;
+  longint hk_edge = 0;
+  longint ack_edge = -1;
 
   always @(posedge clk_hk) begin
     ack_at_edge <= reg_ack;
     rdata_at_edge <= reg_rdata;
+    hk_edge <= hk_edge + 1;
   end
 
   task automatic master_edge();
@@ -261,8 +285,9 @@ module noatak_fex_extra_tb;
     #(MASTER_DELAY_NS);
   endtask
 
+  // a run that bounds the wait names the rule behind the bound in the failure
   task automatic reg_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata);
+                            output logic [31:0] rdata, input int limit = ACCESS_LIMIT, input string rule = "");
     int waited;
     #(MASTER_DELAY_NS);
     reg_req <= 1'b1;
@@ -274,8 +299,12 @@ module noatak_fex_extra_tb;
     do begin
       master_edge();
       waited++;
-    end while (ack_at_edge !== 1'b1 && waited < ACCESS_LIMIT);
-    if (ack_at_edge !== 1'b1)
+    end while (ack_at_edge !== 1'b1 && waited < limit);
+    ack_edge = ack_at_edge === 1'b1 ? hk_edge : -1;
+    if (ack_at_edge !== 1'b1 && rule != "")
+      fail($sformatf("%s: no reg_ack for %s of %h within %0d clk_hk edges", rule, write ? "write" : "read", addr,
+                     limit));
+    else if (ack_at_edge !== 1'b1)
       fail($sformatf("no reg_ack for %s of %h", write ? "write" : "read", addr));
     rdata = rdata_at_edge;
     reg_req <= 1'b0;
@@ -289,13 +318,15 @@ module noatak_fex_extra_tb;
       fail($sformatf("reg_ack stuck high after %h", addr));
   endtask
 
-  task automatic reg_write_word(input logic [11:0] addr, input logic [31:0] data);
+  task automatic reg_write_word(input logic [11:0] addr, input logic [31:0] data, input int limit = ACCESS_LIMIT,
+                                input string rule = "");
     logic [31:0] unused;
-    reg_access(1'b1, addr, data, unused);
+    reg_access(1'b1, addr, data, unused, limit, rule);
   endtask
 
-  task automatic reg_read_word(input logic [11:0] addr, output logic [31:0] data);
-    reg_access(1'b0, addr, '0, data);
+  task automatic reg_read_word(input logic [11:0] addr, output logic [31:0] data, input int limit = ACCESS_LIMIT,
+                               input string rule = "");
+    reg_access(1'b0, addr, '0, data, limit, rule);
     if ($isunknown(data))
       fail($sformatf("unknown read data from %h", addr));
   endtask
@@ -333,6 +364,15 @@ module noatak_fex_extra_tb;
   int frame_first [$];
   logic [63:0] frame_records [$];
 
+  // raw blocks, counted once closed
+  logic [7:0] block_number [$];
+  logic [2:0] block_ring [$];
+  logic block_cut [$];
+  logic [15:0] block_time [$];
+  int block_first [$];
+  logic [29:0] block_words [$];
+  int blocks_closed = 0;
+
   function automatic void clear_frames();
     frame_number.delete();
     frame_stamp.delete();
@@ -340,6 +380,21 @@ module noatak_fex_extra_tb;
     frame_count.delete();
     frame_first.delete();
     frame_records.delete();
+    block_number.delete();
+    block_ring.delete();
+    block_cut.delete();
+    block_time.delete();
+    block_first.delete();
+    block_words.delete();
+    blocks_closed = 0;
+  endfunction
+
+  function automatic int frame_records_sent(int frame);
+    return (frame + 1 < frame_first.size() ? frame_first[frame + 1] : frame_records.size()) - frame_first[frame];
+  endfunction
+
+  function automatic int block_words_sent(int block);
+    return (block + 1 < block_first.size() ? block_first[block + 1] : block_words.size()) - block_first[block];
   endfunction
 
   function automatic void take_word(logic [31:0] word, logic last);
@@ -383,6 +438,13 @@ module noatak_fex_extra_tb;
             if (block_open)
               fail($sformatf("raw header %h inside a raw block", word));
             block_open = !last;
+            block_number.push_back(word[27:20]);
+            block_ring.push_back(word[19:17]);
+            block_cut.push_back(word[16]);
+            block_time.push_back(word[15:0]);
+            block_first.push_back(block_words.size());
+            if (last)
+              blocks_closed++;
           end
           default: fail($sformatf("control word of unknown kind %h", word));
         endcase
@@ -406,6 +468,11 @@ module noatak_fex_extra_tb;
       default: begin
         if (!block_open)
           fail($sformatf("raw word %h outside a raw block", word));
+        else begin
+          block_words.push_back(word[29:0]);
+          if (last)
+            blocks_closed++;
+        end
         block_open = !last;
       end
     endcase
@@ -827,6 +894,296 @@ module noatak_fex_extra_tb;
       overwrite_burst(phase * 16);
   endtask
 
+  // Template writes across power-up. Edges count from the one that raises
+  // pwr_sw_en, which is also the edge at which the master sees reg_ack for
+  // the PWR_CTRL write, one after the edge that took it. With PWR_RAMP = 6
+  // RAMP starts at edge 0, RELEASE at 6, UNCLAMP at 10 and ON at 14, and a
+  // request raised after edge n is taken at edge n + 1.
+  localparam int TPL_RAMP = 6;
+  localparam int TPL_FIRST_EDGE = 3;
+  localparam int TPL_LAST_EDGE = 9;
+  localparam logic [31:0] TPL_WORD_ADDR = {22'd0, 2'd2, 1'b0, 1'b1, 6'd9};
+
+  // An access behind a pending template write is taken within 2 edges, waits
+  // at most the 4 edges of RELEASE and 3 more for the write at the group
+  // (tpl_ack 13 core cycles after the request there, and the stages on both
+  // sides of the clamp), and is acknowledged 4 edges after the wait, with one
+  // edge for the phase of the crossings.
+  localparam int TPL_ACK_EDGES = 14;
+
+  logic switch_seen = 1'b0;
+  longint switch_edge = -1;
+
+  always @(posedge clk_hk) begin
+    if (pwr_sw_en !== 1'b1)
+      switch_seen <= 1'b0;
+    else if (!switch_seen) begin
+      switch_seen <= 1'b1;
+      switch_edge <= hk_edge + 1;
+    end
+  end
+
+  function automatic int edge_from(longint start);
+    return ack_edge < 0 ? -1 : int'(ack_edge - start);
+  endfunction
+
+  task automatic template_write_at(input int request_edge);
+    logic [31:0] value;
+    longint start;
+    int data_edge;
+    int addr_edge;
+    string label;
+    label = $sformatf("TPL_DATA_HIGH raised at edge %0d", request_edge);
+
+    power_on_reset();
+    reg_write_word(PWR_RAMP, 32'(TPL_RAMP));
+    reg_write_word(TPL_ADDR, TPL_WORD_ADDR);
+    reg_write_word(TPL_DATA_LOW, 32'h0123_4567);
+    reg_write_word(PWR_CTRL, 32'd1);
+    start = ack_edge;
+    if (switch_edge != start + 1)
+      fail($sformatf("%s: pwr_sw_en first seen high %0d edges after reg_ack, expected 1", label,
+                     switch_edge - start));
+
+    while (hk_edge < start + request_edge)
+      master_edge();
+    reg_write_word(TPL_DATA_HIGH, 32'h89AB_CDEF, TPL_ACK_EDGES, {label, ", no template write pending"});
+    data_edge = edge_from(start);
+
+    reg_write_word(TPL_ADDR, TPL_WORD_ADDR, TPL_ACK_EDGES,
+                   {label, ", TPL_ADDR waits only until the template write completes, and UNCLAMP completes",
+                    " a template write that waited in RELEASE"});
+    addr_edge = edge_from(start);
+
+    reg_read_word(REG_STATUS, value, TPL_ACK_EDGES, {label, ", STATUS after the template write"});
+    if (ack_edge >= 0 && value[1] !== 1'b0)
+      fail($sformatf("%s: STATUS %h shows a template write pending after TPL_ADDR was acknowledged", label, value));
+    reg_write_word(PWR_CTRL, 32'd0, TPL_ACK_EDGES, {label, ", PWR_CTRL write after the template write"});
+    reg_read_word(PWR_CTRL, value, TPL_ACK_EDGES, {label, ", PWR_CTRL read after the template write"});
+    if (ack_edge >= 0 && value !== 32'd0)
+      fail($sformatf("%s: PWR_CTRL reads %h after a write of 0", label, value));
+    $display("%s: acknowledged at edge %0d, TPL_ADDR behind it at edge %0d", label, data_edge, addr_edge);
+  endtask
+
+  task automatic test_tpl_release();
+    for (int request_edge = TPL_FIRST_EDGE; request_edge <= TPL_LAST_EDGE; request_edge++)
+      template_write_at(request_edge);
+  endtask
+
+  // BIST mode entered while the first frame after a reset is searched or its
+  // raw blocks are read, with a core reset between repetitions
+  task automatic core_reset();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    release_core_reset();
+    wait_power_on();
+  endtask
+
+  task automatic trigger_in_cycle(input longint cycle, input logic [TIME_BITS-1:0] stamp);
+    while (core_cycle < cycle - 1)
+      @(negedge clk_core);
+    trigger_at(stamp);
+  endtask
+
+  // test_mbist changes between edges, as in clear_templates, and is first
+  // sampled high at the edge that ends the cycle. Changed at the edge itself,
+  // it reached the macros' BIST multiplexers one edge late in Verilator.
+  task automatic mbist_pulse(input longint first_cycle, input int cycles);
+    do
+      @(negedge clk_core);
+    while (core_cycle < first_cycle);
+    test_mbist = 1'b1;
+    repeat (cycles) @(negedge clk_core);
+    test_mbist = 1'b0;
+  endtask
+
+  function automatic longint cycle_of(logic [TIME_BITS-1:0] stamp);
+    return core_cycle - longint'(TIME_BITS'(now_time() - stamp));
+  endfunction
+
+  // The trigger comes 400 cycles after its time, so its search is due at
+  // once and its header leaves in a + 6. The spikes start 380 cycles before
+  // the trigger, 8 hits every 13 cycles, so the window holds their first 30
+  // cycles and the hit buffer is not yet full. The search is then still
+  // reading when BIST mode arrives.
+  localparam logic [8:0] SEARCH_PRE = 9'd200;
+  localparam logic [9:0] SEARCH_POST = 10'd50;
+  localparam int SEARCH_AGE = 400;
+  localparam int SEARCH_LEAD = 380;
+  localparam int SEARCH_SPACING = 13;
+  localparam int SEARCH_SPIKES = 40;
+  localparam int SEARCH_BIST_CYCLES = 40;
+  localparam int SEARCH_FIRST_RISE = 9;
+  localparam int SEARCH_LAST_RISE = 14;
+
+  // a flagged frame holds a subset of the window's hits
+  function automatic void check_search_frame(string label, logic [TIME_BITS-1:0] stamp);
+    logic [TIME_BITS-1:0] start;
+    logic [3:0] channel;
+    logic [TIME_BITS-1:0] hit_time;
+    int first;
+    int sent;
+
+    if (frame_number[0] != 8'd0 || frame_stamp[0] != stamp)
+      fail($sformatf("%s: first frame is trigger %0d of T %h", label, frame_number[0], frame_stamp[0]));
+    if (frame_incomplete[0] !== 1'b1)
+      fail($sformatf("%s: frame not flagged incomplete, but BIST mode met its search", label));
+
+    start = stamp - TIME_BITS'(SEARCH_PRE);
+    first = frame_first[0];
+    sent = frame_records_sent(0);
+    for (int i = first; i < first + sent; i++) begin
+      channel = frame_records[i][61:58];
+      hit_time = frame_records[i][57:42];
+      if (TIME_BITS'(hit_time - start) >= TIME_BITS'(SEARCH_PRE) + TIME_BITS'(SEARCH_POST))
+        fail($sformatf("%s: record %0d (channel %0d, time %h) lies outside the window", label, i - first, channel,
+                       hit_time));
+      else if (!spike_at(cycle_of(hit_time), channel))
+        fail($sformatf("%s: record %0d (channel %0d, time %h) is no spike of the ADC", label, i - first, channel,
+                       hit_time));
+      for (int j = first; j < i; j++)
+        if (frame_records[j] == frame_records[i])
+          fail($sformatf("%s: records %0d and %0d are one hit (channel %0d, time %h), but a flagged frame holds %s",
+                         label, j - first, i - first, channel, hit_time, "a subset of its window's hits"));
+    end
+    $display("%s: %0d records, incomplete %0b", label, sent, frame_incomplete[0]);
+  endfunction
+
+  task automatic bist_during_search(input int rise);
+    longint first;
+    longint trigger_cycle;
+    logic [TIME_BITS-1:0] stamp;
+    string label;
+
+    clear_frames();
+    setup_channels(2);
+    reg_write_word(TRIG_WINDOW, {6'd0, SEARCH_POST, 7'd0, SEARCH_PRE});
+    reg_write_word(RAW_CONFIG, 32'd0);
+    reg_write_word(REG_CTRL, 32'd1);
+    first = core_cycle + 8;
+    spikes(ALL_CHANNELS, first, SEARCH_SPIKES, SEARCH_SPACING, 1);
+
+    trigger_cycle = first + SEARCH_LEAD;
+    stamp = TIME_BITS'(trigger_cycle - ts_zero_cycle - SEARCH_AGE);
+    label = $sformatf("BIST from a + %0d, frame of T %h", rise, stamp);
+    trigger_in_cycle(trigger_cycle, stamp);
+    mbist_pulse(trigger_cycle + rise, SEARCH_BIST_CYCLES);
+    wait_frames(1, 2000, label);
+    if (frame_number.size() > 0)
+      check_search_frame(label, stamp);
+    spike_count = 0;
+  endtask
+
+  task automatic test_bist_hits();
+    power_on_reset();
+    power_up_groups();
+    clear_templates();
+    for (int rise = SEARCH_FIRST_RISE; rise <= SEARCH_LAST_RISE; rise++) begin
+      if (rise > SEARCH_FIRST_RISE)
+        core_reset();
+      bist_during_search(rise);
+    end
+  endtask
+
+  // The trigger comes 40 cycles after its time, so its window is written and
+  // ring buffer 0's request stands on group 0's ports in a + 5, reading word
+  // i in a + 6 + i. Those of ring buffers 1 to 3 follow 22 cycles apart.
+  localparam int RAW_AGE = 40;
+  localparam int RAW_WORDS = 16;
+  localparam logic [31:0] RAW_ALL = {12'd0, 4'hF, 3'd0, 5'(RAW_WORDS), 8'd0};
+  localparam int RAW_LEAD = 20;
+  localparam int RAW_BIST_CYCLES = 30;
+  localparam int RAW_FIRST_RISE = 6;
+  localparam int RAW_LAST_RISE = 22;
+
+  // every word holds the samples of time S + i, so no word follows a failed one
+  function automatic void check_raw_blocks(string label, logic [TIME_BITS-1:0] stamp, logic whole);
+    logic [TIME_BITS-1:0] word_time;
+    int ring;
+    int sent;
+    logic [11:0] even;
+    logic [11:0] odd;
+    logic [11:0] even_expected;
+    logic [11:0] odd_expected;
+    string summary;
+
+    summary = "";
+    foreach (block_ring[block]) begin
+      ring = int'(block_ring[block]);
+      sent = block_words_sent(block);
+      if (block_number[block] != 8'd0 || ring != block || block_time[block] != stamp)
+        fail($sformatf("%s: block %0d is trigger %0d, ring buffer %0d from %h", label, block, block_number[block],
+                       ring, block_time[block]));
+      if (sent > RAW_WORDS)
+        fail($sformatf("%s: ring buffer %0d sent %0d words, W is %0d", label, ring, sent, RAW_WORDS));
+      else if (sent < RAW_WORDS && !block_cut[block])
+        fail($sformatf("%s: ring buffer %0d sent %0d of %0d words without marking the block cut", label, ring, sent,
+                       RAW_WORDS));
+      else if (whole && (sent < RAW_WORDS || block_cut[block]))
+        fail($sformatf("%s: ring buffer %0d sent %0d of %0d words, cut %0b, though its request came in time", label,
+                       ring, sent, RAW_WORDS, block_cut[block]));
+
+      for (int i = 0; i < sent; i++) begin
+        word_time = stamp + TIME_BITS'(i);
+        even = block_words[block_first[block] + i][26:15];
+        odd = block_words[block_first[block] + i][11:0];
+        even_expected = counting_sample(cycle_of(word_time), 2 * ring);
+        odd_expected = counting_sample(cycle_of(word_time), 2 * ring + 1);
+        if (even !== even_expected || odd !== odd_expected)
+          fail($sformatf("%s: ring buffer %0d word %0d (time %h) holds %0d and %0d where the ADC drove %0d and %0d, %s",
+                         label, ring, i, word_time, even, odd, even_expected, odd_expected,
+                         "but a word is sent only with the samples of its own time"));
+      end
+      summary = {summary, $sformatf(" %0d", sent)};
+      if (block_cut[block])
+        summary = {summary, " cut"};
+    end
+    $display("%s: words sent%s", label, summary);
+  endfunction
+
+  // a rise of 0 leaves BIST mode out, and every block must then come whole
+  task automatic raw_read(input int rise);
+    longint trigger_cycle;
+    logic [TIME_BITS-1:0] stamp;
+    int waited;
+    string label;
+
+    clear_frames();
+    reg_write_word(TRIG_WINDOW, 32'd0);
+    reg_write_word(RAW_CONFIG, RAW_ALL);
+    reg_write_word(REG_CTRL, 32'd1);
+
+    trigger_cycle = core_cycle + RAW_LEAD;
+    stamp = TIME_BITS'(trigger_cycle - ts_zero_cycle - RAW_AGE);
+    if (rise > 0)
+      label = $sformatf("BIST from a + %0d, blocks from S %h", rise, stamp);
+    else
+      label = $sformatf("no BIST, blocks from S %h", stamp);
+    trigger_in_cycle(trigger_cycle, stamp);
+    if (rise > 0)
+      mbist_pulse(trigger_cycle + rise, RAW_BIST_CYCLES);
+
+    waited = 0;
+    while ((blocks_closed < RING_BUFFERS || frame_number.size() < 1) && waited < 400) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (blocks_closed < RING_BUFFERS)
+      fail($sformatf("%s: %0d of %0d raw blocks", label, blocks_closed, RING_BUFFERS));
+    check_raw_blocks(label, stamp, rise == 0);
+  endtask
+
+  task automatic test_bist_raw();
+    power_on_reset();
+    power_up_groups();
+    adc_mode = ADC_COUNTING;
+    raw_read(0);
+    for (int rise = RAW_FIRST_RISE; rise <= RAW_LAST_RISE; rise++) begin
+      core_reset();
+      raw_read(rise);
+    end
+  endtask
+
   // runs
   real watchdog_us = 400.0;
 
@@ -839,6 +1196,9 @@ module noatak_fex_extra_tb;
       "hit_lost": test_hit_lost();
       "skid_reset": test_skid_reset();
       "hit_buffer": test_hit_buffer();
+      "tpl_release": test_tpl_release();
+      "bist_hits": test_bist_hits();
+      "bist_raw": test_bist_raw();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
