@@ -32,10 +32,11 @@ bench-extra-simulator: extra-bench-tools
 bench-extra-simulator-bad: extra-bench-tools
 	@command -v poppy > /dev/null || { echo "poppy not found"; exit 1; }
 	@status=0; \
-	for mutant in $(EXTRA_MUTANTS); do \
+	for stem in $(EXTRA_PATCHES); do \
+	  mutant=$$(basename $$stem); \
 	  build=$(EXTRA_BUILD)/poppy-$$mutant; \
 	  rm -rf $$build && mkdir -p $$build && cp -r rtl $$build/rtl; \
-	  if ! patch -s -p1 -d $$build < $(EXTRA_PATCHES)/$$mutant.patch; then \
+	  if ! patch -s -p1 -d $$build < $$stem.patch; then \
 	    printf '%-26s patch failed\n' $$mutant; status=1; continue; \
 	  fi; \
 	  $(call extra_poppy_files,$$build/rtl,$$build/sim) || { status=1; continue; }; \
