@@ -39,9 +39,8 @@ switch $sdc_mode {
     set_case_analysis 1 [get_ports {test_mode test_scan_en}]
   }
   bist {
-    # a BIST run, on the functional clock with scan off
+    # a BIST run
     set_case_analysis 1 [get_ports bist_en]
-    set_case_analysis 0 [get_ports {test_mode test_scan_en}]
   }
 }
 

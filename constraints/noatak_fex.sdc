@@ -34,8 +34,9 @@ set_timing_derate -late 1.05
 # mode case analysis
 switch $sdc_mode {
   func {
-    # functional operation with the groups powered
-    set_case_analysis 0 [get_ports {test_mode test_scan_en test_mbist}]
+    # Functional operation with the groups powered. test_mbist stays free,
+    # because BIST mode is entered and left while both clocks run.
+    set_case_analysis 0 [get_ports {test_mode test_scan_en}]
   }
   standby {
     # groups off: the sequencer holds the clamps engaged

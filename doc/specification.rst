@@ -1199,11 +1199,11 @@ written reason in the constraint file.
    * - top
      - ``func``
      - 6.25, 50
-     - ``test_mode`` 0, ``test_scan_en`` 0, ``test_mbist`` 0
+     - ``test_mode`` 0, ``test_scan_en`` 0
    * - top
      - ``standby``
      - 6.25, 50
-     - as ``func``, clamps engaged, partitions left out
+     - as ``func`` and ``test_mbist`` 0, clamps engaged, partitions left out
    * - top
      - ``shift``
      - 40, 40
@@ -1223,14 +1223,15 @@ written reason in the constraint file.
    * - partition
      - ``bist``
      - 6.25
-     - ``test_mode`` 0, ``test_scan_en`` 0, ``bist_en`` 1
+     - ``bist_en`` 1
 
 In ``standby`` the clamp enable is set by case analysis so that every
 clamp output is a constant 0, and the unpowered partitions are neither
 start nor end points. ``test_mbist`` and ``bist_en`` reach the SRAMs' BIST
 enables through flops, so every mode times both the functional and the
-BIST ports of every macro. The partition's ``func`` mode leaves ``bist_en``
-free, because BIST mode is entered and left while the clock runs.
+BIST ports of every macro. The ``func`` modes leave ``test_mbist`` and
+``bist_en`` free, because BIST mode is entered and left while the clocks
+run.
 
 Cell and area budget
 --------------------
