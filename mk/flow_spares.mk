@@ -13,15 +13,23 @@ spares_reach_noatak_fex :=
 # The top's last setup and hold misses are repaired on sign-off's own
 # extraction of the routed top, which reads the long paths along the strip
 # up to 0.4 ns worse than the router's (a -0.10 ns miss read +0.30 ns there).
+# The repair's incremental route also moves nets round the congested hit
+# merge, and one such detour took a register-bank select from 0.15 to
+# 0.24 pF and its path from above -0.12 to -0.33 ns, so each round is judged
+# again on a new extraction. A round on a met level changes nothing.
 eco_timing_fex_group :=
 eco_sdc_fex_group :=
 eco_sdc_noatak_fex := constraints/noatak_fex_flat.sdc
+ECO_TIMING_ROUNDS := 3
 define eco_timing_noatak_fex
-	signoff run signoff/noatak_fex.toml --only parasitics -j $(LAYOUT_THREADS) --out $(top_dir)/eco_extract \
-	  > $(top_dir)/eco_extract.log 2>&1 || { tail -n 20 $(top_dir)/eco_extract.log; exit 1; }
-	$(call layout_env,noatak_fex) ECO_SDC=$(eco_sdc_noatak_fex) ECO_SPEF_SLOW=$(top_dir)/eco_extract/parasitics/slow_1p08V_125C.spef \
-	  ECO_SPEF_FAST=$(top_dir)/eco_extract/parasitics/fast_1p32V_m40C.spef $(call layout_tool,flow/eco_timing.tcl,$(top_dir)/eco_timing.log)
-	grep '^eco timing' $(top_dir)/eco_timing.log
+	for round in $$$$(seq $(ECO_TIMING_ROUNDS)); do \
+	  signoff run signoff/noatak_fex.toml --only parasitics -j $(LAYOUT_THREADS) --out $(top_dir)/eco_extract \
+	    > $(top_dir)/eco_extract.log 2>&1 || { tail -n 20 $(top_dir)/eco_extract.log; exit 1; }; \
+	  $(call layout_env,noatak_fex) ECO_SDC=$(eco_sdc_noatak_fex) ECO_SPEF_SLOW=$(top_dir)/eco_extract/parasitics/slow_1p08V_125C.spef \
+	    ECO_SPEF_FAST=$(top_dir)/eco_extract/parasitics/fast_1p32V_m40C.spef $(call layout_tool,flow/eco_timing.tcl,$(top_dir)/eco_timing_$$$$round.log) || exit 1; \
+	  grep '^eco timing' $(top_dir)/eco_timing_$$$$round.log | sed "s/^/round $$$$round: /"; \
+	  grep -q '^eco timing: [0-9]* cells new or resized' $(top_dir)/eco_timing_$$$$round.log || break; \
+	done
 endef
 
 define spares_level
