@@ -39,7 +39,7 @@ switch $sdc_mode {
     set_case_analysis 1 [get_ports {test_mode test_scan_en}]
   }
   bist {
-    # a BIST run
+    # a BIST run, with bist_en held high
     set_case_analysis 1 [get_ports bist_en]
   }
 }
