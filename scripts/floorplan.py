@@ -416,6 +416,12 @@ def plan_top(settings, netlist, lef, block_lef):
     needed = (area * (1.0 + growth) / utilization + blocked) / die_width + halo_y
     strip = max(strip, snap_up(needed, ROW_HEIGHT))
     die_height = snap_up(margin_south + block.height + strip, 2 * GRID)
+    # an outline that the chip holds wins over the one that the cells ask for
+    if "DIE_HEIGHT" in settings:
+        held = readers.setting_float(settings, "DIE_HEIGHT")
+        if held < margin_south + block.height + readers.setting_float(settings, "STRIP_MIN_HEIGHT"):
+            raise SystemExit(f"floorplan: a die height of {held} um leaves the strip below STRIP_MIN_HEIGHT")
+        die_height = held
     core = (0.0, 0.0, snap_down(die_width, SITE_WIDTH), snap_down(die_height, ROW_HEIGHT))
 
     lines = [f"initialize_floorplan -site {settings['PLACE_SITE']} -die_area {{0 0 {die_width:.3f} {die_height:.3f}}} "

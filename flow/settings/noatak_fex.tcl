@@ -25,6 +25,9 @@ set CORE_UTILIZATION 30
 # Repair grows the strip's cells by about 18%, mostly slew buffers on the nets
 # that run along it, so the strip is sized for that growth.
 set CELL_GROWTH 18
+# Release 1.2's outline, which the chip holds. The strip above would grow by
+# a row once the cells pass its area, as release 2.0's repair did by 90 cells.
+set DIE_HEIGHT 1197.56
 set STRIP_MACRO RM_IHPSG13_2P_256x32_c2_bm_bist
 # The two hit-buffer memories stand 1,000 um apart about the middle. Side by
 # side they left the strip 245 um for the traffic between the west units, the
