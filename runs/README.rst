@@ -900,3 +900,36 @@ table.
      -
      -
      - signoff-22.rst
+   * - signoff-23
+     - 5977fe0, clean clone
+     - fex_group
+     - sign-off, SIGNOFF PASS
+     - +0.372
+     - 0
+     - +0.059
+     - 324
+     - 0
+     - 494368
+     - signoff-23.rst
+   * - signoff-23
+     - 5977fe0, clean clone
+     - noatak_fex
+     - sign-off, SIGNOFF PASS (release run: mutants fail)
+     - +0.256
+     - 0
+     - +0.113
+     - 18
+     - 0
+     - 660723
+     - signoff-23.rst
+   * - ci-11
+     - 7614d2e, clean clone, empty HOME
+     - both
+     - .ci/run, 13 of 13 steps in 34 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff-23.rst
