@@ -24,6 +24,15 @@ add_pdn_stripe -grid core -layer $TOP_SUPPLY_LAYER -width $PDN_TM2_WIDTH -pitch 
   -offset [expr {$partition_low + 20}] -number_of_straps [expr {int(($partition_high - $partition_low - 40) / $PDN_TM2_PITCH) + 1}] \
   -nets [list $SWITCHED_NET $GROUND_NET]
 
+# The rows of the south margin, below the partitions, reach topmetal2 through
+# this pair of straps along the length, with the upper one's edge on the
+# partitions' south edge. They stand PDN_TM2_WIDE_SPACE apart, the space that
+# the kit asks beside a line wider than 5 um over a run of more than 50 um
+# (TM2.bR), which the straps' pitch keeps everywhere else.
+set south_power [expr {$partition_low - 1.5 * $PDN_TM2_WIDTH - $PDN_TM2_WIDE_SPACE}]
+add_pdn_stripe -grid core -layer $TOP_SUPPLY_LAYER -width $PDN_TM2_WIDTH -pitch $die_high \
+  -offset $south_power -spacing $PDN_TM2_WIDE_SPACE -number_of_straps 1 -nets [list $POWER_NET $GROUND_NET]
+
 # The partitions' ground pins end about 12 um below their north edge and the
 # strip's rows, which carry its topmetal1 straps, start above the halo. This
 # wide ground strap overlaps both, so that the strip's ground reaches the taps

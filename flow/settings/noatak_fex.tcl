@@ -98,6 +98,8 @@ set PDN_MEMORY_WIDTH 2.0
 set PDN_MEMORY_PITCH 12.0
 set PDN_TM2_WIDTH 6.0
 set PDN_TM2_PITCH 40.0
+# space between the south margin's two straps (kit rule TM2.bR)
+set PDN_TM2_WIDE_SPACE 5.0
 set PDN_BRIDGE_OVERLAP 6.5
 
 # placement
