@@ -7,6 +7,7 @@ CHECK_GROUP_NETLIST ?= $(CHECK_LAYOUT_DIR)/fex_group/$(CHECK_STAGE).v
 CHECK_TOP_DEF ?= $(CHECK_LAYOUT_DIR)/noatak_fex/$(CHECK_STAGE).def
 CHECK_TOP_NETLIST ?= $(CHECK_LAYOUT_DIR)/noatak_fex/$(CHECK_STAGE).v
 CHECK_GROUP_LEF ?= $(CHECK_LAYOUT_DIR)/fex_group/fex_group.lef
+CHECK_TOP_GDS ?= $(CHECK_LAYOUT_DIR)/noatak_fex/noatak_fex.gds
 
 # targets
 PARTITION_UTILIZATION ?= 62
@@ -17,9 +18,14 @@ STRIP_STEP ?= 100
 STRIP_LIMIT ?= 65
 SCAN_LENGTH_LIMIT ?= 1300
 SCAN_FANOUT_LIMIT ?= 8
+# the kit's rule TM2.bR: 5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um
+TM2_WIDE_WIDTH ?= 5.0
+TM2_WIDE_RUN ?= 50.0
+TM2_WIDE_SPACE ?= 5.0
 
-CHECKS := check-utilization check-channels check-strip check-scan scan-sim-group scan-sim-top
-CHECKS_BAD := check-utilization-bad check-channels-bad check-strip-bad check-scan-bad scan-sim-bad scan-revision-file-bad
+CHECKS := check-utilization check-channels check-strip check-scan check-wide-space scan-sim-group scan-sim-top
+CHECKS_BAD := check-utilization-bad check-channels-bad check-strip-bad check-scan-bad check-wide-space-bad scan-sim-bad \
+  scan-revision-file-bad
 
 TARGETS += checks checks-bad $(CHECKS) $(CHECKS_BAD)
 
@@ -32,6 +38,8 @@ check_utilization = python3 scripts/check_utilization.py $(check_group_lefs) --s
 check_channels = python3 scripts/check_channels.py $(check_top_lefs) --block fex_group --count 4 --limit $(CHANNEL_LIMIT)
 check_strip = python3 scripts/check_strip.py $(check_top_lefs) --settings flow/settings/noatak_fex.tcl --block fex_group \
   --window $(STRIP_WINDOW) --step $(STRIP_STEP) --limit $(STRIP_LIMIT)
+check_wide_space = python3 scripts/check_wide_space.py --top noatak_fex --layer 134/0 --name TM2.bR \
+  --width $(TM2_WIDE_WIDTH) --run $(TM2_WIDE_RUN) --space $(TM2_WIDE_SPACE)
 check_scan_limits = --max-length $(SCAN_LENGTH_LIMIT) --max-fanout $(SCAN_FANOUT_LIMIT) --spare 'spare_*'
 
 check_scan_group = python3 scripts/check_scan.py $(check_group_lefs) --top fex_group --plan "clk_core 6" --total 6 \
@@ -66,6 +74,11 @@ check-channels:
 check-strip:
 	$(check_strip) --def $(CHECK_TOP_DEF)
 
+# The kit's deck, as installed, reports no TM2.bR place even where two 6 um
+# lines run 2 um apart, so the rule is checked here from its statement.
+check-wide-space:
+	$(check_wide_space) --gds $(CHECK_TOP_GDS)
+
 check-scan:
 	status=0; \
 	$(check_scan_group) --netlist $(CHECK_GROUP_NETLIST) || status=1; \
@@ -97,6 +110,14 @@ check-strip-bad:
 	  --input $(CHECK_TOP_DEF) --output $(bad_dir)/crowded.def
 	$(check_strip) --def $(bad_dir)/crowded.def > $(bad_dir)/crowded.log 2>&1; \
 	$(call expect_failure,$(bad_dir)/crowded.log,^FAIL  window 0 to 500 um)
+
+# a ground strap 2 um beside the always-on strap at the south edge, over the whole length
+check-wide-space-bad:
+	mkdir -p $(bad_dir)
+	python3 scripts/check_bad_copy.py gds-box --top noatak_fex --layer 134/0 --box 0 11 5476.32 17 \
+	  --input $(CHECK_TOP_GDS) --output $(bad_dir)/narrow_space.gds
+	$(check_wide_space) --gds $(bad_dir)/narrow_space.gds > $(bad_dir)/narrow_space.log 2>&1; \
+	$(call expect_failure,$(bad_dir)/narrow_space.log,^FAIL  noatak_fex: TM2.bR at \(2738.16. 10.00\): space 2.00 um over 5476.32 um)
 
 check-scan-bad:
 	mkdir -p $(bad_dir)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spoiled copies of a layout's DEF or netlist, each of which one of the layout checks must refuse."""
+"""Spoiled copies of a layout's DEF, netlist or GDS, each of which one of the layout checks must refuse."""
 
 import argparse
 import fnmatch
@@ -160,9 +160,23 @@ def end_on(text, args):
     return text
 
 
+def gds_box(args):
+    """Add one box on one layer to the top cell of a GDS, as if a wire were drawn there."""
+    import klayout.db as kdb
+
+    layout = kdb.Layout()
+    layout.read(args.input)
+    cell = layout.cell(args.top)
+    if cell is None:
+        raise SystemExit(f"no cell {args.top} in {args.input}")
+    number, datatype = (int(part) for part in args.layer.split("/"))
+    cell.shapes(layout.layer(number, datatype)).insert(kdb.DBox(*args.box))
+    layout.write(args.output)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("spoil", choices=["thin", "move-instance", "crowd", "splice", "end-on"])
+    parser.add_argument("spoil", choices=["thin", "move-instance", "crowd", "splice", "end-on", "gds-box"])
     parser.add_argument("--input", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--instance")
@@ -174,7 +188,12 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--chains", type=int, nargs="+")
     parser.add_argument("--pattern")
+    parser.add_argument("--layer", help="GDS layer/datatype for gds-box")
     args = parser.parse_args()
+
+    if args.spoil == "gds-box":
+        gds_box(args)
+        return
 
     text = Path(args.input).read_text()
     if args.spoil in ("splice", "end-on"):
