@@ -213,13 +213,14 @@ lef-compare: $(call handed_lef,fex_group) $(call handed_lef,noatak_fex)
 	    > $(LEF_CHECK_DIR)/$$level.txt || status=1; cat $(LEF_CHECK_DIR)/$$level.txt; \
 	done; exit $$status
 
-# the same comparison must refuse a copy of the top's abstract with one pin moved by a track
+# the same comparison must refuse a copy of the top's abstract with one pin moved
+# by a track, against the abstract it was copied from
 lef-compare-bad: $(call handed_lef,noatak_fex)
 	mkdir -p $(LEF_CHECK_DIR)
 	awk '/^  PIN / && !done {pin=1} pin && $$1 == "RECT" && !done {$$2 = $$2 + 0.48; $$4 = $$4 + 0.48; done=1} {print}' \
 	  $(call handed_lef,noatak_fex) > $(LEF_CHECK_DIR)/moved_pin.lef
 	! cmp -s $(LEF_CHECK_DIR)/moved_pin.lef $(call handed_lef,noatak_fex) || { echo "lef-compare-bad: no pin was moved"; exit 1; }
-	python3 scripts/lef_compare.py $(LEF_RELEASE_DIR)/noatak_fex.lef $(LEF_CHECK_DIR)/moved_pin.lef > $(LEF_CHECK_DIR)/moved_pin.txt; \
+	python3 scripts/lef_compare.py $(call handed_lef,noatak_fex) $(LEF_CHECK_DIR)/moved_pin.lef > $(LEF_CHECK_DIR)/moved_pin.txt; \
 	  status=$$?; grep FAIL $(LEF_CHECK_DIR)/moved_pin.txt; \
 	  if [ $$status -eq 0 ] || ! grep -q "FAIL  noatak_fex: 1 pins with other shapes" $(LEF_CHECK_DIR)/moved_pin.txt; then \
 	    echo "lef-compare-bad: the moved pin was not refused"; exit 1; fi
