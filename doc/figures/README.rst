@@ -16,7 +16,7 @@ target, and the commit that replaces it names the run.
      - the top with the partitions outlined, the hit-buffer SRAMs and the
        top's cells coloured by unit
      - ``make figures`` (``scripts/layout_picture.py``)
-     - signoff-23
+     - signoff-24
    * - ``fex_group_units.png``
      - the partition with its SRAMs and its cells coloured by unit
      - ``make figures`` (``scripts/layout_picture.py``)
@@ -27,7 +27,7 @@ target, and the commit that replaces it names the run.
        flops on the free clock in light grey, and the partitions and SRAMs
        in grey
      - ``make figures`` (``scripts/gate_picture.py``)
-     - signoff-23
+     - signoff-24
    * - ``noatak_fex_eco_1_2.png``
      - the part of the top that release 1.2's ECO touched: the changed
        flops in red, the MUX2 spares that the patch used in dark blue, the
@@ -38,7 +38,7 @@ target, and the commit that replaces it names the run.
    * - ``noatak_fex_final.png``, ``fex_group_final.png``
      - the final layouts with their supply grids
      - ``make layout-figures`` (``flow/image.tcl``)
-     - signoff-23
+     - signoff-24 (the partition's layout is signoff-23's, unchanged)
    * - ``noatak_fex_placed.png``, ``fex_group_placed.png``
      - the placed layouts
      - ``make layout-figures`` when it drew the placed layouts
