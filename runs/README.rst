@@ -933,3 +933,25 @@ table.
      -
      -
      - signoff-23.rst
+   * - signoff-24
+     - 0ec994d, clean clone
+     - fex_group
+     - sign-off, SIGNOFF PASS (signoff-23's layout)
+     - +0.372
+     - 0
+     - +0.059
+     - 324
+     - 0
+     - 494368
+     - signoff-24.rst
+   * - signoff-24
+     - 0ec994d, clean clone
+     - noatak_fex
+     - sign-off, SIGNOFF PASS; make signoff fails lef-compare (VSS south strap)
+     - +0.165
+     - 0
+     - +0.112
+     - 29
+     - 0
+     - 652141
+     - signoff-24.rst

@@ -14,16 +14,16 @@ fex_group,synth_cells,27577
 fex_group,timed_endpoints,36195
 fex_group,wire_length_um,1.70279e+06
 noatak_fex,bench_hit_records_per_kcycle,347
-noatak_fex,cell_area_um2,660723
+noatak_fex,cell_area_um2,652141
 noatak_fex,core_area_um2,6.54135e+06
 noatak_fex,die_area_um2,6.55832e+06
 noatak_fex,excepted_endpoints,6346
 noatak_fex,exceptions,17
-noatak_fex,hold_slack_ns,0.113263
+noatak_fex,hold_slack_ns,0.111985
 noatak_fex,max_delays_ns,138.75
 noatak_fex,period_ns,6.25
-noatak_fex,power_mw,245.284
-noatak_fex,setup_slack_ns,0.256231
+noatak_fex,power_mw,245.142
+noatak_fex,setup_slack_ns,0.16489
 noatak_fex,synth_cells,22346
 noatak_fex,timed_endpoints,54632
-noatak_fex,wire_length_um,4.72916e+06
+noatak_fex,wire_length_um,4.73158e+06
