@@ -28,12 +28,17 @@ clock gates on the register banks that have a load condition of their own
 ("Noatak-FEX specification", section Power recovery plan). Its function
 at every port and register is release 1.2's, cycle for cycle, and
 ``REVISION`` reads 0x00000200. Both levels keep release 1.2's outline and
-the pins of its abstracts, place for place (``make lef-compare``), and the
-top keeps its TopMetal2 supply taps.
+the pins of its abstracts, place for place (``make lef-compare``), but for
+one shape of the top's VSS pin, and the top keeps its TopMetal2 supply
+taps. That shape is the VSS strap along the south edge, which the mainline
+draws at y 14 to 20 um, 3 um north of release 1.2's 11 to 17 um, so that it
+stands 5 um from the VDD_AON strap at 3 to 9 um (section Grid). ``make
+lef-compare`` reports it as the one difference.
 
 The chip must take again every view of the block: the GDS and all its
-masks, the LEF (equal to release 1.2's in outline and pins, with new
-antenna figures on the pins whose nets were routed again), the Liberty
+masks, the LEF (equal to release 1.2's in outline and in every pin but the
+VSS strap above, with new antenna figures on the pins whose nets were
+routed again), the Liberty
 views, the netlists, DEF and SPEF, and the scan chains, whose order
 follows the new placement. It can keep the floorplan place of the block,
 its pin assignment, the taps and the power intent.
@@ -425,7 +430,11 @@ partitions' pins and the strip's rows by 6.5 um, so that both levels'
 grounds meet there. The partitions' TopMetal1 pins end about 13 um below
 their north edge and the strip's straps start above the halo, and without
 this strap the strip's ground would reach the taps only through the
-margins and the channels.
+margins and the channels. The rows of the 20 um margin below the
+partitions join TopMetal2 through two straps of their own along the whole
+length, VDD_AON at y 3 to 9 um and VSS at 14 to 20 um. They stand 5 um
+apart, the kit's space beside a TopMetal2 line wider than 5 um over a run
+of more than 50 um (TM2.bR), which every other pair of straps exceeds.
 
 Taps
 ~~~~
@@ -941,12 +950,23 @@ which fill beside the top's long broadcast wires can consume.
 Known limits
 ------------
 
-One item of sign-off stays open, and it is the only row of
-``signoff/pending``. Global routing ends with overflow at both levels
-(route-13). In the partition 54 tracks remain, 39 of them on Metal5 at the
-west end of the ring buffer's SRAM. At the top 28 tracks remain, on Metal5
-and Metal3 near the east end of the west hit-buffer SRAM. The detailed
-router finishes both levels with no violation, and DRC is clean at both.
+The items left open are the rows of ``signoff/pending`` and the README's
+section Closed and open. Global routing ends with overflow at both levels
+(signoff-24): in the partition 324 tracks remain, 207 on Metal5 and 103
+on Metal3, tightest at the west mouth of the gap between strip 1's memory
+and the ring memory; at the top 29 remain, 22 on Metal5, tightest under
+the east end of the west hit-buffer memory. The detailed router finishes both levels with no
+violation, and the sign-off's DRC is clean at both.
+
+The top's abstract differs from release 1.2's in one shape of the VSS pin,
+the strap along the south edge, which stands at y 14 to 20 um in place of
+11 to 17 um (section Grid). ``make lef-compare`` fails on that shape alone.
+
+The kit's deck, as installed, reports no place of its wide-line spacing
+rules (TM2.bR, and M1.e, M1.f, Mn.e and Mn.f of Metal1 to Metal5) where
+both lines are wide. ``make check-wide-space`` holds the top's TopMetal2
+to TM2.bR. The Metal1 to Metal5 rules were probed once on signoff-24's
+layouts of both levels and met, and no check holds a later layout to them.
 
 The following are not checked, for the reasons given.
 

@@ -1002,7 +1002,9 @@ supply pins. The top has the same rails and TopMetal1 straps in its own
 rows, and joins the partitions from TopMetal2 straps that run along the
 length (VDD_SW over the partitions, VDD_AON over the strip, VSS over both).
 A wide ground strap on TopMetal2 along the partitions' north edge joins
-the ground of both levels. Strap sizes are given in "Noatak-FEX integration
+the ground of both levels, and two straps along the margin below the
+partitions, VDD_AON and VSS 5 um apart (the kit's TM2.bR), join the rows
+there. Strap sizes are given in "Noatak-FEX integration
 notes", section Power.
 
 The chip's TopMetal2 taps are evenly spaced along the length and are the

@@ -955,3 +955,14 @@ table.
      - 0
      - 652141
      - signoff-24.rst
+   * - ci-12
+     - 0ec994d, clean clone, empty HOME
+     - both
+     - .ci/run, 13 of 13 steps in 42 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff-24.rst

@@ -159,6 +159,14 @@ It found no place on any of the 20
 Metal5 part wider than 10 um). These rules are not in ``make checks``, and
 a later layout is not held to them.
 
+CI
+--
+
+ci-12 ran ``.ci/run`` with an empty HOME in a clean clone of 0ec994d,
+beside the release run: 13 of 13 steps passed in 42 minutes.
+``ci-checks`` now runs ``check-wide-space`` and ``check-wide-space-bad``
+on the layout that CI builds, and both passed.
+
 Not run or not met
 ------------------
 
